@@ -1,0 +1,515 @@
+batiste-fmt interface
+=====================
+
+batiste-fmt takes a stream of 64-bit test vectors, runs them through a sequencer with loops, repeats, branches and match loops, and drives eight tester channels with per-pin edge codes. It checks the comparator strobes that come back and logs failures. This note gives what is seen at the ports and through the registers, and is the reference for the testbench and the reference model.
+
+All vector-side logic runs on ``vec_clk`` (8.5 ns). The register port runs on ``reg_clk`` (25 ns), asynchronous to ``vec_clk``. Every register named below lives in ``vec_clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``vec_clk``
+     - in
+     - 1
+     -
+     - vector clock
+   * - ``vec_rst_n``
+     - in
+     - 1
+     - async
+     - vector-side reset, active low
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``vec_clk``
+     - a vector is offered on ``fill_data``
+   * - ``fill_data``
+     - in
+     - 64
+     - ``vec_clk``
+     - bits 31:0 pin states, bits 63:32 instruction
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``vec_clk``
+     - the prefetch accepts a vector at this edge
+   * - ``edge_code``
+     - out
+     - 256
+     - ``vec_clk``
+     - one 32-bit lane per channel, channel c on bits 32c+31:32c
+   * - ``edge_valid``
+     - out
+     - 1
+     - ``vec_clk``
+     - ``edge_code`` carries an issued vector in this cycle
+   * - ``strobe_data``
+     - in
+     - 16
+     - ``vec_clk``
+     - comparator pair of channel c on bits 2c+1:2c
+   * - ``strobe_valid``
+     - in
+     - 1
+     - ``vec_clk``
+     - a strobe beat is offered
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register-side reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - request level of the four-phase handshake
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is 1 after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - chain inputs, chain 7 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - chain outputs
+
+Every input is sampled at the rising edge of its clock, and every output changes just after it. ``scan_en`` and ``scan_mode`` are held at 0 in functional use.
+
+Vector format
+-------------
+
+A vector is 64 bits. Bits 31:0 hold one pin-state nibble for each channel, channel c on bits 4c+3:4c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nibble bit
+     - name
+     - meaning
+   * - 3
+     - ``drive_on``
+     - the driver is on for this vector
+   * - 2
+     - ``drive_data``
+     - the data to drive
+   * - 1:0
+     - ``compare``
+     - 0 none, 1 expect low, 2 expect high, 3 expect between
+
+Bits 63:32 hold the instruction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:60
+     - ``opcode``
+     - see the opcode table
+   * - 59:54
+     - ``tset``
+     - timing set used to format this vector
+   * - 53
+     - ``match_flag``
+     - the strobe result of this vector can end a match loop
+   * - 52:48
+     - ``cond``
+     - branch condition for BRANCH, body length minus one (bits 49:48) for MATCH_BEGIN, otherwise 0
+   * - 47:32
+     - ``operand``
+     - count, timeout or skip
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - opcode
+     - effect
+   * - 0
+     - NEXT
+     - issue once, continue in stream order
+   * - 1
+     - REPEAT n
+     - issue the vector n + 1 times in a row
+   * - 2
+     - LOOP_BEGIN n
+     - this vector opens a counted loop whose body runs n + 1 times
+   * - 3
+     - LOOP_END
+     - this vector closes the innermost open loop
+   * - 4
+     - MATCH_BEGIN t
+     - this vector opens a match loop of ``cond[1:0]`` + 1 vectors, issued at most t + 1 times
+   * - 5
+     - MATCH_END
+     - last vector of a match body of two or more vectors
+   * - 6
+     - BRANCH c, k
+     - issue once, then skip the next k vectors if condition c holds
+   * - 7
+     - HALT
+     - issue once, then end the run
+   * - 8 to 15
+     -
+     - pattern error
+
+Every opcode issues its own vector. The vector address is the index of a vector in the fill stream, counted from 0 at the vector at the prefetch head when the run starts. Skipped vectors take addresses too, and a repeated or replayed vector keeps its own. The address is 24 bits wide and wraps.
+
+Counted loops
+~~~~~~~~~~~~~
+
+A counted loop body runs from its LOOP_BEGIN vector to the matching LOOP_END vector, both included, so a body holds at least two vectors. Loops nest four deep. After the LOOP_END vector of a pass that is not the last, the next vector issued is the body's first vector, and after the last pass it is the vector that follows LOOP_END in the stream. The whole nest, measured from the start of the outermost open loop, may span at most 256 addresses, skipped vectors included.
+
+Match loops
+~~~~~~~~~~~
+
+A match body is 1 to 4 vectors, given by ``cond[1:0]`` of MATCH_BEGIN. It starts with the MATCH_BEGIN vector. With two or more vectors, its last vector carries MATCH_END and the others carry NEXT. With one vector, the MATCH_BEGIN vector is the whole body and no MATCH_END follows. The body is issued again and again, up to t + 1 times in all, until a match or a timeout.
+
+A match is a strobe beat that returns for a vector with ``match_flag`` set, issued by the match loop that is still running, with every enabled compare of that vector passing. At the next issue slot after the cycle in which that beat is sampled, the vector that follows the body in the stream is issued, even in the middle of a pass. If pass t + 1 completes without a match, the same vector follows it, and the sticky MATCH_TIMEOUT flag is set.
+
+Compares of vectors issued inside a match loop never count as fails and are never logged. Strobe beats of a match loop that has ended retire their queue entries and have no other effect.
+
+MATCH_BEGIN is issued only when the whole body and the two vectors after it are in the prefetch (or, on a replayed pass of a counted loop, in the replay ring), so the first pass runs back to back. A match loop may stand inside a counted loop.
+
+Branches
+~~~~~~~~
+
+BRANCH issues its vector, then tests its condition. If it holds, the next k vectors in stream order (k = ``operand``) are skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cond``
+     - condition
+   * - 0
+     - always
+   * - 1
+     - the innermost counted loop is on its first pass (false outside loops)
+   * - 2
+     - the innermost counted loop is on its last pass (false outside loops)
+   * - 3
+     - the last match loop of this run ended with a match
+   * - 4
+     - the last match loop of this run ended by timeout
+   * - 5
+     - USER.FLAG is 1
+   * - 6 to 31
+     - pattern error
+
+Inside a counted loop the skipped vectors must hold no loop or match opcode. On the first pass of a counted loop they are written into the replay ring without being issued, one per cycle, so that a later pass that does not take the branch replays them. Outside counted loops they are dropped from the prefetch unread, and their opcodes are not checked.
+
+Pattern errors
+~~~~~~~~~~~~~~
+
+A vector that breaks one of these rules is not issued. The run stops, the sticky PATTERN_ERROR flag is set, and ERROR_ADDR holds the vector's address.
+
+- an opcode of 8 to 15, or a BRANCH condition of 6 to 31;
+- LOOP_BEGIN with four loops open;
+- LOOP_END with no loop open;
+- a vector 256 or more addresses after the start of the outermost open loop;
+- inside a match body, any opcode but NEXT, or MATCH_END, at its place (MATCH_BEGIN among them);
+- a body of two or more vectors whose last vector is not MATCH_END, or MATCH_END outside a match body;
+- a loop or match opcode among the skipped vectors of a taken branch on the first pass of a counted loop.
+
+Issue rate
+~~~~~~~~~~
+
+The engine issues one vector per cycle through NEXT, REPEAT, loop-backs, nested loops, match iterations and match exits. Only these cost idle cycles (``edge_valid`` low between issued vectors):
+
+- an empty prefetch;
+- a full in-flight queue (round trip beyond the supported one, below);
+- a taken branch: up to three cycles, plus one cycle for each skipped vector on the first pass of a counted loop.
+
+Edge codes
+----------
+
+Timing set words
+~~~~~~~~~~~~~~~~
+
+There are 64 timing sets. Each holds one 32-bit word for each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - edge A code
+   * - 19:10
+     - edge B code
+   * - 29:20
+     - edge C code
+   * - 31:30
+     - format: 0 NRZ, 1 RZ, 2 R1, 3 SBC
+
+Lane format
+~~~~~~~~~~~
+
+Channel c drives lane ``edge_code[32c+31:32c]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - edge A code after deskew
+   * - 19:10
+     - edge B code after deskew
+   * - 29:20
+     - edge C code after deskew
+   * - 30
+     - level driven at edge A
+   * - 31
+     - ``drive_on`` of the vector
+
+Edge B and edge C each invert the level. An edge that does not fire carries 10'h3FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - ``drive_data``
+     - edges that fire
+     - level at A
+   * - NRZ
+     - d
+     - A
+     - d
+   * - RZ
+     - 1
+     - A, B
+     - 1
+   * - RZ
+     - 0
+     - A
+     - 0
+   * - R1
+     - 0
+     - A, B
+     - 0
+   * - R1
+     - 1
+     - A
+     - 1
+   * - SBC
+     - d
+     - A, B, C
+     - not d
+
+When ``drive_on`` is 0 no edge fires, the level bit is 0 and bit 31 is 0.
+
+Deskew
+~~~~~~
+
+Each pin has a signed 10-bit deskew d (DESKEW registers). A firing edge's code becomes the timing-set code plus d, limited to 0 at the low end and 10'h3FE at the high end. A firing edge whose sum lies outside 0 to 10'h3FE sets the pin's sticky DESKEW flag. The codes that pass unchanged for deskew d therefore lie between max(0, -d) and 10'h3FE - max(0, d). Edges that do not fire are not deskewed and set no flag. A change of a DESKEW register applies to vectors formatted from a few cycles after the write, and the exact first vector is not specified.
+
+Output timing
+~~~~~~~~~~~~~
+
+``edge_code`` changes only together with ``edge_valid`` at 1, and holds its value while ``edge_valid`` is 0. Both are 0 after reset.
+
+Strobes and compare
+-------------------
+
+Each vector that leaves with ``edge_valid`` gets exactly one strobe beat back, in order, marked by ``strobe_valid``. Bit 2c of ``strobe_data`` is channel c's high comparator (1 when the pin is above the high threshold), and bit 2c+1 its low comparator (1 when the pin is below the low threshold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - compare
+     - passes when {high, low} is
+   * - none
+     - any value
+   * - expect low
+     - 01
+   * - expect high
+     - 10
+   * - expect between
+     - 00
+
+Outside match loops, each failing pin adds one to its PIN_FAILS counter (16 bits, holds at 16'hFFFF), and a vector with any failing pin adds one to FAIL_COUNT and is logged in the capture log.
+
+In-flight queue and round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The expected states of each issued vector wait in an in-flight queue of ``COMPARE_DEPTH`` entries until its strobe beat returns. We count the round trip R as the number of ``vec_clk`` edges from the edge that puts the vector on ``edge_code`` to the edge that samples its strobe beat. An entry is held for R + 5 cycles, and a vector is issued only while fewer than ``COMPARE_DEPTH`` entries are held before the issue edge. So the engine keeps full rate for R up to ``COMPARE_DEPTH`` - 6 (42 at the planned depth of 48). At a longer round trip, issue stalls while the queue is full. This is never an error.
+
+A strobe beat that arrives while the queue is empty is dropped and sets the sticky STRAY_STROBE flag.
+
+Latency
+~~~~~~~
+
+If the strobe beat sampled at edge s ends a match loop, the vector after the match body leaves on ``edge_code`` at edge s + 5. The bound is 7.
+
+Capture log
+~~~~~~~~~~~
+
+Each failing vector outside match loops writes one entry: pin mask (bit c for channel c) in bits 31:24 and the vector address in bits 23:0. Entries are written in order from index 0 after each start. Once 512 entries are written, further failing vectors are counted but not logged, and the sticky CAPTURE_FULL flag is set.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. An address that is not listed reads as 0, and a write to it is ignored. Reserved bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x000
+     - CTRL
+     - W
+     - 0 START, 1 STOP, 2 FLUSH (each acts on a write of 1, reads as 0)
+   * - 0x001
+     - STATUS
+     - R
+     - 0 RUNNING, 1 DRAINING, 2 HALTED, 3 LAST_MATCH, 4 QUEUE_EMPTY, 25:16 PREFETCH_COUNT
+   * - 0x002
+     - FLAGS
+     - R, W1C
+     - 0 PATTERN_ERROR, 1 MATCH_TIMEOUT, 2 STRAY_STROBE, 3 ACCESS_ERROR, 4 CAPTURE_FULL, 15:8 DESKEW (pin c on bit 8 + c)
+   * - 0x003
+     - USER
+     - RW
+     - 0 FLAG, the branch condition 5
+   * - 0x004
+     - ISSUE_COUNT
+     - R
+     - 23:0 vectors issued since the last start
+   * - 0x005
+     - FAIL_COUNT
+     - R
+     - 23:0 failing vectors since the last start
+   * - 0x006
+     - CAPTURE_COUNT
+     - R
+     - 9:0 capture entries written since the last start (0 to 512)
+   * - 0x007
+     - ERROR_ADDR
+     - R
+     - 23:0 address of the vector that raised the last pattern error
+   * - 0x010 + c
+     - DESKEW c
+     - RW
+     - 9:0 signed deskew of pin c
+   * - 0x018 + c
+     - PIN_FAILS c
+     - R
+     - 15:0 failing compares of pin c since the last start
+   * - 0x200 + 8s + c
+     - TSET s, pin c
+     - RW
+     - timing set s, word of pin c
+   * - 0x400 + i
+     - CAPTURE i
+     - R
+     - capture log entry i
+
+All registers reset to 0.
+
+Control
+~~~~~~~
+
+- START begins a run when the engine is idle and no drain is in progress. It clears ISSUE_COUNT, FAIL_COUNT, CAPTURE_COUNT, PIN_FAILS, HALTED and LAST_MATCH, empties the loop and match levels and the replay ring, and restarts the vector address at 0. A START written during a drain waits and takes effect when the drain ends. A START written while running is ignored.
+- STOP ends a run at the next issue slot. It is ignored while idle, and wins over START in the same write.
+- HALT ends a run after its own vector is issued and sets HALTED. A pattern error ends it without issuing the offending vector.
+- FLUSH empties the prefetch while the engine is idle, together with a fill transfer in the same cycle. It is ignored while running.
+- The prefetch accepts fill whether or not a run is active, so a pattern can be loaded before START. Vectors that a run did not issue stay in the prefetch for the next run unless FLUSH removes them.
+- Stopping never clears the in-flight queue. Its entries retire as their strobe beats return, with the compare results counted and logged as usual.
+
+Sticky flags are cleared only by a reset and by writing 1 to them in FLAGS.
+
+Timing-set and capture windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing sets are accessible only while the engine is idle and the formatter holds no vector (four cycles after a run ends). At any other time a write is dropped, a read returns 0, and ACCESS_ERROR is set. Register accesses take longer than four cycles, so an access that follows a read of STATUS showing RUNNING at 0 is always served.
+
+Capture entries are readable at any time. A read of an index at or above CAPTURE_COUNT returns 0, so a read never meets the write of the same entry. The write of the capture entry and the count step happen in the same cycle.
+
+Fill
+----
+
+A transfer happens at an edge where ``fill_valid`` and ``fill_ready`` are both 1. ``fill_ready`` is a register and leaves room for the transfers in flight, so it can drop while ``fill_valid`` is 1. The pattern controller holds ``fill_data`` until the transfer. The prefetch holds 512 vectors.
+
+Register port handshake
+-----------------------
+
+The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` is 1 until ``reg_req`` falls. The host then drops ``reg_req``, and ``reg_ack`` falls some cycles later. The next request may rise once ``reg_ack`` is 0. The access takes effect in ``vec_clk`` once per request, between the rise of ``reg_req`` and the rise of ``reg_ack``, and ``reg_ack`` rises within 12 ``reg_clk`` cycles when both resets are released.
+
+Resets
+------
+
+``vec_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through two-stage synchronizers. Each reset is also brought into the other clock, so both halves of the register bridge are held in reset while either domain is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``vec_rst_n`` asserted
+     - Every ``vec_clk`` register is cleared: engine idle, prefetch empty, queue empty, counters, flags, DESKEW and USER at 0, ``edge_valid`` and ``edge_code`` at 0. ``fill_ready`` is 0 and strobe beats are ignored until the release. The SRAM contents are kept, but CAPTURE_COUNT is 0, so the capture window reads 0. ``reg_ack`` is 0.
+   * - ``vec_rst_n`` released
+     - For ``COMPARE_DEPTH`` cycles after the release, STATUS.DRAINING is 1 and strobe beats are ignored, since beats owed for vectors sent before the reset would pair with the next run's vectors. START waits for the drain to end. ``fill_ready`` rises within four cycles of the release.
+   * - ``reg_rst_n`` asserted
+     - The register port and both halves of the bridge are cleared. The vector engine keeps running, and every other register keeps its value. ``reg_ack`` is 0.
+   * - access in flight at either reset
+     - A write is either done in full to its own address or not done at all. A read has no side effect. The host gets no acknowledge for it and repeats the access after the reset.
+   * - request raised during a reset
+     - It waits, and is served after both resets are released.
+   * - request raised in the first cycle after a release
+     - It is served normally, once the bridge leaves reset.
+
+``reg_rdata`` and the held copies of ``reg_addr``, ``reg_we`` and ``reg_wdata`` inside the bridge have no reset, so a reset never changes a bus that the other side may be sampling. ``reg_rdata`` is unknown after a reset until the first read.
