@@ -1,0 +1,360 @@
+batiste-fmt plan
+================
+
+batiste-fmt is the match-loop vector formatter of an 8-channel tester pin-electronics ASIC. It takes a stream of 64-bit test vectors from the pattern memory controller, runs them through a sequencer with counted loops, repeats, branches and match loops, and drives a 256-bit edge-code bus to the timing verniers of eight channels. The comparator strobes that come back are checked against the expected states, failures are counted per pin, and failing vectors are logged. The block issues one vector per cycle on all eight channels, through loop-backs and match exits.
+
+We harden it as one flat block, ``batiste_fmt``, on IHP SG13G2. It holds about 30,000 standard-cell instances and eight SRAM macros, and runs ``vec_clk`` at 117.6 MHz (8.5 ns) and the register clock ``reg_clk`` at 40 MHz (25 ns), asynchronous to each other. The margins are those of a long-life part (fifteen years, hot, around the clock). A partition would cut the one-cycle decision loop, so there is none.
+
+What is seen at the ports and registers is specified in the interface specification, which is authoritative wherever it is more precise than this plan.
+
+Units
+-----
+
+One module per file. Scripts find units and macros by these instance names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - instance
+     - module
+     - contents
+   * - ``u_fill``
+     - ``fmt_fill``
+     - fill input registers at the pins, prefetch write pointer, registered ``fill_ready``
+   * - ``u_prefetch``
+     - ``fmt_prefetch``
+     - two 2P 512x32 SRAMs (``u_sram_pins``, ``u_sram_instr``) used as one 512-vector FIFO, DOUT registers, a 2-entry read queue
+   * - ``u_sequencer``
+     - ``fmt_sequencer``
+     - decode, four counted loop levels, one match loop level, repeat, branch, the issue register V and the head registers
+   * - ``u_replay``
+     - ``fmt_replay``
+     - 1P 256x64 SRAM (``u_sram``), a ring indexed by vector address mod 256
+   * - ``u_formatter``
+     - ``fmt_formatter``
+     - four 1P 64x64 timing-set SRAMs (``u_sram_0`` to ``u_sram_3``, SRAM k for channels 2k and 2k+1), format, deskew, output registers
+   * - ``u_compare``
+     - ``fmt_compare``
+     - strobe registers, in-flight queue of ``COMPARE_DEPTH`` entries, compare, match, per-pin fail counters
+   * - ``u_capture``
+     - ``fmt_capture``
+     - 2P 512x32 capture SRAM (``u_sram``), one entry per failing vector
+   * - ``u_reg_bridge``
+     - ``fmt_reg_bridge``
+     - ``reg_clk`` port registers and the handshake crossing into ``vec_clk``
+   * - ``u_regs``
+     - ``fmt_regs``
+     - control, status, deskew, counters, windows onto the timing-set and capture SRAMs
+
+SRAMs, clock gates and synchronizers sit behind wrappers, each in its own file: ``fmt_sram_2p512x32``, ``fmt_sram_1p256x64``, ``fmt_sram_1p64x64`` (macro instance ``u_macro``, BIST inputs tied off, A_DLY and B_DLY tied to 1), ``fmt_clock_gate`` (sg13g2_slgcp_1, test enable from ``scan_en``), ``fmt_sync`` (two flops) and ``fmt_reset_sync``. The ``vec_clk`` core reset synchronizer is ``u_vec_reset_sync`` in the top.
+
+Vector pipeline
+---------------
+
+A vector moves through six register stages, named by the ``vec_clk`` edge that loads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - edge
+     - register
+     - place
+   * - E0
+     - strobe registers
+     - south edge, at the pins
+   * - E1
+     - issue register V, loaded by the decision cycle
+     - decision channel
+   * - E2
+     - timing-set SRAM address
+     - timing-set SRAMs
+   * - E3
+     - timing-set DOUT registers
+     - at the SRAM pins
+   * - E4
+     - format and deskew registers
+     - formatter band
+   * - E5
+     - output registers
+     - south edge, at the pins
+
+A strobe beat sampled at edge s can decide a match exit at s + 1, and the first edge code that depends on it leaves at s + 5. The bound is 7, and the testbench reports the measured figure as ``strobe_to_edge_cycles``. We keep the two spare cycles for floorplan trouble and give them away only with a written reason. The sustained workload must reach 1.0 vectors per cycle (``vectors_per_cycle``).
+
+Decision cycle
+--------------
+
+Compare, match decision and next-vector select take one cycle, from the strobe registers (E0) into V and into the read addresses of the prefetch and replay SRAMs. SRAM read data is late. At the slow corner with the derate, clock to DOUT takes about 7.4 ns on a 2P 512x32 and about 5.8 ns on the 1P macros (section Timing budget), so no decision may wait for SRAM data. Every candidate for the next vector is already in a register, or is the replay word read at the edge that loaded the current V:
+
+- the prefetch queue head, the next vector in stream order
+- the replay word at the index of V plus one, read at every edge while replaying
+- a loop level's head pair, the first two vectors of its body
+- V itself, for REPEAT
+- the match level's exit register
+
+Prefetch and timing-set DOUT go straight into a register at the macro pins. Only replay DOUT passes one multiplexer level on its way into V.
+
+Sequencer, replay and match loops
+---------------------------------
+
+The 1P replay SRAM does one access per edge. On the first pass of a counted loop each issued vector is written into the ring one edge after issue. A loop-back issues the head pair from registers, so the first replay read (start + 2) falls two edges after the loop end and never meets the write of the loop end. Counted loop bodies span 2 to 256 addresses, measured from the start of the outermost open loop, because the ring holds 256 words.
+
+A match body is one to four NEXT vectors, all held in the match level's head registers. MATCH_BEGIN issues only when the body and the two vectors that follow the body are present (in the prefetch, or in the ring on a replayed pass), so the first pass runs back to back. The earliest strobe result of the body's first vector is decided six edges after its issue, and the first pass of a 4-vector body ends after four, so no result can return within the first pass.
+
+The exit target must be ready in a register when the match is decided:
+
+- Outside a replayed loop, the vector after the body is the prefetch queue head.
+- Inside a replayed loop, the replay SRAM is idle during match iterations, and it reads the vector after the body into the exit register.
+
+A match exit therefore costs no bubble, even in mid-body. In-flight entries of a finished match loop are dropped when their strobes return. A timeout exits to the same vector and sets a sticky flag.
+
+A taken BRANCH skips vectors forward, and the skipped range holds no loop or match opcode. Outside a counted loop the skipped vectors are dropped from the prefetch. On the first pass of a counted loop they are written into the ring without being issued, one per cycle, because a later pass that does not take the branch must find them there. A taken branch costs up to three idle cycles, plus the skip count on a loop's first pass. Fill starvation and a full in-flight queue are the only other causes of idle cycles.
+
+In-flight queue
+---------------
+
+An entry holds the expected compare codes (16 bits), the vector address (24 bits) and a match-loop tag. It is written when the vector is issued at E1 and retires when its strobe is compared. The vector reaches the port four edges after issue, so with a round trip of R edges (as the interface specification defines it) an entry lives R + 5 cycles. Issue needs fewer than ``COMPARE_DEPTH`` entries held before the edge, so full rate holds while R + 5 < ``COMPARE_DEPTH``, that is for R up to ``COMPARE_DEPTH`` - 6. A longer round trip stalls issue and is never an error.
+
+==================================  ==========================================
+``COMPARE_DEPTH``                   longest round trip at full rate (edges)
+==================================  ==========================================
+32                                  26
+48 (planned)                        42
+64                                  58
+chosen after the first synthesis    *to be filled: value and round trip, see runs/*
+==================================  ==========================================
+
+``COMPARE_DEPTH`` is set after the first synthesis, within 32 to 64, to bring the block nearest 30,000 instances. One entry costs about 50 instances, so the range moves the count by only about 1,600 and can absorb only a small error in the estimate.
+
+Registers and crossings
+-----------------------
+
+The register port is a four-phase request and acknowledge handshake on ``reg_clk``. The request crosses into ``vec_clk`` as a held level through ``fmt_sync``, with address, data and write enable held stable while it is up, and the acknowledge crosses back the same way. Every register lives in ``vec_clk``. The held address, data, write-enable and read-data registers have no reset, so a reset never changes a bus that the other side may be sampling.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer. Each is also brought into the other clock, and both halves of the bridge are held in reset while either domain is. After a ``vec_clk`` reset the compare unit ignores strobes for a drain of ``COMPARE_DEPTH`` cycles, because beats owed for vectors sent before the reset would otherwise pair with the next run's vectors.
+
+The address map, register fields, access rules and reset outcomes are in the interface specification, sections Registers and Resets. In the constraints every crossing path is bounded by one ``vec_clk`` period with ``set_max_delay -ignore_clock_latency`` and has its hold check removed.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+===============================  ================  =====  ==========
+macro                            LEF size (um)     count  area (um2)
+===============================  ================  =====  ==========
+RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77   3      451,950
+RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78   1      93,181
+RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36    4      201,957
+total                                              8      747,087
+===============================  ================  =====  ==========
+
+The outline is a 1.6:1 rectangle at 52% utilization, cells and macros counted over the core, and is frozen at RTL freeze.
+
+=========================================  ==============================  ==========================================
+item                                       planned                         from the flow
+=========================================  ==============================  ==========================================
+standard-cell area, scan flops included    about 620,000 um2 (estimate)    *from the first synthesis, see runs/*
+core area, (747,087 + 620,000) / 0.52      2,629,000 um2                   *to be filled*
+core, width sqrt(1.6 x area)               2,051 x 1,281 um                *to be filled*
+die, 25 um on each side                    2,101 x 1,331 um                *to be filled*
+=========================================  ==============================  ==========================================
+
+The core height is a whole number of 3.78 um rows (339 rows, 1,281.4 um) and the width a whole number of 0.48 um sites (2,051.0 um). With the macros taken out, the cells fill 33% of the remaining core, which leaves room for halos, channel blockages, the clock tree and hold padding. The first estimate gave the die as 2,100 x 1,315 um, which does not follow from a uniform margin, and we use 25 um on every side.
+
+Pins on each edge, at the planned die:
+
+=====  ==================================================================  ========================
+edge   signals                                                             pins
+=====  ==================================================================  ========================
+south  ``edge_code``, ``edge_valid``, ``strobe_data``, ``strobe_valid``    274, about 7.5 um apart
+north  ``fill_*``, ``vec_clk``, ``vec_rst_n``                              68
+west   ``reg_*``                                                           81
+east   ``scan_*``                                                          18
+=====  ==================================================================  ========================
+
+Placement
+~~~~~~~~~
+
+Every macro has its signal pins on the bottom edge of its LEF, so R0 puts them to the south and MX to the north. Macros block Metal1 to Metal4. Horizontal Metal5 crosses them, so north-south wiring must pass between them.
+
+::
+
+              north: fill_*, vec_clk, vec_rst_n
+     +----------------------------------------------------------+
+     |        +------------+   fill    +------------+           |
+     |        |     P0     |   and     |     P1     |   R0      |
+     |        +---pins-----+   clock   +---pins-----+           |
+     |   decision channel: fill, prefetch queue, sequencer,     |
+     |   V, compare head                                        |
+     |   +---pins-----+              +---pins-------+           |
+  w  |   |     C      |              |      R       |   MX      |  e
+  e  |   +------------+              +--------------+           |  a
+  s  |   u_regs, bridge   in-flight queue, fail counters        |  s
+  t  |       +---pins------+  +---pins------+                   |  t
+     |       |     T1      |  |     T2      |         MX        |
+     |       +-------------+  +-------------+                   |
+     |   +-------------+   middle    +-------------+            |
+     |   |     T0      |   channel   |     T3      |   R0       |
+     |   +---pins------+             +---pins------+            |
+     |   formatter band: E3 to E5 registers, E0 strobe registers|
+     +----------------------------------------------------------+
+              south: channel 0 (west) ... channel 7 (east)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - macro
+     - instance
+     - placement and reason
+   * - P0, P1
+     - ``u_prefetch/u_sram_pins/u_macro``, ``u_prefetch/u_sram_instr/u_macro``
+     - North row, R0. The fill stream enters at the north edge, and the read pins face the decision channel, which drives their read address.
+   * - C
+     - ``u_capture/u_sram/u_macro``
+     - Below the decision channel, MX, on the west side. Its write port faces the compare unit, and ``u_regs`` reads it from the west.
+   * - R
+     - ``u_replay/u_sram/u_macro``
+     - Below the decision channel, MX. The decision drives its address and takes its DOUT into V through one multiplexer, so its pins face P0 and P1 across the channel.
+   * - T1, T2
+     - ``u_formatter/u_sram_1/u_macro``, ``u_formatter/u_sram_2/u_macro``
+     - South of the compare rows, MX, over channels 2 to 5. Their DOUT is registered and formatted above their row, and the E4 to E5 stage crosses the middle channel to the pins.
+   * - T0, T3
+     - ``u_formatter/u_sram_0/u_macro``, ``u_formatter/u_sram_3/u_macro``
+     - Bottom row, R0, over channels 0 to 1 and 6 to 7, pins facing the formatter band.
+
+- The decision channel lies between the prefetch pins and the replay pins, because the decision addresses both and V takes replay DOUT.
+- The strobe registers sit at the south pins, and the registered strobes run north through the middle channel to the compare head. The longest run (channels 0 and 7) is about 1.5 mm.
+- ``u_reg_bridge`` and ``u_regs`` sit at the west edge beside the register pins and the capture SRAM.
+- Each macro has a halo, and soft blockages keep cells out of the channels between macros.
+
+Clocking
+--------
+
+===========  ====================================  ==========================
+clock        functional mode ``func``              scan shift mode ``shift``
+===========  ====================================  ==========================
+``vec_clk``  8.5 ns                                40 ns
+``reg_clk``  25 ns, asynchronous to ``vec_clk``    40 ns, chains kept apart
+===========  ====================================  ==========================
+
+The ``vec_clk`` tree must reach every flop and SRAM clock pin within 2.7 ns, with skew at most 0.6 ns, at the slow corner with the derate, to match the timing generators of the neighbouring blocks. Every clock net holds the Liberty fanout limit of 8 and the 0.5 ns clock transition limit.
+
+The tree is built by script from this plan:
+
+- One sg13g2_buf_16 at the north port drives a trunk down the gap between P0 and P1 and the middle channel.
+- Above the leaf buffers the clock runs on Metal4 and Metal5 at double width (0.40 um) and double spacing (0.42 um).
+- The trunk feeds four taps: the decision channel, the compare rows and the two formatter halves.
+- Each clock gate serves at most 64 flops within about 250 um, and drives one buffer that feeds up to eight leaf buffers of at most eight sinks each. sg13g2_slgcp_1 is the only gate size and is too weak to drive its leaves over a macro edge.
+- Flops without a gate get a buffer in place of the gate, so every leaf sits at the same depth.
+- The SRAM clock pins hang on the register tree. Each 2P macro shares its leaf with its DOUT registers (local skew at most 0.1 ns), and the 2P clock pins see at most 0.2 ns of transition.
+
+Stage budget of the deepest path, at slow with the 1.113 derate:
+
+=======================  ==============  =======================  ============  ====================
+stage                    cell            load assumed             budget (ns)   from the tables (ns)
+=======================  ==============  =======================  ============  ====================
+port driver (modelled)   sg13g2_buf_4    root input, 30 um        0.17          0.15
+root, trunk              sg13g2_buf_16   2,150 um, four taps      0.22 to 0.28  0.21 to 0.28
+tap                      sg13g2_buf_16   700 um, eight branches   0.22 to 0.28  0.21 to 0.27
+branch                   sg13g2_buf_8    300 um, eight gates      0.22 to 0.28  0.18 to 0.21
+clock gate               sg13g2_slgcp_1  one buffer, 40 um        0.52 to 0.62  0.21 to 0.25
+buffer                   sg13g2_buf_8    250 um, eight leaves     0.22 to 0.28  0.18 to 0.21
+leaf                     sg13g2_buf_4    eight flops, 60 um       0.37          0.19 to 0.21
+wire                                                              0.2           0.2
+deepest path                                                      2.3 to 2.6    1.5 to 1.8
+=======================  ==============  =======================  ============  ====================
+
+The table column is an estimate from the slow Liberty tables, with 0.10 to 0.20 fF/um of wire and the input transition of each stage taken from the one before. The budget column is the design figure. Its rows add to 2.14 to 2.48 ns, and we keep the more cautious 2.3 to 2.6 ns for the path. The budget gives the gate 0.52 to 0.62 ns, which is its delay into 60 to 70 fF, that is, driving its leaves directly. With a buffer under it the gate sees about 15 fF. The clock-tree run gives the real figure.
+
+The sign-off also holds the registers on port paths within 0.5 ns of the mean clock arrival, and the clock-pin transition at the typical corner within 150 ps.
+
+Timing budget
+-------------
+
+Setup checks use a late derate of 1.05 x 1.06 = 1.113 on cell delays (OCV and aging, macros included) and 1.05 on nets. Early derates are 0.95 on both. Uncertainty is 0.25 ns for setup and 0.05 ns for hold. Maximum transition is 1.0 ns on data nets and 0.5 ns on clock nets. One script writes the derates, the transition limits and the clock non-default rule from the installed kit's values.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers, and minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside delay (ns)
+     - left inside (ns)
+   * - ``strobe_*`` in
+     - 4.25
+     - 8.5 - 4.25 - 0.25 = 4.00 to the register at the pin
+   * - ``fill_valid``, ``fill_data`` in
+     - 3.8
+     - 8.5 - 3.8 - 0.25 = 4.45 to the register at the pin
+   * - ``fill_ready`` out
+     - 3.8
+     - 4.45 from its register
+   * - ``edge_*`` out
+     - 3.4
+     - 8.5 - 3.4 - 0.25 = 4.85 from the output register
+   * - ``reg_*``
+     - 10 (of 25)
+     - 25 - 10 - 0.25 = 14.75, registers at the pins
+   * - other ports in ``func``
+     - 50% of the period
+     - 4.00 on ``vec_clk``, 12.25 on ``reg_clk``
+   * - every port in ``shift``
+     - 10 (of 40)
+     - 40 - 10 - 0.25 = 29.75
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+Clock to DOUT at slow, read from the Liberty tables at 0.2 ns of clock transition and 5 to 20 fF of load, then derated:
+
+=======================  ============  ============
+macro                    table (ns)    x 1.113 (ns)
+=======================  ============  ============
+2P 512x32                6.60 to 6.66  7.35 to 7.41
+1P 256x64 and 1P 64x64   5.20 to 5.27  5.79 to 5.86
+=======================  ============  ============
+
+Over the whole table the 2P figure spans 6.45 to 6.86 ns and the 1P figure 5.04 to 5.46 ns. The first estimate of 6.72 ns (7.48 ns derated) is the table value at 0.5 ns of clock transition, so the 0.2 ns cap on the 2P clock pins is worth about 0.1 ns.
+
+- The 2P DOUT path into its register leaves 8.5 - 7.39 - 0.35 (scan-flop setup) - 0.25 - 0.10 (local skew and clock OCV) = 0.41 ns. We design to the earlier figure of about 0.3 ns, which any logic in front of the register or 0.35 ns of local skew would make negative. The DOUT registers therefore load every cycle with no logic in front, and validity travels in a separate bit.
+- Replay DOUT through one multiplexer into V leaves 8.5 - 5.86 - 0.32 (sg13g2_mux2_2) - 0.05 (wire) - 0.35 - 0.25 - 0.10 = 1.6 ns, against the earlier estimate of about 2 ns.
+- Timing-set DOUT into its register leaves 8.5 - 5.84 - 0.35 - 0.25 - 0.10 = 2.0 ns.
+- The path from the E0 strobe registers into V and both SRAM address ports has the full cycle, since SRAM address setup is negative (-0.5 to -0.9 ns at slow). The longest strobe run was estimated at about 5.6 ns of the 8.5 ns. The placed timing report gives the real figure.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM input hold is long, and it binds at the slow corner.
+
+=============  ================================  ==================================
+pins           slow (ns)                         fast (ns)
+=============  ================================  ==================================
+ADDR, DIN, BM  0.6 to 1.0 (table 0.17 to 1.38)   0.2 to 0.45 (table -0.01 to 0.64)
+MEN, WEN, REN  0.27 to 0.55                      0.09 to 0.30
+=============  ================================  ==================================
+
+The first column range is read at 0.1 to 0.35 ns of clock transition and 0.1 to 0.3 ns of data transition. The upper ends of the earlier figures (1.4 ns at slow, 0.64 ns at fast) are table corners at 0.6 ns of clock transition, which the clock limit excludes. A scan flop launches in 0.30 ns at slow (early), so an address or data pin fed straight from a register misses hold by about 0.45 to 0.85 ns after uncertainty and 0.1 ns of skew. One sg13g2_dlygate4sd3_1 adds 0.56 ns at slow and 0.26 ns at fast.
+
+About 785 SRAM input pins carry a hold check: 54 on each 2P macro, 75 on the replay SRAM (mask tied) and 137 on each timing-set SRAM. Padding each pin alone would take about 800 to 1,200 delay cells. Where one register drives several macro inputs (the timing-set write data) the padding goes before the fanout, and on that basis we keep the budget of 500 to 800 delay cells. Hold is repaired at both corners. On the prefetch and replay address pins the padding goes on the candidate inputs of the final address multiplexer, so that the decision path, which drives the select, keeps its margin.
+
+Power grid
+----------
+
+The grid uses Metal5 and TopMetal1 only. Horizontal Metal5 straps cross the vertical Metal4 supply pins of every SRAM (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect to them, and vertical TopMetal1 straps carry the block supply pins. Both SRAM supplies connect to the block's VDD. TopMetal2 is left to the chip.
+
+Static IR drop is at most 3% per rail, which is 36 mV at the 1.2 V typical supply, measured from the TopMetal1 pins with the activity of the sustained workload.
+
+Test and scan
+-------------
+
+Every flop is a scan flop, and there are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. They are stitched by location after the first global placement, never mix clocks, and never end on the first stage of a synchronizer, so that no scan output is driven by a flop that samples an asynchronous input. The chain lengths are recorded with the stitching run.
+
+In ``shift`` both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are 1 and every clock gate is open through its test enable. With ``scan_mode`` at 1 each reset synchronizer passes its pin straight through (a multiplexer after the last stage), because a 0 shifted into the last stage would otherwise reset every chain in mid-shift. In ``func`` both scan inputs are held at 0 by case analysis. A shift simulation on the netlist pushes a pattern through every chain.
