@@ -1,0 +1,68 @@
+Design review
+=============
+
+The review was done on the requirements and the plan before design work, by readers who had no part in the plan, and each finding below changed the plan as its fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - critical
+     - A BRANCH inside a counted loop is taken on pass 1 and not on pass 2. The skipped vectors were dropped from the prefetch without reaching the ring, so pass 2 replays stale slots (words 256 addresses older, or unknown after reset).
+     - On a loop's first pass a taken branch writes the skipped vectors into the ring without issuing them, one per cycle, and the skipped range may hold no loop or match opcode. The cost is three idle cycles plus the skip count (plan, section Sequencer, replay and match loops).
+     - ``+test=branch_replay``
+   * - R2
+     - critical
+     - A match body holding a REPEAT (or a loop, a branch, or fill starvation on its first pass) lets the first vector's strobe return before MATCH_END is issued. The exit target is then MATCH_END itself, which inside a loop was never written to the ring.
+     - A match body is one to four NEXT vectors, and other opcodes in it are pattern errors. MATCH_BEGIN issues only when the body and the two vectors after it are present, so the first pass runs back to back.
+     - ``+test=match_edges``
+   * - R3
+     - critical
+     - Full-rate traffic with a 40-cycle round trip, then ``vec_rst_n`` for four cycles. About 40 beats owed for earlier vectors return after the release and pop the next run's entries, so every compare is out of step and a match loop can exit on a stale beat.
+     - After a ``vec_clk`` reset the compare unit ignores strobes for ``COMPARE_DEPTH`` cycles, and a start waits for the drain. A beat with the queue empty is dropped and sets a sticky flag. Stop and HALT never clear the queue.
+     - ``+test=vec_reset``
+   * - R4
+     - major
+     - A ``vec_clk`` reset just after the acknowledge of a read rises gives ``reg_ack`` with ``reg_rdata`` cleared. A ``reg_clk`` reset inside the request synchronizer's setup window clears the held address and data while the other side samples them, and a write lands at a wrong address.
+     - The held address, data, write-enable and read-data registers have no reset. Each reset is brought into the other clock with asynchronous assertion, and both halves of the bridge stay in reset while either domain is.
+     - ``+test=reg_reset``
+   * - R5
+     - major
+     - In ``shift`` a 0 in the pattern reaches the last stage of a reset synchronizer, which is a scan flop, and resets every ``vec_clk`` chain in mid-shift.
+     - With ``scan_mode`` at 1 each reset synchronizer passes its pin straight through, through a multiplexer after the last stage that case analysis holds in ``shift``.
+     - Scan shift simulation through every chain on the netlist, with 0s at the synchronizer positions (``make scan-sim``, ``scripts/scan_shift_sim``), and ``shift`` timing with no reset path launched by a scan flop
+   * - R6
+     - major
+     - NRZ edge A at code 0 with deskew -24 clamps to 0, about 0.2 ns late. RZ edges at 0x3E8 and 0x3F8 with deskew +0x18 both clamp to 0x3FE, and the pulse vanishes. Nothing reports either.
+     - A firing edge that saturates sets the pin's sticky deskew flag, and the interface specification (section Deskew) gives the usable window max(0, -d) to 0x3FE - max(0, d).
+     - ``+test=deskew``
+   * - R7
+     - major
+     - 2P clock to DOUT is 6.72 ns at slow and 7.48 ns with the 1.113 derate. After the scan-flop setup (0.32 ns), 0.25 ns of uncertainty and clock OCV only about 0.3 ns is left, and an enable multiplexer in front of the DOUT register, or 0.35 ns of local skew, makes it negative.
+     - DOUT registers load every cycle with no logic in front and carry validity in a separate bit. They share their macro's clock leaf (local skew at most 0.1 ns), and the 2P clock pins see at most 0.2 ns of transition.
+     - Placed and routed timing at slow, with the 2P DOUT paths and their slack listed in the run record in runs/
+   * - R8
+     - major
+     - SRAM input hold is 0.8 to 1.4 ns at slow (0.03 to 0.64 ns at fast). The replay write from V and the address pins fed by the last address multiplexer miss hold at slow by 0.4 to 0.8 ns on some 500 input bits, which padding at the fast corner alone leaves in place.
+     - Hold is repaired at both corners, with 500 to 800 delay cells budgeted. On the prefetch and replay address pins the padding goes on the candidate inputs of the final multiplexer, so the decision path keeps its margin.
+     - Sign-off hold at slow and fast on the routed block, with the decision path's setup slack from the same run
+   * - R9
+     - major
+     - With ``COMPARE_DEPTH`` at 32, which the requirements allow, and a 40-cycle round trip, an entry lives 45 cycles and issue stalls 13 cycles in every 45 (0.71 vectors per cycle).
+     - None in the design, because the requirements set the depth range. The supported round trip (``COMPARE_DEPTH`` - 6) follows from the chosen depth and is stated in the interface specification, section In-flight queue and round trip. Beyond it issue stalls, and that is never an error.
+     - ``+test=round_trip``
+   * - R10
+     - minor
+     - sg13g2_slgcp_1 is the only clock gate, at 0.52 to 0.62 ns at slow with the derate, and cannot drive eight leaf buffers across a 650 um macro edge within 0.5 ns of transition. A budget of seven stages at 0.3 ns leaves only 0.1 to 0.4 ns under 2.7 ns.
+     - One gate serves at most 64 flops within about 250 um, with a buffer level under it, and one buf_16 at the port drives the trunk. The stage budget is restated with a deepest path of 2.3 to 2.6 ns (plan, section Clocking).
+     - Clock-tree run with the insertion-delay and skew script at slow with the derate, and the clock-transition items of the sign-off
+
+The same round checked the following and found them to close: the macro area (747,087 um2) and the core at 52% and 1.6:1 with halos and channels, the pin counts on each edge, the decision cycle with the strobe wire of the outer channels, replay DOUT through one multiplexer into V, the port budgets, static IR drop with TopMetal1 pins, the replay ring's one access per edge, and the 5-cycle strobe-to-edge pipeline.
+
+A later change to the architecture is reviewed the same way before it is made, and its findings are added to this table.
