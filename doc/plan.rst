@@ -100,12 +100,12 @@ Sequencer, replay and match loops
 
 The 1P replay SRAM does one access per edge. On the first pass of a counted loop each issued vector is written into the ring one edge after issue. A loop-back issues the head pair from registers, so the first replay read (start + 2) falls two edges after the loop end and never meets the write of the loop end. Counted loop bodies span 2 to 256 addresses, measured from the start of the outermost open loop, because the ring holds 256 words.
 
-A match body is one to four NEXT vectors, all held in the match level's head registers. MATCH_BEGIN issues only when the body and the two vectors that follow the body are present (in the prefetch, or in the ring on a replayed pass), so the first pass runs back to back. The earliest strobe result of the body's first vector is decided six edges after its issue, and the first pass of a 4-vector body ends after four, so no result can return within the first pass.
+A match body is one to four NEXT vectors, all held in the match level's head registers. MATCH_BEGIN issues only when the body and the two vectors that follow the body are present (in the prefetch, or in the ring on a replayed pass), so the first pass runs back to back. The earliest strobe result of the body's first vector is decided six edges after its issue, and the longest body (four vectors) finishes its first pass four edges after that issue, so no result can return within the first pass.
 
 The exit target must be ready in a register when the match is decided:
 
-- Outside a replayed loop, the vector after the body is the prefetch queue head.
-- Inside a replayed loop, the replay SRAM is idle during match iterations, and it reads the vector after the body into the exit register.
+- On a pass issued from the prefetch, the vector after the body is the prefetch queue head.
+- On a replayed pass of a counted loop, the replay SRAM is idle during match iterations, and it reads the vector after the body into the exit register.
 
 A match exit therefore costs no bubble, even in mid-body. In-flight entries of a finished match loop are dropped when their strobes return. A timeout exits to the same vector and sets a sticky flag.
 
@@ -341,7 +341,7 @@ ADDR, DIN, BM  0.6 to 1.0 (table 0.17 to 1.38)   0.2 to 0.45 (table -0.01 to 0.6
 MEN, WEN, REN  0.27 to 0.55                      0.09 to 0.30
 =============  ================================  ==================================
 
-The first column range is read at 0.1 to 0.35 ns of clock transition and 0.1 to 0.3 ns of data transition. The upper ends of the earlier figures (1.4 ns at slow, 0.64 ns at fast) are table corners at 0.6 ns of clock transition, which the clock limit excludes. A scan flop launches in 0.30 ns at slow (early), so an address or data pin fed straight from a register misses hold by about 0.45 to 0.85 ns after uncertainty and 0.1 ns of skew. One sg13g2_dlygate4sd3_1 adds 0.56 ns at slow and 0.26 ns at fast.
+The first range in each cell is read at 0.1 to 0.35 ns of clock transition and 0.1 to 0.3 ns of data transition, and the range in parentheses covers the whole table. The upper ends of the earlier figures (1.4 ns at slow, 0.64 ns at fast) are table corners at 0.6 ns of clock transition, which the clock limit excludes. A scan flop launches in 0.30 ns at slow (early), so an address or data pin fed straight from a register misses hold by about 0.45 to 0.85 ns after uncertainty and 0.1 ns of skew. One sg13g2_dlygate4sd3_1 adds 0.56 ns at slow and 0.26 ns at fast.
 
 About 785 SRAM input pins carry a hold check: 54 on each 2P macro, 75 on the replay SRAM (mask tied) and 137 on each timing-set SRAM. Padding each pin alone would take about 800 to 1,200 delay cells. Where one register drives several macro inputs (the timing-set write data) the padding goes before the fanout, and on that basis we keep the budget of 500 to 800 delay cells. Hold is repaired at both corners. On the prefetch and replay address pins the padding goes on the candidate inputs of the final address multiplexer, so that the decision path, which drives the select, keeps its margin.
 
