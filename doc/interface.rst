@@ -215,11 +215,11 @@ Match loops
 
 A match body is 1 to 4 vectors, given by ``cond[1:0]`` of MATCH_BEGIN. It starts with the MATCH_BEGIN vector. With two or more vectors, its last vector carries MATCH_END and the others carry NEXT. With one vector, the MATCH_BEGIN vector is the whole body and no MATCH_END follows. The body is issued again and again, up to t + 1 times in all, until a match or a timeout.
 
-A match is a strobe beat that returns for a vector with ``match_flag`` set, issued by the match loop that is still running, with every enabled compare of that vector passing. At the next issue slot after the cycle in which that beat is sampled, the vector that follows the body in the stream is issued, even in the middle of a pass. If pass t + 1 completes without a match, the same vector follows it, and the sticky MATCH_TIMEOUT flag is set.
+A match is a strobe beat that returns for a vector with ``match_flag`` set, issued by the match loop that is still running, with every enabled compare of that vector passing. At the next issue slot after the cycle in which that beat is sampled, the vector that follows the body in the stream is issued, even in the middle of a pass. If pass t + 1 completes without a match, the same vector follows it, and the sticky MATCH_TIMEOUT flag is set. A matching beat sampled at the edge that issues the last vector of pass t + 1, or earlier, still ends the loop as a match. One sampled later belongs to a loop that has ended.
 
 Compares of vectors issued inside a match loop never count as fails and are never logged. Strobe beats of a match loop that has ended retire their queue entries and have no other effect.
 
-MATCH_BEGIN is issued only when the whole body and the two vectors after it are in the prefetch (or, on a replayed pass of a counted loop, in the replay ring), so the first pass runs back to back. A match loop may stand inside a counted loop.
+MATCH_BEGIN is issued only when the whole body and the two vectors after the body are in the prefetch (or, on a replayed pass of a counted loop, in the replay ring), so the first pass runs back to back. A match loop may stand inside a counted loop.
 
 Branches
 ~~~~~~~~
@@ -242,7 +242,7 @@ BRANCH issues its vector, then tests its condition. If it holds, the next k vect
    * - 4
      - the last match loop of this run ended by timeout
    * - 5
-     - USER.FLAG is 1
+     - USER.FLAG is 1 (a BRANCH issued after the write is acknowledged sees the new value, and one issued during the access may see either)
    * - 6 to 31
      - pattern error
 
@@ -385,7 +385,7 @@ In-flight queue and round trip
 
 The expected states of each issued vector wait in an in-flight queue of ``COMPARE_DEPTH`` entries until its strobe beat returns. We count the round trip R as the number of ``vec_clk`` edges from the edge that puts the vector on ``edge_code`` to the edge that samples its strobe beat. An entry is held for R + 5 cycles, and a vector is issued only while fewer than ``COMPARE_DEPTH`` entries are held before the issue edge. So the engine keeps full rate for R up to ``COMPARE_DEPTH`` - 6 (42 at the planned depth of 48). At a longer round trip, issue stalls while the queue is full. This is never an error.
 
-A strobe beat that arrives while the queue is empty is dropped and sets the sticky STRAY_STROBE flag.
+A strobe beat that arrives while the queue is empty is dropped and sets the sticky STRAY_STROBE flag. Beats sampled during the drain after a ``vec_rst_n`` release are ignored and set no flag. The round trip is at least 1.
 
 Latency
 ~~~~~~~
@@ -395,7 +395,7 @@ If the strobe beat sampled at edge s ends a match loop, the vector after the mat
 Capture log
 ~~~~~~~~~~~
 
-Each failing vector outside match loops writes one entry: pin mask (bit c for channel c) in bits 31:24 and the vector address in bits 23:0. Entries are written in order from index 0 after each start. Once 512 entries are written, further failing vectors are counted but not logged, and the sticky CAPTURE_FULL flag is set.
+Each failing vector outside match loops writes one entry: pin mask (bit c for channel c) in bits 31:24 and the vector address in bits 23:0. Entries are written in order from index 0 after each start. Once 512 entries are written, further failing vectors are counted but not logged, and the first of them sets the sticky CAPTURE_FULL flag.
 
 Registers
 ---------
@@ -470,7 +470,9 @@ Control
 - The prefetch accepts fill whether or not a run is active, so a pattern can be loaded before START. Vectors that a run did not issue stay in the prefetch for the next run unless FLUSH removes them.
 - Stopping never clears the in-flight queue. Its entries retire as their strobe beats return, with the compare results counted and logged as usual.
 
-Sticky flags are cleared only by a reset and by writing 1 to them in FLAGS.
+Sticky flags are cleared only by a reset and by writing 1 to them in FLAGS. An event in the same cycle as the clearing write leaves the flag set. ISSUE_COUNT and FAIL_COUNT wrap at 2^24.
+
+Strobe beats that return after a START for vectors of the previous run are compared, counted and logged as usual, so they count toward the new run. To keep runs apart, the host waits for STATUS.QUEUE_EMPTY before START.
 
 Timing-set and capture windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
