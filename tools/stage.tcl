@@ -1,0 +1,2 @@
+check_run $::env(STAGE_CHECKS)
+source $::env(STAGE_SCRIPT)
