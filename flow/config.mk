@@ -1,0 +1,47 @@
+DESIGN       = batiste_fmt
+FLOW_BUILD   = build/flow
+THREADS      = 4
+KIT          = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS       = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# LIBRARIES AND VIEWS
+TECH_LEF     = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF     = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACRO_LEFS   = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SLOW_LIBS    = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+RC_FILE      = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+FUNC_SDC     = constraints/$(DESIGN)_func.sdc
+
+# SYNTHESIS
+COMPARE_DEPTH = 48
+
+# SETUP
+SIGNAL_LAYERS = Metal2-Metal5
+
+# FLOORPLAN
+CORE_UTILIZATION = 52
+CORE_ASPECT      = 1.6
+CORE_MARGIN      = 25
+
+# MACROS
+MACRO_HALO         = 10
+NORTH_PIN_GAP      = 120
+DECISION_CHANNEL   = 200
+MIDDLE_GAP         = 60
+FORMATTER_BAND     = 170
+TIMING_SET_GAP     = 30
+CHANNEL_BLOCKAGE   = 150
+
+# POWER GRID
+CORE_STRAP_PITCH   = 75.6
+MACRO_STRAP_PITCH  = 12
+
+# PLACEMENT
+PLACE_DENSITY      = 0.62
+PLACE_SEED         = 1
+
+# SCAN
+SCAN_CHAINS        = 8
+SCAN_REG_CHAIN     = 7
+SYNC_FIRST_STAGE   = *.meta*
