@@ -1,0 +1,226 @@
+// Four-phase register port and its crossing into the vector clock.
+module fmt_reg_bridge (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        vec_clk,
+  input  logic        vec_rst_n,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+
+  // REGISTER PORT
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // BUS TOWARD THE REGISTERS
+  output logic        bus_request,
+  output logic        bus_write,
+  output logic [11:0] bus_addr,
+  output logic [31:0] bus_write_data,
+  input  logic        bus_ack,
+  input  logic [31:0] bus_read_data
+);
+
+  // RESETS
+  // Either pin resets both halves. The bus_request flop is reset by the vector reset alone
+  // because the registers behind it keep running through a register-port reset, and an
+  // asynchronous clear in mid-cycle could land in some of their flops and not in others.
+  logic both_rst_n;
+  logic reg_side_rst_n;
+  logic vec_side_rst_n;
+  logic vec_bus_rst_n;
+
+  assign both_rst_n = reg_rst_n & vec_rst_n;
+
+  fmt_reset_sync u_reg_side_reset_sync (
+    .clk       (reg_clk),
+    .rst_n     (both_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (reg_side_rst_n)
+  );
+
+  fmt_reset_sync u_vec_side_reset_sync (
+    .clk       (vec_clk),
+    .rst_n     (both_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (vec_side_rst_n)
+  );
+
+  fmt_reset_sync u_vec_bus_reset_sync (
+    .clk       (vec_clk),
+    .rst_n     (vec_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (vec_bus_rst_n)
+  );
+
+  // CROSSING LEVELS
+  logic        request_level;
+  logic        ack_level;
+  logic [31:0] read_held;
+
+  // REG_CLK SIDE
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_WAIT,
+    PORT_DONE
+  } port_state_t;
+
+  port_state_t port_state;
+  logic        request_pin;
+  logic        ack_seen;
+  logic        accept;
+  logic        read_done;
+
+  assign accept    = (port_state == PORT_IDLE) & request_pin;
+  assign read_done = (port_state == PORT_WAIT) & ack_seen & ~bus_write;
+
+  always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
+    if (!reg_side_rst_n) begin
+      request_pin   <= 1'b0;
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+      port_state    <= PORT_IDLE;
+    end else begin
+      request_pin <= reg_req;
+      case (port_state)
+        PORT_IDLE: begin
+          if (request_pin) begin
+            request_level <= 1'b1;
+            port_state    <= PORT_WAIT;
+          end
+        end
+        PORT_WAIT: begin
+          if (ack_seen) begin
+            request_level <= 1'b0;
+            reg_ack       <= 1'b1;
+            port_state    <= PORT_DONE;
+          end
+        end
+        PORT_DONE: begin
+          if (!request_pin & !ack_seen) begin
+            reg_ack    <= 1'b0;
+            port_state <= PORT_IDLE;
+          end
+        end
+        default: begin
+          port_state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  fmt_sync u_ack_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_side_rst_n),
+    .d     (ack_level),
+    .q     (ack_seen)
+  );
+
+  // HELD REQUEST
+  // No reset here, so that a reset of either side never changes the bus while the vector side
+  // samples it. The host holds its pins until reg_ack, so they are still valid at accept.
+  logic held_clk;
+
+  fmt_clock_gate u_held_gate (
+    .clk         (reg_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    bus_write      <= reg_we;
+    bus_addr       <= reg_addr;
+    bus_write_data <= reg_wdata;
+  end
+
+  // READ DATA TO THE PORT
+  logic rdata_clk;
+
+  fmt_clock_gate u_rdata_gate (
+    .clk         (reg_clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    reg_rdata <= read_held;
+  end
+
+  // VEC_CLK SIDE
+  typedef enum logic [1:0] {
+    BUS_IDLE,
+    BUS_WAIT,
+    BUS_DONE
+  } bus_state_t;
+
+  bus_state_t bus_state;
+  logic       request_seen;
+  logic       bus_done;
+
+  assign bus_done = (bus_state == BUS_WAIT) & bus_ack;
+
+  fmt_sync u_request_sync (
+    .clk   (vec_clk),
+    .rst_n (vec_side_rst_n),
+    .d     (request_level),
+    .q     (request_seen)
+  );
+
+  always_ff @(posedge vec_clk or negedge vec_side_rst_n) begin
+    if (!vec_side_rst_n) begin
+      ack_level <= 1'b0;
+      bus_state <= BUS_IDLE;
+    end else begin
+      case (bus_state)
+        BUS_IDLE: begin
+          if (request_seen) begin
+            bus_state <= BUS_WAIT;
+          end
+        end
+        BUS_WAIT: begin
+          if (bus_ack) begin
+            ack_level <= 1'b1;
+            bus_state <= BUS_DONE;
+          end
+        end
+        BUS_DONE: begin
+          if (!request_seen) begin
+            ack_level <= 1'b0;
+            bus_state <= BUS_IDLE;
+          end
+        end
+        default: begin
+          bus_state <= BUS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge vec_clk or negedge vec_bus_rst_n) begin
+    if (!vec_bus_rst_n) begin
+      bus_request <= 1'b0;
+    end else begin
+      bus_request <= (bus_state == BUS_IDLE) & request_seen;
+    end
+  end
+
+  // READ DATA FROM THE REGISTERS
+  logic read_clk;
+
+  fmt_clock_gate u_read_gate (
+    .clk         (vec_clk),
+    .enable      (bus_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_held <= bus_read_data;
+  end
+
+endmodule
