@@ -60,9 +60,9 @@ module fmt_formatter (
   // SRAM ACCESS
   // A vector takes the SRAMs ahead of a register access. The register side only asks while the
   // formatter is empty, so the two never meet in practice.
-  logic       access;
-  logic       access_write;
-  logic [5:0] sram_addr;
+  logic        access;
+  logic        access_write;
+  logic [5:0]  sram_addr;
   logic [63:0] sram_mask;
   logic [63:0] sram_write_data;
 
@@ -72,8 +72,8 @@ module fmt_formatter (
   assign sram_mask       = tset_pin[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
   assign sram_write_data = {tset_write_data, tset_write_data};
 
-  logic [3:0]  sram_enable;
-  logic [3:0]  sram_write_enable;
+  logic [3:0]       sram_enable;
+  logic [3:0]       sram_write_enable;
   logic [3:0][63:0] sram_read_data;
 
   for (genvar k = 0; k < 4; k++) begin : g_select
@@ -152,12 +152,12 @@ module fmt_formatter (
   // E3 STAGE, DOUT REGISTERS
   // Clock to DOUT leaves about 2 ns of the cycle at the slow corner, so DOUT goes straight into
   // these flops and the load enable acts only through the clock gate.
-  logic        valid_e3;
-  logic [7:0]  drive_on_e3;
-  logic [7:0]  drive_data_e3;
-  logic        ack_e3;
+  logic             valid_e3;
+  logic [7:0]       drive_on_e3;
+  logic [7:0]       drive_data_e3;
+  logic             ack_e3;
   logic [3:0][63:0] timing_e3;
-  logic        load_e3;
+  logic             load_e3;
 
   assign load_e3 = valid_e2 | read_e2;
 
@@ -206,7 +206,7 @@ module fmt_formatter (
 
   // FORMAT AND DESKEW
   logic [7:0][31:0] lane_next;
-  logic [7:0]  saturated_next;
+  logic [7:0]       saturated_next;
 
   for (genvar c = 0; c < 8; c++) begin : g_format
     logic [31:0] word;
@@ -264,7 +264,7 @@ module fmt_formatter (
   end
 
   // E4 STAGE
-  logic        valid_e4;
+  logic             valid_e4;
   logic [7:0][31:0] lane_e4;
 
   always_ff @(posedge clk or negedge rst_n) begin
