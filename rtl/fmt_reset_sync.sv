@@ -19,7 +19,14 @@ module fmt_reset_sync (
     end
   end
 
-  // The tester must control every reset pin in scan, so the raw reset bypasses both stages.
-  assign rst_n_out = scan_mode ? rst_n : held;
+  // SCAN BYPASS
+  // The raw reset passes both stages in scan so that shifting never resets the chains. A kit
+  // multiplexer is placed rather than gates to keep this one cell on the reset net.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (held),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
