@@ -92,7 +92,7 @@ module fmt_compare #(
   assign entry_in = {issue_instance, issue_match_flag, issue_in_match, issue_address, codes_in};
 
   // IN-FLIGHT QUEUE
-  logic [ENTRY_WIDTH-1:0] entries [COMPARE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] entries [2**INDEX_WIDTH];
   logic [INDEX_WIDTH-1:0] write_index;
   logic [INDEX_WIDTH-1:0] read_index;
   logic [INDEX_WIDTH-1:0] read_index_next;
@@ -117,6 +117,11 @@ module fmt_compare #(
     end
 
     assign entries[slot] = stored;
+  end
+
+  // Unused slots up to the next power of two read as zero, so the head mux has no open index.
+  for (genvar slot = COMPARE_DEPTH; slot < 2**INDEX_WIDTH; slot++) begin : g_unused
+    assign entries[slot] = '0;
   end
 
   // Room is counted before the issue edge, with the vector in the issue register included

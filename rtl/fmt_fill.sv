@@ -30,7 +30,9 @@ module fmt_fill (
   // A flush drops both the vector waiting in the port register and the one taken at the same edge.
   assign held_next = take & ~ctrl_flush;
   assign write_pointer_next = write_pointer + {9'd0, write_enable};
-  assign occupied_next = write_pointer_next + {9'd0, held_next} - read_pointer;
+
+  // Counting a transfer whenever fill_ready is high keeps fill_valid out of the ready path.
+  assign occupied_next = write_pointer_next + {9'd0, fill_ready} - read_pointer;
 
   assign write_enable = held_valid & ~ctrl_flush;
   assign write_address = write_pointer[8:0];

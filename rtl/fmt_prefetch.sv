@@ -31,6 +31,7 @@ module fmt_prefetch (
   logic [9:0]  consume_pointer;        // address of the head vector
   logic [9:0]  fetch_pointer;          // next address to read
   logic [15:0] drop_debt;              // skipped vectors not yet filled
+  logic [9:0]  available_q;            // written and not yet consumed
 
   // READ QUEUE
   logic        q0_valid;
@@ -80,7 +81,7 @@ module fmt_prefetch (
   logic [2:0]  in_pipe;
   logic        debt_active;
 
-  assign available = fill_pointer - consume_pointer;
+  assign available = available_q;
   assign unread = fill_pointer - fetch_pointer;
   assign in_pipe = {2'd0, q0_valid} + {2'd0, q1_valid} + {2'd0, d_valid} + {2'd0, read_pending};
   assign debt_active = drop_debt != 16'd0;
@@ -96,9 +97,9 @@ module fmt_prefetch (
   logic [9:0]  drop_target;
   logic [15:0] drop_shortfall;
 
-  assign drop_all = drop_count > {6'd0, available};
+  assign drop_all = drop_count > {6'd0, available_q};
   assign drop_target = drop_all ? fill_pointer : 10'(consume_pointer + drop_count[9:0]);
-  assign drop_shortfall = drop_count - {6'd0, available};
+  assign drop_shortfall = drop_count - {6'd0, available_q};
 
   // QUEUE ADVANCE
   logic a_valid;
@@ -115,6 +116,20 @@ module fmt_prefetch (
   assign q1_load = d_valid & a_valid & ~b_valid;
   assign debt_step = debt_active & (unread != 10'd0);
 
+  // COUNT OF VECTORS HELD
+  // The late pop only picks between two sums that are ready early.
+  logic [9:0] available_base;
+  logic [9:0] available_next;
+
+  always_comb begin
+    available_base = available_q + {9'd0, write_enable};
+    if (debt_step && !ctrl_start) available_base = available_base - 10'd1;
+    if (ctrl_flush) available_next = 10'd0;
+    else if (drop_request) available_next = drop_all ? {9'd0, write_enable} : 10'(available_base - drop_count[9:0]);
+    else if (head_pop) available_next = available_base - 10'd1;
+    else available_next = available_base;
+  end
+
   always_comb begin
     read_address = fetch_pointer[8:0];
     read_enable = 1'b0;
@@ -126,6 +141,11 @@ module fmt_prefetch (
     else if (!debt_active && unread != 10'd0 && (in_pipe - {2'd0, head_pop}) < 3'd3) begin
       read_enable = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) available_q <= 10'd0;
+    else available_q <= available_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

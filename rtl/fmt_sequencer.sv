@@ -76,10 +76,11 @@ module fmt_sequencer (
   localparam logic [3:0] PLAN_SKIP_LOAD = 4'd10;
   localparam logic [3:0] PLAN_SKIP_READ = 4'd11;
 
-  localparam logic [1:0] SKIP_IDLE  = 2'd0;
-  localparam logic [1:0] SKIP_WRITE = 2'd1;
-  localparam logic [1:0] SKIP_READ  = 2'd2;
-  localparam logic [1:0] SKIP_READY = 2'd3;
+  localparam logic [2:0] SKIP_IDLE  = 3'd0;
+  localparam logic [2:0] SKIP_SPLIT = 3'd1;
+  localparam logic [2:0] SKIP_WRITE = 3'd2;
+  localparam logic [2:0] SKIP_READ  = 3'd3;
+  localparam logic [2:0] SKIP_READY = 3'd4;
 
   // RUN STATE
   logic        running;
@@ -101,6 +102,7 @@ module fmt_sequencer (
   logic        v_match_repeat;        // body vector issued from the match head registers
   logic        v_from_prefetch;
   logic        v_out_of_span;
+  logic [8:0]  v_distance;            // frontier minus the address of V
 
   logic [15:0] repeat_left;
 
@@ -130,9 +132,12 @@ module fmt_sequencer (
   logic [63:0] m_head [4];
 
   // BRANCH SKIP
-  logic [1:0]  skip_state;
+  logic [2:0]  skip_state;
   logic [15:0] skip_left;
   logic [23:0] skip_address;
+  logic [8:0]  skip_distance;
+  logic        jump_pending;          // frontier still has to move past a drop
+  logic [15:0] jump_length;
 
   // V FIELDS
   logic [3:0]  v_opcode;
@@ -195,16 +200,14 @@ module fmt_sequencer (
   // MATCH BODY PRESENCE
   // The body and the two vectors after it must be in the ring or queued in the prefetch, so
   // that the first pass runs back to back and no strobe result returns before it ends.
-  logic [8:0]  gap;
   logic [8:0]  presence_need;
-  logic [10:0] presence_total;
+  logic [8:0]  presence_short;
   logic        present;
   logic        wait_issue;
 
-  assign gap = frontier[8:0] - v_address[8:0];
   assign presence_need = {7'd0, v_body_length} + 9'd3;
-  assign presence_total = {1'b0, prefetch_available} + {2'b0, gap};
-  assign present = (gap >= presence_need) | ((presence_total >= {2'b0, presence_need}) & (prefetch_pipe_full | prefetch_all_read));
+  assign presence_short = presence_need - v_distance;
+  assign present = (v_distance >= presence_need) | ((prefetch_available >= {1'b0, presence_short}) & (prefetch_pipe_full | prefetch_all_read));
   assign wait_issue = opens_match & ~present;
 
   // ISSUE
@@ -256,7 +259,7 @@ module fmt_sequencer (
   assign m_position_eff = match_opening ? 2'd0 : m_position;
   assign m_passes_eff = match_opening ? v_operand : m_passes;
   assign m_start_eff = match_opening ? v_address : m_start;
-  assign m_exit_frontier_eff = match_opening ? (gap <= {7'd0, v_body_length} + 9'd1) : m_exit_frontier;
+  assign m_exit_frontier_eff = match_opening ? (v_distance <= {7'd0, v_body_length} + 9'd1) : m_exit_frontier;
   assign pass_end = m_position_eff == m_length_eff;
   assign match_now = m_active & ~m_timed_out & (match_hit | m_pending);
   assign exit_due = m_active_eff & (match_now | (pass_end & (m_passes_eff == 16'd0)));
@@ -268,7 +271,7 @@ module fmt_sequencer (
   logic [3:0] plan;
   logic       repeat_more;
 
-  assign successor_in_ring = ~to_frontier & ((v_address[8:0] + 9'd1) != frontier[8:0]);
+  assign successor_in_ring = ~to_frontier & (v_distance != 9'd1);
   assign flow_plan = successor_in_ring ? PLAN_RING : PLAN_FRONTIER;
   assign repeat_more = v_repeat_copy ? (repeat_left != 16'd0) : (v_operand != 16'd0);
 
@@ -281,6 +284,7 @@ module fmt_sequencer (
   always_comb begin
     plan = flow_plan;
     if (v_pending && wait_issue) plan = PLAN_HOLD;
+    else if (skip_state == SKIP_SPLIT) plan = PLAN_NONE;
     else if (skip_state == SKIP_WRITE) plan = PLAN_SKIP_LOAD;
     else if (skip_state == SKIP_READ) plan = PLAN_SKIP_READ;
     else if (skip_state == SKIP_READY) plan = PLAN_RING;
@@ -342,23 +346,42 @@ module fmt_sequencer (
   end
 
   // PREFETCH CONTROL
+  // The drop term leaves out the error checks on purpose: a BRANCH that fails them has a
+  // false condition or sits in a match body, and both are covered here.
   logic pop;
   logic drop;
 
   assign pop = load & ((plan == PLAN_FRONTIER) | (plan == PLAN_SKIP_LOAD));
-  assign drop = go & branch_taken & ~loop_open;
+  assign drop = v_pending & (v_opcode == OP_BRANCH) & condition & (v_operand != 16'd0) & ~loop_open & ~m_active & running & ~ctrl_stop;
   assign head_pop = pop;
   assign drop_request = drop;
   assign drop_count = v_operand;
 
-  // SKIP SETUP
+  // SKIP SPLIT
+  // Inside a loop the skip is split in the next cycle between the ring and the prefetch.
   logic [8:0]  ring_after;
   logic        skip_in_ring;
   logic [15:0] skip_rest;
 
-  assign ring_after = successor_in_ring ? 9'(gap - 9'd1) : 9'd0;
-  assign skip_in_ring = v_operand < {7'd0, ring_after};
-  assign skip_rest = v_operand - {7'd0, ring_after};
+  assign ring_after = successor_in_ring ? 9'(v_distance - 9'd1) : 9'd0;
+  assign skip_in_ring = skip_left < {7'd0, ring_after};
+  assign skip_rest = skip_left - {7'd0, ring_after};
+
+  // CANDIDATE DISTANCES
+  logic [8:0] distance_next;
+
+  always_comb begin
+    case (plan)
+      PLAN_RING: distance_next = (skip_state == SKIP_READY) ? skip_distance : 9'(v_distance - 9'd1);
+      PLAN_SELF: distance_next = v_distance;
+      PLAN_HEAD0: distance_next = 9'(frontier[8:0] - inner_start[8:0]);
+      PLAN_HEAD1: distance_next = 9'(frontier[8:0] - inner_start[8:0] - 9'd1);
+      PLAN_ITER: distance_next = match_opening ? v_distance : 9'(frontier[8:0] - m_start[8:0]);
+      PLAN_BODY: distance_next = 9'(v_distance - 9'd1);
+      PLAN_EXIT_REG: distance_next = 9'(frontier[8:0] - m_exit_address[8:0]);
+      default: distance_next = 9'd1;
+    endcase
+  end
 
   // SPAN
   logic       loop_opening;
@@ -420,10 +443,14 @@ module fmt_sequencer (
       v_match_repeat <= 1'b0;
       v_from_prefetch <= 1'b0;
       v_out_of_span <= 1'b0;
+      v_distance <= 9'd1;
       repeat_left <= 16'd0;
       skip_state <= SKIP_IDLE;
       skip_left <= 16'd0;
       skip_address <= 24'd0;
+      skip_distance <= 9'd0;
+      jump_pending <= 1'b0;
+      jump_length <= 16'd0;
     end else if (start) begin
       running <= 1'b1;
       halted <= 1'b0;
@@ -443,11 +470,14 @@ module fmt_sequencer (
       if (running && ending) running <= 1'b0;
       if (halt_now) halted <= 1'b1;
 
-      if (drop) frontier <= frontier + {8'd0, v_operand};
+      jump_pending <= drop;
+      jump_length <= v_operand;
+      if (jump_pending) frontier <= frontier + {8'd0, jump_length};
       else if (pop) frontier <= frontier + 24'd1;
 
       if (load) to_frontier <= 1'b0;
-      else if (go && branch_taken && (!loop_open || !skip_in_ring)) to_frontier <= 1'b1;
+      else if (drop) to_frontier <= 1'b1;
+      else if (skip_state == SKIP_SPLIT && !skip_in_ring) to_frontier <= 1'b1;
 
       if (span_base == 9'd256) span <= span_base;
       else span <= span_base + {8'd0, pop};
@@ -455,10 +485,16 @@ module fmt_sequencer (
       // branch skip
       if (!go) skip_state <= SKIP_IDLE;
       else if (branch_taken && loop_open) begin
-        skip_address <= v_address_inc + {8'd0, v_operand};
+        skip_state <= SKIP_SPLIT;
+        skip_left <= v_operand;
+      end
+      else if (skip_state == SKIP_SPLIT) begin
+        skip_address <= v_address_inc + {8'd0, skip_left};
+        skip_distance <= 9'(ring_after - skip_left[8:0]);
         skip_left <= skip_rest;
         if (skip_in_ring) skip_state <= SKIP_READ;
         else if (skip_rest != 16'd0) skip_state <= SKIP_WRITE;
+        else skip_state <= SKIP_IDLE;
       end
       else if (skip_state == SKIP_READ) skip_state <= SKIP_READY;
       else if (skip_state == SKIP_READY && load) skip_state <= SKIP_IDLE;
@@ -482,6 +518,7 @@ module fmt_sequencer (
         v_match_repeat <= (plan == PLAN_ITER) | (plan == PLAN_BODY);
         v_from_prefetch <= pop;
         v_out_of_span <= pop & span_base[8];
+        v_distance <= distance_next;
       end
       else begin
         v_pending <= v_pending & wait_issue & go;
