@@ -95,6 +95,7 @@ module batiste_fmt #(
   logic         prefetch_pipe_full;
   logic         prefetch_all_read;
   logic         head_pop;
+  logic         head_held;
   logic         drop_request;
   logic [15:0]  drop_count;
 
@@ -111,6 +112,7 @@ module batiste_fmt #(
     .ctrl_flush     (ctrl_flush),
     .prefetch_count (prefetch_count),
     .head_pop       (head_pop),
+    .head_held      (head_held),
     .drop_request   (drop_request),
     .drop_count     (drop_count),
     .head_valid     (head_valid),
@@ -151,6 +153,7 @@ module batiste_fmt #(
     .scan_en             (scan_en),
     .ctrl_start          (ctrl_start),
     .ctrl_stop           (ctrl_stop),
+    .ctrl_flush          (ctrl_flush),
     .user_flag           (user_flag),
     .engine_running      (engine_running),
     .engine_halted       (engine_halted),
@@ -165,6 +168,7 @@ module batiste_fmt #(
     .prefetch_pipe_full  (prefetch_pipe_full),
     .prefetch_all_read   (prefetch_all_read),
     .head_pop            (head_pop),
+    .head_held           (head_held),
     .drop_request        (drop_request),
     .drop_count          (drop_count),
     .ring_write          (ring_write),

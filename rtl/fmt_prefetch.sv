@@ -18,6 +18,7 @@ module fmt_prefetch (
 
   // SEQUENCER SIDE
   input  logic        head_pop,
+  input  logic        head_held,
   input  logic        drop_request,
   input  logic [15:0] drop_count,
   output logic        head_valid,
@@ -90,7 +91,7 @@ module fmt_prefetch (
   assign head_valid = q0_valid;
   assign head_word = q0_word;
   assign read_pointer = consume_pointer;
-  assign prefetch_count = available;
+  assign prefetch_count = available_q + {9'd0, head_held};
 
   // DROP
   logic        drop_all;

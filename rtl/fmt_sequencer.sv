@@ -7,6 +7,7 @@ module fmt_sequencer (
   // CONTROL
   input  logic         ctrl_start,
   input  logic         ctrl_stop,
+  input  logic         ctrl_flush,
   input  logic         user_flag,
   output logic         engine_running,
   output logic         engine_halted,
@@ -23,6 +24,7 @@ module fmt_sequencer (
   input  logic         prefetch_pipe_full,
   input  logic         prefetch_all_read,
   output logic         head_pop,
+  output logic         head_held,
   output logic         drop_request,
   output logic [15:0]  drop_count,
 
@@ -75,6 +77,7 @@ module fmt_sequencer (
   localparam logic [3:0] PLAN_EXIT_REG  = 4'd9;
   localparam logic [3:0] PLAN_SKIP_LOAD = 4'd10;
   localparam logic [3:0] PLAN_SKIP_READ = 4'd11;
+  localparam logic [3:0] PLAN_RESUME    = 4'd12;
 
   localparam logic [2:0] SKIP_IDLE  = 3'd0;
   localparam logic [2:0] SKIP_SPLIT = 3'd1;
@@ -103,6 +106,7 @@ module fmt_sequencer (
   logic        v_from_prefetch;
   logic        v_out_of_span;
   logic [8:0]  v_distance;            // frontier minus the address of V
+  logic        v_resume;              // V holds the prefetch head left by the last run
 
   logic [15:0] repeat_left;
 
@@ -284,6 +288,7 @@ module fmt_sequencer (
   always_comb begin
     plan = flow_plan;
     if (v_pending && wait_issue) plan = PLAN_HOLD;
+    else if (v_resume) plan = PLAN_RESUME;
     else if (skip_state == SKIP_SPLIT) plan = PLAN_NONE;
     else if (skip_state == SKIP_WRITE) plan = PLAN_SKIP_LOAD;
     else if (skip_state == SKIP_READ) plan = PLAN_SKIP_READ;
@@ -323,6 +328,7 @@ module fmt_sequencer (
   always_comb begin
     case (plan)
       PLAN_SELF: other_word = v_word;
+      PLAN_RESUME: other_word = v_word;
       PLAN_HEAD0: other_word = inner_head0;
       PLAN_HEAD1: other_word = inner_head1;
       PLAN_ITER: other_word = (m_length_eff == 2'd0) ? v_word : m_head[0];
@@ -351,7 +357,11 @@ module fmt_sequencer (
   logic pop;
   logic drop;
 
+  logic advance;
+
   assign pop = load & ((plan == PLAN_FRONTIER) | (plan == PLAN_SKIP_LOAD));
+  assign advance = pop | (load & (plan == PLAN_RESUME));
+  assign head_held = v_resume;
   assign drop = v_pending & (v_opcode == OP_BRANCH) & condition & (v_operand != 16'd0) & ~loop_open & ~m_active & running & ~ctrl_stop;
   assign head_pop = pop;
   assign drop_request = drop;
@@ -444,6 +454,7 @@ module fmt_sequencer (
       v_from_prefetch <= 1'b0;
       v_out_of_span <= 1'b0;
       v_distance <= 9'd1;
+      v_resume <= 1'b0;
       repeat_left <= 16'd0;
       skip_state <= SKIP_IDLE;
       skip_left <= 16'd0;
@@ -455,7 +466,7 @@ module fmt_sequencer (
       running <= 1'b1;
       halted <= 1'b0;
       frontier <= 24'd0;
-      to_frontier <= 1'b1;
+      to_frontier <= ~v_resume;
       span <= 9'd0;
       v_pending <= 1'b0;
       v_skip <= 1'b1;
@@ -470,17 +481,22 @@ module fmt_sequencer (
       if (running && ending) running <= 1'b0;
       if (halt_now) halted <= 1'b1;
 
+      // A vector taken from the prefetch but never issued stays the head for the next run.
+      if (ctrl_flush) v_resume <= 1'b0;
+      else if (load) v_resume <= 1'b0;
+      else if (running && ending) v_resume <= v_from_prefetch & (error_now | (v_pending & wait_issue));
+
       jump_pending <= drop;
       jump_length <= v_operand;
       if (jump_pending) frontier <= frontier + {8'd0, jump_length};
-      else if (pop) frontier <= frontier + 24'd1;
+      else if (advance) frontier <= frontier + 24'd1;
 
       if (load) to_frontier <= 1'b0;
       else if (drop) to_frontier <= 1'b1;
       else if (skip_state == SKIP_SPLIT && !skip_in_ring) to_frontier <= 1'b1;
 
       if (span_base == 9'd256) span <= span_base;
-      else span <= span_base + {8'd0, pop};
+      else span <= span_base + {8'd0, advance};
 
       // branch skip
       if (!go) skip_state <= SKIP_IDLE;
@@ -516,7 +532,7 @@ module fmt_sequencer (
         v_loop_return <= plan == PLAN_HEAD0;
         v_repeat_copy <= plan == PLAN_SELF;
         v_match_repeat <= (plan == PLAN_ITER) | (plan == PLAN_BODY);
-        v_from_prefetch <= pop;
+        v_from_prefetch <= advance;
         v_out_of_span <= pop & span_base[8];
         v_distance <= distance_next;
       end
