@@ -98,17 +98,17 @@ foreach entry [lrange $arrivals 0 3] {
 
 # LIMITS
 set failures {}
+if {$direct > 0} {
+    lappend failures "$direct sinks hang on the $clock_name port net, so no clock tree was built"
+}
+if {[llength $unreached] > 0} {
+    lappend failures "[llength $unreached] clock pins have no arrival ([lindex $unreached 0])"
+}
 if {$latest > $max_insertion} {
     lappend failures [format "insertion delay %.3f ns at %s exceeds %.3f ns" $latest [lindex $arrivals end 1] \
         $max_insertion]
 }
 if {$skew > $max_skew} {
     lappend failures [format "skew %.3f ns exceeds %.3f ns" $skew $max_skew]
-}
-if {$direct > 0} {
-    lappend failures "$direct sinks hang on the $clock_name port net, so no clock tree was built"
-}
-if {[llength $unreached] > 0} {
-    lappend failures "[llength $unreached] clock pins have no arrival ([lindex $unreached 0])"
 }
 check_finish $failures
