@@ -9,7 +9,7 @@ export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS
        MIDDLE_GAP FORMATTER_BAND TIMING_SET_GAP CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
        PLACE_SEED SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE
 
-.PHONY: synth place ci-place clean-flow
+.PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -59,3 +59,85 @@ $(FLOW_BUILD)/reports/placed_summary.rpt: $(FLOW_BUILD)/9_detail_place.odb flow/
 	cp $(FLOW_BUILD)/9_detail_place.def $(FLOW_BUILD)/placed.def
 
 $(FLOW_BUILD)/reports/placed_summary.rpt: STAGE_SCRIPT = flow/report_placed.tcl
+
+# CLOCK TREE, ROUTING AND FINISH
+include flow/route.mk
+include tools/route.mk
+
+export FAST_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ADJUST_METAL2 ADJUST_METAL3 \
+       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM
+
+.PHONY: clock-tree route eco finish gds picture
+
+$(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb flow/clock_tree.tcl
+$(ROUTE_BUILD)/11_timing_repair.odb: $(ROUTE_BUILD)/10_clock_tree.odb flow/timing_repair.tcl
+$(ROUTE_BUILD)/12_global_route.odb: $(ROUTE_BUILD)/11_timing_repair.odb flow/global_route.tcl
+$(ROUTE_BUILD)/13_detail_route.odb: $(ROUTE_BUILD)/12_global_route.odb flow/detail_route.tcl
+$(ROUTE_BUILD)/14_eco.odb: $(ROUTE_BUILD)/13_detail_route.odb flow/eco.tcl
+$(ROUTE_BUILD)/15_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb flow/finish.tcl
+
+$(ROUTE_BUILD)/%.odb: flow/corners.tcl flow/common.tcl flow/route.mk
+	mkdir -p $(ROUTE_BUILD)/logs
+	$(ROUTE_LAYOUT) > $(ROUTE_BUILD)/logs/$*.log 2>&1 || (tail -30 $(ROUTE_BUILD)/logs/$*.log; exit 1)
+
+$(ROUTE_BUILD)/10_clock_tree.odb:    STAGE_SCRIPT = flow/clock_tree.tcl
+$(ROUTE_BUILD)/11_timing_repair.odb: STAGE_SCRIPT = flow/timing_repair.tcl
+$(ROUTE_BUILD)/12_global_route.odb:  STAGE_SCRIPT = flow/global_route.tcl
+$(ROUTE_BUILD)/13_detail_route.odb:  STAGE_SCRIPT = flow/detail_route.tcl
+$(ROUTE_BUILD)/14_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
+$(ROUTE_BUILD)/15_final.odb:         STAGE_SCRIPT = flow/finish.tcl
+
+# The detailed router scales well, so the stages that route take twice the threads of the others.
+$(ROUTE_BUILD)/13_detail_route.odb $(ROUTE_BUILD)/14_eco.odb: THREADS = $(ROUTE_THREADS)
+
+clock-tree: $(ROUTE_BUILD)/11_timing_repair.odb
+route: $(ROUTE_BUILD)/13_detail_route.odb
+eco: $(ROUTE_BUILD)/14_eco.odb
+finish: $(ROUTE_BUILD)/15_final.odb
+
+# GDS AND PICTURE
+$(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/15_final.odb flow/scripts/merge_gds.py
+	klayout -zz -r flow/scripts/merge_gds.py -rd layout_def=$(ROUTE_BUILD)/15_final.def -rd out=$@ \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	    -rd layer_map=$(LAYER_MAP) > $(ROUTE_BUILD)/logs/gds.log 2>&1 || (tail -20 $(ROUTE_BUILD)/logs/gds.log; exit 1)
+
+runs/$(DESIGN)_routed.png: $(ROUTE_BUILD)/15_final.odb flow/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_BUILD)/15_final.def PICTURE=$@ \
+	    openroad -no_splash -exit flow/scripts/layout_picture.tcl > $(ROUTE_BUILD)/logs/picture.log 2>&1
+
+gds: $(ROUTE_BUILD)/$(DESIGN).gds
+picture: runs/$(DESIGN)_routed.png
+
+# EQUIVALENCE
+equiv: $(EQUIV_BUILD)/report.json
+
+# FLOORPLAN AND SCAN TARGETS
+CHECK_PLACED ?= $(FLOW_BUILD)/9_detail_place.def
+
+check-floorplan: $(FLOW_BUILD)/2_floorplan.odb $(CHECK_PLACED:.def=.odb)
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOW_BUILD)/2_floorplan.def \
+	    --placed $(CHECK_PLACED) > $(FLOW_BUILD)/reports/check_floorplan.txt || (grep FAIL $(FLOW_BUILD)/reports/check_floorplan.txt; exit 1)
+	tail -n 1 $(FLOW_BUILD)/reports/check_floorplan.txt
+
+# The flipped floorplan must fail on the planted faults: a mirrored prefetch SRAM without a halo, the clock pin
+# on the south edge and a supply strap on TopMetal2.
+check-floorplan-bad:
+	mkdir -p $(FLOW_BUILD)/reports
+	! python3 scripts/check_floorplan.py --config flow/config.mk --floorplan tests/cases/floorplan_flipped.def \
+	    --placed tests/cases/floorplan_flipped.def > $(FLOW_BUILD)/reports/floorplan_flipped.txt
+	grep -q "^FAIL u_prefetch.u_sram_instr.u_macro orientation" $(FLOW_BUILD)/reports/floorplan_flipped.txt
+	grep -q "^FAIL u_prefetch.u_sram_instr.u_macro has a halo" $(FLOW_BUILD)/reports/floorplan_flipped.txt
+	grep -q "^FAIL vec_clk pins on the north edge" $(FLOW_BUILD)/reports/floorplan_flipped.txt
+	grep -q "^FAIL supply straps" $(FLOW_BUILD)/reports/floorplan_flipped.txt
+	@echo "the flipped floorplan fails as expected"
+
+# EARLY SIGN-OFF
+early: $(FLOW_BUILD)/reports/placed_summary.rpt
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/placed.def
+
+# CONTINUOUS INTEGRATION
+ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
+	$(MAKE) equiv
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) early

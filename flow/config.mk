@@ -5,12 +5,15 @@ KIT          = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS       = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # LIBRARIES AND VIEWS
-TECH_LEF     = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The layout reads the technology LEF that sign-off reads, whose via rules differ in name from the kit's copy, so
+# that the DEF of every stage reads back there. Layer widths and spacings are the same in both.
+PLATFORM     = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     = $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF     = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACRO_LEFS   = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SLOW_LIBS    = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-RC_FILE      = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RC_FILE      = $(PLATFORM)/setRC.tcl
 FUNC_SDC     = constraints/$(DESIGN)_func.sdc
 
 # SYNTHESIS
