@@ -152,6 +152,9 @@ module fmt_reg_bridge (
   end
 
   // VEC_CLK SIDE
+  // After a register-port reset the register file may still answer the access that was cut.
+  // It answers within four cycles, and the port side needs at least three reg_clk cycles to
+  // raise a new request, so that late bus_ack always finds this side in BUS_IDLE and is dropped.
   typedef enum logic [1:0] {
     BUS_IDLE,
     BUS_WAIT,
