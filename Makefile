@@ -141,3 +141,100 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early
+
+# PROJECT CHECKS
+# Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on
+# purpose and pass only when the check fails for that reason.
+include tools/checks.mk
+
+CHECK_BUILD   = build/checks
+CHECK_NETLIST ?= $(FLOW_BUILD)/9_detail_place.v
+SCAN_RECORD   ?= $(FLOW_BUILD)/reports/scan_chains.rpt
+PLACED_DB     ?= $(FLOW_BUILD)/9_detail_place.odb
+CLOCK_DB      ?= $(ROUTE_BUILD)/13_detail_route.odb
+ROUTED_DB     ?= $(ROUTE_BUILD)/13_detail_route.odb
+RUN_CHECK     = scripts/run_check.sh
+EXPECT_FAIL   = scripts/expect_fail.sh
+
+.PHONY: checks check-faults scan-shift-sim reset-sim clock-tree-report clock-route-check utilization \
+        scan-shift-sim-fault scan-bypass-fault reset-sim-fault clock-tree-report-fault clock-route-check-fault \
+        utilization-fault
+
+checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check
+check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault utilization-fault clock-tree-report-fault \
+              clock-route-check-fault
+
+# SCAN SHIFT
+SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
+
+scan-shift-sim:
+	$(RUN_CHECK) scan_shift_sim $(CHECK_BUILD)/scan_shift_sim/check.log -- \
+	    $(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(CHECK_BUILD)/scan_shift_sim
+
+scan-shift-sim-fault:
+	python3 tests/cases/cut_scan_chain.py $(CHECK_NETLIST) $(CHECK_BUILD)/faults/scan_cut.v
+	$(EXPECT_FAIL) scan_shift_sim "chain 3 does not shift" $(CHECK_BUILD)/faults/scan_cut.log -- \
+	    $(SCAN_SHIFT) --netlist $(CHECK_BUILD)/faults/scan_cut.v --out $(CHECK_BUILD)/faults/scan_cut
+
+scan-bypass-fault:
+	python3 tests/cases/remove_reset_bypass.py $(CHECK_NETLIST) $(CHECK_BUILD)/faults/no_bypass.v
+	$(EXPECT_FAIL) scan_shift_sim "does not shift" $(CHECK_BUILD)/faults/no_bypass.log -- \
+	    $(SCAN_SHIFT) --netlist $(CHECK_BUILD)/faults/no_bypass.v --out $(CHECK_BUILD)/faults/no_bypass
+
+# RESET
+reset-sim:
+	$(RUN_CHECK) reset_sim $(CHECK_BUILD)/reset_sim/check.log -- \
+	    python3 scripts/reset_sim.py --netlist $(CHECK_NETLIST) --simulator $(NETLIST_SIM) --out $(CHECK_BUILD)/reset_sim
+
+reset-sim-fault:
+	python3 tests/cases/break_reset.py $(CHECK_NETLIST) $(CHECK_BUILD)/faults/reset_open.v
+	$(EXPECT_FAIL) reset_sim "fill_ready is unknown" $(CHECK_BUILD)/faults/reset_open.log -- \
+	    python3 scripts/reset_sim.py --netlist $(CHECK_BUILD)/faults/reset_open.v --simulator $(NETLIST_SIM) \
+	    --out $(CHECK_BUILD)/faults/reset_open
+
+# UTILIZATION
+utilization:
+	CHECK_DB=$(PLACED_DB) $(RUN_CHECK) utilization $(CHECK_BUILD)/utilization/check.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/utilization/layout.log scripts/utilization.tcl
+
+utilization-fault:
+	CHECK_DB=$(PLACED_DB) CASE_DB=$(CHECK_BUILD)/faults/unplaced.odb \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/unplace.log tests/cases/unplace_instance.tcl
+	CHECK_DB=$(CHECK_BUILD)/faults/unplaced.odb $(EXPECT_FAIL) utilization "not placed" \
+	    $(CHECK_BUILD)/faults/unplaced.log -- $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/unplaced_layout.log scripts/utilization.tcl
+
+# CLOCK TREE
+# Insertion delay and skew hold at the slow corner with the long-life derates, against the limits of the
+# neighbors' timing generators. A routed database is extracted with the kit's maximum RC rules.
+CLOCK_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
+
+clock-tree-report:
+	CHECK_DB=$(CLOCK_DB) CHECK_OUT=$(CHECK_BUILD)/clock_tree_report MAX_INSERTION=2.7 MAX_SKEW=0.6 \
+	    RCX_RULES=$(CLOCK_RCX_RULES) \
+	    $(RUN_CHECK) clock_tree_report $(CHECK_BUILD)/clock_tree_report/check.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_tree_report/layout.log scripts/clock_tree_report.tcl
+
+clock-tree-report-fault:
+	CHECK_DB=$(CLOCK_DB) CHECK_OUT=$(CHECK_BUILD)/faults/tight MAX_INSERTION=0.5 MAX_SKEW=0.05 \
+	    RCX_RULES=$(CLOCK_RCX_RULES) \
+	    $(EXPECT_FAIL) clock_tree_report "insertion delay .* exceeds" $(CHECK_BUILD)/faults/tight.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/tight_layout.log scripts/clock_tree_report.tcl
+	CHECK_DB=$(PLACED_DB) CHECK_OUT=$(CHECK_BUILD)/faults/no_tree MAX_INSERTION=2.7 MAX_SKEW=0.6 \
+	    $(EXPECT_FAIL) clock_tree_report "no clock tree was built" $(CHECK_BUILD)/faults/no_tree.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_tree_layout.log scripts/clock_tree_report.tcl
+
+# CLOCK ROUTING
+clock-route-check:
+	CHECK_DB=$(ROUTED_DB) $(RUN_CHECK) clock_route_check $(CHECK_BUILD)/clock_route_check/check.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_route_check/layout.log scripts/clock_route_check.tcl
+
+clock-route-check-fault:
+	python3 tests/cases/clock_trunk_off_rule.py --fault metal3 $(ROUTED_DB:.odb=.def) $(CHECK_BUILD)/faults/trunk_metal3.def
+	CHECK_DB=$(CHECK_BUILD)/faults/trunk_metal3.def $(EXPECT_FAIL) clock_route_check "off the trunk layers" \
+	    $(CHECK_BUILD)/faults/trunk_metal3.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_metal3_layout.log scripts/clock_route_check.tcl
+	python3 tests/cases/clock_trunk_off_rule.py --fault single-width $(ROUTED_DB:.odb=.def) \
+	    $(CHECK_BUILD)/faults/trunk_single.def
+	CHECK_DB=$(CHECK_BUILD)/faults/trunk_single.def $(EXPECT_FAIL) clock_route_check "at single width" \
+	    $(CHECK_BUILD)/faults/trunk_single.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_single_layout.log scripts/clock_route_check.tcl
