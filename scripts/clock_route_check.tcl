@@ -66,19 +66,15 @@ proc near_pin {x y} {
     return 0
 }
 
-proc violation {net layer x y reason} {
-    incr ::violation_count
-    if {[llength $::violations] < 12} {
-        lappend ::violations [format "%s %s at (%.2f, %.2f) um: %s" [$net getName] $layer [microns $x] [microns $y] \
-            $reason]
-    }
+proc violation {net layer x y span reason} {
+    lappend ::violations [list $span [format "%s %s at (%.2f, %.2f) um: %s" [$net getName] $layer [microns $x] \
+        [microns $y] $reason]]
 }
 
 # WIRES
 # Points, vias and patches are decoded one by one. A path without a rule record is routed at the layer's
 # default width, which the router uses for tapering into pins. A default-width jog no longer than that width
 # lies inside the end extension of the double-width wire it joins, so it is not counted.
-set violation_count 0
 set violations {}
 set unrouted {}
 set no_rule {}
@@ -139,11 +135,13 @@ foreach net $trunk_nets {
                 set accessing [expr {[near_pin $x $y] && [near_pin $x_start $y_start]}]
                 if {[lsearch -exact $trunk_layers $layer] < 0} {
                     if {!$accessing} {
-                        violation $net $layer $x_start $y_start [format "%.2f um off the trunk layers" [microns $span]]
+                        violation $net $layer $x_start $y_start $span \
+                            [format "%.2f um off the trunk layers" [microns $span]]
                     }
                 } elseif {$width_rule eq "NULL" || [$width_rule getWidth] < 2 * [[$tech findLayer $layer] getWidth]} {
                     if {!$accessing && $span > [[$tech findLayer $layer] getWidth]} {
-                        violation $net $layer $x_start $y_start [format "%.2f um at single width" [microns $span]]
+                        violation $net $layer $x_start $y_start $span \
+                            [format "%.2f um at single width" [microns $span]]
                     }
                 }
             }
@@ -154,14 +152,14 @@ foreach net $trunk_nets {
             lassign [$decoder getPoint] x y
             dict set junctions [$decoder getJunctionId] [list $x $y]
             if {[lsearch -exact $trunk_layers $bottom] < 0 && ![near_pin $x $y]} {
-                violation $net $bottom $x $y "via down to $bottom away from any pin"
+                violation $net $bottom $x $y 0 "via down to $bottom away from any pin"
             }
             set layer [[$decoder getLayer] getName]
             set previous [list $x $y]
         } elseif {$op == $odb::dbWireDecoder_RECT} {
             lassign [$decoder getPoint] x y
             if {[lsearch -exact $trunk_layers $layer] < 0 && ![near_pin $x $y]} {
-                violation $net $layer $x $y "patch away from any pin"
+                violation $net $layer $x $y 0 "patch away from any pin"
             }
         }
     }
@@ -173,22 +171,24 @@ puts [format "%-22s %.1f um" "pin access reach" $pin_reach]
 foreach layer [lsort [array names length]] {
     puts [format "%-22s %.1f um" "trunk wire $layer" [microns $length($layer)]]
 }
-puts [format "%-22s %d" violations $violation_count]
-foreach line $violations {
-    puts "  $line"
+puts [format "%-22s %d" "nets without the rule" [llength $no_rule]]
+puts [format "%-22s %d, longest first" violations [llength $violations]]
+set violations [lsort -integer -decreasing -index 0 $violations]
+foreach entry [lrange $violations 0 11] {
+    puts "  [lindex $entry 1]"
 }
 
 set failures {}
 if {[llength $trunk_nets] == 0} {
     lappend failures "no clock net above the leaves was found"
 }
+if {[llength $violations] > 0} {
+    lappend failures "[llength $violations] wire pieces break the trunk rule, worst [lindex $violations 0 1]"
+}
 if {[llength $unrouted] > 0} {
     lappend failures "[llength $unrouted] trunk nets have no routing ([lindex $unrouted 0])"
 }
 if {[llength $no_rule] > 0} {
-    lappend failures "[llength $no_rule] trunk nets carry no non-default rule ([lindex $no_rule 0])"
-}
-if {$violation_count > 0} {
-    lappend failures "$violation_count wire pieces break the trunk rule, first [lindex $violations 0]"
+    lappend failures "[llength $no_rule] trunk nets carry no non-default rule ([join [lrange $no_rule 0 3] {, }])"
 }
 check_finish $failures
