@@ -106,8 +106,10 @@ Problems met on the way
   ``viagen56`` and ``viagen67``. The layout now reads the sign-off LEF. Layer widths and spacings are
   the same in both.
 - Equivalence ended without an answer (48 points, one per queue entry) until the job took
-  ``golden_x: dont_care``. The RTL reads ``entries[read_index_next]`` in ``fmt_compare`` with an
-  index that can pass entry 47, which the reference turns into an x.
+  ``golden_x: dont_care``. The RTL of that time read ``entries[read_index_next]`` in
+  ``fmt_compare`` with an index that could pass entry 47, which the reference turns into an x.
+  That read is gone in ``d52e9fd``, but the reference still holds an x constant, so the setting
+  stays.
 
 .. list-table::
    :header-rows: 1
