@@ -1,0 +1,294 @@
+source [file join [file dirname [info script]] corners.tcl]
+load_corners $::env(FLOW_BUILD)/9_detail_place.odb
+file mkdir $::env(ROUTE_BUILD)/reports
+set block [ord::get_db_block]
+
+proc macro_box {path} {
+    set inst [[ord::get_db_block] findInst $path]
+    if {$inst eq "NULL"} {
+        error "no macro $path"
+    }
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+}
+
+# Places a buffer at x y, drives it from the given net and returns the new net behind it, which takes the
+# buffer's name.
+proc add_stage {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+proc move_sink {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# FLOORPLAN ANCHORS
+set core [$block getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set core_width [microns [$core dx]]
+set middle [expr {$core_x + $core_width / 2}]
+set prefetch_bottom [lindex [macro_box u_prefetch.u_sram_pins.u_macro] 1]
+lassign [macro_box u_replay.u_sram.u_macro] - replay_bottom - replay_top
+set set_top [lindex [macro_box u_formatter.u_sram_1.u_macro] 3]
+
+# CHANNELS
+# The channel blockages between the macros are soft, which would let the tree and the repairs fill the gaps
+# with buffers. Hard blockages over the same boxes keep the gaps for the wires that cross them.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    create_blockage -region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+}
+detailed_placement
+
+# VEC_CLK SINKS BY REGION
+set port_net [[$block findBTerm vec_clk] getNet]
+set regions {decision compare formatter_west formatter_east}
+foreach region $regions {
+    dict set sinks $region {}
+}
+foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {!([$master isSequential] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1")} {
+        error "vec_clk drives [[$iterm getInst] getName] ([$master getName]) ahead of the tree"
+    }
+    lassign [$iterm getAvgXY] - x y
+    set x [microns $x]
+    set y [microns $y]
+    if {$y >= $replay_top} {
+        set region decision
+    } elseif {$y >= $set_top} {
+        set region compare
+    } elseif {$x < $middle} {
+        set region formatter_west
+    } else {
+        set region formatter_east
+    }
+    dict lappend sinks $region $iterm
+}
+
+# ROOT AND TRUNK
+# One buf_16 below the gap between the prefetch SRAMs drives a trunk down the middle channel. The trunk is
+# repeated at each band it crosses, so that no trunk net is longer than about 450 um. The formatter taps sit
+# at the quarter points of the formatter band and each drives half of the south edge.
+set decision_y [expr {($prefetch_bottom + $replay_top) / 2}]
+set compare_y [expr {($replay_bottom + $set_top) / 2}]
+set band_y [expr {$core_y + $::env(FORMATTER_BAND) / 2}]
+set port_x [microns [[[lindex [[$block findBTerm vec_clk] getBPins] 0] getBBox] xMin]]
+
+set trunk [add_stage clock_root sg13g2_buf_16 $port_x [expr {$prefetch_bottom - 10}] $port_net]
+set trunk [add_stage clock_trunk_decision sg13g2_buf_16 $middle $decision_y $trunk]
+dict set tap_inputs decision $trunk
+set trunk [add_stage clock_trunk_compare sg13g2_buf_16 $middle $compare_y $trunk]
+dict set tap_inputs compare $trunk
+set trunk [add_stage clock_trunk_band sg13g2_buf_16 $middle $band_y $trunk]
+dict set tap_inputs formatter_west $trunk
+dict set tap_inputs formatter_east $trunk
+
+dict set tap_places decision [list $middle $decision_y]
+dict set tap_places compare [list $middle $compare_y]
+dict set tap_places formatter_west [list [expr {$core_x + $core_width / 4}] $band_y]
+dict set tap_places formatter_east [list [expr {$core_x + 3 * $core_width / 4}] $band_y]
+
+set tap_nets {}
+foreach region $regions {
+    set net [add_stage clock_tap_$region sg13g2_buf_16 {*}[dict get $tap_places $region] [dict get $tap_inputs $region]]
+    foreach iterm [dict get $sinks $region] {
+        move_sink $iterm $net
+    }
+    lappend tap_nets $net
+    puts [format "tap %-15s %5d sinks" $region [llength [dict get $sinks $region]]]
+}
+set branch_nets {}
+
+# TWO-PORT SRAM BRANCHES
+# A two-port macro's clock pins and its DOUT registers share one branch buffer, which keeps their local skew
+# within 0.1 ns. The macro pins get a leaf of their own at the depth of the register leaves. The DOUT
+# registers load straight from the macro pins, so they are found through DOUT.
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm B_CLK]
+    set tap_net [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] - x y
+    set suffix [string map {. _} [$inst getName]]
+    set branch_net [add_stage clock_branch_$suffix sg13g2_buf_8 [microns $x] [microns $y] $tap_net]
+    set leaf_net [add_stage clock_leaf_$suffix sg13g2_buf_8 [microns $x] [microns $y] $branch_net]
+    move_sink [$inst findITerm A_CLK] $leaf_net
+    move_sink $clock_pin $leaf_net
+    set registers 0
+    foreach iterm [$inst getITerms] {
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set load_inst [$load getInst]
+            if {$load_inst eq $inst || ![[$load_inst getMaster] isSequential]} continue
+            set register_clock [$load_inst findITerm CLK]
+            if {[$register_clock getNet] eq $tap_net} {
+                move_sink $register_clock $branch_net
+                incr registers
+            }
+        }
+    }
+    puts "branch [$inst getName]: $registers DOUT registers"
+    lappend branch_nets $branch_net
+}
+
+# CLOCK GATES
+# sg13g2_slgcp_1 is the only gate size and cannot drive its leaves across a macro edge, so each gate gets
+# one buf_8 under it and the gated tree is built from that buffer. Each gate also gets a buf_4 beside its
+# clock pin. The router counts a gate's clock pin as a register's and would take any net that reaches it
+# off the trunk layers, so the net into the gate is kept a few microns long.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set suffix [string map {. _} [$inst getName]]
+    set clock_pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set driven_net [add_stage clock_gate_driver_$suffix sg13g2_buf_4 [microns $x] [microns $y] [$clock_pin getNet]]
+    move_sink $clock_pin $driven_net
+
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    set buffered_net [add_stage clock_gate_buffer_$suffix sg13g2_buf_8 [microns $x] [microns $y] $gated_net]
+    foreach iterm $loads {
+        move_sink $iterm $buffered_net
+    }
+    lappend branch_nets $buffered_net
+    incr gates
+}
+puts "clock gates buffered: $gates"
+
+# TREE
+# The branches under the clock gates and the two-port macros are built first, so that the trees under the
+# taps see their delays. reg_clk gets its own tree from its port.
+detailed_placement
+set reg_net [[$block findBTerm reg_clk] getNet]
+foreach nets [list $branch_nets [concat $tap_nets $reg_net]] {
+    clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] \
+        -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+        -sink_clustering_size 8 \
+        -max_skew 0.3 \
+        -apply_ndr none
+}
+detailed_placement
+
+# TRUNK RULE
+# A clock net whose loads are all tree buffers or clock gates lies above the leaves and takes the long-life
+# rule. The router keeps such nets on the trunk layers. The rule goes on before the global route that times
+# the tree, and again on the stages that balancing adds.
+proc clock_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf_|inv_|slgcp_)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets {*}[clock_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc apply_trunk_rule {} {
+    set ruled 0
+    foreach port {vec_clk reg_clk} {
+        foreach net [clock_nets [[[ord::get_db_block] findBTerm $port] getNet]] {
+            set above_leaves 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && ![regexp {^sg13g2_(buf_|inv_|slgcp_)} [[[$iterm getInst] getMaster] getName]]} {
+                    set above_leaves 0
+                }
+            }
+            if {$above_leaves} {
+                assign_ndr -ndr $::clock_trunk_rule -net [$net getName]
+                incr ruled
+            }
+        }
+    }
+    puts "clock nets on the trunk rule: $ruled"
+}
+apply_trunk_rule
+
+# BALANCING
+# The trees under the taps, gates and branches are built one at a time and do not see each other. Each
+# subtree whose latest sink comes early gets buf_4 stages at its input until it lies within the window of
+# the latest sink of its clock. Placement estimates misjudge the long clock nets by up to 0.4 ns in both
+# directions, so the tree is timed on a global route, and the new stages are routed incrementally.
+set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+set balance_window 0.08
+set balance_limit 6
+
+proc tree_cell {pin} {
+    return [regexp {^sg13g2_(buf_|inv_|slgcp_)} [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+proc output_net {pin} {
+    return [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+}
+
+proc latest_sink {pin} {
+    if {![tree_cell $pin]} {
+        return [get_property $pin arrival_max_rise]
+    }
+    set latest 0.0
+    foreach load [get_pins -of_objects [output_net $pin] -filter "direction == input"] {
+        set latest [expr {max($latest, [latest_sink $load])}]
+    }
+    return $latest
+}
+
+proc balance {net target} {
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set stages 0
+        while {$target - [latest_sink $load] > $::balance_window && $stages < $::balance_limit} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -buffer_name clock_delay -net_name clock_delay
+            incr stages
+        }
+        incr ::balance_stages $stages
+        if {[tree_cell $load]} {
+            balance [output_net $load] $target
+        }
+    }
+}
+
+foreach port {vec_clk reg_clk} {
+    set net [get_nets -of_objects [get_ports $port]]
+    set target 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set target [expr {max($target, [latest_sink $load])}]
+    }
+    set ::balance_stages 0
+    balance $net $target
+    puts [format "%s balanced to %.3f ns with %d stages" $port $target $::balance_stages]
+}
+detailed_placement
+apply_trunk_rule
+global_route -end_incremental
+
+# REPORTS
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -global_routing
+set reports $::env(ROUTE_BUILD)/reports
+report_cts -out_file $reports/clock_tree.rpt
+report_clock_summary $reports/clock_tree_clocks.rpt
+report_check_types -max_slew -max_fanout -max_capacitance -violators > $reports/clock_tree_limits.rpt
+report_timing_summary $reports/clock_tree_timing.rpt
+
+save_route_stage 10_clock_tree

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# Hold is repaired at both corners from the clock tree on, so these stages time slow and fast together.
+proc load_corners {path} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    read_db $path
+    read_sdc $::env(FUNC_SDC)
+    source $::env(RC_FILE)
+    uplevel #0 [list source $::flow_dir/longlife_ndr.tcl]
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::clock_trunk_layers
+}
+
+proc save_route_stage {name} {
+    file mkdir $::env(ROUTE_BUILD)
+    write_db $::env(ROUTE_BUILD)/$name.odb
+    write_def $::env(ROUTE_BUILD)/$name.def
+}
+
+proc worst_slack {corner delay} {
+    set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        return inf
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc report_timing_summary {file} {
+    set report [open $file w]
+    puts $report [format "setup_slow_wns %.3f" [worst_slack slow max]]
+    puts $report [format "setup_tns %.3f" [sta::total_negative_slack -max]]
+    puts $report [format "hold_slow_wns %.3f" [worst_slack slow min]]
+    puts $report [format "hold_fast_wns %.3f" [worst_slack fast min]]
+    close $report
+}
+
+# Latency is the late arrival at slow, derate included, at every register and macro clock pin of the clock.
+proc report_clock_summary {file} {
+    set report [open $file w]
+    foreach clock {vec_clk reg_clk} {
+        set latencies {}
+        foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock == 1"] {
+            if {[get_name [get_property $pin clocks]] eq $clock} {
+                lappend latencies [get_property $pin arrival_max_rise]
+            }
+        }
+        set latencies [lsort -real $latencies]
+        puts $report [format "%s sinks %d latency_min %.3f latency_max %.3f spread %.3f" $clock [llength $latencies] \
+            [lindex $latencies 0] [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+    }
+    close $report
+    report_clock_latency -scenes slow >> $file
+    report_clock_skew -scenes slow >> $file
+}

@@ -1,0 +1,24 @@
+# VIEWS AND BUILD
+ROUTE_BUILD   = $(FLOW_BUILD)/route
+FAST_LIBS     = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+RCX_RULES     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
+RCX_MIN_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.min.magic.rules
+ROUTE_THREADS = 8
+
+# TIMING REPAIR
+SETUP_MARGIN     = 0.05
+HOLD_MARGIN      = 0.05
+SRAM_HOLD_MARGIN = 0.1
+
+# GLOBAL ROUTE
+ADJUST_METAL2  = 0.65
+ADJUST_METAL3  = 0.5
+ADJUST_UPPER   = 0.15
+ANTENNA_MARGIN = 10
+
+# FINISH
+FINISH_FROM = 13_detail_route
+CELL_GDS    = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS   = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
