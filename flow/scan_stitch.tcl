@@ -17,10 +17,6 @@ proc clock_port {net} {
     return ""
 }
 
-proc location {inst} {
-    return [list [microns [$inst getLocation 0]] [microns [lindex [$inst getLocation] 1]]]
-}
-
 # FLOPS BY CLOCK
 set vec_flops {}
 set reg_flops {}
@@ -85,7 +81,7 @@ foreach chain $ordered {
     # The RTL drives every scan output from a constant, through a port buffer where synthesis added one.
     set output [[$block findBTerm "scan_out\[$index\]"] getNet]
     set driver [$output getFirstOutput]
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_1"} {
+    if {$driver ne "NULL" && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
         odb::dbInst_destroy [$driver getInst]
         set driver NULL
     }
@@ -107,9 +103,13 @@ close $report
 # Constant cells that fed only the scan outputs go with them.
 foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            odb::dbInst_destroy $inst
+            break
+        }
     }
 }
 
