@@ -34,7 +34,7 @@ Results
    * - scan chains
      - seven of 766 or 767 flops on ``vec_clk``, one of 86 on ``reg_clk``
    * - equivalence of ``9_detail_place.v`` with the RTL
-     - proved (mode replace, ``scan_en`` at 0)
+     - proved, with ``scan_en`` at 0 and the scan outputs left out
 
 With ``COMPARE_DEPTH`` at 32 and 64 synthesis gives 14,301 and 17,400 cells. The block is about half
 the 30,000 instances of the plan at every allowed depth, so the outline is smaller than the plan's
@@ -105,11 +105,11 @@ Problems met on the way
   rules ``viaTop1Array`` and ``viaTop2Array`` while the LEF that sign-off reads names them
   ``viagen56`` and ``viagen67``. The layout now reads the sign-off LEF. Layer widths and spacings are
   the same in both.
-- Equivalence ended without an answer (48 points, one per queue entry) until the job took
-  ``golden_x: dont_care``. The RTL of that time read ``entries[read_index_next]`` in
+- Equivalence ended without an answer (48 points, one per queue entry) until the job let an x of
+  the reference take any value (the equivalence job in ``tools/``). The RTL of that time read ``entries[read_index_next]`` in
   ``fmt_compare`` with an index that could pass entry 47, which the reference turns into an x.
-  That read is gone in ``d52e9fd``, but the reference still holds an x constant, so the setting
-  stays.
+  That read is gone in ``d52e9fd``, but the reference still holds an x constant, so the job keeps
+  that setting.
 
 .. list-table::
    :header-rows: 1
@@ -124,11 +124,22 @@ Problems met on the way
      - ODB-0421, DEF not read
      - sdc, constrained and exceptions pass
    * - equivalence of the placed netlist
-     - no answer after about 150 s (replace) and 855 s (reset)
+     - no answer after about 150 s, nor after 855 s with the reset named
      - proved in 10 s
    * - setup WNS, a working copy of the RTL before ``9912587``
      - +0.341 ns, worst ``u_fill.write_pointer[1]`` to ``u_sequencer.v_word[28]``
      - +0.595 ns on ``d52e9fd``
+
+Checks seen to fail
+-------------------
+
+Each stage failure below was seen once while the flow was brought up, and stops ``make``:
+
+- An SDC port name that matches nothing stops the stage that reads it (STA-0366).
+- A port without an input delay stops the scan stitching stage through ``check_setup``.
+- Cells off the rails make the supply check fail, with VDD and VSS not whole.
+- An SRAM pushed out of the core (MPL-0034) or onto another (MPL-0041) stops the macro stage.
+- ``make check-floorplan-bad`` passes only because the flipped floorplan in ``tests/cases`` fails.
 
 Not checked
 -----------
