@@ -383,7 +383,7 @@ Outside match loops, each failing pin adds one to its PIN_FAILS counter (16 bits
 In-flight queue and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The expected states of each issued vector wait in an in-flight queue of ``COMPARE_DEPTH`` entries until its strobe beat returns. We count the round trip R as the number of ``vec_clk`` edges from the edge that puts the vector on ``edge_code`` to the edge that samples its strobe beat. An entry is held for R + 5 cycles, and a vector is issued only while fewer than ``COMPARE_DEPTH`` entries are held before the issue edge. So the engine keeps full rate for R up to ``COMPARE_DEPTH`` - 6 (42 at the planned depth of 48). At a longer round trip, issue stalls while the queue is full. This is never an error.
+The expected states of each issued vector wait in an in-flight queue of ``COMPARE_DEPTH`` entries until its strobe beat returns. We count the round trip R as the number of ``vec_clk`` edges from the edge that puts the vector on ``edge_code`` to the edge that samples its strobe beat. An entry is held for R + 5 cycles, and a vector is issued only while fewer than ``COMPARE_DEPTH`` entries are held before the issue edge. So the engine keeps full rate for R up to ``COMPARE_DEPTH`` - 6, which is 58 at the chosen depth of 64. At a longer round trip, issue stalls while the queue is full. This is never an error.
 
 A strobe beat that arrives while the queue is empty is dropped and sets the sticky STRAY_STROBE flag. Beats sampled during the drain after a ``vec_rst_n`` release are ignored and set no flag. The round trip is at least 1.
 

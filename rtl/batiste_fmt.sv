@@ -1,6 +1,6 @@
 // Match-loop vector formatter for eight tester channels.
 module batiste_fmt #(
-  parameter int COMPARE_DEPTH = 48
+  parameter int COMPARE_DEPTH = 64
 ) (
   // VECTOR CLOCK AND RESET
   input  logic         vec_clk,

@@ -1,6 +1,6 @@
 // Strobe compare against the in-flight queue of issued vectors, with fail counters.
 module fmt_compare #(
-  parameter int COMPARE_DEPTH = 48
+  parameter int COMPARE_DEPTH = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
