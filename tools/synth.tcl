@@ -28,7 +28,11 @@ set_keep_registers
 set_reset_inputs {vec_rst_n reg_rst_n}
 
 # DESIGN
-read_rtl -top $top -parameter COMPARE_DEPTH=$::env(COMPARE_DEPTH) {*}$::env(SYNTH_RTL)
+set parameters {}
+if {$::env(COMPARE_DEPTH) ne ""} {
+    set parameters [list -parameter COMPARE_DEPTH=$::env(COMPARE_DEPTH)]
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Instantiated gates stay as written, also where the enable is constant.

@@ -24,7 +24,7 @@ EQUIV_NETLIST ?= $(FLOW_BUILD)/9_detail_place.v
 
 $(EQUIV_BUILD)/report.json: $(EQUIV_NETLIST) $(SYNTH_BUILD)/$(DESIGN).v tools/equiv.yaml tools/strip_ports.py
 	rm -rf $(EQUIV_BUILD) && mkdir -p $(EQUIV_BUILD)/in
-	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top $(DESIGN) $(if $(COMPARE_DEPTH),-G COMPARE_DEPTH=$(COMPARE_DEPTH)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --findings $(EQUIV_BUILD)/in/findings.txt -o $(EQUIV_BUILD)/in/ref.v $(RTL_FILES) > $(EQUIV_BUILD)/ref.log 2>&1
 	python3 tools/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_BUILD)/in/net.v scan_out
 	cp -r $(SYNTH_BUILD)/stages $(EQUIV_BUILD)/in/stages
