@@ -17,7 +17,8 @@ RC_FILE      = $(PLATFORM)/setRC.tcl
 FUNC_SDC     = constraints/$(DESIGN)_func.sdc
 
 # SYNTHESIS
-COMPARE_DEPTH = 48
+# Empty keeps the RTL's own depth; a value here overrides it in synthesis and in the equivalence reference.
+COMPARE_DEPTH =
 
 # SETUP
 SIGNAL_LAYERS = Metal2-Metal5
