@@ -48,5 +48,7 @@ The decision cycle is now the worst path, ahead of the 2P read data::
    logic path slack 0.504 depth 45 from u_sequencer.v_word[49]$_DFFE_PN0P_/Q to u_sequencer.v_word[17]$_DFFE_PN0P_/D
    logic path slack 0.536 depth 40 from u_sequencer.v_word[49]$_DFFE_PN0P_/Q to u_sequencer.v_word[5]$_DFFE_PN0P_/D
 
-The early sign-off was not run on this placement, because the sign-off configuration of the block
-does not exist yet. Routing, and hold with a clock tree, are left to the later stages.
+The sign-off configuration of the block does not exist yet, so the early sign-off ran on a
+configuration in the build folder with the locked limits, the two modes and this placed DEF. Its
+sdc, constrained and exceptions checks passed in both modes. Routing, and hold with a clock tree,
+are left to the later stages.
