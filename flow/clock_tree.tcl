@@ -225,9 +225,7 @@ apply_trunk_rule
 # subtree whose latest sink comes early gets buf_4 stages at its input until it lies within the window of
 # the latest sink of its clock. Placement estimates misjudge the long clock nets by up to 0.4 ns in both
 # directions, so the tree is timed on a global route, and the new stages are routed incrementally.
-set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
+set_layer_adjustments
 global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental

@@ -16,6 +16,14 @@ proc load_corners {path} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::clock_trunk_layers
 }
 
+# The channels between the SRAMs hold no cells, and the vertical ones are full from Metal2 to Metal4. Light
+# adjustments leave their tracks to global routing, which otherwise overflows at the channel mouths.
+proc set_layer_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+    set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+    set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
+}
+
 proc save_route_stage {name} {
     file mkdir $::env(ROUTE_BUILD)
     write_db $::env(ROUTE_BUILD)/$name.odb

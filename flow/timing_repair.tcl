@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 load_corners $::env(ROUTE_BUILD)/10_clock_tree.odb
-estimate_parasitics -placement
+
+# The clock tree and the long nets are timed on a global route, which placement estimates misjudge by up to
+# 0.4 ns on clock paths, and hold repair depends on the clock arrivals.
+set_layer_adjustments
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
 set reports $::env(ROUTE_BUILD)/reports
 report_timing_summary $reports/repair_before.rpt
 
@@ -54,9 +60,10 @@ puts "SRAM hold: $padded delay cells, $skipped pins left to the global repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
 # REPORTS
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_timing_summary $reports/repair_after.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 3 > $reports/repair_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $reports/repair_hold.rpt
