@@ -254,7 +254,7 @@ module fmt_sequencer (
   logic        m_exit_frontier_eff;
   logic        pass_end;
   logic        match_now;
-  logic        exit_due;
+  logic        timeout_due;
 
   assign match_opening = issue_now & opens_match;
   assign m_active_eff = m_active | match_opening;
@@ -266,12 +266,15 @@ module fmt_sequencer (
   assign m_exit_frontier_eff = match_opening ? (v_distance <= {7'd0, v_body_length} + 9'd1) : m_exit_frontier;
   assign pass_end = m_position_eff == m_length_eff;
   assign match_now = m_active & ~m_timed_out & (match_hit | m_pending);
-  assign exit_due = m_active_eff & (match_now | (pass_end & (m_passes_eff == 16'd0)));
+  assign timeout_due = m_active_eff & pass_end & (m_passes_eff == 16'd0);
 
   // PLAN
+  // Everything below is built twice, once without a match and once for the exit, and the
+  // strobe result only picks between the two at the end, which keeps the strobe path short.
   logic       successor_in_ring;
   logic [3:0] flow_plan;
   logic [3:0] exit_plan;
+  logic [3:0] plan_base;
   logic [3:0] plan;
   logic       repeat_more;
 
@@ -286,70 +289,93 @@ module fmt_sequencer (
   end
 
   always_comb begin
-    plan = flow_plan;
-    if (v_pending && wait_issue) plan = PLAN_HOLD;
-    else if (v_resume) plan = PLAN_RESUME;
-    else if (skip_state == SKIP_SPLIT) plan = PLAN_NONE;
-    else if (skip_state == SKIP_WRITE) plan = PLAN_SKIP_LOAD;
-    else if (skip_state == SKIP_READ) plan = PLAN_SKIP_READ;
-    else if (skip_state == SKIP_READY) plan = PLAN_RING;
-    else if (branch_taken) plan = PLAN_NONE;
-    else if (v_skip) plan = flow_plan;
-    else if (v_loop_return) plan = PLAN_HEAD1;
+    plan_base = flow_plan;
+    if (v_pending && wait_issue) plan_base = PLAN_HOLD;
+    else if (v_resume) plan_base = PLAN_RESUME;
+    else if (skip_state == SKIP_SPLIT) plan_base = PLAN_NONE;
+    else if (skip_state == SKIP_WRITE) plan_base = PLAN_SKIP_LOAD;
+    else if (skip_state == SKIP_READ) plan_base = PLAN_SKIP_READ;
+    else if (skip_state == SKIP_READY) plan_base = PLAN_RING;
+    else if (branch_taken) plan_base = PLAN_NONE;
+    else if (v_skip) plan_base = flow_plan;
+    else if (v_loop_return) plan_base = PLAN_HEAD1;
     else if (m_active_eff) begin
-      if (exit_due) plan = exit_plan;
-      else if (!pass_end) plan = m_first_eff ? flow_plan : PLAN_BODY;
-      else plan = PLAN_ITER;
+      if (timeout_due) plan_base = exit_plan;
+      else if (!pass_end) plan_base = m_first_eff ? flow_plan : PLAN_BODY;
+      else plan_base = PLAN_ITER;
     end
-    else if (v_opcode == OP_REPEAT && repeat_more) plan = PLAN_SELF;
-    else if (v_opcode == OP_LOOP_END && loop_open && inner_left != 16'd0) plan = PLAN_HEAD0;
+    else if (v_opcode == OP_REPEAT && repeat_more) plan_base = PLAN_SELF;
+    else if (v_opcode == OP_LOOP_END && loop_open && inner_left != 16'd0) plan_base = PLAN_HEAD0;
   end
+
+  assign plan = match_now ? exit_plan : plan_base;
 
   // LOAD DECISION
   logic plan_loads;
-  logic candidate_ready;
+  logic ready_base;
+  logic ready_exit;
   logic room;
+  logic load_base;
+  logic load_exit;
   logic load;
 
-  assign plan_loads = (plan != PLAN_NONE) & (plan != PLAN_HOLD) & (plan != PLAN_SKIP_READ);
-  assign candidate_ready = ((plan == PLAN_FRONTIER) | (plan == PLAN_SKIP_LOAD)) ? head_valid : 1'b1;
+  assign plan_loads = (plan_base != PLAN_NONE) & (plan_base != PLAN_HOLD) & (plan_base != PLAN_SKIP_READ);
+  assign ready_base = ((plan_base == PLAN_FRONTIER) | (plan_base == PLAN_SKIP_LOAD)) ? head_valid : 1'b1;
+  assign ready_exit = (exit_plan == PLAN_FRONTIER) ? head_valid : 1'b1;
   assign room = issue_now ? queue_room_busy : queue_room_idle;
-  assign load = go & plan_loads & candidate_ready & (room | (plan == PLAN_SKIP_LOAD));
+  assign load_base = go & plan_loads & ready_base & (room | (plan_base == PLAN_SKIP_LOAD));
+  assign load_exit = go & ready_exit & room;
+  assign load = match_now ? load_exit : load_base;
 
   // CANDIDATE SELECT
+  logic [63:0] word_base;
+  logic [63:0] word_exit;
   logic [63:0] other_word;
+  logic [23:0] address_base;
+  logic [23:0] address_exit;
   logic [23:0] next_address;
   logic        select_ring;
   logic [23:0] v_address_inc;
 
   assign v_address_inc = v_address + 24'd1;
-  assign select_ring = plan == PLAN_RING;
 
   always_comb begin
-    case (plan)
-      PLAN_SELF: other_word = v_word;
-      PLAN_RESUME: other_word = v_word;
-      PLAN_HEAD0: other_word = inner_head0;
-      PLAN_HEAD1: other_word = inner_head1;
-      PLAN_ITER: other_word = (m_length_eff == 2'd0) ? v_word : m_head[0];
-      PLAN_BODY: other_word = m_head[2'(m_position + 2'd1)];
-      PLAN_EXIT_REG: other_word = m_exit_word;
-      default: other_word = head_word;
+    case (plan_base)
+      PLAN_SELF: word_base = v_word;
+      PLAN_RESUME: word_base = v_word;
+      PLAN_HEAD0: word_base = inner_head0;
+      PLAN_HEAD1: word_base = inner_head1;
+      PLAN_ITER: word_base = (m_length_eff == 2'd0) ? v_word : m_head[0];
+      PLAN_BODY: word_base = m_head[2'(m_position + 2'd1)];
+      PLAN_EXIT_REG: word_base = m_exit_word;
+      default: word_base = head_word;
     endcase
   end
 
   always_comb begin
-    case (plan)
-      PLAN_RING: next_address = (skip_state == SKIP_READY) ? skip_address : v_address_inc;
-      PLAN_SELF: next_address = v_address;
-      PLAN_HEAD0: next_address = inner_start;
-      PLAN_HEAD1: next_address = inner_start + 24'd1;
-      PLAN_ITER: next_address = m_start_eff;
-      PLAN_BODY: next_address = v_address_inc;
-      PLAN_EXIT_REG: next_address = m_exit_address;
-      default: next_address = frontier;
+    case (plan_base)
+      PLAN_RING: address_base = (skip_state == SKIP_READY) ? skip_address : v_address_inc;
+      PLAN_SELF: address_base = v_address;
+      PLAN_HEAD0: address_base = inner_start;
+      PLAN_HEAD1: address_base = inner_start + 24'd1;
+      PLAN_ITER: address_base = m_start_eff;
+      PLAN_BODY: address_base = v_address_inc;
+      PLAN_EXIT_REG: address_base = m_exit_address;
+      default: address_base = frontier;
     endcase
   end
+
+  assign word_exit = m_exit_valid ? m_exit_word : head_word;
+
+  always_comb begin
+    if (m_exit_valid) address_exit = m_exit_address;
+    else if (exit_plan == PLAN_FRONTIER) address_exit = frontier;
+    else address_exit = v_address_inc;
+  end
+
+  assign select_ring = match_now ? (exit_plan == PLAN_RING) : (plan_base == PLAN_RING);
+  assign other_word = match_now ? word_exit : word_base;
+  assign next_address = match_now ? address_exit : address_base;
 
   // PREFETCH CONTROL
   // The drop term leaves out the error checks on purpose: a BRANCH that fails them has a
@@ -359,8 +385,8 @@ module fmt_sequencer (
 
   logic advance;
 
-  assign pop = load & ((plan == PLAN_FRONTIER) | (plan == PLAN_SKIP_LOAD));
-  assign advance = pop | (load & (plan == PLAN_RESUME));
+  assign pop = match_now ? (load_exit & (exit_plan == PLAN_FRONTIER)) : (load_base & ((plan_base == PLAN_FRONTIER) | (plan_base == PLAN_SKIP_LOAD)));
+  assign advance = pop | (~match_now & load_base & (plan_base == PLAN_RESUME));
   assign head_held = v_resume;
   assign drop = v_pending & (v_opcode == OP_BRANCH) & condition & (v_operand != 16'd0) & ~loop_open & ~m_active & running & ~ctrl_stop;
   assign head_pop = pop;
@@ -378,20 +404,30 @@ module fmt_sequencer (
   assign skip_rest = skip_left - {7'd0, ring_after};
 
   // CANDIDATE DISTANCES
+  logic [8:0] distance_base;
+  logic [8:0] distance_exit;
   logic [8:0] distance_next;
 
   always_comb begin
-    case (plan)
-      PLAN_RING: distance_next = (skip_state == SKIP_READY) ? skip_distance : 9'(v_distance - 9'd1);
-      PLAN_SELF: distance_next = v_distance;
-      PLAN_HEAD0: distance_next = 9'(frontier[8:0] - inner_start[8:0]);
-      PLAN_HEAD1: distance_next = 9'(frontier[8:0] - inner_start[8:0] - 9'd1);
-      PLAN_ITER: distance_next = match_opening ? v_distance : 9'(frontier[8:0] - m_start[8:0]);
-      PLAN_BODY: distance_next = 9'(v_distance - 9'd1);
-      PLAN_EXIT_REG: distance_next = 9'(frontier[8:0] - m_exit_address[8:0]);
-      default: distance_next = 9'd1;
+    case (plan_base)
+      PLAN_RING: distance_base = (skip_state == SKIP_READY) ? skip_distance : 9'(v_distance - 9'd1);
+      PLAN_SELF: distance_base = v_distance;
+      PLAN_HEAD0: distance_base = 9'(frontier[8:0] - inner_start[8:0]);
+      PLAN_HEAD1: distance_base = 9'(frontier[8:0] - inner_start[8:0] - 9'd1);
+      PLAN_ITER: distance_base = match_opening ? v_distance : 9'(frontier[8:0] - m_start[8:0]);
+      PLAN_BODY: distance_base = 9'(v_distance - 9'd1);
+      PLAN_EXIT_REG: distance_base = 9'(frontier[8:0] - m_exit_address[8:0]);
+      default: distance_base = 9'd1;
     endcase
   end
+
+  always_comb begin
+    if (m_exit_valid) distance_exit = 9'(frontier[8:0] - m_exit_address[8:0]);
+    else if (exit_plan == PLAN_FRONTIER) distance_exit = 9'd1;
+    else distance_exit = 9'(v_distance - 9'd1);
+  end
+
+  assign distance_next = match_now ? distance_exit : distance_base;
 
   // SPAN
   logic       loop_opening;
@@ -403,14 +439,14 @@ module fmt_sequencer (
   // REPLAY RING
   logic exit_capture;
 
-  assign exit_capture = load & (plan == PLAN_ITER) & ~m_exit_frontier_eff & ~m_exit_valid;
+  assign exit_capture = ~match_now & load_base & (plan_base == PLAN_ITER) & ~m_exit_frontier_eff & ~m_exit_valid;
   assign ring_write = (issue_now | (v_skip_fresh & ~error_now)) & v_from_prefetch & (loop_open | loop_opening);
   assign ring_write_address = v_address[7:0];
   assign ring_write_data = v_word;
-  assign ring_read_next = load & ((plan == PLAN_RING) | exit_capture);
-  assign ring_read_head = load & (plan == PLAN_HEAD1);
+  assign ring_read_next = match_now ? (load_exit & (exit_plan == PLAN_RING)) : (load_base & ((plan_base == PLAN_RING) | exit_capture));
+  assign ring_read_head = ~match_now & load_base & (plan_base == PLAN_HEAD1);
   assign ring_head_address = 8'(inner_start[7:0] + 8'd2);
-  assign ring_read_skip = go & (plan == PLAN_SKIP_READ);
+  assign ring_read_skip = go & (plan_base == PLAN_SKIP_READ);
   assign ring_skip_address = skip_address[7:0];
 
   // OUTPUTS
@@ -420,7 +456,7 @@ module fmt_sequencer (
   assign issue_event = issue_now;
   assign pattern_error_event = error_now;
   assign error_address = v_address;
-  assign match_timeout_event = load & exit_due & ~match_now;
+  assign match_timeout_event = ~match_now & load_base & timeout_due;
   assign match_active = m_active;
   assign match_instance = m_instance;
   assign issue_valid = issue_now;
@@ -547,9 +583,9 @@ module fmt_sequencer (
   logic body_load;
   logic exit_load;
 
-  assign exit_load = load & exit_due;
-  assign iteration_load = load & ~exit_due & m_active_eff & pass_end;
-  assign body_load = load & ~exit_due & m_active_eff & ~pass_end;
+  assign exit_load = match_now ? load_exit : (load_base & timeout_due);
+  assign iteration_load = ~match_now & load_base & ~timeout_due & m_active_eff & pass_end;
+  assign body_load = ~match_now & load_base & ~timeout_due & m_active_eff & ~pass_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -599,7 +635,7 @@ module fmt_sequencer (
       // A beat sampled after the edge that issued the last vector of the last pass belongs
       // to a loop that has ended, even while the exit vector waits for an issue slot.
       if (exit_load || !running) m_timed_out <= 1'b0;
-      else if (exit_due && !match_now) m_timed_out <= 1'b1;
+      else if (timeout_due && !match_now) m_timed_out <= 1'b1;
 
       if (iteration_load) begin
         m_position <= 2'd0;
