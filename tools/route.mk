@@ -7,3 +7,6 @@ $(ROUTE_BUILD)/15_final.odb:         STAGE_CHECKS = clocked timed placement rout
 
 ROUTE_LAYOUT = STAGE_SCRIPT=$(STAGE_SCRIPT) STAGE_CHECKS="$(STAGE_CHECKS)" \
                laypnr -threads $(THREADS) -no_splash --no-guess -exit tools/route_stage.tcl
+
+# Per-net layer ranges are the router's own command, so the stages take them from a hook.
+export ROUTE_HOOK = tools/trunk_layers.tcl
