@@ -119,7 +119,7 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm B_CLK]
     set tap_net [$clock_pin getNet]
     lassign [$clock_pin getAvgXY] - x y
-    set suffix [string map {. _} [$inst getName]]
+    regsub -all {[^A-Za-z0-9_]} [$inst getName] _ suffix
     set branch_net [add_stage clock_branch_$suffix sg13g2_buf_8 [microns $x] [microns $y] $tap_net]
     set leaf_net [add_stage clock_leaf_$suffix sg13g2_buf_8 [microns $x] [microns $y] $branch_net]
     move_sink [$inst findITerm A_CLK] $leaf_net
@@ -149,7 +149,7 @@ foreach inst [$block getInsts] {
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set suffix [string map {. _} [$inst getName]]
+    regsub -all {[^A-Za-z0-9_]} [$inst getName] _ suffix
     set clock_pin [$inst findITerm CLK]
     lassign [$inst getLocation] x y
     set driven_net [add_stage clock_gate_driver_$suffix sg13g2_buf_4 [microns $x] [microns $y] [$clock_pin getNet]]
@@ -180,10 +180,7 @@ foreach nets [list $branch_nets [concat $tap_nets $reg_net]] {
 }
 detailed_placement
 
-# TRUNK RULE
-# A clock net whose loads are all tree buffers or clock gates lies above the leaves and takes the long-life
-# rule. The router keeps such nets on the trunk layers. The rule goes on before the global route that times
-# the tree, and again on the stages that balancing adds.
+# CLOCK NETS
 proc clock_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -200,6 +197,46 @@ proc clock_nets {net} {
     return $nets
 }
 
+# FANOUT
+# The tree builder leaves a compact group of sinks on one driver whatever its count, and the Liberty fanout
+# limit of 8 holds on clock nets too. Such loads are split by halving their spread until each group has at
+# most 8, and every group gets a buf_8.
+proc pin_location {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    return [list $x $y]
+}
+
+proc load_groups {pins} {
+    if {[llength $pins] <= 8} {
+        return [list $pins]
+    }
+    set points [lmap pin $pins {list $pin {*}[pin_location $pin]}]
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]]
+}
+
+set split 0
+foreach port {vec_clk reg_clk} {
+    foreach net [clock_nets [[$block findBTerm $port] getNet]] {
+        set loads [get_pins -of_objects [sta::db_to_sta_net $net] -filter "direction == input"]
+        if {[llength $loads] <= 8} continue
+        foreach group [load_groups $loads] {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -buffer_name clock_split -net_name clock_split
+            incr split
+        }
+    }
+}
+puts "buffers added for the fanout limit: $split"
+detailed_placement
+
+# TRUNK RULE
+# A clock net whose loads are all tree buffers or clock gates lies above the leaves and takes the long-life
+# rule. The router keeps such nets on the trunk layers. The rule goes on before the global route that times
+# the tree, and again on the stages that balancing adds.
 proc apply_trunk_rule {} {
     set ruled 0
     foreach port {vec_clk reg_clk} {

@@ -14,6 +14,9 @@ proc load_corners {path} {
     source $::env(RC_FILE)
     uplevel #0 [list source $::flow_dir/longlife_ndr.tcl]
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::clock_trunk_layers
+    if {[info exists ::env(ROUTE_HOOK)]} {
+        uplevel #0 [list source $::env(ROUTE_HOOK)]
+    }
 }
 
 # The channels between the SRAMs hold no cells, and the vertical ones are full from Metal2 to Metal4. Light
@@ -64,4 +67,20 @@ proc report_clock_summary {file} {
     close $report
     report_clock_latency -scenes slow >> $file
     report_clock_skew -scenes slow >> $file
+}
+
+# The kit's extraction rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one, and so does the flow, in copies of the parasitics written under the given stem.
+proc read_extracted {stem} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $stem.spef
+    set file [open $stem.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set file [open ${stem}_$corner.spef w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
 }

@@ -16,7 +16,7 @@ for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
 }
 check_antennas -report_file $reports/route_antennas.rpt
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_extracted $::env(ROUTE_BUILD)/13_detail_route
 report_timing_summary $reports/route_timing.rpt
 report_clock_summary $reports/route_clocks.rpt
 

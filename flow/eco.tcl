@@ -4,7 +4,7 @@ load_corners $::env(ROUTE_BUILD)/13_detail_route.odb
 set reports $::env(ROUTE_BUILD)/reports
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_extracted $::env(ROUTE_BUILD)/13_detail_route
 report_timing_summary $reports/eco_before.rpt
 
 # REPAIR
@@ -37,7 +37,7 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_extracted $::env(ROUTE_BUILD)/14_eco
 report_timing_summary $reports/eco_after.rpt
 
 save_route_stage 14_eco

@@ -16,13 +16,7 @@ write_verilog -remove_cells $fill_cells $::env(ROUTE_BUILD)/$::env(DESIGN).v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $::env(ROUTE_BUILD)/$::env(DESIGN)_power.v
 
 # EXTRACTED TIMING
-# Setup is timed on the maximum and hold at the fast corner on the minimum interconnect of the kit.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ROUTE_BUILD)/$::env(DESIGN)_max.spef
-extract_parasitics -ext_model_file $::env(RCX_MIN_RULES)
-write_spef $::env(ROUTE_BUILD)/$::env(DESIGN)_min.spef
-read_spef -corner slow $::env(ROUTE_BUILD)/$::env(DESIGN)_max.spef
-read_spef -corner fast $::env(ROUTE_BUILD)/$::env(DESIGN)_min.spef
+read_extracted $::env(ROUTE_BUILD)/$::env(DESIGN)
 report_timing_summary $reports/final_timing.rpt
 report_clock_summary $reports/final_clocks.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/final_setup.rpt
