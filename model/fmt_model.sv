@@ -192,6 +192,7 @@ package fmt_model_pkg;
     int match_error_position;
     bit match_hit;
     int match_hit_edge;
+    int match_final_edge;     // issue edge of the last vector of the last pass, once issued
     int last_result;
   } sequencer_t;
 
@@ -620,6 +621,7 @@ package fmt_model_pkg;
           s.match_id = match_count + 1;
           s.match_error_position = error_position;
           s.match_hit = 0;
+          s.match_final_edge = -1;
           s.pc = a + length;
           slot.needed_addr = a + length + 1;
           slot.in_match = 1;
@@ -665,9 +667,11 @@ package fmt_model_pkg;
     endfunction
 
     // Commits a slot whose vector left on edge_code.
-    function void take(slot_t slot, logic [7:0] saturated);
+    function void take(slot_t slot, logic [7:0] saturated, int issue_edge);
       entry_t entry;
       seq = planned;
+      if (slot.in_match && slot.match_pass == seq.match_passes && slot.match_position == seq.match_length - 1)
+        seq.match_final_edge = issue_edge;
       if (slot.in_match && slot.match_pass == 1 && slot.match_position == 0)
         match_count++;
       if (planned_read >= 0)
@@ -732,8 +736,11 @@ package fmt_model_pkg;
 
     function void apply_beat(entry_t entry, logic [15:0] strobe, int sample_edge);
       logic [7:0] fails = fail_mask(entry.pins, strobe);
+      bit ended;
       if (entry.in_match) begin
-        if (entry.match_flag && fails == 0 && seq.match_running && !seq.match_hit && entry.match_id == seq.match_id) begin
+        // A beat sampled after the edge that issued the last vector of the last pass finds the loop ended.
+        ended = seq.match_final_edge >= 0 && sample_edge > seq.match_final_edge;
+        if (entry.match_flag && fails == 0 && seq.match_running && !seq.match_hit && entry.match_id == seq.match_id && !ended) begin
           seq.match_hit = 1;
           seq.match_hit_edge = sample_edge;
         end

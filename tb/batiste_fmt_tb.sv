@@ -146,7 +146,6 @@ module batiste_fmt_tb;
   int max_target;
   int fail_mode;
   int target_pass;
-  int target_first_issue;
 
   // REPORTING
   function automatic void mismatch(string text);
@@ -356,7 +355,7 @@ module batiste_fmt_tb;
       deskew_window = 0;
 
     check_issue_timing(n, issue, slot);
-    model.take(slot, saturated);
+    model.take(slot, saturated, issue);
     if (run_outputs == 0) begin
       first_out_edge = n;
       first_out_time = $realtime;
@@ -394,9 +393,17 @@ module batiste_fmt_tb;
       match_exits++;
       if (latency > max_latency)
         max_latency = latency;
-      if (latency != STROBE_TO_EDGE)
+      if (latency != STROBE_TO_EDGE && !queue_full_between(slot.hit_edge + 1, issue))
         mismatch($sformatf("match beat sampled at edge %0d, exit vector %0d left at edge %0d (s+%0d, not s+5)", slot.hit_edge, slot.addr, n, latency));
     end
+  endfunction
+
+  function automatic bit queue_full_between(int first_issue, int last_issue);
+    if (last_issue - first_issue < RING / 2)
+      for (int edge_index = first_issue; edge_index <= last_issue; edge_index++)
+        if (held_before(edge_index) >= COMPARE_DEPTH)
+          return 1;
+    return 0;
   endfunction
 
   function automatic bit gap_explained(int issue, int gap, slot_t slot);
@@ -405,11 +412,7 @@ module batiste_fmt_tb;
       return 1;
     if (slot.needed_addr >= 0 && model.edge_of(slot.needed_addr) >= previous_issue + 1 - FILL_LATENCY)
       return 1;
-    if (gap < RING / 2)
-      for (int edge_index = previous_issue + 1; edge_index <= issue; edge_index++)
-        if (held_before(edge_index) >= COMPARE_DEPTH)
-          return 1;
-    return 0;
+    return queue_full_between(previous_issue + 1, issue);
   endfunction
 
   // PIN ELECTRONICS
@@ -450,7 +453,6 @@ module batiste_fmt_tb;
     logic [31:0] pins = pins_of(slot.vector);
     logic [15:0] data = passing_strobe_of(pins);
     if (slot.in_match && slot.match_pass == 1 && slot.match_position == 0) begin
-      target_first_issue = n - ISSUE_TO_EDGE;
       if (match_plan.size() > 0)
         target_pass = match_plan.pop_front();
       else if (random_matches)
@@ -459,10 +461,7 @@ module batiste_fmt_tb;
         target_pass = noise.range(1, max_target);
     end
     if (slot.in_match && match_flag_of(slot.vector)) begin
-      int sample = n + round_trip;
-      int last_issue = target_first_issue + slot.match_passes * slot.match_length - 1;
-      // A pass on the last issue edge of the final pass could be read as a match or a timeout, so it is kept out.
-      bit pass = target_pass != NEVER && slot.match_pass >= target_pass && sample != last_issue;
+      bit pass = target_pass != NEVER && slot.match_pass >= target_pass;
       return pass ? data : fail_pins(pins, data, FAIL_ONE);
     end
     if (noise.chance(fail_percent))
@@ -776,9 +775,9 @@ module batiste_fmt_tb;
     endtask
 
     task automatic check_registers(input bit capture = 1);
-      logic [31:0] status_mask = 32'h03FF_001F;
+      logic [31:0] status_mask = '1;
       if (!model.prefetch_known || fill_queue.size() > 0 || fill_offered)
-        status_mask = 32'h0000_001F;
+        status_mask = 32'hFC00_FFFF;
       check_reg(REG_STATUS, "STATUS", status_mask);
       check_reg(REG_FLAGS, "FLAGS");
       check_reg(REG_ISSUE_COUNT, "ISSUE_COUNT");
@@ -981,7 +980,6 @@ module batiste_fmt_tb;
     max_target = 1;
     fail_mode = FAIL_SOME;
     target_pass = NEVER;
-    target_first_issue = 0;
     run_outputs = 0;
     gap_count = 0;
     gap_cycles = 0;

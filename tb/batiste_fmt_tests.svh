@@ -215,6 +215,36 @@
       run_pattern(source);
       flush_prefetch();
 
+      // a skip longer than the prefetch holds, with the prefetch full and with the engine waiting
+      for (int preload = 1; preload >= 0; preload--) begin
+        note($sformatf("skip of 700 vectors outside loops, preload %0d", preload));
+        source = new_pattern(4);
+        source.next(3);
+        source.branch(COND_ALWAYS, 700);
+        repeat (700) source.junk();
+        source.next(5);
+        source.halt();
+        run_pattern(source, preload);
+        flush_prefetch();
+      end
+
+      // fill paused inside the skipped range of a first pass
+      note("fill paused inside a skipped range");
+      source = new_pattern(4);
+      source.loop_begin(2);
+      source.next();
+      source.branch(COND_FIRST_PASS, 6);
+      source.next(6);
+      source.next(2);
+      source.loop_end();
+      source.halt();
+      start_run();
+      load_fill(source, 5, 30);
+      finish_run();
+      wait_fill_empty();
+      check_registers();
+      flush_prefetch();
+
       // conditions on the last match loop and on USER.FLAG
       for (int user = 1; user >= 0; user--) begin
         note($sformatf("match and user conditions, USER.FLAG %0d", user));
@@ -271,6 +301,26 @@
         run_pattern(source);
         flush_prefetch();
       end
+
+      // a match beat on the edge that issues the last vector of the last pass, and one edge later
+      note("match beats at the end of the last pass");
+      round_trip = 1;
+      source = new_pattern(4);
+      source.next(2);
+      source.match_loop(1, 6, 4'b1);
+      source.branch(COND_MATCHED, 1);
+      source.add(13);
+      source.match_loop(1, 5, 4'b1);
+      source.branch(COND_TIMED_OUT, 1);
+      source.add(13);
+      source.match_loop(2, 3, 4'b01);
+      source.branch(COND_MATCHED, 1);
+      source.add(13);
+      source.next(2);
+      source.halt();
+      match_plan = '{1, 1, 1};
+      run_pattern(source);
+      flush_prefetch();
 
       // timeouts and late matches
       note("timeouts and late matches");
@@ -454,6 +504,7 @@
       logic [9:0] old_value;
       logic [9:0] new_value;
       bit acked;
+      int outcomes [3] = '{0, 0, 0};
       round_trip = 40;
       fail_percent = 5;
       max_target = 3;
@@ -486,12 +537,15 @@
           mismatch($sformatf("DESKEW 7 after a write cut by reg_rst_n at step %0d: read %h, old %h, new %h, acknowledged %0d",
                              delay, value, old_value, new_value, acked));
         model.deskew[7] = value[9:0];
+        outcomes[acked ? 2 : (value[9:0] === new_value ? 1 : 0)]++;
         if (value[9:0] !== new_value) begin
           write_reg(REG_DESKEW + 7, new_value);
           check_reg(REG_DESKEW + 7, "DESKEW 7 after the repeated write");
         end
         check_reg(REG_USER, "USER after reg_rst_n");
       end
+
+      note($sformatf("writes cut by reg_rst_n: %0d lost, %0d done without acknowledge, %0d acknowledged", outcomes[0], outcomes[1], outcomes[2]));
 
       // reads cut by reg_rst_n, then a read in the first cycle after the release
       for (int delay = 0; delay < 10; delay++) begin
@@ -694,8 +748,7 @@
         source.loop_begin(3);
         source.next(12);
         source.loop_end();
-        if (round_trip <= COMPARE_DEPTH - 6)
-          source.match_loop(3, 300, 4'b110);
+        source.match_loop(3, 300, 4'b110);
         source.loop_end();
         source.repeat_vector(200);
         source.halt();
@@ -934,6 +987,19 @@
       for (int i = 0; i < TIMING_SETS * CHANNELS; i++)
         check_reg(REG_TSET + i, $sformatf("TSET word %0d", i));
 
+      // the prefetch fills to 512 vectors while idle
+      note("prefetch depth");
+      source = new_pattern(8);
+      source.next(600);
+      load_fill(source);
+      wait_preloaded();
+      if (transfers != 512)
+        mismatch($sformatf("the prefetch took %0d vectors while idle, not 512", transfers));
+      check_reg(REG_STATUS, "STATUS with a full prefetch");
+      write_reg(REG_CTRL, CTRL_FLUSH);
+      flush_prefetch();
+      check_reg(REG_STATUS, "STATUS after FLUSH");
+
       // STOP alone and STOP with START while idle
       source = new_pattern(8);
       source.next(40);
@@ -962,6 +1028,7 @@
       wait_preloaded();
       start_run();
       vec_cycles(100);
+      expect_reg(REG_STATUS, 32'h1, 32'h1F, "STATUS while running with beats owed");
       write_reg(REG_TSET + 5, 32'h1234_5678, 1);
       refused_read(REG_TSET + 5);
       write_reg(REG_CTRL, CTRL_START);
@@ -1079,6 +1146,7 @@
       random_matches = 1;
       load_random_sets(0, 6, 0, 'h3FF);
       for (int run = 0; run < 6; run++) begin
+        int exits_before = match_exits;
         source = new_pattern(6);
         round_trip = shapes.range(1, COMPARE_DEPTH - 6);
         fail_percent = shapes.range(0, 25);
@@ -1100,7 +1168,7 @@
         finish_run();
         wait_fill_empty();
         check_registers();
-        note($sformatf("run %0d: %0d vectors issued, %0d idle cycles, %0d match exits", run, model.issue_count, gap_cycles, match_exits));
+        note($sformatf("run %0d: %0d vectors issued, %0d idle cycles, %0d match exits", run, model.issue_count, gap_cycles, match_exits - exits_before));
         clear_flags();
         flush_prefetch();
       end
