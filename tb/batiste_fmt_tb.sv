@@ -19,11 +19,11 @@ module batiste_fmt_tb;
   localparam int FAIL_ALL = 2;
 
   // CLOCKS, RESETS AND PORTS
-  real vec_period;
+  real vec_period = 0.0;
   logic vec_clk;
-  logic vec_rst_n;
+  logic vec_rst_n = 0;
   logic reg_clk;
-  logic reg_rst_n;
+  logic reg_rst_n = 0;
 
   logic fill_valid;
   logic [63:0] fill_data;
@@ -72,18 +72,18 @@ module batiste_fmt_tb;
   int seed;
   typedef class bench_steps;
   bench_steps steps;
-  int mismatches;
+  int mismatches = 0;
   fmt_model model;
   prng noise;
   prng shapes;
 
-  int vec_edge;
-  int reg_edge;
-  int reset_epoch;
+  int vec_edge = 0;
+  int reg_edge = 0;
+  int reset_epoch = 0;
   realtime last_release;
-  bit vec_reset_seen;
+  bit vec_reset_seen = 0;
   int release_edge;
-  bit started;
+  bit started = 0;
 
   // fill side
   vector_t fill_queue [$];
@@ -107,6 +107,7 @@ module batiste_fmt_tb;
   int gap_count;
   int gap_cycles;
   int max_latency;
+  int longest_fill_wait;
   int match_exits;
   int stop_deadline;
   int first_run_edge_limit;
@@ -410,8 +411,14 @@ module batiste_fmt_tb;
     int previous_issue = last_out_edge - ISSUE_TO_EDGE;
     if (last_slot.taken_branch && gap <= last_slot.branch_allowance)
       return 1;
-    if (slot.needed_addr >= 0 && model.edge_of(slot.needed_addr) >= previous_issue + 1 - FILL_LATENCY)
-      return 1;
+    if (slot.needed_addr >= 0) begin
+      int arrival = model.edge_of(slot.needed_addr);
+      if (arrival >= previous_issue + 1 - FILL_LATENCY) begin
+        if (issue - arrival > longest_fill_wait)
+          longest_fill_wait = issue - arrival;
+        return issue - arrival <= FILL_LATENCY;
+      end
+    end
     return queue_full_between(previous_issue + 1, issue);
   endfunction
 
@@ -567,8 +574,8 @@ module batiste_fmt_tb;
   } reg_request_t;
 
   reg_request_t reg_requests [$];
-  int reg_issued;
-  int reg_served;
+  int reg_issued = 0;
+  int reg_served = 0;
   logic [31:0] reg_result;
   bit reg_result_acked;
 
@@ -609,8 +616,8 @@ module batiste_fmt_tb;
   // reach the continuous assignments behind them in Verilator.
   bit vec_reset_level;
   bit reg_reset_level;
-  int reset_requests;
-  int resets_driven;
+  int reset_requests = 0;
+  int resets_driven = 0;
 
   initial begin
     resets_driven = 0;
@@ -957,6 +964,7 @@ module batiste_fmt_tb;
     first_out_time = 0;
     last_out_time = 0;
     max_latency = 0;
+    longest_fill_wait = 0;
     match_exits = 0;
     deskew_window = 0;
     deskew_window_end = 0;
@@ -1023,6 +1031,7 @@ module batiste_fmt_tb;
   end
 
   task automatic finish_bench();
+    note($sformatf("longest wait from a starved fill to its issue: %0d cycles", longest_fill_wait));
     if (mismatches == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -217,11 +217,11 @@
 
       // a skip longer than the prefetch holds, with the prefetch full and with the engine waiting
       for (int preload = 1; preload >= 0; preload--) begin
-        note($sformatf("skip of 700 vectors outside loops, preload %0d", preload));
+        note($sformatf("skip of 800 vectors outside loops, preload %0d", preload));
         source = new_pattern(4);
-        source.next(3);
-        source.branch(COND_ALWAYS, 700);
-        repeat (700) source.junk();
+        source.next(300);
+        source.branch(COND_ALWAYS, 800);
+        repeat (800) source.junk();
         source.next(5);
         source.halt();
         run_pattern(source, preload);
@@ -1023,6 +1023,7 @@
       source.loop_begin(50);
       source.next(40);
       source.loop_end();
+      source.next(300);
       source.halt();
       load_fill(source);
       wait_preloaded();
@@ -1041,9 +1042,7 @@
           mismatch($sformatf("CAPTURE %0d read while running: expected %h, read %h", i, model.capture[i], entry));
       end
       expect_reg(REG_CAPTURE + CAPTURE_ENTRIES - 1, '0, '1, "CAPTURE 511 while running");
-      vec_cycles(600);
-      stop_run();
-      finish_run();
+      finish_run(20000);
       check_registers();
       flush_prefetch();
       check_reg(REG_STATUS, "STATUS after FLUSH");
