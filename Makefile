@@ -88,7 +88,7 @@ $(ROUTE_BUILD)/14_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
 $(ROUTE_BUILD)/15_final.odb:         STAGE_SCRIPT = flow/finish.tcl
 
 # The detailed router scales well, so the stages that route take twice the threads of the others.
-$(ROUTE_BUILD)/13_detail_route.odb $(ROUTE_BUILD)/14_eco.odb: THREADS = $(ROUTE_THREADS)
+$(ROUTE_BUILD)/13_detail_route.odb $(ROUTE_BUILD)/14_eco.odb: private THREADS = $(ROUTE_THREADS)
 
 clock-tree: $(ROUTE_BUILD)/11_timing_repair.odb
 route: $(ROUTE_BUILD)/13_detail_route.odb

@@ -267,6 +267,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 set balance_window 0.08
+set branch_window 0.04
 set balance_limit 6
 
 proc tree_cell {pin} {
@@ -288,16 +289,16 @@ proc latest_sink {pin} {
     return $latest
 }
 
-proc balance {net target} {
+proc balance {net target window} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set stages 0
-        while {$target - [latest_sink $load] > $::balance_window && $stages < $::balance_limit} {
+        while {$target - [latest_sink $load] > $window && $stages < $::balance_limit} {
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -buffer_name clock_delay -net_name clock_delay
             incr stages
         }
         incr ::balance_stages $stages
         if {[tree_cell $load]} {
-            balance [output_net $load] $target
+            balance [output_net $load] $target $window
         }
     }
 }
@@ -309,8 +310,21 @@ foreach port {vec_clk reg_clk} {
         set target [expr {max($target, [latest_sink $load])}]
     }
     set ::balance_stages 0
-    balance $net $target
+    balance $net $target $balance_window
     puts [format "%s balanced to %.3f ns with %d stages" $port $target $::balance_stages]
+}
+
+# The read data of a two-port SRAM leaves little time, so its DOUT registers are evened out against its
+# clock pins in a tighter window, and never come earlier than them by more than that.
+foreach branch [get_cells clock_branch_*] {
+    set net [output_net [get_pins -of_objects $branch -filter "direction == input"]]
+    set target 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set target [expr {max($target, [latest_sink $load])}]
+    }
+    set ::balance_stages 0
+    balance $net $target $branch_window
+    puts [format "%s balanced to %.3f ns with %d stages" [get_full_name $branch] $target $::balance_stages]
 }
 detailed_placement
 apply_trunk_rule

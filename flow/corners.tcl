@@ -64,6 +64,23 @@ proc report_clock_summary {file} {
         puts $report [format "%s sinks %d latency_min %.3f latency_max %.3f spread %.3f" $clock [llength $latencies] \
             [lindex $latencies 0] [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
     }
+
+    # Each two-port SRAM against the registers that its read data loads, and the transition at its clock pin.
+    foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_2P_*" *] {
+        set clock_pin [get_pins -of_objects $macro -filter "name == B_CLK"]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set offset 0.0
+        foreach output [get_pins -of_objects $macro -filter "name =~ B_DOUT*"] {
+            foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                set register_clock [get_pins -of_objects [get_cells -of_objects $load] -filter "is_register_clock == 1"]
+                if {[llength $register_clock] == 1 && ![string match RM_* [get_property [get_cells -of_objects $load] ref_name]]} {
+                    set offset [expr {max($offset, abs([get_property $register_clock arrival_max_rise] - $arrival))}]
+                }
+            }
+        }
+        puts $report [format "%s clock_pin_slew %.3f dout_register_skew %.3f" [get_full_name $macro] \
+            [get_property $clock_pin slew_max_rise] $offset]
+    }
     close $report
     report_clock_latency -scenes slow >> $file
     report_clock_skew -scenes slow >> $file

@@ -5,5 +5,6 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# A width of 900 pixels keeps the picture under 300 kB while the macros, channels and clock trunk stay visible.
-save_image -width 900 $::env(PICTURE)
+# The supply straps cover the block at this scale, so they are left out, and a width of 560 pixels keeps the
+# picture under 300 kB with the SRAMs, channels and signal wiring still visible.
+save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -1,3 +1,4 @@
+import re
 import sys
 
 import pya
@@ -31,13 +32,18 @@ for path in gds.split():
         target.copy_tree(cell)
         replaced.add(cell.name)
 
+# Vias of the DEF come in as cells of their own, so only the cells that the LEF files define must be replaced.
+macros = set()
+for path in lefs.split():
+    with open(path) as lef:
+        macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.M))
 used = set()
 for index in top.each_child_cell():
     used.add(layout.cell(index).name)
-missing = sorted(used - replaced)
+missing = sorted((used & macros) - replaced)
 if missing:
     print("no GDS view for: " + " ".join(missing))
     sys.exit(1)
 
 layout.write(out)
-print(f"{out}: {len(used)} cell views merged under {top.name}")
+print(f"{out}: {len(used & macros)} cell views merged under {top.name}")
