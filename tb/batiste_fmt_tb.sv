@@ -142,6 +142,7 @@ module batiste_fmt_tb;
   bit strobe_sent_stale;
   bit inject_stray;
   int last_beat_edge;
+  int beats_paired;
   int match_plan [$];
   bit random_matches;
   int max_target;
@@ -280,6 +281,7 @@ module batiste_fmt_tb;
       beat.data = strobe_sent;
       beat.sample_edge = n;
       paired.push_back(beat);
+      beats_paired++;
       retires_at[(n + 1) & (RING - 1)] = 1;
     end
   endfunction
@@ -723,7 +725,9 @@ module batiste_fmt_tb;
       last_slot = '{default: 0};
     endtask
 
+    // Beats already sampled belong to the run before; the model takes them in before it starts counting afresh.
     task automatic start_run();
+      apply_beats(vec_edge);
       clear_run_figures();
       write_reg(REG_CTRL, CTRL_START);
     endtask
@@ -983,6 +987,7 @@ module batiste_fmt_tb;
     strobe_sent_stale = 0;
     inject_stray = 0;
     last_beat_edge = 0;
+    beats_paired = 0;
     match_plan.delete();
     random_matches = 0;
     max_target = 1;

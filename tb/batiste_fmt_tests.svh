@@ -1095,6 +1095,47 @@
         flush_prefetch();
       end
 
+      // beats owed by a stopped run count toward the next run
+      note("beats of a stopped run after the next START");
+      round_trip = COMPARE_DEPTH - 6;
+      fail_mode = FAIL_ALL;
+      source = new_pattern(8);
+      source.compare_percent = 100;
+      source.next(400);
+      source.halt(0);
+      load_fill(source);
+      wait_fill_empty();
+      start_run();
+      vec_cycles(100);
+      stop_run();
+      vec_cycles(ISSUE_TO_EDGE + 2);
+      begin
+        string why;
+        int requested = beats_paired;
+        int window;
+        int counted;
+        if (!model.end_run(vec_edge - ISSUE_TO_EDGE, why))
+          mismatch(why);
+        if (beats.size() < round_trip / 2)
+          mismatch("bench: too few beats owed at the START");
+        start_run();
+        // Beats sampled while the START request was in flight may land in either run.
+        window = beats_paired - requested;
+        finish_run();
+        read_reg(REG_FAIL_COUNT, data);
+        counted = data;
+        if (counted > model.fail_count || counted < model.fail_count - window)
+          mismatch($sformatf("FAIL_COUNT after a START with beats owed: read %0d, expected %0d to %0d",
+                             counted, model.fail_count - window, model.fail_count));
+        for (int i = 0; i + model.fail_count - counted < model.capture_count; i++)
+          model.capture[i] = model.capture[i + model.fail_count - counted];
+        model.capture_count -= model.fail_count - counted;
+        model.fail_count = counted;
+        foreach (model.pin_fails[c]) model.pin_fails[c] = counted;
+        check_registers();
+      end
+      fail_mode = FAIL_SOME;
+
       // pin counters hold at FFFF
       note("pin counter limit");
       fail_mode = FAIL_ALL;
