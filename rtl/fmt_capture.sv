@@ -20,37 +20,36 @@ module fmt_capture (
   localparam logic [9:0] CAPTURE_SIZE = 10'd512;
 
   // WRITE INDEX
-  // A write in the START cycle belongs to the new run and goes to index 0.
-  logic [9:0] write_index;
-  logic       log_write;
+  // A failing vector in the START cycle is dropped with the old run, as the pin counters do.
+  logic log_write;
 
-  assign write_index = ctrl_start ? 10'd0 : capture_count;
-  assign log_write   = capture_write & (write_index != CAPTURE_SIZE);
+  assign log_write = capture_write & ~ctrl_start & (capture_count != CAPTURE_SIZE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_count      <= 10'd0;
       capture_full_event <= 1'b0;
     end else begin
-      capture_full_event <= capture_write & ~log_write;
-      if (ctrl_start | log_write) begin
-        capture_count <= write_index + {9'd0, log_write};
+      capture_full_event <= capture_write & ~ctrl_start & (capture_count == CAPTURE_SIZE);
+      if (ctrl_start) begin
+        capture_count <= 10'd0;
+      end else if (log_write) begin
+        capture_count <= capture_count + 10'd1;
       end
     end
   end
 
   // SRAM
   // An index at or above the count is never read, so a read cannot meet the write of its own entry.
-  // A read in the START cycle is also refused, because index 0 may be written at that edge.
   logic        read_hit;
   logic [31:0] sram_read_data;
 
-  assign read_hit = capture_read & ~ctrl_start & ({1'b0, capture_index} < capture_count);
+  assign read_hit = capture_read & ({1'b0, capture_index} < capture_count);
 
   fmt_sram_2p512x32 u_sram (
     .clk          (clk),
     .write_enable (log_write),
-    .write_addr   (write_index[8:0]),
+    .write_addr   (capture_count[8:0]),
     .write_data   (capture_data),
     .read_enable  (read_hit),
     .read_addr    (capture_index),

@@ -226,7 +226,8 @@ module fmt_regs (
   end
 
   // COUNTERS
-  // Counting wraps at 24 bits. An event in the START cycle is the first of the new run.
+  // Counting wraps at 24 bits. An event in the START cycle is dropped with the old run, as the
+  // pin counters and the capture log do.
   logic [23:0] issue_count;
   logic [23:0] fail_count;
   logic [23:0] error_addr;
@@ -236,8 +237,8 @@ module fmt_regs (
       issue_count <= 24'd0;
       fail_count  <= 24'd0;
     end else if (ctrl_start) begin
-      issue_count <= {23'd0, issue_event};
-      fail_count  <= {23'd0, fail_vector_event};
+      issue_count <= 24'd0;
+      fail_count  <= 24'd0;
     end else begin
       if (issue_event) begin
         issue_count <= issue_count + 24'd1;
