@@ -228,21 +228,38 @@
         flush_prefetch();
       end
 
-      // fill paused inside the skipped range of a first pass
-      note("fill paused inside a skipped range");
+      // fill paused around and inside the skipped range of a first pass
+      for (int place = 2; place <= 10; place += 2) begin
+        note($sformatf("fill paused before address %0d, in a loop that skips 3 to 8 on its first pass", place));
+        source = new_pattern(4);
+        source.loop_begin(2);
+        source.next();
+        source.branch(COND_FIRST_PASS, 6);
+        source.next(6);
+        source.next(2);
+        source.loop_end();
+        source.halt();
+        start_run();
+        load_fill(source, place, 30);
+        finish_run();
+        wait_fill_empty();
+        check_registers();
+        flush_prefetch();
+      end
+
+      // a loop past address 1024, with a branch taken on its first pass only
+      note("loop past address 1024");
       source = new_pattern(4);
-      source.loop_begin(2);
-      source.next();
-      source.branch(COND_FIRST_PASS, 6);
-      source.next(6);
+      source.next(1030);
+      source.loop_begin(3);
+      source.next(2);
+      source.branch(COND_FIRST_PASS, 3);
+      source.next(3);
+      source.branch(COND_LAST_PASS, 2);
       source.next(2);
       source.loop_end();
       source.halt();
-      start_run();
-      load_fill(source, 5, 30);
-      finish_run();
-      wait_fill_empty();
-      check_registers();
+      run_pattern(source);
       flush_prefetch();
 
       // conditions on the last match loop and on USER.FLAG
@@ -733,7 +750,7 @@
 
     // ROUND TRIP
     task automatic test_round_trip();
-      int trips [4] = '{COMPARE_DEPTH - 6, COMPARE_DEPTH - 5, 60, 2};
+      int trips [5] = '{COMPARE_DEPTH - 6, COMPARE_DEPTH - 5, 60, 120, 2};
       pattern source;
       fail_percent = 5;
       max_target = 4;
@@ -749,6 +766,7 @@
         source.next(12);
         source.loop_end();
         source.match_loop(3, 300, 4'b110);
+        source.match_loop(4, 3, 4'b0001);
         source.loop_end();
         source.repeat_vector(200);
         source.halt();
