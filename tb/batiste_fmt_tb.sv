@@ -143,6 +143,7 @@ module batiste_fmt_tb;
   bit inject_stray;
   int last_beat_edge;
   int beats_paired;
+  int recent_beat_edges [$];
   int match_plan [$];
   bit random_matches;
   int max_target;
@@ -282,6 +283,9 @@ module batiste_fmt_tb;
       beat.sample_edge = n;
       paired.push_back(beat);
       beats_paired++;
+      recent_beat_edges.push_back(n);
+      if (recent_beat_edges.size() > 64)
+        void'(recent_beat_edges.pop_front());
       retires_at[(n + 1) & (RING - 1)] = 1;
     end
   endfunction

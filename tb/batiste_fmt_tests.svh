@@ -1132,13 +1132,21 @@
         int requested = beats_paired;
         int window;
         int counted;
+        int request_edge;
+        string edges;
         if (!model.end_run(vec_edge - ISSUE_TO_EDGE, why))
           mismatch(why);
         if (beats.size() < round_trip / 2)
           mismatch("bench: too few beats owed at the START");
+        request_edge = vec_edge;
         start_run();
         // Beats sampled while the START request was in flight may land in either run.
         window = beats_paired - requested;
+        edges = "";
+        for (int k = recent_beat_edges.size() - window; k < recent_beat_edges.size(); k++)
+          edges = {edges, $sformatf(" %0d", recent_beat_edges[k])};
+        note($sformatf("START requested after edge %0d, handshake done by edge %0d, beats sampled in between at edges%s",
+                       request_edge, vec_edge, edges));
         finish_run();
         read_reg(REG_FAIL_COUNT, data);
         counted = data;
