@@ -205,21 +205,17 @@ utilization-fault:
 
 # CLOCK TREE
 # Insertion delay and skew hold at the slow corner with the long-life derates, against the limits of the
-# neighbors' timing generators. A routed database is extracted with the kit's maximum RC rules.
-CLOCK_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
-
+# neighbors' timing generators.
 clock-tree-report:
-	CHECK_DB=$(CLOCK_DB) CHECK_OUT=$(CHECK_BUILD)/clock_tree_report MAX_INSERTION=2.7 MAX_SKEW=0.6 \
-	    RCX_RULES=$(CLOCK_RCX_RULES) \
+	CHECK_DB=$(CLOCK_DB) MAX_INSERTION=2.7 MAX_SKEW=0.6 \
 	    $(RUN_CHECK) clock_tree_report $(CHECK_BUILD)/clock_tree_report/check.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_tree_report/layout.log scripts/clock_tree_report.tcl
 
 clock-tree-report-fault:
-	CHECK_DB=$(CLOCK_DB) CHECK_OUT=$(CHECK_BUILD)/faults/tight MAX_INSERTION=0.5 MAX_SKEW=0.05 \
-	    RCX_RULES=$(CLOCK_RCX_RULES) \
+	CHECK_DB=$(CLOCK_DB) MAX_INSERTION=0.5 MAX_SKEW=0.05 \
 	    $(EXPECT_FAIL) clock_tree_report "insertion delay .* exceeds" $(CHECK_BUILD)/faults/tight.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/tight_layout.log scripts/clock_tree_report.tcl
-	CHECK_DB=$(PLACED_DB) CHECK_OUT=$(CHECK_BUILD)/faults/no_tree MAX_INSERTION=2.7 MAX_SKEW=0.6 \
+	CHECK_DB=$(PLACED_DB) MAX_INSERTION=2.7 MAX_SKEW=0.6 \
 	    $(EXPECT_FAIL) clock_tree_report "no clock tree was built" $(CHECK_BUILD)/faults/no_tree.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_tree_layout.log scripts/clock_tree_report.tcl
 

@@ -172,7 +172,11 @@ foreach layer [lsort [array names length]] {
     puts [format "%-22s %.1f um" "trunk wire $layer" [microns $length($layer)]]
 }
 puts [format "%-22s %d" "nets without the rule" [llength $no_rule]]
-puts [format "%-22s %d, longest first" violations [llength $violations]]
+set off_rule 0
+foreach entry $violations {
+    set off_rule [expr {$off_rule + [lindex $entry 0]}]
+}
+puts [format "%-22s %d pieces, %.1f um in all, longest first" violations [llength $violations] [microns $off_rule]]
 set violations [lsort -integer -decreasing -index 0 $violations]
 foreach entry [lrange $violations 0 11] {
     puts "  [lindex $entry 1]"

@@ -16,6 +16,9 @@ source $::env(RC_FILE)
 set block [ord::get_db_block]
 
 # PARASITICS
+# A routed database is timed on the slow-corner SPEF that the flow writes beside it, which carries the same
+# capacitance scaling as sign-off. Without one the check cannot run, because placement estimates would hide the
+# routed trunk.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
@@ -23,17 +26,15 @@ foreach net [$block getNets] {
         break
     }
 }
+set spef_file "[file rootname $::env(CHECK_DB)]_slow.spef"
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "SPEF $::env(CHECK_SPEF)"
-} elseif {$routed} {
-    define_process_corner -ext_model_index 0 slow
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef_file [file join $::env(CHECK_OUT) clock_tree.spef]
-    file mkdir $::env(CHECK_OUT)
-    write_spef $spef_file
+    set spef_file $::env(CHECK_SPEF)
+}
+if {[file isfile $spef_file]} {
     read_spef $spef_file
-    set parasitics "extracted from the routed wires"
+    set parasitics "SPEF $spef_file"
+} elseif {$routed} {
+    check_fail "the routed database has no slow-corner SPEF ($spef_file)"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
