@@ -32,7 +32,7 @@
     "files": ["model/fmt_model.sv", "tb/fmt_patterns.sv", "tb/batiste_fmt_tb.sv"],
     "inc": ["tb"],
     "data": [],
-    "seconds": 30,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=branch_replay",
