@@ -129,6 +129,7 @@
     // BRANCHES AND THE REPLAY RING
     task automatic test_branch_replay();
       pattern source;
+      int skips [4] = '{1, 2, 30, 100};
       round_trip = 40;
       fail_percent = 10;
       load_random_sets(0, 4, 0, 'h3FF);
@@ -246,6 +247,22 @@
         check_registers();
         flush_prefetch();
       end
+
+      // first-pass skips from one vector to a hundred
+      note("first-pass skips of 1, 2, 30 and 100 vectors");
+      source = new_pattern(4);
+      source.loop_begin(2);
+      foreach (skips[k]) begin
+        int skip = skips[k];
+        source.next();
+        source.branch(COND_FIRST_PASS, skip);
+        source.next(skip);
+      end
+      source.next();
+      source.loop_end();
+      source.halt();
+      run_pattern(source);
+      flush_prefetch();
 
       // a loop past address 1024, with a branch taken on its first pass only
       note("loop past address 1024");
@@ -768,6 +785,10 @@
         source.match_loop(3, 300, 4'b110);
         source.match_loop(4, 3, 4'b0001);
         source.loop_end();
+        repeat (12) begin
+          source.match_loop(2, 2, 4'b00);
+          source.match_loop(1, 200, 4'b1);
+        end
         source.repeat_vector(200);
         source.halt();
         run_pattern(source);
