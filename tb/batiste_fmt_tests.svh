@@ -1232,19 +1232,19 @@
       pattern source;
       random_matches = 1;
       load_random_sets(0, 6, 0, 'h3FF);
-      for (int run = 0; run < 6; run++) begin
+      for (int run = 0; run < 10; run++) begin
         int exits_before = match_exits;
         source = new_pattern(6);
-        round_trip = shapes.range(1, COMPARE_DEPTH - 6);
+        round_trip = shapes.chance(20) ? shapes.range(COMPARE_DEPTH - 5, 90) : shapes.range(1, COMPARE_DEPTH - 6);
         fail_percent = shapes.range(0, 25);
         fill_idle_percent = shapes.chance(40) ? shapes.range(5, 60) : 0;
         write_reg(REG_USER, shapes.below(2));
         load_random_deskew(40);
         if (run == 3)
           load_random_sets(2, 1, 0, 'h3FF);
-        source.random_pattern(shapes.range(800, 2500));
+        source.random_pattern(shapes.range(1500, 4000));
         note($sformatf("run %0d: %0d stream vectors, round trip %0d, fill idle %0d%%", run, source.size(), round_trip, fill_idle_percent));
-        load_fill(source);
+        load_fill(source, shapes.below(source.size()), shapes.chance(50) ? shapes.range(5, 60) : 0);
         if (shapes.chance(50))
           wait_preloaded();
         start_run();
