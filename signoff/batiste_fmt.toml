@@ -1,6 +1,49 @@
 include = "signoff/batiste_fmt.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/synth/batiste_fmt.v"
+def = "build/flow/route/15_final.def"
+gds = "build/flow/route/batiste_fmt.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/batiste_fmt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/batiste_fmt_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_level", "u_reg_bridge.ack_level"]
+reason = "four-phase request and acknowledge levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.bus_addr", "u_reg_bridge.bus_write", "u_reg_bridge.bus_write_data"]
+reason = "held address, write enable and data, stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.read_held"]
+reason = "held read data, stable while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["vec_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through two-stage reset synchronizers in each clock"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
