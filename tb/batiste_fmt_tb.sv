@@ -752,13 +752,14 @@ module batiste_fmt_tb;
     endtask
 
     // Polls STATUS until RUNNING falls, then lets the owed beats return and settles the model.
+    // A START written during a drain leaves RUNNING at 0 until the drain ends, so the poll waits out the drain.
     task automatic finish_run(input int limit_cycles = 200000);
       logic [31:0] status;
       int start_edge = vec_edge;
       string why;
       forever begin
         read_reg(REG_STATUS, status);
-        if (!status[STATUS_RUNNING])
+        if (!status[STATUS_RUNNING] && !status[STATUS_DRAINING] && vec_edge > first_run_edge_limit + 40)
           break;
         if (vec_edge - start_edge > limit_cycles) begin
           mismatch("the run did not end");
