@@ -378,8 +378,8 @@ module fmt_sequencer (
   assign next_address = match_now ? address_exit : address_base;
 
   // PREFETCH CONTROL
-  // The drop term leaves out the error checks on purpose: a BRANCH that fails them has a
-  // false condition or sits in a match body, and both are covered here.
+  // The drop term skips the error checks to stay short. A BRANCH that fails them has a false
+  // condition or sits in a match body, and both cases are excluded here.
   logic pop;
   logic drop;
 
@@ -534,7 +534,7 @@ module fmt_sequencer (
       if (span_base == 9'd256) span <= span_base;
       else span <= span_base + {8'd0, advance};
 
-      // branch skip
+      // BRANCH SKIP
       if (!go) skip_state <= SKIP_IDLE;
       else if (branch_taken && loop_open) begin
         skip_state <= SKIP_SPLIT;
@@ -557,7 +557,7 @@ module fmt_sequencer (
 
       if (load && plan == PLAN_SELF) repeat_left <= (v_repeat_copy ? repeat_left : v_operand) - 16'd1;
 
-      // issue register
+      // ISSUE REGISTER
       v_skip_fresh <= 1'b0;
       if (load) begin
         v_word <= select_ring ? ring_read_data : other_word;
