@@ -136,6 +136,15 @@ early: $(FLOW_BUILD)/reports/placed_summary.rpt
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/placed.def
 
 # CONTINUOUS INTEGRATION
+CI_BUILD = build/ci
+
+.PHONY: ci ci-function
+
+ci: ci-function ci-place
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(CI_BUILD)/function
+
 ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
