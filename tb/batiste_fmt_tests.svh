@@ -267,7 +267,9 @@
       // a loop past address 1024, with a branch taken on its first pass only
       note("loop past address 1024");
       source = new_pattern(4);
+      source.compare_percent = 0;
       source.next(1030);
+      source.compare_percent = 100;
       source.loop_begin(3);
       source.next(2);
       source.branch(COND_FIRST_PASS, 3);
