@@ -776,11 +776,11 @@ module batiste_fmt_tb;
     task automatic check_capture();
       int count = model.capture_count;
       int picks [$];
-      for (int i = 0; i < count && i < 24; i++)
+      for (int i = 0; i < count && i < 32; i++)
         picks.push_back(i);
-      for (int i = 0; i < 8 && count > 24; i++)
-        picks.push_back(24 + noise.below(count - 24));
-      if (count > 24)
+      for (int i = 0; i < 8 && count > 32; i++)
+        picks.push_back(32 + noise.below(count - 32));
+      if (count > 32)
         picks.push_back(count - 1);
       if (count < CAPTURE_ENTRIES) begin
         picks.push_back(count);

@@ -278,7 +278,9 @@
       source.next(2);
       source.loop_end();
       source.halt();
+      fail_percent = 100;
       run_pattern(source);
+      fail_percent = 10;
       flush_prefetch();
 
       // conditions on the last match loop and on USER.FLAG
