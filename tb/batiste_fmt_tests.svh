@@ -36,6 +36,27 @@
       join
     endtask
 
+    // A write cut by a reset must land in full at its own word or not at all.
+    task automatic cut_tset_write(input bit vector_reset, input int delay, input real offset);
+      int word = 9 * CHANNELS + 3;
+      logic [31:0] old_word = model.tset[word];
+      logic [31:0] new_word = noise.next();
+      logic [31:0] value;
+      logic [31:0] rdata;
+      bit acked;
+      int neighbours [4] = '{-CHANNELS, -1, 1, CHANNELS};
+      interrupted_access(1, REG_TSET + word, new_word, vector_reset, delay, offset, acked, rdata);
+      read_reg(REG_TSET + word, value);
+      if (value !== new_word && (acked || value !== old_word))
+        mismatch($sformatf("TSET word %0d after a write cut by %s at step %0d: read %h, old %h, new %h, acknowledged %0d",
+                           word, vector_reset ? "vec_rst_n" : "reg_rst_n", delay, value, old_word, new_word, acked));
+      model.tset[word] = value;
+      foreach (neighbours[k])
+        check_reg(REG_TSET + word + neighbours[k], "a timing-set word next to a write cut by a reset");
+      if (vector_reset)
+        wait_drain_end();
+    endtask
+
     function automatic void workload_loop(pattern source, inout int issued);
       int passes = shapes.range(3, 6);
       int inner = shapes.range(2, 4);
@@ -523,6 +544,12 @@
       check_reg(REG_DESKEW + 7, "DESKEW 7 written across vec_rst_n");
       flush_prefetch();
 
+      // timing-set writes cut by vec_rst_n while idle
+      note("timing-set writes cut by vec_rst_n");
+      load_random_sets(8, 3, 0, 'h3FF);
+      for (int delay = 0; delay < 8; delay++)
+        cut_tset_write(1, delay, 1.0 + 1.7 * delay);
+
       // a stray beat with the queue empty
       note("stray strobe beat");
       wait_quiet();
@@ -623,6 +650,12 @@
         check_reg(REG_DESKEW + c, $sformatf("DESKEW %0d after the register-side resets", c));
       for (int c = 0; c < CHANNELS; c++)
         check_reg(REG_TSET + 2 * CHANNELS + c, $sformatf("TSET 2 pin %0d after the register-side resets", c));
+
+      // timing-set writes cut by reg_rst_n while idle
+      note("timing-set writes cut by reg_rst_n");
+      load_random_sets(8, 3, 0, 'h3FF);
+      for (int delay = 0; delay < 10; delay++)
+        cut_tset_write(0, delay, 0.5 + 2.4 * delay);
     endtask
 
     // DESKEW AND FORMATS
