@@ -868,9 +868,15 @@ module batiste_fmt_tb;
       logic [31:0] status;
       int limit = vec_edge + 4 * COMPARE_DEPTH;
       forever begin
+        int asked = vec_edge;
         read_reg(REG_STATUS, status);
         if (!status[STATUS_DRAINING])
           break;
+        // The read was served after the edge it was asked at, so the drain was still on then.
+        if (asked > release_edge + COMPARE_DEPTH + 4) begin
+          mismatch($sformatf("STATUS.DRAINING still 1 after edge %0d, %0d cycles after the release", asked, asked - release_edge));
+          return;
+        end
         if (vec_edge > limit) begin
           mismatch("STATUS.DRAINING stays 1");
           return;

@@ -539,6 +539,9 @@
       interrupted_access(1, REG_DESKEW + 7, 10'h155, 1, 2, 3.3, acked, rdata, after);
       start_run();
       finish_run();
+      note($sformatf("first vector of the run started during the drain left %0d cycles after the release", first_out_edge - release_edge));
+      if (first_out_edge - release_edge > COMPARE_DEPTH + 16)
+        mismatch("a START written during the drain did not take effect when the drain ended");
       wait_fill_empty();
       check_registers();
       check_reg(REG_DESKEW + 7, "DESKEW 7 written across vec_rst_n");
