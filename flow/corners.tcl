@@ -19,8 +19,9 @@ proc load_corners {path} {
     }
 }
 
-# The channels between the SRAMs hold no cells, and the vertical ones are full from Metal2 to Metal4. Light
-# adjustments leave their tracks to global routing, which otherwise overflows at the channel mouths.
+# The channels between the SRAMs hold no cells, and the vertical ones are full from Metal2 to Metal4. Any cut
+# of their capacity makes global routing overflow there, so the adjustments stay at zero unless the channels
+# are widened.
 proc set_layer_adjustments {} {
     set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
     set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
