@@ -269,10 +269,11 @@
         flush_prefetch();
       end
 
-      // first-pass skips from one vector to a hundred
-      note("first-pass skips of 1, 2, 30 and 100 vectors");
+      // first-pass skips from none to a hundred vectors
+      note("first-pass skips of 0, 1, 2, 30 and 100 vectors");
       source = new_pattern(4);
       source.loop_begin(2);
+      source.branch(COND_FIRST_PASS, 0);
       foreach (skips[k]) begin
         int skip = skips[k];
         source.next();
@@ -825,9 +826,9 @@
         source.match_loop(3, 300, 4'b110);
         source.match_loop(4, 3, 4'b0001);
         source.loop_end();
-        repeat (12) begin
+        for (int k = 0; k < 12; k++) begin
           source.match_loop(2, 2, 4'b00);
-          source.match_loop(1, 200, 4'b1);
+          source.match_loop(k % 4 + 1, 200, 4'hF);
         end
         source.repeat_vector(200);
         source.halt();
