@@ -1235,6 +1235,32 @@
       fail_mode = FAIL_SOME;
       fail_percent = 20;
 
+      // USER written while a REPEAT runs, so that the next BRANCH is issued after the acknowledge
+      note("USER written while running");
+      write_reg(REG_USER, 0);
+      source = new_pattern(8);
+      source.next(5);
+      source.repeat_vector(400);
+      source.branch(COND_USER, 1);
+      source.add(13);
+      source.next();
+      source.repeat_vector(400);
+      source.branch(COND_USER, 1);
+      source.next(2);
+      source.halt();
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      for (int k = 0; k < 2; k++) begin
+        int repeat_addr = k == 0 ? 5 : 9;
+        while (!(model.seq.repeat_addr == repeat_addr && model.seq.repeats_left > 200))
+          vec_cycles(1);
+        write_reg(REG_USER, k == 0 ? 1 : 0);
+      end
+      finish_run();
+      check_registers();
+      flush_prefetch();
+
       // W1C, one flag at a time
       note("sticky flags");
       source = new_pattern(8);
