@@ -143,7 +143,7 @@ CI_BUILD = build/ci
 ci: ci-function ci-place
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(CI_BUILD)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_BUILD)/function
 
 ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 	$(MAKE) equiv
