@@ -40,16 +40,6 @@ set prefetch_bottom [lindex [macro_box u_prefetch.u_sram_pins.u_macro] 1]
 lassign [macro_box u_replay.u_sram.u_macro] - replay_bottom - replay_top
 set set_top [lindex [macro_box u_formatter.u_sram_1.u_macro] 3]
 
-# CHANNELS
-# The channel blockages between the macros are soft, which would let the tree and the repairs fill the gaps
-# with buffers. Hard blockages over the same boxes keep the gaps for the wires that cross them.
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    create_blockage -region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
-}
-detailed_placement
-
 # VEC_CLK SINKS BY REGION
 set port_net [[$block findBTerm vec_clk] getNet]
 set regions {decision compare formatter_west formatter_east}

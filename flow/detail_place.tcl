@@ -1,5 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 8_scan_stitch
+set block [ord::get_db_block]
+
+# CHANNELS
+# Hard blockages over the soft channel blockages keep the buffers of the repairs, the clock tree and the hold
+# repair out of the channels, which the global placer has already left empty.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    create_blockage -region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+}
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk_layers
 estimate_parasitics -placement

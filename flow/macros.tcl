@@ -94,9 +94,12 @@ foreach inst $macros {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # CHANNEL BLOCKAGES
-# Narrow channels between facing macros are kept for wiring with soft blockages, which let the legalizer
-# and the repairs through but keep the global placer out.
-set limit [dbu $::env(CHANNEL_BLOCKAGE)]
+# Channels between macros side by side carry the nets that cross the block, so they are kept up to
+# SIDE_CHANNEL_BLOCKAGE wide. Between stacked macros only the narrow gaps are kept, because the decision
+# channel and the compare rows lie between stacked macros too. The blockages are soft here, to keep the
+# global placer out, and detailed placement makes them hard.
+set side_limit [dbu $::env(SIDE_CHANNEL_BLOCKAGE)]
+set stacked_limit [dbu $::env(STACKED_CHANNEL_BLOCKAGE)]
 foreach first $macros {
     set a [$first getBBox]
     foreach second $macros {
@@ -106,10 +109,10 @@ foreach first $macros {
         set x_high [expr {min([$a xMax], [$b xMax])}]
         set y_low [expr {max([$a yMin], [$b yMin])}]
         set y_high [expr {min([$a yMax], [$b yMax])}]
-        if {$x_high > $x_low && $y_low > $y_high && $y_low - $y_high < $limit} {
+        if {$x_high > $x_low && $y_low > $y_high && $y_low - $y_high < $stacked_limit} {
             create_blockage -soft -region [list [microns $x_low] [microns $y_high] [microns $x_high] [microns $y_low]]
         }
-        if {$y_high > $y_low && $x_low > $x_high && $x_low - $x_high < $limit} {
+        if {$y_high > $y_low && $x_low > $x_high && $x_low - $x_high < $side_limit} {
             create_blockage -soft -region [list [microns $x_high] [microns $y_low] [microns $x_low] [microns $y_high]]
         }
     }

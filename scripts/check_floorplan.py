@@ -16,6 +16,9 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = {"Metal5", "TopMetal1"}
 CHAINS = 8
 REG_CHAIN = 7
+# Narrower channels overflowed in global routing. Macros snap to whole sites, hence the tolerance.
+CHANNEL_WIDTHS_UM = {"P0 and P1": 240.0, "C and R": 240.0, "T1 and T2": 160.0}
+CHANNEL_TOLERANCE_UM = 0.5
 
 # MACROS BY INSTANCE PATH
 # Orientation as DEF writes it: N for R0, FS for MX.
@@ -96,9 +99,9 @@ def read_def(path):
         location = (int(place.group(1)) / unit, int(place.group(2)) / unit) if place else None
         design["pins"][unescape(item.group(1))] = {"layers": layers, "place": location, "supply": supply}
 
-    design["soft"] = []
-    for box in re.finditer(r"PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
-        design["soft"].append([int(value) / unit for value in box.groups()])
+    design["hard"] = []
+    for box in re.finditer(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+        design["hard"].append([int(value) / unit for value in box.groups()])
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     design["supply_wires"] = []
@@ -171,7 +174,8 @@ def check_macros(design, sizes):
         check(component["halo"], f"{name} has a halo")
         boxes[name.split(".")[1]] = macro_box(design, sizes, name)
     pins, instr = boxes["u_sram_pins"], boxes["u_sram_instr"]
-    capture, replay = boxes["u_sram"], macro_box(design, sizes, "u_replay.u_sram.u_macro")
+    capture = macro_box(design, sizes, "u_capture.u_sram.u_macro")
+    replay = macro_box(design, sizes, "u_replay.u_sram.u_macro")
     check(pins[2] < instr[0], "P0 lies west of P1")
     check(capture[3] < pins[1] and replay[3] < instr[1], "capture and replay lie below the decision channel")
     outer = [boxes["u_sram_0"], boxes["u_sram_3"]]
@@ -179,10 +183,15 @@ def check_macros(design, sizes):
     check(max(b[3] for b in inner) < min(capture[1], replay[1]), "T1 and T2 lie below capture and replay")
     check(max(b[3] for b in outer) <= min(b[1] for b in inner), "T0 and T3 lie south of T1 and T2")
     check(outer[0][2] < outer[1][0] and inner[0][2] < inner[1][0], "T0 and T1 lie west of T3 and T2")
-    gaps = {"P0 and P1": (pins[2], instr[0], pins[1], pins[3]), "T1 and T2": (inner[0][2], inner[1][0], inner[0][1], inner[0][3])}
+    gaps = {"P0 and P1": (pins[2], instr[0], pins[1], pins[3]),
+            "C and R": (capture[2], replay[0], max(capture[1], replay[1]), min(capture[3], replay[3])),
+            "T1 and T2": (inner[0][2], inner[1][0], inner[0][1], inner[0][3])}
     for label, (left, right, bottom, top) in gaps.items():
-        covered = any(b[0] <= left + 0.5 and b[2] >= right - 0.5 and b[1] < top and b[3] > bottom for b in design["soft"])
-        check(covered, f"a soft blockage keeps the channel between {label}")
+        width = CHANNEL_WIDTHS_UM[label]
+        check(right - left >= width - CHANNEL_TOLERANCE_UM, f"the channel between {label} is {right - left:.2f} um wide, at least {width}")
+        covered = any(b[0] <= left + 0.5 and b[2] >= right - 0.5 and b[1] <= bottom + 0.5 and b[3] >= top - 0.5
+                      for b in design["hard"])
+        check(covered, f"a hard blockage keeps the channel between {label} free of cells")
     return boxes
 
 
@@ -297,7 +306,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF after scan stitching or later")
+    parser.add_argument("--placed", required=True, help="DEF after detailed placement or later")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
