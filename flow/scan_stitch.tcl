@@ -52,16 +52,77 @@ for {set band 0} {$band < $vec_chains} {incr band} {
 }
 set chains [linsert $chains $::env(SCAN_REG_CHAIN) [serpentine $reg_flops]]
 
-# A chain that ends on a synchronizer's first stage would shift a metastable value out, so such a flop
-# trades places with the one before it.
+# LAST FLOP
+# scan_out must be known from the assertion of reset on, also while the block idles after it. Every chain
+# therefore ends on a flop that the reset clears and that loads, within two register stages, neither SRAM
+# read data nor a data bus, which stay unknown until written or driven. A synchronizer's first stage never
+# ends a chain, as it would shift out a metastable value. The nearest such flop before the end moves to the
+# end, which keeps the order by location.
+proc has_reset {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $master]} break
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set data_ports {fill_data* strobe_data* reg_addr* reg_wdata* reg_we}
+
+proc loads_unknown_data {flop} {
+    set block [ord::get_db_block]
+    set pending [list [sta::db_to_sta_pin [$flop findITerm D]]]
+    for {set stage 0} {$stage < 2 && [llength $pending] > 0} {incr stage} {
+        set next {}
+        foreach start [get_fanin -to $pending -startpoints_only] {
+            if {[get_property $start is_port]} {
+                foreach pattern $::data_ports {
+                    if {[string match $pattern [get_full_name $start]]} {
+                        return 1
+                    }
+                }
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+            if {[[$inst getMaster] isBlock]} {
+                return 1
+            }
+            set data [$inst findITerm D]
+            if {$data ne "NULL" && ![dict exists $::seen [$inst getName]]} {
+                dict set ::seen [$inst getName] 1
+                lappend next [sta::db_to_sta_pin $data]
+            }
+        }
+        set pending $next
+    }
+    return 0
+}
+
+proc may_end_chain {flop} {
+    set ::seen {}
+    return [expr {[has_reset $flop] && ![string match $::env(SYNC_FIRST_STAGE) [$flop getName]]
+        && ![loads_unknown_data $flop]}]
+}
+
 set ordered {}
 foreach chain $chains {
-    set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && [string match $::env(SYNC_FIRST_STAGE) [[lindex $chain $end] getName]]} {
-        set chain [lreplace $chain $end-1 $end [lindex $chain $end] [lindex $chain $end-1]]
-        incr end -1
+    set last [expr {[llength $chain] - 1}]
+    while {$last >= 0 && ![may_end_chain [lindex $chain $last]]} {
+        incr last -1
     }
-    lappend ordered $chain
+    if {$last < 0} {
+        error "chain [llength $ordered] holds no flop with a reset"
+    }
+    lappend ordered [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 }
 
 # STITCHING
