@@ -10,3 +10,6 @@ ROUTE_LAYOUT = STAGE_SCRIPT=$(STAGE_SCRIPT) STAGE_CHECKS="$(STAGE_CHECKS)" \
 
 # Per-net layer ranges are the router's own command, so the stages take them from a hook.
 export ROUTE_HOOK = tools/trunk_layers.tcl
+
+# CHECKS THAT END EACH HAND-OFF SESSION
+handoff: STAGE_CHECKS = clocked timed
