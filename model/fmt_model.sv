@@ -319,6 +319,15 @@ package fmt_model_pkg;
       prefetch_known = 1;
     endfunction
 
+    // Drops the oldest vectors, once the bench has worked out the edge at which a FLUSH acted.
+    function void drop_front(int count);
+      repeat (count) begin
+        void'(prefetch.pop_front());
+        void'(prefetch_edge.pop_front());
+      end
+      prefetch_known = 1;
+    endfunction
+
     function void fill(vector_t v, int transfer_edge);
       prefetch.push_back(v);
       prefetch_edge.push_back(transfer_edge);

@@ -140,7 +140,10 @@ module batiste_fmt_tb;
   bit strobe_pending;
   logic [15:0] strobe_sent;
   bit strobe_sent_stale;
+  bit strobe_sent_probe;
   bit inject_stray;
+  bit stray_stream;                          // a stray beat on every edge while no beat is owed
+  int probe_edge;                            // edge that samples a single stray beat
   int last_beat_edge;
   int beats_paired;
   int recent_beat_edges [$];
@@ -264,15 +267,25 @@ module batiste_fmt_tb;
     return release_edge > 0 && n <= release_edge + COMPARE_DEPTH + 2;
   endfunction
 
+  // The second synchronizer stage rises at release_edge + 1, and the drain covers the cycles
+  // opened by that edge and the COMPARE_DEPTH - 1 edges after it.
+  function automatic int drain_last_edge();
+    return release_edge + COMPARE_DEPTH;
+  endfunction
+
   function automatic void sample_beat(int n, bit in_reset);
     entry_t entry;
+    bit probe = strobe_sent_probe;
+    strobe_sent_probe = 0;
     last_beat_edge = n;
+    if (probe && (in_reset || n <= drain_last_edge()))
+      return;
     if (strobe_sent_stale) begin
       if (!in_reset && n > release_edge + COMPARE_DEPTH - 4)
         mismatch("bench: a beat owed from before the reset came too close to the end of the drain");
       return;
     end
-    if (in_reset || in_drain(n)) begin
+    if (!probe && (in_reset || in_drain(n))) begin
       mismatch("bench: a beat was driven during a reset or drain");
       return;
     end
@@ -300,7 +313,15 @@ module batiste_fmt_tb;
       strobe_sent_stale = beats[0].stale;
       strobe_pending = 1;
       void'(beats.pop_front());
-    end else if (inject_stray && beats.size() == 0) begin
+    end else if (probe_edge == n + 1) begin
+      strobe_valid = 1;
+      strobe_data = noise.next();
+      strobe_sent = strobe_data;
+      strobe_sent_stale = 0;
+      strobe_sent_probe = 1;
+      strobe_pending = 1;
+      probe_edge = -1;
+    end else if ((inject_stray || stray_stream) && beats.size() == 0) begin
       strobe_valid = 1;
       strobe_data = noise.next();
       strobe_sent = strobe_data;
@@ -367,7 +388,7 @@ module batiste_fmt_tb;
       first_out_edge = n;
       first_out_time = $realtime;
       if (n < first_run_edge_limit)
-        mismatch($sformatf("the first vector left at edge %0d, before the drain could end (edge %0d)", n, first_run_edge_limit));
+        mismatch($sformatf("the first vector left at edge %0d, issued within the drain (first allowed edge %0d)", n, first_run_edge_limit));
     end
     run_outputs++;
     last_out_edge = n;
@@ -853,7 +874,7 @@ module batiste_fmt_tb;
       drive_resets(1, reg_rst_n);
       last_release = $realtime;
       release_edge = vec_edge + 1;
-      first_run_edge_limit = release_edge + COMPARE_DEPTH + ISSUE_TO_EDGE;
+      first_run_edge_limit = release_edge + COMPARE_DEPTH + 1 + ISSUE_TO_EDGE;
     endtask
 
     task automatic reg_reset_pulse(input int cycles, input real offset);
@@ -896,7 +917,7 @@ module batiste_fmt_tb;
       drive_resets(1, 1);
       last_release = $realtime;
       release_edge = vec_edge + 1;
-      first_run_edge_limit = release_edge + COMPARE_DEPTH + ISSUE_TO_EDGE;
+      first_run_edge_limit = release_edge + COMPARE_DEPTH + 1 + ISSUE_TO_EDGE;
       vec_cycles(2);
       wait_drain_end();
     endtask
@@ -996,7 +1017,10 @@ module batiste_fmt_tb;
     strobe_pending = 0;
     strobe_sent = '0;
     strobe_sent_stale = 0;
+    strobe_sent_probe = 0;
     inject_stray = 0;
+    stray_stream = 0;
+    probe_edge = -1;
     last_beat_edge = 0;
     beats_paired = 0;
     match_plan.delete();

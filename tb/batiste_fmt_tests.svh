@@ -14,6 +14,39 @@
       source.items.push_back(make_vector(opcode, set, match_flag, cond, operand, pins));
     endfunction
 
+    // The edge at which an access acts is not visible at the ports, only that it lies between the
+    // rise of reg_req and the rise of reg_ack, so the prefetch count and edge at both are kept.
+    task automatic timed_access(input bit write, input int addr, input logic [31:0] data, output logic [31:0] rdata,
+                                output int count_at_request, output int count_at_ack,
+                                output int edge_at_request, output int edge_at_ack);
+      bit acked;
+      fork
+        reg_access(write, addr, data, rdata, acked);
+        begin
+          @(posedge reg_req);
+          count_at_request = model.prefetch.size();
+          edge_at_request = vec_edge;
+          @(posedge reg_ack);
+          count_at_ack = model.prefetch.size();
+          edge_at_ack = vec_edge;
+        end
+      join
+      if (!acked)
+        mismatch($sformatf("bench: access to %h cut by a reset", addr));
+    endtask
+
+    // A transfer sampled at the last edge before a rise may not be counted by the bench yet, hence the + 1.
+    task automatic count_during_fill();
+      logic [31:0] status;
+      int low;
+      int high;
+      int first_edge;
+      int last_edge;
+      timed_access(0, REG_STATUS, '0, status, low, high, first_edge, last_edge);
+      if (status[25:16] < low || status[25:16] > high + 1)
+        mismatch($sformatf("PREFETCH_COUNT read during the fill: %0d, outside %0d to %0d", status[25:16], low, high + 1));
+    endtask
+
     task automatic refused_read(input int addr);
       void'(model.read(addr, 1));
       expect_reg(addr, '0, '1, "timing set read while running");
@@ -456,6 +489,29 @@
         flush_prefetch();
       end
 
+      // STOP while MATCH_BEGIN waits for its body, then a run that starts on it
+      note("STOP while MATCH_BEGIN waits for its body, then a run from it");
+      source = new_pattern(4);
+      source.next(4);
+      source.match_loop(3, 30, 4'b010);
+      source.next(4);
+      source.halt();
+      load_fill(source, 6, 300);
+      while (model.prefetch.size() < 6)
+        vec_cycles(1);
+      start_run();
+      vec_cycles(60);
+      stop_run();
+      finish_run();
+      wait_fill_empty();
+      fail_percent = 100;
+      match_plan = '{2};
+      start_run();
+      finish_run();
+      check_registers();
+      fail_percent = 10;
+      flush_prefetch();
+
       $display("FIGURE strobe_to_edge_cycles %0d", max_latency);
     endtask
 
@@ -563,6 +619,21 @@
         mismatch("bench: the stray beat was not sent");
       check_registers();
       clear_flags();
+
+      // one stray beat on the last edge of the drain, and after another reset on the edge after it
+      for (int offset = 0; offset < 2; offset++) begin
+        wait_quiet();
+        vec_reset_pulse(3);
+        probe_edge = drain_last_edge() + offset;
+        note($sformatf("stray beat sampled %0d edges after the vec_rst_n release", probe_edge - release_edge + 1));
+        wait_drain_end();
+        vec_cycles(4);
+        if (probe_edge >= 0)
+          mismatch("bench: the probe beat was not sent");
+        check_reg(REG_FLAGS, offset ? "FLAGS after a stray beat on the first edge past the drain"
+                                    : "FLAGS after a stray beat on the last edge of the drain");
+        clear_flags();
+      end
     endtask
 
     // REGISTER-CLOCK RESET
@@ -872,6 +943,30 @@
         source.halt();
         error_case($sformatf("opcode %0d", opcodes[k]), source);
       end
+      // two more STARTs find the failing vector still at the prefetch head
+      note("STARTs on the vector that raised a pattern error");
+      source = new_pattern(2);
+      source.next(5);
+      source.add(9);
+      source.next(4);
+      source.halt();
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      finish_run();
+      for (int again = 0; again < 2; again++) begin
+        clear_flags();
+        start_run();
+        finish_run();
+        check_registers();
+        expect_reg(REG_STATUS, model.prefetch.size() << 16, 32'h03FF_0000, "PREFETCH_COUNT with the failing vector at the head");
+        if (!model.flags[FLAG_PATTERN_ERROR] || model.error_addr != 0 || model.issue_count != 0)
+          mismatch("bench: the model did not stop on the failing vector at the head");
+      end
+      clear_flags();
+      flush_prefetch();
+      check_reg(REG_STATUS, "STATUS after flushing the failing vector");
+
       foreach (conditions[k]) begin
         source = new_pattern(2);
         source.next(3);
@@ -1080,6 +1175,52 @@
       flush_prefetch();
       check_reg(REG_STATUS, "STATUS after FLUSH");
 
+      // PREFETCH_COUNT read while the fill runs with gaps
+      note("PREFETCH_COUNT during the fill");
+      source = new_pattern(8);
+      source.next(460);
+      fill_idle_percent = 30;
+      load_fill(source);
+      for (int k = 0; k < 6; k++)
+        count_during_fill();
+      fill_idle_percent = 0;
+      wait_fill_empty();
+      check_reg(REG_STATUS, "STATUS after the fill");
+      flush_prefetch();
+
+      // FLUSH with a transfer on every edge of its access, then a run on what is left
+      note("FLUSH while the fill transfers on every edge");
+      source = new_pattern(8);
+      source.next(299);
+      source.halt();
+      load_fill(source);
+      while (model.prefetch.size() < 100)
+        vec_cycles(1);
+      begin
+        int low;
+        int high;
+        int first_edge;
+        int last_edge;
+        int dropped;
+        timed_access(1, REG_CTRL, CTRL_FLUSH, data, low, high, first_edge, last_edge);
+        if (high - low < last_edge - first_edge - 1)
+          mismatch("bench: the fill paused during the FLUSH access");
+        wait_fill_empty();
+        read_reg(REG_STATUS, status);
+        dropped = source.size() - status[25:16];
+        note($sformatf("FLUSH dropped the first %0d of %0d vectors, %0d to %0d were in the prefetch during the access",
+                       dropped, source.size(), low, high + 1));
+        if (dropped < low || dropped > high + 1) begin
+          mismatch($sformatf("FLUSH kept %0d vectors, outside what the fill sent during its access", status[25:16]));
+        end else begin
+          model.drop_front(dropped);
+          start_run();
+          finish_run();
+          check_registers();
+        end
+      end
+      flush_prefetch();
+
       // STOP alone and STOP with START while idle
       source = new_pattern(8);
       source.next(40);
@@ -1286,6 +1427,26 @@
       finish_run();
       check_registers();
       flush_prefetch();
+      // W1C of STRAY_STROBE while a stray beat is sampled on every edge of the access
+      note("STRAY_STROBE cleared while stray beats arrive");
+      wait_quiet();
+      stray_stream = 1;
+      vec_cycles(4);
+      fork
+        begin
+          bit acked;
+          reg_access(1, REG_FLAGS, 1 << FLAG_STRAY_STROBE, data, acked);
+        end
+        begin
+          @(posedge reg_ack);
+          stray_stream = 0;
+        end
+      join
+      vec_cycles(4);
+      expect_reg(REG_FLAGS, 1 << FLAG_STRAY_STROBE, 1 << FLAG_STRAY_STROBE, "STRAY_STROBE after a clearing write met by stray beats");
+      write_reg(REG_FLAGS, 1 << FLAG_STRAY_STROBE);
+      check_reg(REG_FLAGS, "FLAGS after clearing with no stray beat");
+
       write_reg(REG_FLAGS, '0);
       check_reg(REG_FLAGS, "FLAGS after a write of 0");
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
