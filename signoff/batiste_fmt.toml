@@ -15,6 +15,11 @@ sdc = ["constraints/batiste_fmt_func.sdc"]
 name = "shift"
 sdc = ["constraints/batiste_fmt_shift.sdc"]
 
+# DECKS
+# The block has over 10,000 cells, so the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
