@@ -4,3 +4,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 003,1373cfc,global route,-0.260,-0.390,0.031,697,-,1408407,003_clock_tree_channels.rst
 004,d52e9fd,routed with ECO (trial floorplan),0.065,0.000,0.028,0,0,1317976,004_wide_channel_trial.rst
 005,1373cfc,routed with ECO,0.076,0.000,0.058,0,0,1411865,005_first_routed_block.rst
+101,1373cfc,whole sign-off,0.297,0.000,-0.064,0,0,-,101_first_signoff.rst
