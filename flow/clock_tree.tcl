@@ -12,15 +12,15 @@ proc macro_box {path} {
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
 }
 
-# Places a buffer at x y, drives it from the given net and returns the new net behind it, which takes the
-# buffer's name.
+# Places a buffer at x y, drives it from the given net and returns the new net behind it. New nets never take
+# the name of an instance, because a SPEF reader takes NAME:N for a pin of instance NAME and drops the node.
 proc add_stage {name master x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $output
     return $output
 }
@@ -28,6 +28,26 @@ proc add_stage {name master x y input} {
 proc move_sink {iterm net} {
     $iterm disconnect
     $iterm connect $net
+}
+
+# Loads are split by halving their spread until each group has at most 8, the Liberty fanout limit, which
+# holds on clock nets too.
+proc pin_location {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    return [list $x $y]
+}
+
+proc load_groups {pins} {
+    if {[llength $pins] <= 8} {
+        return [list $pins]
+    }
+    set points [lmap pin $pins {list $pin {*}[pin_location $pin]}]
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]]
 }
 
 # FLOORPLAN ANCHORS
@@ -39,6 +59,46 @@ set middle [expr {$core_x + $core_width / 2}]
 set prefetch_bottom [lindex [macro_box u_prefetch.u_sram_pins.u_macro] 1]
 lassign [macro_box u_replay.u_sram.u_macro] - replay_bottom - replay_top
 set set_top [lindex [macro_box u_formatter.u_sram_1.u_macro] 3]
+
+# CLOCK GATE COPIES
+# The registers of one compare entry are spread over most of the compare rows and the decision channel, so a
+# tree under each of the 64 entry gates covered the same area as all the others. Their trunk wires then ran
+# out of room for the trunk rule and the router fell back to Metal2 and Metal3. Every gate is therefore
+# split into copies with the same enables, one for each group of at most 8 registers that lie together,
+# and each copy is placed in the middle of its group. Above the gates the registers and the copies share
+# one tree.
+set copies 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    regsub -all {[^A-Za-z0-9_]} [$inst getName] _ suffix
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : [sta::db_to_sta_pin $iterm]}}]
+    set index 0
+    foreach group [load_groups $loads] {
+        set gate $inst
+        if {$index > 0} {
+            set gate [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_${suffix}_$index]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block clock_gated_${suffix}_$index]
+            $copy_net setSigType CLOCK
+            [$gate findITerm GCLK] connect $copy_net
+            foreach pin $group {
+                move_sink [sta::sta_to_db_pin $pin] $copy_net
+            }
+            incr copies
+        }
+        set points [lmap pin $group {pin_location $pin}]
+        set x [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+}
+detailed_placement
+puts "clock gate copies: $copies"
 
 # VEC_CLK SINKS BY REGION
 set port_net [[$block findBTerm vec_clk] getNet]
@@ -73,9 +133,28 @@ foreach iterm [$port_net getITerms] {
 set decision_y [expr {($prefetch_bottom + $replay_top) / 2}]
 set compare_y [expr {($replay_bottom + $set_top) / 2}]
 set band_y [expr {$core_y + $::env(FORMATTER_BAND) / 2}]
-set port_x [microns [[[lindex [[$block findBTerm vec_clk] getBPins] 0] getBBox] xMin]]
 
-set trunk [add_stage clock_root sg13g2_buf_16 $port_x [expr {$prefetch_bottom - 10}] $port_net]
+# Each root buffer has its input pin straight in front of its port. The wire from the port then leaves the
+# die edge at once, because along the edge the router cannot keep the trunk rule and tapers it.
+proc input_offset {master} {
+    set box [[[[ord::get_db] findMaster $master] findMTerm A] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set port_box [[lindex [[$block findBTerm vec_clk] getBPins] 0] getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+lassign [input_offset sg13g2_buf_16] offset_x offset_y
+set trunk [add_stage clock_root sg13g2_buf_16 [expr {$port_x - $offset_x}] [expr {$prefetch_bottom - 10}] $port_net]
+
+set reg_port_net [[$block findBTerm reg_clk] getNet]
+set reg_sinks [$reg_port_net getITerms]
+set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+lassign [input_offset sg13g2_buf_8] offset_x offset_y
+set reg_net [add_stage clock_root_reg sg13g2_buf_8 $core_x [expr {$port_y - $offset_y}] $reg_port_net]
+foreach iterm $reg_sinks {
+    move_sink $iterm $reg_net
+}
 set trunk [add_stage clock_trunk_decision sg13g2_buf_16 $middle $decision_y $trunk]
 dict set tap_inputs decision $trunk
 set trunk [add_stage clock_trunk_compare sg13g2_buf_16 $middle $compare_y $trunk]
@@ -103,14 +182,14 @@ set branch_nets {}
 # TWO-PORT SRAM BRANCHES
 # A two-port macro's clock pins and its DOUT registers share one branch buffer, which keeps their local skew
 # within 0.1 ns. The macro pins get a leaf of their own at the depth of the register leaves. The DOUT
-# registers load straight from the macro pins, so they are found through DOUT.
+# registers load straight from the macro pins, so they are found through DOUT. Where they sit behind clock
+# gates, as those of the capture SRAM do, the gates move onto the branch instead.
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm B_CLK]
-    set tap_net [$clock_pin getNet]
     lassign [$clock_pin getAvgXY] - x y
     regsub -all {[^A-Za-z0-9_]} [$inst getName] _ suffix
-    set branch_net [add_stage clock_branch_$suffix sg13g2_buf_8 [microns $x] [microns $y] $tap_net]
+    set branch_net [add_stage clock_branch_$suffix sg13g2_buf_8 [microns $x] [microns $y] [$clock_pin getNet]]
     set leaf_net [add_stage clock_leaf_$suffix sg13g2_buf_8 [microns $x] [microns $y] $branch_net]
     move_sink [$inst findITerm A_CLK] $leaf_net
     move_sink $clock_pin $leaf_net
@@ -121,21 +200,24 @@ foreach inst [$block getInsts] {
             set load_inst [$load getInst]
             if {$load_inst eq $inst || ![[$load_inst getMaster] isSequential]} continue
             set register_clock [$load_inst findITerm CLK]
-            if {[$register_clock getNet] eq $tap_net} {
+            set gate [[[$register_clock getNet] getFirstOutput] getInst]
+            if {[[$gate getMaster] getName] eq "sg13g2_slgcp_1"} {
+                set register_clock [$gate findITerm CLK]
+            }
+            if {[lsearch -exact $tap_nets [$register_clock getNet]] >= 0} {
                 move_sink $register_clock $branch_net
                 incr registers
             }
         }
     }
-    puts "branch [$inst getName]: $registers DOUT registers"
+    puts "branch [$inst getName]: $registers clock pins of DOUT registers or their gates"
     lappend branch_nets $branch_net
 }
 
 # CLOCK GATES
-# sg13g2_slgcp_1 is the only gate size and cannot drive its leaves across a macro edge, so each gate gets
-# one buf_8 under it and the gated tree is built from that buffer. Each gate also gets a buf_4 beside its
-# clock pin. The router counts a gate's clock pin as a register's and would take any net that reaches it
-# off the trunk layers, so the net into the gate is kept a few microns long.
+# sg13g2_slgcp_1 is the only gate size, so each gate drives its registers through one buf_8 under it. Each
+# gate also gets a buf_4 beside its clock pin. The router counts a gate's clock pin as a register's and would
+# take any net that reaches it off the trunk layers, so the net into the gate is kept a few microns long.
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -158,9 +240,8 @@ puts "clock gates buffered: $gates"
 
 # TREE
 # The branches under the clock gates and the two-port macros are built first, so that the trees under the
-# taps see their delays. reg_clk gets its own tree from its port.
+# taps see their delays. reg_clk gets its own tree from its root buffer.
 detailed_placement
-set reg_net [[$block findBTerm reg_clk] getNet]
 foreach nets [list $branch_nets [concat $tap_nets $reg_net]] {
     clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] \
         -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -188,34 +269,15 @@ proc clock_nets {net} {
 }
 
 # FANOUT
-# The tree builder leaves a compact group of sinks on one driver whatever its count, and the Liberty fanout
-# limit of 8 holds on clock nets too. Such loads are split by halving their spread until each group has at
-# most 8, and every group gets a buf_8.
-proc pin_location {pin} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-    return [list $x $y]
-}
-
-proc load_groups {pins} {
-    if {[llength $pins] <= 8} {
-        return [list $pins]
-    }
-    set points [lmap pin $pins {list $pin {*}[pin_location $pin]}]
-    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]]
-}
-
+# The tree builder leaves a compact group of sinks on one driver whatever its count. Such loads are split into
+# groups of at most 8, and every group gets a buf_8.
 set split 0
 foreach port {vec_clk reg_clk} {
     foreach net [clock_nets [[$block findBTerm $port] getNet]] {
         set loads [get_pins -of_objects [sta::db_to_sta_net $net] -filter "direction == input"]
         if {[llength $loads] <= 8} continue
         foreach group [load_groups $loads] {
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -buffer_name clock_split -net_name clock_split
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -buffer_name clock_split -net_name clock_split_net
             incr split
         }
     }
@@ -283,7 +345,7 @@ proc balance {net target window} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set stages 0
         while {$target - [latest_sink $load] > $window && $stages < $::balance_limit} {
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -buffer_name clock_delay -net_name clock_delay
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -buffer_name clock_delay -net_name clock_delay_net
             incr stages
         }
         incr ::balance_stages $stages
