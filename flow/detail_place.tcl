@@ -15,8 +15,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk_layers
 estimate_parasitics -placement
 
 # REPAIR
-# The shift enable reaches every scan flop and is held by case analysis in functional mode, so its net is
-# buffered explicitly.
+# Every port that switches gets its own buffer, as sign-off asks. The shift enable reaches every scan flop
+# and is held by case analysis in functional mode, so its net is buffered explicitly.
+buffer_ports
 repair_design -case_ports
 repair_timing -setup -skip_last_gasp
 

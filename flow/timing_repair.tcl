@@ -12,7 +12,11 @@ set reports $::env(ROUTE_BUILD)/reports
 report_timing_summary $reports/repair_before.rpt
 
 # SETUP AT SLOW
+# The repair leaves nets that case analysis holds constant, which would keep the shift enable tree
+# from its slew repair. Sign-off checks that tree in both modes, so the case is lifted meanwhile.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # SRAM INPUT HOLD
@@ -50,7 +54,7 @@ foreach pin $sram_inputs {
             incr skipped
             break
         }
-        insert_buffer -buffer_cell $delay_cell -load_pins $entry -buffer_name hold_sram -net_name hold_sram
+        insert_buffer -buffer_cell $delay_cell -load_pins $entry -buffer_name hold_sram -net_name hold_sram_net
         incr padded
     }
 }
