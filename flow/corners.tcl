@@ -19,9 +19,8 @@ proc load_corners {path} {
     }
 }
 
-# The channels between the SRAMs hold no cells, and the vertical ones are full from Metal2 to Metal4. Any cut
-# of their capacity makes global routing overflow there, so the adjustments stay at zero unless the channels
-# are widened.
+# With no cut of Metal2 and Metal3 capacity the detailed router crowds Metal2, restarts several times and takes
+# trunk nets off their layers. The widened channels leave room for a small cut.
 proc set_layer_adjustments {} {
     set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
     set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)

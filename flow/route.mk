@@ -7,17 +7,17 @@ ROUTE_THREADS = 8
 
 # TIMING REPAIR
 SETUP_MARGIN     = 0.05
-HOLD_MARGIN      = 0.05
+HOLD_MARGIN      = 0.02
 SRAM_HOLD_MARGIN = 0.1
 
 # GLOBAL ROUTE
-ADJUST_METAL2  = 0.0
-ADJUST_METAL3  = 0.0
+ADJUST_METAL2  = 0.2
+ADJUST_METAL3  = 0.1
 ADJUST_UPPER   = 0.0
 ANTENNA_MARGIN = 10
 
 # FINISH
-FINISH_FROM = 13_detail_route
+FINISH_FROM = 14_eco
 CELL_GDS    = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS   = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
