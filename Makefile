@@ -52,7 +52,8 @@ $(FLOW_BUILD)/9_detail_place.odb:   STAGE_SCRIPT = flow/detail_place.tcl
 place: $(FLOW_BUILD)/reports/placed_summary.rpt
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	rm -rf $(SYNTH_BUILD)/$(DESIGN).v $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/logs \
+	    $(FLOW_BUILD)/reports $(ROUTE_BUILD)
 
 # PLACED TIMING
 $(FLOW_BUILD)/reports/placed_summary.rpt: $(FLOW_BUILD)/9_detail_place.odb flow/report_placed.tcl
@@ -109,6 +110,33 @@ runs/$(DESIGN)_routed.png: $(ROUTE_BUILD)/15_final.odb flow/scripts/layout_pictu
 gds: $(ROUTE_BUILD)/$(DESIGN).gds
 picture: runs/$(DESIGN)_routed.png
 
+# HAND-OFF VIEWS
+# The timing models are written from a copy of the functional SDC without its driving cells.
+HANDOFF = build/handoff
+
+.PHONY: handoff signoff
+
+handoff: $(ROUTE_BUILD)/$(DESIGN).gds flow/handoff.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
+	cp $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(DESIGN).v $(HANDOFF)/
+	cp $(ROUTE_BUILD)/15_final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(ROUTE_BUILD)/15_final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/$(DESIGN)_model.sdc
+	cp constraints/longlife.sdc $(HANDOFF)/work/
+	for view in slow fast func shift; do \
+	    VIEW=$$view HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
+	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/$$view.log 2>&1 || { tail -20 $(HANDOFF)/logs/$$view.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
+
+# SIGN-OFF
+# Every stage is built again, from synthesis to the GDS, before the sign-off run. The project checks run
+# whatever the verdict, and the target fails if either fails.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds
+	signoff run signoff/$(DESIGN).toml -j 8; verdict=$$?; $(MAKE) checks && exit $$verdict
+
 # EQUIVALENCE
 equiv: $(EQUIV_BUILD)/report.json
 
@@ -158,11 +186,11 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 include tools/checks.mk
 
 CHECK_BUILD   = build/checks
-CHECK_NETLIST ?= $(FLOW_BUILD)/9_detail_place.v
+CHECK_NETLIST ?= $(ROUTE_BUILD)/$(DESIGN).v
 SCAN_RECORD   ?= $(FLOW_BUILD)/reports/scan_chains.rpt
 PLACED_DB     ?= $(FLOW_BUILD)/9_detail_place.odb
-CLOCK_DB      ?= $(ROUTE_BUILD)/13_detail_route.odb
-ROUTED_DB     ?= $(ROUTE_BUILD)/13_detail_route.odb
+CLOCK_DB      ?= $(ROUTE_BUILD)/15_final.odb
+ROUTED_DB     ?= $(ROUTE_BUILD)/15_final.odb
 RUN_CHECK     = scripts/run_check.sh
 EXPECT_FAIL   = scripts/expect_fail.sh
 
