@@ -5,3 +5,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 004,d52e9fd,routed with ECO (trial floorplan),0.065,0.000,0.028,0,0,1317976,004_wide_channel_trial.rst
 005,1373cfc,routed with ECO,0.076,0.000,0.058,0,0,1411865,005_first_routed_block.rst
 101,1373cfc,whole sign-off,0.297,0.000,-0.064,0,0,-,101_first_signoff.rst
+006,6536028,placement,0.551,0.000,-0.640,0.0986,-,1306267,006_wide_channels_placement.rst
+007,6536028,routed with ECO,0.057,0.000,0.036,22,0,1418651,007_routed_block_gate_copies.rst
