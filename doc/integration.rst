@@ -11,8 +11,8 @@ The outline is a 1.6:1 rectangle, fixed at RTL freeze.
 =====================  ==================  ==========================================
 item                   planned             final
 =====================  ==================  ==========================================
-die (um)               2,101 x 1,331       *to be filled from the floorplan, see runs/*
-core (um)              2,051 x 1,281       *to be filled from the floorplan, see runs/*
+die (um)               2,101 x 1,331       2,012.64 x 1,281.42 (runs 006 and 007)
+core (um)              2,051 x 1,281       1,962.72 x 1,228.50, 25 um inside the die
 =====================  ==================  ==========================================
 
 Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
@@ -88,7 +88,7 @@ The pin electronics must return exactly one strobe beat for every vector sent wi
 ``COMPARE_DEPTH``                           longest round trip at full rate (edges)
 ==========================================  ============================================
 48 (planned)                                42
-chosen after the first synthesis            *to be filled, see runs/*
+64 (chosen)                                 58
 ==========================================  ============================================
 
 A longer round trip makes issue stall while the in-flight queue is full. It is never an error, but the vector rate falls below one per cycle.
@@ -96,7 +96,7 @@ A longer round trip makes issue stall while the in-flight queue is full. It is n
 Scan
 ----
 
-There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. The chain lengths are recorded with the stitching run in runs/.
+There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 876 or 877 flops and chain 7 holds 86 (run 007).
 
 Hand-off views
 --------------

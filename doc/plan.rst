@@ -121,11 +121,12 @@ An entry holds the expected compare codes (16 bits), the vector address (24 bits
 ==================================  ==========================================
 32                                  26
 48 (planned)                        42
-64                                  58
-chosen after the first synthesis    *to be filled: value and round trip, see runs/*
+64 (chosen)                         58
 ==================================  ==========================================
 
 ``COMPARE_DEPTH`` is set after the first synthesis, within 32 to 64, to bring the block nearest 30,000 instances. One entry costs about 50 instances, so the range moves the count by only about 1,600 and can absorb only a small error in the estimate.
+
+The first synthesis gave 14,301 standard cells at depth 32, 15,864 at 48 and 17,400 at 64 (runs 001 and 002), about half the planned 30,000 at any depth, so we chose 64. The estimate had counted the cells that the layout adds: after the clock tree, the clock-gate copies, port buffers and hold padding the routed block holds about 30,900 standard cells (run 007).
 
 Registers and crossings
 -----------------------
@@ -156,10 +157,10 @@ The outline is a 1.6:1 rectangle at 52% utilization, cells and macros counted ov
 =========================================  ==============================  ==========================================
 item                                       planned                         from the flow
 =========================================  ==============================  ==========================================
-standard-cell area, scan flops included    about 620,000 um2 (estimate)    *from the first synthesis, see runs/*
-core area, (747,087 + 620,000) / 0.52      2,629,000 um2                   *to be filled*
-core, width sqrt(1.6 x area)               2,051 x 1,281 um                *to be filled*
-die, 25 um on each side                    2,101 x 1,331 um                *to be filled*
+standard-cell area, scan flops included    about 620,000 um2 (estimate)    505,100 um2 (run 002)
+core area, cells and macros over 0.52      2,629,000 um2                   2,411,200 um2
+core, width sqrt(1.6 x area)               2,051 x 1,281 um                1,962.72 x 1,228.50 um (325 rows)
+die, 25 um on each side                    2,101 x 1,331 um                2,012.64 x 1,281.42 um
 =========================================  ==============================  ==========================================
 
 The core height is a whole number of 3.78 um rows (339 rows, 1,281.4 um) and the width a whole number of 0.48 um sites (2,051.0 um). With the macros taken out, the cells fill 33% of the remaining core, which leaves room for halos, channel blockages, the clock tree and hold padding. The first estimate gave the die as 2,100 x 1,315 um, which does not follow from a uniform margin, and we use 25 um on every side.
