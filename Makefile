@@ -67,9 +67,9 @@ include flow/route.mk
 include tools/route.mk
 
 export FAST_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ADJUST_METAL2 ADJUST_METAL3 \
-       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM
+       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM FINAL_STAGE SPLIT_CLOCK_GATES
 
-.PHONY: clock-tree route eco finish gds picture
+.PHONY: clock-tree route eco finish signoff-eco gds picture
 
 $(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb flow/clock_tree.tcl
 $(ROUTE_BUILD)/11_timing_repair.odb: $(ROUTE_BUILD)/10_clock_tree.odb flow/timing_repair.tcl
@@ -77,6 +77,7 @@ $(ROUTE_BUILD)/12_global_route.odb: $(ROUTE_BUILD)/11_timing_repair.odb flow/glo
 $(ROUTE_BUILD)/13_detail_route.odb: $(ROUTE_BUILD)/12_global_route.odb flow/detail_route.tcl
 $(ROUTE_BUILD)/14_eco.odb: $(ROUTE_BUILD)/13_detail_route.odb flow/eco.tcl
 $(ROUTE_BUILD)/15_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb flow/finish.tcl
+$(ROUTE_BUILD)/$(FINAL_STAGE).odb: $(ROUTE_BUILD)/15_final.odb flow/signoff_eco.tcl
 
 $(ROUTE_BUILD)/%.odb: flow/corners.tcl flow/common.tcl flow/route.mk
 	mkdir -p $(ROUTE_BUILD)/logs
@@ -88,23 +89,25 @@ $(ROUTE_BUILD)/12_global_route.odb:  STAGE_SCRIPT = flow/global_route.tcl
 $(ROUTE_BUILD)/13_detail_route.odb:  STAGE_SCRIPT = flow/detail_route.tcl
 $(ROUTE_BUILD)/14_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
 $(ROUTE_BUILD)/15_final.odb:         STAGE_SCRIPT = flow/finish.tcl
+$(ROUTE_BUILD)/$(FINAL_STAGE).odb:   STAGE_SCRIPT = flow/signoff_eco.tcl
 
 # The detailed router scales well, so the stages that route take twice the threads of the others.
-$(ROUTE_BUILD)/13_detail_route.odb $(ROUTE_BUILD)/14_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE_BUILD)/13_detail_route.odb $(ROUTE_BUILD)/14_eco.odb $(ROUTE_BUILD)/$(FINAL_STAGE).odb: private THREADS = $(ROUTE_THREADS)
 
 clock-tree: $(ROUTE_BUILD)/11_timing_repair.odb
 route: $(ROUTE_BUILD)/13_detail_route.odb
 eco: $(ROUTE_BUILD)/14_eco.odb
 finish: $(ROUTE_BUILD)/15_final.odb
+signoff-eco: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 
 # GDS AND PICTURE
-$(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/15_final.odb flow/scripts/merge_gds.py
-	klayout -zz -r flow/scripts/merge_gds.py -rd layout_def=$(ROUTE_BUILD)/15_final.def -rd out=$@ \
+$(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/$(FINAL_STAGE).odb flow/scripts/merge_gds.py
+	klayout -zz -r flow/scripts/merge_gds.py -rd layout_def=$(ROUTE_BUILD)/$(FINAL_STAGE).def -rd out=$@ \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
 	    -rd layer_map=$(LAYER_MAP) > $(ROUTE_BUILD)/logs/gds.log 2>&1 || (tail -20 $(ROUTE_BUILD)/logs/gds.log; exit 1)
 
-runs/$(DESIGN)_routed.png: $(ROUTE_BUILD)/15_final.odb flow/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_BUILD)/15_final.def PICTURE=$@ \
+runs/$(DESIGN)_routed.png: $(ROUTE_BUILD)/$(FINAL_STAGE).odb flow/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_BUILD)/$(FINAL_STAGE).def PICTURE=$@ \
 	    openroad -no_splash -exit flow/scripts/layout_picture.tcl > $(ROUTE_BUILD)/logs/picture.log 2>&1
 
 gds: $(ROUTE_BUILD)/$(DESIGN).gds
@@ -118,9 +121,10 @@ HANDOFF = build/handoff
 
 handoff: $(ROUTE_BUILD)/$(DESIGN).gds flow/handoff.tcl
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
-	cp $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(DESIGN).v $(HANDOFF)/
-	cp $(ROUTE_BUILD)/15_final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(ROUTE_BUILD)/15_final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	cp $(ROUTE_BUILD)/$(DESIGN).gds $(HANDOFF)/
+	cp $(ROUTE_BUILD)/$(DESIGN)_eco.v $(HANDOFF)/$(DESIGN).v
+	cp $(ROUTE_BUILD)/$(FINAL_STAGE)_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(ROUTE_BUILD)/$(FINAL_STAGE)_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/$(DESIGN)_model.sdc
 	cp constraints/longlife.sdc $(HANDOFF)/work/
 	for view in slow fast func shift; do \
@@ -186,11 +190,11 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 include tools/checks.mk
 
 CHECK_BUILD   = build/checks
-CHECK_NETLIST ?= $(ROUTE_BUILD)/$(DESIGN).v
+CHECK_NETLIST ?= $(ROUTE_BUILD)/$(DESIGN)_eco.v
 SCAN_RECORD   ?= $(FLOW_BUILD)/reports/scan_chains.rpt
 PLACED_DB     ?= $(FLOW_BUILD)/9_detail_place.odb
-CLOCK_DB      ?= $(ROUTE_BUILD)/15_final.odb
-ROUTED_DB     ?= $(ROUTE_BUILD)/15_final.odb
+CLOCK_DB      ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+ROUTED_DB     ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 RUN_CHECK     = scripts/run_check.sh
 EXPECT_FAIL   = scripts/expect_fail.sh
 

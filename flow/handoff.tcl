@@ -10,7 +10,7 @@ set corner [expr {$view eq "fast" ? "fast" : "slow"}]
 foreach library [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}] {
     read_liberty $library
 }
-read_db $::env(ROUTE_BUILD)/15_final.odb
+read_db $::env(ROUTE_BUILD)/$::env(FINAL_STAGE).odb
 source $::env(RC_FILE)
 set ::clock_tree_built 1
 
@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 # port into every arc.
 if {$view in {slow fast}} {
     read_sdc $::env(MODEL_SDC)
-    read_spef $::env(ROUTE_BUILD)/15_final_$corner.spef
+    read_spef $::env(ROUTE_BUILD)/$::env(FINAL_STAGE)_$corner.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
     if {$view eq "slow"} {
         write_abstract_lef $handoff/$design.lef
@@ -31,6 +31,6 @@ if {$view in {slow fast}} {
 # and the port delays counted from the mean clock arrival.
 if {$view in {func shift}} {
     read_sdc constraints/${design}_$view.sdc
-    read_spef $::env(ROUTE_BUILD)/15_final_slow.spef
+    read_spef $::env(ROUTE_BUILD)/$::env(FINAL_STAGE)_slow.spef
     write_sdc -map_hpins $handoff/${design}_$view.sdc
 }

@@ -18,6 +18,13 @@ ANTENNA_MARGIN = 10
 
 # FINISH
 FINISH_FROM = 14_eco
+
+# SIGN-OFF ECO
+FINAL_STAGE       = 16_signoff_eco
+SPLIT_CLOCK_GATES = clock_gate_copy_u_compare_g_entry__35___u_gate_u_cell_3 \
+                    clock_gate_copy_u_compare_g_entry__51___u_gate_u_cell_3
+
+# GDS
 CELL_GDS    = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS   = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
