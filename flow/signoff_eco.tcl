@@ -67,6 +67,7 @@ proc legalize_and_route {cells nets drc_report} {
     detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 }
 
+# FILL REMOVAL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 
@@ -177,6 +178,8 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 legalize_and_route $cells $split_nets $reports/signoff_eco_split_drc.rpt
 
 # TIMING BEFORE THE REPAIR
+# The split is routed before anything is extracted, because the timer refuses a new pin on an extracted
+# net and the extraction refuses cells that are not yet legal.
 read_extracted $::env(ROUTE_BUILD)/${stage}_split
 report_timing_summary $reports/signoff_eco_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/signoff_eco_limits_before.rpt
@@ -211,6 +214,7 @@ check_placement -verbose
 save_route_stage $stage
 write_verilog -remove_cells $fill_cells $::env(ROUTE_BUILD)/$::env(DESIGN)_eco.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $::env(ROUTE_BUILD)/$::env(DESIGN)_eco_power.v
+
 # EXTRACTED TIMING
 read_extracted $::env(ROUTE_BUILD)/$stage
 report_timing_summary $reports/signoff_eco_after.rpt

@@ -7,3 +7,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 101,1373cfc,whole sign-off,0.297,0.000,-0.064,0,0,-,101_first_signoff.rst
 006,6536028,placement,0.551,0.000,-0.640,0.0986,-,1306267,006_wide_channels_placement.rst
 007,6536028,routed with ECO,0.057,0.000,0.036,22,0,1418651,007_routed_block_gate_copies.rst
+008,6536028,sign-off ECO,0.031,0.000,0.019,-,0,1423325,008_signoff_eco.rst
