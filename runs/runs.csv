@@ -8,3 +8,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 006,6536028,placement,0.551,0.000,-0.640,0.0986,-,1306267,006_wide_channels_placement.rst
 007,6536028,routed with ECO,0.057,0.000,0.036,22,0,1418651,007_routed_block_gate_copies.rst
 008,6536028,sign-off ECO,0.031,0.000,0.019,-,0,1423325,008_signoff_eco.rst
+102,6536028,whole sign-off,0.203,0.000,-0.064,-,0,1418651,102_second_signoff.rst
+103,6536028,whole sign-off (SIGNOFF PASS),0.201,0.000,0.030,-,0,1423325,103_signoff_pass.rst
