@@ -5,6 +5,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply straps cover the block at this scale, so they are left out, and a width of 560 pixels keeps the
-# picture under 300 kB with the SRAMs, channels and signal wiring still visible.
-save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# Supply straps and signal wiring cover the block at this scale, so only the clock nets are drawn over the
+# cells, SRAMs and channel blockages. A width of 560 pixels keeps the picture under 300 kB.
+save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} $::env(PICTURE)
