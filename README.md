@@ -58,6 +58,11 @@ Other points that are open or were not run:
 - The kit's extra DRC rules and its density rules were not run on the final GDS, as at a release of
   over 10,000 cells. The extra rules passed on the earlier block of run 101.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
+- Global routing of run 007 reported 22 tracks of overflow, counted against the capacity that the layer
+  adjustments leave. Detailed routing then finished with no violation.
+- `make signoff` has not yet been run end to end from a clean checkout. The block of run 103 was built
+  with the same make targets stage by stage, and a rebuild of the stages from detailed placement gave the
+  same DEF and netlist (run 008).
 - Two mutants survive that no port can show, with the reasons in
   [doc/verification.rst](doc/verification.rst).
 
