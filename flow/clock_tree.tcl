@@ -50,6 +50,41 @@ proc load_groups {pins} {
     return [concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]]
 }
 
+# The edges of the SRAMs cut the core into horizontal bands, and registers in different bands never share a
+# gate copy. A trunk net between them would go round an SRAM, along its edge, where the router tapers it.
+set sram_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lassign [macro_box [$inst getName]] - bottom - top
+        lappend sram_edges $bottom $top
+    }
+}
+set sram_edges [lsort -real -unique $sram_edges]
+
+proc load_band {pin} {
+    lassign [pin_location $pin] - y
+    set y [microns $y]
+    set band 0
+    foreach edge $::sram_edges {
+        if {$y > $edge} {
+            incr band
+        }
+    }
+    return $band
+}
+
+proc band_groups {pins} {
+    set bands {}
+    foreach pin $pins {
+        dict lappend bands [load_band $pin] $pin
+    }
+    set groups {}
+    dict for {band members} $bands {
+        lappend groups {*}[load_groups $members]
+    }
+    return $groups
+}
+
 # FLOORPLAN ANCHORS
 set core [$block getCoreArea]
 set core_x [microns [$core xMin]]
@@ -74,7 +109,7 @@ foreach inst [$block getInsts] {
     set gated_net [[$inst findITerm GCLK] getNet]
     set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : [sta::db_to_sta_pin $iterm]}}]
     set index 0
-    foreach group [load_groups $loads] {
+    foreach group [band_groups $loads] {
         set gate $inst
         if {$index > 0} {
             set gate [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_${suffix}_$index]
