@@ -11,3 +11,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 102,6536028,whole sign-off,0.203,0.000,-0.064,-,0,1418651,102_second_signoff.rst
 103,6536028,whole sign-off (SIGNOFF PASS),0.201,0.000,0.030,-,0,1423325,103_signoff_pass.rst
 009,6536028,sign-off ECO,0.117,0.000,0.073,-,0,1403147,009_clock_trunk_attempt.rst
+104,6536028,whole sign-off from a clean checkout (SIGNOFF PASS),0.359,0.000,0.085,-,0,1403147,104_clean_signoff.rst
