@@ -10,59 +10,48 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ## Targets and results
 
-The figures come from the whole sign-off run 103 (SIGNOFF PASS) and the project's own checks on the same
-block, built by the flow at commit `b1a1acd` from the RTL frozen at `6536028`, unless the run column
-says otherwise. Run records are in [runs/](runs/).
+The figures come from run 104: `make signoff` on a clean checkout of commit `f86362a`, built from
+the RTL frozen at `6536028`, which gave SIGNOFF PASS and passed every own check. The run column names
+another run where a figure comes from there. Run records are in [runs/](runs/).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0 | +0.201 ns | 103 |
-| hold, functional, at slow / typical / fast | >= 0 | +0.274 / +0.129 / +0.030 ns | 103 |
-| scan shift mode at 40 ns, setup / hold | >= 0 | +26.9 / +0.030 ns | 103 |
-| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 103 |
-| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.940 to 2.379 ns | 103 (own check) |
-| clock skew | <= 0.6 ns | 0.439 ns (own check), 0.392 ns (sign-off) | 103 |
-| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 103 |
-| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | **100 pieces (262 um) off the rule** | 103 (own check) |
-| static IR drop per rail | <= 3% | 0.04% (the block's grid, fed at its TopMetal1 pins) | 103 |
-| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 103 (bench) |
-| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 103 (bench) |
+| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0 | +0.359 ns | 104 |
+| hold, functional, at slow / typical / fast | >= 0 | +0.278 / +0.170 / +0.085 ns | 104 |
+| scan shift mode at 40 ns, setup / hold | >= 0 | +27.0 / +0.085 ns | 104 |
+| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 104 |
+| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.896 to 2.221 ns | 104 (own check) |
+| clock skew | <= 0.6 ns | 0.324 ns (own check), 0.214 ns (sign-off) | 104 |
+| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 104 |
+| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 104 (own check) |
+| static IR drop per rail | <= 3% | 0.04% (the block's grid, fed at its TopMetal1 pins) | 104 |
+| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 104 (bench) |
+| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 104 (bench) |
 | outline, 1.6:1 at 52% utilization | fixed at RTL freeze | core 1962.72 x 1228.50 um, die 2012.64 x 1281.42 um, 51.93% | 006 |
-| instances | about 30,000 | 17,442 after synthesis, 31,482 placed after the tree and repair | 103 |
+| instances | about 30,000 | 17,442 after synthesis, 30,443 placed after the tree and repair | 104 |
 | `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, round trip up to 58 cycles | 002 |
 | placed setup slack, slow, functional | within 5% of the period | +0.551 ns | 006 |
-| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 103 |
-| line and branch coverage | >= 90% | 99.0% and 99.1% | 103 |
-| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 103 |
-| power on the sustained workload, typical | | 44.8 mW | 103 |
+| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 104 |
+| line and branch coverage | >= 90% | 99.0% and 99.1% | 104 |
+| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 104 |
+| power on the sustained workload, typical | | 44.0 mW | 104 |
 
 ## Status
 
-The sign-off command passes on the routed block in both modes, `func` and `shift`, at the slow, typical
-and fast corners (run 103). The project's own scan shift simulation, four-state reset simulation,
-insertion delay and skew check, floorplan and scan target check and utilization all pass.
+The block is signed off. `make signoff` on a clean checkout of `f86362a` rebuilt every stage to the GDS,
+the sign-off command passed all 30 of its checks in both modes, `func` and `shift`, at the slow, typical
+and fast corners, and the project's own scan shift simulation, four-state reset simulation, insertion
+delay and skew check, clock routing check and utilization passed (run 104). CI also holds the placed
+block to the floorplan and scan targets. The pending list is empty.
 
-The block is **not signed off**, because one of the project's own checks fails:
+What was not run, or stays short of the plan:
 
-- The clock routing rule. 100 wire pieces (262 um) of clock nets above the leaf buffers leave the
-  double-width rule on Metal4 and Metal5, worst 35.7 um at single width beside the capture SRAM. The
-  router tapers the rule where trunk wire passes SRAM edges and columns of power vias. The attempts of
-  runs 007 to 009 brought it down from 2,351 pieces but not to zero. It stands in
-  [signoff/pending](signoff/pending).
-
-Other points that are open or were not run:
-
-- Hold padding takes about 2,400 cells (runs 007 and 008) against the plan's budget of 500 to 800,
-  most of it on scan links whose neighbours sit on different clock branches. Ordering the chains by
-  clock leaf after the tree has not been tried.
 - The kit's extra DRC rules and its density rules were not run on the final GDS, as at a release of
   over 10,000 cells. The extra rules passed on the earlier block of run 101.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
-- Global routing of run 007 reported 22 tracks of overflow, counted against the capacity that the layer
-  adjustments leave. Detailed routing then finished with no violation.
-- `make signoff` has not yet been run end to end from a clean checkout. The block of run 103 was built
-  with the same make targets stage by stage, and a rebuild of the stages from detailed placement gave the
-  same DEF and netlist (run 008).
+- Hold padding takes about 1,100 buffers (run 009) against the plan's budget of 500 to 800, most of them
+  on scan links whose neighbours sit on different clock branches. Ordering the chains by clock leaf after
+  the tree has not been tried.
 - Two mutants survive that no port can show, with the reasons in
   [doc/verification.rst](doc/verification.rst).
 
@@ -105,4 +94,3 @@ versions and which of them runs each step are listed in [tools/README.rst](tools
 - [doc/verification.rst](doc/verification.rst): the testbench, coverage and mutants
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [runs/](runs/): the table of runs and a record of each run that decided something
-- [signoff/pending](signoff/pending): what sign-off still finds open, with its figure and cause
