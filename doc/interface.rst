@@ -208,18 +208,26 @@ Every opcode issues its own vector. The vector address is the index of a vector 
 Counted loops
 ~~~~~~~~~~~~~
 
-A counted loop body runs from its LOOP_BEGIN vector to the matching LOOP_END vector, both included, so a body holds at least two vectors. Loops nest four deep. After the LOOP_END vector of a pass that is not the last, the next vector issued is the body's first vector, and after the last pass it is the vector that follows LOOP_END in the stream. The whole nest, measured from the start of the outermost open loop, may span at most 256 addresses, skipped vectors included.
+A counted loop body runs from its LOOP_BEGIN vector to the matching LOOP_END vector, both included, so a body holds at least two vectors. Loops nest four deep. After the LOOP_END vector of a pass that is not the last, the next vector issued is the body's first vector, and after the last pass it is the vector that follows LOOP_END in the stream.
+
+For example, with v10 LOOP_BEGIN 1, v11 NEXT, v12 LOOP_END and v13 NEXT, the vectors issued are v10, v11, v12, v10, v11, v12, v13: the LOOP_BEGIN and LOOP_END vectors are issued in every pass. The whole nest, measured from the start of the outermost open loop, may span at most 256 addresses, skipped vectors included.
 
 Match loops
 ~~~~~~~~~~~
 
-A match body is 1 to 4 vectors, given by ``cond[1:0]`` of MATCH_BEGIN. It starts with the MATCH_BEGIN vector. With two or more vectors, its last vector carries MATCH_END and the others carry NEXT. With one vector, the MATCH_BEGIN vector is the whole body and no MATCH_END follows. The body is issued again and again, up to t + 1 times in all, until a match or a timeout.
+A match body is 1 to 4 vectors, given by ``cond[1:0]`` of MATCH_BEGIN. It starts with the MATCH_BEGIN vector. With two or more vectors, its last vector carries MATCH_END and the others carry NEXT. With one vector, the MATCH_BEGIN vector is the whole body and no MATCH_END follows. The body is issued again and again, up to t + 1 times in all, until a match or a timeout. Every vector of the body, the MATCH_BEGIN and MATCH_END vectors included, is issued in every pass, so the match level keeps up to four vectors.
+
+For example, with v10 MATCH_BEGIN t = 2 and ``cond[1:0]`` = 1, v11 MATCH_END and v12 NEXT, and no match, the vectors issued are v10, v11, v10, v11, v10, v11, v12. With ``cond[1:0]`` = 0 and t = 1, v10 MATCH_BEGIN and v11 NEXT give v10, v10, v11.
+
+The timeout t counts passes, not cycles. A timeout therefore ends the loop only at the end of a pass, and the vector after the body always follows a complete pass. With t = 0 the body is issued once.
 
 A match is a strobe beat that returns for a vector with ``match_flag`` set, issued by the match loop that is still running, with every enabled compare of that vector passing. At the next issue slot after the cycle in which that beat is sampled, the vector that follows the body in the stream is issued, even in the middle of a pass. If pass t + 1 completes without a match, the same vector follows it, and the sticky MATCH_TIMEOUT flag is set. A matching beat sampled at the edge that issues the last vector of pass t + 1, or earlier, still ends the loop as a match. One sampled later belongs to a loop that has ended.
 
 Compares of vectors issued inside a match loop never count as fails and are never logged. Strobe beats of a match loop that has ended retire their queue entries and have no other effect.
 
-MATCH_BEGIN is issued only when the whole body and the two vectors after the body are in the prefetch (or, on a replayed pass of a counted loop, in the replay ring), so the first pass runs back to back. A match loop may stand inside a counted loop.
+MATCH_BEGIN is issued only when the whole body and the two vectors after the body are in the prefetch (or, on a replayed pass of a counted loop, in the replay ring), so the first pass runs back to back. When the vector right after the body is HALT, the body and that HALT vector suffice, so that a pattern may end with a match loop followed by HALT and no more vectors. In any other case MATCH_BEGIN waits for fill, with ``edge_valid`` low, as at an empty prefetch. A match loop may stand inside a counted loop.
+
+A pattern ends with HALT. The engine never waits for a vector after HALT.
 
 Branches
 ~~~~~~~~
@@ -383,9 +391,9 @@ Outside match loops, each failing pin adds one to its PIN_FAILS counter (16 bits
 In-flight queue and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The expected states of each issued vector wait in an in-flight queue of ``COMPARE_DEPTH`` entries until its strobe beat returns. We count the round trip R as the number of ``vec_clk`` edges from the edge that puts the vector on ``edge_code`` to the edge that samples its strobe beat. An entry is held for R + 5 cycles, and a vector is issued only while fewer than ``COMPARE_DEPTH`` entries are held before the issue edge. So the engine keeps full rate for R up to ``COMPARE_DEPTH`` - 6, which is 58 at the chosen depth of 64. At a longer round trip, issue stalls while the queue is full. This is never an error.
+The expected states of each issued vector wait in an in-flight queue of ``COMPARE_DEPTH`` entries until its strobe beat returns. We count the round trip R as the number of ``vec_clk`` edges from the edge that puts the vector on ``edge_code`` to the edge that samples its strobe beat. The round trip is at least 1 and at most 250. An entry is held for R + 5 cycles, and a vector is issued only while fewer than ``COMPARE_DEPTH`` entries are held before the issue edge. So the engine keeps full rate for R up to ``COMPARE_DEPTH`` - 6, which is 58 at the chosen depth of 64. At a longer round trip, up to 250, issue stalls while the queue is full. This is never an error.
 
-A strobe beat that arrives while the queue is empty is dropped and sets the sticky STRAY_STROBE flag. Beats sampled during the drain after a ``vec_rst_n`` release are ignored and set no flag. The round trip is at least 1.
+A strobe beat that arrives while the queue is empty is dropped and sets the sticky STRAY_STROBE flag. Beats sampled during the drain after a ``vec_rst_n`` release are ignored and set no flag. The drain lasts 256 cycles, longer than the longest round trip, whatever ``COMPARE_DEPTH`` is, so no beat owed for a vector sent before the reset reaches the next run.
 
 Latency
 ~~~~~~~
@@ -467,7 +475,7 @@ Control
 - STOP ends a run at the next issue slot. It is ignored while idle, and wins over START in the same write.
 - HALT ends a run after its own vector is issued and sets HALTED. A pattern error ends it without issuing the offending vector.
 - FLUSH empties the prefetch while the engine is idle, together with a fill transfer in the same cycle. It is ignored while running.
-- The prefetch accepts fill whether or not a run is active, so a pattern can be loaded before START. Vectors that a run did not issue stay in the prefetch for the next run unless FLUSH removes them.
+- The prefetch accepts fill whether or not a run is active, so a pattern can be loaded before START. Vectors that a run did not issue stay in the prefetch for the next run unless FLUSH removes them. This holds however the run ended (STOP, HALT or a pattern error), and START itself never flushes. Vectors that the run took from the prefetch (issued, dropped by a taken branch, or written into the replay ring) are gone; the offending vector of a pattern error, and a MATCH_BEGIN vector that was waiting for its body, are kept as the first vector of the next run. So after pattern A stops early, a START without FLUSH issues A's remaining vectors, numbered from address 0. To run pattern B instead, the host waits for STATUS.RUNNING at 0, writes FLUSH, and only then lets the pattern controller load B.
 - Stopping never clears the in-flight queue. Its entries retire as their strobe beats return, with the compare results counted and logged as usual.
 
 Sticky flags are cleared only by a reset and by writing 1 to them in FLAGS. An event in the same cycle as the clearing write leaves the flag set. ISSUE_COUNT and FAIL_COUNT wrap at 2^24.
@@ -496,6 +504,8 @@ Resets
 
 ``vec_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through two-stage synchronizers. Each reset is also brought into the other clock, so both halves of the register bridge are held in reset while either domain is.
 
+In its own clock domain a reset acts at once. In the other domain it is taken through a synchronizer for both its assertion and its release, so the other half of the bridge enters and leaves reset only at an edge of its own clock, a few cycles later. The half whose reset asserted holds an indication of it until the other half has seen it, so a pulse of any length resets both halves, and neither half leaves reset before the other has cleared. Hence ``reg_ack`` changes only at a ``reg_clk`` edge when ``vec_rst_n`` alone asserts, and the register write, clock-gate enable and timing-set SRAM control signals change only at a ``vec_clk`` edge when ``reg_rst_n`` alone asserts. The timing-set SRAM control signals change only at a ``vec_clk`` edge at a ``vec_rst_n`` assertion too, so a cut timing-set write is done in full or not at all.
+
 .. list-table::
    :header-rows: 1
 
@@ -504,7 +514,7 @@ Resets
    * - ``vec_rst_n`` asserted
      - Every ``vec_clk`` register is cleared: engine idle, prefetch empty, queue empty, counters, flags, DESKEW and USER at 0, ``edge_valid`` and ``edge_code`` at 0. ``fill_ready`` is 0 and strobe beats are ignored until the release. The SRAM contents are kept, but CAPTURE_COUNT is 0, so the capture window reads 0. ``reg_ack`` is 0.
    * - ``vec_rst_n`` released
-     - For ``COMPARE_DEPTH`` cycles after the release, STATUS.DRAINING is 1 and strobe beats are ignored, since beats owed for vectors sent before the reset would pair with the next run's vectors. START waits for the drain to end. ``fill_ready`` rises within four cycles of the release.
+     - For 256 cycles after the release, STATUS.DRAINING is 1 and strobe beats are ignored, since beats owed for vectors sent before the reset would pair with the next run's vectors (the round trip is at most 250). START waits for the drain to end. ``fill_ready`` rises within four cycles of the release.
    * - ``reg_rst_n`` asserted
      - The register port and both halves of the bridge are cleared. The vector engine keeps running, and every other register keeps its value. ``reg_ack`` is 0.
    * - access in flight at either reset
