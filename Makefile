@@ -10,32 +10,42 @@ export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS
        STACKED_CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
        PLACE_SEED SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE
 
-.PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow
+.PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow FORCE
 .DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage reruns when the content of one of its sources changes, not its date. Each source stands in the
+# rules as a checksum file, which is rewritten only when the checksum differs.
+STAMP_DIR = build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
+
+$(STAMP_DIR)/%.sum: % FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum < $<); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
 
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(SYNTH_BUILD)/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) constraints/longlife.sdc tools/synth.tcl flow/config.mk
+$(SYNTH_BUILD)/$(DESIGN).v: $(call stamp,$(RTL_FILES) $(FUNC_SDC) constraints/longlife.sdc tools/synth.tcl flow/config.mk)
 	mkdir -p $(SYNTH_BUILD)
 	$(SYNTHESIS) > $(SYNTH_BUILD)/synth.log 2>&1 || (tail -20 $(SYNTH_BUILD)/synth.log; exit 1)
 
 # LONG-LIFE SETTINGS
-constraints/longlife.sdc flow/longlife_ndr.tcl: flow/scripts/make_longlife.py
+constraints/longlife.sdc flow/longlife_ndr.tcl: $(call stamp,flow/scripts/make_longlife.py)
 	python3 flow/scripts/make_longlife.py
 
 # LAYOUT STAGES
-$(FLOW_BUILD)/1_setup.odb: $(NETLIST) $(FUNC_SDC) constraints/longlife.sdc flow/longlife_ndr.tcl flow/setup.tcl flow/common.tcl
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_setup.odb flow/floorplan.tcl
-$(FLOW_BUILD)/3_macros.odb: $(FLOW_BUILD)/2_floorplan.odb flow/macros.tcl
-$(FLOW_BUILD)/4_pins.odb: $(FLOW_BUILD)/3_macros.odb flow/pins.tcl
-$(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_pins.odb flow/scan_replace.tcl
-$(FLOW_BUILD)/6_grid.odb: $(FLOW_BUILD)/5_scan.odb flow/power_grid.tcl
-$(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/6_grid.odb flow/global_place.tcl
-$(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_global_place.odb flow/scan_stitch.tcl
-$(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb flow/detail_place.tcl
+$(FLOW_BUILD)/1_setup.odb: $(call stamp,$(NETLIST) $(FUNC_SDC) constraints/longlife.sdc flow/longlife_ndr.tcl flow/setup.tcl flow/common.tcl)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_setup.odb $(call stamp,flow/floorplan.tcl)
+$(FLOW_BUILD)/3_macros.odb: $(FLOW_BUILD)/2_floorplan.odb $(call stamp,flow/macros.tcl)
+$(FLOW_BUILD)/4_pins.odb: $(FLOW_BUILD)/3_macros.odb $(call stamp,flow/pins.tcl)
+$(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_pins.odb $(call stamp,flow/scan_replace.tcl)
+$(FLOW_BUILD)/6_grid.odb: $(FLOW_BUILD)/5_scan.odb $(call stamp,flow/power_grid.tcl)
+$(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/6_grid.odb $(call stamp,flow/global_place.tcl)
+$(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_global_place.odb $(call stamp,flow/scan_stitch.tcl)
+$(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/detail_place.tcl)
 
-$(FLOW_BUILD)/%.odb: flow/config.mk
+$(FLOW_BUILD)/%.odb: $(call stamp,flow/config.mk)
 	mkdir -p $(FLOW_BUILD)/logs
 	$(LAYOUT) > $(FLOW_BUILD)/logs/$*.log 2>&1 || (tail -30 $(FLOW_BUILD)/logs/$*.log; exit 1)
 
@@ -56,7 +66,7 @@ clean-flow:
 	    $(FLOW_BUILD)/reports $(ROUTE_BUILD)
 
 # PLACED TIMING
-$(FLOW_BUILD)/reports/placed_summary.rpt: $(FLOW_BUILD)/9_detail_place.odb flow/report_placed.tcl
+$(FLOW_BUILD)/reports/placed_summary.rpt: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/report_placed.tcl)
 	$(LAYOUT) > $(FLOW_BUILD)/logs/report_placed.log 2>&1 || (tail -30 $(FLOW_BUILD)/logs/report_placed.log; exit 1)
 	cp $(FLOW_BUILD)/9_detail_place.def $(FLOW_BUILD)/placed.def
 
@@ -71,15 +81,15 @@ export FAST_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN
 
 .PHONY: clock-tree route eco finish signoff-eco gds picture
 
-$(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb flow/clock_tree.tcl
-$(ROUTE_BUILD)/11_timing_repair.odb: $(ROUTE_BUILD)/10_clock_tree.odb flow/timing_repair.tcl
-$(ROUTE_BUILD)/12_global_route.odb: $(ROUTE_BUILD)/11_timing_repair.odb flow/global_route.tcl
-$(ROUTE_BUILD)/13_detail_route.odb: $(ROUTE_BUILD)/12_global_route.odb flow/detail_route.tcl
-$(ROUTE_BUILD)/14_eco.odb: $(ROUTE_BUILD)/13_detail_route.odb flow/eco.tcl
-$(ROUTE_BUILD)/15_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb flow/finish.tcl
-$(ROUTE_BUILD)/$(FINAL_STAGE).odb: $(ROUTE_BUILD)/15_final.odb flow/signoff_eco.tcl
+$(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/clock_tree.tcl)
+$(ROUTE_BUILD)/11_timing_repair.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/timing_repair.tcl)
+$(ROUTE_BUILD)/12_global_route.odb: $(ROUTE_BUILD)/11_timing_repair.odb $(call stamp,flow/global_route.tcl)
+$(ROUTE_BUILD)/13_detail_route.odb: $(ROUTE_BUILD)/12_global_route.odb $(call stamp,flow/detail_route.tcl)
+$(ROUTE_BUILD)/14_eco.odb: $(ROUTE_BUILD)/13_detail_route.odb $(call stamp,flow/eco.tcl)
+$(ROUTE_BUILD)/15_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb $(call stamp,flow/finish.tcl)
+$(ROUTE_BUILD)/$(FINAL_STAGE).odb: $(ROUTE_BUILD)/15_final.odb $(call stamp,flow/signoff_eco.tcl)
 
-$(ROUTE_BUILD)/%.odb: flow/corners.tcl flow/common.tcl flow/route.mk
+$(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
 	mkdir -p $(ROUTE_BUILD)/logs
 	$(ROUTE_LAYOUT) > $(ROUTE_BUILD)/logs/$*.log 2>&1 || (tail -30 $(ROUTE_BUILD)/logs/$*.log; exit 1)
 
@@ -101,12 +111,12 @@ finish: $(ROUTE_BUILD)/15_final.odb
 signoff-eco: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 
 # GDS AND PICTURE
-$(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/$(FINAL_STAGE).odb flow/scripts/merge_gds.py
+$(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/merge_gds.py)
 	klayout -zz -r flow/scripts/merge_gds.py -rd layout_def=$(ROUTE_BUILD)/$(FINAL_STAGE).def -rd out=$@ \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
 	    -rd layer_map=$(LAYER_MAP) > $(ROUTE_BUILD)/logs/gds.log 2>&1 || (tail -20 $(ROUTE_BUILD)/logs/gds.log; exit 1)
 
-runs/$(DESIGN)_routed.png: $(ROUTE_BUILD)/$(FINAL_STAGE).odb flow/scripts/layout_picture.tcl
+runs/$(DESIGN)_routed.png: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/layout_picture.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_BUILD)/$(FINAL_STAGE).def PICTURE=$@ \
 	    openroad -no_splash -exit flow/scripts/layout_picture.tcl > $(ROUTE_BUILD)/logs/picture.log 2>&1
 
@@ -119,7 +129,7 @@ HANDOFF = build/handoff
 
 .PHONY: handoff signoff
 
-handoff: $(ROUTE_BUILD)/$(DESIGN).gds flow/handoff.tcl
+handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(call stamp,flow/handoff.tcl)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
 	cp $(ROUTE_BUILD)/$(DESIGN).gds $(HANDOFF)/
 	cp $(ROUTE_BUILD)/$(DESIGN)_eco.v $(HANDOFF)/$(DESIGN).v
