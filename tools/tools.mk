@@ -22,7 +22,7 @@ $(FLOW_BUILD)/reports/placed_summary.rpt:                STAGE_CHECKS = clocked 
 # its inputs one level down. Scan is held off and the scan outputs are compared on neither side.
 EQUIV_NETLIST ?= $(FLOW_BUILD)/9_detail_place.v
 
-$(EQUIV_BUILD)/report.json: $(EQUIV_NETLIST) $(SYNTH_BUILD)/$(DESIGN).v tools/equiv.yaml tools/strip_ports.py
+$(EQUIV_BUILD)/report.json: $(EQUIV_NETLIST) $(SYNTH_BUILD)/$(DESIGN).v $(call stamp,$(RTL_FILES) tools/equiv.yaml tools/strip_ports.py)
 	rm -rf $(EQUIV_BUILD) && mkdir -p $(EQUIV_BUILD)/in
 	gatesyn ref --top $(DESIGN) $(if $(COMPARE_DEPTH),-G COMPARE_DEPTH=$(COMPARE_DEPTH)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --findings $(EQUIV_BUILD)/in/findings.txt -o $(EQUIV_BUILD)/in/ref.v $(RTL_FILES) > $(EQUIV_BUILD)/ref.log 2>&1
