@@ -1,7 +1,18 @@
+# CONTENT STAMPS
+# A stage reruns when the content of one of its sources changes, not its date. Each source stands in the
+# rules as a checksum file, which is rewritten only when the checksum differs. Both are set before the
+# includes, whose rules use them.
+STAMP_DIR = build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
+RTL_FILES = $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+
+$(STAMP_DIR)/%.sum: % FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum < $<); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
+
 include flow/config.mk
 include tools/tools.mk
 
-RTL_FILES = $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 NETLIST  ?= $(SYNTH_BUILD)/$(DESIGN).v
 
 export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_FILE FUNC_SDC \
@@ -12,16 +23,6 @@ export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS
 
 .PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow FORCE
 .DELETE_ON_ERROR:
-
-# CONTENT STAMPS
-# A stage reruns when the content of one of its sources changes, not its date. Each source stands in the
-# rules as a checksum file, which is rewritten only when the checksum differs.
-STAMP_DIR = build/stamps
-stamp = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
-
-$(STAMP_DIR)/%.sum: % FORCE
-	@mkdir -p $(dir $@)
-	@sum=$$(sha256sum < $<); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
 
 # SYNTHESIS
 synth: $(NETLIST)
