@@ -46,7 +46,9 @@ $(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/6_grid.odb $(call stamp,flow/glo
 $(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_global_place.odb $(call stamp,flow/scan_stitch.tcl)
 $(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/detail_place.tcl)
 
-$(FLOW_BUILD)/%.odb: $(call stamp,flow/config.mk)
+FLOW_STAGES = 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_grid 7_global_place 8_scan_stitch 9_detail_place
+
+$(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): $(FLOW_BUILD)/%.odb: $(call stamp,flow/config.mk)
 	mkdir -p $(FLOW_BUILD)/logs
 	$(LAYOUT) > $(FLOW_BUILD)/logs/$*.log 2>&1 || (tail -30 $(FLOW_BUILD)/logs/$*.log; exit 1)
 
@@ -90,7 +92,9 @@ $(ROUTE_BUILD)/14_eco.odb: $(ROUTE_BUILD)/13_detail_route.odb $(call stamp,flow/
 $(ROUTE_BUILD)/15_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb $(call stamp,flow/finish.tcl)
 $(ROUTE_BUILD)/$(FINAL_STAGE).odb: $(ROUTE_BUILD)/15_final.odb $(call stamp,flow/signoff_eco.tcl)
 
-$(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
+ROUTE_STAGES = 10_clock_tree 11_timing_repair 12_global_route 13_detail_route 14_eco 15_final $(FINAL_STAGE)
+
+$(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
 	mkdir -p $(ROUTE_BUILD)/logs
 	$(ROUTE_LAYOUT) > $(ROUTE_BUILD)/logs/$*.log 2>&1 || (tail -30 $(ROUTE_BUILD)/logs/$*.log; exit 1)
 
