@@ -64,17 +64,18 @@ module fmt_compare #(
 
   // DRAIN AFTER RESET
   // Beats owed for vectors sent before a reset would pair with the next run, so they are
-  // ignored for one full queue lifetime after the release.
-  logic                   draining;
-  logic [COUNT_WIDTH-1:0] drain_count;
+  // ignored for 256 cycles after the release. That covers the longest round trip of 250 cycles
+  // and the internal stages at any COMPARE_DEPTH.
+  logic       draining;
+  logic [7:0] drain_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining <= 1'b1;
-      drain_count <= '0;
+      drain_count <= 8'd0;
     end else if (draining) begin
-      drain_count <= drain_count + 1'b1;
-      if (drain_count == DEPTH_LESS_ONE) draining <= 1'b0;
+      drain_count <= drain_count + 8'd1;
+      if (drain_count == 8'd255) draining <= 1'b0;
     end
   end
 
