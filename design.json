@@ -3,6 +3,7 @@
   "files": [
     "rtl/fmt_sync.sv",
     "rtl/fmt_reset_sync.sv",
+    "rtl/fmt_reset_cross.sv",
     "rtl/fmt_clock_gate.sv",
     "rtl/fmt_sram_2p512x32.sv",
     "rtl/fmt_sram_1p256x64.sv",

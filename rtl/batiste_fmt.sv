@@ -139,6 +139,7 @@ module batiste_fmt #(
   logic         match_hit;
   logic         match_active;
   logic [5:0]   match_instance;
+  logic         issue_pending;
   logic         issue_valid;
   logic [31:0]  issue_pins;
   logic [5:0]   issue_tset;
@@ -185,6 +186,7 @@ module batiste_fmt #(
     .match_hit           (match_hit),
     .match_active        (match_active),
     .match_instance      (match_instance),
+    .issue_pending       (issue_pending),
     .issue_valid         (issue_valid),
     .issue_pins          (issue_pins),
     .issue_tset          (issue_tset),
@@ -257,6 +259,7 @@ module batiste_fmt #(
     .clk              (vec_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .issue_pending    (issue_pending),
     .issue_valid      (issue_valid),
     .issue_pins       (issue_pins),
     .issue_tset       (issue_tset),

@@ -5,6 +5,7 @@ module fmt_formatter (
   input  logic         scan_en,
 
   // ISSUE REGISTER
+  input  logic         issue_pending,
   input  logic         issue_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  issue_pins,        // compare codes are not used here
@@ -58,15 +59,18 @@ module fmt_formatter (
   end
 
   // SRAM ACCESS
-  // A vector takes the SRAMs ahead of a register access. The register side only asks while the
-  // formatter is empty, so the two never meet in practice.
+  // The SRAM pins come only from flops without an asynchronous reset, so a vector reset never
+  // changes them between edges. The read is enabled while the issue register holds a vector,
+  // whether or not it issues, and a read that is not issued is never loaded at E3. A vector
+  // takes the SRAMs ahead of a register access, but the register side only asks while the engine
+  // is idle, so the two never meet in practice.
   logic        access;
   logic        access_write;
   logic [5:0]  sram_addr;
   logic [63:0] sram_mask;
   logic [63:0] sram_write_data;
 
-  assign access          = tset_request & ~issue_valid;
+  assign access          = tset_request & ~issue_pending;
   assign access_write    = access & tset_write;
   assign sram_addr       = access ? tset_set : issue_tset;
   assign sram_mask       = tset_pin[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
@@ -77,7 +81,7 @@ module fmt_formatter (
   logic [3:0][63:0] sram_read_data;
 
   for (genvar k = 0; k < 4; k++) begin : g_select
-    assign sram_enable[k]       = issue_valid | (access & (tset_pin[2:1] == k));
+    assign sram_enable[k]       = issue_pending | (access & (tset_pin[2:1] == k));
     assign sram_write_enable[k] = access_write & (tset_pin[2:1] == k);
   end
 
@@ -331,6 +335,7 @@ module fmt_formatter (
     assign edge_code[32*c+:32] = lane;
   end
 
-  assign formatter_busy = issue_valid | valid_e2 | valid_e3 | valid_e4 | edge_valid;
+  // Stages that still hold a vector after this edge, because the register file takes this a cycle late.
+  assign formatter_busy = issue_valid | valid_e2 | valid_e3 | valid_e4;
 
 endmodule

@@ -25,36 +25,53 @@ module fmt_reg_bridge (
 );
 
   // RESETS
-  // Either pin resets both halves. The bus_request flop is reset by the vector reset alone
-  // because the registers behind it keep running through a register-port reset, and an
-  // asynchronous clear in mid-cycle could land in some of their flops and not in others.
-  logic both_rst_n;
+  // Each half is cleared at once by its own reset. The other domain's reset reaches it only as a
+  // synchronous clear through fmt_reset_cross, so no flop here changes between edges of its own
+  // clock when the foreign reset asserts. A half leaves the clear only after the other half has
+  // been seen in reset, which keeps a stale request_level or ack_level from being taken as new.
   logic reg_side_rst_n;
   logic vec_side_rst_n;
-  logic vec_bus_rst_n;
-
-  assign both_rst_n = reg_rst_n & vec_rst_n;
+  logic reg_released;
+  logic reg_released_seen;
+  logic vec_released;
+  logic vec_released_seen;
+  logic reg_clear;
+  logic vec_clear;
 
   fmt_reset_sync u_reg_side_reset_sync (
     .clk       (reg_clk),
-    .rst_n     (both_rst_n),
+    .rst_n     (reg_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (reg_side_rst_n)
   );
 
   fmt_reset_sync u_vec_side_reset_sync (
     .clk       (vec_clk),
-    .rst_n     (both_rst_n),
+    .rst_n     (vec_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (vec_side_rst_n)
   );
 
-  fmt_reset_sync u_vec_bus_reset_sync (
-    .clk       (vec_clk),
-    .rst_n     (vec_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (vec_bus_rst_n)
+  fmt_reset_cross u_reg_reset_cross (
+    .source_clk      (reg_clk),
+    .source_rst_n    (reg_side_rst_n),
+    .source_released (reg_released),
+    .target_clk      (vec_clk),
+    .target_rst_n    (vec_side_rst_n),
+    .target_released (reg_released_seen)
   );
+
+  fmt_reset_cross u_vec_reset_cross (
+    .source_clk      (vec_clk),
+    .source_rst_n    (vec_side_rst_n),
+    .source_released (vec_released),
+    .target_clk      (reg_clk),
+    .target_rst_n    (reg_side_rst_n),
+    .target_released (vec_released_seen)
+  );
+
+  assign reg_clear = ~reg_released | ~vec_released_seen;
+  assign vec_clear = ~vec_released | ~reg_released_seen;
 
   // CROSSING LEVELS
   logic        request_level;
@@ -74,17 +91,27 @@ module fmt_reg_bridge (
   logic        accept;
   logic        read_done;
 
-  assign accept    = (port_state == PORT_IDLE) & request_pin;
-  assign read_done = (port_state == PORT_WAIT) & ack_seen & ~bus_write;
+  assign accept    = ~reg_clear & (port_state == PORT_IDLE) & request_pin;
+  assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_seen & ~bus_write;
 
   always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
     if (!reg_side_rst_n) begin
-      request_pin   <= 1'b0;
+      request_pin <= 1'b0;
+    end else begin
+      request_pin <= reg_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
+    if (!reg_side_rst_n) begin
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+      port_state    <= PORT_IDLE;
+    end else if (reg_clear) begin
       request_level <= 1'b0;
       reg_ack       <= 1'b0;
       port_state    <= PORT_IDLE;
     end else begin
-      request_pin <= reg_req;
       case (port_state)
         PORT_IDLE: begin
           if (request_pin) begin
@@ -153,8 +180,8 @@ module fmt_reg_bridge (
 
   // VEC_CLK SIDE
   // After a register-port reset the register file may still answer the access that was cut.
-  // It answers within four cycles, and the port side needs at least three reg_clk cycles to
-  // raise a new request, so that late bus_ack always finds this side in BUS_IDLE and is dropped.
+  // It answers within four cycles, while this side stays cleared for at least two reg_clk
+  // cycles, so that late bus_ack always finds BUS_IDLE and is dropped.
   typedef enum logic [1:0] {
     BUS_IDLE,
     BUS_WAIT,
@@ -165,7 +192,7 @@ module fmt_reg_bridge (
   logic       request_seen;
   logic       bus_done;
 
-  assign bus_done = (bus_state == BUS_WAIT) & bus_ack;
+  assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack;
 
   fmt_sync u_request_sync (
     .clk   (vec_clk),
@@ -176,6 +203,9 @@ module fmt_reg_bridge (
 
   always_ff @(posedge vec_clk or negedge vec_side_rst_n) begin
     if (!vec_side_rst_n) begin
+      ack_level <= 1'b0;
+      bus_state <= BUS_IDLE;
+    end else if (vec_clear) begin
       ack_level <= 1'b0;
       bus_state <= BUS_IDLE;
     end else begin
@@ -204,12 +234,11 @@ module fmt_reg_bridge (
     end
   end
 
-  always_ff @(posedge vec_clk or negedge vec_bus_rst_n) begin
-    if (!vec_bus_rst_n) begin
-      bus_request <= 1'b0;
-    end else begin
-      bus_request <= (bus_state == BUS_IDLE) & request_seen;
-    end
+  // The write strobe has no asynchronous reset, so a vector reset never cuts it between edges and
+  // the registers and timing-set SRAMs behind it see a whole access or none. It is low from the
+  // first edge of either reset, because request_seen or vec_clear then holds it.
+  always_ff @(posedge vec_clk) begin
+    bus_request <= ~vec_clear & (bus_state == BUS_IDLE) & request_seen;
   end
 
   // READ DATA FROM THE REGISTERS

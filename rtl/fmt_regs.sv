@@ -86,7 +86,6 @@ module fmt_regs (
   assign write        = request & bus_write;
   assign in_tset      = bus_addr[11:9] == WINDOW_TSET;
   assign in_capture   = bus_addr[11:9] == WINDOW_CAPTURE;
-  assign tset_refused = engine_running | ctrl_start | formatter_busy;
 
   logic write_ctrl;
   logic write_flags;
@@ -133,6 +132,9 @@ module fmt_regs (
   end
 
   // WINDOW ACCESS REGISTERS
+  // These drive the SRAM pins of a window access and have no reset, so that a vector reset never
+  // changes those pins between edges and a timing-set write it meets is done in full. The two
+  // request bits fall at the first edge after bus_request, which a reset holds low.
   logic window_clk;
 
   fmt_clock_gate u_window_gate (
@@ -142,30 +144,17 @@ module fmt_regs (
     .gated_clk   (window_clk)
   );
 
-  always_ff @(posedge window_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tset_write      <= 1'b0;
-      tset_set        <= 6'd0;
-      tset_pin        <= 3'd0;
-      tset_write_data <= 32'd0;
-      capture_index   <= 9'd0;
-    end else begin
-      tset_write      <= bus_write;
-      tset_set        <= bus_addr[8:3];
-      tset_pin        <= bus_addr[2:0];
-      tset_write_data <= bus_write_data;
-      capture_index   <= bus_addr[8:0];
-    end
+  always_ff @(posedge window_clk) begin
+    tset_write      <= bus_write;
+    tset_set        <= bus_addr[8:3];
+    tset_pin        <= bus_addr[2:0];
+    tset_write_data <= bus_write_data;
+    capture_index   <= bus_addr[8:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tset_request <= 1'b0;
-      capture_read <= 1'b0;
-    end else begin
-      tset_request <= tset_start;
-      capture_read <= capture_start;
-    end
+  always_ff @(posedge clk) begin
+    tset_request <= tset_start;
+    capture_read <= capture_start;
   end
 
   // CONTROL
@@ -176,11 +165,14 @@ module fmt_regs (
   logic flush_bit;
   logic start_pending;
   logic start_now;
+  logic ctrl_start_next;
 
   assign start_bit = write_ctrl & bus_write_data[0] & ~bus_write_data[1] & ~engine_running;
   assign stop_bit  = write_ctrl & bus_write_data[1] & engine_running;
   assign flush_bit = write_ctrl & bus_write_data[2] & ~engine_running;
   assign start_now = start_pending & ~compare_draining & ~engine_running & (state == STATE_IDLE) & ~bus_request;
+
+  assign ctrl_start_next = (start_bit & ~compare_draining) | start_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,7 +181,7 @@ module fmt_regs (
       ctrl_flush    <= 1'b0;
       start_pending <= 1'b0;
     end else begin
-      ctrl_start <= (start_bit & ~compare_draining) | start_now;
+      ctrl_start <= ctrl_start_next;
       ctrl_stop  <= stop_bit;
       ctrl_flush <= flush_bit;
       if (start_bit & compare_draining) begin
@@ -198,6 +190,15 @@ module fmt_regs (
         start_pending <= 1'b0;
       end
     end
+  end
+
+  // ACCESS REFUSAL
+  // The engine state is taken from a flop without reset, because its sources clear asynchronously
+  // and would otherwise open a refused access between edges. Its inputs look one cycle ahead (the
+  // next START, and the formatter stages that still hold a vector after the edge), so the window
+  // still opens four cycles after a run ends.
+  always_ff @(posedge clk) begin
+    tset_refused <= engine_running | formatter_busy | ctrl_start | ctrl_start_next;
   end
 
   // FLAGS

@@ -47,6 +47,7 @@ module fmt_sequencer (
   output logic [5:0]   match_instance,
 
   // ISSUE REGISTER
+  output logic         issue_pending,
   output logic         issue_valid,
   output logic [31:0]  issue_pins,
   output logic [5:0]   issue_tset,
@@ -459,6 +460,7 @@ module fmt_sequencer (
   assign match_timeout_event = ~match_now & load_base & timeout_due;
   assign match_active = m_active;
   assign match_instance = m_instance;
+  assign issue_pending = v_pending;
   assign issue_valid = issue_now;
   assign issue_pins = v_word[31:0];
   assign issue_tset = v_word[59:54];
@@ -479,9 +481,7 @@ module fmt_sequencer (
       frontier <= 24'd0;
       to_frontier <= 1'b1;
       span <= 9'd0;
-      v_word <= 64'd0;
       v_address <= 24'd0;
-      v_pending <= 1'b0;
       v_skip <= 1'b1;
       v_skip_fresh <= 1'b0;
       v_loop_return <= 1'b0;
@@ -504,7 +504,6 @@ module fmt_sequencer (
       frontier <= 24'd0;
       to_frontier <= ~v_resume;
       span <= 9'd0;
-      v_pending <= 1'b0;
       v_skip <= 1'b1;
       v_skip_fresh <= 1'b0;
       v_loop_return <= 1'b0;
@@ -560,9 +559,7 @@ module fmt_sequencer (
       // ISSUE REGISTER
       v_skip_fresh <= 1'b0;
       if (load) begin
-        v_word <= select_ring ? ring_read_data : other_word;
         v_address <= next_address;
-        v_pending <= plan != PLAN_SKIP_LOAD;
         v_skip <= plan == PLAN_SKIP_LOAD;
         v_skip_fresh <= plan == PLAN_SKIP_LOAD;
         v_loop_return <= plan == PLAN_HEAD0;
@@ -572,9 +569,23 @@ module fmt_sequencer (
         v_out_of_span <= pop & span_base[8];
         v_distance <= distance_next;
       end
-      else begin
-        v_pending <= v_pending & wait_issue & go;
-      end
+    end
+  end
+
+  // V WORD AND PENDING BIT
+  // These drive the timing-set SRAM pins and have no reset, so a vector reset never changes those
+  // pins between edges. The pending bit clears at the first edge of a reset, because running is
+  // then low and nothing loads, and the word is not used again before the next load.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      v_pending <= 1'b0;
+    end
+    else if (load) begin
+      v_word <= select_ring ? ring_read_data : other_word;
+      v_pending <= plan != PLAN_SKIP_LOAD;
+    end
+    else begin
+      v_pending <= v_pending & wait_issue & go;
     end
   end
 

@@ -44,10 +44,20 @@ from = ["u_reg_bridge.read_held"]
 reason = "held read data, stable while the synchronized acknowledge is high"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.u_reg_reset_cross.source_released", "u_reg_bridge.u_vec_reset_cross.source_released"]
+reason = "release flag of each bridge half, cleared by its own reset and brought into the other clock through a two-stage synchronizer, which clears that half at its own edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.u_reg_reset_cross.target_cleared_n", "u_reg_bridge.u_vec_reset_cross.target_cleared_n"]
+reason = "echo of the other half's clear, back through a two-stage synchronizer, before the flag that asked for it is released"
+
+[[crossing]]
 scheme = "reset"
 from = ["vec_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through two-stage reset synchronizers in each clock"
+reason = "each asserted asynchronously and released through two-stage reset synchronizers in its own clock, and passed to the other clock only through the bridge's release flags"
 
 # MACROS
 [[macro]]
