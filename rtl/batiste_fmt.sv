@@ -91,7 +91,7 @@ module batiste_fmt #(
   // PREFETCH TO SEQUENCER
   logic         head_valid;
   logic [63:0]  head_word;
-  logic [9:0]   prefetch_available;
+  logic [9:0]   prefetch_reach;
   logic         prefetch_pipe_full;
   logic         prefetch_all_read;
   logic         head_pop;
@@ -117,7 +117,7 @@ module batiste_fmt #(
     .drop_count     (drop_count),
     .head_valid     (head_valid),
     .head_word      (head_word),
-    .available      (prefetch_available),
+    .reach          (prefetch_reach),
     .pipe_full      (prefetch_pipe_full),
     .all_read       (prefetch_all_read)
   );
@@ -165,7 +165,7 @@ module batiste_fmt #(
     .match_timeout_event (match_timeout_event),
     .head_valid          (head_valid),
     .head_word           (head_word),
-    .prefetch_available  (prefetch_available),
+    .prefetch_reach      (prefetch_reach),
     .prefetch_pipe_full  (prefetch_pipe_full),
     .prefetch_all_read   (prefetch_all_read),
     .head_pop            (head_pop),

@@ -23,10 +23,12 @@ module fmt_prefetch (
   input  logic [15:0] drop_count,
   output logic        head_valid,
   output logic [63:0] head_word,
-  output logic [9:0]  available,
+  output logic [9:0]  reach,
   output logic        pipe_full,
   output logic        all_read
 );
+
+  localparam logic [3:0] OP_HALT = 4'd7;
 
   // POINTERS
   logic [9:0]  consume_pointer;        // address of the head vector
@@ -82,7 +84,6 @@ module fmt_prefetch (
   logic [2:0]  in_pipe;
   logic        debt_active;
 
-  assign available = available_q;
   assign unread = fill_pointer - fetch_pointer;
   assign in_pipe = {2'd0, q0_valid} + {2'd0, q1_valid} + {2'd0, d_valid} + {2'd0, read_pending};
   assign debt_active = drop_debt != 16'd0;
@@ -120,15 +121,40 @@ module fmt_prefetch (
   // COUNT OF VECTORS HELD
   // The late pop only picks between two sums that are ready early.
   logic [9:0] available_base;
+  logic [9:0] available_dropped;
+  logic [9:0] available_popped;
   logic [9:0] available_next;
 
   always_comb begin
     available_base = available_q + {9'd0, write_enable};
     if (debt_step && !ctrl_start) available_base = available_base - 10'd1;
+  end
+
+  assign available_dropped = drop_all ? {9'd0, write_enable} : 10'(available_base - drop_count[9:0]);
+  assign available_popped = available_base - 10'd1;
+
+  always_comb begin
     if (ctrl_flush) available_next = 10'd0;
-    else if (drop_request) available_next = drop_all ? {9'd0, write_enable} : 10'(available_base - drop_count[9:0]);
-    else if (head_pop) available_next = available_base - 10'd1;
+    else if (drop_request) available_next = available_dropped;
+    else if (head_pop) available_next = available_popped;
     else available_next = available_base;
+  end
+
+  // REACH
+  // reach is the count plus one while the newest vector held is a HALT, so that a match loop
+  // closed by HALT finds its body present with nothing filled after the HALT. It is built beside
+  // the count with the same late pop, which keeps it off the sequencer's decision path.
+  logic       newest_halt;             // newest vector written is a HALT
+  logic       newest_halt_next;
+  logic [9:0] reach_next;
+
+  assign newest_halt_next = write_enable ? (write_data[63:60] == OP_HALT) : newest_halt;
+
+  always_comb begin
+    if (ctrl_flush) reach_next = 10'd0;
+    else if (drop_request) reach_next = available_dropped + {9'd0, newest_halt_next & (available_dropped != 10'd0)};
+    else if (head_pop) reach_next = available_popped + {9'd0, newest_halt_next & (available_popped != 10'd0)};
+    else reach_next = available_base + {9'd0, newest_halt_next & (available_base != 10'd0)};
   end
 
   always_comb begin
@@ -145,8 +171,15 @@ module fmt_prefetch (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) available_q <= 10'd0;
-    else available_q <= available_next;
+    if (!rst_n) begin
+      available_q <= 10'd0;
+      newest_halt <= 1'b0;
+      reach <= 10'd0;
+    end else begin
+      available_q <= available_next;
+      newest_halt <= newest_halt_next & ~ctrl_flush;
+      reach <= reach_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

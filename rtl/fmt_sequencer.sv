@@ -20,7 +20,7 @@ module fmt_sequencer (
   // PREFETCH
   input  logic         head_valid,
   input  logic [63:0]  head_word,
-  input  logic [9:0]   prefetch_available,
+  input  logic [9:0]   prefetch_reach,
   input  logic         prefetch_pipe_full,
   input  logic         prefetch_all_read,
   output logic         head_pop,
@@ -204,7 +204,10 @@ module fmt_sequencer (
 
   // MATCH BODY PRESENCE
   // The body and the two vectors after it must be in the ring or queued in the prefetch, so
-  // that the first pass runs back to back and no strobe result returns before it ends.
+  // that the first pass runs back to back and no strobe result returns before it ends. The
+  // prefetch reach counts a newest HALT twice, so a body followed by a HALT that ends the
+  // pattern also passes. That HALT is always read from the prefetch, because a HALT issued on
+  // a first pass ends the run before any replay.
   logic [8:0]  presence_need;
   logic [8:0]  presence_short;
   logic        present;
@@ -212,7 +215,7 @@ module fmt_sequencer (
 
   assign presence_need = {7'd0, v_body_length} + 9'd3;
   assign presence_short = presence_need - v_distance;
-  assign present = (v_distance >= presence_need) | ((prefetch_available >= {1'b0, presence_short}) & (prefetch_pipe_full | prefetch_all_read));
+  assign present = (v_distance >= presence_need) | ((prefetch_reach >= {1'b0, presence_short}) & (prefetch_pipe_full | prefetch_all_read));
   assign wait_issue = opens_match & ~present;
 
   // ISSUE
