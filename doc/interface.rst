@@ -512,7 +512,7 @@ In its own clock domain a reset acts at once. In the other domain it is taken th
    * - event
      - outcome
    * - ``vec_rst_n`` asserted
-     - Every ``vec_clk`` register is cleared: engine idle, prefetch empty, queue empty, counters, flags, DESKEW and USER at 0, ``edge_valid`` and ``edge_code`` at 0. ``fill_ready`` is 0 and strobe beats are ignored until the release. The SRAM contents are kept, but CAPTURE_COUNT is 0, so the capture window reads 0. ``reg_ack`` is 0.
+     - Every ``vec_clk`` register is cleared: engine idle, prefetch empty, queue empty, counters, flags, DESKEW and USER at 0, ``edge_valid`` and ``edge_code`` at 0. ``fill_ready`` is 0 and strobe beats are ignored until the release. The few registers that drive the timing-set SRAM pins and the register write strobe are cleared at the next two ``vec_clk`` edges instead, so ``vec_clk`` must run for at least two cycles during the reset. The SRAM contents are then kept, but CAPTURE_COUNT is 0, so the capture window reads 0. ``reg_ack`` falls at one of the next three ``reg_clk`` edges.
    * - ``vec_rst_n`` released
      - For 256 cycles after the release, STATUS.DRAINING is 1 and strobe beats are ignored, since beats owed for vectors sent before the reset would pair with the next run's vectors (the round trip is at most 250). START waits for the drain to end. ``fill_ready`` rises within four cycles of the release.
    * - ``reg_rst_n`` asserted
