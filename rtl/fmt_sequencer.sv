@@ -97,6 +97,7 @@ module fmt_sequencer (
 
   // ISSUE REGISTER V
   logic [63:0] v_word;
+  logic [5:0]  v_tset;                // copy of the timing set at the SRAM address, without reset
   logic [23:0] v_address;
   logic        v_pending;             // loaded and not yet issued
   logic        v_skip;                // holds a skipped vector
@@ -466,7 +467,7 @@ module fmt_sequencer (
   assign issue_pending = v_pending;
   assign issue_valid = issue_now;
   assign issue_pins = v_word[31:0];
-  assign issue_tset = v_word[59:54];
+  assign issue_tset = v_tset;
   assign issue_address = v_address;
   assign issue_in_match = m_active_eff;
   assign issue_match_flag = v_word[53];
@@ -484,6 +485,7 @@ module fmt_sequencer (
       frontier <= 24'd0;
       to_frontier <= 1'b1;
       span <= 9'd0;
+      v_word <= 64'd0;
       v_address <= 24'd0;
       v_skip <= 1'b1;
       v_skip_fresh <= 1'b0;
@@ -562,6 +564,7 @@ module fmt_sequencer (
       // ISSUE REGISTER
       v_skip_fresh <= 1'b0;
       if (load) begin
+        v_word <= select_ring ? ring_read_data : other_word;
         v_address <= next_address;
         v_skip <= plan == PLAN_SKIP_LOAD;
         v_skip_fresh <= plan == PLAN_SKIP_LOAD;
@@ -575,16 +578,17 @@ module fmt_sequencer (
     end
   end
 
-  // V WORD AND PENDING BIT
+  // TIMING SET AND PENDING BIT
   // These drive the timing-set SRAM pins and have no reset, so a vector reset never changes those
   // pins between edges. The pending bit clears at the first edge of a reset, because running is
-  // then low and nothing loads, and the word is not used again before the next load.
+  // then low and nothing loads, and the timing set is not used again before the next load. The
+  // rest of V keeps its reset, so the formatter stages behind it hold no unknown after a reset.
   always_ff @(posedge clk) begin
     if (start) begin
       v_pending <= 1'b0;
     end
     else if (load) begin
-      v_word <= select_ring ? ring_read_data : other_word;
+      v_tset <= select_ring ? ring_read_data[59:54] : other_word[59:54];
       v_pending <= plan != PLAN_SKIP_LOAD;
     end
     else begin
