@@ -58,6 +58,8 @@ package fmt_model_pkg;
   localparam int NO_EDGE         = 'h3FF;
   localparam int LAST_CODE       = 'h3FE;
   localparam int ADDR_MASK       = 'hFFFFFF;
+  localparam int DRAIN_CYCLES    = 256;
+  localparam int MAX_ROUND_TRIP  = 250;
 
   typedef logic [63:0] vector_t;
 
@@ -609,9 +611,13 @@ package fmt_model_pkg;
         OP_MATCH_BEGIN: begin
           int length = (cond_of(v) & 3) + 1;
           int error_position = -1;
-          if (!have(a + length + 1, issue_edge)) begin
+          int last_needed = a + length + 1;
+          // A HALT right after the body ends the pattern, so nothing more is needed.
+          if (have(a + length, issue_edge) && opcode_of(vector_at(a + length)) == OP_HALT)
+            last_needed = a + length;
+          if (!have(last_needed, issue_edge)) begin
             slot.kind = SLOT_WAIT;
-            slot.needed_addr = a + length + 1;
+            slot.needed_addr = have(a + length, issue_edge) ? last_needed : a + length;
             return slot;
           end
           for (int p = 1; p < length && error_position < 0; p++) begin
@@ -632,7 +638,7 @@ package fmt_model_pkg;
           s.match_hit = 0;
           s.match_final_edge = -1;
           s.pc = a + length;
-          slot.needed_addr = a + length + 1;
+          slot.needed_addr = last_needed;
           slot.in_match = 1;
           slot.match_id = s.match_id;
           slot.match_pass = 1;
@@ -715,7 +721,13 @@ package fmt_model_pkg;
         flags[FLAG_PATTERN_ERROR] = 1;
         error_addr = slot.error_addr & ADDR_MASK;
         running = 0;
-        prefetch_known = 0;
+        // Everything before the offending vector has left the prefetch, and the offending vector stays at its head,
+        // unless it was already read into the ring on an earlier pass.
+        if (slot.error_addr >= stream.size() && slot.error_addr - stream.size() <= prefetch.size()) begin
+          read_to(slot.error_addr - 1);
+        end else begin
+          prefetch_known = 0;
+        end
         return 1;
       end
       if (stop_requested) begin
