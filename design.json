@@ -44,7 +44,13 @@
       "+test=pattern_errors",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=long_trip_reset",
+      "+test=cross_reset",
+      "+test=prefetch_stop",
+      "+test=match_at_end",
+      "+test=issue_order",
+      "+test=short_timeout"
     ]
   },
   "spec": "doc/plan.rst",

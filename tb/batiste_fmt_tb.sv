@@ -144,6 +144,8 @@ module batiste_fmt_tb;
   bit inject_stray;
   bit stray_stream;                          // a stray beat on every edge while no beat is owed
   int probe_edge;                            // edge that samples a single stray beat
+  int late_beats;                            // beats owed from before a reset, sampled after its release
+  int last_late_beat_edge;
   int last_beat_edge;
   int beats_paired;
   int recent_beat_edges [$];
@@ -152,6 +154,11 @@ module batiste_fmt_tb;
   int max_target;
   int fail_mode;
   int target_pass;
+
+  // issued vectors named by their drive data, for literal sequence checks
+  bit record_issues;
+  int recorded_ids [$];
+  int recorded_edges [$];
 
   // REPORTING
   function automatic void mismatch(string text);
@@ -189,10 +196,35 @@ module batiste_fmt_tb;
     reset_epoch = reset_epoch + 1;
 
   // REGISTER PORT MONITOR
+  // A vec_rst_n assertion reaches the register side through a synchronizer, so reg_ack may stay at 1
+  // for a few reg_clk edges. Every change with reg_rst_n high must fall on a rising reg_clk edge.
+  realtime last_reg_rise = 0;
+  realtime ack_changes [$];
+  int reg_edges_in_vec_reset = 0;
+  int ack_changes_checked = 0;
+
+  always @(posedge reg_clk) begin
+    last_reg_rise = $realtime;
+    reg_edges_in_vec_reset = vec_rst_n ? 0 : reg_edges_in_vec_reset + 1;
+  end
+
+  always @(reg_ack)
+    if (started && reg_rst_n === 1'b1)
+      ack_changes.push_back($realtime);
+
   always @(negedge reg_clk) begin
     reg_edge = reg_edge + 1;
-    if (started && (!reg_rst_n || !vec_rst_n) && reg_ack !== 1'b0)
-      mismatch("reg_ack is not 0 during a reset");
+    if (started && !reg_rst_n && reg_ack !== 1'b0)
+      mismatch("reg_ack is not 0 during reg_rst_n");
+    if (started && reg_edges_in_vec_reset >= BRIDGE_RESET_CYCLES && reg_ack !== 1'b0)
+      mismatch($sformatf("reg_ack is not 0 after %0d reg_clk edges in vec_rst_n", reg_edges_in_vec_reset));
+    foreach (ack_changes[k]) begin
+      if (ack_changes[k] != last_reg_rise)
+        mismatch($sformatf("reg_ack changed at %0.3f ns, %0.3f ns after the last rising reg_clk edge",
+                           ack_changes[k], ack_changes[k] - (ack_changes[k] < last_reg_rise ? last_reg_rise - REG_PERIOD : last_reg_rise)));
+      ack_changes_checked++;
+    end
+    ack_changes.delete();
   end
 
   // VECTOR SIDE
@@ -234,6 +266,10 @@ module batiste_fmt_tb;
       if (edge_valid === 1'b1) begin
         last_code = edge_code;
         issued = 1;
+        if (record_issues) begin
+          recorded_ids.push_back(lane_identity(edge_code));
+          recorded_edges.push_back(n);
+        end
         output_vector(n);
       end else if (edge_code !== last_code) begin
         mismatch($sformatf("edge_code changed with edge_valid at 0 (%h)", edge_code));
@@ -264,13 +300,13 @@ module batiste_fmt_tb;
   endfunction
 
   function automatic bit in_drain(int n);
-    return release_edge > 0 && n <= release_edge + COMPARE_DEPTH + 2;
+    return release_edge > 0 && n <= release_edge + DRAIN_CYCLES + 2;
   endfunction
 
   // The second synchronizer stage rises at release_edge + 1, and the drain covers the cycles
-  // opened by that edge and the COMPARE_DEPTH - 1 edges after it.
+  // opened by that edge and the DRAIN_CYCLES - 1 edges after it.
   function automatic int drain_last_edge();
-    return release_edge + COMPARE_DEPTH;
+    return release_edge + DRAIN_CYCLES;
   endfunction
 
   function automatic void sample_beat(int n, bit in_reset);
@@ -281,8 +317,12 @@ module batiste_fmt_tb;
     if (probe && (in_reset || n <= drain_last_edge()))
       return;
     if (strobe_sent_stale) begin
-      if (!in_reset && n > release_edge + COMPARE_DEPTH - 4)
+      if (!in_reset && n > release_edge + DRAIN_CYCLES - 4)
         mismatch("bench: a beat owed from before the reset came too close to the end of the drain");
+      if (!in_reset) begin
+        late_beats++;
+        last_late_beat_edge = n;
+      end
       return;
     end
     if (!probe && (in_reset || in_drain(n))) begin
@@ -345,6 +385,14 @@ module batiste_fmt_tb;
     fill_data = fill_offered ? fill_queue[0] : {noise.next(), noise.next()};
     fill_pending = fill_offered && fill_ready === 1'b1;
     ready_low_cycles = (fill_offered && fill_ready !== 1'b1) ? ready_low_cycles + 1 : 0;
+  endfunction
+
+  // With NRZ timing sets and every driver on, the level bits of the eight lanes give back the drive data.
+  function automatic int lane_identity(logic [255:0] code);
+    int identity = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      identity |= int'(code[32*c + 30]) << c;
+    return identity;
   endfunction
 
   // ISSUED VECTORS
@@ -523,7 +571,7 @@ module batiste_fmt_tb;
 
   // One four-phase access. acked is 0 when a reset ended it first; the access must then be repeated.
   task automatic host_access(input bit write, input int addr, input logic [31:0] wdata, output logic [31:0] rdata,
-                            output bit acked, input bit through_reset = 0);
+                            output bit acked, input bit through_reset = 0, input int hold_cycles = -1);
     int epoch;
     realtime deadline;
     int hold;
@@ -559,7 +607,7 @@ module batiste_fmt_tb;
       end
     end
     rdata = reg_rdata;
-    hold = noise.below(3);
+    hold = hold_cycles >= 0 ? hold_cycles : noise.below(3);
     repeat (hold) begin
       @(negedge reg_clk);
       if (reset_epoch != epoch || in_any_reset()) begin
@@ -598,6 +646,7 @@ module batiste_fmt_tb;
     int addr;
     logic [31:0] wdata;
     bit through_reset;
+    int hold;
   } reg_request_t;
 
   reg_request_t reg_requests [$];
@@ -615,7 +664,7 @@ module batiste_fmt_tb;
     forever begin
       wait (reg_issued > reg_served);
       request = reg_requests.pop_front();
-      host_access(request.write, request.addr, request.wdata, data, acked, request.through_reset);
+      host_access(request.write, request.addr, request.wdata, data, acked, request.through_reset, request.hold);
       reg_result = data;
       reg_result_acked = acked;
       reg_served++;
@@ -623,13 +672,14 @@ module batiste_fmt_tb;
   end
 
   task automatic reg_access(input bit write, input int addr, input logic [31:0] wdata, output logic [31:0] rdata,
-                            output bit acked, input bit through_reset = 0);
+                            output bit acked, input bit through_reset = 0, input int hold = -1);
     reg_request_t request;
     int ticket;
     request.write = write;
     request.addr = addr;
     request.wdata = wdata;
     request.through_reset = through_reset;
+    request.hold = hold;
     reg_requests.push_back(request);
     reg_issued++;
     ticket = reg_issued;
@@ -846,9 +896,12 @@ module batiste_fmt_tb;
 
     // RESETS
     // Asserted just after a falling edge, so that the bench's own sampling sees it in a known cycle.
-    task automatic vec_reset_pulse(input int cycles, input pattern after = null);
-      @(negedge vec_clk);
-      #1.1;
+    // With aligned at 0 the pin falls at once, wherever the caller has placed it in either clock cycle.
+    task automatic vec_reset_pulse(input int cycles, input pattern after = null, input bit aligned = 1);
+      if (aligned) begin
+        @(negedge vec_clk);
+        #1.1;
+      end
       drive_resets(0, reg_rst_n);
       if (after != null) begin
         fill_queue.delete();
@@ -874,7 +927,7 @@ module batiste_fmt_tb;
       drive_resets(1, reg_rst_n);
       last_release = $realtime;
       release_edge = vec_edge + 1;
-      first_run_edge_limit = release_edge + COMPARE_DEPTH + 1 + ISSUE_TO_EDGE;
+      first_run_edge_limit = release_edge + DRAIN_CYCLES + 1 + ISSUE_TO_EDGE;
     endtask
 
     task automatic reg_reset_pulse(input int cycles, input real offset);
@@ -885,16 +938,16 @@ module batiste_fmt_tb;
       last_release = $realtime;
     endtask
 
-    task automatic wait_drain_end();
+    task automatic wait_drain_end(input bit exact = 1);
       logic [31:0] status;
-      int limit = vec_edge + 4 * COMPARE_DEPTH;
+      int limit = vec_edge + 4 * DRAIN_CYCLES;
       forever begin
         int asked = vec_edge;
         read_reg(REG_STATUS, status);
         if (!status[STATUS_DRAINING])
           break;
         // The read was served after the edge it was asked at, so the drain was still on then.
-        if (asked > release_edge + COMPARE_DEPTH + 4) begin
+        if (exact && asked > release_edge + DRAIN_CYCLES + 4) begin
           mismatch($sformatf("STATUS.DRAINING still 1 after edge %0d, %0d cycles after the release", asked, asked - release_edge));
           return;
         end
@@ -903,8 +956,8 @@ module batiste_fmt_tb;
           return;
         end
       end
-      if (vec_edge < release_edge + COMPARE_DEPTH)
-        mismatch($sformatf("STATUS.DRAINING fell %0d cycles after the release", vec_edge - release_edge));
+      if (exact && vec_edge < release_edge + DRAIN_CYCLES)
+        mismatch($sformatf("STATUS.DRAINING fell %0d cycles after the release, not %0d", vec_edge - release_edge, DRAIN_CYCLES));
     endtask
 
     task automatic power_up();
@@ -917,9 +970,17 @@ module batiste_fmt_tb;
       drive_resets(1, 1);
       last_release = $realtime;
       release_edge = vec_edge + 1;
-      first_run_edge_limit = release_edge + COMPARE_DEPTH + 1 + ISSUE_TO_EDGE;
+      first_run_edge_limit = release_edge + DRAIN_CYCLES + 1 + ISSUE_TO_EDGE;
       vec_cycles(2);
-      wait_drain_end();
+
+      wait_drain_out();
+    endtask
+
+    // The drain length is checked by the vector-clock reset runs alone, so that other runs do not depend on it.
+    task automatic wait_drain_out();
+      wait_drain_end(0);
+      while (vec_edge < drain_last_edge() + 2)
+        vec_cycles(1);
     endtask
 
     // TIMING SETS AND DESKEW
@@ -1021,10 +1082,15 @@ module batiste_fmt_tb;
     inject_stray = 0;
     stray_stream = 0;
     probe_edge = -1;
+    late_beats = 0;
+    last_late_beat_edge = 0;
     last_beat_edge = 0;
     beats_paired = 0;
     match_plan.delete();
     random_matches = 0;
+    record_issues = 0;
+    recorded_ids.delete();
+    recorded_edges.delete();
     max_target = 1;
     fail_mode = FAIL_SOME;
     target_pass = NEVER;
@@ -1063,6 +1129,12 @@ module batiste_fmt_tb;
       "pattern_errors": steps.test_pattern_errors();
       "registers": steps.test_registers();
       "random": steps.test_random();
+      "long_trip_reset": steps.test_long_trip_reset();
+      "cross_reset": steps.test_cross_reset();
+      "prefetch_stop": steps.test_prefetch_stop();
+      "match_at_end": steps.test_match_at_end();
+      "issue_order": steps.test_issue_order();
+      "short_timeout": steps.test_short_timeout();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 

@@ -52,17 +52,20 @@
       expect_reg(addr, '0, '1, "timing set read while running");
     endtask
 
+    // With on_vec_edge set, the reset falls offset ns after a rising vec_clk edge instead of a reg_clk edge.
     task automatic interrupted_access(input bit write, input int addr, input logic [31:0] data, input bit vector_reset,
                                       input int delay, input real offset, output bit acked, output logic [31:0] rdata,
-                                      input pattern after = null);
+                                      input pattern after = null, input bit on_vec_edge = 0);
       fork
         reg_access(write, addr, data, rdata, acked);
         begin
           @(posedge reg_req);
           repeat (delay) @(posedge reg_clk);
+          if (on_vec_edge)
+            @(posedge vec_clk);
           #(offset);
           if (vector_reset)
-            vec_reset_pulse(4, after);
+            vec_reset_pulse(4, after, !on_vec_edge);
           else
             reg_reset_pulse(3, 1.0 + offset);
         end
@@ -70,7 +73,7 @@
     endtask
 
     // A write cut by a reset must land in full at its own word or not at all.
-    task automatic cut_tset_write(input bit vector_reset, input int delay, input real offset);
+    task automatic cut_tset_write(input bit vector_reset, input int delay, input real offset, input bit on_vec_edge = 0);
       int word = 9 * CHANNELS + 3;
       logic [31:0] old_word = model.tset[word];
       logic [31:0] new_word = noise.next();
@@ -78,7 +81,7 @@
       logic [31:0] rdata;
       bit acked;
       int neighbours [4] = '{-CHANNELS, -1, 1, CHANNELS};
-      interrupted_access(1, REG_TSET + word, new_word, vector_reset, delay, offset, acked, rdata);
+      interrupted_access(1, REG_TSET + word, new_word, vector_reset, delay, offset, acked, rdata, null, on_vec_edge);
       read_reg(REG_TSET + word, value);
       if (value !== new_word && (acked || value !== old_word))
         mismatch($sformatf("TSET word %0d after a write cut by %s at step %0d: read %h, old %h, new %h, acknowledged %0d",
@@ -597,7 +600,7 @@
       start_run();
       finish_run();
       note($sformatf("first vector of the run started during the drain left %0d cycles after the release", first_out_edge - release_edge));
-      if (first_out_edge - release_edge > COMPARE_DEPTH + 16)
+      if (first_out_edge - release_edge > DRAIN_CYCLES + 16)
         mismatch("a START written during the drain did not take effect when the drain ended");
       wait_fill_empty();
       check_registers();
@@ -1488,4 +1491,476 @@
         flush_prefetch();
       end
       fill_idle_percent = 0;
+    endtask
+
+    // LONG ROUND TRIP ACROSS A VECTOR-CLOCK RESET
+    // The pin electronics do not see the reset, so the beats owed at the reset keep coming back during the drain.
+    task automatic test_long_trip_reset();
+      int trips [2] = '{100, MAX_ROUND_TRIP};
+      pattern source;
+      pattern after;
+      fail_percent = 10;
+      max_target = 2;
+      load_random_sets(0, 4, 16, 'h3E0);
+      foreach (trips[k]) begin
+        int owed;
+        int waited = 0;
+        int exits_before = match_exits;
+        round_trip = trips[k];
+        note($sformatf("vec_rst_n with a round trip of %0d", round_trip));
+        source = new_pattern(4);
+        source.loop_begin(20);
+        source.next(10);
+        source.repeat_vector(8);
+        source.match_loop(2, 200, 4'b10);
+        source.loop_end();
+        source.halt();
+
+        after = new_pattern(4);
+        after.compare_percent = 90;
+        after.next(30);
+        after.match_loop(2, 400, 4'b11);
+        after.loop_begin(3);
+        after.next(20);
+        after.repeat_vector(5);
+        after.loop_end();
+        after.match_loop(4, 400, 4'b0100);
+        after.next(40);
+        after.match_loop(1, 3, 4'b0);
+        after.next(20);
+        after.halt();
+
+        load_fill(source);
+        wait_preloaded();
+        start_run();
+        while (beats.size() < COMPARE_DEPTH - 8 && waited < 2000) begin
+          vec_cycles(1);
+          waited++;
+        end
+        owed = beats.size();
+        late_beats = 0;
+        note($sformatf("vec_rst_n after %0d vectors with %0d beats owed", run_outputs, owed));
+        vec_reset_pulse(4, after);
+        if (owed < COMPARE_DEPTH / 2)
+          mismatch($sformatf("bench: only %0d beats owed at the reset", owed));
+
+        // START at once; it must wait for the whole drain
+        start_run();
+        wait_drain_end();
+        finish_run();
+        wait_fill_empty();
+        check_registers();
+        note($sformatf("%0d late beats, the last %0d edges after the release; first vector of the new run %0d edges after it",
+                       late_beats, last_late_beat_edge - release_edge, first_out_edge - release_edge));
+        if (late_beats < owed - 8 || last_late_beat_edge - release_edge < round_trip - 24)
+          mismatch("bench: the beats owed at the reset did not come back after the release");
+        if (match_exits == exits_before || model.fail_count == 0)
+          mismatch("bench: the new run had no match exit or no failing vector");
+        flush_prefetch();
+      end
+    endtask
+
+    // CROSS-DOMAIN RESET ASSERTION
+    task automatic test_cross_reset();
+      real reg_offsets [7] = '{0.45, 3.95, 8.35, 12.55, 16.85, 21.15, 24.65};   // never on a vec_clk edge
+      real vec_offsets [6] = '{0.3, 1.9, 3.6, 5.2, 6.8, 8.1};
+      pattern source;
+      logic [31:0] rdata;
+      logic [31:0] value;
+      bit acked;
+      round_trip = 20;
+      fail_percent = 5;
+      max_target = 3;
+      load_random_sets(0, 4, 16, 'h3E0);
+      load_random_deskew(12);
+      write_reg(REG_USER, 1);
+
+      // vec_rst_n alone while reg_ack is 1, then while an access waits for it
+      foreach (reg_offsets[k]) begin
+        for (int with_ack = 1; with_ack >= 0; with_ack--) begin
+          bit ack_then;
+          int length = k % 2 ? 16 : 4;
+          note($sformatf("vec_rst_n %0.1f ns after a rising reg_clk edge, reg_ack %0d, low for %0d cycles",
+                         reg_offsets[k], with_ack, length));
+          fork
+            reg_access(0, REG_USER, '0, rdata, acked, 0, 10);
+            begin
+              if (with_ack) begin
+                @(posedge reg_ack);
+              end else begin
+                @(posedge reg_req);
+              end
+              @(posedge reg_clk);
+              #(reg_offsets[k]);
+              ack_then = reg_ack;
+              vec_reset_pulse(length, null, 0);
+            end
+          join
+          if (ack_then !== 1'(with_ack))
+            mismatch($sformatf("bench: reg_ack was %b when vec_rst_n fell, not %0d", ack_then, with_ack));
+          repeat (BRIDGE_RESET_CYCLES + 1) @(negedge reg_clk);
+          if (reg_ack !== 1'b0)
+            mismatch("reg_ack still 1 several reg_clk cycles after a vec_rst_n pulse");
+          check_reg(REG_USER, "USER read in the first access after vec_rst_n");
+          wait_drain_out();
+        end
+      end
+      note($sformatf("%0d reg_ack changes timed against reg_clk", ack_changes_checked));
+      if (ack_changes_checked < 2 * $size(reg_offsets))
+        mismatch("bench: too few reg_ack changes were timed");
+
+      // reg_rst_n alone at points of a vec_clk cycle while DESKEW writes reach a running engine;
+      // channel 7 never drives, so DESKEW 7 can change under it
+      load_random_deskew(12);
+      write_reg(REG_USER, 1);
+      source = new_pattern(4);
+      source.drive_mask = 8'h7F;
+      source.loop_begin(200);
+      source.next(20);
+      source.repeat_vector(40);
+      source.match_loop(2, 300, 4'b01);
+      source.next(10);
+      source.loop_end();
+      source.halt();
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      vec_cycles(100);
+      for (int delay = 1; delay <= 4; delay++) begin
+        foreach (vec_offsets[k]) begin
+          logic [9:0] old_value = model.deskew[7];
+          logic [9:0] new_value = old_value + 10'd37 + 10'(k);
+          interrupted_access(1, REG_DESKEW + 7, new_value, 0, delay, vec_offsets[k], acked, rdata, null, 1);
+          read_reg(REG_DESKEW + 7, value);
+          if (value[9:0] !== new_value && (acked || value[9:0] !== old_value))
+            mismatch($sformatf("DESKEW 7 after a write cut by reg_rst_n %0.1f ns after a vec_clk edge: read %h, old %h, new %h",
+                               vec_offsets[k], value, old_value, new_value));
+          model.deskew[7] = value[9:0];
+          for (int c = 0; c < CHANNELS - 1; c++)
+            check_reg(REG_DESKEW + c, $sformatf("DESKEW %0d after reg_rst_n", c));
+          check_reg(REG_USER, "USER after reg_rst_n");
+          expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS.RUNNING after reg_rst_n");
+        end
+      end
+      finish_run();
+      wait_fill_empty();
+      check_registers();
+      flush_prefetch();
+
+      // reg_rst_n alone at points of a vec_clk cycle while timing-set writes are in flight
+      note("timing-set writes cut by reg_rst_n at points of a vec_clk cycle");
+      load_random_sets(8, 3, 0, 'h3FF);
+      for (int delay = 1; delay <= 3; delay++)
+        foreach (vec_offsets[k])
+          cut_tset_write(0, delay, vec_offsets[k], 1);
+    endtask
+
+    // PREFETCH AFTER A STOP
+    task automatic rerun_from_prefetch(input string what, input int remaining);
+      fail_percent = 100;
+      start_run();
+      finish_run();
+      fail_percent = 20;
+      check_registers();
+      expect_reg(REG_ISSUE_COUNT, remaining, '1, $sformatf("ISSUE_COUNT of the run on the vectors left %s", what));
+      for (int i = 0; i < 3; i++)
+        expect_reg(REG_CAPTURE + i, i, 32'h00FF_FFFF, $sformatf("address of capture entry %0d after %s", i, what));
+    endtask
+
+    task automatic test_prefetch_stop();
+      pattern first;
+      pattern second;
+      logic [31:0] data;
+      round_trip = 12;
+      fail_percent = 20;
+      load_random_sets(0, 6, 16, 'h3E0);
+
+      // STOP with the prefetch full, then START without FLUSH
+      note("STOP, then START on what the prefetch holds");
+      first = new_pattern(4);
+      first.compare_percent = 100;
+      first.next(700);
+      first.halt(0);
+      load_fill(first);
+      wait_preloaded();
+      start_run();
+      vec_cycles(60);
+      stop_run();
+      finish_run();
+      check_registers();
+      read_reg(REG_ISSUE_COUNT, data);
+      rerun_from_prefetch("a STOP", first.size() - data);
+      flush_prefetch();
+
+      // HALT with vectors filled behind it
+      note("HALT, then START on the vectors behind it");
+      first = new_pattern(4);
+      first.compare_percent = 100;
+      first.next(100);
+      first.add(OP_HALT);
+      first.next(300);
+      first.halt(0);
+      load_fill(first);
+      wait_fill_empty();
+      start_run();
+      finish_run();
+      check_registers();
+      expect_reg(REG_ISSUE_COUNT, 101, '1, "ISSUE_COUNT up to the first HALT");
+      rerun_from_prefetch("a HALT", 301);
+      flush_prefetch();
+
+      // a pattern error at address 256 of an open loop; the offending vector is an ordinary NEXT at the head
+      note("pattern error, then START on the offending vector");
+      first = new_pattern(4);
+      first.compare_percent = 100;
+      first.loop_begin(2);
+      first.next(255);
+      first.next();
+      first.next(150);
+      first.halt(0);
+      load_fill(first);
+      wait_fill_empty();
+      start_run();
+      finish_run();
+      check_registers();
+      expect_reg(REG_FLAGS, 1 << FLAG_PATTERN_ERROR, 1 << FLAG_PATTERN_ERROR, "PATTERN_ERROR at address 256");
+      expect_reg(REG_ERROR_ADDR, 256, '1, "ERROR_ADDR of the vector 256 addresses into the loop");
+      expect_reg(REG_STATUS, 152 << 16, 32'h03FF_0000, "PREFETCH_COUNT after the pattern error");
+      clear_flags();
+      rerun_from_prefetch("a pattern error", 152);
+      flush_prefetch();
+
+      // STOP, FLUSH, then a new pattern
+      note("STOP, FLUSH and a new pattern");
+      first = new_pattern(4);
+      first.next(500);
+      first.halt(0);
+      load_fill(first);
+      wait_fill_empty();
+      start_run();
+      vec_cycles(60);
+      stop_run();
+      finish_run();
+      write_reg(REG_CTRL, CTRL_FLUSH);
+      expect_reg(REG_STATUS, 0, 32'h03FF_0000, "PREFETCH_COUNT after FLUSH");
+      second = new_pattern(2);
+      second.sets[0] = 4;
+      second.sets[1] = 5;
+      second.loop_begin(3);
+      second.next(30);
+      second.loop_end();
+      second.next(20);
+      second.halt(0);
+      run_pattern(second);
+      expect_reg(REG_ISSUE_COUNT, 3 * 32 + 21, '1, "ISSUE_COUNT of the new pattern alone");
+    endtask
+
+    // MATCH LOOP BEFORE THE CLOSING HALT
+    // Nothing follows HALT in the fill, so an engine that waits for more hangs. The run is given a fixed
+    // number of cycles and stopped if it is still running.
+    localparam int HANG_CYCLES = 3000;
+
+    task automatic run_to_halt(input string what, input pattern source, input bit matched, input int issued = -1);
+      logic [31:0] status;
+      int start_edge;
+      note(what);
+      load_fill(source);
+      wait_fill_empty();
+      start_edge = vec_edge;
+      start_run();
+      forever begin
+        read_reg(REG_STATUS, status);
+        if (!status[STATUS_RUNNING])
+          break;
+        if (vec_edge - start_edge > HANG_CYCLES) begin
+          mismatch($sformatf("%s: still running after %0d cycles with nothing left to fill, %0d vectors issued, last one at edge %0d",
+                             what, HANG_CYCLES, run_outputs, last_out_edge));
+          stop_run();
+          break;
+        end
+      end
+      finish_run();
+      check_registers();
+      expect_reg(REG_STATUS, 1 << STATUS_HALTED, 1 << STATUS_HALTED, {what, ": STATUS.HALTED"});
+      expect_reg(REG_STATUS, (matched ? 1 : 0) << STATUS_LAST_MATCH, 1 << STATUS_LAST_MATCH, {what, ": STATUS.LAST_MATCH"});
+      expect_reg(REG_FLAGS, (matched ? 0 : 1) << FLAG_MATCH_TIMEOUT, 1 << FLAG_MATCH_TIMEOUT, {what, ": FLAGS.MATCH_TIMEOUT"});
+      if (issued >= 0)
+        expect_reg(REG_ISSUE_COUNT, issued, '1, {what, ": ISSUE_COUNT"});
+      clear_flags();
+      flush_prefetch();
+    endtask
+
+    task automatic test_match_at_end();
+      int trips [2] = '{1, 40};
+      string ending [2] = '{"timeout", "match"};
+      pattern source;
+      fail_percent = 0;
+      load_random_sets(0, 2, 16, 'h3E0);
+      foreach (trips[k]) begin
+        round_trip = trips[k];
+
+        // MATCH_BEGIN with cond 2, NEXT, MATCH_END, HALT
+        for (int matched = 1; matched >= 0; matched--) begin
+          source = new_pattern(2);
+          source.next(3);
+          source.add(OP_MATCH_BEGIN, 1, 2, matched ? 60 : 5);
+          source.add(OP_NEXT, 1);
+          source.add(OP_MATCH_END, 1);
+          source.add(OP_HALT);
+          match_plan = '{matched ? 2 : NEVER};
+          run_to_halt($sformatf("three-vector match loop and HALT, round trip %0d, %s", round_trip, ending[matched]),
+                      source, matched, matched ? -1 : 3 + 6 * 3 + 1);
+        end
+
+        // MATCH_BEGIN with cond 0, HALT
+        for (int matched = 1; matched >= 0; matched--) begin
+          source = new_pattern(2);
+          source.next(3);
+          source.add(OP_MATCH_BEGIN, 1, 0, matched ? 200 : 9);
+          source.add(OP_HALT);
+          match_plan = '{matched ? 1 : NEVER};
+          run_to_halt($sformatf("one-vector match loop and HALT, round trip %0d, %s", round_trip, ending[matched]),
+                      source, matched, matched ? -1 : 3 + 10 + 1);
+        end
+      end
+    endtask
+
+    // ISSUED SEQUENCES
+    // Each vector drives its own number on the eight drive_data bits through an NRZ timing set, so the order
+    // is read back from edge_code alone and compared with sequences written out by hand.
+    localparam int ORDER_SET = 12;
+
+    function automatic logic [31:0] numbered_pins(int number);
+      logic [31:0] pins;
+      for (int c = 0; c < CHANNELS; c++)
+        pins[4*c +: 4] = {1'b1, 1'(number >> c), 2'b00};
+      return pins;
+    endfunction
+
+    task automatic load_order_set();
+      logic [31:0] words [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++)
+        words[c] = {2'd0, 10'(300 + c), 10'(200 + c), 10'(100 + c)};
+      load_set(ORDER_SET, words);
+      for (int c = 0; c < CHANNELS; c++)
+        write_reg(REG_DESKEW + c, 0);
+    endtask
+
+    // Vectors 0 to 9 are plain NEXT, so that the numbers of the examples are also their addresses.
+    function automatic pattern numbered_pattern();
+      pattern source = new_pattern(1);
+      for (int number = 0; number < 10; number++)
+        push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(number));
+      return source;
+    endfunction
+
+    function automatic void numbered(pattern source, int opcode, bit match_flag = 0, int cond = 0, int operand = 0);
+      push_vector(source, opcode, ORDER_SET, numbered_pins(source.size()), match_flag, cond, operand);
+    endfunction
+
+    task automatic check_order(input string what, input pattern source, input int expected [$]);
+      string seen = "";
+      record_issues = 1;
+      recorded_ids.delete();
+      recorded_edges.delete();
+      run_pattern(source);
+      record_issues = 0;
+      for (int number = 9; number >= 0; number--)
+        expected.push_front(number);
+      foreach (recorded_ids[k])
+        seen = {seen, $sformatf(" v%0d", recorded_ids[k])};
+      if (recorded_ids.size() != expected.size())
+        mismatch($sformatf("%s: %0d vectors issued, not %0d:%s", what, recorded_ids.size(), expected.size(), seen));
+      else
+        foreach (expected[k])
+          if (recorded_ids[k] != expected[k]) begin
+            mismatch($sformatf("%s: v%0d issued at position %0d, not v%0d:%s", what, recorded_ids[k], k, expected[k], seen));
+            break;
+          end
+      for (int k = 1; k < recorded_edges.size(); k++)
+        if (recorded_edges[k] != recorded_edges[k-1] + 1) begin
+          mismatch($sformatf("%s: %0d idle cycles before the vector at position %0d", what, recorded_edges[k] - recorded_edges[k-1] - 1, k));
+          break;
+        end
+      flush_prefetch();
+    endtask
+
+    task automatic test_issue_order();
+      pattern source;
+      round_trip = 3;
+      fail_percent = 0;
+      load_order_set();
+
+      source = numbered_pattern();
+      numbered(source, OP_LOOP_BEGIN, 0, 0, 1);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_LOOP_END);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_HALT);
+      check_order("counted loop of two passes", source, '{10, 11, 12, 10, 11, 12, 13, 14});
+
+      source = numbered_pattern();
+      numbered(source, OP_MATCH_BEGIN, 0, 1, 2);
+      numbered(source, OP_MATCH_END);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_HALT);
+      check_order("two-vector match body, t = 2, no match", source, '{10, 11, 10, 11, 10, 11, 12, 13});
+
+      source = numbered_pattern();
+      numbered(source, OP_MATCH_BEGIN, 0, 0, 1);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_HALT);
+      check_order("one-vector match body, t = 1, no match", source, '{10, 10, 11, 12});
+
+      source = numbered_pattern();
+      numbered(source, OP_MATCH_BEGIN, 0, 3, 2);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_MATCH_END);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_HALT);
+      check_order("four-vector match body, t = 2, no match", source,
+                  '{10, 11, 12, 13, 10, 11, 12, 13, 10, 11, 12, 13, 14, 15});
+    endtask
+
+    // SHORT MATCH TIMEOUT
+    // Every body vector is match-flagged and its beat passes, but no beat can return within the one pass.
+    task automatic test_short_timeout();
+      int trips [2] = '{1, MAX_ROUND_TRIP};
+      pattern source;
+      logic [31:0] flag_bit = 1 << FLAG_MATCH_TIMEOUT;
+      fail_percent = 0;
+      load_order_set();
+      foreach (trips[k]) begin
+        round_trip = trips[k];
+
+        source = numbered_pattern();
+        numbered(source, OP_MATCH_BEGIN, 1, 3, 0);
+        numbered(source, OP_NEXT, 1);
+        numbered(source, OP_NEXT, 1);
+        numbered(source, OP_MATCH_END, 1);
+        numbered(source, OP_NEXT);
+        numbered(source, OP_HALT);
+        match_plan = '{1};
+        check_order($sformatf("t = 0, four-vector body, round trip %0d", round_trip), source, '{10, 11, 12, 13, 14, 15});
+        expect_reg(REG_FLAGS, flag_bit, flag_bit, "MATCH_TIMEOUT after a pass with t = 0");
+        expect_reg(REG_STATUS, 0, 1 << STATUS_LAST_MATCH, "LAST_MATCH after a pass with t = 0");
+        clear_flags();
+
+        source = numbered_pattern();
+        numbered(source, OP_LOOP_BEGIN, 0, 0, 2);
+        numbered(source, OP_MATCH_BEGIN, 1, 3, 0);
+        numbered(source, OP_NEXT, 1);
+        numbered(source, OP_NEXT, 1);
+        numbered(source, OP_MATCH_END, 1);
+        numbered(source, OP_LOOP_END);
+        numbered(source, OP_NEXT);
+        numbered(source, OP_HALT);
+        match_plan = '{1, 1, 1};
+        check_order($sformatf("t = 0, four-vector body in a loop of three passes, round trip %0d", round_trip), source,
+                    '{10, 11, 12, 13, 14, 15, 10, 11, 12, 13, 14, 15, 10, 11, 12, 13, 14, 15, 16, 17});
+        expect_reg(REG_FLAGS, flag_bit, flag_bit, "MATCH_TIMEOUT after replayed passes with t = 0");
+        expect_reg(REG_STATUS, 0, 1 << STATUS_LAST_MATCH, "LAST_MATCH after replayed passes with t = 0");
+        clear_flags();
+      end
     endtask
