@@ -45,12 +45,7 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=long_trip_reset",
-      "+test=cross_reset",
-      "+test=prefetch_stop",
-      "+test=match_at_end",
-      "+test=issue_order",
-      "+test=short_timeout"
+      "+test=cross_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1121,16 +1121,29 @@ module batiste_fmt_tb;
     case (test_name)
       "workload": steps.test_workload();
       "branch_replay": steps.test_branch_replay();
-      "match_edges": steps.test_match_edges();
-      "vec_reset": steps.test_vec_reset();
+      "match_edges": begin
+        steps.test_match_edges();
+        steps.test_issue_order();
+        steps.test_short_timeout();
+        steps.test_match_at_end();
+      end
+      "vec_reset": begin
+        steps.test_vec_reset();
+        steps.test_long_trip_reset();
+      end
       "reg_reset": steps.test_reg_reset();
       "deskew": steps.test_deskew();
       "round_trip": steps.test_round_trip();
       "pattern_errors": steps.test_pattern_errors();
-      "registers": steps.test_registers();
+      "registers": begin
+        steps.test_registers();
+        steps.test_prefetch_stop();
+      end
       "random": steps.test_random();
-      "long_trip_reset": steps.test_long_trip_reset();
       "cross_reset": steps.test_cross_reset();
+
+      // parts of the runs above, for running alone
+      "long_trip_reset": steps.test_long_trip_reset();
       "prefetch_stop": steps.test_prefetch_stop();
       "match_at_end": steps.test_match_at_end();
       "issue_order": steps.test_issue_order();
