@@ -14,6 +14,8 @@ The testbench (``tb/batiste_fmt_tb.sv``, with the runs in ``tb/batiste_fmt_tests
 - Every vector that leaves with ``edge_valid`` is checked lane by lane against the model, together with its idle gaps. A gap must be explained by an empty prefetch, a full in-flight queue or a taken branch within the allowance of the interface specification, section Issue rate.
 - The pin electronics return one beat per vector after a set round trip. Beats pass or fail as each run asks, and the beats of match-flagged vectors are timed to end match loops on a chosen pass.
 - The register port is a four-phase host with random hold times. Every register read is compared with the model, and ``reg_ack`` and ``reg_rdata`` are checked to stay still while ``reg_req`` is held.
+- Every change of ``reg_ack`` while ``reg_rst_n`` is high must fall on a rising ``reg_clk`` edge. The bench keeps the time of each change and compares it with the last rising edge at the next falling edge.
+- Some runs read the order of issued vectors back from ``edge_code`` alone. Each vector drives its own number on the eight ``drive_data`` bits through an NRZ timing set, so the level bits of the lanes name it, and the order is compared with a sequence written out in the test.
 - A run passes when its last line is ``BENCH PASS``. The bench stops after 20 mismatches, and a watchdog ends a run after 5 ms of simulated time.
 
 ``tests/run_bench.sh`` builds the same testbench with the kit's cell and SRAM models and runs any of the runs outside sign-off.
@@ -21,7 +23,7 @@ The testbench (``tb/batiste_fmt_tb.sv``, with the runs in ``tb/batiste_fmt_tests
 Runs
 ----
 
-All runs are listed in ``design.json`` and start from a power-up with both resets. ``COMPARE_DEPTH`` is 64, so the longest round trip at full rate is 58.
+All runs are listed in ``design.json`` and start from a power-up with both resets. ``COMPARE_DEPTH`` is 64, so the longest round trip at full rate is 58, and the round trip may go up to 250. After power-up every run waits out the 256-cycle drain, and only ``test=vec_reset`` checks its length, so that the other runs do not depend on it. Sign-off allows twelve runs, so the newer checks are parts of existing runs. Each part can also be run alone by its own name (``test=long_trip_reset``, ``test=prefetch_stop``, ``test=issue_order``, ``test=short_timeout`` and ``test=match_at_end``).
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +39,10 @@ All runs are listed in ``design.json`` and start from a power-up with both reset
      - Branches taken on the first pass only, ring slots shared by two loops, skips of 0 to 800 vectors with the fill paused around and inside the skipped range, a loop past address 1024, and the match and USER conditions.
      - R1
    * - ``test=match_edges``
-     - Matches on the earliest beat at round trips of 1 and 2 with bodies of 1 to 4, a match beat on the last edge of the last pass and one edge later, timeouts, match loops inside counted loops, a REPEAT inside a body, the fill starved around MATCH_BEGIN, and a STOP while MATCH_BEGIN waits for its body followed by a run that starts on it.
+     - Matches on the earliest beat at round trips of 1 and 2 with bodies of 1 to 4, a match beat on the last edge of the last pass and one edge later, timeouts, match loops inside counted loops, a REPEAT inside a body, the fill starved around MATCH_BEGIN, and a STOP while MATCH_BEGIN waits for its body followed by a run that starts on it. Then the literal sequences below, timeouts of 0 with a four-vector body outside and inside a counted loop at round trips of 1 and 250, and a match loop right before the closing HALT with nothing filled after it.
      - R2
    * - ``test=vec_reset``
-     - ``vec_rst_n`` in mid-traffic with about 40 beats owed, the first accesses after the release, START written during the drain, a DESKEW write and timing-set writes cut by the reset, a stray beat, and one stray beat on the last edge of the drain and on the edge after it.
+     - ``vec_rst_n`` in mid-traffic with about 40 beats owed, the first accesses after the release, START written during the drain, a DESKEW write and timing-set writes cut by the reset, a stray beat, and one stray beat on the last edge of the drain and on the edge after it. Then the reset at round trips of 100 and 250 with 56 beats owed, which keep coming back during the drain, and a START written at once after the release.
      - R3, R4
    * - ``test=reg_reset``
      - ``reg_rst_n`` at each step of the handshake of a write and of a read while the engine runs, a request raised during the reset, and timing-set writes cut by the reset.
@@ -55,13 +57,62 @@ All runs are listed in ``design.json`` and start from a power-up with both reset
      - Every rule of the interface specification, section Pattern errors, including a loop of exactly 256 addresses and illegal vectors in skipped ranges, and two more STARTs on the vector that raised an error.
      -
    * - ``test=registers``
-     - Reset values and the address map, every timing-set word, the prefetch depth, PREFETCH_COUNT during a fill, FLUSH during transfers, STOP and START while idle, accesses refused while running, the capture log up to full, beats of a stopped run after the next START, the pin counter limit, USER written while running, and the sticky flags with a clearing write met by stray beats.
+     - Reset values and the address map, every timing-set word, the prefetch depth, PREFETCH_COUNT during a fill, FLUSH during transfers, STOP and START while idle, accesses refused while running, the capture log up to full, beats of a stopped run after the next START, the pin counter limit, USER written while running, and the sticky flags with a clearing write met by stray beats. Then the prefetch after a run that ended by STOP, by HALT and by a pattern error, and a new pattern after STOP and FLUSH.
      -
    * - ``test=random,seed=1`` and ``test=random,seed=2``
      - Ten random legal patterns each, with round trips of 1 to 90, random fill gaps and pauses, random deskew, and a STOP in one pattern.
      - R1, R2, R9
+   * - ``test=cross_reset``
+     - ``vec_rst_n`` alone at seven points of a ``reg_clk`` cycle, with ``reg_ack`` at 1 and with an access waiting for it, for 4 and 16 cycles. Then ``reg_rst_n`` alone at six points of a ``vec_clk`` cycle, with DESKEW writes in flight to a running engine and with timing-set writes in flight while idle.
+     -
 
 The remaining findings (R5, R7, R8 and R10) are covered by the scan shift simulation and by timing, as the design review records.
+
+New checks
+----------
+
+These checks follow the interface specification, sections Counted loops, Match loops, In-flight queue and round trip, Control and Resets.
+
+- Long round trip. The pin electronics do not see ``vec_rst_n``, so the 56 beats owed at the reset come back up to 245 edges after the release. STATUS.DRAINING must stay 1 for 256 cycles, the START written at once must wait for it, and the new run must match the model in every compare, fail count, capture entry, flag and match exit.
+- Cross-domain reset. ``reg_ack`` may fall only at a rising ``reg_clk`` edge after ``vec_rst_n`` asserts, and must be 0 within four ``reg_clk`` edges even after a pulse of 4 cycles. After a ``reg_rst_n`` pulse at any point of a ``vec_clk`` cycle, the DESKEW or timing-set word that was being written holds its old or its new value, every other DESKEW word, USER and the neighboring timing-set words are unchanged, and STATUS.RUNNING stays 1. A zero-delay simulation cannot load part of a register, so the second half passes on any design, and the reset simulation on the netlist covers the strobes themselves.
+- Prefetch after a stop. A START without FLUSH issues the vectors left behind from address 0, with the offending vector of a pattern error first. ISSUE_COUNT and the addresses of the first capture entries are checked against fixed values as well as against the model.
+- Match loop before the closing HALT. The loop must run to a match and to a timeout, and the run must end with HALTED. A run still going after 3,000 cycles is reported as a hang and stopped.
+
+The literal sequences are written in the test, not taken from the model. Vectors 0 to 9 are plain NEXT vectors, and each sequence is checked with no idle cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - vectors from v10
+     - issued from v10
+   * - LOOP_BEGIN 1, NEXT, LOOP_END, NEXT, HALT
+     - v10 v11 v12 v10 v11 v12 v13 v14
+   * - MATCH_BEGIN t = 2 with ``cond`` 1, MATCH_END, NEXT, HALT
+     - v10 v11 v10 v11 v10 v11 v12 v13
+   * - MATCH_BEGIN t = 1 with ``cond`` 0, NEXT, HALT
+     - v10 v10 v11 v12
+   * - MATCH_BEGIN t = 2 with ``cond`` 3, NEXT, NEXT, MATCH_END, NEXT, HALT
+     - v10 to v13 three times, v14 v15
+   * - MATCH_BEGIN t = 0 with ``cond`` 3, NEXT, NEXT, MATCH_END, NEXT, HALT, all match-flagged and passing
+     - v10 v11 v12 v13 v14 v15, with MATCH_TIMEOUT set
+   * - LOOP_BEGIN 2, the same match loop, LOOP_END, NEXT, HALT
+     - v10 to v15 three times, v16 v17, with MATCH_TIMEOUT set
+
+The timeouts of 0 run at round trips of 1 and 250. No beat can return within the one pass, so every loop must end by timeout even though every beat would match.
+
+Reset simulation on the netlist
+-------------------------------
+
+``make reset-sim`` runs ``scripts/reset_sim.py`` on a netlist, by default the routed one. After the power-up sequence it writes timing-set words through the register port and asserts each reset alone in the middle of them. Each reset falls at four points after the ``vec_clk`` edge that raises a write strobe at a timing-set SRAM, and at 14 points spread over the access. Then ``vec_rst_n`` falls at five points of a ``reg_clk`` cycle while ``reg_ack`` is 1.
+
+The script finds the four macros under ``u_formatter`` in the netlist and generates a small module that brings out their pins. From the first write on, every change is timed against its own clock:
+
+- ``A_MEN``, ``A_WEN`` and ``A_REN`` may change only at a rising ``vec_clk`` edge.
+- ``A_ADDR``, ``A_DIN`` and ``A_BM`` may also change between edges, but only while ``A_MEN`` is 0 for the edge that follows.
+- ``reg_ack`` may change only at a rising ``reg_clk`` edge while ``reg_rst_n`` is high.
+
+The check fails on any change off its edge, and also when fewer than 20 write cycles reach the macros, fewer than 8 write strobes or 5 acknowledges are cut by a reset, or any control output is unknown.
 
 Measured figures
 ----------------
@@ -175,6 +226,12 @@ Where the interface specification gives no figure, the testbench allows the foll
    * - ``reg_ack`` after a reset release
      - The 12 ``reg_clk`` cycles of the handshake count from 4 ``reg_clk`` cycles after the release.
      -
+   * - ``reg_ack`` after a ``vec_rst_n`` assertion
+     - ``reg_ack`` is 0 from the fourth rising ``reg_clk`` edge, and within four edges after a shorter pulse.
+     -
+   * - match loop before the closing HALT
+     - The run ends within 3,000 cycles of START.
+     -
    * - beats around a START with beats owed
      - Beats sampled while the START access is in flight may count toward either run.
      -
@@ -188,7 +245,7 @@ The edge at which a register access acts lies somewhere between the rise of ``re
 - A clearing write in the same cycle as the flag's event (section Control). A stray beat is sampled on every edge from before the rise of ``reg_req`` to the rise of ``reg_ack`` of a write of 1 to STRAY_STROBE, and the flag must read 1 afterwards. A second write with no beats must clear it. A design in which the clear wins in the same cycle cannot be told apart from one that clears an edge later.
 - PREFETCH_COUNT while the fill runs (section Registers). With the engine idle, a read must return a count between the vectors transferred before the rise of ``reg_req`` and those transferred before the rise of ``reg_ack``. While a run reads the prefetch, the specification does not say whether the vector held for issue still counts, so the count is checked only between runs, where it must be exact.
 
-The drain after a ``vec_rst_n`` release is exact at the ports. The pin is released in mid-cycle, the second synchronizer stage rises at the second edge after it, and we count the ``COMPARE_DEPTH`` drain cycles from that edge. A stray beat sampled at the 65th edge after the pin rises is ignored, and one sampled at the 66th sets STRAY_STROBE. A START written during the drain issues nothing before that 66th edge.
+The drain after a ``vec_rst_n`` release is exact at the ports. The pin is released in mid-cycle, the second synchronizer stage rises at the second edge after it, and we count the 256 drain cycles from that edge. A stray beat sampled at the 257th edge after the pin rises is ignored, and one sampled at the 258th sets STRAY_STROBE. A START written during the drain issues nothing before that 258th edge.
 
 Not tested
 ----------
@@ -196,5 +253,7 @@ Not tested
 - ISSUE_COUNT, FAIL_COUNT and the vector address wrapping at 2^24. The longest run issues about 20,000 vectors.
 - The scan ports in RTL simulation. ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_out`` is not checked. The scan shift simulation on the netlist covers the chains.
 - A ``vec_clk`` that stops or changes period, and metastability in the synchronizers, which RTL simulation resolves the same way every time.
+- A START without FLUSH after a STOP inside a counted loop or a match loop. The model does not follow which vectors such a stop leaves in the prefetch, so the testbench flushes after it. The same holds after a pattern error on a replayed pass, whose offending vector is already in the ring.
+- Setup and hold at the moment an asynchronous reset asserts. The reset simulation runs without delays, so it shows that a strobe moves only at a clock edge, not the margin around that edge.
 - A STOP while a skip outside loops is longer than the prefetch holds. The specification does not say whether the vectors filled afterwards still go to that skip, and the testbench flushes the prefetch after such a run.
 - The exact first vector that a DESKEW change applies to, and which side of a USER write a BRANCH issued during the access sees. The specification leaves both open.
