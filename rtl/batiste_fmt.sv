@@ -91,7 +91,7 @@ module batiste_fmt #(
   // PREFETCH TO SEQUENCER
   logic         head_valid;
   logic [63:0]  head_word;
-  logic [9:0]   prefetch_available;
+  logic [9:0]   prefetch_reach;
   logic         prefetch_pipe_full;
   logic         prefetch_all_read;
   logic         head_pop;
@@ -117,7 +117,7 @@ module batiste_fmt #(
     .drop_count     (drop_count),
     .head_valid     (head_valid),
     .head_word      (head_word),
-    .available      (prefetch_available),
+    .reach          (prefetch_reach),
     .pipe_full      (prefetch_pipe_full),
     .all_read       (prefetch_all_read)
   );
@@ -139,6 +139,7 @@ module batiste_fmt #(
   logic         match_hit;
   logic         match_active;
   logic [5:0]   match_instance;
+  logic         issue_pending;
   logic         issue_valid;
   logic [31:0]  issue_pins;
   logic [5:0]   issue_tset;
@@ -164,7 +165,7 @@ module batiste_fmt #(
     .match_timeout_event (match_timeout_event),
     .head_valid          (head_valid),
     .head_word           (head_word),
-    .prefetch_available  (prefetch_available),
+    .prefetch_reach      (prefetch_reach),
     .prefetch_pipe_full  (prefetch_pipe_full),
     .prefetch_all_read   (prefetch_all_read),
     .head_pop            (head_pop),
@@ -185,6 +186,7 @@ module batiste_fmt #(
     .match_hit           (match_hit),
     .match_active        (match_active),
     .match_instance      (match_instance),
+    .issue_pending       (issue_pending),
     .issue_valid         (issue_valid),
     .issue_pins          (issue_pins),
     .issue_tset          (issue_tset),
@@ -257,6 +259,7 @@ module batiste_fmt #(
     .clk              (vec_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .issue_pending    (issue_pending),
     .issue_valid      (issue_valid),
     .issue_pins       (issue_pins),
     .issue_tset       (issue_tset),

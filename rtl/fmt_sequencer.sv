@@ -20,7 +20,7 @@ module fmt_sequencer (
   // PREFETCH
   input  logic         head_valid,
   input  logic [63:0]  head_word,
-  input  logic [9:0]   prefetch_available,
+  input  logic [9:0]   prefetch_reach,
   input  logic         prefetch_pipe_full,
   input  logic         prefetch_all_read,
   output logic         head_pop,
@@ -47,6 +47,7 @@ module fmt_sequencer (
   output logic [5:0]   match_instance,
 
   // ISSUE REGISTER
+  output logic         issue_pending,
   output logic         issue_valid,
   output logic [31:0]  issue_pins,
   output logic [5:0]   issue_tset,
@@ -203,7 +204,10 @@ module fmt_sequencer (
 
   // MATCH BODY PRESENCE
   // The body and the two vectors after it must be in the ring or queued in the prefetch, so
-  // that the first pass runs back to back and no strobe result returns before it ends.
+  // that the first pass runs back to back and no strobe result returns before it ends. The
+  // prefetch reach counts a newest HALT twice, so a body followed by a HALT that ends the
+  // pattern also passes. That HALT is always read from the prefetch, because a HALT issued on
+  // a first pass ends the run before any replay.
   logic [8:0]  presence_need;
   logic [8:0]  presence_short;
   logic        present;
@@ -211,7 +215,7 @@ module fmt_sequencer (
 
   assign presence_need = {7'd0, v_body_length} + 9'd3;
   assign presence_short = presence_need - v_distance;
-  assign present = (v_distance >= presence_need) | ((prefetch_available >= {1'b0, presence_short}) & (prefetch_pipe_full | prefetch_all_read));
+  assign present = (v_distance >= presence_need) | ((prefetch_reach >= {1'b0, presence_short}) & (prefetch_pipe_full | prefetch_all_read));
   assign wait_issue = opens_match & ~present;
 
   // ISSUE
@@ -459,6 +463,7 @@ module fmt_sequencer (
   assign match_timeout_event = ~match_now & load_base & timeout_due;
   assign match_active = m_active;
   assign match_instance = m_instance;
+  assign issue_pending = v_pending;
   assign issue_valid = issue_now;
   assign issue_pins = v_word[31:0];
   assign issue_tset = v_word[59:54];
@@ -479,9 +484,7 @@ module fmt_sequencer (
       frontier <= 24'd0;
       to_frontier <= 1'b1;
       span <= 9'd0;
-      v_word <= 64'd0;
       v_address <= 24'd0;
-      v_pending <= 1'b0;
       v_skip <= 1'b1;
       v_skip_fresh <= 1'b0;
       v_loop_return <= 1'b0;
@@ -504,7 +507,6 @@ module fmt_sequencer (
       frontier <= 24'd0;
       to_frontier <= ~v_resume;
       span <= 9'd0;
-      v_pending <= 1'b0;
       v_skip <= 1'b1;
       v_skip_fresh <= 1'b0;
       v_loop_return <= 1'b0;
@@ -560,9 +562,7 @@ module fmt_sequencer (
       // ISSUE REGISTER
       v_skip_fresh <= 1'b0;
       if (load) begin
-        v_word <= select_ring ? ring_read_data : other_word;
         v_address <= next_address;
-        v_pending <= plan != PLAN_SKIP_LOAD;
         v_skip <= plan == PLAN_SKIP_LOAD;
         v_skip_fresh <= plan == PLAN_SKIP_LOAD;
         v_loop_return <= plan == PLAN_HEAD0;
@@ -572,9 +572,23 @@ module fmt_sequencer (
         v_out_of_span <= pop & span_base[8];
         v_distance <= distance_next;
       end
-      else begin
-        v_pending <= v_pending & wait_issue & go;
-      end
+    end
+  end
+
+  // V WORD AND PENDING BIT
+  // These drive the timing-set SRAM pins and have no reset, so a vector reset never changes those
+  // pins between edges. The pending bit clears at the first edge of a reset, because running is
+  // then low and nothing loads, and the word is not used again before the next load.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      v_pending <= 1'b0;
+    end
+    else if (load) begin
+      v_word <= select_ring ? ring_read_data : other_word;
+      v_pending <= plan != PLAN_SKIP_LOAD;
+    end
+    else begin
+      v_pending <= v_pending & wait_issue & go;
     end
   end
 
