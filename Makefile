@@ -199,12 +199,12 @@ RUN_CHECK     = scripts/run_check.sh
 EXPECT_FAIL   = scripts/expect_fail.sh
 
 .PHONY: checks check-faults scan-shift-sim reset-sim clock-tree-report clock-route-check utilization \
-        scan-shift-sim-fault scan-bypass-fault reset-sim-fault clock-tree-report-fault clock-route-check-fault \
-        utilization-fault
+        scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault clock-tree-report-fault \
+        clock-route-check-fault utilization-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check
-check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault utilization-fault clock-tree-report-fault \
-              clock-route-check-fault
+check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
+              clock-tree-report-fault clock-route-check-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
@@ -233,6 +233,12 @@ reset-sim-fault:
 	$(EXPECT_FAIL) reset_sim "fill_ready is unknown" $(CHECK_BUILD)/faults/reset_open.log -- \
 	    python3 scripts/reset_sim.py --netlist $(CHECK_BUILD)/faults/reset_open.v --simulator $(NETLIST_SIM) \
 	    --out $(CHECK_BUILD)/faults/reset_open
+
+reset-edge-fault:
+	python3 tests/cases/async_ack_reset.py $(CHECK_NETLIST) $(CHECK_BUILD)/faults/ack_async.v
+	$(EXPECT_FAIL) reset_sim "reg_ack changed .* after a rising reg_clk edge" $(CHECK_BUILD)/faults/ack_async.log -- \
+	    python3 scripts/reset_sim.py --netlist $(CHECK_BUILD)/faults/ack_async.v --simulator $(NETLIST_SIM) \
+	    --out $(CHECK_BUILD)/faults/ack_async
 
 # UTILIZATION
 utilization:
