@@ -112,12 +112,38 @@ The script finds the four macros under ``u_formatter`` in the netlist and genera
 - ``A_ADDR``, ``A_DIN`` and ``A_BM`` may also change between edges, but only while ``A_MEN`` is 0 for the edge that follows.
 - ``reg_ack`` may change only at a rising ``reg_clk`` edge while ``reg_rst_n`` is high.
 
-The check fails on any change off its edge, and also when fewer than 20 write cycles reach the macros, fewer than 8 write strobes or 5 acknowledges are cut by a reset, or any control output is unknown.
+The check fails on any change off its edge, and also when fewer than 20 write cycles reach the macros, fewer than 8 write strobes or 5 acknowledges are cut by a reset, or any control output is unknown. ``make reset-edge-fault`` rewires the reset pin of the ``reg_ack`` register to ``vec_rst_n`` in a copy of the netlist, and passes only when the check then fails on ``reg_ack``.
+
+Seen to fail
+------------
+
+The new checks were first run on the RTL of commit 6536028, before the drain, the cross-domain reset and the HALT rule were changed. The runs and the reset simulation below failed there, and the prefetch, sequence and timeout checks passed. All pass on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - first failing lines on 6536028
+   * - ``test=vec_reset``, long round trip part
+     - ``the first vector left at edge 1514, issued within the drain (first allowed edge 1703)``
+
+       ``STATUS.DRAINING fell 91 cycles after the release, not 256``
+
+       ``address 30 issued at edge 1574 with 64 queue entries held``
+   * - ``test=cross_reset``
+     - ``reg_ack changed at 13866.650 ns, 0.450 ns after the last rising reg_clk edge``
+   * - ``test=match_edges``, HALT part
+     - ``three-vector match loop and HALT, round trip 1, match: still running after 3000 cycles with nothing left to fill, 3 vectors issued, last one at edge 834``
+   * - ``make reset-sim`` on the synthesized netlist
+     - ``FAIL reset_sim: u_formatter.u_sram_0.u_macro A_MEN changed 0.700 ns after a rising vec_clk edge at 7021.700 ns (vec_rst_n alone in timing-set writes)``
+
+The third line of the round trip part shows the cause. Late beats of the old run had already freed queue entries in the design, so it issued while the bench still counted 64 entries held. In the reset simulation, 13 pin changes of two timing-set macros and all 5 ``reg_ack`` changes fell off their clock edge. Only the ``vec_rst_n`` phases failed. The ``reg_rst_n`` phases passed on the old netlist as well.
 
 Measured figures
 ----------------
 
-The figures below come from ``signoff run signoff/batiste_fmt.toml --only lock,design,bench``. All runs together take about 5 s of simulation, and the bench check takes 29 s with the build.
+The figures below come from ``signoff run signoff/batiste_fmt.toml --only lock,design,bench``. All runs together take about 8 s of simulation, and the bench check takes 28 s with the build. The twelve runs also pass on the synthesized netlist of the changed RTL in the four-state simulator, started from unknown values. The gate simulation of sign-off was not run, because there is no routed netlist of the changed RTL yet.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +197,13 @@ Coverage and mutants
      - result
      - made by
    * - line coverage
-     - 99.0% (727 of 734)
+     - 99.1% (750 of 757)
      - ``signoff run signoff/batiste_fmt.toml --only coverage``
    * - branch coverage
-     - 99.1% (420 of 424)
+     - 99.1% (432 of 436)
      - same run
    * - mutants, all modules
-     - 29 of 30 caught (3 set aside by rule)
+     - 27 of 30 caught (1 set aside by rule)
      - ``signoff run signoff/batiste_fmt.toml --only mutants``
    * - mutants, control logic
      - 19 of 20 caught (1 set aside by rule)
@@ -188,16 +214,12 @@ The lines and branches not reached are the default arms of the two state machine
 Surviving mutants
 -----------------
 
-Three mutants survived the first mutant run. One is now caught, and the other two cannot change a port under legal stimulus.
+Four mutants survive the mutant run on the changed RTL. None of them can change a port while ``vec_clk`` runs, for the reasons below. No run was made to measure this.
 
-The sequencer mutant at ``rtl/fmt_sequencer.sv:389`` stops the vector address from advancing when a run starts on a vector that the last run left at the prefetch head. This happens after a pattern error and after a STOP that found MATCH_BEGIN waiting for its body. Two checks catch it:
-
-- In ``test=pattern_errors``, two more STARTs after a pattern error must stop again on the same vector at address 0, with PREFETCH_COUNT still counting it (interface specification, sections Control and Pattern errors). The mutant reads 8 instead of 9, then issues vectors where address 0 must raise the error.
-- In ``test=match_edges``, the run that starts on the waiting MATCH_BEGIN logs the failing vectors after the match loop at their own addresses. The mutant logs them one address lower.
-
-The mutant at ``rtl/fmt_reset_sync.sv:12`` removes the reset from the first stage of the synchronizer that releases the vector side of the register bridge. That side then leaves reset one ``vec_clk`` edge after a release of either reset pin, instead of two. The flops behind it are the request synchronizer, the bus state and ``ack_level``, and during the extra edge they load what they would load in reset, because ``request_level`` is still 0. The register side clears ``request_level`` with the same reset and needs two ``reg_clk`` edges to leave reset and two more to raise it again, which is at least 75 ns after the pins release, against 17 ns for the vector side. No port can therefore differ while ``vec_clk`` runs. We confirmed this with a monitor in a build copy of the bridge. Over all runs it saw 116 ``vec_clk`` edges at which the unchanged bridge was still in reset after the pins had released, and ``request_level`` was 0 at every one. Only with ``vec_clk`` stopped across a release would the acknowledge come one edge earlier, which the 12-cycle bound of the interface specification, section Register port handshake, allows anyway.
-
-The mutant at ``rtl/fmt_prefetch.sv:127`` forces bit 8 of the count decrement that is used while a skip outside loops is longer than the vectors held. The drop that opens such a skip empties the prefetch and leaves the count at the one vector written at the same edge, if any. From then on every vector written is discarded one edge later, so before the decrement the count plus the write is 1 or 2 and the result is 0 or 1, never with bit 8 set. START and FLUSH end the skip without the decrement. The same monitor saw 1,081 such decrements in ``test=branch_replay`` (the 800-vector skips), with a largest count plus write of 2. The mutant is therefore equivalent to the design in every reachable state.
+- ``rtl/fmt_formatter.sv:193`` removes the reset of the E3 DOUT register of timing-set SRAM 3. The register is used only for an issued vector or a register read, and it is loaded at the edge that sets ``valid_e3`` or the read's acknowledge, both of which are reset. A value left from before a reset is therefore never used.
+- ``rtl/fmt_reset_sync.sv:12`` removes the reset from the first stage of the synchronizer that releases the vector side of the register bridge, so that side leaves its asynchronous reset one ``vec_clk`` edge early. It is still held by the synchronous clear of the reset crossing, which ends only after the release flag has been echoed from the register side, several edges later. The register side cannot raise ``request_level`` before that.
+- ``rtl/fmt_reset_cross.sv:41`` holds the echo of the crossing from ``reg_rst_n`` into ``vec_clk`` at "cleared", so the register side leaves its clear without waiting for the vector side. This matters only for a ``reg_rst_n`` pulse too short for the vector side to see. The vector side then finishes the cut access on its own and drops ``ack_level`` two ``vec_clk`` edges after ``request_level`` falls. The register side needs at least three ``reg_clk`` edges after the release to accept a new request, so it never takes that stale acknowledge. A cut write is then done in full, which the interface specification allows.
+- ``rtl/fmt_prefetch.sv:130`` forces bit 8 of the count decrement that is used while a skip outside loops is longer than the vectors held. The drop that opens such a skip empties the prefetch and leaves the count at the one vector written at the same edge, if any. From then on every vector written is discarded one edge later, so before the decrement the count plus the write is 1 or 2 and the result is 0 or 1, never with bit 8 set. START and FLUSH end the skip without the decrement.
 
 Allowances
 ----------
