@@ -125,7 +125,7 @@ The new checks were first run on the RTL of commit 6536028, before the drain, th
 
    * - check
      - first failing lines on 6536028
-   * - ``test=vec_reset``, long round trip part
+   * - ``test=long_trip_reset``, run alone
      - ``the first vector left at edge 1514, issued within the drain (first allowed edge 1703)``
 
        ``STATUS.DRAINING fell 91 cycles after the release, not 256``
@@ -133,12 +133,12 @@ The new checks were first run on the RTL of commit 6536028, before the drain, th
        ``address 30 issued at edge 1574 with 64 queue entries held``
    * - ``test=cross_reset``
      - ``reg_ack changed at 13866.650 ns, 0.450 ns after the last rising reg_clk edge``
-   * - ``test=match_edges``, HALT part
+   * - ``test=match_at_end``, run alone
      - ``three-vector match loop and HALT, round trip 1, match: still running after 3000 cycles with nothing left to fill, 3 vectors issued, last one at edge 834``
    * - ``make reset-sim`` on the synthesized netlist
      - ``FAIL reset_sim: u_formatter.u_sram_0.u_macro A_MEN changed 0.700 ns after a rising vec_clk edge at 7021.700 ns (vec_rst_n alone in timing-set writes)``
 
-The third line of the round trip part shows the cause. Late beats of the old run had already freed queue entries in the design, so it issued while the bench still counted 64 entries held. In the reset simulation, 13 pin changes of two timing-set macros and all 5 ``reg_ack`` changes fell off their clock edge. Only the ``vec_rst_n`` phases failed. The ``reg_rst_n`` phases passed on the old netlist as well.
+The whole ``test=vec_reset`` run failed earlier on the same drain, with ``the first vector left at edge 4706, issued within the drain (first allowed edge 4895)``, and ``test=match_edges`` failed on the same hang as its HALT part. The third line of the round trip part shows the cause. Late beats of the old run had already freed queue entries in the design, so it issued while the bench still counted 64 entries held. In the reset simulation, 13 pin changes of two timing-set macros and all 5 ``reg_ack`` changes fell off their clock edge. Only the ``vec_rst_n`` phases failed. The ``reg_rst_n`` phases passed on the old netlist as well.
 
 Measured figures
 ----------------
