@@ -45,7 +45,8 @@
       "+test=pattern_errors",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=cross_reset"
     ]
   },
   "spec": "doc/plan.rst",
