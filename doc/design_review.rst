@@ -25,7 +25,7 @@ The review was done on the requirements and the plan before design work, by read
    * - R3
      - critical
      - Full-rate traffic with a 40-cycle round trip, then ``vec_rst_n`` for four cycles. About 40 beats owed for earlier vectors return after the release and pop the next run's entries, so every compare is out of step and a match loop can exit on a stale beat.
-     - After a ``vec_clk`` reset the compare unit ignores strobes for ``COMPARE_DEPTH`` cycles, and a start waits for the drain. A beat with the queue empty is dropped and sets a sticky flag. Stop and HALT never clear the queue.
+     - After a ``vec_clk`` reset the compare unit ignores strobes for a drain, and a start waits for it. A beat with the queue empty is dropped and sets a sticky flag. Stop and HALT never clear the queue. The drain was ``COMPARE_DEPTH`` cycles and is now 256 (R11).
      - ``+test=vec_reset``
    * - R4
      - major
@@ -66,3 +66,48 @@ The review was done on the requirements and the plan before design work, by read
 The same round checked the following and found them to close: the macro area (747,087 um2) and the core at 52% and 1.6:1 with halos and channels, the pin counts on each edge, the decision cycle with the strobe wire of the outer channels, replay DOUT through one multiplexer into V, the port budgets, static IR drop with TopMetal1 pins, the replay ring's one access per edge, and the 5-cycle strobe-to-edge pipeline.
 
 A later change to the architecture is reviewed the same way before it is made, and its findings are added to this table.
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, after the first sign-off, raised six cases. Three of them failed on the RTL of commit ``6536028`` and were fixed, and three were already settled by the interface specification, which now gives an example for each. The test of each case was run on the RTL before and after the change, and the outcomes are in the verification notes, section Seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R11
+     - critical
+     - The drain after a ``vec_clk`` reset lasted ``COMPARE_DEPTH`` cycles, while a longer round trip only stalls issue. At a round trip of 100, beats owed from before the reset came back after the drain and were paired with the next run's vectors, so its compares, fail counts, captures and match exits were shifted with no flag set.
+     - The interface specification bounds the round trip at 250 cycles, and the drain lasts 256 cycles whatever the depth.
+     - ``+test=vec_reset`` (its long round trip part, at 100 and 250 cycles)
+   * - R12
+     - major
+     - The other domain's reset reached the bridge flops through their asynchronous reset pins. ``vec_rst_n`` alone dropped ``reg_ack`` between ``reg_clk`` edges, and a reset could change the timing-set SRAM control pins between ``vec_clk`` edges and cut a write in its setup window. Neither zero-delay simulation nor timing analysis sees either.
+     - In the other clock a reset is a synchronous clear through a synchronizer, held by a release flag until the other half echoes it, so a short pulse still resets both halves. The registers at the timing-set SRAM pins and the register write strobe clear at clock edges, with no asynchronous reset.
+     - ``+test=cross_reset``, the ``reg_ack`` edge monitor in every run, and the four-state reset simulation, which times the timing-set SRAM pins and ``reg_ack`` against their clocks (``make reset-sim``, and ``make reset-edge-fault`` on a netlist broken on purpose)
+   * - R13
+     - minor
+     - The fate of the prefetch after a stop or HALT was open. Keeping it drives the rest of pattern A first, and flushing it loses pattern B's vectors loaded before START.
+     - None needed in the design. The interface specification, section Control, keeps unissued vectors (the offending vector of a pattern error first), START never flushes, and FLUSH while idle empties the prefetch before the next pattern is loaded.
+     - ``+test=registers`` (its prefetch part, after STOP, HALT and a pattern error)
+   * - R14
+     - major
+     - A pattern ending in a match loop followed by HALT, with nothing filled after the HALT, hung. MATCH_BEGIN waited for two vectors after the body, and no flag was set.
+     - The prefetch flags a HALT as its newest vector and counts it twice, so the body and a closing HALT are enough for MATCH_BEGIN.
+     - ``+test=match_edges`` (its part on match loops before a closing HALT, to a match and to a timeout)
+   * - R15
+     - minor
+     - Whether the MATCH_BEGIN, MATCH_END, LOOP_BEGIN and LOOP_END vectors are issued in every pass was open, so the device could receive different waveforms from the pattern author's.
+     - None needed in the design. Every vector of a body, its opening and closing vectors included, is issued in every pass, and the interface specification gives an example sequence for each kind of body.
+     - ``+test=match_edges`` (its part with literal expected sequences read back from ``edge_code``)
+   * - R16
+     - minor
+     - A timeout counted in cycles could end a match loop during its first pass and issue a body vector as the exit vector.
+     - None needed in the design. The timeout counts passes, so a loop ends by timeout only after a whole pass, and the vector after the body always follows it.
+     - ``+test=match_edges`` (its part with a timeout of one pass, outside a loop and on replayed passes, at round trips 1 and 250)

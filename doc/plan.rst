@@ -100,7 +100,7 @@ Sequencer, replay and match loops
 
 The 1P replay SRAM does one access per edge. On the first pass of a counted loop each issued vector is written into the ring one edge after issue. A loop-back issues the head pair from registers, so the first replay read (start + 2) falls two edges after the loop end and never meets the write of the loop end. Counted loop bodies span 2 to 256 addresses, measured from the start of the outermost open loop, because the ring holds 256 words.
 
-A match body is one to four NEXT vectors, all held in the match level's head registers. MATCH_BEGIN issues only when the body and the two vectors that follow the body are present (in the prefetch, or in the ring on a replayed pass), so the first pass runs back to back. The earliest strobe result of the body's first vector is decided six edges after its issue, and the longest body (four vectors) finishes its first pass four edges after that issue, so no result can return within the first pass.
+A match body is one to four NEXT vectors, all held in the match level's head registers. MATCH_BEGIN issues only when the body and the two vectors that follow the body are present (in the prefetch, or in the ring on a replayed pass), so the first pass runs back to back. A body followed by the HALT that ends the pattern needs only that HALT. The prefetch flags a HALT as its newest vector when it is written, and counts it twice in the presence count, which keeps the rule off the decision path. The earliest strobe result of the body's first vector is decided six edges after its issue, and the longest body (four vectors) finishes its first pass four edges after that issue, so no result can return within the first pass.
 
 The exit target must be ready in a register when the match is decided:
 
@@ -133,7 +133,9 @@ Registers and crossings
 
 The register port is a four-phase request and acknowledge handshake on ``reg_clk``. The request crosses into ``vec_clk`` as a held level through ``fmt_sync``, with address, data and write enable held stable while it is up, and the acknowledge crosses back the same way. Every register lives in ``vec_clk``. The held address, data, write-enable and read-data registers have no reset, so a reset never changes a bus that the other side may be sampling.
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer. Each is also brought into the other clock, and both halves of the bridge are held in reset while either domain is. After a ``vec_clk`` reset the compare unit ignores strobes for a drain of ``COMPARE_DEPTH`` cycles, because beats owed for vectors sent before the reset would otherwise pair with the next run's vectors.
+Each reset is asserted asynchronously and released through a two-stage synchronizer. Each is also brought into the other clock, and both halves of the bridge are held in reset while either domain is. In the other clock a reset is a synchronous clear, entered and left through a synchronizer, so no flop of the other half changes between its own clock edges. The half whose reset asserted keeps a release flag low until the other half echoes that it has cleared, so a short pulse still resets both halves. The registers that drive the timing-set SRAM pins and the register write strobe have no asynchronous reset and clear at the next clock edges, so a reset never cuts an SRAM write between edges.
+
+After a ``vec_clk`` reset the compare unit ignores strobes for a drain of 256 cycles, because beats owed for vectors sent before the reset would otherwise pair with the next run's vectors. The drain is longer than the longest round trip that the interface allows (250 cycles), whatever ``COMPARE_DEPTH`` is.
 
 The address map, register fields, access rules and reset outcomes are in the interface specification, sections Registers and Resets. In the constraints every crossing path is bounded by one ``vec_clk`` period with ``set_max_delay -ignore_clock_latency`` and has its hold check removed.
 
