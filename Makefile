@@ -16,7 +16,7 @@ include tools/tools.mk
 NETLIST  ?= $(SYNTH_BUILD)/$(DESIGN).v
 
 export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_FILE FUNC_SDC \
-       NETLIST SIGNAL_LAYERS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO NORTH_PIN_GAP DECISION_CHANNEL \
+       NETLIST SIGNAL_LAYERS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO NORTH_PIN_GAP DECISION_CHANNEL \
        MIDDLE_GAP FORMATTER_BAND TIMING_SET_GAP SIDE_CHANNEL_BLOCKAGE \
        STACKED_CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
        PLACE_SEED SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE
@@ -167,12 +167,13 @@ check-floorplan: $(FLOW_BUILD)/2_floorplan.odb $(CHECK_PLACED:.def=.odb)
 	    --placed $(CHECK_PLACED) > $(FLOW_BUILD)/reports/check_floorplan.txt || (grep FAIL $(FLOW_BUILD)/reports/check_floorplan.txt; exit 1)
 	tail -n 1 $(FLOW_BUILD)/reports/check_floorplan.txt
 
-# The flipped floorplan must fail on the planted faults: a mirrored prefetch SRAM without a halo, the clock pin
-# on the south edge and a supply strap on TopMetal2.
+# The flipped floorplan must fail on the planted faults: a die other than the frozen outline, a mirrored prefetch
+# SRAM without a halo, the clock pin on the south edge and a supply strap on TopMetal2.
 check-floorplan-bad:
 	mkdir -p $(FLOW_BUILD)/reports
 	! python3 scripts/check_floorplan.py --config flow/config.mk --floorplan tests/cases/floorplan_flipped.def \
 	    --placed tests/cases/floorplan_flipped.def > $(FLOW_BUILD)/reports/floorplan_flipped.txt
+	grep -q "^FAIL die .* is the frozen" $(FLOW_BUILD)/reports/floorplan_flipped.txt
 	grep -q "^FAIL u_prefetch.u_sram_instr.u_macro orientation" $(FLOW_BUILD)/reports/floorplan_flipped.txt
 	grep -q "^FAIL u_prefetch.u_sram_instr.u_macro has a halo" $(FLOW_BUILD)/reports/floorplan_flipped.txt
 	grep -q "^FAIL vec_clk pins on the north edge" $(FLOW_BUILD)/reports/floorplan_flipped.txt

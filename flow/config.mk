@@ -24,9 +24,13 @@ COMPARE_DEPTH =
 SIGNAL_LAYERS = Metal2-Metal5
 
 # FLOORPLAN
+# The outline was derived from 52% utilization at 1.6:1 on the netlist of the RTL freeze (commit 6536028)
+# and is frozen since. The core size is set here, so that a later change of the netlist's area never moves it.
 CORE_UTILIZATION = 52
 CORE_ASPECT      = 1.6
 CORE_MARGIN      = 25
+CORE_WIDTH       = 1962.72
+CORE_HEIGHT      = 1228.50
 
 # MACROS
 MACRO_HALO         = 10

@@ -25,9 +25,8 @@ foreach inst [$block getInsts] {
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
+set core_width [expr {$site_width * round($::env(CORE_WIDTH) / $site_width)}]
+set core_height [expr {$row_height * round($::env(CORE_HEIGHT) / $row_height)}]
 
 # The margins are whole sites and rows, so cell pins fall on the Metal2 and Metal3 tracks.
 set margin_x [expr {$site_width * round($::env(CORE_MARGIN) / $site_width)}]

@@ -12,6 +12,9 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 MARGIN_UM = (20.0, 30.0)
+OUTLINE_CORE_UM = (1962.72, 1228.50)
+OUTLINE_DIE_UM = (2012.64, 1281.42)
+OUTLINE_TOLERANCE_UM = 0.005
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = {"Metal5", "TopMetal1"}
 CHAINS = 8
@@ -156,6 +159,11 @@ def check_outline(design, sizes):
           f"utilization at scan-flop size {utilization:.2f}% is {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT}%")
     check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE, f"core {width:.1f} x {height:.1f} um has aspect {width / height:.3f}")
     die = design["die"]
+    check(abs(width - OUTLINE_CORE_UM[0]) <= OUTLINE_TOLERANCE_UM and abs(height - OUTLINE_CORE_UM[1]) <= OUTLINE_TOLERANCE_UM,
+          f"core {width:.2f} x {height:.2f} um is the frozen {OUTLINE_CORE_UM[0]:.2f} x {OUTLINE_CORE_UM[1]:.2f} um")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    check(abs(die_width - OUTLINE_DIE_UM[0]) <= OUTLINE_TOLERANCE_UM and abs(die_height - OUTLINE_DIE_UM[1]) <= OUTLINE_TOLERANCE_UM,
+          f"die {die_width:.2f} x {die_height:.2f} um is the frozen {OUTLINE_DIE_UM[0]:.2f} x {OUTLINE_DIE_UM[1]:.2f} um")
     margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
     check(all(MARGIN_UM[0] <= margin <= MARGIN_UM[1] for margin in margins),
           "die margins " + " ".join(f"{margin:.2f}" for margin in margins) + " um")
