@@ -284,6 +284,27 @@ foreach nets [list $branch_nets [concat $tap_nets $reg_net]] {
         -max_skew 0.3 \
         -apply_ndr none
 }
+
+# UPPER LEVELS
+# The tree builder sizes its buffers for the loads of a leaf and can leave a buf_4 at the root of a tap's
+# tree, above hundreds of sinks. Once that made the west formatter tree 0.4 ns later than the others, and
+# the balancing below added the difference to every sink. Every tree buffer that drives only other tree
+# buffers is therefore a buf_16, as the trunk above the taps is.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_buf_16"} continue
+    set above_leaves 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set above_leaves 0
+        }
+    }
+    if {$above_leaves} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr upsized
+    }
+}
+puts "tree buffers above the leaves made buf_16: $upsized"
 detailed_placement
 
 # CLOCK NETS
