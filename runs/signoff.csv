@@ -1,18 +1,18 @@
 name,figure,value
 batiste_fmt,bench_strobe_to_edge_cycles,5
 batiste_fmt,bench_vectors_per_cycle,1
-batiste_fmt,bench_workload_end_ns,188496
-batiste_fmt,bench_workload_start_ns,16677
-batiste_fmt,cell_area_um2,656060
+batiste_fmt,bench_workload_end_ns,190204
+batiste_fmt,bench_workload_start_ns,18275
+batiste_fmt,cell_area_um2,666914
 batiste_fmt,core_area_um2,2.4112e+06
 batiste_fmt,die_area_um2,2.57904e+06
-batiste_fmt,excepted_endpoints,13282
+batiste_fmt,excepted_endpoints,13158
 batiste_fmt,exceptions,16
-batiste_fmt,hold_slack_ns,0.085382
+batiste_fmt,hold_slack_ns,0.0669
 batiste_fmt,max_delays_ns,48.5
 batiste_fmt,period_ns,8.5
-batiste_fmt,power_mw,43.976
-batiste_fmt,setup_slack_ns,0.358768
-batiste_fmt,synth_cells,17442
-batiste_fmt,timed_endpoints,41016
-batiste_fmt,wire_length_um,2.87453e+06
+batiste_fmt,power_mw,47.0757
+batiste_fmt,setup_slack_ns,0.399946
+batiste_fmt,synth_cells,17732
+batiste_fmt,timed_endpoints,41015
+batiste_fmt,wire_length_um,2.83874e+06
