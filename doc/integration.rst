@@ -55,7 +55,7 @@ both, shift    25 MHz (40 ns)             ``scan_en`` and ``scan_mode`` at 1
 
 Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty view carries the insertion delay. The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
 
-``vec_rst_n`` and ``reg_rst_n`` are active low. They may be asserted at any time, and their release is synchronized inside the block, so it need not be timed to a clock. Each reset also passes into the other clock domain, so both clocks must run for a release to take full effect. After ``vec_rst_n`` is released, ``fill_ready`` rises within four cycles and strobes are ignored for ``COMPARE_DEPTH`` cycles (interface specification, section Resets).
+``vec_rst_n`` and ``reg_rst_n`` are active low. They may be asserted at any time, and their release is synchronized inside the block, so it need not be timed to a clock. Each reset also passes into the other clock domain through a synchronizer and a handshake, so both clocks must run for a reset to take full effect. ``vec_clk`` must run for at least two cycles while ``vec_rst_n`` is low, because the registers that drive the timing-set SRAM pins are cleared at clock edges, which keeps a timing-set write from being cut between edges. After ``vec_rst_n`` is released, ``fill_ready`` rises within four cycles and strobes are ignored for 256 cycles, longer than the longest round trip of 250 cycles that the pin electronics may have (interface specification, sections Resets and In-flight queue and round trip).
 
 During scan shift the reset synchronizers pass their pins straight through, so both resets must be held high for the whole shift.
 
