@@ -143,7 +143,7 @@ The whole ``test=vec_reset`` run failed earlier on the same drain, with ``the fi
 Measured figures
 ----------------
 
-The figures below come from ``signoff run signoff/batiste_fmt.toml --only lock,design,bench``. All runs together take about 8 s of simulation, and the bench check takes 28 s with the build. The twelve runs also pass on the synthesized netlist of the changed RTL in the four-state simulator, started from unknown values. The gate simulation of sign-off was not run, because there is no routed netlist of the changed RTL yet.
+The figures below come from ``signoff run signoff/batiste_fmt.toml --only lock,design,bench``. All runs together take about 8 s of simulation, and the bench check takes 28 s with the build. The twelve runs also pass on the synthesized netlist of the changed RTL in the four-state simulator, started from unknown values. The sign-off of run 106 ran them again on the synthesized and the final netlists (gatesim), and every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +189,8 @@ The run fails if a round trip of 58 or less loses a cycle, or if a longer one ru
 
 Coverage and mutants
 --------------------
+
+The figures below are those of the sign-off of run 106.
 
 .. list-table::
    :header-rows: 1

@@ -12,3 +12,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 103,6536028,whole sign-off (SIGNOFF PASS),0.201,0.000,0.030,-,0,1423325,103_signoff_pass.rst
 009,6536028,sign-off ECO,0.117,0.000,0.073,-,0,1403147,009_clock_trunk_attempt.rst
 104,6536028,whole sign-off from a clean checkout (SIGNOFF PASS),0.359,0.000,0.085,-,0,1403147,104_clean_signoff.rst
+105,09a56f5,whole sign-off from a clean checkout (record failed; outline grown),0.440,0.000,0.049,-,0,1406630,105_review_fixes_signoff.rst
+106,09a56f5,whole sign-off from a clean checkout (SIGNOFF PASS),0.400,0.000,0.067,-,0,1414001,106_frozen_outline_signoff.rst
