@@ -10,54 +10,65 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ## Targets and results
 
-The figures come from run 104: `make signoff` on a clean checkout of commit `f86362a`, built from
-the RTL frozen at `6536028`, which gave SIGNOFF PASS and passed every own check. The run column names
+The figures come from run 106: `make signoff` on a clean checkout of commit `2572885`, whose RTL was
+last changed at `09a56f5` for the second design review, which gave SIGNOFF PASS and passed every own
+check. The run column names
 another run where a figure comes from there. Run records are in [runs/](runs/).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0 | +0.359 ns | 104 |
-| hold, functional, at slow / typical / fast | >= 0 | +0.278 / +0.170 / +0.085 ns | 104 |
-| scan shift mode at 40 ns, setup / hold | >= 0 | +27.0 / +0.085 ns | 104 |
-| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 104 |
-| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.896 to 2.221 ns | 104 (own check) |
-| clock skew | <= 0.6 ns | 0.324 ns (own check), 0.214 ns (sign-off) | 104 |
-| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 104 |
-| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 104 (own check) |
-| static IR drop per rail | <= 3% | 0.04% (the block's grid, fed at its TopMetal1 pins) | 104 |
-| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 104 (bench) |
-| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 104 (bench) |
-| outline, 1.6:1 at 52% utilization | fixed at RTL freeze | core 1962.72 x 1228.50 um, die 2012.64 x 1281.42 um, 51.93% | 006 |
-| instances | about 30,000 | 17,442 after synthesis, 30,443 placed after the tree and repair | 104 |
-| `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, round trip up to 58 cycles | 002 |
+| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0 | +0.400 ns | 106 |
+| hold, functional, at slow / typical / fast | >= 0 | +0.235 / +0.141 / +0.067 ns | 106 |
+| scan shift mode at 40 ns, setup / hold | >= 0 | +26.8 / +0.067 ns | 106 |
+| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 106 |
+| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.873 to 2.197 ns | 106 (own check) |
+| clock skew | <= 0.6 ns | 0.324 ns (own check), 0.320 ns (sign-off) | 106 |
+| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 106 |
+| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 106 (own check) |
+| static IR drop per rail | <= 3% | 0.05% (the block's grid, fed at its TopMetal1 pins) | 106 |
+| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 106 (bench) |
+| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 106 (bench) |
+| outline, 1.6:1 at 52% utilization | fixed at RTL freeze | core 1962.72 x 1228.50 um, die 2012.64 x 1281.42 um, held by the floorplan check (52.09% with the changed RTL) | 106 |
+| instances | about 30,000 | 17,732 after synthesis, 31,254 placed after the tree and repair | 106 |
+| `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 106 (bench) |
 | placed setup slack, slow, functional | within 5% of the period | +0.551 ns | 006 |
-| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 104 |
-| line and branch coverage | >= 90% | 99.0% and 99.1% | 104 |
-| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 104 |
-| power on the sustained workload, typical | | 44.0 mW | 104 |
+| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 106 |
+| line and branch coverage | >= 90% | 99.1% and 99.1% | 106 |
+| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 106 |
+| power on the sustained workload, typical | | 47.1 mW (17.0 mW in the clock) | 106 |
 
 ## Status
 
-The block is signed off. `make signoff` on a clean checkout of `f86362a` rebuilt every stage to the GDS,
+The block is signed off. `make signoff` on a clean checkout of `2572885` rebuilt every stage to the GDS,
 the sign-off command passed all 30 of its checks in both modes, `func` and `shift`, at the slow, typical
 and fast corners, and the project's own scan shift simulation, four-state reset simulation, insertion
-delay and skew check, clock routing check and utilization passed (run 104). CI also holds the placed
+delay and skew check, clock routing check and utilization passed (run 106). CI also holds the placed
 block to the floorplan and scan targets. The pending list is empty.
+
+A second design review after the first sign-off (run 104) raised six cases (R11 to R16 in
+[doc/design_review.rst](doc/design_review.rst)). Three failed on the frozen RTL and were fixed: the drain
+after a `vec_clk` reset now covers a round trip of up to 250 cycles, each reset reaches the other clock
+domain only as a synchronous clear, and a match loop may be followed by the closing HALT alone. The other
+three were settled by the interface specification and now have directed tests. The rebuild also showed that
+the floorplan had followed the grown netlist out of the frozen outline, and that the tree builder could
+leave a weak buffer at the root of a tap's tree. Both are fixed (run 105).
 
 What was not run, or stays short of the plan:
 
-- The kit's extra DRC rules and its density rules were not run on the final GDS, as at a release of
+- The kit's extra DRC rules and its density rules are not part of the sign-off run, as at a release of
   over 10,000 cells. The extra rules passed on the earlier block of run 101.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
-- Hold padding takes about 1,100 buffers (run 009) against the plan's budget of 500 to 800, most of them
-  on scan links whose neighbours sit on different clock branches. Ordering the chains by clock leaf after
-  the tree has not been tried.
-- Two mutants survive that no port can show, with the reasons in
-  [doc/verification.rst](doc/verification.rst).
+- SRAM input hold takes 534 delay cells, within the plan's budget of 500 to 800, but the global hold
+  repair adds about 1,560 buffers more (run 106), many of them on scan links whose neighbours sit on
+  different clock branches. Ordering the chains by clock leaf after the tree has not been tried.
+- Four mutants survive that no port can show, with the reasons in
+  [doc/verification.rst](doc/verification.rst). The reasons were worked out, not measured.
+- The 203 buf_16 above the clock leaves cost about 3 mW of clock power against run 104.
 
 RTL freeze was declared at commit `6536028`. The outline that 52% utilization at 1.6:1 gives from the
-frozen netlist is a core of 1962.72 x 1228.50 um inside a die of 2012.64 x 1281.42 um. Since the freeze,
-an RTL change needs a reason from a report, a review or a failing test.
+frozen netlist is a core of 1962.72 x 1228.50 um inside a die of 2012.64 x 1281.42 um, and the flow
+settings fix it. Since the freeze, an RTL change needs a reason from a report, a review or a failing test.
+The changes of the second review are the only ones so far.
 
 ## Building and testing
 
@@ -79,6 +90,9 @@ Other targets:
 | `make check-faults` | each own check on an input broken on purpose, expecting it to fail |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, in `build/handoff/` |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the own checks |
+
+Each stage reruns when the content of one of its sources changes, not its date, through checksum files
+under `build/stamps`.
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow scripts' IHP platform under
 `$FLOW_HOME` (for its technology LEF and extraction rules), KLayout, Verilator and the installed `signoff`
