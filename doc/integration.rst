@@ -96,7 +96,7 @@ A longer round trip makes issue stall while the in-flight queue is full. It is n
 Scan
 ----
 
-There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 876 or 877 flops and chain 7 holds 86 (run 007).
+There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 879 or 880 flops and chain 7 holds 92 (run 106).
 
 Hand-off views
 --------------
