@@ -64,6 +64,9 @@ What was not run, or stays short of the plan:
 - Four mutants survive that no port can show, with the reasons in
   [doc/verification.rst](doc/verification.rst). The reasons were worked out, not measured.
 - The 203 buf_16 above the clock leaves cost about 3 mW of clock power against run 104.
+- The project's equivalence run proves the placed netlist in CI. On the final netlist, with the clock
+  gate copies of the clock stage, it gives no answer (see [tools/README.rst](tools/README.rst)), so that
+  netlist rests on the sign-off command's equivalence check alone.
 
 RTL freeze was declared at commit `6536028`. The outline that 52% utilization at 1.6:1 gives from the
 frozen netlist is a core of 1962.72 x 1228.50 um inside a die of 2012.64 x 1281.42 um, and the flow
