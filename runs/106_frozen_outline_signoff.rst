@@ -70,4 +70,13 @@ The build and the sign-off took 20 minutes in all.
 Every check of the sign-off command and every own check passes, so the block is signed off at this
 commit. The workload power rose by 3 mW, most of it in the 203 tree buffers that are now buf_16. Four
 mutants survive (three of the thirty over all modules and one of the twenty in control logic). The
-reasons why no port shows them are in the verification notes, and were reasoned, not measured. The kit's extra DRC rules and its density rules are not part of this run.
+reasons why no port shows them are in the verification notes, and were reasoned, not measured.
+
+The kit's extra DRC rules are not part of the sign-off run. They were run afterwards on the same GDS,
+with ``extra_rules = true`` in a copy of the configuration kept outside the repository::
+
+   signoff run build/extra_rules.toml --only drc -j 4 --out build/drc_extra
+   PASS  drc          3 of 3 items passed, 2516 s
+           note: density was not checked
+
+The density rules were not run, because the block carries no metal fill.

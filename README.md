@@ -55,8 +55,10 @@ leave a weak buffer at the root of a tap's tree. Both are fixed (run 105).
 
 What was not run, or stays short of the plan:
 
-- The kit's extra DRC rules and its density rules are not part of the sign-off run, as at a release of
-  over 10,000 cells. The extra rules passed on the earlier block of run 101.
+- The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells.
+  They were run once on the GDS of run 106, with `extra_rules = true` in a copy of the configuration
+  outside the repository (`signoff run ... --only drc`, 2,516 s), and passed. The density rules were not
+  run, because the block carries no metal fill.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
 - SRAM input hold takes 534 delay cells, within the plan's budget of 500 to 800, but the global hold
   repair adds about 1,560 buffers more (run 106), many of them on scan links whose neighbours sit on
