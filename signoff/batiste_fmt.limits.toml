@@ -96,3 +96,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_strobe_to_edge_cycles"   # FIGURE strobe_to_edge_cycles: strobe sampled to first dependent edge code
 max = 7
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                      # die of 2012.64 x 1281.42 um around the 52%, 1.6:1 core
+max = 2579040
