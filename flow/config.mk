@@ -24,10 +24,12 @@ COMPARE_DEPTH =
 SIGNAL_LAYERS = Metal2-Metal5
 
 # FLOORPLAN
-# The outline was derived from 52% utilization at 1.6:1 on the netlist of the RTL freeze (commit 6536028)
-# and is frozen since. The core size is set here, so that a later change of the netlist's area never moves it.
+# The outline that chip integration places is the die, a 1.6:1 rectangle. The core inside it was derived from
+# 52% utilization on the netlist of the RTL freeze (commit 6536028) and is frozen since, so that a later change
+# of the netlist's area never moves it. The east and west margins are the whole sites nearest CORE_MARGIN, and
+# the north and south margins are the whole rows that bring the die closest to DIE_ASPECT.
 CORE_UTILIZATION = 52
-CORE_ASPECT      = 1.6
+DIE_ASPECT       = 1.6
 CORE_MARGIN      = 25
 CORE_WIDTH       = 1962.72
 CORE_HEIGHT      = 1228.50

@@ -28,11 +28,17 @@ set row_height [microns [$site getHeight]]
 set core_width [expr {$site_width * round($::env(CORE_WIDTH) / $site_width)}]
 set core_height [expr {$row_height * round($::env(CORE_HEIGHT) / $row_height)}]
 
-# The margins are whole sites and rows, so cell pins fall on the Metal2 and Metal3 tracks.
+# The margins are whole sites and rows, so cell pins fall on the Metal2 and Metal3 tracks. The north and south
+# margins are what is left of the 1.6:1 die once the core and the east and west margins are set.
 set margin_x [expr {$site_width * round($::env(CORE_MARGIN) / $site_width)}]
-set margin_y [expr {$row_height * round($::env(CORE_MARGIN) / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+set margin_rows [expr {round(($die_width / $::env(DIE_ASPECT) - $core_height) / (2 * $row_height))}]
+set margin_y [expr {$row_height * $margin_rows}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect / $::env(DIE_ASPECT) - 1) > 0.001} {
+    error [format "die %.2f x %.2f um has aspect %.4f, not %s within 0.1%%" $die_width $die_height $aspect $::env(DIE_ASPECT)]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -10,10 +10,11 @@ from pathlib import Path
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
-MARGIN_UM = (20.0, 30.0)
+ASPECT_TOLERANCE = 0.001
+SITE_UM = (0.48, 3.78)
 OUTLINE_CORE_UM = (1962.72, 1228.50)
-OUTLINE_DIE_UM = (2012.64, 1281.42)
+OUTLINE_DIE_UM = (2012.64, 1258.74)
+FROZEN_DIE_AREA_UM2 = 2579040.0
 OUTLINE_TOLERANCE_UM = 0.005
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = {"Metal5", "TopMetal1"}
@@ -134,7 +135,7 @@ def macro_box(design, sizes, name):
 
 def check_settings(settings):
     check(float(settings.get("CORE_UTILIZATION", 0)) == UTILIZATION_PCT, f"flow utilization setting is {UTILIZATION_PCT}%")
-    check(float(settings.get("CORE_ASPECT", 0)) == ASPECT, f"flow aspect setting is {ASPECT}:1")
+    check(float(settings.get("DIE_ASPECT", 0)) == ASPECT, f"flow die aspect setting is {ASPECT}:1")
     low, high = settings.get("SIGNAL_LAYERS", "-").split("-")
     check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, f"signal routing layers {low} to {high} lie in Metal1 to Metal5")
     check(int(settings.get("SCAN_CHAINS", 0)) == CHAINS, f"flow stitches {CHAINS} scan chains")
@@ -157,16 +158,20 @@ def check_outline(design, sizes):
     utilization = 100.0 * area / (width * height)
     check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
           f"utilization at scan-flop size {utilization:.2f}% is {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT}%")
-    check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE, f"core {width:.1f} x {height:.1f} um has aspect {width / height:.3f}")
     die = design["die"]
     check(abs(width - OUTLINE_CORE_UM[0]) <= OUTLINE_TOLERANCE_UM and abs(height - OUTLINE_CORE_UM[1]) <= OUTLINE_TOLERANCE_UM,
           f"core {width:.2f} x {height:.2f} um is the frozen {OUTLINE_CORE_UM[0]:.2f} x {OUTLINE_CORE_UM[1]:.2f} um")
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     check(abs(die_width - OUTLINE_DIE_UM[0]) <= OUTLINE_TOLERANCE_UM and abs(die_height - OUTLINE_DIE_UM[1]) <= OUTLINE_TOLERANCE_UM,
           f"die {die_width:.2f} x {die_height:.2f} um is the frozen {OUTLINE_DIE_UM[0]:.2f} x {OUTLINE_DIE_UM[1]:.2f} um")
+    check(abs(die_width / die_height / ASPECT - 1) <= ASPECT_TOLERANCE,
+          f"die aspect {die_width / die_height:.4f} is {ASPECT} within {100 * ASPECT_TOLERANCE:.1f}%")
+    check(die_width * die_height <= FROZEN_DIE_AREA_UM2 + 1.0,
+          f"die area {die_width * die_height:.0f} um2 is at most {FROZEN_DIE_AREA_UM2:.0f} um2")
     margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
-    check(all(MARGIN_UM[0] <= margin <= MARGIN_UM[1] for margin in margins),
-          "die margins " + " ".join(f"{margin:.2f}" for margin in margins) + " um")
+    whole = all(abs(margin / SITE_UM[index % 2] - round(margin / SITE_UM[index % 2])) < 1e-3 and margin > 0
+                for index, margin in enumerate(margins))
+    check(whole, "die margins " + " ".join(f"{margin:.2f}" for margin in margins) + " um are whole sites and rows")
 
 
 def check_macros(design, sizes):
