@@ -43,7 +43,7 @@ $(FLOW_BUILD)/4_pins.odb: $(FLOW_BUILD)/3_macros.odb $(call stamp,flow/pins.tcl)
 $(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_pins.odb $(call stamp,flow/scan_replace.tcl)
 $(FLOW_BUILD)/6_grid.odb: $(FLOW_BUILD)/5_scan.odb $(call stamp,flow/power_grid.tcl)
 $(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/6_grid.odb $(call stamp,flow/global_place.tcl)
-$(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_global_place.odb $(call stamp,flow/scan_stitch.tcl)
+$(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_global_place.odb $(call stamp,flow/scan_stitch.tcl flow/scan.tcl)
 $(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/detail_place.tcl)
 
 FLOW_STAGES = 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_grid 7_global_place 8_scan_stitch 9_detail_place
@@ -80,39 +80,41 @@ include flow/route.mk
 include tools/route.mk
 
 export FAST_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ADJUST_METAL2 ADJUST_METAL3 \
-       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM FINAL_STAGE SPLIT_CLOCK_GATES
+       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM FINAL_STAGE
 
 .PHONY: clock-tree route eco finish signoff-eco gds picture
 
 $(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/clock_tree.tcl)
-$(ROUTE_BUILD)/11_timing_repair.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/timing_repair.tcl)
-$(ROUTE_BUILD)/12_global_route.odb: $(ROUTE_BUILD)/11_timing_repair.odb $(call stamp,flow/global_route.tcl)
-$(ROUTE_BUILD)/13_detail_route.odb: $(ROUTE_BUILD)/12_global_route.odb $(call stamp,flow/detail_route.tcl)
-$(ROUTE_BUILD)/14_eco.odb: $(ROUTE_BUILD)/13_detail_route.odb $(call stamp,flow/eco.tcl)
-$(ROUTE_BUILD)/15_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb $(call stamp,flow/finish.tcl)
-$(ROUTE_BUILD)/$(FINAL_STAGE).odb: $(ROUTE_BUILD)/15_final.odb $(call stamp,flow/signoff_eco.tcl)
+$(ROUTE_BUILD)/11_scan_order.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/scan_order.tcl flow/scan.tcl)
+$(ROUTE_BUILD)/12_timing_repair.odb: $(ROUTE_BUILD)/11_scan_order.odb $(call stamp,flow/timing_repair.tcl)
+$(ROUTE_BUILD)/13_global_route.odb: $(ROUTE_BUILD)/12_timing_repair.odb $(call stamp,flow/global_route.tcl)
+$(ROUTE_BUILD)/14_detail_route.odb: $(ROUTE_BUILD)/13_global_route.odb $(call stamp,flow/detail_route.tcl)
+$(ROUTE_BUILD)/15_eco.odb: $(ROUTE_BUILD)/14_detail_route.odb $(call stamp,flow/eco.tcl)
+$(ROUTE_BUILD)/16_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb $(call stamp,flow/finish.tcl)
+$(ROUTE_BUILD)/$(FINAL_STAGE).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow/signoff_eco.tcl)
 
-ROUTE_STAGES = 10_clock_tree 11_timing_repair 12_global_route 13_detail_route 14_eco 15_final $(FINAL_STAGE)
+ROUTE_STAGES = 10_clock_tree 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(FINAL_STAGE)
 
 $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
 	mkdir -p $(ROUTE_BUILD)/logs
 	$(ROUTE_LAYOUT) > $(ROUTE_BUILD)/logs/$*.log 2>&1 || (tail -30 $(ROUTE_BUILD)/logs/$*.log; exit 1)
 
 $(ROUTE_BUILD)/10_clock_tree.odb:    STAGE_SCRIPT = flow/clock_tree.tcl
-$(ROUTE_BUILD)/11_timing_repair.odb: STAGE_SCRIPT = flow/timing_repair.tcl
-$(ROUTE_BUILD)/12_global_route.odb:  STAGE_SCRIPT = flow/global_route.tcl
-$(ROUTE_BUILD)/13_detail_route.odb:  STAGE_SCRIPT = flow/detail_route.tcl
-$(ROUTE_BUILD)/14_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
-$(ROUTE_BUILD)/15_final.odb:         STAGE_SCRIPT = flow/finish.tcl
+$(ROUTE_BUILD)/11_scan_order.odb:    STAGE_SCRIPT = flow/scan_order.tcl
+$(ROUTE_BUILD)/12_timing_repair.odb: STAGE_SCRIPT = flow/timing_repair.tcl
+$(ROUTE_BUILD)/13_global_route.odb:  STAGE_SCRIPT = flow/global_route.tcl
+$(ROUTE_BUILD)/14_detail_route.odb:  STAGE_SCRIPT = flow/detail_route.tcl
+$(ROUTE_BUILD)/15_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
+$(ROUTE_BUILD)/16_final.odb:         STAGE_SCRIPT = flow/finish.tcl
 $(ROUTE_BUILD)/$(FINAL_STAGE).odb:   STAGE_SCRIPT = flow/signoff_eco.tcl
 
 # The detailed router scales well, so the stages that route take twice the threads of the others.
-$(ROUTE_BUILD)/13_detail_route.odb $(ROUTE_BUILD)/14_eco.odb $(ROUTE_BUILD)/$(FINAL_STAGE).odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(FINAL_STAGE).odb: private THREADS = $(ROUTE_THREADS)
 
-clock-tree: $(ROUTE_BUILD)/11_timing_repair.odb
-route: $(ROUTE_BUILD)/13_detail_route.odb
-eco: $(ROUTE_BUILD)/14_eco.odb
-finish: $(ROUTE_BUILD)/15_final.odb
+clock-tree: $(ROUTE_BUILD)/12_timing_repair.odb
+route: $(ROUTE_BUILD)/14_detail_route.odb
+eco: $(ROUTE_BUILD)/15_eco.odb
+finish: $(ROUTE_BUILD)/16_final.odb
 signoff-eco: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 
 # GDS AND PICTURE
@@ -127,6 +129,14 @@ runs/$(DESIGN)_routed.png: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/s
 
 gds: $(ROUTE_BUILD)/$(DESIGN).gds
 picture: runs/$(DESIGN)_routed.png
+
+# CELLS BY ROLE
+.PHONY: cell-report
+
+cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+	CELL_DB=$< $(LAYOUT_CHECK) $(ROUTE_BUILD)/logs/cell_roles.log flow/scripts/cell_roles.tcl \
+	    > $(ROUTE_BUILD)/reports/cell_roles.rpt
+	cat $(ROUTE_BUILD)/reports/cell_roles.rpt
 
 # HAND-OFF VIEWS
 # The timing models are written from a copy of the functional SDC without its driving cells.
@@ -207,7 +217,7 @@ include tools/checks.mk
 
 CHECK_BUILD   = build/checks
 CHECK_NETLIST ?= $(ROUTE_BUILD)/$(DESIGN)_eco.v
-SCAN_RECORD   ?= $(FLOW_BUILD)/reports/scan_chains.rpt
+SCAN_RECORD   ?= $(ROUTE_BUILD)/reports/scan_chains.rpt
 PLACED_DB     ?= $(FLOW_BUILD)/9_detail_place.odb
 CLOCK_DB      ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 ROUTED_DB     ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
@@ -216,11 +226,11 @@ EXPECT_FAIL   = scripts/expect_fail.sh
 
 .PHONY: checks check-faults scan-shift-sim reset-sim clock-tree-report clock-route-check utilization \
         scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault clock-tree-report-fault \
-        clock-route-check-fault utilization-fault
+        clock-route-check-fault utilization-fault clock-gate-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
-              clock-tree-report-fault clock-route-check-fault
+              clock-tree-report-fault clock-route-check-fault clock-gate-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
@@ -282,6 +292,12 @@ clock-tree-report-fault:
 	CHECK_DB=$(PLACED_DB) MAX_INSERTION=2.7 MAX_SKEW=0.6 \
 	    $(EXPECT_FAIL) clock_tree_report "no clock tree was built" $(CHECK_BUILD)/faults/no_tree.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_tree_layout.log scripts/clock_tree_report.tcl
+
+# The query for clock gates that drive pins across an SRAM, which the clock tree and sign-off ECO stages
+# run, must list a gate copy whose register has been moved to the other side of the replay SRAM.
+clock-gate-fault:
+	CHECK_DB=$(ROUTED_DB) $(EXPECT_FAIL) clock_gates "drive pins across an SRAM" $(CHECK_BUILD)/faults/gate_across.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/gate_across_layout.log tests/cases/register_across_sram.tcl
 
 # CLOCK ROUTING
 clock-route-check:

@@ -50,19 +50,20 @@ proc load_groups {pins} {
     return [concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]]
 }
 
-# The edges of the SRAMs cut the core into horizontal bands, and registers in different bands never share a
-# gate copy. A trunk net between them would go round an SRAM, along its edge, where the router tapers it.
-set sram_edges {}
+# The edges of the SRAMs cut the core into horizontal bands, and each band into columns at the sides of the
+# SRAMs that span it. Registers in different regions never share a gate copy, because a trunk net between
+# them would go round an SRAM, along its edge, where the router tapers it.
+set sram_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lassign [macro_box [$inst getName]] - bottom - top
-        lappend sram_edges $bottom $top
+        lappend sram_boxes [macro_box [$inst getName]]
     }
 }
-set sram_edges [lsort -real -unique $sram_edges]
+set sram_edges [lsort -real -unique [concat {*}[lmap box $sram_boxes {list [lindex $box 1] [lindex $box 3]}]]]
 
-proc load_band {pin} {
-    lassign [pin_location $pin] - y
+proc load_region {pin} {
+    lassign [pin_location $pin] x y
+    set x [microns $x]
     set y [microns $y]
     set band 0
     foreach edge $::sram_edges {
@@ -70,16 +71,23 @@ proc load_band {pin} {
             incr band
         }
     }
-    return $band
+    set column 0
+    foreach box $::sram_boxes {
+        lassign $box left bottom right top
+        if {$y > $bottom && $y < $top && $x > $right} {
+            incr column
+        }
+    }
+    return "$band $column"
 }
 
 proc band_groups {pins} {
-    set bands {}
+    set regions {}
     foreach pin $pins {
-        dict lappend bands [load_band $pin] $pin
+        dict lappend regions [load_region $pin] $pin
     }
     set groups {}
-    dict for {band members} $bands {
+    dict for {region members} $regions {
         lappend groups {*}[load_groups $members]
     }
     return $groups
@@ -103,6 +111,7 @@ set set_top [lindex [macro_box u_formatter.u_sram_1.u_macro] 3]
 # and each copy is placed in the middle of its group. Above the gates the registers and the copies share
 # one tree.
 set copies 0
+set placed_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     regsub -all {[^A-Za-z0-9_]} [$inst getName] _ suffix
@@ -129,11 +138,29 @@ foreach inst [$block getInsts] {
         set y [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
+        lappend placed_gates [list $gate [load_region [lindex $group 0]] $group]
         incr index
     }
 }
 detailed_placement
 puts "clock gate copies: $copies"
+
+# The middle of a group can lie in an SRAM's halo, from where legalization once moved a gate to the far side
+# of the SRAM. Such a gate goes to the register of its group nearest the middle.
+set moved 0
+foreach entry $placed_gates {
+    lassign $entry gate region group
+    if {[load_region [sta::db_to_sta_pin [$gate findITerm GCLK]]] eq $region} continue
+    lassign [$gate getLocation] x y
+    set nearest [lindex [lsort -integer -index 0 [lmap pin $group {
+        lassign [pin_location $pin] pin_x pin_y
+        list [expr {abs($pin_x - $x) + abs($pin_y - $y)}] $pin_x $pin_y
+    }]] 0]
+    $gate setLocation [lindex $nearest 1] [lindex $nearest 2]
+    incr moved
+}
+detailed_placement
+puts "clock gates moved back into the region of their registers: $moved"
 
 # VEC_CLK SINKS BY REGION
 set port_net [[$block findBTerm vec_clk] getNet]
@@ -275,36 +302,74 @@ puts "clock gates buffered: $gates"
 
 # TREE
 # The branches under the clock gates and the two-port macros are built first, so that the trees under the
-# taps see their delays. reg_clk gets its own tree from its root buffer.
+# taps see their delays. reg_clk gets its own tree from its root buffer. Without a root cell of its own the
+# tree builder picks the root from the libraries by the load next to it, and it once put a buf_4 above the
+# whole west formatter tree, so the trees under the taps and the reg_clk root are given a buf_16 root.
 detailed_placement
-foreach nets [list $branch_nets [concat $tap_nets $reg_net]] {
-    clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] \
-        -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-        -sink_clustering_size 8 \
-        -max_skew 0.3 \
-        -apply_ndr none
-}
+clock_tree_synthesis -clk_nets [lmap net $branch_nets {$net getName}] \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 \
+    -max_skew 0.3 \
+    -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets $reg_net] {$net getName}] \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 \
+    -max_skew 0.3 \
+    -apply_ndr none
 
 # UPPER LEVELS
-# The tree builder sizes its buffers for the loads of a leaf and can leave a buf_4 at the root of a tap's
-# tree, above hundreds of sinks. Once that made the west formatter tree 0.4 ns later than the others, and
-# the balancing below added the difference to every sink. Every tree buffer that drives only other tree
-# buffers is therefore a buf_16, as the trunk above the taps is.
-set upsized 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_buf_16"} continue
-    set above_leaves 1
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {![$iterm isOutputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set above_leaves 0
+# Every tree buffer that drives only other tree cells is sized from its load, pins and estimated wire
+# together, as the smallest buffer whose input capacitance is at least a quarter of that load. A parent's
+# load changes with its children's sizes, so the pass runs until no size changes.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk_layers
+set sizes {}
+foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    lappend sizes $master [get_property [lindex [get_lib_pins */$master/A] 0] capacitance]
+}
+
+proc upper_buffers {} {
+    set upper {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set above_leaves 1
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && ![regexp {^sg13g2_(buf_|slgcp_)} [[[$iterm getInst] getMaster] getName]]} {
+                set above_leaves 0
+            }
+        }
+        if {$above_leaves} {
+            lappend upper $inst
         }
     }
-    if {$above_leaves} {
-        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-        incr upsized
-    }
+    return $upper
 }
-puts "tree buffers above the leaves made buf_16: $upsized"
+
+set resized 1
+for {set pass 0} {$resized > 0 && $pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach inst [upper_buffers] {
+        set load [get_property [get_nets [[[$inst findITerm X] getNet] getName]] capacitance]
+        set chosen sg13g2_buf_16
+        foreach {master input} $sizes {
+            if {4 * $input >= $load} {
+                set chosen $master
+                break
+            }
+        }
+        if {[[$inst getMaster] getName] ne $chosen} {
+            $inst swapMaster [[ord::get_db] findMaster $chosen]
+            incr resized
+        }
+    }
+    puts "tree buffers above the leaves resized in pass $pass: $resized"
+}
+set upper_sizes {}
+foreach inst [upper_buffers] {
+    dict incr upper_sizes [[$inst getMaster] getName]
+}
+puts "tree buffers above the leaves: $upper_sizes"
 detailed_placement
 
 # CLOCK NETS
@@ -434,9 +499,23 @@ foreach branch [get_cells clock_branch_*] {
     balance $net $target $branch_window
     puts [format "%s balanced to %.3f ns with %d stages" [get_full_name $branch] $target $::balance_stages]
 }
+
+# CLOCK CELL SPACING
+# In the compare rows the gate copies of several entries, with their drivers and buffers, pile up where the
+# bits of one position lie, and the trunk nets at their pins found no room for the trunk rule, so the router
+# left Metal4 and Metal5 or narrowed the wire there. Every clock cell keeps one site free on each side.
+set clock_cells [get_cells -filter "ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_buf_*" {clock_* clkbuf_*}]
+set_placement_padding -instances $clock_cells -left 1 -right 1
 detailed_placement
 apply_trunk_rule
 global_route -end_incremental
+
+# GATES ACROSS SRAMS
+set across [clock_gates_across_srams]
+if {[llength $across] > 0} {
+    error "[llength $across] clock gates drive pins across an SRAM, first [lindex $across 0]"
+}
+puts "clock gates that drive pins across an SRAM: none"
 
 # REPORTS
 set ::clock_tree_built 1

@@ -40,3 +40,53 @@ proc check_supply_pins {} {
         error "$open supply pins are not connected"
     }
 }
+
+# CLOCK GATES ACROSS SRAMS
+# A gated clock net that has to pass an SRAM runs round it on the trunk layers. Every clock gate is followed
+# through the tree cells under it, and a gate is listed when a pin below it lies on the other side of an
+# SRAM, so that no shortest route between the two passes the SRAM.
+proc clock_gates_across_srams {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set listed {}
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        lassign [[$gate findITerm GCLK] getAvgXY] - gate_x gate_y
+        set pending [list [[$gate findITerm GCLK] getNet]]
+        set across {}
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] - x y
+                foreach box $boxes {
+                    lassign $box left bottom right top
+                    set north_south [expr {$left <= min($x, $gate_x) && $right >= max($x, $gate_x) && $bottom >= min($y, $gate_y) && $top <= max($y, $gate_y)}]
+                    set east_west [expr {$bottom <= min($y, $gate_y) && $top >= max($y, $gate_y) && $left >= min($x, $gate_x) && $right <= max($x, $gate_x)}]
+                    if {($north_south || $east_west) && $across eq ""} {
+                        set across [format "%s/%s at %.1f %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                            [microns $x] [microns $y]]
+                    }
+                }
+                set inst [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend pending [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {$across ne ""} {
+            lappend listed [format "%s at %.1f %.1f um drives %s" [$gate getName] [microns $gate_x] [microns $gate_y] $across]
+        }
+    }
+    return $listed
+}

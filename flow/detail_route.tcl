@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_corners $::env(ROUTE_BUILD)/12_global_route.odb
+load_corners $::env(ROUTE_BUILD)/13_global_route.odb
 set reports $::env(ROUTE_BUILD)/reports
 
 detailed_route -output_drc $reports/route_drc.rpt \
@@ -16,8 +16,8 @@ for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
 }
 check_antennas -report_file $reports/route_antennas.rpt
 
-read_extracted $::env(ROUTE_BUILD)/13_detail_route
+read_extracted $::env(ROUTE_BUILD)/14_detail_route
 report_timing_summary $reports/route_timing.rpt
 report_clock_summary $reports/route_clocks.rpt
 
-save_route_stage 13_detail_route
+save_route_stage 14_detail_route

@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_corners $::env(ROUTE_BUILD)/13_detail_route.odb
+load_corners $::env(ROUTE_BUILD)/14_detail_route.odb
 set reports $::env(ROUTE_BUILD)/reports
 set block [ord::get_db_block]
 
-read_extracted $::env(ROUTE_BUILD)/13_detail_route
+read_extracted $::env(ROUTE_BUILD)/14_detail_route
 report_timing_summary $reports/eco_before.rpt
 
 # REPAIR ROUNDS
@@ -27,7 +27,7 @@ for {set round 1} {$round <= 3 && ($round == 1 || ![timing_met])} {incr round} {
     repair_design
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -45,10 +45,10 @@ for {set round 1} {$round <= 3 && ($round == 1 || ![timing_met])} {incr round} {
     global_route -end_incremental
 
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
-    read_extracted $::env(ROUTE_BUILD)/14_eco
+    read_extracted $::env(ROUTE_BUILD)/15_eco
     report_timing_summary $reports/eco_round_$round.rpt
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 report_timing_summary $reports/eco_after.rpt
 
-save_route_stage 14_eco
+save_route_stage 15_eco

@@ -11,12 +11,12 @@ global_connect
 check_supply_pins
 check_placement -verbose
 
-save_route_stage 15_final
+save_route_stage 16_final
 write_verilog -remove_cells $fill_cells $::env(ROUTE_BUILD)/$::env(DESIGN).v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $::env(ROUTE_BUILD)/$::env(DESIGN)_power.v
 
 # EXTRACTED TIMING
-read_extracted $::env(ROUTE_BUILD)/15_final
+read_extracted $::env(ROUTE_BUILD)/16_final
 report_timing_summary $reports/final_timing.rpt
 report_clock_summary $reports/final_clocks.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/final_setup.rpt

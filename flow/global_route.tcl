@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_corners $::env(ROUTE_BUILD)/11_timing_repair.odb
+load_corners $::env(ROUTE_BUILD)/12_timing_repair.odb
 set reports $::env(ROUTE_BUILD)/reports
 
 set_layer_adjustments
@@ -14,4 +14,4 @@ repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file $reports/global_route_antennas.rpt
 
-save_route_stage 12_global_route
+save_route_stage 13_global_route

@@ -17,15 +17,13 @@ ADJUST_UPPER   = 0.0
 ANTENNA_MARGIN = 10
 
 # FINISH
-FINISH_FROM = 14_eco
+FINISH_FROM = 15_eco
 
 # SIGN-OFF ECO
 # Setup is repaired here with a margin of 0.2 ns, because the hold buffers and the reroute that follow the
 # repair took 0.12 ns of setup back on the slowest paths.
-FINAL_STAGE       = 16_signoff_eco
+FINAL_STAGE       = 17_signoff_eco
 $(ROUTE_BUILD)/$(FINAL_STAGE).odb: private SETUP_MARGIN = 0.2
-SPLIT_CLOCK_GATES = clock_gate_copy_u_compare_g_entry__35___u_gate_u_cell_3 \
-                    clock_gate_copy_u_compare_g_entry__51___u_gate_u_cell_3
 
 # GDS
 CELL_GDS    = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_corners $::env(ROUTE_BUILD)/15_final.odb
+load_corners $::env(ROUTE_BUILD)/16_final.odb
 set reports $::env(ROUTE_BUILD)/reports
 set block [ord::get_db_block]
 set stage $::env(FINAL_STAGE)
@@ -71,116 +71,17 @@ proc legalize_and_route {cells nets drc_report} {
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 
-# GATE SPLITS
-# A few gate copies still drive leaf buffers on both sides of an SRAM. The trunk rule holds their nets to
-# Metal4 and Metal5, which cannot cross the SRAM, so each such net runs around it for about a millimetre
-# and its far registers are clocked about 0.3 ns late. The far leaves get a copy of the gate of their own,
-# with its driver and buffer as the tree stage builds them, clocked from the nearest ungated leaf buffer on
-# their side.
-set macro_boxes [lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]
-
-proc across_macro {from to} {
-    lassign $from x_from y_from
-    lassign $to x_to y_to
-    foreach box $::macro_boxes {
-        lassign $box x_low y_low x_high y_high
-        if {$x_high > min($x_from, $x_to) && $x_low < max($x_from, $x_to)
-            && $y_low >= min($y_from, $y_to) && $y_high <= max($y_from, $y_to)} {
-            return 1
-        }
-    }
-    return 0
+# GATES ACROSS SRAMS
+# The clock tree stage keeps every gate copy on one side of the SRAMs, and stops when it cannot. The repair
+# below could still move a register, so the block is queried again before the sign-off parasitics are read.
+set across [clock_gates_across_srams]
+if {[llength $across] > 0} {
+    error "[llength $across] clock gates drive pins across an SRAM, first [lindex $across 0]"
 }
-
-proc pin_point {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    return [list $x $y]
-}
-
-proc add_cell {name master location input} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${name}_net]
-    $net setSigType CLOCK
-    $net setNonDefaultRule [$::block findNonDefaultRule $::clock_trunk_rule]
-    set input_pin [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
-    set output_pin [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
-    [$inst findITerm $input_pin] connect $input
-    [$inst findITerm $output_pin] connect $net
-    return $inst
-}
-
-set cells [cell_snapshot]
-global_route -start_incremental
-set split_nets {}
-foreach name $::env(SPLIT_CLOCK_GATES) {
-    set gate [$block findInst $name]
-    if {$gate eq "NULL"} {
-        error "no clock gate $name"
-    }
-    set buffer [$block findInst clock_gate_buffer_$name]
-    set gated_net [[$buffer findITerm X] getNet]
-    set far {}
-    foreach iterm [$gated_net getITerms] {
-        if {![$iterm isOutputSignal] && [across_macro [pin_point [$buffer findITerm X]] [pin_point $iterm]]} {
-            lappend far $iterm
-        }
-    }
-    if {[llength $far] == 0} {
-        puts "$name drives no leaf across an SRAM and is left as it is"
-        continue
-    }
-    set points [lmap iterm $far {pin_point $iterm}]
-    set center [list [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}] \
-                     [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]]
-
-    set source {}
-    set distance inf
-    foreach inst [$block getInsts] {
-        if {![regexp {^clkbuf_leaf_\d+_clock_tap_} [$inst getName]]} continue
-        set output [$inst findITerm X]
-        set point [pin_point $output]
-        set apart [expr {abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1])}]
-        if {$apart < $distance && ![across_macro $point $center]} {
-            set source $output
-            set distance $apart
-        }
-    }
-    if {$source eq ""} {
-        error "no ungated leaf buffer lies on the far side of $name"
-    }
-
-    set split clock_gate_split_$name
-    set driver [add_cell clock_gate_driver_$split sg13g2_buf_4 $center [$source getNet]]
-    set copy [add_cell $split sg13g2_slgcp_1 $center [[$driver findITerm X] getNet]]
-    foreach pin {GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set split_buffer [add_cell clock_gate_buffer_$split sg13g2_buf_8 $center [[$copy findITerm GCLK] getNet]]
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect [[$split_buffer findITerm X] getNet]
-    }
-    lappend split_nets $gated_net [$source getNet] [[$copy findITerm GATE] getNet] [[$copy findITerm SCE] getNet]
-    puts [format "%s: %d leaves split off, clocked from %s, %.1f um away" $name [llength $far] \
-        [[$source getInst] getName] [microns $distance]]
-}
-
-# The new trunk nets need the trunk layers too.
-if {[info exists ::env(ROUTE_HOOK)]} {
-    source $::env(ROUTE_HOOK)
-}
-legalize_and_route $cells $split_nets $reports/signoff_eco_split_drc.rpt
+puts "clock gates that drive pins across an SRAM: none"
 
 # TIMING BEFORE THE REPAIR
-# The split is routed before anything is extracted, because the timer refuses a new pin on an extracted
-# net and the extraction refuses cells that are not yet legal.
-read_extracted $::env(ROUTE_BUILD)/${stage}_split
+read_extracted $::env(ROUTE_BUILD)/${stage}_before
 report_timing_summary $reports/signoff_eco_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/signoff_eco_limits_before.rpt
 
@@ -194,7 +95,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
 # A hold buffer that lands far from its load can break a pin's slew limit, as one did at an SRAM data
 # input, so the limits are repaired once more after the hold cells are in.
@@ -203,6 +104,10 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 legalize_and_route $cells {} $reports/signoff_eco_drc.rpt
+set across [clock_gates_across_srams]
+if {[llength $across] > 0} {
+    error "after the repair [llength $across] clock gates drive pins across an SRAM, first [lindex $across 0]"
+}
 check_antennas -report_file $reports/signoff_eco_antennas.rpt
 
 # FILL

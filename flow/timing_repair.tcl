@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_corners $::env(ROUTE_BUILD)/10_clock_tree.odb
+load_corners $::env(ROUTE_BUILD)/11_scan_order.odb
 
 # The clock tree and the long nets are timed on a global route, which placement estimates misjudge by up to
 # 0.4 ns on clock paths, and hold repair depends on the clock arrivals.
@@ -61,7 +61,10 @@ foreach pin $sram_inputs {
 puts "SRAM hold: $padded delay cells, $skipped pins left to the global repair"
 
 # HOLD AT SLOW AND FAST
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# By default the repair also pads ends that meet the margin narrowly. It then put 742 buffers on 48 failing
+# ends, most of them on edge code outputs and scan links that met hold, so only the ends that miss the
+# margin are padded.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -75,4 +78,4 @@ report_checks -path_delay min -to $sram_inputs -group_path_count 20 -endpoint_pa
     > $reports/repair_sram_hold.rpt
 report_design_area > $reports/repair_area.rpt
 
-save_route_stage 11_timing_repair
+save_route_stage 12_timing_repair

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/batiste_fmt.v"
-def = "build/flow/route/16_signoff_eco.def"
+def = "build/flow/route/17_signoff_eco.def"
 gds = "build/flow/route/batiste_fmt.gds"
 
 # MODES

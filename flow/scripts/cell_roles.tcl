@@ -1,0 +1,112 @@
+read_db $::env(CELL_DB)
+set block [ord::get_db_block]
+
+# ROLES BY NAME AND MASTER
+# The flow names every cell that it adds by its step, so the name gives the role. Cells with no such name
+# come from synthesis.
+set roles {
+    filler      {^FILLER_}
+    tie         {^sg13g2_tie}
+    antenna     {^sg13g2_antennanp}
+    clock_tree  {^(clkbuf_|clock_(root|trunk|tap|branch|leaf|gate_driver|gate_buffer|split|delay))}
+    gate_copy   {^clock_gate_copy_}
+    port_buffer {^(input\d+|output\d+|scan_out_buffer_\d+)$}
+    hold_sram   {^hold_sram\d+$}
+    hold        {^hold\d+$}
+    placement   {^rebuffer\d+$}
+    repair      {^(fanout|load_slew|max_cap|wire|split)\d+$}
+}
+
+proc role {inst} {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master getType] eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+        return filler
+    }
+    if {[$master isBlock]} {
+        return macro
+    }
+    foreach {role pattern} $::roles {
+        if {[regexp $pattern [$master getName]] || [regexp $pattern $name]} {
+            return $role
+        }
+    }
+    if {[regexp {^sg13g2_sdfrbp} [$master getName]]} {
+        return scan_flop
+    }
+    return synthesis
+}
+
+set counts {}
+set members {}
+foreach inst [$block getInsts] {
+    set role [role $inst]
+    dict incr counts $role
+    dict lappend members $role $inst
+}
+
+# HOLD CELLS BY THE PIN THEY PROTECT
+# A hold cell is followed forward through other hold cells to the pins that its delay serves.
+proc hold_cell {inst} {
+    return [regexp {^hold(_sram)?\d+$} [$inst getName]]
+}
+
+proc hold_class {inst} {
+    set pending [list $inst]
+    set classes {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach output [$current getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            if {[llength [$net getBTerms]] > 0} {
+                lappend classes output_port
+            }
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set sink [$load getInst]
+                set pin [[$load getMTerm] getName]
+                if {[hold_cell $sink]} {
+                    lappend pending $sink
+                } elseif {[[$sink getMaster] isBlock]} {
+                    lappend classes sram_input
+                } elseif {[regexp {^output\d+$} [$sink getName]]} {
+                    lappend classes output_port
+                } elseif {$pin eq "SCD"} {
+                    lappend classes scan_link
+                } else {
+                    lappend classes register_path
+                }
+            }
+        }
+    }
+    foreach class {sram_input output_port scan_link register_path} {
+        if {$class in $classes} {
+            return $class
+        }
+    }
+    return unconnected
+}
+
+set hold_classes {}
+foreach role {hold hold_sram} {
+    if {![dict exists $members $role]} continue
+    foreach inst [dict get $members $role] {
+        dict incr hold_classes "$role [hold_class $inst]"
+    }
+}
+
+# REPORT
+puts "database $::env(CELL_DB)"
+set placed 0
+foreach role {synthesis scan_flop clock_tree gate_copy port_buffer placement repair hold_sram hold tie antenna macro filler} {
+    set count [expr {[dict exists $counts $role] ? [dict get $counts $role] : 0}]
+    puts [format "role %-12s %6d" $role $count]
+    if {$role ni {macro filler}} {
+        incr placed $count
+    }
+}
+puts [format "role %-12s %6d" cells $placed]
+dict for {class count} $hold_classes {
+    puts [format "hold %-26s %6d" $class $count]
+}
