@@ -129,24 +129,35 @@ gds: $(ROUTE_BUILD)/$(DESIGN).gds
 picture: runs/$(DESIGN)_routed.png
 
 # HAND-OFF VIEWS
-# The timing models are written from a copy of the functional SDC without its driving cells.
-HANDOFF = build/handoff
+# The timing models are written from a copy of the functional SDC without its driving cells. Every view that
+# holds delays is written in a session of its own for each corner, and the manifest gives each view's size and
+# checksum.
+HANDOFF         = build/handoff
+HANDOFF_EXTRACT = openroad -threads $(THREADS) -no_splash -exit flow/handoff.tcl
+HANDOFF_SDC     = $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS   = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v \
+                  $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(HANDOFF_SDC)
 
 .PHONY: handoff signoff
 
-handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(call stamp,flow/handoff.tcl)
+handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/handoff.tcl)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
 	cp $(ROUTE_BUILD)/$(DESIGN).gds $(HANDOFF)/
 	cp $(ROUTE_BUILD)/$(DESIGN)_eco.v $(HANDOFF)/$(DESIGN).v
-	cp $(ROUTE_BUILD)/$(FINAL_STAGE)_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(ROUTE_BUILD)/$(FINAL_STAGE)_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	VIEW=parasitics HANDOFF=$(HANDOFF) $(HANDOFF_EXTRACT) > $(HANDOFF)/logs/parasitics.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/parasitics.log; exit 1; }
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/$(DESIGN)_model.sdc
 	cp constraints/longlife.sdc $(HANDOFF)/work/
-	for view in slow fast func shift; do \
-	    VIEW=$$view HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
-	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/$$view.log 2>&1 || { tail -20 $(HANDOFF)/logs/$$view.log; exit 1; }; \
-	done
-	ls -l $(HANDOFF)
+	for corner in slow fast; do for view in model func shift; do \
+	    VIEW=$$view CORNER=$$corner HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
+	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/$${view}_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/logs/$${view}_$$corner.log; exit 1; }; \
+	done; done
+	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
+	    test -s $$view || { echo "no view $$view"; exit 1; }; \
+	    printf '%-28s %10d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum < $$view | cut -d ' ' -f 1); \
+	done > manifest.txt
+	cat $(HANDOFF)/manifest.txt
 
 # SIGN-OFF
 # Every stage is built again, from synthesis to the GDS, before the sign-off run. The project checks run

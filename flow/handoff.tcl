@@ -3,10 +3,36 @@ set view $::env(VIEW)
 set design $::env(DESIGN)
 set handoff $::env(HANDOFF)
 
+# PARASITICS
+# The router's own extraction reads up to a fifth more capacitance on the clock nets than the sign-off's,
+# which took 65 ps of setup at the slow corner. This view is therefore extracted in OpenROAD from the DEF,
+# with the kit's rules and the technology LEF's via resistance as the sign-off does, and scaled to each
+# corner as in the flow.
+if {$view eq "parasitics"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(ROUTE_BUILD)/$::env(FINAL_STAGE).def
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $handoff/work/$design.spef
+    set file [open $handoff/work/$design.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set file [open $handoff/${design}_$corner.spef w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $file
+    }
+    exit
+}
+
 # LIBRARIES
 # Each corner is written in a session of its own. With both corners loaded, the fast model would take the
 # slow clock-to-output delays.
-set corner [expr {$view eq "fast" ? "fast" : "slow"}]
+set corner $::env(CORNER)
 foreach library [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}] {
     read_liberty $library
 }
@@ -14,23 +40,68 @@ read_db $::env(ROUTE_BUILD)/$::env(FINAL_STAGE).odb
 source $::env(RC_FILE)
 set ::clock_tree_built 1
 
-# TIMING MODELS
+# TIMING MODEL
 # The model SDC has no set_driving_cell, because write_timing_model would count the driver of the clock
 # port into every arc.
-if {$view in {slow fast}} {
+if {$view eq "model"} {
     read_sdc $::env(MODEL_SDC)
-    read_spef $::env(ROUTE_BUILD)/$::env(FINAL_STAGE)_$corner.spef
+    read_spef $handoff/${design}_$corner.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
-    if {$view eq "slow"} {
+    if {$corner eq "slow"} {
         write_abstract_lef $handoff/$design.lef
     }
 }
 
 # CONSTRAINTS
-# The constraints of each mode are written as the routed block resolves them, with the clocks propagated
-# and the port delays counted from the mean clock arrival.
+# The mode SDC counts every port delay from the clock arrival at one register, which it names with
+# -reference_pin. A black box has no such pin, so each delay is written as a number from the clock edge,
+# with that register's late arrival added for an input's maximum and its early arrival for the minimum, and
+# the other way round subtracted for an output. The arrivals differ by corner, so every mode has an SDC
+# for each corner. The writer's stamp, which names the tool and the libraries, and current_design are
+# left out, because the chip reads the file under its own top.
 if {$view in {func shift}} {
     read_sdc constraints/${design}_$view.sdc
-    read_spef $::env(ROUTE_BUILD)/$::env(FINAL_STAGE)_slow.spef
-    write_sdc -map_hpins $handoff/${design}_$view.sdc
+    read_spef $handoff/${design}_$corner.spef
+    set written $handoff/work/${design}_${view}_$corner.sdc
+    write_sdc -map_hpins $written
+
+    set file [open $written]
+    set lines [split [read $file] \n]
+    close $file
+    set output [open $handoff/${design}_${view}_$corner.sdc w]
+    set rewritten 0
+    foreach line $lines {
+        if {[regexp {^# (generated-by|libraries):} $line] || [regexp {^current_design } $line]} {
+            continue
+        }
+        if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+                  $line -> command value options pin ports]} {
+            if {[string match *-reference_pin* $line]} {
+                error "unexpected reference pin in: $line"
+            }
+            puts $output $line
+            continue
+        }
+        if {[regexp -- {-clock_fall|-rise|-fall|latency_included} $options]} {
+            error "unexpected port delay option in: $line"
+        }
+        set early [get_property [get_pins $pin] arrival_min_rise]
+        set late [get_property [get_pins $pin] arrival_max_rise]
+        set sides [regexp -all -inline -- {-min|-max} $options]
+        if {[llength $sides] == 0} {
+            set sides {-min -max}
+        }
+        regsub -all -- { -min| -max} $options "" options
+        foreach side $sides {
+            if {$command eq "set_input_delay"} {
+                set delay [expr {$value + ($side eq "-max" ? $late : $early)}]
+            } else {
+                set delay [expr {$value - ($side eq "-max" ? $early : $late)}]
+            }
+            puts $output [format "%s %.4f %s %s %s" $command $delay $options $side $ports]
+            incr rewritten
+        }
+    }
+    close $output
+    puts "port delays written from the clock edge: $rewritten"
 }
