@@ -130,13 +130,16 @@ picture: runs/$(DESIGN)_routed.png
 
 # HAND-OFF VIEWS
 # The timing models are written from a copy of the functional SDC without its driving cells. Every view that
-# holds delays is written in a session of its own for each corner, and the manifest gives each view's size and
+# holds delays is written in a session of its own for each corner, the constraints with the cell Liberty that
+# the sign-off reads, which is an older revision than the kit's. The manifest gives each view's size and
 # checksum.
-HANDOFF         = build/handoff
-HANDOFF_EXTRACT = openroad -threads $(THREADS) -no_splash -exit flow/handoff.tcl
-HANDOFF_SDC     = $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS   = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v \
-                  $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(HANDOFF_SDC)
+HANDOFF           = build/handoff
+HANDOFF_OPEN      = openroad -threads $(THREADS) -no_splash -exit flow/handoff.tcl
+SIGNOFF_SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,4,$(SLOW_LIBS))
+SIGNOFF_FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,4,$(FAST_LIBS))
+HANDOFF_SDC       = $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS     = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v \
+                    $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(HANDOFF_SDC)
 
 .PHONY: handoff signoff
 
@@ -144,15 +147,22 @@ handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call s
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
 	cp $(ROUTE_BUILD)/$(DESIGN).gds $(HANDOFF)/
 	cp $(ROUTE_BUILD)/$(DESIGN)_eco.v $(HANDOFF)/$(DESIGN).v
-	VIEW=parasitics HANDOFF=$(HANDOFF) $(HANDOFF_EXTRACT) > $(HANDOFF)/logs/parasitics.log 2>&1 \
+	VIEW=parasitics LIBRARIES= HANDOFF=$(HANDOFF) $(HANDOFF_OPEN) > $(HANDOFF)/logs/parasitics.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/parasitics.log; exit 1; }
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/$(DESIGN)_model.sdc
 	cp constraints/longlife.sdc $(HANDOFF)/work/
-	for corner in slow fast; do for view in model func shift; do \
-	    VIEW=$$view CORNER=$$corner HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
-	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/$${view}_$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF)/logs/$${view}_$$corner.log; exit 1; }; \
-	done; done
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then kit="$(SLOW_LIBS)"; signoff="$(SIGNOFF_SLOW_LIBS)"; \
+	    else kit="$(FAST_LIBS)"; signoff="$(SIGNOFF_FAST_LIBS)"; fi; \
+	    VIEW=model CORNER=$$corner LIBRARIES="$$kit" HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
+	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/model_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/logs/model_$$corner.log; exit 1; }; \
+	    for mode in func shift; do \
+	        VIEW=$$mode CORNER=$$corner LIBRARIES="$$signoff" HANDOFF=$(HANDOFF) \
+	            $(HANDOFF_OPEN) > $(HANDOFF)/logs/$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(HANDOFF)/logs/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
 	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
 	    test -s $$view || { echo "no view $$view"; exit 1; }; \
 	    printf '%-28s %10d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum < $$view | cut -d ' ' -f 1); \

@@ -3,18 +3,32 @@ set view $::env(VIEW)
 set design $::env(DESIGN)
 set handoff $::env(HANDOFF)
 
-# PARASITICS
-# The router's own extraction reads up to a fifth more capacitance on the clock nets than the sign-off's,
-# which took 65 ps of setup at the slow corner. This view is therefore extracted in OpenROAD from the DEF,
-# with the kit's rules and the technology LEF's via resistance as the sign-off does, and scaled to each
-# corner as in the flow.
-if {$view eq "parasitics"} {
+# LIBRARIES AND LAYOUT
+# Each corner is written in a session of its own. With both corners loaded, the fast model would take the
+# slow clock-to-output delays. The timing model is written by the router from its database, and the other
+# views by OpenROAD from the DEF, as the sign-off reads the layout.
+foreach library $::env(LIBRARIES) {
+    read_liberty $library
+}
+if {$view eq "model"} {
+    read_db $::env(ROUTE_BUILD)/$::env(FINAL_STAGE).odb
+    source $::env(RC_FILE)
+} else {
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }
     read_def $::env(ROUTE_BUILD)/$::env(FINAL_STAGE).def
+}
+set ::clock_tree_built 1
+
+# PARASITICS
+# The router's own extraction reads up to a fifth more capacitance on the clock nets than the sign-off's,
+# which took 65 ps of setup at the slow corner. This view is therefore extracted in OpenROAD with the kit's
+# rules and the technology LEF's via resistance, as the sign-off does, and scaled to each corner as in the
+# flow.
+if {$view eq "parasitics"} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $handoff/work/$design.spef
@@ -26,24 +40,13 @@ if {$view eq "parasitics"} {
         puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
         close $file
     }
-    exit
 }
-
-# LIBRARIES
-# Each corner is written in a session of its own. With both corners loaded, the fast model would take the
-# slow clock-to-output delays.
-set corner $::env(CORNER)
-foreach library [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}] {
-    read_liberty $library
-}
-read_db $::env(ROUTE_BUILD)/$::env(FINAL_STAGE).odb
-source $::env(RC_FILE)
-set ::clock_tree_built 1
 
 # TIMING MODEL
 # The model SDC has no set_driving_cell, because write_timing_model would count the driver of the clock
 # port into every arc.
 if {$view eq "model"} {
+    set corner $::env(CORNER)
     read_sdc $::env(MODEL_SDC)
     read_spef $handoff/${design}_$corner.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
@@ -55,15 +58,18 @@ if {$view eq "model"} {
 # CONSTRAINTS
 # The mode SDC counts every port delay from the clock arrival at one register, which it names with
 # -reference_pin. A black box has no such pin, so each delay is written as a number from the clock edge,
-# with that register's late arrival added for an input's maximum and its early arrival for the minimum, and
-# the other way round subtracted for an output. The arrivals differ by corner, so every mode has an SDC
-# for each corner. The writer's stamp, which names the tool and the libraries, and current_design are
-# left out, because the chip reads the file under its own top.
+# with that register's late arrival added to an input's maximum and taken from an output's, and its early
+# arrival likewise for the minimum, as the timer counts a reference pin. The arrivals differ by corner, so
+# every mode has an SDC for each corner, and current_design is left out, because the chip reads the file
+# under its own top. These sessions read the cell Liberty that the sign-off reads. With the kit's newer
+# revision another register came nearest the mean at the fast corner, and the budgets moved with it.
 if {$view in {func shift}} {
+    set corner $::env(CORNER)
+    read_spef $handoff/${design}_$corner.spef
     read_sdc constraints/${design}_$view.sdc
     read_spef $handoff/${design}_$corner.spef
     set written $handoff/work/${design}_${view}_$corner.sdc
-    write_sdc -map_hpins $written
+    write_sdc -map_hpins -no_timestamp $written
 
     set file [open $written]
     set lines [split [read $file] \n]
@@ -71,7 +77,7 @@ if {$view in {func shift}} {
     set output [open $handoff/${design}_${view}_$corner.sdc w]
     set rewritten 0
     foreach line $lines {
-        if {[regexp {^# (generated-by|libraries):} $line] || [regexp {^current_design } $line]} {
+        if {[regexp {^current_design } $line]} {
             continue
         }
         if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
@@ -93,11 +99,8 @@ if {$view in {func shift}} {
         }
         regsub -all -- { -min| -max} $options "" options
         foreach side $sides {
-            if {$command eq "set_input_delay"} {
-                set delay [expr {$value + ($side eq "-max" ? $late : $early)}]
-            } else {
-                set delay [expr {$value - ($side eq "-max" ? $early : $late)}]
-            }
+            set arrival [expr {$side eq "-max" ? $late : $early}]
+            set delay [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
             puts $output [format "%s %.4f %s %s %s" $command $delay $options $side $ports]
             incr rewritten
         }
