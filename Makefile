@@ -169,6 +169,43 @@ handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call s
 	done > manifest.txt
 	cat $(HANDOFF)/manifest.txt
 
+# HAND-OFF READ-BACK
+# The views are read back in OpenROAD as the chip reads them, and the slacks are compared with a sign-off slack
+# run of the same layout. The netlist is timed there with the cell Liberty that the sign-off reads, so that only
+# the views can differ.
+HANDOFF_SIGNOFF = build/signoff_slack
+HANDOFF_FAULTS  = build/handoff_faults
+HANDOFF_CHECK   = python3 scripts/handoff_check.py --design $(DESIGN) --tolerance 0.010 --jobs $(THREADS) \
+                  --signoff $(HANDOFF_SIGNOFF)/report.json \
+                  --signoff-slow-libs "$(SIGNOFF_SLOW_LIBS)" --signoff-fast-libs "$(SIGNOFF_FAST_LIBS)" \
+                  --kit-slow-libs "$(SLOW_LIBS)" --kit-fast-libs "$(FAST_LIBS)"
+
+.PHONY: handoff-check handoff-check-fault
+
+$(HANDOFF_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(FINAL_STAGE).def $(ROUTE_BUILD)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml --only slack -j $(THREADS) --out $(HANDOFF_SIGNOFF)
+
+handoff-check: $(HANDOFF_SIGNOFF)/report.json
+	$(RUN_CHECK) handoff_check $(HANDOFF)/check/check.log -- \
+	    $(HANDOFF_CHECK) --handoff $(HANDOFF) --out $(HANDOFF)/check
+
+# Each fault is a copy of the views with one of them broken: the slow SPEF cut off at half its length, and the
+# slow Liberty in place of the fast one.
+handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/spef $(HANDOFF_FAULTS)/corner
+	for view in $(HANDOFF_VIEWS) manifest.txt; do \
+	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/spef/$$view; \
+	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/corner/$$view; \
+	done
+	rm $(HANDOFF_FAULTS)/spef/$(DESIGN)_slow.spef $(HANDOFF_FAULTS)/corner/$(DESIGN)_fast.lib
+	head -c $$(( $$(stat -c %s $(HANDOFF)/$(DESIGN)_slow.spef) / 2 )) $(HANDOFF)/$(DESIGN)_slow.spef \
+	    > $(HANDOFF_FAULTS)/spef/$(DESIGN)_slow.spef
+	cp $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF_FAULTS)/corner/$(DESIGN)_fast.lib
+	$(EXPECT_FAIL) handoff_check "netlist_func_slow does not load" $(HANDOFF_FAULTS)/spef.log -- \
+	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/spef --out $(HANDOFF_FAULTS)/spef_check
+	$(EXPECT_FAIL) handoff_check "holds library $(DESIGN)_slow, of another corner" $(HANDOFF_FAULTS)/corner.log -- \
+	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/corner --out $(HANDOFF_FAULTS)/corner_check
+
 # SIGN-OFF
 # Every stage is built again, from synthesis to the GDS, before the sign-off run. The project checks run
 # whatever the verdict, and the target fails if either fails.
