@@ -130,15 +130,16 @@ def main():
             failures.append(f"blackbox_{corner} has no library, port or insertion section")
         elif box["library"] != f"{args.design}_{corner}":
             failures.append(f"{args.design}_{corner}.lib holds library {box['library']}, of another corner")
+    # The fast corner's late figures must lie below the slow corner's early ones.
     if all(box["ports"] and box["insertion"] for box in boxes.values()):
-        for key, slow in boxes["slow"]["ports"].items():
-            fast = boxes["fast"]["ports"].get(key)
-            if key[0] == "output" and key[3] == "max" and (fast is None or fast >= slow):
-                failures.append(f"the fast model's {key[1]} delay {fast} is not below the slow one's {slow}")
-        for clock, (early, late) in boxes["slow"]["insertion"].items():
-            fast = boxes["fast"]["insertion"].get(clock)
-            if fast is None or fast[1] >= late:
-                failures.append(f"the fast model's {clock} insertion {fast} is not below the slow one's")
+        for key, fast in boxes["fast"]["ports"].items():
+            slow = boxes["slow"]["ports"].get((*key[:3], "min"))
+            if key[0] == "output" and key[3] == "max" and (slow is None or fast >= slow):
+                failures.append(f"the fast model's {key[1]} delay {fast:.3f} is not below the slow one's {slow}")
+        for clock, (early, late) in boxes["fast"]["insertion"].items():
+            slow = boxes["slow"]["insertion"].get(clock)
+            if slow is None or late >= slow[0]:
+                failures.append(f"the fast model's {clock} insertion {late:.3f} is not below the slow one's {slow}")
 
     text += ["Black box: LEF and Liberty in a wrapper with the functional SDC of the corner (ns)", ""]
     row = "{:<14} {:<8} {:>10} {:>10} {:>10} {:>10}"
