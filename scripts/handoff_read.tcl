@@ -66,11 +66,7 @@ if {$::env(READ) eq "blackbox"} {
     link_design ${design}_wrapper
     read_sdc $handoff/${design}_${mode}_$corner.sdc
 
-    # The model's arcs were written with the long-life derates in them, so the block's cell is not
-    # derated again here.
     set block_cell [get_lib_cells */$design]
-    set_timing_derate -cell_delay -early 1.0 $block_cell
-    set_timing_derate -cell_delay -late 1.0 $block_cell
     record library [get_name [get_property $block_cell library]]
 
     # PORT REQUIREMENTS
