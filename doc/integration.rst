@@ -101,15 +101,79 @@ There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 Hand-off views
 --------------
 
-All views are of the routed block.
+All views are of the routed block. ``make handoff`` writes them into ``build/handoff`` with ``manifest.txt``, which gives the size and SHA-256 of each view. Every view that holds delays is written in a session of its own for each corner, because with both corners loaded the fast model would take the slow clock-to-output delays.
 
-==========  ==================================================================================
-view        contents
-==========  ==================================================================================
-GDS         full layout with the SRAM macros merged in
-LEF         outline, pins with their layers, obstructions up to TopMetal1
-Liberty     timing model at the slow and fast corners, port timing and clock insertion delay
-netlist     structural Verilog with the scan chains stitched and the SRAMs as macros
-SPEF        extracted parasitics at the slow and fast corners
-SDC         constraints of the functional and the scan shift mode
-==========  ==================================================================================
+==========================  ====================================================================================
+view                        contents
+==========================  ====================================================================================
+GDS                         full layout with the SRAM macros merged in
+LEF                         outline, pins with their layers, obstructions up to TopMetal1
+Liberty, slow and fast      timing model with port setup and hold checks, clock-to-output arcs and clock insertion
+netlist                     structural Verilog with the scan chains stitched and the SRAMs as macros
+SPEF, slow and fast         parasitics extracted as the sign-off extracts them, capacitance scaled by 1.12 and 0.88
+SDC, func and shift         constraints of each mode, one file for each corner
+==========================  ====================================================================================
+
+The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
+
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for the slow and one for the fast corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.745 ns at slow, and the ``edge_code`` budget of 3.4 ns becomes 1.455 ns. The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it. The register nearest the mean is found with the cell Liberty that the sign-off reads, which is an older revision (0.1.3) than the kit's (0.1.4).
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, or a slack lies more than 10 ps from the sign-off's. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length and on the slow Liberty put in place of the fast one. The figures below are from the hand-off of commit 969003d, made from the routed layout of commit 07d563a and compared with a sign-off slack run on that layout. The final release run will refresh them.
+
+The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Setup and hold are counted at the block's pin from the clock edge at its own clock pin, so a negative setup means that the data may arrive that long after the edge. Output delays run from the clock edge at the block's clock pin to the output pin. All figures are in ns and are the worst over each bus.
+
+==================================  ========  =============  =============  =============  =============
+inputs                              clock     setup, slow    hold, slow     setup, fast    hold, fast
+==================================  ========  =============  =============  =============  =============
+``strobe_data``                     vec_clk   -0.287         1.217          -0.146         0.584
+``strobe_valid``                    vec_clk   -0.583         1.109          -0.294         0.516
+``fill_data``                       vec_clk   -0.114         1.185          -0.191         0.545
+``fill_valid``                      vec_clk   -0.452         1.072          -0.249         0.509
+``reg_addr``                        reg_clk   0.163          0.446          0.023          0.206
+``reg_wdata``                       reg_clk   0.116          0.454          0.007          0.210
+``reg_req``                         reg_clk   -0.073         0.390          -0.045         0.171
+``reg_we``                          reg_clk   -0.123         0.419          -0.061         0.176
+``scan_in[6:0]``                    vec_clk   -0.057         1.007          -0.180         0.534
+``scan_in[7]``                      reg_clk   2.119          -1.456         0.711          -0.460
+==================================  ========  =============  =============  =============  =============
+
+==================================  ========  =============  =============  =============  =============
+outputs                             clock     max, slow      min, slow      max, fast      min, fast
+==================================  ========  =============  =============  =============  =============
+``edge_code``                       vec_clk   3.040          2.287          1.305          0.988
+``edge_valid``                      vec_clk   2.758          2.300          1.227          1.013
+``fill_ready``                      vec_clk   3.087          2.517          1.288          1.044
+``reg_ack``                         reg_clk   1.802          1.488          0.725          0.596
+``reg_rdata``                       reg_clk   1.867          1.290          0.741          0.525
+``scan_out[6:0]``                   vec_clk   3.810          2.494          1.528          1.034
+``scan_out[7]``                     reg_clk   2.634          2.194          1.046          0.867
+==================================  ========  =============  =============  =============  =============
+
+The models carry the clock insertion below, without the long-life derates, which the chip's SDC applies to them.
+
+==========  =============  =============  =============  =============
+clock       min, slow      max, slow      min, fast      max, fast
+==========  =============  =============  =============  =============
+vec_clk     1.548          1.898          0.678          0.868
+reg_clk     0.766          0.837          0.312          0.352
+==========  =============  =============  =============  =============
+
+The netlist is timed with the SPEF and the SDC of each mode and corner, with the cell Liberty that the sign-off reads, and every worst slack equals the sign-off's to 0.1 ps.
+
+======  ======  =======  ==========  ==========  =============================================
+mode    corner  check    hand-off    sign-off    end point
+======  ======  =======  ==========  ==========  =============================================
+func    slow    setup    0.3999      0.3999      ``u_sequencer.v_word[7]`` D
+func    slow    hold     0.2349      0.2349      ``u_prefetch.u_sram_instr.u_macro/A_DIN[2]``
+func    fast    setup    3.3341      3.3341      ``scan_out[1]``
+func    fast    hold     0.0669      0.0669      ``u_reg_bridge.bus_write_data[8]`` D
+shift   slow    setup    26.7729     26.7729     ``u_reg_bridge.bus_write_data[15]`` SCD
+shift   slow    hold     0.2349      0.2349      ``u_prefetch.u_sram_instr.u_macro/A_DIN[2]``
+shift   fast    setup    28.6862     28.6862     ``u_reg_bridge.bus_write_data[15]`` SCD
+shift   fast    hold     0.0669      0.0669      ``u_reg_bridge.bus_write_data[8]`` D
+======  ======  =======  ==========  ==========  =============================================
+
+With the kit's cell Liberty, which the flow and the timing models use, the same views read 150 ps less setup slack at slow (0.2501 ns) and 7 to 15 ps less hold slack (0.2203 ns at slow, 0.0601 ns at fast). Its capacitance ranges make the newer revision the more pessimistic one, so the chip sees at least the margins above. The check reports these figures without judging them.
