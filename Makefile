@@ -139,24 +139,82 @@ cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 	cat $(ROUTE_BUILD)/reports/cell_roles.rpt
 
 # HAND-OFF VIEWS
-# The timing models are written from a copy of the functional SDC without its driving cells.
-HANDOFF = build/handoff
+# The timing models are written from a copy of the functional SDC without its driving cells. Every view that
+# holds delays is written in a session of its own for each corner, the constraints with the cell Liberty that
+# the sign-off reads, which is an older revision than the kit's. The manifest gives each view's size and
+# checksum.
+HANDOFF           = build/handoff
+HANDOFF_OPEN      = openroad -threads $(THREADS) -no_splash -exit flow/handoff.tcl
+SIGNOFF_SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,4,$(SLOW_LIBS))
+SIGNOFF_FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,4,$(FAST_LIBS))
+HANDOFF_SDC       = $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS     = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v \
+                    $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(HANDOFF_SDC)
 
 .PHONY: handoff signoff
 
-handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(call stamp,flow/handoff.tcl)
+handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/handoff.tcl)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
 	cp $(ROUTE_BUILD)/$(DESIGN).gds $(HANDOFF)/
 	cp $(ROUTE_BUILD)/$(DESIGN)_eco.v $(HANDOFF)/$(DESIGN).v
-	cp $(ROUTE_BUILD)/$(FINAL_STAGE)_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(ROUTE_BUILD)/$(FINAL_STAGE)_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	VIEW=parasitics LIBRARIES= HANDOFF=$(HANDOFF) $(HANDOFF_OPEN) > $(HANDOFF)/logs/parasitics.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/parasitics.log; exit 1; }
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/$(DESIGN)_model.sdc
 	cp constraints/longlife.sdc $(HANDOFF)/work/
-	for view in slow fast func shift; do \
-	    VIEW=$$view HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
-	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/$$view.log 2>&1 || { tail -20 $(HANDOFF)/logs/$$view.log; exit 1; }; \
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then kit="$(SLOW_LIBS)"; signoff="$(SIGNOFF_SLOW_LIBS)"; \
+	    else kit="$(FAST_LIBS)"; signoff="$(SIGNOFF_FAST_LIBS)"; fi; \
+	    VIEW=model CORNER=$$corner LIBRARIES="$$kit" HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
+	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/model_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/logs/model_$$corner.log; exit 1; }; \
+	    for mode in func shift; do \
+	        VIEW=$$mode CORNER=$$corner LIBRARIES="$$signoff" HANDOFF=$(HANDOFF) \
+	            $(HANDOFF_OPEN) > $(HANDOFF)/logs/$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(HANDOFF)/logs/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
-	ls -l $(HANDOFF)
+	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
+	    test -s $$view || { echo "no view $$view"; exit 1; }; \
+	    printf '%-28s %10d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum < $$view | cut -d ' ' -f 1); \
+	done > manifest.txt
+	cat $(HANDOFF)/manifest.txt
+
+# HAND-OFF READ-BACK
+# The views are read back in OpenROAD as the chip reads them, and the slacks are compared with a sign-off slack
+# run of the same layout. The netlist is timed there with the cell Liberty that the sign-off reads, so that only
+# the views can differ.
+HANDOFF_SIGNOFF = build/signoff_slack
+HANDOFF_FAULTS  = build/handoff_faults
+HANDOFF_CHECK   = python3 scripts/handoff_check.py --design $(DESIGN) --tolerance 0.010 --jobs $(THREADS) \
+                  --signoff $(HANDOFF_SIGNOFF)/report.json \
+                  --signoff-slow-libs "$(SIGNOFF_SLOW_LIBS)" --signoff-fast-libs "$(SIGNOFF_FAST_LIBS)" \
+                  --kit-slow-libs "$(SLOW_LIBS)" --kit-fast-libs "$(FAST_LIBS)"
+
+.PHONY: handoff-check handoff-check-fault
+
+$(HANDOFF_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(FINAL_STAGE).def $(ROUTE_BUILD)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml --only slack -j $(THREADS) --out $(HANDOFF_SIGNOFF)
+
+handoff-check: $(HANDOFF_SIGNOFF)/report.json
+	$(RUN_CHECK) handoff_check $(HANDOFF)/check/check.log -- \
+	    $(HANDOFF_CHECK) --handoff $(HANDOFF) --out $(HANDOFF)/check
+
+# Each fault is a copy of the views with one of them broken: the slow SPEF cut off at half its length, and the
+# slow Liberty in place of the fast one.
+handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/spef $(HANDOFF_FAULTS)/corner
+	for view in $(HANDOFF_VIEWS) manifest.txt; do \
+	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/spef/$$view; \
+	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/corner/$$view; \
+	done
+	rm $(HANDOFF_FAULTS)/spef/$(DESIGN)_slow.spef $(HANDOFF_FAULTS)/corner/$(DESIGN)_fast.lib
+	head -c $$(( $$(stat -c %s $(HANDOFF)/$(DESIGN)_slow.spef) / 2 )) $(HANDOFF)/$(DESIGN)_slow.spef \
+	    > $(HANDOFF_FAULTS)/spef/$(DESIGN)_slow.spef
+	cp $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF_FAULTS)/corner/$(DESIGN)_fast.lib
+	$(EXPECT_FAIL) handoff_check "netlist_func_slow does not load" $(HANDOFF_FAULTS)/spef.log -- \
+	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/spef --out $(HANDOFF_FAULTS)/spef_check
+	$(EXPECT_FAIL) handoff_check "holds library $(DESIGN)_slow, of another corner" $(HANDOFF_FAULTS)/corner.log -- \
+	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/corner --out $(HANDOFF_FAULTS)/corner_check
 
 # SIGN-OFF
 # Every stage is built again, from synthesis to the GDS, before the sign-off run. The project checks run
