@@ -12,6 +12,9 @@ ROUTE_LAYOUT = STAGE_SCRIPT=$(STAGE_SCRIPT) STAGE_CHECKS="$(STAGE_CHECKS)" \
 # Per-net layer ranges are the router's own command, so the stages take them from a hook.
 export ROUTE_HOOK = tools/trunk_layers.tcl
 
+# Without this option the router's hold repair also pads ends that meet the margin narrowly.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # HAND-OFF SESSIONS
 # The timing models leave out the bounds between the two clocks, which end on clocks rather than pins
 # (LPN-0006). That only makes the models tighter, so the message is let pass.
