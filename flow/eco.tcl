@@ -27,7 +27,7 @@ for {set round 1} {$round <= 3 && ($round == 1 || ![timing_met])} {incr round} {
     repair_design
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 
     set locked {}
     foreach inst [$block getInsts] {

@@ -61,10 +61,10 @@ foreach pin $sram_inputs {
 puts "SRAM hold: $padded delay cells, $skipped pins left to the global repair"
 
 # HOLD AT SLOW AND FAST
-# By default the repair also pads ends that meet the margin narrowly. It then put 742 buffers on 48 failing
-# ends, most of them on edge code outputs and scan links that met hold, so only the ends that miss the
-# margin are padded.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+# The router's repair can also pad ends that meet the margin narrowly, and then put 742 buffers on 48 failing
+# ends, most of them on edge code outputs and scan links that met hold. HOLD_REPAIR_OPTIONS, from the tool
+# include, holds the repair to the ends that miss the margin.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
