@@ -3,7 +3,7 @@ batiste-fmt plan
 
 batiste-fmt is the match-loop vector formatter of an 8-channel tester pin-electronics ASIC. It takes a stream of 64-bit test vectors from the pattern memory controller, runs them through a sequencer with counted loops, repeats, branches and match loops, and drives a 256-bit edge-code bus to the timing verniers of eight channels. The comparator strobes that come back are checked against the expected states, failures are counted per pin, and failing vectors are logged. The block issues one vector per cycle on all eight channels, through loop-backs and match exits.
 
-We harden it as one flat block, ``batiste_fmt``, on IHP SG13G2. It holds about 30,000 standard-cell instances and eight SRAM macros, and runs ``vec_clk`` at 117.6 MHz (8.5 ns) and the register clock ``reg_clk`` at 40 MHz (25 ns), asynchronous to each other. The margins are those of a long-life part (fifteen years, hot, around the clock). A partition would cut the one-cycle decision loop, so there is none.
+We harden it as one flat block, ``batiste_fmt``, on IHP SG13G2. It holds about 30,000 standard cells and eight SRAM macros, and runs ``vec_clk`` at 117.6 MHz (8.5 ns) and the register clock ``reg_clk`` at 40 MHz (25 ns), asynchronous to each other. The margins are those of a long-life part (fifteen years, hot, around the clock). A partition would cut the one-cycle decision loop, so there is none.
 
 What is seen at the ports and registers is specified in the interface specification, which is authoritative wherever it is more precise than this plan.
 
@@ -126,7 +126,31 @@ An entry holds the expected compare codes (16 bits), the vector address (24 bits
 
 ``COMPARE_DEPTH`` is set after the first synthesis, within 32 to 64, to bring the block nearest 30,000 instances. One entry costs about 50 instances, so the range moves the count by only about 1,600 and can absorb only a small error in the estimate.
 
-The first synthesis gave 14,301 standard cells at depth 32, 15,864 at 48 and 17,400 at 64 (runs 001 and 002), about half the planned 30,000 at any depth, so we chose 64. The estimate had counted the cells that the layout adds: after the clock tree, the clock-gate copies, port buffers and hold padding the routed block holds about 30,900 standard cells (run 007).
+The first synthesis gave 14,301 standard cells at depth 32, 15,864 at 48 and 17,400 at 64 (runs 001 and 002), about half the planned 30,000 at any depth, so we chose 64. The estimate had counted the cells that the layout adds, which roughly double the count.
+
+Instance budget
+~~~~~~~~~~~~~~~
+
+The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block holds 29,747 standard cells, fillers not counted (``make cell-report``, run 109). Run 106 is the block before the closure changes of run 108.
+
+==================================================  ========  ========  ==========================================
+role                                                run 106   run 109   cause of the count
+==================================================  ========  ========  ==========================================
+synthesis cells other than flops                    10,523    10,498    the RTL
+scan flops (every register, as its scan twin)       6,249     6,249     full scan
+tie cells                                           1,536     1,536     one for each tied SRAM pin
+clock tree buffers                                  2,316     2,285     tree, gate drivers and buffers, balancing
+clock gate copies                                   752       760       at most 8 registers for each copy
+port buffers                                        435       436       one for each port that switches
+buffers of the timing-driven placement              5,950     5,945     transition, load and fanout limits
+slew, load and fanout repair                        1,373     1,361     the same limits after the tree
+SRAM input hold delay cells                         534       484       SRAM hold of 0.6 to 1.0 ns
+other hold cells                                    1,559     167       hold at the fast corner
+antenna diodes                                      27        26        antenna ratio
+total                                               31,254    29,747
+==================================================  ========  ========  ==========================================
+
+The hold cells fell once the repair padded only the ends that miss its margin (run 108). The buffers of the placement serve the 1.0 ns transition limit of the long-life set-up and the load and fanout limits. With the placement's own buffering turned off, the later repair added as many (29,753 cells in all, run 108), so that class stays.
 
 Registers and crossings
 -----------------------
@@ -154,7 +178,7 @@ RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36    4      201,957
 total                                              8      747,087
 ===============================  ================  =====  ==========
 
-The outline is a 1.6:1 rectangle at 52% utilization, cells and macros counted over the core, and is frozen at RTL freeze.
+The outline is the die, the rectangle that chip integration places. It is 1.6:1 and was fixed at RTL freeze around a core sized for 52% utilization.
 
 =========================================  ==============================  ==========================================
 item                                       planned                         from the flow
@@ -162,10 +186,12 @@ item                                       planned                         from 
 standard-cell area, scan flops included    about 620,000 um2 (estimate)    505,100 um2 (run 002)
 core area, cells and macros over 0.52      2,629,000 um2                   2,411,200 um2
 core, width sqrt(1.6 x area)               2,051 x 1,281 um                1,962.72 x 1,228.50 um (325 rows)
-die, 25 um on each side                    2,101 x 1,331 um                2,012.64 x 1,281.42 um
+die (outline), 1.6:1                       2,101 x 1,331 um                2,012.64 x 1,258.74 um (1.5989:1)
 =========================================  ==============================  ==========================================
 
-The core height is a whole number of 3.78 um rows (339 rows, 1,281.4 um) and the width a whole number of 0.48 um sites (2,051.0 um). With the macros taken out, the cells fill 33% of the remaining core, which leaves room for halos, channel blockages, the clock tree and hold padding. The first estimate gave the die as 2,100 x 1,315 um, which does not follow from a uniform margin, and we use 25 um on every side.
+The core is a whole number of 3.78 um rows and 0.48 um sites, and stays as frozen whatever the netlist's area. The die adds 52 sites (24.96 um) to the east and west and four rows (15.12 um) to the north and south. Those are the whole rows that bring the die nearest 1.6:1, and the result is 0.07% short of it, in 2,533,390 um2. The first outline at RTL freeze had seven rows on each side, which made only the core 1.6:1 and the die 1.571:1. With the macros taken out, the synthesized cells fill 33% of the remaining core, which leaves room for halos, channel blockages, the clock tree and hold padding.
+
+We quote one utilization figure, the area of every placed standard cell except fillers plus the SRAMs, over the core. It is 58.3% on the routed block (run 109). The 52% of the outline is the same ratio taken on the synthesized netlist at RTL freeze, with every flop counted at the size of its scan twin.
 
 Pins on each edge, at the planned die:
 
@@ -254,6 +280,9 @@ The tree is built by script from this plan:
 - Each clock gate serves at most 64 flops within about 250 um, and drives one buffer that feeds up to eight leaf buffers of at most eight sinks each. sg13g2_slgcp_1 is the only gate size and is too weak to drive its leaves over a macro edge.
 - Flops without a gate get a buffer in place of the gate, so every leaf sits at the same depth.
 - The SRAM clock pins hang on the register tree. Each 2P macro shares its leaf with its DOUT registers (local skew at most 0.1 ns), and the 2P clock pins see at most 0.2 ns of transition.
+- Each gate is copied so that every copy serves at most 8 registers of one region, a band between SRAM edges cut into columns at the sides of the SRAMs that span it. No gate copy then drives a pin on the far side of an SRAM, and the clock stage and the sign-off ECO stop on any that does.
+- The trees under the taps have a buf_16 root. Every other buffer above the leaves is the smallest of buf_4, buf_8 and buf_16 whose input capacitance is at least a quarter of its load, wire included.
+- Every clock cell keeps one free site on each side, so that the trunk nets at its pins have room for the double-width rule.
 
 Stage budget of the deepest path, at slow with the 1.113 derate:
 
@@ -346,7 +375,7 @@ MEN, WEN, REN  0.27 to 0.55                      0.09 to 0.30
 
 The first range in each cell is read at 0.1 to 0.35 ns of clock transition and 0.1 to 0.3 ns of data transition, and the range in parentheses covers the whole table. The upper ends of the earlier figures (1.4 ns at slow, 0.64 ns at fast) are table corners at 0.6 ns of clock transition, which the clock limit excludes. A scan flop launches in 0.30 ns at slow (early), so an address or data pin fed straight from a register misses hold by about 0.45 to 0.85 ns after uncertainty and 0.1 ns of skew. One sg13g2_dlygate4sd3_1 adds 0.56 ns at slow and 0.26 ns at fast.
 
-About 785 SRAM input pins carry a hold check: 54 on each 2P macro, 75 on the replay SRAM (mask tied) and 137 on each timing-set SRAM. Padding each pin alone would take about 800 to 1,200 delay cells. Where one register drives several macro inputs (the timing-set write data) the padding goes before the fanout, and on that basis we keep the budget of 500 to 800 delay cells. Hold is repaired at both corners. On the prefetch and replay address pins the padding goes on the candidate inputs of the final address multiplexer, so that the decision path, which drives the select, keeps its margin.
+About 785 SRAM input pins carry a hold check: 54 on each 2P macro, 75 on the replay SRAM (mask tied) and 137 on each timing-set SRAM. Padding each pin alone would take about 800 to 1,200 delay cells. Where one register drives several macro inputs (the timing-set write data) the padding goes before the fanout, and on that basis we keep the budget of 500 to 800 delay cells. Hold is repaired at both corners, and elsewhere the repair pads only the ends that miss its margin of 0.02 ns. On the prefetch and replay address pins the padding goes on the candidate inputs of the final address multiplexer, so that the decision path, which drives the select, keeps its margin.
 
 Power grid
 ----------
@@ -358,6 +387,6 @@ Static IR drop is at most 3% per rail, which is 36 mV at the 1.2 V typical suppl
 Test and scan
 -------------
 
-Every flop is a scan flop, and there are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. They are stitched by location after the first global placement, never mix clocks, and never end on the first stage of a synchronizer, so that no scan output is driven by a flop that samples an asynchronous input. The chain lengths are recorded with the stitching run.
+Every flop is a scan flop, and there are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. They are stitched by location after the first global placement, and stitched again once the clock tree is built. The second stitching keeps the flops of each leaf driver together, lays the groups in order of height, cuts the run into seven equal ``vec_clk`` chains, and runs each chain west through the upper half of its band and back east through the lower half. Chains never mix clocks and never end on the first stage of a synchronizer, so that no scan output is driven by a flop that samples an asynchronous input. The chain lengths are recorded with the second stitching.
 
 In ``shift`` both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are 1 and every clock gate is open through its test enable. With ``scan_mode`` at 1 each reset synchronizer passes its pin straight through (a multiplexer after the last stage), because a 0 shifted into the last stage would otherwise reset every chain in mid-shift. In ``func`` both scan inputs are held at 0 by case analysis. A shift simulation on the netlist pushes a pattern through every chain.
