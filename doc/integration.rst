@@ -6,34 +6,35 @@ batiste-fmt is delivered as one hardened block, ``batiste_fmt``, placed between 
 Outline
 -------
 
-The outline is a 1.6:1 rectangle, fixed at RTL freeze.
+The outline is the die, a 1.6:1 rectangle fixed at RTL freeze. The core inside it holds the rows and the SRAMs.
 
-=====================  ==================  ==========================================
+=====================  ==================  ======================================================
 item                   planned             final
-=====================  ==================  ==========================================
-die (um)               2,101 x 1,331       2,012.64 x 1,281.42 (runs 006 and 007)
-core (um)              2,051 x 1,281       1,962.72 x 1,228.50, 25 um inside the die
-=====================  ==================  ==========================================
+=====================  ==================  ======================================================
+die (outline, um)      2,101 x 1,331       2,012.64 x 1,258.74 (1.5989:1), 2,533,390 um2
+core (um)              2,051 x 1,281       1,962.72 x 1,228.50, 24.96 um inside the die east and
+                                           west and 15.12 um north and south
+=====================  ==================  ======================================================
 
-Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
+Placed standard cells without fillers and the SRAMs cover 58.3% of the core (run 109). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
 
 Pins
 ----
 
-======  ====================================================================  =====
-edge    pins and order                                                        count
-======  ====================================================================  =====
-south   one group for each channel c, ``edge_code[32c+31:32c]`` and           274
+======  ====================================================================  ========  =====
+edge    pins and order                                                        layer     count
+======  ====================================================================  ========  =====
+south   one group for each channel c, ``edge_code[32c+31:32c]`` and           Metal4    274
         ``strobe_data[2c+1:2c]``, channel 0 at the west end and channel 7
         at the east end, with ``edge_valid`` and ``strobe_valid`` between
         channels 3 and 4
-north   ``fill_data``, ``fill_valid``, ``fill_ready``, ``vec_clk`` and         68
-        ``vec_rst_n``, near the middle of the edge
-west    ``reg_clk``, ``reg_rst_n`` and the other ``reg_*`` pins               81
-east    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``                 18
-======  ====================================================================  =====
+north   ``fill_data``, ``fill_valid``, ``fill_ready`` and ``vec_rst_n``        Metal4    67
+        within 110 um of the middle, ``vec_clk`` at the middle                          1
+west    ``reg_clk``, ``reg_rst_n`` and the other ``reg_*`` pins               Metal3    81
+east    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``                 Metal3    18
+======  ====================================================================  ========  =====
 
-Each channel group lies over the part of the south edge that its own channel occupies, so the chip should route each channel straight south. The LEF view gives the layer and position of every pin.
+Each channel group lies over the part of the south edge that its own channel occupies (a 250 um slot for each channel), so the chip should route each channel straight south. The LEF view gives the position of every pin.
 
 Supplies
 --------
@@ -96,7 +97,42 @@ A longer round trip makes issue stall while the in-flight queue is full. It is n
 Scan
 ----
 
-There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 879 or 880 flops and chain 7 holds 92 (run 106).
+There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 879 or 880 flops and chain 7 holds 92 (run 109). Inside each chain the flops of one clock leaf follow each other, so only about one link in six joins two leaves, and every chain ends on a flop that the reset clears.
+
+SRAM test pins
+--------------
+
+The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-port macros) are tied to 0 inside the block, so the SRAMs are tested only through the scan chains and the register port. ``A_DLY`` and ``B_DLY`` are tied to 1, as the SRAM datasheet asks. None of these pins reaches the block boundary, and each has a tie cell of its own next to the macro.
+
+Metal fill and density
+----------------------
+
+The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 109).
+
+Corners
+-------
+
+=======================  =================================  =====================================================
+corner                   sign-off                           hand-off views
+=======================  =================================  =====================================================
+slow, 1.08 V, 125 C      setup and hold, both modes         Liberty, SPEF, SDC for ``func`` and ``shift``
+typical, 1.2 V, 25 C     setup and hold, both modes, power  none
+fast, 1.32 V, -40 C      setup and hold, both modes         Liberty, SPEF, SDC for ``func`` and ``shift``
+=======================  =================================  =====================================================
+
+Setup at slow carries the long-life derate of 1.113 on late cell delays and 1.05 on late wire delays. The fast SRAM views are at -55 C, the nearest that the kit provides.
+
+Open items
+----------
+
+These points of the README concern the chip:
+
+- The static IR drop of 0.05% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
+- No metal fill, and the density rules were not run (see Metal fill and density).
+- The sign-off reads an older revision of the kit's cell Liberty (0.1.3) than the flow and the timing models (0.1.4). With the newer one the block reads 150 ps less setup slack at slow and 7 to 15 ps less hold slack.
+- The timing models carry no long-life derate on their clock-to-output arcs and insertion delay. The chip's SDC applies the derates to them.
+- The reset ports have no port requirement in the timing models. They are bounded inside the block by one ``vec_clk`` period from the pin to the synchronizers.
+- No view is handed off at the typical corner.
 
 Hand-off views
 --------------
