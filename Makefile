@@ -325,12 +325,14 @@ reset-edge-fault:
 	    --out $(CHECK_BUILD)/faults/ack_async
 
 # UTILIZATION
+# The figure is taken on the routed block, every standard cell but the fillers and the SRAMs over the core,
+# which is the one utilization figure that the documents quote.
 utilization:
-	CHECK_DB=$(PLACED_DB) $(RUN_CHECK) utilization $(CHECK_BUILD)/utilization/check.log -- \
+	CHECK_DB=$(ROUTED_DB) $(RUN_CHECK) utilization $(CHECK_BUILD)/utilization/check.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/utilization/layout.log scripts/utilization.tcl
 
 utilization-fault:
-	CHECK_DB=$(PLACED_DB) CASE_DB=$(CHECK_BUILD)/faults/unplaced.odb \
+	CHECK_DB=$(ROUTED_DB) CASE_DB=$(CHECK_BUILD)/faults/unplaced.odb \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/unplace.log tests/cases/unplace_instance.tcl
 	CHECK_DB=$(CHECK_BUILD)/faults/unplaced.odb $(EXPECT_FAIL) utilization "not placed" \
 	    $(CHECK_BUILD)/faults/unplaced.log -- $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/unplaced_layout.log scripts/utilization.tcl
