@@ -16,7 +16,7 @@ core (um)              2,051 x 1,281       1,962.72 x 1,228.50, 24.96 um inside 
                                            west and 15.12 um north and south
 =====================  ==================  ======================================================
 
-Placed standard cells without fillers and the SRAMs cover 58.3% of the core (run 109). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
+Placed standard cells without fillers and the SRAMs cover 58.3% of the core (run 108). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
 
 Pins
 ----
@@ -97,7 +97,7 @@ A longer round trip makes issue stall while the in-flight queue is full. It is n
 Scan
 ----
 
-There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 879 or 880 flops and chain 7 holds 92 (run 109). Inside each chain the flops of one clock leaf follow each other, so only about one link in six joins two leaves, and every chain ends on a flop that the reset clears.
+There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 879 or 880 flops and chain 7 holds 92 (run 108). Inside each chain the flops of one clock leaf follow each other, so only about one link in six joins two leaves, and every chain ends on a flop that the reset clears.
 
 SRAM test pins
 --------------

@@ -78,8 +78,10 @@ below. The new stitching then took the scan links from 24 hold cells to 4.
      - 486
      - 484
 
-The sign-off slack run on the layout of ``cf0d61d`` (``--only slack,electrical``) gave hold +0.035 ns at
-the fast corner and setup +0.436 ns at slow, and passed all 58 items.
+The sign-off slack run on the layout of ``cf0d61d`` (``--only slack,electrical``) passed all 58 items.
+Hold in ``func`` is +0.169, +0.081 and +0.035 ns at slow, typical and fast, and setup +0.436 ns at
+slow. The chains hold 879 or 880 flops (0 to 6) and 92 (7), as before, and the scan shift simulation
+passes through all eight.
 
 Clock gates across SRAMs
 ------------------------
@@ -166,6 +168,9 @@ Result
    * - cells placed, fillers not counted
      - 31,254
      - 29,747
+   * - utilization, cells but fillers and SRAMs over the core
+     - 58.6%
+     - 58.3%
    * - other hold cells / SRAM input delay cells
      - 1,559 / 534
      - 167 / 484
