@@ -92,16 +92,19 @@ Other targets:
 | `make place` | synthesis and the layout stages through detailed placement |
 | `make clock-tree route eco finish gds` | the clock tree, routing, the ECO stage, fill and the merged GDS |
 | `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew, clock routing rule, utilization) |
-| `make check-faults` | each own check on an input broken on purpose, expecting it to fail |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, in `build/handoff/` |
+| `make check-faults` | each own check, and the flow's query for clock gates across SRAMs, on an input broken on purpose, expecting it to fail |
+| `make cell-report` | the routed block's cells by role, and its hold cells by the pin that each serves |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with their sizes and checksums, in `build/handoff/` |
+| `make handoff-check` | reads the views back as the chip will and compares the slacks with a sign-off slack run |
+| `make handoff-check-fault` | the read-back on a cut SPEF and on a Liberty of the wrong corner, expecting it to fail |
 
 Each stage reruns when the content of one of its sources changes, not its date, through checksum files
 under `build/stamps`.
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow scripts' IHP platform under
-`$FLOW_HOME` (for its technology LEF and extraction rules), KLayout, Verilator and the installed `signoff`
-command, which is the project's sign-off. The synthesis, layout, simulation and equivalence tools, their
+`$FLOW_HOME` (for its technology LEF, extraction rules and the cell Liberty that the sign-off reads),
+OpenROAD, KLayout, Verilator and the installed `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence tools, their
 versions and which of them runs each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
