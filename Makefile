@@ -200,6 +200,14 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early
 
+# MUTANT PROOFS
+# Sequential equivalence of each surviving mutant against the RTL from a start of zeros, together with the
+# visible mutants that the same jobs must find. The bridge jobs take minutes, so CI leaves them out.
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 tests/formal/mutant_proof.py --timeout 1800 all
+
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on
 # purpose and pass only when the check fails for that reason.
