@@ -76,6 +76,20 @@ module bridge_reset_tb;
     wait_ack(what, step, mark);
   endtask
 
+  // A second reg_rst_n pulse while the echo of the first release is still on its way.
+  task automatic double_case(input string what, input realtime width, input int slot, input int step);
+    realtime mark;
+    #(3000.0 + 2000.0 * slot + 0.25 * step - $realtime);
+    reg_req = 1'b1;
+    reg_rst_n = 1'b0;
+    #2 reg_rst_n = 1'b1;
+    #(20.0 + 0.25 * step);
+    reg_rst_n = 1'b0;
+    #(width) reg_rst_n = 1'b1;
+    mark = $realtime;
+    wait_ack(what, step, mark);
+  endtask
+
   initial begin
     int slot;
 
@@ -89,6 +103,8 @@ module bridge_reset_tb;
     for (int step = 0; step < 100; step++) reset_case("vec_rst_n 20 ns", 1, 20.0, slot++, step);
     for (int step = 0; step < 100; step++) reset_case("reg_rst_n 200 ns", 0, 200.0, slot++, step);
     for (int step = 0; step < 100; step++) reset_case("reg_rst_n 2 ns", 0, 2.0, slot++, step);
+    for (int step = 0; step < 400; step++) double_case("reg_rst_n 2 ns twice", 2.0, slot++, step);
+    for (int step = 0; step < 400; step++) double_case("reg_rst_n 0.25 ns twice", 0.25, slot++, step);
     $display("DONE");
     $finish;
   end

@@ -132,6 +132,24 @@ JOBS = {
         "observe": BUS_OBSERVED,
         "expect": "equal",
     },
+    "reg_cross_echo_ratio": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n stuck at 0, with the clocks by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [ECHO_EDIT],
+        "clocks": "ratio",
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
+    },
+    "vec_sync_held_ratio": {
+        "mutant": "seen to fail: u_reg_bridge.u_vec_side_reset_sync.held stuck at 0, with the clocks by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [HELD_EDIT],
+        "clocks": "ratio",
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
+    },
     "vec_sync_meta_sweep": {
         "mutant": "u_reg_bridge.u_vec_side_reset_sync.meta is never reset, in a simulated sweep of reset phases",
         "kind": "sweep",
@@ -196,8 +214,8 @@ JOBS = {
 # CLOCKS OF THE BRIDGE
 # Time runs in steps of 0.25 ns. vec_clk toggles every 17 steps (8.5 ns) and reg_clk every 50 (25 ns),
 # from a free phase, which the first step picks. A free constant would start at 0 in the AIGER model, so
-# the phase is read from the first step's inputs instead. Each solver step moves to the next clock edge or to any earlier time, where the
-# resets and inputs may change.
+# the phase is read from the first step's inputs instead. Each solver step moves to the next clock edge
+# or to any earlier time, where the resets and inputs may change.
 BRIDGE_ENV = """
   localparam VEC_HALF = 17;
   localparam REG_HALF = 50;
@@ -230,6 +248,58 @@ BRIDGE_ENV = """
       reg_count <= REG_HALF;
     end else begin
       reg_count <= reg_left - step;
+    end
+  end
+
+  wire scan_mode = 1'b0;
+  wire scan_en = 1'b0;
+"""
+
+# The same clocks by ratio alone. 17 reg_clk cycles take exactly 50 vec_clk cycles, so between two rising
+# reg_clk edges come three rising vec_clk edges, and two in one cycle out of every 17. The model allows
+# two at most once in 17 cycles, and only where a rising vec_clk edge is the last clock edge before the
+# cycle starts and none falls on its end, as at the real periods. Falling edges come anywhere between. Each step may move either clock,
+# both or neither. This allows every phase and more, so a proof holds for the real periods, while a
+# difference found here still has to be shown at them.
+RATIO_ENV = """
+  reg vec_clk;
+  reg reg_clk;
+  reg reg_seen;
+  reg two_seen;
+  reg [4:0] threes;
+  reg last_vec_rise;
+  reg opened_after_vec;
+  reg [1:0] vec_edges;
+  wire vec_toggle = $anyseq;
+  wire reg_toggle = $anyseq;
+  wire vec_rise = vec_toggle && !vec_clk;
+  wire reg_rise = reg_toggle && !reg_clk;
+  wire [2:0] vec_count = vec_edges + vec_rise;
+
+  always @* begin
+    if (reg_rise && reg_seen) begin
+      assume(vec_count == 3'd3 || (vec_count == 3'd2 && (!two_seen || threes >= 5'd16)));
+      if (vec_count == 3'd2) assume(opened_after_vec && !vec_rise);
+    end
+    if (!reg_rise) assume(vec_count <= 3'd3);
+  end
+
+  always @($global_clock) begin
+    if (vec_toggle) vec_clk <= !vec_clk;
+    if (reg_toggle) reg_clk <= !reg_clk;
+    if (vec_toggle || reg_toggle) last_vec_rise <= vec_rise && !reg_toggle;
+    if (reg_rise) begin
+      opened_after_vec <= last_vec_rise || vec_rise;
+      reg_seen <= 1'b1;
+      vec_edges <= 2'd0;
+      if (reg_seen && vec_count == 3'd2) begin
+        two_seen <= 1'b1;
+        threes <= 5'd0;
+      end else if (reg_seen && threes != 5'd16) begin
+        threes <= threes + 5'd1;
+      end
+    end else begin
+      vec_edges <= vec_count[1:0];
     end
   end
 
@@ -337,13 +407,13 @@ design -stash {name}
 def build_env(job, ports, work):
     inputs = {p: w for p, (d, w) in ports.items() if d == "input" and p.startswith("in_")}
     outputs = sorted({p[5:] for p, (d, w) in ports.items() if d == "output" and p.startswith("gold_")})
-    made = {"vec_clk", "reg_clk", "vec_rst_n", "scan_mode", "scan_en"} if job["clocks"] == "bridge" else {"scan_en", "rst_n"}
+    made = {"scan_en", "rst_n"} if job["clocks"] == "single" else {"vec_clk", "reg_clk", "vec_rst_n", "scan_mode", "scan_en"}
     free = [p[3:] for p in sorted(inputs) if p[3:] not in made]
     lines = ["module env ("]
     lines.append(",\n".join(f"  input [{inputs['in_' + p] - 1}:0] {escape(p)}" for p in free))
     lines.append(");")
-    lines.append(BRIDGE_ENV if job["clocks"] == "bridge" else SINGLE_ENV)
-    clock, reset = ("vec_clk", "vec_rst_n") if job["clocks"] == "bridge" else ("clk", "rst_n")
+    lines.append({"bridge": BRIDGE_ENV, "ratio": RATIO_ENV, "single": SINGLE_ENV}[job["clocks"]])
+    clock, reset = ("clk", "rst_n") if job["clocks"] == "single" else ("vec_clk", "vec_rst_n")
     lines.append(RESET_RULE.replace("RESET", reset).replace("CLOCK", clock))
     for name in outputs:
         width = ports["gold_" + name][1]
@@ -556,7 +626,7 @@ def main():
     args = parser.parse_args()
     if args.jobs == ["list"]:
         for name, job in JOBS.items():
-            print(f"{name:16} expects {job['expect']:6} {job['mutant']}")
+            print(f"{name:22} expects {job['expect']:6} {job['mutant']}")
         return 0
     names = list(JOBS) if args.jobs == ["all"] else args.jobs
     failed = 0
