@@ -90,6 +90,24 @@ module bridge_reset_tb;
     wait_ack(what, step, mark);
   endtask
 
+  // A reg_rst_n pulse of 0.1 ns that starts 0.05 ns after a rising vec_clk edge, where a rising reg_clk
+  // edge follows 0.35 ns after that vec_clk edge. The two clocks line up so once every 425 ns.
+  task automatic glitch_case(input int slot, input int step);
+    realtime mark;
+    realtime next_reg;
+    #(3000.0 + 2000.0 * slot - $realtime);
+    reg_req = 1'b1;
+    do begin
+      @(posedge vec_clk);
+      next_reg = 15.6 + 25.0 * $ceil(($realtime - 15.6) / 25.0);
+    end while (next_reg - $realtime < 0.3 || next_reg - $realtime > 0.4);
+    #(0.05 + 0.025 * step);
+    reg_rst_n = 1'b0;
+    #0.1 reg_rst_n = 1'b1;
+    mark = $realtime;
+    wait_ack("reg_rst_n 0.1 ns by a reg_clk edge", step, mark);
+  endtask
+
   initial begin
     int slot;
 
@@ -105,6 +123,7 @@ module bridge_reset_tb;
     for (int step = 0; step < 100; step++) reset_case("reg_rst_n 2 ns", 0, 2.0, slot++, step);
     for (int step = 0; step < 400; step++) double_case("reg_rst_n 2 ns twice", 2.0, slot++, step);
     for (int step = 0; step < 400; step++) double_case("reg_rst_n 0.25 ns twice", 0.25, slot++, step);
+    for (int step = 0; step < 8; step++) glitch_case(slot++, step);
     $display("DONE");
     $finish;
   end

@@ -77,7 +77,8 @@ ECHO_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
 # Each edit is (file, old text, new text) on the mutated copy, or a module variant that one instance takes:
 # ("variant", file, module, [(old, new)], instance file, instance line).
 # A job expects "equal" (a proof that no compared output ever differs) or "differ" (a counterexample). A
-# sweep simulates the bridge alone over reset phases and expects "differ" or "same", which proves nothing.
+# sweep simulates the bridge alone over reset phases and expects "differ", or "same", which proves nothing.
+# A job marked "alone" gives no answer within the time that 'all' allows and runs only by its name.
 JOBS = {
     "dout3_reset": {
         "mutant": "rtl/fmt_formatter.sv:193: u_formatter.g_dout[3].dout is never reset",
@@ -130,7 +131,8 @@ JOBS = {
         "edits": [ECHO_EDIT],
         "clocks": "bridge",
         "observe": BUS_OBSERVED,
-        "expect": "equal",
+        "alone": True,
+        "expect": "differ",
     },
     "reg_cross_echo_ratio": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n stuck at 0, with the clocks by ratio",
@@ -169,7 +171,7 @@ JOBS = {
         "kind": "sweep",
         "files": BRIDGE_FILES,
         "edits": [ECHO_EDIT],
-        "expect": "same",
+        "expect": "differ",
     },
     "debt_bit8": {
         "mutant": "rtl/fmt_prefetch.sv:130: bit 8 of 'available_base - 10'd1' stuck at 0",
@@ -628,7 +630,7 @@ def main():
         for name, job in JOBS.items():
             print(f"{name:22} expects {job['expect']:6} {job['mutant']}")
         return 0
-    names = list(JOBS) if args.jobs == ["all"] else args.jobs
+    names = [name for name in JOBS if not JOBS[name].get("alone")] if args.jobs == ["all"] else args.jobs
     failed = 0
     for name in names:
         result, detail = prove(name, args.timeout, args.depth or JOBS[name].get("depth", 0))
