@@ -216,12 +216,61 @@ The lines and branches not reached are the default arms of the two state machine
 Surviving mutants
 -----------------
 
-Four mutants survive the mutant run on the changed RTL. None of them can change a port while ``vec_clk`` runs, for the reasons below. No run was made to measure this.
+Four mutants survive the mutant run of run 107, the same four as in run 106, and the figures above are unchanged. We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed.
 
-- ``rtl/fmt_formatter.sv:193`` removes the reset of the E3 DOUT register of timing-set SRAM 3. The register is used only for an issued vector or a register read, and it is loaded at the edge that sets ``valid_e3`` or the read's acknowledge, both of which are reset. A value left from before a reset is therefore never used.
-- ``rtl/fmt_reset_sync.sv:12`` removes the reset from the first stage of the synchronizer that releases the vector side of the register bridge, so that side leaves its asynchronous reset one ``vec_clk`` edge early. It is still held by the synchronous clear of the reset crossing, which ends only after the release flag has been echoed from the register side, several edges later. The register side cannot raise ``request_level`` before that.
-- ``rtl/fmt_reset_cross.sv:41`` holds the echo of the crossing from ``reg_rst_n`` into ``vec_clk`` at "cleared", so the register side leaves its clear without waiting for the vector side. This matters only for a ``reg_rst_n`` pulse too short for the vector side to see. The vector side then finishes the cut access on its own and drops ``ack_level`` two ``vec_clk`` edges after ``request_level`` falls. The register side needs at least three ``reg_clk`` edges after the release to accept a new request, so it never takes that stale acknowledge. A cut write is then done in full, which the interface specification allows.
-- ``rtl/fmt_prefetch.sv:130`` forces bit 8 of the count decrement that is used while a skip outside loops is longer than the vectors held. The drop that opens such a skip empties the prefetch and leaves the count at the one vector written at the same edge, if any. From then on every vector written is discarded one edge later, so before the decrement the count plus the write is 1 or 2 and the result is 0 or 1, never with bit 8 set. START and FLUSH end the skip without the decrement.
+Most jobs are miters. The RTL and the mutated copy run side by side on shared inputs, every output is compared at every step, and every register starts at 0, as in the mutant check. The SRAM macros are cut out. Their outputs are free inputs shared by both sides, and their input pins are compared as outputs, so a mutant that only changed an SRAM access would still be found. The kit's clock gate and multiplexer are replaced by functional models. Clocks, latches and asynchronous resets are modelled on one global step, so a reset may assert or release at any point of a clock cycle. Where a miter is too deep for the solver, a job proves an invariant of the RTL alone, or a testbench sweeps the reset phases on the register bridge and compares the times of ``reg_ack``. A sweep proves nothing and is reported as a sweep.
+
+The jobs assume the following and nothing more:
+
+- A ``vec_rst_n`` pulse spans at least two rising ``vec_clk`` edges (interface specification, section Resets).
+- Formatter job: the register file never raises a timing-set request in a cycle where the issue register holds a vector (interface specification, section Timing-set and capture windows), and the strobe from the register bridge is low from the second ``vec_clk`` edge of a reset on. ``vec_clk``, the bus from the bridge and all engine inputs are otherwise free.
+- Prefetch job: the sequencer pops the head only while it is valid, and raises no second skip while the first one still waits for fill. A skip outside loops comes from a BRANCH taken from the prefetch head, which stays empty until the skip ends.
+- Bridge jobs: ``vec_clk`` runs at 8.5 ns and ``reg_clk`` at 25 ns, at a free phase, on a grid of 0.25 ns. ``reg_rst_n`` and the register port are free, and so are ``bus_ack`` and ``bus_read_data`` in the miters. The held address, data and write bit toward the register file are compared only where ``bus_request`` is 1, the only time the register file reads them. The model by ratio allows two rising ``vec_clk`` edges in one ``reg_clk`` cycle at most once in 17 cycles, as at the real periods, and places the other edges more freely, so a proof there holds for the real periods, but a difference must still be shown at them. The sweep holds ``reg_req`` high across each reset and answers every strobe one ``vec_clk`` cycle later, as the register file does for a plain register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - mutant
+     - logic enclosed
+     - result (run 107)
+   * - ``rtl/fmt_formatter.sv:193``, ``u_formatter.g_dout[3].dout`` is never reset
+     - formatter and register file
+     - Equal, proved without a bound in 52 s. A value left in the register from before a reset is never used, as argued.
+   * - ``rtl/fmt_reset_sync.sv:12``, ``u_reg_bridge.u_vec_side_reset_sync.meta`` is never reset
+     - register bridge
+     - Visible. The bounded search finds ``bus_request`` differing at step 38, for a request raised during the power-up. In the sweep, after a 200 ns ``vec_rst_n`` with a request waiting, ``reg_ack`` rises 25 ns early in 33 of 100 phases (165.60 ns after the release instead of 190.60 ns). After a 20 ns pulse and after every ``reg_rst_n`` pulse the times are unchanged.
+   * - ``rtl/fmt_reset_cross.sv:41``, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0
+     - register bridge
+     - Visible. In the sweep, after a ``reg_rst_n`` pulse of 0.1 ns that starts 0.05 ns after a rising ``vec_clk`` edge, where a rising ``reg_clk`` edge follows 0.35 ns after that ``vec_clk`` edge, ``reg_ack`` rises 25 ns early in all 8 cases (200.20 ns after the release instead of 225.20 ns). Pulses of 0.25 ns and 2 ns, single or in pairs, and every ``vec_rst_n`` pulse leave the times unchanged (1,200 cases). The proof at the real periods gave no answer in 1,514 s, and the bounded search found no difference in 60 steps, about 190 ns from the power-up. Both step in 0.25 ns. With the clocks modelled by ratio, the proof finds a difference in 17 s.
+   * - ``rtl/fmt_prefetch.sv:130``, bit 8 of ``available_base - 10'd1`` stuck at 0
+     - fill port and prefetch
+     - Equal. A 6-step induction proves that the bit is 0 in every cycle that selects it, so the mutant never acts.
+
+The second and third mutants show at the ports, but only in the time ``reg_ack`` takes after a reset, which the interface specification bounds only from above (12 ``reg_clk`` cycles). It asks only that a request raised during a reset is served after both resets are released. No test drawn from it can tell either mutant apart, so we wrote none, and both stay survivors.
+
+For the second mutant, after a long ``vec_rst_n`` the echo from the register side has already fallen when the pin is released, so the vector side's release flag rises at the first edge after its synchronizer lets go, not after a further handshake as we had argued. Without the reset of the first stage that edge comes one ``vec_clk`` cycle early, and where a ``reg_clk`` edge falls within that cycle, the register side leaves its clear one ``reg_clk`` cycle early.
+
+The third mutant lets the register side raise its release flag without waiting for the echo. After a pulse of 0.5 ns or longer the echo has arrived before the register side's clear ends anyway, because that clear also waits for the vector side's release flag, which its synchronizer passes at the fourth ``reg_clk`` edge after the pin is released. After a pulse shorter than 0.5 ns that ends just before a rising ``reg_clk`` edge, the vector side's clear reaches the echo synchronizer just after the second edge, the echo still reads high at the fourth, and the design leaves its clear one ``reg_clk`` cycle later than the mutant. The model by ratio found a second way, through a pulse that lands as the vector side echoes the release of an earlier pulse.
+
+Each kind of job was seen to fail on a mutant that changes the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - job and mutant
+     - result (run 107)
+   * - formatter miter, ``u_formatter.g_output[7].lane`` never reset
+     - difference in frame 11
+   * - bridge search and sweep, ``u_reg_bridge.u_vec_side_reset_sync.held`` stuck at 0 (caught by ``test=deskew``)
+     - ``bus_addr`` differs at step 38, and no ``reg_ack`` in any of the 1,208 cases
+   * - bridge miter with the clocks by ratio, the same mutant
+     - difference in frame 28
+   * - prefetch miter, bit 8 of ``available_base - 10'd1`` stuck at 1
+     - difference in frame 11
+   * - prefetch invariant, the same check on bit 0
+     - fails at step 9
 
 Allowances
 ----------

@@ -14,3 +14,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 104,6536028,whole sign-off from a clean checkout (SIGNOFF PASS),0.359,0.000,0.085,-,0,1403147,104_clean_signoff.rst
 105,09a56f5,whole sign-off from a clean checkout (record failed; outline grown),0.440,0.000,0.049,-,0,1406630,105_review_fixes_signoff.rst
 106,09a56f5,whole sign-off from a clean checkout (SIGNOFF PASS),0.400,0.000,0.067,-,0,1414001,106_frozen_outline_signoff.rst
+107,09a56f5,mutants,-,-,-,-,-,-,107_mutant_survivors.rst
