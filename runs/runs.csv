@@ -4,14 +4,15 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 003,1373cfc,global route,-0.260,-0.390,0.031,697,-,1408407,003_clock_tree_channels.rst
 004,d52e9fd,routed with ECO (trial floorplan),0.065,0.000,0.028,0,0,1317976,004_wide_channel_trial.rst
 005,1373cfc,routed with ECO,0.076,0.000,0.058,0,0,1411865,005_first_routed_block.rst
-101,1373cfc,whole sign-off,0.297,0.000,-0.064,0,0,-,101_first_signoff.rst
 006,6536028,placement,0.551,0.000,-0.640,0.0986,-,1306267,006_wide_channels_placement.rst
 007,6536028,routed with ECO,0.057,0.000,0.036,22,0,1418651,007_routed_block_gate_copies.rst
 008,6536028,sign-off ECO,0.031,0.000,0.019,-,0,1423325,008_signoff_eco.rst
+009,6536028,sign-off ECO,0.117,0.000,0.073,-,0,1403147,009_clock_trunk_attempt.rst
+101,1373cfc,whole sign-off,0.297,0.000,-0.064,0,0,-,101_first_signoff.rst
 102,6536028,whole sign-off,0.203,0.000,-0.064,-,0,1418651,102_second_signoff.rst
 103,6536028,whole sign-off (SIGNOFF PASS),0.201,0.000,0.030,-,0,1423325,103_signoff_pass.rst
-009,6536028,sign-off ECO,0.117,0.000,0.073,-,0,1403147,009_clock_trunk_attempt.rst
 104,6536028,whole sign-off from a clean checkout (SIGNOFF PASS),0.359,0.000,0.085,-,0,1403147,104_clean_signoff.rst
 105,09a56f5,whole sign-off from a clean checkout (record failed; outline grown),0.440,0.000,0.049,-,0,1406630,105_review_fixes_signoff.rst
 106,09a56f5,whole sign-off from a clean checkout (SIGNOFF PASS),0.400,0.000,0.067,-,0,1414001,106_frozen_outline_signoff.rst
+107,09a56f5,mutants,-,-,-,-,-,-,107_mutant_survivors.rst
 108,09a56f5,sign-off ECO and sign-off slack run (layout trials of the closure),0.436,0.000,0.035,-,0,1405224,108_closure_at_the_outline.rst
