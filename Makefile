@@ -274,7 +274,7 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 .PHONY: mutant-proofs
 
 mutant-proofs:
-	python3 tests/formal/mutant_proof.py --timeout 1800 all
+	python3 tests/formal/mutant_proof.py --timeout 1800 --simulator $(NETLIST_SIM) all
 
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on

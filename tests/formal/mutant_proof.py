@@ -11,6 +11,7 @@ import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 FORMAL = os.path.join(ROOT, "tests", "formal")
+SIMULATOR = None
 KIT_SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 MACROS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
@@ -473,10 +474,9 @@ def sweep(name, job, work):
             mutate(job, os.path.join(work, "mutant"))
             files = [os.path.join(work, "mutant", f) for f in job["files"]]
         sources = [os.path.join(FORMAL, "cells.sv")] + files + [os.path.join(FORMAL, "bridge_reset_tb.sv")]
-        build = ["iverilog", "-g2012", "-s", "bridge_reset_tb", "-o", f"{side}.vvp"] + sources
-        if run(build, os.path.join(work, f"{side}_build.log"), work) != 0:
-            return "ERROR", f"the sweep did not build, see build/formal/{name}/{side}_build.log"
-        run(["vvp", "-n", f"{side}.vvp"], os.path.join(work, f"{side}.log"), work)
+        open(os.path.join(work, f"{side}.f"), "w").write("\n".join(sources) + "\n")
+        if run([SIMULATOR, "bridge_reset_tb", f"{side}.f"], os.path.join(work, f"{side}.log"), work) != 0:
+            return "ERROR", f"the sweep did not build or run, see build/formal/{name}/{side}.log"
         lines[side] = [l for l in open(os.path.join(work, f"{side}.log")).read().split("\n") if ", step " in l]
         if "DONE" not in open(os.path.join(work, f"{side}.log")).read():
             return "ERROR", f"the sweep did not finish, see build/formal/{name}/{side}.log"
@@ -625,7 +625,10 @@ def main():
     parser.add_argument("jobs", nargs="+", help="job names, 'all' or 'list'")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--depth", type=int, default=0, help="bounded check to this many steps instead of a proof")
+    parser.add_argument("--simulator", required=True, help="hook that runs a testbench: TOP FILE_LIST")
     args = parser.parse_args()
+    global SIMULATOR
+    SIMULATOR = os.path.abspath(args.simulator)
     if args.jobs == ["list"]:
         for name, job in JOBS.items():
             print(f"{name:22} expects {job['expect']:6} {job['mutant']}")
