@@ -93,6 +93,7 @@ Other targets:
 | `make clock-tree route eco finish gds` | the clock tree, routing, the ECO stage, fill and the merged GDS |
 | `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew, clock routing rule, utilization) |
 | `make check-faults` | each own check, and the flow's query for clock gates across SRAMs, on an input broken on purpose, expecting it to fail |
+| `make mutant-proofs` | sequential equivalence of each surviving mutant against the RTL, and the reset-phase sweeps of the register bridge (minutes, outside CI) |
 | `make cell-report` | the routed block's cells by role, and its hold cells by the pin that each serves |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with their sizes and checksums, in `build/handoff/` |
