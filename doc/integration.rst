@@ -29,7 +29,8 @@ south   one group for each channel c, ``edge_code[32c+31:32c]`` and           Me
         at the east end, with ``edge_valid`` and ``strobe_valid`` between
         channels 3 and 4
 north   ``fill_data``, ``fill_valid``, ``fill_ready`` and ``vec_rst_n``        Metal4    67
-        within 110 um of the middle, ``vec_clk`` at the middle                          1
+        within 110 um of the middle
+north   ``vec_clk`` at the middle                                             Metal4    1
 west    ``reg_clk``, ``reg_rst_n`` and the other ``reg_*`` pins               Metal3    81
 east    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``                 Metal3    18
 ======  ====================================================================  ========  =====
@@ -107,7 +108,7 @@ The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-po
 Metal fill and density
 ----------------------
 
-The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 109).
+The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules, its extra rules and LVS pass on the block without fill (run 109).
 
 Corners
 -------
@@ -129,7 +130,7 @@ These points of the README concern the chip:
 
 - The static IR drop of 0.05% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
 - No metal fill, and the density rules were not run (see Metal fill and density).
-- The sign-off reads an older revision of the kit's cell Liberty (0.1.3) than the flow and the timing models (0.1.4). With the newer one the block reads 150 ps less setup slack at slow and 7 to 15 ps less hold slack.
+- The sign-off reads an older revision of the kit's cell Liberty (0.1.3) than the flow and the timing models (0.1.4). With the newer one the block reads 197 ps less setup slack at slow and 32 to 47 ps less hold slack, which leaves 2 ps of hold slack at fast (run 110).
 - The timing models carry no long-life derate on their clock-to-output arcs and insertion delay. The chip's SDC applies the derates to them.
 - The reset ports have no port requirement in the timing models. They are bounded inside the block by one ``vec_clk`` period from the pin to the synchronizers.
 - No view is handed off at the typical corner.
@@ -152,40 +153,40 @@ SDC, func and shift         constraints of each mode, one file for each corner
 
 The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
 
-The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for the slow and one for the fast corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.745 ns at slow, and the ``edge_code`` budget of 3.4 ns becomes 1.455 ns. The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it. The register nearest the mean is found with the cell Liberty that the sign-off reads, which is an older revision (0.1.3) than the kit's (0.1.4).
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for the slow and one for the fast corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.822 ns at slow, and the ``edge_code`` budget of 3.4 ns becomes 1.378 ns (run 110). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it. The register nearest the mean is found with the cell Liberty that the sign-off reads, which is an older revision (0.1.3) than the kit's (0.1.4).
 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, or a slack lies more than 10 ps from the sign-off's. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length and on the slow Liberty put in place of the fast one. The figures below are from the hand-off of commit 969003d, made from the routed layout of commit 07d563a and compared with a sign-off slack run on that layout. The final release run will refresh them.
+``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, or a slack lies more than 10 ps from the sign-off's. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length and on the slow Liberty put in place of the fast one. The figures below are from run 110, the hand-off of release 1.0 (commit ``21379d7``), compared with a sign-off slack run of the same build.
 
 The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Setup and hold are counted at the block's pin from the clock edge at its own clock pin, so a negative setup means that the data may arrive that long after the edge. Output delays run from the clock edge at the block's clock pin to the output pin. All figures are in ns and are the worst over each bus.
 
 ==================================  ========  =============  =============  =============  =============
 inputs                              clock     setup, slow    hold, slow     setup, fast    hold, fast
 ==================================  ========  =============  =============  =============  =============
-``strobe_data``                     vec_clk   -0.287         1.217          -0.146         0.584
-``strobe_valid``                    vec_clk   -0.583         1.109          -0.294         0.516
-``fill_data``                       vec_clk   -0.114         1.185          -0.191         0.545
-``fill_valid``                      vec_clk   -0.452         1.072          -0.249         0.509
-``reg_addr``                        reg_clk   0.163          0.446          0.023          0.206
-``reg_wdata``                       reg_clk   0.116          0.454          0.007          0.210
-``reg_req``                         reg_clk   -0.073         0.390          -0.045         0.171
-``reg_we``                          reg_clk   -0.123         0.419          -0.061         0.176
-``scan_in[6:0]``                    vec_clk   -0.057         1.007          -0.180         0.534
-``scan_in[7]``                      reg_clk   2.119          -1.456         0.711          -0.460
+``strobe_data``                     vec_clk   0.487          1.441          -0.015         0.674
+``strobe_valid``                    vec_clk   -0.926         1.414          -0.435         0.644
+``fill_data``                       vec_clk   -0.338         1.441          -0.282         0.677
+``fill_valid``                      vec_clk   -0.820         1.394          -0.391         0.631
+``reg_addr``                        reg_clk   0.115          0.585          -0.031         0.261
+``reg_wdata``                       reg_clk   0.130          0.593          -0.028         0.267
+``reg_req``                         reg_clk   -0.210         0.518          -0.121         0.246
+``reg_we``                          reg_clk   -0.300         0.583          -0.148         0.263
+``scan_in[6:0]``                    vec_clk   -0.490         1.337          -0.338         0.651
+``scan_in[7]``                      reg_clk   0.878          -0.329         0.241          -0.034
 ==================================  ========  =============  =============  =============  =============
 
 ==================================  ========  =============  =============  =============  =============
 outputs                             clock     max, slow      min, slow      max, fast      min, fast
 ==================================  ========  =============  =============  =============  =============
-``edge_code``                       vec_clk   3.040          2.287          1.305          0.988
-``edge_valid``                      vec_clk   2.758          2.300          1.227          1.013
-``fill_ready``                      vec_clk   3.087          2.517          1.288          1.044
-``reg_ack``                         reg_clk   1.802          1.488          0.725          0.596
-``reg_rdata``                       reg_clk   1.867          1.290          0.741          0.525
-``scan_out[6:0]``                   vec_clk   3.810          2.494          1.528          1.034
-``scan_out[7]``                     reg_clk   2.634          2.194          1.046          0.867
+``edge_code``                       vec_clk   3.079          2.135          1.284          0.925
+``edge_valid``                      vec_clk   2.591          2.157          1.127          0.930
+``fill_ready``                      vec_clk   3.062          2.517          1.271          1.039
+``reg_ack``                         reg_clk   1.829          1.511          0.759          0.624
+``reg_rdata``                       reg_clk   1.846          1.337          0.748          0.548
+``scan_out[6:0]``                   vec_clk   4.041          2.491          1.683          1.042
+``scan_out[7]``                     reg_clk   3.155          2.526          1.232          0.991
 ==================================  ========  =============  =============  =============  =============
 
 The models carry the clock insertion below, without the long-life derates, which the chip's SDC applies to them.
@@ -193,8 +194,8 @@ The models carry the clock insertion below, without the long-life derates, which
 ==========  =============  =============  =============  =============
 clock       min, slow      max, slow      min, fast      max, fast
 ==========  =============  =============  =============  =============
-vec_clk     1.548          1.898          0.678          0.868
-reg_clk     0.766          0.837          0.312          0.352
+vec_clk     1.615          2.007          0.708          0.884
+reg_clk     0.814          0.881          0.350          0.388
 ==========  =============  =============  =============  =============
 
 The netlist is timed with the SPEF and the SDC of each mode and corner, with the cell Liberty that the sign-off reads, and every worst slack equals the sign-off's to 0.1 ps.
@@ -202,14 +203,14 @@ The netlist is timed with the SPEF and the SDC of each mode and corner, with the
 ======  ======  =======  ==========  ==========  =============================================
 mode    corner  check    hand-off    sign-off    end point
 ======  ======  =======  ==========  ==========  =============================================
-func    slow    setup    0.3999      0.3999      ``u_sequencer.v_word[7]`` D
-func    slow    hold     0.2349      0.2349      ``u_prefetch.u_sram_instr.u_macro/A_DIN[2]``
-func    fast    setup    3.3341      3.3341      ``scan_out[1]``
-func    fast    hold     0.0669      0.0669      ``u_reg_bridge.bus_write_data[8]`` D
-shift   slow    setup    26.7729     26.7729     ``u_reg_bridge.bus_write_data[15]`` SCD
-shift   slow    hold     0.2349      0.2349      ``u_prefetch.u_sram_instr.u_macro/A_DIN[2]``
-shift   fast    setup    28.6862     28.6862     ``u_reg_bridge.bus_write_data[15]`` SCD
-shift   fast    hold     0.0669      0.0669      ``u_reg_bridge.bus_write_data[8]`` D
+func    slow    setup    0.4361      0.4361      ``u_prefetch.d_word[47]`` D
+func    slow    hold     0.1686      0.1686      ``u_capture.u_sram.u_macro/A_DIN[16]``
+func    fast    setup    3.1610      3.1610      ``u_compare.strobe_q[2]`` D
+func    fast    hold     0.0348      0.0348      ``u_replay.u_sram.u_macro/A_DIN[10]``
+shift   slow    setup    27.3102     27.3102     ``u_compare.strobe_q[2]`` D
+shift   slow    hold     0.1686      0.1686      ``u_capture.u_sram.u_macro/A_DIN[16]``
+shift   fast    setup    28.9110     28.9110     ``u_compare.strobe_q[2]`` D
+shift   fast    hold     0.0349      0.0349      ``u_replay.u_sram.u_macro/A_DIN[10]``
 ======  ======  =======  ==========  ==========  =============================================
 
-With the kit's cell Liberty, which the flow and the timing models use, the same views read 150 ps less setup slack at slow (0.2501 ns) and 7 to 15 ps less hold slack (0.2203 ns at slow, 0.0601 ns at fast). Its capacitance ranges make the newer revision the more pessimistic one, so the chip sees at least the margins above. The check reports these figures without judging them.
+With the kit's cell Liberty, which the flow and the timing models use, the same views read 197 ps less setup slack at slow (0.2390 ns) and 32 to 47 ps less hold slack (0.1219 ns at slow, 0.0024 ns at fast). A chip timed with the newer revision therefore sees these smaller margins. The check reports them without judging them.

@@ -16,3 +16,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 106,09a56f5,whole sign-off from a clean checkout (SIGNOFF PASS),0.400,0.000,0.067,-,0,1414001,106_frozen_outline_signoff.rst
 107,09a56f5,mutants,-,-,-,-,-,-,107_mutant_survivors.rst
 108,09a56f5,sign-off ECO and sign-off slack run (layout trials of the closure),0.436,0.000,0.035,-,0,1405224,108_closure_at_the_outline.rst
+109,09a56f5,whole sign-off from a clean checkout of release 1.0 (SIGNOFF PASS),0.436,0.000,0.035,-,0,1405224,109_release_signoff.rst
+110,09a56f5,hand-off views of release 1.0 and their read-back (pass),0.436,0.000,0.035,-,-,-,110_release_handoff.rst

@@ -8,72 +8,86 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ![routed block](runs/batiste_fmt_routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit `21379d7` (tag `v1.0`). Its release note is [doc/release_1.0.rst](doc/release_1.0.rst),
+and the hand-off views built from it are listed with their checksums in run 110.
+
 ## Targets and results
 
-The figures come from run 106: `make signoff` on a clean checkout of commit `2572885`, whose RTL was
-last changed at `09a56f5` for the second design review, which gave SIGNOFF PASS and passed every own
-check. The run column names
-another run where a figure comes from there. Run records are in [runs/](runs/).
+The figures come from run 109: `make signoff` on a clean checkout of the release commit `21379d7`, with an
+empty home folder, which gave SIGNOFF PASS and passed every own check. The RTL was last changed at
+`09a56f5`. The run column names another run where a figure comes from there. Run records are in
+[runs/](runs/).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0 | +0.400 ns | 106 |
-| hold, functional, at slow / typical / fast | >= 0 | +0.235 / +0.141 / +0.067 ns | 106 |
-| scan shift mode at 40 ns, setup / hold | >= 0 | +26.8 / +0.067 ns | 106 |
-| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 106 |
-| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.873 to 2.197 ns | 106 (own check) |
-| clock skew | <= 0.6 ns | 0.324 ns (own check), 0.320 ns (sign-off) | 106 |
-| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 106 |
-| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 106 (own check) |
-| static IR drop per rail | <= 3% | 0.05% (the block's grid, fed at its TopMetal1 pins) | 106 |
-| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 106 (bench) |
-| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 106 (bench) |
-| outline, 1.6:1 at 52% utilization | fixed at RTL freeze | core 1962.72 x 1228.50 um, die 2012.64 x 1281.42 um, held by the floorplan check (52.09% with the changed RTL) | 106 |
-| instances | about 30,000 | 17,732 after synthesis, 31,254 placed after the tree and repair | 106 |
-| `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 106 (bench) |
+| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0 | +0.436 ns | 109 |
+| hold, functional, at slow / typical / fast | >= 0 | +0.169 / +0.081 / +0.035 ns | 109 |
+| scan shift mode at 40 ns, setup / hold | >= 0 | +27.3 / +0.035 ns | 109 |
+| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 109 |
+| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.942 to 2.335 ns | 109 (own check) |
+| clock skew | <= 0.6 ns | 0.394 ns (own check), 0.308 ns (sign-off) | 109 |
+| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 109 |
+| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 109 (own check) |
+| static IR drop per rail | <= 3% | 0.05% (the block's grid, fed at its TopMetal1 pins) | 109 |
+| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 109 (bench) |
+| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 109 (bench) |
+| outline (die), 1.6:1 | fixed at RTL freeze, at most 2,579,040 um2 | 2012.64 x 1258.74 um (1.5989:1), 2,533,390 um2, around the frozen core of 1962.72 x 1228.50 um | 109 (goals, floorplan check) |
+| utilization, placed cells but fillers and the SRAMs over the core | 52% at RTL freeze | 58.3% on the routed block | 109 (own check) |
+| instances | about 30,000 | 17,732 after synthesis, 29,747 placed after the tree and repair | 109 |
+| `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 109 (bench) |
 | placed setup slack, slow, functional | within 5% of the period | +0.551 ns | 006 |
-| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 106 |
-| line and branch coverage | >= 90% | 99.1% and 99.1% | 106 |
-| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 106 |
-| power on the sustained workload, typical | | 47.1 mW (17.0 mW in the clock) | 106 |
+| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 109 |
+| line and branch coverage | >= 90% | 99.1% and 99.1% | 109 |
+| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 109 |
+| power on the sustained workload, typical | | 46.4 mW (16.5 mW in the clock) | 109 |
+| hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow and fast | 110 |
 
 ## Status
 
-The block is signed off. `make signoff` on a clean checkout of `2572885` rebuilt every stage to the GDS,
-the sign-off command passed all 30 of its checks in both modes, `func` and `shift`, at the slow, typical
-and fast corners, and the project's own scan shift simulation, four-state reset simulation, insertion
-delay and skew check, clock routing check and utilization passed (run 106). CI also holds the placed
-block to the floorplan and scan targets. The pending list is empty.
+The block is signed off and released. `make signoff` on a clean checkout of the release commit
+`21379d7` rebuilt every stage to the GDS, the sign-off command passed all 30 of its checks in both
+modes, `func` and `shift`, at the slow, typical and fast corners, the `goals` item among them with the
+die area, and the project's own scan shift simulation, four-state reset simulation, insertion delay and
+skew check, clock routing check and utilization passed (run 109). The hand-off views of that build load
+and read back with the sign-off's slacks (run 110). CI also holds the placed block to the floorplan and
+scan targets. The pending list is empty.
 
-A second design review after the first sign-off (run 104) raised six cases (R11 to R16 in
-[doc/design_review.rst](doc/design_review.rst)). Three failed on the frozen RTL and were fixed: the drain
-after a `vec_clk` reset now covers a round trip of up to 250 cycles, each reset reaches the other clock
-domain only as a synchronous clear, and a match loop may be followed by the closing HALT alone. The other
-three were settled by the interface specification and now have directed tests. The rebuild also showed that
-the floorplan had followed the grown netlist out of the frozen outline, and that the tree builder could
-leave a weak buffer at the root of a tap's tree. Both are fixed (run 105).
+The closure work since run 106 (run 108) made the die the 1.6:1 outline inside the frozen area, cut the
+hold cells from 2,093 to 651 by padding only the hold ends that miss the margin, stitched the scan chains
+again by clock leaf after the tree, sized the tree buffers from their loads instead of making all of
+them buf_16, kept every clock gate copy on one side of the SRAMs without naming gates in a setting, and
+gave the instance budget by role (doc/plan.rst, section Instance budget). The four surviving mutants
+were measured (run 107).
 
 What was not run, or stays short of the plan:
 
 - The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells.
-  They were run once on the GDS of run 106, with `extra_rules = true` in a copy of the configuration
-  outside the repository (`signoff run ... --only drc`, 2,516 s), and passed. The density rules were not
-  run, because the block carries no metal fill.
+  They were run once on the GDS of the same layout, built from commit `992ec0a` with a byte-identical
+  DEF and netlist, with `extra_rules = true` in a copy of the configuration outside the repository
+  (`signoff run ... --only drc`, 3,496 s), and passed (run 109).
+  The density rules were not run, because the block carries no metal fill.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
-- SRAM input hold takes 534 delay cells, within the plan's budget of 500 to 800, but the global hold
-  repair adds about 1,560 buffers more (run 106), many of them on scan links whose neighbours sit on
-  different clock branches. Ordering the chains by clock leaf after the tree has not been tried.
-- Four mutants survive that no port can show, with the reasons in
-  [doc/verification.rst](doc/verification.rst). The reasons were worked out, not measured.
-- The 203 buf_16 above the clock leaves cost about 3 mW of clock power against run 104.
+- Four mutants survive. Two were proved invisible at the ports. The other two change only when
+  `reg_ack` rises after a reset, by one `reg_clk` cycle, within the interface specification's bound, so no
+  test drawn from it can catch them (run 107, [doc/verification.rst](doc/verification.rst)).
+- The sign-off reads an older revision of the kit's cell Liberty (0.1.3) than the flow and the timing
+  models (0.1.4). Timed with the newer one, the release reads 197 ps less setup slack at slow and hold
+  at fast falls from +0.035 to +0.002 ns (run 110).
+- The timing models carry no long-life derate on their clock-to-output arcs and insertion, and no
+  typical-corner views are handed off.
 - The project's equivalence run proves the placed netlist in CI. On the final netlist, with the clock
   gate copies of the clock stage, it gives no answer (see [tools/README.rst](tools/README.rst)), so that
   netlist rests on the sign-off command's equivalence check alone.
+- The buffers of the timing-driven placement (5,945) stay. With the placement's buffering turned off
+  the later repair added as many (run 108).
 
-RTL freeze was declared at commit `6536028`. The outline that 52% utilization at 1.6:1 gives from the
-frozen netlist is a core of 1962.72 x 1228.50 um inside a die of 2012.64 x 1281.42 um, and the flow
-settings fix it. Since the freeze, an RTL change needs a reason from a report, a review or a failing test.
-The changes of the second review are the only ones so far.
+RTL freeze was declared at commit `6536028`. The core of 1962.72 x 1228.50 um follows from 52%
+utilization at 1.6:1 on the frozen netlist, the die of 2012.64 x 1258.74 um adds whole sites and rows
+around it to make the outline 1.6:1, and the flow settings fix both. Since the freeze, an RTL change
+needs a reason from a report, a review or a failing test. The changes of the second review are the only
+ones so far.
 
 ## Building and testing
 
@@ -115,5 +129,6 @@ versions and which of them runs each step are listed in [tools/README.rst](tools
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers and reset outcomes
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each
 - [doc/verification.rst](doc/verification.rst): the testbench, coverage and mutants
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, with the hand-off views
+- [doc/release_1.0.rst](doc/release_1.0.rst): the release note of release 1.0
 - [runs/](runs/): the table of runs and a record of each run that decided something
