@@ -10,7 +10,7 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ## Release 1.0
 
-Release 1.0 is commit `21379d7` (tag `v1.0`). Its release note is [doc/release_1.0.rst](doc/release_1.0.rst),
+Release 1.0 is commit `21379d7` (tag `v1.0`). Its [release note](doc/release_1.0.rst) gives what is signed off,
 and the hand-off views built from it are listed with their checksums in run 110.
 
 ## Targets and results
@@ -58,7 +58,7 @@ The closure work since run 106 (run 108) made the die the 1.6:1 outline inside t
 hold cells from 2,093 to 651 by padding only the hold ends that miss the margin, stitched the scan chains
 again by clock leaf after the tree, sized the tree buffers from their loads instead of making all of
 them buf_16, kept every clock gate copy on one side of the SRAMs without naming gates in a setting, and
-gave the instance budget by role (doc/plan.rst, section Instance budget). The four surviving mutants
+gave the instance budget by role ([the plan](doc/plan.rst), section Instance budget). The four surviving mutants
 were measured (run 107).
 
 What was not run, or stays short of the plan:
@@ -71,14 +71,14 @@ What was not run, or stays short of the plan:
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
 - Four mutants survive. Two were proved invisible at the ports. The other two change only when
   `reg_ack` rises after a reset, by one `reg_clk` cycle, within the interface specification's bound, so no
-  test drawn from it can catch them (run 107, [doc/verification.rst](doc/verification.rst)).
+  test drawn from it can catch them (run 107, [the verification notes](doc/verification.rst), section Surviving mutants).
 - The sign-off reads an older revision of the kit's cell Liberty (0.1.3) than the flow and the timing
   models (0.1.4). Timed with the newer one, the release reads 197 ps less setup slack at slow and hold
   at fast falls from +0.035 to +0.002 ns (run 110).
 - The timing models carry no long-life derate on their clock-to-output arcs and insertion, and no
   typical-corner views are handed off.
 - The project's equivalence run proves the placed netlist in CI. On the final netlist, with the clock
-  gate copies of the clock stage, it gives no answer (see [tools/README.rst](tools/README.rst)), so that
+  gate copies of the clock stage, it gives no answer (see [the tools notes](tools/README.rst), section Equivalence), so that
   netlist rests on the sign-off command's equivalence check alone.
 - The buffers of the timing-driven placement (5,945) stay. With the placement's buffering turned off
   the later repair added as many (run 108).
@@ -97,7 +97,7 @@ The test command, which CI runs on a clean checkout, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, then synthesis and the
 flow through detailed placement with equivalence, the floorplan and scan target check (and its
-seen-to-fail case) and the early sign-off of the constraints. It takes about five minutes on 15 cores.
+seen-to-fail case) and the early sign-off of the constraints. It took 3.3 minutes on 15 cores (run 109).
 
 Other targets:
 
@@ -120,7 +120,7 @@ under `build/stamps`.
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow scripts' IHP platform under
 `$FLOW_HOME` (for its technology LEF, extraction rules and the cell Liberty that the sign-off reads),
 OpenROAD, KLayout, Verilator and the installed `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence tools, their
-versions and which of them runs each step are listed in [tools/README.rst](tools/README.rst).
+versions and which of them runs each step are listed in [the tools notes](tools/README.rst).
 
 ## Documents
 
