@@ -80,7 +80,7 @@ include flow/route.mk
 include tools/route.mk
 
 export FAST_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ADJUST_METAL2 ADJUST_METAL3 \
-       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM FINAL_STAGE
+       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM SIGNOFF_ECO FINAL_STAGE
 
 .PHONY: clock-tree route eco finish signoff-eco gds picture
 
@@ -91,9 +91,9 @@ $(ROUTE_BUILD)/13_global_route.odb: $(ROUTE_BUILD)/12_timing_repair.odb $(call s
 $(ROUTE_BUILD)/14_detail_route.odb: $(ROUTE_BUILD)/13_global_route.odb $(call stamp,flow/detail_route.tcl)
 $(ROUTE_BUILD)/15_eco.odb: $(ROUTE_BUILD)/14_detail_route.odb $(call stamp,flow/eco.tcl)
 $(ROUTE_BUILD)/16_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb $(call stamp,flow/finish.tcl)
-$(ROUTE_BUILD)/$(FINAL_STAGE).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow/signoff_eco.tcl)
+$(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow/signoff_eco.tcl)
 
-ROUTE_STAGES = 10_clock_tree 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(FINAL_STAGE)
+ROUTE_STAGES = 10_clock_tree 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(SIGNOFF_ECO)
 
 $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
 	mkdir -p $(ROUTE_BUILD)/logs
@@ -106,16 +106,16 @@ $(ROUTE_BUILD)/13_global_route.odb:  STAGE_SCRIPT = flow/global_route.tcl
 $(ROUTE_BUILD)/14_detail_route.odb:  STAGE_SCRIPT = flow/detail_route.tcl
 $(ROUTE_BUILD)/15_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
 $(ROUTE_BUILD)/16_final.odb:         STAGE_SCRIPT = flow/finish.tcl
-$(ROUTE_BUILD)/$(FINAL_STAGE).odb:   STAGE_SCRIPT = flow/signoff_eco.tcl
+$(ROUTE_BUILD)/$(SIGNOFF_ECO).odb:   STAGE_SCRIPT = flow/signoff_eco.tcl
 
 # The detailed router scales well, so the stages that route take twice the threads of the others.
-$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(FINAL_STAGE).odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: private THREADS = $(ROUTE_THREADS)
 
 clock-tree: $(ROUTE_BUILD)/12_timing_repair.odb
 route: $(ROUTE_BUILD)/14_detail_route.odb
 eco: $(ROUTE_BUILD)/15_eco.odb
 finish: $(ROUTE_BUILD)/16_final.odb
-signoff-eco: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+signoff-eco: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
 
 # GDS AND PICTURE
 $(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/merge_gds.py)
@@ -156,7 +156,7 @@ HANDOFF_VIEWS     = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fas
 handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/handoff.tcl)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
 	cp $(ROUTE_BUILD)/$(DESIGN).gds $(HANDOFF)/
-	cp $(ROUTE_BUILD)/$(DESIGN)_eco.v $(HANDOFF)/$(DESIGN).v
+	cp $(FINAL_NETLIST) $(HANDOFF)/$(DESIGN).v
 	VIEW=parasitics LIBRARIES= HANDOFF=$(HANDOFF) $(HANDOFF_OPEN) > $(HANDOFF)/logs/parasitics.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/parasitics.log; exit 1; }
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/$(DESIGN)_model.sdc
@@ -282,7 +282,7 @@ mutant-proofs:
 include tools/checks.mk
 
 CHECK_BUILD   = build/checks
-CHECK_NETLIST ?= $(ROUTE_BUILD)/$(DESIGN)_eco.v
+CHECK_NETLIST ?= $(FINAL_NETLIST)
 SCAN_RECORD   ?= $(ROUTE_BUILD)/reports/scan_chains.rpt
 PLACED_DB     ?= $(FLOW_BUILD)/9_detail_place.odb
 CLOCK_DB      ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb

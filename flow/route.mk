@@ -22,8 +22,12 @@ FINISH_FROM = 15_eco
 # SIGN-OFF ECO
 # Setup is repaired here with a margin of 0.2 ns, because the hold buffers and the reroute that follow the
 # repair took 0.12 ns of setup back on the slowest paths.
-FINAL_STAGE       = 17_signoff_eco
-$(ROUTE_BUILD)/$(FINAL_STAGE).odb: private SETUP_MARGIN = 0.2
+SIGNOFF_ECO       = 17_signoff_eco
+$(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: private SETUP_MARGIN = 0.2
+
+# FINAL BLOCK
+FINAL_STAGE   = $(SIGNOFF_ECO)
+FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_eco.v
 
 # GDS
 CELL_GDS    = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 load_corners $::env(ROUTE_BUILD)/16_final.odb
 set reports $::env(ROUTE_BUILD)/reports
 set block [ord::get_db_block]
-set stage $::env(FINAL_STAGE)
+set stage $::env(SIGNOFF_ECO)
 
 # VIA RESISTANCE
 # The platform's RC settings give the cut layers a tenth of the technology LEF's resistance, and the
