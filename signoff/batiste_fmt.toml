@@ -6,6 +6,24 @@ synth = "build/synth/batiste_fmt.v"
 def = "build/flow/route/17_signoff_eco.def"
 gds = "build/flow/route/batiste_fmt.gds"
 
+# CORNERS
+# The kit's corners, each with the kit's cell Liberty (revision 0.1.4), which the synthesis, the layout and
+# the hand-off views read too, in place of the platform's older copy.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # MODES
 [[mode]]
 name = "func"
