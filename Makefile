@@ -80,9 +80,10 @@ include flow/route.mk
 include tools/route.mk
 
 export FAST_LIBS TYP_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ADJUST_METAL2 ADJUST_METAL3 \
-       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM SIGNOFF_ECO FINAL_STAGE
+       ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM SIGNOFF_ECO FINAL_STAGE FINAL_NETLIST HOLD_ECO HOLD_ECO_TARGET \
+       HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_PARASITICS
 
-.PHONY: clock-tree route eco finish signoff-eco gds picture
+.PHONY: clock-tree route eco finish signoff-eco hold-eco gds picture
 
 $(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/clock_tree.tcl)
 $(ROUTE_BUILD)/11_scan_order.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/scan_order.tcl flow/scan.tcl)
@@ -91,9 +92,12 @@ $(ROUTE_BUILD)/13_global_route.odb: $(ROUTE_BUILD)/12_timing_repair.odb $(call s
 $(ROUTE_BUILD)/14_detail_route.odb: $(ROUTE_BUILD)/13_global_route.odb $(call stamp,flow/detail_route.tcl)
 $(ROUTE_BUILD)/15_eco.odb: $(ROUTE_BUILD)/14_detail_route.odb $(call stamp,flow/eco.tcl)
 $(ROUTE_BUILD)/16_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb $(call stamp,flow/finish.tcl)
-$(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow/signoff_eco.tcl)
+$(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow/signoff_eco.tcl flow/eco_common.tcl)
+$(ROUTE_BUILD)/$(HOLD_ECO).odb: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(HOLD_ECO_SIGNOFF)/report.json \
+                                $(call stamp,flow/hold_eco.tcl flow/eco_common.tcl)
 
-ROUTE_STAGES = 10_clock_tree 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(SIGNOFF_ECO)
+ROUTE_STAGES = 10_clock_tree 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(SIGNOFF_ECO) \
+               $(HOLD_ECO)
 
 $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
 	mkdir -p $(ROUTE_BUILD)/logs
@@ -107,15 +111,23 @@ $(ROUTE_BUILD)/14_detail_route.odb:  STAGE_SCRIPT = flow/detail_route.tcl
 $(ROUTE_BUILD)/15_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
 $(ROUTE_BUILD)/16_final.odb:         STAGE_SCRIPT = flow/finish.tcl
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb:   STAGE_SCRIPT = flow/signoff_eco.tcl
+$(ROUTE_BUILD)/$(HOLD_ECO).odb:      STAGE_SCRIPT = flow/hold_eco.tcl
+
+# The hold ECO reads the sign-off's parasitics of the layout that it starts from.
+$(HOLD_ECO_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
+	signoff run signoff/$(DESIGN).toml -D layout=$(ROUTE_BUILD)/$(SIGNOFF_ECO) --only parasitics -j $(THREADS) \
+	    --out $(HOLD_ECO_SIGNOFF) > $(ROUTE_BUILD)/logs/hold_eco_signoff.log 2>&1 \
+	    || { tail -20 $(ROUTE_BUILD)/logs/hold_eco_signoff.log; exit 1; }
 
 # The detailed router scales well, so the stages that route take twice the threads of the others.
-$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(ROUTE_BUILD)/$(HOLD_ECO).odb: private THREADS = $(ROUTE_THREADS)
 
 clock-tree: $(ROUTE_BUILD)/12_timing_repair.odb
 route: $(ROUTE_BUILD)/14_detail_route.odb
 eco: $(ROUTE_BUILD)/15_eco.odb
 finish: $(ROUTE_BUILD)/16_final.odb
 signoff-eco: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
+hold-eco: $(ROUTE_BUILD)/$(HOLD_ECO).odb
 
 # GDS AND PICTURE
 $(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/merge_gds.py)

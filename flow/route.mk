@@ -27,9 +27,21 @@ FINISH_FROM = 15_eco
 SIGNOFF_ECO       = 17_signoff_eco
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: private SETUP_MARGIN = 0.2
 
+# HOLD ECO
+# Hold is repaired on the routed block of release 1.0 at the three corners, with the kit's cell Liberty and
+# the sign-off's parasitics of that block. The target is the least hold slack that release 1.0 signed off.
+# The margin above it covers the new cells' nets, which the repair only estimates. No hold cell may take
+# setup at slow below the setup margin, 10 ps under the start's slack with the kit's Liberty.
+HOLD_ECO              = 18_hold_eco
+HOLD_ECO_TARGET       = 0.035
+HOLD_ECO_MARGIN       = 0.045
+HOLD_ECO_SETUP_MARGIN = 0.229
+HOLD_ECO_SIGNOFF      = $(ROUTE_BUILD)/hold_eco_signoff
+HOLD_ECO_PARASITICS   = $(HOLD_ECO_SIGNOFF)/parasitics
+
 # FINAL BLOCK
-FINAL_STAGE   = $(SIGNOFF_ECO)
-FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_eco.v
+FINAL_STAGE   = $(HOLD_ECO)
+FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_final.v
 
 # GDS
 CELL_GDS    = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds

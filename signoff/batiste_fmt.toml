@@ -1,9 +1,13 @@
 include = "signoff/batiste_fmt.limits.toml"
 design = "design.json"
 
+# The hold ECO reads this layout's parasitics with a start of its own, and a fault run reads a broken copy.
+[vars]
+layout = "build/flow/route/18_hold_eco"
+
 [files]
 synth = "build/synth/batiste_fmt.v"
-def = "build/flow/route/17_signoff_eco.def"
+def = "$layout.def"
 gds = "build/flow/route/batiste_fmt.gds"
 
 # CORNERS
@@ -86,3 +90,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# FROZEN
+# The hold ECO only adds hold cells to the routed block of release 1.0, so nothing is listed as an exception.
+[frozen]
+start = "build/flow/route/17_signoff_eco.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
