@@ -228,6 +228,22 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 	$(EXPECT_FAIL) handoff_check "holds library $(DESIGN)_slow, of another corner" $(HANDOFF_FAULTS)/corner.log -- \
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/corner --out $(HANDOFF_FAULTS)/corner_check
 
+# FROZEN START
+# The sign-off's frozen check compares the final layout with the routed block of release 1.0. A copy of the
+# final layout with one start cell moved two sites east must fail it, on its placement item.
+FROZEN_FAULT = build/frozen_fault
+
+.PHONY: frozen-fault
+
+frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+	rm -rf $(FROZEN_FAULT) && mkdir -p $(FROZEN_FAULT)
+	python3 tests/cases/move_start_cell.py $(ROUTE_BUILD)/$(FINAL_STAGE).def $(FROZEN_FAULT)/moved.def _12340_ 2
+	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/moved --only frozen -j 2 --out $(FROZEN_FAULT)/signoff \
+	    > $(FROZEN_FAULT)/signoff.log 2>&1; echo "exit $$?" >> $(FROZEN_FAULT)/signoff.log
+	cat $(FROZEN_FAULT)/signoff.log
+	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/signoff.log && grep -q "placement" $(FROZEN_FAULT)/signoff.log \
+	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/signoff.log && echo "EXPECTED FAIL frozen: placement"
+
 # SIGN-OFF
 # Every stage is built again, from synthesis to the GDS, before the sign-off run. The project checks run
 # whatever the verdict, and the target fails if either fails.
