@@ -244,6 +244,18 @@ frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/signoff.log && grep -q "placement" $(FROZEN_FAULT)/signoff.log \
 	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/signoff.log && echo "EXPECTED FAIL frozen: placement"
 
+# KIT'S EXTRA DRC RULES
+# The sign-off leaves the kit's extra rules out at this size. This target runs them alone on the block's GDS,
+# with the decks' settings of the sign-off configuration's extra variant. They take about an hour.
+DRC_EXTRA = build/drc_extra
+
+.PHONY: drc-extra
+
+drc-extra: $(ROUTE_BUILD)/$(DESIGN).gds
+	mkdir -p $(dir $(DRC_EXTRA))
+	signoff run signoff/$(DESIGN).toml -D decks=extra --only drc -j 2 --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
+	    code=$$?; cat $(DRC_EXTRA).log; exit $$code
+
 # SIGN-OFF
 # Every stage is built again, from synthesis to the GDS, before the sign-off run. The project checks run
 # whatever the verdict, and the target fails if either fails.

@@ -1,9 +1,11 @@
-include = "signoff/batiste_fmt.limits.toml"
+include = ["signoff/batiste_fmt.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 
 # The hold ECO reads this layout's parasitics with a start of its own, and a fault run reads a broken copy.
+# The decks' settings come from a file of their own, so that the kit's extra rules can run alone.
 [vars]
 layout = "build/flow/route/18_hold_eco"
+decks = "standard"
 
 [files]
 synth = "build/synth/batiste_fmt.v"
@@ -36,11 +38,6 @@ sdc = ["constraints/batiste_fmt_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/batiste_fmt_shift.sdc"]
-
-# DECKS
-# The block has over 10,000 cells, so the kit's extra rules are left out, as at a release.
-[decks]
-extra_rules = false
 
 # SCAN
 [[inserted]]
