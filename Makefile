@@ -382,3 +382,39 @@ clock-route-check-fault:
 	CHECK_DB=$(CHECK_BUILD)/faults/trunk_single.def $(EXPECT_FAIL) clock_route_check "at single width" \
 	    $(CHECK_BUILD)/faults/trunk_single.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_single_layout.log scripts/clock_route_check.tcl
+
+# CONTROL NETS
+# The reset, scan enable and scan mode trees of the final block, with the stage that created each of their
+# buffers. The stage files run from the synthesis netlist to the final stage's DEF, which must come last.
+CONTROL_ROOTS  = vec_reset u_vec_reset_sync.u_bypass/X reg_reset u_reg_bridge.u_reg_side_reset_sync.u_bypass/X \
+                 scan_en scan_en scan_mode scan_mode
+CONTROL_STAGES = $(NETLIST) $(FLOW_STAGES:%=$(FLOW_BUILD)/%.def) \
+                 $(patsubst %,$(ROUTE_BUILD)/%.def,$(filter-out $(FINAL_STAGE),$(ROUTE_STAGES))) $(ROUTE_BUILD)/$(FINAL_STAGE).def
+CONTROL_REPORT = $(ROUTE_BUILD)/reports/control_nets
+CONTROL_FAULTS = $(CHECK_BUILD)/faults/control_nets
+CONTROL_NETS   = $(LAYOUT_CHECK) $(CONTROL_FAULTS)/layout.log flow/scripts/control_nets.tcl
+
+.PHONY: control-net-report control-net-report-fault
+
+control-net-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+	CONTROL_DB=$< CONTROL_ROOTS="$(CONTROL_ROOTS)" CONTROL_STAGES="$(CONTROL_STAGES)" \
+	    CONTROL_BUFFERS=$(CONTROL_REPORT)_buffers.rpt $(RUN_CHECK) control_nets $(CONTROL_REPORT).rpt -- \
+	    $(LAYOUT_CHECK) $(ROUTE_BUILD)/logs/control_nets.log flow/scripts/control_nets.tcl
+
+# Each fault breaks one input: the global placement DEF cut off inside its components, a stage file that
+# does not exist, and the reset root given as the synchronizer's data input.
+control-net-report-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+	mkdir -p $(CONTROL_FAULTS)
+	head -n 5000 $(FLOW_BUILD)/7_global_place.def > $(CONTROL_FAULTS)/7_global_place.def
+	CONTROL_DB=$< CONTROL_ROOTS="$(CONTROL_ROOTS)" CONTROL_BUFFERS=$(CONTROL_FAULTS)/buffers.rpt \
+	    CONTROL_STAGES="$(subst $(FLOW_BUILD)/7_global_place.def,$(CONTROL_FAULTS)/7_global_place.def,$(CONTROL_STAGES))" \
+	    $(EXPECT_FAIL) control_nets "cannot read stage file .*7_global_place.def: cut short" \
+	    $(CONTROL_FAULTS)/cut.log -- $(CONTROL_NETS)
+	CONTROL_DB=$< CONTROL_ROOTS="$(CONTROL_ROOTS)" CONTROL_BUFFERS=$(CONTROL_FAULTS)/buffers.rpt \
+	    CONTROL_STAGES="$(subst 13_global_route.def,13_global_rout.def,$(CONTROL_STAGES))" \
+	    $(EXPECT_FAIL) control_nets "cannot read stage file .*13_global_rout.def" \
+	    $(CONTROL_FAULTS)/missing.log -- $(CONTROL_NETS)
+	CONTROL_DB=$< CONTROL_ROOTS="$(subst u_vec_reset_sync.u_bypass/X,u_vec_reset_sync.u_bypass/A0,$(CONTROL_ROOTS))" \
+	    CONTROL_STAGES="$(CONTROL_STAGES)" CONTROL_BUFFERS=$(CONTROL_FAULTS)/buffers.rpt \
+	    $(EXPECT_FAIL) control_nets "root u_vec_reset_sync.u_bypass/A0 is not an output pin" \
+	    $(CONTROL_FAULTS)/root.log -- $(CONTROL_NETS)
