@@ -109,6 +109,8 @@ Other targets:
 | `make check-faults` | each own check, and the flow's query for clock gates across SRAMs, on an input broken on purpose, expecting it to fail |
 | `make mutant-proofs` | sequential equivalence of each surviving mutant against the RTL, and the reset-phase sweeps of the register bridge (minutes, outside CI) |
 | `make cell-report` | the routed block's cells by role, and its hold cells by the pin that each serves |
+| `make control-net-report` | the reset, scan enable and scan mode trees of the final block: sinks, buffers, depth, the longest chain and the stage that created each buffer |
+| `make control-net-report-fault` | the same report on a cut stage DEF, a missing one and a wrong root, expecting it to fail |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with their sizes and checksums, in `build/handoff/` |
 | `make handoff-check` | reads the views back as the chip will and compares the slacks with a sign-off slack run |
