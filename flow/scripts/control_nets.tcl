@@ -217,6 +217,22 @@ proc prefix {name} {
 }
 
 # REPORT
+proc center {box} {
+    return [list [microns [$box xCenter]] [microns [$box yCenter]]]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+
+proc root_center {source} {
+    set block [ord::get_db_block]
+    if {[regexp {^(.+)/[^/]+$} $source - inst_name]} {
+        return [center [[$block findInst $inst_name] getBBox]]
+    }
+    return [center [[$block findBTerm $source] getBBox]]
+}
+
 proc print_origins {counts} {
     foreach key [lsort -integer -index 0 [lsort -index 1 [dict keys $counts]]] {
         lassign $key first prefix
@@ -281,6 +297,8 @@ dict for {tree record} $trees {
     }
 
     # LONGEST CHAIN
+    # The walk between the cells of the chain, against the straight distance from root to sink, shows how
+    # far the chain wanders. Both are taken between cell centers in x plus y.
     set chain {}
     set driver [lindex [dict get $sinks $deepest_sink] 2]
     while {$driver ne ""} {
@@ -288,18 +306,28 @@ dict for {tree record} $trees {
         set driver [lindex [dict get $buffers $driver] 3]
     }
     puts "  longest chain, $deepest cells, root to $deepest_sink"
+    set start [root_center $source]
+    set previous $start
+    set walk 0.0
     set chain_cells {}
     foreach name $chain {
-        set master [[lindex [dict get $buffers $name] 0] getMaster]
+        set inst [lindex [dict get $buffers $name] 0]
         set stage [stage_label [lindex $stages [lindex [dict get $origins [plain $name]] 0]]]
-        dict incr chain_cells [$master getName]
-        puts [format "    %-22s %-22s %5d %s" $name [$master getName] [dict get $loads_of $name] $stage]
+        set center [center [$inst getBBox]]
+        set walk [expr {$walk + [distance $previous $center]}]
+        set previous $center
+        dict incr chain_cells [[$inst getMaster] getName]
+        puts [format "    %-22s %-22s %5d %-18s %8.1f %8.1f" $name [[$inst getMaster] getName] \
+            [dict get $loads_of $name] $stage {*}$center]
     }
+    set end [center [[[ord::get_db_block] findInst [lindex [split $deepest_sink /] 0]] getBBox]]
+    set walk [expr {$walk + [distance $previous $end]}]
     puts -nonewline "    cells:"
     foreach cell [lsort -dictionary [dict keys $chain_cells]] {
         puts -nonewline " [dict get $chain_cells $cell] $cell"
     }
     puts ""
+    puts [format "    walk %.0f um, root to sink %.0f um" $walk [distance $start $end]]
 
     # ORIGIN OF EACH BUFFER
     set tree_origin {}
