@@ -104,7 +104,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Each new cell is counted under the class of the end that it pads: the chain of buffers is followed forward
 # to the pin or port that ends the path, and back to its start for paths from an input port.
 proc is_buffer {inst} {
-    return [regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]
+    return [regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]]
 }
 
 proc chain_end {inst} {
