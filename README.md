@@ -105,6 +105,9 @@ Other targets:
 | --- | --- |
 | `make place` | synthesis and the layout stages through detailed placement |
 | `make clock-tree route eco finish gds` | the clock tree, routing, the ECO stage, fill and the merged GDS |
+| `make hold-eco` | the hold ECO on the routed block of release 1.0, with the sign-off's parasitics of that block |
+| `make frozen-fault` | the sign-off's frozen check on a copy of the final layout with one start cell moved, expecting it to fail |
+| `make drc-extra` | the kit's extra DRC rules on the block's GDS (about an hour, outside CI) |
 | `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew, clock routing rule, utilization) |
 | `make check-faults` | each own check, and the flow's query for clock gates across SRAMs, on an input broken on purpose, expecting it to fail |
 | `make mutant-proofs` | sequential equivalence of each surviving mutant against the RTL, and the reset-phase sweeps of the register bridge (minutes, outside CI) |
