@@ -211,6 +211,19 @@ The ends below 0.050 ns after the ECO were counted on the sign-off's parasitics 
 session outside the flow with the stage's own classes. The 32 that remain between 0.035 and 0.050 ns
 are ends that the repair brought to its margin on estimated wires.
 
+The frozen check on a moved cell
+--------------------------------
+
+``make frozen-fault`` copies the final DEF with the start cell ``_12340_`` (a nand2) moved two sites east
+and runs the sign-off's frozen check on it alone. It fails on the placement item, as it should::
+
+   FAIL  frozen       5 of 6 items passed, 54 s
+           fail placement: 1 changes: _12340_ (was 1483.68 551.88 R0, is 1484.64 551.88 R0)
+   SIGNOFF FAIL batiste_fmt (not signed off): 0 passed; failed: frozen; ...
+
+The fill cells need no exception. The check did not count the fill that the stage took out and put back,
+and with ``FILLER_*`` listed under ``except`` it failed for naming nothing that changed.
+
 Not run
 -------
 
