@@ -131,26 +131,26 @@ The first synthesis gave 14,301 standard cells at depth 32, 15,864 at 48 and 17,
 Instance budget
 ~~~~~~~~~~~~~~~
 
-The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block holds 29,747 standard cells, fillers not counted (``make cell-report`` on the layout of run 108). Run 106 is the block before the closure changes.
+The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block holds 29,917 standard cells, fillers not counted (``make cell-report`` on the hold ECO of run 111). Run 106 is the block before the closure changes, and run 108 the routed block of release 1.0.
 
-==================================================  ========  ========  ==========================================
-role                                                run 106   run 108   cause of the count
-==================================================  ========  ========  ==========================================
-synthesis cells other than flops                    10,523    10,498    the RTL
-scan flops (every register, as its scan twin)       6,249     6,249     full scan
-tie cells                                           1,536     1,536     one for each tied SRAM pin
-clock tree buffers                                  2,316     2,285     tree, gate drivers and buffers, balancing
-clock gate copies                                   752       760       at most 8 registers for each copy
-port buffers                                        435       436       one for each port that switches
-buffers of the timing-driven placement              5,950     5,945     transition, load and fanout limits
-slew, load and fanout repair                        1,373     1,361     the same limits after the tree
-SRAM input hold delay cells                         534       484       SRAM hold of 0.6 to 1.0 ns
-other hold cells                                    1,559     167       hold at the fast corner
-antenna diodes                                      27        26        antenna ratio
-total                                               31,254    29,747
-==================================================  ========  ========  ==========================================
+==================================================  ========  ========  ========  ==========================================
+role                                                run 106   run 108   run 111   cause of the count
+==================================================  ========  ========  ========  ==========================================
+synthesis cells other than flops                    10,523    10,498    10,498    the RTL
+scan flops (every register, as its scan twin)       6,249     6,249     6,249     full scan
+tie cells                                           1,536     1,536     1,536     one for each tied SRAM pin
+clock tree buffers                                  2,316     2,285     2,285     tree, gate drivers and buffers, balancing
+clock gate copies                                   752       760       760       at most 8 registers for each copy
+port buffers                                        435       436       436       one for each port that switches
+buffers of the timing-driven placement              5,950     5,945     5,945     transition, load and fanout limits
+slew, load and fanout repair                        1,373     1,361     1,361     the same limits after the tree
+SRAM input hold delay cells                         534       484       484       SRAM hold of 0.6 to 1.0 ns
+other hold cells                                    1,559     167       337       hold at the fast corner
+antenna diodes                                      27        26        26        antenna ratio
+total                                               31,254    29,747    29,917
+==================================================  ========  ========  ========  ==========================================
 
-The hold cells fell once the repair padded only the ends that miss its margin (run 108). The buffers of the placement serve the 1.0 ns transition limit of the long-life set-up and the load and fanout limits. With the placement's own buffering turned off, the later repair added as many (29,753 cells in all, run 108), so that class stays.
+The hold cells fell once the repair padded only the ends that miss its margin (run 108). The hold ECO of release 1.1 added 170 of them, when the kit's newer cell Liberty took hold at fast below the margin of release 1.0 (run 111). The buffers of the placement serve the 1.0 ns transition limit of the long-life set-up and the load and fanout limits. With the placement's own buffering turned off, the later repair added as many (29,753 cells in all, run 108), so that class stays.
 
 Registers and crossings
 -----------------------
