@@ -7,10 +7,10 @@ same build. It took about one second on 2 threads. Make was told to take the fin
 (``-o``), so nothing was rebuilt. To see when each tree grew, the same script was also run on the
 databases of the earlier stages, each time with the list of stage files ending at that stage.
 
-Release 1.1 is not to change these nets, and the figures are a base for later work on the recovery
-path. Its hold ECO, which is to follow the sign-off ECO, is not meant to touch them. The target reads
-the stage that ``FINAL_STAGE`` names, so it is to be run again on the final database once that stage
-exists.
+Release 1.1 does not change these nets, and the figures are a base for later work on the recovery
+path. The same target on the final database of release 1.1 (``18_hold_eco``, after the hold ECO of
+run 111, commit ``c39b250``) gave the same report line for line apart from the database and the stage
+list, so the hold ECO added no buffer to these trees.
 
 Trees
 -----
