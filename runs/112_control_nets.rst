@@ -9,7 +9,7 @@ databases of the earlier stages, each time with the list of stage files ending a
 
 Release 1.1 does not change these nets, and the figures are a base for later work on the recovery
 path. The same target on the final database of release 1.1 (``18_hold_eco``, after the hold ECO of
-run 111, commit ``c39b250``) gave the same report line for line apart from the database and the stage
+run 111, at commit ``276ad18``) gave the same report line for line apart from the database and the stage
 list, so the hold ECO added no buffer to these trees.
 
 Trees
