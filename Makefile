@@ -140,16 +140,14 @@ cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 
 # HAND-OFF VIEWS
 # The timing models are written from a copy of the functional SDC without its driving cells. Every view that
-# holds delays is written in a session of its own for each corner, the constraints with the cell Liberty that
-# the sign-off reads, which is an older revision than the kit's. The manifest gives each view's size and
-# checksum.
-HANDOFF           = build/handoff
-HANDOFF_OPEN      = openroad -threads $(THREADS) -no_splash -exit flow/handoff.tcl
-SIGNOFF_SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,4,$(SLOW_LIBS))
-SIGNOFF_FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,4,$(FAST_LIBS))
-HANDOFF_SDC       = $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS     = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v \
-                    $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(HANDOFF_SDC)
+# holds delays is written in a session of its own for each corner, with the kit's cell Liberty, which the
+# sign-off reads too. The manifest gives each view's size and checksum.
+HANDOFF         = build/handoff
+HANDOFF_OPEN    = openroad -threads $(THREADS) -no_splash -exit flow/handoff.tcl
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SDC     = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS   = $(DESIGN).gds $(DESIGN).lef $(HANDOFF_CORNERS:%=$(DESIGN)_%.lib) $(DESIGN).v \
+                  $(HANDOFF_CORNERS:%=$(DESIGN)_%.spef) $(HANDOFF_SDC)
 
 .PHONY: handoff signoff
 
@@ -161,14 +159,13 @@ handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call s
 	    || { tail -20 $(HANDOFF)/logs/parasitics.log; exit 1; }
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/$(DESIGN)_model.sdc
 	cp constraints/longlife.sdc $(HANDOFF)/work/
-	for corner in slow fast; do \
-	    if [ $$corner = slow ]; then kit="$(SLOW_LIBS)"; signoff="$(SIGNOFF_SLOW_LIBS)"; \
-	    else kit="$(FAST_LIBS)"; signoff="$(SIGNOFF_FAST_LIBS)"; fi; \
-	    VIEW=model CORNER=$$corner LIBRARIES="$$kit" HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
+	for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    VIEW=model CORNER=$$corner LIBRARIES="$$libs" HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
 	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/model_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF)/logs/model_$$corner.log; exit 1; }; \
 	    for mode in func shift; do \
-	        VIEW=$$mode CORNER=$$corner LIBRARIES="$$signoff" HANDOFF=$(HANDOFF) \
+	        VIEW=$$mode CORNER=$$corner LIBRARIES="$$libs" HANDOFF=$(HANDOFF) \
 	            $(HANDOFF_OPEN) > $(HANDOFF)/logs/$${mode}_$$corner.log 2>&1 \
 	            || { tail -20 $(HANDOFF)/logs/$${mode}_$$corner.log; exit 1; }; \
 	    done; \
@@ -181,14 +178,12 @@ handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call s
 
 # HAND-OFF READ-BACK
 # The views are read back in OpenROAD as the chip reads them, and the slacks are compared with a sign-off slack
-# run of the same layout. The netlist is timed there with the cell Liberty that the sign-off reads, so that only
-# the views can differ.
+# run of the same layout.
 HANDOFF_SIGNOFF = build/signoff_slack
 HANDOFF_FAULTS  = build/handoff_faults
 HANDOFF_CHECK   = python3 scripts/handoff_check.py --design $(DESIGN) --tolerance 0.010 --jobs $(THREADS) \
                   --signoff $(HANDOFF_SIGNOFF)/report.json \
-                  --signoff-slow-libs "$(SIGNOFF_SLOW_LIBS)" --signoff-fast-libs "$(SIGNOFF_FAST_LIBS)" \
-                  --kit-slow-libs "$(SLOW_LIBS)" --kit-fast-libs "$(FAST_LIBS)"
+                  --slow-libs "$(SLOW_LIBS)" --typ-libs "$(TYP_LIBS)" --fast-libs "$(FAST_LIBS)"
 
 .PHONY: handoff-check handoff-check-fault
 

@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 # The router's own extraction reads up to a fifth more capacitance on the clock nets than the sign-off's,
 # which took 65 ps of setup at the slow corner. This view is therefore extracted in OpenROAD with the kit's
 # rules and the technology LEF's via resistance, as the sign-off does, and scaled to each corner as in the
-# flow.
+# flow. The typical corner keeps the nominal capacitance.
 if {$view eq "parasitics"} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -35,7 +35,7 @@ if {$view eq "parasitics"} {
     set file [open $handoff/work/$design.spef]
     set text [read $file]
     close $file
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
         set file [open $handoff/${design}_$corner.spef w]
         puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
         close $file
@@ -61,8 +61,7 @@ if {$view eq "model"} {
 # with that register's late arrival added to an input's maximum and taken from an output's, and its early
 # arrival likewise for the minimum, as the timer counts a reference pin. The arrivals differ by corner, so
 # every mode has an SDC for each corner, and current_design is left out, because the chip reads the file
-# under its own top. These sessions read the cell Liberty that the sign-off reads. With the kit's newer
-# revision another register came nearest the mean at the fast corner, and the budgets moved with it.
+# under its own top.
 if {$view in {func shift}} {
     set corner $::env(CORNER)
     read_spef $handoff/${design}_$corner.spef

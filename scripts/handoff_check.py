@@ -7,7 +7,7 @@ import re
 import subprocess
 from pathlib import Path
 
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 READER = Path(__file__).with_name("handoff_read.tcl")
 
@@ -19,10 +19,8 @@ def parse_args():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--design", default="batiste_fmt")
     parser.add_argument("--tolerance", type=float, default=0.010, help="ns")
-    parser.add_argument("--signoff-slow-libs", required=True)
-    parser.add_argument("--signoff-fast-libs", required=True)
-    parser.add_argument("--kit-slow-libs", required=True)
-    parser.add_argument("--kit-fast-libs", required=True)
+    for corner in CORNERS:
+        parser.add_argument(f"--{corner}-libs", required=True, help="cell and SRAM Liberty of the corner")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     return parser.parse_args()
@@ -53,11 +51,10 @@ def run_session(args, name, read, corner, mode, libraries):
 def sessions(args):
     jobs = []
     for corner in CORNERS:
-        kit = getattr(args, f"kit_{corner}_libs")
-        jobs.append((f"blackbox_{corner}", "blackbox", corner, "func", kit))
+        libraries = getattr(args, f"{corner}_libs")
+        jobs.append((f"blackbox_{corner}", "blackbox", corner, "func", libraries))
         for mode in MODES:
-            jobs.append((f"netlist_{mode}_{corner}", "netlist", corner, mode, getattr(args, f"signoff_{corner}_libs")))
-            jobs.append((f"kit_{mode}_{corner}", "netlist", corner, mode, kit))
+            jobs.append((f"netlist_{mode}_{corner}", "netlist", corner, mode, libraries))
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         done = pool.map(lambda job: run_session(args, *job), jobs)
         return {session["name"]: session for session in done}
@@ -130,8 +127,19 @@ def main():
             failures.append(f"blackbox_{corner} has no library, port or insertion section")
         elif box["library"] != f"{args.design}_{corner}":
             failures.append(f"{args.design}_{corner}.lib holds library {box['library']}, of another corner")
-    # The fast corner's late figures must lie below the slow corner's early ones.
+    # Each faster corner's figures must lie below the slower corner's, and the fast corner's latest below the
+    # slow corner's earliest.
     if all(box["ports"] and box["insertion"] for box in boxes.values()):
+        for slower, faster in zip(CORNERS, CORNERS[1:]):
+            for key, value in boxes[faster]["ports"].items():
+                bound = boxes[slower]["ports"].get(key)
+                if key[0] == "output" and (bound is None or value >= bound):
+                    failures.append(f"the {faster} model's {key[1]} {key[3]} delay {value:.3f} is not below the "
+                                    f"{slower} one's {bound}")
+            for clock, times in boxes[faster]["insertion"].items():
+                bounds = boxes[slower]["insertion"].get(clock)
+                if bounds is None or any(value >= bound for value, bound in zip(times, bounds)):
+                    failures.append(f"the {faster} model's {clock} insertion {times} is not below the {slower} one's {bounds}")
         for key, fast in boxes["fast"]["ports"].items():
             slow = boxes["slow"]["ports"].get((*key[:3], "min"))
             if key[0] == "output" and key[3] == "max" and (slow is None or fast >= slow):
@@ -142,24 +150,24 @@ def main():
                 failures.append(f"the fast model's {clock} insertion {late:.3f} is not below the slow one's {slow}")
 
     text += ["Black box: LEF and Liberty in a wrapper with the functional SDC of the corner (ns)", ""]
-    row = "{:<14} {:<8} {:>10} {:>10} {:>10} {:>10}"
-    text.append(row.format("input", "clock", "setup slow", "hold slow", "setup fast", "hold fast"))
+    row = "{:<14} {:<8}" + " {:>10}" * (2 * len(CORNERS))
+    text.append(row.format("input", "clock", *[f"{kind} {corner}" for corner in CORNERS for kind in ("setup", "hold")]))
     inputs = sorted({(key[1], key[2]) for box in boxes.values() for key in box["ports"] if key[0] == "input"})
     for port, clock in inputs:
         values = [boxes[corner]["ports"].get(("input", port, clock, kind)) for corner in CORNERS for kind in ("setup", "hold")]
         text.append(row.format(port, clock, *[f"{value:.3f}" if value is not None else "-" for value in values]))
-    text += ["", row.format("output", "clock", "max slow", "min slow", "max fast", "min fast")]
+    text += ["", row.format("output", "clock", *[f"{kind} {corner}" for corner in CORNERS for kind in ("max", "min")])]
     outputs = sorted({(key[1], key[2]) for box in boxes.values() for key in box["ports"] if key[0] == "output"})
     for port, clock in outputs:
         values = [boxes[corner]["ports"].get(("output", port, clock, kind)) for corner in CORNERS for kind in ("max", "min")]
         text.append(row.format(port, clock, *[f"{value:.3f}" if value is not None else "-" for value in values]))
-    text += ["", row.format("insertion", "", "min slow", "max slow", "min fast", "max fast")]
+    text += ["", row.format("insertion", "", *[f"{kind} {corner}" for corner in CORNERS for kind in ("min", "max")])]
     for clock in sorted(boxes["slow"]["insertion"]):
         values = [value for corner in CORNERS for value in boxes[corner]["insertion"].get(clock, (None, None))]
         text.append(row.format(clock, "", *[f"{value:.3f}" if value is not None else "-" for value in values]))
 
     # NETLIST AND PARASITICS
-    text += ["", "Netlist, SPEF and SDC of each mode and corner, with the sign-off's cell libraries (ns)", ""]
+    text += ["", "Netlist, SPEF and SDC of each mode and corner, with the cell Liberty of the corner (ns)", ""]
     row = "{:<6} {:<5} {:<6} {:>9} {:>9} {:>8}  {}"
     text.append(row.format("mode", "corner", "check", "hand-off", "sign-off", "apart", "end point"))
     for mode in MODES:
@@ -178,17 +186,6 @@ def main():
                 if abs(apart) > args.tolerance:
                     failures.append(f"{name} {kind} slack {slack:.4f} is {apart * 1000:+.1f} ps from the sign-off's")
                 text.append(row.format(mode, corner, kind, f"{slack:.4f}", f"{reference:.4f}", f"{apart * 1000:+.1f}", end))
-
-    text += ["", "The same with the kit's cell libraries, which the flow and the timing models use (not judged)", ""]
-    for mode in MODES:
-        for corner in CORNERS:
-            figures = netlist(results[f"kit_{mode}_{corner}"])
-            for kind in ("setup", "hold"):
-                reference = signoff_slack(report, kind, mode, corner) if report else None
-                if kind in figures and reference is not None:
-                    slack, end = figures[kind]
-                    text.append(row.format(mode, corner, kind, f"{slack:.4f}", f"{reference:.4f}",
-                                           f"{(slack - reference) * 1000:+.1f}", end))
 
     # MANIFEST
     failures += manifest_failures(args.handoff)
