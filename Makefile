@@ -178,11 +178,12 @@ handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call s
 
 # HAND-OFF READ-BACK
 # The views are read back in OpenROAD as the chip reads them, and the slacks are compared with a sign-off slack
-# run of the same layout.
+# run of the same layout. The ports of each model are timed against the flat netlist of the same corner, and a
+# model may be optimistic beyond the tolerance only where the list of flow/handoff_listed.txt allows it.
 HANDOFF_SIGNOFF = build/signoff_slack
 HANDOFF_FAULTS  = build/handoff_faults
 HANDOFF_CHECK   = python3 scripts/handoff_check.py --design $(DESIGN) --tolerance 0.010 --jobs $(THREADS) \
-                  --signoff $(HANDOFF_SIGNOFF)/report.json \
+                  --signoff $(HANDOFF_SIGNOFF)/report.json --listed flow/handoff_listed.txt \
                   --slow-libs "$(SLOW_LIBS)" --typ-libs "$(TYP_LIBS)" --fast-libs "$(FAST_LIBS)"
 
 .PHONY: handoff-check handoff-check-fault
@@ -194,10 +195,12 @@ handoff-check: $(HANDOFF_SIGNOFF)/report.json
 	$(RUN_CHECK) handoff_check $(HANDOFF)/check/check.log -- \
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF) --out $(HANDOFF)/check
 
-# Each fault is a copy of the views with one of them broken: the slow SPEF cut off at half its length, and the
-# slow Liberty in place of the fast one.
+# Each fault is a copy of the views with one of them broken: the slow SPEF cut off at half its length, the slow
+# Liberty in place of the fast one, and a slow model written from a model SDC without the long-life derates.
+HANDOFF_FAULT_VIEWS = $(filter-out $(DESIGN).lef $(DESIGN)_slow.lib,$(HANDOFF_VIEWS))
+
 handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
-	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/spef $(HANDOFF_FAULTS)/corner
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/spef $(HANDOFF_FAULTS)/corner $(HANDOFF_FAULTS)/derates/work
 	for view in $(HANDOFF_VIEWS) manifest.txt; do \
 	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/spef/$$view; \
 	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/corner/$$view; \
@@ -206,10 +209,19 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 	head -c $$(( $$(stat -c %s $(HANDOFF)/$(DESIGN)_slow.spef) / 2 )) $(HANDOFF)/$(DESIGN)_slow.spef \
 	    > $(HANDOFF_FAULTS)/spef/$(DESIGN)_slow.spef
 	cp $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF_FAULTS)/corner/$(DESIGN)_fast.lib
+	for view in $(HANDOFF_FAULT_VIEWS) manifest.txt; do \
+	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/derates/$$view; \
+	done
+	sed '/longlife.sdc/d' $(HANDOFF)/work/$(DESIGN)_model.sdc > $(HANDOFF_FAULTS)/derates/work/$(DESIGN)_model.sdc
+	VIEW=model CORNER=slow LIBRARIES="$(SLOW_LIBS)" HANDOFF=$(HANDOFF_FAULTS)/derates \
+	    MODEL_SDC=$(HANDOFF_FAULTS)/derates/work/$(DESIGN)_model.sdc $(HANDOFF_LAYOUT) > $(HANDOFF_FAULTS)/derates_model.log 2>&1 \
+	    || { tail -20 $(HANDOFF_FAULTS)/derates_model.log; exit 1; }
 	$(EXPECT_FAIL) handoff_check "netlist_func_slow does not load" $(HANDOFF_FAULTS)/spef.log -- \
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/spef --out $(HANDOFF_FAULTS)/spef_check
 	$(EXPECT_FAIL) handoff_check "holds library $(DESIGN)_slow, of another corner" $(HANDOFF_FAULTS)/corner.log -- \
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/corner --out $(HANDOFF_FAULTS)/corner_check
+	$(EXPECT_FAIL) handoff_check "slow model is optimistic in setup .* not listed" $(HANDOFF_FAULTS)/derates.log -- \
+	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/derates --out $(HANDOFF_FAULTS)/derates_check
 
 # SIGN-OFF
 # Every stage is built again, from synthesis to the GDS, before the sign-off run. The project checks run

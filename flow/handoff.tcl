@@ -44,7 +44,9 @@ if {$view eq "parasitics"} {
 
 # TIMING MODEL
 # The model SDC has no set_driving_cell, because write_timing_model would count the driver of the clock
-# port into every arc.
+# port into every arc. The model takes the SDC's derates into its setup and hold values only. The chip's
+# derates reach its clock-to-output arcs but not its clock tree delays, so the insertion is listed for the
+# chip in handoff_listed.txt.
 if {$view eq "model"} {
     set corner $::env(CORNER)
     read_sdc $::env(MODEL_SDC)

@@ -9,10 +9,6 @@ proc record {args} {
     flush $::results
 }
 
-proc ns {seconds} {
-    return [format %.4f [expr {$seconds * 1e9}]]
-}
-
 # Worst path end of one kind
 proc worst_path {args} {
     set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
@@ -20,6 +16,71 @@ proc worst_path {args} {
         return {}
     }
     return [lindex $paths 0]
+}
+
+# PORT FIGURES
+# The black box and the flat netlist are timed alike, from the clock edge and the input delays of the SDC,
+# ahead of the cells that the SDC drives the inputs with. Setup and hold are what the block asks at an input,
+# the worst over its bus, and the insertion spans the clock arrivals at the registers.
+proc record_port_figures {} {
+    set clock_ports {}
+    foreach clock [get_clocks *] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set figures {}
+    foreach port [get_ports *] {
+        set name [regsub {\[\d+\]$} [get_full_name $port] ""]
+        if {[get_full_name $port] in $clock_ports} continue
+        if {[get_property $port direction] eq "input"} {
+            foreach {kind side} {setup max hold min} {
+                foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1] {
+                    if {![$path is_check]} continue
+                    set start [get_property [lindex [get_property $path points] 0] arrival]
+                    set data [expr {[$path data_arrival_time] * 1e9 - $start}]
+                    set clock [expr {[$path target_clk_delay] * 1e9}]
+                    set margin [expr {[$path margin] * 1e9}]
+                    set value [expr {$kind eq "setup" ? $data - $clock + $margin : $clock - $data + $margin}]
+                    set key "input $name [get_name [get_property $path endpoint_clock]] $kind"
+                    if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
+                        dict set figures $key $value
+                    }
+                }
+            }
+        } else {
+            foreach side {max min} {
+                foreach path [find_timing_paths -to $port -path_delay $side -group_path_count 1] {
+                    set value [expr {[$path data_arrival_time] * 1e9}]
+                    set key "output $name [get_name [get_property $path startpoint_clock]] $side"
+                    if {![dict exists $figures $key] || ($side eq "max") == ($value > [dict get $figures $key])} {
+                        dict set figures $key $value
+                    }
+                }
+            }
+        }
+    }
+    dict for {key value} $figures {
+        record {*}$key [format %.4f $value]
+    }
+
+    # A black box shows its clock tree delays as the internal latency of its clock pin.
+    foreach clock [get_clocks *] {
+        with_output_to_variable text [list report_clock_latency -clock $clock -include_internal_latency -digits 4]
+        set edge ""
+        set found 0
+        foreach line [split $text \n] {
+            if {[regexp {^(rise|fall) -> } $line -> edge]} continue
+            if {$edge eq "rise" && [regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
+                record insertion [get_name $clock] min $early max $late
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            error "no clock latency of [get_name $clock]"
+        }
+    }
 }
 
 set_cmd_units -time ns -capacitance pF
@@ -69,55 +130,8 @@ if {$::env(READ) eq "blackbox"} {
     set block_cell [get_lib_cells */$design]
     record library [get_name [get_property $block_cell library]]
 
-    # PORT REQUIREMENTS
-    # Setup and hold are the model's check values against the block's clock pin, and an output's delay is
-    # its arrival less the clock's arrival at that pin.
-    set requirements {}
-    foreach pin [get_pins u_block/*] {
-        set name [regsub {\[\d+\]$} [get_property $pin lib_pin_name] ""]
-        if {[get_property $pin direction] eq "input"} {
-            foreach {kind side} {setup max hold min} {
-                set path [worst_path -to $pin -path_delay $side]
-                if {$path eq "" || ![$path is_check]} continue
-                set key "input $name [get_name [get_property $path endpoint_clock]] $kind"
-                set value [ns [$path margin]]
-                if {![dict exists $requirements $key] || $value > [dict get $requirements $key]} {
-                    dict set requirements $key $value
-                }
-            }
-        } elseif {[set path [worst_path -to [get_ports [get_property $pin lib_pin_name]] -path_delay max]] ne ""} {
-            set clock [get_name [get_property $path startpoint_clock]]
-            set clock_pin [get_pins u_block/[get_name [get_property [get_clocks $clock] sources]]]
-            set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])
-                            - [get_property $clock_pin arrival_max_rise]}]
-            set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])
-                             - [get_property $clock_pin arrival_min_rise]}]
-            set key "output $name $clock"
-            if {![dict exists $requirements "$key max"] || $late > [dict get $requirements "$key max"]} {
-                dict set requirements "$key max" $late
-            }
-            if {![dict exists $requirements "$key min"] || $early < [dict get $requirements "$key min"]} {
-                dict set requirements "$key min" $early
-            }
-        }
-    }
-    dict for {key value} $requirements {
-        record {*}$key [format %.4f $value]
-    }
-
-    # INSERTION
-    # The model's clock tree delays show as the internal latency of the clock pin.
-    set report [file join [file dirname $::env(RESULTS)] latency_$corner.rpt]
-    foreach clock [get_clocks *] {
-        report_clock_latency -clock $clock -include_internal_latency -digits 4 > $report
-        set file [open $report]
-        set text [read $file]
-        close $file
-        if {![regexp {rise -> rise\s.*?\s(\S+)\s+(\S+) internal clock latency} $text -> early late]} {
-            error "no internal latency of [get_name $clock] in the model"
-        }
-        record insertion [get_name $clock] min $early max $late
-    }
+    set_operating_conditions -analysis_type on_chip_variation
+    record_port_figures
 }
 
 # NETLIST AND PARASITICS
@@ -163,5 +177,8 @@ if {$::env(READ) eq "netlist"} {
             error "no $kind path"
         }
         record slack $kind [format %.4f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+    }
+    if {$mode eq "func"} {
+        record_port_figures
     }
 }
