@@ -55,7 +55,7 @@ clock          frequency                  requirement
 both, shift    25 MHz (40 ns)             ``scan_en`` and ``scan_mode`` at 1
 =============  =========================  ==============================================
 
-Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty view carries the insertion delay. The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
+Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay, but without the long-life derate (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
 
 ``vec_rst_n`` and ``reg_rst_n`` are active low. They may be asserted at any time, and their release is synchronized inside the block, so it need not be timed to a clock. Each reset also passes into the other clock domain through a synchronizer and a handshake, so both clocks must run for a reset to take full effect. ``vec_clk`` must run for at least two cycles while ``vec_rst_n`` is low, because the registers that drive the timing-set SRAM pins are cleared at clock edges, which keeps a timing-set write from being cut between edges. After ``vec_rst_n`` is released, ``fill_ready`` rises within four cycles and strobes are ignored for 256 cycles, longer than the longest round trip of 250 cycles that the pin electronics may have (interface specification, sections Resets and In-flight queue and round trip).
 
@@ -117,11 +117,11 @@ Corners
 corner                   sign-off                           hand-off views
 =======================  =================================  =====================================================
 slow, 1.08 V, 125 C      setup and hold, both modes         Liberty, SPEF, SDC for ``func`` and ``shift``
-typical, 1.2 V, 25 C     setup and hold, both modes, power  none
+typical, 1.2 V, 25 C     setup and hold, both modes, power  Liberty, SPEF, SDC for ``func`` and ``shift``
 fast, 1.32 V, -40 C      setup and hold, both modes         Liberty, SPEF, SDC for ``func`` and ``shift``
 =======================  =================================  =====================================================
 
-Setup at slow carries the long-life derate of 1.113 on late cell delays and 1.05 on late wire delays. The fast SRAM views are at -55 C, the nearest that the kit provides.
+The sign-off, the layout and every view read the kit's cell Liberty of revision 0.1.4. Setup at slow carries the long-life derate of 1.113 on late cell delays and 1.05 on late wire delays. The fast SRAM views are at -55 C, the nearest that the kit provides.
 
 Open items
 ----------
@@ -130,87 +130,117 @@ These points of the README concern the chip:
 
 - The static IR drop of 0.05% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
 - No metal fill, and the density rules were not run (see Metal fill and density).
-- The sign-off reads an older revision of the kit's cell Liberty (0.1.3) than the flow and the timing models (0.1.4). With the newer one the block reads 197 ps less setup slack at slow and 32 to 47 ps less hold slack, which leaves 2 ps of hold slack at fast (run 110).
-- The timing models carry no long-life derate on their clock-to-output arcs and insertion delay. The chip's SDC applies the derates to them.
+- The timing models carry the long-life derates in their setup and hold values, and the chip's SDC derates their clock-to-output arcs, but nothing derates their clock tree delays. The insertion that they give is therefore narrower than that of flat timing, by up to 215 ps at slow, and the chip must widen it (section Model against flat timing).
 - The reset ports have no port requirement in the timing models. They are bounded inside the block by one ``vec_clk`` period from the pin to the synchronizers.
-- No view is handed off at the typical corner.
 
 Hand-off views
 --------------
 
-All views are of the routed block. ``make handoff`` writes them into ``build/handoff`` with ``manifest.txt``, which gives the size and SHA-256 of each view. Every view that holds delays is written in a session of its own for each corner, because with both corners loaded the fast model would take the slow clock-to-output delays.
+All views are of the routed block. ``make handoff`` writes them into ``build/handoff`` with ``manifest.txt``, which gives the size and SHA-256 of each view. Every view that holds delays is written in a session of its own for each corner, because with several corners loaded the fast model would take the slow clock-to-output delays. Each session reads the kit's cell Liberty of its corner, the same files that the sign-off reads.
 
 ==========================  ====================================================================================
 view                        contents
 ==========================  ====================================================================================
 GDS                         full layout with the SRAM macros merged in
 LEF                         outline, pins with their layers, obstructions up to TopMetal1
-Liberty, slow and fast      timing model with port setup and hold checks, clock-to-output arcs and clock insertion
+Liberty, three corners      timing model with port setup and hold checks, clock-to-output arcs and clock insertion
 netlist                     structural Verilog with the scan chains stitched and the SRAMs as macros
-SPEF, slow and fast         parasitics extracted as the sign-off extracts them, capacitance scaled by 1.12 and 0.88
+SPEF, three corners         parasitics extracted as the sign-off extracts them, capacitance scaled by 1.12 at slow
+                            and 0.88 at fast and nominal at typical
 SDC, func and shift         constraints of each mode, one file for each corner
 ==========================  ====================================================================================
 
 The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
 
-The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for the slow and one for the fast corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.822 ns at slow, and the ``edge_code`` budget of 3.4 ns becomes 1.378 ns (run 110). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it. The register nearest the mean is found with the cell Liberty that the sign-off reads, which is an older revision (0.1.3) than the kit's (0.1.4).
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.844, 5.107 and 4.704 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.356, 2.093 and 2.496 ns (run 114). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, or a slack lies more than 10 ps from the sign-off's. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length and on the slow Liberty put in place of the fast one. The figures below are from run 110, the hand-off of release 1.0 (commit ``21379d7``), compared with a sign-off slack run of the same build.
+``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 114, the hand-off of release 1.1, compared with a sign-off slack run of the same build.
 
-The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Setup and hold are counted at the block's pin from the clock edge at its own clock pin, so a negative setup means that the data may arrive that long after the edge. Output delays run from the clock edge at the block's clock pin to the output pin. All figures are in ns and are the worst over each bus.
+The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Every figure counts from the clock edge and the input delays of that SDC, ahead of the ``sg13g2_buf_4`` that it puts on every input, clock pins included. Setup and hold are what the block asks at an input, so a negative setup means that the data may arrive that long after the edge. All figures are in ns and are the worst over each bus.
 
-==================================  ========  =============  =============  =============  =============
-inputs                              clock     setup, slow    hold, slow     setup, fast    hold, fast
-==================================  ========  =============  =============  =============  =============
-``strobe_data``                     vec_clk   0.487          1.441          -0.015         0.674
-``strobe_valid``                    vec_clk   -0.926         1.414          -0.435         0.644
-``fill_data``                       vec_clk   -0.338         1.441          -0.282         0.677
-``fill_valid``                      vec_clk   -0.820         1.394          -0.391         0.631
-``reg_addr``                        reg_clk   0.115          0.585          -0.031         0.261
-``reg_wdata``                       reg_clk   0.130          0.593          -0.028         0.267
-``reg_req``                         reg_clk   -0.210         0.518          -0.121         0.246
-``reg_we``                          reg_clk   -0.300         0.583          -0.148         0.263
-``scan_in[6:0]``                    vec_clk   -0.490         1.337          -0.338         0.651
-``scan_in[7]``                      reg_clk   0.878          -0.329         0.241          -0.034
-==================================  ========  =============  =============  =============  =============
+======================  ========  ========  ========  ========  ========  ========  ========
+inputs                  clock     setup     hold      setup     hold      setup     hold
+                                  slow      slow      typical   typical   fast      fast
+======================  ========  ========  ========  ========  ========  ========  ========
+``strobe_data``         vec_clk   0.448     1.488     0.123     0.971     -0.030    0.693
+``strobe_valid``        vec_clk   -0.967    1.462     -0.625    0.948     -0.451    0.663
+``fill_data``           vec_clk   -0.335    1.462     -0.309    0.944     -0.284    0.685
+``fill_valid``          vec_clk   -0.805    1.400     -0.535    0.895     -0.388    0.636
+``reg_addr``            reg_clk   0.113     0.584     0.010     0.373     -0.032    0.262
+``reg_wdata``           reg_clk   0.128     0.603     0.019     0.385     -0.029    0.272
+``reg_req``             reg_clk   -0.216    0.528     -0.149    0.342     -0.123    0.251
+``reg_we``              reg_clk   -0.306    0.593     -0.200    0.379     -0.151    0.268
+``scan_in[6:0]``        vec_clk   -0.525    1.382     -0.413    0.925     -0.352    0.670
+``scan_in[7]``          reg_clk   0.873     -0.319    0.463     -0.123    0.239     -0.029
+======================  ========  ========  ========  ========  ========  ========  ========
 
-==================================  ========  =============  =============  =============  =============
-outputs                             clock     max, slow      min, slow      max, fast      min, fast
-==================================  ========  =============  =============  =============  =============
-``edge_code``                       vec_clk   3.079          2.135          1.284          0.925
-``edge_valid``                      vec_clk   2.591          2.157          1.127          0.930
-``fill_ready``                      vec_clk   3.062          2.517          1.271          1.039
-``reg_ack``                         reg_clk   1.829          1.511          0.759          0.624
-``reg_rdata``                       reg_clk   1.846          1.337          0.748          0.548
-``scan_out[6:0]``                   vec_clk   4.041          2.491          1.683          1.042
-``scan_out[7]``                     reg_clk   3.155          2.526          1.232          0.991
-==================================  ========  =============  =============  =============  =============
+An output's figures are its latest and earliest arrival after the clock edge.
 
-The models carry the clock insertion below, without the long-life derates, which the chip's SDC applies to them.
+======================  ========  ========  ========  ========  ========  ========  ========
+outputs                 clock     max       min       max       min       max       min
+                                  slow      slow      typical   typical   fast      fast
+======================  ========  ========  ========  ========  ========  ========  ========
+``edge_code``           vec_clk   3.130     2.179     1.957     1.382     1.305     0.942
+``edge_valid``          vec_clk   2.643     2.201     1.678     1.391     1.148     0.947
+``fill_ready``          vec_clk   3.114     2.561     1.936     1.584     1.292     1.056
+``reg_ack``             reg_clk   1.844     1.524     1.146     0.946     0.766     0.630
+``reg_rdata``           reg_clk   1.861     1.350     1.149     0.837     0.755     0.554
+``scan_out[6:0]``       vec_clk   4.093     2.535     2.543     1.577     1.704     1.059
+``scan_out[7]``         reg_clk   3.170     2.538     1.928     1.530     1.239     0.996
+======================  ========  ========  ========  ========  ========  ========  ========
 
-==========  =============  =============  =============  =============
-clock       min, slow      max, slow      min, fast      max, fast
-==========  =============  =============  =============  =============
-vec_clk     1.615          2.007          0.708          0.884
-reg_clk     0.814          0.881          0.350          0.388
-==========  =============  =============  =============  =============
+The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack equals the sign-off's to 0.1 ps.
 
-The netlist is timed with the SPEF and the SDC of each mode and corner, with the cell Liberty that the sign-off reads, and every worst slack equals the sign-off's to 0.1 ps.
+======  =======  =======  ==========  ==========  =============================================
+mode    corner   check    hand-off    sign-off    end point
+======  =======  =======  ==========  ==========  =============================================
+func    slow     setup    0.2390      0.2390      ``u_replay.next_address[7]`` D
+func    slow     hold     0.1219      0.1219      ``u_capture.u_sram.u_macro/A_DIN[16]``
+func    typical  setup    2.5662      2.5662      ``u_compare.strobe_q[2]`` D
+func    typical  hold     0.0559      0.0559      ``u_capture.u_sram.u_macro/A_DIN[21]``
+func    fast     setup    3.1231      3.1231      ``u_compare.strobe_q[2]`` D
+func    fast     hold     0.0024      0.0024      ``u_replay.u_sram.u_macro/A_DIN[10]``
+shift   slow     setup    27.2548     27.2548     ``u_compare.strobe_q[2]`` D
+shift   slow     hold     0.1219      0.1219      ``u_capture.u_sram.u_macro/A_DIN[16]``
+shift   typical  setup    28.3162     28.3162     ``u_compare.strobe_q[2]`` D
+shift   typical  hold     0.0558      0.0558      ``u_capture.u_sram.u_macro/A_DIN[21]``
+shift   fast     setup    28.8731     28.8731     ``u_compare.strobe_q[2]`` D
+shift   fast     hold     0.0025      0.0025      ``u_replay.u_sram.u_macro/A_DIN[10]``
+======  =======  =======  ==========  ==========  =============================================
 
-======  ======  =======  ==========  ==========  =============================================
-mode    corner  check    hand-off    sign-off    end point
-======  ======  =======  ==========  ==========  =============================================
-func    slow    setup    0.4361      0.4361      ``u_prefetch.d_word[47]`` D
-func    slow    hold     0.1686      0.1686      ``u_capture.u_sram.u_macro/A_DIN[16]``
-func    fast    setup    3.1610      3.1610      ``u_compare.strobe_q[2]`` D
-func    fast    hold     0.0348      0.0348      ``u_replay.u_sram.u_macro/A_DIN[10]``
-shift   slow    setup    27.3102     27.3102     ``u_compare.strobe_q[2]`` D
-shift   slow    hold     0.1686      0.1686      ``u_capture.u_sram.u_macro/A_DIN[16]``
-shift   fast    setup    28.9110     28.9110     ``u_compare.strobe_q[2]`` D
-shift   fast    hold     0.0349      0.0349      ``u_replay.u_sram.u_macro/A_DIN[10]``
-======  ======  =======  ==========  ==========  =============================================
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the kit's cell Liberty, which the flow and the timing models use, the same views read 197 ps less setup slack at slow (0.2390 ns) and 32 to 47 ps less hold slack (0.1219 ns at slow, 0.0024 ns at fast). A chip timed with the newer revision therefore sees these smaller margins. The check reports them without judging them.
+The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 114).
+
+=====================  ====================  ====================  ====================
+group                  slow                  typical               fast
+=====================  ====================  ====================  ====================
+setup                  +5.0 (-0.1 to +5.0)   +4.3 (+0.2 to +4.3)   +3.1 (-0.1 to +3.1)
+hold                   -0.5 (-5.7 to -0.5)   -0.6 (-5.1 to -0.6)   -0.5 (-4.0 to -0.5)
+output, latest         -4.7 (-16.2 to -4.7)  -4.0 (-13.9 to -4.0)  -3.9 (-12.4 to -3.9)
+output, earliest       +4.5 (+0.9 to +4.5)   +4.0 (+0.8 to +4.0)   +3.0 (+0.5 to +3.0)
+insertion, latest      +215.3                +133.3                +87.3
+insertion, earliest    +85.5                 +55.6                 +38.5
+=====================  ====================  ====================  ====================
+
+The port requirements and outputs lie within the tolerance of 10 ps. The models take the long-life derates of their SDC into their setup and hold values, and the chip's SDC derates their clock-to-output arcs as cell delays. Two causes remain:
+
+- The model's clock is up to 5 ps late at slow. Timed without derates and with an ideal clock edge at the clock pin, the clock-to-output arcs and the insertion of the slow model equal flat timing's within 1.4 ps, so the difference comes from how the model's tables follow the 85 ps edge that the ``sg13g2_buf_4`` gives. It makes setup and the earliest outputs slightly optimistic and hold and the latest outputs slightly pessimistic. The model does not change with a ``set_input_transition`` on the clock ports of the model SDC, so it cannot be moved there.
+- The latest outputs are up to 16 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
+
+The insertion is optimistic at every corner, because the clock tree delays of the models carry no derate and the chip's derates do not reach them. It cannot be fixed in the writing of the models. Derates in the model SDC, whether global, on every instance or on clock paths alone, leave the clock tree delays unchanged, and OpenROAD's own ``write_timing_model`` leaves the derates out of the setup and hold values as well, which made them up to 247 ps optimistic at slow. The insertion is therefore listed for the chip, in ``flow/handoff_listed.txt`` for the check, with the figures of flat timing below, which the chip should balance to instead of the models'.
+
+==========  ========  ===============  ===============
+clock       corner    model (ns)       flat (ns)
+==========  ========  ===============  ===============
+vec_clk     slow      1.659 to 2.059   1.574 to 2.274
+vec_clk     typical   1.056 to 1.302   1.001 to 1.436
+vec_clk     fast      0.726 to 0.905   0.687 to 0.993
+reg_clk     slow      0.827 to 0.897   0.785 to 0.992
+reg_clk     typical   0.523 to 0.570   0.496 to 0.630
+reg_clk     fast      0.356 to 0.395   0.338 to 0.435
+==========  ========  ===============  ===============

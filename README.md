@@ -110,15 +110,15 @@ Other targets:
 | `make mutant-proofs` | sequential equivalence of each surviving mutant against the RTL, and the reset-phase sweeps of the register bridge (minutes, outside CI) |
 | `make cell-report` | the routed block's cells by role, and its hold cells by the pin that each serves |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, with their sizes and checksums, in `build/handoff/` |
-| `make handoff-check` | reads the views back as the chip will and compares the slacks with a sign-off slack run |
-| `make handoff-check-fault` | the read-back on a cut SPEF and on a Liberty of the wrong corner, expecting it to fail |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration at the slow, typical and fast corners, with their sizes and checksums, in `build/handoff/` |
+| `make handoff-check` | reads the views back as the chip will, compares the slacks with a sign-off slack run and each timing model with flat timing of the block |
+| `make handoff-check-fault` | the read-back on a cut SPEF, on a Liberty of the wrong corner and on a model written without the derates, expecting it to fail |
 
 Each stage reruns when the content of one of its sources changes, not its date, through checksum files
 under `build/stamps`.
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow scripts' IHP platform under
-`$FLOW_HOME` (for its technology LEF, extraction rules and the cell Liberty that the sign-off reads),
+`$FLOW_HOME` (for its technology LEF and RC settings),
 OpenROAD, KLayout, Verilator and the installed `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence tools, their
 versions and which of them runs each step are listed in [the tools notes](tools/README.rst).
 
