@@ -152,16 +152,14 @@ cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 
 # HAND-OFF VIEWS
 # The timing models are written from a copy of the functional SDC without its driving cells. Every view that
-# holds delays is written in a session of its own for each corner, the constraints with the cell Liberty that
-# the sign-off reads, which is an older revision than the kit's. The manifest gives each view's size and
-# checksum.
-HANDOFF           = build/handoff
-HANDOFF_OPEN      = openroad -threads $(THREADS) -no_splash -exit flow/handoff.tcl
-SIGNOFF_SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,4,$(SLOW_LIBS))
-SIGNOFF_FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,4,$(FAST_LIBS))
-HANDOFF_SDC       = $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS     = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v \
-                    $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(HANDOFF_SDC)
+# holds delays is written in a session of its own for each corner, with the kit's cell Liberty, which the
+# sign-off reads too. The manifest gives each view's size and checksum.
+HANDOFF         = build/handoff
+HANDOFF_OPEN    = openroad -threads $(THREADS) -no_splash -exit flow/handoff.tcl
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SDC     = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS   = $(DESIGN).gds $(DESIGN).lef $(HANDOFF_CORNERS:%=$(DESIGN)_%.lib) $(DESIGN).v \
+                  $(HANDOFF_CORNERS:%=$(DESIGN)_%.spef) $(HANDOFF_SDC)
 
 .PHONY: handoff signoff
 
@@ -173,14 +171,13 @@ handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call s
 	    || { tail -20 $(HANDOFF)/logs/parasitics.log; exit 1; }
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/$(DESIGN)_model.sdc
 	cp constraints/longlife.sdc $(HANDOFF)/work/
-	for corner in slow fast; do \
-	    if [ $$corner = slow ]; then kit="$(SLOW_LIBS)"; signoff="$(SIGNOFF_SLOW_LIBS)"; \
-	    else kit="$(FAST_LIBS)"; signoff="$(SIGNOFF_FAST_LIBS)"; fi; \
-	    VIEW=model CORNER=$$corner LIBRARIES="$$kit" HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
+	for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    VIEW=model CORNER=$$corner LIBRARIES="$$libs" HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF)/work/$(DESIGN)_model.sdc \
 	        $(HANDOFF_LAYOUT) > $(HANDOFF)/logs/model_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF)/logs/model_$$corner.log; exit 1; }; \
 	    for mode in func shift; do \
-	        VIEW=$$mode CORNER=$$corner LIBRARIES="$$signoff" HANDOFF=$(HANDOFF) \
+	        VIEW=$$mode CORNER=$$corner LIBRARIES="$$libs" HANDOFF=$(HANDOFF) \
 	            $(HANDOFF_OPEN) > $(HANDOFF)/logs/$${mode}_$$corner.log 2>&1 \
 	            || { tail -20 $(HANDOFF)/logs/$${mode}_$$corner.log; exit 1; }; \
 	    done; \
@@ -193,14 +190,13 @@ handoff: $(ROUTE_BUILD)/$(DESIGN).gds $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call s
 
 # HAND-OFF READ-BACK
 # The views are read back in OpenROAD as the chip reads them, and the slacks are compared with a sign-off slack
-# run of the same layout. The netlist is timed there with the cell Liberty that the sign-off reads, so that only
-# the views can differ.
+# run of the same layout. The ports of each model are timed against the flat netlist of the same corner, and a
+# model may be optimistic beyond the tolerance only where the list of flow/handoff_listed.txt allows it.
 HANDOFF_SIGNOFF = build/signoff_slack
 HANDOFF_FAULTS  = build/handoff_faults
 HANDOFF_CHECK   = python3 scripts/handoff_check.py --design $(DESIGN) --tolerance 0.010 --jobs $(THREADS) \
-                  --signoff $(HANDOFF_SIGNOFF)/report.json \
-                  --signoff-slow-libs "$(SIGNOFF_SLOW_LIBS)" --signoff-fast-libs "$(SIGNOFF_FAST_LIBS)" \
-                  --kit-slow-libs "$(SLOW_LIBS)" --kit-fast-libs "$(FAST_LIBS)"
+                  --signoff $(HANDOFF_SIGNOFF)/report.json --listed flow/handoff_listed.txt \
+                  --slow-libs "$(SLOW_LIBS)" --typ-libs "$(TYP_LIBS)" --fast-libs "$(FAST_LIBS)"
 
 .PHONY: handoff-check handoff-check-fault
 
@@ -211,10 +207,12 @@ handoff-check: $(HANDOFF_SIGNOFF)/report.json
 	$(RUN_CHECK) handoff_check $(HANDOFF)/check/check.log -- \
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF) --out $(HANDOFF)/check
 
-# Each fault is a copy of the views with one of them broken: the slow SPEF cut off at half its length, and the
-# slow Liberty in place of the fast one.
+# Each fault is a copy of the views with one of them broken: the slow SPEF cut off at half its length, the slow
+# Liberty in place of the fast one, and a slow model written from a model SDC without the long-life derates.
+HANDOFF_FAULT_VIEWS = $(filter-out $(DESIGN).lef $(DESIGN)_slow.lib,$(HANDOFF_VIEWS))
+
 handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
-	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/spef $(HANDOFF_FAULTS)/corner
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/spef $(HANDOFF_FAULTS)/corner $(HANDOFF_FAULTS)/derates/work
 	for view in $(HANDOFF_VIEWS) manifest.txt; do \
 	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/spef/$$view; \
 	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/corner/$$view; \
@@ -223,10 +221,19 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 	head -c $$(( $$(stat -c %s $(HANDOFF)/$(DESIGN)_slow.spef) / 2 )) $(HANDOFF)/$(DESIGN)_slow.spef \
 	    > $(HANDOFF_FAULTS)/spef/$(DESIGN)_slow.spef
 	cp $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF_FAULTS)/corner/$(DESIGN)_fast.lib
+	for view in $(HANDOFF_FAULT_VIEWS) manifest.txt; do \
+	    ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULTS)/derates/$$view; \
+	done
+	sed '/longlife.sdc/d' $(HANDOFF)/work/$(DESIGN)_model.sdc > $(HANDOFF_FAULTS)/derates/work/$(DESIGN)_model.sdc
+	VIEW=model CORNER=slow LIBRARIES="$(SLOW_LIBS)" HANDOFF=$(HANDOFF_FAULTS)/derates \
+	    MODEL_SDC=$(HANDOFF_FAULTS)/derates/work/$(DESIGN)_model.sdc $(HANDOFF_LAYOUT) > $(HANDOFF_FAULTS)/derates_model.log 2>&1 \
+	    || { tail -20 $(HANDOFF_FAULTS)/derates_model.log; exit 1; }
 	$(EXPECT_FAIL) handoff_check "netlist_func_slow does not load" $(HANDOFF_FAULTS)/spef.log -- \
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/spef --out $(HANDOFF_FAULTS)/spef_check
 	$(EXPECT_FAIL) handoff_check "holds library $(DESIGN)_slow, of another corner" $(HANDOFF_FAULTS)/corner.log -- \
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/corner --out $(HANDOFF_FAULTS)/corner_check
+	$(EXPECT_FAIL) handoff_check "slow model is optimistic in setup .* not listed" $(HANDOFF_FAULTS)/derates.log -- \
+	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/derates --out $(HANDOFF_FAULTS)/derates_check
 
 # FROZEN START
 # The sign-off's frozen check compares the final layout with the routed block of release 1.0. A copy of the
