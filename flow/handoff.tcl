@@ -44,14 +44,61 @@ if {$view eq "parasitics"} {
 
 # TIMING MODEL
 # The model SDC has no set_driving_cell, because write_timing_model would count the driver of the clock
-# port into every arc. The model takes the SDC's derates into its setup and hold values only. The chip's
-# derates reach its clock-to-output arcs but not its clock tree delays, so the insertion is listed for the
-# chip in handoff_listed.txt.
+# port into every arc. The model takes the SDC's derates into its setup and hold values only, and the
+# chip's derates reach its clock-to-output arcs but not its clock tree delays. Those delays are therefore
+# scaled by the SDC's cell derates once the model is written, the late one on the latest insertion and the
+# early one on the earliest. Without that the insertion read up to 215 ps short of flat timing at slow.
+proc cell_derates {sdc} {
+    set derates {late 1.0 early 1.0}
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    foreach {- sourced} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
+        set file [open [file join [file dirname $sdc] $sourced]]
+        append text \n [read $file]
+        close $file
+    }
+    foreach {- side value} [regexp -all -inline -line {^set_timing_derate -(late|early) -cell_delay (\S+)$} $text] {
+        dict set derates $side $value
+    }
+    return $derates
+}
+
+proc derate_clock_tree_paths {library derates} {
+    set file [open $library]
+    set lines [split [read $file] \n]
+    close $file
+    set scale ""
+    set scaled 0
+    set output {}
+    foreach line $lines {
+        if {[regexp {timing_type : (max|min)_clock_tree_path;} $line -> side]} {
+            set scale [dict get $derates [expr {$side eq "max" ? "late" : "early"}]]
+        } elseif {[regexp {timing_type :} $line]} {
+            set scale ""
+        }
+        if {$scale ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+            set values [lmap value [split $values ,] {format %.5f [expr {$value * $scale}]}]
+            set line $head[join $values ,]$tail
+            incr scaled
+        }
+        lappend output $line
+    }
+    if {$scaled == 0} {
+        error "no clock tree path tables in $library"
+    }
+    set file [open $library w]
+    puts -nonewline $file [join $output \n]
+    close $file
+    puts "clock tree path tables derated: $scaled ($derates)"
+}
+
 if {$view eq "model"} {
     set corner $::env(CORNER)
     read_sdc $::env(MODEL_SDC)
     read_spef $handoff/${design}_$corner.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+    derate_clock_tree_paths $handoff/${design}_$corner.lib [cell_derates $::env(MODEL_SDC)]
     if {$corner eq "slow"} {
         write_abstract_lef $handoff/$design.lef
     }
