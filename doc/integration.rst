@@ -55,7 +55,7 @@ clock          frequency                  requirement
 both, shift    25 MHz (40 ns)             ``scan_en`` and ``scan_mode`` at 1
 =============  =========================  ==============================================
 
-Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay, but without the long-life derate (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
+Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay with the long-life derate, within 13 ps of flat timing (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
 
 ``vec_rst_n`` and ``reg_rst_n`` are active low. They may be asserted at any time, and their release is synchronized inside the block, so it need not be timed to a clock. Each reset also passes into the other clock domain through a synchronizer and a handshake, so both clocks must run for a reset to take full effect. ``vec_clk`` must run for at least two cycles while ``vec_rst_n`` is low, because the registers that drive the timing-set SRAM pins are cleared at clock edges, which keeps a timing-set write from being cut between edges. After ``vec_rst_n`` is released, ``fill_ready`` rises within four cycles and strobes are ignored for 256 cycles, longer than the longest round trip of 250 cycles that the pin electronics may have (interface specification, sections Resets and In-flight queue and round trip).
 
@@ -130,7 +130,7 @@ These points of the README concern the chip:
 
 - The static IR drop of 0.05% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
 - No metal fill, and the density rules were not run (see Metal fill and density).
-- The timing models carry the long-life derates in their setup and hold values, and the chip's SDC derates their clock-to-output arcs, but nothing derates their clock tree delays. The insertion that they give is therefore narrower than that of flat timing, by up to 215 ps at slow, and the chip must widen it (section Model against flat timing).
+- The timing models are up to 5 ps optimistic against flat timing in their setup requirements, earliest outputs and earliest insertion, within the 10 ps tolerance of the read-back (section Model against flat timing).
 - The reset ports have no port requirement in the timing models. They are bounded inside the block by one ``vec_clk`` period from the pin to the synchronizers.
 
 Hand-off views
@@ -165,15 +165,15 @@ The LEF and Liberty are read as a black box inside a wrapper with the block's ow
 inputs                  clock     setup     hold      setup     hold      setup     hold
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``strobe_data``         vec_clk   0.448     1.488     0.123     0.971     -0.030    0.693
-``strobe_valid``        vec_clk   -0.967    1.462     -0.625    0.948     -0.451    0.663
-``fill_data``           vec_clk   -0.335    1.462     -0.309    0.944     -0.284    0.685
+``strobe_data``         vec_clk   0.448     1.401     0.123     0.908     -0.030    0.648
+``strobe_valid``        vec_clk   -0.862    1.376     -0.559    0.894     -0.407    0.627
+``fill_data``           vec_clk   -0.335    1.388     -0.309    0.901     -0.284    0.656
 ``fill_valid``          vec_clk   -0.805    1.400     -0.535    0.895     -0.388    0.636
-``reg_addr``            reg_clk   0.113     0.584     0.010     0.373     -0.032    0.262
-``reg_wdata``           reg_clk   0.128     0.603     0.019     0.385     -0.029    0.272
-``reg_req``             reg_clk   -0.216    0.528     -0.149    0.342     -0.123    0.251
-``reg_we``              reg_clk   -0.306    0.593     -0.200    0.379     -0.151    0.268
-``scan_in[6:0]``        vec_clk   -0.525    1.382     -0.413    0.925     -0.352    0.670
+``reg_addr``            reg_clk   0.115     0.534     0.011     0.347     -0.032    0.247
+``reg_wdata``           reg_clk   0.128     0.517     0.019     0.336     -0.029    0.241
+``reg_req``             reg_clk   -0.105    0.435     -0.080    0.284     -0.077    0.213
+``reg_we``              reg_clk   -0.203    0.508     -0.135    0.326     -0.107    0.232
+``scan_in[6:0]``        vec_clk   -0.525    1.370     -0.413    0.897     -0.352    0.644
 ``scan_in[7]``          reg_clk   0.873     -0.319    0.463     -0.123    0.239     -0.029
 ======================  ========  ========  ========  ========  ========  ========  ========
 
@@ -183,32 +183,32 @@ An output's figures are its latest and earliest arrival after the clock edge.
 outputs                 clock     max       min       max       min       max       min
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``edge_code``           vec_clk   3.130     2.179     1.957     1.382     1.305     0.942
-``edge_valid``          vec_clk   2.643     2.201     1.678     1.391     1.148     0.947
+``edge_code``           vec_clk   3.131     2.223     1.957     1.413     1.305     0.964
+``edge_valid``          vec_clk   2.754     2.294     1.748     1.449     1.194     0.985
 ``fill_ready``          vec_clk   3.114     2.561     1.936     1.584     1.292     1.056
-``reg_ack``             reg_clk   1.844     1.524     1.146     0.946     0.766     0.630
+``reg_ack``             reg_clk   1.845     1.524     1.146     0.946     0.766     0.630
 ``reg_rdata``           reg_clk   1.861     1.350     1.149     0.837     0.755     0.554
 ``scan_out[6:0]``       vec_clk   4.093     2.535     2.543     1.577     1.704     1.059
-``scan_out[7]``         reg_clk   3.170     2.538     1.928     1.530     1.239     0.996
+``scan_out[7]``         reg_clk   3.171     2.539     1.929     1.530     1.239     0.996
 ======================  ========  ========  ========  ========  ========  ========  ========
 
-The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack equals the sign-off's to 0.1 ps.
+The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.1 ps of the sign-off's.
 
 ======  =======  =======  ==========  ==========  =============================================
 mode    corner   check    hand-off    sign-off    end point
 ======  =======  =======  ==========  ==========  =============================================
-func    slow     setup    0.2390      0.2390      ``u_replay.next_address[7]`` D
-func    slow     hold     0.1219      0.1219      ``u_capture.u_sram.u_macro/A_DIN[16]``
+func    slow     setup    0.2331      0.2331      ``u_replay.next_address[7]`` D
+func    slow     hold     0.1824      0.1824      ``u_prefetch.u_sram_instr.u_macro/A_DIN[12]``
 func    typical  setup    2.5662      2.5662      ``u_compare.strobe_q[2]`` D
-func    typical  hold     0.0559      0.0559      ``u_capture.u_sram.u_macro/A_DIN[21]``
+func    typical  hold     0.0963      0.0963      ``u_capture.u_sram.u_macro/A_DIN[18]``
 func    fast     setup    3.1231      3.1231      ``u_compare.strobe_q[2]`` D
-func    fast     hold     0.0024      0.0024      ``u_replay.u_sram.u_macro/A_DIN[10]``
+func    fast     hold     0.0452      0.0453      ``u_fill.held_data[17]`` D
 shift   slow     setup    27.2548     27.2548     ``u_compare.strobe_q[2]`` D
-shift   slow     hold     0.1219      0.1219      ``u_capture.u_sram.u_macro/A_DIN[16]``
+shift   slow     hold     0.1824      0.1824      ``u_prefetch.u_sram_instr.u_macro/A_DIN[12]``
 shift   typical  setup    28.3162     28.3162     ``u_compare.strobe_q[2]`` D
-shift   typical  hold     0.0558      0.0558      ``u_capture.u_sram.u_macro/A_DIN[21]``
+shift   typical  hold     0.0963      0.0963      ``u_capture.u_sram.u_macro/A_DIN[18]``
 shift   fast     setup    28.8731     28.8731     ``u_compare.strobe_q[2]`` D
-shift   fast     hold     0.0025      0.0025      ``u_replay.u_sram.u_macro/A_DIN[10]``
+shift   fast     hold     0.0452      0.0453      ``u_fill.held_data[17]`` D
 ======  =======  =======  ==========  ==========  =============================================
 
 Model against flat timing
@@ -223,24 +223,27 @@ setup                  +5.0 (-0.1 to +5.0)   +4.3 (+0.2 to +4.3)   +3.1 (-0.1 to
 hold                   -0.5 (-5.7 to -0.5)   -0.6 (-5.1 to -0.6)   -0.5 (-4.0 to -0.5)
 output, latest         -4.7 (-16.2 to -4.7)  -4.0 (-13.9 to -4.0)  -3.9 (-12.4 to -3.9)
 output, earliest       +4.5 (+0.9 to +4.5)   +4.0 (+0.8 to +4.0)   +3.0 (+0.5 to +3.0)
-insertion, latest      +215.3                +133.3                +87.3
-insertion, earliest    +85.5                 +55.6                 +38.5
+insertion, latest      -4.2 (-11.5 to -4.2)  -3.7 (-10.3 to -3.7)  -3.6 (-12.6 to -3.6)
+insertion, earliest    +4.7 (+1.1 to +4.7)   +4.1 (+0.8 to +4.1)   +3.1 (+0.6 to +3.1)
 =====================  ====================  ====================  ====================
 
-The port requirements and outputs lie within the tolerance of 10 ps. The models take the long-life derates of their SDC into their setup and hold values, and the chip's SDC derates their clock-to-output arcs as cell delays. Two causes remain:
+Every group lies within the tolerance of 10 ps, and nothing is listed for the chip. The models take the long-life derates of their SDC into their setup and hold values, and the chip's SDC derates their clock-to-output arcs as cell delays. Three causes remain:
 
 - The model's clock is up to 5 ps late at slow. Timed without derates and with an ideal clock edge at the clock pin, the clock-to-output arcs and the insertion of the slow model equal flat timing's within 1.4 ps, so the difference comes from how the model's tables follow the 85 ps edge that the ``sg13g2_buf_4`` gives. It makes setup and the earliest outputs slightly optimistic and hold and the latest outputs slightly pessimistic. The model does not change with a ``set_input_transition`` on the clock ports of the model SDC, so it cannot be moved there.
 - The latest outputs are up to 16 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
+- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 13 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
 
-The insertion is optimistic at every corner, because the clock tree delays of the models carry no derate and the chip's derates do not reach them. It cannot be fixed in the writing of the models. Derates in the model SDC, whether global, on every instance or on clock paths alone, leave the clock tree delays unchanged, and OpenROAD's own ``write_timing_model`` leaves the derates out of the setup and hold values as well, which made them up to 247 ps optimistic at slow. The insertion is therefore listed for the chip, in ``flow/handoff_listed.txt`` for the check, with the figures of flat timing below, which the chip should balance to instead of the models'.
+During the hand-off of release 1.0 the latest output of ``edge_valid`` read 32 ps earlier in the slow model than in flat timing, which made that model optimistic. That comparison timed the flat netlist with the older cell Liberty (0.1.3) and the model with the kit's. With 0.1.4 on both sides, ``edge_valid`` reads 2.754 ns in the slow model against 2.740 ns flat, 15 ps pessimistic, and its earliest output is 4.5 ps optimistic.
+
+The insertion of the models and of flat timing, in ns:
 
 ==========  ========  ===============  ===============
-clock       corner    model (ns)       flat (ns)
+clock       corner    model            flat
 ==========  ========  ===============  ===============
-vec_clk     slow      1.659 to 2.059   1.574 to 2.274
-vec_clk     typical   1.056 to 1.302   1.001 to 1.436
-vec_clk     fast      0.726 to 0.905   0.687 to 0.993
-reg_clk     slow      0.827 to 0.897   0.785 to 0.992
-reg_clk     typical   0.523 to 0.570   0.496 to 0.630
-reg_clk     fast      0.356 to 0.395   0.338 to 0.435
+vec_clk     slow      1.578 to 2.286   1.574 to 2.274
+vec_clk     typical   1.005 to 1.446   1.001 to 1.436
+vec_clk     fast      0.690 to 1.005   0.687 to 0.993
+reg_clk     slow      0.786 to 0.996   0.785 to 0.992
+reg_clk     typical   0.497 to 0.634   0.496 to 0.630
+reg_clk     fast      0.338 to 0.439   0.338 to 0.435
 ==========  ========  ===============  ===============
