@@ -8,80 +8,84 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ![routed block](runs/batiste_fmt_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `21379d7` (tag `v1.0`). Its [release note](doc/release_1.0.rst) gives what is signed off,
-and the hand-off views built from it are listed with their checksums in run 110.
+Release 1.1 is commit `2a5ca14` (tag `v1.1`). Its [release note](doc/release_1.1.rst) gives what changed
+since release 1.0 and what is signed off, and the hand-off views built from it are listed with their
+checksums in run 114. Release 1.0 (commit `21379d7`, tag `v1.0`, [release note](doc/release_1.0.rst)) stays
+buildable from its tag.
 
 ## Targets and results
 
-The figures come from run 109: `make signoff` on a clean checkout of the release commit `21379d7`, with an
+The figures come from run 113: `make signoff` on a clean checkout of the release commit `2a5ca14`, with an
 empty home folder, which gave SIGNOFF PASS and passed every own check. The RTL was last changed at
 `09a56f5`. The run column names another run where a figure comes from there. Run records are in
 [runs/](runs/).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0 | +0.436 ns | 109 |
-| hold, functional, at slow / typical / fast | >= 0 | +0.169 / +0.081 / +0.035 ns | 109 |
-| scan shift mode at 40 ns, setup / hold | >= 0 | +27.3 / +0.035 ns | 109 |
-| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 109 |
-| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.942 to 2.335 ns | 109 (own check) |
-| clock skew | <= 0.6 ns | 0.394 ns (own check), 0.308 ns (sign-off) | 109 |
-| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 109 |
-| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 109 (own check) |
-| static IR drop per rail | <= 3% | 0.05% (the block's grid, fed at its TopMetal1 pins) | 109 |
-| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 109 (bench) |
-| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 109 (bench) |
-| outline (die), 1.6:1 | fixed at RTL freeze, at most 2,579,040 um2 | 2012.64 x 1258.74 um (1.5989:1), 2,533,390 um2, around the frozen core of 1962.72 x 1228.50 um | 109 (goals, floorplan check) |
-| utilization, placed cells but fillers and the SRAMs over the core | 52% at RTL freeze | 58.3% on the routed block | 109 (own check) |
-| instances | about 30,000 | 17,732 after synthesis, 29,747 placed after the tree and repair | 109 |
-| `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 109 (bench) |
+| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0 | +0.233 ns | 113 |
+| hold, functional, at slow / typical / fast | >= 0 | +0.182 / +0.096 / +0.045 ns | 113 |
+| scan shift mode at 40 ns, setup / hold | >= 0 | +27.3 / +0.045 ns | 113 |
+| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 113 |
+| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.942 to 2.335 ns | 113 (own check) |
+| clock skew | <= 0.6 ns | 0.394 ns (own check), 0.307 ns (sign-off) | 113 |
+| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 113 |
+| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 113 (own check) |
+| static IR drop per rail | <= 3% | 0.05% (the block's grid, fed at its TopMetal1 pins) | 113 |
+| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 113 (bench) |
+| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 113 (bench) |
+| outline (die), 1.6:1 | fixed at RTL freeze, at most 2,579,040 um2 | 2012.64 x 1258.74 um (1.5989:1), 2,533,390 um2, around the frozen core of 1962.72 x 1228.50 um | 113 (goals, floorplan check) |
+| utilization, placed cells but fillers and the SRAMs over the core | 52% at RTL freeze | 58.3% on the routed block | 113 (own check) |
+| instances | about 30,000 | 17,732 after synthesis, 29,917 placed after the tree, repair and hold ECO | 113 |
+| hold ECO against the routed block of release 1.0 | logic, placement, clock tree, pins, outline kept | 170 cells added, none moved, resized or removed (frozen) | 113 |
+| `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 113 (bench) |
 | placed setup slack, slow, functional | within 5% of the period | +0.551 ns | 006 |
-| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 109 |
-| line and branch coverage | >= 90% | 99.1% and 99.1% | 109 |
-| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 109 |
-| power on the sustained workload, typical | | 46.4 mW (16.5 mW in the clock) | 109 |
-| hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow and fast | 110 |
+| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 113 |
+| DRC, kit's extra rules | clean | see run 115 | 115 |
+| line and branch coverage | >= 90% | 99.1% and 99.1% | 113 |
+| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 113 |
+| power on the sustained workload, typical | | 46.8 mW (16.8 mW in the clock) | 113 |
+| hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow, typical and fast | 114 |
+| timing models against flat timing | within 10 ps, or listed | within 5 ps optimistic, nothing listed | 114 |
 
 ## Status
 
-The block is signed off and released. `make signoff` on a clean checkout of the release commit
-`21379d7` rebuilt every stage to the GDS, the sign-off command passed all 30 of its checks in both
-modes, `func` and `shift`, at the slow, typical and fast corners, the `goals` item among them with the
-die area, and the project's own scan shift simulation, four-state reset simulation, insertion delay and
-skew check, clock routing check and utilization passed (run 109). The hand-off views of that build load
-and read back with the sign-off's slacks (run 110). CI also holds the placed block to the floorplan and
-scan targets. The pending list is empty.
+The block is signed off and released as 1.1. `make signoff` on a clean checkout of the release commit
+`2a5ca14` rebuilt every stage to the GDS, the hold ECO included, the sign-off command passed all 31 of
+its checks in both modes, `func` and `shift`, at the slow, typical and fast corners with the kit's cell
+Liberty, the `frozen` and `goals` items among them, and the project's own scan shift simulation,
+four-state reset simulation, insertion delay and skew check, clock routing check and utilization passed
+(run 113). The hand-off views of that build, at three corners, load and read back with the sign-off's
+slacks (run 114). CI also holds the placed block to the floorplan and scan targets. The pending list is
+empty.
 
-The closure work since run 106 (run 108) made the die the 1.6:1 outline inside the frozen area, cut the
-hold cells from 2,093 to 651 by padding only the hold ends that miss the margin, stitched the scan chains
-again by clock leaf after the tree, sized the tree buffers from their loads instead of making all of
-them buf_16, kept every clock gate copy on one side of the SRAMs without naming gates in a setting, and
-gave the instance budget by role ([the plan](doc/plan.rst), section Instance budget). The four surviving mutants
-were measured (run 107).
+Release 1.1 signs off with the kit's cell Liberty of revision 0.1.4, which the flow and the views read
+too, where release 1.0 was signed off with the platform's older copy (0.1.3). With the newer library
+101 hold ends at fast fell below the margin of release 1.0. The hold ECO stage added 170 hold cells to
+the routed block of release 1.0 and left its other cells, its clock tree and its wires elsewhere as they
+were (run 111). The timing models now carry the long-life derate on their insertion (run 114).
 
 What was not run, or stays short of the plan:
 
 - The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells.
-  They were run once on the GDS of the same layout, built from commit `992ec0a` with a byte-identical
-  DEF and netlist, with `extra_rules = true` in a copy of the configuration outside the repository
-  (`signoff run ... --only drc`, 3,496 s), and passed (run 109).
+  `make drc-extra` runs them from the committed configuration on the block's GDS (run 115).
   The density rules were not run, because the block carries no metal fill.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
 - Four mutants survive. Two were proved invisible at the ports. The other two change only when
   `reg_ack` rises after a reset, by one `reg_clk` cycle, within the interface specification's bound, so no
   test drawn from it can catch them (run 107, [the verification notes](doc/verification.rst), section Surviving mutants).
-- The sign-off reads an older revision of the kit's cell Liberty (0.1.3) than the flow and the timing
-  models (0.1.4). Timed with the newer one, the release reads 197 ps less setup slack at slow and hold
-  at fast falls from +0.035 to +0.002 ns (run 110).
-- The timing models carry no long-life derate on their clock-to-output arcs and insertion, and no
-  typical-corner views are handed off.
+- The timing models are up to 5 ps optimistic in their setup requirements, earliest outputs and
+  earliest insertion, within the read-back's tolerance, and give no port requirement for the resets
+  ([the integration notes](doc/integration.rst), section Model against flat timing).
 - The project's equivalence run proves the placed netlist in CI. On the final netlist, with the clock
   gate copies of the clock stage, it gives no answer (see [the tools notes](tools/README.rst), section Equivalence), so that
   netlist rests on the sign-off command's equivalence check alone.
 - The buffers of the timing-driven placement (5,945) stay. With the placement's buffering turned off
   the later repair added as many (run 108).
+- The `vec_clk` reset reaches its 6,048 pins through up to 24 buffers, built by the placement and
+  repair stages, and its recovery path takes 5.7 ns of buffers at slow with +1.448 ns of slack
+  (run 112). This release leaves it as it is.
 
 RTL freeze was declared at commit `6536028`. The core of 1962.72 x 1228.50 um follows from 52%
 utilization at 1.6:1 on the frozen netlist, the die of 2012.64 x 1258.74 um adds whole sites and rows
