@@ -191,7 +191,7 @@ die (outline), 1.6:1                       2,101 x 1,331 um                2,012
 
 The core is a whole number of 3.78 um rows and 0.48 um sites, and stays as frozen whatever the netlist's area. The die adds 52 sites (24.96 um) to the east and west and four rows (15.12 um) to the north and south. Those are the whole rows that bring the die nearest 1.6:1, and the result is 0.07% short of it, in 2,533,390 um2. The first outline at RTL freeze had seven rows on each side, which made only the core 1.6:1 and the die 1.571:1. With the macros taken out, the synthesized cells fill 33% of the remaining core, which leaves room for halos, channel blockages, the clock tree and hold padding.
 
-We quote one utilization figure, the area of every placed standard cell except fillers plus the SRAMs, over the core. It is 58.3% on the routed block (run 108). The 52% of the outline is the same ratio taken on the synthesized netlist at RTL freeze, with every flop counted at the size of its scan twin.
+We quote one utilization figure, the area of every placed standard cell except fillers plus the SRAMs, over the core. It is 58.3% on the routed block (run 113). The 52% of the outline is the same ratio taken on the synthesized netlist at RTL freeze, with every flop counted at the size of its scan twin.
 
 Pins on each edge, at the planned die:
 

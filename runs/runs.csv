@@ -20,3 +20,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 110,09a56f5,hand-off views of release 1.0 and their read-back (pass),0.436,0.000,0.035,-,-,-,110_release_handoff.rst
 111,09a56f5,hold ECO on the routed block of release 1.0 (sign-off slack and frozen),0.233,0.000,0.045,-,-,1406558,111_hold_eco.rst
 112,09a56f5,control net trees of the final block of the release 1.0 layout (report),-,-,-,-,-,-,112_control_nets.rst
+113,09a56f5,whole sign-off from a clean checkout of release 1.1 (SIGNOFF PASS),0.233,0.000,0.045,-,0,1406558,113_release_signoff.rst
+114,09a56f5,hand-off views of release 1.1 and their read-back (pass),0.233,0.000,0.045,-,-,-,114_release_handoff.rst
