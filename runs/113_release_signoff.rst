@@ -7,6 +7,18 @@ rebuilt synthesis and every layout stage, the hold ECO with its sign-off parasit
 took 14.6 minutes. The figures in ``runs/signoff.csv`` had been recorded from a build of the same layout
 (commit ``c39b250``, ``--record``).
 
+============================  =======  =========================================
+step                          minutes  result
+============================  =======  =========================================
+``make signoff``              14.6     SIGNOFF PASS, own checks pass
+``make handoff``              3.2      fifteen views and the manifest (run 114)
+``make handoff-check``        2.4      pass (run 114)
+``make handoff-check-fault``  2.6      the three faults fail as expected
+``make check-faults``         0.5      every fault fails as expected
+``make frozen-fault``         1.0      frozen fails on the moved cell's placement
+``make control-net-report``   0.0      the trees of run 112, unchanged
+============================  =======  =========================================
+
 ::
 
    PASS  lock, design, size, structure, bench, placement, crossings, antenna, equiv, parasitics, grid,
