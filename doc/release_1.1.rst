@@ -14,7 +14,7 @@ Release 1.0 was signed off with the platform's copy of the cell Liberty, revisio
 - Hold ECO. A new stage, ``18_hold_eco``, starts from the routed block of release 1.0 (``17_signoff_eco``, rebuilt by the flow as committed) and repairs hold at slow, typical and fast on the sign-off's own parasitics of that block. Every start cell is held as it is, and only the nets on the 170 new hold cells were rerouted. The newer Liberty gives input pins a capacitance range, which made launch clocks earlier and capture clocks later at the hold ends, and 101 ends at fast fell below +0.035 ns: 39 from input ports, 34 at output ports, 26 at SRAM inputs and 2 scan links (run 111).
 - Frozen layout. The sign-off's ``frozen`` check compares the final layout with ``17_signoff_eco`` and keeps logic, placement, clock tree, pins, pin order and outline. It lists no exception, and ``make frozen-fault`` shows it failing on a start cell moved by two sites.
 - Views. The views are written from the hold ECO's database, now at the typical corner too. The model writer leaves the long-life derate out of the models' clock tree delays, which made the insertion up to 215 ps short of flat timing at slow, so ``make handoff`` scales those tables by the SDC's cell derates. Every model now lies within 10 ps of flat timing, the latest insertion on the pessimistic side (run 114).
-- Extra DRC rules. ``make drc-extra`` runs the kit's extra rules on the block's GDS from committed files, through a decks variant of the sign-off configuration (run 115).
+- Extra DRC rules. ``make drc-extra`` runs the kit's extra rules on the block's GDS from committed files, through a decks variant of the sign-off configuration. They passed on the release's layout in 64 minutes (run 115).
 - Control nets. ``make control-net-report`` counts the buffers on the reset, scan enable and scan mode trees with the stage that made each one (run 112). The ``vec_clk`` reset reaches 6,048 pins through 1,140 buffers in up to 24 levels, all from the placement and repair stages. This release changes none of them.
 
 What is signed off
@@ -65,7 +65,7 @@ The GDS carries the time of its merge and the SPEF files the date of their writi
 Open items and what was not run
 -------------------------------
 
-- The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells. ``make drc-extra`` ran them on the GDS of the same layout (run 115). The density rules were not run, because the block carries no metal fill, which is left to the chip.
+- The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells. ``make drc-extra`` ran them on the GDS of the same layout, and they passed (run 115). The density rules were not run, because the block carries no metal fill, which is left to the chip.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip's drop up to them adds to it.
 - Four mutants survive. Two were proved invisible at the ports, and two change only the time of ``reg_ack`` after a reset within the interface specification's bound (run 107).
 - The timing models are up to 5 ps optimistic against flat timing in their setup requirements, earliest outputs and earliest insertion, within the read-back's tolerance of 10 ps. The reset ports have no port requirement in the models.

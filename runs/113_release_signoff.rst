@@ -17,6 +17,7 @@ step                          minutes  result
 ``make check-faults``         0.5      every fault fails as expected
 ``make frozen-fault``         1.0      frozen fails on the moved cell's placement
 ``make control-net-report``   0.0      the trees of run 112, unchanged
+``.ci/run``                   3.8      pass, on a clean clone of ``757e9b3``
 ============================  =======  =========================================
 
 ::
@@ -111,7 +112,7 @@ Not run
 -------
 
 - The kit's extra DRC rules are not part of this run, as at a release of over 10,000 cells. ``make
-  drc-extra`` ran them on the GDS of the same layout (run 115). The density rules were not run, because
+  drc-extra`` ran them on the GDS of the same layout, and they passed (run 115). The density rules were not run, because
   the block carries no metal fill.
 - The project's equivalence run was not repeated on the final netlist, which rests on the sign-off's
   ``equiv`` and ``rtl`` items (both passed).

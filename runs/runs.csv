@@ -22,3 +22,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 112,09a56f5,control net trees of the final block of the release 1.0 layout (report),-,-,-,-,-,-,112_control_nets.rst
 113,09a56f5,whole sign-off from a clean checkout of release 1.1 (SIGNOFF PASS),0.233,0.000,0.045,-,0,1406558,113_release_signoff.rst
 114,09a56f5,hand-off views of release 1.1 and their read-back (pass),0.233,0.000,0.045,-,-,-,114_release_handoff.rst
+115,09a56f5,kit's extra DRC rules on the GDS of release 1.1 (make drc-extra; pass),-,-,-,-,0,-,115_extra_drc.rst

@@ -42,7 +42,7 @@ empty home folder, which gave SIGNOFF PASS and passed every own check. The RTL w
 | `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 113 (bench) |
 | placed setup slack, slow, functional | within 5% of the period | +0.551 ns | 006 |
 | DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 113 |
-| DRC, kit's extra rules | clean | see run 115 | 115 |
+| DRC, kit's extra rules | clean | 0 markers (`make drc-extra`, 64 minutes) | 115 |
 | line and branch coverage | >= 90% | 99.1% and 99.1% | 113 |
 | mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 113 |
 | power on the sustained workload, typical | | 46.8 mW (16.8 mW in the clock) | 113 |
@@ -69,7 +69,8 @@ were (run 111). The timing models now carry the long-life derate on their insert
 What was not run, or stays short of the plan:
 
 - The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells.
-  `make drc-extra` runs them from the committed configuration on the block's GDS (run 115).
+  `make drc-extra` runs them from the committed configuration on the block's GDS, and they passed on
+  the layout of the release (run 115).
   The density rules were not run, because the block carries no metal fill.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
 - Four mutants survive. Two were proved invisible at the ports. The other two change only when
@@ -101,7 +102,7 @@ The test command, which CI runs on a clean checkout, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, then synthesis and the
 flow through detailed placement with equivalence, the floorplan and scan target check (and its
-seen-to-fail case) and the early sign-off of the constraints. It took 3.3 minutes on 15 cores (run 109).
+seen-to-fail case) and the early sign-off of the constraints. It took 3.8 minutes on 15 cores (`.ci/run` on a clean clone, run 113).
 
 Other targets:
 
