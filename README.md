@@ -140,5 +140,6 @@ versions and which of them runs each step are listed in [the tools notes](tools/
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each
 - [doc/verification.rst](doc/verification.rst): the testbench, coverage and mutants
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with the hand-off views
+- [doc/release_1.1.rst](doc/release_1.1.rst): the release note of release 1.1
 - [doc/release_1.0.rst](doc/release_1.0.rst): the release note of release 1.0
 - [runs/](runs/): the table of runs and a record of each run that decided something
