@@ -231,3 +231,5 @@ Not run
   and the sign-off reads them the same as the functional ones.
 - The stage reports its result with the flow's extraction too (``hold_eco_after.rpt``), which reads
   setup at slow 0.08 ns lower than the sign-off and is not used as a figure here.
+- The stage stops when a start cell moved or changed size after legalization. That guard was not seen
+  to fail, since no run moved a start cell; the sign-off's frozen check, which was, covers the same.

@@ -103,3 +103,11 @@ without the long-life derates::
    EXPECTED FAIL handoff_check
    FAIL handoff_check: the slow model is optimistic in setup by 261 ps at strobe_data (vec_clk), beyond the tolerance and not listed (and 4 more)
    EXPECTED FAIL handoff_check
+
+Not run
+-------
+
+- The hand-off stops when a written model holds no clock tree path table to derate. No model lacked
+  them, so that stop was not seen to fail.
+- No view is checked in a chip-level run. The read-back stands in for it with the black box in a
+  wrapper of the block's own ports.
