@@ -152,6 +152,63 @@ total                                               31,254    29,747    29,917
 
 The hold cells fell once the repair padded only the ends that miss its margin (run 108). The hold ECO of release 1.1 added 170 of them, when the kit's newer cell Liberty took hold at fast below the margin of release 1.0 (run 111). The buffers of the placement serve the 1.0 ns transition limit of the long-life set-up and the load and fanout limits. With the placement's own buffering turned off, the later repair added as many (29,753 cells in all, run 108), so that class stays.
 
+Power and area of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 draws 46.8 mW on the sign-off workload at typical. Run 116 splits that figure by cell role, unit and clock gate, from the sign-off's own power of each instance:
+
+=====================================  =======  ========
+group                                  cells    mW
+=====================================  =======  ========
+clock tree buffers                     2,285    14.86
+clock gates                            861      1.93
+register clock pins (estimate)         6,249    4.71
+registers, other than the clock pin             8.45
+logic, buffers and tie cells           20,496   3.21
+SRAMs                                  8        13.63
+=====================================  =======  ========
+
+The clock network takes 21.5 mW of it. Within that, the 861 buf_4 cells ahead of the clock gates take 4.7 mW, more than twice the gates behind them, and the 211 buf_16 tree buffers 5.5 mW. The SRAMs take 13.6 mW, of which the four timing-set macros take 12.8 mW. That is a matter of the RTL, which release 1.2 keeps.
+
+A third of the cells are buffers. The control nets hold 2,643 of them, built net by net by the placement and the repair in chains of up to 24 levels, and the 1,536 tie cells serve one tied SRAM pin each. These draw no power in the workload, where the control nets are static, but they take area and a tenth of the instance budget.
+
+Release 1.2 takes these measures, with the outline, pins, pin order and netlist function of release 1.1. The savings are estimates from run 116, made before the measures were built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - cells
+     - mW
+   * - clock gates driven from the tree, without the buf_4 ahead of each (the routing hook now holds the nets into gates to the trunk layers, which the buffer was there for)
+     - -861
+     - -3.4
+   * - upper tree buffers sized at an eighth of their load, not a quarter (165 buf_16 drive less than 100 fF)
+     - 0
+     - -1.5
+   * - fewer balancing stages, once the gated branches are even
+     - -60 to -117
+     - -0.3 to -0.6
+   * - tie cells shared, up to 8 pins of one value within 60 um
+     - about -1,250
+     - 0
+   * - planned reset, scan enable and scan mode trees, at most 7 levels, within 1.2 times the fanout-8 minimum
+     - about -500
+     - 0
+   * - total
+     - about -2,700
+     - about -5.4
+
+That gives about 27,200 cells and 41.4 mW, against targets of 27,500 cells and 43.0 mW.
+
+The other buffers stay, for these reasons:
+
+- 3,446 placement and repair buffers drive data nets of more than 8 loads, most of them decode and select nets in the sequencer, the compare entries and the registers. The Liberty fanout limit of 8 needs them.
+- 683 buffers drive nets whose farthest load lies over 400 um away, for the 1.0 ns transition limit, and 534 serve setup.
+- The hold cells serve hold at the fast corner and the SRAM inputs' hold of 0.6 to 1.0 ns.
+- The port buffers are one for each port that switches, as the sign-off asks.
+- The buffer under each clock gate stays, because sg13g2_slgcp_1 is too weak to drive eight registers over their wire within the clock transition limit.
+
 Registers and crossings
 -----------------------
 
@@ -281,7 +338,7 @@ The tree is built by script from this plan:
 - Flops without a gate get a buffer in place of the gate, so every leaf sits at the same depth.
 - The SRAM clock pins hang on the register tree. Each 2P macro shares its leaf with its DOUT registers (local skew at most 0.1 ns), and the 2P clock pins see at most 0.2 ns of transition.
 - Each gate is copied so that every copy serves at most 8 registers of one region, a band between SRAM edges cut into columns at the sides of the SRAMs that span it. No gate copy then drives a pin on the far side of an SRAM, and the clock stage and the sign-off ECO stop on any that does.
-- The trees under the taps have a buf_16 root. Every other buffer above the leaves is the smallest of buf_4, buf_8 and buf_16 whose input capacitance is at least a quarter of its load, wire included.
+- The trees under the taps have a buf_16 root. Every other buffer above the leaves is the smallest of buf_4, buf_8 and buf_16 whose input capacitance is at least an eighth of its load, wire included (a quarter up to release 1.1).
 - Every clock cell keeps one free site on each side, so that the trunk nets at its pins have room for the double-width rule.
 
 Stage budget of the deepest path, at slow with the 1.113 derate:
