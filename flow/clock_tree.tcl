@@ -277,18 +277,14 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES
-# sg13g2_slgcp_1 is the only gate size, so each gate drives its registers through one buf_8 under it. Each
-# gate also gets a buf_4 beside its clock pin. The router counts a gate's clock pin as a register's and would
-# take any net that reaches it off the trunk layers, so the net into the gate is kept a few microns long.
+# sg13g2_slgcp_1 is the only gate size, so each gate drives its registers through one buf_8 under it. The
+# tree drives the gates' clock pins directly. A net into gates alone lies above the leaves and takes the trunk
+# rule, and the routing hook holds such nets to the trunk layers.
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     regsub -all {[^A-Za-z0-9_]} [$inst getName] _ suffix
-    set clock_pin [$inst findITerm CLK]
     lassign [$inst getLocation] x y
-    set driven_net [add_stage clock_gate_driver_$suffix sg13g2_buf_4 [microns $x] [microns $y] [$clock_pin getNet]]
-    move_sink $clock_pin $driven_net
-
     set gated_net [[$inst findITerm GCLK] getNet]
     set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
     set buffered_net [add_stage clock_gate_buffer_$suffix sg13g2_buf_8 [microns $x] [microns $y] $gated_net]
