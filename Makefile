@@ -19,7 +19,7 @@ export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS
        NETLIST SIGNAL_LAYERS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO NORTH_PIN_GAP DECISION_CHANNEL \
        MIDDLE_GAP FORMATTER_BAND TIMING_SET_GAP SIDE_CHANNEL_BLOCKAGE \
        STACKED_CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
-       PLACE_SEED SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE
+       PLACE_SEED TIE_FANOUT TIE_SPAN SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE
 
 .PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -44,7 +44,7 @@ $(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_pins.odb $(call stamp,flow/scan_replac
 $(FLOW_BUILD)/6_grid.odb: $(FLOW_BUILD)/5_scan.odb $(call stamp,flow/power_grid.tcl)
 $(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/6_grid.odb $(call stamp,flow/global_place.tcl)
 $(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_global_place.odb $(call stamp,flow/scan_stitch.tcl flow/scan.tcl)
-$(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/detail_place.tcl)
+$(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/detail_place.tcl flow/tie_cells.tcl)
 
 FLOW_STAGES = 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_grid 7_global_place 8_scan_stitch 9_detail_place
 

@@ -52,6 +52,11 @@ MACRO_STRAP_PITCH  = 12
 PLACE_DENSITY      = 0.62
 PLACE_SEED         = 1
 
+# TIE CELLS
+# Tied SRAM pins of one value share a tie cell, up to the fanout limit, within a span along the macro edge.
+TIE_FANOUT         = 8
+TIE_SPAN           = 60
+
 # SCAN
 SCAN_CHAINS        = 8
 SCAN_REG_CHAIN     = 7

@@ -11,6 +11,8 @@ foreach blockage [$block getBlockages] {
     create_blockage -region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
 }
 
+source $flow_dir/tie_cells.tcl
+
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk_layers
 estimate_parasitics -placement
 
