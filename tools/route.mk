@@ -1,5 +1,6 @@
 # CHECKS THAT END THE CLOCK TREE AND ROUTING STAGES
-$(ROUTE_BUILD)/10_clock_tree.odb $(ROUTE_BUILD)/11_scan_order.odb $(ROUTE_BUILD)/12_timing_repair.odb: STAGE_CHECKS = clocked timed placement
+$(ROUTE_BUILD)/10_clock_tree.odb $(ROUTE_BUILD)/10_1_control_trees.odb $(ROUTE_BUILD)/11_scan_order.odb: STAGE_CHECKS = clocked timed placement
+$(ROUTE_BUILD)/12_timing_repair.odb: STAGE_CHECKS = clocked timed placement
 $(ROUTE_BUILD)/13_global_route.odb:  STAGE_CHECKS = clocked timed placement
 $(ROUTE_BUILD)/14_detail_route.odb:  STAGE_CHECKS = clocked timed placement routed
 $(ROUTE_BUILD)/15_eco.odb:           STAGE_CHECKS = clocked timed placement routed
