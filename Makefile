@@ -86,7 +86,8 @@ export FAST_LIBS TYP_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HO
 .PHONY: clock-tree route eco finish signoff-eco hold-eco gds picture
 
 $(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/clock_tree.tcl)
-$(ROUTE_BUILD)/11_scan_order.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/scan_order.tcl flow/scan.tcl)
+$(ROUTE_BUILD)/10_1_control_trees.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/control_trees.tcl)
+$(ROUTE_BUILD)/11_scan_order.odb: $(ROUTE_BUILD)/10_1_control_trees.odb $(call stamp,flow/scan_order.tcl flow/scan.tcl)
 $(ROUTE_BUILD)/12_timing_repair.odb: $(ROUTE_BUILD)/11_scan_order.odb $(call stamp,flow/timing_repair.tcl)
 $(ROUTE_BUILD)/13_global_route.odb: $(ROUTE_BUILD)/12_timing_repair.odb $(call stamp,flow/global_route.tcl)
 $(ROUTE_BUILD)/14_detail_route.odb: $(ROUTE_BUILD)/13_global_route.odb $(call stamp,flow/detail_route.tcl)
@@ -96,7 +97,7 @@ $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow
 $(ROUTE_BUILD)/$(HOLD_ECO).odb: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(HOLD_ECO_SIGNOFF)/report.json \
                                 $(call stamp,flow/hold_eco.tcl flow/eco_common.tcl)
 
-ROUTE_STAGES = 10_clock_tree 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(SIGNOFF_ECO) \
+ROUTE_STAGES = 10_clock_tree 10_1_control_trees 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(SIGNOFF_ECO) \
                $(HOLD_ECO)
 
 $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
@@ -104,6 +105,7 @@ $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/
 	$(ROUTE_LAYOUT) > $(ROUTE_BUILD)/logs/$*.log 2>&1 || (tail -30 $(ROUTE_BUILD)/logs/$*.log; exit 1)
 
 $(ROUTE_BUILD)/10_clock_tree.odb:    STAGE_SCRIPT = flow/clock_tree.tcl
+$(ROUTE_BUILD)/10_1_control_trees.odb: STAGE_SCRIPT = flow/control_trees.tcl
 $(ROUTE_BUILD)/11_scan_order.odb:    STAGE_SCRIPT = flow/scan_order.tcl
 $(ROUTE_BUILD)/12_timing_repair.odb: STAGE_SCRIPT = flow/timing_repair.tcl
 $(ROUTE_BUILD)/13_global_route.odb:  STAGE_SCRIPT = flow/global_route.tcl

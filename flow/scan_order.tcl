@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 set ::clock_tree_built 1
-load_corners $::env(ROUTE_BUILD)/10_clock_tree.odb
+load_corners $::env(ROUTE_BUILD)/10_1_control_trees.odb
 file mkdir $::env(ROUTE_BUILD)/reports
 set block [ord::get_db_block]
 set reports $::env(ROUTE_BUILD)/reports

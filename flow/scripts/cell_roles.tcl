@@ -10,6 +10,7 @@ set roles {
     antenna     {^sg13g2_antennanp}
     clock_tree  {^(clkbuf_|clock_(root|trunk|tap|branch|leaf|gate_driver|gate_buffer|split|delay))}
     gate_copy   {^clock_gate_copy_}
+    control_tree {^control_tree_}
     port_buffer {^(input\d+|output\d+|scan_out_buffer_\d+)$}
     hold_sram   {^hold_sram\d+$}
     hold        {^hold\d+$}
@@ -99,7 +100,7 @@ foreach role {hold hold_sram} {
 # REPORT
 puts "database $::env(CELL_DB)"
 set placed 0
-foreach role {synthesis scan_flop clock_tree gate_copy port_buffer placement repair hold_sram hold tie antenna macro filler} {
+foreach role {synthesis scan_flop clock_tree gate_copy control_tree port_buffer placement repair hold_sram hold tie antenna macro filler} {
     set count [expr {[dict exists $counts $role] ? [dict get $counts $role] : 0}]
     puts [format "role %-12s %6d" $role $count]
     if {$role ni {macro filler}} {
