@@ -66,7 +66,7 @@ place: $(FLOW_BUILD)/reports/placed_summary.rpt
 
 clean-flow:
 	rm -rf $(SYNTH_BUILD)/$(DESIGN).v $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/logs \
-	    $(FLOW_BUILD)/reports $(ROUTE_BUILD)
+	    $(FLOW_BUILD)/reports $(ROUTE_BUILD) $(BASE_BUILD)
 
 # PLACED TIMING
 $(FLOW_BUILD)/reports/placed_summary.rpt: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/report_placed.tcl)
@@ -265,12 +265,29 @@ drc-extra: $(ROUTE_BUILD)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -D decks=extra --only drc -j 2 --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
 	    code=$$?; cat $(DRC_EXTRA).log; exit $$code
 
+# RELEASE 1.1 LAYOUT
+# The sign-off's frozen check compares this release with the routed block of release 1.1, built again from the
+# files of its release commit in a folder of its own.
+BASE_COMMIT = 2a5ca14
+BASE_BUILD  = build/release_1.1
+BASE_LAYOUT = $(BASE_BUILD)/batiste_fmt_1.1.def
+
+.PHONY: base-layout
+
+base-layout: $(BASE_LAYOUT)
+
+$(BASE_LAYOUT):
+	rm -rf $(BASE_BUILD) && mkdir -p $(BASE_BUILD)/source
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_BUILD)/source
+	$(MAKE) -C $(BASE_BUILD)/source hold-eco > $(BASE_BUILD)/build.log 2>&1 || { tail -20 $(BASE_BUILD)/build.log; exit 1; }
+	cp $(BASE_BUILD)/source/build/flow/route/18_hold_eco.def $@
+
 # SIGN-OFF
-# Every stage is built again, from synthesis to the GDS, before the sign-off run. The project checks run
-# whatever the verdict, and the target fails if either fails.
+# Every stage is built again, from synthesis to the GDS, before the sign-off run, and so is the layout of
+# release 1.1. The project checks run whatever the verdict, and the target fails if either fails.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds
+	$(MAKE) -j 2 gds base-layout
 	signoff run signoff/$(DESIGN).toml -j 8; verdict=$$?; $(MAKE) checks && exit $$verdict
 
 # EQUIVALENCE

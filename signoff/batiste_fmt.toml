@@ -89,7 +89,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # FROZEN
-# The hold ECO only adds hold cells to the routed block of release 1.0, so nothing is listed as an exception.
+# Release 1.2 is a new layout of the same floorplan and netlist function. It is compared with the routed block
+# of release 1.1, which make builds again from that release's commit.
 [frozen]
-start = "build/flow/route/17_signoff_eco.def"
-keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+start = "build/release_1.1/batiste_fmt_1.1.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
