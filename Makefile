@@ -19,7 +19,7 @@ export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS
        NETLIST SIGNAL_LAYERS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO NORTH_PIN_GAP DECISION_CHANNEL \
        MIDDLE_GAP FORMATTER_BAND TIMING_SET_GAP SIDE_CHANNEL_BLOCKAGE \
        STACKED_CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
-       PLACE_SEED TIE_FANOUT TIE_SPAN SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE
+       PLACE_SEED TIE_FANOUT TIE_SPAN SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE SCAN_CHAIN_ORDER
 
 .PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -87,7 +87,7 @@ export FAST_LIBS TYP_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HO
 
 $(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/clock_tree.tcl)
 $(ROUTE_BUILD)/10_1_control_trees.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/control_trees.tcl)
-$(ROUTE_BUILD)/11_scan_order.odb: $(ROUTE_BUILD)/10_1_control_trees.odb $(call stamp,flow/scan_order.tcl flow/scan.tcl)
+$(ROUTE_BUILD)/11_scan_order.odb: $(ROUTE_BUILD)/10_1_control_trees.odb $(call stamp,flow/scan_order.tcl flow/scan.tcl $(SCAN_CHAIN_ORDER))
 $(ROUTE_BUILD)/12_timing_repair.odb: $(ROUTE_BUILD)/11_scan_order.odb $(call stamp,flow/timing_repair.tcl)
 $(ROUTE_BUILD)/13_global_route.odb: $(ROUTE_BUILD)/12_timing_repair.odb $(call stamp,flow/global_route.tcl)
 $(ROUTE_BUILD)/14_detail_route.odb: $(ROUTE_BUILD)/13_global_route.odb $(call stamp,flow/detail_route.tcl)
@@ -281,6 +281,13 @@ $(BASE_LAYOUT):
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_BUILD)/source
 	$(MAKE) -C $(BASE_BUILD)/source hold-eco > $(BASE_BUILD)/build.log 2>&1 || { tail -20 $(BASE_BUILD)/build.log; exit 1; }
 	cp $(BASE_BUILD)/source/build/flow/route/18_hold_eco.def $@
+
+# The chains of release 1.1, which the scan order stage keeps.
+.PHONY: scan-chain-list
+
+scan-chain-list: $(BASE_LAYOUT)
+	CHAIN_DB=$(BASE_LAYOUT) CHAIN_LIST=flow/scan_chains_1.1.txt \
+	    $(LAYOUT_CHECK) $(BASE_BUILD)/scan_chain_list.log flow/scripts/scan_chain_list.tcl
 
 # SIGN-OFF
 # Every stage is built again, from synthesis to the GDS, before the sign-off run, and so is the layout of

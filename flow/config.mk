@@ -61,3 +61,7 @@ TIE_SPAN           = 60
 SCAN_CHAINS        = 8
 SCAN_REG_CHAIN     = 7
 SYNC_FIRST_STAGE   = *.meta*
+
+# Release 1.2 keeps the chains of release 1.1, flop for flop, so that the two layouts shift alike and the netlist
+# differs only in buffers and sizes. The list is written from the routed block of release 1.1.
+SCAN_CHAIN_ORDER   = flow/scan_chains_1.1.txt

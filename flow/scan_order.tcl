@@ -99,6 +99,36 @@ for {set band 0} {$band < $vec_chains} {incr band} {
 }
 set chains [linsert $chains $::env(SCAN_REG_CHAIN) [by_groups $reg_run]]
 
+# KEPT ORDER
+# Where the settings name a list of chains, the chains keep that order instead, flop for flop, so that a new
+# layout of the same netlist shifts exactly as the one that the list was taken from.
+if {$::env(SCAN_CHAIN_ORDER) ne ""} {
+    set listed {}
+    set chains {}
+    set file [open $::env(SCAN_CHAIN_ORDER)]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        if {[regexp {^chain (\d+)$} $line - index]} {
+            if {$index != [llength $chains]} {
+                error "chain $index of $::env(SCAN_CHAIN_ORDER) is out of order"
+            }
+            lappend chains {}
+            continue
+        }
+        set flop [$block findInst $line]
+        if {$flop eq "NULL" || ![info exists ::leaf_of($flop)] || [dict exists $listed $line]} {
+            error "$::env(SCAN_CHAIN_ORDER) lists $line, which is no scan flop or is listed twice"
+        }
+        dict set listed $line 1
+        lset chains end [concat [lindex $chains end] [list $flop]]
+    }
+    close $file
+    if {[dict size $listed] != [array size ::leaf_of]} {
+        error "$::env(SCAN_CHAIN_ORDER) lists [dict size $listed] of [array size ::leaf_of] scan flops"
+    }
+    puts "chains kept in the order of $::env(SCAN_CHAIN_ORDER)"
+}
+
 # The links of the stitching by location, by the same leaf groups, for the report.
 proc links_between_groups {} {
     set count 0
