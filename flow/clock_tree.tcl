@@ -316,8 +316,10 @@ clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets $reg_net] {$net getNa
 
 # UPPER LEVELS
 # Every tree buffer that drives only other tree cells is sized from its load, pins and estimated wire
-# together, as the smallest buffer whose input capacitance is at least a quarter of that load. A parent's
-# load changes with its children's sizes, so the pass runs until no size changes.
+# together, as the smallest buffer whose input capacitance is at least an eighth of that load. A quarter, the
+# usual ratio for speed, made most of them buf_16, which drew a third of the tree's power, while the insertion
+# bound leaves room for slower stages. A parent's load changes with its children's sizes, so the pass runs until
+# no size changes.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk_layers
 set sizes {}
 foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
@@ -349,7 +351,7 @@ for {set pass 0} {$resized > 0 && $pass < 4} {incr pass} {
         set load [get_property [get_nets [[[$inst findITerm X] getNet] getName]] capacitance]
         set chosen sg13g2_buf_16
         foreach {master input} $sizes {
-            if {4 * $input >= $load} {
+            if {8 * $input >= $load} {
                 set chosen $master
                 break
             }
