@@ -100,4 +100,8 @@ proc read_extracted {stem} {
         close $file
         read_spef -corner $corner ${stem}_$corner.spef
     }
+
+    # The port budgets refer to the register nearest the mean clock arrival, which the constraints pick when
+    # they are read. Read again on the extracted clock, they pick it as the sign-off does.
+    read_sdc $::env(FUNC_SDC)
 }

@@ -76,10 +76,13 @@ proc report_corner_slacks {file} {
 
 # SIGN-OFF PARASITICS
 # The start is timed with the sign-off's own extraction of it. The flow's extraction reads up to 25 ps more
-# hold slack at the replay SRAM's data inputs, which would leave them short at sign-off.
+# hold slack at the replay SRAM's data inputs, which would leave them short at sign-off. The constraints are
+# read again on these parasitics, so that the port budgets refer to the register that the sign-off picks as
+# nearest the mean clock arrival. Picked on the placement's estimate, it read 17 ps more hold at the ports.
 foreach {corner name} $corner_names {
     read_spef -corner $corner $::env(HOLD_ECO_PARASITICS)/$name.spef
 }
+read_sdc $::env(FUNC_SDC)
 report_corner_slacks $reports/hold_eco_before.rpt
 report_hold_ends $reports/hold_eco_ends_before.rpt
 
@@ -219,6 +222,7 @@ foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
     close $file
     read_spef -corner $corner $::env(ROUTE_BUILD)/${stage}_$corner.spef
 }
+read_sdc $::env(FUNC_SDC)
 report_corner_slacks $reports/hold_eco_after.rpt
 report_hold_ends $reports/hold_eco_ends_after.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/hold_eco_setup.rpt
