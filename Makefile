@@ -238,20 +238,21 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/derates --out $(HANDOFF_FAULTS)/derates_check
 
 # FROZEN START
-# The sign-off's frozen check compares the final layout with the routed block of release 1.0. A copy of the
-# final layout with one start cell moved two sites east must fail it, on its placement item.
-FROZEN_FAULT = build/frozen_fault
+# The sign-off's frozen check compares the final layout with the routed block of release 1.1. A copy of the
+# final layout with the scan inputs of two neighbours in a chain swapped must fail it, on its logic item.
+FROZEN_FAULT  = build/frozen_fault
+FROZEN_SWAP   = 'u_prefetch.d_word\[62\]$$_DFF_PN0_' 'u_prefetch.d_word\[61\]$$_DFF_PN0_'
 
 .PHONY: frozen-fault
 
-frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(BASE_LAYOUT)
 	rm -rf $(FROZEN_FAULT) && mkdir -p $(FROZEN_FAULT)
-	python3 tests/cases/move_start_cell.py $(ROUTE_BUILD)/$(FINAL_STAGE).def $(FROZEN_FAULT)/moved.def _12340_ 2
-	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/moved --only frozen -j 2 --out $(FROZEN_FAULT)/signoff \
+	python3 tests/cases/swap_scan_links.py $(ROUTE_BUILD)/$(FINAL_STAGE).def $(FROZEN_FAULT)/swapped.def $(FROZEN_SWAP)
+	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/swapped --only frozen -j 2 --out $(FROZEN_FAULT)/signoff \
 	    > $(FROZEN_FAULT)/signoff.log 2>&1; echo "exit $$?" >> $(FROZEN_FAULT)/signoff.log
 	cat $(FROZEN_FAULT)/signoff.log
-	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/signoff.log && grep -q "placement" $(FROZEN_FAULT)/signoff.log \
-	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/signoff.log && echo "EXPECTED FAIL frozen: placement"
+	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/signoff.log && grep -q "fail logic: 2 changes" $(FROZEN_FAULT)/signoff.log \
+	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/signoff.log && echo "EXPECTED FAIL frozen: logic"
 
 # KIT'S EXTRA DRC RULES
 # The sign-off leaves the kit's extra rules out at this size. This target runs them alone on the block's GDS,
