@@ -28,10 +28,10 @@ SIGNOFF_ECO       = 17_signoff_eco
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: private SETUP_MARGIN = 0.2
 
 # HOLD ECO
-# Hold is repaired on the routed block of release 1.0 at the three corners, with the kit's cell Liberty and
-# the sign-off's parasitics of that block. The target is the least hold slack that release 1.0 signed off.
-# The margin above it covers the new cells' nets, which the repair only estimates. No hold cell may take
-# setup at slow below the setup margin, 10 ps under the start's slack with the kit's Liberty.
+# Hold is repaired on the routed block at the three corners, with the kit's cell Liberty and the sign-off's
+# parasitics of the block. The target is the least hold slack that release 1.0 signed off. The margin above
+# it covers the new cells' nets, which the repair only estimates. No hold cell may take setup at slow below
+# the setup margin, which release 1.1 set 10 ps under the slack of its start.
 HOLD_ECO              = 18_hold_eco
 HOLD_ECO_TARGET       = 0.035
 HOLD_ECO_MARGIN       = 0.045
