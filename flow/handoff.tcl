@@ -99,8 +99,11 @@ if {$view eq "model"} {
     read_spef $handoff/${design}_$corner.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
     derate_clock_tree_paths $handoff/${design}_$corner.lib [cell_derates $::env(MODEL_SDC)]
+    # Every layer that the block uses is blocked over the whole die, pins aside. The abstract then follows
+    # the outline and the pins alone, not the routing, and the chip routes nothing over the block below
+    # TopMetal2.
     if {$corner eq "slow"} {
-        write_abstract_lef $handoff/$design.lef
+        write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
     }
 }
 
