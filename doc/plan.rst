@@ -131,24 +131,25 @@ The first synthesis gave 14,301 standard cells at depth 32, 15,864 at 48 and 17,
 Instance budget
 ~~~~~~~~~~~~~~~
 
-The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block holds 29,917 standard cells, fillers not counted (``make cell-report`` on the hold ECO of run 111). Run 106 is the block before the closure changes, and run 108 the routed block of release 1.0.
+The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block of release 1.2 holds 27,111 standard cells, fillers not counted (``make cell-report`` on the build of run 118). Run 106 is the block before the closure changes, run 108 the routed block of release 1.0, and run 111 that of release 1.1. Up to run 111 the buffers of the control trees are counted with the placement and repair buffers that built them.
 
-==================================================  ========  ========  ========  ==========================================
-role                                                run 106   run 108   run 111   cause of the count
-==================================================  ========  ========  ========  ==========================================
-synthesis cells other than flops                    10,523    10,498    10,498    the RTL
-scan flops (every register, as its scan twin)       6,249     6,249     6,249     full scan
-tie cells                                           1,536     1,536     1,536     one for each tied SRAM pin
-clock tree buffers                                  2,316     2,285     2,285     tree, gate drivers and buffers, balancing
-clock gate copies                                   752       760       760       at most 8 registers for each copy
-port buffers                                        435       436       436       one for each port that switches
-buffers of the timing-driven placement              5,950     5,945     5,945     transition, load and fanout limits
-slew, load and fanout repair                        1,373     1,361     1,361     the same limits after the tree
-SRAM input hold delay cells                         534       484       484       SRAM hold of 0.6 to 1.0 ns
-other hold cells                                    1,559     167       337       hold at the fast corner
-antenna diodes                                      27        26        26        antenna ratio
-total                                               31,254    29,747    29,917
-==================================================  ========  ========  ========  ==========================================
+==================================================  ========  ========  ========  ========  ========================================
+role                                                run 106   run 108   run 111   run 118   cause of the count
+==================================================  ========  ========  ========  ========  ========================================
+synthesis cells other than flops                    10,523    10,498    10,498    10,500    the RTL
+scan flops (every register, as its scan twin)       6,249     6,249     6,249     6,249     full scan
+tie cells                                           1,536     1,536     1,536     291       one for each tied pin, then shared by up to 8 within 60 um
+clock tree buffers                                  2,316     2,285     2,285     1,350     tree, gate drivers up to run 111, gate buffers, balancing
+clock gate copies                                   752       760       760       761       at most 8 registers for each copy
+control tree buffers                                                              2,162     the resets, scan enable and scan mode, planned from run 118
+port buffers                                        435       436       436       436       one for each port that switches
+buffers of the timing-driven placement              5,950     5,945     5,945     3,743     transition, load and fanout limits
+slew, load and fanout repair                        1,373     1,361     1,361     875       the same limits after the tree
+SRAM input hold delay cells                         534       484       484       486       SRAM hold of 0.6 to 1.0 ns
+other hold cells                                    1,559     167       337       231       hold at the fast corner
+antenna diodes                                      27        26        26        27        antenna ratio
+total                                               31,254    29,747    29,917    27,111
+==================================================  ========  ========  ========  ========  ========================================
 
 The hold cells fell once the repair padded only the ends that miss its margin (run 108). The hold ECO of release 1.1 added 170 of them, when the kit's newer cell Liberty took hold at fast below the margin of release 1.0 (run 111). The buffers of the placement serve the 1.0 ns transition limit of the long-life set-up and the load and fanout limits. With the placement's own buffering turned off, the later repair added as many (29,753 cells in all, run 108), so that class stays.
 
@@ -199,7 +200,7 @@ Release 1.2 takes these measures, with the outline, pins, pin order and netlist 
      - about -2,700
      - about -5.4
 
-That gives about 27,200 cells and 41.4 mW, against targets of 27,500 cells and 43.0 mW.
+That gives about 27,200 cells and 41.4 mW, against targets of 27,500 cells and 43.0 mW. The release reached 27,111 cells and 40.4 mW, 10.5 mW of it in the clock (runs 117 and 118).
 
 The other buffers stay, for these reasons:
 
@@ -248,7 +249,7 @@ die (outline), 1.6:1                       2,101 x 1,331 um                2,012
 
 The core is a whole number of 3.78 um rows and 0.48 um sites, and stays as frozen whatever the netlist's area. The die adds 52 sites (24.96 um) to the east and west and four rows (15.12 um) to the north and south. Those are the whole rows that bring the die nearest 1.6:1, and the result is 0.07% short of it, in 2,533,390 um2. The first outline at RTL freeze had seven rows on each side, which made only the core 1.6:1 and the die 1.571:1. With the macros taken out, the synthesized cells fill 33% of the remaining core, which leaves room for halos, channel blockages, the clock tree and hold padding.
 
-We quote one utilization figure, the area of every placed standard cell except fillers plus the SRAMs, over the core. It is 58.3% on the routed block (run 113). The 52% of the outline is the same ratio taken on the synthesized netlist at RTL freeze, with every flop counted at the size of its scan twin.
+We quote one utilization figure, the area of every placed standard cell except fillers plus the SRAMs, over the core. It is 57.0% on the routed block of release 1.2 (run 118), against 58.3% in release 1.1 (run 113). The 52% of the outline is the same ratio taken on the synthesized netlist at RTL freeze, with every flop counted at the size of its scan twin.
 
 Pins on each edge, at the planned die:
 
