@@ -36,7 +36,7 @@ The review was done on the requirements and the plan before design work, by read
      - major
      - In ``shift`` a 0 in the pattern reaches the last stage of a reset synchronizer, which is a scan flop, and resets every ``vec_clk`` chain in mid-shift.
      - With ``scan_mode`` at 1 each reset synchronizer passes its pin straight through, through a multiplexer after the last stage that case analysis holds in ``shift``.
-     - Scan shift simulation through every chain on the routed netlist, with 0s at the synchronizer positions (``make scan-shift-sim``, and ``make scan-bypass-fault`` with the bypass removed), and ``shift`` timing in the sign-off (run 113)
+     - Scan shift simulation through every chain on the routed netlist, with 0s at the synchronizer positions (``make scan-shift-sim``, and ``make scan-bypass-fault`` with the bypass removed), and ``shift`` timing in the sign-off (runs 113 and 118, whose chains are the same flop for flop)
    * - R6
      - major
      - NRZ edge A at code 0 with deskew -24 clamps to 0, about 0.2 ns late. RZ edges at 0x3E8 and 0x3F8 with deskew +0x18 both clamp to 0x3FE, and the pulse vanishes. Nothing reports either.
@@ -46,12 +46,12 @@ The review was done on the requirements and the plan before design work, by read
      - major
      - 2P clock to DOUT is 6.72 ns at slow and 7.48 ns with the 1.113 derate. After the scan-flop setup (0.32 ns), 0.25 ns of uncertainty and clock OCV only about 0.3 ns is left, and an enable multiplexer in front of the DOUT register, or 0.35 ns of local skew, makes it negative.
      - DOUT registers load every cycle with no logic in front and carry validity in a separate bit. They share their macro's clock leaf (local skew at most 0.1 ns), and the 2P clock pins see at most 0.2 ns of transition.
-     - Routed timing at slow: 2P DOUT slack +0.556, +0.560 and +0.566 ns, DOUT registers within 0.014 ns of their SRAM clock pin (run 007), and sign-off setup at slow (run 113)
+     - Routed timing at slow: 2P DOUT slack +0.556, +0.560 and +0.566 ns, DOUT registers within 0.014 ns of their SRAM clock pin (run 007), and sign-off setup at slow (run 118)
    * - R8
      - major
      - SRAM input hold is 0.8 to 1.4 ns at slow (0.03 to 0.64 ns at fast). The replay write from V and the address pins fed by the last address multiplexer miss hold at slow by 0.4 to 0.8 ns on some 500 input bits, which padding at the fast corner alone leaves in place.
      - Hold is repaired at both corners, with 500 to 800 delay cells budgeted. On the prefetch and replay address pins the padding goes on the candidate inputs of the final multiplexer, so the decision path keeps its margin.
-     - Sign-off hold at slow, typical and fast on the routed block, +0.182, +0.096 and +0.045 ns, with setup +0.233 ns at slow, 484 delay cells at the SRAM inputs and 47 more hold cells there from the hold ECO (runs 111 and 113)
+     - Sign-off hold at slow, typical and fast on the routed block, +0.169, +0.088 and +0.044 ns, with setup +0.280 ns at slow, 486 delay cells at the SRAM inputs, 36 more hold cells there from the repairs, 16 of them from the hold ECO (run 118)
    * - R9
      - major
      - With ``COMPARE_DEPTH`` at 32, which the requirements allow, and a 40-cycle round trip, an entry lives 45 cycles and issue stalls 13 cycles in every 45 (0.71 vectors per cycle).
@@ -61,7 +61,7 @@ The review was done on the requirements and the plan before design work, by read
      - minor
      - sg13g2_slgcp_1 is the only clock gate, at 0.52 to 0.62 ns at slow with the derate, and cannot drive eight leaf buffers across a 650 um macro edge within 0.5 ns of transition. A budget of seven stages at 0.3 ns leaves only 0.1 to 0.4 ns under 2.7 ns.
      - One gate serves at most 64 flops within about 250 um, with a buffer level under it, and one buf_16 at the port drives the trunk. The stage budget is restated with a deepest path of 2.3 to 2.6 ns (plan, section Clocking).
-     - ``make clock-tree-report`` at slow with the derate, 1.942 to 2.335 ns and 0.394 ns of skew, and the sign-off's clock-transition items (run 113)
+     - ``make clock-tree-report`` at slow with the derate, 1.614 to 2.093 ns and 0.479 ns of skew, and the sign-off's clock-transition items (run 118). Release 1.2 drives the gates from the tree without the buf_4 that stood ahead of each
 
 The same round checked the following and found them to close: the macro area (747,087 um2) and the core at 52% and 1.6:1 with halos and channels, the pin counts on each edge, the decision cycle with the strobe wire of the outer channels, replay DOUT through one multiplexer into V, the port budgets, static IR drop with TopMetal1 pins, the replay ring's one access per edge, and the 5-cycle strobe-to-edge pipeline.
 
