@@ -16,7 +16,7 @@ core (um)              2,051 x 1,281       1,962.72 x 1,228.50, 24.96 um inside 
                                            west and 15.12 um north and south
 =====================  ==================  ======================================================
 
-Placed standard cells without fillers and the SRAMs cover 58.3% of the core (run 113). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
+Placed standard cells without fillers and the SRAMs cover 57.0% of the core (run 118). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
 
 Pins
 ----
@@ -55,7 +55,7 @@ clock          frequency                  requirement
 both, shift    25 MHz (40 ns)             ``scan_en`` and ``scan_mode`` at 1
 =============  =========================  ==============================================
 
-Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay with the long-life derate, within 13 ps of flat timing (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
+Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay with the long-life derate, within 16 ps of flat timing (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
 
 ``vec_rst_n`` and ``reg_rst_n`` are active low. They may be asserted at any time, and their release is synchronized inside the block, so it need not be timed to a clock. Each reset also passes into the other clock domain through a synchronizer and a handshake, so both clocks must run for a reset to take full effect. ``vec_clk`` must run for at least two cycles while ``vec_rst_n`` is low, because the registers that drive the timing-set SRAM pins are cleared at clock edges, which keeps a timing-set write from being cut between edges. After ``vec_rst_n`` is released, ``fill_ready`` rises within four cycles and strobes are ignored for 256 cycles, longer than the longest round trip of 250 cycles that the pin electronics may have (interface specification, sections Resets and In-flight queue and round trip).
 
@@ -103,12 +103,12 @@ There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 SRAM test pins
 --------------
 
-The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-port macros) are tied to 0 inside the block, so the SRAMs are tested only through the scan chains and the register port. ``A_DLY`` and ``B_DLY`` are tied to 1, as the SRAM datasheet asks. None of these pins reaches the block boundary, and each has a tie cell of its own next to the macro.
+The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-port macros) are tied to 0 inside the block, so the SRAMs are tested only through the scan chains and the register port. ``A_DLY`` and ``B_DLY`` are tied to 1, as the SRAM datasheet asks. None of these pins reaches the block boundary. Tied pins of one value on one macro share a tie cell, at most eight on a cell and never across two macros, so 240 tie cells within 19 um of the macros drive all 1,534 tied SRAM pins.
 
 Metal fill and density
 ----------------------
 
-The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules, its extra rules and LVS pass on the block without fill (run 109).
+The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 118). Its extra rules passed on the layout of release 1.1 (run 115) and were not run on that of release 1.2.
 
 Corners
 -------
@@ -128,7 +128,7 @@ Open items
 
 These points of the README concern the chip:
 
-- The static IR drop of 0.05% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
+- The static IR drop of 0.04% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
 - No metal fill, and the density rules were not run (see Metal fill and density).
 - The timing models are up to 5 ps optimistic against flat timing in their setup requirements, earliest outputs and earliest insertion, within the 10 ps tolerance of the read-back (section Model against flat timing).
 - The reset ports have no port requirement in the timing models. They are bounded inside the block by one ``vec_clk`` period from the pin to the synchronizers.
@@ -152,12 +152,12 @@ SDC, func and shift         constraints of each mode, one file for each corner
 
 The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
 
-The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.844, 5.107 and 4.704 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.356, 2.093 and 2.496 ns (run 114). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.6755, 4.9981 and 4.6221 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.5245, 2.2019 and 2.5779 ns (run 119). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 114, the hand-off of release 1.1, compared with a sign-off slack run of the same build.
+``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 119, the hand-off of release 1.2, compared with a sign-off slack run of the same build.
 
 The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Every figure counts from the clock edge and the input delays of that SDC, ahead of the ``sg13g2_buf_4`` that it puts on every input, clock pins included. Setup and hold are what the block asks at an input, so a negative setup means that the data may arrive that long after the edge. All figures are in ns and are the worst over each bus.
 
@@ -165,16 +165,16 @@ The LEF and Liberty are read as a black box inside a wrapper with the block's ow
 inputs                  clock     setup     hold      setup     hold      setup     hold
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``strobe_data``         vec_clk   0.448     1.401     0.123     0.908     -0.030    0.648
-``strobe_valid``        vec_clk   -0.862    1.376     -0.559    0.894     -0.407    0.627
-``fill_data``           vec_clk   -0.335    1.388     -0.309    0.901     -0.284    0.656
-``fill_valid``          vec_clk   -0.805    1.400     -0.535    0.895     -0.388    0.636
-``reg_addr``            reg_clk   0.115     0.534     0.011     0.347     -0.032    0.247
-``reg_wdata``           reg_clk   0.128     0.517     0.019     0.336     -0.029    0.241
-``reg_req``             reg_clk   -0.105    0.435     -0.080    0.284     -0.077    0.213
-``reg_we``              reg_clk   -0.203    0.508     -0.135    0.326     -0.107    0.232
-``scan_in[6:0]``        vec_clk   -0.525    1.370     -0.413    0.897     -0.352    0.644
-``scan_in[7]``          reg_clk   0.873     -0.319    0.463     -0.123    0.239     -0.029
+``strobe_data``         vec_clk   0.623     1.250     0.258     0.821     0.071     0.590
+``strobe_valid``        vec_clk   -0.841    1.310     -0.540    0.845     -0.388    0.587
+``fill_data``           vec_clk   -0.126    1.306     -0.174    0.844     -0.198    0.590
+``fill_valid``          vec_clk   -0.651    1.236     -0.438    0.793     -0.318    0.562
+``reg_addr``            reg_clk   0.079     0.476     0.002     0.311     -0.025    0.221
+``reg_wdata``           reg_clk   0.171     0.461     0.053     0.301     0.001     0.214
+``reg_req``             reg_clk   -0.163    0.462     -0.110    0.294     -0.088    0.209
+``reg_we``              reg_clk   -0.139    0.432     -0.096    0.279     -0.080    0.199
+``scan_in[6:0]``        vec_clk   -0.431    1.193     -0.345    0.793     -0.294    0.572
+``scan_in[7]``          reg_clk   0.990     -0.425    0.537     -0.195    0.294     -0.088
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 An output's figures are its latest and earliest arrival after the clock edge.
@@ -183,67 +183,79 @@ An output's figures are its latest and earliest arrival after the clock edge.
 outputs                 clock     max       min       max       min       max       min
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``edge_code``           vec_clk   3.131     2.223     1.957     1.413     1.305     0.964
-``edge_valid``          vec_clk   2.754     2.294     1.748     1.449     1.194     0.985
-``fill_ready``          vec_clk   3.114     2.561     1.936     1.584     1.292     1.056
-``reg_ack``             reg_clk   1.845     1.524     1.146     0.946     0.766     0.630
-``reg_rdata``           reg_clk   1.861     1.350     1.149     0.837     0.755     0.554
-``scan_out[6:0]``       vec_clk   4.093     2.535     2.543     1.577     1.704     1.059
-``scan_out[7]``         reg_clk   3.171     2.539     1.929     1.530     1.239     0.996
+``edge_code``           vec_clk   2.959     2.040     1.840     1.299     1.216     0.885
+``edge_valid``          vec_clk   2.499     2.083     1.580     1.310     1.073     0.886
+``fill_ready``          vec_clk   2.929     2.412     1.826     1.496     1.220     0.996
+``reg_ack``             reg_clk   1.836     1.509     1.128     0.927     0.739     0.607
+``reg_rdata``           reg_clk   1.820     1.304     1.116     0.806     0.725     0.529
+``scan_out[6:0]``       vec_clk   3.260     2.397     2.012     1.481     1.316     0.986
+``scan_out[7]``         reg_clk   2.783     2.232     1.700     1.356     1.104     0.892
 ======================  ========  ========  ========  ========  ========  ========  ========
 
-The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.1 ps of the sign-off's.
+The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.05 ps of the sign-off's.
 
 ======  =======  =======  ==========  ==========  =============================================
 mode    corner   check    hand-off    sign-off    end point
 ======  =======  =======  ==========  ==========  =============================================
-func    slow     setup    0.2331      0.2331      ``u_replay.next_address[7]`` D
-func    slow     hold     0.1824      0.1824      ``u_prefetch.u_sram_instr.u_macro/A_DIN[12]``
-func    typical  setup    2.5662      2.5662      ``u_compare.strobe_q[2]`` D
-func    typical  hold     0.0963      0.0963      ``u_capture.u_sram.u_macro/A_DIN[18]``
-func    fast     setup    3.1231      3.1231      ``u_compare.strobe_q[2]`` D
-func    fast     hold     0.0452      0.0453      ``u_fill.held_data[17]`` D
-shift   slow     setup    27.2548     27.2548     ``u_compare.strobe_q[2]`` D
-shift   slow     hold     0.1824      0.1824      ``u_prefetch.u_sram_instr.u_macro/A_DIN[12]``
-shift   typical  setup    28.3162     28.3162     ``u_compare.strobe_q[2]`` D
-shift   typical  hold     0.0963      0.0963      ``u_capture.u_sram.u_macro/A_DIN[18]``
-shift   fast     setup    28.8731     28.8731     ``u_compare.strobe_q[2]`` D
-shift   fast     hold     0.0452      0.0453      ``u_fill.held_data[17]`` D
+func    slow     setup    0.2796      0.2796      ``u_sequencer.v_word[14]`` D
+func    slow     hold     0.1690      0.1690      ``u_capture.u_sram.u_macro/B_ADDR[6]``
+func    typical  setup    2.5403      2.5403      ``u_compare.strobe_q[2]`` D
+func    typical  hold     0.0876      0.0876      ``u_prefetch.u_sram_instr.u_macro/A_DIN[12]``
+func    fast     setup    3.1040      3.1040      ``u_compare.strobe_q[2]`` D
+func    fast     hold     0.0444      0.0444      ``u_fill.held_data[30]`` D
+shift   slow     setup    27.2487     27.2487     ``u_compare.strobe_q[2]`` D
+shift   slow     hold     0.1689      0.1689      ``u_capture.u_sram.u_macro/B_ADDR[6]``
+shift   typical  setup    28.2903     28.2903     ``u_compare.strobe_q[2]`` D
+shift   typical  hold     0.0875      0.0875      ``u_prefetch.u_sram_instr.u_macro/A_DIN[12]``
+shift   fast     setup    28.8540     28.8540     ``u_compare.strobe_q[2]`` D
+shift   fast     hold     0.0444      0.0444      ``u_fill.held_data[30]`` D
 ======  =======  =======  ==========  ==========  =============================================
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 114).
+The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 119).
 
 =====================  ====================  ====================  ====================
 group                  slow                  typical               fast
 =====================  ====================  ====================  ====================
-setup                  +5.0 (-0.1 to +5.0)   +4.3 (+0.2 to +4.3)   +3.1 (-0.1 to +3.1)
-hold                   -0.5 (-5.7 to -0.5)   -0.6 (-5.1 to -0.6)   -0.5 (-4.0 to -0.5)
-output, latest         -4.7 (-16.2 to -4.7)  -4.0 (-13.9 to -4.0)  -3.9 (-12.4 to -3.9)
-output, earliest       +4.5 (+0.9 to +4.5)   +4.0 (+0.8 to +4.0)   +3.0 (+0.5 to +3.0)
-insertion, latest      -4.2 (-11.5 to -4.2)  -3.7 (-10.3 to -3.7)  -3.6 (-12.6 to -3.6)
-insertion, earliest    +4.7 (+1.1 to +4.7)   +4.1 (+0.8 to +4.1)   +3.1 (+0.6 to +3.1)
+setup                  +4.4 (-0.2 to +4.4)   +4.1 (+0.5 to +4.1)   +3.0 (-0.2 to +3.0)
+hold                   -0.6 (-5.5 to -0.6)   -0.7 (-4.9 to -0.7)   -0.7 (-3.9 to -0.7)
+output, latest         -4.7 (-16.0 to -4.7)  -3.9 (-14.0 to -3.9)  -3.8 (-12.7 to -3.8)
+output, earliest       +4.6 (+0.9 to +4.6)   +3.8 (+0.5 to +3.8)   +2.9 (+0.3 to +2.9)
+insertion, latest      -3.9 (-11.8 to -3.9)  -3.5 (-15.4 to -3.5)  -3.4 (-13.7 to -3.4)
+insertion, earliest    +4.5 (+1.0 to +4.5)   +3.9 (+0.7 to +3.9)   +3.0 (+0.7 to +3.0)
 =====================  ====================  ====================  ====================
 
 Every group lies within the tolerance of 10 ps, and nothing is listed for the chip. The models take the long-life derates of their SDC into their setup and hold values, and the chip's SDC derates their clock-to-output arcs as cell delays. Three causes remain:
 
-- The model's clock is up to 5 ps late at slow. Timed without derates and with an ideal clock edge at the clock pin, the clock-to-output arcs and the insertion of the slow model equal flat timing's within 1.4 ps, so the difference comes from how the model's tables follow the 85 ps edge that the ``sg13g2_buf_4`` gives. It makes setup and the earliest outputs slightly optimistic and hold and the latest outputs slightly pessimistic. The model does not change with a ``set_input_transition`` on the clock ports of the model SDC, so it cannot be moved there.
+- The model's clock is up to 5 ps late at slow. On the layout of release 1.1, timed without derates and with an ideal clock edge at the clock pin, the clock-to-output arcs and the insertion of the slow model equal flat timing's within 1.4 ps, so the difference comes from how the model's tables follow the 85 ps edge that the ``sg13g2_buf_4`` gives. It makes setup and the earliest outputs slightly optimistic and hold and the latest outputs slightly pessimistic. The model does not change with a ``set_input_transition`` on the clock ports of the model SDC, so it cannot be moved there.
 - The latest outputs are up to 16 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
-- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 13 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
+- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 15.4 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
 
-During the hand-off of release 1.0 the latest output of ``edge_valid`` read 32 ps earlier in the slow model than in flat timing, which made that model optimistic. That comparison timed the flat netlist with the older cell Liberty (0.1.3) and the model with the kit's. With 0.1.4 on both sides, ``edge_valid`` reads 2.754 ns in the slow model against 2.740 ns flat, 15 ps pessimistic, and its earliest output is 4.5 ps optimistic.
+During the hand-off of release 1.0 the latest output of ``edge_valid`` read 32 ps earlier in the slow model than in flat timing, which made that model optimistic. That comparison timed the flat netlist with the older cell Liberty (0.1.3) and the model with the kit's. With 0.1.4 on both sides, ``edge_valid`` reads 2.499 ns in the slow model against 2.485 ns flat in release 1.2, 14 ps pessimistic, and its earliest output is 4.6 ps optimistic.
 
 The insertion of the models and of flat timing, in ns:
 
-==========  ========  ===============  ===============
-clock       corner    model            flat
-==========  ========  ===============  ===============
-vec_clk     slow      1.578 to 2.286   1.574 to 2.274
-vec_clk     typical   1.005 to 1.446   1.001 to 1.436
-vec_clk     fast      0.690 to 1.005   0.687 to 0.993
-reg_clk     slow      0.786 to 0.996   0.785 to 0.992
-reg_clk     typical   0.497 to 0.634   0.496 to 0.630
-reg_clk     fast      0.338 to 0.439   0.338 to 0.435
-==========  ========  ===============  ===============
+==========  ========  ==================  ==================
+clock       corner    model               flat
+==========  ========  ==================  ==================
+vec_clk     slow      1.3417 to 2.0443    1.3372 to 2.0325
+vec_clk     typical   0.8812 to 1.2989    0.8773 to 1.2835
+vec_clk     fast      0.6230 to 0.9077    0.6200 to 0.8940
+reg_clk     slow      0.7283 to 0.9223    0.7273 to 0.9184
+reg_clk     typical   0.4611 to 0.5816    0.4604 to 0.5781
+reg_clk     fast      0.3123 to 0.3920    0.3116 to 0.3886
+==========  ========  ==================  ==================
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a new layout of the floorplan of release 1.1. The outline, pins, pin order, ports, logic and scan chains are those of release 1.1, which the sign-off's frozen check confirms against the routed block of release 1.1 (run 118). The clock tree now drives the clock gates directly, its upper buffers are smaller, tie cells are shared and the reset and scan control trees are built by a stage of their own. The chip sees these changes between the hand-off views of run 114 and those of run 119:
+
+- Timing models. The insertion is lower. At slow, ``vec_clk`` reaches the registers 1.342 to 2.044 ns after the edge, against 1.578 to 2.286 ns, and ``reg_clk`` 0.728 to 0.922 ns, against 0.786 to 0.996 ns. The ``vec_clk`` inputs therefore ask 0.02 to 0.21 ns more setup and 0.07 to 0.18 ns less hold at slow, and the ``vec_clk`` outputs arrive 0.14 to 0.26 ns earlier, ``scan_out[6:0]`` up to 0.83 ns earlier. The ``reg_clk`` ports move by at most 0.08 ns, apart from ``scan_in[7]`` and ``scan_out[7]`` (0.12 and 0.39 ns). The models keep their pins and arcs.
+- Constraints. Only the port delays of the SDC views change, because they follow the register's clock arrival. The clocks, derates, loads and driving cells are as before.
+- Netlist. It holds 27,111 cells against 29,917, with different clock tree and control tree buffers and 291 tie cells against 1,536. The ports and the scan chains, flop for flop, are the same.
+- Parasitics. The SPEF is extracted from the new layout and holds 27,642 nets against 30,448.
+- LEF. The outline and all 443 pins keep their names, order, layers and shapes. The antenna figures of 151 pins change, so the chip's antenna check must be run again with the new LEF. The obstructions now cover every layer from Metal1 to TopMetal1 over the whole die. The release 1.1 abstract blocked only the routed shapes on Metal2 to Metal5 and left about a quarter of the die open on each of those layers, so a chip route that used those openings must move to TopMetal2 or around the block.
+- Power. The block draws 40.4 mW on the sustained workload at typical, 10.5 mW of it in the clock tree cells and gates, against 46.8 mW in release 1.1 (run 118).
