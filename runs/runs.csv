@@ -23,3 +23,7 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 113,09a56f5,whole sign-off from a clean checkout of release 1.1 (SIGNOFF PASS),0.233,0.000,0.045,-,0,1406558,113_release_signoff.rst
 114,09a56f5,hand-off views of release 1.1 and their read-back (pass),0.233,0.000,0.045,-,-,-,114_release_handoff.rst
 115,09a56f5,kit's extra DRC rules on the GDS of release 1.1 (make drc-extra; pass),-,-,-,-,0,-,115_extra_drc.rst
+116,09a56f5,power and buffers of release 1.1 by role and unit (report),-,-,-,-,-,-,116_power_and_buffers.rst
+117,09a56f5,layouts of release 1.2 with the power and area measures (sign-off slack and frozen),0.280,0.000,0.044,-,-,1375289,117_power_and_area_layouts.rst
+118,09a56f5,whole sign-off from a clean checkout of release 1.2 (SIGNOFF PASS),0.280,0.000,0.044,-,0,1375289,118_release_signoff.rst
+119,09a56f5,hand-off views of release 1.2 and their read-back (pass),0.280,0.000,0.044,-,-,-,119_release_handoff.rst
