@@ -19,7 +19,7 @@ step                           minutes  result
 ``make frozen-fault``          0.7      frozen fails on logic, 2 changes, as expected
 ``make control-net-report``    0.0      the trees of run 117, step 6
 ``make cell-report``           0.0      27,111 cells, the roles of the plan's budget
-``.ci/run``                    CI_MIN   CI_RESULT
+``.ci/run``                    3.2      pass, on a clean clone of ``bfb384b``
 =============================  =======  ==================================================
 
 ::
@@ -40,6 +40,10 @@ step                           minutes  result
    PASS clock_tree_report
    violations             0 pieces, 0.0 um in all, longest first
    PASS clock_route_check
+
+The same ``make signoff`` on a fresh clone of ``bfb384b``, which adds this release's documents and run
+records to the release commit, gave SIGNOFF PASS on the same 31 checks and passed every own check, in
+15.1 minutes, with a DEF of the hold ECO byte for byte that of this run.
 
 The DEF of the hold ECO and the final netlist of this build are byte for byte those of the working build
 of run 117 (step 6), and the rebuilt block of release 1.1 is byte for byte the DEF of runs 113 and 115.

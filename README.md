@@ -63,8 +63,9 @@ all 31 of its checks in both modes, `func` and `shift`, at the slow, typical and
 `lock`, `frozen` and `goals` items among them, and the project's own scan shift simulation, four-state
 reset simulation, insertion delay and skew check, clock routing check and utilization passed (run 118).
 The hand-off views of that build, at three corners, load and read back with the sign-off's slacks
-(run 119). CI also holds the placed block to the floorplan and scan targets. The pending list is empty,
-and every target of release 1.2 is met.
+(run 119). The same `make signoff` on a clean checkout of `bfb384b`, which adds this release's documents,
+passed again with the same layout. CI also holds the placed block to the floorplan and scan targets. The
+pending list is empty, and every target of release 1.2 is met.
 
 Release 1.2 recovers power and area at the same outline, pins and function (run 117):
 
@@ -116,7 +117,7 @@ The test command, which CI runs on a clean checkout, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, then synthesis and the
 flow through detailed placement with equivalence, the floorplan and scan target check (and its
-seen-to-fail case) and the early sign-off of the constraints. It took 3.8 minutes on 15 cores (`.ci/run` on a clean clone, run 113).
+seen-to-fail case) and the early sign-off of the constraints. It took 3.2 minutes on 15 cores (`.ci/run` on a clean clone of `bfb384b`, run 118).
 
 Other targets:
 
