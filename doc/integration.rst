@@ -108,7 +108,7 @@ The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-po
 Metal fill and density
 ----------------------
 
-The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 118). Its extra rules passed on the layout of release 1.1 (run 115) and were not run on that of release 1.2.
+The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 118). Its extra rules pass on it too (run 120).
 
 Corners
 -------

@@ -99,7 +99,7 @@ The GDS carries the time of its merge and the SPEF files the date of their writi
 Open items and what was not run
 -------------------------------
 
-- The kit's extra DRC rules and the density rules were not run on this layout. The extra rules passed on release 1.1 (run 115), and the block carries no metal fill, which is left to the chip.
+- The kit's extra DRC rules are not part of the sign-off run. ``make drc-extra`` ran them on the GDS of the build of run 118, and they passed (run 120). The density rules were not run, because the block carries no metal fill, which is left to the chip.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip's drop up to them adds to it.
 - Four mutants survive, as in release 1.1 (run 107).
 - The equivalence checker proves the placed netlist in CI and gives no answer on the final netlist, which rests on the sign-off's own equivalence check.
@@ -118,3 +118,4 @@ On a machine with the IHP SG13G2 kit, the OpenROAD flow scripts' IHP platform, t
    make signoff         # every stage to the GDS, release 1.1's block, the sign-off and the own checks
    make handoff         # views and manifest in build/handoff
    make handoff-check   # read-back of the views against a sign-off slack run
+   make drc-extra       # the kit's extra DRC rules, about an hour

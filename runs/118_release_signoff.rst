@@ -135,8 +135,8 @@ sign-off's clock latency and skew are its own figures at typical.
 Not run
 -------
 
-- The kit's extra DRC rules are not part of this run, as at a release of over 10,000 cells, and were not
-  run on this layout. They passed on the layout of release 1.1 (run 115). The density rules were not
-  run, because the block carries no metal fill.
+- The kit's extra DRC rules are not part of this run, as at a release of over 10,000 cells. ``make
+  drc-extra`` ran them on the GDS of the same build, and they passed (run 120). The density rules were
+  not run, because the block carries no metal fill.
 - The project's equivalence run was not repeated on the final netlist, which rests on the sign-off's
   ``equiv`` and ``rtl`` items (both passed).

@@ -27,3 +27,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 117,09a56f5,layouts of release 1.2 with the power and area measures (sign-off slack and frozen),0.280,0.000,0.044,-,-,1375289,117_power_and_area_layouts.rst
 118,09a56f5,whole sign-off from a clean checkout of release 1.2 (SIGNOFF PASS),0.280,0.000,0.044,-,0,1375289,118_release_signoff.rst
 119,09a56f5,hand-off views of release 1.2 and their read-back (pass),0.280,0.000,0.044,-,-,-,119_release_handoff.rst
+120,09a56f5,kit's extra DRC rules on the GDS of release 1.2 (make drc-extra; pass),-,-,-,-,0,-,120_extra_drc.rst

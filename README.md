@@ -49,7 +49,7 @@ release 1.1 (run 113) where the figure changed. Run records are in [runs/](runs/
 | `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 118 (bench) | |
 | placed setup slack, slow, functional | within 5% of the period | +0.551 ns | 006 | |
 | DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 118 | |
-| DRC, kit's extra rules | clean | not run on release 1.2; 0 markers on release 1.1 | 115 | |
+| DRC, kit's extra rules | clean | 0 markers (`make drc-extra`, 61 minutes) | 120 | |
 | line and branch coverage | >= 90% | 99.1% and 99.1% | 118 | |
 | mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 118 | |
 | hand-off views read back, slack against sign-off | within 10 ps | within 0.05 ps in both modes at slow, typical and fast | 119 | |
@@ -79,9 +79,9 @@ Release 1.2 recovers power and area at the same outline, pins and function (run 
 
 What was not run, or stays short of the plan:
 
-- The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells, and
-  were not run on release 1.2. `make drc-extra` runs them from the committed configuration on the
-  block's GDS, and they passed on the layout of release 1.1 (run 115).
+- The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells.
+  `make drc-extra` runs them from the committed configuration on the block's GDS, and they passed on
+  the layout of release 1.2 (run 120).
   The density rules were not run, because the block carries no metal fill.
 - The static drop covers the block's own grid from its TopMetal1 pins. The chip grid's drop adds to it.
 - Four mutants survive. Two were proved invisible at the ports. The other two change only when
