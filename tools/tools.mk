@@ -14,6 +14,7 @@ $(FLOW_BUILD)/5_scan.odb:                                STAGE_CHECKS = clocked
 $(FLOW_BUILD)/6_grid.odb:                                STAGE_CHECKS = clocked power_grid
 $(FLOW_BUILD)/7_global_place.odb:                        STAGE_CHECKS = clocked
 $(FLOW_BUILD)/8_scan_stitch.odb:                         STAGE_CHECKS = clocked timed
+$(FLOW_BUILD)/8_1_spare_cells.odb:                       STAGE_CHECKS = clocked timed
 $(FLOW_BUILD)/9_detail_place.odb:                        STAGE_CHECKS = clocked timed power_grid placement
 $(FLOW_BUILD)/reports/placed_summary.rpt:                STAGE_CHECKS = clocked timed
 
