@@ -19,7 +19,7 @@ export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS
        NETLIST SIGNAL_LAYERS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO NORTH_PIN_GAP DECISION_CHANNEL \
        MIDDLE_GAP FORMATTER_BAND TIMING_SET_GAP SIDE_CHANNEL_BLOCKAGE \
        STACKED_CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
-       PLACE_SEED TIE_FANOUT TIE_SPAN SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE SCAN_CHAIN_ORDER
+       PLACE_SEED TIE_FANOUT TIE_SPAN SPARE_LATTICE SPARE_REACH SPARE_SPREAD SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE SCAN_CHAIN_ORDER
 
 .PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -44,9 +44,11 @@ $(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_pins.odb $(call stamp,flow/scan_replac
 $(FLOW_BUILD)/6_grid.odb: $(FLOW_BUILD)/5_scan.odb $(call stamp,flow/power_grid.tcl)
 $(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/6_grid.odb $(call stamp,flow/global_place.tcl)
 $(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_global_place.odb $(call stamp,flow/scan_stitch.tcl flow/scan.tcl)
-$(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/detail_place.tcl flow/tie_cells.tcl)
+$(FLOW_BUILD)/8_1_spare_cells.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/spare_cells.tcl)
+$(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_1_spare_cells.odb $(call stamp,flow/detail_place.tcl flow/tie_cells.tcl)
 
-FLOW_STAGES = 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_grid 7_global_place 8_scan_stitch 9_detail_place
+FLOW_STAGES = 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_grid 7_global_place 8_scan_stitch 8_1_spare_cells \
+              9_detail_place
 
 $(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): $(FLOW_BUILD)/%.odb: $(call stamp,flow/config.mk)
 	mkdir -p $(FLOW_BUILD)/logs
@@ -60,6 +62,7 @@ $(FLOW_BUILD)/5_scan.odb:           STAGE_SCRIPT = flow/scan_replace.tcl
 $(FLOW_BUILD)/6_grid.odb:           STAGE_SCRIPT = flow/power_grid.tcl
 $(FLOW_BUILD)/7_global_place.odb:   STAGE_SCRIPT = flow/global_place.tcl
 $(FLOW_BUILD)/8_scan_stitch.odb:    STAGE_SCRIPT = flow/scan_stitch.tcl
+$(FLOW_BUILD)/8_1_spare_cells.odb:  STAGE_SCRIPT = flow/spare_cells.tcl
 $(FLOW_BUILD)/9_detail_place.odb:   STAGE_SCRIPT = flow/detail_place.tcl
 
 place: $(FLOW_BUILD)/reports/placed_summary.rpt
@@ -238,7 +241,7 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/derates --out $(HANDOFF_FAULTS)/derates_check
 
 # FROZEN START
-# The sign-off's frozen check compares the final layout with the routed block of release 1.1. A copy of the
+# The sign-off's frozen check compares the final layout with the routed block of release 1.2. A copy of the
 # final layout with the scan inputs of two neighbours in a chain swapped must fail it, on its logic item.
 FROZEN_FAULT  = build/frozen_fault
 FROZEN_SWAP   = 'u_prefetch.d_word\[62\]$$_DFF_PN0_' 'u_prefetch.d_word\[61\]$$_DFF_PN0_'
@@ -266,12 +269,12 @@ drc-extra: $(ROUTE_BUILD)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -D decks=extra --only drc -j 2 --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
 	    code=$$?; cat $(DRC_EXTRA).log; exit $$code
 
-# RELEASE 1.1 LAYOUT
-# The sign-off's frozen check compares this release with the routed block of release 1.1, built again from the
+# RELEASE 1.2 LAYOUT
+# The sign-off's frozen check compares this release with the routed block of release 1.2, built again from the
 # files of its release commit in a folder of its own.
-BASE_COMMIT = 2a5ca14
-BASE_BUILD  = build/release_1.1
-BASE_LAYOUT = $(BASE_BUILD)/batiste_fmt_1.1.def
+BASE_COMMIT = 2121572
+BASE_BUILD  = build/release_1.2
+BASE_LAYOUT = $(BASE_BUILD)/batiste_fmt_1.2.def
 
 .PHONY: base-layout
 
@@ -283,16 +286,16 @@ $(BASE_LAYOUT):
 	$(MAKE) -C $(BASE_BUILD)/source hold-eco > $(BASE_BUILD)/build.log 2>&1 || { tail -20 $(BASE_BUILD)/build.log; exit 1; }
 	cp $(BASE_BUILD)/source/build/flow/route/18_hold_eco.def $@
 
-# The chains of release 1.1, which the scan order stage keeps.
+# The chains of release 1.2, which the scan order stage keeps.
 .PHONY: scan-chain-list
 
 scan-chain-list: $(BASE_LAYOUT)
-	CHAIN_DB=$(BASE_LAYOUT) CHAIN_LIST=flow/scan_chains_1.1.txt \
+	CHAIN_DB=$(BASE_LAYOUT) CHAIN_LIST=flow/scan_chains_1.2.txt \
 	    $(LAYOUT_CHECK) $(BASE_BUILD)/scan_chain_list.log flow/scripts/scan_chain_list.tcl
 
 # SIGN-OFF
 # Every stage is built again, from synthesis to the GDS, before the sign-off run, and so is the layout of
-# release 1.1. The project checks run whatever the verdict, and the target fails if either fails.
+# release 1.2. The project checks run whatever the verdict, and the target fails if either fails.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) -j 2 gds base-layout
@@ -366,11 +369,11 @@ EXPECT_FAIL   = scripts/expect_fail.sh
 
 .PHONY: checks check-faults scan-shift-sim reset-sim clock-tree-report clock-route-check utilization \
         scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault clock-tree-report-fault \
-        clock-route-check-fault utilization-fault clock-gate-fault
+        clock-route-check-fault utilization-fault clock-gate-fault spare-report spare-report-fault
 
-checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check
+checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
-              clock-tree-report-fault clock-route-check-fault clock-gate-fault
+              clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
@@ -418,6 +421,20 @@ utilization-fault:
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/unplace.log tests/cases/unplace_instance.tcl
 	CHECK_DB=$(CHECK_BUILD)/faults/unplaced.odb $(EXPECT_FAIL) utilization "not placed" \
 	    $(CHECK_BUILD)/faults/unplaced.log -- $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/unplaced_layout.log scripts/utilization.tcl
+
+# SPARE CELLS
+# Every register lies within the reach of a full spare group, the spares take at most 4% of the standard-cell
+# area, and each spare is kept, tied and open. The fault is the routed block without one full group.
+spare-report:
+	CHECK_DB=$(ROUTED_DB) $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/check.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/layout.log scripts/spare_report.tcl
+
+spare-report-fault:
+	CHECK_DB=$(ROUTED_DB) CASE_DB=$(CHECK_BUILD)/faults/no_spare_group.odb \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/remove_spare_group.log tests/cases/remove_spare_group.tcl
+	CHECK_DB=$(CHECK_BUILD)/faults/no_spare_group.odb $(EXPECT_FAIL) spare_report "farther than $(SPARE_REACH) um" \
+	    $(CHECK_BUILD)/faults/no_spare_group.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_spare_group_layout.log scripts/spare_report.tcl
 
 # CLOCK TREE
 # Insertion delay and skew hold at the slow corner with the long-life derates, against the limits of the

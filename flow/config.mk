@@ -57,11 +57,20 @@ PLACE_SEED         = 1
 TIE_FANOUT         = 8
 TIE_SPAN           = 60
 
+# SPARE CELLS
+# Full groups stand on a diagonal lattice of this Manhattan reach. A register left farther than the reach less
+# the spread from every group gets a group of its own. The spread covers half a group's extent and its shift in
+# legalization, since the reach is measured to the group's farthest cell.
+SPARE_LATTICE      = 115
+SPARE_REACH        = 150
+SPARE_SPREAD       = 30
+
 # SCAN
 SCAN_CHAINS        = 8
 SCAN_REG_CHAIN     = 7
 SYNC_FIRST_STAGE   = *.meta*
 
-# Release 1.2 keeps the chains of release 1.1, flop for flop, so that the two layouts shift alike and the netlist
-# differs only in buffers and sizes. The list is written from the routed block of release 1.1.
-SCAN_CHAIN_ORDER   = flow/scan_chains_1.1.txt
+# The chains keep those of release 1.2, flop for flop, which kept those of release 1.1, so that the layouts shift
+# alike and the netlist differs only in buffers, sizes and spare cells. The list is written from the routed block
+# of release 1.2. The spare registers are in no chain.
+SCAN_CHAIN_ORDER   = flow/scan_chains_1.2.txt

@@ -101,6 +101,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
     {*}$::env(HOLD_REPAIR_OPTIONS)
 unset_dont_touch $start_cells
+set_dont_touch [get_cells spare_*]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/hold_eco_limits.rpt
 
 # ADDED CELLS

@@ -29,7 +29,7 @@ set links_before [scan_links_below $::env(HOLD_MARGIN)]
 # or a balancing stage.
 set groups {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     set clock [clock_port $clock_net]
     if {$clock ni {vec_clk reg_clk}} {
@@ -162,7 +162,7 @@ set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
         if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
         odb::dbInst_destroy $inst
@@ -187,6 +187,14 @@ foreach chain $ordered {
 if {[llength $ordered] != $::env(SCAN_CHAINS)} {
     error "[llength $ordered] chains, not $::env(SCAN_CHAINS)"
 }
+
+# SPARE REGISTERS
+# The trees are built, so the spare registers are now kept from the repairs like the spare gates.
+set spare_registers [get_cells -filter "ref_name == sg13g2_sdfrbpq_1" spare_*]
+if {[llength $spare_registers] == 0} {
+    error "no spare registers"
+}
+set_dont_touch $spare_registers
 
 # REPORT
 set links 0

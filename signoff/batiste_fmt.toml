@@ -89,8 +89,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # FROZEN
-# Release 1.2 is a new layout of the same floorplan and netlist function. It is compared with the routed block
-# of release 1.1, which make builds again from that release's commit.
+# Release 1.3 is a new layout of the same floorplan and netlist function, with spare cells. It is compared with
+# the routed block of release 1.2, which make builds again from that release's commit.
 [frozen]
-start = "build/release_1.1/batiste_fmt_1.1.def"
+start = "build/release_1.2/batiste_fmt_1.2.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
+except = ["spare_*_flop_*"]
+reason = "the spare registers of release 1.3 are new, tied and in no chain; the logic item sees only these of the spare cells"

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 # The flow names every cell that it adds by its step, so the name gives the role. Cells with no such name
 # come from synthesis.
 set roles {
+    spare       {^spare_}
     filler      {^FILLER_}
     tie         {^sg13g2_tie}
     antenna     {^sg13g2_antennanp}
@@ -18,6 +19,20 @@ set roles {
     repair      {^(fanout|load_slew|max_cap|wire|split)\d+$}
 }
 
+# A tie cell whose loads are all spare cells is counted with the spares.
+proc spare_tie {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isOutputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                return 0
+            }
+        }
+        return 1
+    }
+    return 0
+}
+
 proc role {inst} {
     set master [$inst getMaster]
     set name [$inst getName]
@@ -29,6 +44,9 @@ proc role {inst} {
     }
     foreach {role pattern} $::roles {
         if {[regexp $pattern [$master getName]] || [regexp $pattern $name]} {
+            if {$role eq "tie" && [spare_tie $inst]} {
+                return spare_tie
+            }
             return $role
         }
     }
@@ -100,14 +118,19 @@ foreach role {hold hold_sram} {
 # REPORT
 puts "database $::env(CELL_DB)"
 set placed 0
-foreach role {synthesis scan_flop clock_tree gate_copy control_tree port_buffer placement repair hold_sram hold tie antenna macro filler} {
+set spares 0
+foreach role {synthesis scan_flop clock_tree gate_copy control_tree port_buffer placement repair hold_sram hold tie antenna
+              spare spare_tie macro filler} {
     set count [expr {[dict exists $counts $role] ? [dict get $counts $role] : 0}]
     puts [format "role %-12s %6d" $role $count]
-    if {$role ni {macro filler}} {
+    if {$role in {spare spare_tie}} {
+        incr spares $count
+    } elseif {$role ni {macro filler}} {
         incr placed $count
     }
 }
 puts [format "role %-12s %6d" cells $placed]
+puts [format "role %-12s %6d" spares $spares]
 dict for {class count} $hold_classes {
     puts [format "hold %-26s %6d" $class $count]
 }
