@@ -111,3 +111,68 @@ A second reading of the plan and the requirements, after the first sign-off, rai
      - A timeout counted in cycles could end a match loop during its first pass and issue a body vector as the exit vector.
      - None needed in the design. The timeout counts passes, so a loop ends by timeout only after a whole pass, and the vector after the body always follows it.
      - ``+test=match_edges`` (its part with a timeout of one pass, outside a loop and on replayed passes, at round trips 1 and 250)
+
+Review of the metal-only ECO plan
+---------------------------------
+
+Before the spare cells were built, the plan's section Metal-only ECOs and spare cells was read by a reviewer who had only that section and the interface specification. The reviewer worked the three sizing changes through it cell by cell, against the register map, the reset and sticky-flag rules and the kit's cell functions, and raised ten cases. Each changed the plan or the spare stage as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - major
+     - The plan hung spare registers on "the ``vec_clk`` reset tree", but the bridge's ``vec_clk`` half also resets on ``reg_rst_n``. A mask register of change (a) on that reset would clear in the middle of a run on a ``reg_rst_n`` pulse, and a reset leaf cannot be reached later by a short wire.
+     - Spare reset pins hang on the engine reset tree of ``u_vec_reset_sync``, which ``vec_rst_n`` alone asserts. The spare report traces each spare reset pin to that synchronizer.
+     - ``make spare-report``
+   * - E2
+     - major
+     - An unscanned mask register holds an unknown value at capture, so the gating term blocks the fail path of all eight channels in test, and with it the fail counters, FAIL_COUNT, the capture write and CAPTURE_FULL. The plan counted only the register's own cone, under 0.2%.
+     - The write strobe of change (a) is gated by ``~scan_mode``, so the mask keeps its reset value through test. The plan gives the coverage cost with and without that gate.
+     - plan section Metal-only ECOs and spare cells
+   * - E3
+     - minor
+     - A new sticky bit needs set-by-event priority and clear-by-write-1. With one O21AI and one A21OI it takes one more inverter, and its read-back needed a second A21OI, which a full group did not hold.
+     - The read-back of a flag bit uses the group's 2:1 mux, as the bit reads 0 today. A NOR2 with a tied input serves as an inverter, so a full group gives three inverting cells. The plan says a group covers either (b) or (c), and that a changed reset value costs two inverting cells a bit.
+     - plan section Metal-only ECOs and spare cells
+   * - E4
+     - minor
+     - The write decode of 0x008 was counted at two or three gates, which decode 0x008 to 0x00B and alias writes and reads of 0x009 to 0x00B. The read select, with its 8 read-back loads, was also taken for the write strobe, a ninth load.
+     - The decode is the full 4-bit decode, five NAND2 or NOR2 and one or two inverters, and the write strobe is built from the decode, not from the read select. The register groups give 8 NAND2 and NOR2 between them.
+     - plan section Metal-only ECOs and spare cells
+   * - E5
+     - minor
+     - Stitching an ECO register into a chain near the bridge could put a ``vec_clk`` flop into the ``reg_clk`` chain without a lock-up latch, and any stitching changes the scan links that the frozen check compares.
+     - Stitching is into a ``vec_clk`` chain only, and the frozen check of such an ECO starts from the block that it changes.
+     - plan section Metal-only ECOs and spare cells
+   * - E6
+     - minor
+     - The setup argument for change (a) took the mask net's arrival, while the gate in series on the strobe, ``fail_mask`` and ``result_mask`` paths is what takes slack.
+     - The plan names the endpoints at which such an ECO must be timed, and the gating group stands at ``result_mask``.
+     - plan section Metal-only ECOs and spare cells
+   * - E7
+     - minor
+     - A register that must not reset was to take its reset pin from a nearby tie-high net, which may not exist or may already drive 8 pins.
+     - Its reset pin takes the output of a spare NAND2 of its group, whose tied-low inputs give a constant 1.
+     - plan section Metal-only ECOs and spare cells
+   * - E8
+     - minor
+     - The reach rule measured to the group's site, so a register could lie 150 um from the site and over 160 um from the group's only O21AI.
+     - The spare report measures to the farthest cell of the group, on the routed block, and the placement aims 30 um inside the reach.
+     - ``make spare-report``, ``make spare-report-fault``
+   * - E9
+     - minor
+     - The area figure of 3.2% left out the tie cells that serve spare pins alone, about 330 cells.
+     - The spare report counts those tie cells with the spares, and the plan gives both.
+     - ``make spare-report``
+   * - E10
+     - minor
+     - Every spare register is on ``vec_clk``, so a change that needs a register in the ``reg_clk`` half cannot be made by metal alone.
+     - None in the spares. The plan states the limit.
+     - plan section Metal-only ECOs and spare cells

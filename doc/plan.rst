@@ -228,53 +228,59 @@ Three changes size the mix. Each is worked through the RTL and counted in kit ce
      - spares used
      - lands near
    * - (a) an 8-bit ``vec_clk`` register at the free address 0x008, one mask bit per channel, whose set bit keeps that channel out of the compare unit's fail path
-     - 8 registers, each loading through a 2:1 mux that holds its value unless the write strobe of 0x008 is high; the write decode from the existing decode of ``bus_addr[11:4] == 0`` with ``bus_addr[3:0] == 8``, two or three NAND2 or NOR2; read-back, one AND-OR term per bit into the read value ahead of ``bus_read_data``, each an A21OI with an inverter; in the compare unit one gating term per channel, ``fail_mask[c] & ~mask[c]``, each a NOR2B or a NOR2 with an inverter
-     - 8 registers, 8 muxes, 8 A21OI, 16 inverters, 3 NAND2 or NOR2, 8 NOR2B
+     - 8 registers, each loading through a 2:1 mux that holds its value unless the write strobe of 0x008 is high. The full 4-bit decode of 0x008 joins the existing decode of ``bus_addr[11:4] == 0``, in five NAND2 or NOR2 and one or two inverters. The write strobe is built from that decode and ``~scan_mode`` and never from the read select, which already drives the 8 read-back terms. Read-back is one AND-OR term per bit into the read value ahead of ``bus_read_data``, each an A21OI with an inverter. In the compare unit one gating term per channel, ``fail_mask[c] & ~mask[c]``, is a NOR2B
+     - 8 registers, 8 muxes, 8 A21OI, 10 inverters, 6 NAND2 or NOR2, 8 NOR2B
      - ``u_regs.bus_read_data`` and ``u_regs.flags`` (register side), ``u_compare.result_mask`` (gating)
    * - (b) an added or inverted term in a next-state condition of the sequencer, such as one more stop condition for the engine
-     - one A21OI or O21AI in place of the gate that ends the condition, or an inverter for an inverted term, and at most one NAND2 or NOR2 to form the new term
+     - an A21OI or O21AI after the existing condition net, with an inverter where the polarity needs it, or an inverter alone for an inverted term
      - 1 or 2 gates and 1 inverter
      - ``u_sequencer.running`` and the sequencer's plan logic
    * - (c) a changed reset value, or a new sticky flag bit in FLAGS
-     - a changed reset value is an inverter ahead of D and one behind Q of the same register. A new sticky bit is one register, one O21AI and one A21OI for set-by-event and clear-by-write-1, and one A21OI with an inverter for read-back
-     - 2 inverters, or 1 register, 2 A21OI, 1 O21AI and 1 inverter
+     - a changed reset value is an inverter ahead of D and one behind Q of the same register, for each bit that changes. A new sticky bit is one register whose next state is ``event | (Q & ~(strobe & wdata))``, one O21AI, one A21OI and one inverter, and its read-back is a 2:1 mux on the read value of FLAGS, where the new bit reads 0 today
+     - 2 inverting cells a bit, or 1 register, 1 O21AI, 1 A21OI, 1 inverter and 1 mux
      - ``u_regs.flags``
 
-In (a) the register sits on the register side, because its write data, strobe and read-back are all there. Its eight outputs then run about 400 um to the compare unit, which is a routing change on Metal3 to Metal5 that the channels between the SRAMs can take. Setup on those nets has a period of 8.5 ns against a data arrival of under 1 ns.
+In (a) the register sits on the register side, because its write data, strobe and read-back are all there. Its eight outputs then run about 400 um to the compare unit, which is a routing change on Metal3 to Metal5 that the channels between the SRAMs can take. A mask net of 400 um loads its register with under 40 fF. The gate that matters for timing is the NOR2B, which lies in series on the paths from the strobe registers through ``fail_mask`` to ``result_mask``, the fail counters and the capture write. The ECO must be timed at those endpoints with the gate in place, and the gating group stands at ``result_mask`` so that the detour stays short.
 
 Spare register
 ~~~~~~~~~~~~~~
 
-A spare register is sg13g2_sdfrbpq_1, the scan flop of every other register. Its clock pin hangs on the ``vec_clk`` tree at an ungated leaf, so an ECO register is clocked, balanced and timed like its neighbours and needs no clock work. Its reset pin hangs on the ``vec_clk`` reset tree, because every register of the register map resets and a reset tree leaf is the one net that an ECO could not reach by a short wire. A register that must not reset, such as a held bus register, is moved to a nearby tie-high net. D, the scan input and the scan enable are tied low.
+A spare register is sg13g2_sdfrbpq_1, the scan flop of every other register. Its clock pin hangs on the ``vec_clk`` tree at an ungated leaf, so an ECO register is clocked, balanced and timed like its neighbours and needs no clock work. Its reset pin hangs on the engine reset tree from ``u_vec_reset_sync``, which ``vec_rst_n`` alone asserts, so an ECO register of the register map resets as the specification's registers do and keeps its value through a ``reg_rst_n`` reset. A reset tree leaf is a net that an ECO could not reach by a short wire, which is why the pin is connected now. A register that must not reset, such as a held bus register, takes its reset pin from a spare NAND2 of its group, whose tied-low inputs give a constant 1. D, the scan input and the scan enable are tied low.
 
-The spare registers are in no chain. The sign-off's frozen check compares the scan links with release 1.2, and the chains keep release 1.2's order flop for flop, so stitching spares in would change every link behind them. An ECO register is therefore not scanned. Its output is not controllable in shift and its input cone is observed only through the registers that it feeds. For change (a) that is 8 of 6,250 registers and about 40 gates of 27,000, under 0.2% of the stuck-at faults. Where that is not acceptable, the ECO can stitch the register into a chain by metal alone: the scan enable from the nearest scan enable leaf net, the scan input from the flop before it and its output to the scan input of the flop after it. That chain is then one flop longer, and the test patterns must be written again.
+The spares serve ``vec_clk`` logic only. A change in the ``reg_clk`` half of the bridge needs a register on that clock, which would need clock work, and is not a metal-only change.
+
+The spare registers are in no chain. The sign-off's frozen check compares the scan links with release 1.2, and the chains keep release 1.2's order flop for flop, so stitching spares in would change every link behind them. An ECO register is therefore not scanned. Its output is not controllable in shift, and at capture it holds whatever the shift clocked into it, which is unknown to a pattern generator. For change (a) an unknown mask would block the fail path of every channel in test, and with it the fail counters, FAIL_COUNT, the capture write and CAPTURE_FULL, a few hundred gates. That is why the write strobe of (a) is gated by ``~scan_mode``. The mask then keeps the value of the reset that the test set-up applies, 0, and the fail path stays testable. The cost in scan coverage is then the new register's own cone, 8 registers and about 40 gates, under 0.2% of the stuck-at faults.
+
+Where that is not acceptable, the ECO can stitch the register into a ``vec_clk`` chain (chains 0 to 6, never the ``reg_clk`` chain 7) by metal alone: the scan enable from the nearest scan enable leaf net, the scan input from the flop before it and its output to the scan input of the flop after it. That chain is then one flop longer, the test patterns must be written again, and the frozen check of that ECO must start from the block that it changes. For a changed reset value the inverter behind Q takes only the functional loads, so the scan link stays as it is.
 
 Groups
 ~~~~~~
 
-Spares stand in groups. A full group holds the mix below, which covers (b) and (c) on its own and one bit of (a).
+Spares stand in groups. A full group holds the mix below, which covers either (b) or a new flag bit of (c) on its own, and one bit of (a) with its read-back.
 
 ==============================  =====  ==================
 kind                            count  kit cell
 ==============================  =====  ==================
-register                        2      sg13g2_sdfrbpq_1
-2:1 mux                         2      sg13g2_mux2_1
+register                        1      sg13g2_sdfrbpq_1
+2:1 mux                         1      sg13g2_mux2_1
 NAND2                           2      sg13g2_nand2_1
 NOR2                            2      sg13g2_nor2_1
-inverter                        2      sg13g2_inv_1
+inverter                        1      sg13g2_inv_1
 AND-OR-invert                   1      sg13g2_a21oi_1
 OR-AND-invert                   1      sg13g2_o21ai_1
 XOR2                            1      sg13g2_xor2_1
 buffer                          1      sg13g2_buf_2
 ==============================  =====  ==================
 
-The full group takes 245 um2. Full groups lie on a diagonal lattice with a Manhattan reach of 120 um, each at the register nearest its lattice point, and a group is added at any register left farther than 135 um from one, so that legalization leaves every register within 150 um of a full group. On the placement of release 1.2 that gives about 77 groups.
+A NOR2 with one input left tied low is an inverter, so a full group gives three inverting cells. The group takes 163 um2 and has 24 tied inputs, which three tie cells serve at the fanout limit of 8.
 
-Where the sizing changes land the spares are denser. Two register groups (4 registers, 4 muxes, 4 A21OI, 4 inverters, 2 NAND2, 2 NOR2) stand at ``u_regs.bus_read_data`` and ``u_regs.flags``, which together give change (a) its 8 registers, muxes and read-back terms. A gating group (8 NOR2B, 4 inverters, 2 NAND2, 2 NOR2) stands at ``u_compare.result_mask``, and one more full group at ``u_sequencer.running``.
+Full groups lie on a diagonal lattice with a Manhattan reach of 115 um, each at the register nearest its lattice point. A group is added at any register left farther than 120 um from one, so that the group's own extent and legalization leave every register within 150 um of every cell of a full group. On the placement of release 1.3 that gives 80 full groups.
 
-That is about 1,170 spare cells and 20,500 um2, 3.2% of the placed standard-cell area of release 1.2, against a limit of 4%. Their tied inputs, about 31 to a full group, share the tie cells of the design, at most 8 pins each, which adds about 330 tie cells. Their registers add about 25 leaf buffers to the clock tree and as many to the reset tree.
+Where the sizing changes land the spares are denser. Two register groups (4 registers, 4 muxes, 4 A21OI, 4 inverters, 2 NAND2 and 2 NOR2 each) stand at ``u_regs.bus_read_data`` and ``u_regs.flags``, which together give change (a) its 8 registers, muxes, read-back terms and decode gates. A gating group (8 NOR2B and 8 inverters) stands at ``u_compare.result_mask``, and one more full group at ``u_sequencer.running``.
 
-Every spare is named ``spare_GROUP_KIND_N`` and is kept from repair, resizing and removal. The registers are kept only from the timing repair on, because the clock and reset tree stages must move their pins onto the new leaves.
+That is about 1,030 spare cells and 14,200 um2, with about 330 tie cells of their own (2,400 um2), 2.9% of the placed standard-cell area against a limit of 4%. Their registers add about 12 leaf buffers to the clock tree and as many to the reset tree.
+
+Every spare is named ``spare_GROUP_KIND_N`` and is kept from repair, resizing and removal. The registers are kept only from the timing repair on, because the clock and reset tree stages must move their pins onto the new leaves. The spare report measures each register's distance to the farthest cell of its nearest full group on the routed block.
 
 Registers and crossings
 -----------------------
