@@ -457,6 +457,28 @@ clock-route-check-fault:
 	    $(CHECK_BUILD)/faults/trunk_single.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_single_layout.log scripts/clock_route_check.tcl
 
+# COUPLING ON THE RESET TREES
+# The router's estimate of how far switching neighbours could move each net ahead of a set or reset pin, on the
+# final layout with its extraction. A flagged net passes only where flow/coupling_listed.txt accepts its figure.
+# The fault weakens the driver of the longest unlisted net of the vec_clk reset tree in a copy of the layout.
+COUPLING_CHECK = COUPLING_HOOK=$(COUPLING_HOOK) COUPLING_LISTED=flow/coupling_listed.txt \
+                 COUPLING_CONTROL=u_vec_reset_sync.u_bypass/X COUPLING_FREE_PORTS="scan_en scan_mode"
+
+.PHONY: coupling-check coupling-check-fault
+
+coupling-check:
+	CHECK_DB=$(ROUTED_DB) COUPLING_WORK=$(CHECK_BUILD)/coupling_check $(COUPLING_CHECK) \
+	    $(RUN_CHECK) coupling_check $(CHECK_BUILD)/coupling_check/check.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/coupling_check/layout.log scripts/coupling_check.tcl
+
+coupling-check-fault:
+	CHECK_DB=$(ROUTED_DB) CASE_DB=$(CHECK_BUILD)/faults/weak_reset.odb COUPLING_LISTED=flow/coupling_listed.txt \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/weak_reset_case.log tests/cases/weak_reset_driver.tcl
+	ln -sf $(abspath $(ROUTED_DB:.odb=_slow.spef)) $(CHECK_BUILD)/faults/weak_reset_slow.spef
+	CHECK_DB=$(CHECK_BUILD)/faults/weak_reset.odb COUPLING_WORK=$(CHECK_BUILD)/faults/weak_reset $(COUPLING_CHECK) \
+	    $(EXPECT_FAIL) coupling_check "control_tree_vec_reset_.* is not listed" $(CHECK_BUILD)/faults/weak_reset.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/weak_reset_layout.log scripts/coupling_check.tcl
+
 # CONTROL NETS
 # The reset, scan enable and scan mode trees of the final block, with the stage that created each of their
 # buffers. The stage files run from the synthesis netlist to the final stage's DEF, which must come last.
