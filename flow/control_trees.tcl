@@ -37,6 +37,17 @@ set slew_target 0.5
 # average signal wire that the placement estimate takes.
 set repeat_length [dbu 1200]
 
+# The scan mode tree runs across the die to three pins within 4 levels, so its repeaters stand closer.
+set repeat_lengths [dict create scan_mode [dbu 600]]
+
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # Signal wire capacitance of the platform's RC settings, in pF per um, for the sizes given before placement.
 set wire_capacitance 0.000173
 
@@ -157,10 +168,65 @@ proc deepest {sinks} {
 # Items are {kind object x y capacitance}, a sink pin or a new buffer. A set is cut in two along its wider
 # spread until every group is one, and each side gets half the groups. The cut lies at the widest gap between
 # neighbouring items among the places that leave no group empty or over the fanout limit, so that a group
-# does not take registers from both sides of an SRAM or a channel.
-proc split_groups {items count} {
+# does not take registers from both sides of a channel.
+#
+# A set with items on both sides of an SRAM, within its span, is cut at the SRAM first. A net across an SRAM is
+# routed round its end, and in release 1.2 such nets took three to five times their spread in wire and were
+# the most exposed to coupling. Each side gets groups in proportion to its items. Sinks may take one group
+# more for the cut, and buffers keep their count, so that the levels stay as planned.
+proc sram_cut {items count spare} {
+    set total [llength $items]
+    set best {}
+    set balance 0
+    foreach box $::sram_boxes {
+        lassign $box x_low y_low x_high y_high
+        foreach {axis across span_low span_high cut_low cut_high} \
+            [list 3 2 $x_low $x_high $y_low $y_high 2 3 $y_low $y_high $x_low $x_high] {
+            set before 0
+            set after 0
+            set lower {}
+            set upper {}
+            foreach item $items {
+                set at [lindex $item $axis]
+                set along [lindex $item $across]
+                if {$along >= $span_low && $along <= $span_high} {
+                    if {$at < $cut_low} {
+                        incr before
+                    } elseif {$at > $cut_high} {
+                        incr after
+                    }
+                }
+                if {2 * $at < $cut_low + $cut_high} {
+                    lappend lower $item
+                } else {
+                    lappend upper $item
+                }
+            }
+            if {$before == 0 || $after == 0} continue
+            set lower_least [expr {([llength $lower] + $::fanout_limit - 1) / $::fanout_limit}]
+            set upper_least [expr {([llength $upper] + $::fanout_limit - 1) / $::fanout_limit}]
+            set groups [expr {max($count, min($count + $spare, $lower_least + $upper_least))}]
+            if {$lower_least + $upper_least > $groups} continue
+            set lower_groups [expr {round(double($groups) * [llength $lower] / $total)}]
+            set lower_groups [expr {min(max($lower_groups, $lower_least, $groups - [llength $upper]), \
+                $groups - $upper_least, [llength $lower])}]
+            if {min([llength $lower], [llength $upper]) > $balance} {
+                set balance [expr {min([llength $lower], [llength $upper])}]
+                set best [list $lower $lower_groups $upper [expr {$groups - $lower_groups}]]
+            }
+        }
+    }
+    return $best
+}
+
+proc split_groups {items count {spare 0}} {
     if {$count <= 1} {
         return [list $items]
+    }
+    set cut [sram_cut $items $count $spare]
+    if {[llength $cut] > 0} {
+        lassign $cut lower lower_groups upper upper_groups
+        return [concat [split_groups $lower $lower_groups $spare] [split_groups $upper $upper_groups $spare]]
     }
     set xs [lsort -integer [lmap item $items {lindex $item 2}]]
     set ys [lsort -integer [lmap item $items {lindex $item 3}]]
@@ -180,8 +246,8 @@ proc split_groups {items count} {
             set size $index
         }
     }
-    return [concat [split_groups [lrange $sorted 0 $size-1] $first] \
-        [split_groups [lrange $sorted $size end] [expr {$count - $first}]]]
+    return [concat [split_groups [lrange $sorted 0 $size-1] $first $spare] \
+        [split_groups [lrange $sorted $size end] [expr {$count - $first}] $spare]]
 }
 
 proc weighted_centre {items} {
@@ -231,7 +297,8 @@ proc connect_load {driver item} {
     lassign [centre $driver] from_x from_y
     lassign $item - - to_x to_y
     set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    set steps [expr {int(ceil(double($distance) / $::repeat_length)) - 1}]
+    set length [expr {[dict exists $::repeat_lengths $::tree] ? [dict get $::repeat_lengths $::tree] : $::repeat_length}]
+    set steps [expr {int(ceil(double($distance) / $length)) - 1}]
     set chain {}
     for {set step 1} {$step <= $steps} {incr step} {
         set x [expr {$from_x + ($to_x - $from_x) * $step / ($steps + 1)}]
@@ -316,7 +383,7 @@ proc build_tree {name root_net root_xy pins} {
     }
     while {1} {
         set count [expr {[lindex $items 0 0] eq "pin" ? int(ceil([llength $items] / $::leaf_fill)) : [group_count $items $rounds]}]
-        set groups [split_groups $items $count]
+        set groups [split_groups $items $count [expr {[lindex $items 0 0] eq "pin" ? 1 : 0}]]
         incr rounds -1
         set parents {}
         foreach group $groups {
@@ -416,6 +483,38 @@ for {set pass 0} {$resized > 0 && $pass < 4} {incr pass} {
     puts "control tree buffers resized in pass $pass: $resized"
 }
 detailed_placement
+
+# HOLDING
+# A quiet net is pulled by the edges on its neighbours through the capacitance of its wire, and only its driver
+# pulls it back. On the trees ahead of set and reset pins, a driver whose wire outweighs its pins is sized to
+# hold that wire, at most 10 fF of estimated wire per unit of strength. Sized for transition alone, at 60 fF a
+# unit, the upper nets of release 1.2 were estimated by the router to move by up to 0.76 of the supply.
+set held_trees {vec_reset reg_reset scan_mode}
+set hold_capacity {sg13g2_buf_1 0.01 sg13g2_buf_2 0.02 sg13g2_buf_4 0.04 sg13g2_buf_8 0.08 sg13g2_buf_16 0.16}
+
+set held 1
+for {set pass 0} {$held > 0 && $pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set held 0
+    foreach tree $held_trees {
+        foreach inst $::new_cells($tree) {
+            set net [sta::db_to_sta_net [output_net $inst]]
+            set wire [get_property $net wire_capacitance]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $wire <= [get_property $net pin_capacitance]} continue
+            set master [lindex $sizes end]
+            foreach {size limit} $hold_capacity {
+                if {$wire <= $limit} {
+                    set master $size
+                    break
+                }
+            }
+            if {[lsearch $sizes $master] > [lsearch $sizes [[$inst getMaster] getName]]} {
+                incr held [resize $inst $master]
+            }
+        }
+    }
+    puts "control tree buffers raised to hold their wire in pass $pass: $held"
+}
 
 # SLEW CHECK
 # A driver whose far pins still see more than the aim after sizing goes one size up.
