@@ -126,7 +126,7 @@ def read_supply(path):
         try:
             if words[0] == "SBOX":
                 net, layer, box = words[1], words[2], tuple(map(float, words[3:7]))
-                shapes[net, layer].add(box, (box, "strap"))
+                shapes[net, layer].add(box, (box, "rail" if layer == "Metal1" else "strap"))
                 if layer == "TopMetal1":
                     straps.append((net, box))
             elif words[0] == "VBOX":
@@ -182,6 +182,7 @@ def grid_part(args, layers, worst, notes):
     notes.append(f"grid currents: the sign-off's static analysis of each supply net with its instance power at "
                  f"{corner} ({volts:g} V, {power_mw:.1f} mW, {power_mw / volts:.1f} mA), fed at the TopMetal1 pins")
     summary = []
+    rails = (0.0, 0.0, 0.0, "")
     for net in ("VDD", "VSS"):
         path = need(folder / "ir" / f"{net}.current.csv", f"current table of {net}")
         with open(path, newline="") as handle:
@@ -220,8 +221,10 @@ def grid_part(args, layers, worst, notes):
                         raise InputError(f"{path}:{number}: no {net} shape on {layer} holds the piece "
                                          f"({x0}, {y0}) to ({x1}, {y1})")
                     ratio = current_ma / (width * by_name[layer].limit)
-                    worst.add(layer, ratio, current_ma, f"{width:.2f} um",
-                              f"{net} {kind} at ({x0:.2f}, {y0:.2f})", args.target)
+                    place = f"{net} {kind} at ({x0:.2f}, {y0:.2f})"
+                    worst.add(layer, ratio, current_ma, f"{width:.2f} um", place, args.target)
+                    if kind == "rail" and ratio > rails[0]:
+                        rails = (ratio, current_ma, width, place)
                 else:
                     bottom, top = sorted((row[0], row[3]), key=lambda name: list(by_name).index(name))
                     # The analysis puts a via's nodes on its own node grid, up to a few microns off the array.
@@ -264,6 +267,8 @@ def grid_part(args, layers, worst, notes):
                       f"{net} strap at x {(box[0] + box[2]) / 2:.2f}, fed at one end", args.target)
     for net in ("VDD", "VSS"):
         notes.append(f"SRAM supply pins on {net}: {', '.join(sorted(sram_pins[net])) or 'none'}")
+    notes.append(f"grid Metal1 rails alone: worst {100 * rails[0]:.1f}%, {rails[1]:.4f} mA in "
+                 f"{rails[2]:.2f} um, {rails[3]}")
     notes.append("grid shapes: " + ", ".join(summary) + f", {counts['SBOX']} straps and rails, {counts['SVIA']} via "
                  f"arrays, {counts['MPIN']} SRAM supply pin shapes")
 
