@@ -368,9 +368,9 @@ EXPECT_FAIL   = scripts/expect_fail.sh
         scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault clock-tree-report-fault \
         clock-route-check-fault utilization-fault clock-gate-fault
 
-checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check
+checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check em-report
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
-              clock-tree-report-fault clock-route-check-fault clock-gate-fault
+              clock-tree-report-fault clock-route-check-fault clock-gate-fault em-report-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
@@ -456,6 +456,52 @@ clock-route-check-fault:
 	CHECK_DB=$(CHECK_BUILD)/faults/trunk_single.def $(EXPECT_FAIL) clock_route_check "at single width" \
 	    $(CHECK_BUILD)/faults/trunk_single.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_single_layout.log scripts/clock_route_check.tcl
+
+# CURRENT DENSITY
+# The grid's currents come from the sign-off's power and static drop checks at the fast corner, where the supply
+# and with it every switching current is highest. The tree nets take the same supply with the largest wire
+# capacitance of the three corners (slow) and the largest pin capacitance (fast). The control trees are taken
+# to switch at least as often as the 25 MHz scan shift clock.
+EM_BUILD   = build/em
+EM_SIGNOFF = build/em_power
+EM_FAULTS  = $(CHECK_BUILD)/faults/em
+EM_WIRES   = openroad -threads $(THREADS) -no_splash -exit flow/scripts/em_wires.tcl
+EM_REPORT  = python3 scripts/em_report.py --record $(EM_SIGNOFF) --spef $(EM_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+             --pin-corner fast_1p32V_m40C --volts 1.32 --control-rate 25e6 --target 0.8 \
+             --supply $(EM_BUILD)/supply.txt --wires $(EM_BUILD)/wires.txt
+EM_TREES   = vec_clk|reg_clk|vec_reset|reg_reset|scan_en|scan_mode
+
+.PHONY: em-report em-report-fault
+
+$(EM_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,signoff/$(DESIGN)_em.toml)
+	signoff run signoff/$(DESIGN)_em.toml --only parasitics,power,ir -j $(THREADS) --out $(EM_SIGNOFF) \
+	    > $(EM_SIGNOFF).log 2>&1 || { tail -20 $(EM_SIGNOFF).log; exit 1; }
+
+$(EM_BUILD)/wires.txt: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/em_wires.tcl)
+	mkdir -p $(EM_BUILD)
+	EM_DEF=$(ROUTE_BUILD)/$(FINAL_STAGE).def EM_LIBS="$(FAST_LIBS)" EM_WIRES=$@ EM_SUPPLY=$(EM_BUILD)/supply.txt \
+	    EM_CLOCK_ROOTS="vec_clk vec_clk reg_clk reg_clk" EM_CONTROL_ROOTS="$(CONTROL_ROOTS)" \
+	    $(EM_WIRES) > $(EM_BUILD)/wires.log 2>&1 || { tail -20 $(EM_BUILD)/wires.log; exit 1; }
+
+em-report: $(EM_SIGNOFF)/report.json $(EM_BUILD)/wires.txt
+	$(RUN_CHECK) em_report $(EM_BUILD)/em_report.rpt -- $(EM_REPORT) --lef $(TECH_LEF)
+
+# Each fault breaks one input: Metal1's limit divided by ten, which the grid's rails must then break, Metal3's
+# divided by a hundred, which a clock or control tree net must break first, and the supply list without the
+# via arrays of VSS, which leaves that net's currents unplaced.
+em-report-fault: $(EM_SIGNOFF)/report.json $(EM_BUILD)/wires.txt
+	mkdir -p $(EM_FAULTS)
+	awk '/^LAYER Metal1 *$$/ {layer = 1} layer && /DCCURRENTDENSITY/ {$$3 = $$3 / 10; layer = 0} 1' $(TECH_LEF) \
+	    > $(EM_FAULTS)/metal1_tenth.lef
+	$(EXPECT_FAIL) em_report "worst [0-9.]+% on Metal1 at V(DD|SS) " $(EM_FAULTS)/metal1_tenth.log -- \
+	    $(EM_REPORT) --lef $(EM_FAULTS)/metal1_tenth.lef
+	awk '/^LAYER Metal3 *$$/ {layer = 1} layer && /DCCURRENTDENSITY/ {$$3 = $$3 / 100; layer = 0} 1' $(TECH_LEF) \
+	    > $(EM_FAULTS)/metal3_hundredth.lef
+	$(EXPECT_FAIL) em_report "worst [0-9.]+% on Metal3 at .* \(($(EM_TREES))\)" $(EM_FAULTS)/metal3_hundredth.log -- \
+	    $(EM_REPORT) --lef $(EM_FAULTS)/metal3_hundredth.lef
+	grep -v '^SVIA VSS ' $(EM_BUILD)/supply.txt > $(EM_FAULTS)/supply_no_vss_vias.txt
+	$(EXPECT_FAIL) em_report "no VSS via between" $(EM_FAULTS)/no_vss_vias.log -- \
+	    $(EM_REPORT) --lef $(TECH_LEF) --supply $(EM_FAULTS)/supply_no_vss_vias.txt
 
 # CONTROL NETS
 # The reset, scan enable and scan mode trees of the final block, with the stage that created each of their
