@@ -560,21 +560,20 @@ def tree_part(args, layers, worst, notes, problems):
         per_tree[net.tree][0] += 1
         per_tree[net.tree][1] = max(per_tree[net.tree][1], subtree[source] * args.volts * charges * 1e3)
         if floating:
-            notes.append(f"{net.name}: {floating} wire points not joined to the driver's wires")
+            problems.append(f"{floating} wire points of {net.name} are not joined to its driver's wires")
 
     rows = ", ".join(f"{tree} {count} nets, largest {largest:.3f} mA" for tree, (count, largest) in per_tree.items())
     notes.append(f"tree nets: {rows}")
-    notes.append(f"tree nets: {loops} pieces close a loop, and each takes the larger downstream capacitance of its ends")
+    notes.append(f"tree nets: {loops} pieces close a loop (such a piece takes the larger downstream capacitance of its "
+                 f"two ends)")
     return open_all
 
 
 # REPORT
-def table(title, layers, worst, kinds, out):
+def table(title, layers, worst, out):
     print(title, file=out)
     print(f"  {'layer':<10} {'limit':>12} {'items':>8} {'worst':>8} {'current mA':>11} {'size':>10}  place", file=out)
     for layer in layers:
-        if layer.kind not in kinds or layer.limit is None:
-            continue
         unit = "mA/um" if layer.kind == "ROUTING" else "mA/cut"
         if layer.name not in worst.items:
             print(f"  {layer.name:<10} {layer.limit:>6g} {unit:<6} {0:>7}  none on this layer", file=out)
@@ -625,8 +624,8 @@ def main():
           f"half the workload's toggle rate of the net's driver, and for control trees at least "
           f"{args.control_rate / 1e6:g} MHz", file=out)
     print(file=out)
-    table("Supply grid, VDD and VSS", used, grid, ("ROUTING", "CUT"), out)
-    table("Clock and control tree nets", used, trees, ("ROUTING", "CUT"), out)
+    table("Supply grid, VDD and VSS", used, grid, out)
+    table("Clock and control tree nets", used, trees, out)
     if open_all.items:
         layer, (ratio, current_ma, size, place) = max(open_all.items.items(), key=lambda item: item[1][0])
         print(f"With every clock gate open the worst tree item would be {100 * ratio:.1f}% on {layer}, "
