@@ -369,12 +369,13 @@ EXPECT_FAIL   = scripts/expect_fail.sh
 
 .PHONY: checks check-faults scan-shift-sim reset-sim clock-tree-report clock-route-check utilization \
         scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault clock-tree-report-fault \
-        clock-route-check-fault utilization-fault clock-gate-fault spare-report spare-report-fault
+        clock-route-check-fault utilization-fault clock-gate-fault spare-report spare-report-fault spare-list \
+        spare-scan-enable-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
-              em-report-fault
+              em-report-fault spare-scan-enable-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
@@ -392,6 +393,12 @@ scan-bypass-fault:
 	python3 tests/cases/remove_reset_bypass.py $(CHECK_NETLIST) $(CHECK_BUILD)/faults/no_bypass.v
 	$(EXPECT_FAIL) scan_shift_sim "does not shift" $(CHECK_BUILD)/faults/no_bypass.log -- \
 	    $(SCAN_SHIFT) --netlist $(CHECK_BUILD)/faults/no_bypass.v --out $(CHECK_BUILD)/faults/no_bypass
+
+spare-scan-enable-fault:
+	python3 tests/cases/untie_spare_scan_enable.py $(CHECK_NETLIST) $(CHECK_BUILD)/faults/spare_scan_enable.v
+	$(EXPECT_FAIL) scan_shift_sim "spare registers have a scan enable that is not tied low" \
+	    $(CHECK_BUILD)/faults/spare_scan_enable.log -- \
+	    $(SCAN_SHIFT) --netlist $(CHECK_BUILD)/faults/spare_scan_enable.v --out $(CHECK_BUILD)/faults/spare_scan_enable
 
 # RESET
 reset-sim:
@@ -429,6 +436,11 @@ utilization-fault:
 spare-report:
 	CHECK_DB=$(ROUTED_DB) $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/check.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/layout.log scripts/spare_report.tcl
+
+# The list of every spare cell and its place, which the integration notes point to.
+spare-list:
+	CHECK_DB=$(ROUTED_DB) SPARE_LIST=doc/spare_cells.txt $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/list.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/list_layout.log scripts/spare_report.tcl
 
 spare-report-fault:
 	CHECK_DB=$(ROUTED_DB) CASE_DB=$(CHECK_BUILD)/faults/no_spare_group.odb \

@@ -48,6 +48,15 @@ recorded = sum(length for _, length in record.values())
 print(f"{'netlist':26s} {args.netlist}")
 print(f"{'scan flops':26s} {len(flops)} in the netlist, {recorded} in the chain record")
 
+# SPARE REGISTERS
+# Spare registers stand outside the chains, and may do so only with their scan enable tied low.
+spares = [name for name in flops if name.startswith("spare_")]
+loose_spares = [name for name in spares
+                if [netlist.master(driver) for driver, _ in netlist.drivers.get(netlist.pin_net(name, "SCE"), [])
+                    if driver != "="] != ["sg13g2_tielo"]]
+flops = [name for name in flops if not name.startswith("spare_")]
+print(f"{'spare registers':26s} {len(spares)} outside the chains, {len(loose_spares)} of them without a tied-low scan enable")
+
 # CHAIN ORDER
 # The trace only places the zeros on the reset synchronizers. The simulation decides the result, so a cut chain
 # is reported by the shift itself.
@@ -140,6 +149,8 @@ for chain in range(args.chains):
                         f"(first wrong bit at cycle {first}, {unknown} unknown bits)")
 if recorded != len(flops):
     failures.append(f"{len(flops) - recorded} scan flops are in no recorded chain")
+if loose_spares:
+    failures.append(f"{len(loose_spares)} spare registers have a scan enable that is not tied low ({loose_spares[0]})")
 if not synchronizers:
     failures.append("no reset-synchronizer flop was found, so the synchronizer bypass went unchecked")
 elif any(name not in position for name in synchronizers):
