@@ -765,6 +765,16 @@ def report_groups(design, roles, clock_pin, out):
                  [[name, mw(watts), percent(watts, total)] for name, watts in subtotals.items()]), file=out)
     print(file=out)
 
+    # The spare cells are counted in the groups above by their kind, and given here on their own as well.
+    spares = [[], []]
+    for name, role in roles.items():
+        if name.startswith("spare_"):
+            spares[0 if role == "register" else 1].append(power[name][4])
+    print(render(["spare cells, within the groups above", "cells", "total mW"],
+                 [["spare registers, clock pins included", len(spares[0]), mw(sum(spares[0]))],
+                  ["spare gates", len(spares[1]), mw(sum(spares[1]))]]), file=out)
+    print(file=out)
+
     figures = design.figures
     clock_tree = sum(groups[group][4] for group in groups if group.startswith("clock"))
     registers = sum(groups[group][4] for group in groups if group.startswith("register"))
