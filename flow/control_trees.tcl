@@ -15,7 +15,7 @@ set reports $::env(ROUTE_BUILD)/reports
 set trees {
     vec_reset  u_vec_reset_sync.u_bypass/X                    7 1040
     reg_reset  u_reg_bridge.u_reg_side_reset_sync.u_bypass/X  4 {}
-    scan_en    scan_en                                        8 1220
+    scan_en    scan_en                                        7 1220
     scan_mode  scan_mode                                      4 {}
 }
 
