@@ -18,6 +18,12 @@ foreach inst [$block getInsts] {
 set removed 0
 foreach inst [$block getInsts] {
     if {[string match "spare_[lindex $best 0]_*" [$inst getName]]} {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
         odb::dbInst_destroy $inst
         incr removed
     }
