@@ -164,6 +164,8 @@ if {$::env(READ) eq "netlist"} {
             incr unannotated
             continue
         }
+        # An open output, such as a spare cell's, drives no net and needs no parasitics.
+        if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} continue
         set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
         incr unannotated [expr {[llength $loads] > 0}]
     }
