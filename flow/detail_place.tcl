@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 8_1_spare_cells
+load_stage 8_scan_stitch
 set block [ord::get_db_block]
 
 # CHANNELS
@@ -12,15 +12,6 @@ foreach blockage [$block getBlockages] {
 }
 
 source $flow_dir/tie_cells.tcl
-
-# SPARE CELLS
-# The spare gates are kept from every repair from here on. The spare registers stay free until the clock and
-# reset trees have moved their pins onto the new leaves.
-set spare_gates [get_cells -filter "ref_name != sg13g2_sdfrbpq_1" spare_*]
-if {[llength $spare_gates] == 0} {
-    error "no spare gates"
-}
-set_dont_touch $spare_gates
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk_layers
 estimate_parasitics -placement

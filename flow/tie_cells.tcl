@@ -24,9 +24,8 @@ proc tie_output {inst} {
     }
 }
 
-# A spare buffer or inverter is a tied load like any other spare, not a repeater on the way.
 proc repeater {inst} {
-    return [expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
 # Every pin behind a tie cell, with its value, and the repeaters on the way.
@@ -73,8 +72,8 @@ foreach net [lsort -unique $old_nets] {
     odb::dbNet_destroy $net
 }
 
-# Pins of one value on one macro, in one spare group, or on the other standard cells, are cut across their
-# longer spread, at a whole number of full ties, until each part has at most TIE_FANOUT pins within TIE_SPAN um.
+# Pins of one value on one macro, or on the standard cells, are cut across their longer spread, at a whole
+# number of full ties, until each part has at most TIE_FANOUT pins within TIE_SPAN um.
 proc tie_runs {pins} {
     set xs [lmap pin $pins {lindex $pin 1}]
     set ys [lmap pin $pins {lindex $pin 2}]
@@ -94,11 +93,7 @@ foreach entry $tied {
     lassign $entry iterm value
     lassign [$iterm getAvgXY] - x y
     set owner [$iterm getInst]
-    if {[regexp {^(spare_[^_]+)_} [$owner getName] - group]} {
-        set owner $group
-    } else {
-        set owner [expr {[[$owner getMaster] isBlock] ? [$owner getName] : "cells"}]
-    }
+    set owner [expr {[[$owner getMaster] isBlock] ? [$owner getName] : "cells"}]
     dict lappend groups [list $owner $value] [list $iterm $x $y]
 }
 

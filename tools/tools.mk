@@ -14,14 +14,14 @@ $(FLOW_BUILD)/5_scan.odb:                                STAGE_CHECKS = clocked
 $(FLOW_BUILD)/6_grid.odb:                                STAGE_CHECKS = clocked power_grid
 $(FLOW_BUILD)/7_global_place.odb:                        STAGE_CHECKS = clocked
 $(FLOW_BUILD)/8_scan_stitch.odb:                         STAGE_CHECKS = clocked timed
-$(FLOW_BUILD)/8_1_spare_cells.odb:                       STAGE_CHECKS = clocked timed
 $(FLOW_BUILD)/9_detail_place.odb:                        STAGE_CHECKS = clocked timed power_grid placement
+$(FLOW_BUILD)/9_1_spare_cells.odb:                       STAGE_CHECKS = clocked timed power_grid placement
 $(FLOW_BUILD)/reports/placed_summary.rpt:                STAGE_CHECKS = clocked timed
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
 # its inputs one level down. Scan is held off and the scan outputs are compared on neither side.
-EQUIV_NETLIST ?= $(FLOW_BUILD)/9_detail_place.v
+EQUIV_NETLIST ?= $(FLOW_BUILD)/9_1_spare_cells.v
 
 $(EQUIV_BUILD)/report.json: $(EQUIV_NETLIST) $(SYNTH_BUILD)/$(DESIGN).v $(call stamp,$(RTL_FILES) tools/equiv.yaml tools/strip_ports.py)
 	rm -rf $(EQUIV_BUILD) && mkdir -p $(EQUIV_BUILD)/in
