@@ -19,7 +19,7 @@ export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS
        NETLIST SIGNAL_LAYERS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO NORTH_PIN_GAP DECISION_CHANNEL \
        MIDDLE_GAP FORMATTER_BAND TIMING_SET_GAP SIDE_CHANNEL_BLOCKAGE \
        STACKED_CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
-       PLACE_SEED TIE_FANOUT TIE_SPAN SPARE_LATTICE SPARE_REACH SPARE_SPREAD SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE SCAN_CHAIN_ORDER
+       PLACE_SEED TIE_FANOUT TIE_SPAN SPARE_LATTICE SPARE_REACH SPARE_SPREAD SPARE_SHIFT SPARE_DRIFT SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE SCAN_CHAIN_ORDER
 
 .PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -44,11 +44,11 @@ $(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_pins.odb $(call stamp,flow/scan_replac
 $(FLOW_BUILD)/6_grid.odb: $(FLOW_BUILD)/5_scan.odb $(call stamp,flow/power_grid.tcl)
 $(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/6_grid.odb $(call stamp,flow/global_place.tcl)
 $(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_global_place.odb $(call stamp,flow/scan_stitch.tcl flow/scan.tcl)
-$(FLOW_BUILD)/8_1_spare_cells.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/spare_cells.tcl)
-$(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_1_spare_cells.odb $(call stamp,flow/detail_place.tcl flow/tie_cells.tcl)
+$(FLOW_BUILD)/9_detail_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb $(call stamp,flow/detail_place.tcl flow/tie_cells.tcl)
+$(FLOW_BUILD)/9_1_spare_cells.odb: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/spare_cells.tcl)
 
-FLOW_STAGES = 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_grid 7_global_place 8_scan_stitch 8_1_spare_cells \
-              9_detail_place
+FLOW_STAGES = 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_grid 7_global_place 8_scan_stitch 9_detail_place \
+              9_1_spare_cells
 
 $(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): $(FLOW_BUILD)/%.odb: $(call stamp,flow/config.mk)
 	mkdir -p $(FLOW_BUILD)/logs
@@ -62,8 +62,8 @@ $(FLOW_BUILD)/5_scan.odb:           STAGE_SCRIPT = flow/scan_replace.tcl
 $(FLOW_BUILD)/6_grid.odb:           STAGE_SCRIPT = flow/power_grid.tcl
 $(FLOW_BUILD)/7_global_place.odb:   STAGE_SCRIPT = flow/global_place.tcl
 $(FLOW_BUILD)/8_scan_stitch.odb:    STAGE_SCRIPT = flow/scan_stitch.tcl
-$(FLOW_BUILD)/8_1_spare_cells.odb:  STAGE_SCRIPT = flow/spare_cells.tcl
 $(FLOW_BUILD)/9_detail_place.odb:   STAGE_SCRIPT = flow/detail_place.tcl
+$(FLOW_BUILD)/9_1_spare_cells.odb:  STAGE_SCRIPT = flow/spare_cells.tcl
 
 place: $(FLOW_BUILD)/reports/placed_summary.rpt
 
@@ -72,9 +72,9 @@ clean-flow:
 	    $(FLOW_BUILD)/reports $(ROUTE_BUILD) $(BASE_BUILD)
 
 # PLACED TIMING
-$(FLOW_BUILD)/reports/placed_summary.rpt: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/report_placed.tcl)
+$(FLOW_BUILD)/reports/placed_summary.rpt: $(FLOW_BUILD)/9_1_spare_cells.odb $(call stamp,flow/report_placed.tcl)
 	$(LAYOUT) > $(FLOW_BUILD)/logs/report_placed.log 2>&1 || (tail -30 $(FLOW_BUILD)/logs/report_placed.log; exit 1)
-	cp $(FLOW_BUILD)/9_detail_place.def $(FLOW_BUILD)/placed.def
+	cp $(FLOW_BUILD)/9_1_spare_cells.def $(FLOW_BUILD)/placed.def
 
 $(FLOW_BUILD)/reports/placed_summary.rpt: STAGE_SCRIPT = flow/report_placed.tcl
 
@@ -88,7 +88,7 @@ export FAST_LIBS TYP_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HO
 
 .PHONY: clock-tree route eco finish signoff-eco hold-eco gds picture
 
-$(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_detail_place.odb $(call stamp,flow/clock_tree.tcl)
+$(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_1_spare_cells.odb $(call stamp,flow/clock_tree.tcl)
 $(ROUTE_BUILD)/10_1_control_trees.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/control_trees.tcl)
 $(ROUTE_BUILD)/11_scan_order.odb: $(ROUTE_BUILD)/10_1_control_trees.odb $(call stamp,flow/scan_order.tcl flow/scan.tcl $(SCAN_CHAIN_ORDER))
 $(ROUTE_BUILD)/12_timing_repair.odb: $(ROUTE_BUILD)/11_scan_order.odb $(call stamp,flow/timing_repair.tcl)
@@ -305,7 +305,7 @@ signoff:
 equiv: $(EQUIV_BUILD)/report.json
 
 # FLOORPLAN AND SCAN TARGETS
-CHECK_PLACED ?= $(FLOW_BUILD)/9_detail_place.def
+CHECK_PLACED ?= $(FLOW_BUILD)/9_1_spare_cells.def
 
 check-floorplan: $(FLOW_BUILD)/2_floorplan.odb $(CHECK_PLACED:.def=.odb)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOW_BUILD)/2_floorplan.def \
@@ -361,7 +361,7 @@ include tools/checks.mk
 CHECK_BUILD   = build/checks
 CHECK_NETLIST ?= $(FINAL_NETLIST)
 SCAN_RECORD   ?= $(ROUTE_BUILD)/reports/scan_chains.rpt
-PLACED_DB     ?= $(FLOW_BUILD)/9_detail_place.odb
+PLACED_DB     ?= $(FLOW_BUILD)/9_1_spare_cells.odb
 CLOCK_DB      ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 ROUTED_DB     ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 RUN_CHECK     = scripts/run_check.sh

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-load_corners $::env(FLOW_BUILD)/9_detail_place.odb
+load_corners $::env(FLOW_BUILD)/9_1_spare_cells.odb
 file mkdir $::env(ROUTE_BUILD)/reports
 set block [ord::get_db_block]
 

@@ -58,12 +58,15 @@ TIE_FANOUT         = 8
 TIE_SPAN           = 60
 
 # SPARE CELLS
-# Full groups stand on a diagonal lattice of this Manhattan reach. A register left farther than the reach less
-# the spread from every group gets a group of its own. The spread covers half a group's extent and its shift in
-# legalization, since the reach is measured to the group's farthest cell.
+# Full groups stand on a diagonal lattice of this Manhattan reach, each moved by up to SPARE_SHIFT um to the
+# freest room nearby. A register left farther than the reach less the spread from every group gets a group of
+# its own, since the reach is measured to the group's farthest cell. After legalization a register still beyond
+# the reach less the drift gets one too, which leaves room for the moves of the later stages.
 SPARE_LATTICE      = 115
 SPARE_REACH        = 150
 SPARE_SPREAD       = 30
+SPARE_SHIFT        = 24
+SPARE_DRIFT        = 8
 
 # SCAN
 SCAN_CHAINS        = 8

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 9_detail_place
+load_stage 9_1_spare_cells
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk_layers
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 8_scan_stitch
+load_stage 9_detail_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -8,13 +8,13 @@ set db [ord::get_db]
 # The register and gating groups stand where a new register of the map and its compare gating would land. Each
 # mix has a whole number of eight tied inputs, the fanout of a tie cell, and a NOR2 with one input left tied
 # serves as a second inverter.
-set mixes {
+set ::mixes {
     full     {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 1
               sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1}
     register {sg13g2_sdfrbpq_1 4 sg13g2_mux2_1 4 sg13g2_a21oi_1 4 sg13g2_inv_1 4 sg13g2_nand2_1 2 sg13g2_nor2_1 2}
     gating   {sg13g2_nor2b_1 8 sg13g2_inv_1 8}
 }
-set kinds {
+set ::kinds {
     sg13g2_sdfrbpq_1 flop  sg13g2_mux2_1 mux  sg13g2_nand2_1 nand  sg13g2_nor2_1 nor  sg13g2_inv_1 inv
     sg13g2_a21oi_1 aoi  sg13g2_o21ai_1 oai  sg13g2_xor2_1 xor  sg13g2_buf_2 buf  sg13g2_nor2b_1 norb
 }
@@ -52,14 +52,107 @@ proc nearest {point candidates} {
     return $best
 }
 
+# FREE ROOM
+# The design's cells stay where the detailed placement put them, so a group needs free sites near its place.
+# Each site moves, within SPARE_SHIFT um, to the window of 42 x 30 um, room for a group at the average free
+# share of the rows, that holds the least cell, SRAM and blockage area.
+set ::bin [dbu 6]
+set core [$block getCoreArea]
+set ::bins_x [expr {[$core dx] / $::bin + 1}]
+set ::bins_y [expr {[$core dy] / $::bin + 1}]
+proc occupy {x0 y0 x1 y1} {
+    set core [[ord::get_db_block] getCoreArea]
+    set x0 [expr {max($x0, [$core xMin])}]
+    set y0 [expr {max($y0, [$core yMin])}]
+    set x1 [expr {min($x1, [$core xMax])}]
+    set y1 [expr {min($y1, [$core yMax])}]
+    for {set i [expr {($x0 - [$core xMin]) / $::bin}]} {$i * $::bin + [$core xMin] < $x1} {incr i} {
+        set bx0 [expr {$i * $::bin + [$core xMin]}]
+        set dx [expr {min($x1, $bx0 + $::bin) - max($x0, $bx0)}]
+        for {set j [expr {($y0 - [$core yMin]) / $::bin}]} {$j * $::bin + [$core yMin] < $y1} {incr j} {
+            set by0 [expr {$j * $::bin + [$core yMin]}]
+            set dy [expr {min($y1, $by0 + $::bin) - max($y0, $by0)}]
+            if {$dx > 0 && $dy > 0} {
+                set key $i,$j
+                set ::occupied($key) [expr {([info exists ::occupied($key)] ? $::occupied($key) : 0) + double($dx) * $dy}]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc window_load {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set i0 [expr {($x - [$core xMin]) / $::bin}]
+    set j0 [expr {($y - [$core yMin]) / $::bin}]
+    set load 0.0
+    for {set i [expr {$i0 - 3}]} {$i <= $i0 + 3} {incr i} {
+        for {set j [expr {$j0 - 2}]} {$j <= $j0 + 2} {incr j} {
+            if {$i < 0 || $j < 0 || $i >= $::bins_x || $j >= $::bins_y} {
+                set load [expr {$load + double($::bin) * $::bin}]
+            } elseif {[info exists ::occupied($i,$j)]} {
+                set load [expr {$load + $::occupied($i,$j)}]
+            }
+        }
+    }
+    return $load
+}
+
+# A site moves only where every register that no other site reaches stays within the placement aim.
+proc free_site {site {sites {}} {registers {}}} {
+    lassign $site owner x y
+    set shift [dbu $::env(SPARE_SHIFT)]
+    set own {}
+    foreach register $registers {
+        if {[distance $register $site] > $::aim} continue
+        set covered 0
+        foreach other $sites {
+            if {$other ne $site && [distance $register $other] <= $::aim} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend own $register
+        }
+    }
+    set best [list [window_load $x $y] 0 $x $y]
+    for {set dx [expr {-$shift}]} {$dx <= $shift} {incr dx $::bin} {
+        for {set dy [expr {-$shift}]} {$dy <= $shift} {incr dy $::bin} {
+            set place [list {} [expr {$x + $dx}] [expr {$y + $dy}]]
+            set kept 1
+            foreach register $own {
+                if {[distance $register $place] > $::aim} {
+                    set kept 0
+                    break
+                }
+            }
+            if {!$kept} continue
+            set load [window_load [lindex $place 1] [lindex $place 2]]
+            set moved [expr {abs($dx) + abs($dy)}]
+            if {$load < [lindex $best 0] - 1e-6 || (abs($load - [lindex $best 0]) < 1e-6 && $moved < [lindex $best 1])} {
+                set best [list $load $moved [lindex $place 1] [lindex $place 2]]
+            }
+        }
+    }
+    return [list $owner [lindex $best 2] [lindex $best 3]]
+}
+
 # FULL GROUP SITES
 # Lattice points on a diagonal grid, whose Manhattan circles of the lattice reach tile the core. Each point that
 # has registers within reach takes a group at the register nearest to it. A register that is still farther than
 # the placement aim from every group then gets a group of its own, which leaves room for legalization below
 # the target of SPARE_REACH.
 set reach [dbu $::env(SPARE_LATTICE)]
-set aim [dbu [expr {$::env(SPARE_REACH) - $::env(SPARE_SPREAD)}]]
-set core [$block getCoreArea]
+set ::aim [dbu [expr {$::env(SPARE_REACH) - $::env(SPARE_SPREAD)}]]
 set sites {}
 for {set i [expr {[$core xMin] / $reach - 1}]} {$i * $reach <= [$core xMax] + $reach} {incr i} {
     for {set j [expr {[$core yMin] / $reach - 1}]} {$j * $reach <= [$core yMax] + $reach} {incr j} {
@@ -71,9 +164,12 @@ for {set i [expr {[$core xMin] / $reach - 1}]} {$i * $reach <= [$core xMax] + $r
         }
     }
 }
+for {set index 0} {$index < [llength $sites]} {incr index} {
+    lset sites $index [free_site [lindex $sites $index] $sites $registers]
+}
 set lattice_sites [llength $sites]
 foreach register [lsort -integer -index 2 [lsort -integer -index 1 $registers]] {
-    if {[distance $register [nearest $register $sites]] > $aim} {
+    if {[distance $register [nearest $register $sites]] > $::aim} {
         lappend sites $register
     }
 }
@@ -92,32 +188,46 @@ foreach {name mix pattern} $anchors {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    set site [nearest [list {} $x $y] $members]
+    set site [free_site [nearest [list {} $x $y] $members]]
     lappend groups [list $name $mix [lindex $site 1] [lindex $site 2]]
 }
 
 # CELLS
-# The cells of a group are laid in rows of about 24 um around the site, so that legalization only shifts them.
-# Every input but a register's clock and reset is tied low. The tie cell here is temporary: the tie cell step of
-# the placement shares tie cells between these pins and the design's own.
-set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_tie_low]
-set tie_net [odb::dbNet_create $block spare_tie_low_net]
-[$tie findITerm L_LO] connect $tie_net
-$tie setLocation [$core xMin] [$core yMin]
-$tie setPlacementStatus PLACED
+# The cells of a group are laid in rows of about 24 um around the site. Every input but a register's clock and
+# reset is tied low, through tie cells of the group's own, TIE_FANOUT pins each, since groups lie too far apart
+# to share one. The spare gates and the tie nets are kept from the repairs at once. The spare registers stay free
+# until the clock and reset tree stages have moved their pins onto the new leaves.
+set ::clock_net [[$block findBTerm vec_clk] getNet]
 
-set clock_net [[$block findBTerm vec_clk] getNet]
-set reset_net [[[$block findInst u_vec_reset_sync.u_bypass] findITerm X] getNet]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set row_width [dbu 24]
+# The engine reset reaches the registers through the buffers of the placement repair, which the control tree
+# stage takes out and builds again. Until then a spare register's reset pin hangs on the nearest net of that
+# tree, so that the root net does not take every spare load at once.
+set ::reset_nets {}
+set pending [list [[[$block findInst u_vec_reset_sync.u_bypass] findITerm X] getNet]]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lassign [[$net getFirstOutput] getAvgXY] - x y
+    lappend ::reset_nets [list $net $x $y]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
 
-set spare_count 0
-set spare_area 0
-foreach group $groups {
-    lassign $group name mix site_x site_y
+set ::spares {}
+set ::ties 0
+proc add_group {name mix site_x site_y} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set row_width [dbu 24]
     set cells {}
-    foreach {master count} [dict get $mixes $mix] {
+    foreach {master count} [dict get $::mixes $mix] {
         for {set n 0} {$n < $count} {incr n} {
             lappend cells $master
         }
@@ -127,8 +237,10 @@ foreach group $groups {
     set x [expr {$site_x - $row_width / 2}]
     set y [expr {$site_y - ($rows * $row_height) / 2}]
     set counters {}
+    set tied {}
+    set group_cells {}
     foreach master $cells width $widths {
-        set kind [dict get $kinds $master]
+        set kind [dict get $::kinds $master]
         dict incr counters $kind
         set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${kind}_[expr {[dict get $counters $kind] - 1}]]
         if {$x + $width > $site_x + $row_width / 2} {
@@ -142,19 +254,146 @@ foreach group $groups {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
             switch [[$iterm getMTerm] getName] {
-                CLK     {$iterm connect $clock_net}
-                RESET_B {$iterm connect $reset_net}
-                default {$iterm connect $tie_net}
+                CLK     {$iterm connect $::clock_net}
+                RESET_B {$iterm connect [lindex [nearest [list {} $x $y] $::reset_nets] 0]}
+                default {lappend tied $iterm}
             }
         }
-        incr spare_count
-        set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+        lappend group_cells $inst
+        lappend ::spares $inst
+    }
+    for {set first 0; set run 0} {$first < [llength $tied]} {incr first $::env(TIE_FANOUT); incr run} {
+        set pins [lrange $tied $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] tie_spare_${name}_$run]
+        set net [odb::dbNet_create $block tie_spare_${name}_${run}_net]
+        [$tie findITerm L_LO] connect $net
+        foreach pin $pins {
+            $pin connect $net
+        }
+        set points [lmap pin $pins {lrange [[$pin getInst] getLocation] 0 1}]
+        $tie setLocation [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        $tie setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        incr ::ties
+    }
+    foreach inst $group_cells {
+        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+            $inst setDoNotTouch 1
+        }
     }
 }
-puts [format "spare cells: %d in %d groups, %.0f um2" $spare_count [llength $groups] \
-    [expr {$spare_area / double([$block getDbUnitsPerMicron]) ** 2}]]
 
+# LEGALIZATION
+# Only the cells added since the last legalization move. The design's cells keep the places of the detailed
+# placement, and with them its timing, and placed spares stay where they are.
+proc legalize {movable} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc new_cells {before} {
+    return [lmap inst [[ord::get_db_block] getInsts] {expr {[dict exists $before $inst] ? [continue] : $inst}}]
+}
+
+proc cell_set {} {
+    set known {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set known $inst 1
+    }
+    return $known
+}
+
+set before [cell_set]
+foreach group $groups {
+    add_group {*}$group
+}
+legalize [new_cells $before]
+
+# REACH AFTER LEGALIZATION
+# A group that legalization spread can leave a register farther than the aim from every cell of a full group.
+# Such a register gets a full group of its own, and only the new cells are legalized again. The distance is
+# taken to the farthest corner of each group's cells, as the spare report takes it.
+proc full_group_boxes {} {
+    set boxes {}
+    foreach inst $::spares {
+        if {![regexp {^spare_(g\d+|sequencer)_} [$inst getName] - group]} continue
+        set box [$inst getBBox]
+        if {![dict exists $boxes $group]} {
+            dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign [dict get $boxes $group] x0 y0 x1 y1
+            dict set boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+    return [dict values $boxes]
+}
+
+proc reach_of {x y boxes} {
+    set best {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set d [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+        if {$best eq "" || $d < $best} {
+            set best $d
+        }
+    }
+    return $best
+}
+
+set repair_aim [dbu [expr {$::env(SPARE_REACH) - $::env(SPARE_DRIFT)}]]
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+    set boxes [full_group_boxes]
+    set far {}
+    foreach register [lsort -integer -index 2 [lsort -integer -index 1 $registers]] {
+        lassign $register inst x y
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[reach_of $x $y $boxes] > $repair_aim} {
+            lappend far [list $inst $x $y]
+        }
+    }
+    puts "round $round: [llength $far] registers beyond [microns $repair_aim] um of a full group"
+    if {[llength $far] == 0} break
+    set before [cell_set]
+    set placed {}
+    foreach register $far {
+        if {[llength $placed] > 0 && [distance $register [nearest $register $placed]] <= $::aim} continue
+        set site [free_site $register]
+        add_group g$index full [lindex $site 1] [lindex $site 2]
+        lappend placed $site
+        incr index
+        incr added
+    }
+    legalize [new_cells $before]
+}
+if {[llength $far] > 0} {
+    error "[llength $far] registers still lie beyond [microns $repair_aim] um of a full group"
+}
+
+set spare_area 0
+foreach inst $::spares {
+    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+}
+puts [format "spare cells: %d in %d groups, %d of them added after legalization, %.0f um2, with %d tie cells" \
+    [llength $::spares] [expr {[llength $groups] + $added}] $added \
+    [expr {$spare_area / double([$block getDbUnitsPerMicron]) ** 2}] $::ties]
+
+check_placement -verbose
 global_connect
 check_supply_pins
-save_stage 8_1_spare_cells
-write_verilog $::env(FLOW_BUILD)/8_1_spare_cells.v
+
+save_stage 9_1_spare_cells
+write_verilog $::env(FLOW_BUILD)/9_1_spare_cells.v
