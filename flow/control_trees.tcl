@@ -387,8 +387,13 @@ proc build_tree {name root_net root_xy pins} {
         incr rounds -1
         set parents {}
         foreach group $groups {
-            set buffer [add_buffer ${name}_[expr {[lindex $items 0 0] eq "pin" ? "leaf" : "branch"}][incr ::clusters($name)] \
-                {*}[weighted_centre $group]]
+            # The one buffer under the root takes a name of its own, which the coupling list can hold to.
+            if {[llength $groups] == 1 && [lindex $items 0 0] ne "pin"} {
+                set buffer_name ${name}_top
+            } else {
+                set buffer_name ${name}_[expr {[lindex $items 0 0] eq "pin" ? "leaf" : "branch"}][incr ::clusters($name)]
+            }
+            set buffer [add_buffer $buffer_name {*}[weighted_centre $group]]
             foreach item $group {
                 connect_load $buffer $item
             }
