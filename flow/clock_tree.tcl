@@ -449,27 +449,38 @@ proc output_net {pin} {
     return [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
 }
 
-proc latest_sink {pin} {
+# Under the taps an SRAM clock pin sets no target and takes no stage. On the first global route of release 1.3
+# one such pin read 0.55 ns later than once its net was routed again, and as the latest sink it had set the
+# target for the whole tree, which took the skew of the routed block to 0.66 ns. A subtree of SRAM pins alone
+# has no latest sink there. The branches of the two-port SRAMs keep their pins, which they are balanced to.
+proc latest_sink {pin {with_macros 0}} {
     if {![tree_cell $pin]} {
+        if {!$with_macros && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            return ""
+        }
         return [get_property $pin arrival_max_rise]
     }
-    set latest 0.0
+    set latest ""
     foreach load [get_pins -of_objects [output_net $pin] -filter "direction == input"] {
-        set latest [expr {max($latest, [latest_sink $load])}]
+        set arrival [latest_sink $load $with_macros]
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
     }
     return $latest
 }
 
-proc balance {net target window} {
+proc balance {net target window {with_macros 0}} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[latest_sink $load $with_macros] eq ""} continue
         set stages 0
-        while {$target - [latest_sink $load] > $window && $stages < $::balance_limit} {
+        while {$target - [latest_sink $load $with_macros] > $window && $stages < $::balance_limit} {
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -buffer_name clock_delay -net_name clock_delay_net
             incr stages
         }
         incr ::balance_stages $stages
         if {[tree_cell $load]} {
-            balance [output_net $load] $target $window
+            balance [output_net $load] $target $window $with_macros
         }
     }
 }
@@ -478,7 +489,10 @@ foreach port {vec_clk reg_clk} {
     set net [get_nets -of_objects [get_ports $port]]
     set target 0.0
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set target [expr {max($target, [latest_sink $load])}]
+        set arrival [latest_sink $load]
+        if {$arrival ne ""} {
+            set target [expr {max($target, $arrival)}]
+        }
     }
     set ::balance_stages 0
     balance $net $target $balance_window
@@ -491,10 +505,10 @@ foreach branch [get_cells clock_branch_*] {
     set net [output_net [get_pins -of_objects $branch -filter "direction == input"]]
     set target 0.0
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set target [expr {max($target, [latest_sink $load])}]
+        set target [expr {max($target, [latest_sink $load 1])}]
     }
     set ::balance_stages 0
-    balance $net $target $branch_window
+    balance $net $target $branch_window 1
     puts [format "%s balanced to %.3f ns with %d stages" [get_full_name $branch] $target $::balance_stages]
 }
 
