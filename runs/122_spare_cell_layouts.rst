@@ -2,80 +2,98 @@ Layouts of release 1.3 with spare cells
 =======================================
 
 These layouts put the spare groups of the plan's section Metal-only ECOs and spare cells into the floorplan
-of release 1.2, with the same netlist, chains and stages otherwise. Each step was judged at the detailed
-placement, with ``make spare-report`` on the placed database, before the routed block was built.
+of release 1.2, with the same netlist, chains and stages otherwise. Each step was judged at the placement,
+with ``make spare-report`` on the placed database and the placed timing report, before the routed block was
+built. Release 1.2's placement has a setup slack of +0.498 ns there.
 
 Steps
 -----
 
-=====  ==========================================================  =============================================
-step   change                                                      result at detailed placement
-=====  ==========================================================  =============================================
-1      full groups of 2 registers, 2 muxes and 2 inverters on a    83 groups, 1,176 spares, 838 tie cells;
-       lattice of 120 um, groups added beyond 135 um; tied pins    59 registers over 150 um from every cell of a
-       shared with the design's                                    full group, 3.79% of the cell area
-2      each spare group gets its own tie runs                      627 tie cells (336 for spares)
-3      full group of 1 register, 1 mux, 1 inverter (24 tied pins,  84 groups, 947 spares, 258 tie cells of their
-       three ties), lattice of 115 um, groups added beyond 120 um  own, every register within 140.1 um, 2.89%
-=====  ==========================================================  =============================================
+=====  ===========================================================  ====================================================
+step   change                                                       at the placement
+=====  ===========================================================  ====================================================
+1      spare stage after the scan stitching, before the detailed    83 groups, 1,176 spares, 838 tie cells; 59 registers
+       placement; full groups of 2 registers, 2 muxes and 2         over 150 um from every cell of a full group, 3.79%
+       inverters on a lattice of 120 um; spare pins tied with the   of the cell area
+       design's
+2      each spare group gets its own tie runs                       627 tie cells (336 for spares)
+3      full group of 1 register, 1 mux, 1 inverter (24 tied pins,   84 groups, 947 spares, every register within 140 um,
+       three ties), lattice of 115 um, groups added beyond 120 um   2.89%; setup +0.406 ns
+4      each site moved by up to 24 um to the freest window,         81 groups, 914 spares; setup +0.439 ns
+       keeping the registers that no other site reaches
+5      spare stage after the detailed placement, with every cell    setup +0.498 ns, the placement of release 1.2
+       of the design locked, and tie cells made by the stage
+6      groups added where legalization left a register beyond       104 groups (101 full), 1,167 spares, 318 tie cells,
+       142 um, up to three rounds                                   every register within 142.0 um, 2.96%
+=====  ===========================================================  ====================================================
 
 Step 1 measured to the farthest cell of each group, as the report does, while the placement aimed at the
 group's site. The groups were 40 um wide and two rows high, so a register 135 um from a site lay up to 160 um
 from the group's far corner. The tie cell step ran the spare pins together with the design's, and its cuts
-across the whole core left 133 tie cells with a single pin. Step 3 lays each group in rows of 24 um, aims
-30 um inside the reach and keeps each group's tie runs to itself. A NOR2 with a tied input stands in for the
+across the whole core left 133 tie cells with a single pin. Step 3 laid each group in rows of 24 um, aimed
+30 um inside the reach and kept each group's tie runs to itself. A NOR2 with a tied input stands in for the
 second inverter, which brings a full group to 24 tied inputs, three tie cells.
+
+Step 3 cost 92 ps of placed setup. Both placements reached +0.599 ns in the repair's estimate, so the loss
+came in legalization, where each group, dropped onto packed cells, pushed them aside: the total displacement
+rose from 82,321 to 89,333 um. Moving the sites to free room (step 4) won back 33 ps, and moving them without
+the check on the registers that only one site reaches had added up to 30 groups. Step 5 gives the design the
+exact places of its detailed placement, so its placed timing is that of release 1.2 to the picosecond, and
+only the spares and their tie cells take free sites. Its first run hung every spare reset pin on the reset
+root net, whose 89 new loads read -13.99 ns of recovery in the placed report. Each spare reset pin now takes
+the nearest net of the reset tree, which the control tree stage builds again anyway. With the design locked,
+legalization spreads a group over free sites (37 um of width and height together in the median group, up to
+88 um), and two registers lay at 151 um. Step 6 adds a full group where a register is beyond 142 um after
+legalization, 8 um inside the reach for the moves of the later stages, and legalizes only the new cells.
+
+The routed block of step 6 then failed the own clock check with a skew of 0.662 ns, over 0.6. The balancing
+stage had set its target at 2.182 ns, against 1.882 ns in release 1.2, and every register came out at up to
+2.356 ns while the timing-set SRAM clock pins stayed at 1.694 ns. The target had come from the clock pin of
+``u_formatter.u_sram_1``, the one sink with no balancing stage above it, which read 2.1 ns or more on the first
+global route and 1.625 ns once its net was routed again. The SRAM clock pins under the taps now set no target
+and take no stage, while the two-port SRAM branches keep balancing their registers to their pins. The target
+is then 1.839 ns, set by a register, and the skew 0.488 ns. The balancing stages rose from 82 to 244, because
+the latest register now lies inside a tap's tree and its neighbours take their stages one subtree at a time.
 
 The routed block of step 3 first stopped at the control tree stage. The ``scan_en`` tree came out 8 levels
 deep, over its limit of 7, because a repeater fell on its longest edge once the spares had moved the
-registers. The trees cut at the SRAMs of run 121 then gave 7 levels again, with the limit unchanged.
+registers. The trees cut at the SRAMs of run 121 gave 7 levels again, with the limit unchanged. The top net
+of each control tree is now named after its place (``control_tree_vec_reset_top_net``), so the coupling list
+holds from layout to layout.
 
-Sign-off of the working build
------------------------------
+Sign-off of the working builds
+------------------------------
 
-The whole sign-off run on the routed block of step 3, with the trees of run 121, passed 30 checks and
-failed only ``record``, whose figures were then recorded. The first run, before the frozen configuration
-named the spares, also failed ``frozen``::
+The whole sign-off run on the routed block of step 3 first failed ``frozen``, before the configuration named
+the spares::
 
    FAIL  frozen       4 of 5 items passed
          fail logic: 89 changes: spare_flags_flop_0 (added), spare_flags_flop_1 (added), ... and 84 more
 
-The ``logic`` item saw the 89 spare registers and none of the spare gates. They are now listed under
-``except`` as ``spare_*_flop_*``, with the reason, and the item passes with "frozen.except allows 89
-changes". No other item saw the spares: ``structure``, ``equiv``, ``rtl``, ``gatesim``, ``crossings``,
-``constrained`` and ``power`` passed with no entry for them. The excepted endpoints rose from 13,150 to 13,328,
-the tied inputs of the spare registers.
+The ``logic`` item sees the spare registers and none of the spare gates. They are listed under ``except`` as
+``spare_*_flop_*``, with the reason, and the item then passed. No other item saw the spares: ``structure``,
+``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``constrained`` and ``power`` passed with no entry for them. The
+excepted endpoints rose by twice the spare registers, their tied data and scan inputs.
 
 The scan shift simulation failed at first on "89 scan flops are in no recorded chain". It now takes spare
 registers outside the chains when their scan enable is tied low, and ``make spare-scan-enable-fault`` shows it
-failing on a spare register moved onto ``scan_en``.
+failing on a spare register moved onto ``scan_en``. The hand-off read-back failed on 947 warnings from the
+open outputs of the spares, which its parasitics check looked up as nets. It now passes over outputs that
+drive no net.
 
-``make spare-report`` on the routed block::
+Placement and routing of step 6 against release 1.2:
 
-   spare cells 947 in 84 groups, 81 of them full
-   spare area 13730 um2 and 258 tie cells of their own 1872 um2, 2.41% of 648425 um2 of placed standard cells
-   registers within 150 um of a full group: 6249 of 6249
-   PASS spare_report
+=======================================  ==============  ==============
+figure                                   run 118 (1.2)   step 6
+=======================================  ==============  ==============
+placed setup slack, slow                 +0.498 ns       +0.498 ns
+global route, edges over capacity        11              3
+global route, Metal2 to Metal5 usage     21.69%          21.24%
+die area above 100% of routing supply    0.7%            0.5%
+cells besides the spares                 27,111          27,136
+spare cells / their own tie cells                        1,167 / 318
+clock tree buffers                       1,350           1,367
+=======================================  ==============  ==============
 
-``make spare-report-fault`` removes the full group nearest the middle of the compare rows and sees the report
-fail with 57 registers beyond reach.
-
-Cells and power
----------------
-
-======================================  ==============  ==============
-figure                                  run 118 (1.2)   this build
-======================================  ==============  ==============
-cells besides the spares                27,111          27,190
-spare cells / their own tie cells                       947 / 258
-clock tree buffers / balancing stages   1,350 / 64      1,448 / 143
-tie cells of the design                 291             291
-power, typical workload                 40.4 mW         41.4 mW
-of it in the clock tree cells, gates    10.5 mW         11.0 mW
-spare registers, clock pins included                    0.45 mW
-setup at slow                           +0.280 ns       +0.221 ns
-======================================  ==============  ==============
-
-The 89 spare registers hang on the ungated leaves of the tap trees. The trees' latest sink moved 53 ps
-later, which raised the balancing target and doubled the balancing stages. The power figures and the figures
-of run 124 are from the same layout.
+The routing figures improve with the control trees cut at the SRAMs (run 121) more than they suffer from the
+spares' tie nets. Run 124 gives the sign-off figures of the same layout.
