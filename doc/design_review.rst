@@ -164,7 +164,7 @@ Before the spare cells were built, the plan's section Metal-only ECOs and spare 
    * - E8
      - minor
      - The reach rule measured to the group's site, so a register could lie 150 um from the site and over 160 um from the group's only O21AI.
-     - The spare report measures to the farthest cell of the group, on the routed block, and the placement aims 30 um inside the reach.
+     - The spare report measures to the farthest cell of the group, on the routed block. The spare stage aims 30 um inside the reach, and after legalization adds a group for any register beyond 142 um.
      - ``make spare-report``, ``make spare-report-fault``
    * - E9
      - minor
