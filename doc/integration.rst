@@ -55,7 +55,7 @@ clock          frequency                  requirement
 both, shift    25 MHz (40 ns)             ``scan_en`` and ``scan_mode`` at 1
 =============  =========================  ==============================================
 
-Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay with the long-life derate, within 13 ps of flat timing (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
+Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay with the long-life derate, within 18 ps of flat timing (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
 
 ``vec_rst_n`` and ``reg_rst_n`` are active low. They may be asserted at any time, and their release is synchronized inside the block, so it need not be timed to a clock. Each reset also passes into the other clock domain through a synchronizer and a handshake, so both clocks must run for a reset to take full effect. ``vec_clk`` must run for at least two cycles while ``vec_rst_n`` is low, because the registers that drive the timing-set SRAM pins are cleared at clock edges, which keeps a timing-set write from being cut between edges. After ``vec_rst_n`` is released, ``fill_ready`` rises within four cycles and strobes are ignored for 256 cycles, longer than the longest round trip of 250 cycles that the pin electronics may have (interface specification, sections Resets and In-flight queue and round trip).
 
@@ -152,7 +152,7 @@ SDC, func and shift         constraints of each mode, one file for each corner
 
 The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
 
-The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.7080, 5.0194 and 4.6379 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.4920, 2.1806 and 2.5621 ns (run 125). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.5590, 4.9244 and 4.5748 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.6410, 2.2756 and 2.6252 ns (run 125). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
 
 Read-back
 ~~~~~~~~~
@@ -165,16 +165,16 @@ The LEF and Liberty are read as a black box inside a wrapper with the block's ow
 inputs                  clock     setup     hold      setup     hold      setup     hold
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``strobe_data``         vec_clk   0.471     1.296     0.171     0.829     0.009     0.582
-``strobe_valid``        vec_clk   -0.871    1.346     -0.558    0.868     -0.400    0.601
-``fill_data``           vec_clk   -0.174    1.348     -0.205    0.859     -0.220    0.598
-``fill_valid``          vec_clk   -0.548    1.159     -0.382    0.754     -0.289    0.542
-``reg_addr``            reg_clk   0.147     0.508     0.040     0.326     -0.004    0.229
-``reg_wdata``           reg_clk   0.179     0.510     0.058     0.327     0.004     0.229
-``reg_req``             reg_clk   -0.157    0.456     -0.106    0.291     -0.086    0.207
-``reg_we``              reg_clk   -0.107    0.447     -0.076    0.298     -0.070    0.209
-``scan_in[6:0]``        vec_clk   -0.435    1.252     -0.357    0.832     -0.308    0.600
-``scan_in[7]``          reg_clk   0.905     -0.368    0.489     -0.161    0.266     -0.065
+``strobe_data``         vec_clk   0.650     1.176     0.258     0.764     0.067     0.543
+``strobe_valid``        vec_clk   -0.753    1.189     -0.482    0.757     -0.345    0.530
+``fill_data``           vec_clk   -0.094    1.234     -0.149    0.788     -0.174    0.545
+``fill_valid``          vec_clk   -0.633    1.183     -0.426    0.759     -0.309    0.539
+``reg_addr``            reg_clk   0.141     0.479     0.036     0.313     -0.006    0.222
+``reg_wdata``           reg_clk   0.172     0.476     0.054     0.310     0.001     0.221
+``reg_req``             reg_clk   -0.167    0.466     -0.113    0.298     -0.092    0.212
+``reg_we``              reg_clk   -0.140    0.434     -0.098    0.282     -0.082    0.202
+``scan_in[6:0]``        vec_clk   -0.304    1.081     -0.274    0.729     -0.257    0.531
+``scan_in[7]``          reg_clk   0.986     -0.425    0.535     -0.194    0.293     -0.087
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 An output's figures are its latest and earliest arrival after the clock edge.
@@ -183,32 +183,32 @@ An output's figures are its latest and earliest arrival after the clock edge.
 outputs                 clock     max       min       max       min       max       min
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``edge_code``           vec_clk   2.973     2.084     1.848     1.330     1.220     0.903
-``edge_valid``          vec_clk   2.631     2.194     1.663     1.380     1.129     0.933
-``fill_ready``          vec_clk   2.970     2.451     1.857     1.524     1.246     1.018
-``reg_ack``             reg_clk   1.721     1.428     1.066     0.884     0.705     0.581
-``reg_rdata``           reg_clk   1.870     1.297     1.145     0.803     0.741     0.527
-``scan_out[6:0]``       vec_clk   3.251     2.411     2.011     1.490     1.329     0.993
-``scan_out[7]``         reg_clk   2.802     2.248     1.730     1.383     1.135     0.919
+``edge_code``           vec_clk   2.867     1.944     1.781     1.235     1.175     0.839
+``edge_valid``          vec_clk   2.444     2.035     1.542     1.278     1.044     0.862
+``fill_ready``          vec_clk   2.846     2.336     1.771     1.446     1.180     0.961
+``reg_ack``             reg_clk   1.808     1.490     1.115     0.918     0.734     0.603
+``reg_rdata``           reg_clk   1.825     1.312     1.120     0.815     0.727     0.535
+``scan_out[6:0]``       vec_clk   3.124     2.322     1.952     1.435     1.298     0.955
+``scan_out[7]``         reg_clk   2.793     2.239     1.710     1.362     1.111     0.898
 ======================  ========  ========  ========  ========  ========  ========  ========
 
-The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.05 ps of the sign-off's.
+The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.1 ps of the sign-off's.
 
 ======  =======  =======  ==========  ==========  =============================================
 mode    corner   check    hand-off    sign-off    end point
 ======  =======  =======  ==========  ==========  =============================================
-func    slow     setup    0.2211      0.2211      ``u_sequencer.v_word[18]`` D
-func    slow     hold     0.1901      0.1901      ``u_capture.u_sram.u_macro/B_ADDR[6]``
-func    typical  setup    2.6056      2.6056      ``u_compare.strobe_q[3]`` D
-func    typical  hold     0.0997      0.0997      ``u_capture.u_sram.u_macro/A_DIN[3]``
-func    fast     setup    3.1497      3.1497      ``u_compare.strobe_q[3]`` D
-func    fast     hold     0.0437      0.0437      ``u_reg_bridge.bus_write_data[7]`` D
-shift   slow     setup    27.3669     27.3669     ``u_compare.strobe_q[3]`` D
-shift   slow     hold     0.1901      0.1901      ``u_capture.u_sram.u_macro/B_ADDR[6]``
-shift   typical  setup    28.3556     28.3556     ``u_compare.strobe_q[3]`` D
-shift   typical  hold     0.0996      0.0996      ``u_capture.u_sram.u_macro/A_DIN[3]``
-shift   fast     setup    28.8997     28.8997     ``u_compare.strobe_q[3]`` D
-shift   fast     hold     0.0437      0.0437      ``u_reg_bridge.bus_write_data[7]`` D
+func    slow     setup    0.2188      0.2188      ``u_sequencer.v_word[34]`` D
+func    slow     hold     0.1838      0.1838      ``u_fill.held_data[33]`` D
+func    typical  setup    2.6137      2.6136      ``u_compare.strobe_q[2]`` D
+func    typical  hold     0.0982      0.0982      ``u_capture.u_sram.u_macro/A_DIN[19]``
+func    fast     setup    3.1556      3.1556      ``u_compare.strobe_q[2]`` D
+func    fast     hold     0.0467      0.0467      ``u_fill.held_data[33]`` D
+shift   slow     setup    27.3379     27.3378     ``u_compare.strobe_q[2]`` D
+shift   slow     hold     0.1838      0.1838      ``u_fill.held_data[33]`` D
+shift   typical  setup    28.3637     28.3636     ``u_compare.strobe_q[2]`` D
+shift   typical  hold     0.0982      0.0983      ``u_fill.held_data[33]`` D
+shift   fast     setup    28.9056     28.9056     ``u_compare.strobe_q[2]`` D
+shift   fast     hold     0.0467      0.0467      ``u_fill.held_data[33]`` D
 ======  =======  =======  ==========  ==========  =============================================
 
 Model against flat timing
@@ -219,19 +219,19 @@ The read-back times the same port figures on the netlist with the SPEF and the f
 =====================  ====================  ====================  ====================
 group                  slow                  typical               fast
 =====================  ====================  ====================  ====================
-setup                  +4.5 (+0.5 to +4.5)   +4.1 (+0.3 to +4.1)   +3.5 (+0.2 to +3.5)
-hold                   -1.0 (-5.8 to -1.0)   -0.6 (-4.9 to -0.6)   -0.4 (-4.0 to -0.4)
-output, latest         -4.5 (-21.5 to -4.5)  -3.9 (-17.5 to -3.9)  -3.7 (-15.6 to -3.7)
-output, earliest       +4.9 (+0.8 to +4.9)   +3.9 (+0.1 to +3.9)   +2.9 (+0.6 to +2.9)
-insertion, latest      -4.0 (-12.8 to -4.0)  -3.5 (-11.3 to -3.5)  -3.3 (-11.9 to -3.3)
-insertion, earliest    +4.7 (+1.0 to +4.7)   +4.1 (+0.8 to +4.1)   +3.2 (+0.6 to +3.2)
+setup                  +4.5 (-0.9 to +4.5)   +4.1 (-0.5 to +4.1)   +2.9 (-0.3 to +2.9)
+hold                   -1.1 (-5.7 to -1.1)   -0.8 (-5.4 to -0.8)   -0.8 (-3.9 to -0.8)
+output, latest         -5.0 (-16.7 to -5.0)  -4.1 (-15.4 to -4.1)  -3.9 (-14.0 to -3.9)
+output, earliest       +4.9 (+1.0 to +4.9)   +3.9 (+0.6 to +3.9)   +2.9 (+0.4 to +2.9)
+insertion, latest      -4.0 (-12.8 to -4.0)  -3.4 (-17.6 to -3.4)  -3.6 (-15.3 to -3.6)
+insertion, earliest    +4.5 (+1.2 to +4.5)   +3.9 (+0.9 to +3.9)   +3.0 (+0.7 to +3.0)
 =====================  ====================  ====================  ====================
 
 Every group lies within the tolerance of 10 ps, and nothing is listed for the chip. The models take the long-life derates of their SDC into their setup and hold values, and the chip's SDC derates their clock-to-output arcs as cell delays. Three causes remain:
 
 - The model's clock is up to 5 ps late at slow. On the layout of release 1.1, timed without derates and with an ideal clock edge at the clock pin, the clock-to-output arcs and the insertion of the slow model equal flat timing's within 1.4 ps, so the difference comes from how the model's tables follow the 85 ps edge that the ``sg13g2_buf_4`` gives. It makes setup and the earliest outputs slightly optimistic and hold and the latest outputs slightly pessimistic. The model does not change with a ``set_input_transition`` on the clock ports of the model SDC, so it cannot be moved there.
-- The latest outputs are up to 22 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
-- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 12.8 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
+- The latest outputs are up to 17 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
+- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 17.6 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
 
 During the hand-off of release 1.0 the latest output of ``edge_valid`` read 32 ps earlier in the slow model than in flat timing, which made that model optimistic. That comparison timed the flat netlist with the older cell Liberty (0.1.3) and the model with the kit's. With 0.1.4 on both sides, ``edge_valid`` reads 2.499 ns in the slow model against 2.485 ns flat in release 1.2, 14 ps pessimistic, and its earliest output is 4.6 ps optimistic.
 
@@ -240,42 +240,42 @@ The insertion of the models and of flat timing, in ns:
 ==========  ========  ==================  ==================
 clock       corner    model               flat
 ==========  ========  ==================  ==================
-vec_clk     slow      1.4155 to 2.0764    1.4108 to 2.0636
-vec_clk     typical   0.9307 to 1.3260    0.9266 to 1.3147
-vec_clk     fast      0.6395 to 0.9240    0.6363 to 0.9121
-reg_clk     slow      0.7332 to 1.0176    0.7322 to 1.0136
-reg_clk     typical   0.4643 to 0.6465    0.4635 to 0.6430
-reg_clk     fast      0.3118 to 0.4404    0.3112 to 0.4371
+vec_clk     slow      1.2841 to 1.9024    1.2796 to 1.8896
+vec_clk     typical   0.8154 to 1.2396    0.8115 to 1.2220
+vec_clk     fast      0.5589 to 0.8813    0.5559 to 0.8660
+reg_clk     slow      0.7348 to 0.9220    0.7336 to 0.9180
+reg_clk     typical   0.4660 to 0.5810    0.4651 to 0.5776
+reg_clk     fast      0.3143 to 0.3954    0.3136 to 0.3918
 ==========  ========  ==================  ==================
 
 Spare cells
 -----------
 
-From release 1.3 the block carries 947 spare cells in 84 groups for metal-only ECOs. The plan's section Metal-only ECOs and spare cells gives the changes that they are sized for and how a change is wired. ``doc/spare_cells.txt`` lists every spare cell with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block.
+From release 1.3 the block carries 1,167 spare cells in 104 groups for metal-only ECOs. The plan's section Metal-only ECOs and spare cells gives the changes that they are sized for and how a change is wired. ``doc/spare_cells.txt`` lists every spare cell with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block.
 
 ==============================  =====  ==================================================================
 group                           count  contents and place
 ==============================  =====  ==================================================================
-full, ``spare_gN_*``            80     1 register, 1 mux, 2 NAND2, 2 NOR2, 1 inverter, 1 A21OI, 1 O21AI, 1 XOR2, 1 buf_2, on a lattice over the placed registers
+full, ``spare_gN_*``            100    1 register, 1 mux, 2 NAND2, 2 NOR2, 1 inverter, 1 A21OI, 1 O21AI, 1 XOR2, 1 buf_2, on a lattice over the placed registers, and where a register was left far from one
 full, ``spare_sequencer_*``     1      the same, at ``u_sequencer.running``
 register, ``spare_readback_*``  1      4 registers, 4 muxes, 4 A21OI, 4 inverters, 2 NAND2, 2 NOR2, at ``u_regs.bus_read_data``
 register, ``spare_flags_*``     1      the same, at ``u_regs.flags``
 gating, ``spare_compare_*``     1      8 NOR2B, 8 inverters, at ``u_compare.result_mask``
 ==============================  =====  ==================================================================
 
-Every register of the block lies within 150 um of every cell of a full group, 144.0 um at worst (run 124). A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through tie cells of the group's own, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain, and ``signoff/batiste_fmt.toml`` lists them under the frozen check's exceptions. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
+Every register of the block lies within 150 um of every cell of a full group, 142.5 um at worst (run 124). A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through 318 tie cells of the groups' own, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain, and ``signoff/batiste_fmt.toml`` lists them under the frozen check's exceptions. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
 
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is a new layout of the floorplan of release 1.2 with spare cells. The outline, pins, pin order, ports, logic and scan chains are those of release 1.2, which the sign-off's frozen check confirms against the routed block of release 1.2, with the spare registers listed (run 124). The chip sees these changes between the hand-off views of run 119 and those of run 125:
+Release 1.3 is a new layout of the floorplan of release 1.2 with spare cells, which take free sites of its detailed placement. The outline, pins, pin order, ports, logic and scan chains are those of release 1.2, which the sign-off's frozen check confirms against the routed block of release 1.2, with the spare registers listed (run 124). The chip sees these changes between the hand-off views of run 119 and those of run 125:
 
-- Netlist. It holds 27,190 cells besides the spares, against 27,111, and 947 spare cells with 258 tie cells of their own. The ports and the scan chains, flop for flop, are the same, and the spare registers are in no chain.
-- Timing models. The insertion is slightly later. At slow, ``vec_clk`` reaches the registers 1.415 to 2.076 ns after the edge, against 1.342 to 2.044 ns, and ``reg_clk`` 0.733 to 1.018 ns, against 0.728 to 0.922 ns. The port figures move by at most 0.15 ns: ``strobe_data`` asks 0.152 ns less setup at slow, ``edge_valid`` arrives up to 0.132 ns later and ``reg_ack`` up to 0.115 ns earlier. The models keep their pins and arcs.
+- Netlist. It holds 27,185 cells besides the spares, against 27,111, and 1,167 spare cells with 318 tie cells of their own. The ports and the scan chains, flop for flop, are the same, and the spare registers are in no chain.
+- Timing models. The insertion is slightly earlier. At slow, ``vec_clk`` reaches the registers 1.284 to 1.902 ns after the edge, against 1.342 to 2.044 ns, and ``reg_clk`` 0.735 to 0.922 ns, against 0.728 to 0.922 ns. The port figures move by at most 0.14 ns: ``scan_out[6:0]`` arrives up to 0.136 ns earlier at slow, ``scan_in[6:0]`` asks 0.127 ns more setup and 0.112 ns less hold, and ``strobe_valid`` 0.121 ns less hold. The models keep their pins and arcs.
 - Constraints. Only the port delays of the SDC views change, because they follow the register's clock arrival.
 - Parasitics. The SPEF is extracted from the new layout.
-- LEF. The outline and all 443 pins keep their names, order, layers and shapes, and the obstructions cover every layer from Metal1 to TopMetal1 over the whole die, as in release 1.2. The antenna figures of 153 pins change, so the chip's antenna check must be run again with the new LEF.
-- Power. The block draws 41.4 mW on the sustained workload at typical, 11.0 mW of it in the clock tree cells and gates and 0.45 mW in the spare registers, against 40.4 mW in release 1.2 (run 124). At the fast corner it draws 50.6 mW, 38.3 mA from each supply (run 123).
+- LEF. The outline and all 443 pins keep their names, order, layers and shapes, and the obstructions cover every layer from Metal1 to TopMetal1 over the whole die, as in release 1.2. The antenna figures of 77 pins change, so the chip's antenna check must be run again with the new LEF.
+- Power. The block draws 41.3 mW on the sustained workload at typical, 10.8 mW of it in the clock tree cells and gates and 0.55 mW in the spare registers, against 40.4 mW in release 1.2 (run 124). At the fast corner it draws 50.3 mW, 38.1 mA from each supply (run 124, current density report).
 
 Changes in release 1.2
 ----------------------

@@ -131,26 +131,26 @@ The first synthesis gave 14,301 standard cells at depth 32, 15,864 at 48 and 17,
 Instance budget
 ~~~~~~~~~~~~~~~
 
-The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block of release 1.3 holds 27,190 standard cells besides its 947 spare cells and their 258 own tie cells, fillers not counted (``make cell-report`` on the build of runs 122 and 124). Release 1.2 held 27,111 (run 118). Run 106 is the block before the closure changes, run 108 the routed block of release 1.0, and run 111 that of release 1.1. Up to run 111 the buffers of the control trees are counted with the placement and repair buffers that built them.
+The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block of release 1.3 holds 27,185 standard cells besides its 1,167 spare cells and their 318 own tie cells, fillers not counted (``make cell-report`` on the build of run 124). Release 1.2 held 27,111 (run 118). Run 106 is the block before the closure changes, run 108 the routed block of release 1.0, and run 111 that of release 1.1. Up to run 111 the buffers of the control trees are counted with the placement and repair buffers that built them.
 
 ==================================================  ========  ========  ========  ========  ========  ========================================
 role                                                run 106   run 108   run 111   run 118   run 124   cause of the count
 ==================================================  ========  ========  ========  ========  ========  ========================================
-synthesis cells other than flops                    10,523    10,498    10,498    10,500    10,497    the RTL
+synthesis cells other than flops                    10,523    10,498    10,498    10,500    10,500    the RTL
 scan flops (every register, as its scan twin)       6,249     6,249     6,249     6,249     6,249     full scan
 tie cells                                           1,536     1,536     1,536     291       291       one for each tied pin, then shared by up to 8 within 60 um
-clock tree buffers                                  2,316     2,285     2,285     1,350     1,448     tree, gate drivers up to run 111, gate buffers, balancing
+clock tree buffers                                  2,316     2,285     2,285     1,350     1,388     tree, gate drivers up to run 111, gate buffers, balancing
 clock gate copies                                   752       760       760       761       761       at most 8 registers for each copy
-control tree buffers                                                              2,162     2,178     the resets, scan enable and scan mode, planned from run 118
+control tree buffers                                                              2,162     2,179     the resets, scan enable and scan mode, planned from run 118
 port buffers                                        435       436       436       436       436       one for each port that switches
 buffers of the timing-driven placement              5,950     5,945     5,945     3,743     3,743     transition, load and fanout limits
-slew, load and fanout repair                        1,373     1,361     1,361     875       855       the same limits after the tree
-SRAM input hold delay cells                         534       484       484       486       435       SRAM hold of 0.6 to 1.0 ns
-other hold cells                                    1,559     167       337       231       270       hold at the fast corner
+slew, load and fanout repair                        1,373     1,361     1,361     875       864       the same limits after the tree
+SRAM input hold delay cells                         534       484       484       486       485       SRAM hold of 0.6 to 1.0 ns
+other hold cells                                    1,559     167       337       231       262       hold at the fast corner
 antenna diodes                                      27        26        26        27        27        antenna ratio
-total                                               31,254    29,747    29,917    27,111    27,190
-spare cells, not in the total                                                               947       the spare groups of release 1.3
-tie cells of the spares alone, not in the total                                             258       three to a full group
+total                                               31,254    29,747    29,917    27,111    27,185
+spare cells, not in the total                                                               1,167     the spare groups of release 1.3
+tie cells of the spares alone, not in the total                                             318       three to a full group
 ==================================================  ========  ========  ========  ========  ========  ========================================
 
 The hold cells fell once the repair padded only the ends that miss its margin (run 108). The hold ECO of release 1.1 added 170 of them, when the kit's newer cell Liberty took hold at fast below the margin of release 1.0 (run 111). The buffers of the placement serve the 1.0 ns transition limit of the long-life set-up and the load and fanout limits. With the placement's own buffering turned off, the later repair added as many (29,753 cells in all, run 108), so that class stays.
@@ -163,7 +163,7 @@ Release 1.1 draws 46.8 mW on the sign-off workload at typical. Run 116 splits th
 =====================================  =======  ========
 group                                  cells    mW
 =====================================  =======  ========
-clock tree buffers                     2,285    14.86                                       1,448     
+clock tree buffers                     2,285    14.86
 clock gates                            861      1.93
 register clock pins (estimate)         6,249    4.71
 registers, other than the clock pin             8.45
@@ -276,13 +276,13 @@ buffer                          1      sg13g2_buf_2
 
 A NOR2 with one input left tied low is an inverter, so a full group gives three inverting cells. The group takes 163 um2 and has 24 tied inputs, which three tie cells serve at the fanout limit of 8.
 
-Full groups lie on a diagonal lattice with a Manhattan reach of 115 um, each at the register nearest its lattice point. A group is added at any register left farther than 120 um from one, so that the group's own extent and legalization leave every register within 150 um of every cell of a full group. On the placement of release 1.3 that gives 80 full groups, and one more stands at the sequencer.
+The spares go into the detailed placement with every cell of the design locked, so the design keeps its placement and its placed timing, and the spares take free sites only. Full groups lie on a diagonal lattice with a Manhattan reach of 115 um, each first at the register nearest its lattice point and then moved, by up to 24 um, to the freest room nearby, as long as every register that no other group reaches stays within 120 um. A group is added at any register left farther than 120 um, and after legalization at any register farther than 142 um from every cell of a full group, which leaves 8 um for the moves of the later stages. On the placement of release 1.3 that gives 100 full groups, and one more stands at the sequencer.
 
 Where the sizing changes land the spares are denser. Two register groups (4 registers, 4 muxes, 4 A21OI, 4 inverters, 2 NAND2 and 2 NOR2 each) stand at ``u_regs.bus_read_data`` and ``u_regs.flags``, which together give change (a) its 8 registers, muxes, read-back terms and decode gates. A gating group (8 NOR2B and 8 inverters) stands at ``u_compare.result_mask``, and one more full group at ``u_sequencer.running``.
 
-In release 1.3 that is 947 spare cells of 13,730 um2, with 258 tie cells of their own (1,872 um2), 2.41% of the placed standard-cell area against a limit of 4%. The 89 spare registers took the clock tree from 1,350 to 1,448 cells, most of them balancing stages, and added 0.45 mW in their clock pins (run 122).
+In release 1.3 that is 1,167 spare cells of 16,887 um2, with 318 tie cells of their own (2,308 um2), 2.95% of the placed standard-cell area against a limit of 4%. The 109 spare registers draw 0.55 mW in their clock pins (run 124).
 
-Every spare is named ``spare_GROUP_KIND_N`` and is kept from repair, resizing and removal. The registers are kept only from the timing repair on, because the clock and reset tree stages must move their pins onto the new leaves. The spare report measures each register's distance to the farthest cell of its nearest full group on the routed block.
+Every spare is named ``spare_GROUP_KIND_N`` and is kept from repair, resizing and removal. The registers are kept only from the scan order stage on, because the clock and reset tree stages must move their pins onto the new leaves. The spare report measures each register's distance to the farthest cell of its nearest full group on the routed block.
 
 Registers and crossings
 -----------------------
@@ -307,7 +307,7 @@ macro                            LEF size (um)     count  area (um2)
 RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77   3      451,950
 RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78   1      93,181
 RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36    4      201,957
-total                                              8      747,087                           27,190    
+total                                              8      747,087
 ===============================  ================  =====  ==========
 
 The outline is the die, the rectangle that chip integration places. It is 1.6:1 and was fixed at RTL freeze around a core sized for 52% utilization.

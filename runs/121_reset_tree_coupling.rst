@@ -60,8 +60,8 @@ The net left is the top net of the ``vec_clk`` reset tree, a buf_16 across the d
 cures. ``flow/coupling_listed.txt`` lists it with a limit of 0.72. The slow extraction couples 0.37 to 0.39
 of its capacitance and at most 13 to 18 fF to any one neighbour, against the estimate's 0.85, which scales
 the bump to about a third of the supply, and it reaches the reset pins only through four more buffer levels.
-On the layout of release 1.3 the net is ``control_tree_vec_reset_branch1009_net`` at 0.67, and it is the only
-flagged net (run 122).
+On the layout of release 1.3 the net, now named ``control_tree_vec_reset_top_net``, reads 0.69 with 0.33 of
+its capacitance coupled in the extraction, and it is the only flagged net (run 124).
 
 The check fails on any flagged net that the list does not accept, on a control net of 2 pF of wire that the
 estimate must flag (so a run with the estimate off cannot pass), and on any figure or output it cannot parse.

@@ -81,19 +81,21 @@ failing on a spare register moved onto ``scan_en``. The hand-off read-back faile
 open outputs of the spares, which its parasitics check looked up as nets. It now passes over outputs that
 drive no net.
 
-Placement and routing of step 6 against release 1.2:
+Placement and routing of the final layout, step 6 with the balancing of 0.15 ns, against release 1.2:
 
 =======================================  ==============  ==============
-figure                                   run 118 (1.2)   step 6
+figure                                   run 118 (1.2)   final
 =======================================  ==============  ==============
 placed setup slack, slow                 +0.498 ns       +0.498 ns
 global route, edges over capacity        11              3
 global route, Metal2 to Metal5 usage     21.69%          21.24%
 die area above 100% of routing supply    0.7%            0.5%
-cells besides the spares                 27,111          27,136
+cells besides the spares                 27,111          27,185
 spare cells / their own tie cells                        1,167 / 318
-clock tree buffers                       1,350           1,367
+clock tree buffers                       1,350           1,388
 =======================================  ==============  ==============
 
 The routing figures improve with the control trees cut at the SRAMs (run 121) more than they suffer from the
-spares' tie nets. Run 124 gives the sign-off figures of the same layout.
+spares' tie nets. The whole sign-off run on the final working build gave SIGNOFF PASS, with the figures
+recorded (``--record``), and every own check passed. Run 124 gives the sign-off figures of the same layout,
+built again from a clean checkout.

@@ -12,11 +12,11 @@ Basis
 
 - Grid. The currents of each resistor of the sign-off's static drop analysis of VDD and VSS, with the
   workload's instance power at the fast corner, fed at the block's TopMetal1 pins. The fast corner (1.32 V,
-  -40 C) draws 50.6 mW (38.3 mA a supply) on the workload, against 41.4 mW at typical (1.2 V). On the
+  -40 C) draws 50.3 mW (38.1 mA a supply) on the workload, against 41.3 mW at typical (1.2 V). On the
   release 1.2 layout the slow corner (1.08 V, 125 C) drew 33.7 mW, of which 0.046 mW leakage, the only term
   that grows with temperature, so the fast corner carries the highest current. ``signoff/batiste_fmt_em.toml`` sets that corner for
   the power run and changes nothing else. A via array takes the sum of its resistors' currents, divided
-  among its cuts. The TopVia1 arrays carry 38.32 mA a net, the power over the supply, which confirms that
+  among its cuts. The TopVia1 arrays carry 38.1 mA a net, the power over the supply, which confirms that
   the currents were placed in full. Each TopMetal1 strap is held to a bound as if it were fed from one end.
 - Trees. For each wire piece and via of ``vec_clk``, ``reg_clk``, both resets, ``scan_en`` and
   ``scan_mode``, the current in one direction is the capacitance downstream of it times 1.32 V times the
@@ -32,29 +32,29 @@ Release 1.3 (the layout of run 124)
 =========  ====================================  =========================================================
 layer      grid, worst                           trees, worst
 =========  ====================================  =========================================================
-Metal1     29.3%, VDD cell supply pin            no tree wire
-Via1       1.1%, VSS 12-cut array                9.5%, ``vec_clk`` leaf net of the east formatter tap
-Metal2     0.5%, VSS via pad                     6.3%, ``vec_clk`` branch of the prefetch SRAM
-Via2       1.1%, VSS 12-cut array                9.5%, the same leaf net
-Metal3     0.1%, VSS via pad                     5.4%, ``vec_clk`` tree net of the compare tap
-Via3       1.1%, VSS 12-cut array                9.5%, the same leaf net
-Metal4     0.9%, SRAM VSS! pin of ``u_sram_2``   7.7%, the same leaf net
-Via4       1.1%, VSS 12-cut array                8.2%, the same leaf net
+Metal1     30.5%, VDD cell supply pin            no tree wire
+Via1       1.1%, VDD 12-cut array                10.1%, ``vec_clk`` tree net of the compare tap
+Metal2     1.3%, VSS via pad                     5.2%, top net of the ``vec_clk`` reset tree
+Via2       1.1%, VDD 12-cut array                10.1%, the same compare tap net
+Metal3     0.2%, VSS via pad                     6.2%, another ``vec_clk`` net of the compare tap
+Via3       1.1%, VDD 12-cut array                10.1%, the same compare tap net
+Metal4     0.9%, SRAM VSS! pin of ``u_sram_2``   7.9%, ``vec_clk`` leaf net of the east formatter tap
+Via4       1.1%, VDD 12-cut array                8.2%, the same leaf net
 Metal5     3.1%, VDD strap                       4.1%, the same leaf net
 TopVia1    2.2%, VDD 5-cut array                 no tree wire
-TopMetal1  2.8%, VSS strap fed at one end        no tree wire
+TopMetal1  2.7%, VDD strap fed at one end        no tree wire
 =========  ====================================  =========================================================
 
 Every figure lies under the target, so neither the grid nor the routing rules changed. The highest is a
 Metal1 piece inside a cell's own supply pin, held to Metal1's least width of 0.16 um; the rails alone reach
-12.4%. On the trees the worst is a single-cut via on a ``vec_clk`` leaf net, and with every clock gate held
-open it stays at 9.5%. The report gives the place of each figure.
+14.7%. On the trees the worst is a single-cut via on a ``vec_clk`` net of the compare tap, and with every
+clock gate held open it stays at 10.1%. The report gives the place of each figure.
 
 ``make em-report-fault`` breaks one input at a time and sees the report fail on each::
 
-   FAIL em_report: 296 items over 80% of the limit, worst 293.1% on Metal1 at VDD cell supply pin ...
-   FAIL em_report: 283 items over 80% of the limit, worst 543.9% on Metal3 at clknet_3_6__f_clock_tap_compare_net ...
-   FAIL em_report: build/em_power/ir/VSS.current.csv:893: no VSS via between Metal1 and Metal2 within 3.0 um ...
+   FAIL em_report: 257 items over 80% of the limit, worst 304.9% on Metal1 at VDD cell supply pin ...
+   FAIL em_report: 285 items over 80% of the limit, worst 623.2% on Metal3 at clknet_3_6__f_clock_tap_compare_net ...
+   FAIL em_report: build/em_power/ir/VSS.current.csv:889: no VSS via between Metal1 and Metal2 within 3.0 um ...
 
 The first has Metal1's limit divided by ten, the second Metal3's divided by a hundred, and the third a
 supply list without the VSS via arrays.
