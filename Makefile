@@ -21,7 +21,7 @@ export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS
        STACKED_CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
        PLACE_SEED TIE_FANOUT TIE_SPAN SPARE_LATTICE SPARE_REACH SPARE_SPREAD SPARE_SHIFT SPARE_DRIFT SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE SCAN_CHAIN_ORDER
 
-.PHONY: synth place equiv check-floorplan check-floorplan-bad early ci-place clean-flow FORCE
+.PHONY: synth place equiv check-floorplan check-floorplan-bad check-floorplan-spare-fault early ci-place clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -325,6 +325,16 @@ check-floorplan-bad:
 	grep -q "^FAIL supply straps" $(FLOW_BUILD)/reports/floorplan_flipped.txt
 	@echo "the flipped floorplan fails as expected"
 
+# A placed block with one spare register's scan enable on scan_en must fail the scan rules.
+check-floorplan-spare-fault: $(CHECK_PLACED:.def=.odb)
+	mkdir -p $(FLOW_BUILD)/reports
+	python3 tests/cases/untie_spare_scan_enable_def.py $(CHECK_PLACED) $(FLOW_BUILD)/reports/spare_untied.def
+	! python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOW_BUILD)/2_floorplan.def \
+	    --placed $(FLOW_BUILD)/reports/spare_untied.def > $(FLOW_BUILD)/reports/spare_untied.txt
+	grep -q "^FAIL spare registers stay out of the chains with the scan enable tied low (.*, 1 not tied" \
+	    $(FLOW_BUILD)/reports/spare_untied.txt
+	@echo "the untied spare register fails as expected"
+
 # EARLY SIGN-OFF
 early: $(FLOW_BUILD)/reports/placed_summary.rpt
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/placed.def
@@ -343,6 +353,7 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-spare-fault
 	$(MAKE) early
 
 # MUTANT PROOFS

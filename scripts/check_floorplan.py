@@ -312,7 +312,15 @@ def check_chains(design, outputs, sync_pattern):
         check(bool(chain) and ends, f"chain {index} runs from scan_in[{index}] to scan_out[{index}] through {len(chain)} flops")
         check(clocks == {expected}, f"chain {index} runs on {expected} alone ({sorted(map(str, clocks))})")
         check(bool(chain) and not fnmatch.fnmatchcase(chain[-1], sync_pattern), f"chain {index} does not end on a synchronizer's first stage")
-    check(chained == set(flops), f"every scan flop is on a chain ({len(set(flops) - chained)} left over)")
+    # Spare registers stand outside the chains, with the scan enable tied low so that they never shift.
+    spares = {flop for flop in flops if flop.startswith("spare_")}
+    loose = sorted(flop for flop in spares
+                   if (driver(pin_net.get((flop, "SCE"))) or ("PIN", ""))[0] == "PIN"
+                   or components[driver(pin_net.get((flop, "SCE")))[0]]["master"] != "sg13g2_tielo")
+    check(chained == set(flops) - spares, f"every scan flop but the spares is on a chain ({len(set(flops) - spares - chained)} left over)")
+    check(not loose and not (spares & chained),
+          f"spare registers stay out of the chains with the scan enable tied low ({len(spares)}, {len(loose)} not tied"
+          + (f", first {loose[0]}" if loose else "") + ")")
 
 
 def main():
