@@ -3,7 +3,7 @@ batiste-fmt release 1.3
 
 batiste-fmt is the match-loop vector formatter of the 8-channel tester pin-electronics ASIC, one flat hardened block on IHP SG13G2 with eight SRAM macros. It runs ``vec_clk`` at 117.6 MHz and ``reg_clk`` at 40 MHz with long-life margins, in a die of 2012.64 x 1258.74 um.
 
-Release 1.3 makes the block ready for metal-only ECOs at the long-life grade. It is a new layout of the floorplan of release 1.2 (commit ``2121572``, tag ``v1.2``) with the same outline, pins, pin order, RTL, netlist function and scan chains, and it adds spare cells, a fix for coupling on the reset trees and a measure of electromigration. Release 1.2 stays buildable from its tag, and ``make signoff`` builds its routed block again as the start of the frozen check.
+Release 1.3 is commit ``d3affa5``, tagged ``v1.3``. It makes the block ready for metal-only ECOs at the long-life grade. It is a new layout of the floorplan of release 1.2 (commit ``2121572``, tag ``v1.2``) with the same outline, pins, pin order, RTL, netlist function and scan chains, and it adds spare cells, a fix for coupling on the reset trees and a measure of electromigration. Release 1.2 stays buildable from its tag, and ``make signoff`` builds its routed block again as the start of the frozen check.
 
 What changed since 1.2
 ----------------------
@@ -18,7 +18,7 @@ What changed since 1.2
 What is signed off
 ------------------
 
-``make signoff`` on a clean checkout of the release commit, with an empty home folder, rebuilt synthesis, every layout stage to the GDS and the routed block of release 1.2, and gave SIGNOFF PASS, all 31 checks in the modes ``func`` and ``shift`` at the slow, typical and fast corners, ``lock``, ``frozen`` and the goals among them, and every own check of the project passed (run 124).
+``make signoff`` on a clean checkout of ``749fd07``, with an empty home folder, rebuilt synthesis, every layout stage to the GDS and the routed block of release 1.2, and gave SIGNOFF PASS, all 31 checks in the modes ``func`` and ``shift`` at the slow, typical and fast corners, ``lock``, ``frozen`` and the goals among them, and every own check of the project passed (run 124). The release commit differs from ``749fd07`` only in the floorplan and scan check that CI runs, which failed on the spare registers until it took them out of the chain rule. The same ``make signoff`` on a clean checkout of the release commit passed again, with the same layout byte for byte, in 18.2 minutes. The hand-off views at three corners read back within 0.1 ps of the sign-off's slacks, and the models lie within 4.9 ps of flat timing (run 125).
 
 .. list-table::
    :header-rows: 1

@@ -29,21 +29,23 @@ Basis
 Release 1.3 (the layout of run 124)
 -----------------------------------
 
-=========  ====================================  =========================================================
-layer      grid, worst                           trees, worst
-=========  ====================================  =========================================================
-Metal1     30.5%, VDD cell supply pin            no tree wire
-Via1       1.1%, VDD 12-cut array                10.1%, ``vec_clk`` tree net of the compare tap
-Metal2     1.3%, VSS via pad                     5.2%, top net of the ``vec_clk`` reset tree
-Via2       1.1%, VDD 12-cut array                10.1%, the same compare tap net
-Metal3     0.2%, VSS via pad                     6.2%, another ``vec_clk`` net of the compare tap
-Via3       1.1%, VDD 12-cut array                10.1%, the same compare tap net
-Metal4     0.9%, SRAM VSS! pin of ``u_sram_2``   7.9%, ``vec_clk`` leaf net of the east formatter tap
-Via4       1.1%, VDD 12-cut array                8.2%, the same leaf net
-Metal5     3.1%, VDD strap                       4.1%, the same leaf net
-TopVia1    2.2%, VDD 5-cut array                 no tree wire
-TopMetal1  2.7%, VDD strap fed at one end        no tree wire
-=========  ====================================  =========================================================
+The worst piece of each layer, with its place in um (``build/em/em_report.rpt`` of run 124):
+
+=========  ===============================================  =================================================================
+layer      grid, worst                                      trees, worst
+=========  ===============================================  =================================================================
+Metal1     30.5%, VDD cell supply pin (1046.59, 525.42)     no tree wire
+Via1       1.1%, VDD 12-cut array (460.76, 170.10)          10.1%, ``clknet_1_1__f_clock_tap_compare_net`` (975.84, 523.32)
+Metal2     1.3%, VSS via pad (496.31, 166.32)               5.2%, ``control_tree_vec_reset_top_net`` (916.32, 485.52)
+Via2       1.1%, VDD 12-cut array (460.76, 170.10)          10.1%, the same compare tap net (975.84, 523.32)
+Metal3     0.2%, VSS via pad (496.31, 166.32)               6.2%, ``clknet_3_6__f_clock_tap_compare_net`` (1010.64, 553.56)
+Via3       1.1%, VDD 12-cut array (460.76, 170.10)          10.1%, the same compare tap net (975.84, 523.32)
+Metal4     0.9%, VSS! of ``u_sram_2`` (1859.43, 302.94)     7.9%, ``clknet_leaf_8_clock_tap_formatter_east_net`` (1484.16, 164.01)
+Via4       1.1%, VDD 12-cut array (460.76, 170.10)          8.2%, the same leaf net (1492.80, 164.22)
+Metal5     3.1%, VDD strap (1440.35, 284.94)                4.1%, the same leaf net (1484.16, 164.22)
+TopVia1    2.2%, VDD 5-cut array (1821.56, 284.94)          no tree wire
+TopMetal1  2.7%, VDD strap at x 1367.96, fed at one end     no tree wire
+=========  ===============================================  =================================================================
 
 Every figure lies under the target, so neither the grid nor the routing rules changed. The highest is a
 Metal1 piece inside a cell's own supply pin, held to Metal1's least width of 0.16 um; the rails alone reach

@@ -10,7 +10,8 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ## Release 1.3
 
-Release 1.3 makes the block ready for metal-only ECOs at the long-life grade. It is a new layout of the
+Release 1.3 is commit `d3affa5` (tag `v1.3`). It makes the block ready for metal-only ECOs at the
+long-life grade. It is a new layout of the
 floorplan of release 1.2 with the same outline, pins, pin order, RTL, netlist function and scan chains, and
 it adds 1,167 spare cells in 104 groups, a fix for coupling on the reset trees and a measure of
 electromigration. Its [release note](doc/release_1.3.rst) gives what changed and what is signed off.
@@ -20,8 +21,10 @@ tag `v1.1`, [release note](doc/release_1.1.rst)) and 1.0 (commit `21379d7`, tag 
 
 ## Targets and results
 
-The figures come from run 124: `make signoff` on a clean checkout of the release commit, with an empty home
-folder, which gave SIGNOFF PASS and passed every own check. The RTL was last changed at `09a56f5`. The run
+The figures come from run 124: `make signoff` on a clean checkout of commit `749fd07`, with an empty home
+folder, which gave SIGNOFF PASS and passed every own check. The release commit `d3affa5` differs from it only
+in the CI's floorplan and scan check, which `make signoff` does not run, and the same `make signoff` on a clean checkout of `d3affa5` passed again,
+with the same layout byte for byte. Later commits change only documents and run records. The RTL was last changed at `09a56f5`. The run
 column names another run where a figure comes from there, and the last column gives release 1.2 (run 118)
 where the figure changed. Run records are in [runs/](runs/).
 
@@ -62,8 +65,7 @@ where the figure changed. Run records are in [runs/](runs/).
 
 ## Status
 
-The block is signed off and released as 1.3. `make signoff` on a clean checkout of the release commit
-rebuilt every stage to the GDS and the routed block of release 1.2, the sign-off command passed all 31 of
+The block is signed off and released as 1.3. `make signoff` on a clean checkout of `749fd07` rebuilt every stage to the GDS and the routed block of release 1.2, the sign-off command passed all 31 of
 its checks in both modes, `func` and `shift`, at the slow, typical and fast corners, the `lock`, `frozen`
 and `goals` items among them, and the project's own checks passed: the scan shift simulation, the
 four-state reset simulation, insertion delay and skew, the clock routing rule, utilization, the spare
@@ -124,8 +126,8 @@ The test command, which CI runs on a clean checkout, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, then synthesis and the
-flow through detailed placement with equivalence, the floorplan and scan target check (and its
-seen-to-fail case) and the early sign-off of the constraints. It took 3.2 minutes on 15 cores (`.ci/run` on a clean clone of `bfb384b`, run 118).
+flow through detailed placement and the spare cells with equivalence, the floorplan and scan target check
+(and its two seen-to-fail cases) and the early sign-off of the constraints. It took 3.6 minutes on 15 cores (`.ci/run` on a clean clone of `d3affa5`, run 124).
 
 Other targets:
 
