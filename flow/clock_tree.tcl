@@ -438,9 +438,9 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 # The SRAM clock pins under the taps reach 0.3 ns and more ahead of the registers and set the skew, so a window
-# of 0.15 ns costs none. At 0.08 ns the balancing took 244 stages, most of them inside the taps' trees, and
+# of 0.2 ns costs none. At 0.08 ns the balancing took 244 stages, most of them inside the taps' trees, and
 # delayed the decision rows enough to take 0.1 ns of setup from the sequencer's paths into the compare rows.
-set balance_window 0.15
+set balance_window 0.2
 set branch_window 0.04
 set balance_limit 6
 
