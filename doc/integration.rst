@@ -16,7 +16,7 @@ core (um)              2,051 x 1,281       1,962.72 x 1,228.50, 24.96 um inside 
                                            west and 15.12 um north and south
 =====================  ==================  ======================================================
 
-Placed standard cells without fillers, spare cells included, and the SRAMs cover 57.9% of the core (run 124). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
+Placed standard cells without fillers, spare cells included, and the SRAMs cover 57.9% of the core (run 126). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
 
 Pins
 ----
@@ -55,7 +55,7 @@ clock          frequency                  requirement
 both, shift    25 MHz (40 ns)             ``scan_en`` and ``scan_mode`` at 1
 =============  =========================  ==============================================
 
-Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay with the long-life derate, within 18 ps of flat timing (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
+Inside the block ``vec_clk`` reaches every flop and SRAM clock pin within 2.7 ns of the pin, with at most 0.6 ns of skew, at the slow corner with the aging derate. These figures match the timing generators of the neighbouring blocks, and the chip should balance its own ``vec_clk`` branches to them. The Liberty views carry the insertion delay with the long-life derate, within 15 ps of flat timing (section Model against flat timing). The clock pins were timed with a sg13g2_buf_4 driving them, and the chip must drive them at least as strongly.
 
 ``vec_rst_n`` and ``reg_rst_n`` are active low. They may be asserted at any time, and their release is synchronized inside the block, so it need not be timed to a clock. Each reset also passes into the other clock domain through a synchronizer and a handshake, so both clocks must run for a reset to take full effect. ``vec_clk`` must run for at least two cycles while ``vec_rst_n`` is low, because the registers that drive the timing-set SRAM pins are cleared at clock edges, which keeps a timing-set write from being cut between edges. After ``vec_rst_n`` is released, ``fill_ready`` rises within four cycles and strobes are ignored for 256 cycles, longer than the longest round trip of 250 cycles that the pin electronics may have (interface specification, sections Resets and In-flight queue and round trip).
 
@@ -108,7 +108,7 @@ The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-po
 Metal fill and density
 ----------------------
 
-The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 124). Its extra rules passed on the layout of release 1.2 (run 120) and were not run on that of release 1.3.
+The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 126). Its extra rules passed on the layout of release 1.2 (run 120) and were not run on that of release 1.3.
 
 Corners
 -------
@@ -152,12 +152,12 @@ SDC, func and shift         constraints of each mode, one file for each corner
 
 The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
 
-The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.5590, 4.9244 and 4.5748 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.6410, 2.2756 and 2.6252 ns (run 125). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.5365, 4.9132 and 4.5685 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.6635, 2.2868 and 2.6315 ns (run 127). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 125, the hand-off of release 1.3, compared with a sign-off slack run of the same build.
+``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 127, the hand-off of release 1.3, compared with a sign-off slack run of the same build.
 
 The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Every figure counts from the clock edge and the input delays of that SDC, ahead of the ``sg13g2_buf_4`` that it puts on every input, clock pins included. Setup and hold are what the block asks at an input, so a negative setup means that the data may arrive that long after the edge. All figures are in ns and are the worst over each bus.
 
@@ -165,16 +165,16 @@ The LEF and Liberty are read as a black box inside a wrapper with the block's ow
 inputs                  clock     setup     hold      setup     hold      setup     hold
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``strobe_data``         vec_clk   0.650     1.176     0.258     0.764     0.067     0.543
-``strobe_valid``        vec_clk   -0.753    1.189     -0.482    0.757     -0.345    0.530
-``fill_data``           vec_clk   -0.094    1.234     -0.149    0.788     -0.174    0.545
-``fill_valid``          vec_clk   -0.633    1.183     -0.426    0.759     -0.309    0.539
-``reg_addr``            reg_clk   0.141     0.479     0.036     0.313     -0.006    0.222
-``reg_wdata``           reg_clk   0.172     0.476     0.054     0.310     0.001     0.221
-``reg_req``             reg_clk   -0.167    0.466     -0.113    0.298     -0.092    0.212
-``reg_we``              reg_clk   -0.140    0.434     -0.098    0.282     -0.082    0.202
-``scan_in[6:0]``        vec_clk   -0.304    1.081     -0.274    0.729     -0.257    0.531
-``scan_in[7]``          reg_clk   0.986     -0.425    0.535     -0.194    0.293     -0.087
+``strobe_data``         vec_clk   0.699     1.172     0.300     0.762     0.095     0.541
+``strobe_valid``        vec_clk   -0.712    1.155     -0.457    0.746     -0.330    0.517
+``fill_data``           vec_clk   -0.038    1.228     -0.109    0.782     -0.152    0.540
+``fill_valid``          vec_clk   -0.555    1.113     -0.376    0.713     -0.272    0.505
+``reg_addr``            reg_clk   0.209     0.496     0.071     0.322     0.011     0.228
+``reg_wdata``           reg_clk   0.142     0.480     0.037     0.314     -0.010    0.224
+``reg_req``             reg_clk   -0.171    0.471     -0.116    0.302     -0.094    0.215
+``reg_we``              reg_clk   -0.143    0.439     -0.100    0.285     -0.084    0.204
+``scan_in[6:0]``        vec_clk   -0.307    1.074     -0.287    0.716     -0.275    0.535
+``scan_in[7]``          reg_clk   0.845     -0.317    0.450     -0.131    0.242     -0.045
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 An output's figures are its latest and earliest arrival after the clock edge.
@@ -183,13 +183,13 @@ An output's figures are its latest and earliest arrival after the clock edge.
 outputs                 clock     max       min       max       min       max       min
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``edge_code``           vec_clk   2.867     1.944     1.781     1.235     1.175     0.839
-``edge_valid``          vec_clk   2.444     2.035     1.542     1.278     1.044     0.862
-``fill_ready``          vec_clk   2.846     2.336     1.771     1.446     1.180     0.961
-``reg_ack``             reg_clk   1.808     1.490     1.115     0.918     0.734     0.603
-``reg_rdata``           reg_clk   1.825     1.312     1.120     0.815     0.727     0.535
-``scan_out[6:0]``       vec_clk   3.124     2.322     1.952     1.435     1.298     0.955
-``scan_out[7]``         reg_clk   2.793     2.239     1.710     1.362     1.111     0.898
+``edge_code``           vec_clk   2.874     1.936     1.784     1.227     1.176     0.832
+``edge_valid``          vec_clk   2.465     2.052     1.554     1.286     1.050     0.866
+``fill_ready``          vec_clk   2.838     2.331     1.765     1.443     1.175     0.959
+``reg_ack``             reg_clk   1.729     1.435     1.073     0.890     0.712     0.587
+``reg_rdata``           reg_clk   1.816     1.321     1.115     0.819     0.725     0.538
+``scan_out[6:0]``       vec_clk   3.155     2.297     1.964     1.429     1.300     0.955
+``scan_out[7]``         reg_clk   2.990     2.400     1.819     1.449     1.165     0.940
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.1 ps of the sign-off's.
@@ -197,41 +197,41 @@ The netlist is timed with the SPEF and the SDC of each mode and corner, and ever
 ======  =======  =======  ==========  ==========  =============================================
 mode    corner   check    hand-off    sign-off    end point
 ======  =======  =======  ==========  ==========  =============================================
-func    slow     setup    0.2188      0.2188      ``u_sequencer.v_word[34]`` D
-func    slow     hold     0.1838      0.1838      ``u_fill.held_data[33]`` D
-func    typical  setup    2.6137      2.6136      ``u_compare.strobe_q[2]`` D
-func    typical  hold     0.0982      0.0982      ``u_capture.u_sram.u_macro/A_DIN[19]``
-func    fast     setup    3.1556      3.1556      ``u_compare.strobe_q[2]`` D
-func    fast     hold     0.0467      0.0467      ``u_fill.held_data[33]`` D
-shift   slow     setup    27.3379     27.3378     ``u_compare.strobe_q[2]`` D
-shift   slow     hold     0.1838      0.1838      ``u_fill.held_data[33]`` D
-shift   typical  setup    28.3637     28.3636     ``u_compare.strobe_q[2]`` D
-shift   typical  hold     0.0982      0.0983      ``u_fill.held_data[33]`` D
-shift   fast     setup    28.9056     28.9056     ``u_compare.strobe_q[2]`` D
-shift   fast     hold     0.0467      0.0467      ``u_fill.held_data[33]`` D
+func    slow     setup    0.2721      0.2721      ``u_replay.next_address[7]`` D
+func    slow     hold     0.1767      0.1767      ``u_fill.held_data[33]`` D
+func    typical  setup    2.5828      2.5828      ``u_compare.strobe_q[3]`` D
+func    typical  hold     0.0947      0.0947      ``u_fill.held_data[33]`` D
+func    fast     setup    3.1341      3.1341      ``u_compare.strobe_q[2]`` D
+func    fast     hold     0.0442      0.0441      ``u_reg_bridge.bus_addr[10]`` D
+shift   slow     setup    27.3109     27.3109     ``u_compare.strobe_q[2]`` D
+shift   slow     hold     0.1767      0.1767      ``u_fill.held_data[33]`` D
+shift   typical  setup    28.3328     28.3328     ``u_compare.strobe_q[3]`` D
+shift   typical  hold     0.0947      0.0947      ``u_fill.held_data[33]`` D
+shift   fast     setup    28.8841     28.8841     ``u_compare.strobe_q[2]`` D
+shift   fast     hold     0.0442      0.0441      ``u_reg_bridge.bus_addr[10]`` D
 ======  =======  =======  ==========  ==========  =============================================
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 125).
+The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 127).
 
 =====================  ====================  ====================  ====================
 group                  slow                  typical               fast
 =====================  ====================  ====================  ====================
-setup                  +4.5 (-0.9 to +4.5)   +4.1 (-0.5 to +4.1)   +2.9 (-0.3 to +2.9)
-hold                   -1.1 (-5.7 to -1.1)   -0.8 (-5.4 to -0.8)   -0.8 (-3.9 to -0.8)
-output, latest         -5.0 (-16.7 to -5.0)  -4.1 (-15.4 to -4.1)  -3.9 (-14.0 to -3.9)
-output, earliest       +4.9 (+1.0 to +4.9)   +3.9 (+0.6 to +3.9)   +2.9 (+0.4 to +2.9)
-insertion, latest      -4.0 (-12.8 to -4.0)  -3.4 (-17.6 to -3.4)  -3.6 (-15.3 to -3.6)
-insertion, earliest    +4.5 (+1.2 to +4.5)   +3.9 (+0.9 to +3.9)   +3.0 (+0.7 to +3.0)
+setup                  +4.8 (+0.2 to +4.8)   +4.1 (+0.2 to +4.1)   +3.1 (+0.3 to +3.1)
+hold                   -0.9 (-5.6 to -0.9)   -0.7 (-4.8 to -0.7)   -0.5 (-4.0 to -0.5)
+output, latest         -5.0 (-18.3 to -5.0)  -4.2 (-15.9 to -4.2)  -4.0 (-14.2 to -4.0)
+output, earliest       +4.9 (+1.1 to +4.9)   +3.9 (+0.5 to +3.9)   +2.9 (+0.4 to +2.9)
+insertion, latest      -4.2 (-11.7 to -4.2)  -3.7 (-14.9 to -3.7)  -3.8 (-14.7 to -3.8)
+insertion, earliest    +4.8 (+1.2 to +4.8)   +4.0 (+0.8 to +4.0)   +3.0 (+0.7 to +3.0)
 =====================  ====================  ====================  ====================
 
 Every group lies within the tolerance of 10 ps, and nothing is listed for the chip. The models take the long-life derates of their SDC into their setup and hold values, and the chip's SDC derates their clock-to-output arcs as cell delays. Three causes remain:
 
 - The model's clock is up to 5 ps late at slow. On the layout of release 1.1, timed without derates and with an ideal clock edge at the clock pin, the clock-to-output arcs and the insertion of the slow model equal flat timing's within 1.4 ps, so the difference comes from how the model's tables follow the 85 ps edge that the ``sg13g2_buf_4`` gives. It makes setup and the earliest outputs slightly optimistic and hold and the latest outputs slightly pessimistic. The model does not change with a ``set_input_transition`` on the clock ports of the model SDC, so it cannot be moved there.
-- The latest outputs are up to 17 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
-- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 17.6 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
+- The latest outputs are up to 18 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
+- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 14.9 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
 
 During the hand-off of release 1.0 the latest output of ``edge_valid`` read 32 ps earlier in the slow model than in flat timing, which made that model optimistic. That comparison timed the flat netlist with the older cell Liberty (0.1.3) and the model with the kit's. With 0.1.4 on both sides, ``edge_valid`` reads 2.499 ns in the slow model against 2.485 ns flat in release 1.2, 14 ps pessimistic, and its earliest output is 4.6 ps optimistic.
 
@@ -240,12 +240,12 @@ The insertion of the models and of flat timing, in ns:
 ==========  ========  ==================  ==================
 clock       corner    model               flat
 ==========  ========  ==================  ==================
-vec_clk     slow      1.2841 to 1.9024    1.2796 to 1.8896
-vec_clk     typical   0.8154 to 1.2396    0.8115 to 1.2220
-vec_clk     fast      0.5589 to 0.8813    0.5559 to 0.8660
-reg_clk     slow      0.7348 to 0.9220    0.7336 to 0.9180
-reg_clk     typical   0.4660 to 0.5810    0.4651 to 0.5776
-reg_clk     fast      0.3143 to 0.3954    0.3136 to 0.3918
+vec_clk     slow      1.2821 to 1.8970    1.2773 to 1.8853
+vec_clk     typical   0.8162 to 1.2271    0.8122 to 1.2122
+vec_clk     fast      0.5590 to 0.8635    0.5560 to 0.8488
+reg_clk     slow      0.7398 to 0.9287    0.7386 to 0.9245
+reg_clk     typical   0.4693 to 0.5858    0.4685 to 0.5821
+reg_clk     fast      0.3185 to 0.3986    0.3178 to 0.3948
 ==========  ========  ==================  ==================
 
 Spare cells
@@ -263,19 +263,19 @@ register, ``spare_flags_*``     1      the same, at ``u_regs.flags``
 gating, ``spare_compare_*``     1      8 NOR2B, 8 inverters, at ``u_compare.result_mask``
 ==============================  =====  ==================================================================
 
-Every register of the block lies within 150 um of every cell of a full group, 142.5 um at worst (run 124). A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through 318 tie cells of the groups' own, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain, and ``signoff/batiste_fmt.toml`` lists them under the frozen check's exceptions. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
+Every register of the block lies within 150 um of every cell of a full group, 142.5 um at worst (run 126). A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through 318 tie cells of the groups' own, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain, and ``signoff/batiste_fmt.toml`` lists them under the frozen check's exceptions. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
 
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is a new layout of the floorplan of release 1.2 with spare cells, which take free sites of its detailed placement. The outline, pins, pin order, ports, logic and scan chains are those of release 1.2, which the sign-off's frozen check confirms against the routed block of release 1.2, with the spare registers listed (run 124). The chip sees these changes between the hand-off views of run 119 and those of run 125:
+Release 1.3 is a new layout of the floorplan of release 1.2 with spare cells, which take free sites of its detailed placement. The outline, pins, pin order, ports, logic and scan chains are those of release 1.2, which the sign-off's frozen check confirms against the routed block of release 1.2, with the spare registers listed (run 126). The chip sees these changes between the hand-off views of run 119 and those of run 127:
 
-- Netlist. It holds 27,185 cells besides the spares, against 27,111, and 1,167 spare cells with 318 tie cells of their own. The ports and the scan chains, flop for flop, are the same, and the spare registers are in no chain.
-- Timing models. The insertion is slightly earlier. At slow, ``vec_clk`` reaches the registers 1.284 to 1.902 ns after the edge, against 1.342 to 2.044 ns, and ``reg_clk`` 0.735 to 0.922 ns, against 0.728 to 0.922 ns. The port figures move by at most 0.14 ns: ``scan_out[6:0]`` arrives up to 0.136 ns earlier at slow, ``scan_in[6:0]`` asks 0.127 ns more setup and 0.112 ns less hold, and ``strobe_valid`` 0.121 ns less hold. The models keep their pins and arcs.
+- Netlist. It holds 27,088 cells besides the spares, against 27,111, and 1,167 spare cells with 318 tie cells of their own. The ports and the scan chains, flop for flop, are the same, and the spare registers are in no chain.
+- Timing models. At slow, ``vec_clk`` reaches the registers 1.282 to 1.897 ns after the edge, against 1.342 to 2.044 ns, and ``reg_clk`` 0.740 to 0.929 ns, against 0.728 to 0.922 ns. The port figures move by at most 0.21 ns: ``scan_out[7]`` arrives up to 0.207 ns later at slow, ``strobe_valid`` asks 0.129 ns more setup and 0.155 ns less hold, and ``scan_in[7]`` 0.145 ns less setup. The models keep their pins and arcs.
 - Constraints. Only the port delays of the SDC views change, because they follow the register's clock arrival.
 - Parasitics. The SPEF is extracted from the new layout.
 - LEF. The outline and all 443 pins keep their names, order, layers and shapes, and the obstructions cover every layer from Metal1 to TopMetal1 over the whole die, as in release 1.2. The antenna figures of 77 pins change, so the chip's antenna check must be run again with the new LEF.
-- Power. The block draws 41.3 mW on the sustained workload at typical, 10.8 mW of it in the clock tree cells and gates and 0.55 mW in the spare registers, against 40.4 mW in release 1.2 (run 124). At the fast corner it draws 50.3 mW, 38.1 mA from each supply (run 124, current density report).
+- Power. The block draws 41.0 mW on the sustained workload at typical, 10.5 mW of it in the clock tree cells and gates and 0.55 mW in the spare registers, against 40.4 mW in release 1.2 (run 126). At the fast corner it draws 50.0 mW, 37.9 mA from each supply (run 126, current density report).
 
 Changes in release 1.2
 ----------------------

@@ -131,24 +131,24 @@ The first synthesis gave 14,301 standard cells at depth 32, 15,864 at 48 and 17,
 Instance budget
 ~~~~~~~~~~~~~~~
 
-The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block of release 1.3 holds 27,185 standard cells besides its 1,167 spare cells and their 318 own tie cells, fillers not counted (``make cell-report`` on the build of run 124). Release 1.2 held 27,111 (run 118). Run 106 is the block before the closure changes, run 108 the routed block of release 1.0, and run 111 that of release 1.1. Up to run 111 the buffers of the control trees are counted with the placement and repair buffers that built them.
+The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block of release 1.3 holds 27,088 standard cells besides its 1,167 spare cells and their 318 own tie cells, fillers not counted (``make cell-report`` on the build of run 126). Release 1.2 held 27,111 (run 118). Run 106 is the block before the closure changes, run 108 the routed block of release 1.0, and run 111 that of release 1.1. Up to run 111 the buffers of the control trees are counted with the placement and repair buffers that built them.
 
 ==================================================  ========  ========  ========  ========  ========  ========================================
-role                                                run 106   run 108   run 111   run 118   run 124   cause of the count
+role                                                run 106   run 108   run 111   run 118   run 126   cause of the count
 ==================================================  ========  ========  ========  ========  ========  ========================================
 synthesis cells other than flops                    10,523    10,498    10,498    10,500    10,500    the RTL
 scan flops (every register, as its scan twin)       6,249     6,249     6,249     6,249     6,249     full scan
 tie cells                                           1,536     1,536     1,536     291       291       one for each tied pin, then shared by up to 8 within 60 um
-clock tree buffers                                  2,316     2,285     2,285     1,350     1,388     tree, gate drivers up to run 111, gate buffers, balancing
+clock tree buffers                                  2,316     2,285     2,285     1,350     1,322     tree, gate drivers up to run 111, gate buffers, balancing
 clock gate copies                                   752       760       760       761       761       at most 8 registers for each copy
-control tree buffers                                                              2,162     2,179     the resets, scan enable and scan mode, planned from run 118
+control tree buffers                                                              2,162     2,180     the resets, scan enable and scan mode, planned from run 118
 port buffers                                        435       436       436       436       436       one for each port that switches
 buffers of the timing-driven placement              5,950     5,945     5,945     3,743     3,743     transition, load and fanout limits
-slew, load and fanout repair                        1,373     1,361     1,361     875       864       the same limits after the tree
-SRAM input hold delay cells                         534       484       484       486       485       SRAM hold of 0.6 to 1.0 ns
-other hold cells                                    1,559     167       337       231       262       hold at the fast corner
-antenna diodes                                      27        26        26        27        27        antenna ratio
-total                                               31,254    29,747    29,917    27,111    27,185
+slew, load and fanout repair                        1,373     1,361     1,361     875       872       the same limits after the tree
+SRAM input hold delay cells                         534       484       484       486       466       SRAM hold of 0.6 to 1.0 ns
+other hold cells                                    1,559     167       337       231       244       hold at the fast corner
+antenna diodes                                      27        26        26        27        24        antenna ratio
+total                                               31,254    29,747    29,917    27,111    27,088
 spare cells, not in the total                                                               1,167     the spare groups of release 1.3
 tie cells of the spares alone, not in the total                                             318       three to a full group
 ==================================================  ========  ========  ========  ========  ========  ========================================
@@ -280,7 +280,7 @@ The spares go into the detailed placement with every cell of the design locked, 
 
 Where the sizing changes land the spares are denser. Two register groups (4 registers, 4 muxes, 4 A21OI, 4 inverters, 2 NAND2 and 2 NOR2 each) stand at ``u_regs.bus_read_data`` and ``u_regs.flags``, which together give change (a) its 8 registers, muxes, read-back terms and decode gates. A gating group (8 NOR2B and 8 inverters) stands at ``u_compare.result_mask``, and one more full group at ``u_sequencer.running``.
 
-In release 1.3 that is 1,167 spare cells of 16,887 um2, with 318 tie cells of their own (2,308 um2), 2.95% of the placed standard-cell area against a limit of 4%. The 109 spare registers draw 0.55 mW in their clock pins (run 124).
+In release 1.3 that is 1,167 spare cells of 16,887 um2, with 318 tie cells of their own (2,308 um2), 2.96% of the placed standard-cell area against a limit of 4%. The 109 spare registers draw 0.55 mW in their clock pins (run 126).
 
 Every spare is named ``spare_GROUP_KIND_N`` and is kept from repair, resizing and removal. The registers are kept only from the scan order stage on, because the clock and reset tree stages must move their pins onto the new leaves. The spare report measures each register's distance to the farthest cell of its nearest full group on the routed block.
 

@@ -53,7 +53,20 @@ stage had set its target at 2.182 ns, against 1.882 ns in release 1.2, and every
 global route and 1.625 ns once its net was routed again. The SRAM clock pins under the taps now set no target
 and take no stage, while the two-port SRAM branches keep balancing their registers to their pins. The target
 is then 1.839 ns, set by a register, and the skew 0.488 ns. The balancing stages rose from 82 to 244, because
-the latest register now lies inside a tap's tree and its neighbours take their stages one subtree at a time.
+the latest register now lies inside a tap's tree and its neighbours take their stages one subtree at a time,
+and setup at slow fell to +0.106 ns: the stages in the decision tap's tree delayed the sequencer's registers,
+which launch the worst paths into the compare rows. Since the SRAM pins lead the registers by 0.3 ns and more
+and set the skew, the window was widened:
+
+======  ======  ==========  ============  ========
+window  stages  setup, ns   skew, ns      power
+======  ======  ==========  ============  ========
+0.08    244     +0.106      0.488         41.9 mW
+0.15    103     +0.219      0.371         41.3 mW
+0.2     37      +0.272      0.371         41.0 mW
+======  ======  ==========  ============  ========
+
+The release takes 0.2 ns. Run 124 signed off the layout at 0.15 ns as a first release candidate.
 
 The routed block of step 3 first stopped at the control tree stage. The ``scan_en`` tree came out 8 levels
 deep, over its limit of 7, because a repeater fell on its longest edge once the spares had moved the
@@ -81,7 +94,7 @@ failing on a spare register moved onto ``scan_en``. The hand-off read-back faile
 open outputs of the spares, which its parasitics check looked up as nets. It now passes over outputs that
 drive no net.
 
-Placement and routing of the final layout, step 6 with the balancing of 0.15 ns, against release 1.2:
+Placement and routing of the final layout, step 6 with the balancing of 0.2 ns, against release 1.2:
 
 =======================================  ==============  ==============
 figure                                   run 118 (1.2)   final
@@ -90,12 +103,12 @@ placed setup slack, slow                 +0.498 ns       +0.498 ns
 global route, edges over capacity        11              3
 global route, Metal2 to Metal5 usage     21.69%          21.24%
 die area above 100% of routing supply    0.7%            0.5%
-cells besides the spares                 27,111          27,185
+cells besides the spares                 27,111          27,088
 spare cells / their own tie cells                        1,167 / 318
-clock tree buffers                       1,350           1,388
+clock tree buffers                       1,350           1,322
 =======================================  ==============  ==============
 
 The routing figures improve with the control trees cut at the SRAMs (run 121) more than they suffer from the
 spares' tie nets. The whole sign-off run on the final working build gave SIGNOFF PASS, with the figures
-recorded (``--record``), and every own check passed. Run 124 gives the sign-off figures of the same layout,
+recorded (``--record``), and every own check passed. Run 126 gives the sign-off figures of the same layout,
 built again from a clean checkout.

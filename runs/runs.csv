@@ -31,5 +31,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 121,09a56f5,coupling on the reset trees of release 1.2 rebuilt from the control tree stage (hold ECO report; 29 flagged nets to 1),0.190,0.000,0.041,-,0,1375590,121_reset_tree_coupling.rst
 122,09a56f5,layouts of release 1.3 with spare cells (placement steps; whole sign-off of the final working build passed),0.219,0.000,0.047,-,0,1396878,122_spare_cell_layouts.rst
 123,09a56f5,current density of the grid and the clock and control trees of release 1.3 (make em-report; pass),-,-,-,-,-,-,123_current_density.rst
-124,09a56f5,whole sign-off from a clean checkout of release 1.3 (SIGNOFF PASS),0.219,0.000,0.047,-,0,1396878,124_release_signoff.rst
-125,09a56f5,hand-off views of release 1.3 and their read-back (pass),0.219,0.000,0.047,-,-,-,125_release_handoff.rst
+124,09a56f5,whole sign-off from a clean checkout of the first release candidate of 1.3 (SIGNOFF PASS),0.219,0.000,0.047,-,0,1396878,124_release_candidate_signoff.rst
+125,09a56f5,hand-off views of the first release candidate of 1.3 and their read-back (pass),0.219,0.000,0.047,-,-,-,125_release_candidate_handoff.rst

@@ -1,5 +1,7 @@
-Hand-off views of release 1.3
-=============================
+Hand-off views of the first release candidate of 1.3
+====================================================
+
+These are the views of the layout of run 124. Run 127 gives those of the release.
 
 This run is ``make handoff`` and ``make handoff-check`` on the build of run 124, the fresh clone of commit
 ``749fd07`` with an empty home folder. The views were written in 210 s and read back in 181 s, a sign-off

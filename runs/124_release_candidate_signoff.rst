@@ -1,5 +1,9 @@
-Sign-off of release 1.3
-=======================
+Sign-off of the first release candidate of 1.3
+==============================================
+
+This run signed off the layout with the clock tree balanced within 0.15 ns. The release then took a window of
+0.2 ns, which left 66 balancing stages out and gave 53 ps more setup at the same skew, and run 126 is the
+sign-off of the release itself.
 
 This run is ``make signoff`` on a fresh clone of commit ``749fd07``, with an empty home folder.
 ``make signoff`` rebuilt synthesis, every layout stage with the spare cells, the hold ECO and its sign-off

@@ -10,7 +10,7 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ## Release 1.3
 
-Release 1.3 is commit `d3affa5` (tag `v1.3`). It makes the block ready for metal-only ECOs at the
+Release 1.3 is the commit tagged `v1.3`. It makes the block ready for metal-only ECOs at the
 long-life grade. It is a new layout of the
 floorplan of release 1.2 with the same outline, pins, pin order, RTL, netlist function and scan chains, and
 it adds 1,167 spare cells in 104 groups, a fix for coupling on the reset trees and a measure of
@@ -21,56 +21,56 @@ tag `v1.1`, [release note](doc/release_1.1.rst)) and 1.0 (commit `21379d7`, tag 
 
 ## Targets and results
 
-The figures come from run 124: `make signoff` on a clean checkout of commit `749fd07`, with an empty home
-folder, which gave SIGNOFF PASS and passed every own check. The release commit `d3affa5` differs from it only
-in the CI's floorplan and scan check, which `make signoff` does not run, and the same `make signoff` on a clean checkout of `d3affa5` passed again,
-with the same layout byte for byte. Later commits change only documents and run records. The RTL was last changed at `09a56f5`. The run
+The figures come from run 126: `make signoff` on a clean checkout of the release commit (tag `v1.3`), with
+an empty home folder, which gave SIGNOFF PASS and passed every own check. Later commits change only documents
+and run records. The RTL was last changed at `09a56f5`. The run
 column names another run where a figure comes from there, and the last column gives release 1.2 (run 118)
 where the figure changed. Run records are in [runs/](runs/).
 
 | target | limit | measured | run | release 1.2 |
 | --- | --- | --- | --- | --- |
-| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0; since release 1.2 >= +0.100 ns | +0.219 ns | 124 | +0.280 ns |
-| hold, functional, at slow / typical / fast | >= 0; since release 1.2 >= +0.035 ns | +0.184 / +0.098 / +0.047 ns | 124 | +0.169 / +0.088 / +0.044 ns |
-| scan shift mode at 40 ns, setup / hold | >= 0 | +27.3 / +0.047 ns | 124 | +27.2 / +0.044 ns |
-| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 124 | |
-| reset recovery at slow / removal at fast | >= 0 | +4.946 / +0.363 ns | 124 | +4.137 / +0.368 ns |
-| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.567 to 1.938 ns | 124 (own check) | 1.614 to 2.093 ns |
-| clock skew | <= 0.6 ns | 0.371 ns (own check), 0.225 ns (sign-off) | 124 | 0.479 ns, 0.254 ns |
-| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 124 | |
-| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 124 (own check) | |
-| static IR drop per rail | <= 3% | 0.05% (the block's grid, fed at its TopMetal1 pins) | 124 | 0.04% |
-| current density, grid / clock and control trees, fast corner | <= 80% of the technology LEF's average limits | 30.5% / 10.1% at worst | 123, 124 (own report) | |
-| nets ahead of reset pins that coupling could flip, router's estimate | none, or listed with a reason | 1 flagged, listed (top net of the `vec_clk` reset tree, 0.69) | 121, 124 (own check) | 29 flagged |
-| spare cells: every register within 150 um of every cell of a full group | 150 um | 142.5 um at worst, 104 groups | 124 (own report) | no spares |
-| spare cell area, with their own tie cells | <= 4% of the placed standard-cell area | 2.95%, 1,167 spares and 318 tie cells | 124 (own report) | |
-| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 124 (bench) | |
-| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 124 (bench) | |
-| outline (die), 1.6:1 | fixed at RTL freeze, at most 2,579,040 um2 | 2012.64 x 1258.74 um (1.5989:1), 2,533,390 um2, around the frozen core of 1962.72 x 1228.50 um | 124 (goals, floorplan check) | |
-| utilization, placed cells but fillers, and the SRAMs, over the core | 52% at RTL freeze | 57.9% on the routed block, spares included | 124 (own check) | 57.0% |
-| instances | about 30,000; since release 1.2 <= 27,500 placed besides the spares | 17,732 after synthesis, 27,185 placed besides the spares | 124 | 27,111 |
-| power on the sustained workload, typical | since release 1.2 <= 43.0 mW | 41.3 mW, 10.8 mW of it in the clock, 0.55 mW in the spare registers | 124 | 40.4 mW, 10.5 mW |
-| `vec_clk` reset and `scan_en` trees | <= 7 levels, <= 1,040 and 1,220 buffers | 6 and 7 levels, 1,012 and 1,160 buffers | 124 | 6 and 6, 996 and 1,159 |
-| `scan_mode` and `reg_clk` reset trees | <= 4 levels | 4 and 3 levels | 124 | 3 and 3 |
-| tie cells | shared within the fanout limit | 291 for the design's 1,712 pins, and 318 for the spares' | 124 | |
-| frozen against the routed block of release 1.2 | logic, ports, pins, pin order and outline kept | kept, the 109 spare registers listed as an exception | 124 | |
-| `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 124 (bench) | |
-| placed setup slack, slow, functional | within 5% of the period | +0.498 ns, the spares in place | 124 | +0.498 ns |
-| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 124 | |
+| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.5 ns, slack >= 0; since release 1.2 >= +0.100 ns | +0.272 ns | 126 | +0.280 ns |
+| hold, functional, at slow / typical / fast | >= 0; since release 1.2 >= +0.035 ns | +0.177 / +0.095 / +0.044 ns | 126 | +0.169 / +0.088 / +0.044 ns |
+| scan shift mode at 40 ns, setup / hold | >= 0 | +27.3 / +0.044 ns | 126 | +27.2 / +0.044 ns |
+| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 126 | |
+| reset recovery at slow / removal at fast | >= 0 | +5.041 / +0.362 ns | 126 | +4.137 / +0.368 ns |
+| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.567 to 1.938 ns | 126 (own check) | 1.614 to 2.093 ns |
+| clock skew | <= 0.6 ns | 0.371 ns (own check), 0.242 ns (sign-off) | 126 | 0.479 ns, 0.254 ns |
+| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 126 | |
+| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 126 (own check) | |
+| static IR drop per rail | <= 3% | 0.05% (the block's grid, fed at its TopMetal1 pins) | 126 | 0.04% |
+| current density, grid / clock and control trees, fast corner | <= 80% of the technology LEF's average limits | 31.0% / 10.0% at worst | 123, 126 (own report) | |
+| nets ahead of reset pins that coupling could flip, router's estimate | none, or listed with a reason | 1 flagged, listed (top net of the `vec_clk` reset tree, 0.67) | 121, 126 (own check) | 29 flagged |
+| spare cells: every register within 150 um of every cell of a full group | 150 um | 142.5 um at worst, 104 groups | 126 (own report) | no spares |
+| spare cell area, with their own tie cells | <= 4% of the placed standard-cell area | 2.96%, 1,167 spares and 318 tie cells | 126 (own report) | |
+| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 126 (bench) | |
+| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 126 (bench) | |
+| outline (die), 1.6:1 | fixed at RTL freeze, at most 2,579,040 um2 | 2012.64 x 1258.74 um (1.5989:1), 2,533,390 um2, around the frozen core of 1962.72 x 1228.50 um | 126 (goals, floorplan check) | |
+| utilization, placed cells but fillers, and the SRAMs, over the core | 52% at RTL freeze | 57.9% on the routed block, spares included | 126 (own check) | 57.0% |
+| instances | about 30,000; since release 1.2 <= 27,500 placed besides the spares | 17,732 after synthesis, 27,088 placed besides the spares and their 318 tie cells (27,406 with those) | 126 | 27,111 |
+| power on the sustained workload, typical | since release 1.2 <= 43.0 mW | 41.0 mW, 10.5 mW of it in the clock, 0.55 mW in the spare registers | 126 | 40.4 mW, 10.5 mW |
+| `vec_clk` reset and `scan_en` trees | <= 7 levels, <= 1,040 and 1,220 buffers | 6 and 7 levels, 1,012 and 1,160 buffers | 126 | 6 and 6, 996 and 1,159 |
+| `scan_mode` and `reg_clk` reset trees | <= 4 levels | 4 and 3 levels | 126 | 3 and 3 |
+| tie cells | shared within the fanout limit | 291 for the design's 1,712 pins, and 318 for the spares' | 126 | |
+| frozen against the routed block of release 1.2 | logic, ports, pins, pin order and outline kept | kept, the 109 spare registers listed as an exception | 126 | |
+| `COMPARE_DEPTH` and supported round trip | 32 to 64 | 64, full rate up to a round trip of 58 cycles, stalls up to 250 | 002, 126 (bench) | |
+| placed setup slack, slow, functional | within 5% of the period | +0.498 ns, the spares in place | 126 | +0.498 ns |
+| DRC (kit's main rules) and LVS | clean | 0 markers, LVS clean | 126 | |
 | DRC, kit's extra rules | clean | not run on this layout; 0 markers on release 1.2 (`make drc-extra`) | 120 | |
-| line and branch coverage | >= 90% | 99.1% and 99.1% | 124 | |
-| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 124 | |
-| hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow, typical and fast | 125 | within 0.05 ps |
-| timing models against flat timing | within 10 ps, or listed | within 4.9 ps optimistic, nothing listed | 125 | 4.6 ps |
+| line and branch coverage | >= 90% | 99.1% and 99.1% | 126 | |
+| mutants caught, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 126 | |
+| hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow, typical and fast | 127 | within 0.05 ps |
+| timing models against flat timing | within 10 ps, or listed | within 4.9 ps optimistic, nothing listed | 127 | 4.6 ps |
 
 ## Status
 
-The block is signed off and released as 1.3. `make signoff` on a clean checkout of `749fd07` rebuilt every stage to the GDS and the routed block of release 1.2, the sign-off command passed all 31 of
+The block is signed off and released as 1.3. `make signoff` on a clean checkout of the release commit rebuilt
+every stage to the GDS and the routed block of release 1.2, the sign-off command passed all 31 of
 its checks in both modes, `func` and `shift`, at the slow, typical and fast corners, the `lock`, `frozen`
 and `goals` items among them, and the project's own checks passed: the scan shift simulation, the
 four-state reset simulation, insertion delay and skew, the clock routing rule, utilization, the spare
-report, the coupling check and the current density report (run 124). The hand-off views of that build, at
-three corners, load and read back with the sign-off's slacks (run 125). CI also holds the placed block to
+report, the coupling check and the current density report (run 126). The hand-off views of that build, at
+three corners, load and read back with the sign-off's slacks (run 127). CI also holds the placed block to
 the floorplan and scan targets. The pending list is empty, and every target of release 1.3 is met.
 
 Release 1.3 adds, at the same outline, pins and function:
@@ -81,7 +81,8 @@ Release 1.3 adds, at the same outline, pins and function:
   a new register of the map and its compare gating would land. They take free sites of the detailed
   placement with the design locked, so its placed timing is that of release 1.2. `doc/spare_cells.txt`
   lists every spare cell with its place (run 122).
-- A balancing target for the clock tree that the SRAM clock pins no longer set (run 122).
+- A balancing target for the clock tree that the SRAM clock pins no longer set, and a balancing window of
+  0.2 ns, which their own lead makes free of skew (run 122).
 - Reset trees cut at the SRAMs and sized to hold their wire, which took the nets ahead of reset pins that
   the router's coupling estimate flags from 29 to 1 (run 121).
 - A current density report on the grid and the clock and control trees (run 123).
