@@ -52,11 +52,11 @@ Metal1 piece inside a cell's own supply pin, held to Metal1's least width of 0.1
 14.6%. On the trees the worst is a single-cut via on a ``vec_clk`` net of the compare tap, and with every
 clock gate held open it stays at 10.0%. The report gives the place of each figure.
 
-``make em-report-fault`` breaks one input at a time and sees the report fail on each (on the layout of run 124)::
+``make em-report-fault`` breaks one input at a time and sees the report fail on each (on the layout of run 126)::
 
-   FAIL em_report: 257 items over 80% of the limit, worst 304.9% on Metal1 at VDD cell supply pin ...
-   FAIL em_report: 285 items over 80% of the limit, worst 623.2% on Metal3 at clknet_3_6__f_clock_tap_compare_net ...
-   FAIL em_report: build/em_power/ir/VSS.current.csv:889: no VSS via between Metal1 and Metal2 within 3.0 um ...
+   FAIL em_report: 248 items over 80% of the limit, worst 310.1% on Metal1 at VDD cell supply pin ...
+   FAIL em_report: 278 items over 80% of the limit, worst 625.9% on Metal3 at clknet_3_6__f_clock_tap_compare_net ...
+   FAIL em_report: build/em_power/ir/VSS.current.csv:893: no VSS via between Metal1 and Metal2 within 3.0 um ...
 
 The first has Metal1's limit divided by ten, the second Metal3's divided by a hundred, and the third a
 supply list without the VSS via arrays.

@@ -33,3 +33,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 123,09a56f5,current density of the grid and the clock and control trees of release 1.3 (make em-report; pass),-,-,-,-,-,-,123_current_density.rst
 124,09a56f5,whole sign-off from a clean checkout of the first release candidate of 1.3 (SIGNOFF PASS),0.219,0.000,0.047,-,0,1396878,124_release_candidate_signoff.rst
 125,09a56f5,hand-off views of the first release candidate of 1.3 and their read-back (pass),0.219,0.000,0.047,-,-,-,125_release_candidate_handoff.rst
+126,09a56f5,whole sign-off from a clean checkout of release 1.3 (SIGNOFF PASS),0.272,0.000,0.044,-,0,1395606,126_release_signoff.rst
+127,09a56f5,hand-off views of release 1.3 and their read-back (pass),0.272,0.000,0.044,-,-,-,127_release_handoff.rst
