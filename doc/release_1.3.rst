@@ -3,7 +3,7 @@ batiste-fmt release 1.3
 
 batiste-fmt is the match-loop vector formatter of the 8-channel tester pin-electronics ASIC, one flat hardened block on IHP SG13G2 with eight SRAM macros. It runs ``vec_clk`` at 117.6 MHz and ``reg_clk`` at 40 MHz with long-life margins, in a die of 2012.64 x 1258.74 um.
 
-Release 1.3 is the commit tagged ``v1.3``. It makes the block ready for metal-only ECOs at the long-life grade. It is a new layout of the floorplan of release 1.2 (commit ``2121572``, tag ``v1.2``) with the same outline, pins, pin order, RTL, netlist function and scan chains, and it adds spare cells, a fix for coupling on the reset trees and a measure of electromigration. Release 1.2 stays buildable from its tag, and ``make signoff`` builds its routed block again as the start of the frozen check.
+Release 1.3 is commit ``4d21afe``, tagged ``v1.3``. It makes the block ready for metal-only ECOs at the long-life grade. It is a new layout of the floorplan of release 1.2 (commit ``2121572``, tag ``v1.2``) with the same outline, pins, pin order, RTL, netlist function and scan chains, and it adds spare cells, a fix for coupling on the reset trees and a measure of electromigration. Release 1.2 stays buildable from its tag, and ``make signoff`` builds its routed block again as the start of the frozen check.
 
 What changed since 1.2
 ----------------------

@@ -174,6 +174,7 @@ step                           minutes  result
 ``make handoff-check-fault``   2.1      the three faults fail as expected
 ``make check-faults``          1.0      every fault fails as expected
 ``make frozen-fault``          1.0      frozen fails on logic, 2 changes, as expected
+``.ci/run``                    3.1      pass, on a clean clone of ``f366610``, which adds only run records
 =============================  =======  ==================================================
 
 ::

@@ -10,7 +10,7 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `v1.3`. It makes the block ready for metal-only ECOs at the
+Release 1.3 is commit `4d21afe` (tag `v1.3`). It makes the block ready for metal-only ECOs at the
 long-life grade. It is a new layout of the
 floorplan of release 1.2 with the same outline, pins, pin order, RTL, netlist function and scan chains, and
 it adds 1,167 spare cells in 104 groups, a fix for coupling on the reset trees and a measure of
@@ -21,7 +21,7 @@ tag `v1.1`, [release note](doc/release_1.1.rst)) and 1.0 (commit `21379d7`, tag 
 
 ## Targets and results
 
-The figures come from run 126: `make signoff` on a clean checkout of the release commit (tag `v1.3`), with
+The figures come from run 126: `make signoff` on a clean checkout of the release commit `4d21afe`, with
 an empty home folder, which gave SIGNOFF PASS and passed every own check. Later commits change only documents
 and run records. The RTL was last changed at `09a56f5`. The run
 column names another run where a figure comes from there, and the last column gives release 1.2 (run 118)
@@ -128,7 +128,7 @@ The test command, which CI runs on a clean checkout, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, then synthesis and the
 flow through detailed placement and the spare cells with equivalence, the floorplan and scan target check
-(and its two seen-to-fail cases) and the early sign-off of the constraints. It took 3.6 minutes on 15 cores (`.ci/run` on a clean clone of `d3affa5`, run 124).
+(and its two seen-to-fail cases) and the early sign-off of the constraints. It took 3.1 minutes on 15 cores (`.ci/run` on a clean clone of `f366610`, run 126).
 
 Other targets:
 
