@@ -64,7 +64,7 @@ What is signed off
      - +0.498 ns
    * - global route: edges over capacity, use of Metal2 to Metal5
      - 11, 21.69%
-     - 3, 21.24%
+     - 2, 21.27%
    * - utilization (placed cells but fillers, and SRAMs, over the core)
      - 57.0%
      - 57.9%, spares included

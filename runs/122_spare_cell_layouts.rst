@@ -100,8 +100,8 @@ Placement and routing of the final layout, step 6 with the balancing of 0.2 ns, 
 figure                                   run 118 (1.2)   final
 =======================================  ==============  ==============
 placed setup slack, slow                 +0.498 ns       +0.498 ns
-global route, edges over capacity        11              3
-global route, Metal2 to Metal5 usage     21.69%          21.24%
+global route, edges over capacity        11              2
+global route, Metal2 to Metal5 usage     21.69%          21.27%
 die area above 100% of routing supply    0.7%            0.5%
 cells besides the spares                 27,111          27,088
 spare cells / their own tie cells                        1,167 / 318
