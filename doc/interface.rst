@@ -388,6 +388,23 @@ Each vector that leaves with ``edge_valid`` gets exactly one strobe beat back, i
 
 Outside match loops, each failing pin adds one to its PIN_FAILS counter (16 bits, holds at 16'hFFFF), and a vector with any failing pin adds one to FAIL_COUNT and is logged in the capture log.
 
+Fail mask
+~~~~~~~~~
+
+Channel c is masked while bit c of FAIL_MASK is 1. A masked channel's compare still runs, but its failure is kept out of the fail path, so that a pattern can run on a part with an unconnected or known-bad channel without that channel filling the fail counters and the capture log. Outside match loops:
+
+- A failing compare of a masked channel adds nothing to its PIN_FAILS counter.
+- A vector is a failing vector only when at least one unmasked channel fails. A vector whose only failing pins are masked adds nothing to FAIL_COUNT, writes no capture entry, does not step CAPTURE_COUNT, and so can never set CAPTURE_FULL.
+- The pin mask of a capture entry holds the unmasked failing channels only. The bit of a masked channel is 0 in it, whether that channel failed or not.
+
+FAIL_MASK changes nothing else:
+
+- Match decisions see every channel. A match iteration passes only when all eight channels pass, masked or not, so a masked channel that fails still keeps the match loop running until it passes or the loop times out.
+- Strobe pairing is unchanged. Every strobe beat retires one in-flight entry whatever the mask, and a beat that arrives while the queue is empty sets STRAY_STROBE as before.
+- The flags are raised as before: MATCH_TIMEOUT, LAST_MATCH, STRAY_STROBE and the others do not depend on the mask. CAPTURE_FULL is the only flag that the mask touches, and only through the capture entries that masked vectors no longer write.
+
+A strobe beat sampled at ``vec_clk`` edge s is judged with the value that FAIL_MASK holds from edge s to edge s + 1. A write loads FAIL_MASK at one ``vec_clk`` edge w between the rise of ``reg_req`` and the rise of ``reg_ack``. So a beat sampled before edge w is judged with the old value, and a beat sampled at edge w or later with the new one, even when the beat and the write meet in the same cycle. Results already judged are never changed by a later write: counts and capture entries stand as they were taken. A write of FAIL_MASK is served at any time, with the engine running or idle, and in-flight entries keep their place in the queue.
+
 In-flight queue and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -403,7 +420,7 @@ If the strobe beat sampled at edge s ends a match loop, the vector after the mat
 Capture log
 ~~~~~~~~~~~
 
-Each failing vector outside match loops writes one entry: pin mask (bit c for channel c) in bits 31:24 and the vector address in bits 23:0. Entries are written in order from index 0 after each start. Once 512 entries are written, further failing vectors are counted but not logged, and the first of them sets the sticky CAPTURE_FULL flag.
+Each failing vector outside match loops writes one entry: pin mask (bit c for channel c, set for each unmasked failing channel, section Fail mask) in bits 31:24 and the vector address in bits 23:0. Entries are written in order from index 0 after each start. Once 512 entries are written, further failing vectors are counted but not logged, and the first of them sets the sticky CAPTURE_FULL flag.
 
 Registers
 ---------
@@ -440,7 +457,7 @@ Addresses are word addresses on ``reg_addr``. An address that is not listed read
    * - 0x005
      - FAIL_COUNT
      - R
-     - 23:0 failing vectors since the last start
+     - 23:0 failing vectors since the last start, those with an unmasked failing channel (section Fail mask)
    * - 0x006
      - CAPTURE_COUNT
      - R
@@ -449,6 +466,10 @@ Addresses are word addresses on ``reg_addr``. An address that is not listed read
      - ERROR_ADDR
      - R
      - 23:0 address of the vector that raised the last pattern error
+   * - 0x008
+     - FAIL_MASK
+     - RW
+     - 7:0 MASK, channel c on bit c (section Fail mask); 31:8 reserved, read as 0
    * - 0x010 + c
      - DESKEW c
      - RW
@@ -456,7 +477,7 @@ Addresses are word addresses on ``reg_addr``. An address that is not listed read
    * - 0x018 + c
      - PIN_FAILS c
      - R
-     - 15:0 failing compares of pin c since the last start
+     - 15:0 failing compares of pin c since the last start, while pin c was unmasked
    * - 0x200 + 8s + c
      - TSET s, pin c
      - RW
@@ -466,7 +487,9 @@ Addresses are word addresses on ``reg_addr``. An address that is not listed read
      - R
      - capture log entry i
 
-All registers reset to 0.
+All registers reset to 0. Addresses 0x009 to 0x00F are not listed: they read as 0 and a write to them is ignored.
+
+While ``scan_mode`` is 1, a write of FAIL_MASK is acknowledged as usual but leaves the register unchanged. Reads of FAIL_MASK are served in either mode. FAIL_MASK is in no scan chain: in scan test it keeps the value that it held when ``scan_mode`` rose, which is 0 after a ``vec_rst_n`` reset, so the fail path stays testable.
 
 Control
 ~~~~~~~
@@ -512,11 +535,11 @@ In its own clock domain a reset acts at once. In the other domain it is taken th
    * - event
      - outcome
    * - ``vec_rst_n`` asserted
-     - Every ``vec_clk`` register is cleared: engine idle, prefetch empty, queue empty, counters, flags, DESKEW and USER at 0, ``edge_valid`` and ``edge_code`` at 0. ``fill_ready`` is 0 and strobe beats are ignored until the release. The few registers that drive the timing-set SRAM pins and the register write strobe are cleared at the next two ``vec_clk`` edges instead, so ``vec_clk`` must run for at least two cycles during the reset. The SRAM contents are then kept, but CAPTURE_COUNT is 0, so the capture window reads 0. ``reg_ack`` falls at one of the next three ``reg_clk`` edges.
+     - Every ``vec_clk`` register is cleared: engine idle, prefetch empty, queue empty, counters, flags, DESKEW, USER and FAIL_MASK at 0, ``edge_valid`` and ``edge_code`` at 0. ``fill_ready`` is 0 and strobe beats are ignored until the release. The few registers that drive the timing-set SRAM pins and the register write strobe are cleared at the next two ``vec_clk`` edges instead, so ``vec_clk`` must run for at least two cycles during the reset. The SRAM contents are then kept, but CAPTURE_COUNT is 0, so the capture window reads 0. ``reg_ack`` falls at one of the next three ``reg_clk`` edges.
    * - ``vec_rst_n`` released
      - For 256 cycles after the release, STATUS.DRAINING is 1 and strobe beats are ignored, since beats owed for vectors sent before the reset would pair with the next run's vectors (the round trip is at most 250). START waits for the drain to end. ``fill_ready`` rises within four cycles of the release.
    * - ``reg_rst_n`` asserted
-     - The register port and both halves of the bridge are cleared. The vector engine keeps running, and every other register keeps its value. ``reg_ack`` is 0.
+     - The register port and both halves of the bridge are cleared. The vector engine keeps running, and every other register keeps its value, FAIL_MASK included, so a running pattern stays masked as before. ``reg_ack`` is 0.
    * - access in flight at either reset
      - A write is either done in full to its own address or not done at all. A read has no side effect. The host gets no acknowledge for it and repeats the access after the reset.
    * - request raised during a reset
