@@ -176,3 +176,68 @@ Before the spare cells were built, the plan's section Metal-only ECOs and spare 
      - Every spare register is on ``vec_clk``, so a change that needs a register in the ``reg_clk`` half cannot be made by metal alone.
      - None in the spares. The plan states the limit.
      - plan section Metal-only ECOs and spare cells
+
+Review of the FAIL_MASK change
+------------------------------
+
+Before the RTL of release 1.4 was committed, a reviewer who had only the interface specification with the new register, the plan's description of change (a) as it would be built, and the RTL change worked the change through nine cases: a write during a run with beats in flight, all channels masked, a masked and an unmasked channel failing on one vector, each reset alone with a mask set, an access in the first cycle after each reset, reads and writes of 0x008 and its neighbours, the scan test of the fail path with the mask unscanned, and the kit-cell change gate by gate. It found the exact write-edge rule, the reset outcomes, the decode of 0x008 against all twelve address bits, the polarity of every gate and the failing-vector term correct, and raised ten findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - major
+     - The mask registers are in no chain and scan mode blocks their write, so in scan test they hold whatever they held when ``scan_mode`` rose: a power-up value, or a mask left by a functional run. A set bit then blocks that channel's fail path in capture, and an unknown one makes the whole fail path untestable.
+     - The specification now requires the test set-up to assert ``vec_rst_n``, with ``vec_clk`` running for two cycles, before ``scan_mode`` rises, and says that ``vec_rst_n`` still clears the mask in scan mode. The mask is then 0 in capture.
+     - interface specification, section Registers; ``make reset-sim`` on the netlist of the change
+   * - F2
+     - major, if the load enable of ``bus_read_data`` differs from the read select at 0x008
+     - The read-back joins at the D pin of ``bus_read_data[c]``, while the RTL adds a case to the read value. The two differ if the register loads at other times than the read select.
+     - No change: at a read of 0x008 the register loads the read value, which was 0, and a write of 0x008 loads 0 in both. The equivalence checks of the sign-off prove the netlist of the change equal to the new RTL and to its synthesis.
+     - sign-off ``equiv`` and ``rtl``
+   * - F3
+     - minor
+     - Scan cannot detect faults in the mask registers, their write strobe, the decode or the read select, so a part whose mask cannot be set passes scan.
+     - The specification asks the production test to write and read FAIL_MASK and to run one vector with a masked and an unmasked failing channel. The plan gives the coverage cost.
+     - interface specification, section Registers; plan, section Change (a) as built
+   * - F4
+     - minor
+     - The plan said that the decision loop keeps its gates and wires, but the change reroutes the fail bits that the match decision also reads, and adds five gate levels ahead of ``result_valid``.
+     - The plan now says which nets are rerouted. The run record gives the slack of the paths through the new gates and the mask nets at each corner, and the transitions of the mask nets. No timing exception covers the mask paths.
+     - run record of release 1.4
+   * - F5
+     - minor
+     - The edge at which a write lands cannot be seen at the ports, so a testbench cannot tell which mask value judges a beat sampled during the access.
+     - The specification now says that a beat sampled before ``reg_req`` rises is judged with the old value, one sampled after ``reg_ack`` rises with the new, and one in between with either.
+     - interface specification, section Fail mask; testbench
+   * - F6
+     - minor
+     - The count of NAND2 and NOR2 on the register side was 9, while the cells described were 8.
+     - The plan gives the count of the change as built, cell by cell.
+     - plan, section Change (a) as built
+   * - F7
+     - minor
+     - ``fail_mask`` named both the per-channel compare result in ``fmt_compare`` and the new register, in the RTL and in the plan.
+     - The register is ``channel_mask`` in the RTL and the change file. ``fail_mask`` stays the compare result, and FAIL_MASK the register's name in the register map.
+     - RTL
+   * - F8
+     - minor
+     - The paragraph on compare results still said that every failing pin counts.
+     - It now says every failing pin that is not masked, and points to section Fail mask.
+     - interface specification, section Strobes and compare
+   * - F9
+     - minor
+     - A masked channel still keeps a match loop from passing, which the stated purpose of the mask hid.
+     - The specification says so, and that a pattern for a part with a bad channel gives that channel no compare in its match-flagged vectors.
+     - interface specification, section Fail mask
+   * - F10
+     - minor
+     - The plan's description of the change pointed to sections that the reviewer did not have, and the RTL comment described the metal-only build.
+     - The plan's section stands within the ECO section. The RTL comment gives only the reason for the scan-mode block.
+     - plan; RTL

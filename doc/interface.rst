@@ -386,7 +386,7 @@ Each vector that leaves with ``edge_valid`` gets exactly one strobe beat back, i
    * - expect between
      - 00
 
-Outside match loops, each failing pin adds one to its PIN_FAILS counter (16 bits, holds at 16'hFFFF), and a vector with any failing pin adds one to FAIL_COUNT and is logged in the capture log.
+Outside match loops, each failing pin that is not masked adds one to its PIN_FAILS counter (16 bits, holds at 16'hFFFF), and a vector with any such failing pin adds one to FAIL_COUNT and is logged in the capture log (section Fail mask).
 
 Fail mask
 ~~~~~~~~~
@@ -399,11 +399,11 @@ Channel c is masked while bit c of FAIL_MASK is 1. A masked channel's compare st
 
 FAIL_MASK changes nothing else:
 
-- Match decisions see every channel. A match iteration passes only when all eight channels pass, masked or not, so a masked channel that fails still keeps the match loop running until it passes or the loop times out.
+- Match decisions see every channel. A match iteration passes only when all eight channels pass, masked or not, so a masked channel that fails still keeps the match loop running until it passes or the loop times out. The mask is therefore no help in match loops: a pattern meant for a part with a bad channel gives that channel no compare in its match-flagged vectors.
 - Strobe pairing is unchanged. Every strobe beat retires one in-flight entry whatever the mask, and a beat that arrives while the queue is empty sets STRAY_STROBE as before.
 - The flags are raised as before: MATCH_TIMEOUT, LAST_MATCH, STRAY_STROBE and the others do not depend on the mask. CAPTURE_FULL is the only flag that the mask touches, and only through the capture entries that masked vectors no longer write.
 
-A strobe beat sampled at ``vec_clk`` edge s is judged with the value that FAIL_MASK holds from edge s to edge s + 1. A write loads FAIL_MASK at one ``vec_clk`` edge w between the rise of ``reg_req`` and the rise of ``reg_ack``. So a beat sampled before edge w is judged with the old value, and a beat sampled at edge w or later with the new one, even when the beat and the write meet in the same cycle. Results already judged are never changed by a later write: counts and capture entries stand as they were taken. A write of FAIL_MASK is served at any time, with the engine running or idle, and in-flight entries keep their place in the queue.
+A strobe beat sampled at ``vec_clk`` edge s is judged with the value that FAIL_MASK holds from edge s to edge s + 1. A write loads FAIL_MASK at one ``vec_clk`` edge w between the rise of ``reg_req`` and the rise of ``reg_ack``. So a beat sampled before edge w is judged with the old value, and a beat sampled at edge w or later with the new one, even when the beat and the write meet in the same cycle. Edge w cannot be seen at the ports. A beat sampled before the rise of ``reg_req`` is judged with the old value and one sampled after the rise of ``reg_ack`` with the new one, and a beat sampled during the access may be judged with either. Results already judged are never changed by a later write: counts and capture entries stand as they were taken. A write of FAIL_MASK is served at any time, with the engine running or idle, and in-flight entries keep their place in the queue.
 
 In-flight queue and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,7 +489,7 @@ Addresses are word addresses on ``reg_addr``. An address that is not listed read
 
 All registers reset to 0. Addresses 0x009 to 0x00F are not listed: they read as 0 and a write to them is ignored.
 
-While ``scan_mode`` is 1, a write of FAIL_MASK is acknowledged as usual but leaves the register unchanged. Reads of FAIL_MASK are served in either mode. FAIL_MASK is in no scan chain: in scan test it keeps the value that it held when ``scan_mode`` rose, which is 0 after a ``vec_rst_n`` reset, so the fail path stays testable.
+While ``scan_mode`` is 1, a write of FAIL_MASK is acknowledged as usual but leaves the register unchanged. Reads of FAIL_MASK are served in either mode. FAIL_MASK is in no scan chain. In scan test it keeps its value while ``scan_mode`` is 1, except that ``vec_rst_n`` clears it. The test set-up must therefore assert ``vec_rst_n``, with ``vec_clk`` running for at least two cycles, before ``scan_mode`` rises, so that the mask is 0 and the fail path stays testable. Scan cannot test the register itself, its write strobe or its read-back, so the production test must write and read FAIL_MASK and run one vector with a masked and an unmasked failing channel.
 
 Control
 ~~~~~~~
