@@ -213,6 +213,7 @@ module batiste_fmt #(
   // COMPARE
   logic         capture_write;
   logic [31:0]  capture_data;
+  logic [7:0]   channel_mask;
 
   fmt_compare #(
     .COMPARE_DEPTH (COMPARE_DEPTH)
@@ -234,6 +235,7 @@ module batiste_fmt #(
     .queue_room_idle    (queue_room_idle),
     .queue_room_busy    (queue_room_busy),
     .ctrl_start         (ctrl_start),
+    .channel_mask       (channel_mask),
     .compare_draining   (compare_draining),
     .queue_empty        (queue_empty),
     .stray_strobe_event (stray_strobe_event),
@@ -332,6 +334,7 @@ module batiste_fmt #(
     .clk                 (vec_clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
     .bus_request         (bus_request),
     .bus_write           (bus_write),
     .bus_addr            (bus_addr),
@@ -355,6 +358,7 @@ module batiste_fmt #(
     .stray_strobe_event  (stray_strobe_event),
     .fail_vector_event   (fail_vector_event),
     .pin_fails           (pin_fails),
+    .channel_mask        (channel_mask),
     .deskew              (deskew),
     .tset_request        (tset_request),
     .tset_write          (tset_write),

@@ -29,6 +29,7 @@ module fmt_compare #(
 
   // STATUS AND COUNTERS
   input  logic         ctrl_start,
+  input  logic [7:0]   channel_mask,
   output logic         compare_draining,
   output logic         queue_empty,
   output logic         stray_strobe_event,
@@ -201,6 +202,12 @@ module fmt_compare #(
   end
 
   // FAIL COUNTING
+  // A masked channel's fail is kept out of the counters and the capture log, and a vector whose only
+  // fails are masked is no failing vector. The match decision above still sees every channel.
+  logic [7:0]       counted_fails;
+
+  assign counted_fails = fail_mask & ~channel_mask;
+
   logic             result_valid;
   logic [7:0]       result_mask;
   logic [23:0]      result_address;
@@ -212,8 +219,8 @@ module fmt_compare #(
       result_mask <= 8'd0;
       result_address <= 24'd0;
     end else begin
-      result_valid <= pop & ~current_in_match & (fail_mask != 8'd0);
-      result_mask <= fail_mask;
+      result_valid <= pop & ~current_in_match & (counted_fails != 8'd0);
+      result_mask <= counted_fails;
       result_address <= current[39:16];
     end
   end

@@ -3,6 +3,7 @@ module fmt_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // BUS FROM THE BRIDGE
   input  logic         bus_request,
@@ -32,6 +33,7 @@ module fmt_regs (
   input  logic         stray_strobe_event,
   input  logic         fail_vector_event,
   input  logic [127:0] pin_fails,
+  output logic [7:0]   channel_mask,
 
   // FORMATTER
   output logic [79:0]  deskew,
@@ -62,6 +64,7 @@ module fmt_regs (
   localparam logic [11:0] ADDR_FAIL_COUNT    = 12'h005;
   localparam logic [11:0] ADDR_CAPTURE_COUNT = 12'h006;
   localparam logic [11:0] ADDR_ERROR_ADDR    = 12'h007;
+  localparam logic [11:0] ADDR_FAIL_MASK     = 12'h008;
   localparam logic [8:0]  PAGE_DESKEW        = 9'h002;   // 0x010 to 0x017
   localparam logic [8:0]  PAGE_PIN_FAILS     = 9'h003;   // 0x018 to 0x01F
   localparam logic [2:0]  WINDOW_TSET        = 3'd1;     // 0x200 to 0x3FF
@@ -258,6 +261,22 @@ module fmt_regs (
     end
   end
 
+  // FAIL MASK
+  // Writes are blocked in scan mode, because the metal-only build keeps these registers out of the chains.
+  logic mask_select;
+  logic mask_write;
+
+  assign mask_select = request & (bus_addr == ADDR_FAIL_MASK);
+  assign mask_write  = mask_select & bus_write & ~scan_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_mask <= 8'd0;
+    end else if (mask_write) begin
+      channel_mask <= bus_write_data[7:0];
+    end
+  end
+
   // DESKEW
   for (genvar g = 0; g < 2; g++) begin : g_deskew
     logic        gated_clk;
@@ -320,6 +339,9 @@ module fmt_regs (
         end
         ADDR_ERROR_ADDR: begin
           read_value = {8'd0, error_addr};
+        end
+        ADDR_FAIL_MASK: begin
+          read_value = {24'd0, channel_mask};
         end
         default: begin
           read_value = 32'd0;
