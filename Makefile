@@ -69,7 +69,7 @@ place: $(FLOW_BUILD)/reports/placed_summary.rpt
 
 clean-flow:
 	rm -rf $(SYNTH_BUILD)/$(DESIGN).v $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/logs \
-	    $(FLOW_BUILD)/reports $(ROUTE_BUILD) $(BASE_BUILD)
+	    $(FLOW_BUILD)/reports $(ROUTE_BUILD) $(START_BUILD)
 
 # PLACED TIMING
 $(FLOW_BUILD)/reports/placed_summary.rpt: $(FLOW_BUILD)/9_1_spare_cells.odb $(call stamp,flow/report_placed.tcl)
@@ -84,9 +84,9 @@ include tools/route.mk
 
 export FAST_LIBS TYP_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ADJUST_METAL2 ADJUST_METAL3 \
        ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM SIGNOFF_ECO FINAL_STAGE FINAL_NETLIST HOLD_ECO HOLD_ECO_TARGET \
-       HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_PARASITICS
+       HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_PARASITICS METAL_ECO ECO_CHANGES ECO_START
 
-.PHONY: clock-tree route eco finish signoff-eco hold-eco gds picture
+.PHONY: clock-tree route eco finish signoff-eco hold-eco metal-eco gds picture
 
 $(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_1_spare_cells.odb $(call stamp,flow/clock_tree.tcl)
 $(ROUTE_BUILD)/10_1_control_trees.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/control_trees.tcl)
@@ -99,9 +99,10 @@ $(ROUTE_BUILD)/16_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb $(call stamp,flow
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow/signoff_eco.tcl flow/eco_common.tcl)
 $(ROUTE_BUILD)/$(HOLD_ECO).odb: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(HOLD_ECO_SIGNOFF)/report.json \
                                 $(call stamp,flow/hold_eco.tcl flow/eco_common.tcl)
+$(ROUTE_BUILD)/$(METAL_ECO).odb: $(START_LAYOUT) $(call stamp,flow/metal_eco.tcl flow/eco_common.tcl $(ECO_CHANGES))
 
 ROUTE_STAGES = 10_clock_tree 10_1_control_trees 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(SIGNOFF_ECO) \
-               $(HOLD_ECO)
+               $(HOLD_ECO) $(METAL_ECO)
 
 $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
 	mkdir -p $(ROUTE_BUILD)/logs
@@ -117,6 +118,7 @@ $(ROUTE_BUILD)/15_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
 $(ROUTE_BUILD)/16_final.odb:         STAGE_SCRIPT = flow/finish.tcl
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb:   STAGE_SCRIPT = flow/signoff_eco.tcl
 $(ROUTE_BUILD)/$(HOLD_ECO).odb:      STAGE_SCRIPT = flow/hold_eco.tcl
+$(ROUTE_BUILD)/$(METAL_ECO).odb:     STAGE_SCRIPT = flow/metal_eco.tcl
 
 # The hold ECO reads the sign-off's parasitics of the layout that it starts from.
 $(HOLD_ECO_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
@@ -125,7 +127,8 @@ $(HOLD_ECO_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
 	    || { tail -20 $(ROUTE_BUILD)/logs/hold_eco_signoff.log; exit 1; }
 
 # The detailed router scales well, so the stages that route take twice the threads of the others.
-$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(ROUTE_BUILD)/$(HOLD_ECO).odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(ROUTE_BUILD)/$(HOLD_ECO).odb \
+$(ROUTE_BUILD)/$(METAL_ECO).odb: private THREADS = $(ROUTE_THREADS)
 
 clock-tree: $(ROUTE_BUILD)/12_timing_repair.odb
 route: $(ROUTE_BUILD)/14_detail_route.odb
@@ -133,6 +136,7 @@ eco: $(ROUTE_BUILD)/15_eco.odb
 finish: $(ROUTE_BUILD)/16_final.odb
 signoff-eco: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
 hold-eco: $(ROUTE_BUILD)/$(HOLD_ECO).odb
+metal-eco: $(ROUTE_BUILD)/$(METAL_ECO).odb
 
 # GDS AND PICTURE
 $(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/merge_gds.py)
@@ -241,14 +245,14 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/derates --out $(HANDOFF_FAULTS)/derates_check
 
 # FROZEN START
-# The sign-off's frozen check compares the final layout with the routed block of release 1.2. A copy of the
+# The sign-off's frozen check compares the final layout with the routed block of release 1.3. A copy of the
 # final layout with the scan inputs of two neighbours in a chain swapped must fail it, on its logic item.
 FROZEN_FAULT  = build/frozen_fault
 FROZEN_SWAP   = 'u_prefetch.d_word\[62\]$$_DFF_PN0_' 'u_prefetch.d_word\[61\]$$_DFF_PN0_'
 
 .PHONY: frozen-fault
 
-frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(BASE_LAYOUT)
+frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(START_LAYOUT)
 	rm -rf $(FROZEN_FAULT) && mkdir -p $(FROZEN_FAULT)
 	python3 tests/cases/swap_scan_links.py $(ROUTE_BUILD)/$(FINAL_STAGE).def $(FROZEN_FAULT)/swapped.def $(FROZEN_SWAP)
 	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/swapped --only frozen -j 2 --out $(FROZEN_FAULT)/signoff \
@@ -269,36 +273,49 @@ drc-extra: $(ROUTE_BUILD)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -D decks=extra --only drc -j 2 --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
 	    code=$$?; cat $(DRC_EXTRA).log; exit $$code
 
-# RELEASE 1.2 LAYOUT
-# The sign-off's frozen check compares this release with the routed block of release 1.2, built again from the
-# files of its release commit in a folder of its own.
-BASE_COMMIT = 2121572
-BASE_BUILD  = build/release_1.2
-BASE_LAYOUT = $(BASE_BUILD)/batiste_fmt_1.2.def
+# RELEASE 1.3 LAYOUT
+# Release 1.4 is a metal-only change on the routed block of release 1.3, built again from the files of its
+# release commit in a folder of its own. The rebuilt block must be that release's byte for byte: its DEF checksum
+# is the one of the release's sign-off run.
+START_COMMIT = 4d21afe
+START_BUILD  = build/release_1.3
+START_LAYOUT = $(START_BUILD)/batiste_fmt_1.3.def
+ECO_START    = $(START_BUILD)/source/build/flow/route/18_hold_eco
+START_SUM    = flow/eco/release_1.3.sha256
 
-.PHONY: base-layout
+.PHONY: start-layout start-layout-fault
 
-base-layout: $(BASE_LAYOUT)
+start-layout: $(START_LAYOUT)
 
-$(BASE_LAYOUT):
-	rm -rf $(BASE_BUILD) && mkdir -p $(BASE_BUILD)/source
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_BUILD)/source
-	$(MAKE) -C $(BASE_BUILD)/source hold-eco > $(BASE_BUILD)/build.log 2>&1 || { tail -20 $(BASE_BUILD)/build.log; exit 1; }
-	cp $(BASE_BUILD)/source/build/flow/route/18_hold_eco.def $@
+$(START_LAYOUT):
+	rm -rf $(START_BUILD) && mkdir -p $(START_BUILD)/source
+	git archive $(START_COMMIT) | tar -x -C $(START_BUILD)/source
+	$(MAKE) -C $(START_BUILD)/source hold-eco > $(START_BUILD)/build.log 2>&1 || { tail -20 $(START_BUILD)/build.log; exit 1; }
+	cd $(dir $(ECO_START)) && sha256sum --check --strict $(abspath $(START_SUM))
+	cp $(ECO_START).def $@
 
-# The chains of release 1.2, which the scan order stage keeps.
+# A copy of the start with one coordinate changed must fail the checksum.
+start-layout-fault: $(START_LAYOUT)
+	mkdir -p $(CHECK_BUILD)/faults/start && sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' $(START_LAYOUT) \
+	    > $(CHECK_BUILD)/faults/start/18_hold_eco.def
+	! (cd $(CHECK_BUILD)/faults/start && sha256sum --check --strict $(abspath $(START_SUM)))
+	@echo "the changed start fails its checksum as expected"
+
+# The chains of release 1.2, which the scan order stage of the all-layer path keeps. They are those of
+# release 1.3 too, so the list reads them from the rebuilt block.
 .PHONY: scan-chain-list
 
-scan-chain-list: $(BASE_LAYOUT)
-	CHAIN_DB=$(BASE_LAYOUT) CHAIN_LIST=flow/scan_chains_1.2.txt \
-	    $(LAYOUT_CHECK) $(BASE_BUILD)/scan_chain_list.log flow/scripts/scan_chain_list.tcl
+scan-chain-list: $(START_LAYOUT)
+	CHAIN_DB=$(START_LAYOUT) CHAIN_LIST=flow/scan_chains_1.2.txt \
+	    $(LAYOUT_CHECK) $(START_BUILD)/scan_chain_list.log flow/scripts/scan_chain_list.tcl
 
 # SIGN-OFF
-# Every stage is built again, from synthesis to the GDS, before the sign-off run, and so is the layout of
-# release 1.2. The project checks run whatever the verdict, and the target fails if either fails.
+# The routed block of release 1.3 is built again from its commit, the metal-only change is made on it, and the
+# new RTL is synthesized for the equivalence reference, before the sign-off run. The project checks run whatever
+# the verdict, and the target fails if either fails.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) -j 2 gds base-layout
+	$(MAKE) -j 2 gds synth
 	signoff run signoff/$(DESIGN).toml -j 8; verdict=$$?; $(MAKE) checks && exit $$verdict
 
 # EQUIVALENCE
@@ -371,8 +388,8 @@ include tools/checks.mk
 
 CHECK_BUILD   = build/checks
 CHECK_NETLIST ?= $(FINAL_NETLIST)
-SCAN_RECORD   ?= $(ROUTE_BUILD)/reports/scan_chains.rpt
-PLACED_DB     ?= $(FLOW_BUILD)/9_1_spare_cells.odb
+SCAN_RECORD   ?= $(START_BUILD)/source/$(ROUTE_BUILD)/reports/scan_chains.rpt
+PLACED_DB     ?= $(START_BUILD)/source/$(FLOW_BUILD)/9_1_spare_cells.odb
 CLOCK_DB      ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 ROUTED_DB     ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 RUN_CHECK     = scripts/run_check.sh
@@ -381,12 +398,12 @@ EXPECT_FAIL   = scripts/expect_fail.sh
 .PHONY: checks check-faults scan-shift-sim reset-sim clock-tree-report clock-route-check utilization \
         scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault clock-tree-report-fault \
         clock-route-check-fault utilization-fault clock-gate-fault spare-report spare-report-fault spare-list \
-        spare-scan-enable-fault
+        spare-scan-enable-fault spare-report-eco-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
-              em-report-fault spare-scan-enable-fault
+              em-report-fault spare-scan-enable-fault spare-report-eco-fault start-layout-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
@@ -444,13 +461,15 @@ utilization-fault:
 # SPARE CELLS
 # Every register lies within the reach of a full spare group, the spares take at most 4% of the standard-cell
 # area, and each spare is kept, tied and open. The fault is the routed block without one full group.
+SPARE_USED = $(ROUTE_BUILD)/reports/metal_eco_map.rpt
+
 spare-report:
-	CHECK_DB=$(ROUTED_DB) $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/check.log -- \
+	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(SPARE_USED) $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/check.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/layout.log scripts/spare_report.tcl
 
 # The list of every spare cell and its place, which the integration notes point to.
 spare-list:
-	CHECK_DB=$(ROUTED_DB) SPARE_LIST=doc/spare_cells.txt $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/list.log -- \
+	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(SPARE_USED) SPARE_LIST=doc/spare_cells.txt $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/list.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/list_layout.log scripts/spare_report.tcl
 
 spare-report-fault:
@@ -459,6 +478,14 @@ spare-report-fault:
 	CHECK_DB=$(CHECK_BUILD)/faults/no_spare_group.odb $(EXPECT_FAIL) spare_report "farther than $(SPARE_REACH) um" \
 	    $(CHECK_BUILD)/faults/no_spare_group.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_spare_group_layout.log scripts/spare_report.tcl
+
+# The change's list of used spares without its first line must fail: that spare then counts as one that drives
+# a net.
+spare-report-eco-fault:
+	mkdir -p $(CHECK_BUILD)/faults && sed '2d' $(SPARE_USED) > $(CHECK_BUILD)/faults/spares_used_short.rpt
+	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(CHECK_BUILD)/faults/spares_used_short.rpt $(EXPECT_FAIL) spare_report \
+	    "spare_[a-z0-9]*_[a-z]*_[0-9]*/[A-Z]* drives" $(CHECK_BUILD)/faults/spares_used_short.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/spares_used_short_layout.log scripts/spare_report.tcl
 
 # CLOCK TREE
 # Insertion delay and skew hold at the slow corner with the long-life derates, against the limits of the

@@ -39,8 +39,16 @@ HOLD_ECO_SETUP_MARGIN = 0.229
 HOLD_ECO_SIGNOFF      = $(ROUTE_BUILD)/hold_eco_signoff
 HOLD_ECO_PARASITICS   = $(HOLD_ECO_SIGNOFF)/parasitics
 
+# METAL-ONLY ECO
+# Release 1.4 is the routed block of release 1.3 with the change file's cells taken from the spares and their
+# nets routed again. The all-layer path up to the hold ECO stays buildable from the same RTL, with a netlist of
+# its own.
+METAL_ECO   = 19_metal_eco
+ECO_CHANGES = flow/eco/fail_mask.eco
+$(ROUTE_BUILD)/$(HOLD_ECO).odb: private FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_all_layers.v
+
 # FINAL BLOCK
-FINAL_STAGE   = $(HOLD_ECO)
+FINAL_STAGE   = $(METAL_ECO)
 FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_final.v
 
 # GDS

@@ -33,6 +33,28 @@ proc clock_source {net} {
 
 set full_mix {flop 1 mux 1 nand 2 nor 2 inv 1 aoi 1 oai 1 xor 1 buf 1}
 
+# SPARES IN USE
+# A metal-only change lists the spares that it took, with the signal that each now makes. Those are checked
+# against the list and left out of the groups, and the reach is then that of the spares left.
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set file [open $::env(SPARE_USED)]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign $line signal spare
+        if {$spare eq ""} continue
+        if {[$block findInst $spare] eq "NULL"} {
+            fail "the change's spare $spare is not in the layout"
+        }
+        dict set used $spare $signal
+    }
+    close $file
+    if {[dict size $used] == 0} {
+        fail "$::env(SPARE_USED) lists no spare"
+    }
+}
+set used_kinds {}
+
 # SPARES BY GROUP
 set groups {}
 set spare_area 0
@@ -54,6 +76,10 @@ foreach inst [$block getInsts] {
     }
     incr spare_count
     set spare_area [expr {$spare_area + $area}]
+    if {[dict exists $used [$inst getName]]} {
+        dict incr used_kinds $kind
+        continue
+    }
     dict lappend groups $group [list $inst $kind]
 }
 if {$spare_count == 0} {
@@ -126,6 +152,23 @@ dict for {group members} $groups {
         }
     }
 }
+
+# A used spare drives a net of the design and has no input left on a tie net.
+dict for {name signal} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} {
+            fail "used spare $name/$pin is open"
+        } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            fail "used spare $name/$pin drives nothing"
+        }
+    }
+}
+
 set tie_area 0
 foreach tie [dict keys $spare_ties] {
     set master [[$block findInst $tie] getMaster]
@@ -229,7 +272,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {$beyond > 0} {
+if {$beyond > 0 && [dict size $used] == 0} {
     fail "$beyond registers lie farther than $::env(SPARE_REACH) um from a full group"
 }
 
@@ -237,6 +280,12 @@ if {$beyond > 0} {
 set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 set area_pct [expr {100.0 * ($spare_area + $tie_area) / $cell_area}]
 puts [format "spare cells %d in %d groups, %d of them full" $spare_count [dict size $groups] [llength $full_groups]]
+if {[dict size $used] > 0} {
+    set left [expr {$spare_count - [dict size $used]}]
+    puts [format "spare cells used by the change %d (%s), left %d, %d groups of them still full" [dict size $used] \
+        [join [lmap kind [lsort [dict keys $used_kinds]] {format "%s %d" $kind [dict get $used_kinds $kind]}] ", "] \
+        $left [llength $full_groups]]
+}
 puts [format "spare area %.0f um2 and %d tie cells of their own %.0f um2, %.2f%% of %.0f um2 of placed standard cells" \
     [expr {$spare_area / $um2}] [dict size $spare_ties] [expr {$tie_area / $um2}] $area_pct [expr {$cell_area / $um2}]]
 puts "tie cells shared with the design's pins: [dict size $shared_ties]"
@@ -261,6 +310,9 @@ if {$area_pct > $area_limit_pct} {
     fail [format "spare area is %.2f%% of the standard cells, over %.1f%%" $area_pct $area_limit_pct]
 }
 puts "registers within $::env(SPARE_REACH) um of a full group: [expr {$registers - $beyond}] of $registers"
+if {[dict size $used] > 0} {
+    puts "the reach is that of the spares left after the change, and is reported, not held to $::env(SPARE_REACH) um"
+}
 
 # SPARE LIST
 # Every spare cell with its group, kind, cell and the centre of its outline, for the chip's ECO work.

@@ -1,10 +1,10 @@
 include = ["signoff/batiste_fmt.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 
-# The hold ECO reads this layout's parasitics with a start of its own, and a fault run reads a broken copy.
-# The decks' settings come from a file of their own, so that the kit's extra rules can run alone.
+# Release 1.4 is the metal-only change on the routed block of release 1.3. A fault run reads a broken copy of
+# the layout. The decks' settings come from a file of their own, so that the kit's extra rules can run alone.
 [vars]
-layout = "build/flow/route/18_hold_eco"
+layout = "build/flow/route/19_metal_eco"
 decks = "standard"
 
 [files]
@@ -89,10 +89,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # FROZEN
-# Release 1.3 is a new layout of the same floorplan and netlist function, with spare cells. It is compared with
-# the routed block of release 1.2, which make builds again from that release's commit.
+# Release 1.4 is the metal-only change of FAIL_MASK on the routed block of release 1.3, which make builds again
+# from that release's commit. The base layers keep every cell and its place, fill included, and the supply
+# layers above Metal5 keep every shape. The logic item sees the eight spare registers of the two register groups,
+# which now hold the mask, and the registers whose inputs the change joins: the read data of bits 7 to 0 and the
+# compare results. Those are listed by name; the equivalence checks judge their function against the new RTL.
 [frozen]
-start = "build/release_1.2/batiste_fmt_1.2.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
-except = ["spare_*_flop_*"]
-reason = "the spare registers of release 1.3 are new, tied and in no chain; the logic item sees only these of the spare cells"
+start = "build/release_1.3/batiste_fmt_1.3.def"
+keep = ["base_layers", "logic", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_readback_flop_*", "spare_flags_flop_*", "u_regs.bus_read_data[0]", "u_regs.bus_read_data[1]", "u_regs.bus_read_data[2]", "u_regs.bus_read_data[3]", "u_regs.bus_read_data[4]", "u_regs.bus_read_data[5]", "u_regs.bus_read_data[6]", "u_regs.bus_read_data[7]",
+          "u_compare.result_mask[0]", "u_compare.result_mask[1]", "u_compare.result_mask[2]", "u_compare.result_mask[3]", "u_compare.result_mask[4]", "u_compare.result_mask[5]", "u_compare.result_mask[6]", "u_compare.result_mask[7]", "u_compare.result_valid"]
+reason = "the FAIL_MASK change takes the spare registers for the mask and joins the read-back and the gating at these registers' inputs"
