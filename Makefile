@@ -155,7 +155,7 @@ picture: runs/$(DESIGN)_routed.png
 .PHONY: cell-report
 
 cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
-	CELL_DB=$< $(LAYOUT_CHECK) $(ROUTE_BUILD)/logs/cell_roles.log flow/scripts/cell_roles.tcl \
+	CELL_DB=$< SPARE_USED=$(SPARE_USED) $(LAYOUT_CHECK) $(ROUTE_BUILD)/logs/cell_roles.log flow/scripts/cell_roles.tcl \
 	    > $(ROUTE_BUILD)/reports/cell_roles.rpt
 	cat $(ROUTE_BUILD)/reports/cell_roles.rpt
 
@@ -400,10 +400,11 @@ EXPECT_FAIL   = scripts/expect_fail.sh
         clock-route-check-fault utilization-fault clock-gate-fault spare-report spare-report-fault spare-list \
         spare-scan-enable-fault spare-report-eco-fault
 
-checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report
+checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report \
+        eco-report
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
-              em-report-fault spare-scan-enable-fault spare-report-eco-fault start-layout-fault
+              em-report-fault spare-scan-enable-fault spare-report-eco-fault start-layout-fault metal-eco-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
@@ -486,6 +487,48 @@ spare-report-eco-fault:
 	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(CHECK_BUILD)/faults/spares_used_short.rpt $(EXPECT_FAIL) spare_report \
 	    "spare_[a-z0-9]*_[a-z]*_[0-9]*/[A-Z]* drives" $(CHECK_BUILD)/faults/spares_used_short.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/spares_used_short_layout.log scripts/spare_report.tcl
+
+# METAL-ONLY CHANGE
+# The spares that the change took, by kind and place with the signal that each now makes, and the layers whose
+# shapes changed against the start, which are the change's masks. The spares left are in the spare report.
+ECO_FAULT = $(CHECK_BUILD)/faults/eco
+
+.PHONY: eco-report metal-eco-fault
+
+eco-report: $(ROUTE_BUILD)/$(METAL_ECO).odb
+	$(RUN_CHECK) eco_report $(ROUTE_BUILD)/reports/eco_report.rpt -- python3 scripts/eco_report.py \
+	    --start $(START_LAYOUT) --final $(ROUTE_BUILD)/$(METAL_ECO).def --map $(SPARE_USED)
+
+# The paths through the change's nets at each corner, with the parasitics of a sign-off run of the layout, one
+# corner a session.
+ECO_SIGNOFF ?= build/signoff
+
+.PHONY: eco-paths
+
+eco-paths: $(ROUTE_BUILD)/$(METAL_ECO).odb
+	for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C;; typ) libs="$(TYP_LIBS)"; spef=typ_1p20V_25C;; \
+	        fast) libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C;; esac; \
+	    test -s $(ECO_SIGNOFF)/parasitics/$$spef.spef || { echo "no sign-off parasitics $$spef in $(ECO_SIGNOFF)"; exit 1; }; \
+	    CORNER=$$corner LIBRARIES="$$libs" ECO_DEF=$(ROUTE_BUILD)/$(METAL_ECO).def ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef \
+	        ECO_PATHS=$(ROUTE_BUILD)/reports/eco_paths_$$corner.rpt openroad -no_splash -exit flow/scripts/eco_paths.tcl \
+	        > $(ROUTE_BUILD)/logs/eco_paths_$$corner.log 2>&1 || { tail -20 $(ROUTE_BUILD)/logs/eco_paths_$$corner.log; exit 1; }; \
+	done
+	cat $(ROUTE_BUILD)/reports/eco_paths_slow.rpt $(ROUTE_BUILD)/reports/eco_paths_typ.rpt $(ROUTE_BUILD)/reports/eco_paths_fast.rpt \
+	    > $(ROUTE_BUILD)/reports/eco_paths.rpt
+
+# A change file that asks for a ninth NOR2B, which no free spare holds, must stop the stage before it writes.
+metal-eco-fault: $(START_LAYOUT)
+	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
+	(cat $(ECO_CHANGES); echo 'cell u_compare.extra_gate norb near u_compare.result_valid$$_DFF_PN0_ Y=eco_extra_gate A=eco_compare_mask_0 B_N=_01256_') \
+	    > $(ECO_FAULT)/extra_gate.eco
+	! ROUTE_BUILD=$(ECO_FAULT) ECO_CHANGES=$(ECO_FAULT)/extra_gate.eco $(ROUTE_LAYOUT) > $(ECO_FAULT)/stage.log 2>&1
+	grep -q "no free spare of kind norb is left for u_compare.extra_gate" $(ECO_FAULT)/stage.log
+	test ! -e $(ECO_FAULT)/$(METAL_ECO).odb
+	@echo "the change file with a ninth NOR2B stops the stage as expected"
+
+metal-eco-fault: STAGE_SCRIPT = flow/metal_eco.tcl
+metal-eco-fault: STAGE_CHECKS =
 
 # CLOCK TREE
 # Insertion delay and skew hold at the slow corner with the long-life derates, against the limits of the

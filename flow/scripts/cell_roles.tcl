@@ -19,6 +19,19 @@ set roles {
     repair      {^(fanout|load_slew|max_cap|wire|split)\d+$}
 }
 
+# Spares that a metal-only change took, from its list of spares used.
+set used {}
+if {[info exists ::env(SPARE_USED)] && [file exists $::env(SPARE_USED)]} {
+    set file [open $::env(SPARE_USED)]
+    gets $file
+    while {[gets $file line] >= 0} {
+        if {[llength $line] >= 2} {
+            dict set used [lindex $line 1] [lindex $line 0]
+        }
+    }
+    close $file
+}
+
 # A tie cell whose loads are all spare cells is counted with the spares.
 proc spare_tie {inst} {
     foreach iterm [$inst getITerms] {
@@ -41,6 +54,9 @@ proc role {inst} {
     }
     if {[$master isBlock]} {
         return macro
+    }
+    if {[dict exists $::used $name]} {
+        return spare_used
     }
     foreach {role pattern} $::roles {
         if {[regexp $pattern [$master getName]] || [regexp $pattern $name]} {
@@ -120,10 +136,10 @@ puts "database $::env(CELL_DB)"
 set placed 0
 set spares 0
 foreach role {synthesis scan_flop clock_tree gate_copy control_tree port_buffer placement repair hold_sram hold tie antenna
-              spare spare_tie macro filler} {
+              spare spare_used spare_tie macro filler} {
     set count [expr {[dict exists $counts $role] ? [dict get $counts $role] : 0}]
     puts [format "role %-12s %6d" $role $count]
-    if {$role in {spare spare_tie}} {
+    if {$role in {spare spare_used spare_tie}} {
         incr spares $count
     } elseif {$role ni {macro filler}} {
         incr placed $count
