@@ -246,7 +246,8 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 
 # FROZEN START
 # The sign-off's frozen check compares the final layout with the routed block of release 1.3. A copy of the
-# final layout with the scan inputs of two neighbours in a chain swapped must fail it, on its logic item.
+# final layout with the scan inputs of two neighbours in a chain swapped must fail it, on its logic item, and
+# a copy with one filler moved by one site must fail it on the base layers.
 FROZEN_FAULT  = build/frozen_fault
 FROZEN_SWAP   = 'u_prefetch.d_word\[62\]$$_DFF_PN0_' 'u_prefetch.d_word\[61\]$$_DFF_PN0_'
 
@@ -260,6 +261,13 @@ frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(START_LAYOUT)
 	cat $(FROZEN_FAULT)/signoff.log
 	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/signoff.log && grep -q "fail logic: 2 changes" $(FROZEN_FAULT)/signoff.log \
 	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/signoff.log && echo "EXPECTED FAIL frozen: logic"
+	awk '!moved && /^ *- FILLER_.* PLACED \( / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 480; break}; \
+	    moved = 1; $$0 = "    " $$0} 1' $(ROUTE_BUILD)/$(FINAL_STAGE).def > $(FROZEN_FAULT)/filler.def
+	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/filler --only frozen -j 2 --out $(FROZEN_FAULT)/filler_signoff \
+	    > $(FROZEN_FAULT)/filler.log 2>&1; echo "exit $$?" >> $(FROZEN_FAULT)/filler.log
+	cat $(FROZEN_FAULT)/filler.log
+	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/filler.log && grep -q "fail base_layers" $(FROZEN_FAULT)/filler.log \
+	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/filler.log && echo "EXPECTED FAIL frozen: base_layers"
 
 # KIT'S EXTRA DRC RULES
 # The sign-off leaves the kit's extra rules out at this size. This target runs them alone on the block's GDS,

@@ -252,9 +252,9 @@ Release 1.4 makes change (a) on the routed block of release 1.3, as the register
 Register side, near ``u_regs``:
 
 - Decode. The block already holds ``~request``, ``~(bus_addr[11:5] == 0)``, ``~bus_addr[4]``, ``bus_addr[3]``, ``~bus_addr[2]`` and ``~bus_addr[1] & ~bus_addr[0]`` as nets. Two NAND2 take the low address bits, two NOR2 join each with one of the others, a NAND2 gives ``~mask_select`` and an inverter ``mask_select``.
-- Strobes. A NOR2 of ``~mask_select`` and ``bus_write`` gives the read select. A NAND2 of ``mask_select`` and ``bus_write`` and a NOR2 of that with ``scan_mode`` give the write strobe, so the strobe is blocked in scan mode and never built from the read select. Each strobe drives eight pins through a buf_2.
-- Register bits. Eight spare registers, each loading through a 2:1 mux whose select is the write strobe, with ``bus_write_data[c]`` on A1 and its own output on A0. Clock and reset are those that the spare already has: an ungated ``vec_clk`` leaf and the engine reset tree, which ``vec_rst_n`` alone asserts, so the register resets to 0 as the specification asks.
-- Read-back. Address 0x008 read 0, and at a read of it ``bus_read_data`` loads the read value, so its D net is then 0. A 2:1 mux on the read select therefore puts ``channel_mask[c]`` onto the D pin of ``bus_read_data[c]`` and passes the old D net otherwise. The plan's sizing took an A21OI and an inverter for this term. Built so, the term took 0.6 ns on the read paths of the other registers and left bit 4 at -0.06 ns in the flow's own timing, so a mux, one stage, replaces it, drawn to the old net's driver and to the register.
+- Strobes. A NOR2 of ``~mask_select`` and ``bus_write`` gives the read select. A NAND2 of ``mask_select`` and ``bus_write`` and a NOR2 of that with ``scan_mode`` give the write strobe, so the strobe is blocked in scan mode and never built from the read select. Each strobe drives eight pins through a buf_2. ``scan_mode`` comes through a buf_2 beside the leaf that feeds the reset bypass muxes: a direct branch from that leaf raised the router's coupling estimate of the leaf, which lies ahead of every reset pin, to 0.63 of the supply, over the flag.
+- Register bits. Eight spare registers, each loading through a 2:1 mux whose select is the write strobe, with ``bus_write_data[c]`` on A1 and its own output on A0. The muxes are taken first and each register is the free one nearest its mux, so four bits use the register groups and four use full groups nearby. Clock and reset are those that the spare already has: an ungated ``vec_clk`` leaf and the engine reset tree, which ``vec_rst_n`` alone asserts, so the register resets to 0 as the specification asks.
+- Read-back. Address 0x008 read 0, and at a read of it ``bus_read_data`` loads the read value, so its D net is then 0. The plan's sizing took an A21OI of the read select, ``channel_mask[c]`` and the old D net, and an inverter, at the D pin of ``bus_read_data[c]``. Built so on all eight bits, the term took 0.6 ns on the read paths of the other registers and left bit 4 at -0.06 ns in the flow's own timing. Bits 4, 2, 3, 1 and 6, whose read paths had under 0.6 ns to spare, therefore take a 2:1 mux on the read select, one stage, which puts ``channel_mask[c]`` on the D pin and passes the old D net otherwise, drawn to the old net's driver and to the register. Bits 5, 7 and 0 have over a nanosecond and keep the A21OI and inverter.
 - Mask nets. Each ``channel_mask[c]`` runs about 600 um to the compare side through a buf_2 on the way, which keeps the register's output within the 1.0 ns transition limit. Without the buffers two of the eight nets broke it.
 
 Compare side, near ``u_compare.result_mask``:
@@ -262,9 +262,9 @@ Compare side, near ``u_compare.result_mask``:
 - Gating. One NOR2B per channel, ``fail[c] & ~channel_mask[c]``, between the old D net of ``result_mask[c]`` and its D pin. The old D net is the compare result that the match decision reads, so that net is rerouted but keeps its driver and its other load.
 - Failing vector. The vector counts only when an unmasked channel fails, so the D pin of ``result_valid`` takes ``old & (any gated bit)``: four NOR2 and two NAND2 make the OR of the eight gated bits in two halves, an O21AI joins the halves with the old D net, and an inverter restores the polarity. The old term already holds ``fail != 0``, which the gated OR implies, so the result is the RTL's ``pop & ~current_in_match & (counted_fails != 0)``. The sizing had left this term out.
 
-In all the change takes 59 spares: 8 registers, 16 muxes, 8 NOR2B, 6 NAND2, 8 NOR2, 1 O21AI, 2 inverters and 10 buf_2, from the two register groups, the gating group and 14 full groups. No cell is added, removed, moved or resized, and no filler is touched. The match decision keeps its gates. The new gates lie on the paths from the strobe registers to ``result_mask`` and ``result_valid``, from the bridge's address and data registers to the mask registers, and from the read logic and the mask registers to ``bus_read_data``. No timing exception covers any of them.
+In all the change takes 63 spares: 8 registers, 13 muxes, 3 A21OI, 8 NOR2B, 6 NAND2, 8 NOR2, 1 O21AI, 5 inverters and 11 buf_2, from the two register groups, the gating group and full groups nearby. The spare report gives the spares left. No cell is added, removed, moved or resized, and no filler is touched. The match decision keeps its gates. The new gates lie on the paths from the strobe registers to ``result_mask`` and ``result_valid``, from the bridge's address and data registers to the mask registers, and from the read logic and the mask registers to ``bus_read_data``. No timing exception covers any of them.
 
-The mask registers are in no chain, so scan tests neither them nor their write strobe, decode and read-back, about 60 gates and 8 registers, under 0.2% of the stuck-at faults. The specification asks the test set-up to clear the mask by ``vec_rst_n`` before ``scan_mode`` rises, which keeps the fail path testable, and the production test to write and read FAIL_MASK and run a vector with a masked and an unmasked failing channel.
+The mask registers are in no chain, so scan tests neither them nor their write strobe, decode and read-back, about 30 gates and 8 registers, under 0.2% of the stuck-at faults. The specification asks the test set-up to clear the mask by ``vec_rst_n`` before ``scan_mode`` rises, which keeps the fail path testable, and the production test to write and read FAIL_MASK and run a vector with a masked and an unmasked failing channel.
 
 The all-layer path, the flow from the RTL through placement, maps the same RTL with the eight registers as ordinary registers: they are scanned there, stitched by location into the ``vec_clk`` chains, and the read-back and gating are synthesized with the rest. A later full re-layout starts from that path, and its chains then differ from release 1.3's. Release 1.4 is the metal-only build.
 
