@@ -27,6 +27,7 @@ package fmt_model_pkg;
   localparam int REG_FAIL_COUNT    = 'h005;
   localparam int REG_CAPTURE_COUNT = 'h006;
   localparam int REG_ERROR_ADDR    = 'h007;
+  localparam int REG_FAIL_MASK     = 'h008;
   localparam int REG_DESKEW        = 'h010;
   localparam int REG_PIN_FAILS     = 'h018;
   localparam int REG_TSET          = 'h200;
@@ -232,6 +233,13 @@ package fmt_model_pkg;
     int addr;
   } entry_t;
 
+  // a judged beat outside match loops, before the mask
+  typedef struct {
+    int addr;
+    logic [7:0] fails;
+    int sample_edge;
+  } held_beat_t;
+
   // MODEL
   class fmt_model;
     int compare_depth;
@@ -248,6 +256,16 @@ package fmt_model_pkg;
     int pin_fails [CHANNELS];
     logic [31:0] capture [CAPTURE_ENTRIES];
     bit halted;
+
+    // fail mask
+    logic [7:0] mask;
+    bit scan_mode;
+    bit apply_mask = 1;
+    bit mask_pending;           // a write whose landing edge is known only within a window
+    logic [7:0] mask_before;
+    int mask_first;
+    int mask_last;              // -1 until the acknowledge
+    held_beat_t mask_held [$];
 
     vector_t prefetch [$];
     int prefetch_edge [$];
@@ -281,6 +299,9 @@ package fmt_model_pkg;
       capture_count = 0;
       error_addr = 0;
       halted = 0;
+      mask = '0;
+      mask_pending = 0;
+      mask_held.delete();
       prefetch.delete();
       prefetch_edge.delete();
       prefetch_known = 1;
@@ -301,6 +322,8 @@ package fmt_model_pkg;
     function void start();
       if (running)
         return;
+      if (mask_pending)
+        settle_mask(mask_first);
       running = 1;
       stop_requested = 0;
       issue_count = 0;
@@ -350,6 +373,9 @@ package fmt_model_pkg;
         flags &= ~data[15:0];
       end else if (addr == REG_USER) begin
         user_flag = data[0];
+      end else if (addr == REG_FAIL_MASK) begin
+        if (!scan_mode)
+          mask = data[7:0];
       end else if (addr >= REG_DESKEW && addr < REG_DESKEW + CHANNELS) begin
         deskew[addr - REG_DESKEW] = data[9:0];
       end else if (addr >= REG_TSET && addr < REG_TSET + TIMING_SETS*CHANNELS) begin
@@ -382,6 +408,8 @@ package fmt_model_pkg;
         value = capture_count;
       end else if (addr == REG_ERROR_ADDR) begin
         value = error_addr;
+      end else if (addr == REG_FAIL_MASK) begin
+        value[7:0] = mask;
       end else if (addr >= REG_DESKEW && addr < REG_DESKEW + CHANNELS) begin
         value[9:0] = deskew[addr - REG_DESKEW];
       end else if (addr >= REG_PIN_FAILS && addr < REG_PIN_FAILS + CHANNELS) begin
@@ -758,6 +786,7 @@ package fmt_model_pkg;
     function void apply_beat(entry_t entry, logic [15:0] strobe, int sample_edge);
       logic [7:0] fails = fail_mask(entry.pins, strobe);
       bit ended;
+      held_beat_t beat;
       if (entry.in_match) begin
         // A beat sampled after the edge that issued the last vector of the last pass finds the loop ended.
         ended = seq.match_final_edge >= 0 && sample_edge > seq.match_final_edge;
@@ -767,6 +796,84 @@ package fmt_model_pkg;
         end
         return;
       end
+      if (!mask_pending) begin
+        count_fails(entry.addr, fails & ~masked_channels(mask));
+        return;
+      end
+      if (mask_held.size() == 0 && sample_edge < mask_first) begin
+        count_fails(entry.addr, fails & ~masked_channels(mask_before));
+        return;
+      end
+
+      // Beats from the write's window on wait in order until the landing edge is known. Once a beat past the
+      // window arrives, every beat of the window is in, and the write settles here if the edge changes nothing.
+      beat.addr = entry.addr;
+      beat.fails = fails;
+      beat.sample_edge = sample_edge;
+      mask_held.push_back(beat);
+      if (mask_last >= 0 && sample_edge > mask_last && !mask_edge_matters())
+        settle_mask(mask_first);
+    endfunction
+
+    // FAIL MASK
+    function logic [7:0] masked_channels(logic [7:0] value);
+      return apply_mask ? value : 8'h00;
+    endfunction
+
+    // A write of FAIL_MASK whose request rose before first_edge; beats sampled before it keep the old value.
+    function void mask_write_begins(logic [7:0] value, int first_edge);
+      if (scan_mode)
+        return;
+      if (mask_pending)
+        settle_mask(mask_first);
+      mask_before = mask;
+      mask = value;
+      mask_pending = 1;
+      mask_first = first_edge;
+      mask_last = -1;
+    endfunction
+
+    // The acknowledge rose after last_edge, so the write landed at one edge from mask_first to last_edge.
+    function void mask_write_ends(int last_edge);
+      if (mask_pending)
+        mask_last = last_edge;
+    endfunction
+
+    // Whether the landing edge decides how any beat held so far is counted.
+    function bit mask_edge_matters();
+      logic [7:0] changed = masked_channels(mask) ^ masked_channels(mask_before);
+      if (!mask_pending)
+        return 0;
+      if (mask_last < 0)
+        return 1;
+      foreach (mask_held[k])
+        if (mask_held[k].sample_edge <= mask_last && (mask_held[k].fails & changed) != 0)
+          return 1;
+      return 0;
+    endfunction
+
+    // PIN_FAILS as they would stand with the write landed at edge landing.
+    function void pin_fails_if(int landing, output int counts [CHANNELS]);
+      foreach (counts[c]) counts[c] = pin_fails[c];
+      foreach (mask_held[k]) begin
+        logic [7:0] value = mask_held[k].sample_edge >= landing ? mask : mask_before;
+        logic [7:0] counted = mask_held[k].fails & ~masked_channels(value);
+        for (int c = 0; c < CHANNELS; c++)
+          if (counted[c] && counts[c] < 'hFFFF)
+            counts[c]++;
+      end
+    endfunction
+
+    function void settle_mask(int landing);
+      foreach (mask_held[k]) begin
+        logic [7:0] value = mask_held[k].sample_edge >= landing ? mask : mask_before;
+        count_fails(mask_held[k].addr, mask_held[k].fails & ~masked_channels(value));
+      end
+      mask_held.delete();
+      mask_pending = 0;
+    endfunction
+
+    function void count_fails(int addr, logic [7:0] fails);
       if (fails == 0)
         return;
       fail_count++;
@@ -774,7 +881,7 @@ package fmt_model_pkg;
         if (fails[c] && pin_fails[c] < 'hFFFF)
           pin_fails[c]++;
       if (capture_count < CAPTURE_ENTRIES) begin
-        capture[capture_count] = {fails, entry.addr[23:0]};
+        capture[capture_count] = {fails, addr[23:0]};
         capture_count++;
       end else begin
         flags[FLAG_CAPTURE_FULL] = 1;
