@@ -713,6 +713,27 @@ module batiste_fmt_tb;
     wait (resets_driven == reset_requests);
   endtask
 
+  // SCAN MODE DRIVER
+  // Driven from a module process for the same reason as the resets.
+  bit scan_mode_level;
+  int scan_requests = 0;
+  int scan_driven = 0;
+
+  initial begin
+    scan_driven = 0;
+    forever begin
+      wait (scan_requests > scan_driven);
+      scan_mode = scan_mode_level;
+      scan_driven = scan_requests;
+    end
+  end
+
+  task automatic drive_scan_mode(input bit level);
+    scan_mode_level = level;
+    scan_requests++;
+    wait (scan_driven == scan_requests);
+  endtask
+
   // TEST STEPS
   // Steps and tests live in a class, so that the simulator compiles each of them once instead of inlining it at every call.
   class bench_steps;
@@ -839,6 +860,7 @@ module batiste_fmt_tb;
       end
       wait_quiet();
       apply_beats(vec_edge);
+      settle_mask();
       if (!model.end_run(vec_edge - ISSUE_TO_EDGE, why))
         mismatch(why);
       stop_deadline = -1;
@@ -1046,6 +1068,8 @@ module batiste_fmt_tb;
     noise = new(seed * 7919 + 17);
     shapes = new(seed);
     model = new(COMPARE_DEPTH);
+    if ($test$plusargs("model_ignores_mask"))
+      model.apply_mask = 0;
     fill_queue.delete();
     fill_gap.delete();
     fill_enable = 1;
@@ -1148,7 +1172,33 @@ module batiste_fmt_tb;
       "match_at_end": steps.test_match_at_end();
       "issue_order": steps.test_issue_order();
       "short_timeout": steps.test_short_timeout();
+
+      // fail mask steps, each also the last part of a run above
+      "mask_registers": steps.test_mask_registers();
+      "mask_scan": steps.test_mask_scan();
+      "mask_paths": steps.test_mask_paths();
+      "mask_midrun": steps.test_mask_midrun();
+      "mask_match": steps.test_mask_match();
+      "mask_vec_reset": steps.test_mask_vec_reset();
+      "mask_reg_reset": steps.test_mask_reg_reset();
+      "random_mask": steps.test_random_mask();
       default: mismatch($sformatf("bench: no test named %s", test_name));
+    endcase
+
+    // FAIL MASK PARTS OF THE RUNS
+    // They follow the checks of release 1.3, which therefore see the same random sequences as before.
+    case (test_name)
+      "registers": begin
+        steps.test_mask_registers();
+        steps.test_mask_scan();
+      end
+      "pattern_errors": steps.test_mask_paths();
+      "round_trip": steps.test_mask_midrun();
+      "match_edges": steps.test_mask_match();
+      "vec_reset": steps.test_mask_vec_reset();
+      "reg_reset": steps.test_mask_reg_reset();
+      "random": steps.test_random_mask();
+      default: ;
     endcase
 
     steps.vec_cycles(10);

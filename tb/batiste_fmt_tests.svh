@@ -1125,7 +1125,7 @@
     endfunction
 
     task automatic test_registers();
-      int unlisted [10] = '{'h008, 'h00F, 'h020, 'h0FF, 'h100, 'h1FF, 'h600, 'h7FF, 'h800, 'hFFF};
+      int unlisted [10] = '{'h009, 'h00F, 'h020, 'h0FF, 'h100, 'h1FF, 'h600, 'h7FF, 'h800, 'hFFF};
       pattern source;
       logic [31:0] status;
       logic [31:0] data;
@@ -1470,6 +1470,8 @@
         fail_percent = shapes.range(0, 25);
         fill_idle_percent = shapes.chance(40) ? shapes.range(5, 60) : 0;
         write_reg(REG_USER, shapes.below(2));
+        if (mask_traffic)
+          write_mask(random_mask_value());
         load_random_deskew(40);
         if (run == 3)
           load_random_sets(2, 1, 0, 'h3FF);
@@ -1479,6 +1481,10 @@
         if (shapes.chance(50))
           wait_preloaded();
         start_run();
+        if (mask_traffic && shapes.chance(60)) begin
+          vec_cycles(shapes.range(20, 300));
+          write_mask(random_mask_value());
+        end
         if (run == 4) begin
           vec_cycles(shapes.range(50, 400));
           stop_run();
@@ -1486,6 +1492,8 @@
         finish_run();
         wait_fill_empty();
         check_registers();
+        if (mask_traffic)
+          check_reg(REG_FAIL_MASK, "FAIL_MASK");
         note($sformatf("run %0d: %0d vectors issued, %0d idle cycles, %0d match exits", run, model.issue_count, gap_cycles, match_exits - exits_before));
         clear_flags();
         flush_prefetch();
@@ -1963,4 +1971,524 @@
         expect_reg(REG_STATUS, 0, 1 << STATUS_LAST_MATCH, "LAST_MATCH after replayed passes with t = 0");
         clear_flags();
       end
+    endtask
+
+    // FAIL MASK
+    // A FAIL_MASK write lands at one vec_clk edge between the rise of reg_req and the rise of reg_ack. The model
+    // holds the beats of that window until the run is read back, and the bench then picks the landing edge.
+    bit mask_traffic;
+    int mask_outcomes;
+
+    task automatic write_mask(input logic [31:0] data);
+      logic [31:0] ignored;
+      bit acked;
+      fork
+        reg_access(1, REG_FAIL_MASK, data, ignored, acked);
+        begin
+          @(posedge reg_req);
+          model.mask_write_begins(data[7:0], vec_edge + 1);
+          @(posedge reg_ack);
+          model.mask_write_ends(vec_edge);
+        end
+      join
+      if (!acked)
+        mismatch("bench: write of FAIL_MASK cut by a reset");
+    endtask
+
+    // Each PIN_FAILS counter moves one way as the landing edge moves, so the eight of them tell every outcome apart.
+    task automatic settle_mask();
+      int seen [CHANNELS];
+      int counts [CHANNELS];
+      int previous [CHANNELS];
+      int landing = -1;
+      int last_landing = -1;
+      logic [31:0] data;
+      mask_outcomes = 1;
+      if (!model.mask_pending)
+        return;
+      if (!model.mask_edge_matters()) begin
+        model.settle_mask(model.mask_first);
+        return;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_reg(REG_PIN_FAILS + c, data);
+        seen[c] = data;
+      end
+      mask_outcomes = 0;
+      for (int landing_edge = model.mask_first; landing_edge <= model.mask_last + 1; landing_edge++) begin
+        bit same = 1;
+        bit repeated = landing_edge > model.mask_first;
+        model.pin_fails_if(landing_edge, counts);
+        for (int c = 0; c < CHANNELS; c++) begin
+          same &= counts[c] == seen[c];
+          repeated &= counts[c] == previous[c];
+          previous[c] = counts[c];
+        end
+        if (!repeated && landing_edge <= model.mask_last)
+          mask_outcomes++;
+        if (same && landing_edge <= model.mask_last) begin
+          if (landing < 0)
+            landing = landing_edge;
+          last_landing = landing_edge;
+        end
+      end
+      if (landing < 0) begin
+        string text = "";
+        for (int c = 0; c < CHANNELS; c++)
+          text = {text, $sformatf(" %0d", seen[c])};
+        mismatch($sformatf("PIN_FAILS%s fit no landing edge of the FAIL_MASK write from %0d to %0d (%h to %h)",
+                           text, model.mask_first, model.mask_last, model.mask_before, model.mask));
+        landing = model.mask_first;
+      end else begin
+        note($sformatf("FAIL_MASK %h to %h landed at an edge from %0d to %0d, in a window of %0d to %0d with %0d outcomes",
+                       model.mask_before, model.mask, landing, last_landing, model.mask_first, model.mask_last, mask_outcomes));
+      end
+      model.settle_mask(landing);
+    endtask
+
+    function automatic logic [7:0] random_mask_value();
+      if (shapes.chance(15))
+        return 8'h00;
+      if (shapes.chance(15))
+        return 8'hFF;
+      return 8'(shapes.next());
+    endfunction
+
+    // Pins that compare on the given channels alone, every driver on.
+    function automatic logic [31:0] pins_comparing(logic [7:0] channels);
+      logic [31:0] pins;
+      for (int c = 0; c < CHANNELS; c++)
+        pins[4*c +: 4] = {1'b1, 1'(noise.next()), channels[c] ? 2'(noise.range(1, 3)) : 2'b00};
+      return pins;
+    endfunction
+
+    task automatic check_every_capture();
+      for (int i = 0; i <= model.capture_count && i < CAPTURE_ENTRIES; i++)
+        check_reg(REG_CAPTURE + i, $sformatf("CAPTURE %0d", i));
+    endtask
+
+    task automatic mask_test_start(input string what);
+      note(what);
+      wait_quiet();
+      flush_prefetch();
+      clear_flags();
+      random_matches = 0;
+      match_plan.delete();
+      max_target = 1;
+      fail_mode = FAIL_SOME;
+      fill_idle_percent = 0;
+      record_issues = 0;
+    endtask
+
+    // READ-BACK AND NEIGHBOURS
+    task automatic test_mask_registers();
+      logic [31:0] values [10] = '{32'hFF, 32'h00, 32'hA5, 32'h5A, 32'hFFFF_FFFF, 32'hFFFF_FF00, 32'h1234_5678,
+                                   32'h8765_4321, 32'h0000_0100, 32'hC3};
+      int aliases [7] = '{'h018, 'h028, 'h048, 'h088, 'h108, 'h408, 'h808};
+      pattern source;
+      mask_test_start("FAIL_MASK reset value and read-back");
+      round_trip = 12;
+      fail_percent = 0;
+      expect_reg(REG_FAIL_MASK, '0, '1, "FAIL_MASK reset value");
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_mask(1 << c);
+        expect_reg(REG_FAIL_MASK, 1 << c, '1, $sformatf("FAIL_MASK with bit %0d alone set", c));
+        write_mask(~(32'h1 << c));
+        expect_reg(REG_FAIL_MASK, 8'hFF & ~(8'h1 << c), '1, $sformatf("FAIL_MASK with bit %0d alone clear", c));
+      end
+      foreach (values[k]) begin
+        write_mask(values[k]);
+        expect_reg(REG_FAIL_MASK, values[k] & 32'hFF, '1, $sformatf("FAIL_MASK after a write of %h", values[k]));
+        check_reg(REG_FAIL_MASK, "FAIL_MASK against the model");
+      end
+
+      // ERROR_ADDR at a known value
+      load_random_sets(0, 1, 16, 'h3E0);
+      source = new_pattern(1);
+      source.next(6);
+      source.add(9);
+      source.halt();
+      error_case("pattern error at address 6, next to FAIL_MASK", source);
+      expect_reg(REG_ERROR_ADDR, 6, '1, "ERROR_ADDR before the FAIL_MASK writes");
+
+      note("FAIL_MASK and the addresses next to it");
+      write_mask(8'h5A);
+      expect_reg(REG_ERROR_ADDR, 6, '1, "ERROR_ADDR after a FAIL_MASK write");
+      write_reg(REG_ERROR_ADDR, '1);
+      expect_reg(REG_ERROR_ADDR, 6, '1, "ERROR_ADDR after a write to it");
+      expect_reg(REG_FAIL_MASK, 8'h5A, '1, "FAIL_MASK after a write to ERROR_ADDR");
+      for (int addr = 'h009; addr <= 'h00F; addr++) begin
+        expect_reg(addr, '0, '1, $sformatf("address %h", addr));
+        write_reg(addr, '1);
+        expect_reg(addr, '0, '1, $sformatf("address %h after a write of all ones", addr));
+        expect_reg(REG_FAIL_MASK, 8'h5A, '1, $sformatf("FAIL_MASK after a write to %h", addr));
+      end
+      write_mask(8'hA5);
+      for (int addr = 'h009; addr <= 'h00F; addr++)
+        expect_reg(addr, '0, '1, $sformatf("address %h after a FAIL_MASK write", addr));
+
+      // addresses one bit away from 0x008
+      foreach (aliases[k]) begin
+        write_reg(aliases[k], '1);
+        check_reg(aliases[k], $sformatf("address %h after a write of all ones", aliases[k]));
+        expect_reg(REG_FAIL_MASK, 8'hA5, '1, $sformatf("FAIL_MASK after a write to %h", aliases[k]));
+      end
+      write_reg(REG_TSET + 8, 32'h0F0F_0F0F);
+      expect_reg(REG_FAIL_MASK, 8'hA5, '1, "FAIL_MASK after a write to TSET word 8 (address 208)");
+      write_mask(8'h3C);
+      expect_reg(REG_TSET + 8, 32'h0F0F_0F0F, '1, "TSET word 8 (address 208) after a FAIL_MASK write");
+      foreach (aliases[k])
+        check_reg(aliases[k], $sformatf("address %h after a FAIL_MASK write", aliases[k]));
+      check_reg(REG_USER, "USER after the FAIL_MASK writes");
+      for (int c = 0; c < CHANNELS; c++)
+        check_reg(REG_DESKEW + c, $sformatf("DESKEW %0d after the FAIL_MASK writes", c));
+      check_reg(REG_FLAGS, "FLAGS after the FAIL_MASK writes");
+      write_mask(0);
+    endtask
+
+    // SCAN MODE
+    task automatic test_mask_scan();
+      mask_test_start("FAIL_MASK written with scan_mode at 1");
+      write_mask(8'h3C);
+      drive_scan_mode(1);
+      model.scan_mode = 1;
+      vec_cycles(4);
+      expect_reg(REG_FAIL_MASK, 8'h3C, '1, "FAIL_MASK read with scan_mode at 1");
+      write_mask(8'hC3);
+      expect_reg(REG_FAIL_MASK, 8'h3C, '1, "FAIL_MASK after a write of C3 with scan_mode at 1");
+      write_mask(8'h00);
+      expect_reg(REG_FAIL_MASK, 8'h3C, '1, "FAIL_MASK after a write of 00 with scan_mode at 1");
+      check_reg(REG_USER, "USER read with scan_mode at 1");
+      drive_scan_mode(0);
+      model.scan_mode = 0;
+      vec_cycles(4);
+      expect_reg(REG_FAIL_MASK, 8'h3C, '1, "FAIL_MASK once scan_mode is back at 0");
+      write_mask(8'hC3);
+      expect_reg(REG_FAIL_MASK, 8'hC3, '1, "FAIL_MASK written after scan_mode fell");
+      write_mask(0);
+    endtask
+
+    // FAIL PATH
+    function automatic pattern paired_channels(int count);
+      pattern source = new_pattern(2);
+      for (int i = 0; i < count; i++)
+        push_vector(source, OP_NEXT, 0, pins_comparing(i % 3 == 1 ? 8'h04 : 8'h24));
+      push_vector(source, OP_HALT, 0, 32'h0);
+      return source;
+    endfunction
+
+    task automatic test_mask_paths();
+      pattern source;
+      int both = 0;
+      mask_test_start("channel 2 masked, channel 5 failing beside it");
+      round_trip = 12;
+      fail_percent = 100;
+      fail_mode = FAIL_ALL;
+      load_random_sets(0, 2, 16, 'h3E0);
+
+      // every vector fails channel 2, and two in three fail channel 5 too
+      write_mask(8'h04);
+      source = paired_channels(60);
+      run_pattern(source);
+      expect_reg(REG_FAIL_COUNT, 40, '1, "FAIL_COUNT with channel 2 masked");
+      expect_reg(REG_CAPTURE_COUNT, 40, '1, "CAPTURE_COUNT with channel 2 masked");
+      expect_reg(REG_PIN_FAILS + 2, 0, '1, "PIN_FAILS 2 of the masked channel");
+      expect_reg(REG_PIN_FAILS + 5, 40, '1, "PIN_FAILS 5 beside the masked channel");
+      for (int i = 0; i < 60; i++)
+        if (i % 3 != 1) begin
+          expect_reg(REG_CAPTURE + both, {8'h20, 24'(i)}, '1, $sformatf("CAPTURE %0d with channel 2 masked", both));
+          both++;
+        end
+      check_every_capture();
+      flush_prefetch();
+
+      note("channel 5 masked, channel 2 failing beside it");
+      write_mask(8'h20);
+      source = paired_channels(60);
+      run_pattern(source);
+      expect_reg(REG_FAIL_COUNT, 60, '1, "FAIL_COUNT with channel 5 masked");
+      expect_reg(REG_PIN_FAILS + 2, 60, '1, "PIN_FAILS 2 beside the masked channel");
+      expect_reg(REG_PIN_FAILS + 5, 0, '1, "PIN_FAILS 5 of the masked channel");
+      for (int i = 0; i < 60; i += 7)
+        expect_reg(REG_CAPTURE + i, {8'h04, 24'(i)}, '1, $sformatf("CAPTURE %0d with channel 5 masked", i));
+      check_every_capture();
+      flush_prefetch();
+
+      // random compares and fails under two masks
+      fail_mode = FAIL_SOME;
+      fail_percent = 60;
+      for (int k = 0; k < 2; k++) begin
+        note($sformatf("random fails with FAIL_MASK %h", k ? 8'hA5 : 8'h5A));
+        write_mask(k ? 8'hA5 : 8'h5A);
+        source = new_pattern(2);
+        source.next(300);
+        push_vector(source, OP_HALT, 0, 32'h0);
+        run_pattern(source);
+        check_every_capture();
+        flush_prefetch();
+      end
+
+      // every channel masked, past the capture log's 512 entries
+      note("every channel masked, 601 failing vectors");
+      fail_mode = FAIL_ALL;
+      fail_percent = 100;
+      write_mask(8'hFF);
+      source = new_pattern(2);
+      source.compare_percent = 100;
+      source.next(600);
+      source.halt(0);
+      run_pattern(source);
+      expect_reg(REG_ISSUE_COUNT, 601, '1, "ISSUE_COUNT with every channel masked");
+      expect_reg(REG_FAIL_COUNT, 0, '1, "FAIL_COUNT with every channel masked");
+      expect_reg(REG_CAPTURE_COUNT, 0, '1, "CAPTURE_COUNT with every channel masked");
+      expect_reg(REG_CAPTURE, 0, '1, "CAPTURE 0 with every channel masked");
+      expect_reg(REG_FLAGS, 0, 1 << FLAG_CAPTURE_FULL, "CAPTURE_FULL with every channel masked");
+      for (int c = 0; c < CHANNELS; c++)
+        expect_reg(REG_PIN_FAILS + c, 0, '1, $sformatf("PIN_FAILS %0d with every channel masked", c));
+      flush_prefetch();
+
+      // a stray beat still raises its flag
+      wait_quiet();
+      inject_stray = 1;
+      vec_cycles(10);
+      expect_reg(REG_FLAGS, 1 << FLAG_STRAY_STROBE, 1 << FLAG_STRAY_STROBE, "STRAY_STROBE with every channel masked");
+      check_reg(REG_FLAGS, "FLAGS after a stray beat with every channel masked");
+      clear_flags();
+
+      // all but channel 7 masked, so the same vectors fill the log
+      note("all but channel 7 masked, 601 failing vectors");
+      write_mask(8'h7F);
+      source = new_pattern(2);
+      source.compare_percent = 100;
+      source.next(600);
+      source.halt(0);
+      run_pattern(source);
+      expect_reg(REG_FAIL_COUNT, 601, '1, "FAIL_COUNT with channel 7 alone unmasked");
+      expect_reg(REG_CAPTURE_COUNT, CAPTURE_ENTRIES, '1, "CAPTURE_COUNT with channel 7 alone unmasked");
+      expect_reg(REG_FLAGS, 1 << FLAG_CAPTURE_FULL, 1 << FLAG_CAPTURE_FULL, "CAPTURE_FULL with channel 7 alone unmasked");
+      expect_reg(REG_PIN_FAILS + 7, 601, '1, "PIN_FAILS 7, the channel left unmasked");
+      for (int c = 0; c < CHANNELS - 1; c++)
+        expect_reg(REG_PIN_FAILS + c, 0, '1, $sformatf("PIN_FAILS %0d, masked", c));
+      expect_reg(REG_CAPTURE + 300, {8'h80, 24'd300}, '1, "CAPTURE 300 with channel 7 alone unmasked");
+      flush_prefetch();
+      clear_flags();
+      fail_mode = FAIL_SOME;
+      write_mask(0);
+    endtask
+
+    // WRITES WITH BEATS IN FLIGHT
+    task automatic test_mask_midrun();
+      int trips [3] = '{1, 40, COMPARE_DEPTH - 6};
+      logic [7:0] masks [5] = '{8'h00, 8'h0F, 8'hF0, 8'hFF, 8'h00};
+      pattern source;
+      mask_test_start("FAIL_MASK written while beats are in flight");
+      fail_percent = 100;
+      load_random_sets(0, 2, 16, 'h3E0);
+      foreach (trips[t]) begin
+        for (int k = 0; k + 1 < $size(masks); k++) begin
+          round_trip = trips[t];
+          note($sformatf("FAIL_MASK %h to %h in mid-run, round trip %0d", masks[k], masks[k + 1], round_trip));
+          write_mask(masks[k]);
+          source = new_pattern(2);
+          source.compare_percent = 100;
+          source.next(400);
+          push_vector(source, OP_HALT, 0, 32'h0);
+          load_fill(source);
+          wait_preloaded();
+          start_run();
+          vec_cycles(round_trip + 80);
+          if (run_outputs == 0 || beats_paired == 0)
+            mismatch("bench: no beat had come back before the FAIL_MASK write");
+          write_mask(masks[k + 1]);
+          check_reg(REG_FAIL_MASK, "FAIL_MASK read while running");
+          finish_run();
+          if (mask_outcomes < 2)
+            mismatch($sformatf("bench: the FAIL_MASK write met no beat that its landing edge decides (%0d outcomes)", mask_outcomes));
+          wait_fill_empty();
+          check_registers();
+          check_every_capture();
+          if (gap_count != 0)
+            mismatch($sformatf("the run with a FAIL_MASK write lost %0d cycles at round trip %0d", gap_cycles, round_trip));
+          flush_prefetch();
+        end
+      end
+      write_mask(0);
+    endtask
+
+    // MATCH LOOPS
+    // Every match-flagged vector compares on channel 3 alone, so a beat that fails before its planned pass
+    // fails on channel 3 and nowhere else.
+    function automatic void flagged_loop(pattern source, int length, int passes);
+      for (int p = 0; p < length; p++) begin
+        int opcode = p == 0 ? OP_MATCH_BEGIN : (p == length - 1 ? OP_MATCH_END : OP_NEXT);
+        push_vector(source, opcode, 0, pins_comparing(8'h08), 1, p == 0 ? length - 1 : 0, p == 0 ? passes - 1 : 0);
+      end
+    endfunction
+
+    task automatic test_mask_match();
+      logic [7:0] masks [3] = '{8'h00, 8'h08, 8'hFF};
+      int trips [2] = '{3, 40};
+      logic [31:0] issued [3];
+      logic [31:0] flags [3];
+      logic [31:0] status [3];
+      int exits [3];
+      pattern source;
+      mask_test_start("match loops with channel 3 failing, masked and unmasked");
+      fail_percent = 10;
+      load_random_sets(0, 1, 16, 'h3E0);
+      foreach (trips[t]) begin
+        round_trip = trips[t];
+        foreach (masks[m]) begin
+          int exits_before = match_exits;
+          note($sformatf("match loops with FAIL_MASK %h, round trip %0d", masks[m], round_trip));
+          write_mask(masks[m]);
+          source = new_pattern(1);
+          source.next(3);
+          flagged_loop(source, 1, 60);
+          source.next(2);
+          flagged_loop(source, 2, 6);
+          source.next();
+          flagged_loop(source, 4, 20);
+          flagged_loop(source, 3, 5);
+          source.next(2);
+          flagged_loop(source, 2, 30);
+          source.next(3);
+          source.halt();
+          match_plan = '{4, NEVER, 7, NEVER, 3};
+          run_pattern(source);
+          read_reg(REG_ISSUE_COUNT, issued[m]);
+          read_reg(REG_FLAGS, flags[m]);
+          read_reg(REG_STATUS, status[m]);
+          exits[m] = match_exits - exits_before;
+          if (m > 0 && (issued[m] !== issued[0] || exits[m] != exits[0] || status[m][STATUS_LAST_MATCH] !== status[0][STATUS_LAST_MATCH]
+                        || flags[m][FLAG_MATCH_TIMEOUT] !== flags[0][FLAG_MATCH_TIMEOUT]))
+            mismatch($sformatf("match loops with FAIL_MASK %h: ISSUE_COUNT %0d, %0d match exits, LAST_MATCH %0d, MATCH_TIMEOUT %0d; unmasked %0d, %0d, %0d, %0d",
+                               masks[m], issued[m], exits[m], status[m][STATUS_LAST_MATCH], flags[m][FLAG_MATCH_TIMEOUT],
+                               issued[0], exits[0], status[0][STATUS_LAST_MATCH], flags[0][FLAG_MATCH_TIMEOUT]));
+          if (exits[m] != 3 || !flags[m][FLAG_MATCH_TIMEOUT] || !status[m][STATUS_LAST_MATCH])
+            mismatch($sformatf("match loops with FAIL_MASK %h: %0d match exits, MATCH_TIMEOUT %0d, LAST_MATCH %0d; expected 3, 1, 1",
+                               masks[m], exits[m], flags[m][FLAG_MATCH_TIMEOUT], status[m][STATUS_LAST_MATCH]));
+          clear_flags();
+          flush_prefetch();
+        end
+      end
+      write_mask(0);
+    endtask
+
+    // RESETS
+    task automatic test_mask_vec_reset();
+      pattern source;
+      pattern after;
+      mask_test_start("vec_rst_n in mid-traffic with FAIL_MASK at 3C");
+      round_trip = 40;
+      fail_percent = 30;
+      max_target = 3;
+      load_random_sets(0, 4, 16, 'h3E0);
+      write_mask(8'h3C);
+      source = reset_traffic();
+      after = new_pattern(4);
+      after.compare_percent = 100;
+      after.next(200);
+      after.halt(0);
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      vec_cycles(400);
+      vec_reset_pulse(4, after);
+      expect_reg(REG_FAIL_MASK, '0, '1, "FAIL_MASK read first after vec_rst_n");
+      wait_drain_out();
+      start_run();
+      finish_run();
+      wait_fill_empty();
+      check_registers();
+      check_every_capture();
+      begin
+        int masked_fails = 0;
+        for (int c = 2; c <= 5; c++)
+          masked_fails += model.pin_fails[c];
+        if (masked_fails == 0)
+          mismatch("bench: no fail on channels 2 to 5 after vec_rst_n cleared FAIL_MASK");
+      end
+      flush_prefetch();
+
+      // a write as the first access after the release
+      note("FAIL_MASK written first after vec_rst_n");
+      write_mask(8'h81);
+      source = reset_traffic();
+      after = new_pattern(4);
+      after.compare_percent = 100;
+      after.next(200);
+      after.halt(0);
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      vec_cycles(300);
+      vec_reset_pulse(4, after);
+      write_mask(8'h42);
+      expect_reg(REG_FAIL_MASK, 8'h42, '1, "FAIL_MASK written first after vec_rst_n");
+      wait_drain_out();
+      start_run();
+      finish_run();
+      wait_fill_empty();
+      check_registers();
+      check_every_capture();
+      expect_reg(REG_PIN_FAILS + 1, 0, '1, "PIN_FAILS 1 under FAIL_MASK 42");
+      expect_reg(REG_PIN_FAILS + 6, 0, '1, "PIN_FAILS 6 under FAIL_MASK 42");
+      flush_prefetch();
+      write_mask(0);
+    endtask
+
+    task automatic test_mask_reg_reset();
+      pattern source;
+      mask_test_start("reg_rst_n in mid-traffic with FAIL_MASK at 96");
+      round_trip = 40;
+      fail_percent = 30;
+      max_target = 3;
+      load_random_sets(0, 4, 16, 'h3E0);
+      write_mask(8'h96);
+      source = new_pattern(4);
+      source.compare_percent = 100;
+      source.loop_begin(30);
+      source.next(20);
+      source.repeat_vector(20);
+      source.match_loop(2, 300, 4'b01);
+      source.next(10);
+      source.loop_end();
+      source.halt();
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      vec_cycles(200);
+      reg_reset_pulse(3, 2.0);
+      expect_reg(REG_FAIL_MASK, 8'h96, '1, "FAIL_MASK read first after reg_rst_n");
+      expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS.RUNNING after reg_rst_n");
+      vec_cycles(300);
+
+      // a write as the first access after the release, to a running engine
+      reg_reset_pulse(3, 7.0);
+      write_mask(8'h87);
+      expect_reg(REG_FAIL_MASK, 8'h87, '1, "FAIL_MASK written first after reg_rst_n");
+      vec_cycles(200);
+      reg_reset_pulse(5, 11.0);
+      expect_reg(REG_FAIL_MASK, 8'h87, '1, "FAIL_MASK after a second reg_rst_n");
+      finish_run();
+      wait_fill_empty();
+      check_registers();
+      check_every_capture();
+      for (int c = 1; c < CHANNELS; c++)
+        if (c == 1 || c == 2 || c == 7)
+          expect_reg(REG_PIN_FAILS + c, 0, '1, $sformatf("PIN_FAILS %0d, masked through both reg_rst_n pulses", c));
+      if (model.pin_fails[0] + model.pin_fails[3] + model.pin_fails[5] + model.pin_fails[6] == 0)
+        mismatch("bench: no fail on the channels left unmasked");
+      flush_prefetch();
+      write_mask(0);
+    endtask
+
+    // RANDOM PATTERNS WITH MASK WRITES
+    task automatic test_random_mask();
+      note("random patterns with FAIL_MASK writes");
+      mask_traffic = 1;
+      test_random();
+      mask_traffic = 0;
+      write_mask(0);
     endtask
