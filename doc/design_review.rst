@@ -195,7 +195,7 @@ Before the RTL of release 1.4 was committed, a reviewer who had only the interfa
      - major
      - The mask registers are in no chain and scan mode blocks their write, so in scan test they hold whatever they held when ``scan_mode`` rose: a power-up value, or a mask left by a functional run. A set bit then blocks that channel's fail path in capture, and an unknown one makes the whole fail path untestable.
      - The specification now requires the test set-up to assert ``vec_rst_n``, with ``vec_clk`` running for two cycles, before ``scan_mode`` rises, and says that ``vec_rst_n`` still clears the mask in scan mode. The mask is then 0 in capture.
-     - interface specification, section Registers; ``make reset-sim`` on the netlist of the change
+     - interface specification, section Registers; ``test=mask_vec_reset`` and ``test=mask_scan``; ``make reset-sim`` on the netlist of the change
    * - F2
      - major, if the load enable of ``bus_read_data`` differs from the read select at 0x008
      - The read-back joins at the D pin of ``bus_read_data[c]``, while the RTL adds a case to the read value. The two differ if the register loads at other times than the read select.
@@ -205,7 +205,7 @@ Before the RTL of release 1.4 was committed, a reviewer who had only the interfa
      - minor
      - Scan cannot detect faults in the mask registers, their write strobe, the decode or the read select, so a part whose mask cannot be set passes scan.
      - The specification asks the production test to write and read FAIL_MASK and to run one vector with a masked and an unmasked failing channel. The plan gives the coverage cost.
-     - interface specification, section Registers; plan, section Change (a) as built
+     - interface specification, section Registers; plan, section Change (a) as built; ``test=mask_registers`` and ``test=mask_paths`` as the functional test
    * - F4
      - minor
      - The plan said that the decision loop keeps its gates and wires, but the change reroutes the fail bits that the match decision also reads, and adds five gate levels ahead of ``result_valid``.
@@ -215,7 +215,7 @@ Before the RTL of release 1.4 was committed, a reviewer who had only the interfa
      - minor
      - The edge at which a write lands cannot be seen at the ports, so a testbench cannot tell which mask value judges a beat sampled during the access.
      - The specification now says that a beat sampled before ``reg_req`` rises is judged with the old value, one sampled after ``reg_ack`` rises with the new, and one in between with either.
-     - interface specification, section Fail mask; testbench
+     - interface specification, section Fail mask; ``test=mask_midrun`` and ``test=random_mask``, which find the landing edge from the pin counters
    * - F6
      - minor
      - The count of NAND2 and NOR2 on the register side was 9, while the cells described were 8.
@@ -230,12 +230,12 @@ Before the RTL of release 1.4 was committed, a reviewer who had only the interfa
      - minor
      - The paragraph on compare results still said that every failing pin counts.
      - It now says every failing pin that is not masked, and points to section Fail mask.
-     - interface specification, section Strobes and compare
+     - interface specification, section Strobes and compare; ``test=mask_paths``
    * - F9
      - minor
      - A masked channel still keeps a match loop from passing, which the stated purpose of the mask hid.
      - The specification says so, and that a pattern for a part with a bad channel gives that channel no compare in its match-flagged vectors.
-     - interface specification, section Fail mask
+     - interface specification, section Fail mask; ``test=mask_match``
    * - F10
      - minor
      - The plan's description of the change pointed to sections that the reviewer did not have, and the RTL comment described the metal-only build.

@@ -68,6 +68,67 @@ All runs are listed in ``design.json`` and start from a power-up with both reset
 
 The remaining findings (R5, R7, R8 and R10) are covered by the scan shift simulation and by timing, as the design review records.
 
+FAIL_MASK checks
+----------------
+
+Release 1.4 adds FAIL_MASK (interface specification, sections Registers and Fail mask). Its checks are the last parts of seven runs, after every step of release 1.3, so those steps see the same random sequences as before, and each part also runs alone by its own name. The model holds the register, clears it on ``vec_rst_n`` alone, ignores writes while ``scan_mode`` is 1, and takes masked channels out of PIN_FAILS, FAIL_COUNT and the capture log beat by beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - part
+     - run
+     - covers
+   * - ``test=mask_registers``
+     - ``test=registers``
+     - Reset value, walking ones and zeros and ten more patterns with bits 31:8 read as 0. ERROR_ADDR beside it and 0x009 to 0x00F before and after writes of all ones, the seven addresses one bit away from 0x008, and timing-set word 0x208, none of which changes FAIL_MASK or is changed by it. USER, DESKEW and FLAGS stay as they were.
+   * - ``test=mask_scan``
+     - ``test=registers``
+     - With ``scan_mode`` at 1 and ``scan_en`` at 0, reads are served and two writes are acknowledged while the register keeps its value. After ``scan_mode`` falls a write takes effect.
+   * - ``test=mask_paths``
+     - ``test=pattern_errors``
+     - Channel 2 masked beside channel 5 failing on the same vectors, then the reverse: FAIL_COUNT, CAPTURE_COUNT, both PIN_FAILS and every capture pin mask against written values and the model. Random fails under masks 0x5A and 0xA5. Every channel masked with 601 failing vectors: nothing counted or logged and CAPTURE_FULL never set, while a stray beat still sets STRAY_STROBE. Mask 0x7F with the same vectors: 601 counted, the log full and CAPTURE_FULL set.
+   * - ``test=mask_midrun``
+     - ``test=round_trip``
+     - Masks 0x00, 0x0F, 0xF0, 0xFF and 0x00 written in mid-run at round trips of 1, 40 and 58, with a beat on every edge and beats in flight, at full rate, with every capture entry checked.
+   * - ``test=mask_match``
+     - ``test=match_edges``
+     - Five match loops whose flagged vectors fail only on channel 3, with masks 0x00, 0x08 and 0xFF at round trips of 3 and 40. Issue count, match exits, MATCH_TIMEOUT and LAST_MATCH equal those of the unmasked run, and every issued vector is checked.
+   * - ``test=mask_vec_reset``
+     - ``test=vec_reset``
+     - ``vec_rst_n`` in mid-traffic with mask 0x3C: the first access after the release reads 0 and the next run counts channels 2 to 5. Then a write as the first access after another reset, read back and in effect for the next run.
+   * - ``test=mask_reg_reset``
+     - ``test=reg_reset``
+     - ``reg_rst_n`` in mid-traffic with mask 0x96: the first access after the release reads 0x96. A write as the first access after a second reset, while running, kept through a third. The pin counters of the masked channels stay 0.
+   * - ``test=random_mask``
+     - ``test=random,seed=1`` and ``seed=2``
+     - The ten random patterns again, with a random mask written before each run and in about 60% of them again in mid-run.
+
+The edge at which a write lands lies somewhere between the rise of ``reg_req`` and the rise of ``reg_ack`` and cannot be seen at the ports (interface specification, section Fail mask). The model holds the beats of that window until the run ends, and the bench then reads the eight pin counters, each of which moves one way only as the landing edge moves, to find the edges that fit. The capture log and the counts must then agree with one of them. In 11 of the 12 writes in mid-run this left a single edge, out of windows of about 16 edges with 13 to 17 different outcomes.
+
+Only one line of the bench of release 1.3 changed: ``test=registers`` wrote all ones to 0x008 as an unlisted address, which now is FAIL_MASK and would mask every channel, so it writes 0x009 instead, with the same number of accesses. Every other change to ``tb/`` is an addition. In the model, the capture entry is built by a function that the masked and unmasked counts share.
+
+Each check was seen to fail. With ``+model_ignores_mask`` the model counts masked channels, and every mask part but the register and scan parts fails on FAIL_COUNT, CAPTURE_COUNT, PIN_FAILS or a capture entry. On eleven mutated copies of the RTL, outside the repository, the parts failed as follows:
+
+=====================================================  ==========================================================
+fault                                                  failing check
+=====================================================  ==========================================================
+scan-mode block removed                                ``mask_scan``: 0xC3 read after the write in scan mode
+mask not cleared by ``vec_rst_n``                      ``mask_vec_reset``: 0x3C read after the reset
+mask also cleared by ``reg_rst_n``                     ``mask_reg_reset``: 0x00 read, 0x96 expected
+match decision on the masked fails                     ``mask_match``: wrong vector issued at address 3
+capture pin mask not masked                            ``mask_paths``: CAPTURE 0 reads 0x24000000
+failing-vector term not masked                         ``mask_paths``: FAIL_COUNT 0x3C, 0x28 expected
+decode without bits 11:4                               ``mask_registers``: FAIL_MASK reads 0xFF after a write to 0x018
+bit 8 read back                                        ``mask_registers``: 0x101 read, 0x001 expected
+count and pin mask one edge apart                      ``mask_midrun``: FAIL_COUNT 0x5E, 0x5D expected
+mask 24 edges late at the compare unit                 ``mask_midrun``: the pin counters fit no landing edge
+write lost while a fail is counted                     ``mask_midrun``: FAIL_MASK reads 0x00 while running, 0x0F expected
+=====================================================  ==========================================================
+
+The sign-off's mutant draw put one mutant into the new logic (``bus_write`` inverted in the mask write strobe), which ``test=reg_reset`` caught. Two other draws of the mutant check, tried outside the sign-off, put two more there (a stuck bit of the mask in the compare unit and the write strobe stuck at 0), and both were caught. Those two draws fell short of the mutant bars on survivors in logic of release 1.3 (the sequencer, the prefetch, the reset synchronizers and the formatter), which the sign-off's own draw does not pick.
+
 New checks
 ----------
 
