@@ -262,7 +262,7 @@ Compare side, near ``u_compare.result_mask``:
 - Gating. One NOR2B per channel, ``fail[c] & ~channel_mask[c]``, between the old D net of ``result_mask[c]`` and its D pin. The old D net is the compare result that the match decision reads, so that net is rerouted but keeps its driver and its other load.
 - Failing vector. The vector counts only when an unmasked channel fails, so the D pin of ``result_valid`` takes ``old & (any gated bit)``: four NOR2 and two NAND2 make the OR of the eight gated bits in two halves, an O21AI joins the halves with the old D net, and an inverter restores the polarity. The old term already holds ``fail != 0``, which the gated OR implies, so the result is the RTL's ``pop & ~current_in_match & (counted_fails != 0)``. The sizing had left this term out.
 
-In all the change takes 63 spares: 8 registers, 13 muxes, 3 A21OI, 8 NOR2B, 6 NAND2, 8 NOR2, 1 O21AI, 5 inverters and 11 buf_2, from the two register groups, the gating group and full groups nearby. The spare report gives the spares left. No cell is added, removed, moved or resized, and no filler is touched. The match decision keeps its gates. The new gates lie on the paths from the strobe registers to ``result_mask`` and ``result_valid``, from the bridge's address and data registers to the mask registers, and from the read logic and the mask registers to ``bus_read_data``. No timing exception covers any of them.
+In all the change takes 63 spares: 8 registers, 13 muxes, 3 A21OI, 8 NOR2B, 6 NAND2, 8 NOR2, 1 O21AI, 5 inverters and 11 buf_2, from the two register groups, the gating group and 14 full groups nearby. The spare report gives the spares left. No cell is added, removed, moved or resized, and no filler is touched. The match decision keeps its gates. The new gates lie on the paths from the strobe registers to ``result_mask`` and ``result_valid``, from the bridge's address and data registers to the mask registers, and from the read logic and the mask registers to ``bus_read_data``. No timing exception covers any of them.
 
 The mask registers are in no chain, so scan tests neither them nor their write strobe, decode and read-back, about 30 gates and 8 registers, under 0.2% of the stuck-at faults. The specification asks the test set-up to clear the mask by ``vec_rst_n`` before ``scan_mode`` rises, which keeps the fail path testable, and the production test to write and read FAIL_MASK and run a vector with a masked and an unmasked failing channel.
 
