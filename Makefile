@@ -283,12 +283,8 @@ drc-extra: $(ROUTE_BUILD)/$(DESIGN).gds
 
 # RELEASE 1.3 LAYOUT
 # Release 1.4 is a metal-only change on the routed block of release 1.3, built again from the files of its
-# release commit in a folder of its own. The rebuilt block must be that release's byte for byte: its DEF checksum
-# is the one of the release's sign-off run.
-START_COMMIT = 4d21afe
-START_BUILD  = build/release_1.3
-START_LAYOUT = $(START_BUILD)/batiste_fmt_1.3.def
-ECO_START    = $(START_BUILD)/source/build/flow/route/18_hold_eco
+# release commit in a folder of its own (flow/route.mk names it). The rebuilt block must be that release's byte
+# for byte: its DEF checksum is the one of the release's sign-off run.
 START_SUM    = flow/eco/release_1.3.sha256
 
 .PHONY: start-layout start-layout-fault

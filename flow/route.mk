@@ -43,8 +43,12 @@ HOLD_ECO_PARASITICS   = $(HOLD_ECO_SIGNOFF)/parasitics
 # Release 1.4 is the routed block of release 1.3 with the change file's cells taken from the spares and their
 # nets routed again. The all-layer path up to the hold ECO stays buildable from the same RTL, with a netlist of
 # its own.
-METAL_ECO   = 19_metal_eco
-ECO_CHANGES = flow/eco/fail_mask.eco
+METAL_ECO    = 19_metal_eco
+ECO_CHANGES  = flow/eco/fail_mask.eco
+START_COMMIT = 4d21afe
+START_BUILD  = build/release_1.3
+START_LAYOUT = $(START_BUILD)/batiste_fmt_1.3.def
+ECO_START    = $(START_BUILD)/source/build/flow/route/18_hold_eco
 $(ROUTE_BUILD)/$(HOLD_ECO).odb: private FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_all_layers.v
 
 # FINAL BLOCK
