@@ -70,3 +70,7 @@ so it now lists TopVia1 to TopMetal2, which the change leaves as they were.
 The equivalence run of the project on the all-layer path, the placed netlist of the new RTL against the RTL,
 gave EQUIVALENT, and the floorplan and scan checks passed on that placement, with the eight mask registers
 in the chains and 100 spare registers out of them.
+
+Once the testbench with the FAIL_MASK checks had joined, a whole sign-off of the working build with
+``--record`` gave SIGNOFF PASS on 30 checks (``record`` not applicable while recording) and wrote
+``runs/signoff.csv``: setup +0.2466 ns, hold +0.0441 ns, 41.01 mW, 17,810 synthesis cells.
