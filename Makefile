@@ -464,8 +464,9 @@ utilization-fault:
 	    $(CHECK_BUILD)/faults/unplaced.log -- $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/unplaced_layout.log scripts/utilization.tcl
 
 # SPARE CELLS
-# Every register lies within the reach of a full spare group, the spares take at most 4% of the standard-cell
-# area, and each spare is kept, tied and open. The fault is the routed block without one full group.
+# The spares take at most 4% of the standard-cell area, each spare left is kept, tied and open, and each spare
+# that drives a net is on the change's list of used spares. Before a change uses spares every register must lie
+# within the reach of a full group; after it the reach of the spares left is reported.
 SPARE_USED = $(ROUTE_BUILD)/reports/metal_eco_map.rpt
 
 spare-report:
@@ -477,8 +478,10 @@ spare-list:
 	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(SPARE_USED) SPARE_LIST=doc/spare_cells.txt $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/list.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/list_layout.log scripts/spare_report.tcl
 
-spare-report-fault:
-	CHECK_DB=$(ROUTED_DB) CASE_DB=$(CHECK_BUILD)/faults/no_spare_group.odb \
+# The reach is held to its limit only before a change uses spares, so this fault removes a group from the
+# routed block of release 1.3, the start of the change.
+spare-report-fault: $(START_LAYOUT)
+	CHECK_DB=$(ECO_START).odb CASE_DB=$(CHECK_BUILD)/faults/no_spare_group.odb \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/remove_spare_group.log tests/cases/remove_spare_group.tcl
 	CHECK_DB=$(CHECK_BUILD)/faults/no_spare_group.odb $(EXPECT_FAIL) spare_report "farther than $(SPARE_REACH) um" \
 	    $(CHECK_BUILD)/faults/no_spare_group.log -- \
@@ -505,7 +508,7 @@ eco-report: $(ROUTE_BUILD)/$(METAL_ECO).odb
 
 # The paths through the change's nets at each corner, with the parasitics of a sign-off run of the layout, one
 # corner a session.
-ECO_SIGNOFF ?= build/signoff
+ECO_SIGNOFF ?= build/signoff/$(DESIGN)
 
 .PHONY: eco-paths
 
