@@ -487,12 +487,12 @@ spare-report-fault: $(START_LAYOUT)
 	    $(CHECK_BUILD)/faults/no_spare_group.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_spare_group_layout.log scripts/spare_report.tcl
 
-# The change's list of used spares without its first line must fail: that spare then counts as one that drives
-# a net.
+# The change's list of used spares without its first line must fail: that spare then counts as one left, whose
+# inputs are not tied and whose output drives a net.
 spare-report-eco-fault:
 	mkdir -p $(CHECK_BUILD)/faults && sed '2d' $(SPARE_USED) > $(CHECK_BUILD)/faults/spares_used_short.rpt
 	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(CHECK_BUILD)/faults/spares_used_short.rpt $(EXPECT_FAIL) spare_report \
-	    "spare_[a-z0-9]*_[a-z]*_[0-9]*/[A-Z]* drives" $(CHECK_BUILD)/faults/spares_used_short.log -- \
+	    "spare_[a-z0-9]*_[a-z]*_[0-9]*/[A-Z0-9]* (is not tied|drives)" $(CHECK_BUILD)/faults/spares_used_short.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/spares_used_short_layout.log scripts/spare_report.tcl
 
 # METAL-ONLY CHANGE
