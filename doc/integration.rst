@@ -16,7 +16,7 @@ core (um)              2,051 x 1,281       1,962.72 x 1,228.50, 24.96 um inside 
                                            west and 15.12 um north and south
 =====================  ==================  ======================================================
 
-Placed standard cells without fillers, spare cells included, and the SRAMs cover 57.9% of the core (run 126). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
+Placed standard cells without fillers, spare cells included, and the SRAMs cover 57.9% of the core (run 129). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
 
 Pins
 ----
@@ -108,7 +108,7 @@ The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-po
 Metal fill and density
 ----------------------
 
-The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 126). Its extra rules passed on the layout of release 1.2 (run 120) and were not run on that of release 1.3.
+The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 129), and so do its extra rules (run 131).
 
 Corners
 -------
@@ -128,10 +128,12 @@ Open items
 
 These points of the README concern the chip:
 
-- The static IR drop of 0.04% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
+- The static IR drop of 0.05% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
 - No metal fill, and the density rules were not run (see Metal fill and density).
 - The timing models are up to 5 ps optimistic against flat timing in their setup requirements, earliest outputs and earliest insertion, within the 10 ps tolerance of the read-back (section Model against flat timing).
 - The reset ports have no port requirement in the timing models. They are bounded inside the block by one ``vec_clk`` period from the pin to the synchronizers.
+- The FAIL_MASK registers are in no scan chain, so the test set-up must clear them by ``vec_rst_n`` and the production test must exercise them (section Changes in release 1.4).
+- The spares left after release 1.4 lie farther from the register block and the compare unit than release 1.3 placed them (section Spare cells).
 
 Hand-off views
 --------------
@@ -152,12 +154,12 @@ SDC, func and shift         constraints of each mode, one file for each corner
 
 The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
 
-The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.5365, 4.9132 and 4.5685 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.6635, 2.2868 and 2.6315 ns (run 127). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.5366, 4.9138 and 4.5685 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.6634, 2.2862 and 2.6315 ns (run 130). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 127, the hand-off of release 1.3, compared with a sign-off slack run of the same build.
+``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 130, the hand-off of release 1.4, compared with a sign-off slack run of the same build.
 
 The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Every figure counts from the clock edge and the input delays of that SDC, ahead of the ``sg13g2_buf_4`` that it puts on every input, clock pins included. Setup and hold are what the block asks at an input, so a negative setup means that the data may arrive that long after the edge. All figures are in ns and are the worst over each bus.
 
@@ -165,9 +167,9 @@ The LEF and Liberty are read as a black box inside a wrapper with the block's ow
 inputs                  clock     setup     hold      setup     hold      setup     hold
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``strobe_data``         vec_clk   0.699     1.172     0.300     0.762     0.095     0.541
+``strobe_data``         vec_clk   0.709     1.172     0.298     0.762     0.098     0.541
 ``strobe_valid``        vec_clk   -0.712    1.155     -0.457    0.746     -0.330    0.517
-``fill_data``           vec_clk   -0.038    1.228     -0.109    0.782     -0.152    0.540
+``fill_data``           vec_clk   -0.038    1.228     -0.109    0.782     -0.153    0.540
 ``fill_valid``          vec_clk   -0.555    1.113     -0.376    0.713     -0.272    0.505
 ``reg_addr``            reg_clk   0.209     0.496     0.071     0.322     0.011     0.228
 ``reg_wdata``           reg_clk   0.142     0.480     0.037     0.314     -0.010    0.224
@@ -184,12 +186,12 @@ outputs                 clock     max       min       max       min       max   
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
 ``edge_code``           vec_clk   2.874     1.936     1.784     1.227     1.176     0.832
-``edge_valid``          vec_clk   2.465     2.052     1.554     1.286     1.050     0.866
+``edge_valid``          vec_clk   2.465     2.052     1.553     1.286     1.050     0.866
 ``fill_ready``          vec_clk   2.838     2.331     1.765     1.443     1.175     0.959
 ``reg_ack``             reg_clk   1.729     1.435     1.073     0.890     0.712     0.587
 ``reg_rdata``           reg_clk   1.816     1.321     1.115     0.819     0.725     0.538
-``scan_out[6:0]``       vec_clk   3.155     2.297     1.964     1.429     1.300     0.955
-``scan_out[7]``         reg_clk   2.990     2.400     1.819     1.449     1.165     0.940
+``scan_out[6:0]``       vec_clk   3.145     2.297     1.958     1.429     1.296     0.955
+``scan_out[7]``         reg_clk   2.976     2.389     1.811     1.443     1.160     0.937
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.1 ps of the sign-off's.
@@ -197,32 +199,32 @@ The netlist is timed with the SPEF and the SDC of each mode and corner, and ever
 ======  =======  =======  ==========  ==========  =============================================
 mode    corner   check    hand-off    sign-off    end point
 ======  =======  =======  ==========  ==========  =============================================
-func    slow     setup    0.2721      0.2721      ``u_replay.next_address[7]`` D
-func    slow     hold     0.1767      0.1767      ``u_fill.held_data[33]`` D
-func    typical  setup    2.5828      2.5828      ``u_compare.strobe_q[3]`` D
-func    typical  hold     0.0947      0.0947      ``u_fill.held_data[33]`` D
-func    fast     setup    3.1341      3.1341      ``u_compare.strobe_q[2]`` D
+func    slow     setup    0.2466      0.2466      ``u_regs.bus_read_data[2]`` D
+func    slow     hold     0.1768      0.1768      ``u_fill.held_data[33]`` D
+func    typical  setup    2.5846      2.5847      ``u_compare.strobe_q[2]`` D
+func    typical  hold     0.0943      0.0942      ``u_fill.held_data[33]`` D
+func    fast     setup    3.1309      3.1309      ``u_compare.strobe_q[2]`` D
 func    fast     hold     0.0442      0.0441      ``u_reg_bridge.bus_addr[10]`` D
-shift   slow     setup    27.3109     27.3109     ``u_compare.strobe_q[2]`` D
-shift   slow     hold     0.1767      0.1767      ``u_fill.held_data[33]`` D
-shift   typical  setup    28.3328     28.3328     ``u_compare.strobe_q[3]`` D
-shift   typical  hold     0.0947      0.0947      ``u_fill.held_data[33]`` D
-shift   fast     setup    28.8841     28.8841     ``u_compare.strobe_q[2]`` D
+shift   slow     setup    27.3013     27.3014     ``u_compare.strobe_q[2]`` D
+shift   slow     hold     0.1768      0.1768      ``u_fill.held_data[33]`` D
+shift   typical  setup    28.3346     28.3346     ``u_compare.strobe_q[2]`` D
+shift   typical  hold     0.0943      0.0942      ``u_fill.held_data[33]`` D
+shift   fast     setup    28.8809     28.8809     ``u_compare.strobe_q[2]`` D
 shift   fast     hold     0.0442      0.0441      ``u_reg_bridge.bus_addr[10]`` D
 ======  =======  =======  ==========  ==========  =============================================
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 127).
+The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 130).
 
 =====================  ====================  ====================  ====================
 group                  slow                  typical               fast
 =====================  ====================  ====================  ====================
 setup                  +4.8 (+0.2 to +4.8)   +4.1 (+0.2 to +4.1)   +3.1 (+0.3 to +3.1)
-hold                   -0.9 (-5.6 to -0.9)   -0.7 (-4.8 to -0.7)   -0.5 (-4.0 to -0.5)
-output, latest         -5.0 (-18.3 to -5.0)  -4.2 (-15.9 to -4.2)  -4.0 (-14.2 to -4.0)
-output, earliest       +4.9 (+1.1 to +4.9)   +3.9 (+0.5 to +3.9)   +2.9 (+0.4 to +2.9)
+hold                   -0.9 (-5.7 to -0.9)   -0.7 (-4.8 to -0.7)   -0.5 (-4.0 to -0.5)
+output, latest         -5.0 (-18.2 to -5.0)  -4.2 (-15.8 to -4.2)  -4.0 (-14.2 to -4.0)
+output, earliest       +4.9 (+1.1 to +4.9)   +3.8 (+0.5 to +3.8)   +2.9 (+0.4 to +2.9)
 insertion, latest      -4.2 (-11.7 to -4.2)  -3.7 (-14.9 to -3.7)  -3.8 (-14.7 to -3.8)
 insertion, earliest    +4.8 (+1.2 to +4.8)   +4.0 (+0.8 to +4.0)   +3.0 (+0.7 to +3.0)
 =====================  ====================  ====================  ====================
@@ -251,10 +253,10 @@ reg_clk     fast      0.3185 to 0.3986    0.3178 to 0.3948
 Spare cells
 -----------
 
-From release 1.3 the block carries 1,167 spare cells in 104 groups for metal-only ECOs. The plan's section Metal-only ECOs and spare cells gives the changes that they are sized for and how a change is wired. ``doc/spare_cells.txt`` lists every spare cell with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block.
+From release 1.3 the block carries 1,167 spare cells in 104 groups for metal-only ECOs. The plan's section Metal-only ECOs and spare cells gives the changes that they are sized for and how a change is wired. Release 1.4 used 63 of them for FAIL_MASK (plan, section Change (a) as built), which leaves 1,104. ``doc/spare_cells.txt`` lists every spare cell left with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block. ``make eco-report`` lists the spares used, with the signal that each now makes.
 
 ==============================  =====  ==================================================================
-group                           count  contents and place
+group                           count  contents and place in release 1.3
 ==============================  =====  ==================================================================
 full, ``spare_gN_*``            100    1 register, 1 mux, 2 NAND2, 2 NOR2, 1 inverter, 1 A21OI, 1 O21AI, 1 XOR2, 1 buf_2, on a lattice over the placed registers, and where a register was left far from one
 full, ``spare_sequencer_*``     1      the same, at ``u_sequencer.running``
@@ -263,7 +265,23 @@ register, ``spare_flags_*``     1      the same, at ``u_regs.flags``
 gating, ``spare_compare_*``     1      8 NOR2B, 8 inverters, at ``u_compare.result_mask``
 ==============================  =====  ==================================================================
 
-Every register of the block lies within 150 um of every cell of a full group, 142.5 um at worst (run 126). A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through 318 tie cells of the groups' own, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain, and ``signoff/batiste_fmt.toml`` lists them under the frozen check's exceptions. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
+The change of release 1.4 took every mux, NAND2 and NOR2 and four of the eight registers of the two register groups, all eight NOR2B of the gating group, and cells of 14 full groups around the register block and the compare unit, so 87 full groups are left. In release 1.3 every register lay within 150 um of every cell of a full group (142.5 um at worst, run 126). Of the spares left, the farthest register of the register block lies 279.5 um from a full group, and 5,588 of the 6,249 registers lie within 150 um (run 129). A further change near the register block or the compare unit therefore has longer wires to its spares, or needs an all-layer change.
+
+A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through the groups' own tie cells, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds the register FAIL_MASK at 0x008 (interface specification, sections Registers and Fail mask), by a metal-only change on the routed block of release 1.3. No cell of release 1.3 is added, removed, moved or resized, no filler is touched, and TopVia1 to TopMetal2 keep every shape, which the sign-off's frozen check confirms against that block built again from its commit (run 129). The chip sees these changes between the hand-off views of run 127 and those of run 130:
+
+- Function. FAIL_MASK is reached through the register port, and no port is added or changed. A set bit keeps that channel's compare fails out of PIN_FAILS, FAIL_COUNT and the capture log, and match decisions still see every channel. The chip's test set-up must assert ``vec_rst_n`` before ``scan_mode`` rises, so that the unscanned mask is 0 in scan test, and the production test must write and read FAIL_MASK (interface specification, section Registers).
+- Masks. The change rewires Metal1 to Metal5 and Via1 to Via4 on 147 nets, 63 of them new, with 13.7 mm of wire added. Every other layer, the front end and TopVia1 to TopMetal2 included, is that of release 1.3, so a chip that has release 1.3's base layers takes release 1.4 as new masks of those nine layers only.
+- Netlist. It holds the same 27,088 cells besides the spares. 63 spares now make the mask logic under their spare names, ``make eco-report`` names the signal that each makes, and 1,104 spares are left. The ports and scan chains, flop for flop, are the same, and the eight mask registers are in no chain.
+- Timing models. The insertion is unchanged: at slow ``vec_clk`` reaches the registers 1.282 to 1.897 ns after the edge and ``reg_clk`` 0.740 to 0.929 ns. The port figures move by at most 14 ps: ``scan_out[7]`` arrives up to 14 ps earlier and ``scan_out[6:0]`` up to 10 ps earlier at slow, and ``strobe_data`` asks 10 ps more setup at slow. The models keep their pins and arcs.
+- Constraints. Only the port delays of the SDC views change, by at most 0.6 ps, because the register nearest the mean clock arrival moved that much.
+- Parasitics. The SPEF is extracted from the new layout.
+- LEF. The LEF view is byte for byte that of release 1.3: outline, pins, obstructions and antenna figures.
+- Power. The block draws 41.0 mW on the sustained workload at typical, 10 uW more than release 1.3, and 10.5 mW of it in the clock tree cells and gates (run 129).
 
 Changes in release 1.3
 ----------------------

@@ -131,7 +131,7 @@ The first synthesis gave 14,301 standard cells at depth 32, 15,864 at 48 and 17,
 Instance budget
 ~~~~~~~~~~~~~~~
 
-The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block of release 1.3 holds 27,088 standard cells besides its 1,167 spare cells and their 318 own tie cells, fillers not counted (``make cell-report`` on the build of run 126). Release 1.2 held 27,111 (run 118). Run 106 is the block before the closure changes, run 108 the routed block of release 1.0, and run 111 that of release 1.1. Up to run 111 the buffers of the control trees are counted with the placement and repair buffers that built them.
+The planned size is about 30,000 standard cells and eight SRAMs, of which synthesis gives 17,732 cells and the layout the rest. The routed block of release 1.3 holds 27,088 standard cells besides its 1,167 spare cells and their 318 own tie cells, fillers not counted (``make cell-report`` on the build of run 126). Release 1.4 holds the same cells, 63 of the spares now in use (run 129). Release 1.2 held 27,111 (run 118). Run 106 is the block before the closure changes, run 108 the routed block of release 1.0, and run 111 that of release 1.1. Up to run 111 the buffers of the control trees are counted with the placement and repair buffers that built them.
 
 ==================================================  ========  ========  ========  ========  ========  ========================================
 role                                                run 106   run 108   run 111   run 118   run 126   cause of the count
@@ -263,6 +263,8 @@ Compare side, near ``u_compare.result_mask``:
 - Failing vector. The vector counts only when an unmasked channel fails, so the D pin of ``result_valid`` takes ``old & (any gated bit)``: four NOR2 and two NAND2 make the OR of the eight gated bits in two halves, an O21AI joins the halves with the old D net, and an inverter restores the polarity. The old term already holds ``fail != 0``, which the gated OR implies, so the result is the RTL's ``pop & ~current_in_match & (counted_fails != 0)``. The sizing had left this term out.
 
 In all the change takes 63 spares: 8 registers, 13 muxes, 3 A21OI, 8 NOR2B, 6 NAND2, 8 NOR2, 1 O21AI, 5 inverters and 11 buf_2, from the two register groups, the gating group and 14 full groups nearby. The spare report gives the spares left. No cell is added, removed, moved or resized, and no filler is touched. The match decision keeps its gates. The new gates lie on the paths from the strobe registers to ``result_mask`` and ``result_valid``, from the bridge's address and data registers to the mask registers, and from the read logic and the mask registers to ``bus_read_data``. No timing exception covers any of them.
+
+On the release build (run 129) the worst path through the change is the read-back of bit 2, +0.247 ns at slow, 25 ps below release 1.3's worst path and now the block's worst. Hold through the change is at least +0.304 ns, at fast, and the slowest transition on its nets 0.846 ns. Of the spares left, 87 full groups remain, and the farthest register from one lies 279.5 um away, in the register block.
 
 The mask registers are in no chain, so scan tests neither them nor their write strobe, decode and read-back, about 30 gates and 8 registers, under 0.2% of the stuck-at faults. The specification asks the test set-up to clear the mask by ``vec_rst_n`` before ``scan_mode`` rises, which keeps the fail path testable, and the production test to write and read FAIL_MASK and run a vector with a masked and an unmasked failing channel.
 

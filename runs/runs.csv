@@ -35,3 +35,7 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 125,09a56f5,hand-off views of the first release candidate of 1.3 and their read-back (pass),0.219,0.000,0.047,-,-,-,125_release_candidate_handoff.rst
 126,09a56f5,whole sign-off from a clean checkout of release 1.3 (SIGNOFF PASS),0.272,0.000,0.044,-,0,1395606,126_release_signoff.rst
 127,09a56f5,hand-off views of release 1.3 and their read-back (pass),0.272,0.000,0.044,-,-,-,127_release_handoff.rst
+128,83caffe,metal-only FAIL_MASK change on the routed block of release 1.3 in six layouts and a recording sign-off (SIGNOFF PASS),0.247,0.000,0.044,-,0,1395606,128_fail_mask_eco_layouts.rst
+129,83caffe,whole sign-off from a clean checkout of release 1.4 (SIGNOFF PASS),0.247,0.000,0.044,-,0,1395606,129_release_signoff.rst
+130,83caffe,hand-off views of release 1.4 and their read-back (pass),0.247,0.000,0.044,-,-,-,130_release_handoff.rst
+131,83caffe,kit's extra DRC rules on the layout of release 1.4 (pass),-,-,-,-,0,-,131_extra_drc.rst
