@@ -109,10 +109,10 @@ What was not run, or stays short of the plan:
 - The timing models are up to a few ps optimistic in their setup requirements, earliest outputs and
   earliest insertion, within the read-back's tolerance, and give no port requirement for the resets
   ([the integration notes](doc/integration.rst), section Model against flat timing).
-- The project's equivalence run proves the placed netlist of the all-layer path in CI. On the final netlist
-  it gives no answer (see [the tools notes](tools/README.rst), section Equivalence), so that netlist rests on
-  the sign-off command's equivalence checks alone, which prove it against the synthesis of the new RTL and
-  against the RTL.
+- The project's equivalence run proves the placed netlist of the all-layer path in CI. On the netlist of the
+  change it gives no answer, as on the final netlists before (run 129; see [the tools notes](tools/README.rst),
+  section Equivalence), so that netlist rests on the sign-off command's equivalence checks alone, which prove
+  it against the synthesis of the new RTL and against the RTL.
 - The GDS and SPEF checksums change with the dates in their headers.
 
 RTL freeze was declared at commit `6536028`. The core of 1962.72 x 1228.50 um follows from 52%
