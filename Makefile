@@ -496,8 +496,9 @@ spare-report-eco-fault:
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/spares_used_short_layout.log scripts/spare_report.tcl
 
 # METAL-ONLY CHANGE
-# The spares that the change took, by kind and place with the signal that each now makes, and the layers whose
-# shapes changed against the start, which are the change's masks. The spares left are in the spare report.
+# The spares that the change took, by kind and place with the signal that each now makes, the layers whose
+# shapes changed against the start, which are the change's masks, and the wire added; then the spare report
+# with the spares left and each unit's register farthest from a full group of them.
 ECO_FAULT = $(CHECK_BUILD)/faults/eco
 
 .PHONY: eco-report metal-eco-fault
@@ -505,6 +506,7 @@ ECO_FAULT = $(CHECK_BUILD)/faults/eco
 eco-report: $(ROUTE_BUILD)/$(METAL_ECO).odb
 	$(RUN_CHECK) eco_report $(ROUTE_BUILD)/reports/eco_report.rpt -- python3 scripts/eco_report.py \
 	    --start $(START_LAYOUT) --final $(ROUTE_BUILD)/$(METAL_ECO).def --map $(SPARE_USED)
+	$(MAKE) --no-print-directory spare-report
 
 # The paths through the change's nets at each corner, with the parasitics of a sign-off run of the layout, one
 # corner a session.

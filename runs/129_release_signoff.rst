@@ -130,8 +130,17 @@ run. The worst of each kind, in ns::
    fast   setup     5.291  u_regs.state[0]$_DFFE_PN0P_/Q   u_regs.bus_read_data[4]$_DFFE_PN0P_/D
    fast   hold      0.304  spare_g34_flop_0/Q              u_regs.bus_read_data[7]$_DFFE_PN0P_/D
 
-The paths into ``result_mask`` and ``result_valid`` have over 1.8 ns of setup at slow, and into the mask
-registers over 2 ns. The slowest transition on a net of the change is 0.846 ns at slow
+The worst slack of the paths through the change at each endpoint group, in ns (198 paths, every endpoint
+once for setup and once for hold at each corner, in ``eco_paths.rpt``)::
+
+   endpoint                     slow setup  slow hold   typ setup  typ hold   fast setup  fast hold
+   u_regs.bus_read_data[7:0]        +0.247      +0.887      +3.498      +0.514      +5.291      +0.304
+   u_compare.result_valid           +1.780      +1.568      +4.385      +0.934      +5.818      +0.581
+   u_compare.result_mask[7:0]       +3.346      +1.088      +5.314      +0.624      +6.404      +0.365
+   mask registers (spares)          +2.587      +0.955      +5.000      +0.559      +6.344      +0.336
+
+The paths into ``result_mask`` and ``result_valid`` have over 1.7 ns of setup at slow, and into the mask
+registers over 2.5 ns. The slowest transition on a net of the change is 0.846 ns at slow
 (``eco_channel_mask_4``, which runs from its register beside ``u_regs`` through a buffer to the compare
 unit), 0.500 ns at typical and 0.294 ns at fast, against the 1.0 ns limit.
 

@@ -141,7 +141,7 @@ Other targets:
 | `make hold-eco` | the hold ECO of the all-layer path on its routed block, with the sign-off's parasitics of that block |
 | `make start-layout` | the routed block of release 1.3, built again from its commit and checked against its DEF checksum, the start of the change and of the frozen check |
 | `make metal-eco` | the metal-only change of `flow/eco/fail_mask.eco` on the routed block of release 1.3, the release's final stage |
-| `make eco-report` | the spares that the change took, by kind and place with the signal of each, the layers whose shapes changed and the wire added |
+| `make eco-report` | the spares that the change took, by kind and place with the signal of each, the layers whose shapes changed, the wire added, and the spare report of the spares left |
 | `make eco-paths` | every path through the change's nets at slow, typical and fast, with the parasitics of the last sign-off run |
 | `make metal-eco-fault` | the change stage on a change file that asks for a spare kind that no free spare has, expecting it to stop |
 | `make scan-chain-list` | writes the scan chains of release 1.2, which the scan order stage keeps, off the routed block of release 1.3, which has the same chains |
