@@ -11,8 +11,8 @@ What changed since 1.3
 - Function. The interface specification gives FAIL_MASK (sections Registers and Fail mask): what a set bit does to PIN_FAILS, FAIL_COUNT, the capture log and CAPTURE_FULL, that match decisions, strobe pairing and the flags see every channel, which value judges a beat that meets a write, what each reset alone does, and that a write is blocked while ``scan_mode`` is 1. A reviewer who had only the specification and the change worked nine cases through it and raised ten findings, two of them major, which were fixed before the RTL was committed (design review, section Review of the FAIL_MASK change).
 - RTL. ``fmt_regs`` holds the register ``channel_mask`` with the full decode of 0x008, a write strobe blocked in scan mode and its read-back, and ``fmt_compare`` gates the fail bits that feed the compare results. The match decision is unchanged.
 - Testbench. Eight new checks run as the last parts of seven runs of release 1.3, after every step of those runs, and one line of the bench changed (verification notes, section FAIL_MASK checks).
-- Layout. A new stage, ``19_metal_eco`` (``flow/metal_eco.tcl``), reads the change file ``flow/eco/fail_mask.eco``, which gives each new cell by spare kind with its nets and each pin that moves onto a new net. It takes the nearest free spare of each kind by query, lifts its inputs off the tie nets, makes the connections and routes only the nets that changed, in about 40 seconds. The change takes 63 spares and joins the read-back and the gating at 17 registers of the block (plan, section Change (a) as built).
-- Checks. ``make eco-report`` gives the spares used with the signal that each now makes, the layers whose shapes changed and the wire added. ``make spare-report`` now gives the spares left and each unit's register farthest from a full group of what is left. ``make eco-paths`` times every path through the change's nets at the three corners with the sign-off's parasitics. ``make metal-eco-fault``, ``make spare-report-eco-fault`` and ``make start-layout-fault`` see the stage, the report and the start's checksum fail on a broken input, and ``make frozen-fault`` now also moves a filler.
+- Layout. A new stage, ``19_metal_eco`` (``flow/metal_eco.tcl``), reads the change file ``flow/eco/fail_mask.eco``, which gives each new cell by spare kind with its nets and each pin that moves onto a new net. It takes the nearest free spare of each kind by query, lifts its inputs off the tie nets, makes the connections and routes only the nets that changed, in under a minute. The change takes 63 spares and joins the read-back and the gating at 17 registers of the block (plan, section Change (a) as built).
+- Checks. ``make eco-report`` gives the spares used with the signal that each now makes, the layers whose shapes changed and the wire added, and then the spare report, which now gives the spares left and each unit's register farthest from a full group of what is left. ``make eco-paths`` times every path through the change's nets at the three corners with the sign-off's parasitics. ``make metal-eco-fault``, ``make spare-report-eco-fault`` and ``make start-layout-fault`` see the stage, the report and the start's checksum fail on a broken input, and ``make frozen-fault`` now also moves a filler.
 - Frozen. The sign-off's ``frozen`` check starts from the routed block of release 1.3, rebuilt from ``4d21afe`` in the same run, and keeps the base layers (every cell and filler in its place), the logic, ports, pins, pin order and outline, and every shape on TopVia1, TopMetal1, TopVia2 and TopMetal2. Its ``logic`` item sees the eight spare registers that now hold the mask and the 17 registers whose inputs the change joins, which are listed under ``except`` by name with the reason.
 
 The all-layer path, the flow from the RTL through placement, runs on the new RTL in CI with the floorplan and scan checks, and there the mask registers are ordinary scanned registers. Release 1.4 is the metal-only build.
