@@ -91,13 +91,19 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # FROZEN
 # Release 1.4 is the metal-only change of FAIL_MASK on the routed block of release 1.3, which make builds again
 # from that release's commit. The base layers keep every cell and its place, fill included, and the supply
-# layers above Metal5 keep every shape. The logic item sees the eight spare registers that now hold the mask, and the registers whose inputs the change joins: the read data of bits 7 to 0 and the
-# compare results. Those are listed by name; the equivalence checks judge their function against the new RTL.
+# layers above Metal5 keep every shape. The logic item sees the eight spare registers that now hold the mask
+# and the registers whose inputs the change joins: the read data of bits 7 to 0 and the compare results. Those
+# are listed by name, and the equivalence checks judge their function against the new RTL.
 [frozen]
 start = "build/release_1.3/batiste_fmt_1.3.def"
 keep = ["base_layers", "logic", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_readback_flop_2", "spare_readback_flop_3", "spare_flags_flop_2", "spare_flags_flop_3", "spare_g26_flop_0",
-          "spare_g30_flop_0", "spare_g34_flop_0", "spare_g35_flop_0", "u_regs.bus_read_data[0]", "u_regs.bus_read_data[1]", "u_regs.bus_read_data[2]", "u_regs.bus_read_data[3]", "u_regs.bus_read_data[4]", "u_regs.bus_read_data[5]", "u_regs.bus_read_data[6]", "u_regs.bus_read_data[7]",
-          "u_compare.result_mask[0]", "u_compare.result_mask[1]", "u_compare.result_mask[2]", "u_compare.result_mask[3]", "u_compare.result_mask[4]", "u_compare.result_mask[5]", "u_compare.result_mask[6]", "u_compare.result_mask[7]", "u_compare.result_valid"]
-reason = "the FAIL_MASK change takes the spare registers for the mask and joins the read-back and the gating at these registers' inputs"
+except = ["spare_readback_flop_2", "spare_readback_flop_3", "spare_flags_flop_2", "spare_flags_flop_3",
+          "spare_g26_flop_0", "spare_g30_flop_0", "spare_g34_flop_0", "spare_g35_flop_0",
+          "u_regs.bus_read_data[0]", "u_regs.bus_read_data[1]", "u_regs.bus_read_data[2]",
+          "u_regs.bus_read_data[3]", "u_regs.bus_read_data[4]", "u_regs.bus_read_data[5]",
+          "u_regs.bus_read_data[6]", "u_regs.bus_read_data[7]", "u_compare.result_mask[0]",
+          "u_compare.result_mask[1]", "u_compare.result_mask[2]", "u_compare.result_mask[3]",
+          "u_compare.result_mask[4]", "u_compare.result_mask[5]", "u_compare.result_mask[6]",
+          "u_compare.result_mask[7]", "u_compare.result_valid"]
+reason = "the FAIL_MASK change takes spare registers for the mask and joins the read-back and the gating at the inputs of these registers"
