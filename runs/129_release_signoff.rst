@@ -1,13 +1,17 @@
 Sign-off of release 1.4
 =======================
 
-This run is ``make signoff`` on a fresh clone of ``427b347``, with an empty home folder. ``make signoff``
+This run is ``make signoff`` on a fresh clone of ``778d0c3``, with an empty home folder. ``make signoff``
 built the routed block of release 1.3 again from its commit ``4d21afe``, checked its DEF against the checksum
 of run 126 (``18_hold_eco.def: OK``), made the FAIL_MASK change on it and the GDS, synthesized the new RTL as
-the equivalence reference, then ran the whole sign-off and the project's own checks, and took 20.5 minutes.
+the equivalence reference, then ran the whole sign-off and the project's own checks, and took 20.3 minutes.
 The figures in ``runs/signoff.csv`` had been recorded from the working build of run 128 (``--record``).
-Later commits change only the Makefile's fault targets, documents and run records, and the fault targets
-and hand-off ran on this build after them.
+Later commits change only documents and run records.
+
+A first clean run of ``427b347`` had given the same verdict, the same DEF and the same figures, apart from
+the time of the simulations. The fault targets, the change report and the sign-off configuration's layout of
+its exceptions were brought to their final form after it, and this run repeats the whole sign-off on the
+final files.
 
 ::
 
@@ -196,17 +200,17 @@ Own checks and hand-off
 =============================  =======  ==================================================
 step                           minutes  result
 =============================  =======  ==================================================
-``make signoff``               20.5     SIGNOFF PASS, every own check passes
+``make signoff``               20.3     SIGNOFF PASS, every own check passes
 ``make eco-paths``             1.0      the paths above
-``make handoff``               3.0      fifteen views and the manifest (run 130)
-``make handoff-check``         3.0      pass (run 130)
+``make handoff``               2.8      fifteen views and the manifest (run 130)
+``make handoff-check``         2.6      pass (run 130)
 ``make handoff-check-fault``   2.7      the three faults fail as expected
-``make check-faults``          1.4      every fault fails as expected, on ``47543aa``
-``make frozen-fault``          2.0      frozen fails on logic (2 changes) and on the base layers (a filler moved)
+``make check-faults``          1.1      every fault fails as expected
+``make frozen-fault``          1.8      frozen fails on logic (2 changes) and on the base layers (a filler moved)
 =============================  =======  ==================================================
 
-A first ``make check-faults`` on ``427b347`` passed every fault but two. ``spare-report-fault`` removed a
-group from the layout of the change, where the reach is reported and no longer held to 150 um, and
+A first ``make check-faults``, on the build of ``427b347``, passed every fault but two.
+``spare-report-fault`` removed a group from the layout of the change, where the reach is reported and no longer held to 150 um, and
 ``spare-report-eco-fault`` expected a failure on a driven output where the report first names an untied
 input. Commit ``4a3d981`` moves the first onto the routed block of release 1.3 and ``47543aa`` widens the
 second's expected reason, and both then fail as expected.

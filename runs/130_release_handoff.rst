@@ -1,8 +1,9 @@
 Hand-off views of release 1.4
 =============================
 
-This run is ``make handoff`` and ``make handoff-check`` on the build of run 129, the fresh clone with an empty
-home folder. The views were written in 181 s and read back in 180 s, a sign-off slack run included. Each view
+This run is ``make handoff`` and ``make handoff-check`` on the build of run 129, the fresh clone of ``778d0c3``
+with an empty home folder. The views were written in 169 s and read back in 155 s, a sign-off slack run
+included. Each view
 that holds delays was written in a session of its own for each of the three corners, and every model and
 constraint session read the kit's cell Liberty of its corner. As in release 1.3, the only warnings of the logs
 are the models' notice that they leave out the bounds between the two clocks, once for each corner. Each
@@ -14,15 +15,15 @@ that it rewrote from the clock edge (880 in ``shift``)::
 
 Manifest (``build/handoff/manifest.txt``, bytes and SHA-256)::
 
-   batiste_fmt.gds                50343470  8aef0f8dfeaa54530db8a9ad55f113552ffdbdbbb6b9239b0e2946ce082b2c45
+   batiste_fmt.gds                50343470  c157b981805e076eea52d5df77fabc52a0b7671c175e4c83a30b6d789d51acb8
    batiste_fmt.lef                  175719  da0525f299ea4d371e28653f8aa1b83ad279d1ebc3cac0b485c26c9c4f351701
    batiste_fmt_slow.lib            1071361  bed7fd5c7f44281fa4faab7d09fab0baf819b41c1031a28d6aede3fa7c1c49bc
    batiste_fmt_typ.lib             1062630  fc474291753f7ccc1a6122d85df4e964eb411b4b9bf6195fc21465345b112cc3
    batiste_fmt_fast.lib            1055644  3c17760b2eb5c3d8834a98fb76cd29f1fedbeb6a6bda85a13603406446bfecfd
    batiste_fmt.v                   5331009  dd147f9f74224bf0c48a197e0acc83acb777bc19438785935c99081db1bcc52b
-   batiste_fmt_slow.spef          39762675  bcd4fac4f09c48f890e8d21684ffb4abdb90d1d1a9d6f6b2522bfadce4e8a400
-   batiste_fmt_typ.spef           39762672  ae1ee17e75571870412f8528a0c0e894baa0e2e814601959b1496088d6bb618f
-   batiste_fmt_fast.spef          39762675  f9b169c43518273ee4722c893ac67a2e443f094240ff679830e541d5029e427b
+   batiste_fmt_slow.spef          39762675  e40e9b08eb731bc99612c589ffccd93b2dfd95c241e8dde3242a045ef5ef6579
+   batiste_fmt_typ.spef           39762672  bbc69d48cfa6b38de342d77bfc025ed523a12cf39a00cfef167a133c58b46180
+   batiste_fmt_fast.spef          39762675  39c1c741cacacd4de96a0f30354832a6677f0bee7cb4072a9e3e8b1ea0056d8b
    batiste_fmt_func_slow.sdc        123871  473b20f2f6706b21cb995802a76aa717be8bfc5dbd8afce8fc22f76a720be07e
    batiste_fmt_func_typ.sdc         123871  d41b31557f0bc8afdd4fc9abd750f137fec82e9ad1c28a5a4697e16e882073c5
    batiste_fmt_func_fast.sdc        123871  1e1175040d660a3b301505155d7f40b34c5186ab32d296ceebef0e728b2436bb
@@ -31,7 +32,8 @@ Manifest (``build/handoff/manifest.txt``, bytes and SHA-256)::
    batiste_fmt_shift_fast.sdc       124148  f1cd70935617aabb955b8c839377608e49a3ac559175bab49c4dd509e2736b64
 
 The LEF is byte for byte that of release 1.3 (run 127), and so are the fast SDC views, whose port delays did
-not move. The GDS and the SPEF carry the time of their writing.
+not move. The GDS and the SPEF carry the time of their writing. The hand-off of the first clean run of
+``427b347`` gave the same checksums for every other view and a read-back report the same line for line.
 
 Read-back
 ---------

@@ -23,9 +23,8 @@ and 1.0 (commit `21379d7`, tag `v1.0`, [release note](doc/release_1.0.rst)) stay
 
 ## Targets and results
 
-The figures come from run 129: `make signoff` on a clean checkout of `427b347`, with an empty home folder,
-which gave SIGNOFF PASS and passed every own check. Later commits change only fault targets of the Makefile,
-documents and run records. The RTL was last changed at `83caffe`. The run column names another run where a
+The figures come from run 129: `make signoff` on a clean checkout of `778d0c3`, with an empty home folder,
+which gave SIGNOFF PASS and passed every own check. Later commits change only documents and run records. The RTL was last changed at `83caffe`. The run column names another run where a
 figure comes from there, and the last column gives release 1.3 (run 126) where the figure changed. Run
 records are in [runs/](runs/).
 
