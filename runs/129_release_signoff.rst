@@ -207,6 +207,8 @@ step                           minutes  result
 ``make handoff-check-fault``   2.7      the three faults fail as expected
 ``make check-faults``          1.1      every fault fails as expected
 ``make frozen-fault``          1.8      frozen fails on logic (2 changes) and on the base layers (a filler moved)
+``make equiv``, final netlist  4        no answer, 862 registers without a partner (tools notes, section
+                                        Equivalence); the sign-off's ``equiv`` and ``rtl`` pass
 =============================  =======  ==================================================
 
 A first ``make check-faults``, on the build of ``427b347``, passed every fault but two.
