@@ -204,7 +204,7 @@ step                           minutes  result
 ``make eco-paths``             1.0      the paths above
 ``make handoff``               2.8      fifteen views and the manifest (run 130)
 ``make handoff-check``         2.6      pass (run 130)
-``make handoff-check-fault``   2.7      the three faults fail as expected
+``make handoff-check-fault``   2.3      the three faults fail as expected
 ``make check-faults``          1.1      every fault fails as expected
 ``make frozen-fault``          1.8      frozen fails on logic (2 changes) and on the base layers (a filler moved)
 ``make equiv``, final netlist  4        no answer, 862 registers without a partner (tools notes, section
