@@ -209,6 +209,7 @@ step                           minutes  result
 ``make frozen-fault``          1.8      frozen fails on logic (2 changes) and on the base layers (a filler moved)
 ``make equiv``, final netlist  4        no answer, 862 registers without a partner (tools notes, section
                                         Equivalence); the sign-off's ``equiv`` and ``rtl`` pass
+``.ci/run``                    3.6      pass, on a clean clone of ``5397617``, which adds only run records
 =============================  =======  ==================================================
 
 A first ``make check-faults``, on the build of ``427b347``, passed every fault but two.

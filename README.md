@@ -128,7 +128,7 @@ The test command, which CI runs on a clean checkout, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, then synthesis and the
 all-layer flow through detailed placement and the spare cells with equivalence, the floorplan and scan target
-check (and its two seen-to-fail cases) and the early sign-off of the constraints. It took 3.1 minutes on 15 cores (`.ci/run` on a clean clone of `f366610`, run 126).
+check (and its two seen-to-fail cases) and the early sign-off of the constraints. It took 3.6 minutes on 15 cores (`.ci/run` on a clean clone of `5397617`, run 129).
 
 Other targets:
 
