@@ -3,7 +3,7 @@ batiste-fmt release 1.4
 
 batiste-fmt is the match-loop vector formatter of the 8-channel tester pin-electronics ASIC, one flat hardened block on IHP SG13G2 with eight SRAM macros. It runs ``vec_clk`` at 117.6 MHz and ``reg_clk`` at 40 MHz with long-life margins, in a die of 2012.64 x 1258.74 um.
 
-Release 1.4 adds the register FAIL_MASK at 0x008, one bit per channel, whose set bit keeps that channel's compare fails out of PIN_FAILS, FAIL_COUNT and the capture log, so that a pattern can run on a part with an unconnected or known-bad channel. It is the first change made through the spare cells of release 1.3: a metal-only ECO on the routed block of release 1.3 (commit ``4d21afe``, tag ``v1.3``), which rewires Metal1 to Metal5 and their vias and adds, removes, moves or resizes no cell. Release 1.3 stays buildable from its tag, and ``make signoff`` builds its routed block again as the start of the change.
+Release 1.4 is commit ``778d0c3``, tagged ``v1.4``. It adds the register FAIL_MASK at 0x008, one bit per channel, whose set bit keeps that channel's compare fails out of PIN_FAILS, FAIL_COUNT and the capture log, so that a pattern can run on a part with an unconnected or known-bad channel. It is the first change made through the spare cells of release 1.3: a metal-only ECO on the routed block of release 1.3 (commit ``4d21afe``, tag ``v1.3``), which rewires Metal1 to Metal5 and their vias and adds, removes, moves or resizes no cell. Release 1.3 stays buildable from its tag, and ``make signoff`` builds its routed block again as the start of the change.
 
 What changed since 1.3
 ----------------------
