@@ -10,10 +10,10 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ## Release 1.4
 
-Release 1.4 is commit `778d0c3` (tag `v1.4`). It adds the register FAIL_MASK at 0x008, one bit per channel, whose set bit keeps that channel's
-compare fails out of the fail counters and the capture log. It is a metal-only ECO on the routed block of
-release 1.3: the change rewires Metal1 to Metal5 and their vias to 63 of the spare cells, and no cell is added,
-removed, moved or resized. The release is that metal-only build, which `make signoff` makes from the routed
+Release 1.4 is commit `778d0c3` (tag `v1.4`). It adds the register FAIL_MASK at 0x008, one bit per
+channel, whose set bit keeps that channel's compare fails out of the fail counters and the capture log. It
+is a metal-only ECO on the routed block of release 1.3: the change rewires Metal1 to Metal5 and their vias
+to 63 of the spare cells, and no cell is added, removed, moved or resized. The release is that metal-only build, which `make signoff` makes from the routed
 block of release 1.3, built again from its commit `4d21afe`. The all-layer path, the flow from the new RTL
 through placement, stays buildable for a later full re-layout, and CI runs it. The
 [release note](doc/release_1.4.rst) gives what changed and what is signed off. Releases 1.3 (commit `4d21afe`,
