@@ -305,6 +305,23 @@ start-layout-fault: $(START_LAYOUT)
 	! (cd $(CHECK_BUILD)/faults/start && sha256sum --check --strict $(abspath $(START_SUM)))
 	@echo "the changed start fails its checksum as expected"
 
+# RELEASED LAYOUT
+# Release 1.4.1 changes the testbench alone, so its block must be release 1.4's byte for byte. The DEF
+# checksum is the one of release 1.4's sign-off run.
+RELEASE_SUM = flow/eco/release_1.4.sha256
+
+.PHONY: layout-sum layout-sum-fault
+
+layout-sum: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+	cd $(ROUTE_BUILD) && sha256sum --check --strict $(abspath $(RELEASE_SUM))
+
+# A copy of the layout with one coordinate changed must fail the checksum.
+layout-sum-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+	mkdir -p $(CHECK_BUILD)/faults/layout && sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' \
+	    $(ROUTE_BUILD)/$(FINAL_STAGE).def > $(CHECK_BUILD)/faults/layout/$(FINAL_STAGE).def
+	! (cd $(CHECK_BUILD)/faults/layout && sha256sum --check --strict $(abspath $(RELEASE_SUM)))
+	@echo "the changed layout fails its checksum as expected"
+
 # The chains of release 1.2, which the scan order stage of the all-layer path keeps. They are those of
 # release 1.3 too, so the list reads them from the rebuilt block.
 .PHONY: scan-chain-list
@@ -405,10 +422,11 @@ EXPECT_FAIL   = scripts/expect_fail.sh
         spare-scan-enable-fault spare-report-eco-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report \
-        eco-report
+        eco-report layout-sum
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
-              em-report-fault spare-scan-enable-fault spare-report-eco-fault start-layout-fault metal-eco-fault
+              em-report-fault spare-scan-enable-fault spare-report-eco-fault start-layout-fault metal-eco-fault \
+              layout-sum-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
