@@ -2492,3 +2492,145 @@
       mask_traffic = 0;
       write_mask(0);
     endtask
+
+    // SEQUENCER ADDRESSES AND LOOP HEADS
+    // Compared vectors stand alone among vectors without compares, and every compare fails, so that each
+    // capture entry names the address of one marked vector.
+    function automatic void far_mark(pattern source, int opcode = OP_NEXT, int cond = 0, int operand = 0);
+      source.compare_percent = 100;
+      source.add(opcode, 0, cond, operand);
+      source.compare_percent = 0;
+    endfunction
+
+    function automatic void far_fill(pattern source, int address);
+      source.next(address - source.size());
+    endfunction
+
+    task automatic test_far_addresses();
+      pattern source;
+      int marks = 0;
+      note("capture addresses up to 0x8800, across jumps and loop-backs");
+      wait_quiet();
+      flush_prefetch();
+      clear_flags();
+      round_trip = 40;
+      fail_percent = 100;
+      fail_mode = FAIL_SOME;
+      match_plan.delete();
+      load_random_sets(0, 2, 16, 'h3E0);
+      source = new_pattern(2);
+      source.compare_percent = 0;
+
+      // across bits 11 and 12 by single steps and by a jump
+      far_fill(source, 'h7FF);
+      repeat (3) far_mark(source);
+      far_fill(source, 'hFFF);
+      repeat (2) far_mark(source);
+      far_fill(source, 'h17F0);
+      source.branch(COND_ALWAYS, 20);
+      repeat (20) source.junk();
+      far_mark(source);
+      marks += 6;
+
+      // across bit 14 by a jump, then a loop at 0x4800
+      far_fill(source, 'h3FF0);
+      far_mark(source);
+      source.branch(COND_ALWAYS, 100);
+      repeat (100) source.junk();
+      far_mark(source);
+      far_fill(source, 'h47FE);
+      source.loop_begin(3);
+      far_mark(source);
+      source.next();
+      far_mark(source);
+      source.branch(COND_FIRST_PASS, 2);
+      source.next(2);
+      far_mark(source, OP_LOOP_END);
+      marks += 2 + 3 * 3;
+
+      // across bit 15 by single steps, then a match loop in a counted loop at 0x8800
+      far_fill(source, 'h7FFF);
+      repeat (2) far_mark(source);
+      far_fill(source, 'h87FE);
+      source.loop_begin(2);
+      far_mark(source);
+      source.match_loop(2, 6, 4'b11);
+      far_mark(source);
+      source.next();
+      source.loop_end();
+      far_mark(source);
+      marks += 2 + 2 * 2 + 1;
+      match_plan = '{3, NEVER};
+
+      // a pattern error past 0x8800
+      source.add(9);
+      source.next(3);
+      note($sformatf("%0d stream vectors", source.size()));
+
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      finish_run();
+      wait_fill_empty();
+      check_registers();
+      check_every_capture();
+      if (model.capture_count != marks)
+        mismatch($sformatf("bench: %0d capture entries in the model, not %0d", model.capture_count, marks));
+      if (!model.flags[FLAG_PATTERN_ERROR])
+        mismatch("bench: the far address run gave no pattern error in the model");
+      clear_flags();
+      flush_prefetch();
+      fail_percent = 0;
+    endtask
+
+    // Every driver is on, so that a wrong timing set always shows in the lanes.
+    function automatic void head_vector(pattern source, int opcode, int set, int operand = 0);
+      push_vector(source, opcode, set, source.random_pins() | 32'h8888_8888, 0, 0, operand);
+    endfunction
+
+    task automatic test_loop_heads();
+      int sets [4] = '{0, 8, 55, 63};
+      pattern source;
+      note("loop heads of four nested loops on timing sets 0, 8, 55 and 63");
+      wait_quiet();
+      flush_prefetch();
+      round_trip = 12;
+      fail_percent = 10;
+      foreach (sets[k])
+        load_random_sets(sets[k], 1, 0, 'h3FF);
+      source = new_pattern(1);
+
+      // the second body vector is a NEXT or a REPEAT
+      head_vector(source, OP_LOOP_BEGIN, 0, 1);
+      head_vector(source, OP_NEXT, 63);
+      head_vector(source, OP_NEXT, 8);
+      head_vector(source, OP_LOOP_BEGIN, 55, 1);
+      head_vector(source, OP_REPEAT, 63, 2);
+      head_vector(source, OP_NEXT, 0);
+      head_vector(source, OP_LOOP_BEGIN, 0, 2);
+      head_vector(source, OP_NEXT, 63);
+      head_vector(source, OP_NEXT, 55);
+      head_vector(source, OP_LOOP_BEGIN, 8, 1);
+      head_vector(source, OP_NEXT, 63);
+      head_vector(source, OP_LOOP_END, 0);
+      head_vector(source, OP_NEXT, 8);
+      head_vector(source, OP_LOOP_END, 63);
+      head_vector(source, OP_LOOP_END, 55);
+      head_vector(source, OP_LOOP_END, 8);
+
+      // the second body vector opens the next level
+      head_vector(source, OP_LOOP_BEGIN, 8, 1);
+      head_vector(source, OP_LOOP_BEGIN, 63, 1);
+      head_vector(source, OP_LOOP_BEGIN, 8, 1);
+      head_vector(source, OP_LOOP_BEGIN, 63, 2);
+      head_vector(source, OP_NEXT, 63);
+      head_vector(source, OP_LOOP_END, 0);
+      head_vector(source, OP_LOOP_END, 55);
+      head_vector(source, OP_LOOP_END, 0);
+      head_vector(source, OP_LOOP_END, 55);
+      head_vector(source, OP_HALT, 0);
+      source.next(3);
+      run_pattern(source);
+      flush_prefetch();
+      fail_percent = 0;
+    endtask

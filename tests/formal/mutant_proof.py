@@ -19,6 +19,7 @@ FORMATTER_FILES = ["rtl/fmt_clock_gate.sv", "rtl/fmt_sram_1p64x64.sv", "rtl/fmt_
                    "tests/formal/formatter_regs.sv"]
 BRIDGE_FILES = ["rtl/fmt_sync.sv", "rtl/fmt_reset_sync.sv", "rtl/fmt_reset_cross.sv", "rtl/fmt_clock_gate.sv",
                 "rtl/fmt_reg_bridge.sv"]
+SEQUENCER_FILES = ["rtl/fmt_clock_gate.sv", "rtl/fmt_sequencer.sv"]
 PREFETCH_FILES = ["rtl/fmt_clock_gate.sv", "rtl/fmt_sram_2p512x32.sv", "rtl/fmt_fill.sv", "rtl/fmt_prefetch.sv",
                   "tests/formal/prefetch_fill.sv"]
 
@@ -42,6 +43,62 @@ LANE_RESET = """    always_ff @(posedge gated_clk or negedge rst_n) begin
 
 # The register file reads the held bus only at bus_request.
 BUS_OBSERVED = {name: "gold_bus_request" for name in ("bus_write", "bus_addr", "bus_write_data")}
+
+# The compare queue keeps the address of an issued vector for the capture log, which takes only vectors
+# issued outside match loops, and the register file takes the error address only with a pattern error.
+ADDRESS_OBSERVED = {"issue_address": "gold_issue_valid && !gold_issue_in_match",
+                    "error_address": "gold_pattern_error_event"}
+
+# LOOP HEAD CAPTURE
+# The mutated term differs only when a vector issues with no loop open while the level-3 capture is still
+# due. That flag is set only by a LOOP_BEGIN at depth 3 and cleared by the next issue, so the depth is 4
+# while it is set. The other assertions bound the depth and the opcodes that a vector loaded again (loop-back,
+# repeat, match pass) can carry, so that the proof is inductive.
+HEAD1_EXPOSED = ["depth", "loop_head1_due", "inner", "loop_open", "issue_now", "running", "v_pending", "v_skip", "v_word",
+                 "v_loop_return", "v_repeat_copy", "v_match_repeat", "v_from_prefetch", "v_resume", "skip_state",
+                 "m_active", "m_first", "m_head", "loop_head0"]
+HEAD1_ENV = """
+  wire [3:0] opcode = v_word[63:60];
+  wire body_opcode = opcode == 4'd0 || opcode == 4'd4 || opcode == 4'd5;
+
+  always @* begin
+    // mutated term
+    if (issue_now) assert(loop_open || !loop_head1_due[inner]);
+
+    // loop depth
+    assert(depth <= 3'd4);
+    if (loop_head1_due[3]) assert(depth == 3'd4);
+    if (loop_head1_due[3] && running) assert(v_pending || v_skip || opcode == 4'd2);
+    if (running && !v_skip && opcode == 4'd3 && depth == 3'd0)
+      assert(v_pending && !v_loop_return && !v_repeat_copy && !v_match_repeat);
+
+    // vectors loaded again
+    if (v_repeat_copy) assert(opcode == 4'd1 && !m_active && !v_match_repeat && !v_loop_return);
+    if (v_loop_return) assert((opcode == 4'd0 || opcode == 4'd2) && !m_active && !v_match_repeat);
+    if (v_match_repeat) assert(body_opcode && !m_first && !v_from_prefetch && !v_resume && !v_skip);
+
+    // match loop
+    if (m_active) assert(!v_skip && skip_state == 3'd0);
+    if (m_active && running && !v_pending) assert(body_opcode);
+    if (m_active && running && !m_first) assert(v_match_repeat);
+
+    // skip, resume and reset
+    assert(skip_state <= 3'd4);
+    if (v_pending) assert(skip_state == 3'd0);
+    if (v_resume) assert(!v_pending && skip_state == 3'd0);
+    if (running && v_resume) assert(!m_active);
+    if (running && v_skip) assert(!v_pending);
+    if (!running && (rst_n || reset_edges == 2'd2)) assert(!v_pending);
+  end
+""" + "".join(f"""
+  wire [3:0] head_opcode_{k} = m_head[{64 * k + 63}:{64 * k + 60}];
+  wire [3:0] loop_opcode_{k} = loop_head0[{64 * k + 63}:{64 * k + 60}];
+
+  always @* begin
+    assert(head_opcode_{k} == 4'd0 || head_opcode_{k} == 4'd4 || head_opcode_{k} == 4'd5);
+    assert(loop_opcode_{k} == 4'd0 || loop_opcode_{k} == 4'd2);
+  end
+""" for k in range(4))
 
 # COUNT DURING A SKIP
 # The mutated bit is bit 8 of the count less one, in the cycles where a skip outside loops takes a vector
@@ -210,6 +267,45 @@ JOBS = {
                    "available_base = (available_base - 10'd1) | 10'h100;")],
         "clocks": "single",
         "assume": ["!head_pop || gold_head_valid"],
+        "expect": "differ",
+    },
+    "head1_capture_depth": {
+        "mutant": "rtl/fmt_sequencer.sv:726: u_sequencer.loop_open stuck at 1 in 'issue_now & loop_open'",
+        "kind": "invariant",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "expose": HEAD1_EXPOSED,
+        "clocks": "single",
+        "env": HEAD1_ENV,
+        "induction": 4,
+        "expect": "equal",
+    },
+    "head1_capture_level2": {
+        "mutant": "seen to fail: the same invariants, with the level-2 capture never due at an issue",
+        "kind": "invariant",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "expose": HEAD1_EXPOSED,
+        "clocks": "single",
+        "env": HEAD1_ENV + "\n  always @* if (issue_now) assert(!loop_head1_due[2]);\n",
+        "depth": 40,
+        "expect": "differ",
+    },
+    "match_start_bit15": {
+        "mutant": "rtl/fmt_sequencer.sv:632: u_sequencer.v_address[15] inverted in 'if (match_opening) begin'",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "edits": [("rtl/fmt_sequencer.sv", "        m_start <= v_address;\n", "        m_start <= v_address ^ 24'h008000;\n")],
+        "clocks": "single",
+        "observe": ADDRESS_OBSERVED,
+        "expect": "equal",
+    },
+    "match_start_bit15_all": {
+        "mutant": "seen to fail: the same mutant with the issue and error addresses compared in every cycle",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "edits": [("rtl/fmt_sequencer.sv", "        m_start <= v_address;\n", "        m_start <= v_address ^ 24'h008000;\n")],
+        "clocks": "single",
         "expect": "differ",
     },
 }
