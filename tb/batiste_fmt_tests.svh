@@ -2492,3 +2492,115 @@
       mask_traffic = 0;
       write_mask(0);
     endtask
+
+    // DATAPATH
+    // PIN_FAILS AT ITS LIMIT
+    // One REPEAT vector issued 65,536 times fails on every channel, so each counter passes 1,024 and
+    // 32,768 on its way to FFFF and must then hold there until the next START clears it.
+    task automatic test_pin_fails_limit();
+      pattern source;
+      logic [31:0] full_flag = 1 << FLAG_CAPTURE_FULL;
+      note("65,537 vectors failing on every channel");
+      wait_quiet();
+      flush_prefetch();
+      clear_flags();
+      round_trip = 6;
+      fail_percent = 100;
+      fail_mode = FAIL_ALL;
+      load_random_sets(0, 1, 16, 'h3E0);
+      source = new_pattern(1);
+      push_vector(source, OP_REPEAT, 0, pins_comparing(8'hFF), 0, 0, 'hFFFF);
+      push_vector(source, OP_NEXT, 0, pins_comparing(8'hFF));
+      push_vector(source, OP_HALT, 0, 32'h0);
+      run_pattern(source);
+      expect_reg(REG_ISSUE_COUNT, 65538, '1, "ISSUE_COUNT of a REPEAT of 65,536 vectors, a NEXT and a HALT");
+      expect_reg(REG_FAIL_COUNT, 65537, '1, "FAIL_COUNT after 65,537 failing vectors");
+      for (int c = 0; c < CHANNELS; c++)
+        expect_reg(REG_PIN_FAILS + c, 'hFFFF, '1, $sformatf("PIN_FAILS %0d after 65,537 fails", c));
+      expect_reg(REG_FLAGS, full_flag, full_flag, "CAPTURE_FULL after 65,537 failing vectors");
+      clear_flags();
+      flush_prefetch();
+
+      note("PIN_FAILS counted afresh after START");
+      source = new_pattern(1);
+      for (int i = 0; i < 3; i++)
+        push_vector(source, OP_NEXT, 0, pins_comparing(8'hFF));
+      push_vector(source, OP_HALT, 0, 32'h0);
+      run_pattern(source);
+      for (int c = 0; c < CHANNELS; c++)
+        expect_reg(REG_PIN_FAILS + c, 3, '1, $sformatf("PIN_FAILS %0d of the run after the held counters", c));
+      flush_prefetch();
+      fail_percent = 0;
+      fail_mode = FAIL_SOME;
+    endtask
+
+    // MATCH BODIES AND THE FILL
+    // A four-vector body closed by HALT leaves exactly four vectors behind MATCH_BEGIN in the prefetch.
+    task automatic test_match_body_fill();
+      int trips [2] = '{1, 40};
+      string ending [2] = '{"timeout", "match"};
+      pattern source;
+      fail_percent = 0;
+      load_random_sets(0, 2, 16, 'h3E0);
+      foreach (trips[k]) begin
+        round_trip = trips[k];
+        for (int length = 2; length <= 4; length += 2)
+          for (int matched = 1; matched >= 0; matched--) begin
+            source = new_pattern(2);
+            source.next(3);
+            source.match_loop(length, matched ? 60 : 5, 4'hF);
+            source.add(OP_HALT);
+            match_plan = '{matched ? 2 : NEVER};
+            run_to_halt($sformatf("%0d-vector match loop and HALT, round trip %0d, %s", length, round_trip, ending[matched]),
+                        source, matched, matched ? -1 : 3 + 5 * length + 1);
+          end
+      end
+
+      // The HALT arrives while MATCH_BEGIN waits for it, with the body already in the prefetch.
+      round_trip = 12;
+      for (int length = 1; length <= 4; length++) begin
+        string what = $sformatf("%0d-vector match body, HALT filled while MATCH_BEGIN waits", length);
+        int start_edge = vec_edge;
+        logic [31:0] status;
+        note(what);
+        source = new_pattern(2);
+        source.next(3);
+        source.match_loop(length, 4, 4'h0);
+        source.add(OP_HALT);
+        start_run();
+        load_fill(source, 3 + length, 40);
+        forever begin
+          read_reg(REG_STATUS, status);
+          if (!status[STATUS_RUNNING])
+            break;
+          if (vec_edge - start_edge > HANG_CYCLES) begin
+            mismatch($sformatf("%s: still running after %0d cycles, %0d vectors issued", what, HANG_CYCLES, run_outputs));
+            stop_run();
+            break;
+          end
+        end
+        finish_run();
+        check_registers();
+        expect_reg(REG_ISSUE_COUNT, 3 + 4 * length + 1, '1, {what, ": ISSUE_COUNT"});
+        clear_flags();
+        flush_prefetch();
+      end
+
+      // The fill pauses right after MATCH_BEGIN, so the engine holds it until the rest of the body and the
+      // two vectors after it arrive back to back. The first pass must still run without a gap.
+      for (int length = 2; length <= 4; length++) begin
+        note($sformatf("%0d-vector match body filled while MATCH_BEGIN waits", length));
+        source = new_pattern(2);
+        source.next(6);
+        source.match_loop(length, 3, 4'h0);
+        source.next(4);
+        source.halt(0);
+        start_run();
+        load_fill(source, 7, 40);
+        finish_run();
+        wait_fill_empty();
+        check_registers();
+        expect_reg(REG_ISSUE_COUNT, 6 + 3 * length + 5, '1, $sformatf("ISSUE_COUNT with a %0d-vector body filled late", length));
+        flush_prefetch();
+      end
+    endtask

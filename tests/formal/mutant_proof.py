@@ -21,6 +21,8 @@ BRIDGE_FILES = ["rtl/fmt_sync.sv", "rtl/fmt_reset_sync.sv", "rtl/fmt_reset_cross
                 "rtl/fmt_reg_bridge.sv"]
 PREFETCH_FILES = ["rtl/fmt_clock_gate.sv", "rtl/fmt_sram_2p512x32.sv", "rtl/fmt_fill.sv", "rtl/fmt_prefetch.sv",
                   "tests/formal/prefetch_fill.sv"]
+COMPARE_FILES = ["rtl/fmt_clock_gate.sv", "rtl/fmt_compare.sv"]
+CAPTURE_FILES = ["rtl/fmt_sram_2p512x32.sv", "rtl/fmt_capture.sv"]
 
 DOUT_RESET = """    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -59,6 +61,85 @@ DEBT_ENV = """
       assert(available_q <= 10'd1);
     end
     if (debt_step && !ctrl_start) assert(!count_less_one[BIT]);
+  end
+"""
+
+# READ AT A FLUSH
+# The mutant reads the instruction SRAM at a FLUSH edge. Its output then holds a word that the RTL does
+# not read, until the next read replaces it. The flags follow that word through the DOUT register and
+# the queue, and the assertions show that it never sits in a valid queue entry.
+FLUSH_READ_ENV = """
+  reg dout_stale;
+  reg d_stale;
+  reg q0_stale;
+  reg q1_stale;
+
+  always @(posedge clk) begin
+    if (ctrl_flush) dout_stale <= 1'b1;
+    else if (read_enable) dout_stale <= 1'b0;
+    d_stale <= dout_stale;
+    if (q0_load) q0_stale <= (head_pop && q1_valid) ? q1_stale : d_stale;
+    if (q1_load) q1_stale <= d_stale;
+  end
+
+  always @* begin
+    if (read_pending || d_valid) assert(!dout_stale);
+    if (d_valid) assert(!d_stale);
+    if (q0_valid) assert(!q0_stale);
+    if (q1_valid) assert(!q1_stale);
+  end
+"""
+
+# CAPTURE WRITE AT START
+# The mutant also writes a failing vector of the START cycle into the log, at the index of the old count.
+# For one free index, stale marks that such a write is the last one there. The assertions show that the
+# index then lies at or above CAPTURE_COUNT, so it is never read before the new run writes it again.
+CAPTURE_ENV = """
+  (* anyconst *) reg [8:0] watched;
+  reg stale;
+
+  always @(posedge clk) begin
+    if (capture_write && ctrl_start && capture_count != 10'd512 && capture_count[8:0] == watched) stale <= 1'b1;
+    else if (log_write && capture_count[8:0] == watched) stale <= 1'b0;
+  end
+
+  always @* begin
+    if (stale) assert({1'b0, watched} >= capture_count);
+    if (read_hit && capture_index == watched) assert(!stale);
+  end
+"""
+
+# ISSUE SIDE OF THE COMPARE QUEUE
+# These inputs come from vec_clk registers in the sequencer, the formatter and the register file, so
+# they change only at a rising clk edge. The strobe inputs stay free. clk_was is kept by the reset rule.
+ISSUE_STABLE_ENV = """
+  wire [80:0] issue_side = {issue_valid, issue_pins, issue_address, issue_in_match, issue_match_flag, issue_instance,
+                            match_active, match_instance, ctrl_start, channel_mask};
+  reg [80:0] issue_side_was;
+
+  always @($global_clock) issue_side_was <= issue_side;
+
+  always @* if (!(clk && !clk_was)) assume(issue_side == issue_side_was);
+"""
+
+# ENTRY READ BEFORE ITS WRITE
+# Outputs see the stored entries only through the head register, and only once it is valid. The
+# assertions show that entry 40 loads a valid head only after a write to it since the last reset,
+# so the value that the mutant keeps through a reset is never used.
+ENTRY_READ_ENV = """
+  reg written;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) written <= 1'b0;
+    else if (issue_valid && write_index == 6'd40) written <= 1'b1;
+  end
+
+  wire head_loads_valid = pop && read_index_next != write_index && held + {6'd0, issue_valid} > 7'd1;
+
+  always @* begin
+    assert(held <= 7'd64 && head_valid == (held != 7'd0));
+    if (!written) assert(write_index <= 6'd40 && read_index <= write_index && held == {1'b0, write_index - read_index});
+    if (head_loads_valid && read_index_next == 6'd40) assert(written);
   end
 """
 
@@ -210,6 +291,91 @@ JOBS = {
                    "available_base = (available_base - 10'd1) | 10'h100;")],
         "clocks": "single",
         "assume": ["!head_pop || gold_head_valid"],
+        "expect": "differ",
+    },
+    "entry40_read": {
+        "mutant": "rtl/fmt_compare.sv:116: u_compare.g_entry[40].stored is never reset, as an invariant",
+        "kind": "invariant",
+        "top": "fmt_compare",
+        "files": COMPARE_FILES,
+        "expose": ["write_index", "read_index", "read_index_next", "held", "head_valid", "pop"],
+        "clocks": "single",
+        "assume": ["!issue_valid || queue_room_idle"],
+        "env": ENTRY_READ_ENV,
+        "induction": 4,
+        "expect": "equal",
+    },
+    "entry1_read_bypass": {
+        "mutant": "seen to fail: the same check on entry 1, counting the bypass of an entry written in the same cycle",
+        "kind": "invariant",
+        "top": "fmt_compare",
+        "files": COMPARE_FILES,
+        "expose": ["write_index", "read_index", "read_index_next", "held", "head_valid", "pop"],
+        "clocks": "single",
+        "assume": ["!issue_valid || queue_room_idle"],
+        "env": ENTRY_READ_ENV.replace("6'd40", "6'd1").replace("pop && read_index_next != write_index &&", "pop &&"),
+        "depth": 540,
+        "expect": "differ",
+    },
+    "entry8_clock": {
+        "mutant": "rtl/fmt_clock_gate.sv:9: the clock of u_compare.g_entry[8].u_gate.u_cell inverted",
+        "top": "fmt_compare",
+        "files": COMPARE_FILES,
+        "edits": [("rtl/fmt_compare.sv", "    fmt_clock_gate u_gate (\n      .clk         (clk),",
+                   "    fmt_clock_gate u_gate (\n      .clk         (slot == 8 ? ~clk : clk),")],
+        "clocks": "single",
+        "env": ISSUE_STABLE_ENV,
+        "alone": True,
+        "expect": "equal",
+    },
+    "flush_read": {
+        "mutant": "rtl/fmt_prefetch.sv:163: u_sram_instr.read_enable at 1 in 'if (ctrl_flush) read_enable = 1'b0;'",
+        "kind": "invariant",
+        "top": "fmt_prefetch_fill",
+        "files": PREFETCH_FILES,
+        "expose": ["u_prefetch.read_enable", "u_prefetch.q0_load", "u_prefetch.q1_load", "u_prefetch.q0_valid",
+                   "u_prefetch.q1_valid", "u_prefetch.d_valid", "u_prefetch.read_pending", "u_prefetch.drop_debt"],
+        "clocks": "single",
+        "assume": ["!head_pop || head_valid", "!drop_request || drop_debt == 16'd0"],
+        "env": FLUSH_READ_ENV,
+        "induction": 4,
+        "expect": "equal",
+    },
+    "flush_read_drop": {
+        "mutant": "seen to fail: the same check for the read at a skip left out, so the queue takes an old word",
+        "kind": "invariant",
+        "top": "fmt_prefetch_fill",
+        "files": PREFETCH_FILES,
+        "expose": ["u_prefetch.read_enable", "u_prefetch.q0_load", "u_prefetch.q1_load", "u_prefetch.q0_valid",
+                   "u_prefetch.q1_valid", "u_prefetch.d_valid", "u_prefetch.read_pending", "u_prefetch.drop_debt"],
+        "clocks": "single",
+        "assume": ["!head_pop || head_valid", "!drop_request || drop_debt == 16'd0"],
+        "env": FLUSH_READ_ENV.replace("if (ctrl_flush) dout_stale", "if (drop_request && read_enable) dout_stale")
+                             .replace("if (read_pending || d_valid) assert(!dout_stale);\n", ""),
+        "depth": 20,
+        "expect": "differ",
+    },
+    "capture_start_write": {
+        "mutant": "rtl/fmt_capture.sv:26: '~ctrl_start' stuck at 1, in the logic of u_capture.log_write",
+        "kind": "invariant",
+        "top": "fmt_capture",
+        "files": CAPTURE_FILES,
+        "expose": ["capture_count", "log_write", "read_hit"],
+        "clocks": "single",
+        "env": CAPTURE_ENV,
+        "induction": 4,
+        "expect": "equal",
+    },
+    "capture_newest_write": {
+        "mutant": "seen to fail: the same check for a write over the newest entry in a cycle without START",
+        "kind": "invariant",
+        "top": "fmt_capture",
+        "files": CAPTURE_FILES,
+        "expose": ["capture_count", "log_write", "read_hit"],
+        "clocks": "single",
+        "env": CAPTURE_ENV.replace("capture_write && ctrl_start && capture_count != 10'd512 && capture_count[8:0] == watched",
+                                   "capture_write && !ctrl_start && capture_count != 10'd0 && capture_count[8:0] - 9'd1 == watched"),
+        "depth": 20,
         "expect": "differ",
     },
 }
@@ -448,7 +614,7 @@ def build_invariant_env(job, ports, work):
     lines.append(");")
     lines.append(SINGLE_ENV)
     lines.append(RESET_RULE.replace("RESET", "rst_n").replace("CLOCK", "clk"))
-    connections = [f"    .{escape(p)}({escape(p)})" for p in inputs + sorted(made)]
+    connections = [f"    .{escape(p)}({escape(p)})" for p in inputs + sorted(made) if p in ports]
     for wire in job["expose"]:
         local = wire.split(".")[-1]
         lines.append(f"  wire [{ports[wire][1] - 1}:0] {local};")
