@@ -1186,6 +1186,10 @@ module batiste_fmt_tb;
       // sequencer address and loop head steps, each also the last part of a run above
       "far_addresses": steps.test_far_addresses();
       "loop_heads": steps.test_loop_heads();
+
+      // datapath steps, each also the last part of a run above
+      "pin_fails_limit": steps.test_pin_fails_limit();
+      "match_body_fill": steps.test_match_body_fill();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 
@@ -1212,6 +1216,15 @@ module batiste_fmt_tb;
         steps.test_far_addresses();
         steps.test_loop_heads();
       end
+      default: ;
+    endcase
+
+    // DRAW PARTS OF THE RUNS
+    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
+    case (test_name)
+      // datapath
+      "deskew": steps.test_pin_fails_limit();
+      "match_edges": steps.test_match_body_fill();
       default: ;
     endcase
 
