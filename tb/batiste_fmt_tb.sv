@@ -1182,6 +1182,9 @@ module batiste_fmt_tb;
       "mask_vec_reset": steps.test_mask_vec_reset();
       "mask_reg_reset": steps.test_mask_reg_reset();
       "random_mask": steps.test_random_mask();
+
+      // timing-set window steps, each also the last part of a run above
+      "tset_window": steps.test_tset_window();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 
@@ -1198,6 +1201,14 @@ module batiste_fmt_tb;
       "vec_reset": steps.test_mask_vec_reset();
       "reg_reset": steps.test_mask_reg_reset();
       "random": steps.test_random_mask();
+      default: ;
+    endcase
+
+    // DRAW PARTS OF THE RUNS
+    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
+    case (test_name)
+      // timing-set window
+      "registers": steps.test_tset_window();
       default: ;
     endcase
 

@@ -2492,3 +2492,39 @@
       mask_traffic = 0;
       write_mask(0);
     endtask
+
+    // REGS TIMING-SET WINDOW
+    // A run that has issued its vectors and waits for fill is still running with the formatter empty.
+    task automatic test_tset_window();
+      pattern source;
+      pattern tail;
+      note("timing-set accesses while a run waits for fill");
+      wait_quiet();
+      flush_prefetch();
+      round_trip = 12;
+      fail_percent = 0;
+      load_random_sets(0, 2, 16, 'h3E0);
+      write_reg(REG_TSET + 13, 32'h5A5A_0F0F);
+      check_reg(REG_TSET + 13, "TSET word 13 before the run");
+      clear_flags();
+
+      source = new_pattern(2);
+      source.next(12);
+      load_fill(source);
+      wait_fill_empty();
+      start_run();
+      vec_cycles(40);
+      expect_reg(REG_STATUS, 32'h11, 32'h1F, "STATUS while the run waits for fill");
+      write_reg(REG_TSET + 13, 32'hA5A5_F0F0, 1);
+      refused_read(REG_TSET + 13);
+      check_reg(REG_FLAGS, "FLAGS after timing-set accesses while the run waits for fill");
+      expect_reg(REG_STATUS, 32'h11, 32'h1F, "STATUS after the refused accesses");
+
+      tail = new_pattern(2);
+      tail.halt(0);
+      load_fill(tail);
+      finish_run();
+      check_registers();
+      check_reg(REG_TSET + 13, "TSET word 13 after a write refused while the run waited for fill");
+      clear_flags();
+    endtask
