@@ -40,6 +40,89 @@ LANE_RESET = """    always_ff @(posedge gated_clk or negedge rst_n) begin
     end
 """
 
+# BUS FROM THE BRIDGE
+# The bridge raises bus_request for one cycle per access and raises no other until the register file has
+# acknowledged it. The held write bit, address and data change at a reg_clk edge at least two vec_clk edges
+# before the request and hold until the next request, so they are stable from the edge before bus_request to
+# the edge that samples bus_ack. A reset of the register file closes the access.
+BUS_ENV = """
+  reg access_open;
+  reg held_write;
+  reg [11:0] held_addr;
+  reg [31:0] held_data;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) access_open <= 1'b0;
+    else if (bus_request) access_open <= 1'b1;
+    else if (gold_bus_ack) access_open <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    held_write <= bus_write;
+    held_addr <= bus_addr;
+    held_data <= bus_write_data;
+  end
+
+  always @* begin
+    assume(!bus_request || !access_open);
+    if (bus_request || access_open) assume(bus_write == held_write && bus_addr == held_addr && bus_write_data == held_data);
+  end
+"""
+
+# TIMING-SET MACRO PINS
+# A pin of a timing-set macro counts only where the macro uses it: the enables on an enabled cycle, the address
+# on a read or write, the data and mask on a write. The capture index counts only with capture_read.
+def macro_pins_observed():
+    observed = {"capture_index": "gold_capture_read"}
+    for k in range(4):
+        macro = f"u_formatter.u_sram_{k}.u_macro."
+        enabled, write, read = (f"\\gold_{macro}{pin} " for pin in ("A_MEN", "A_WEN", "A_REN"))
+        observed[macro + "A_WEN"] = enabled
+        observed[macro + "A_REN"] = enabled
+        observed[macro + "A_ADDR"] = f"{enabled} && ({write} || {read})"
+        observed[macro + "A_DIN"] = f"{enabled} && {write}"
+        observed[macro + "A_BM"] = f"{enabled} && {write}"
+    return observed
+
+
+# EXTRA READS OF A TIMING-SET MACRO
+# A mutant that reads a macro where the RTL does not changes only that macro's DOUT, which the miter shares
+# between the two sides. The mutated copy therefore gives the macro the RTL's pins and replaces the word it
+# reads by a free value (unknown) from its extra read up to the next read that both sides make, at the same
+# address of the same contents. The kit's model writes the same word with or without the read enable.
+READ_THROUGH_WRITE = [
+    ("  assign read_enable = enable & ~write_enable;\n",
+     "  assign read_enable = enable;\n\n"
+     "  logic        stale;\n"
+     "  logic [63:0] unknown;\n"
+     "  logic [63:0] macro_data;\n\n"
+     "  always_ff @(posedge clk) if (enable) stale <= write_enable;\n"
+     "  assign read_data = stale ? unknown : macro_data;\n"),
+    ("    .A_REN       (read_enable),\n", "    .A_REN       (enable & ~write_enable),\n"),
+    ("    .A_DOUT      (read_data),\n", "    .A_DOUT      (macro_data),\n"),
+]
+
+ENABLE_ALL = [
+    ("rtl/fmt_formatter.sv",
+     "  for (genvar k = 0; k < 4; k++) begin : g_select\n",
+     "  logic [3:0]       mutant_enable;\n"
+     "  logic [3:0]       stale;\n"
+     "  logic [3:0][63:0] unknown;\n"
+     "  logic [3:0][63:0] macro_data;\n\n"
+     "  assign mutant_enable = {4{issue_pending | access}};\n\n"
+     "  always_ff @(posedge clk) begin\n"
+     "    for (int k = 0; k < 4; k++) begin\n"
+     "      if (sram_enable[k] & ~sram_write_enable[k]) stale[k] <= 1'b0;\n"
+     "      else if (mutant_enable[k] & ~sram_enable[k]) stale[k] <= 1'b1;\n"
+     "    end\n"
+     "  end\n\n"
+     "  always_comb begin\n"
+     "    for (int k = 0; k < 4; k++) sram_read_data[k] = stale[k] ? unknown[k] : macro_data[k];\n"
+     "  end\n\n"
+     "  for (genvar k = 0; k < 4; k++) begin : g_select\n"),
+] + [("rtl/fmt_formatter.sv", f"    .read_data    (sram_read_data[{k}])\n", f"    .read_data    (macro_data[{k}])\n")
+     for k in range(4)]
+
 # The register file reads the held bus only at bus_request.
 BUS_OBSERVED = {name: "gold_bus_request" for name in ("bus_write", "bus_addr", "bus_write_data")}
 
@@ -92,6 +175,127 @@ JOBS = {
         "clocks": "single",
         "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0"],
         "expect": "equal",
+    },
+    "dout2_reset": {
+        "mutant": "rtl/fmt_formatter.sv:193: u_formatter.g_dout[2].dout is never reset",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("rtl/fmt_formatter.sv", DOUT_RESET,
+                   "    if (k == 2) begin : g_mutant\n"
+                   "      always_ff @(posedge gated_clk) dout <= sram_read_data[k];\n"
+                   "    end else begin : g_kept\n" + DOUT_RESET + "    end\n")],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0"],
+        "expect": "equal",
+    },
+    # The sequencer issues only the vector its issue register holds, so issue_valid implies issue_pending.
+    "sram2_read_through_write": {
+        "mutant": "rtl/fmt_sram_1p64x64.sv:15: '~write_enable' stuck at 1, in the logic of u_formatter.u_sram_2.read_enable",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("variant", "rtl/fmt_sram_1p64x64.sv", "fmt_sram_1p64x64", READ_THROUGH_WRITE,
+                   "rtl/fmt_formatter.sv", "u_sram_2")],
+        "free": [("u_formatter.u_sram_2.unknown", 64)],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0",
+                   "!issue_valid || issue_pending"],
+        "expect": "equal",
+    },
+    "sram0_read_through_write": {
+        "mutant": "rtl/fmt_sram_1p64x64.sv:15: u_formatter.u_sram_0.write_enable stuck at 0 in '~write_enable'",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("variant", "rtl/fmt_sram_1p64x64.sv", "fmt_sram_1p64x64", READ_THROUGH_WRITE,
+                   "rtl/fmt_formatter.sv", "u_sram_0")],
+        "free": [("u_formatter.u_sram_0.unknown", 64)],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0",
+                   "!issue_valid || issue_pending"],
+        "expect": "equal",
+    },
+    "sram_enable_all": {
+        "mutant": "rtl/fmt_formatter.sv:84: 'tset_pin[2:1] == k' stuck at 1 in 'access & (tset_pin[2:1] == k)'",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": ENABLE_ALL,
+        "free": [("u_formatter.unknown", 256)],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0",
+                   "!issue_valid || issue_pending"],
+        "env": BUS_ENV,
+        "expect": "equal",
+    },
+    "window_gate_always": {
+        "mutant": "rtl/fmt_regs.sv:145: u_regs.tset_start stuck at 1 in 'tset_start | capture_start'",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("rtl/fmt_regs.sv", "    .enable      (tset_start | capture_start),\n",
+                   "    .enable      (1'b1 | capture_start),\n")],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0"],
+        "env": BUS_ENV,
+        "observe": macro_pins_observed(),
+        "expect": "equal",
+    },
+    "window_gate_capture_inverted": {
+        "mutant": "rtl/fmt_regs.sv:145: u_regs.capture_start inverted in 'tset_start | capture_start'",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("rtl/fmt_regs.sv", "    .enable      (tset_start | capture_start),\n",
+                   "    .enable      (tset_start | ~capture_start),\n")],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0"],
+        "env": BUS_ENV,
+        "observe": macro_pins_observed(),
+        "expect": "equal",
+    },
+    "window_gate_tset_inverted": {
+        "mutant": "rtl/fmt_regs.sv:145: u_regs.tset_start inverted in 'tset_start | capture_start'",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("rtl/fmt_regs.sv", "    .enable      (tset_start | capture_start),\n",
+                   "    .enable      (~tset_start | capture_start),\n")],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0"],
+        "env": BUS_ENV,
+        "observe": macro_pins_observed(),
+        "expect": "equal",
+    },
+    "request_while_open": {
+        "mutant": "rtl/fmt_regs.sv:88: 'state == STATE_IDLE' stuck at 1, in the logic of u_regs.request",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("rtl/fmt_regs.sv", "  assign request      = bus_request & (state == STATE_IDLE);\n",
+                   "  assign request      = bus_request & 1'b1;\n")],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0"],
+        "env": BUS_ENV,
+        "expect": "equal",
+    },
+    "sram2_every_read_unknown": {
+        "mutant": "seen to fail: every word read from u_formatter.u_sram_2 replaced by the free value",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("variant", "rtl/fmt_sram_1p64x64.sv", "fmt_sram_1p64x64",
+                   READ_THROUGH_WRITE + [("if (enable) stale <= write_enable;", "if (enable) stale <= 1'b1;")],
+                   "rtl/fmt_formatter.sv", "u_sram_2")],
+        "free": [("u_formatter.u_sram_2.unknown", 64)],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0",
+                   "!issue_valid || issue_pending"],
+        "expect": "differ",
+    },
+    "window_gate_timing_set_off": {
+        "mutant": "seen to fail: u_regs.tset_start stuck at 0 in 'tset_start | capture_start'",
+        "top": "fmt_formatter_regs",
+        "files": FORMATTER_FILES,
+        "edits": [("rtl/fmt_regs.sv", "    .enable      (tset_start | capture_start),\n",
+                   "    .enable      (1'b0 | capture_start),\n")],
+        "clocks": "single",
+        "assume": ["!gold_window_meets_issue", "!bus_request || rst_n || reset_edges == 2'd0"],
+        "env": BUS_ENV,
+        "observe": macro_pins_observed(),
+        "expect": "differ",
     },
     "lane7_reset": {
         "mutant": "seen to fail: u_formatter.g_output[7].lane is never reset",
@@ -388,8 +592,11 @@ def mutate(job, copy):
             open(os.path.join(copy, path), "w").write(replace_once(text, old, new, path))
 
 
-def side_script(name, top, root, files, exposed=()):
+# A free wire of the mutated copy becomes an input, and the RTL gets an unused input of the same name.
+def side_script(name, top, root, files, exposed=(), free=(), mutated=False):
     sources = " ".join([os.path.join(FORMAL, "cells.sv")] + [os.path.join(root, f) for f in files])
+    inputs = "".join((f"expose -input w:{wire}" if mutated else f"add -input {wire} {width}") + chr(10)
+                     for wire, width in free)
     return f"""
 design -reset
 read_verilog -lib boxes.v
@@ -397,7 +604,7 @@ read_slang --top {top} --ignore-assertions {sources}
 hierarchy -top {top}
 proc
 flatten
-expose -evert t:RM_*
+{inputs}expose -evert t:RM_*
 {"".join(f"expose w:{wire}" + chr(10) for wire in exposed)}hierarchy -top {top}
 setundef -zero -init
 setundef -zero
@@ -512,8 +719,9 @@ write_json miter.json
 """
     else:
         mutate(job, os.path.join(work, "mutant"))
-        script = side_script("gold", job["top"], ROOT, job["files"])
-        script += side_script("gate", job["top"], os.path.join(work, "mutant"), job["files"])
+        free = job.get("free", ())
+        script = side_script("gold", job["top"], ROOT, job["files"], free=free)
+        script += side_script("gate", job["top"], os.path.join(work, "mutant"), job["files"], free=free, mutated=True)
         script += """
 design -reset
 design -copy-from gold -as gold gold
