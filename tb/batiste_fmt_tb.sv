@@ -1190,6 +1190,9 @@ module batiste_fmt_tb;
       // datapath steps, each also the last part of a run above
       "pin_fails_limit": steps.test_pin_fails_limit();
       "match_body_fill": steps.test_match_body_fill();
+
+      // timing-set window steps, each also the last part of a run above
+      "tset_window": steps.test_tset_window();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 
@@ -1225,6 +1228,14 @@ module batiste_fmt_tb;
       // datapath
       "deskew": steps.test_pin_fails_limit();
       "match_edges": steps.test_match_body_fill();
+      default: ;
+    endcase
+
+    // DRAW PARTS OF THE RUNS
+    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
+    case (test_name)
+      // timing-set window
+      "registers": steps.test_tset_window();
       default: ;
     endcase
 
