@@ -1182,6 +1182,10 @@ module batiste_fmt_tb;
       "mask_vec_reset": steps.test_mask_vec_reset();
       "mask_reg_reset": steps.test_mask_reg_reset();
       "random_mask": steps.test_random_mask();
+
+      // register bridge steps, each also the last part of a run above
+      "ack_fall": steps.test_ack_fall();
+      "double_reset_read": steps.test_double_reset_read();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 
@@ -1198,6 +1202,16 @@ module batiste_fmt_tb;
       "vec_reset": steps.test_mask_vec_reset();
       "reg_reset": steps.test_mask_reg_reset();
       "random": steps.test_random_mask();
+      default: ;
+    endcase
+
+    // DRAW PARTS OF THE RUNS
+    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
+    case (test_name)
+      "cross_reset": begin
+        steps.test_ack_fall();
+        steps.test_double_reset_read();
+      end
       default: ;
     endcase
 

@@ -2492,3 +2492,128 @@
       mask_traffic = 0;
       write_mask(0);
     endtask
+
+    // REGISTER BRIDGE
+    // The host here does not see vec_rst_n and holds reg_req across it, so that only the reset can take reg_ack
+    // down. Each case asserts the pin lead ns before a rising reg_clk edge that comes gap ns after a rising
+    // vec_clk edge, so that this reg_clk edge falls before the next vec_clk edge.
+    task automatic test_ack_fall();
+      real gaps [8] = '{0.45, 1.95, 1.95, 3.95, 5.95, 5.95, 7.95, 7.95};
+      real leads [8] = '{0.25, 0.3, 1.7, 2.0, 0.5, 5.7, 4.0, 7.7};
+      round_trip = 20;
+      foreach (gaps[k]) begin
+        int length = k % 2 ? 16 : 4;
+        realtime asserted;
+        realtime next_reg;
+        realtime deadline;
+        write_reg(REG_USER, k % 2);
+        note($sformatf("vec_rst_n %0.2f ns before a rising reg_clk edge that comes %0.2f ns after a vec_clk edge, low for %0d cycles",
+                       leads[k], gaps[k], length));
+
+        // read of USER, held
+        wait (reg_issued == reg_served);
+        @(negedge reg_clk);
+        reg_we = 0;
+        reg_addr = REG_USER;
+        reg_req = 1;
+        deadline = $realtime + (ACK_CYCLES + 1) * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b1 && $realtime < deadline);
+        if (reg_ack !== 1'b1 || reg_rdata !== 32'(k % 2))
+          mismatch($sformatf("USER read before vec_rst_n: reg_ack %b, reg_rdata %h, %h expected", reg_ack, reg_rdata, k % 2));
+
+        // vec_rst_n at the chosen phase
+        do begin
+          @(posedge vec_clk);
+          next_reg = last_reg_rise + REG_PERIOD;
+        end while (next_reg - $realtime < gaps[k] - 0.1 || next_reg - $realtime > gaps[k] + 0.1);
+        #(next_reg - $realtime - leads[k]);
+        asserted = $realtime;
+        fork
+          vec_reset_pulse(length, null, 0);
+          begin
+            repeat (3) @(posedge reg_clk);
+            @(negedge reg_clk);
+            if (reg_ack !== 1'b0)
+              mismatch($sformatf("reg_ack still 1 after the third rising reg_clk edge after vec_rst_n fell at %0.2f ns, reg_req held",
+                                 asserted));
+            reg_req = 0;
+          end
+        join
+        wait_resets_released();
+        repeat (BRIDGE_RESET_CYCLES + ACK_CYCLES) @(negedge reg_clk);
+        if (reg_ack !== 1'b0)
+          mismatch("reg_ack 1 after the release with reg_req low");
+        check_reg(REG_USER, "USER read in the first access after vec_rst_n");
+        wait_drain_out();
+      end
+    endtask
+
+    // A second vec_rst_n pulse about 45 ns after the release of a first one, with a read of STATUS raised during
+    // the first and held across both. The read may be served on either side of the second pulse, and the fill
+    // moves PREFETCH_COUNT in between, so reg_rdata must keep the value it had when reg_ack rose. Each case
+    // releases the first pulse 5.55 ns after a rising vec_clk edge that comes gap ns before a rising reg_clk edge.
+    task automatic test_double_reset_read();
+      real gaps [4] = '{2.95, 3.45, 3.95, 3.95};
+      real spacings [4] = '{48.5, 45.0, 51.0, 43.0};
+      int second_cycles [4] = '{3, 3, 2, 3};
+      for (int k = 0; k < $size(gaps); k++) begin
+        pattern after = new_pattern(1);
+        realtime edge_before;
+        realtime release_phase;
+        realtime deadline;
+        logic [31:0] status;
+        int count_at_ack;
+        after.next(150);
+        after.halt();
+        note($sformatf("STATUS read held across two vec_rst_n pulses %0.2f ns apart, the second for %0d cycles",
+                       spacings[k], second_cycles[k]));
+
+        // first pulse, timed from its release
+        wait (reg_issued == reg_served);
+        do begin
+          @(posedge vec_clk);
+          edge_before = $realtime + 15 * vec_period;
+          release_phase = last_reg_rise + REG_PERIOD * $ceil((edge_before - last_reg_rise) / REG_PERIOD) - edge_before;
+        end while (release_phase < gaps[k] - 0.1 || release_phase > gaps[k] + 0.1);
+        #0.5;
+        fork
+          vec_reset_pulse(16, null, 0);
+          begin
+            @(negedge reg_clk);
+            reg_we = 0;
+            reg_addr = REG_STATUS;
+            reg_req = 1;
+          end
+        join
+        #(spacings[k]);
+        vec_reset_pulse(second_cycles[k], after, 0);
+
+        // held read
+        deadline = $realtime + (BRIDGE_RESET_CYCLES + ACK_CYCLES + 1) * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b1 && $realtime < deadline);
+        status = reg_rdata;
+        count_at_ack = model.prefetch.size();
+        if (reg_ack !== 1'b1)
+          mismatch("no reg_ack for a STATUS read held across two vec_rst_n pulses");
+        else if (!status[STATUS_DRAINING] || status[25:16] > count_at_ack + 1)
+          mismatch($sformatf("STATUS read across two vec_rst_n pulses: %h, DRAINING 0 or PREFETCH_COUNT above %0d",
+                             status, count_at_ack + 1));
+        repeat (6) begin
+          @(negedge reg_clk);
+          if (reg_ack !== 1'b1 || reg_rdata !== status)
+            mismatch($sformatf("reg_rdata moved from %h to %h while reg_req was held after two vec_rst_n pulses, reg_ack %b",
+                               status, reg_rdata, reg_ack));
+        end
+        reg_req = 0;
+        deadline = $realtime + 20 * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b0 && $realtime < deadline);
+        if (reg_ack !== 1'b0)
+          mismatch("reg_ack stays high after reg_req fell");
+
+        wait_drain_out();
+        flush_prefetch();
+      end
+    endtask

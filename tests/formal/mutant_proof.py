@@ -74,6 +74,102 @@ ECHO_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
              [("      target_cleared_n <= target_released;\n", "      target_cleared_n <= 1'b0;\n")],
              "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross")
 
+# BRIDGE HANDSHAKE AND RESET CROSSINGS
+# Conditions dropped from the two completion terms, and flops of the reset crossings without their reset.
+READ_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_seen & ~bus_write;",
+                   "assign read_done = ~reg_clear & ack_seen & ~bus_write;")
+READ_DONE_ALL = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_seen & ~bus_write;",
+                 "assign read_done = ~bus_write;")
+BUS_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack;",
+                  "assign bus_done = bus_ack;")
+CLEARED_RESET = "  always_ff @(posedge target_clk or negedge target_rst_n) begin\n"
+CLEARED_FREE = [(CLEARED_RESET + "    if (!target_rst_n) begin\n      target_cleared_n <= 1'b0;\n    end else begin\n"
+                 "      target_cleared_n <= target_released;\n    end\n  end\n",
+                 "  always_ff @(posedge target_clk) target_cleared_n <= target_released;\n")]
+REG_CLEARED_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross", CLEARED_FREE,
+                    "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross")
+VEC_CLEARED_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross", CLEARED_FREE,
+                    "rtl/fmt_reg_bridge.sv", "u_vec_reset_cross")
+SOURCE_FLAG_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
+                    [("    end else if (!echo) begin\n", "    end else begin\n")],
+                    "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross")
+VIEW_META_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
+                    [("  fmt_sync u_view (", "  fmt_sync_free_meta u_view (")], "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross"),
+                   ("rtl/fmt_sync.sv", "endmodule\n",
+                    "endmodule\n\nmodule fmt_sync_free_meta (\n  input  logic clk,\n  input  logic rst_n,\n"
+                    "  input  logic d,\n  output logic q\n);\n\n  logic meta;\n\n"
+                    "  always_ff @(posedge clk) meta <= d;\n\n"
+                    "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      q <= 1'b0;\n"
+                    "    end else begin\n      q <= meta;\n    end\n  end\n\nendmodule\n")]
+REG_META_FREE_EDIT = META_EDIT[:5] + ("u_reg_side_reset_sync",)
+REG_META_ONE_EDIT = ("variant", "rtl/fmt_reset_sync.sv", "fmt_reset_sync", [("      held <= meta;\n", "      held <= 1'b1;\n")],
+                     "rtl/fmt_reg_bridge.sv", "u_reg_side_reset_sync")
+VEC_HELD_FREE_EDIT = ("variant", "rtl/fmt_reset_sync.sv", "fmt_reset_sync",
+                      [("      held <= 1'b0;\n", ""),
+                       ("      held <= meta;\n", ""),
+                       ("  // SCAN BYPASS\n", "  always_ff @(posedge clk) held <= meta;\n\n  // SCAN BYPASS\n")],
+                      "rtl/fmt_reg_bridge.sv", "u_vec_side_reset_sync")
+
+# REGISTER FILE ANSWERS
+# The register file answers each strobe once, one to five vec_clk cycles later, and a vector reset
+# clears it. The answer and its data are otherwise free.
+REGISTER_FILE = """
+  reg bus_ack;
+  reg [31:0] bus_read_data;
+  reg answer_owed;
+  reg [1:0] answer_age;
+  wire answer_now = $anyseq;
+  wire [31:0] answer_data = $anyseq;
+  wire owed = answer_owed || gold_bus_request;
+  wire answer = owed && answer_now;
+
+  always @* if (answer_owed && answer_age == 2'd3) assume(answer_now);
+
+  always @(posedge vec_clk or negedge vec_rst_n) begin
+    if (!vec_rst_n) begin
+      bus_ack <= 1'b0;
+      answer_owed <= 1'b0;
+      answer_age <= 2'd0;
+    end else begin
+      bus_ack <= answer;
+      answer_owed <= owed && !answer_now;
+      answer_age <= answer_owed && !answer_now ? answer_age + 2'd1 : 2'd0;
+      if (answer) bus_read_data <= answer_data;
+    end
+  end
+"""
+
+# FOUR-PHASE HOST
+# reg_req rises only while reg_ack is 0, and it and the access pins hold until reg_ack rises. An access
+# that a reset met may be dropped and its pins changed, as the host repeats it after the reset.
+HOST_RULES = """
+  reg host_request;
+  reg host_cut;
+  reg host_write;
+  reg [11:0] host_address;
+  reg [31:0] host_data;
+  wire host_in_reset = !vec_rst_n || !reg_rst_n;
+
+  always @($global_clock) begin
+    host_request <= reg_req;
+    host_cut <= reg_req && (host_cut || host_in_reset);
+    host_write <= reg_we;
+    host_address <= reg_addr;
+    host_data <= reg_wdata;
+  end
+
+  always @* begin
+    if (!host_request && reg_req) assume(!gold_reg_ack);
+    if (host_request && !gold_reg_ack && !host_cut && !host_in_reset) begin
+      assume(reg_req);
+      assume(reg_we == host_write && reg_addr == host_address && reg_wdata == host_data);
+    end
+  end
+"""
+
+# reg_rdata is defined only from the rise of reg_ack after a read until reg_req falls.
+READ_OBSERVED = dict(BUS_OBSERVED, reg_rdata="gold_reg_ack && reg_req && host_request && !gold_bus_write")
+
 # JOBS
 # Each edit is (file, old text, new text) on the mutated copy, or a module variant that one instance takes:
 # ("variant", file, module, [(old, new)], instance file, instance line).
@@ -172,6 +268,185 @@ JOBS = {
         "kind": "sweep",
         "files": BRIDGE_FILES,
         "edits": [ECHO_EDIT],
+        "expect": "differ",
+    },
+    "read_done_state": {
+        "mutant": "rtl/fmt_reg_bridge.sv:95: 'port_state == PORT_WAIT' stuck at 1 in read_done, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [READ_DONE_STATE],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": READ_OBSERVED,
+        "expect": "differ",
+    },
+    "read_done_any": {
+        "mutant": "rtl/fmt_reg_bridge.sv:95: read_done reduced to '~bus_write', by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [READ_DONE_ALL],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": READ_OBSERVED,
+        "expect": "differ",
+    },
+    "bus_done_state": {
+        "mutant": "rtl/fmt_reg_bridge.sv:195: '~vec_clear & (bus_state == BUS_WAIT)' stuck at 1 in bus_done, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [BUS_DONE_STATE],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "driven": ["bus_ack", "bus_read_data"],
+        "drive": REGISTER_FILE,
+        "expect": "equal",
+    },
+    "bus_done_state_free": {
+        "mutant": "seen to fail: the same mutant with bus_ack free, which the register file never drives so",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [BUS_DONE_STATE],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
+    },
+    "reg_source_flag_ratio": {
+        "mutant": "rtl/fmt_reset_cross.sv:23: u_reg_bridge.u_reg_reset_cross.source_released stuck at 1 in its hold, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [SOURCE_FLAG_EDIT],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
+    },
+    "reg_source_flag_sweep": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.source_released stuck at 1 in its hold, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": [SOURCE_FLAG_EDIT],
+        "expect": "differ",
+    },
+    "reg_cleared_free_ratio": {
+        "mutant": "rtl/fmt_reset_cross.sv:41: u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [REG_CLEARED_EDIT],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
+    },
+    "reg_cleared_free_sweep": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": [REG_CLEARED_EDIT],
+        "expect": "same",
+    },
+    "vec_cleared_free_ratio": {
+        "mutant": "rtl/fmt_reset_cross.sv:41: u_reg_bridge.u_vec_reset_cross.target_cleared_n is never reset, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [VEC_CLEARED_EDIT],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "equal",
+    },
+    "vec_cleared_free_sweep": {
+        "mutant": "u_reg_bridge.u_vec_reset_cross.target_cleared_n is never reset, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": [VEC_CLEARED_EDIT],
+        "expect": "same",
+    },
+    "reg_view_meta_ratio": {
+        "mutant": "rtl/fmt_sync.sv:11: u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": VIEW_META_EDITS,
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
+    },
+    "reg_view_meta_sweep": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": VIEW_META_EDITS,
+        "expect": "same",
+    },
+    "reg_cleared_free": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, at the real periods",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [REG_CLEARED_EDIT],
+        "clocks": "bridge",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "depth": 60,
+        "alone": True,
+        "expect": "differ",
+    },
+    "reg_view_meta": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, at the real periods",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": VIEW_META_EDITS,
+        "clocks": "bridge",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "depth": 60,
+        "alone": True,
+        "expect": "differ",
+    },
+    "reg_cleared_free_overlap": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, in a sweep of overlapping resets",
+        "kind": "sweep",
+        "bench": "bridge_overlap_tb",
+        "files": BRIDGE_FILES,
+        "edits": [REG_CLEARED_EDIT],
+        "expect": "same",
+    },
+    "reg_view_meta_overlap": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, in the same sweep",
+        "kind": "sweep",
+        "bench": "bridge_overlap_tb",
+        "files": BRIDGE_FILES,
+        "edits": VIEW_META_EDITS,
+        "expect": "same",
+    },
+    "vec_cleared_free_overlap": {
+        "mutant": "u_reg_bridge.u_vec_reset_cross.target_cleared_n is never reset, in the same sweep",
+        "kind": "sweep",
+        "bench": "bridge_overlap_tb",
+        "files": BRIDGE_FILES,
+        "edits": [VEC_CLEARED_EDIT],
+        "expect": "same",
+    },
+    "reg_sync_meta_sweep": {
+        "mutant": "rtl/fmt_reset_sync.sv:12: u_reg_bridge.u_reg_side_reset_sync.meta is never reset, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": [REG_META_FREE_EDIT],
+        "expect": "differ",
+    },
+    "reg_sync_meta_one_sweep": {
+        "mutant": "rtl/fmt_reset_sync.sv:12: u_reg_bridge.u_reg_side_reset_sync.meta stuck at 1, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": [REG_META_ONE_EDIT],
+        "expect": "differ",
+    },
+    "vec_held_free_sweep": {
+        "mutant": "rtl/fmt_reset_sync.sv:12: u_reg_bridge.u_vec_side_reset_sync.held is never reset, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": [VEC_HELD_FREE_EDIT],
         "expect": "differ",
     },
     "debt_bit8": {
@@ -411,6 +686,7 @@ def build_env(job, ports, work):
     inputs = {p: w for p, (d, w) in ports.items() if d == "input" and p.startswith("in_")}
     outputs = sorted({p[5:] for p, (d, w) in ports.items() if d == "output" and p.startswith("gold_")})
     made = {"scan_en", "rst_n"} if job["clocks"] == "single" else {"vec_clk", "reg_clk", "vec_rst_n", "scan_mode", "scan_en"}
+    made |= set(job.get("driven", []))
     free = [p[3:] for p in sorted(inputs) if p[3:] not in made]
     lines = ["module env ("]
     lines.append(",\n".join(f"  input [{inputs['in_' + p] - 1}:0] {escape(p)}" for p in free))
@@ -422,6 +698,7 @@ def build_env(job, ports, work):
         width = ports["gold_" + name][1]
         lines.append(f"  wire [{width - 1}:0] {escape('gold_' + name)};")
         lines.append(f"  wire [{width - 1}:0] {escape('gate_' + name)};")
+    lines.append(job.get("drive", ""))
     connections = [f"    .{escape('in_' + p[3:])}({escape(p[3:])})" for p in sorted(inputs)]
     connections += [f"    .{escape(side + '_' + n)}({escape(side + '_' + n)})" for n in outputs for side in ("gold", "gate")]
     lines.append("  miter u_miter (\n" + ",\n".join(connections) + "\n  );")
@@ -473,9 +750,10 @@ def sweep(name, job, work):
         else:
             mutate(job, os.path.join(work, "mutant"))
             files = [os.path.join(work, "mutant", f) for f in job["files"]]
-        sources = [os.path.join(FORMAL, "cells.sv")] + files + [os.path.join(FORMAL, "bridge_reset_tb.sv")]
+        bench = job.get("bench", "bridge_reset_tb")
+        sources = [os.path.join(FORMAL, "cells.sv")] + files + [os.path.join(FORMAL, bench + ".sv")]
         open(os.path.join(work, f"{side}.f"), "w").write("\n".join(sources) + "\n")
-        if run([SIMULATOR, "bridge_reset_tb", f"{side}.f"], os.path.join(work, f"{side}.log"), work) != 0:
+        if run([SIMULATOR, bench, f"{side}.f"], os.path.join(work, f"{side}.log"), work) != 0:
             return "ERROR", f"the sweep did not build or run, see build/formal/{name}/{side}.log"
         lines[side] = [l for l in open(os.path.join(work, f"{side}.log")).read().split("\n") if ", step " in l]
         if "DONE" not in open(os.path.join(work, f"{side}.log")).read():
