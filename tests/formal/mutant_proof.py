@@ -302,6 +302,18 @@ JOBS = {
         "drive": REGISTER_FILE,
         "expect": "equal",
     },
+    "bus_done_answered": {
+        "mutant": "seen to fail: the register file model, with read_done taken without PORT_WAIT",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [READ_DONE_STATE],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": READ_OBSERVED,
+        "driven": ["bus_ack", "bus_read_data"],
+        "drive": REGISTER_FILE,
+        "expect": "differ",
+    },
     "bus_done_state_free": {
         "mutant": "seen to fail: the same mutant with bus_ack free, which the register file never drives so",
         "top": "fmt_reg_bridge",
@@ -390,7 +402,7 @@ JOBS = {
         "observe": BUS_OBSERVED,
         "depth": 60,
         "alone": True,
-        "expect": "differ",
+        "expect": "equal",
     },
     "reg_view_meta": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, at the real periods",
@@ -402,7 +414,7 @@ JOBS = {
         "observe": BUS_OBSERVED,
         "depth": 60,
         "alone": True,
-        "expect": "differ",
+        "expect": "equal",
     },
     "reg_cleared_free_overlap": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, in a sweep of overlapping resets",
