@@ -1193,6 +1193,10 @@ module batiste_fmt_tb;
 
       // timing-set window steps, each also the last part of a run above
       "tset_window": steps.test_tset_window();
+
+      // register bridge steps, each also the last part of a run above
+      "ack_fall": steps.test_ack_fall();
+      "double_reset_read": steps.test_double_reset_read();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 
@@ -1236,6 +1240,16 @@ module batiste_fmt_tb;
     case (test_name)
       // timing-set window
       "registers": steps.test_tset_window();
+      default: ;
+    endcase
+
+    // DRAW PARTS OF THE RUNS
+    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
+    case (test_name)
+      "cross_reset": begin
+        steps.test_ack_fall();
+        steps.test_double_reset_read();
+      end
       default: ;
     endcase
 
