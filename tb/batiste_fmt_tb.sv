@@ -1182,6 +1182,9 @@ module batiste_fmt_tb;
       "mask_vec_reset": steps.test_mask_vec_reset();
       "mask_reg_reset": steps.test_mask_reg_reset();
       "random_mask": steps.test_random_mask();
+
+      // sequencer match loops
+      "long_timeout": steps.test_long_timeout();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 
@@ -1198,6 +1201,13 @@ module batiste_fmt_tb;
       "vec_reset": steps.test_mask_vec_reset();
       "reg_reset": steps.test_mask_reg_reset();
       "random": steps.test_random_mask();
+      default: ;
+    endcase
+
+    // DRAW PARTS OF THE RUNS
+    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
+    case (test_name)
+      "match_edges": steps.test_long_timeout();
       default: ;
     endcase
 

@@ -2492,3 +2492,51 @@
       mask_traffic = 0;
       write_mask(0);
     endtask
+
+    // SEQUENCER MATCH LOOPS
+    // Timeouts of 64 passes and more, which take bit 6 of the count and above.
+    task automatic test_long_timeout();
+      pattern source;
+      int expected [$];
+      logic [31:0] flag_bit = 1 << FLAG_MATCH_TIMEOUT;
+      round_trip = 3;
+      fail_percent = 0;
+      load_order_set();
+
+      source = numbered_pattern();
+      numbered(source, OP_MATCH_BEGIN, 0, 0, 64);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_HALT);
+      expected.delete();
+      repeat (65) expected.push_back(10);
+      expected.push_back(11);
+      expected.push_back(12);
+      match_plan = '{NEVER};
+      check_order("one-vector match body, t = 64, no match", source, expected);
+      expect_reg(REG_FLAGS, flag_bit, flag_bit, "MATCH_TIMEOUT after 65 passes");
+      expect_reg(REG_ISSUE_COUNT, 77, '1, "ISSUE_COUNT after 65 passes of a one-vector body");
+      clear_flags();
+
+      source = numbered_pattern();
+      numbered(source, OP_LOOP_BEGIN, 0, 0, 1);
+      numbered(source, OP_MATCH_BEGIN, 0, 1, 71);
+      numbered(source, OP_MATCH_END);
+      numbered(source, OP_LOOP_END);
+      numbered(source, OP_NEXT);
+      numbered(source, OP_HALT);
+      expected.delete();
+      repeat (2) begin
+        expected.push_back(10);
+        repeat (72) begin
+          expected.push_back(11);
+          expected.push_back(12);
+        end
+        expected.push_back(13);
+      end
+      expected.push_back(14);
+      expected.push_back(15);
+      match_plan = '{NEVER, NEVER};
+      check_order("two-vector match body, t = 71, in a loop of two passes", source, expected);
+      expect_reg(REG_FLAGS, flag_bit, flag_bit, "MATCH_TIMEOUT after 72 replayed passes");
+      clear_flags();
+    endtask

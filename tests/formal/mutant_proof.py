@@ -74,6 +74,93 @@ ECHO_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
              [("      target_cleared_n <= target_released;\n", "      target_cleared_n <= 1'b0;\n")],
              "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross")
 
+SEQUENCER_FILES = ["rtl/fmt_clock_gate.sv", "rtl/fmt_sequencer.sv"]
+
+# LOOP-BACK OUTSIDE MATCH LOOPS
+# The mutated term differs only where a match ends while the issue register holds a LOOP_BEGIN vector
+# loaded by a loop-back (plan_base PLAN_HEAD1). A loop-back is planned only with no match loop running,
+# and the vector it loads cannot open one, so the two never meet.
+LOOP_RETURN_ENV = """
+  always @* begin
+    assert(!(match_now && load_base && plan_base == 4'd6));
+    assert(!(v_loop_return && m_active));
+    assert(!v_loop_return || v_word[63:60] == 4'd2);
+    assert(depth <= 3'd4);
+    assert(!v_repeat_copy || v_word[63:60] == 4'd1);
+    assert(!v_match_repeat || v_word[63:60] == 4'd0 || v_word[63:60] == 4'd4 || v_word[63:60] == 4'd5);
+    if (depth > 3'd0) assert(loop_head0[255:252] == 4'd2);
+    if (depth > 3'd1) assert(loop_head0[191:188] == 4'd2);
+    if (depth > 3'd2) assert(loop_head0[127:124] == 4'd2);
+    if (depth > 3'd3) assert(loop_head0[63:60] == 4'd2);
+  end
+"""
+
+# VALUES THAT NO OUTPUT READS
+# A flag in the environment marks the steps in which a register of a mutant may hold another value than
+# in the RTL: from a reset until START or the first load for a register without reset, and after a load
+# that takes m_start (a new match pass) until a load outside the pass. PDR proves that the sequencer is
+# then in a state where every read of that register is masked, as the RTL shows:
+# - with v_pending and running low nothing issues or loads, and START clears v_match_repeat and m_active;
+#   match_active only meets an in-flight entry, and the queue is empty from a reset to the first issue;
+# - with v_skip, to_frontier and no pending vector, skip, resume or match loop, nothing issues and the
+#   next load takes the prefetch head at distance 1, so v_address and v_distance are not read;
+# - in a repeated match pass the vector is issued inside the loop, comes from the match head registers
+#   and is no BRANCH or loop opcode, and the next load is a body step, a new pass or the exit from
+#   m_exit_address or the frontier, so v_address and v_distance pass only to the next vector of the pass.
+# While rst_n is low the pending bit may still issue until the first edge, as in the RTL. Every block that
+# takes the issue outputs is then held in reset, except the access refusal flop, which samples again at
+# every edge and meets no access before the bridge leaves reset.
+EDGE_ENV = """
+  wire edge_now = clk && !clk_was;
+  reg load_was;
+  reg start_was;
+  reg [3:0] plan_was;
+
+  always @($global_clock) begin
+    load_was <= load;
+    start_was <= start;
+    plan_was <= plan;
+  end
+"""
+
+IDLE_UNTIL_START_ENV = EDGE_ENV + """
+  reg before_start_q;
+  wire before_start = !rst_n || (before_start_q && !(edge_now && start_was));
+
+  always @($global_clock) before_start_q <= before_start;
+
+  always @* if (rst_n && before_start) assert(!v_pending && !running);
+"""
+
+FRONTIER_NEXT = "v_skip && to_frontier && !v_pending && !v_resume && !v_skip_fresh && skip_state == 3'd0 && !m_active"
+
+UNLOADED_ENV = EDGE_ENV + """
+  reg unloaded_q;
+  wire unloaded = !rst_n || (unloaded_q && !(edge_now && load_was));
+
+  always @($global_clock) unloaded_q <= unloaded;
+
+  always @* if (rst_n && unloaded) assert(CHECK);
+"""
+
+# plan 7 is PLAN_ITER and plan 8 PLAN_BODY
+PASS_COPY_ENV = EDGE_ENV + """
+  reg pass_copy_q;
+  wire pass_copy = rst_n && ((edge_now && load_was) ? (plan_was == 4'd7 || plan_was == 4'd8) : pass_copy_q);
+
+  always @($global_clock) pass_copy_q <= pass_copy;
+
+  wire repeated = v_match_repeat && m_active && !m_first && !v_from_prefetch && !v_skip && !v_skip_fresh
+                  && !v_resume && !v_loop_return && skip_state == 3'd0
+                  && (v_word[63:60] == 4'd0 || v_word[63:60] == 4'd4 || v_word[63:60] == 4'd5);
+
+  always @* if (rst_n && pass_copy) assert(CHECK);
+"""
+
+EDGE_EXPOSED = ["load", "start", "plan"]
+FRONTIER_EXPOSED = ["v_skip", "to_frontier", "v_pending", "v_resume", "v_skip_fresh", "skip_state", "m_active"]
+PASS_EXPOSED = EDGE_EXPOSED + FRONTIER_EXPOSED + ["v_match_repeat", "m_first", "v_from_prefetch", "v_loop_return", "v_word"]
+
 # JOBS
 # Each edit is (file, old text, new text) on the mutated copy, or a module variant that one instance takes:
 # ("variant", file, module, [(old, new)], instance file, instance line).
@@ -81,6 +168,83 @@ ECHO_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
 # sweep simulates the bridge alone over reset phases and expects "differ", or "same", which proves nothing.
 # A job marked "alone" gives no answer within the time that 'all' allows and runs only by its name.
 JOBS = {
+    "seq_idle_until_start": {
+        "mutant": "rtl/fmt_sequencer.sv:481 and 608: u_sequencer.v_match_repeat or u_sequencer.m_active is never reset",
+        "kind": "invariant",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "expose": EDGE_EXPOSED + ["v_pending", "running"],
+        "clocks": "single",
+        "env": IDLE_UNTIL_START_ENV,
+        "pdr": True,
+        "expect": "equal",
+    },
+    "seq_distance_unread": {
+        "mutant": "rtl/fmt_sequencer.sv:481: u_sequencer.v_distance is never reset",
+        "kind": "invariant",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "expose": EDGE_EXPOSED + FRONTIER_EXPOSED,
+        "clocks": "single",
+        "env": UNLOADED_ENV.replace("CHECK", FRONTIER_NEXT),
+        "pdr": True,
+        "expect": "equal",
+    },
+    "seq_unloaded_seen": {
+        "mutant": "seen to fail: the same flag with the engine idle as well, which START ends before the first load",
+        "kind": "invariant",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "expose": EDGE_EXPOSED + FRONTIER_EXPOSED + ["running"],
+        "clocks": "single",
+        "env": UNLOADED_ENV.replace("CHECK", "!running && " + FRONTIER_NEXT),
+        "pdr": True,
+        "expect": "differ",
+    },
+    "seq_match_start_unread": {
+        "mutant": "rtl/fmt_sequencer.sv:632 and 624: u_sequencer.m_start never loaded or loaded out of turn; "
+                  "rtl/fmt_sequencer.sv:422: the PLAN_ITER distance at the default",
+        "kind": "invariant",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "expose": PASS_EXPOSED,
+        "clocks": "single",
+        "env": PASS_COPY_ENV.replace("CHECK", "repeated || (!v_match_repeat && " + FRONTIER_NEXT + ")"),
+        "pdr": True,
+        "expect": "equal",
+    },
+    "seq_pass_copy_seen": {
+        "mutant": "seen to fail: the repeated-pass state alone, which a STOP in a pass and a START leave behind",
+        "kind": "invariant",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "expose": PASS_EXPOSED,
+        "clocks": "single",
+        "env": PASS_COPY_ENV.replace("CHECK", "repeated"),
+        "pdr": True,
+        "expect": "differ",
+    },
+    "seq_match_start_seen": {
+        "mutant": "seen to fail: m_start never loaded, with every sequencer output compared in every step",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "edits": [("rtl/fmt_sequencer.sv", "        m_start <= v_address;\n", "")],
+        "clocks": "single",
+        "depth": 40,
+        "expect": "differ",
+    },
+    "seq_ring_head_match": {
+        "mutant": "rtl/fmt_sequencer.sv:452: u_sequencer.match_now stuck at 0 in '~match_now', in the logic of ring_read_head",
+        "kind": "invariant",
+        "top": "fmt_sequencer",
+        "files": SEQUENCER_FILES,
+        "expose": ["match_now", "load_base", "plan_base", "v_loop_return", "v_repeat_copy", "v_match_repeat", "m_active", "v_word",
+                   "depth", "loop_head0"],
+        "clocks": "single",
+        "env": LOOP_RETURN_ENV,
+        "pdr": True,
+        "expect": "equal",
+    },
     "dout3_reset": {
         "mutant": "rtl/fmt_formatter.sv:193: u_formatter.g_dout[3].dout is never reset",
         "top": "fmt_formatter_regs",
@@ -565,6 +729,8 @@ write_aiger -I -B -zinit -no-startoffset model.aig
     start = time.time()
     if job.get("induction"):
         depth = job["induction"]
+    if job.get("pdr"):
+        depth = 1
     if not depth:
         if run(["yosys", "-s", "model.ys"], os.path.join(work, "model.log"), work) != 0:
             return "ERROR", f"the model did not build, see build/formal/{name}/model.log"
@@ -583,14 +749,15 @@ write_aiger -I -B -zinit -no-startoffset model.aig
             return "DIFFER", f"difference {where}, {seconds:.0f} s, see build/formal/{name}/proof.log"
         return "UNDECIDED", f"no answer in {seconds:.0f} s, see build/formal/{name}/proof.log"
 
-    mode = "prove" if job.get("induction") else "bmc"
+    mode = "prove" if job.get("induction") or job.get("pdr") else "bmc"
+    engine = "abc pdr" if job.get("pdr") else "smtbmc yices" if job.get("induction") else "abc bmc3"
     open(os.path.join(work, "job.sby"), "w").write(f"""[options]
 mode {mode}
 depth {depth}
 multiclock on
 
 [engines]
-{"smtbmc yices" if job.get("induction") else "abc bmc3"}
+{engine}
 
 [script]
 {model}
@@ -605,6 +772,8 @@ env.sv
     seconds = time.time() - start
     status = open(os.path.join(work, "job", "status")).read().split()[0] if os.path.exists(os.path.join(work, "job", "status")) else "ERROR"
     if status == "PASS":
+        if job.get("pdr"):
+            return "EQUAL", f"proved by PDR in {seconds:.0f} s"
         if job.get("induction"):
             return "EQUAL", f"proved by {depth}-step induction in {seconds:.0f} s"
         return f"EQUAL TO DEPTH {depth}", f"{seconds:.0f} s"
