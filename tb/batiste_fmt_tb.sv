@@ -1183,18 +1183,13 @@ module batiste_fmt_tb;
       "mask_reg_reset": steps.test_mask_reg_reset();
       "random_mask": steps.test_random_mask();
 
-      // sequencer address and loop head steps, each also the last part of a run above
+      // steps from the mutant draws, each also the last part of a run above
       "far_addresses": steps.test_far_addresses();
       "loop_heads": steps.test_loop_heads();
-
-      // datapath steps, each also the last part of a run above
-      "pin_fails_limit": steps.test_pin_fails_limit();
       "match_body_fill": steps.test_match_body_fill();
-
-      // timing-set window steps, each also the last part of a run above
+      "long_timeout": steps.test_long_timeout();
+      "pin_fails_limit": steps.test_pin_fails_limit();
       "tset_window": steps.test_tset_window();
-
-      // register bridge steps, each also the last part of a run above
       "ack_fall": steps.test_ack_fall();
       "double_reset_read": steps.test_double_reset_read();
       default: mismatch($sformatf("bench: no test named %s", test_name));
@@ -1223,29 +1218,12 @@ module batiste_fmt_tb;
         steps.test_far_addresses();
         steps.test_loop_heads();
       end
-      default: ;
-    endcase
-
-    // DRAW PARTS OF THE RUNS
-    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
-    case (test_name)
-      // datapath
+      "match_edges": begin
+        steps.test_match_body_fill();
+        steps.test_long_timeout();
+      end
       "deskew": steps.test_pin_fails_limit();
-      "match_edges": steps.test_match_body_fill();
-      default: ;
-    endcase
-
-    // DRAW PARTS OF THE RUNS
-    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
-    case (test_name)
-      // timing-set window
       "registers": steps.test_tset_window();
-      default: ;
-    endcase
-
-    // DRAW PARTS OF THE RUNS
-    // They follow the checks of release 1.4, which therefore see the same random sequences as before.
-    case (test_name)
       "cross_reset": begin
         steps.test_ack_fall();
         steps.test_double_reset_read();
