@@ -40,3 +40,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 130,83caffe,hand-off views of release 1.4 and their read-back (pass),0.247,0.000,0.044,-,-,-,130_release_handoff.rst
 131,83caffe,kit's extra DRC rules on the layout of release 1.4 (pass),-,-,-,-,0,-,131_extra_drc.rst
 132,83caffe,mutant check of the testbench of release 1.4 in the sign-off draw and six further draws (three below a bar),-,-,-,-,-,-,132_mutant_draws.rst
+133,83caffe,grown testbench of release 1.4.1 on the RTL of release 1.4: bench and coverage pass and seven mutant draws (seeds 3 and 4 at 25 of 30),-,-,-,-,-,-,133_testbench_draws.rst
