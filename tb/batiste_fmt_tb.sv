@@ -1193,6 +1193,10 @@ module batiste_fmt_tb;
 
       // timing-set window steps, each also the last part of a run above
       "tset_window": steps.test_tset_window();
+
+      // window timing sweeps of the mutant proofs, never part of a run
+      "busy_window_sweep": steps.test_busy_window_sweep();
+      "capture_write_sweep": steps.test_capture_write_sweep();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 

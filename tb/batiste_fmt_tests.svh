@@ -2782,3 +2782,70 @@
       check_reg(REG_TSET + 13, "TSET word 13 after a write refused while the run waited for fill");
       clear_flags();
     endtask
+
+    // REGS2 WINDOW TIMING SWEEPS
+    // These print figures for the mutant proofs and check nothing. Each step fills the HALT of a one-vector
+    // run d cycles before a timing-set write, so the write meets the last vector on its way out.
+    task automatic test_busy_window_sweep();
+      pattern tail;
+      load_random_sets(0, 2, 16, 'h3E0);
+      for (int d = 0; d < 30; d++) begin
+        int request_edge;
+        int ack_edge;
+        logic [31:0] flags;
+        logic [31:0] word;
+        logic [31:0] data;
+        bit acked;
+
+        write_reg(REG_TSET + 45, 32'h1111_1111);
+        write_reg(REG_FLAGS, 32'hFFFF);
+        fill_enable = 0;
+        tail = new_pattern(2);
+        tail.halt(0);
+        load_fill(tail);
+        start_run();
+        vec_cycles(20);
+        fill_enable = 1;
+        vec_cycles(d);
+
+        fork
+          reg_access(1, REG_TSET + 45, 32'h2222_2222, data, acked);
+          begin
+            @(posedge reg_req);
+            request_edge = vec_edge;
+            @(posedge reg_ack);
+            ack_edge = vec_edge;
+          end
+        join
+
+        finish_run();
+        read_reg(REG_FLAGS, flags);
+        read_reg(REG_TSET + 45, word);
+        note($sformatf("sweep d %0d: reg_req edge %0d, reg_ack edge %0d, HALT on edge_code at edge %0d (req+%0d, ack%0d), ACCESS_ERROR %0d, word %h",
+                       d, request_edge, ack_edge, last_out_edge, last_out_edge - request_edge, ack_edge - last_out_edge,
+                       flags[3], word));
+      end
+    endtask
+
+    // Reads and writes of the capture window alternate, with zero to two idle cycles between them.
+    task automatic test_capture_write_sweep();
+      for (int k = 0; k < 60; k++) begin
+        realtime request_time;
+        realtime ack_time;
+        logic [31:0] data;
+        bit acked;
+
+        fork
+          reg_access(k % 2, REG_CAPTURE + k, 32'hFFFF_FFFF, data, acked);
+          begin
+            @(posedge reg_req);
+            request_time = $realtime;
+            @(posedge reg_ack);
+            ack_time = $realtime;
+          end
+        join
+
+        note($sformatf("capture %s %0d: reg_ack %0.1f ns after reg_req", k % 2 ? "write" : "read", k, ack_time - request_time));
+        vec_cycles(k % 3);
+      end
+    endtask

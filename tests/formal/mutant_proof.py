@@ -24,6 +24,8 @@ PREFETCH_FILES = ["rtl/fmt_clock_gate.sv", "rtl/fmt_sram_2p512x32.sv", "rtl/fmt_
                   "tests/formal/prefetch_fill.sv"]
 COMPARE_FILES = ["rtl/fmt_clock_gate.sv", "rtl/fmt_compare.sv"]
 CAPTURE_FILES = ["rtl/fmt_sram_2p512x32.sv", "rtl/fmt_capture.sv"]
+DESIGN = json.load(open(os.path.join(ROOT, "design.json")))
+KIT_SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]
 
 DOUT_RESET = """    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -71,6 +73,47 @@ BUS_ENV = """
     if (bus_request || access_open) assume(bus_write == held_write && bus_addr == held_addr && bus_write_data == held_data);
   end
 """
+
+# BUS RULE ON THE BRIDGE
+# The rule above, asserted on the bridge's outputs. The register file is reset by the top level's own
+# synchronizer of vec_rst_n. It acknowledges only an open access, and no later than the fourth vec_clk edge
+# after the edge that samples bus_request: a timing-set or capture access takes the request register, two
+# pipeline stages and the acknowledge register. That edge count is assumed here, not proved.
+BRIDGE_BUS_FILES = BRIDGE_FILES + ["tests/formal/bridge_bus.sv"]
+REGISTER_FILE_ACK = """
+  reg [2:0] access_age;
+
+  always @(posedge vec_clk or negedge rst_n) begin
+    if (!rst_n) access_age <= 3'd0;
+    else if (bus_request) access_age <= 3'd0;
+    else if (access_open && access_age != 3'd7) access_age <= access_age + 3'd1;
+  end
+
+  always @* begin
+    assume(!bus_ack || access_open);
+    if (access_open && access_age == 3'dLAST) assume(bus_ack);
+  end
+"""
+
+# The host keeps reg_req and its pins from the rise of reg_req to the rise of reg_ack (interface specification,
+# section Register port handshake), except across reg_rst_n, after which it may start again.
+HOST_HANDSHAKE = """
+  reg host_waiting;
+  reg host_we;
+  reg [11:0] host_addr;
+  reg [31:0] host_wdata;
+
+  always @($global_clock) begin
+    host_waiting <= reg_rst_n && reg_req && !reg_ack;
+    host_we <= reg_we;
+    host_addr <= reg_addr;
+    host_wdata <= reg_wdata;
+  end
+
+  always @* if (reg_rst_n && host_waiting) assume(reg_req && reg_we == host_we && reg_addr == host_addr && reg_wdata == host_wdata);
+"""
+BRIDGE_BUS_ENV = (BUS_ENV.replace("posedge clk", "posedge vec_clk").replace("gold_bus_ack", "bus_ack")
+                  .replace("assume(", "assert("))
 
 # TIMING-SET MACRO PINS
 # A pin of a timing-set macro counts only where the macro uses it: the enables on an enabled cycle, the address
@@ -295,11 +338,22 @@ ECHO_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
              [("      target_cleared_n <= target_released;\n", "      target_cleared_n <= 1'b0;\n")],
              "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross")
 
+# Each kind of access with the share of steps that gave each figure.
+def tally(lines):
+    kinds = {}
+    for line in lines:
+        case, figure = line.split(": ", 1)
+        kinds.setdefault(re.sub(r"\s*\d+$", "", case), []).append(figure)
+    return "; ".join(f"{kind}: {figure} ({figures.count(figure)} of {len(figures)})"
+                     for kind, figures in sorted(kinds.items()) for figure in sorted(set(figures)))
+
+
 # JOBS
 # Each edit is (file, old text, new text) on the mutated copy, or a module variant that one instance takes:
 # ("variant", file, module, [(old, new)], instance file, instance line).
 # A job expects "equal" (a proof that no compared output ever differs) or "differ" (a counterexample). A
-# sweep simulates the bridge alone over reset phases and expects "differ", or "same", which proves nothing.
+# sweep simulates the bridge alone over reset phases, or the block under the bench, and expects "differ", or
+# "same", which proves nothing. An invariant job on the bridge's outputs runs on the bridge's clock models.
 # A job marked "alone" gives no answer within the time that 'all' allows and runs only by its name.
 JOBS = {
     "dout3_reset": {
@@ -514,6 +568,69 @@ JOBS = {
         "kind": "sweep",
         "files": BRIDGE_FILES,
         "edits": [ECHO_EDIT],
+        "expect": "differ",
+    },
+    "bridge_bus_rule": {
+        "mutant": "the bus rule that the register file jobs assume, as an invariant of the bridge",
+        "kind": "invariant",
+        "top": "fmt_bridge_bus",
+        "files": BRIDGE_BUS_FILES,
+        "clocks": "bridge",
+        "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
+        "alone": True,
+        "expect": "equal",
+    },
+    "bridge_bus_rule_ratio": {
+        "mutant": "the same rule with the clocks by ratio, broken after two close vec_rst_n pulses",
+        "kind": "invariant",
+        "top": "fmt_bridge_bus",
+        "files": BRIDGE_BUS_FILES,
+        "clocks": "ratio",
+        "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
+        "expect": "differ",
+    },
+    "bridge_bus_rule_free_host": {
+        "mutant": "seen to fail: the same rule with a host that may change its pins before reg_ack",
+        "kind": "invariant",
+        "top": "fmt_bridge_bus",
+        "files": BRIDGE_BUS_FILES,
+        "clocks": "bridge",
+        "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3"),
+        "depth": 50,
+        "expect": "differ",
+    },
+    "bridge_bus_rule_unheld": {
+        "mutant": "seen to fail: the same rule with the held bus loaded at every reg_clk edge",
+        "kind": "invariant",
+        "top": "fmt_bridge_bus",
+        "files": BRIDGE_BUS_FILES,
+        "edits": [("rtl/fmt_reg_bridge.sv", "    .enable      (accept),\n", "    .enable      (1'b1),\n")],
+        "clocks": "bridge",
+        "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
+        "depth": 40,
+        "expect": "differ",
+    },
+    "busy_window_sweep": {
+        "mutant": "rtl/fmt_formatter.sv:339: 'issue_valid | valid_e2 | valid_e3' stuck at 0 in formatter_busy, "
+                  "in a bench sweep of a timing-set write around the last vector of a run",
+        "kind": "sweep",
+        "files": DESIGN["files"],
+        "edits": [("rtl/fmt_formatter.sv", "  assign formatter_busy = issue_valid | valid_e2 | valid_e3 | valid_e4;\n",
+                   "  assign formatter_busy = 1'b0 | valid_e4;\n")],
+        "bench": "busy_window_sweep",
+        "lines": "sweep d ",
+        "expect": "differ",
+    },
+    "capture_write_sweep": {
+        "mutant": "rtl/fmt_regs.sv:105: '~bus_write' stuck at 1 in capture_start, in a bench sweep of capture window "
+                  "reads and writes",
+        "kind": "sweep",
+        "files": DESIGN["files"],
+        "edits": [("rtl/fmt_regs.sv", "  assign capture_start = request & in_capture & ~bus_write;\n",
+                   "  assign capture_start = request & in_capture & 1'b1;\n")],
+        "bench": "capture_write_sweep",
+        "lines": " ns after reg_req",
+        "figures": tally,
         "expect": "differ",
     },
     "debt_bit8": {
@@ -910,20 +1027,23 @@ def build_env(job, ports, work):
 
 
 def build_invariant_env(job, ports, work):
-    made = {"scan_en", "rst_n"}
+    single = job["clocks"] == "single"
+    made = {"scan_en", "rst_n"} if single else {"vec_clk", "reg_clk", "vec_rst_n", "scan_mode", "scan_en"}
+    exposed = job.get("expose", [])
     inputs = [p for p, (d, w) in sorted(ports.items()) if d == "input" and p not in made]
     lines = ["module env ("]
     lines.append(",\n".join(f"  input [{ports[p][1] - 1}:0] {escape(p)}" for p in inputs))
     lines.append(");")
-    lines.append(SINGLE_ENV)
-    lines.append(RESET_RULE.replace("RESET", "rst_n").replace("CLOCK", "clk"))
+    lines.append({"bridge": BRIDGE_ENV, "ratio": RATIO_ENV, "single": SINGLE_ENV}[job["clocks"]])
+    clock, reset = ("clk", "rst_n") if single else ("vec_clk", "vec_rst_n")
+    lines.append(RESET_RULE.replace("RESET", reset).replace("CLOCK", clock))
     connections = [f"    .{escape(p)}({escape(p)})" for p in inputs + sorted(made) if p in ports]
-    for wire in job["expose"]:
+    for wire in exposed:
         local = wire.split(".")[-1]
         lines.append(f"  wire [{ports[wire][1] - 1}:0] {local};")
         connections.append(f"    .{escape(wire)}({local})")
     for p, (d, w) in sorted(ports.items()):
-        if d == "output" and p not in job["expose"]:
+        if d == "output" and p not in exposed:
             lines.append(f"  wire [{w - 1}:0] {escape(p)};")
             connections.append(f"    .{escape(p)}({escape(p)})")
     lines.append("  miter u_miter (\n" + ",\n".join(connections) + "\n  );")
@@ -934,21 +1054,34 @@ def build_invariant_env(job, ports, work):
     open(os.path.join(work, "env.sv"), "w").write("\n".join(lines) + "\n")
 
 
+# A bridge sweep runs its own testbench. A bench sweep runs the whole block under the bench by a test name
+# that is never part of a run, and compares the figures of its notes without their time and test name.
 def sweep(name, job, work):
     lines = {}
     for side in ("gold", "gate"):
-        if side == "gold":
-            files = [os.path.join(ROOT, f) for f in job["files"]]
+        root = ROOT
+        if side == "gate":
+            root = os.path.join(work, "mutant")
+            mutate(job, root)
+        files = [os.path.join(root, f) for f in job["files"]]
+        if "bench" in job:
+            top, marker, done = DESIGN["bench"]["top"], job["lines"], "BENCH PASS"
+            sources = ([os.path.join(FORMAL, "cells.sv")] + [os.path.join(KIT_SRAM, m + ".v") for m in MACROS + KIT_SRAM_CORES]
+                       + files + [os.path.join(ROOT, f) for f in DESIGN["bench"]["files"]])
+            extra = ["-I", os.path.join(ROOT, "tb"), f"+test={job['bench']}", "+period_ns=8.5"]
         else:
-            mutate(job, os.path.join(work, "mutant"))
-            files = [os.path.join(work, "mutant", f) for f in job["files"]]
-        sources = [os.path.join(FORMAL, "cells.sv")] + files + [os.path.join(FORMAL, "bridge_reset_tb.sv")]
+            top, marker, done = "bridge_reset_tb", ", step ", "DONE"
+            sources = [os.path.join(FORMAL, "cells.sv")] + files + [os.path.join(FORMAL, "bridge_reset_tb.sv")]
+            extra = []
         open(os.path.join(work, f"{side}.f"), "w").write("\n".join(sources) + "\n")
-        if run([SIMULATOR, "bridge_reset_tb", f"{side}.f"], os.path.join(work, f"{side}.log"), work) != 0:
+        if run([SIMULATOR, top, f"{side}.f"] + extra, os.path.join(work, f"{side}.log"), work) != 0:
             return "ERROR", f"the sweep did not build or run, see build/formal/{name}/{side}.log"
-        lines[side] = [l for l in open(os.path.join(work, f"{side}.log")).read().split("\n") if ", step " in l]
-        if "DONE" not in open(os.path.join(work, f"{side}.log")).read():
+        text = open(os.path.join(work, f"{side}.log")).read()
+        lines[side] = [re.sub(r"^\[[^]]*\] \w+: ", "", l) for l in text.split("\n") if marker in l]
+        if done not in text or "BENCH FAIL" in text:
             return "ERROR", f"the sweep did not finish, see build/formal/{name}/{side}.log"
+        if "figures" in job:
+            print(f"{name} {'RTL' if side == 'gold' else 'mutant'}: " + job["figures"](lines[side]), flush=True)
     if len(lines["gold"]) != len(lines["gate"]):
         return "DIFFER", "the two sweeps ran different cases"
     changed = [(g, m) for g, m in zip(lines["gold"], lines["gate"]) if g != m]
@@ -971,7 +1104,11 @@ def prove(name, timeout, depth):
     # MITER
     # An invariant job checks the RTL alone: the mutated value never differs from the true one.
     if job.get("kind") == "invariant":
-        script = side_script("miter", job["top"], ROOT, job["files"], job["expose"])
+        root = ROOT
+        if job.get("edits"):
+            root = os.path.join(work, "mutant")
+            mutate(job, root)
+        script = side_script("miter", job["top"], root, job["files"], job.get("expose", ()))
         script += """
 design -reset
 design -copy-from miter -as miter miter
