@@ -1192,6 +1192,10 @@ module batiste_fmt_tb;
       "tset_window": steps.test_tset_window();
       "ack_fall": steps.test_ack_fall();
       "double_reset_read": steps.test_double_reset_read();
+
+      // window timing sweeps of the mutant proofs, never part of a run
+      "busy_window_sweep": steps.test_busy_window_sweep();
+      "capture_write_sweep": steps.test_capture_write_sweep();
       default: mismatch($sformatf("bench: no test named %s", test_name));
     endcase
 
