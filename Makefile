@@ -402,6 +402,23 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 mutant-proofs:
 	python3 tests/formal/mutant_proof.py --timeout 1800 --simulator $(NETLIST_SIM) all
 
+# ONE ACCESS PER REQUEST ACROSS TWO VEC_RST_N PULSES
+# A listed miss. It fails on the bridge of release 1.4, which serves a request a second time after reg_ack
+# when two vec_rst_n pulses come close together, so it stays out of the checks and of CI. BRIDGE_RTL names
+# another copy of the bridge's sources to run it on.
+.PHONY: bridge-double-reset
+
+DOUBLE_RESET_BUILD = build/checks/bridge_double_reset
+BRIDGE_RTL ?= rtl
+BRIDGE_SOURCES = fmt_sync.sv fmt_reset_sync.sv fmt_reset_cross.sv fmt_clock_gate.sv fmt_reg_bridge.sv
+
+bridge-double-reset:
+	@mkdir -p $(DOUBLE_RESET_BUILD)
+	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
+	    tests/formal/bridge_double_reset_tb.sv > $(DOUBLE_RESET_BUILD)/sources.f
+	-$(NETLIST_SIM) bridge_double_reset_tb $(DOUBLE_RESET_BUILD)/sources.f > $(DOUBLE_RESET_BUILD)/sim.log 2>&1
+	python3 tests/formal/bridge_double_reset.py $(DOUBLE_RESET_BUILD)/sim.log
+
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on
 # purpose and pass only when the check fails for that reason.
