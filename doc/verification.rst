@@ -127,7 +127,59 @@ mask 24 edges late at the compare unit                 ``mask_midrun``: the pin 
 write lost while a fail is counted                     ``mask_midrun``: FAIL_MASK reads 0x00 while running, 0x0F expected
 =====================================================  ==========================================================
 
-The sign-off's mutant draw put one mutant into the new logic (``bus_write`` inverted in the mask write strobe), which ``test=reg_reset`` caught. Two other draws of the mutant check, tried outside the sign-off, put two more there (a stuck bit of the mask in the compare unit and the write strobe stuck at 0), and both were caught. Those two draws fell short of the mutant bars on survivors in logic of release 1.3 (the sequencer, the prefetch, the reset synchronizers and the formatter), which the sign-off's own draw does not pick.
+The sign-off's mutant draw put one mutant into the new logic (``bus_write`` inverted in the mask write strobe), which ``test=reg_reset`` caught. Two other draws of the mutant check, tried outside the sign-off, put two more there (a stuck bit of the mask in the compare unit and the write strobe stuck at 0), and both were caught. Those two draws fell short of the mutant bars on survivors in logic of release 1.3 (the sequencer, the prefetch, the reset synchronizers and the formatter), which the sign-off's own draw does not pick. Release 1.4.1 answers them (section Mutant draws).
+
+Checks from the mutant draws
+----------------------------
+
+Release 1.4.1 grows the testbench so that it holds under other draws of the mutant check than the sign-off's own (section Mutant draws). Each new check follows the interface specification and runs as the last part of a run, after every step of release 1.4, so those steps see the same random sequences as before. Each part also runs alone by its own name. The model is unchanged, and every change to ``tb/`` since release 1.4 is an addition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 52 18
+
+   * - part
+     - run
+     - drives and checks
+     - survivors caught
+   * - ``test=far_addresses``
+     - ``test=branch_replay``
+     - A stream of 34,826 vectors with failing vectors alone at addresses that set bits 11, 12, 14 and 15 (0x7FF to 0x8806), reached by single steps, by branch jumps across 0x1800 and 0x4000 and by loop-backs of loops at 0x47FE and 0x87FE, the second holding a match loop, and a pattern error at 0x8806. All 24 capture entries, ISSUE_COUNT and ERROR_ADDR against the model. No earlier run logged a fail above address 1105.
+     - seed 3: 94. seed 4: 17
+   * - ``test=loop_heads``
+     - ``test=branch_replay``
+     - Two nests of four loops whose first two body vectors use timing sets 0, 8, 55 and 63 at every level, with every driver on, so that a wrong bit of a stored loop head changes the lanes of the passes after the first. Earlier patterns used sets 0 to 3 only.
+     - seed 1: 20
+   * - ``test=match_body_fill``
+     - ``test=match_edges``
+     - Match bodies of 1 to 4 vectors closed by HALT: with nothing filled after the HALT, with the fill paused 40 cycles before the HALT so that MATCH_BEGIN waits with its body already held, and with the fill paused right after MATCH_BEGIN, where the first pass must still run without an idle cycle.
+     - seed 2: 99. seed 6: 28
+   * - ``test=long_timeout``
+     - ``test=match_edges``
+     - A one-vector match loop with a timeout of 64 and a two-vector one with a timeout of 71 inside a counted loop of two passes, neither matching. The order of issue is read back from ``edge_code``, and ISSUE_COUNT must be 77 after the first. Earlier loops with bit 6 of the timeout set always ended by a match.
+     - seed 5: 31
+   * - ``test=pin_fails_limit``
+     - ``test=deskew``
+     - A REPEAT vector issued 65,536 times fails on every channel. Every PIN_FAILS must hold at 0xFFFF, FAIL_COUNT must read 65,537 and CAPTURE_FULL must be set. The next START must clear the counters, which then read 3 after three failing vectors.
+     - seed 6: 94, 109
+   * - ``test=tset_window``
+     - ``test=registers``
+     - A run on 12 vectors with no HALT, so that the engine runs with an empty formatter while it waits for fill. A timing-set write must be dropped, a read must return 0 and ACCESS_ERROR must be set, and the word keeps its value after the run. Earlier accesses while running always met a busy formatter.
+     - seed 6: 91
+   * - ``test=ack_fall``
+     - ``test=cross_reset``
+     - A read held with ``reg_req`` high across a ``vec_rst_n`` asserted just before a rising ``reg_clk`` edge, at eight phases. ``reg_ack`` must be 0 after the third rising ``reg_clk`` edge (interface specification, section Resets), where the bench otherwise allows four.
+     - seed 2: 12. seed 3: 14
+   * - ``test=double_reset_read``
+     - ``test=cross_reset``
+     - A STATUS read held across two ``vec_rst_n`` pulses 43 to 51 ns apart while the fill runs. After ``reg_ack`` rises, ``reg_rdata`` must stay still while ``reg_req`` is held, and STATUS must show the drain.
+     - seed 1: 2. seed 4: 92
+
+Each new check was seen to fail on the mutant that it catches, in the mutated RTL of that draw, and the other runs passed there. The sign-off's own figure for the twelve runs on the RTL is 9.3 s, against 8.2 s in release 1.4 (runs 135 and 129), and the limit is 40 s.
+
+In the cases of ``test=double_reset_read`` the vector half of the register bridge leaves its reset before the register half has seen the second pulse, so the read is strobed twice, once on each side of that reset. The interface specification (section Resets) says that neither half leaves reset before the other has cleared, which does not hold here. A read has no side effect, both strobes of those cases lie between the rise of ``reg_req`` and the rise of ``reg_ack``, and ``reg_rdata`` keeps the first answer, so the runs pass.
+
+The same window can put the second strobe after ``reg_ack``. With two ``vec_rst_n`` pulses less than about 120 ns apart and a request held from before the first, the register half takes a stale acknowledge and raises ``reg_ack``, and the vector half then serves the request a second time. A write would then be applied a second time after the host has seen it done, which for FLAGS, CTRL or FLUSH is not harmless, against section Register port handshake, which has an access take effect once, between the rise of ``reg_req`` and the rise of ``reg_ack``. This was found on the bridge alone, and the whole block was not simulated in that case. ``make bridge-double-reset`` sweeps the two pulses on the bridge and fails on this RTL: the request is strobed again after ``reg_ack`` in 20,375 of 614,400 cases, all where the register file answers within one or two cycles (run 134). The RTL is frozen in this release, so the check stays a listed miss, and the finding is open for the next RTL change. The sign-off's testbench holds no test of it, because it would fail.
 
 New checks
 ----------
@@ -251,7 +303,7 @@ The run fails if a round trip of 58 or less loses a cycle, or if a longer one ru
 Coverage and mutants
 --------------------
 
-The figures below are those of the sign-off of run 106.
+The figures below are those of the release sign-off of release 1.4.1, run 135.
 
 .. list-table::
    :header-rows: 1
@@ -260,24 +312,59 @@ The figures below are those of the sign-off of run 106.
      - result
      - made by
    * - line coverage
-     - 99.1% (750 of 757)
+     - 99.1% (759 of 766)
      - ``signoff run signoff/batiste_fmt.toml --only coverage``
    * - branch coverage
-     - 99.1% (432 of 436)
+     - 99.1% (438 of 442)
      - same run
    * - mutants, all modules
      - 27 of 30 caught (1 set aside by rule)
      - ``signoff run signoff/batiste_fmt.toml --only mutants``
    * - mutants, control logic
-     - 19 of 20 caught (1 set aside by rule)
+     - 19 of 20 caught
      - same run
 
 The lines and branches not reached are the default arms of the two state machines of the register bridge and of the access state machine of the register file, which no input reaches, and one arm of the sequencer's skip split. That arm is taken when a branch inside a loop skips exactly the vectors already written to the ring, so that none is left to take from the prefetch, and no run builds that case.
 
+Mutant draws
+------------
+
+The sign-off draws its mutants from the text of each expression, so its own draw stays the same from run to run, while ``--seed`` gives another. A testbench that another draw finds short has gaps, whichever draw the sign-off takes, so release 1.4.1 measured six further draws (seeds 1 to 6) beside the sign-off's own, on the testbench of release 1.4 (run 132) and on the grown one (run 133). The RTL is the same in both, so every draw holds the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release 1.4, all / control
+     - release 1.4.1, all / control
+   * - sign-off
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+   * - seed 1
+     - 27 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+   * - seed 2
+     - 27 of 30 / 13 of 20
+     - 28 of 30 / 14 of 20
+   * - seed 3
+     - 24 of 30 / 18 of 20
+     - 25 of 30 / 19 of 20
+   * - seed 4
+     - 24 of 30 / 18 of 20
+     - 25 of 30 / 19 of 20
+   * - seed 5
+     - 27 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+   * - seed 6
+     - 27 of 30 / 14 of 20
+     - 28 of 30 / 17 of 20
+
+The bars are 26 of 30 and 14 of 20. Seeds 3 and 4 stay one below the first bar. Their survivors are seed 3: 7, 10, 18, 26 and 29 and seed 4: 2, 9, 10, 16 and 30, and each has a proof or a reason in section Surviving mutants. Seed 3: 7 and 10 rest on an argument that no job has proved.
+
 Surviving mutants
 -----------------
 
-Four mutants survive the mutant run of run 107, the same four as in run 106, and the figures above are unchanged. We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed.
+Four mutants survive the sign-off's draw in run 107, the same four as in run 106 and as in the release sign-off of release 1.4.1 (run 135). We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed.
 
 Most jobs are miters. The RTL and the mutated copy run side by side on shared inputs, every output is compared at every step, and every register starts at 0, as in the mutant check. The SRAM macros are cut out. Their outputs are free inputs shared by both sides, and their input pins are compared as outputs, so a mutant that only changed an SRAM access would still be found. The kit's clock gate and multiplexer are replaced by functional models. Clocks, latches and asynchronous resets are modelled on one global step, so a reset may assert or release at any point of a clock cycle. Where a miter is too deep for the solver, a job proves an invariant of the RTL alone, or a testbench sweeps the reset phases on the register bridge and compares the times of ``reg_ack``. A sweep proves nothing and is reported as a sweep.
 
@@ -333,6 +420,177 @@ Each kind of job was seen to fail on a mutant that changes the ports:
    * - prefetch invariant, the same check on bit 0
      - fails at step 9
 
+Survivors of the further draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six further draws of section Mutant draws left 45 more survivors on the testbench of release 1.4, 44 different mutants. Each is answered below by a new check, by a job of ``make mutant-proofs`` or by a reason, and the results of the jobs are those of run 134. A caught mutant fails one run of the grown testbench in the mutated RTL of its draw, and no other run changes. The draws' own numbering is kept (the sign-off draw's four survivors are those above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - draw: number
+     - mutant
+     - answer
+   * - seed 1: 2
+     - ``rtl/fmt_reg_bridge.sv:95``, ``port_state == PORT_WAIT`` stuck at 1 in ``read_done``
+     - caught by ``test=double_reset_read`` (``test=cross_reset``)
+   * - seed 1: 3
+     - ``rtl/fmt_sequencer.sv:632``, bit 15 of ``v_address`` inverted into ``m_start``
+     - proved invisible, ``match_start_bit15``
+   * - seed 1: 20
+     - ``rtl/fmt_sequencer.sv:791``, bit 57 of ``g_loop_head[2].head1`` stuck at 0
+     - caught by ``test=loop_heads`` (``test=branch_replay``)
+   * - seed 1: 90
+     - ``rtl/fmt_sequencer.sv:632``, ``match_opening`` stuck at 0 as the load condition of ``m_start``
+     - proved invisible, ``seq_match_start_unread``
+   * - seed 1: 94
+     - ``rtl/fmt_reg_bridge.sv:195``, ``~vec_clear & (bus_state == BUS_WAIT)`` stuck at 1 in ``bus_done``
+     - proved invisible, ``bus_done_state``
+   * - seed 1: 102
+     - ``rtl/fmt_prefetch.sv:163``, the instruction SRAM read at a FLUSH
+     - proved invisible, ``flush_read``
+   * - seed 2: 12, seed 3: 14
+     - ``rtl/fmt_reset_sync.sv:12``, ``u_vec_side_reset_sync.held`` never reset
+     - caught by ``test=ack_fall`` (``test=cross_reset``)
+   * - seed 2: 14
+     - ``rtl/fmt_reset_cross.sv:23``, ``u_reg_reset_cross.source_released`` stuck at 1
+     - not testable from the specification: ``reg_ack`` 25 ns early after some ``reg_rst_n`` pulses (below)
+   * - seed 2: 24
+     - ``rtl/fmt_formatter.sv:193``, ``g_dout[2].dout`` never reset
+     - proved invisible, ``dout2_reset``
+   * - seed 2: 91
+     - ``rtl/fmt_sequencer.sv:624``, ``start`` stuck at 1 in the logic of ``m_start``
+     - proved invisible, ``seq_match_start_unread``
+   * - seed 2: 95
+     - ``rtl/fmt_sequencer.sv:422``, the PLAN_ITER arm of ``distance_base`` stuck at 0
+     - proved invisible, ``seq_match_start_unread``
+   * - seed 2: 98
+     - ``rtl/fmt_sram_1p64x64.sv:15``, read enable of ``u_formatter.u_sram_2`` high during its writes
+     - proved invisible, ``sram2_read_through_write``
+   * - seed 2: 99
+     - ``rtl/fmt_prefetch.sv:91``, ``all_read`` stuck at 1
+     - caught by ``test=match_body_fill`` (``test=match_edges``)
+   * - seed 2: 104
+     - ``rtl/fmt_regs.sv:88``, ``state == STATE_IDLE`` stuck at 1 in ``request``
+     - proved invisible under the bus rule, which is not proved (below), ``request_while_open``
+   * - seed 2: 106
+     - ``rtl/fmt_reset_cross.sv:41``, ``u_reg_reset_cross.target_cleared_n`` never reset
+     - undecided (below)
+   * - seed 2: 110
+     - ``rtl/fmt_sequencer.sv:481``, ``v_distance`` never reset
+     - proved invisible, ``seq_distance_unread``
+   * - seed 3: 7
+     - ``rtl/fmt_prefetch.sv:157``, bit 8 of ``available_base`` inverted in the HALT term of ``reach_next``
+     - invisible by argument, not proved (below)
+   * - seed 3: 10
+     - ``rtl/fmt_clock_gate.sv:9``, the clock of in-flight entry 8's clock gate inverted
+     - invisible by argument, not proved (below)
+   * - seed 3: 18
+     - ``rtl/fmt_sequencer.sv:452``, ``match_now`` stuck at 0 in ``ring_read_head``
+     - proved invisible, ``seq_ring_head_match``
+   * - seed 3: 26
+     - ``rtl/fmt_formatter.sv:339``, ``issue_valid | valid_e2 | valid_e3`` stuck at 0 in ``formatter_busy``
+     - not testable from the specification (below)
+   * - seed 3: 29
+     - ``rtl/fmt_regs.sv:145``, ``tset_start`` stuck at 1 in the window gate's enable
+     - proved invisible under the bus rule, which is not proved (below), ``window_gate_always``
+   * - seed 3: 94
+     - ``rtl/fmt_sequencer.sv:531``, bit 14 of the frontier outside jump cycles stuck at 0
+     - caught by ``test=far_addresses`` (``test=branch_replay``)
+   * - seed 3: 100
+     - ``rtl/fmt_regs.sv:145``, ``capture_start`` inverted in the window gate's enable
+     - proved invisible under the bus rule, which is not proved (below), ``window_gate_capture_inverted``
+   * - seed 4: 2
+     - ``rtl/fmt_regs.sv:145``, ``tset_start`` inverted in the window gate's enable
+     - proved invisible under the bus rule, which is not proved (below), ``window_gate_tset_inverted``
+   * - seed 4: 9
+     - ``rtl/fmt_sram_1p64x64.sv:15``, read enable of ``u_formatter.u_sram_0`` high during its writes
+     - proved invisible, ``sram0_read_through_write``
+   * - seed 4: 10
+     - ``rtl/fmt_capture.sv:26``, ``~ctrl_start`` stuck at 1 in ``log_write``
+     - proved invisible, ``capture_start_write``
+   * - seed 4: 16
+     - ``rtl/fmt_sequencer.sv:608``, ``m_active`` never reset
+     - proved invisible, ``seq_idle_until_start``
+   * - seed 4: 17
+     - ``rtl/fmt_sequencer.sv:481``, bit 11 of ``v_address`` stuck at 0
+     - caught by ``test=far_addresses`` (``test=branch_replay``)
+   * - seed 4: 30
+     - ``rtl/fmt_regs.sv:105``, ``~bus_write`` stuck at 1 in ``capture_start``
+     - not testable from the specification: ``reg_ack`` 25 ns late after a write to the capture window (below)
+   * - seed 4: 92
+     - ``rtl/fmt_reg_bridge.sv:95``, the whole term of ``read_done`` stuck at 1
+     - caught by ``test=double_reset_read`` (``test=cross_reset``)
+   * - seed 4: 101
+     - ``rtl/fmt_reset_sync.sv:12``, ``u_reg_side_reset_sync.meta`` stuck at 1
+     - not testable from the specification: ``reg_ack`` 25 ns early after ``reg_rst_n`` (below)
+   * - seed 5: 14
+     - ``rtl/fmt_reset_sync.sv:12``, ``u_reg_side_reset_sync.meta`` never reset
+     - not testable from the specification, as seed 4: 101
+   * - seed 5: 20
+     - ``rtl/fmt_formatter.sv:84``, every timing-set SRAM enabled on each window access
+     - proved invisible under the bus rule, which is not proved (below), ``sram_enable_all``
+   * - seed 5: 31
+     - ``rtl/fmt_sequencer.sv:269``, bit 6 of the timeout stuck at 0 at a match opening
+     - caught by ``test=long_timeout`` (``test=match_edges``)
+   * - seed 5: 99
+     - ``rtl/fmt_sequencer.sv:726``, ``loop_open`` stuck at 1 in ``head1_capture``
+     - proved invisible, ``head1_capture_depth``
+   * - seed 6: 11
+     - ``rtl/fmt_reset_cross.sv:41``, ``u_vec_reset_cross.target_cleared_n`` never reset
+     - proved invisible, ``vec_cleared_free_ratio``
+   * - seed 6: 23
+     - ``rtl/fmt_compare.sv:116``, ``g_entry[40].stored`` never reset
+     - proved invisible, ``entry40_read``
+   * - seed 6: 28
+     - ``rtl/fmt_prefetch.sv:157``, bit 2 of ``available_base`` inverted in the HALT term of ``reach_next``
+     - caught by ``test=match_body_fill`` (``test=match_edges``)
+   * - seed 6: 91
+     - ``rtl/fmt_regs.sv:204``, ``engine_running`` stuck at 0 in ``tset_refused``
+     - caught by ``test=tset_window`` (``test=registers``)
+   * - seed 6: 94
+     - ``rtl/fmt_compare.sv:232``, bit 15 of pin 4's fail counter held at 0 in its limit test
+     - caught by ``test=pin_fails_limit`` (``test=deskew``)
+   * - seed 6: 96
+     - ``rtl/fmt_sequencer.sv:632``, ``match_opening`` inverted as the load condition of ``m_start``
+     - proved invisible, ``seq_match_start_unread``
+   * - seed 6: 107
+     - ``rtl/fmt_sync.sv:11``, ``u_reg_reset_cross.u_view.meta`` never reset
+     - undecided (below)
+   * - seed 6: 108
+     - ``rtl/fmt_sequencer.sv:481``, ``v_match_repeat`` never reset
+     - proved invisible, ``seq_idle_until_start``
+   * - seed 6: 109
+     - ``rtl/fmt_compare.sv:231``, bit 10 of pin 1's fail counter stuck at 0 outside START
+     - caught by ``test=pin_fails_limit`` (``test=deskew``)
+
+Of the 44 different mutants, 12 are caught, 18 are proved invisible, 5 more are proved invisible under a rule of the register bridge that is itself not proved, 5 show at the ports only in a figure that the interface specification leaves open, 2 are undecided, and 2 rest on an argument.
+
+The new jobs are of three more kinds. A sequencer invariant proves, on the RTL sequencer alone, that in every cycle where the mutated register or term can differ the sequencer is in a state in which every read of it is masked (the seven ``seq_`` jobs, ``head1_capture_depth``, ``flush_read``, ``capture_start_write`` and ``entry40_read`` work the same way on their units). Which reads each state masks is a reading of the RTL, given in the comment of each job, as for ``debt_bit8``. Where a mutant reads an SRAM during its own write or reads one that is not addressed, the miter keeps the RTL's pins on both sides and gives the mutated copy a free word in place of the SRAM's output from that extra read until the next read that both make, so a proof holds for any word the SRAM gives. The bridge jobs model the four-phase host and the register file.
+
+Each new kind of job was seen to fail on a case that must differ: ``seq_unloaded_seen``, ``seq_pass_copy_seen`` and ``head1_capture_level2`` assert more than the RTL holds, ``seq_match_start_seen`` and ``match_start_bit15_all`` compare the addresses that the proofs mask, ``flush_read_drop``, ``capture_newest_write`` and ``entry1_read_bypass`` drop a condition of their invariant, ``sram2_every_read_unknown`` gives every read of one timing-set SRAM the free word, ``window_gate_timing_set_off`` shuts the window gate on timing-set accesses, ``bus_done_answered`` and ``bus_done_state_free`` run the bridge's host and register file models against a caught mutant and without the register file model, and ``bridge_bus_rule_unheld`` and ``bridge_bus_rule_free_host`` check the bus rule on a bridge that loads its held bus at every edge and with a host that may change its pins early. Each of them differs in run 134.
+
+The new jobs add these assumptions to the list above:
+
+- Formatter and register file jobs: a vector issues only while the sequencer's issue register holds it. The kit's SRAM model writes the same word whether the read enable is high or low during a write.
+- Register file jobs with the window gate, ``request_while_open`` and ``sram_enable_all``: the register bridge sends one access at a time and holds the address, data and write bit from the edge before ``bus_request`` until the edge that samples ``bus_ack``. This bus rule is not proved. On the bridge alone, with a host that keeps to the handshake and a register file that answers by the fourth ``vec_clk`` edge, the proof at the real periods gave no answer (``bridge_bus_rule``), and with the clocks modelled by ratio the rule breaks after two close ``vec_rst_n`` pulses (``bridge_bus_rule_ratio``), where the bridge serves one request twice. At the real periods ``make bridge-double-reset`` finds the same double service but no break of the bus rule (section Checks from the mutant draws). The five proofs that assume the rule hold only where it does.
+- Bridge jobs with a host: the host follows the interface specification, section Register port handshake, and repeats an access that a reset met. The register file answers each strobe once, one to five ``vec_clk`` cycles later, and is cleared by ``vec_rst_n``, as ``fmt_regs`` does.
+- Compare unit jobs: an issue only while fewer than 64 entries are held, and the issue side changes only at a rising ``vec_clk`` edge, since it comes from ``vec_clk`` registers.
+- Sequencer invariants are checked while ``vec_rst_n`` is released. During a reset, before the first ``vec_clk`` edge, the sequencer's pending bit, which has no reset, can still drive ``issue_valid`` in the RTL too. Every block that takes the issue outputs is held in reset then, apart from the access refusal register of the register file, which samples again at every edge and meets no access before the bridge leaves its reset.
+
+Seed 2: 14, seed 4: 101 and seed 5: 14 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse. In the sweep of reset phases ``reg_ack`` rises exactly 25 ns early, in 8 of 1,208 cases for the first (``reg_source_flag_sweep``, the cases of the sign-off draw's mutant 8) and in 856 of 1,208 for the other two (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above.
+
+Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_ack_sweep``). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
+
+Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``formatter_busy_sweep``), 1 case of 30 differs, and there ``reg_ack`` rises 7 cycles after the HALT left for the RTL and 10 for the mutant. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that.
+
+Seed 2: 106 and seed 6: 107 remove a reset from the register half's reset crossing. With the clocks modelled by ratio the miters differ (``reg_cleared_free_ratio``, ``reg_view_meta_ratio``): a request is strobed one cycle later after closely spaced resets. At the real periods nothing differs in the sweep of reset phases (1,208 cases), in the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (1,600 cases) or in a bounded search of 60 steps (``reg_cleared_free``, ``reg_view_meta``, about 20 minutes each, run by name only). A difference of that kind could move only the time of ``reg_ack`` or whether an access met by a reset is served, which the specification leaves open. Neither is proved, and both stay survivors.
+
+Seed 3: 7 changes the prefetch reach only where the count held is 0 or 256 with a HALT as the newest vector written. The sequencer reads the reach only while a MATCH_BEGIN waits with fewer than 6 of its vectors in the ring, where 256 and 257 both pass, and a reach of 1 instead of 0 would need a HALT already taken from the prefetch while an earlier MATCH_BEGIN waits. A HALT leaves the prefetch only when it issues, which ends the run, in a skip outside loops, which leaves no MATCH_BEGIN waiting, or into the ring on a first pass, where the LOOP_END filled after it is newer. That argument spans the sequencer and the prefetch, and no job holds both, so it is not proved.
+
+Seed 3: 10 inverts the clock of one in-flight entry's clock gate, so entry 8 is written at the falling edge half a cycle before the RTL writes it, with the same value, since its data and enable come from ``vec_clk`` registers. The only reader loads the head at a rising edge and does not read entry 8 in that cycle, because the write index is 8 then and the head takes the bypass. The miter ``entry8_clock`` gave no answer in 7,000 s (run 134), so this too rests on the argument.
+
 Allowances
 ----------
 
@@ -362,7 +620,7 @@ Where the interface specification gives no figure, the testbench allows the foll
      -
    * - ``reg_ack`` after a ``vec_rst_n`` assertion
      - ``reg_ack`` is 0 from the fourth rising ``reg_clk`` edge, and within four edges after a shorter pulse.
-     -
+     - 0 after the third edge in the eight cases of ``test=ack_fall``
    * - match loop before the closing HALT
      - The run ends within 3,000 cycles of START.
      -
@@ -384,6 +642,7 @@ The drain after a ``vec_rst_n`` release is exact at the ports. The pin is releas
 Not tested
 ----------
 
+- A register write held across two ``vec_rst_n`` pulses less than about 120 ns apart. The bridge can serve it again after ``reg_ack`` (section Checks from the mutant draws), so a bench run of it would fail on this RTL. ``make bridge-double-reset`` covers the bridge alone and fails.
 - ISSUE_COUNT, FAIL_COUNT and the vector address wrapping at 2^24. The longest run issues about 20,000 vectors.
 - The scan ports in RTL simulation. ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_out`` is not checked. The scan shift simulation on the netlist covers the chains.
 - A ``vec_clk`` that stops or changes period, and metastability in the synchronizers, which RTL simulation resolves the same way every time.

@@ -41,3 +41,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 131,83caffe,kit's extra DRC rules on the layout of release 1.4 (pass),-,-,-,-,0,-,131_extra_drc.rst
 132,83caffe,mutant check of the testbench of release 1.4 in the sign-off draw and six further draws (three below a bar),-,-,-,-,-,-,132_mutant_draws.rst
 133,83caffe,grown testbench of release 1.4.1 on the RTL of release 1.4: bench and coverage pass and seven mutant draws (seeds 3 and 4 at 25 of 30),-,-,-,-,-,-,133_testbench_draws.rst
+134,83caffe,mutant proofs of the survivors of seven draws (63 of 63 jobs as expected; bus rule undecided) and the one-access check of the bridge (fails),-,-,-,-,-,-,134_mutant_proofs.rst
+135,83caffe,whole sign-off from a clean checkout of release 1.4.1 with the grown testbench (SIGNOFF PASS; DEF equal to run 129),0.247,0.000,0.044,-,0,1395606,135_release_signoff.rst
