@@ -25,6 +25,14 @@ the final DEF equal to that of run 129::
 The testbench in the sign-off
 -----------------------------
 
+Against tag ``v1.4`` the testbench of the release commit shows additions only. Beyond the eight parts of run
+133 it holds two tasks that only ``make mutant-proofs`` runs by name (``busy_window_sweep`` and
+``capture_write_sweep``), which no run of ``design.json`` calls::
+
+   $ git diff --numstat v1.4 v1.4.1 -- tb model
+   34      0       tb/batiste_fmt_tb.sv
+   529     0       tb/batiste_fmt_tests.svh
+
 ::
 
    PASS  bench        16 of 16 items passed
