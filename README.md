@@ -73,8 +73,12 @@ The run column names another run where a figure comes from there, and the last c
 
 ## Status
 
-The block is signed off and released as 1.4.1, which is release 1.4's metal-only build with a grown
-testbench. `make signoff` on a clean checkout built the routed block of release 1.3 again from its commit,
+Release 1.4.1 passed the sign-off command, but one of the project's own checks fails on it:
+`make bridge-double-reset` finds the register bridge strobing a request a second time after `reg_ack` when
+two `vec_rst_n` pulses come close together (run 134). The project's rule is that the block is signed off only
+when the sign-off command passes and every own check passes, so release 1.4.1 is not signed off on that item,
+which stands in `signoff/pending` until the bridge is fixed. Release 1.4.1 is release 1.4's metal-only build
+with a grown testbench. `make signoff` on a clean checkout built the routed block of release 1.3 again from its commit,
 found its DEF byte for byte that of release 1.3's sign-off, made the FAIL_MASK change on it, and the sign-off
 command passed all 31 of its checks in both modes, `func` and `shift`, at the slow, typical and fast corners,
 the `lock`, `frozen` and `goals` items among them. `gatesim` ran the grown testbench on the synthesized and
@@ -83,8 +87,8 @@ simulation, insertion delay and skew, the clock routing rule, utilization, the s
 check, the current density report, the change report and the layout checksum, which found the final DEF
 equal to that of release 1.4's sign-off (run 135). The hand-off views are those of release 1.4 and read back
 with the sign-off's slacks (run 130), and the kit's extra DRC rules pass on the same layout (run 131). CI
-holds the all-layer path of the RTL to the floorplan and scan targets through placement. The pending list is
-empty.
+holds the all-layer path of the RTL to the floorplan and scan targets through placement. The pending list
+holds one item, `bridge_double_reset`, the failing check above.
 
 Release 1.4.1 adds, with the RTL and the layout unchanged:
 
