@@ -520,14 +520,14 @@ A transfer happens at an edge where ``fill_valid`` and ``fill_ready`` are both 1
 Register port handshake
 -----------------------
 
-The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` is 1 until ``reg_req`` falls. The host then drops ``reg_req``, and ``reg_ack`` falls some cycles later. The next request may rise once ``reg_ack`` is 0. The access takes effect in ``vec_clk`` once per request, between the rise of ``reg_req`` and the rise of ``reg_ack``, and ``reg_ack`` rises within 12 ``reg_clk`` cycles when both resets are released.
+The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` is 1 until ``reg_req`` falls. The host then drops ``reg_req``, and ``reg_ack`` falls some cycles later. The next request may rise once ``reg_ack`` is 0. The access takes effect in ``vec_clk`` once per request, between the rise of ``reg_req`` and the rise of ``reg_ack``, and ``reg_ack`` rises within 12 ``reg_clk`` cycles when both resets are released. Section Resets gives what happens when a reset meets a request, and how the host learns whether its access was served.
 
 Resets
 ------
 
 ``vec_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through two-stage synchronizers. Each reset is also brought into the other clock, so both halves of the register bridge are held in reset while either domain is.
 
-In its own clock domain a reset acts at once. In the other domain it is taken through a synchronizer for both its assertion and its release, so the other half of the bridge enters and leaves reset only at an edge of its own clock, a few cycles later. The half whose reset asserted holds an indication of it until the other half has seen it, so a pulse of any length resets both halves, and neither half leaves reset before the other has cleared. Hence ``reg_ack`` changes only at a ``reg_clk`` edge when ``vec_rst_n`` alone asserts, and the register write, clock-gate enable and timing-set SRAM control signals change only at a ``vec_clk`` edge when ``reg_rst_n`` alone asserts. The timing-set SRAM control signals change only at a ``vec_clk`` edge at a ``vec_rst_n`` assertion too, so a cut timing-set write is done in full or not at all.
+In its own clock domain a reset acts at once. In the other domain it is taken through a synchronizer for both its assertion and its release, so the other half of the bridge enters and leaves reset only at an edge of its own clock, a few cycles later. The half whose reset asserted holds an indication of it until the other half has seen it, so a pulse of any length resets both halves, and neither half leaves reset before the other has cleared. This holds for pulses at any spacing: after a ``vec_rst_n`` pulse the vector half waits until the register half has cleared for that pulse, even when the register half had only just left its clear for an earlier one. Hence ``reg_ack`` changes only at a ``reg_clk`` edge when ``vec_rst_n`` alone asserts, and the register write, clock-gate enable and timing-set SRAM control signals change only at a ``vec_clk`` edge when ``reg_rst_n`` alone asserts. The timing-set SRAM control signals change only at a ``vec_clk`` edge at a ``vec_rst_n`` assertion too, so a cut timing-set write is done in full or not at all.
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +541,31 @@ In its own clock domain a reset acts at once. In the other domain it is taken th
    * - ``reg_rst_n`` asserted
      - The register port and both halves of the bridge are cleared. The vector engine keeps running, and every other register keeps its value, FAIL_MASK included, so a running pattern stays masked as before. ``reg_ack`` is 0.
    * - access in flight at either reset
-     - A write is either done in full to its own address or not done at all. A read has no side effect. The host gets no acknowledge for it and repeats the access after the reset.
+     - A write is either done in full to its own address or not done at all. A read has no side effect. ``reg_ack`` is 0 from the reset on. What follows depends on whether the host holds ``reg_req`` (section Resets meeting a request).
    * - request raised during a reset
      - It waits, and is served after both resets are released.
    * - request raised in the first cycle after a release
      - It is served normally, once the bridge leaves reset.
 
 ``reg_rdata`` and the held copies of ``reg_addr``, ``reg_we`` and ``reg_wdata`` inside the bridge have no reset, so a reset never changes a bus that the other side may be sampling. ``reg_rdata`` is unknown after a reset until the first read.
+
+Resets meeting a request
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request meets a reset when ``vec_rst_n`` or ``reg_rst_n`` asserts between the rise of ``reg_req`` and the rise of ``reg_ack``. A write is served when the bridge strobes the register file for it; a read is served when the bridge reads the register for it.
+
+A request that the host holds through any number of ``vec_rst_n`` and ``reg_rst_n`` pulses, at any spacing, gets ``reg_ack`` once both resets are released and the bridge has left its clear, as a request raised then would. By that rise of ``reg_ack``:
+
+- A write has taken effect exactly once in the state that the host then sees, and no strobe for it follows the rise of ``reg_ack``.
+
+  - A write served before a ``reg_rst_n`` pulse is not served again. ``reg_rst_n`` changes no register that a write can change, so the bridge remembers the strobe in the ``vec_clk`` half and answers the held request with ``reg_ack`` and no second strobe.
+  - A write served before a ``vec_rst_n`` pulse is served once more after the last such pulse. That pulse has returned every register that a write can change to its reset value, so the earlier strobe has left nothing, and the write takes effect once in the state that follows. A timing-set word, which the pulse keeps, is then written a second time with the same value.
+
+  Counted from the last ``vec_rst_n`` pulse that meets it, a write is therefore strobed at most once, and never after the rise of ``reg_ack``.
+- A read is served after the last pulse, and ``reg_rdata`` holds the value read then. A read has no side effect, so a read served before a pulse is served again after it.
+
+The host learns the outcome from ``reg_ack``: to know whether an access that a reset met was served, it keeps ``reg_req`` high until ``reg_ack`` rises. A host that drops ``reg_req`` before ``reg_ack`` has no answer: the access may have been served before the reset or not, and the port does not tell which. After a ``vec_rst_n`` pulse the register is at its reset value either way, except that a timing-set word holds either its old or its new value, whole. A request that the host raises again after dropping one is a new request and is served again.
+
+The bridge tells a held request from a new one by ``reg_req`` itself, which it samples in ``vec_clk``. ``reg_req`` is low for at least one whole ``reg_clk`` cycle between two requests, since the host moves its pins only after ``reg_clk`` edges, which is at least two ``vec_clk`` edges at the specified clock periods.
+
+After the later of the two resets is released, a held request gets ``reg_ack`` within 24 ``reg_clk`` cycles. The bridge needs some of that time to make sure that both halves have cleared for the last pulse, and it needs the specified clock periods for it: ``vec_rst_n`` low for at least two ``vec_clk`` cycles, as the first row of the table asks, and ``reg_clk`` no slower than 25 ns.

@@ -270,6 +270,58 @@ The mask registers are in no chain, so scan tests neither them nor their write s
 
 The all-layer path, the flow from the RTL through placement, maps the same RTL with the eight registers as ordinary registers: they are scanned there, stitched by location into the ``vec_clk`` chains, and the read-back and gating are synthesized with the rest. A later full re-layout starts from that path, and its chains then differ from release 1.3's. Release 1.4 is the metal-only build.
 
+Change (b) as built: one serving per request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 makes a second metal-only change, on the routed block of release 1.4, which the build makes again
+from release 1.3's commit and the FAIL_MASK change. It takes the place of the sizing row (b), which no change
+has needed, and it uses the same kinds from the full groups. The fault it mends is in the register bridge
+(``fmt_reg_bridge``): with a request held across two ``vec_rst_n`` pulses less than about 120 ns apart, the
+register half leaves its clear for the first pulse, takes the request again and is cleared late for the
+second, after the vector half has already left reset on an echo of the first release that was still on its
+way. The vector half then serves the request, the register half takes that acknowledge for its next taking of
+the same request, raises ``reg_ack``, and the vector half strobes the request again after ``reg_ack``. With a
+write held across a ``reg_rst_n`` pulse the bridge also strobes it a second time, since the register half
+forgets that it was served. The interface specification, section Resets meeting a request, gives the fixed
+behaviour. The RTL change is in ``fmt_reg_bridge`` and in ``fmt_reset_cross``, which only the bridge uses.
+
+Register half, near ``u_reg_bridge``'s reset crossing:
+
+- The register half leaves its clear only once the view of ``vec_released`` and the flop behind it
+  (``u_vec_reset_cross.target_cleared_n``) are both 1, so that the echo of that release is already on its
+  way to the vector half when the register half takes a request. A NAND2 and an inverter make the AND of the
+  two and take the place of the view on the gate that makes the clear. The entry into the clear is as before,
+  so ``reg_ack`` still falls within three ``reg_clk`` edges of a ``vec_rst_n`` assertion.
+
+Vector half, near the bus state machine:
+
+- ``vec_released`` rises only once the view of the register half's release has been seen on two edges
+  (``u_reg_reset_cross.target_cleared_n``), three ``vec_clk`` edges after its own reset ends. A 2:1 mux on
+  that flop's output picks the old next state or the flop's own output. By then any echo of an earlier
+  release that the register half acted on has arrived, given a ``vec_rst_n`` pulse of at least two
+  ``vec_clk`` cycles and a ``reg_clk`` period of at most 25 ns. No new register is needed for this part.
+- ``reg_req`` is brought into ``vec_clk`` through a new two-stage synchronizer, which tells the vector half
+  whether the host still holds the request that it last served.
+- ``served_pending``, a new register, is set when a write is strobed and cleared once the synchronized
+  ``reg_req`` is low, and by ``vec_rst_n``. While it is set, a request from the register half is not strobed:
+  the old next state of the write strobe passes through a NOR2 with ``served_pending``, before the two
+  inverters that carry it to the strobe register, and ``strobe_skipped``, a new register, is set for one cycle
+  instead and stands in for ``bus_ack`` in ``BUS_WAIT``, through a NOR2 and an inverter at the state machine's
+  acknowledge gate. Its next state is three NAND2 of its own output, the synchronized ``reg_req``, the new
+  strobe and ``bus_write``.
+- The four new registers take their clock from the spare's own ungated ``vec_clk`` leaf, and their reset pin
+  moves from the engine reset tree to the bridge's own ``vec_clk`` reset net (the one that resets the bus state
+  machine), which ``vec_rst_n`` alone asserts, so they reset with the bridge's other ``vec_clk`` registers. The
+  two flops of the synchronizer are the free spare registers nearest each other near the bridge.
+
+In all the change takes 4 registers, 1 mux, 5 NAND2, 3 NOR2 and 4 inverters from the full groups around the
+bridge. The change file (``flow/eco/bridge_once.eco``) names each as the FAIL_MASK change does, and the stage
+``20_bridge_eco`` takes for each line the nearest free spare of its kind. ``make eco-report`` gives the spares
+used and left. The new registers are in no chain, so scan tests neither them nor the gates of the change, and
+at capture they hold what the shift left in them, which blocks the strobe and the acknowledge of the bridge's
+``vec_clk`` half for the pattern generator. In functional use they reset with ``vec_rst_n``, so the four-state
+reset simulation sees no unknown from them.
+
 Spare register
 ~~~~~~~~~~~~~~
 
