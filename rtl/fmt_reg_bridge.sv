@@ -35,6 +35,8 @@ module fmt_reg_bridge (
   logic reg_released_seen;
   logic vec_released;
   logic vec_released_seen;
+  logic reg_released_cleared;
+  logic vec_released_cleared;
   logic reg_clear;
   logic vec_clear;
 
@@ -52,25 +54,35 @@ module fmt_reg_bridge (
     .rst_n_out (vec_side_rst_n)
   );
 
+  // A vec_rst_n pulse that ends while the register half still answers an earlier release must not
+  // let the vector half go on before the register half has cleared again. So the register half
+  // leaves its clear only once it has seen vec_released at 1 on two edges, when the echo of that
+  // release is already on its way back, and vec_released rises only once the register half's
+  // release has been seen on two vec_clk edges, three edges after the vector half's own reset ends,
+  // by which time any such echo has arrived (release 1.5).
   fmt_reset_cross u_reg_reset_cross (
     .source_clk      (reg_clk),
     .source_rst_n    (reg_side_rst_n),
+    .source_allow    (1'b1),
     .source_released (reg_released),
     .target_clk      (vec_clk),
     .target_rst_n    (vec_side_rst_n),
-    .target_released (reg_released_seen)
+    .target_released (reg_released_seen),
+    .target_cleared  (reg_released_cleared)
   );
 
   fmt_reset_cross u_vec_reset_cross (
     .source_clk      (vec_clk),
     .source_rst_n    (vec_side_rst_n),
+    .source_allow    (reg_released_cleared),
     .source_released (vec_released),
     .target_clk      (reg_clk),
     .target_rst_n    (reg_side_rst_n),
-    .target_released (vec_released_seen)
+    .target_released (vec_released_seen),
+    .target_cleared  (vec_released_cleared)
   );
 
-  assign reg_clear = ~reg_released | ~vec_released_seen;
+  assign reg_clear = ~reg_released | ~vec_released_seen | ~vec_released_cleared;
   assign vec_clear = ~vec_released | ~reg_released_seen;
 
   // CROSSING LEVELS
@@ -191,8 +203,9 @@ module fmt_reg_bridge (
   bus_state_t bus_state;
   logic       request_seen;
   logic       bus_done;
+  logic       bus_ack_taken;
 
-  assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack;
+  assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack_taken;
 
   fmt_sync u_request_sync (
     .clk   (vec_clk),
@@ -216,7 +229,7 @@ module fmt_reg_bridge (
           end
         end
         BUS_WAIT: begin
-          if (bus_ack) begin
+          if (bus_ack_taken) begin
             ack_level <= 1'b1;
             bus_state <= BUS_DONE;
           end
@@ -234,11 +247,47 @@ module fmt_reg_bridge (
     end
   end
 
+  // ONE SERVING PER REQUEST
+  // A reg_rst_n pulse clears the register half, which then takes a request that the host still
+  // holds as new. The registers behind the bus keep their values through reg_rst_n, so a write that
+  // was strobed before the pulse must not be strobed again. served_pending marks a write strobed
+  // for the request that the host still holds: it is cleared only by vec_rst_n, which also clears
+  // every register that a write can change, and once reg_req has been seen low. While it is set, a
+  // request goes through BUS_WAIT without a strobe and takes strobe_skipped as its acknowledge.
+  // reg_req is low for a whole reg_clk cycle between two requests, two vec_clk edges at least, so
+  // the synchronizer always sees it fall before the next request reaches request_seen (release 1.5).
+  logic reg_req_seen;
+  logic served_pending;
+  logic strobe_skipped;
+  logic strobe_wanted;
+  logic strobe_next;
+
+  fmt_sync u_reg_req_sync (
+    .clk   (vec_clk),
+    .rst_n (vec_side_rst_n),
+    .d     (reg_req),
+    .q     (reg_req_seen)
+  );
+
+  assign strobe_wanted = ~vec_clear & (bus_state == BUS_IDLE) & request_seen;
+  assign strobe_next   = strobe_wanted & ~served_pending;
+  assign bus_ack_taken = bus_ack | strobe_skipped;
+
+  always_ff @(posedge vec_clk or negedge vec_side_rst_n) begin
+    if (!vec_side_rst_n) begin
+      served_pending <= 1'b0;
+      strobe_skipped <= 1'b0;
+    end else begin
+      served_pending <= (served_pending & reg_req_seen) | (strobe_next & bus_write);
+      strobe_skipped <= strobe_wanted & served_pending;
+    end
+  end
+
   // The write strobe has no asynchronous reset, so a vector reset never cuts it between edges and
   // the registers and timing-set SRAMs behind it see a whole access or none. It is low from the
   // first edge of either reset, because request_seen or vec_clear then holds it.
   always_ff @(posedge vec_clk) begin
-    bus_request <= ~vec_clear & (bus_state == BUS_IDLE) & request_seen;
+    bus_request <= strobe_next;
   end
 
   // READ DATA FROM THE REGISTERS

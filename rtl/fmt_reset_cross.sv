@@ -3,23 +3,27 @@ module fmt_reset_cross (
   // SOURCE DOMAIN
   input  logic source_clk,
   input  logic source_rst_n,             // asserted asynchronously, released through a synchronizer
+  input  logic source_allow,             // the flag may rise only while this is 1
   output logic source_released,
 
   // TARGET DOMAIN
   input  logic target_clk,
   input  logic target_rst_n,
-  output logic target_released
+  output logic target_released,
+  output logic target_cleared           // the target has seen the flag at 1 for two edges
 );
 
   // RELEASE FLAG
   // The flag falls with the source reset and rises only once the target has been seen to hold it
-  // low, so a pulse of any length reaches the target.
+  // low, so a pulse of any length reaches the target. The echo of a short release can still be on
+  // its way back when the next reset ends, so the bridge holds the rise back with source_allow until
+  // enough source edges have passed for the echo to show it (release 1.5).
   logic echo;
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
       source_released <= 1'b0;
-    end else if (!echo) begin
+    end else if (!echo & source_allow) begin
       source_released <= 1'b1;
     end
   end
@@ -45,6 +49,8 @@ module fmt_reset_cross (
       target_cleared_n <= target_released;
     end
   end
+
+  assign target_cleared = target_cleared_n;
 
   // ECHO BACK
   // No reset here, because a cleared echo would read as seen and let the flag rise before the

@@ -73,6 +73,11 @@ from = ["u_reg_bridge.u_reg_reset_cross.target_cleared_n", "u_reg_bridge.u_vec_r
 reason = "echo of the other half's clear, back through a two-stage synchronizer, before the flag that asked for it is released"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the host's request level, brought into vec_clk through a two-stage synchronizer so that the bridge's vector half can tell a request that the host still holds from a new one"
+
+[[crossing]]
 scheme = "reset"
 from = ["vec_rst_n", "reg_rst_n"]
 modes = ["func"]
