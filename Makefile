@@ -84,9 +84,9 @@ include tools/route.mk
 
 export FAST_LIBS TYP_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ADJUST_METAL2 ADJUST_METAL3 \
        ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM SIGNOFF_ECO FINAL_STAGE FINAL_NETLIST HOLD_ECO HOLD_ECO_TARGET \
-       HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_PARASITICS METAL_ECO ECO_CHANGES ECO_START
+       HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_PARASITICS METAL_ECO ECO_CHANGES ECO_START ECO_NETS
 
-.PHONY: clock-tree route eco finish signoff-eco hold-eco metal-eco gds picture
+.PHONY: clock-tree route eco finish signoff-eco hold-eco metal-eco bridge-eco gds picture
 
 $(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_1_spare_cells.odb $(call stamp,flow/clock_tree.tcl)
 $(ROUTE_BUILD)/10_1_control_trees.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/control_trees.tcl)
@@ -100,9 +100,10 @@ $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow
 $(ROUTE_BUILD)/$(HOLD_ECO).odb: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(HOLD_ECO_SIGNOFF)/report.json \
                                 $(call stamp,flow/hold_eco.tcl flow/eco_common.tcl)
 $(ROUTE_BUILD)/$(METAL_ECO).odb: $(START_LAYOUT) $(call stamp,flow/metal_eco.tcl flow/eco_common.tcl $(ECO_CHANGES))
+$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: $(ROUTE_BUILD)/release_1.4.checked $(call stamp,flow/metal_eco.tcl flow/eco_common.tcl $(BRIDGE_CHANGES))
 
 ROUTE_STAGES = 10_clock_tree 10_1_control_trees 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(SIGNOFF_ECO) \
-               $(HOLD_ECO) $(METAL_ECO)
+               $(HOLD_ECO) $(METAL_ECO) $(BRIDGE_ECO)
 
 $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
 	mkdir -p $(ROUTE_BUILD)/logs
@@ -119,6 +120,12 @@ $(ROUTE_BUILD)/16_final.odb:         STAGE_SCRIPT = flow/finish.tcl
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb:   STAGE_SCRIPT = flow/signoff_eco.tcl
 $(ROUTE_BUILD)/$(HOLD_ECO).odb:      STAGE_SCRIPT = flow/hold_eco.tcl
 $(ROUTE_BUILD)/$(METAL_ECO).odb:     STAGE_SCRIPT = flow/metal_eco.tcl
+$(ROUTE_BUILD)/$(BRIDGE_ECO).odb:    STAGE_SCRIPT = flow/metal_eco.tcl
+
+# The routed block of release 1.4 must be that release's byte for byte before the bridge change starts from it.
+$(ROUTE_BUILD)/release_1.4.checked: $(ROUTE_BUILD)/$(METAL_ECO).odb $(call stamp,$(RELEASE_SUM))
+	cd $(ROUTE_BUILD) && sha256sum --check --strict $(abspath $(RELEASE_SUM))
+	touch $@
 
 # The hold ECO reads the sign-off's parasitics of the layout that it starts from.
 $(HOLD_ECO_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
@@ -128,7 +135,7 @@ $(HOLD_ECO_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
 
 # The detailed router scales well, so the stages that route take twice the threads of the others.
 $(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(ROUTE_BUILD)/$(HOLD_ECO).odb \
-$(ROUTE_BUILD)/$(METAL_ECO).odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE_BUILD)/$(METAL_ECO).odb $(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private THREADS = $(ROUTE_THREADS)
 
 clock-tree: $(ROUTE_BUILD)/12_timing_repair.odb
 route: $(ROUTE_BUILD)/14_detail_route.odb
@@ -137,6 +144,7 @@ finish: $(ROUTE_BUILD)/16_final.odb
 signoff-eco: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
 hold-eco: $(ROUTE_BUILD)/$(HOLD_ECO).odb
 metal-eco: $(ROUTE_BUILD)/$(METAL_ECO).odb
+bridge-eco: $(ROUTE_BUILD)/$(BRIDGE_ECO).odb
 
 # GDS AND PICTURE
 $(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/merge_gds.py)
@@ -154,7 +162,7 @@ picture: runs/$(DESIGN)_routed.png
 # CELLS BY ROLE
 .PHONY: cell-report
 
-cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(SPARE_USED)
 	CELL_DB=$< SPARE_USED=$(SPARE_USED) $(LAYOUT_CHECK) $(ROUTE_BUILD)/logs/cell_roles.log flow/scripts/cell_roles.tcl \
 	    > $(ROUTE_BUILD)/reports/cell_roles.rpt
 	cat $(ROUTE_BUILD)/reports/cell_roles.rpt
@@ -245,7 +253,7 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/derates --out $(HANDOFF_FAULTS)/derates_check
 
 # FROZEN START
-# The sign-off's frozen check compares the final layout with the routed block of release 1.3. A copy of the
+# The sign-off's frozen check compares the final layout with the routed block of release 1.4. A copy of the
 # final layout with the scan inputs of two neighbours in a chain swapped must fail it, on its logic item, and
 # a copy with one filler moved by one site must fail it on the base layers.
 FROZEN_FAULT  = build/frozen_fault
@@ -253,7 +261,7 @@ FROZEN_SWAP   = 'u_prefetch.d_word\[62\]$$_DFF_PN0_' 'u_prefetch.d_word\[61\]$$_
 
 .PHONY: frozen-fault
 
-frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(START_LAYOUT)
+frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(ROUTE_BUILD)/release_1.4.checked
 	rm -rf $(FROZEN_FAULT) && mkdir -p $(FROZEN_FAULT)
 	python3 tests/cases/swap_scan_links.py $(ROUTE_BUILD)/$(FINAL_STAGE).def $(FROZEN_FAULT)/swapped.def $(FROZEN_SWAP)
 	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/swapped --only frozen -j 2 --out $(FROZEN_FAULT)/signoff \
@@ -305,20 +313,17 @@ start-layout-fault: $(START_LAYOUT)
 	! (cd $(CHECK_BUILD)/faults/start && sha256sum --check --strict $(abspath $(START_SUM)))
 	@echo "the changed start fails its checksum as expected"
 
-# RELEASED LAYOUT
-# Release 1.4.1 changes the testbench alone, so its block must be release 1.4's byte for byte. The DEF
-# checksum is the one of release 1.4's sign-off run.
-RELEASE_SUM = flow/eco/release_1.4.sha256
-
+# RELEASE 1.4 LAYOUT
+# The bridge change starts from the routed block of release 1.4, which must be that release's byte for byte. The
+# DEF checksum is the one of release 1.4's sign-off run.
 .PHONY: layout-sum layout-sum-fault
 
-layout-sum: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
-	cd $(ROUTE_BUILD) && sha256sum --check --strict $(abspath $(RELEASE_SUM))
+layout-sum: $(ROUTE_BUILD)/release_1.4.checked
 
-# A copy of the layout with one coordinate changed must fail the checksum.
-layout-sum-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+# A copy of that layout with one coordinate changed must fail the checksum.
+layout-sum-fault: $(ROUTE_BUILD)/$(METAL_ECO).odb
 	mkdir -p $(CHECK_BUILD)/faults/layout && sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' \
-	    $(ROUTE_BUILD)/$(FINAL_STAGE).def > $(CHECK_BUILD)/faults/layout/$(FINAL_STAGE).def
+	    $(ROUTE_BUILD)/$(METAL_ECO).def > $(CHECK_BUILD)/faults/layout/$(METAL_ECO).def
 	! (cd $(CHECK_BUILD)/faults/layout && sha256sum --check --strict $(abspath $(RELEASE_SUM)))
 	@echo "the changed layout fails its checksum as expected"
 
@@ -331,8 +336,9 @@ scan-chain-list: $(START_LAYOUT)
 	    $(LAYOUT_CHECK) $(START_BUILD)/scan_chain_list.log flow/scripts/scan_chain_list.tcl
 
 # SIGN-OFF
-# The routed block of release 1.3 is built again from its commit, the metal-only change is made on it, and the
-# new RTL is synthesized for the equivalence reference, before the sign-off run. The project checks run whatever
+# The routed block of release 1.3 is built again from its commit, the FAIL_MASK change is made on it and checked
+# against release 1.4's checksum, the bridge change is made on that, and the new RTL is synthesized for the
+# equivalence reference, before the sign-off run. The project checks run whatever
 # the verdict, and the target fails if either fails.
 signoff:
 	$(MAKE) clean-flow
@@ -502,14 +508,18 @@ utilization-fault:
 # The spares take at most 4% of the standard-cell area, each spare left is kept, tied and open, and each spare
 # that drives a net is on the change's list of used spares. Before a change uses spares every register must lie
 # within the reach of a full group; after it the reach of the spares left is reported.
-SPARE_USED = $(ROUTE_BUILD)/reports/metal_eco_map.rpt
+SPARE_USED = $(ROUTE_BUILD)/reports/spares_used.rpt
 
-spare-report:
+# The spares used by both changes, in one list under the maps' own heading.
+$(SPARE_USED): $(ROUTE_BUILD)/$(BRIDGE_ECO).odb
+	(cat $(ROUTE_BUILD)/reports/metal_eco_map.rpt; tail -n +2 $(ROUTE_BUILD)/reports/bridge_eco_map.rpt) > $@
+
+spare-report: $(SPARE_USED)
 	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(SPARE_USED) $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/check.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/layout.log scripts/spare_report.tcl
 
 # The list of every spare cell and its place, which the integration notes point to.
-spare-list:
+spare-list: $(SPARE_USED)
 	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(SPARE_USED) SPARE_LIST=doc/spare_cells.txt $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/list.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/list_layout.log scripts/spare_report.tcl
 
@@ -524,7 +534,7 @@ spare-report-fault: $(START_LAYOUT)
 
 # The change's list of used spares without its first line must fail: that spare then counts as one left, whose
 # inputs are not tied and whose output drives a net.
-spare-report-eco-fault:
+spare-report-eco-fault: $(SPARE_USED)
 	mkdir -p $(CHECK_BUILD)/faults && sed '2d' $(SPARE_USED) > $(CHECK_BUILD)/faults/spares_used_short.rpt
 	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(CHECK_BUILD)/faults/spares_used_short.rpt $(EXPECT_FAIL) spare_report \
 	    "spare_[a-z0-9]*_[a-z]*_[0-9]*/[A-Z0-9]* (is not tied|drives)" $(CHECK_BUILD)/faults/spares_used_short.log -- \
@@ -538,9 +548,10 @@ ECO_FAULT = $(CHECK_BUILD)/faults/eco
 
 .PHONY: eco-report metal-eco-fault
 
-eco-report: $(ROUTE_BUILD)/$(METAL_ECO).odb
+eco-report: $(ROUTE_BUILD)/$(BRIDGE_ECO).odb $(SPARE_USED)
 	$(RUN_CHECK) eco_report $(ROUTE_BUILD)/reports/eco_report.rpt -- python3 scripts/eco_report.py \
-	    --start $(START_LAYOUT) --final $(ROUTE_BUILD)/$(METAL_ECO).def --map $(SPARE_USED)
+	    --start $(ROUTE_BUILD)/$(METAL_ECO).def --final $(ROUTE_BUILD)/$(BRIDGE_ECO).def \
+	    --map $(ROUTE_BUILD)/reports/bridge_eco_map.rpt
 	$(MAKE) --no-print-directory spare-report
 
 # The paths through the change's nets at each corner, with the parasitics of a sign-off run of the layout, one
@@ -549,12 +560,12 @@ ECO_SIGNOFF ?= build/signoff/$(DESIGN)
 
 .PHONY: eco-paths
 
-eco-paths: $(ROUTE_BUILD)/$(METAL_ECO).odb
+eco-paths: $(ROUTE_BUILD)/$(BRIDGE_ECO).odb
 	for corner in slow typ fast; do \
 	    case $$corner in slow) libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C;; typ) libs="$(TYP_LIBS)"; spef=typ_1p20V_25C;; \
 	        fast) libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C;; esac; \
 	    test -s $(ECO_SIGNOFF)/parasitics/$$spef.spef || { echo "no sign-off parasitics $$spef in $(ECO_SIGNOFF)"; exit 1; }; \
-	    CORNER=$$corner LIBRARIES="$$libs" ECO_DEF=$(ROUTE_BUILD)/$(METAL_ECO).def ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef \
+	    ECO_NETS='eco_bridge_*' CORNER=$$corner LIBRARIES="$$libs" ECO_DEF=$(ROUTE_BUILD)/$(BRIDGE_ECO).def ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef \
 	        ECO_PATHS=$(ROUTE_BUILD)/reports/eco_paths_$$corner.rpt openroad -no_splash -exit flow/scripts/eco_paths.tcl \
 	        > $(ROUTE_BUILD)/logs/eco_paths_$$corner.log 2>&1 || { tail -20 $(ROUTE_BUILD)/logs/eco_paths_$$corner.log; exit 1; }; \
 	done

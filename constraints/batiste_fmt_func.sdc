@@ -68,6 +68,9 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 # Hold is not checked between the two clocks, because the synchronizers accept any arrival.
 set_false_path -hold -from [get_clocks vec_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks vec_clk]
+# reg_req also reaches the synchronizer that tells the bridge's vec_clk half whether the host still holds its
+# request. That path starts after the host's 10.0 ns budget, so its bound is one vec_clk period after it.
+set_max_delay 18.5 -ignore_clock_latency -from [get_ports reg_req] -to [get_clocks vec_clk]
 
 # ASYNCHRONOUS RESETS
 # The resets are timed from the pin, with no outside delay, so that the maximum delay below bounds the wire and

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set ::clock_tree_built 1
 set reports $::env(ROUTE_BUILD)/reports
 set stage $::env(METAL_ECO)
+regsub {^[0-9_]+} $stage {} prefix
 file mkdir $reports
 load_corners $::env(ECO_START).odb
 set_via_resistance
@@ -142,7 +143,7 @@ proc move_pin {iterm net} {
 set touched {}
 set kept_nets {}
 global_route -start_incremental
-set map [open $reports/metal_eco_map.rpt w]
+set map [open $reports/${prefix}_map.rpt w]
 puts $map [format "%-34s %-22s %-18s %9s %9s" signal spare cell x_um y_um]
 foreach words $cell_lines {
     set signal [lindex $words 1]
@@ -213,7 +214,7 @@ foreach net $touched {
 }
 puts "nets to reroute: [llength $touched]"
 global_route -end_incremental
-detailed_route -output_drc $reports/metal_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $reports/${prefix}_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 
 # A spare tie net whose every load was taken by the change keeps its tie cell and no wire. Its guides go too.
 foreach net $touched {
@@ -222,7 +223,7 @@ foreach net $touched {
         $net clearGuides
     }
 }
-check_antennas -report_file $reports/metal_eco_antennas.rpt
+check_antennas -report_file $reports/${prefix}_antennas.rpt
 
 # START CELLS
 set changed 0
@@ -246,10 +247,10 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells [file rootname $::env(F
 # The flow's own extraction, for a first look at the paths through the change. The sign-off slack run is the
 # measure of the result.
 read_extracted $::env(ROUTE_BUILD)/$stage
-report_timing_summary $reports/metal_eco_timing.rpt
-set eco_nets [get_nets eco_*]
+report_timing_summary $reports/${prefix}_timing.rpt
+set eco_nets [get_nets $::env(ECO_NETS)]
 foreach {corner delay} {slow max slow min fast min} {
     report_checks -through $eco_nets -path_delay $delay -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
-        -digits 3 -fields {capacitance slew} > $reports/metal_eco_${corner}_$delay.rpt
+        -digits 3 -fields {capacitance slew} > $reports/${prefix}_${corner}_$delay.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/metal_eco_limits.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_limits.rpt

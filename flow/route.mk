@@ -50,9 +50,23 @@ START_BUILD  = build/release_1.3
 START_LAYOUT = $(START_BUILD)/batiste_fmt_1.3.def
 ECO_START    = $(START_BUILD)/source/build/flow/route/18_hold_eco
 $(ROUTE_BUILD)/$(HOLD_ECO).odb: private FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_all_layers.v
+$(ROUTE_BUILD)/$(METAL_ECO).odb: private FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_1.4.v
+
+# BRIDGE ECO
+# Release 1.5 is the routed block of release 1.4, checked against that release's DEF checksum, with the second
+# change file's cells taken from the spares left. The stage is the same procedure with its own change file, and
+# its reports and paths cover the new nets alone (eco_bridge_*).
+BRIDGE_ECO     = 20_bridge_eco
+BRIDGE_CHANGES = flow/eco/bridge_once.eco
+RELEASE_SUM    = flow/eco/release_1.4.sha256
+ECO_NETS       = eco_*
+$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private METAL_ECO = $(BRIDGE_ECO)
+$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private ECO_START = $(ROUTE_BUILD)/19_metal_eco
+$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private ECO_CHANGES = $(BRIDGE_CHANGES)
+$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private ECO_NETS = eco_bridge_*
 
 # FINAL BLOCK
-FINAL_STAGE   = $(METAL_ECO)
+FINAL_STAGE   = $(BRIDGE_ECO)
 FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_final.v
 
 # GDS

@@ -14,7 +14,7 @@ read_spef $::env(ECO_SPEF)
 
 # PATHS
 # The worst path through each new net's loads, for setup and hold. Every endpoint appears once.
-set nets [get_nets eco_*]
+set nets [get_nets $::env(ECO_NETS)]
 if {[llength $nets] == 0} {
     error "no net of the change in $::env(ECO_DEF)"
 }
