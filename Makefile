@@ -541,9 +541,10 @@ spare-report-eco-fault: $(SPARE_USED)
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/spares_used_short_layout.log scripts/spare_report.tcl
 
 # METAL-ONLY CHANGE
-# The spares that the change took, by kind and place with the signal that each now makes, the layers whose
-# shapes changed against the start, which are the change's masks, and the wire added; then the spare report
-# with the spares left and each unit's register farthest from a full group of them.
+# The spares that the bridge change took, by kind and place with the signal that each now makes, the layers whose
+# shapes changed against release 1.4's block, which are the change's masks, the wire added and the wire between
+# the two flops of the new synchronizer; then the spare report with the spares left after both changes and each
+# unit's register farthest from a full group of them.
 ECO_FAULT = $(CHECK_BUILD)/faults/eco
 
 .PHONY: eco-report metal-eco-fault
@@ -551,7 +552,7 @@ ECO_FAULT = $(CHECK_BUILD)/faults/eco
 eco-report: $(ROUTE_BUILD)/$(BRIDGE_ECO).odb $(SPARE_USED)
 	$(RUN_CHECK) eco_report $(ROUTE_BUILD)/reports/eco_report.rpt -- python3 scripts/eco_report.py \
 	    --start $(ROUTE_BUILD)/$(METAL_ECO).def --final $(ROUTE_BUILD)/$(BRIDGE_ECO).def \
-	    --map $(ROUTE_BUILD)/reports/bridge_eco_map.rpt
+	    --map $(ROUTE_BUILD)/reports/bridge_eco_map.rpt --wire eco_bridge_reg_req_meta
 	$(MAKE) --no-print-directory spare-report
 
 # The paths through the change's nets at each corner, with the parasitics of a sign-off run of the layout, one

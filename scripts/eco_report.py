@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--map", required=True)
     parser.add_argument("--kinds", default="inv nand nor aoi oai mux norb flop buf xor")
+    parser.add_argument("--wire", action="append", default=[], help="a net whose routed length is reported")
     args = parser.parse_args()
 
     # SPARES USED
@@ -144,6 +145,12 @@ def main():
     new_wire = sum(sum(final[name][1].values()) for name in added_nets)
     total = sum(length_final.values()) - sum(length_start.values())
     print(f"wire of the new nets: {new_wire:.1f} um; wire added over all nets: {total:.1f} um")
+    # NAMED NETS
+    for name in args.wire:
+        if name not in final or not final[name][1]:
+            fail(f"net {name} is not routed in {args.final}")
+        layers_used = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(final[name][1].items()) if length)
+        print(f"wire of {name}: {sum(final[name][1].values()):.1f} um ({layers_used})")
     if removed_nets:
         fail(f"{len(removed_nets)} nets of the start are gone, first {removed_nets[0]}")
     if special_changed:
