@@ -405,19 +405,25 @@ mutant-proofs:
 # ONE ACCESS PER REQUEST ACROSS TWO VEC_RST_N PULSES
 # A listed miss. It fails on the bridge of release 1.4, which serves a request a second time after reg_ack
 # when two vec_rst_n pulses come close together, so it stays out of the checks and of CI. BRIDGE_RTL names
-# another copy of the bridge's sources to run it on.
+# another copy of the bridge's sources to run it on. The simulator runs this testbench on one thread, so
+# its sweeps are dealt out to THREADS runs side by side.
 .PHONY: bridge-double-reset
 
 DOUBLE_RESET_BUILD = build/checks/bridge_double_reset
 BRIDGE_RTL ?= rtl
 BRIDGE_SOURCES = fmt_sync.sv fmt_reset_sync.sv fmt_reset_cross.sv fmt_clock_gate.sv fmt_reg_bridge.sv
+DOUBLE_RESET_JOBS = $(THREADS)
 
 bridge-double-reset:
 	@mkdir -p $(DOUBLE_RESET_BUILD)
+	@rm -f $(DOUBLE_RESET_BUILD)/sim.*.log
 	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
 	    tests/formal/bridge_double_reset_tb.sv > $(DOUBLE_RESET_BUILD)/sources.f
-	-$(NETLIST_SIM) bridge_double_reset_tb $(DOUBLE_RESET_BUILD)/sources.f > $(DOUBLE_RESET_BUILD)/sim.log 2>&1
-	python3 tests/formal/bridge_double_reset.py $(DOUBLE_RESET_BUILD)/sim.log
+	-for job in $$(seq 0 $$(($(DOUBLE_RESET_JOBS) - 1))); do \
+	    THREADS=1 $(NETLIST_SIM) bridge_double_reset_tb $(DOUBLE_RESET_BUILD)/sources.f +job=$$job \
+	        +jobs=$(DOUBLE_RESET_JOBS) > $(DOUBLE_RESET_BUILD)/sim.$$job.log 2>&1 & \
+	done; wait
+	python3 tests/formal/bridge_double_reset.py $(DOUBLE_RESET_BUILD)/sim.*.log
 
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on

@@ -2,15 +2,36 @@ import re
 import sys
 
 NAME = "bridge-double-reset"
-LATENCIES = (1, 2, 3, 4)
-KINDS = (
-    ("late", "a strobe after reg_ack", "first strobe after reg_ack "),
-    ("open", "a strobe while an access is open", "first strobe while an access is open "),
-    ("change", "a bus change while an access is open", "first bus change while an access is open "),
-    ("missed", "a request without reg_ack", None),
+LATENCIES = (1, 2, 3, 4, 5)
+REG_PERIOD = 25.0
+RELEASE_BOUND = 24 * REG_PERIOD     # Resets meeting a request: reg_ack within 24 reg_clk cycles of the later release
+
+# sweep and its reg_clk phases per latency, in the testbench's order
+SWEEPS = (
+    ("held write", 4),
+    ("held read", 1),
+    ("reg_rst_n between", 1),
+    ("reg_rst_n across", 1),
+    ("reg_rst_n after", 1),
+    ("dropped request", 1),
+    ("first cycle", 1),
 )
-COUNTS = re.compile(r"latency (\d+): (\d+) cases, a strobe after reg_ack in (\d+), a strobe while an access is open "
-                    r"in (\d+), a bus change while an access is open in (\d+), a request without reg_ack in (\d+)")
+KINDS = (
+    ("late", "a strobe after reg_ack", "strobe after reg_ack"),
+    ("open", "a strobe while an access is open", "strobe while an access is open"),
+    ("change", "a bus change while an access is open", "bus change while an access is open"),
+    ("missed", "a request without reg_ack", "request without reg_ack"),
+    ("twice", "a write strobed twice", "write strobed twice"),
+    ("empty", "a reg_ack with no strobe", "reg_ack with no strobe"),
+    ("stale", "read data from before the last pulse", "read data from before the last pulse"),
+    ("dropped", "a dropped write strobed after the later pulse", "dropped write strobed after the later pulse"),
+)
+SWEEP_NAMES = "|".join(re.escape(name) for name, _ in SWEEPS)
+COUNTS = re.compile(rf"^({SWEEP_NAMES}), latency (\d+), phase (\d+): (\d+) cases, "
+                    + ", ".join(rf"{re.escape(label)} in (\d+)" for _, label, _ in KINDS)
+                    + r"; later release to reg_ack at most (-?[\d.]+) ns$")
+WORST = re.compile(rf"^({SWEEP_NAMES}), latency (\d+), phase (\d+): longest from the later release to reg_ack (.*)$")
+FIRST = re.compile(rf"^({SWEEP_NAMES}): first (.*)$")
 
 
 def fail(reason):
@@ -19,48 +40,84 @@ def fail(reason):
 
 
 def main():
-    try:
-        lines = open(sys.argv[1]).read().splitlines()
-    except OSError as error:
-        fail(f"no simulation log ({error})")
+    logs = sys.argv[1:]
+    if not logs:
+        fail("no simulation logs given")
 
-    # COUNTS PER LATENCY
-    counts = {}
+    # UNITS OF ALL RUNS
+    units = {}
+    worst_cases = {}
     firsts = {}
-    for line in lines:
-        match = COUNTS.search(line)
-        if match:
-            figures = [int(g) for g in match.groups()]
-            counts[figures[0]] = dict(zip(["cases"] + [k for k, _, _ in KINDS], figures[1:]))
-            print(match.group(0))
-        for key, _, prefix in KINDS:
-            if prefix and line.startswith(prefix) and key not in firsts:
-                firsts[key] = line
-    for line in firsts.values():
-        print(line)
+    for path in logs:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            fail(f"no simulation log ({error})")
+        if "DONE" not in lines:
+            fail(f"the sweep of {path} did not finish, no end marker in the log")
+        for line in lines:
+            match = COUNTS.match(line)
+            if match:
+                key = (match.group(1), int(match.group(2)), int(match.group(3)))
+                if key in units:
+                    fail(f"{key[0]} at latency {key[1]}, phase {key[2]} is in the logs twice")
+                figures = [int(g) for g in match.groups()[3:-1]]
+                units[key] = dict(zip(["cases"] + [k for k, _, _ in KINDS], figures))
+                units[key]["worst"] = float(match.group(len(match.groups())))
+                continue
+            match = WORST.match(line)
+            if match:
+                worst_cases[(match.group(1), int(match.group(2)), int(match.group(3)))] = match.group(4)
+                continue
+            match = FIRST.match(line)
+            if match:
+                for key, _, prefix in KINDS:
+                    if match.group(2).startswith(prefix + " ") and (match.group(1), key) not in firsts:
+                        firsts[(match.group(1), key)] = line
 
-    # A COMPLETE LOG
-    if "DONE" not in lines:
-        fail("the sweep did not finish, no end marker in the log")
-    missing = [str(latency) for latency in LATENCIES if latency not in counts]
+    # A COMPLETE SET
+    expected = [(sweep, latency, phase) for sweep, phases in SWEEPS for latency in LATENCIES for phase in range(phases)]
+    missing = [f"{sweep} at latency {latency}, phase {phase}" for sweep, latency, phase in expected
+               if (sweep, latency, phase) not in units]
     if missing:
-        fail(f"no counts for latency {', '.join(missing)} in the log")
-    for key, label, prefix in KINDS:
-        if prefix and key not in firsts and any(counts[latency][key] for latency in LATENCIES):
-            fail(f"{label} is counted but its first case is not in the log")
+        fail(f"no counts for {'; '.join(missing)} in the logs")
+    unmeasured = [f"{sweep} at latency {latency}, phase {phase}" for sweep, latency, phase in expected
+                  if units[(sweep, latency, phase)]["worst"] < 0 or (sweep, latency, phase) not in worst_cases]
+    if unmeasured:
+        fail(f"no request timed from the later release in {'; '.join(unmeasured)}")
+
+    # COUNTS PER SWEEP
+    faults = []
+    cases = sum(units[key]["cases"] for key in expected)
+    worst_key = max(expected, key=lambda key: units[key]["worst"])
+    for sweep, _ in SWEEPS:
+        keys = [key for key in expected if key[0] == sweep]
+        total = {kind: sum(units[key][kind] for key in keys) for kind in ["cases"] + [k for k, _, _ in KINDS]}
+        longest = max(units[key]["worst"] for key in keys)
+        print(f"{sweep}: {total['cases']} cases, "
+              + ", ".join(f"{label} in {total[key]}" for key, label, _ in KINDS)
+              + f"; later release to reg_ack at most {longest:.2f} ns")
+        for key, label, _ in KINDS:
+            if not total[key]:
+                continue
+            if (sweep, key) not in firsts:
+                fail(f"{label} is counted in {sweep} but its first case is not in the logs")
+            print(firsts[(sweep, key)])
+            spread = ", ".join(f"{sum(units[k][key] for k in keys if k[1] == latency)} at latency {latency}"
+                               for latency in LATENCIES if any(units[k][key] for k in keys if k[1] == latency))
+            faults.append(f"{label} in {total[key]} of {total['cases']} {sweep} cases ({spread})")
+
+    # LATER RELEASE TO REG_ACK
+    worst = units[worst_key]["worst"]
+    print(f"longest from the later release to reg_ack: {worst:.2f} ns, {worst / REG_PERIOD:.2f} reg_clk cycles, "
+          f"{worst_key[0]} {worst_cases[worst_key]}")
+    if worst > RELEASE_BOUND:
+        faults.append(f"reg_ack {worst:.2f} ns after the later release, beyond {RELEASE_BOUND:.0f} ns")
 
     # VERDICT
-    cases = sum(counts[latency]["cases"] for latency in LATENCIES)
-    faults = []
-    for key, label, _ in KINDS:
-        total = sum(counts[latency][key] for latency in LATENCIES)
-        if total:
-            spread = ", ".join(f"{counts[latency][key]} at latency {latency}" for latency in LATENCIES
-                               if counts[latency][key])
-            faults.append(f"{label} in {total} of {cases} cases ({spread})")
     if faults:
         fail("; ".join(faults))
-    print(f"PASS {NAME}")
+    print(f"PASS {NAME}: {cases} cases")
 
 
 main()

@@ -17,11 +17,15 @@ module bridge_double_reset_tb;
   logic [11:0] bus_addr;
   logic [31:0] bus_write_data;
   logic        bus_ack = 1'b0;
+  logic [31:0] read_data = 32'd0;
 
   // CLOCKS
   // A phase step stretches one low half of reg_clk, which both halves of the bridge take as a slower cycle.
+  localparam realtime REG_PERIOD = 25.0;
+
   realtime reg_stretch = 3.1;
-  realtime reg_shift = 0.0;                // total of the phase steps
+  realtime reg_shift = 0.0;                // total of the phase steps, modulo REG_PERIOD
+  realtime last_reg_edge = 0.0;
 
   always #4.25 vec_clk = ~vec_clk;
 
@@ -30,6 +34,8 @@ module bridge_double_reset_tb;
     #12.5 reg_clk = 1'b1;
     #12.5 reg_clk = 1'b0;
   end
+
+  always @(posedge reg_clk) last_reg_edge = $realtime;
 
   fmt_reg_bridge dut (
     .reg_clk        (reg_clk),
@@ -49,15 +55,17 @@ module bridge_double_reset_tb;
     .bus_addr       (bus_addr),
     .bus_write_data (bus_write_data),
     .bus_ack        (bus_ack),
-    .bus_read_data  (32'h0000_0001)
+    .bus_read_data  (read_data)
   );
 
   // REGISTER FILE
   // Cleared by the core reset, as the registers behind the bridge are, and answering latency cycles after
-  // the edge that samples the strobe.
+  // the edge that samples the strobe. Every read returns a value of its own, so that the value on reg_rdata
+  // names the read it came from.
   logic       core_rst_n;
   logic [3:0] strobe_delay;
   int         latency = 1;
+  int         reads = 0;
 
   fmt_reset_sync u_vec_reset_sync (
     .clk       (vec_clk),
@@ -76,6 +84,37 @@ module bridge_double_reset_tb;
     end
   end
 
+  always @(posedge vec_clk)
+    if (core_rst_n && bus_request) begin
+      if (!bus_write) begin
+        reads++;
+        read_data <= {8'hA5, 24'(reads)};
+      end
+      count_strobe();
+    end
+
+  // REQUESTS OF A CASE
+  // served counts the register file's strobes of a request from its rise, back to 0 at each vec_rst_n
+  // assertion that meets it, which clears every register that a write can change. A request meets a
+  // reset while the host holds it and reg_ack has not risen for it.
+  localparam int MAX_REQUESTS = 4;
+
+  int          requests;
+  int          held_request;               // the request that the host holds, -1 for none
+  bit          request_write [MAX_REQUESTS];
+  logic [11:0] request_address [MAX_REQUESTS];
+  logic [31:0] request_data [MAX_REQUESTS];
+  realtime     request_rise [MAX_REQUESTS];
+  realtime     request_ack [MAX_REQUESTS];
+  bit          request_dropped [MAX_REQUESTS];
+  bit          request_wiped [MAX_REQUESTS];   // a vec_rst_n pulse has come since the host dropped it
+  int          request_served [MAX_REQUESTS];
+  logic [31:0] request_reads [MAX_REQUESTS][$];
+
+  function automatic bit meets(input int i);
+    return i == held_request && request_ack[i] == 0.0;
+  endfunction
+
   // BUS MONITOR
   // An access is open from the edge that samples the strobe to the edge that samples bus_ack, and the
   // register file's reset closes it. A request counts as acknowledged from the rise of reg_ack until the
@@ -86,9 +125,13 @@ module bridge_double_reset_tb;
   realtime     late_strobes[$];
   realtime     open_strobes[$];
   realtime     bus_changes[$];
+  realtime     twice_strobes[$];
+  realtime     empty_acks[$];
+  realtime     stale_reads[$];
+  realtime     dropped_strobes[$];
   realtime     strobe_times[$];
   realtime     ack_times[$];
-  realtime     request_times[$];
+  string       reset_events[$];
 
   always @(posedge vec_clk or negedge core_rst_n) begin
     if (!core_rst_n) access_open <= 1'b0;
@@ -107,45 +150,162 @@ module bridge_double_reset_tb;
     bus_last <= {bus_write, bus_addr, bus_write_data};
   end
 
+  function automatic void count_strobe();
+    for (int i = 0; i < requests; i++) begin
+      if (bus_write !== request_write[i] || bus_addr !== request_address[i]) continue;
+      if (bus_write && bus_write_data !== request_data[i]) continue;
+      request_served[i]++;
+      if (bus_write && request_served[i] == 2) twice_strobes.push_back($realtime);
+      if (!bus_write) request_reads[i].push_back({8'hA5, 24'(reads)});
+      if (request_dropped[i] && request_wiped[i]) dropped_strobes.push_back($realtime);
+    end
+  endfunction
+
+  // RESET MONITOR
+  realtime last_release = 0.0;
+
+  always @(negedge vec_rst_n) begin
+    reset_events.push_back($sformatf("vec_rst_n falls at %0.2f", $realtime));
+    for (int i = 0; i < requests; i++) begin
+      if (meets(i)) begin
+        request_served[i] = 0;
+        request_reads[i].delete();
+      end
+      if (request_dropped[i]) request_wiped[i] = 1;
+    end
+  end
+
+  always @(posedge vec_rst_n) begin
+    reset_events.push_back($sformatf("vec_rst_n rises at %0.2f", $realtime));
+    last_release = $realtime;
+  end
+
+  always @(negedge reg_rst_n) reset_events.push_back($sformatf("reg_rst_n falls at %0.2f", $realtime));
+
+  always @(posedge reg_rst_n) begin
+    reset_events.push_back($sformatf("reg_rst_n rises at %0.2f", $realtime));
+    last_release = $realtime;
+  end
+
+  // ACKNOWLEDGE
+  // Timed from the later release for a request that the host held across a reset or raised in the first
+  // reg_clk cycle after it.
+  realtime release_to_ack;                 // the longest of the case, -1 for none
+  realtime release_ack_time;
+
   always @(posedge reg_ack) begin
     acknowledged = 1'b1;
     ack_times.push_back($realtime);
+    if (held_request >= 0) begin
+      request_ack[held_request] = $realtime;
+      if (request_write[held_request] && request_served[held_request] == 0) empty_acks.push_back($realtime);
+      if (request_rise[held_request] <= last_release + REG_PERIOD + 1.0 && $realtime - last_release > release_to_ack) begin
+        release_to_ack = $realtime - last_release;
+        release_ack_time = $realtime;
+      end
+    end
   end
 
   // HOST
-  // The host samples reg_ack at its own reg_clk edges and moves its pins 1 ns after an edge.
+  // The host samples reg_ack at its own reg_clk edges, so it sees a rise one edge late, and moves its pins
+  // 1 ns after an edge. It waits for reg_ack as long as the specification allows and no longer: 12 reg_clk
+  // cycles from reg_req, or 24 from the later reset release, which covers the bridge leaving its clear, and
+  // without limit while a reset is asserted. The fall of reg_ack has no bound there, so it gets 12 cycles.
   int unanswered;
 
-  task automatic host_request(input logic [11:0] address, input logic [31:0] data, input realtime limit);
+  function automatic realtime ack_limit();
+    realtime from_rise = request_rise[held_request] + 12 * REG_PERIOD;
+    realtime from_release = last_release + 24 * REG_PERIOD;
+    return (from_rise > from_release ? from_rise : from_release) + REG_PERIOD + 0.5;
+  endfunction
+
+  function automatic bit read_after_pulse(input int i);
+    for (int k = 0; k < request_reads[i].size(); k++)
+      if (reg_rdata === request_reads[i][k]) return 1;
+    return 0;
+  endfunction
+
+  task automatic host_raise(input bit write, input logic [11:0] address, input logic [31:0] data);
+    int i = requests;
+    requests++;
+    request_write[i] = write;
+    request_address[i] = address;
+    request_data[i] = data;
+    request_rise[i] = $realtime;
+    request_ack[i] = 0.0;
+    request_dropped[i] = 0;
+    request_wiped[i] = 0;
+    request_served[i] = 0;
+    request_reads[i].delete();
+    reg_we = write;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
     acknowledged = 1'b0;
-    request_times.push_back($realtime);
-    do @(posedge reg_clk); while (!reg_ack && $realtime < limit);
+    held_request = i;
+  endtask
+
+  task automatic host_drop();
+    reg_req = 1'b0;
+    if (held_request >= 0) request_dropped[held_request] = 1;
+    held_request = -1;
+  endtask
+
+  // Waits for reg_ack, then lets the request go and waits for reg_ack to fall. answered is 0 when either
+  // did not come in time.
+  task automatic host_finish(output bit answered);
+    realtime limit;
+    int i = held_request;
+    answered = 0;
+    do @(posedge reg_clk);
+    while (!reg_ack && (!vec_rst_n || !reg_rst_n || $realtime < ack_limit()));
     if (!reg_ack) begin
       unanswered++;
-      reg_req = 1'b0;
+      host_drop();
       return;
     end
+    if (!request_write[i] && !read_after_pulse(i)) stale_reads.push_back($realtime);
     #1 reg_req = 1'b0;
+    held_request = -1;
+    limit = $realtime + 12 * REG_PERIOD;
     do @(posedge reg_clk); while (reg_ack && $realtime < limit);
-    if (reg_ack) unanswered++;
-    #1;
+    if (reg_ack) begin
+      unanswered++;
+      return;
+    end
+    #1 answered = 1;
+  endtask
+
+  task automatic host_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             output bit answered);
+    host_raise(write, address, data);
+    host_finish(answered);
   endtask
 
   // CASES
-  // Every case has its own 1 us slot. The host raises a write request at the start of the slot and holds
-  // it. vec_rst_n falls first ns later for 20 ns, and again gap ns after that first release. Once the
-  // request is acknowledged and reg_ack has fallen, the host makes a second write to another address.
-  localparam realtime SLOT = 1000.0;
+  // Each case starts on a multiple of REG_PERIOD after the last one has settled, so that every case sees
+  // the same reg_clk phase. The host raises its first request at the start, and the two vec_rst_n pulses
+  // are WIDTH long, the first starting first ns later and the second gap ns after the first release.
   localparam realtime WIDTH = 20.0;
+  localparam realtime SETTLE = 8 * REG_PERIOD;
+
+  localparam int HELD_WRITE = 0;
+  localparam int HELD_READ = 1;
+  localparam int REG_BETWEEN = 2;
+  localparam int REG_ACROSS = 3;
+  localparam int REG_AFTER = 4;
+  localparam int DROPPED = 5;
+  localparam int FIRST_CYCLE = 6;
+  localparam int SWEEPS = 7;
+
+  string sweep_names [SWEEPS] = '{"held write", "held read", "reg_rst_n between", "reg_rst_n across",
+                                  "reg_rst_n after", "dropped request", "first cycle"};
 
   int      slot;
   realtime slot_start;
+  realtime next_start = 2000.2;
   realtime first;
   realtime gap;
-
 
   function automatic string times(input string label, ref realtime list[$]);
     string text;
@@ -156,117 +316,340 @@ module bridge_double_reset_tb;
   endfunction
 
   function automatic string describe(input realtime at);
-    string requests;
-    string acks;
-    string strobes;
-    requests = times("reg_req rises at", request_times);
-    acks = times("reg_ack rises at", ack_times);
-    strobes = times("strobes at", strobe_times);
-    return $sformatf({"at %0.2f ns, latency %0d, reg_clk shift %0.4f ns, vec_rst_n low from %0.2f and %0.2f ns ",
-                      "for %0.0f ns; %s; %s; %s ns"},
-                     at, latency, reg_shift, slot_start + first, slot_start + first + WIDTH + gap, WIDTH,
-                     requests, acks, strobes);
+    string text;
+    text = $sformatf("at %0.2f ns, latency %0d, reg_clk shift %0.4f ns", at, latency, reg_shift);
+    foreach (reset_events[i]) text = {text, ", ", reset_events[i]};
+    for (int i = 0; i < requests; i++) begin
+      text = {text, $sformatf("; %s %h rises at %0.2f", request_write[i] ? "write" : "read", request_address[i],
+                              request_rise[i])};
+      if (request_dropped[i]) text = {text, ", dropped"};
+    end
+    text = {text, "; ", times("reg_ack rises at", ack_times), "; ", times("strobes at", strobe_times), " ns"};
+    return text;
   endfunction
 
-  task automatic double_case(output bit late, output bit open_strobe, output bit changed, output bit missed);
-    int earlier_misses;
-    slot_start = 2000.2 + SLOT * slot;
-    #(slot_start - $realtime);
+  task automatic begin_case();
+    #(next_start - $realtime);
+    slot_start = $realtime;
     late_strobes.delete();
     open_strobes.delete();
     bus_changes.delete();
+    twice_strobes.delete();
+    empty_acks.delete();
+    stale_reads.delete();
+    dropped_strobes.delete();
     strobe_times.delete();
     ack_times.delete();
-    request_times.delete();
-    earlier_misses = unanswered;
+    reset_events.delete();
+    requests = 0;
+    held_request = -1;
+    release_to_ack = -1.0;
+  endtask
 
-    fork
-      begin
-        #(first) vec_rst_n = 1'b0;
-        #(WIDTH) vec_rst_n = 1'b1;
-        #(gap) vec_rst_n = 1'b0;
-        #(WIDTH) vec_rst_n = 1'b1;
-      end
-      begin
-        host_request(12'h100 + slot[7:0], slot, slot_start + 600.0);
-        if (unanswered == earlier_misses) host_request(12'h200 + slot[7:0], ~slot, slot_start + 950.0);
-      end
-    join
-    #(slot_start + SLOT - $realtime);
-
-    late = late_strobes.size() > 0;
-    open_strobe = open_strobes.size() > 0;
-    changed = bus_changes.size() > 0;
-    missed = unanswered != earlier_misses;
+  task automatic end_case();
+    #(SETTLE);
+    next_start += REG_PERIOD * $ceil(($realtime - next_start) / REG_PERIOD);
     slot++;
   endtask
 
+  // With gap at 0 the second pulse follows the first in the same time step, which the reset monitors take
+  // as a release and an assertion.
+  task automatic vec_pulses();
+    #(slot_start + first - $realtime) vec_rst_n = 1'b0;
+    #(WIDTH) vec_rst_n = 1'b1;
+    #(gap) vec_rst_n = 1'b0;
+    #(WIDTH) vec_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_pulse(input realtime at, input realtime width);
+    #(at - $realtime) reg_rst_n = 1'b0;
+    #(width) reg_rst_n = 1'b1;
+  endtask
+
+  // Two requests to their own addresses, the second once the first is answered and reg_ack has fallen.
+  task automatic two_requests(input bit write);
+    bit answered;
+    host_access(write, 12'h100 + slot[7:0], slot, answered);
+    if (answered) host_access(write, 12'h200 + slot[7:0], ~slot, answered);
+  endtask
+
+  // The two vec_rst_n pulses with a write, or a read, held across both.
+  task automatic held_case(input bit write);
+    begin_case();
+    fork
+      vec_pulses();
+      two_requests(write);
+    join
+    end_case();
+  endtask
+
+  // A reg_rst_n pulse of width ns that falls at ns after reference, where the reference is the first
+  // release (REG_BETWEEN), the first assertion, counted back (REG_ACROSS), or the second release (REG_AFTER).
+  // In REG_ACROSS, width counts from the second release.
+  task automatic reg_case(input int sweep, input realtime at, input realtime width);
+    realtime first_release;
+    realtime second_release;
+    realtime fall;
+    begin_case();
+    first_release = slot_start + first + WIDTH;
+    second_release = first_release + gap + WIDTH;
+    fork
+      vec_pulses();
+      case (sweep)
+        REG_BETWEEN: reg_pulse(first_release + at, width);
+        REG_ACROSS: begin
+          fall = first > at ? slot_start + first - at : slot_start;
+          reg_pulse(fall, second_release + width - fall);
+        end
+        default: reg_pulse(second_release + at, width);
+      endcase
+      two_requests(1);
+    join
+    end_case();
+  endtask
+
+  // The host drops its write after the first release, drop_edge reg_clk edges after the first edge that
+  // follows it, and raises a write to another address raise_edges edges later.
+  task automatic dropped_case(input int drop_edge, input int raise_edges);
+    realtime first_release;
+    bit answered;
+    begin_case();
+    first_release = slot_start + first + WIDTH;
+    fork
+      vec_pulses();
+      begin
+        host_raise(1, 12'h100 + slot[7:0], slot);
+        #(first_release - $realtime);
+        repeat (drop_edge + 1) @(posedge reg_clk);
+        #1 host_drop();
+        repeat (raise_edges) @(posedge reg_clk);
+        while (reg_ack) @(posedge reg_clk);
+        #1 host_access(1, 12'h200 + slot[7:0], ~slot, answered);
+      end
+    join
+    end_case();
+  endtask
+
+  // A request raised in the first reg_clk cycle after the end of the first vec_rst_n pulse (variant 0), of the
+  // second (1), or of a lone reg_rst_n pulse of gap ns (2).
+  task automatic first_cycle_case(input int variant, input bit write);
+    bit answered;
+    begin_case();
+    fork
+      if (variant < 2) vec_pulses();
+      else reg_pulse(slot_start + first, gap + 0.3);
+      begin
+        if (variant == 0) @(posedge vec_rst_n);
+        else if (variant == 1) repeat (2) @(posedge vec_rst_n);
+        else @(posedge reg_rst_n);
+        @(posedge reg_clk);
+        #1 host_access(write, 12'h100 + slot[7:0], slot, answered);
+        if (answered) host_access(write, 12'h200 + slot[7:0], ~slot, answered);
+      end
+    join
+    end_case();
+  endtask
+
+  // UNITS
+  // A unit is one sweep at one register-file latency and one reg_clk phase. The units are dealt out in turn
+  // to the runs that share the check, and each run prints one line of counts per unit.
+  int      job = 0;
+  int      jobs = 1;
+  int      only = -1;                      // +sweep=N runs sweep N alone
+  int      units = 0;
+  int      cases;
+  int      late_cases;
+  int      open_cases;
+  int      change_cases;
+  int      missed_cases;
+  int      twice_cases;
+  int      empty_cases;
+  int      stale_cases;
+  int      dropped_cases;
+  realtime worst_release;
+  string   worst_case;
+  bit      shown [SWEEPS][8];
+
+  function automatic void show_first(input int sweep, input int kind, input string label, ref realtime list[$]);
+    if (list.size() == 0 || shown[sweep][kind]) return;
+    $display("%s: first %s %s", sweep_names[sweep], label, describe(list[0]));
+    shown[sweep][kind] = 1;
+  endfunction
+
+  task automatic tally(input int sweep, input int earlier_misses);
+    cases++;
+    late_cases += late_strobes.size() > 0;
+    open_cases += open_strobes.size() > 0;
+    change_cases += bus_changes.size() > 0;
+    missed_cases += unanswered != earlier_misses;
+    twice_cases += twice_strobes.size() > 0;
+    empty_cases += empty_acks.size() > 0;
+    stale_cases += stale_reads.size() > 0;
+    dropped_cases += dropped_strobes.size() > 0;
+    show_first(sweep, 0, "strobe after reg_ack", late_strobes);
+    show_first(sweep, 1, "strobe while an access is open", open_strobes);
+    show_first(sweep, 2, "bus change while an access is open", bus_changes);
+    show_first(sweep, 4, "write strobed twice", twice_strobes);
+    show_first(sweep, 5, "reg_ack with no strobe", empty_acks);
+    show_first(sweep, 6, "read data from before the last pulse", stale_reads);
+    show_first(sweep, 7, "dropped write strobed after the later pulse", dropped_strobes);
+    if (unanswered != earlier_misses && !shown[sweep][3]) begin
+      $display("%s: first request without reg_ack %s", sweep_names[sweep], describe(slot_start));
+      shown[sweep][3] = 1;
+    end
+    if (release_to_ack > worst_release) begin
+      worst_release = release_to_ack;
+      worst_case = describe(release_ack_time);
+    end
+  endtask
+
+  // Each sweep's cases at the current latency and phase.
+  task automatic sweep_cases(input int sweep);
+    int earlier;
+    case (sweep)
+      HELD_WRITE:
+        for (int first_step = 0; first_step < 160; first_step++)
+          for (int gap_step = 0; gap_step < 240; gap_step++) begin
+            first = 0.5 * first_step;
+            gap = 0.5 * gap_step;
+            earlier = unanswered;
+            held_case(1);
+            tally(sweep, earlier);
+          end
+      HELD_READ:
+        for (int first_step = 0; first_step < 80; first_step++)
+          for (int gap_step = 0; gap_step < 120; gap_step++) begin
+            first = 1.0 * first_step + 0.25;
+            gap = 1.0 * gap_step;
+            earlier = unanswered;
+            held_case(0);
+            tally(sweep, earlier);
+          end
+      REG_BETWEEN:
+        for (int first_step = 0; first_step < 32; first_step++)
+          for (int at_step = 0; at_step < 10; at_step++)
+            for (int width_step = 0; width_step < 2; width_step++)
+              for (int after_step = 0; after_step < 9; after_step++) begin
+                realtime width = width_step ? 26.1 : 2.7;
+                first = 2.5 * first_step;
+                gap = 4.0 * at_step + width + 5.0 * after_step;
+                earlier = unanswered;
+                reg_case(sweep, 4.0 * at_step, width);
+                tally(sweep, earlier);
+              end
+      REG_ACROSS:
+        for (int first_step = 0; first_step < 16; first_step++)
+          for (int gap_step = 0; gap_step < 20; gap_step++)
+            for (int lead_step = 0; lead_step < 3; lead_step++)
+              for (int tail_step = 0; tail_step < 9; tail_step++) begin
+                realtime leads [3] = '{0.3, 11.1, 23.9};
+                first = 5.0 * first_step;
+                gap = 6.0 * gap_step;
+                earlier = unanswered;
+                reg_case(sweep, leads[lead_step], 7.5 * tail_step);
+                tally(sweep, earlier);
+              end
+      REG_AFTER:
+        for (int first_step = 0; first_step < 32; first_step++)
+          for (int gap_step = 0; gap_step < 15; gap_step++)
+            for (int at_step = 0; at_step < 14; at_step++) begin
+              first = 2.5 * first_step;
+              gap = 8.0 * gap_step + 0.5;
+              earlier = unanswered;
+              reg_case(sweep, 15.0 * at_step, 20.0);
+              tally(sweep, earlier);
+            end
+      DROPPED:
+        for (int first_step = 0; first_step < 32; first_step++)
+          for (int gap_step = 0; gap_step < 60; gap_step++)
+            for (int drop_edge = 0; drop_edge < 5; drop_edge++) begin
+              int raise_edges [4] = '{1, 2, 4, 8};
+              realtime first_release;
+              realtime edges_before;
+              first = 2.5 * first_step;
+              gap = 2.0 * gap_step;
+
+              // only drops that come between the two pulses
+              first_release = next_start + first + WIDTH;
+              edges_before = $floor((first_release - last_reg_edge) / REG_PERIOD);
+              if (last_reg_edge + REG_PERIOD * (edges_before + 1 + drop_edge) + 1.0 < first_release + gap)
+                foreach (raise_edges[k]) begin
+                  earlier = unanswered;
+                  dropped_case(drop_edge, raise_edges[k]);
+                  tally(sweep, earlier);
+                end
+            end
+      default:
+        for (int variant = 0; variant < 3; variant++)
+          for (int first_step = 0; first_step < 80; first_step++)
+            for (int gap_step = 0; gap_step < 60; gap_step++) begin
+              first = 1.0 * first_step;
+              gap = 2.0 * gap_step;
+              earlier = unanswered;
+              first_cycle_case(variant, gap_step % 2 == 0);
+              tally(sweep, earlier);
+            end
+    endcase
+  endtask
+
+  // Phases of reg_clk in sixteenths of a nanosecond, four to a latency in the held-write sweep.
+  function automatic int phases_of(input int sweep);
+    return sweep == HELD_WRITE ? 4 : 1;
+  endfunction
+
+  task automatic run_unit(input int sweep, input int phase);
+    realtime target = 0.0625 * (4 * (latency - 1) + phase);
+    realtime step = target - reg_shift;
+    if (step < 0.0) step += REG_PERIOD;
+    if (step > 0.0) begin
+      reg_stretch = step;
+      reg_shift = target;
+      #(3 * REG_PERIOD);
+      next_start += REG_PERIOD * $ceil(($realtime - next_start) / REG_PERIOD);
+    end
+    cases = 0;
+    late_cases = 0;
+    open_cases = 0;
+    change_cases = 0;
+    missed_cases = 0;
+    twice_cases = 0;
+    empty_cases = 0;
+    stale_cases = 0;
+    dropped_cases = 0;
+    worst_release = -1.0;
+    worst_case = "none";
+    sweep_cases(sweep);
+    $display("%s", $sformatf({"%s, latency %0d, phase %0d: %0d cases, a strobe after reg_ack in %0d, a strobe while an ",
+                              "access is open in %0d, a bus change while an access is open in %0d, a request without ",
+                              "reg_ack in %0d, a write strobed twice in %0d, a reg_ack with no strobe in %0d, read data ",
+                              "from before the last pulse in %0d, a dropped write strobed after the later pulse in %0d; ",
+                              "later release to reg_ack at most %0.2f ns"},
+                             sweep_names[sweep], latency, phase, cases, late_cases, open_cases, change_cases,
+                             missed_cases, twice_cases, empty_cases, stale_cases, dropped_cases, worst_release));
+    $display("%s, latency %0d, phase %0d: longest from the later release to reg_ack %s", sweep_names[sweep], latency,
+             phase, worst_case);
+  endtask
+
   initial begin
-    int      cases;
-    int      late_cases;
-    int      open_cases;
-    int      change_cases;
-    int      missed_cases;
-    bit      late;
-    bit      open_strobe;
-    bit      changed;
-    bit      missed;
-    bit      late_shown;
-    bit      open_shown;
-    bit      change_shown;
+    void'($value$plusargs("job=%d", job));
+    void'($value$plusargs("jobs=%d", jobs));
+    void'($value$plusargs("sweep=%d", only));
+    slot = 0;
+    unanswered = 0;
+    requests = 0;
+    held_request = -1;
 
     // POWER-UP
     #40 vec_rst_n = 1'b1;
     #30 reg_rst_n = 1'b1;
 
-    // SWEEP
-    // Each group of cases moves reg_clk a sixteenth of a nanosecond later, four groups per latency. Within
-    // a group the first pulse starts 0 to 79.5 ns after reg_req and the gap is 0 to 119.5 ns, in 0.5 ns steps.
-    slot = 0;
-    late_shown = 0;
-    open_shown = 0;
-    change_shown = 0;
-    for (latency = 1; latency <= 4; latency++) begin
-      cases = 0;
-      late_cases = 0;
-      open_cases = 0;
-      change_cases = 0;
-      missed_cases = 0;
-      for (int phase = 0; phase < 4; phase++) begin
-        if (latency > 1 || phase > 0) begin
-          reg_stretch = 0.0625;
-          reg_shift += 0.0625;
+    // SWEEPS
+    for (int sweep = 0; sweep < SWEEPS; sweep++)
+      for (latency = 1; latency <= 5; latency++)
+        for (int phase = 0; phase < phases_of(sweep); phase++) begin
+          if (units % jobs == job && (only < 0 || only == sweep)) run_unit(sweep, phase);
+          units++;
         end
-        for (int first_step = 0; first_step < 160; first_step++) begin
-          for (int gap_step = 0; gap_step < 240; gap_step++) begin
-            first = 0.5 * first_step;
-            gap = 0.5 * gap_step;
-            double_case(late, open_strobe, changed, missed);
-            cases++;
-            late_cases += late;
-            open_cases += open_strobe;
-            change_cases += changed;
-            missed_cases += missed;
-            if (late && !late_shown) begin
-              $display("first strobe after reg_ack %s", describe(late_strobes[0]));
-              late_shown = 1;
-            end
-            if (open_strobe && !open_shown) begin
-              $display("first strobe while an access is open %s", describe(open_strobes[0]));
-              open_shown = 1;
-            end
-            if (changed && !change_shown) begin
-              $display("first bus change while an access is open %s", describe(bus_changes[0]));
-              change_shown = 1;
-            end
-          end
-        end
-      end
-      $display("%s", $sformatf({"latency %0d: %0d cases, a strobe after reg_ack in %0d, a strobe while an access ",
-                                "is open in %0d, a bus change while an access is open in %0d, a request without ",
-                                "reg_ack in %0d"},
-                               latency, cases, late_cases, open_cases, change_cases, missed_cases));
-    end
     $display("DONE");
     $finish;
   end
