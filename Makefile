@@ -407,7 +407,7 @@ mutant-proofs:
 # when two vec_rst_n pulses come close together, so it stays out of the checks and of CI. BRIDGE_RTL names
 # another copy of the bridge's sources to run it on. The simulator runs this testbench on one thread, so
 # its sweeps are dealt out to THREADS runs side by side.
-.PHONY: bridge-double-reset
+.PHONY: bridge-double-reset bridge-double-reset-fault
 
 DOUBLE_RESET_BUILD = build/checks/bridge_double_reset
 BRIDGE_RTL ?= rtl
@@ -424,6 +424,16 @@ bridge-double-reset:
 	        +jobs=$(DOUBLE_RESET_JOBS) > $(DOUBLE_RESET_BUILD)/sim.$$job.log 2>&1 & \
 	done; wait
 	python3 tests/formal/bridge_double_reset.py $(DOUBLE_RESET_BUILD)/sim.*.log
+
+# The bridge of release 1.4, from its commit, serves a held write a second time after reg_ack.
+DOUBLE_RESET_FAULT = build/checks/faults/bridge_double_reset
+
+bridge-double-reset-fault:
+	@mkdir -p $(DOUBLE_RESET_FAULT)/rtl
+	for file in $(BRIDGE_SOURCES); do git show 778d0c3:rtl/$$file > $(DOUBLE_RESET_FAULT)/rtl/$$file || exit 1; done
+	$(EXPECT_FAIL) bridge-double-reset "a strobe after reg_ack" $(DOUBLE_RESET_FAULT)/check.log -- \
+	    $(MAKE) --no-print-directory bridge-double-reset BRIDGE_RTL=$(DOUBLE_RESET_FAULT)/rtl \
+	    DOUBLE_RESET_BUILD=$(DOUBLE_RESET_FAULT)/run
 
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on
