@@ -386,6 +386,7 @@ ci: ci-function ci-place
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_BUILD)/function
+	$(MAKE) bridge-double-reset
 
 ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 	$(MAKE) equiv
@@ -403,10 +404,9 @@ mutant-proofs:
 	python3 tests/formal/mutant_proof.py --timeout 1800 --simulator $(NETLIST_SIM) all
 
 # ONE ACCESS PER REQUEST ACROSS TWO VEC_RST_N PULSES
-# A listed miss. It fails on the bridge of release 1.4, which serves a request a second time after reg_ack
-# when two vec_rst_n pulses come close together, so it stays out of the checks and of CI. BRIDGE_RTL names
-# another copy of the bridge's sources to run it on. The simulator runs this testbench on one thread, so
-# its sweeps are dealt out to THREADS runs side by side.
+# The register bridge alone, with requests held, dropped or raised across close vec_rst_n and reg_rst_n
+# pulses. BRIDGE_RTL names another copy of the bridge's sources to run it on. The simulator runs this
+# testbench on one thread, so its sweeps are dealt out to THREADS runs side by side.
 .PHONY: bridge-double-reset bridge-double-reset-fault
 
 DOUBLE_RESET_BUILD = build/checks/bridge_double_reset
@@ -455,11 +455,11 @@ EXPECT_FAIL   = scripts/expect_fail.sh
         spare-scan-enable-fault spare-report-eco-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report \
-        eco-report layout-sum
+        eco-report layout-sum bridge-double-reset
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
               em-report-fault spare-scan-enable-fault spare-report-eco-fault start-layout-fault metal-eco-fault \
-              layout-sum-fault
+              layout-sum-fault bridge-double-reset-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
