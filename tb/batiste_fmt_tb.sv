@@ -1192,6 +1192,7 @@ module batiste_fmt_tb;
       "tset_window": steps.test_tset_window();
       "ack_fall": steps.test_ack_fall();
       "double_reset_read": steps.test_double_reset_read();
+      "double_reset_flush": steps.test_double_reset_flush();
 
       // window timing sweeps of the mutant proofs, never part of a run
       "busy_window_sweep": steps.test_busy_window_sweep();
@@ -1231,6 +1232,7 @@ module batiste_fmt_tb;
       "cross_reset": begin
         steps.test_ack_fall();
         steps.test_double_reset_read();
+        steps.test_double_reset_flush();
       end
       default: ;
     endcase

@@ -2907,6 +2907,123 @@
       end
     endtask
 
+    // A FLUSH held across two vec_rst_n pulses 20 to 100 ns apart, with the pattern controller filling from the
+    // second release on. The flush must act after that release, so it drops some of the first vectors, and never
+    // after reg_ack, so it keeps every vector filled at a vec_clk edge after the rise of reg_ack. Then a write of
+    // USER raised in the first reg_clk cycle after two such pulses must be served as usual. reg_req rises 0.7 ns
+    // past a whole ns, so that no lead puts the first pulse on a falling vec_clk edge, where the bench samples.
+    task automatic test_double_reset_flush();
+      real leads [10] = '{3.45, 17.9, 31.1, 48.7, 62.15, 9.1, 25.6, 40.4, 55.9, 71.2};
+      real spacings [10] = '{78.0, 84.5, 91.0, 97.5, 88.0, 20.0, 81.3, 86.9, 93.6, 99.1};
+      int second_cycles [10] = '{2, 3, 2, 3, 3, 2, 2, 3, 2, 3};
+      round_trip = 12;
+      fail_percent = 0;
+      load_random_sets(0, 2, 16, 'h3E0);
+      for (int k = 0; k < $size(leads); k++) begin
+        pattern after = new_pattern(2);
+        realtime released;
+        realtime limit;
+        bit ack_seen;
+        int ack_edge;
+        int filled_before;
+        int dropped;
+        logic [31:0] status;
+        after.next(299);
+        after.halt();
+        note($sformatf("FLUSH held across two vec_rst_n pulses %0.2f ns apart, the first %0.2f ns after reg_req",
+                       spacings[k], leads[k]));
+
+        // held flush and the two pulses
+        // A pulse can fall between two falling reg_clk edges, where the host process would miss it, so the
+        // handshake is driven here.
+        wait (reg_issued == reg_served);
+        @(negedge reg_clk);
+        reg_we = 1;
+        reg_addr = REG_CTRL;
+        reg_wdata = CTRL_FLUSH;
+        reg_req = 1;
+        #(leads[k]);
+        vec_reset_pulse(3, null, 0);
+        #(spacings[k]);
+        vec_reset_pulse(second_cycles[k], after, 0);
+        released = last_release;
+
+        // the last vec_clk edge before the rise of reg_ack
+        limit = released + 30 * REG_PERIOD;
+        do @(negedge vec_clk);
+        while (reg_ack !== 1'b1 && $realtime < limit);
+        ack_seen = reg_ack === 1'b1;
+        ack_edge = vec_edge - (last_reg_rise < $realtime - vec_period / 2.0 ? 1 : 0);
+        if (ack_seen && last_reg_rise - released > 24 * REG_PERIOD)
+          mismatch($sformatf("reg_ack %0.2f ns after the second vec_rst_n release, beyond 24 reg_clk cycles",
+                             last_reg_rise - released));
+        repeat (2) @(negedge reg_clk);
+        reg_req = 0;
+        limit = $realtime + 20 * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b0 && $realtime < limit);
+        if (reg_ack !== 1'b0)
+          mismatch("reg_ack stays high after reg_req fell");
+        wait_fill_empty();
+        if (!ack_seen) begin
+          mismatch("no reg_ack for a FLUSH held across two vec_rst_n pulses");
+        end else begin
+
+          // vectors the flush dropped, against those filled before reg_ack
+          read_reg(REG_STATUS, status);
+          dropped = after.size() - status[25:16];
+          filled_before = 0;
+          foreach (model.prefetch_edge[i])
+            filled_before += model.prefetch_edge[i] <= ack_edge;
+          note($sformatf("the FLUSH dropped the first %0d of %0d vectors, %0d were filled before reg_ack",
+                         dropped, after.size(), filled_before));
+          if (dropped > filled_before) begin
+            mismatch($sformatf("FLUSH acted after reg_ack: it dropped %0d vectors, %0d were filled before reg_ack",
+                               dropped, filled_before));
+          end else if (dropped < 1) begin
+            mismatch("FLUSH held across two vec_rst_n pulses did not act after the second");
+          end else begin
+            model.drop_front(dropped);
+            wait_drain_out();
+            start_run();
+            finish_run();
+            check_registers();
+          end
+        end
+        wait_drain_out();
+        flush_prefetch();
+      end
+
+      // a write raised in the first reg_clk cycle after the second release
+      for (int k = 0; k < 4; k++) begin
+        realtime released;
+        realtime limit;
+        bit ack_seen;
+        note($sformatf("USER written in the first reg_clk cycle after two vec_rst_n pulses %0.2f ns apart",
+                       spacings[k] + 2.1 * k));
+        wait (reg_issued == reg_served);
+        vec_reset_pulse(3, null);
+        #(spacings[k] + 2.1 * k);
+        vec_reset_pulse(2, null, 0);
+        released = last_release;
+        @(posedge reg_clk);
+        fork
+          write_reg(REG_USER, 1);
+          begin
+            limit = released + 30 * REG_PERIOD;
+            do @(negedge reg_clk);
+            while (reg_ack !== 1'b1 && $realtime < limit);
+            ack_seen = reg_ack === 1'b1;
+          end
+        join
+        if (!ack_seen || last_reg_rise - released > 24 * REG_PERIOD)
+          mismatch($sformatf("USER write raised in the first reg_clk cycle after two vec_rst_n pulses: reg_ack %0d, %0.2f ns after the release",
+                             ack_seen, last_reg_rise - released));
+        check_reg(REG_USER, "USER written in the first reg_clk cycle after two vec_rst_n pulses");
+        wait_drain_out();
+      end
+    endtask
+
     // SEQUENCER MATCH LOOPS
     // Timeouts of 64 passes and more, which take bit 6 of the count and above.
     task automatic test_long_timeout();
