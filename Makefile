@@ -435,6 +435,23 @@ bridge-double-reset-fault:
 	    $(MAKE) --no-print-directory bridge-double-reset BRIDGE_RTL=$(DOUBLE_RESET_FAULT)/rtl \
 	    DOUBLE_RESET_BUILD=$(DOUBLE_RESET_FAULT)/run
 
+# VEC_RST_N JUST BEFORE REG_ACK
+# A listed miss. A held request meets one vec_rst_n pulse 0 to 300 ns after reg_req, on the bridge alone. A
+# pulse that asserts about two reg_clk edges before reg_ack would rise lets reg_ack rise after it all the same,
+# for a write that the pulse has cleared or with read data from before it, so it stays out of the checks and
+# of CI.
+.PHONY: bridge-reset-near-ack
+
+NEAR_ACK_BUILD = build/checks/bridge_reset_near_ack
+
+bridge-reset-near-ack:
+	@mkdir -p $(NEAR_ACK_BUILD)
+	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
+	    tests/formal/bridge_double_reset_tb.sv > $(NEAR_ACK_BUILD)/sources.f
+	-$(NETLIST_SIM) bridge_double_reset_tb $(NEAR_ACK_BUILD)/sources.f +sweep=7 > $(NEAR_ACK_BUILD)/sim.log 2>&1
+	python3 tests/formal/bridge_double_reset.py --name bridge-reset-near-ack --sweep "pulse near reg_ack" \
+	    $(NEAR_ACK_BUILD)/sim.log
+
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on
 # purpose and pass only when the check fails for that reason.

@@ -1,3 +1,4 @@
+import argparse
 import re
 import sys
 
@@ -15,7 +16,9 @@ SWEEPS = (
     ("reg_rst_n after", 1),
     ("dropped request", 1),
     ("first cycle", 1),
+    ("pulse near reg_ack", 1),
 )
+CHECKED = [name for name, _ in SWEEPS[:-1]]
 KINDS = (
     ("late", "a strobe after reg_ack", "strobe after reg_ack"),
     ("open", "a strobe while an access is open", "strobe while an access is open"),
@@ -40,9 +43,20 @@ def fail(reason):
 
 
 def main():
-    logs = sys.argv[1:]
+    global NAME
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--name", default="bridge-double-reset")
+    parser.add_argument("--sweep", action="append", help="sweeps to expect, the checked seven unless given")
+    parser.add_argument("logs", nargs="*")
+    args = parser.parse_args()
+    NAME = args.name
+    logs = args.logs
+    wanted = args.sweep or CHECKED
     if not logs:
         fail("no simulation logs given")
+    unknown = [sweep for sweep in wanted if sweep not in dict(SWEEPS)]
+    if unknown:
+        fail(f"no sweep named {', '.join(unknown)}")
 
     # UNITS OF ALL RUNS
     units = {}
@@ -76,7 +90,8 @@ def main():
                         firsts[(match.group(1), key)] = line
 
     # A COMPLETE SET
-    expected = [(sweep, latency, phase) for sweep, phases in SWEEPS for latency in LATENCIES for phase in range(phases)]
+    expected = [(sweep, latency, phase) for sweep, phases in SWEEPS if sweep in wanted
+                for latency in LATENCIES for phase in range(phases)]
     missing = [f"{sweep} at latency {latency}, phase {phase}" for sweep, latency, phase in expected
                if (sweep, latency, phase) not in units]
     if missing:
@@ -90,7 +105,7 @@ def main():
     faults = []
     cases = sum(units[key]["cases"] for key in expected)
     worst_key = max(expected, key=lambda key: units[key]["worst"])
-    for sweep, _ in SWEEPS:
+    for sweep in wanted:
         keys = [key for key in expected if key[0] == sweep]
         total = {kind: sum(units[key][kind] for key in keys) for kind in ["cases"] + [k for k, _, _ in KINDS]}
         longest = max(units[key]["worst"] for key in keys)

@@ -296,10 +296,11 @@ module bridge_double_reset_tb;
   localparam int REG_AFTER = 4;
   localparam int DROPPED = 5;
   localparam int FIRST_CYCLE = 6;
-  localparam int SWEEPS = 7;
+  localparam int NEAR_ACK = 7;             // run alone, never with the others
+  localparam int SWEEPS = 8;
 
   string sweep_names [SWEEPS] = '{"held write", "held read", "reg_rst_n between", "reg_rst_n across",
-                                  "reg_rst_n after", "dropped request", "first cycle"};
+                                  "reg_rst_n after", "dropped request", "first cycle", "pulse near reg_ack"};
 
   int      slot;
   realtime slot_start;
@@ -450,6 +451,19 @@ module bridge_double_reset_tb;
     end_case();
   endtask
 
+  // A single vec_rst_n pulse first ns after the rise of the request.
+  task automatic single_case(input bit write);
+    begin_case();
+    fork
+      begin
+        #(first) vec_rst_n = 1'b0;
+        #(WIDTH) vec_rst_n = 1'b1;
+      end
+      two_requests(write);
+    join
+    end_case();
+  endtask
+
   // UNITS
   // A unit is one sweep at one register-file latency and one reg_clk phase. The units are dealt out in turn
   // to the runs that share the check, and each run prints one line of counts per unit.
@@ -579,6 +593,13 @@ module bridge_double_reset_tb;
                   tally(sweep, earlier);
                 end
             end
+      NEAR_ACK:
+        for (int first_step = 0; first_step < 1200; first_step++) begin
+          first = 0.25 * first_step;
+          earlier = unanswered;
+          single_case(first_step % 2 == 0);
+          tally(sweep, earlier);
+        end
       default:
         for (int variant = 0; variant < 3; variant++)
           for (int first_step = 0; first_step < 80; first_step++)
@@ -644,12 +665,14 @@ module bridge_double_reset_tb;
     #30 reg_rst_n = 1'b1;
 
     // SWEEPS
-    for (int sweep = 0; sweep < SWEEPS; sweep++)
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      if (only < 0 ? sweep == NEAR_ACK : sweep != only) continue;
       for (latency = 1; latency <= 5; latency++)
         for (int phase = 0; phase < phases_of(sweep); phase++) begin
-          if (units % jobs == job && (only < 0 || only == sweep)) run_unit(sweep, phase);
+          if (units % jobs == job) run_unit(sweep, phase);
           units++;
         end
+    end
     $display("DONE");
     $finish;
   end
