@@ -392,6 +392,7 @@ ci: ci-function ci-place
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_BUILD)/function
+	$(MAKE) bridge-double-reset
 
 ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 	$(MAKE) equiv
@@ -409,21 +410,53 @@ mutant-proofs:
 	python3 tests/formal/mutant_proof.py --timeout 1800 --simulator $(NETLIST_SIM) all
 
 # ONE ACCESS PER REQUEST ACROSS TWO VEC_RST_N PULSES
-# A listed miss. It fails on the bridge of release 1.4, which serves a request a second time after reg_ack
-# when two vec_rst_n pulses come close together, so it stays out of the checks and of CI. BRIDGE_RTL names
-# another copy of the bridge's sources to run it on.
-.PHONY: bridge-double-reset
+# The register bridge alone, with requests held, dropped or raised across close vec_rst_n and reg_rst_n
+# pulses. BRIDGE_RTL names another copy of the bridge's sources to run it on. The simulator runs this
+# testbench on one thread, so its sweeps are dealt out to THREADS runs side by side.
+.PHONY: bridge-double-reset bridge-double-reset-fault
 
 DOUBLE_RESET_BUILD = build/checks/bridge_double_reset
 BRIDGE_RTL ?= rtl
 BRIDGE_SOURCES = fmt_sync.sv fmt_reset_sync.sv fmt_reset_cross.sv fmt_clock_gate.sv fmt_reg_bridge.sv
+DOUBLE_RESET_JOBS = $(THREADS)
 
 bridge-double-reset:
 	@mkdir -p $(DOUBLE_RESET_BUILD)
+	@rm -f $(DOUBLE_RESET_BUILD)/sim.*.log
 	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
 	    tests/formal/bridge_double_reset_tb.sv > $(DOUBLE_RESET_BUILD)/sources.f
-	-$(NETLIST_SIM) bridge_double_reset_tb $(DOUBLE_RESET_BUILD)/sources.f > $(DOUBLE_RESET_BUILD)/sim.log 2>&1
-	python3 tests/formal/bridge_double_reset.py $(DOUBLE_RESET_BUILD)/sim.log
+	-for job in $$(seq 0 $$(($(DOUBLE_RESET_JOBS) - 1))); do \
+	    THREADS=1 $(NETLIST_SIM) bridge_double_reset_tb $(DOUBLE_RESET_BUILD)/sources.f +job=$$job \
+	        +jobs=$(DOUBLE_RESET_JOBS) > $(DOUBLE_RESET_BUILD)/sim.$$job.log 2>&1 & \
+	done; wait
+	python3 tests/formal/bridge_double_reset.py $(DOUBLE_RESET_BUILD)/sim.*.log
+
+# The bridge of release 1.4, from its commit, serves a held write a second time after reg_ack.
+DOUBLE_RESET_FAULT = build/checks/faults/bridge_double_reset
+
+bridge-double-reset-fault:
+	@mkdir -p $(DOUBLE_RESET_FAULT)/rtl
+	for file in $(BRIDGE_SOURCES); do git show 778d0c3:rtl/$$file > $(DOUBLE_RESET_FAULT)/rtl/$$file || exit 1; done
+	$(EXPECT_FAIL) bridge-double-reset "a strobe after reg_ack" $(DOUBLE_RESET_FAULT)/check.log -- \
+	    $(MAKE) --no-print-directory bridge-double-reset BRIDGE_RTL=$(DOUBLE_RESET_FAULT)/rtl \
+	    DOUBLE_RESET_BUILD=$(DOUBLE_RESET_FAULT)/run
+
+# VEC_RST_N JUST BEFORE REG_ACK
+# A listed miss. A held request meets one vec_rst_n pulse 0 to 300 ns after reg_req, on the bridge alone. A
+# pulse that asserts about two reg_clk edges before reg_ack would rise lets reg_ack rise after it all the same,
+# for a write that the pulse has cleared or with read data from before it, so it stays out of the checks and
+# of CI.
+.PHONY: bridge-reset-near-ack
+
+NEAR_ACK_BUILD = build/checks/bridge_reset_near_ack
+
+bridge-reset-near-ack:
+	@mkdir -p $(NEAR_ACK_BUILD)
+	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
+	    tests/formal/bridge_double_reset_tb.sv > $(NEAR_ACK_BUILD)/sources.f
+	-$(NETLIST_SIM) bridge_double_reset_tb $(NEAR_ACK_BUILD)/sources.f +sweep=7 > $(NEAR_ACK_BUILD)/sim.log 2>&1
+	python3 tests/formal/bridge_double_reset.py --name bridge-reset-near-ack --sweep "pulse near reg_ack" \
+	    $(NEAR_ACK_BUILD)/sim.log
 
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on
@@ -445,11 +478,11 @@ EXPECT_FAIL   = scripts/expect_fail.sh
         spare-scan-enable-fault spare-report-eco-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report \
-        eco-report layout-sum
+        eco-report layout-sum bridge-double-reset
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
               em-report-fault spare-scan-enable-fault spare-report-eco-fault start-layout-fault metal-eco-fault \
-              layout-sum-fault
+              layout-sum-fault bridge-double-reset-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
