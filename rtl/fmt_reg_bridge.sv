@@ -122,7 +122,11 @@ module fmt_reg_bridge (
     end else if (reg_clear) begin
       request_level <= 1'b0;
       reg_ack       <= 1'b0;
-      port_state    <= PORT_IDLE;
+      // A request already acknowledged stays done while the host holds it, so that a vec_rst_n pulse
+      // before the host drops reg_req does not serve it again (release 1.5).
+      if (!((port_state == PORT_DONE) & request_pin)) begin
+        port_state <= PORT_IDLE;
+      end
     end else begin
       case (port_state)
         PORT_IDLE: begin
