@@ -15,6 +15,15 @@ cell u_reg_bridge.vec_view_cleared_n   nand near _13746_  Y=eco_bridge_view_clea
 cell u_reg_bridge.vec_view_cleared     inv  near _13746_  Y=eco_bridge_view_cleared A=eco_bridge_view_cleared_n
 cut _13746_ B eco_bridge_view_cleared
 
+# DONE KEPT
+# _23147_ makes the next state of port_state[1], and its A2 input is ~(DONE & ~clear). It takes
+# ~(DONE & (~clear | request_pin)) instead, so that the clear keeps DONE while the host holds its request. _02380_ is
+# ~clear. The O21AI gives ~(port_state[1] & (~clear | request_pin)), and the mux passes it while port_state[0] is 0
+# and gives 1 otherwise, since port_state[1] alone is DONE only with port_state[0] at 0.
+cell u_reg_bridge.done_kept_n          oai  near _23147_  Y=eco_bridge_done_kept_n A1=_02380_ A2=u_reg_bridge.request_pin B1=u_reg_bridge.port_state[1]
+cell u_reg_bridge.done_next_n          mux  near _23147_  X=eco_bridge_done_next_n A0=eco_bridge_done_kept_n A1=u_reg_bridge.port_state[0] S=u_reg_bridge.port_state[0]
+cut _23147_ A2 eco_bridge_done_next_n
+
 # VECTOR HALF RELEASE
 # _11948_ is the old next state of vec_released. The mux keeps the flop's own value until the register half's
 # release has been seen on two vec_clk edges.
