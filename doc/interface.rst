@@ -570,6 +570,8 @@ An acknowledge that is already on its way when ``vec_rst_n`` asserts still reach
 
 The host learns the outcome from ``reg_ack``: to know whether an access that a reset met was served, it keeps ``reg_req`` high until ``reg_ack`` rises. A host that drops ``reg_req`` before ``reg_ack`` has no answer: the access may have been served before the reset or not, and the port does not tell which. After a ``vec_rst_n`` pulse the register is at its reset value either way, except that a timing-set word holds either its old or its new value, whole. A request that the host raises again after dropping one is a new request and is served again.
 
-The bridge tells a held request from a new one by ``reg_req`` itself, which it samples in ``vec_clk``. ``reg_req`` is low for at least one whole ``reg_clk`` cycle between two requests, since the host moves its pins only after ``reg_clk`` edges, which is at least two ``vec_clk`` edges at the specified clock periods.
+The bridge takes a request only while ``reg_req`` is still high at the ``reg_clk`` edge, and answers it only then. It finishes a request that the host has dropped without ``reg_ack``, so that its acknowledge never answers the host's next request, which is served on its own. The one exception is a request that the bridge answers at the very edge at which the host drops ``reg_req``: ``reg_ack`` then rises just after the drop. The host raises its next request only once ``reg_ack`` is 0, as for any request, so it lets that acknowledge fall first.
 
-After the later of the two resets is released, a held request gets ``reg_ack`` within 24 ``reg_clk`` cycles. The bridge needs some of that time to make sure that both halves have cleared for the last pulse, and it needs the specified clock periods for it: ``vec_rst_n`` low for at least two ``vec_clk`` cycles, as the first row of the table asks, and ``reg_clk`` no slower than 25 ns.
+The bridge tells a held request from a new one by ``reg_req`` itself, which it samples in ``vec_clk``. ``reg_req`` is low for at least one whole ``reg_clk`` cycle between two requests, since the host moves its pins only after ``reg_clk`` edges. At the specified periods that is almost three ``vec_clk`` cycles, so the low is always seen. A ``reg_clk`` period below about two ``vec_clk`` periods (17 ns) would break this.
+
+After the later of the two resets is released, a held request gets ``reg_ack`` within 24 ``reg_clk`` cycles. The bridge needs some of that time to make sure that both halves have cleared for the last pulse. The rules of this section hold at the specified clock periods, ``vec_clk`` 8.5 ns and ``reg_clk`` 25 ns, with ``vec_rst_n`` low for at least two ``vec_clk`` cycles, as the first row of the table asks.

@@ -94,17 +94,24 @@ module fmt_reg_bridge (
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_WAIT,
-    PORT_DONE
+    PORT_DONE,
+    PORT_DROP
   } port_state_t;
 
   port_state_t port_state;
   logic        request_pin;
   logic        ack_seen;
+  logic        ack_taken;
   logic        accept;
   logic        read_done;
 
-  assign accept    = ~reg_clear & (port_state == PORT_IDLE) & request_pin;
-  assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_seen & ~bus_write;
+  // A host may drop reg_req before reg_ack once a reset has met its request. The register half then
+  // takes no request that reg_req does not still hold at the edge, and finishes a dropped one in
+  // PORT_DROP without reg_ack, so that its acknowledge never answers the host's next request
+  // (release 1.5).
+  assign ack_taken = ack_seen & reg_req;
+  assign accept    = ~reg_clear & (port_state == PORT_IDLE) & request_pin & reg_req;
+  assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_taken & ~bus_write;
 
   always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
     if (!reg_side_rst_n) begin
@@ -130,7 +137,7 @@ module fmt_reg_bridge (
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (request_pin) begin
+          if (request_pin & reg_req) begin
             request_level <= 1'b1;
             port_state    <= PORT_WAIT;
           end
@@ -138,8 +145,12 @@ module fmt_reg_bridge (
         PORT_WAIT: begin
           if (ack_seen) begin
             request_level <= 1'b0;
-            reg_ack       <= 1'b1;
-            port_state    <= PORT_DONE;
+          end
+          if (ack_taken) begin
+            reg_ack    <= 1'b1;
+            port_state <= PORT_DONE;
+          end else if (!reg_req) begin
+            port_state <= PORT_DROP;
           end
         end
         PORT_DONE: begin
@@ -148,8 +159,12 @@ module fmt_reg_bridge (
             port_state <= PORT_IDLE;
           end
         end
-        default: begin
-          port_state <= PORT_IDLE;
+        PORT_DROP: begin
+          if (ack_seen) begin
+            request_level <= 1'b0;
+          end else if (!request_level) begin
+            port_state <= PORT_IDLE;
+          end
         end
       endcase
     end

@@ -24,6 +24,32 @@ cell u_reg_bridge.done_kept_n          oai  near _23147_  Y=eco_bridge_done_kept
 cell u_reg_bridge.done_next_n          mux  near _23147_  X=eco_bridge_done_next_n A0=eco_bridge_done_kept_n A1=u_reg_bridge.port_state[0] S=u_reg_bridge.port_state[0]
 cut _23147_ A2 eco_bridge_done_next_n
 
+# DROPPED REQUEST
+# The register half takes a request only while reg_req itself is still 1 at the edge, takes an acknowledge as the
+# answer only while it is, and finishes a request that the host drops in PORT_DROP (port_state 11), which falls
+# back to idle once request_level and ack_seen are both 0. net8474 is reg_req after its input buffer. A NOR2 whose
+# second input stays on its tie net is an inverter. _02380_ is ~clear, _13755_ the accept term's NAND2, _13748_
+# and _13753_ take ack_seen into the WAIT terms, _23357_ makes request_level, _23144_ port_state[0] and _23147_
+# port_state[1].
+cell u_reg_bridge.request_held_n       nand near _13755_  Y=eco_bridge_request_held_n A=u_reg_bridge.request_pin B=net8474
+cell u_reg_bridge.request_held         nor  near _13755_  Y=eco_bridge_request_held A=eco_bridge_request_held_n
+cut _13755_ B eco_bridge_request_held
+cell u_reg_bridge.ack_taken_n          nand near _13748_  Y=eco_bridge_ack_taken_n A=u_reg_bridge.u_ack_sync.q B=net8474
+cell u_reg_bridge.ack_taken            nor  near _13748_  Y=eco_bridge_ack_taken A=eco_bridge_ack_taken_n
+cut _13748_ B eco_bridge_ack_taken
+cut _13753_ A eco_bridge_ack_taken
+cell u_reg_bridge.level_kept_n         nand near _23357_  Y=eco_bridge_level_kept_n A=u_reg_bridge.port_state[0] B=u_reg_bridge.u_ack_sync.q
+cut _23357_ A2 eco_bridge_level_kept_n
+cell u_reg_bridge.drop_done_n          nor  near _23144_  Y=eco_bridge_drop_done_n A=u_reg_bridge.u_ack_sync.q B=u_reg_bridge.request_level
+cell u_reg_bridge.pending_n            nand near _23144_  Y=eco_bridge_pending_n A=u_reg_bridge.port_state[0] B=_02380_
+cell u_reg_bridge.drop_stay            nor  near _23144_  Y=eco_bridge_drop_stay A=eco_bridge_pending_n B=eco_bridge_drop_done_n
+cell u_reg_bridge.state0_set           mux  near _23144_  X=eco_bridge_state0_set A0=_02382_ A1=eco_bridge_drop_stay S=u_reg_bridge.port_state[1]
+cut _23144_ A eco_bridge_state0_set
+cell u_reg_bridge.wait_dropped         nor  near _23147_  Y=eco_bridge_wait_dropped A=eco_bridge_pending_n B=net8474
+cell u_reg_bridge.state1_drop          mux  near _23147_  X=eco_bridge_state1_drop A0=eco_bridge_wait_dropped A1=eco_bridge_drop_stay S=u_reg_bridge.port_state[1]
+cell u_reg_bridge.state1_set_n         aoi  near _23147_  Y=eco_bridge_state1_set_n A1=_02373_ A2=eco_bridge_ack_taken B1=eco_bridge_state1_drop
+cut _23147_ B1 eco_bridge_state1_set_n
+
 # VECTOR HALF RELEASE
 # _11948_ is the old next state of vec_released. The mux keeps the flop's own value until the register half's
 # release has been seen on two vec_clk edges.
