@@ -274,24 +274,35 @@ Change (b) as built: one serving per request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 makes a second metal-only change, on the routed block of release 1.4, which the build makes again
-from release 1.3's commit and the FAIL_MASK change. It takes the place of the sizing row (b), which no change
-has needed, and it uses the same kinds from the full groups. The fault it mends is in the register bridge
-(``fmt_reg_bridge``): with a request held across two ``vec_rst_n`` pulses less than about 120 ns apart, the
-register half leaves its clear for the first pulse, takes the request again and is cleared late for the
-second, after the vector half has already left reset on an echo of the first release that was still on its
-way. The vector half then serves the request, the register half takes that acknowledge for its next taking of
-the same request, raises ``reg_ack``, and the vector half strobes the request again after ``reg_ack``. With a
-write held across a ``reg_rst_n`` pulse the bridge also strobes it a second time, since the register half
-forgets that it was served. The interface specification, section Resets meeting a request, gives the fixed
-behaviour. The RTL change is in ``fmt_reg_bridge`` and in ``fmt_reset_cross``, which only the bridge uses.
+from release 1.3's commit and the FAIL_MASK change and checks against release 1.4's DEF checksum. It takes the
+place of the sizing row (b), which no change had needed, and it uses the kinds of the full groups. The fault it
+mends is in the register bridge (``fmt_reg_bridge``): with a request held across two ``vec_rst_n`` pulses less
+than about 120 ns apart, the register half leaves its clear for the first pulse, takes the request again and is
+cleared late for the second, after the vector half has already left reset on an echo of the first release that
+was still on its way. The vector half then serves the request, the register half takes that acknowledge for its
+next taking of the same request, raises ``reg_ack``, and the vector half strobes the request again after
+``reg_ack``. The review of the change (design review, section Review of the bridge change) found three more ways
+in which a request could be served twice or a new request answered by an old acknowledge, and the change covers
+them too. The interface specification, section Resets meeting a request, gives the behaviour. The RTL change is in
+``fmt_reg_bridge`` and in ``fmt_reset_cross``, which only the bridge uses.
 
-Register half, near ``u_reg_bridge``'s reset crossing:
+Register half, near ``u_reg_bridge``'s reset crossing and port state machine:
 
 - The register half leaves its clear only once the view of ``vec_released`` and the flop behind it
   (``u_vec_reset_cross.target_cleared_n``) are both 1, so that the echo of that release is already on its
   way to the vector half when the register half takes a request. A NAND2 and an inverter make the AND of the
   two and take the place of the view on the gate that makes the clear. The entry into the clear is as before,
   so ``reg_ack`` still falls within three ``reg_clk`` edges of a ``vec_rst_n`` assertion.
+- A request that ``reg_ack`` has answered stays in ``PORT_DONE`` through the clear while the host holds it,
+  so that a ``vec_rst_n`` pulse before the host drops ``reg_req`` does not serve it again. An O21AI and a mux
+  change one input of the gate that makes the next state of ``port_state[1]``.
+- The register half takes a request, and takes an acknowledge as its answer, only while ``reg_req`` itself is
+  still high at the edge, and it finishes a request that the host drops in a fourth state, ``PORT_DROP``
+  (``port_state`` 11, unused until now), without ``reg_ack``. ``request_level`` is the state's only memory: it
+  falls with the acknowledge, and the state returns to idle once it and ``ack_seen`` are both 0. Four NAND2,
+  five NOR2 (two of them inverters, with their second input left on the group's tie net), two muxes and an
+  A21OI change the accept term, the two WAIT terms and the next states of ``request_level``, ``port_state[0]``
+  and ``port_state[1]``.
 
 Vector half, near the bus state machine:
 
@@ -299,28 +310,33 @@ Vector half, near the bus state machine:
   (``u_reg_reset_cross.target_cleared_n``), three ``vec_clk`` edges after its own reset ends. A 2:1 mux on
   that flop's output picks the old next state or the flop's own output. By then any echo of an earlier
   release that the register half acted on has arrived, given a ``vec_rst_n`` pulse of at least two
-  ``vec_clk`` cycles and a ``reg_clk`` period of at most 25 ns. No new register is needed for this part.
+  ``vec_clk`` cycles and a ``reg_clk`` period of 25 ns. No new register is needed for this part.
 - ``reg_req`` is brought into ``vec_clk`` through a new two-stage synchronizer, which tells the vector half
   whether the host still holds the request that it last served.
 - ``served_pending``, a new register, is set when a write is strobed and cleared once the synchronized
   ``reg_req`` is low, and by ``vec_rst_n``. While it is set, a request from the register half is not strobed:
-  the old next state of the write strobe passes through a NOR2 with ``served_pending``, before the two
-  inverters that carry it to the strobe register, and ``strobe_skipped``, a new register, is set for one cycle
-  instead and stands in for ``bus_ack`` in ``BUS_WAIT``, through a NOR2 and an inverter at the state machine's
-  acknowledge gate. Its next state is three NAND2 of its own output, the synchronized ``reg_req``, the new
-  strobe and ``bus_write``.
+  the old next state of the write strobe passes through a NOR2 with ``served_pending`` and an inverter, ahead
+  of the inverter that carries it to the strobe register, and ``strobe_skipped``, a new register, is set for
+  one cycle instead, from a NAND2 and an inverter, and stands in for ``bus_ack`` in ``BUS_WAIT`` through a NOR2
+  and an inverter at the state machine's acknowledge gate. The next state of ``served_pending`` is three NAND2
+  of its own output, the synchronized ``reg_req``, the new strobe and ``bus_write``.
 - The four new registers take their clock from the spare's own ungated ``vec_clk`` leaf, and their reset pin
-  moves from the engine reset tree to the bridge's own ``vec_clk`` reset net (the one that resets the bus state
-  machine), which ``vec_rst_n`` alone asserts, so they reset with the bridge's other ``vec_clk`` registers. The
-  two flops of the synchronizer are the free spare registers nearest each other near the bridge.
+  moves from the engine reset tree to the bridge's own ``vec_clk`` reset net (net10661, the one that resets the
+  bus state machine), which ``vec_rst_n`` alone asserts, so they reset with the bridge's other ``vec_clk``
+  registers. The two flops of the synchronizer are the nearest pair of free spare registers near the bridge,
+  100.7 um apart.
 
-In all the change takes 4 registers, 1 mux, 5 NAND2, 3 NOR2 and 4 inverters from the full groups around the
-bridge. The change file (``flow/eco/bridge_once.eco``) names each as the FAIL_MASK change does, and the stage
-``20_bridge_eco`` takes for each line the nearest free spare of its kind. ``make eco-report`` gives the spares
-used and left. The new registers are in no chain, so scan tests neither them nor the gates of the change, and
-at capture they hold what the shift left in them, which blocks the strobe and the acknowledge of the bridge's
-``vec_clk`` half for the pattern generator. In functional use they reset with ``vec_rst_n``, so the four-state
-reset simulation sees no unknown from them.
+In all the change takes 30 spares: 4 registers, 4 muxes, 9 NAND2, 7 NOR2, 4 inverters, 1 O21AI and 1 A21OI, from
+six full groups around the bridge (``spare_g0``, ``g2``, ``g8``, ``g12``, ``g81`` and their neighbours). The change
+file (``flow/eco/bridge_once.eco``) names each as the FAIL_MASK change does, and the stage ``20_bridge_eco`` takes
+for each line the nearest free spare of its kind. No cell is added, removed, moved or resized, and no filler is
+touched. ``make eco-report`` gives the spares used and left and the wire between the synchronizer's flops. The
+new registers are in no chain, so scan tests neither them nor the gates of the change, and at capture they hold
+what the shift left in them, which blocks the strobe and the acknowledge of the bridge's ``vec_clk`` half for the
+pattern generator. In functional use they reset with ``vec_rst_n``, so the four-state reset simulation sees no
+unknown from them.
+
+The all-layer path maps the same RTL, with the four registers as ordinary registers that are scanned there.
 
 Spare register
 ~~~~~~~~~~~~~~
