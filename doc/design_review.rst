@@ -241,3 +241,54 @@ Before the RTL of release 1.4 was committed, a reviewer who had only the interfa
      - The plan's description of the change pointed to sections that the reviewer did not have, and the RTL comment described the metal-only build.
      - The plan's section stands within the ECO section. The RTL comment gives only the reason for the scan-mode block.
      - plan; RTL
+
+Review of the bridge change
+---------------------------
+
+Before the bridge change of release 1.5 went into the layout, a reviewer who had only the interface
+specification with the new section Resets meeting a request, the plan's description of change (b) as it would be
+built, and the RTL change (at ``e74076a``) worked cases through them step by step in simulation: a write and a
+read held across two close ``vec_rst_n`` pulses at register-file latencies 1 to 5 and several phases of the two
+clocks, a ``reg_rst_n`` pulse between, across and just after the two, the host dropping ``reg_req`` between the
+pulses and raising a new request later, a new request in the first ``reg_clk`` cycle after each reset ends, and
+scan shift and the four-state reset simulation with the four new registers unscanned. It found the change to
+mend the fault it was made for (no strobe after ``reg_ack``, where the RTL of release 1.4 strobed twice in 102 of
+2,000 random cases), no unknown from the new registers after reset or in shift, and the worst ``reg_ack`` 14.0
+``reg_clk`` cycles after the later release, within the bound of 24. It raised four findings, each shown by a
+failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - high, from the change
+     - A write W0 met by a ``vec_rst_n`` pulse is dropped by the host, which may drop a request that a reset has met. The register half leaves its clear one edge later and takes W0 again from ``request_pin``, which still holds the 1 that it sampled before the drop. The host raises W1 a cycle later, the vector half strobes W0 and sets ``served_pending`` while the synchronized ``reg_req`` is already high again for W1, and after a ``reg_rst_n`` pulse W1 is answered with a skipped strobe. W1 is never written.
+     - The register half takes a request only while ``reg_req`` itself is still high at the edge (RTL at ``35fff52``, change file rows ``request_held_n`` and ``request_held``). A strobe then follows a taking that the host still held, within a few ``vec_clk`` cycles, and any drop after it is seen by ``served_pending``.
+     - the review's directed case, run again on the fixed RTL (passes); ``make bridge-double-reset``, sweep dropped after one pulse
+   * - F2
+     - high, in release 1.4 too
+     - ``PORT_WAIT`` ignores ``reg_req``. With W0 taken again after a ``vec_rst_n`` pulse, the host drops it and, three cycles later with ``reg_ack`` at 0, raises W1. The acknowledge of W0 then raises ``reg_ack``, which the host takes as the answer to W1, and W1 is never strobed. A random sweep of a drop after one pulse lost 1,262 of 20,000 writes and gave 1,161 reads the data of another access.
+     - The register half answers only while ``reg_req`` is high and finishes a dropped request in a new state, ``PORT_DROP``, without ``reg_ack`` (RTL and change file at ``35fff52``). The specification says so, section Resets meeting a request.
+     - the review's directed cases and random sweep, run again on the fixed RTL (no lost write, no double strobe, no strobe after ``reg_ack``); ``make bridge-double-reset``, sweep dropped after one pulse
+   * - F3
+     - high by the scale, in release 1.4 too; no RTL fix
+     - ``vec_rst_n`` asserts after a write was strobed and its acknowledge is on its way. The register half sees the reset two ``reg_clk`` edges late, through its synchronizer, so ``reg_ack`` rises up to 50 ns after the assertion, while the register is already cleared, and a read hands over data from before the pulse. This broke the sentences "``reg_ack`` is 0 from the reset on" and "a held request gets ``reg_ack`` once both resets are released".
+     - ``reg_ack`` may change only at ``reg_clk`` edges, and ``vec_rst_n`` is asynchronous to them, so no synchronous bridge can close the window. The specification now states it: ``reg_ack`` can rise at one of the first two ``reg_clk`` edges after the assertion and falls by the third, the access was served before the pulse, and a host that asserts ``vec_rst_n`` while an access is open treats the access as met by the reset.
+     - interface specification, section Resets meeting a request; ``make bridge-double-reset``, sweep pulse near ``reg_ack``, which holds the window to two edges
+   * - F4
+     - low
+     - The specification bounded the ``reg_clk`` period from above only, but ``served_pending`` needs one cycle of ``reg_req`` low to span two ``vec_clk`` edges. At an 8 ns ``reg_clk`` the low fell between two ``vec_clk`` edges and the next write was answered with a skipped strobe.
+     - The specification now states that the rules hold at the specified periods, 8.5 ns and 25 ns, and that a ``reg_clk`` period below about 17 ns would break them.
+     - interface specification, section Resets meeting a request
+
+The bridge check that was grown beside the review (``make bridge-double-reset``) found two more behaviours. A
+request that ``reg_ack`` has answered and that the host still holds when ``vec_rst_n`` asserts was taken again
+after the reset and strobed a second time; the register half now keeps ``PORT_DONE`` through its clear while the
+host holds the request (RTL at ``104def0``), and the check's sweep held after ``reg_ack`` covers it. Its first form
+of the pulse near ``reg_ack`` sweep failed on the window of F3 before the specification stated it.
