@@ -409,10 +409,11 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 mutant-proofs:
 	python3 tests/formal/mutant_proof.py --timeout 1800 --simulator $(NETLIST_SIM) all
 
-# ONE ACCESS PER REQUEST ACROSS TWO VEC_RST_N PULSES
+# ONE ACCESS PER REQUEST ACROSS RESETS
 # The register bridge alone, with requests held, dropped or raised across close vec_rst_n and reg_rst_n
-# pulses. BRIDGE_RTL names another copy of the bridge's sources to run it on. The simulator runs this
-# testbench on one thread, so its sweeps are dealt out to THREADS runs side by side.
+# pulses, and a single vec_rst_n pulse near the rise of reg_ack. BRIDGE_RTL names another copy of the
+# bridge's sources to run it on. The simulator runs this testbench on one thread, so its sweeps are dealt
+# out to THREADS runs side by side.
 .PHONY: bridge-double-reset bridge-double-reset-fault
 
 DOUBLE_RESET_BUILD = build/checks/bridge_double_reset
@@ -440,23 +441,6 @@ bridge-double-reset-fault:
 	$(EXPECT_FAIL) bridge-double-reset "a strobe after reg_ack" $(DOUBLE_RESET_FAULT)/check.log -- \
 	    $(MAKE) --no-print-directory bridge-double-reset BRIDGE_RTL=$(DOUBLE_RESET_FAULT)/rtl \
 	    DOUBLE_RESET_BUILD=$(DOUBLE_RESET_FAULT)/run
-
-# VEC_RST_N JUST BEFORE REG_ACK
-# A listed miss. A held request meets one vec_rst_n pulse 0 to 300 ns after reg_req, on the bridge alone. A
-# pulse that asserts about two reg_clk edges before reg_ack would rise lets reg_ack rise after it all the same,
-# for a write that the pulse has cleared or with read data from before it, so it stays out of the checks and
-# of CI.
-.PHONY: bridge-reset-near-ack
-
-NEAR_ACK_BUILD = build/checks/bridge_reset_near_ack
-
-bridge-reset-near-ack:
-	@mkdir -p $(NEAR_ACK_BUILD)
-	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
-	    tests/formal/bridge_double_reset_tb.sv > $(NEAR_ACK_BUILD)/sources.f
-	-$(NETLIST_SIM) bridge_double_reset_tb $(NEAR_ACK_BUILD)/sources.f +sweep=7 > $(NEAR_ACK_BUILD)/sim.log 2>&1
-	python3 tests/formal/bridge_double_reset.py --name bridge-reset-near-ack --sweep "pulse near reg_ack" \
-	    $(NEAR_ACK_BUILD)/sim.log
 
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on

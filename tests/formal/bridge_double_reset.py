@@ -1,4 +1,3 @@
-import argparse
 import re
 import sys
 
@@ -18,21 +17,33 @@ SWEEPS = (
     ("first cycle", 1),
     ("pulse near reg_ack", 1),
 )
-CHECKED = [name for name, _ in SWEEPS[:-1]]
 KINDS = (
     ("late", "a strobe after reg_ack", "strobe after reg_ack"),
     ("open", "a strobe while an access is open", "strobe while an access is open"),
     ("change", "a bus change while an access is open", "bus change while an access is open"),
     ("missed", "a request without reg_ack", "request without reg_ack"),
-    ("twice", "a write strobed twice", "write strobed twice"),
+    ("twice", "a request strobed twice", "request strobed twice"),
     ("empty", "a reg_ack with no strobe", "reg_ack with no strobe"),
     ("stale", "read data from before the last pulse", "read data from before the last pulse"),
     ("dropped", "a dropped write strobed after the later pulse", "dropped write strobed after the later pulse"),
+    ("clear", "a reg_ack rise in a vec_rst_n clear", "reg_ack rise in a vec_rst_n clear"),
+    ("early", "an early reg_ack for an access not served before the pulse",
+     "early reg_ack for an access not served before the pulse"),
+    ("high", "reg_ack high after the third reg_clk edge of a vec_rst_n assertion",
+     "reg_ack high after the third reg_clk edge of a vec_rst_n assertion"),
+    ("again", "a second reg_ack for a held request", "second reg_ack for a held request"),
+)
+# what the sweeps reached, which is no fault
+REACHED = (
+    ("early_answer", "an early reg_ack"),
+    ("held_clear", "a held answered request at the end of a clear"),
+    ("answer_again", "reg_ack again after reg_rst_n"),
 )
 SWEEP_NAMES = "|".join(re.escape(name) for name, _ in SWEEPS)
 COUNTS = re.compile(rf"^({SWEEP_NAMES}), latency (\d+), phase (\d+): (\d+) cases, "
                     + ", ".join(rf"{re.escape(label)} in (\d+)" for _, label, _ in KINDS)
-                    + r"; later release to reg_ack at most (-?[\d.]+) ns$")
+                    + r"; later release to reg_ack at most (-?[\d.]+) ns; reached: "
+                    + ", ".join(rf"{re.escape(label)} in (\d+)" for _, label in REACHED) + "$")
 WORST = re.compile(rf"^({SWEEP_NAMES}), latency (\d+), phase (\d+): longest from the later release to reg_ack (.*)$")
 FIRST = re.compile(rf"^({SWEEP_NAMES}): first (.*)$")
 
@@ -43,20 +54,9 @@ def fail(reason):
 
 
 def main():
-    global NAME
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--name", default="bridge-double-reset")
-    parser.add_argument("--sweep", action="append", help="sweeps to expect, the checked seven unless given")
-    parser.add_argument("logs", nargs="*")
-    args = parser.parse_args()
-    NAME = args.name
-    logs = args.logs
-    wanted = args.sweep or CHECKED
+    logs = sys.argv[1:]
     if not logs:
         fail("no simulation logs given")
-    unknown = [sweep for sweep in wanted if sweep not in dict(SWEEPS)]
-    if unknown:
-        fail(f"no sweep named {', '.join(unknown)}")
 
     # UNITS OF ALL RUNS
     units = {}
@@ -75,9 +75,11 @@ def main():
                 key = (match.group(1), int(match.group(2)), int(match.group(3)))
                 if key in units:
                     fail(f"{key[0]} at latency {key[1]}, phase {key[2]} is in the logs twice")
-                figures = [int(g) for g in match.groups()[3:-1]]
-                units[key] = dict(zip(["cases"] + [k for k, _, _ in KINDS], figures))
-                units[key]["worst"] = float(match.group(len(match.groups())))
+                groups = match.groups()
+                faults_end = 4 + len(KINDS)
+                units[key] = dict(zip(["cases"] + [k for k, _, _ in KINDS], [int(g) for g in groups[3:faults_end]]))
+                units[key]["worst"] = float(groups[faults_end])
+                units[key].update(zip([k for k, _ in REACHED], [int(g) for g in groups[faults_end + 1:]]))
                 continue
             match = WORST.match(line)
             if match:
@@ -90,8 +92,7 @@ def main():
                         firsts[(match.group(1), key)] = line
 
     # A COMPLETE SET
-    expected = [(sweep, latency, phase) for sweep, phases in SWEEPS if sweep in wanted
-                for latency in LATENCIES for phase in range(phases)]
+    expected = [(sweep, latency, phase) for sweep, phases in SWEEPS for latency in LATENCIES for phase in range(phases)]
     missing = [f"{sweep} at latency {latency}, phase {phase}" for sweep, latency, phase in expected
                if (sweep, latency, phase) not in units]
     if missing:
@@ -105,13 +106,15 @@ def main():
     faults = []
     cases = sum(units[key]["cases"] for key in expected)
     worst_key = max(expected, key=lambda key: units[key]["worst"])
-    for sweep in wanted:
+    for sweep, _ in SWEEPS:
         keys = [key for key in expected if key[0] == sweep]
-        total = {kind: sum(units[key][kind] for key in keys) for kind in ["cases"] + [k for k, _, _ in KINDS]}
+        total = {kind: sum(units[key][kind] for key in keys)
+                 for kind in ["cases"] + [k for k, _, _ in KINDS] + [k for k, _ in REACHED]}
         longest = max(units[key]["worst"] for key in keys)
         print(f"{sweep}: {total['cases']} cases, "
               + ", ".join(f"{label} in {total[key]}" for key, label, _ in KINDS)
-              + f"; later release to reg_ack at most {longest:.2f} ns")
+              + f"; later release to reg_ack at most {longest:.2f} ns; reached: "
+              + ", ".join(f"{label} in {total[key]}" for key, label in REACHED))
         for key, label, _ in KINDS:
             if not total[key]:
                 continue

@@ -95,8 +95,10 @@ module bridge_double_reset_tb;
 
   // REQUESTS OF A CASE
   // served counts the register file's strobes of a request from its rise, back to 0 at each vec_rst_n
-  // assertion that meets it, which clears every register that a write can change. A request meets a
-  // reset while the host holds it and reg_ack has not risen for it.
+  // assertion that meets it, which clears every register that a write can change, and for a read at each
+  // reg_rst_n assertion that meets it too. A request meets a reset while the host holds it and reg_ack has
+  // not risen for it. A reg_rst_n pulse makes the port take a held request that reg_ack has answered as a
+  // new one, so request_ack goes back to 0 there.
   localparam int MAX_REQUESTS = 4;
 
   int          requests;
@@ -110,6 +112,10 @@ module bridge_double_reset_tb;
   bit          request_wiped [MAX_REQUESTS];   // a vec_rst_n pulse has come since the host dropped it
   int          request_served [MAX_REQUESTS];
   logic [31:0] request_reads [MAX_REQUESTS][$];
+  bit          request_early [MAX_REQUESTS];   // its reg_ack rose in the first two edges of a vec_rst_n clear
+  bit          request_before [MAX_REQUESTS];  // strobed before the latest vec_rst_n assertion that met it
+  bit          request_reopened [MAX_REQUESTS];
+  logic [31:0] request_reads_before [MAX_REQUESTS][$];
 
   function automatic bit meets(input int i);
     return i == held_request && request_ack[i] == 0.0;
@@ -129,6 +135,10 @@ module bridge_double_reset_tb;
   realtime     empty_acks[$];
   realtime     stale_reads[$];
   realtime     dropped_strobes[$];
+  realtime     clear_acks[$];
+  realtime     early_acks[$];
+  realtime     high_acks[$];
+  realtime     again_acks[$];
   realtime     strobe_times[$];
   realtime     ack_times[$];
   string       reset_events[$];
@@ -155,7 +165,7 @@ module bridge_double_reset_tb;
       if (bus_write !== request_write[i] || bus_addr !== request_address[i]) continue;
       if (bus_write && bus_write_data !== request_data[i]) continue;
       request_served[i]++;
-      if (bus_write && request_served[i] == 2) twice_strobes.push_back($realtime);
+      if (request_served[i] == 2) twice_strobes.push_back($realtime);
       if (!bus_write) request_reads[i].push_back({8'hA5, 24'(reads)});
       if (request_dropped[i] && request_wiped[i]) dropped_strobes.push_back($realtime);
     end
@@ -168,6 +178,8 @@ module bridge_double_reset_tb;
     reset_events.push_back($sformatf("vec_rst_n falls at %0.2f", $realtime));
     for (int i = 0; i < requests; i++) begin
       if (meets(i)) begin
+        request_before[i] = request_served[i] > 0;
+        request_reads_before[i] = request_reads[i];
         request_served[i] = 0;
         request_reads[i].delete();
       end
@@ -180,28 +192,94 @@ module bridge_double_reset_tb;
     last_release = $realtime;
   end
 
-  always @(negedge reg_rst_n) reset_events.push_back($sformatf("reg_rst_n falls at %0.2f", $realtime));
+  always @(negedge reg_rst_n) begin
+    reset_events.push_back($sformatf("reg_rst_n falls at %0.2f", $realtime));
+    if (held_request >= 0 && !request_write[held_request]) begin
+      request_served[held_request] = 0;
+      request_reads[held_request].delete();
+      if (request_ack[held_request] != 0.0) acknowledged = 1'b0;
+    end
+    if (held_request >= 0 && request_ack[held_request] != 0.0) begin
+      request_ack[held_request] = 0.0;
+      request_reopened[held_request] = 1;
+    end
+  end
 
   always @(posedge reg_rst_n) begin
     reset_events.push_back($sformatf("reg_rst_n rises at %0.2f", $realtime));
     last_release = $realtime;
   end
 
+  // VEC_RST_N CLEAR OF THE REGISTER HALF
+  // The register half sees a vec_rst_n assertion two reg_clk edges late, so an acknowledge already on its
+  // way can still rise at the first two edges. From the third edge on reg_ack must stay 0 until the bridge
+  // has left its clear, which is taken from the bridge's own reg_clear, once it has been seen high after
+  // the latest assertion and both resets are released. reg_ack must also be 0 after the third edge of every
+  // assertion.
+  int clear_edges = -1;                    // edges since the assertion that opened the clear, -1 for none
+  bit clear_entered;
+  int fall_due[$];                         // edges left to the third edge of each recent assertion
+
+  // what the case reached, counted apart from the faults
+  bit reached_early;                       // a reg_ack in the first two edges of a clear
+  bit reached_held_clear;                  // the host held an answered request when the clear ended
+  bit reached_answer_again;                // reg_ack again for a held request after reg_rst_n
+
+  always @(negedge vec_rst_n) begin
+    if (clear_edges < 0) clear_edges = 0;
+    clear_entered = 0;
+    fall_due.push_back(3);
+  end
+
+  always @(posedge reg_clk) begin
+    bit fall_check;
+    fall_check = 0;
+    if (clear_edges >= 0) begin
+      clear_edges++;
+      if (dut.reg_clear) clear_entered = 1;
+      else if (clear_entered && vec_rst_n && reg_rst_n) begin
+        clear_edges = -1;
+        if (held_request >= 0 && request_ack[held_request] != 0.0) reached_held_clear = 1;
+      end
+    end
+    foreach (fall_due[i]) begin
+      fall_due[i]--;
+      if (fall_due[i] == 0) fall_check = 1;
+    end
+    while (fall_due.size() > 0 && fall_due[0] <= 0) void'(fall_due.pop_front());
+    if (fall_check) begin
+      #0.1;
+      if (reg_ack === 1'b1) high_acks.push_back($realtime);
+    end
+  end
+
   // ACKNOWLEDGE
   // Timed from the later release for a request that the host held across a reset or raised in the first
-  // reg_clk cycle after it.
+  // reg_clk cycle after it. An early reg_ack in a clear answers an access served before the pulse, so it
+  // is neither timed nor checked for a strobe after the pulse.
   realtime release_to_ack;                 // the longest of the case, -1 for none
   realtime release_ack_time;
 
   always @(posedge reg_ack) begin
+    int i;
+    i = held_request;
     acknowledged = 1'b1;
     ack_times.push_back($realtime);
-    if (held_request >= 0) begin
-      request_ack[held_request] = $realtime;
-      if (request_write[held_request] && request_served[held_request] == 0) empty_acks.push_back($realtime);
-      if (request_rise[held_request] <= last_release + REG_PERIOD + 1.0 && $realtime - last_release > release_to_ack) begin
-        release_to_ack = $realtime - last_release;
-        release_ack_time = $realtime;
+    if (clear_edges > 2) clear_acks.push_back($realtime);
+    if (i >= 0) begin
+      if (request_ack[i] != 0.0) again_acks.push_back($realtime);
+      request_ack[i] = $realtime;
+      request_early[i] = clear_edges >= 0 && clear_edges <= 2;
+      if (request_early[i]) reached_early = 1;
+      if (request_reopened[i]) reached_answer_again = 1;
+      if (request_early[i]) begin
+        if (request_write[i] && !request_before[i]) early_acks.push_back($realtime);
+      end else begin
+        if (request_write[i] && request_served[i] == 0) empty_acks.push_back($realtime);
+        if (request_rise[i] <= last_release + REG_PERIOD + 1.0 && $realtime - last_release > release_to_ack) begin
+          release_to_ack = $realtime - last_release;
+          release_ack_time = $realtime;
+        end
       end
     end
   end
@@ -211,6 +289,8 @@ module bridge_double_reset_tb;
   // 1 ns after an edge. It waits for reg_ack as long as the specification allows and no longer: 12 reg_clk
   // cycles from reg_req, or 24 from the later reset release, which covers the bridge leaving its clear, and
   // without limit while a reset is asserted. The fall of reg_ack has no bound there, so it gets 12 cycles.
+  // A host that holds reg_req after reg_ack waits for reg_ack again when a reg_rst_n pulse has come in that
+  // time, since the port then takes the request as new.
   int unanswered;
 
   function automatic realtime ack_limit();
@@ -222,6 +302,12 @@ module bridge_double_reset_tb;
   function automatic bit read_after_pulse(input int i);
     for (int k = 0; k < request_reads[i].size(); k++)
       if (reg_rdata === request_reads[i][k]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit read_before_pulse(input int i);
+    for (int k = 0; k < request_reads_before[i].size(); k++)
+      if (reg_rdata === request_reads_before[i][k]) return 1;
     return 0;
   endfunction
 
@@ -237,6 +323,10 @@ module bridge_double_reset_tb;
     request_wiped[i] = 0;
     request_served[i] = 0;
     request_reads[i].delete();
+    request_early[i] = 0;
+    request_before[i] = 0;
+    request_reopened[i] = 0;
+    request_reads_before[i].delete();
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
@@ -251,20 +341,35 @@ module bridge_double_reset_tb;
     held_request = -1;
   endtask
 
-  // Waits for reg_ack, then lets the request go and waits for reg_ack to fall. answered is 0 when either
-  // did not come in time.
-  task automatic host_finish(output bit answered);
-    realtime limit;
-    int i = held_request;
-    answered = 0;
+  // A new reg_ack for the request, taken from its rise, so that a reg_ack that a reset failed to clear
+  // does not count.
+  task automatic host_wait_ack(input int i, output bit seen);
     do @(posedge reg_clk);
-    while (!reg_ack && (!vec_rst_n || !reg_rst_n || $realtime < ack_limit()));
-    if (!reg_ack) begin
+    while (request_ack[i] == 0.0 && (!vec_rst_n || !reg_rst_n || $realtime < ack_limit()));
+    seen = request_ack[i] != 0.0;
+    if (!seen) begin
       unanswered++;
       host_drop();
-      return;
+    end else if (!request_write[i]) begin
+      if (request_early[i] && !read_before_pulse(i)) early_acks.push_back($realtime);
+      if (!request_early[i] && !read_after_pulse(i)) stale_reads.push_back($realtime);
     end
-    if (!request_write[i] && !read_after_pulse(i)) stale_reads.push_back($realtime);
+  endtask
+
+  // Waits for reg_ack, holds the request hold more reg_clk edges, then lets it go and waits for reg_ack to
+  // fall. answered is 0 when either did not come in time.
+  task automatic host_finish(output bit answered, input int hold);
+    realtime limit;
+    bit seen;
+    int i = held_request;
+    answered = 0;
+    host_wait_ack(i, seen);
+    if (!seen) return;
+    repeat (hold) @(posedge reg_clk);
+    while (request_ack[i] == 0.0) begin
+      host_wait_ack(i, seen);
+      if (!seen) return;
+    end
     #1 reg_req = 1'b0;
     held_request = -1;
     limit = $realtime + 12 * REG_PERIOD;
@@ -277,9 +382,9 @@ module bridge_double_reset_tb;
   endtask
 
   task automatic host_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                             output bit answered);
+                             output bit answered, input int hold = 0);
     host_raise(write, address, data);
-    host_finish(answered);
+    host_finish(answered, hold);
   endtask
 
   // CASES
@@ -296,7 +401,7 @@ module bridge_double_reset_tb;
   localparam int REG_AFTER = 4;
   localparam int DROPPED = 5;
   localparam int FIRST_CYCLE = 6;
-  localparam int NEAR_ACK = 7;             // run alone, never with the others
+  localparam int NEAR_ACK = 7;
   localparam int SWEEPS = 8;
 
   string sweep_names [SWEEPS] = '{"held write", "held read", "reg_rst_n between", "reg_rst_n across",
@@ -339,6 +444,15 @@ module bridge_double_reset_tb;
     empty_acks.delete();
     stale_reads.delete();
     dropped_strobes.delete();
+    clear_acks.delete();
+    early_acks.delete();
+    high_acks.delete();
+    again_acks.delete();
+    clear_edges = -1;
+    fall_due.delete();
+    reached_early = 0;
+    reached_held_clear = 0;
+    reached_answer_again = 0;
     strobe_times.delete();
     ack_times.delete();
     reset_events.delete();
@@ -367,10 +481,11 @@ module bridge_double_reset_tb;
     #(width) reg_rst_n = 1'b1;
   endtask
 
-  // Two requests to their own addresses, the second once the first is answered and reg_ack has fallen.
-  task automatic two_requests(input bit write);
+  // Two requests to their own addresses, the second once the first is answered and reg_ack has fallen. The
+  // host holds the first hold reg_clk edges after it sees reg_ack.
+  task automatic two_requests(input bit write, input int hold = 0);
     bit answered;
-    host_access(write, 12'h100 + slot[7:0], slot, answered);
+    host_access(write, 12'h100 + slot[7:0], slot, answered, hold);
     if (answered) host_access(write, 12'h200 + slot[7:0], ~slot, answered);
   endtask
 
@@ -452,14 +567,14 @@ module bridge_double_reset_tb;
   endtask
 
   // A single vec_rst_n pulse first ns after the rise of the request.
-  task automatic single_case(input bit write);
+  task automatic single_case(input bit write, input int hold);
     begin_case();
     fork
       begin
         #(first) vec_rst_n = 1'b0;
         #(WIDTH) vec_rst_n = 1'b1;
       end
-      two_requests(write);
+      two_requests(write, hold);
     join
     end_case();
   endtask
@@ -480,9 +595,16 @@ module bridge_double_reset_tb;
   int      empty_cases;
   int      stale_cases;
   int      dropped_cases;
+  int      clear_cases;
+  int      early_cases;
+  int      high_cases;
+  int      again_cases;
+  int      early_reached;
+  int      held_clear_reached;
+  int      answer_again_reached;
   realtime worst_release;
   string   worst_case;
-  bit      shown [SWEEPS][8];
+  bit      shown [SWEEPS][12];
 
   function automatic void show_first(input int sweep, input int kind, input string label, ref realtime list[$]);
     if (list.size() == 0 || shown[sweep][kind]) return;
@@ -500,13 +622,24 @@ module bridge_double_reset_tb;
     empty_cases += empty_acks.size() > 0;
     stale_cases += stale_reads.size() > 0;
     dropped_cases += dropped_strobes.size() > 0;
+    clear_cases += clear_acks.size() > 0;
+    early_cases += early_acks.size() > 0;
+    high_cases += high_acks.size() > 0;
+    again_cases += again_acks.size() > 0;
+    early_reached += reached_early;
+    held_clear_reached += reached_held_clear;
+    answer_again_reached += reached_answer_again;
     show_first(sweep, 0, "strobe after reg_ack", late_strobes);
     show_first(sweep, 1, "strobe while an access is open", open_strobes);
     show_first(sweep, 2, "bus change while an access is open", bus_changes);
-    show_first(sweep, 4, "write strobed twice", twice_strobes);
+    show_first(sweep, 4, "request strobed twice", twice_strobes);
     show_first(sweep, 5, "reg_ack with no strobe", empty_acks);
     show_first(sweep, 6, "read data from before the last pulse", stale_reads);
     show_first(sweep, 7, "dropped write strobed after the later pulse", dropped_strobes);
+    show_first(sweep, 8, "reg_ack rise in a vec_rst_n clear", clear_acks);
+    show_first(sweep, 9, "early reg_ack for an access not served before the pulse", early_acks);
+    show_first(sweep, 10, "reg_ack high after the third reg_clk edge of a vec_rst_n assertion", high_acks);
+    show_first(sweep, 11, "second reg_ack for a held request", again_acks);
     if (unanswered != earlier_misses && !shown[sweep][3]) begin
       $display("%s: first request without reg_ack %s", sweep_names[sweep], describe(slot_start));
       shown[sweep][3] = 1;
@@ -594,12 +727,13 @@ module bridge_double_reset_tb;
                 end
             end
       NEAR_ACK:
-        for (int first_step = 0; first_step < 1200; first_step++) begin
-          first = 0.25 * first_step;
-          earlier = unanswered;
-          single_case(first_step % 2 == 0);
-          tally(sweep, earlier);
-        end
+        for (int hold = 0; hold <= 20; hold += 20)
+          for (int first_step = 0; first_step < 1200; first_step++) begin
+            first = 0.25 * first_step;
+            earlier = unanswered;
+            single_case(first_step % 2 == 0, hold);
+            tally(sweep, earlier);
+          end
       default:
         for (int variant = 0; variant < 3; variant++)
           for (int first_step = 0; first_step < 80; first_step++)
@@ -637,16 +771,30 @@ module bridge_double_reset_tb;
     empty_cases = 0;
     stale_cases = 0;
     dropped_cases = 0;
+    clear_cases = 0;
+    early_cases = 0;
+    high_cases = 0;
+    again_cases = 0;
+    early_reached = 0;
+    held_clear_reached = 0;
+    answer_again_reached = 0;
     worst_release = -1.0;
     worst_case = "none";
     sweep_cases(sweep);
     $display("%s", $sformatf({"%s, latency %0d, phase %0d: %0d cases, a strobe after reg_ack in %0d, a strobe while an ",
                               "access is open in %0d, a bus change while an access is open in %0d, a request without ",
-                              "reg_ack in %0d, a write strobed twice in %0d, a reg_ack with no strobe in %0d, read data ",
-                              "from before the last pulse in %0d, a dropped write strobed after the later pulse in %0d; ",
-                              "later release to reg_ack at most %0.2f ns"},
+                              "reg_ack in %0d, a request strobed twice in %0d, a reg_ack with no strobe in %0d, read data ",
+                              "from before the last pulse in %0d, a dropped write strobed after the later pulse in %0d, ",
+                              "a reg_ack rise in a vec_rst_n clear in %0d, an early reg_ack for an access not served ",
+                              "before the pulse in %0d, reg_ack high after the third reg_clk edge of a vec_rst_n ",
+                              "assertion in %0d, a second reg_ack for a held request in %0d; ",
+                              "later release to reg_ack at most %0.2f ns; reached: an early reg_ack in %0d, ",
+                              "a held answered request at the end of a clear in %0d, reg_ack again after reg_rst_n ",
+                              "in %0d"},
                              sweep_names[sweep], latency, phase, cases, late_cases, open_cases, change_cases,
-                             missed_cases, twice_cases, empty_cases, stale_cases, dropped_cases, worst_release));
+                             missed_cases, twice_cases, empty_cases, stale_cases, dropped_cases, clear_cases,
+                             early_cases, high_cases, again_cases, worst_release, early_reached, held_clear_reached,
+                             answer_again_reached));
     $display("%s, latency %0d, phase %0d: longest from the later release to reg_ack %s", sweep_names[sweep], latency,
              phase, worst_case);
   endtask
@@ -666,7 +814,7 @@ module bridge_double_reset_tb;
 
     // SWEEPS
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
-      if (only < 0 ? sweep == NEAR_ACK : sweep != only) continue;
+      if (only >= 0 && sweep != only) continue;
       for (latency = 1; latency <= 5; latency++)
         for (int phase = 0; phase < phases_of(sweep); phase++) begin
           if (units % jobs == job) run_unit(sweep, phase);
