@@ -411,9 +411,9 @@ mutant-proofs:
 
 # ONE ACCESS PER REQUEST ACROSS RESETS
 # The register bridge alone, with requests held, dropped or raised across close vec_rst_n and reg_rst_n
-# pulses, and a single vec_rst_n pulse near the rise of reg_ack. BRIDGE_RTL names another copy of the
-# bridge's sources to run it on. The simulator runs this testbench on one thread, so its sweeps are dealt
-# out to THREADS runs side by side.
+# pulses, a single vec_rst_n pulse near the rise of reg_ack, and either reset while the host holds reg_req
+# after reg_ack. BRIDGE_RTL names another copy of the bridge's sources to run it on. The simulator runs this
+# testbench on one thread, so its sweeps are dealt out to THREADS runs side by side.
 .PHONY: bridge-double-reset bridge-double-reset-fault
 
 DOUBLE_RESET_BUILD = build/checks/bridge_double_reset
@@ -432,13 +432,15 @@ bridge-double-reset:
 	done; wait
 	python3 tests/formal/bridge_double_reset.py $(DOUBLE_RESET_BUILD)/sim.*.log
 
-# The bridge of release 1.4, from its commit, serves a held write a second time after reg_ack.
+# The bridge of release 1.4, from its commit, serves a held write a second time after reg_ack, and serves an
+# answered request again when vec_rst_n meets it while the host still holds it.
 DOUBLE_RESET_FAULT = build/checks/faults/bridge_double_reset
+DOUBLE_RESET_REASON = a strobe after reg_ack in [0-9]+ of [0-9]+ held write cases.*a strobe after reg_ack in [0-9]+ of [0-9]+ held after reg_ack cases
 
 bridge-double-reset-fault:
 	@mkdir -p $(DOUBLE_RESET_FAULT)/rtl
 	for file in $(BRIDGE_SOURCES); do git show 778d0c3:rtl/$$file > $(DOUBLE_RESET_FAULT)/rtl/$$file || exit 1; done
-	$(EXPECT_FAIL) bridge-double-reset "a strobe after reg_ack" $(DOUBLE_RESET_FAULT)/check.log -- \
+	$(EXPECT_FAIL) bridge-double-reset "$(DOUBLE_RESET_REASON)" $(DOUBLE_RESET_FAULT)/check.log -- \
 	    $(MAKE) --no-print-directory bridge-double-reset BRIDGE_RTL=$(DOUBLE_RESET_FAULT)/rtl \
 	    DOUBLE_RESET_BUILD=$(DOUBLE_RESET_FAULT)/run
 

@@ -16,6 +16,7 @@ SWEEPS = (
     ("dropped request", 1),
     ("first cycle", 1),
     ("pulse near reg_ack", 1),
+    ("held after reg_ack", 1),
 )
 KINDS = (
     ("late", "a strobe after reg_ack", "strobe after reg_ack"),

@@ -402,10 +402,12 @@ module bridge_double_reset_tb;
   localparam int DROPPED = 5;
   localparam int FIRST_CYCLE = 6;
   localparam int NEAR_ACK = 7;
-  localparam int SWEEPS = 8;
+  localparam int HELD_AFTER_ACK = 8;
+  localparam int SWEEPS = 9;
 
   string sweep_names [SWEEPS] = '{"held write", "held read", "reg_rst_n between", "reg_rst_n across",
-                                  "reg_rst_n after", "dropped request", "first cycle", "pulse near reg_ack"};
+                                  "reg_rst_n after", "dropped request", "first cycle", "pulse near reg_ack",
+                                  "held after reg_ack"};
 
   int      slot;
   realtime slot_start;
@@ -579,6 +581,30 @@ module bridge_double_reset_tb;
     end_case();
   endtask
 
+  // One pulse of vec_rst_n (vec 1) or of reg_rst_n (vec 0) that asserts first ns after the rise of reg_ack
+  // for a request that the host holds hold more reg_clk edges after it sees reg_ack.
+  task automatic held_after_ack_case(input bit vec, input bit write, input int hold);
+    begin_case();
+    fork
+      begin
+        realtime limit = $realtime + 20 * REG_PERIOD;
+        while (reg_ack !== 1'b1 && $realtime < limit) @(reg_ack or posedge reg_clk);
+        if (reg_ack === 1'b1) begin
+          #(first);
+          if (vec) begin
+            vec_rst_n = 1'b0;
+            #(WIDTH) vec_rst_n = 1'b1;
+          end else begin
+            reg_rst_n = 1'b0;
+            #(WIDTH) reg_rst_n = 1'b1;
+          end
+        end
+      end
+      two_requests(write, hold);
+    join
+    end_case();
+  endtask
+
   // UNITS
   // A unit is one sweep at one register-file latency and one reg_clk phase. The units are dealt out in turn
   // to the runs that share the check, and each run prints one line of counts per unit.
@@ -734,6 +760,15 @@ module bridge_double_reset_tb;
             single_case(first_step % 2 == 0, hold);
             tally(sweep, earlier);
           end
+      HELD_AFTER_ACK:
+        for (int vec = 1; vec >= 0; vec--)
+          for (int hold = 0; hold <= 24; hold++)
+            for (int first_step = 0; first_step < 16 * (hold + 1); first_step++) begin
+              first = 0.35 + 1.5625 * first_step;
+              earlier = unanswered;
+              held_after_ack_case(vec, first_step % 2 == 0, hold);
+              tally(sweep, earlier);
+            end
       default:
         for (int variant = 0; variant < 3; variant++)
           for (int first_step = 0; first_step < 80; first_step++)
