@@ -564,7 +564,7 @@ A request that the host holds through any number of ``vec_rst_n`` and ``reg_rst_
   Counted from the last ``vec_rst_n`` pulse that meets it, a write is therefore strobed at most once, and never after the rise of ``reg_ack``.
 - A read is served after the last pulse, and ``reg_rdata`` holds the value read then. A read has no side effect, so a read served before a pulse is served again after it.
 
-A request that ``reg_ack`` has answered and that the host still holds when a reset asserts is not served again. After a ``vec_rst_n`` pulse ``reg_ack`` falls within three ``reg_clk`` edges and stays 0 until the host drops ``reg_req``, and the next request is served as usual. A ``reg_rst_n`` pulse clears the register port, which then takes a request that the host still holds as a new one: it gets ``reg_ack`` again once the bridge leaves its clear, a write without a second strobe and a read served again.
+A request that ``reg_ack`` has answered and that the host still holds when a reset asserts is not served again. After a ``vec_rst_n`` pulse ``reg_ack`` falls within three ``reg_clk`` edges and stays 0 until the host drops ``reg_req``, and the next request is served as usual. A ``reg_rst_n`` pulse clears the register port, which then takes a request that the host still holds as a new one: it gets ``reg_ack`` again once the bridge leaves its clear, and a read is served again. A write is not strobed again if it was strobed since the last ``vec_rst_n`` pulse, so with ``reg_rst_n`` alone it takes effect once. If a ``vec_rst_n`` pulse came between its strobe and the ``reg_rst_n`` pulse, that pulse has cleared what the write changed and the write is strobed once more, which keeps the rule above: counted from the last ``vec_rst_n`` pulse, it is strobed once.
 
 An acknowledge that is already on its way when ``vec_rst_n`` asserts still reaches the port, because the register half sees the reset two ``reg_clk`` edges late, through its synchronizer. ``reg_ack`` can therefore rise at one of the first two ``reg_clk`` edges after the assertion, and it then falls by the third. The access was served before the pulse, and the pulse has cleared what a write changed, except that a timing-set word keeps the new value. This is the one case in which the state that the host sees at the rise of ``reg_ack`` no longer holds the write, and a host that asserts ``vec_rst_n`` while an access is open must treat the access as met by the reset.
 
