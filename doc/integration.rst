@@ -79,7 +79,7 @@ ports                                                    dir    clock        del
 ``scan_out``                                             out    shift        10 of 40    10 fF
 =======================================================  =====  ===========  ==========  =============================
 
-The register port is a four-phase handshake, so it is insensitive to the latency of the crossing. ``reg_rdata`` is valid while ``reg_ack`` is 1 after a read (interface specification, section Register port handshake).
+The register port is a four-phase handshake, so it is insensitive to the latency of the crossing. ``reg_rdata`` is valid while ``reg_ack`` is 1 after a read (interface specification, section Register port handshake). From release 1.5 ``reg_req`` also feeds a two-stage synchronizer in ``vec_clk``. The SDC views bound that path by 18.5 ns from the ``reg_clk`` edge, the host's 10 ns and one ``vec_clk`` period, and leave its hold untimed. The timing models carry setup and hold arcs of ``reg_req`` against ``vec_clk`` for it, which the chip should not time, because the two clocks are asynchronous.
 
 Pin-electronics round trip
 --------------------------
@@ -253,7 +253,7 @@ reg_clk     fast      0.3185 to 0.3986    0.3178 to 0.3948
 Spare cells
 -----------
 
-From release 1.3 the block carries 1,167 spare cells in 104 groups for metal-only ECOs. The plan's section Metal-only ECOs and spare cells gives the changes that they are sized for and how a change is wired. Release 1.4 used 63 of them for FAIL_MASK (plan, section Change (a) as built), which leaves 1,104. ``doc/spare_cells.txt`` lists every spare cell left with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block. ``make eco-report`` lists the spares used, with the signal that each now makes.
+From release 1.3 the block carries 1,167 spare cells in 104 groups for metal-only ECOs. The plan's section Metal-only ECOs and spare cells gives the changes that they are sized for and how a change is wired. Release 1.4 used 63 of them for FAIL_MASK (plan, section Change (a) as built), and release 1.5 30 more for the register bridge (plan, section Change (b) as built), which leaves 1,074. ``doc/spare_cells.txt`` lists every spare cell left with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block. ``make eco-report`` lists the spares used, with the signal that each now makes.
 
 ==============================  =====  ==================================================================
 group                           count  contents and place in release 1.3
@@ -265,9 +265,23 @@ register, ``spare_flags_*``     1      the same, at ``u_regs.flags``
 gating, ``spare_compare_*``     1      8 NOR2B, 8 inverters, at ``u_compare.result_mask``
 ==============================  =====  ==================================================================
 
-The change of release 1.4 took every mux, NAND2 and NOR2 and four of the eight registers of the two register groups, all eight NOR2B of the gating group, and cells of 14 full groups around the register block and the compare unit, so 87 full groups are left. In release 1.3 every register lay within 150 um of every cell of a full group (142.5 um at worst, run 126). Of the spares left, the farthest register of the register block lies 279.5 um from a full group, and 5,588 of the 6,249 registers lie within 150 um (run 129). A further change near the register block or the compare unit therefore has longer wires to its spares, or needs an all-layer change.
+The change of release 1.4 took every mux, NAND2 and NOR2 and four of the eight registers of the two register groups, all eight NOR2B of the gating group, and cells of 14 full groups around the register block and the compare unit. The change of release 1.5 took the registers and most gates of the five full groups around the register bridge (``spare_g0``, ``g2``, ``g8``, ``g12`` and ``g81``), so 82 full groups are left. In release 1.3 every register lay within 150 um of every cell of a full group (142.5 um at worst, run 126). Of the spares left, the farthest register lies 300.6 um from a full group, in the register bridge (``u_reg_bridge.u_reg_side_reset_sync.meta``), the farthest of the register block 279.5 um, and 5,474 of the 6,249 registers lie within 150 um (run 138). A further change near the bridge, the register block or the compare unit therefore has longer wires to its spares, or needs an all-layer change.
 
 A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through the groups' own tie cells, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 makes the register bridge serve each request once when resets meet it (interface specification, section Resets meeting a request), by a second metal-only change, on the routed block of release 1.4. No cell of release 1.4 is added, removed, moved or resized, no filler is touched, and TopVia1 to TopMetal2 keep every shape, which the sign-off's frozen check confirms against that block built again in the same run (run 138). The chip sees these changes between the hand-off views of run 130 and those of run 139:
+
+- Function. No port is added or changed. A request that the host holds through ``vec_rst_n`` and ``reg_rst_n`` pulses, at any spacing, now gets ``reg_ack`` once both resets are released, with a write in effect once and never strobed after ``reg_ack``. A request that ``reg_ack`` has answered is not served again when a reset meets it while the host still holds ``reg_req``. A host may drop ``reg_req`` before ``reg_ack`` once a reset has met the request, and its next request is then served on its own. An acknowledge already on its way when ``vec_rst_n`` asserts still reaches the port at one of the next two ``reg_clk`` edges, for an access that the pulse has then cleared, so the chip's controller must treat an access as met by ``vec_rst_n`` when it asserts that reset while the access is open. After the later of the two resets is released, a held request gets ``reg_ack`` within 24 ``reg_clk`` cycles (at most 14 were seen), where release 1.4 needed at most 12. The rules hold at the specified clock periods.
+- Port timing. ``reg_req`` asks for up to 2.72 ns of setup to ``reg_clk`` at slow, against 0.11 ns, since it now also reaches the port state machine through gates, and 0.47 ns of hold, against 0.75 ns; both lie well inside the host's budget of 10 ns of the 25 ns period. The minimum ``reg_clk`` period of the model rises from 3.20 to 3.96 ns at slow. The new arcs of ``reg_req`` against ``vec_clk`` are the synchronizer's (section Port timing). Every other port figure moves by at most 7 ps, and the insertion delays are unchanged.
+- Masks. The change rewires Metal1 to Metal5 and Via1 to Via4 on the nets that it touches. Every other layer, the front end and TopVia1 to TopMetal2 included, is that of release 1.4, so a chip that has release 1.4's base layers takes release 1.5 as new masks of those nine layers only. ``make eco-report`` gives the nets and wire.
+- Netlist. It holds the same 27,088 cells besides the spares. 30 more spares now make the bridge logic under their spare names, so 93 are used and 1,074 left. The ports and scan chains, flop for flop, are the same, and the four new registers of the bridge are in no chain.
+- Constraints. The functional SDC views gain the bound of ``reg_req`` into ``vec_clk``, and the port delays of every SDC view move by at most 2.2 ps, with the mean clock arrival at the registers.
+- Parasitics. The SPEF is extracted from the new layout.
+- LEF. The LEF view is byte for byte that of release 1.4.
+- Power. The block draws 41.09 mW on the sustained workload at typical, against 41.01 mW.
 
 Changes in release 1.4
 ----------------------

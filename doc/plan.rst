@@ -327,7 +327,7 @@ Vector half, near the bus state machine:
   100.7 um apart.
 
 In all the change takes 30 spares: 4 registers, 4 muxes, 9 NAND2, 7 NOR2, 4 inverters, 1 O21AI and 1 A21OI, from
-six full groups around the bridge (``spare_g0``, ``g2``, ``g8``, ``g12``, ``g81`` and their neighbours). The change
+five full groups around the bridge (``spare_g0``, ``g2``, ``g8``, ``g12`` and ``g81``). The change
 file (``flow/eco/bridge_once.eco``) names each as the FAIL_MASK change does, and the stage ``20_bridge_eco`` takes
 for each line the nearest free spare of its kind. No cell is added, removed, moved or resized, and no filler is
 touched. ``make eco-report`` gives the spares used and left and the wire between the synchronizer's flops. The
