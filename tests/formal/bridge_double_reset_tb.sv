@@ -135,10 +135,13 @@ module bridge_double_reset_tb;
   endtask
 
   // CASES
-  // Every case has its own 1 us slot. The host raises a write request at the start of the slot and holds
+  // Every case has its own 1.5 us slot. The host raises a write request at the start of the slot and holds
   // it. vec_rst_n falls first ns later for 20 ns, and again gap ns after that first release. Once the
   // request is acknowledged and reg_ack has fallen, the host makes a second write to another address.
-  localparam realtime SLOT = 1000.0;
+  // The first request counts as unanswered only 24 reg_clk cycles after the second release, the bound
+  // that the interface specification gives a request held across resets.
+  localparam realtime SLOT = 1500.0;
+  localparam realtime ANSWER = 600.0;
   localparam realtime WIDTH = 20.0;
 
   int      slot;
@@ -188,8 +191,8 @@ module bridge_double_reset_tb;
         #(WIDTH) vec_rst_n = 1'b1;
       end
       begin
-        host_request(12'h100 + slot[7:0], slot, slot_start + 600.0);
-        if (unanswered == earlier_misses) host_request(12'h200 + slot[7:0], ~slot, slot_start + 950.0);
+        host_request(12'h100 + slot[7:0], slot, slot_start + first + WIDTH + gap + WIDTH + ANSWER);
+        if (unanswered == earlier_misses) host_request(12'h200 + slot[7:0], ~slot, slot_start + SLOT - 50.0);
       end
     join
     #(slot_start + SLOT - $realtime);
