@@ -344,8 +344,8 @@ READ_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (po
                    "assign read_done = ~reg_clear & ack_seen & ~bus_write;")
 READ_DONE_ALL = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_seen & ~bus_write;",
                  "assign read_done = ~bus_write;")
-BUS_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack;",
-                  "assign bus_done = bus_ack;")
+BUS_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack_taken;",
+                  "assign bus_done = bus_ack_taken;")
 CLEARED_RESET = "  always_ff @(posedge target_clk or negedge target_rst_n) begin\n"
 CLEARED_FREE = [(CLEARED_RESET + "    if (!target_rst_n) begin\n      target_cleared_n <= 1'b0;\n    end else begin\n"
                  "      target_cleared_n <= target_released;\n    end\n  end\n",
@@ -355,7 +355,7 @@ REG_CLEARED_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross", CLEA
 VEC_CLEARED_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross", CLEARED_FREE,
                     "rtl/fmt_reg_bridge.sv", "u_vec_reset_cross")
 SOURCE_FLAG_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
-                    [("    end else if (!echo) begin\n", "    end else begin\n")],
+                    [("    end else if (!echo & source_allow) begin\n", "    end else begin\n")],
                     "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross")
 VIEW_META_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
                     [("  fmt_sync u_view (", "  fmt_sync_free_meta u_view (")], "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross"),
@@ -404,15 +404,26 @@ REGISTER_FILE = """
 """
 
 # FOUR-PHASE HOST
-# reg_req rises only while reg_ack is 0, and it and the access pins hold until reg_ack rises. An access
-# that a reset met may be dropped and its pins changed, as the host repeats it after the reset.
+# reg_req rises only while reg_ack is 0, and it and the access pins hold until reg_ack rises. The host may drop
+# an access that a reset met and raise it again as a new request, with new pins.
+# The bridge tells a held request from a new one by reg_req, which it samples in vec_clk, so the host keeps its
+# pins while reg_req stays high, through resets too, and keeps reg_req low between two requests for a whole
+# reg_clk cycle. That cycle is taken as one rising reg_clk edge and two rising vec_clk edges that sample reg_req
+# low, which every such cycle holds at the real periods. A host that lets reg_req fall for less, or changes its
+# pins under a held reg_req after a reset, would have a new write taken for one already served.
 HOST_RULES = """
   reg host_request;
   reg host_cut;
   reg host_write;
   reg [11:0] host_address;
   reg [31:0] host_data;
+  reg host_vec_clk;
+  reg host_reg_clk;
+  reg [1:0] host_low_vec;
+  reg host_low_reg;
   wire host_in_reset = !vec_rst_n || !reg_rst_n;
+  wire [1:0] low_vec = host_request ? 2'd0 : host_low_vec + {1'b0, vec_clk && !host_vec_clk && host_low_vec != 2'd2};
+  wire low_reg = !host_request && (host_low_reg || (reg_clk && !host_reg_clk));
 
   always @($global_clock) begin
     host_request <= reg_req;
@@ -420,14 +431,17 @@ HOST_RULES = """
     host_write <= reg_we;
     host_address <= reg_addr;
     host_data <= reg_wdata;
+    host_vec_clk <= vec_clk;
+    host_reg_clk <= reg_clk;
+    host_low_vec <= low_vec;
+    host_low_reg <= low_reg;
   end
 
   always @* begin
-    if (!host_request && reg_req) assume(!gold_reg_ack);
-    if (host_request && !gold_reg_ack && !host_cut && !host_in_reset) begin
-      assume(reg_req);
+    if (!host_request && reg_req) assume(!gold_reg_ack && low_vec == 2'd2 && low_reg);
+    if (host_request && !gold_reg_ack && !host_cut && !host_in_reset) assume(reg_req);
+    if (host_request && reg_req && !gold_reg_ack)
       assume(reg_we == host_write && reg_addr == host_address && reg_wdata == host_data);
-    end
   end
 """
 
