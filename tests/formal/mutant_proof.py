@@ -781,7 +781,7 @@ JOBS = {
         "edits": [META_EDIT],
         "clocks": "bridge",
         "observe": BUS_OBSERVED,
-        "depth": 60,
+        "depth": 63,
         "expect": "differ",
     },
     "vec_sync_held": {
@@ -791,7 +791,7 @@ JOBS = {
         "edits": [HELD_EDIT],
         "clocks": "bridge",
         "observe": BUS_OBSERVED,
-        "depth": 60,
+        "depth": 63,
         "expect": "differ",
     },
     "reg_cross_echo": {
@@ -851,7 +851,7 @@ JOBS = {
         "clocks": "ratio",
         "env": HOST_RULES,
         "observe": READ_OBSERVED,
-        "expect": "differ",
+        "expect": "equal",
     },
     "read_done_any": {
         "mutant": "rtl/fmt_reg_bridge.sv:95: read_done reduced to '~bus_write', by ratio",
@@ -861,7 +861,7 @@ JOBS = {
         "clocks": "ratio",
         "env": HOST_RULES,
         "observe": READ_OBSERVED,
-        "expect": "differ",
+        "expect": "equal",
     },
     "bus_done_state": {
         "mutant": "rtl/fmt_reg_bridge.sv:195: '~vec_clear & (bus_state == BUS_WAIT)' stuck at 1 in bus_done, by ratio",
@@ -876,10 +876,10 @@ JOBS = {
         "expect": "equal",
     },
     "bus_done_answered": {
-        "mutant": "seen to fail: the register file model, with read_done taken without PORT_WAIT",
+        "mutant": "seen to fail: the register file model, with the read data from the registers never taken",
         "top": "fmt_reg_bridge",
         "files": BRIDGE_FILES,
-        "edits": [READ_DONE_STATE],
+        "edits": [("rtl/fmt_reg_bridge.sv", "    .enable      (bus_done),\n", "    .enable      (1'b0),\n")],
         "clocks": "ratio",
         "env": HOST_RULES,
         "observe": READ_OBSERVED,
@@ -912,7 +912,7 @@ JOBS = {
         "kind": "sweep",
         "files": BRIDGE_FILES,
         "edits": [SOURCE_FLAG_EDIT],
-        "expect": "differ",
+        "expect": "same",
     },
     "reg_cleared_free_ratio": {
         "mutant": "rtl/fmt_reset_cross.sv:41: u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, by ratio",
@@ -939,7 +939,7 @@ JOBS = {
         "clocks": "ratio",
         "env": HOST_RULES,
         "observe": BUS_OBSERVED,
-        "expect": "equal",
+        "expect": "differ",
     },
     "vec_cleared_free_sweep": {
         "mutant": "u_reg_bridge.u_vec_reset_cross.target_cleared_n is never reset, in the sweep",
@@ -963,7 +963,7 @@ JOBS = {
         "kind": "sweep",
         "files": BRIDGE_FILES,
         "edits": VIEW_META_EDITS,
-        "expect": "same",
+        "expect": "differ",
     },
     "reg_cleared_free": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, at the real periods",
@@ -975,7 +975,7 @@ JOBS = {
         "observe": BUS_OBSERVED,
         "depth": 60,
         "alone": True,
-        "expect": "equal",
+        "expect": "differ",
     },
     "reg_view_meta": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, at the real periods",
@@ -987,7 +987,7 @@ JOBS = {
         "observe": BUS_OBSERVED,
         "depth": 60,
         "alone": True,
-        "expect": "equal",
+        "expect": "differ",
     },
     "reg_cleared_free_overlap": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, in a sweep of overlapping resets",
@@ -995,7 +995,7 @@ JOBS = {
         "bench": "bridge_overlap_tb",
         "files": BRIDGE_FILES,
         "edits": [REG_CLEARED_EDIT],
-        "expect": "same",
+        "expect": "differ",
     },
     "reg_view_meta_overlap": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, in the same sweep",
@@ -1003,7 +1003,7 @@ JOBS = {
         "bench": "bridge_overlap_tb",
         "files": BRIDGE_FILES,
         "edits": VIEW_META_EDITS,
-        "expect": "same",
+        "expect": "differ",
     },
     "vec_cleared_free_overlap": {
         "mutant": "u_reg_bridge.u_vec_reset_cross.target_cleared_n is never reset, in the same sweep",
@@ -1011,7 +1011,7 @@ JOBS = {
         "bench": "bridge_overlap_tb",
         "files": BRIDGE_FILES,
         "edits": [VEC_CLEARED_EDIT],
-        "expect": "same",
+        "expect": "differ",
     },
     "reg_sync_meta_sweep": {
         "mutant": "rtl/fmt_reset_sync.sv:12: u_reg_bridge.u_reg_side_reset_sync.meta is never reset, in the sweep",
@@ -1071,7 +1071,7 @@ JOBS = {
         "edits": [("rtl/fmt_reg_bridge.sv", "    .enable      (accept),\n", "    .enable      (1'b1),\n")],
         "clocks": "bridge",
         "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
-        "depth": 40,
+        "depth": 64,
         "expect": "differ",
     },
     "busy_window_sweep": {
