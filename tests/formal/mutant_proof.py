@@ -366,6 +366,13 @@ VIEW_META_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
                     "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      q <= 1'b0;\n"
                     "    end else begin\n      q <= meta;\n    end\n  end\n\nendmodule\n")]
 REG_META_FREE_EDIT = META_EDIT[:5] + ("u_reg_side_reset_sync",)
+VEC_ECHO_LOW_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
+                       [("  fmt_sync u_echo (", "  fmt_sync_meta_low u_echo (")], "rtl/fmt_reg_bridge.sv", "u_vec_reset_cross"),
+                      ("rtl/fmt_sync.sv", "endmodule\n",
+                       "endmodule\n\nmodule fmt_sync_meta_low (\n  input  logic clk,\n  input  logic rst_n,\n"
+                       "  input  logic d,\n  output logic q\n);\n\n  logic meta;\n\n  assign meta = 1'b0;\n\n"
+                       "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      q <= 1'b0;\n"
+                       "    end else begin\n      q <= meta;\n    end\n  end\n\nendmodule\n")]
 REG_META_ONE_EDIT = ("variant", "rtl/fmt_reset_sync.sv", "fmt_reset_sync", [("      held <= meta;\n", "      held <= 1'b1;\n")],
                      "rtl/fmt_reg_bridge.sv", "u_reg_side_reset_sync")
 VEC_HELD_FREE_EDIT = ("variant", "rtl/fmt_reset_sync.sv", "fmt_reset_sync",
@@ -1013,6 +1020,39 @@ JOBS = {
         "edits": [VEC_CLEARED_EDIT],
         "expect": "differ",
     },
+    "vec_echo_meta_ratio": {
+        "mutant": "rtl/fmt_sync.sv:11: u_reg_bridge.u_vec_reset_cross.u_echo.meta stuck at 0, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": VEC_ECHO_LOW_EDITS,
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
+    },
+    "vec_echo_meta_sweep": {
+        "mutant": "u_reg_bridge.u_vec_reset_cross.u_echo.meta stuck at 0, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": VEC_ECHO_LOW_EDITS,
+        "expect": "differ",
+    },
+    "vec_echo_meta_overlap": {
+        "mutant": "u_reg_bridge.u_vec_reset_cross.u_echo.meta stuck at 0, in the sweep of overlapping resets",
+        "kind": "sweep",
+        "bench": "bridge_overlap_tb",
+        "files": BRIDGE_FILES,
+        "edits": VEC_ECHO_LOW_EDITS,
+        "expect": "differ",
+    },
+    "reg_source_flag_overlap": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.source_released stuck at 1 in its hold, in the sweep of overlapping resets",
+        "kind": "sweep",
+        "bench": "bridge_overlap_tb",
+        "files": BRIDGE_FILES,
+        "edits": [SOURCE_FLAG_EDIT],
+        "expect": "differ",
+    },
     "reg_sync_meta_sweep": {
         "mutant": "rtl/fmt_reset_sync.sv:12: u_reg_bridge.u_reg_side_reset_sync.meta is never reset, in the sweep",
         "kind": "sweep",
@@ -1060,6 +1100,16 @@ JOBS = {
         "files": BRIDGE_BUS_FILES,
         "clocks": "ratio",
         "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3"),
+        "expect": "equal",
+    },
+    "vec_echo_meta_bus_rule": {
+        "mutant": "u_reg_bridge.u_vec_reset_cross.u_echo.meta stuck at 0, against the bus rule by ratio",
+        "kind": "invariant",
+        "top": "fmt_bridge_bus",
+        "files": BRIDGE_BUS_FILES,
+        "edits": VEC_ECHO_LOW_EDITS,
+        "clocks": "ratio",
+        "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
         "expect": "equal",
     },
     "bridge_bus_rule_ratio_unheld": {
