@@ -364,7 +364,7 @@ The bars are 26 of 30 and 14 of 20. Seeds 3 and 4 stay one below the first bar. 
 Surviving mutants
 -----------------
 
-Four mutants survive the sign-off's draw in run 107, the same four as in run 106 and as in the release sign-off of release 1.4.1 (run 135). We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed.
+Four mutants survive the sign-off's draw in run 136, on the RTL of release 1.5, whose register bridge serves each request once across resets. Three of them survived in runs 106, 107 and 135 as well. The fourth of those runs, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0, is now caught by ``test=cross_reset``, and ``u_reg_bridge.u_vec_reset_cross.u_echo.meta`` stuck at 0, new in this draw, survives in its place. We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed.
 
 Most jobs are miters. The RTL and the mutated copy run side by side on shared inputs, every output is compared at every step, and every register starts at 0, as in the mutant check. The SRAM macros are cut out. Their outputs are free inputs shared by both sides, and their input pins are compared as outputs, so a mutant that only changed an SRAM access would still be found. The kit's clock gate and multiplexer are replaced by functional models. Clocks, latches and asynchronous resets are modelled on one global step, so a reset may assert or release at any point of a clock cycle. Where a miter is too deep for the solver, a job proves an invariant of the RTL alone, or a testbench sweeps the reset phases on the register bridge and compares the times of ``reg_ack``. A sweep proves nothing and is reported as a sweep.
 
@@ -381,25 +381,27 @@ The jobs assume the following and nothing more:
 
    * - mutant
      - logic enclosed
-     - result (run 107)
+     - result (run 136)
    * - ``rtl/fmt_formatter.sv:193``, ``u_formatter.g_dout[3].dout`` is never reset
      - formatter and register file
-     - Equal, proved without a bound in 52 s. A value left in the register from before a reset is never used, as argued.
+     - Equal, proved without a bound in 59 s. A value left in the register from before a reset is never used, as argued.
    * - ``rtl/fmt_reset_sync.sv:12``, ``u_reg_bridge.u_vec_side_reset_sync.meta`` is never reset
      - register bridge
-     - Visible. The bounded search finds ``bus_request`` differing at step 38, for a request raised during the power-up. In the sweep, after a 200 ns ``vec_rst_n`` with a request waiting, ``reg_ack`` rises 25 ns early in 33 of 100 phases (165.60 ns after the release instead of 190.60 ns). After a 20 ns pulse and after every ``reg_rst_n`` pulse the times are unchanged.
-   * - ``rtl/fmt_reset_cross.sv:41``, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0
+     - Visible. The bounded search finds ``bus_request`` differing at step 62, for a request raised during the power-up. In the sweep, after a 200 ns ``vec_rst_n`` with a request waiting, ``reg_ack`` rises 25 ns early in 34 of 100 phases (215.60 ns after the release instead of 240.60 ns). After a 20 ns pulse and after every ``reg_rst_n`` pulse the times are unchanged.
+   * - ``rtl/fmt_sync.sv:11``, ``u_reg_bridge.u_vec_reset_cross.u_echo.meta`` stuck at 0
      - register bridge
-     - Visible. In the sweep, after a ``reg_rst_n`` pulse of 0.1 ns that starts 0.05 ns after a rising ``vec_clk`` edge, where a rising ``reg_clk`` edge follows 0.35 ns after that ``vec_clk`` edge, ``reg_ack`` rises 25 ns early in all 8 cases (200.20 ns after the release instead of 225.20 ns). Pulses of 0.25 ns and 2 ns, single or in pairs, and every ``vec_rst_n`` pulse leave the times unchanged (1,200 cases). The proof at the real periods gave no answer in 1,514 s, and the bounded search found no difference in 60 steps, about 190 ns from the power-up. Both step in 0.25 ns. With the clocks modelled by ratio, the proof finds a difference in 17 s.
+     - Visible. In the sweep, after a 20 ns ``vec_rst_n``, ``reg_ack`` rises 25 ns early in 32 of 100 phases and 50 ns early in 4 (220.10 ns after the release instead of 245.10 ns in the first), and the other pulses leave the times unchanged. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together it changes 67 of 1,600 cases, and with the clocks modelled by ratio the miter finds ``bus_request`` differing at step 46. ``make bridge-double-reset`` passes on it, and the bus rule holds on it by ratio (``vec_echo_meta_bus_rule``, 27 s).
    * - ``rtl/fmt_prefetch.sv:130``, bit 8 of ``available_base - 10'd1`` stuck at 0
      - fill port and prefetch
      - Equal. A 6-step induction proves that the bit is 0 in every cycle that selects it, so the mutant never acts.
 
-The second and third mutants show at the ports, but only in the time ``reg_ack`` takes after a reset, which the interface specification bounds only from above (12 ``reg_clk`` cycles). It asks only that a request raised during a reset is served after both resets are released. No test drawn from it can tell either mutant apart, so we wrote none, and both stay survivors.
+The second and third mutants show at the ports, but only in the time ``reg_ack`` takes after a reset, which the interface specification bounds only from above (24 ``reg_clk`` cycles after the later release for a request held across resets). It asks only that a request raised during a reset is served after both resets are released. No test drawn from it can tell either mutant apart, so we wrote none, and both stay survivors.
 
-For the second mutant, after a long ``vec_rst_n`` the echo from the register side has already fallen when the pin is released, so the vector side's release flag rises at the first edge after its synchronizer lets go, not after a further handshake as we had argued. Without the reset of the first stage that edge comes one ``vec_clk`` cycle early, and where a ``reg_clk`` edge falls within that cycle, the register side leaves its clear one ``reg_clk`` cycle early.
+For the second mutant, after a long ``vec_rst_n`` the echo from the register side has already fallen when the pin is released, so the vector side's release flag rises as soon as its view of the register side's release has passed two flops and the one behind them, all three reset by that synchronizer. Without the reset of the first stage the synchronizer lets go one ``vec_clk`` cycle early, and where a ``reg_clk`` edge falls within that cycle, the register side leaves its clear one ``reg_clk`` cycle early.
 
-The third mutant lets the register side raise its release flag without waiting for the echo. After a pulse of 0.5 ns or longer the echo has arrived before the register side's clear ends anyway, because that clear also waits for the vector side's release flag, which its synchronizer passes at the fourth ``reg_clk`` edge after the pin is released. After a pulse shorter than 0.5 ns that ends just before a rising ``reg_clk`` edge, the vector side's clear reaches the echo synchronizer just after the second edge, the echo still reads high at the fourth, and the design leaves its clear one ``reg_clk`` cycle later than the mutant. The model by ratio found a second way, through a pulse that lands as the vector side echoes the release of an earlier pulse.
+The third mutant lets the vector side raise its release flag without waiting for the echo from the register side. By our reading of the RTL the flag also waits for the register side's release to pass the view and the flop behind it, so after a ``vec_rst_n`` pulse of two ``vec_clk`` edges it stays low for more than seven ``vec_clk`` cycles, in which ``reg_clk`` rises at least twice, and the register side clears for the pulse without the echo. After a short pulse the echo of the register side's clear can still read high when that flop rises, and there the design holds the flag and ``reg_ack`` one or two ``reg_clk`` cycles longer than the mutant.
+
+The mutant that this one replaces, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0, now holds the vector side's release flag low for good, since the flag waits for that flop, so the bridge never leaves its clear and no request is answered. Its jobs differ: at the real periods at frame 94 in 69 s (``reg_cross_echo``, which gave no answer in run 107), by ratio at frame 46, and in the sweep no ``reg_ack`` comes in any of the 1,208 cases.
 
 Each kind of job was seen to fail on a mutant that changes the ports:
 
@@ -408,13 +410,13 @@ Each kind of job was seen to fail on a mutant that changes the ports:
    :widths: 40 60
 
    * - job and mutant
-     - result (run 107)
+     - result (run 136)
    * - formatter miter, ``u_formatter.g_output[7].lane`` never reset
      - difference in frame 11
    * - bridge search and sweep, ``u_reg_bridge.u_vec_side_reset_sync.held`` stuck at 0 (caught by ``test=deskew``)
-     - ``bus_addr`` differs at step 38, and no ``reg_ack`` in any of the 1,208 cases
+     - ``bus_addr`` differs at step 62, and no ``reg_ack`` in any of the 1,208 cases
    * - bridge miter with the clocks by ratio, the same mutant
-     - difference in frame 28
+     - difference in frame 46
    * - prefetch miter, bit 8 of ``available_base - 10'd1`` stuck at 1
      - difference in frame 11
    * - prefetch invariant, the same check on bit 0
@@ -423,7 +425,7 @@ Each kind of job was seen to fail on a mutant that changes the ports:
 Survivors of the further draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six further draws of section Mutant draws left 45 more survivors on the testbench of release 1.4, 44 different mutants. Each is answered below by a new check, by a job of ``make mutant-proofs`` or by a reason, and the results of the jobs are those of run 134. A caught mutant fails one run of the grown testbench in the mutated RTL of its draw, and no other run changes. The draws' own numbering is kept (the sign-off draw's four survivors are those above).
+The six further draws of section Mutant draws left 45 more survivors on the testbench of release 1.4, 44 different mutants. Each is answered below by a new check, by a job of ``make mutant-proofs`` or by a reason. The results of the jobs on the register bridge, and of the five that assume its bus rule, are those of run 136 on the RTL of release 1.5, and the others those of run 134. A caught mutant fails one run of the grown testbench in the mutated RTL of its draw, and no other run changes. The catches were measured on the RTL of release 1.4 (run 133) and not again. The draws' own numbering is kept (the sign-off draw's four survivors are those above).
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +436,7 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - answer
    * - seed 1: 2
      - ``rtl/fmt_reg_bridge.sv:95``, ``port_state == PORT_WAIT`` stuck at 1 in ``read_done``
-     - caught by ``test=double_reset_read`` (``test=cross_reset``)
+     - proved invisible on the bridge of release 1.5, ``read_done_state`` (caught by ``test=double_reset_read`` on that of release 1.4)
    * - seed 1: 3
      - ``rtl/fmt_sequencer.sv:632``, bit 15 of ``v_address`` inverted into ``m_start``
      - proved invisible, ``match_start_bit15``
@@ -455,7 +457,7 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - caught by ``test=ack_fall`` (``test=cross_reset``)
    * - seed 2: 14
      - ``rtl/fmt_reset_cross.sv:23``, ``u_reg_reset_cross.source_released`` stuck at 1
-     - not testable from the specification: ``reg_ack`` 25 ns early after some ``reg_rst_n`` pulses (below)
+     - not testable from the specification: ``reg_ack`` 25 ns early after a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (below)
    * - seed 2: 24
      - ``rtl/fmt_formatter.sv:193``, ``g_dout[2].dout`` never reset
      - proved invisible, ``dout2_reset``
@@ -473,10 +475,10 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - caught by ``test=match_body_fill`` (``test=match_edges``)
    * - seed 2: 104
      - ``rtl/fmt_regs.sv:88``, ``state == STATE_IDLE`` stuck at 1 in ``request``
-     - proved invisible under the bus rule, which is not proved (below), ``request_while_open``
+     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``request_while_open``
    * - seed 2: 106
      - ``rtl/fmt_reset_cross.sv:41``, ``u_reg_reset_cross.target_cleared_n`` never reset
-     - undecided (below)
+     - not testable from the specification: ``reg_ack`` 25 ns late after a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (below)
    * - seed 2: 110
      - ``rtl/fmt_sequencer.sv:481``, ``v_distance`` never reset
      - proved invisible, ``seq_distance_unread``
@@ -494,16 +496,16 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - not testable from the specification (below)
    * - seed 3: 29
      - ``rtl/fmt_regs.sv:145``, ``tset_start`` stuck at 1 in the window gate's enable
-     - proved invisible under the bus rule, which is not proved (below), ``window_gate_always``
+     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``window_gate_always``
    * - seed 3: 94
      - ``rtl/fmt_sequencer.sv:531``, bit 14 of the frontier outside jump cycles stuck at 0
      - caught by ``test=far_addresses`` (``test=branch_replay``)
    * - seed 3: 100
      - ``rtl/fmt_regs.sv:145``, ``capture_start`` inverted in the window gate's enable
-     - proved invisible under the bus rule, which is not proved (below), ``window_gate_capture_inverted``
+     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``window_gate_capture_inverted``
    * - seed 4: 2
      - ``rtl/fmt_regs.sv:145``, ``tset_start`` inverted in the window gate's enable
-     - proved invisible under the bus rule, which is not proved (below), ``window_gate_tset_inverted``
+     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``window_gate_tset_inverted``
    * - seed 4: 9
      - ``rtl/fmt_sram_1p64x64.sv:15``, read enable of ``u_formatter.u_sram_0`` high during its writes
      - proved invisible, ``sram0_read_through_write``
@@ -521,7 +523,7 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - not testable from the specification: ``reg_ack`` 25 ns late after a write to the capture window (below)
    * - seed 4: 92
      - ``rtl/fmt_reg_bridge.sv:95``, the whole term of ``read_done`` stuck at 1
-     - caught by ``test=double_reset_read`` (``test=cross_reset``)
+     - proved invisible on the bridge of release 1.5, ``read_done_any`` (caught by ``test=double_reset_read`` on that of release 1.4)
    * - seed 4: 101
      - ``rtl/fmt_reset_sync.sv:12``, ``u_reg_side_reset_sync.meta`` stuck at 1
      - not testable from the specification: ``reg_ack`` 25 ns early after ``reg_rst_n`` (below)
@@ -530,7 +532,7 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - not testable from the specification, as seed 4: 101
    * - seed 5: 20
      - ``rtl/fmt_formatter.sv:84``, every timing-set SRAM enabled on each window access
-     - proved invisible under the bus rule, which is not proved (below), ``sram_enable_all``
+     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``sram_enable_all``
    * - seed 5: 31
      - ``rtl/fmt_sequencer.sv:269``, bit 6 of the timeout stuck at 0 at a match opening
      - caught by ``test=long_timeout`` (``test=match_edges``)
@@ -539,7 +541,7 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - proved invisible, ``head1_capture_depth``
    * - seed 6: 11
      - ``rtl/fmt_reset_cross.sv:41``, ``u_vec_reset_cross.target_cleared_n`` never reset
-     - proved invisible, ``vec_cleared_free_ratio``
+     - not testable from the specification: ``reg_ack`` 50 or 75 ns late after a ``vec_rst_n`` and a ``reg_rst_n`` pulse close together (below)
    * - seed 6: 23
      - ``rtl/fmt_compare.sv:116``, ``g_entry[40].stored`` never reset
      - proved invisible, ``entry40_read``
@@ -557,7 +559,7 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - proved invisible, ``seq_match_start_unread``
    * - seed 6: 107
      - ``rtl/fmt_sync.sv:11``, ``u_reg_reset_cross.u_view.meta`` never reset
-     - undecided (below)
+     - not testable from the specification: ``reg_ack`` 25 or 50 ns early after some resets (below)
    * - seed 6: 108
      - ``rtl/fmt_sequencer.sv:481``, ``v_match_repeat`` never reset
      - proved invisible, ``seq_idle_until_start``
@@ -565,27 +567,27 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - ``rtl/fmt_compare.sv:231``, bit 10 of pin 1's fail counter stuck at 0 outside START
      - caught by ``test=pin_fails_limit`` (``test=deskew``)
 
-Of the 44 different mutants, 12 are caught, 18 are proved invisible, 5 more are proved invisible under a rule of the register bridge that is itself not proved, 5 show at the ports only in a figure that the interface specification leaves open, 2 are undecided, and 2 rest on an argument.
+Of the 44 different mutants, 10 are caught, 24 are proved invisible (5 of them under the bus rule of the register bridge, which is proved by its own job), 8 show at the ports only in a figure that the interface specification leaves open, and 2 rest on an argument. On the bridge of release 1.4 (run 134) 12 were caught, 18 proved invisible, 5 invisible under a rule that was not proved, 5 visible only in such a figure, 2 undecided and 2 left to an argument.
 
 The new jobs are of three more kinds. A sequencer invariant proves, on the RTL sequencer alone, that in every cycle where the mutated register or term can differ the sequencer is in a state in which every read of it is masked (the seven ``seq_`` jobs, ``head1_capture_depth``, ``flush_read``, ``capture_start_write`` and ``entry40_read`` work the same way on their units). Which reads each state masks is a reading of the RTL, given in the comment of each job, as for ``debt_bit8``. Where a mutant reads an SRAM during its own write or reads one that is not addressed, the miter keeps the RTL's pins on both sides and gives the mutated copy a free word in place of the SRAM's output from that extra read until the next read that both make, so a proof holds for any word the SRAM gives. The bridge jobs model the four-phase host and the register file.
 
-Each new kind of job was seen to fail on a case that must differ: ``seq_unloaded_seen``, ``seq_pass_copy_seen`` and ``head1_capture_level2`` assert more than the RTL holds, ``seq_match_start_seen`` and ``match_start_bit15_all`` compare the addresses that the proofs mask, ``flush_read_drop``, ``capture_newest_write`` and ``entry1_read_bypass`` drop a condition of their invariant, ``sram2_every_read_unknown`` gives every read of one timing-set SRAM the free word, ``window_gate_timing_set_off`` shuts the window gate on timing-set accesses, ``bus_done_answered`` and ``bus_done_state_free`` run the bridge's host and register file models against a caught mutant and without the register file model, and ``bridge_bus_rule_unheld`` and ``bridge_bus_rule_free_host`` check the bus rule on a bridge that loads its held bus at every edge and with a host that may change its pins early. Each of them differs in run 134.
+Each new kind of job was seen to fail on a case that must differ: ``seq_unloaded_seen``, ``seq_pass_copy_seen`` and ``head1_capture_level2`` assert more than the RTL holds, ``seq_match_start_seen`` and ``match_start_bit15_all`` compare the addresses that the proofs mask, ``flush_read_drop``, ``capture_newest_write`` and ``entry1_read_bypass`` drop a condition of their invariant, ``sram2_every_read_unknown`` gives every read of one timing-set SRAM the free word, ``window_gate_timing_set_off`` shuts the window gate on timing-set accesses, ``bus_done_answered`` runs the bridge's host and register file models against a bridge that never takes the read data, ``bus_done_state_free`` runs without the register file model, and ``bridge_bus_rule_unheld`` and ``bridge_bus_rule_ratio_unheld`` check the bus rule on a bridge that loads its held bus at every edge, at the real periods and by ratio. Each of them differs, the bridge jobs in run 136 and the others in run 134.
 
 The new jobs add these assumptions to the list above:
 
 - Formatter and register file jobs: a vector issues only while the sequencer's issue register holds it. The kit's SRAM model writes the same word whether the read enable is high or low during a write.
-- Register file jobs with the window gate, ``request_while_open`` and ``sram_enable_all``: the register bridge sends one access at a time and holds the address, data and write bit from the edge before ``bus_request`` until the edge that samples ``bus_ack``. This bus rule is not proved. On the bridge alone, with a host that keeps to the handshake and a register file that answers by the fourth ``vec_clk`` edge, the proof at the real periods gave no answer (``bridge_bus_rule``), and with the clocks modelled by ratio the rule breaks after two close ``vec_rst_n`` pulses (``bridge_bus_rule_ratio``), where the bridge serves one request twice. At the real periods ``make bridge-double-reset`` finds the same double service but no break of the bus rule (section Checks from the mutant draws). The five proofs that assume the rule hold only where it does.
-- Bridge jobs with a host: the host follows the interface specification, section Register port handshake, and repeats an access that a reset met. The register file answers each strobe once, one to five ``vec_clk`` cycles later, and is cleared by ``vec_rst_n``, as ``fmt_regs`` does.
+- Register file jobs with the window gate, ``request_while_open`` and ``sram_enable_all``: the register bridge sends one access at a time and holds the address, data and write bit from the edge before ``bus_request`` until the edge that samples ``bus_ack``. On the bridge of release 1.5 this bus rule is proved with the clocks modelled by ratio, and so for the real periods, with a register file that answers by the fourth ``vec_clk`` edge (``bridge_bus_rule_ratio``, 8 s in run 136). It also holds for a host that may change its pins at any time (``bridge_bus_rule_free_host``, 19 s), so it rests on no rule of the host. The register file's answer by the fourth edge is assumed, not proved. The proof at the real periods gave no answer again (``bridge_bus_rule``, 2,888 s), and a bounded search of 80 steps there with the free host found no difference (1,446 s). On the bridge of release 1.4 the rule broke by ratio after two close ``vec_rst_n`` pulses, where the bridge served one request twice (run 134).
+- Bridge jobs with a host: the host follows the interface specification, section Register port handshake, and repeats an access that a reset met. It keeps its pins while ``reg_req`` stays high, through resets too, and keeps ``reg_req`` low between two requests for one rising ``reg_clk`` edge and two rising ``vec_clk`` edges at least, as a whole ``reg_clk`` cycle does at the specified periods. The bridge of release 1.5 tells a held request from a new one by that low time (section Resets meeting a request). The register file answers each strobe once, one to five ``vec_clk`` cycles later, and is cleared by ``vec_rst_n``, as ``fmt_regs`` does.
 - Compare unit jobs: an issue only while fewer than 64 entries are held, and the issue side changes only at a rising ``vec_clk`` edge, since it comes from ``vec_clk`` registers.
 - Sequencer invariants are checked while ``vec_rst_n`` is released. During a reset, before the first ``vec_clk`` edge, the sequencer's pending bit, which has no reset, can still drive ``issue_valid`` in the RTL too. Every block that takes the issue outputs is held in reset then, apart from the access refusal register of the register file, which samples again at every edge and meets no access before the bridge leaves its reset.
 
-Seed 2: 14, seed 4: 101 and seed 5: 14 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse. In the sweep of reset phases ``reg_ack`` rises exactly 25 ns early, in 8 of 1,208 cases for the first (``reg_source_flag_sweep``, the cases of the sign-off draw's mutant 8) and in 856 of 1,208 for the other two (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above.
+Seed 2: 14, seed 4: 101 and seed 5: 14 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse, and there it rises exactly 25 ns early. On the bridge of release 1.5 the first changes none of the 1,208 cases of the sweep of reset phases (``reg_source_flag_sweep``), but 133 of the 1,600 cases of the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (``reg_source_flag_overlap``), and its miter by ratio differs at frame 130. The other two change 1,000 of 1,208 cases, every ``reg_rst_n`` case but the 8 of 0.1 ns (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above.
 
-Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_ack_sweep``). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
+Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_sweep``, unchanged in run 136). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
 
-Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``formatter_busy_sweep``), 1 case of 30 differs, and there ``reg_ack`` rises 7 cycles after the HALT left for the RTL and 10 for the mutant. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that.
+Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (run 136, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that.
 
-Seed 2: 106 and seed 6: 107 remove a reset from the register half's reset crossing. With the clocks modelled by ratio the miters differ (``reg_cleared_free_ratio``, ``reg_view_meta_ratio``): a request is strobed one cycle later after closely spaced resets. At the real periods nothing differs in the sweep of reset phases (1,208 cases), in the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (1,600 cases) or in a bounded search of 60 steps (``reg_cleared_free``, ``reg_view_meta``, about 20 minutes each, run by name only). A difference of that kind could move only the time of ``reg_ack`` or whether an access met by a reset is served, which the specification leaves open. Neither is proved, and both stay survivors.
+Seed 2: 106 and seed 6: 107 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 106 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 107 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 243. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps, about 190 ns from the power-up, which is shorter than the cases of the sweeps. The specification leaves those times open, so the three stay survivors.
 
 Seed 3: 7 changes the prefetch reach only where the count held is 0 or 256 with a HALT as the newest vector written. The sequencer reads the reach only while a MATCH_BEGIN waits with fewer than 6 of its vectors in the ring, where 256 and 257 both pass, and a reach of 1 instead of 0 would need a HALT already taken from the prefetch while an earlier MATCH_BEGIN waits. A HALT leaves the prefetch only when it issues, which ends the run, in a skip outside loops, which leaves no MATCH_BEGIN waiting, or into the ring on a first pass, where the LOOP_END filled after it is newer. That argument spans the sequencer and the prefetch, and no job holds both, so it is not proved.
 
