@@ -344,8 +344,8 @@ READ_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (po
                    "assign read_done = ~reg_clear & ack_seen & ~bus_write;")
 READ_DONE_ALL = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_seen & ~bus_write;",
                  "assign read_done = ~bus_write;")
-BUS_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack;",
-                  "assign bus_done = bus_ack;")
+BUS_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack_taken;",
+                  "assign bus_done = bus_ack_taken;")
 CLEARED_RESET = "  always_ff @(posedge target_clk or negedge target_rst_n) begin\n"
 CLEARED_FREE = [(CLEARED_RESET + "    if (!target_rst_n) begin\n      target_cleared_n <= 1'b0;\n    end else begin\n"
                  "      target_cleared_n <= target_released;\n    end\n  end\n",
@@ -355,7 +355,7 @@ REG_CLEARED_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross", CLEA
 VEC_CLEARED_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross", CLEARED_FREE,
                     "rtl/fmt_reg_bridge.sv", "u_vec_reset_cross")
 SOURCE_FLAG_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
-                    [("    end else if (!echo) begin\n", "    end else begin\n")],
+                    [("    end else if (!echo & source_allow) begin\n", "    end else begin\n")],
                     "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross")
 VIEW_META_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
                     [("  fmt_sync u_view (", "  fmt_sync_free_meta u_view (")], "rtl/fmt_reg_bridge.sv", "u_reg_reset_cross"),
@@ -366,6 +366,13 @@ VIEW_META_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
                     "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      q <= 1'b0;\n"
                     "    end else begin\n      q <= meta;\n    end\n  end\n\nendmodule\n")]
 REG_META_FREE_EDIT = META_EDIT[:5] + ("u_reg_side_reset_sync",)
+VEC_ECHO_LOW_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
+                       [("  fmt_sync u_echo (", "  fmt_sync_meta_low u_echo (")], "rtl/fmt_reg_bridge.sv", "u_vec_reset_cross"),
+                      ("rtl/fmt_sync.sv", "endmodule\n",
+                       "endmodule\n\nmodule fmt_sync_meta_low (\n  input  logic clk,\n  input  logic rst_n,\n"
+                       "  input  logic d,\n  output logic q\n);\n\n  logic meta;\n\n  assign meta = 1'b0;\n\n"
+                       "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      q <= 1'b0;\n"
+                       "    end else begin\n      q <= meta;\n    end\n  end\n\nendmodule\n")]
 REG_META_ONE_EDIT = ("variant", "rtl/fmt_reset_sync.sv", "fmt_reset_sync", [("      held <= meta;\n", "      held <= 1'b1;\n")],
                      "rtl/fmt_reg_bridge.sv", "u_reg_side_reset_sync")
 VEC_HELD_FREE_EDIT = ("variant", "rtl/fmt_reset_sync.sv", "fmt_reset_sync",
@@ -404,15 +411,26 @@ REGISTER_FILE = """
 """
 
 # FOUR-PHASE HOST
-# reg_req rises only while reg_ack is 0, and it and the access pins hold until reg_ack rises. An access
-# that a reset met may be dropped and its pins changed, as the host repeats it after the reset.
+# reg_req rises only while reg_ack is 0, and it and the access pins hold until reg_ack rises. The host may drop
+# an access that a reset met and raise it again as a new request, with new pins.
+# The bridge tells a held request from a new one by reg_req, which it samples in vec_clk, so the host keeps its
+# pins while reg_req stays high, through resets too, and keeps reg_req low between two requests for a whole
+# reg_clk cycle. That cycle is taken as one rising reg_clk edge and two rising vec_clk edges that sample reg_req
+# low, which every such cycle holds at the real periods. A host that lets reg_req fall for less, or changes its
+# pins under a held reg_req after a reset, would have a new write taken for one already served.
 HOST_RULES = """
   reg host_request;
   reg host_cut;
   reg host_write;
   reg [11:0] host_address;
   reg [31:0] host_data;
+  reg host_vec_clk;
+  reg host_reg_clk;
+  reg [1:0] host_low_vec;
+  reg host_low_reg;
   wire host_in_reset = !vec_rst_n || !reg_rst_n;
+  wire [1:0] low_vec = host_request ? 2'd0 : host_low_vec + {1'b0, vec_clk && !host_vec_clk && host_low_vec != 2'd2};
+  wire low_reg = !host_request && (host_low_reg || (reg_clk && !host_reg_clk));
 
   always @($global_clock) begin
     host_request <= reg_req;
@@ -420,14 +438,17 @@ HOST_RULES = """
     host_write <= reg_we;
     host_address <= reg_addr;
     host_data <= reg_wdata;
+    host_vec_clk <= vec_clk;
+    host_reg_clk <= reg_clk;
+    host_low_vec <= low_vec;
+    host_low_reg <= low_reg;
   end
 
   always @* begin
-    if (!host_request && reg_req) assume(!gold_reg_ack);
-    if (host_request && !gold_reg_ack && !host_cut && !host_in_reset) begin
-      assume(reg_req);
+    if (!host_request && reg_req) assume(!gold_reg_ack && low_vec == 2'd2 && low_reg);
+    if (host_request && !gold_reg_ack && !host_cut && !host_in_reset) assume(reg_req);
+    if (host_request && reg_req && !gold_reg_ack)
       assume(reg_we == host_write && reg_addr == host_address && reg_wdata == host_data);
-    end
   end
 """
 
@@ -767,7 +788,7 @@ JOBS = {
         "edits": [META_EDIT],
         "clocks": "bridge",
         "observe": BUS_OBSERVED,
-        "depth": 60,
+        "depth": 63,
         "expect": "differ",
     },
     "vec_sync_held": {
@@ -777,7 +798,7 @@ JOBS = {
         "edits": [HELD_EDIT],
         "clocks": "bridge",
         "observe": BUS_OBSERVED,
-        "depth": 60,
+        "depth": 63,
         "expect": "differ",
     },
     "reg_cross_echo": {
@@ -837,7 +858,7 @@ JOBS = {
         "clocks": "ratio",
         "env": HOST_RULES,
         "observe": READ_OBSERVED,
-        "expect": "differ",
+        "expect": "equal",
     },
     "read_done_any": {
         "mutant": "rtl/fmt_reg_bridge.sv:95: read_done reduced to '~bus_write', by ratio",
@@ -847,7 +868,7 @@ JOBS = {
         "clocks": "ratio",
         "env": HOST_RULES,
         "observe": READ_OBSERVED,
-        "expect": "differ",
+        "expect": "equal",
     },
     "bus_done_state": {
         "mutant": "rtl/fmt_reg_bridge.sv:195: '~vec_clear & (bus_state == BUS_WAIT)' stuck at 1 in bus_done, by ratio",
@@ -862,10 +883,10 @@ JOBS = {
         "expect": "equal",
     },
     "bus_done_answered": {
-        "mutant": "seen to fail: the register file model, with read_done taken without PORT_WAIT",
+        "mutant": "seen to fail: the register file model, with the read data from the registers never taken",
         "top": "fmt_reg_bridge",
         "files": BRIDGE_FILES,
-        "edits": [READ_DONE_STATE],
+        "edits": [("rtl/fmt_reg_bridge.sv", "    .enable      (bus_done),\n", "    .enable      (1'b0),\n")],
         "clocks": "ratio",
         "env": HOST_RULES,
         "observe": READ_OBSERVED,
@@ -898,7 +919,7 @@ JOBS = {
         "kind": "sweep",
         "files": BRIDGE_FILES,
         "edits": [SOURCE_FLAG_EDIT],
-        "expect": "differ",
+        "expect": "same",
     },
     "reg_cleared_free_ratio": {
         "mutant": "rtl/fmt_reset_cross.sv:41: u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, by ratio",
@@ -925,7 +946,7 @@ JOBS = {
         "clocks": "ratio",
         "env": HOST_RULES,
         "observe": BUS_OBSERVED,
-        "expect": "equal",
+        "expect": "differ",
     },
     "vec_cleared_free_sweep": {
         "mutant": "u_reg_bridge.u_vec_reset_cross.target_cleared_n is never reset, in the sweep",
@@ -949,7 +970,7 @@ JOBS = {
         "kind": "sweep",
         "files": BRIDGE_FILES,
         "edits": VIEW_META_EDITS,
-        "expect": "same",
+        "expect": "differ",
     },
     "reg_cleared_free": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, at the real periods",
@@ -961,7 +982,7 @@ JOBS = {
         "observe": BUS_OBSERVED,
         "depth": 60,
         "alone": True,
-        "expect": "equal",
+        "expect": "differ",
     },
     "reg_view_meta": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, at the real periods",
@@ -973,7 +994,7 @@ JOBS = {
         "observe": BUS_OBSERVED,
         "depth": 60,
         "alone": True,
-        "expect": "equal",
+        "expect": "differ",
     },
     "reg_cleared_free_overlap": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, in a sweep of overlapping resets",
@@ -981,7 +1002,7 @@ JOBS = {
         "bench": "bridge_overlap_tb",
         "files": BRIDGE_FILES,
         "edits": [REG_CLEARED_EDIT],
-        "expect": "same",
+        "expect": "differ",
     },
     "reg_view_meta_overlap": {
         "mutant": "u_reg_bridge.u_reg_reset_cross.u_view.meta is never reset, in the same sweep",
@@ -989,7 +1010,7 @@ JOBS = {
         "bench": "bridge_overlap_tb",
         "files": BRIDGE_FILES,
         "edits": VIEW_META_EDITS,
-        "expect": "same",
+        "expect": "differ",
     },
     "vec_cleared_free_overlap": {
         "mutant": "u_reg_bridge.u_vec_reset_cross.target_cleared_n is never reset, in the same sweep",
@@ -997,7 +1018,40 @@ JOBS = {
         "bench": "bridge_overlap_tb",
         "files": BRIDGE_FILES,
         "edits": [VEC_CLEARED_EDIT],
-        "expect": "same",
+        "expect": "differ",
+    },
+    "vec_echo_meta_ratio": {
+        "mutant": "rtl/fmt_sync.sv:11: u_reg_bridge.u_vec_reset_cross.u_echo.meta stuck at 0, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": VEC_ECHO_LOW_EDITS,
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
+    },
+    "vec_echo_meta_sweep": {
+        "mutant": "u_reg_bridge.u_vec_reset_cross.u_echo.meta stuck at 0, in the sweep",
+        "kind": "sweep",
+        "files": BRIDGE_FILES,
+        "edits": VEC_ECHO_LOW_EDITS,
+        "expect": "differ",
+    },
+    "vec_echo_meta_overlap": {
+        "mutant": "u_reg_bridge.u_vec_reset_cross.u_echo.meta stuck at 0, in the sweep of overlapping resets",
+        "kind": "sweep",
+        "bench": "bridge_overlap_tb",
+        "files": BRIDGE_FILES,
+        "edits": VEC_ECHO_LOW_EDITS,
+        "expect": "differ",
+    },
+    "reg_source_flag_overlap": {
+        "mutant": "u_reg_bridge.u_reg_reset_cross.source_released stuck at 1 in its hold, in the sweep of overlapping resets",
+        "kind": "sweep",
+        "bench": "bridge_overlap_tb",
+        "files": BRIDGE_FILES,
+        "edits": [SOURCE_FLAG_EDIT],
+        "expect": "differ",
     },
     "reg_sync_meta_sweep": {
         "mutant": "rtl/fmt_reset_sync.sv:12: u_reg_bridge.u_reg_side_reset_sync.meta is never reset, in the sweep",
@@ -1031,33 +1085,52 @@ JOBS = {
         "expect": "equal",
     },
     "bridge_bus_rule_ratio": {
-        "mutant": "the same rule with the clocks by ratio, broken after two close vec_rst_n pulses",
+        "mutant": "the same rule with the clocks by ratio, which holds it for the real periods too",
         "kind": "invariant",
         "top": "fmt_bridge_bus",
         "files": BRIDGE_BUS_FILES,
         "clocks": "ratio",
         "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
-        "expect": "differ",
+        "expect": "equal",
     },
     "bridge_bus_rule_free_host": {
-        "mutant": "seen to fail: the same rule with a host that may change its pins before reg_ack",
+        "mutant": "the rule by ratio with a host that may change its pins at any time, so that it rests on no host rule",
         "kind": "invariant",
         "top": "fmt_bridge_bus",
         "files": BRIDGE_BUS_FILES,
-        "clocks": "bridge",
+        "clocks": "ratio",
         "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3"),
-        "depth": 50,
+        "expect": "equal",
+    },
+    "vec_echo_meta_bus_rule": {
+        "mutant": "u_reg_bridge.u_vec_reset_cross.u_echo.meta stuck at 0, against the bus rule by ratio",
+        "kind": "invariant",
+        "top": "fmt_bridge_bus",
+        "files": BRIDGE_BUS_FILES,
+        "edits": VEC_ECHO_LOW_EDITS,
+        "clocks": "ratio",
+        "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
+        "expect": "equal",
+    },
+    "bridge_bus_rule_ratio_unheld": {
+        "mutant": "seen to fail: the rule by ratio with the held bus loaded at every reg_clk edge",
+        "kind": "invariant",
+        "top": "fmt_bridge_bus",
+        "files": BRIDGE_BUS_FILES,
+        "edits": [("rtl/fmt_reg_bridge.sv", "    .enable      (accept),\n", "    .enable      (1'b1),\n")],
+        "clocks": "ratio",
+        "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
         "expect": "differ",
     },
     "bridge_bus_rule_unheld": {
-        "mutant": "seen to fail: the same rule with the held bus loaded at every reg_clk edge",
+        "mutant": "seen to fail: the rule at the real periods with the held bus loaded at every reg_clk edge",
         "kind": "invariant",
         "top": "fmt_bridge_bus",
         "files": BRIDGE_BUS_FILES,
         "edits": [("rtl/fmt_reg_bridge.sv", "    .enable      (accept),\n", "    .enable      (1'b1),\n")],
         "clocks": "bridge",
         "env": BRIDGE_BUS_ENV + REGISTER_FILE_ACK.replace("LAST", "3") + HOST_HANDSHAKE,
-        "depth": 40,
+        "depth": 64,
         "expect": "differ",
     },
     "busy_window_sweep": {
