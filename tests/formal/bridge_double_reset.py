@@ -17,6 +17,7 @@ SWEEPS = (
     ("first cycle", 1),
     ("pulse near reg_ack", 1),
     ("held after reg_ack", 1),
+    ("dropped after one pulse", 4),
 )
 KINDS = (
     ("late", "a strobe after reg_ack", "strobe after reg_ack"),
@@ -25,7 +26,7 @@ KINDS = (
     ("missed", "a request without reg_ack", "request without reg_ack"),
     ("twice", "a request strobed twice", "request strobed twice"),
     ("empty", "a reg_ack with no strobe", "reg_ack with no strobe"),
-    ("stale", "read data from before the last pulse", "read data from before the last pulse"),
+    ("stale", "read data not from its own read", "read data not from its own read"),
     ("dropped", "a dropped write strobed after the later pulse", "dropped write strobed after the later pulse"),
     ("clear", "a reg_ack rise in a vec_rst_n clear", "reg_ack rise in a vec_rst_n clear"),
     ("early", "an early reg_ack for an access not served before the pulse",

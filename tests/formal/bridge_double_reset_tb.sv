@@ -66,6 +66,7 @@ module bridge_double_reset_tb;
   logic [3:0] strobe_delay;
   int         latency = 1;
   int         reads = 0;
+  int         read_restart = -1;           // a held read met by reg_rst_n, counted afresh from vec_clear
 
   fmt_reset_sync u_vec_reset_sync (
     .clk       (vec_clk),
@@ -84,7 +85,10 @@ module bridge_double_reset_tb;
     end
   end
 
-  always @(posedge vec_clk)
+  // The vector half sees reg_rst_n two edges late, through its synchronizer, and a read strobed in that
+  // time was served before the pulse. So a held read's count starts again only at the first edge where
+  // vec_clear is 1, after the strobe that this edge samples.
+  always @(posedge vec_clk) begin
     if (core_rst_n && bus_request) begin
       if (!bus_write) begin
         reads++;
@@ -92,13 +96,19 @@ module bridge_double_reset_tb;
       end
       count_strobe();
     end
+    if (read_restart >= 0 && dut.vec_clear === 1'b1) begin
+      request_served[read_restart] = 0;
+      request_reads[read_restart].delete();
+      read_restart = -1;
+    end
+  end
 
   // REQUESTS OF A CASE
   // served counts the register file's strobes of a request from its rise, back to 0 at each vec_rst_n
   // assertion that meets it, which clears every register that a write can change, and for a read at each
-  // reg_rst_n assertion that meets it too. A request meets a reset while the host holds it and reg_ack has
-  // not risen for it. A reg_rst_n pulse makes the port take a held request that reg_ack has answered as a
-  // new one, so request_ack goes back to 0 there.
+  // reg_rst_n assertion that meets it too, once the vector half has seen it. A request meets a reset while
+  // the host holds it and reg_ack has not risen for it. A reg_rst_n pulse makes the port take a held
+  // request that reg_ack has answered as a new one, so request_ack goes back to 0 there.
   localparam int MAX_REQUESTS = 4;
 
   int          requests;
@@ -124,7 +134,9 @@ module bridge_double_reset_tb;
   // BUS MONITOR
   // An access is open from the edge that samples the strobe to the edge that samples bus_ack, and the
   // register file's reset closes it. A request counts as acknowledged from the rise of reg_ack until the
-  // host raises its next request, so a strobe in that time serves no request.
+  // host raises its next request, so a strobe in that time serves no request. A reg_rst_n pulse ends that
+  // time for a held read, and for a held write that served counts at 0, since either is then due a strobe
+  // again.
   logic        access_open;
   logic [44:0] bus_last;
   bit          acknowledged;
@@ -195,11 +207,11 @@ module bridge_double_reset_tb;
   always @(negedge reg_rst_n) begin
     reset_events.push_back($sformatf("reg_rst_n falls at %0.2f", $realtime));
     if (held_request >= 0 && !request_write[held_request]) begin
-      request_served[held_request] = 0;
-      request_reads[held_request].delete();
+      read_restart = held_request;
       if (request_ack[held_request] != 0.0) acknowledged = 1'b0;
     end
     if (held_request >= 0 && request_ack[held_request] != 0.0) begin
+      if (request_served[held_request] == 0) acknowledged = 1'b0;
       request_ack[held_request] = 0.0;
       request_reopened[held_request] = 1;
     end
@@ -403,11 +415,12 @@ module bridge_double_reset_tb;
   localparam int FIRST_CYCLE = 6;
   localparam int NEAR_ACK = 7;
   localparam int HELD_AFTER_ACK = 8;
-  localparam int SWEEPS = 9;
+  localparam int ONE_PULSE_DROP = 9;
+  localparam int SWEEPS = 10;
 
   string sweep_names [SWEEPS] = '{"held write", "held read", "reg_rst_n between", "reg_rst_n across",
                                   "reg_rst_n after", "dropped request", "first cycle", "pulse near reg_ack",
-                                  "held after reg_ack"};
+                                  "held after reg_ack", "dropped after one pulse"};
 
   int      slot;
   realtime slot_start;
@@ -460,6 +473,7 @@ module bridge_double_reset_tb;
     reset_events.delete();
     requests = 0;
     held_request = -1;
+    read_restart = -1;
     release_to_ack = -1.0;
   endtask
 
@@ -605,6 +619,39 @@ module bridge_double_reset_tb;
     end_case();
   endtask
 
+  // One vec_rst_n pulse of width ns meets a write first ns after its rise. The host drops the write 1 ns
+  // after the reg_clk edge drop_edge edges after the first edge that follows the release, keeps reg_req
+  // low for low_cycles cycles and then until it sees reg_ack at 0, and raises a request to another address.
+  // When reg_at is not negative, a reg_rst_n pulse falls reg_at ns after that rise.
+  task automatic one_pulse_drop_case(input realtime width, input int drop_edge, input int low_cycles,
+                                     input bit write, input realtime reg_at);
+    realtime limit;
+    bit answered;
+    begin_case();
+    fork
+      begin
+        #(first) vec_rst_n = 1'b0;
+        #(width) vec_rst_n = 1'b1;
+      end
+      if (reg_at >= 0.0) begin
+        wait (requests == 2);
+        reg_pulse($realtime + reg_at, WIDTH);
+      end
+      begin
+        host_raise(1, 12'h100 + slot[7:0], slot);
+        @(posedge vec_rst_n);
+        repeat (drop_edge + 1) @(posedge reg_clk);
+        #1 host_drop();
+        repeat (low_cycles) @(posedge reg_clk);
+        limit = $realtime + 12 * REG_PERIOD;
+        while (reg_ack && $realtime < limit) @(posedge reg_clk);
+        if (reg_ack) unanswered++;
+        #1 host_access(write, 12'h200 + slot[7:0], ~slot, answered);
+      end
+    join
+    end_case();
+  endtask
+
   // UNITS
   // A unit is one sweep at one register-file latency and one reg_clk phase. The units are dealt out in turn
   // to the runs that share the check, and each run prints one line of counts per unit.
@@ -660,7 +707,7 @@ module bridge_double_reset_tb;
     show_first(sweep, 2, "bus change while an access is open", bus_changes);
     show_first(sweep, 4, "request strobed twice", twice_strobes);
     show_first(sweep, 5, "reg_ack with no strobe", empty_acks);
-    show_first(sweep, 6, "read data from before the last pulse", stale_reads);
+    show_first(sweep, 6, "read data not from its own read", stale_reads);
     show_first(sweep, 7, "dropped write strobed after the later pulse", dropped_strobes);
     show_first(sweep, 8, "reg_ack rise in a vec_rst_n clear", clear_acks);
     show_first(sweep, 9, "early reg_ack for an access not served before the pulse", early_acks);
@@ -677,7 +724,7 @@ module bridge_double_reset_tb;
   endtask
 
   // Each sweep's cases at the current latency and phase.
-  task automatic sweep_cases(input int sweep);
+  task automatic sweep_cases(input int sweep, input int phase);
     int earlier;
     case (sweep)
       HELD_WRITE:
@@ -769,6 +816,18 @@ module bridge_double_reset_tb;
               held_after_ack_case(vec, first_step % 2 == 0, hold);
               tally(sweep, earlier);
             end
+      ONE_PULSE_DROP:
+        for (int first_step = 0; first_step < 48; first_step++)
+          for (int drop_edge = 0; drop_edge < 12; drop_edge++)
+            for (int low_cycles = 1; low_cycles <= 12; low_cycles++)
+              for (int reg_step = -1; reg_step < 5; reg_step++) begin
+                realtime width = 17.0 + (2 * first_step + phase) % 9;
+                first = 0.6 + 0.625 * phase + 2.5 * first_step;
+                earlier = unanswered;
+                one_pulse_drop_case(width, drop_edge, low_cycles, (first_step + drop_edge + low_cycles) % 3 != 0,
+                                    reg_step < 0 ? -1.0 : 0.4 + 30.5 * reg_step);
+                tally(sweep, earlier);
+              end
       default:
         for (int variant = 0; variant < 3; variant++)
           for (int first_step = 0; first_step < 80; first_step++)
@@ -782,9 +841,10 @@ module bridge_double_reset_tb;
     endcase
   endtask
 
-  // Phases of reg_clk in sixteenths of a nanosecond, four to a latency in the held-write sweep.
+  // Phases of reg_clk in sixteenths of a nanosecond, four to a latency in the held-write sweep and in the
+  // sweep of a drop after one pulse, which also moves its pulse by a quarter of its step at each phase.
   function automatic int phases_of(input int sweep);
-    return sweep == HELD_WRITE ? 4 : 1;
+    return sweep == HELD_WRITE || sweep == ONE_PULSE_DROP ? 4 : 1;
   endfunction
 
   task automatic run_unit(input int sweep, input int phase);
@@ -815,11 +875,11 @@ module bridge_double_reset_tb;
     answer_again_reached = 0;
     worst_release = -1.0;
     worst_case = "none";
-    sweep_cases(sweep);
+    sweep_cases(sweep, phase);
     $display("%s", $sformatf({"%s, latency %0d, phase %0d: %0d cases, a strobe after reg_ack in %0d, a strobe while an ",
                               "access is open in %0d, a bus change while an access is open in %0d, a request without ",
                               "reg_ack in %0d, a request strobed twice in %0d, a reg_ack with no strobe in %0d, read data ",
-                              "from before the last pulse in %0d, a dropped write strobed after the later pulse in %0d, ",
+                              "not from its own read in %0d, a dropped write strobed after the later pulse in %0d, ",
                               "a reg_ack rise in a vec_rst_n clear in %0d, an early reg_ack for an access not served ",
                               "before the pulse in %0d, reg_ack high after the third reg_clk edge of a vec_rst_n ",
                               "assertion in %0d, a second reg_ack for a held request in %0d; ",
