@@ -411,8 +411,9 @@ mutant-proofs:
 
 # ONE ACCESS PER REQUEST ACROSS RESETS
 # The register bridge alone, with requests held, dropped or raised across close vec_rst_n and reg_rst_n
-# pulses, a single vec_rst_n pulse near the rise of reg_ack, either reset while the host holds reg_req
-# after reg_ack, and a write dropped after a single vec_rst_n pulse before the next request. BRIDGE_RTL names another copy of the bridge's sources to run it on. The simulator runs this
+# pulses, a single vec_rst_n pulse near the rise of reg_ack, either reset or vec_rst_n and then reg_rst_n
+# while the host holds reg_req after reg_ack, and a write dropped after a single vec_rst_n pulse before the
+# next request. BRIDGE_RTL names another copy of the bridge's sources to run it on. The simulator runs this
 # testbench on one thread, so its sweeps are dealt out to THREADS runs side by side.
 .PHONY: bridge-double-reset bridge-double-reset-fault
 

@@ -105,10 +105,10 @@ module bridge_double_reset_tb;
 
   // REQUESTS OF A CASE
   // served counts the register file's strobes of a request from its rise, back to 0 at each vec_rst_n
-  // assertion that meets it, which clears every register that a write can change, and for a read at each
-  // reg_rst_n assertion that meets it too, once the vector half has seen it. A request meets a reset while
-  // the host holds it and reg_ack has not risen for it. A reg_rst_n pulse makes the port take a held
-  // request that reg_ack has answered as a new one, so request_ack goes back to 0 there.
+  // assertion while the host holds it, which clears every register that a write can change, and for a read
+  // at each reg_rst_n assertion too, once the vector half has seen it. A request meets a reset while the
+  // host holds it and reg_ack has not risen for it. A reg_rst_n pulse makes the port take a held request
+  // that reg_ack has answered as a new one, so request_ack goes back to 0 there.
   localparam int MAX_REQUESTS = 4;
 
   int          requests;
@@ -194,6 +194,8 @@ module bridge_double_reset_tb;
         request_reads_before[i] = request_reads[i];
         request_served[i] = 0;
         request_reads[i].delete();
+      end else if (i == held_request) begin
+        request_served[i] = 0;
       end
       if (request_dropped[i]) request_wiped[i] = 1;
     end
@@ -595,9 +597,15 @@ module bridge_double_reset_tb;
     end_case();
   endtask
 
-  // One pulse of vec_rst_n (vec 1) or of reg_rst_n (vec 0) that asserts first ns after the rise of reg_ack
-  // for a request that the host holds hold more reg_clk edges after it sees reg_ack.
-  task automatic held_after_ack_case(input bit vec, input bit write, input int hold);
+  // One pulse of vec_rst_n (VEC_ONLY) or of reg_rst_n (REG_ONLY), or a vec_rst_n pulse and a reg_rst_n pulse
+  // that falls gap ns after its release, or during it for a negative gap (VEC_THEN_REG). The first asserts
+  // first ns after the rise of reg_ack for a request that the host holds hold more reg_clk edges after it
+  // sees reg_ack.
+  localparam int VEC_ONLY = 0;
+  localparam int REG_ONLY = 1;
+  localparam int VEC_THEN_REG = 2;
+
+  task automatic held_after_ack_case(input int pulses, input bit write, input int hold);
     begin_case();
     fork
       begin
@@ -605,12 +613,16 @@ module bridge_double_reset_tb;
         while (reg_ack !== 1'b1 && $realtime < limit) @(reg_ack or posedge reg_clk);
         if (reg_ack === 1'b1) begin
           #(first);
-          if (vec) begin
-            vec_rst_n = 1'b0;
-            #(WIDTH) vec_rst_n = 1'b1;
-          end else begin
+          if (pulses == REG_ONLY) begin
             reg_rst_n = 1'b0;
             #(WIDTH) reg_rst_n = 1'b1;
+          end else begin
+            fork
+              if (pulses == VEC_THEN_REG) reg_pulse($realtime + WIDTH + gap, WIDTH);
+            join_none
+            vec_rst_n = 1'b0;
+            #(WIDTH) vec_rst_n = 1'b1;
+            wait fork;
           end
         end
       end
@@ -807,15 +819,25 @@ module bridge_double_reset_tb;
             single_case(first_step % 2 == 0, hold);
             tally(sweep, earlier);
           end
-      HELD_AFTER_ACK:
-        for (int vec = 1; vec >= 0; vec--)
+      HELD_AFTER_ACK: begin
+        for (int pulses = VEC_ONLY; pulses <= REG_ONLY; pulses++)
           for (int hold = 0; hold <= 24; hold++)
             for (int first_step = 0; first_step < 16 * (hold + 1); first_step++) begin
               first = 0.35 + 1.5625 * first_step;
               earlier = unanswered;
-              held_after_ack_case(vec, first_step % 2 == 0, hold);
+              held_after_ack_case(pulses, first_step % 2 == 0, hold);
               tally(sweep, earlier);
             end
+        for (int first_step = 0; first_step < 16; first_step++)
+          for (int gap_step = 0; gap_step < 34; gap_step++)
+            for (int write = 1; write >= 0; write--) begin
+              first = 0.35 + 1.5625 * first_step;
+              gap = 9.7 * gap_step - 15.0;
+              earlier = unanswered;
+              held_after_ack_case(VEC_THEN_REG, write, 24);
+              tally(sweep, earlier);
+            end
+      end
       ONE_PULSE_DROP:
         for (int first_step = 0; first_step < 48; first_step++)
           for (int drop_edge = 0; drop_edge < 12; drop_edge++)
