@@ -186,7 +186,7 @@ On the RTL the flush of ``test=double_reset_flush`` dropped 18 to 22 of 303 vect
 Register bridge across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the bridge of release 1.4, two ``vec_rst_n`` pulses less than about 120 ns apart let the vector half leave its reset before the register half had seen the second pulse. In ``test=double_reset_read`` the read was then strobed once on each side of that reset, which passed, since a read has no side effect and ``reg_rdata`` kept the first answer. The same window could put the second strobe after ``reg_ack``, so that a held write took effect again after the host had seen it done, against section Register port handshake. For FLAGS, CTRL or FLUSH that is not harmless. The bridge of release 1.5 keeps each half in its clear until the other has cleared for the last pulse. Its vector half records a write strobed for the request that the host still holds, so that a ``reg_rst_n`` pulse does not make it strobe the write again, and its register half keeps a request that ``reg_ack`` has answered done through a ``vec_rst_n`` clear while the host holds it. The interface specification, section Resets meeting a request, gives the outcomes that we check.
+On the bridge of release 1.4, two ``vec_rst_n`` pulses less than about 120 ns apart let the vector half leave its reset before the register half had seen the second pulse. In ``test=double_reset_read`` the read was then strobed once on each side of that reset, which passed, since a read has no side effect and ``reg_rdata`` kept the first answer. The same window could put the second strobe after ``reg_ack``, so that a held write took effect again after the host had seen it done, against section Register port handshake. For FLAGS, CTRL or FLUSH that is not harmless. The bridge of release 1.5 keeps each half in its clear until the other has cleared for the last pulse. Its vector half records a write strobed for the request that the host still holds, so that a ``reg_rst_n`` pulse does not make it strobe the write again, and its register half keeps a request that ``reg_ack`` has answered done through a ``vec_rst_n`` clear while the host holds it. The register half also takes and answers a request only while ``reg_req`` is high at the edge, and finishes one that the host has dropped without ``reg_ack`` (findings F1 and F2 of section Review of the bridge change). The interface specification, section Resets meeting a request, gives the outcomes that we check.
 
 ``make bridge-double-reset`` runs the bridge alone, with the core's ``vec_clk`` reset synchronizer and a register file model that ``vec_rst_n`` clears and that answers each strobe one to five ``vec_clk`` cycles later. Every read returns a value of its own, so ``reg_rdata`` names the read it came from. The host keeps to the handshake, samples ``reg_ack`` at its own ``reg_clk`` edges and moves its pins 1 ns after an edge. Each sweep runs at all five latencies, and the units are dealt out to four simulator runs side by side. The check passes only when every count below is 0 in every sweep and every request that was held across a reset, or raised in the first ``reg_clk`` cycle after one, gets ``reg_ack`` within 24 ``reg_clk`` cycles of the later release.
 
@@ -197,15 +197,15 @@ On the bridge of release 1.4, two ``vec_rst_n`` pulses less than about 120 ns ap
    * - count
      - a case counts when
    * - strobe after ``reg_ack``
-     - The register file is strobed after ``reg_ack`` rose and before the host raises its next request. A held read that a ``reg_rst_n`` pulse has reopened may be strobed again.
+     - The register file is strobed after ``reg_ack`` rose and before the host raises its next request. A held request that a ``reg_rst_n`` pulse has reopened may be strobed again if it is a read, or a write with no strobe since the last ``vec_rst_n`` pulse.
    * - strobe or bus change while an access is open
      - A strobe, or a change of the address, data or write bit, comes between the edge that samples a strobe and the edge that samples ``bus_ack``.
    * - request without ``reg_ack``
      - ``reg_ack`` does not rise within 12 ``reg_clk`` cycles of ``reg_req`` or 24 of the later release, whichever ends later, with no limit while a reset is asserted, or does not fall within 12 cycles of the drop.
    * - request strobed twice
-     - A request is strobed twice after the last reset that met it, where a ``reg_rst_n`` pulse counts only for a read.
-   * - ``reg_ack`` with no strobe, read data from before the last pulse
-     - A write is answered with no strobe after the last ``vec_rst_n`` that met it, or a read is answered with data from a read before the last pulse that met it. An early ``reg_ack`` is exempt.
+     - A request is strobed twice since its rise or since the last ``vec_rst_n`` assertion while the host held it, or, for a read, since the last ``reg_rst_n`` assertion while the host held it. A read strobed before the vector half has seen ``reg_rst_n`` (the bridge's ``vec_clear``) counts as before that pulse.
+   * - ``reg_ack`` with no strobe, read data not from its own read
+     - A write is answered with no strobe after the last ``vec_rst_n`` assertion while the host held it, or a read is answered with data that no read of its own address gave after the last pulse. An early ``reg_ack`` is exempt.
    * - dropped write strobed after the later pulse
      - A write that the host dropped before ``reg_ack`` is strobed after a ``vec_rst_n`` pulse that followed the drop.
    * - ``reg_ack`` rise in a ``vec_rst_n`` clear
@@ -217,62 +217,79 @@ On the bridge of release 1.4, two ``vec_rst_n`` pulses less than about 120 ns ap
    * - second ``reg_ack`` for a held request
      - ``reg_ack`` rises again while the host holds a request that it has already answered, with no ``reg_rst_n`` pulse in between.
 
-The sweeps are listed below with their results in run 136. On the RTL every count is 0. For the bridge of release 1.4, ``make bridge-double-reset-fault`` takes its sources from the commit of that release and passes only when the check fails there, with strobes after ``reg_ack`` in both the held-write and the held-after-``reg_ack`` sweeps.
+The sweeps are listed below with their results in run 136. On the RTL every count is 0. For the bridge of release 1.4, ``make bridge-double-reset-fault`` takes its sources from the commit of that release and passes only when the check fails there, with strobes after ``reg_ack`` in both the held-write and the held-after-``reg_ack`` sweeps. The bridge of ``bd700e1``, the last before the fix of findings F1 and F2, was run with ``BRIDGE_RTL`` pointing to its five sources.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 10 30
+   :widths: 14 38 9 25 14
 
    * - sweep
      - drives
      - cases
      - release 1.4 (run 136)
+     - ``bd700e1`` (run 136)
    * - held write
      - Two ``vec_rst_n`` pulses of 20 ns, the first 0 to 79.5 ns after ``reg_req`` and the second 0 to 119.5 ns after the first release, in steps of 0.5 ns, with a write held across both. Four ``reg_clk`` phases per latency.
      - 768,000
      - strobe after ``reg_ack`` in 25,950, strobed twice in 137,852
+     - pass
    * - held read
      - The same with a read, in steps of 1 ns.
      - 48,000
      - strobe after ``reg_ack`` in 1,374, strobed twice in 8,572
+     - pass
    * - ``reg_rst_n`` between
      - A ``reg_rst_n`` pulse of 2.7 or 26.1 ns, 0 to 36 ns after the first release, before the second ``vec_rst_n`` pulse.
      - 28,800
+     - pass
      - pass
    * - ``reg_rst_n`` across
      - ``reg_rst_n`` from 0.3 to 23.9 ns before the first ``vec_rst_n`` assertion until 0 to 60 ns after the second release.
      - 43,200
      - pass
+     - pass
    * - ``reg_rst_n`` after
      - A 20 ns ``reg_rst_n`` pulse 0 to 195 ns after the second release.
      - 33,600
      - strobe after ``reg_ack`` in 1,449, strobed twice in 19,006
+     - pass
    * - dropped request
      - The host drops its write between the two pulses and raises a write to another address 1, 2, 4 or 8 ``reg_clk`` edges later.
      - 88,968
      - strobe after ``reg_ack`` in 892, bus change while open in 50, strobed twice in 6,171, ``reg_ack`` with no strobe in 28, dropped write strobed in 348
+     - pass
    * - first cycle
      - A request raised in the first ``reg_clk`` cycle after the first or the second ``vec_rst_n`` pulse, or after a lone ``reg_rst_n`` pulse.
      - 72,000
      - strobe after ``reg_ack`` in 741, strobed twice in 4,310
+     - pass
    * - pulse near ``reg_ack``
      - One 20 ns ``vec_rst_n`` pulse 0 to 299.75 ns after ``reg_req``, in steps of 0.25 ns, for writes and reads. The host drops ``reg_req`` as soon as it sees ``reg_ack``, or holds it 20 more ``reg_clk`` cycles.
      - 12,000
-     - strobe after ``reg_ack`` in 3,880, strobed twice in 2,880, second ``reg_ack`` in 3,880
+     - strobe after ``reg_ack`` in 3,880, second ``reg_ack`` in 3,880
+     - pass
    * - held after ``reg_ack``
-     - The host holds ``reg_req`` 0 to 24 ``reg_clk`` cycles after it sees ``reg_ack``, and one 20 ns pulse of ``vec_rst_n``, or of ``reg_rst_n``, asserts at 16 points per ``reg_clk`` cycle from the rise of ``reg_ack`` to the drop. After ``reg_rst_n`` the host waits for ``reg_ack`` again, and the read data must then come from a read after the pulse. The next request is raised once ``reg_ack`` is 0 after the drop.
-     - 52,000
-     - strobe after ``reg_ack`` in 28,176, request without ``reg_ack`` in 1,265, strobed twice in 31,349, ``reg_ack`` with no strobe in 3,559, read data from before the pulse in 3,577, second ``reg_ack`` in 9,948
+     - The host holds ``reg_req`` 0 to 24 ``reg_clk`` cycles after it sees ``reg_ack``, and one 20 ns pulse of ``vec_rst_n``, or of ``reg_rst_n``, asserts at 16 points per ``reg_clk`` cycle from the rise of ``reg_ack`` to the drop. After ``reg_rst_n`` the host waits for ``reg_ack`` again, and the read data must then come from a read after the pulse. In a third form the host holds 24 cycles, and a 20 ns ``reg_rst_n`` pulse follows the ``vec_rst_n`` pulse, falling 15 ns before its release to 305 ns after it in 34 steps. The next request is raised once ``reg_ack`` is 0 after the drop.
+     - 57,440
+     - strobe after ``reg_ack`` in 30,826, request without ``reg_ack`` in 1,265, strobed twice in 14,535, ``reg_ack`` with no strobe in 3,559, read data not its own in 3,577, second ``reg_ack`` in 11,164
+     - pass
+   * - dropped after one pulse
+     - One ``vec_rst_n`` pulse of 17 to 25 ns meets a write 0.6 to 120.0 ns after ``reg_req``, on a grid of 0.625 ns over four ``reg_clk`` phases. The host drops the write 1 ns after one of the first 12 ``reg_clk`` edges after the release, keeps ``reg_req`` low 1 to 12 cycles and until it sees ``reg_ack`` at 0, and raises a write, or in a third of the cases a read, to another address. That request is alone or is met by a 20 ns ``reg_rst_n`` pulse 0.4 to 122.4 ns after its rise, in five steps.
+     - 829,440
+     - strobe after ``reg_ack`` in 67,306, request without ``reg_ack`` in 5,615, strobed twice in 238,500, ``reg_ack`` with no strobe in 31,692, read data not its own in 12,254, second ``reg_ack`` in 27,319
+     - request without ``reg_ack`` in 5,159, ``reg_ack`` with no strobe in 30,542, read data not its own in 11,830
 
-In run 136 the RTL passes all 1,146,568 cases, and the check takes 17.8 s of wall time at four jobs (63 s of processor time). The longest time from the later release to ``reg_ack`` is 349.9 ns, 14.0 ``reg_clk`` cycles, in the ``reg_rst_n`` across sweep at latency 5, against the 24 cycles that the specification allows. On the bridge of release 1.4 it is 280.0 ns.
+In run 136 the RTL passes all 1,981,448 cases. The check took 19.1 s of wall time at four jobs (75 s of processor time), and 28.8 to 34.7 s in three runs while other jobs kept about 11 of the machine's 15 cores busy, where the check without its two newest parts took 15.6 s. The fault target took 23.8 s. The longest time from the later release to ``reg_ack`` is 349.9 ns, 14.0 ``reg_clk`` cycles, in the ``reg_rst_n`` across sweep at latency 5, against the 24 cycles that the specification allows. On the bridge of release 1.4 it is 282.7 ns.
 
-The sweeps also report what they reached, which is no fault. On the RTL, 1,974 cases of the pulse near ``reg_ack`` see an early ``reg_ack``, and in 3,858 the host still holds the answered request when the bridge leaves its clear. In the held-after-``reg_ack`` sweep the host still holds it then in 15,124 of the 26,000 ``vec_rst_n`` cases, and every one of the 26,000 ``reg_rst_n`` cases gets ``reg_ack`` again. On the bridge of release 1.4 both halves of that sweep fail. After ``reg_rst_n`` every held write is strobed again, and after ``vec_rst_n`` the answered request is served again once the clear ends, which can leave the next write answered with no strobe of its own.
+The sweep dropped after one pulse fails on the bridge of ``bd700e1`` in the ways of findings F1 and F2. In the first case that it reports, at latency 1, ``vec_rst_n`` is low from 0.6 to 17.6 ns after the rise of a write. The host drops the write and raises a write to another address at 166.4 ns, the dropped write is strobed at 195.55 ns, and its acknowledge raises ``reg_ack`` at 265.4 ns, which answers the second write with no strobe of its own. With a read in its place, the read is answered with data that no read of its own address gave. When ``reg_ack`` rises for the dropped write at an edge where the host has sampled it at 0 and raises its next request 1 ns later, that request never gets a ``reg_ack`` of its own. A mutated copy of the current bridge outside the repository, which takes a request from ``request_pin`` alone as before the fix of F1, fails the sweep in 4,340 cases. There the strobe of the dropped write sets ``served_pending`` while ``reg_req`` is already high again, and the next request is answered with no strobe or read of its own, with the ``reg_rst_n`` pulse of F1 or without it.
+
+The sweeps also report what they reached, which is no fault. On the RTL, 1,974 cases of the pulse near ``reg_ack`` see an early ``reg_ack``, and in 3,858 the host still holds the answered request when the bridge leaves its clear. In the held-after-``reg_ack`` sweep the host still holds it then in 17,840 of the 31,440 cases with a ``vec_rst_n`` pulse, and every one of the 31,440 cases with a ``reg_rst_n`` pulse gets ``reg_ack`` again. In the sweep dropped after one pulse, 93,816 cases see an early ``reg_ack`` for the first write and in 52,821 the host still holds it, answered, when the bridge leaves its clear. On the bridge of release 1.4 both halves of that sweep fail. After ``reg_rst_n`` every held write is strobed again, and after ``vec_rst_n`` the answered request is served again once the clear ends, which can leave the next write answered with no strobe of its own.
 
 Release 1.4 does not reach three of the counts, so each was seen to fail on a mutated copy of the bridge outside the repository, in the two newest sweeps. Leaving ``reg_ack`` as it was during the clear gives ``reg_ack`` high after the third edge (5,444 and 24,388 cases). A register half whose clear ignores ``vec_rst_n`` gives a rise in a clear (12,000 and 26,000). A port that raises ``reg_ack`` in its wait state without the acknowledge from the vector half gives an early ``reg_ack`` for an access not served before the pulse (2,979 cases of the pulse near ``reg_ack``).
 
 The pulse near ``reg_ack`` sweep was first written against an earlier wording of section Resets meeting a request, which said that ``reg_ack`` would not rise after such a pulse. It then ran alone, as a listed miss, and failed on this RTL with a ``reg_ack`` with no strobe in 500 of 6,000 cases and read data from before the pulse in 468. The bridge of release 1.4 gave 510 and 500. In each of those cases ``reg_ack`` rose at the first or second ``reg_clk`` edge after the assertion for an access that was served before it. The register half sees ``vec_rst_n`` only through its synchronizer, two ``reg_clk`` edges late, so it cannot stop an acknowledge that is already on its way. The specification was corrected to allow that rise, with ``reg_ack`` falling by the third edge, and the sweep now holds the corrected wording inside the check. Its half in which the host drops at once repeats the old drive, and run alone on the RTL it reaches the same 968 early acknowledges, none of them counted.
 
-One case is still open. When the host holds an answered write through a ``vec_rst_n`` pulse and then a ``reg_rst_n`` pulse, the bridge strobes the write a second time and raises ``reg_ack`` again. The specification has neither pulse serve such a request again. A trial of 200 cases beside run 136, at latencies 1 to 5, with the host holding 24 cycles, ``vec_rst_n`` asserted 0.35 to 61.3 ns after ``reg_ack`` and the ``reg_rst_n`` pulse 0 to 253 ns after the ``vec_rst_n`` release, found it in all 100 writes. In one of them, at latency 1, the write rises at 2000.20 ns and is strobed at 2069.75 ns, ``reg_ack`` rises at 2140.60 ns, ``vec_rst_n`` is low from 2140.95 to 2160.95 ns and ``reg_rst_n`` from 2160.95 to 2180.95 ns, and the write is strobed again at 2392.75 ns with ``reg_ack`` again at 2465.60 ns. The ``vec_rst_n`` pulse clears the bridge's record that the write was strobed, and the ``reg_rst_n`` pulse then makes the port take the held request as new. This sequence is not in the check.
+When the host holds an answered write through a ``vec_rst_n`` pulse and then a ``reg_rst_n`` pulse, the bridge strobes the write once more and raises ``reg_ack`` again. The ``vec_rst_n`` pulse has cleared what the write changed, together with the bridge's record of the strobe, and the specification now gives this outcome, so that the write is strobed once counted from the last ``vec_rst_n`` pulse. The third form of the held-after-``reg_ack`` sweep holds it to that. Every write of the form must get ``reg_ack`` again with exactly one strobe after the ``vec_rst_n`` pulse, and the RTL passes all 5,440 cases. A copy of the bridge whose record of the strobe survives ``vec_rst_n`` answers all 2,720 writes of the form with no strobe, and fails.
 
 New checks
 ----------
@@ -667,7 +684,7 @@ Each new kind of job was seen to fail on a case that must differ: ``seq_unloaded
 The new jobs add these assumptions to the list above:
 
 - Formatter and register file jobs: a vector issues only while the sequencer's issue register holds it. The kit's SRAM model writes the same word whether the read enable is high or low during a write.
-- Register file jobs with the window gate, ``request_while_open`` and ``sram_enable_all``: the register bridge sends one access at a time and holds the address, data and write bit from the edge before ``bus_request`` until the edge that samples ``bus_ack``. This bus rule is not proved. On the bridge alone, with a host that keeps to the handshake and a register file that answers by the fourth ``vec_clk`` edge, the proof at the real periods gave no answer (``bridge_bus_rule``), and with the clocks modelled by ratio the rule breaks after two close ``vec_rst_n`` pulses (``bridge_bus_rule_ratio``), where the bridge serves one request twice. At the real periods ``make bridge-double-reset`` finds the same double service on the bridge of release 1.4, and a bus change while an access is open in 50 cases of its dropped-request sweep. On the RTL it finds neither in 1,146,568 cases (run 136, section Register bridge across resets). The five proofs that assume the rule hold only where it does.
+- Register file jobs with the window gate, ``request_while_open`` and ``sram_enable_all``: the register bridge sends one access at a time and holds the address, data and write bit from the edge before ``bus_request`` until the edge that samples ``bus_ack``. This bus rule is not proved. On the bridge alone, with a host that keeps to the handshake and a register file that answers by the fourth ``vec_clk`` edge, the proof at the real periods gave no answer (``bridge_bus_rule``), and with the clocks modelled by ratio the rule breaks after two close ``vec_rst_n`` pulses (``bridge_bus_rule_ratio``), where the bridge serves one request twice. At the real periods ``make bridge-double-reset`` finds the same double service on the bridge of release 1.4, and a bus change while an access is open in 50 cases of its dropped-request sweep. On the RTL it finds neither in 1,981,448 cases (run 136, section Register bridge across resets). The five proofs that assume the rule hold only where it does.
 - Bridge jobs with a host: the host follows the interface specification, section Register port handshake, and repeats an access that a reset met. The register file answers each strobe once, one to five ``vec_clk`` cycles later, and is cleared by ``vec_rst_n``, as ``fmt_regs`` does.
 - Compare unit jobs: an issue only while fewer than 64 entries are held, and the issue side changes only at a rising ``vec_clk`` edge, since it comes from ``vec_clk`` registers.
 - Sequencer invariants are checked while ``vec_rst_n`` is released. During a reset, before the first ``vec_clk`` edge, the sequencer's pending bit, which has no reset, can still drive ``issue_valid`` in the RTL too. Every block that takes the issue outputs is held in reset then, apart from the access refusal register of the register file, which samples again at every edge and meets no access before the bridge leaves its reset.
@@ -735,7 +752,6 @@ The drain after a ``vec_rst_n`` release is exact at the ports. The pin is releas
 Not tested
 ----------
 
-- A write that the host holds after ``reg_ack`` through a ``vec_rst_n`` pulse and then a ``reg_rst_n`` pulse. A trial on the bridge alone found it strobed again (section Register bridge across resets), and neither the bench nor ``make bridge-double-reset`` holds it.
 - ISSUE_COUNT, FAIL_COUNT and the vector address wrapping at 2^24. The longest run issues about 20,000 vectors.
 - The scan ports in RTL simulation. ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_out`` is not checked. The scan shift simulation on the netlist covers the chains.
 - A ``vec_clk`` that stops or changes period, and metastability in the synchronizers, which RTL simulation resolves the same way every time.
