@@ -179,7 +179,7 @@ Release 1.4.1 grows the testbench so that it holds under other draws of the muta
      - A FLUSH held across two ``vec_rst_n`` pulses 20 to 100 ns apart, at ten spacings, while the pattern controller fills from the second release on. The flush must act after that release, so it drops at least one vector, and it must keep every vector filled after the rise of ``reg_ack``. ``reg_ack`` must come within 24 ``reg_clk`` cycles of the release, and the vectors left are then run against the model. Last, a USER write raised in the first ``reg_clk`` cycle after two such pulses must be served as usual.
      - none, added for the double service of the register bridge (section Register bridge across resets)
 
-Each new check was seen to fail on the mutant that it catches, in the mutated RTL of that draw, and the other runs passed there. The sign-off's own figure for the twelve runs on the RTL is 9.3 s, against 8.2 s in release 1.4 (runs 135 and 129), and the limit is 40 s.
+Each new check was seen to fail on the mutant that it catches, in the mutated RTL of that draw, and the other runs passed there. The sign-off's own figure for the twelve runs on the RTL is 9.3 s, against 8.2 s in release 1.4 (runs 135 and 129), and the limit is 40 s. With the part of release 1.5 it is 10.2 s (run 138).
 
 On the RTL the flush of ``test=double_reset_flush`` dropped 18 to 22 of 303 vectors, with 25 to 29 filled before ``reg_ack``. With the bridge of release 1.4 put in, the part fails in 2 of its 10 cases (spacings of 91.0 and 86.9 ns), where the flush dropped 12 vectors and only 10 had been filled before ``reg_ack``, so it acted again after the host saw it done. Both come from ``tests/run_bench.sh test=cross_reset`` beside run 136.
 
@@ -413,7 +413,7 @@ The run fails if a round trip of 58 or less loses a cycle, or if a longer one ru
 Coverage and mutants
 --------------------
 
-The figures below are those of the release sign-off of release 1.4.1, run 135.
+The figures below are those of the release sign-off of release 1.5, run 138.
 
 .. list-table::
    :header-rows: 1
@@ -422,10 +422,10 @@ The figures below are those of the release sign-off of release 1.4.1, run 135.
      - result
      - made by
    * - line coverage
-     - 99.1% (759 of 766)
+     - 99.1% (773 of 780)
      - ``signoff run signoff/batiste_fmt.toml --only coverage``
    * - branch coverage
-     - 99.1% (438 of 442)
+     - 99.1% (448 of 452)
      - same run
    * - mutants, all modules
      - 27 of 30 caught (1 set aside by rule)
@@ -434,7 +434,7 @@ The figures below are those of the release sign-off of release 1.4.1, run 135.
      - 19 of 20 caught
      - same run
 
-The lines and branches not reached are the default arms of the two state machines of the register bridge and of the access state machine of the register file, which no input reaches, and one arm of the sequencer's skip split. That arm is taken when a branch inside a loop skips exactly the vectors already written to the ring, so that none is left to take from the prefetch, and no run builds that case.
+The lines and branches not reached are the exit of the register bridge's ``PORT_DROP`` to idle, which only a host that drops a request reaches and the bridge check covers (section Register bridge across resets), the default arm of the bridge's bus state machine and of the access state machine of the register file, which no input reaches, and one arm of the sequencer's skip split. That arm is taken when a branch inside a loop skips exactly the vectors already written to the ring, so that none is left to take from the prefetch, and no run builds that case.
 
 Mutant draws
 ------------
