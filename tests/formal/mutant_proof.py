@@ -340,9 +340,9 @@ ECHO_EDIT = ("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
 
 # BRIDGE HANDSHAKE AND RESET CROSSINGS
 # Conditions dropped from the two completion terms, and flops of the reset crossings without their reset.
-READ_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_seen & ~bus_write;",
-                   "assign read_done = ~reg_clear & ack_seen & ~bus_write;")
-READ_DONE_ALL = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_seen & ~bus_write;",
+READ_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_taken & ~bus_write;",
+                   "assign read_done = ~reg_clear & ack_taken & ~bus_write;")
+READ_DONE_ALL = ("rtl/fmt_reg_bridge.sv", "assign read_done = ~reg_clear & (port_state == PORT_WAIT) & ack_taken & ~bus_write;",
                  "assign read_done = ~bus_write;")
 BUS_DONE_STATE = ("rtl/fmt_reg_bridge.sv", "assign bus_done = ~vec_clear & (bus_state == BUS_WAIT) & bus_ack_taken;",
                   "assign bus_done = bus_ack_taken;")
