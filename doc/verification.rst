@@ -457,7 +457,7 @@ The bars are 26 of 30 and 14 of 20. Seeds 3 and 4 stay one below the first bar. 
 Surviving mutants
 -----------------
 
-Four mutants survive the sign-off's draw in run 136, on the RTL of release 1.5, whose register bridge serves each request once across resets. Three of them survived in runs 106, 107 and 135 as well. The fourth of those runs, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0, is now caught by ``test=cross_reset``, and ``u_reg_bridge.u_vec_reset_cross.u_echo.meta`` stuck at 0, new in this draw, survives in its place. We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed.
+Four mutants survive the sign-off's draw in run 136, on the RTL of release 1.5, whose register bridge serves each request once across resets. Three of them survived in runs 106, 107 and 135 as well. The fourth of those runs, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0, is now caught by ``test=cross_reset``, and ``u_reg_bridge.u_vec_reset_cross.u_echo.meta`` stuck at 0, new in this draw, survives in its place. We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed. The jobs that read the register bridge, and the five that rest on its bus rule, ran in run 136 on the RTL of the release, with the bridge of commit 35fff52. That bridge keeps an answered request done through a ``vec_rst_n`` clear while the host holds it, takes a request and its acknowledge only while ``reg_req`` is high, and finishes a dropped request without ``reg_ack``. The draw itself was not repeated on it.
 
 Most jobs are miters. The RTL and the mutated copy run side by side on shared inputs, every output is compared at every step, and every register starts at 0, as in the mutant check. The SRAM macros are cut out. Their outputs are free inputs shared by both sides, and their input pins are compared as outputs, so a mutant that only changed an SRAM access would still be found. The kit's clock gate and multiplexer are replaced by functional models. Clocks, latches and asynchronous resets are modelled on one global step, so a reset may assert or release at any point of a clock cycle. Where a miter is too deep for the solver, a job proves an invariant of the RTL alone, or a testbench sweeps the reset phases on the register bridge and compares the times of ``reg_ack``. A sweep proves nothing and is reported as a sweep.
 
@@ -480,10 +480,10 @@ The jobs assume the following and nothing more:
      - Equal, proved without a bound in 59 s. A value left in the register from before a reset is never used, as argued.
    * - ``rtl/fmt_reset_sync.sv:12``, ``u_reg_bridge.u_vec_side_reset_sync.meta`` is never reset
      - register bridge
-     - Visible. The bounded search finds ``bus_request`` differing at step 62, for a request raised during the power-up. In the sweep, after a 200 ns ``vec_rst_n`` with a request waiting, ``reg_ack`` rises 25 ns early in 34 of 100 phases (215.60 ns after the release instead of 240.60 ns). After a 20 ns pulse and after every ``reg_rst_n`` pulse the times are unchanged.
+     - Visible. The bounded search finds ``bus_request`` differing at step 62 (1,125 s), for a request raised during the power-up. In the sweep, after a 200 ns ``vec_rst_n`` with a request waiting, ``reg_ack`` rises 25 ns early in 34 of 100 phases (215.60 ns after the release instead of 240.60 ns). After a 20 ns pulse and after every ``reg_rst_n`` pulse the times are unchanged.
    * - ``rtl/fmt_sync.sv:11``, ``u_reg_bridge.u_vec_reset_cross.u_echo.meta`` stuck at 0
      - register bridge
-     - Visible. In the sweep, after a 20 ns ``vec_rst_n``, ``reg_ack`` rises 25 ns early in 32 of 100 phases and 50 ns early in 4 (220.10 ns after the release instead of 245.10 ns in the first), and the other pulses leave the times unchanged. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together it changes 67 of 1,600 cases, and with the clocks modelled by ratio the miter finds ``bus_request`` differing at step 46. ``make bridge-double-reset`` passes on it, and the bus rule holds on it by ratio (``vec_echo_meta_bus_rule``, 27 s).
+     - Visible. In the sweep, after a 20 ns ``vec_rst_n``, ``reg_ack`` rises 25 ns early in 32 of 100 phases and 50 ns early in 4 (220.10 ns after the release instead of 245.10 ns in the first), and the other pulses leave the times unchanged. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together it changes 67 of 1,600 cases, and with the clocks modelled by ratio the miter differs at frame 46 (42 s). ``make bridge-double-reset`` passes on it, and the bus rule holds on it by ratio (``vec_echo_meta_bus_rule``, 9 s).
    * - ``rtl/fmt_prefetch.sv:130``, bit 8 of ``available_base - 10'd1`` stuck at 0
      - fill port and prefetch
      - Equal. A 6-step induction proves that the bit is 0 in every cycle that selects it, so the mutant never acts.
@@ -494,7 +494,7 @@ For the second mutant, after a long ``vec_rst_n`` the echo from the register sid
 
 The third mutant lets the vector side raise its release flag without waiting for the echo from the register side. By our reading of the RTL the flag also waits for the register side's release to pass the view and the flop behind it, so after a ``vec_rst_n`` pulse of two ``vec_clk`` edges it stays low for more than seven ``vec_clk`` cycles, in which ``reg_clk`` rises at least twice, and the register side clears for the pulse without the echo. After a short pulse the echo of the register side's clear can still read high when that flop rises, and there the design holds the flag and ``reg_ack`` one or two ``reg_clk`` cycles longer than the mutant.
 
-The mutant that this one replaces, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0, now holds the vector side's release flag low for good, since the flag waits for that flop, so the bridge never leaves its clear and no request is answered. Its jobs differ: at the real periods at frame 94 in 69 s (``reg_cross_echo``, which gave no answer in run 107), by ratio at frame 46, and in the sweep no ``reg_ack`` comes in any of the 1,208 cases.
+The mutant that this one replaces, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0, now holds the vector side's release flag low for good, since the flag waits for that flop, so the bridge never leaves its clear and no request is answered. Its jobs differ: at the real periods at frame 115 in 66 s (``reg_cross_echo``, which gave no answer in run 107), by ratio at frame 46, and in the sweep no ``reg_ack`` comes in any of the 1,208 cases.
 
 Each kind of job was seen to fail on a mutant that changes the ports:
 
@@ -507,7 +507,7 @@ Each kind of job was seen to fail on a mutant that changes the ports:
    * - formatter miter, ``u_formatter.g_output[7].lane`` never reset
      - difference in frame 11
    * - bridge search and sweep, ``u_reg_bridge.u_vec_side_reset_sync.held`` stuck at 0 (caught by ``test=deskew``)
-     - ``bus_addr`` differs at step 62, and no ``reg_ack`` in any of the 1,208 cases
+     - ``bus_addr`` differs at step 62 (481 s), and no ``reg_ack`` in any of the 1,208 cases
    * - bridge miter with the clocks by ratio, the same mutant
      - difference in frame 46
    * - prefetch miter, bit 8 of ``available_base - 10'd1`` stuck at 1
@@ -518,7 +518,7 @@ Each kind of job was seen to fail on a mutant that changes the ports:
 Survivors of the further draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six further draws of section Mutant draws left 45 more survivors on the testbench of release 1.4, 44 different mutants. Each is answered below by a new check, by a job of ``make mutant-proofs`` or by a reason. The results of the jobs on the register bridge, and of the five that assume its bus rule, are those of run 136 on the RTL of release 1.5, and the others those of run 134. A caught mutant fails one run of the grown testbench in the mutated RTL of its draw, and no other run changes. The catches were measured on the RTL of release 1.4 (run 133) and not again. The draws' own numbering is kept (the sign-off draw's four survivors are those above).
+The six further draws of section Mutant draws left 45 more survivors on the testbench of release 1.4, 44 different mutants. Each is answered below by a new check, by a job of ``make mutant-proofs`` or by a reason. The results of the jobs on the register bridge, and of the five that assume its bus rule, are those of run 136 on the RTL of the release, with the bridge of commit 35fff52, and the others those of run 134. The other jobs of ``make mutant-proofs`` ran again beside them, on the same RTL, with the outcomes of run 134. A caught mutant fails one run of the grown testbench in the mutated RTL of its draw, and no other run changes. The catches were measured on the RTL of release 1.4 (run 133) and not again. The draws' own numbering is kept (the sign-off draw's four survivors are those above).
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +529,7 @@ The six further draws of section Mutant draws left 45 more survivors on the test
      - answer
    * - seed 1: 2
      - ``rtl/fmt_reg_bridge.sv:95``, ``port_state == PORT_WAIT`` stuck at 1 in ``read_done``
-     - proved invisible on the bridge of release 1.5, ``read_done_state`` (caught by ``test=double_reset_read`` on that of release 1.4)
+     - proved invisible on the bridge of release 1.5, where ``read_done`` takes the acknowledge only while ``reg_req`` is high, ``read_done_state`` (caught by ``test=double_reset_read`` on that of release 1.4)
    * - seed 1: 3
      - ``rtl/fmt_sequencer.sv:632``, bit 15 of ``v_address`` inverted into ``m_start``
      - proved invisible, ``match_start_bit15``
@@ -664,23 +664,218 @@ Of the 44 different mutants, 10 are caught, 24 are proved invisible (5 of them u
 
 The new jobs are of three more kinds. A sequencer invariant proves, on the RTL sequencer alone, that in every cycle where the mutated register or term can differ the sequencer is in a state in which every read of it is masked (the seven ``seq_`` jobs, ``head1_capture_depth``, ``flush_read``, ``capture_start_write`` and ``entry40_read`` work the same way on their units). Which reads each state masks is a reading of the RTL, given in the comment of each job, as for ``debt_bit8``. Where a mutant reads an SRAM during its own write or reads one that is not addressed, the miter keeps the RTL's pins on both sides and gives the mutated copy a free word in place of the SRAM's output from that extra read until the next read that both make, so a proof holds for any word the SRAM gives. The bridge jobs model the four-phase host and the register file.
 
-Each new kind of job was seen to fail on a case that must differ: ``seq_unloaded_seen``, ``seq_pass_copy_seen`` and ``head1_capture_level2`` assert more than the RTL holds, ``seq_match_start_seen`` and ``match_start_bit15_all`` compare the addresses that the proofs mask, ``flush_read_drop``, ``capture_newest_write`` and ``entry1_read_bypass`` drop a condition of their invariant, ``sram2_every_read_unknown`` gives every read of one timing-set SRAM the free word, ``window_gate_timing_set_off`` shuts the window gate on timing-set accesses, ``bus_done_answered`` runs the bridge's host and register file models against a bridge that never takes the read data, ``bus_done_state_free`` runs without the register file model, and ``bridge_bus_rule_unheld`` and ``bridge_bus_rule_ratio_unheld`` check the bus rule on a bridge that loads its held bus at every edge, at the real periods and by ratio. Each of them differs, the bridge jobs in run 136 and the others in run 134.
+Each new kind of job was seen to fail on a case that must differ: ``seq_unloaded_seen``, ``seq_pass_copy_seen`` and ``head1_capture_level2`` assert more than the RTL holds, ``seq_match_start_seen`` and ``match_start_bit15_all`` compare the addresses that the proofs mask, ``flush_read_drop``, ``capture_newest_write`` and ``entry1_read_bypass`` drop a condition of their invariant, ``sram2_every_read_unknown`` gives every read of one timing-set SRAM the free word, ``window_gate_timing_set_off`` shuts the window gate on timing-set accesses, ``bus_done_answered`` runs the bridge's host and register file models against a bridge that never takes the read data, ``bus_done_state_free`` runs without the register file model, and ``bridge_bus_rule_unheld`` and ``bridge_bus_rule_ratio_unheld`` check the bus rule on a bridge that loads its held bus at every edge, at the real periods and by ratio. Each of them differs in run 136, and those off the bridge differed in run 134 as well.
 
 The new jobs add these assumptions to the list above:
 
 - Formatter and register file jobs: a vector issues only while the sequencer's issue register holds it. The kit's SRAM model writes the same word whether the read enable is high or low during a write.
-- Register file jobs with the window gate, ``request_while_open`` and ``sram_enable_all``: the register bridge sends one access at a time and holds the address, data and write bit from the edge before ``bus_request`` until the edge that samples ``bus_ack``. On the bridge of release 1.5 this bus rule is proved with the clocks modelled by ratio, and so for the real periods, with a register file that answers by the fourth ``vec_clk`` edge (``bridge_bus_rule_ratio``, 8 s in run 136). It also holds for a host that may change its pins at any time (``bridge_bus_rule_free_host``, 19 s), so it rests on no rule of the host. The register file's answer by the fourth edge is assumed, not proved. The proof at the real periods gave no answer again (``bridge_bus_rule``, 2,888 s), and a bounded search of 80 steps there with the free host found no difference (1,446 s). On the bridge of release 1.4 the rule broke by ratio after two close ``vec_rst_n`` pulses, where the bridge served one request twice (run 134). At the real periods ``make bridge-double-reset`` finds a bus change while an access is open in 50 cases of its dropped-request sweep on the bridge of release 1.4, and none on the RTL of release 1.5 (run 136, section Register bridge across resets).
-- Bridge jobs with a host: the host follows the interface specification, section Register port handshake, and repeats an access that a reset met. It keeps its pins while ``reg_req`` stays high, through resets too, and keeps ``reg_req`` low between two requests for one rising ``reg_clk`` edge and two rising ``vec_clk`` edges at least, as a whole ``reg_clk`` cycle does at the specified periods. The bridge of release 1.5 tells a held request from a new one by that low time (section Resets meeting a request). The register file answers each strobe once, one to five ``vec_clk`` cycles later, and is cleared by ``vec_rst_n``, as ``fmt_regs`` does.
+- Register file jobs with the window gate, ``request_while_open`` and ``sram_enable_all``: the register bridge sends one access at a time and holds the address, data and write bit from the edge before ``bus_request`` until the edge that samples ``bus_ack``. On the bridge of release 1.5 this bus rule is proved with the clocks modelled by ratio, and so for the real periods, with a register file that answers by the fourth ``vec_clk`` edge (``bridge_bus_rule_ratio``, 14 s in run 136). It also holds for a host that may change its pins at any time (``bridge_bus_rule_free_host``, 38 s), so it rests on no rule of the host. The register file's answer by the fourth edge is assumed, not proved. The proof at the real periods gave no answer again (``bridge_bus_rule``, 2,897 s, with no counterexample up to frame 21 of its reachability search). On the bridge of commit e74076a a bounded search of 80 steps there with the free host found no difference (1,446 s), and it was not repeated. On the bridge of release 1.4 the rule broke by ratio after two close ``vec_rst_n`` pulses, where the bridge served one request twice (run 134). At the real periods ``make bridge-double-reset`` finds a bus change while an access is open in 50 cases of its dropped-request sweep on the bridge of release 1.4, and none on the RTL of release 1.5 (run 136, section Register bridge across resets).
+- Bridge jobs with a host: the host follows the interface specification, section Register port handshake, and repeats an access that a reset met. It may also drop an access that a reset met, which the bridge of commit 35fff52 finishes without ``reg_ack``. It keeps its pins while ``reg_req`` stays high, through resets too, and keeps ``reg_req`` low between two requests for one rising ``reg_clk`` edge and two rising ``vec_clk`` edges at least, as a whole ``reg_clk`` cycle does at the specified periods. The bridge of release 1.5 tells a held request from a new one by that low time (section Resets meeting a request). The register file answers each strobe once, one to five ``vec_clk`` cycles later, and is cleared by ``vec_rst_n``, as ``fmt_regs`` does.
 - Compare unit jobs: an issue only while fewer than 64 entries are held, and the issue side changes only at a rising ``vec_clk`` edge, since it comes from ``vec_clk`` registers.
 - Sequencer invariants are checked while ``vec_rst_n`` is released. During a reset, before the first ``vec_clk`` edge, the sequencer's pending bit, which has no reset, can still drive ``issue_valid`` in the RTL too. Every block that takes the issue outputs is held in reset then, apart from the access refusal register of the register file, which samples again at every edge and meets no access before the bridge leaves its reset.
 
-Seed 2: 14, seed 4: 101 and seed 5: 14 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse, and there it rises exactly 25 ns early. On the bridge of release 1.5 the first changes none of the 1,208 cases of the sweep of reset phases (``reg_source_flag_sweep``), but 133 of the 1,600 cases of the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (``reg_source_flag_overlap``), and its miter by ratio differs at frame 130. The other two change 1,000 of 1,208 cases, every ``reg_rst_n`` case but the 8 of 0.1 ns (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above.
+Seed 2: 14, seed 4: 101 and seed 5: 14 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse, and there it rises exactly 25 ns early. On the bridge of release 1.5 the first changes none of the 1,208 cases of the sweep of reset phases (``reg_source_flag_sweep``), but 133 of the 1,600 cases of the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (``reg_source_flag_overlap``), and its miter by ratio differs at frame 112. The other two change 1,000 of 1,208 cases, every ``reg_rst_n`` case but the 8 of 0.1 ns (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above.
 
 Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_sweep``, unchanged in run 136). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
 
 Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (run 136, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that.
 
-Seed 2: 106 and seed 6: 107 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 106 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 107 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 243. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps, about 190 ns from the power-up, which is shorter than the cases of the sweeps. The specification leaves those times open, so the three stay survivors.
+Seed 2: 106 and seed 6: 107 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 106 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 107 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 121. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps, about 190 ns from the power-up, which is shorter than the cases of the sweeps. The specification leaves those times open, so the three stay survivors.
+
+The jobs that read the register bridge, and the five that rest on its bus rule, gave the following in run 136 on the bridge of commit 35fff52. Each ran with ``--timeout 1800``, or 3,000 s for ``bridge_bus_rule``, seven at a time, and the time is the wall time of the job with its model. Every outcome is that of the first run on the bridge of commit e74076a, and the sweeps give the same cases. Only the frames at which some miters differ moved. Every job gave its expected outcome except three: the bounded searches ``reg_cleared_free`` and ``reg_view_meta`` expect a difference and found none, as before, and ``bridge_bus_rule`` gave no answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 40 14
+
+   * - job
+     - expected
+     - outcome (run 136)
+     - wall time
+   * - ``bridge_bus_rule``
+     - equal
+     - no answer
+     - 2,897 s
+   * - ``bridge_bus_rule_ratio``
+     - equal
+     - equal
+     - 14 s
+   * - ``bridge_bus_rule_free_host``
+     - equal
+     - equal
+     - 38 s
+   * - ``vec_echo_meta_bus_rule``
+     - equal
+     - equal
+     - 9 s
+   * - ``bridge_bus_rule_unheld``
+     - differ
+     - rule fails at step 63
+     - 330 s
+   * - ``bridge_bus_rule_ratio_unheld``
+     - differ
+     - differs at frame 58
+     - 11 s
+   * - ``request_while_open``
+     - equal
+     - equal
+     - 373 s
+   * - ``window_gate_always``
+     - equal
+     - equal
+     - 240 s
+   * - ``window_gate_capture_inverted``
+     - equal
+     - equal
+     - 255 s
+   * - ``window_gate_tset_inverted``
+     - equal
+     - equal
+     - 264 s
+   * - ``sram_enable_all``
+     - equal
+     - equal
+     - 277 s
+   * - ``vec_sync_meta``
+     - differ
+     - ``bus_request`` differs at step 62
+     - 1,125 s
+   * - ``vec_sync_held``
+     - differ
+     - ``bus_addr`` differs at step 62
+     - 481 s
+   * - ``reg_cross_echo``
+     - differ
+     - differs at frame 115
+     - 66 s
+   * - ``reg_cleared_free``
+     - differ
+     - no difference in 60 steps
+     - 137 s
+   * - ``reg_view_meta``
+     - differ
+     - no difference in 60 steps
+     - 168 s
+   * - ``reg_cross_echo_ratio``
+     - differ
+     - differs at frame 46
+     - 10 s
+   * - ``vec_sync_held_ratio``
+     - differ
+     - differs at frame 46
+     - 10 s
+   * - ``read_done_state``
+     - equal
+     - equal
+     - 40 s
+   * - ``read_done_any``
+     - equal
+     - equal
+     - 27 s
+   * - ``bus_done_state``
+     - equal
+     - equal
+     - 48 s
+   * - ``bus_done_answered``
+     - differ
+     - differs at frame 64
+     - 24 s
+   * - ``bus_done_state_free``
+     - differ
+     - differs at frame 64
+     - 71 s
+   * - ``reg_source_flag_ratio``
+     - differ
+     - differs at frame 112
+     - 59 s
+   * - ``reg_cleared_free_ratio``
+     - differ
+     - differs at frame 205
+     - 35 s
+   * - ``vec_cleared_free_ratio``
+     - differ
+     - differs at frame 121
+     - 49 s
+   * - ``reg_view_meta_ratio``
+     - differ
+     - differs at frame 46
+     - 53 s
+   * - ``vec_echo_meta_ratio``
+     - differ
+     - differs at frame 46
+     - 42 s
+   * - ``vec_sync_meta_sweep``
+     - differ
+     - changes 34 of 1,208 cases
+     - under 1 s
+   * - ``vec_sync_held_sweep``
+     - differ
+     - changes 1,208 of 1,208 cases
+     - 1 s
+   * - ``reg_cross_echo_sweep``
+     - differ
+     - changes 1,208 of 1,208 cases
+     - under 1 s
+   * - ``reg_source_flag_sweep``
+     - same
+     - same in all 1,208 cases
+     - 1 s
+   * - ``reg_cleared_free_sweep``
+     - same
+     - same in all 1,208 cases
+     - 1 s
+   * - ``vec_cleared_free_sweep``
+     - same
+     - same in all 1,208 cases
+     - under 1 s
+   * - ``reg_view_meta_sweep``
+     - differ
+     - changes 34 of 1,208 cases
+     - 1 s
+   * - ``vec_echo_meta_sweep``
+     - differ
+     - changes 36 of 1,208 cases
+     - 1 s
+   * - ``reg_sync_meta_sweep``
+     - differ
+     - changes 1,000 of 1,208 cases
+     - under 1 s
+   * - ``reg_sync_meta_one_sweep``
+     - differ
+     - changes 1,000 of 1,208 cases
+     - 1 s
+   * - ``vec_held_free_sweep``
+     - differ
+     - changes 18 of 1,208 cases
+     - 1 s
+   * - ``reg_cleared_free_overlap``
+     - differ
+     - changes 18 of 1,600 cases
+     - under 1 s
+   * - ``reg_view_meta_overlap``
+     - differ
+     - changes 505 of 1,600 cases
+     - 1 s
+   * - ``vec_cleared_free_overlap``
+     - differ
+     - changes 76 of 1,600 cases
+     - under 1 s
+   * - ``vec_echo_meta_overlap``
+     - differ
+     - changes 67 of 1,600 cases
+     - under 1 s
+   * - ``reg_source_flag_overlap``
+     - differ
+     - changes 133 of 1,600 cases
+     - 1 s
+   * - ``busy_window_sweep``
+     - differ
+     - changes 30 of 30 cases
+     - 1 s
+   * - ``capture_write_sweep``
+     - differ
+     - changes 30 of 60 cases
+     - 1 s
 
 Seed 3: 7 changes the prefetch reach only where the count held is 0 or 256 with a HALT as the newest vector written. The sequencer reads the reach only while a MATCH_BEGIN waits with fewer than 6 of its vectors in the ring, where 256 and 257 both pass, and a reach of 1 instead of 0 would need a HALT already taken from the prefetch while an earlier MATCH_BEGIN waits. A HALT leaves the prefetch only when it issues, which ends the run, in a skip outside loops, which leaves no MATCH_BEGIN waiting, or into the ring on a first pass, where the LOOP_END filled after it is newer. That argument spans the sequencer and the prefetch, and no job holds both, so it is not proved.
 
