@@ -568,7 +568,7 @@ A request that ``reg_ack`` has answered and that the host still holds when a res
 
 An acknowledge that is already on its way when ``vec_rst_n`` asserts still reaches the port, because the register half sees the reset two ``reg_clk`` edges late, through its synchronizer. ``reg_ack`` can therefore rise at one of the first two ``reg_clk`` edges after the assertion, and it then falls by the third. The access was served before the pulse, and the pulse has cleared what a write changed, except that a timing-set word keeps the new value. This is the one case in which the state that the host sees at the rise of ``reg_ack`` no longer holds the write, and a host that asserts ``vec_rst_n`` while an access is open must treat the access as met by the reset.
 
-The host learns the outcome from ``reg_ack``: to know whether an access that a reset met was served, it keeps ``reg_req`` high until ``reg_ack`` rises. A host that drops ``reg_req`` before ``reg_ack`` has no answer: the access may have been served before the reset or not, and the port does not tell which. After a ``vec_rst_n`` pulse the register is at its reset value either way, except that a timing-set word holds either its old or its new value, whole. A request that the host raises again after dropping one is a new request and is served again.
+The host learns the outcome from ``reg_ack``: to know whether an access that a reset met was served, it keeps ``reg_req`` high until ``reg_ack`` rises. A host that drops ``reg_req`` before ``reg_ack`` has no answer: the access may have been served before the reset, or while the bridge finishes it after the drop, or not at all, and the port does not tell which. After a ``vec_rst_n`` pulse the register is at its reset value either way, except that a timing-set word holds either its old or its new value, whole. A request that the host raises again after dropping one is a new request and is served again.
 
 The bridge takes a request only while ``reg_req`` is still high at the ``reg_clk`` edge, and answers it only then. It finishes a request that the host has dropped without ``reg_ack``, so that its acknowledge never answers the host's next request, which is served on its own. The one exception is a request that the bridge answers at the very edge at which the host drops ``reg_req``: ``reg_ack`` then rises just after the drop. The host raises its next request only once ``reg_ack`` is 0, as for any request, so it lets that acknowledge fall first.
 

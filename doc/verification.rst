@@ -956,3 +956,4 @@ Not tested
 - Setup and hold at the moment an asynchronous reset asserts. The reset simulation runs without delays, so it shows that a strobe moves only at a clock edge, not the margin around that edge.
 - A STOP while a skip outside loops is longer than the prefetch holds. The specification does not say whether the vectors filled afterwards still go to that skip, and the testbench flushes the prefetch after such a run.
 - The exact first vector that a DESKEW change applies to, and which side of a USER write a BRANCH issued during the access sees. The specification leaves both open.
+- The register bridge at clock periods other than 8.5 and 25 ns, a host that drops ``reg_req`` before ``reg_ack`` with no reset, which the specification does not allow, and the whole block across resets beyond the ten cases of ``test=double_reset_flush``. The bridge check and the proofs run on the bridge alone, with models of the host and of the register file.
