@@ -3,7 +3,7 @@ batiste-fmt release 1.5
 
 batiste-fmt is the match-loop vector formatter of the 8-channel tester pin-electronics ASIC, one flat hardened block on IHP SG13G2 with eight SRAM macros. It runs ``vec_clk`` at 117.6 MHz and ``reg_clk`` at 40 MHz with long-life margins, in a die of 2012.64 x 1258.74 um.
 
-Release 1.5 is commit ``RELEASE_COMMIT``, tagged ``v1.5``. It makes the register bridge serve each register access once when resets meet it. With a request held across two ``vec_rst_n`` pulses less than about 120 ns apart, the bridge of releases 1.4 and 1.4.1 could strobe the register file for it a second time after ``reg_ack``, so that a write of FLAGS, CTRL or FLUSH took effect again after the host had seen it done. Release 1.4.1's own check ``make bridge-double-reset`` found it (run 134), and that release passed the sign-off command with the check failing. The fix is the second metal-only change through the spare cells, on the routed block of release 1.4 (commit ``778d0c3``, tag ``v1.4``), which rewires Metal1 to Metal5 and their vias and adds, removes, moves or resizes no cell. Releases 1.4 and 1.4.1 stay buildable from their tags, and ``make signoff`` builds release 1.4's routed block again, from release 1.3's commit and the FAIL_MASK change, and checks it against that release's DEF checksum before it makes the change.
+Release 1.5 is commit ``2aba6eb``, tagged ``v1.5``. It makes the register bridge serve each register access once when resets meet it. With a request held across two ``vec_rst_n`` pulses less than about 120 ns apart, the bridge of releases 1.4 and 1.4.1 could strobe the register file for it a second time after ``reg_ack``, so that a write of FLAGS, CTRL or FLUSH took effect again after the host had seen it done. Release 1.4.1's own check ``make bridge-double-reset`` found it (run 134), and that release passed the sign-off command with the check failing. The fix is the second metal-only change through the spare cells, on the routed block of release 1.4 (commit ``778d0c3``, tag ``v1.4``), which rewires Metal1 to Metal5 and their vias and adds, removes, moves or resizes no cell. Releases 1.4 and 1.4.1 stay buildable from their tags, and ``make signoff`` builds release 1.4's routed block again, from release 1.3's commit and the FAIL_MASK change, and checks it against that release's DEF checksum before it makes the change.
 
 What changed since 1.4.1
 ------------------------
@@ -19,7 +19,7 @@ What changed since 1.4.1
 What is signed off
 ------------------
 
-``make signoff`` on a clean checkout of ``SIGNOFF_COMMIT``, with an empty home folder, gave SIGNOFF PASS, all 31 checks in the modes ``func`` and ``shift`` at the slow, typical and fast corners, ``lock``, ``frozen``, ``goals`` and ``record`` among them, and every own check of the project passed, ``make bridge-double-reset`` and release 1.4's checksum among them (run 138). ``frozen`` found no cell added, removed, resized or moved and 65 nets rerouted. The hand-off views at three corners read back within 0.1 ps of the sign-off's slacks, and the models lie within 4.9 ps of flat timing (run 139). The kit's extra DRC rules ran on the same layout (run 140). ``signoff/pending`` is empty.
+``make signoff`` on a clean checkout of ``2aba6eb``, with an empty home folder, gave SIGNOFF PASS, all 31 checks in the modes ``func`` and ``shift`` at the slow, typical and fast corners, ``lock``, ``frozen``, ``goals`` and ``record`` among them, and every own check of the project passed, ``make bridge-double-reset`` and release 1.4's checksum among them (run 138). ``frozen`` found no cell added, removed, resized or moved and 65 nets rerouted. The hand-off views at three corners read back within 0.1 ps of the sign-off's slacks, and the models lie within 4.9 ps of flat timing (run 139). The kit's extra DRC rules found no marker on the same layout (run 140). ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ What is signed off
      - passes: 0 faults in 1,981,448 cases
    * - testbench runs on the RTL
      - 9.3 s
-     - 10.2 s
+     - 7.6 s
 
 Every target of the release is met: SIGNOFF PASS with ``frozen`` keeping the base layers of release 1.4, and so of release 1.3, setup at least +0.100 ns and hold at least +0.035 ns at every corner, at most 43.0 mW, insertion, skew, transitions, the trunk rule, IR drop, current density within 80% of the LEF's limits, no unlisted coupling flag, the kit's main DRC rules, LVS and antenna clean, the bridge check and the block-level part passing on the fixed RTL and failing on release 1.4's, every test of release 1.4.1 still passing, the sign-off draw above both bars, coverage at 99.1%, and 5 cycles and 1.000 vector per cycle.
 

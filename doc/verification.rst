@@ -179,7 +179,7 @@ Release 1.4.1 grows the testbench so that it holds under other draws of the muta
      - A FLUSH held across two ``vec_rst_n`` pulses 20 to 100 ns apart, at ten spacings, while the pattern controller fills from the second release on. The flush must act after that release, so it drops at least one vector, and it must keep every vector filled after the rise of ``reg_ack``. ``reg_ack`` must come within 24 ``reg_clk`` cycles of the release, and the vectors left are then run against the model. Last, a USER write raised in the first ``reg_clk`` cycle after two such pulses must be served as usual.
      - none, added for the double service of the register bridge (section Register bridge across resets)
 
-Each new check was seen to fail on the mutant that it catches, in the mutated RTL of that draw, and the other runs passed there. The sign-off's own figure for the twelve runs on the RTL is 9.3 s, against 8.2 s in release 1.4 (runs 135 and 129), and the limit is 40 s. With the part of release 1.5 it is 10.2 s (run 138).
+Each new check was seen to fail on the mutant that it catches, in the mutated RTL of that draw, and the other runs passed there. The sign-off's own figure for the twelve runs on the RTL is 9.3 s, against 8.2 s in release 1.4 (runs 135 and 129), and the limit is 40 s. With the part of release 1.5 it is 7.6 s (run 138).
 
 On the RTL the flush of ``test=double_reset_flush`` dropped 18 to 22 of 303 vectors, with 25 to 29 filled before ``reg_ack``. With the bridge of release 1.4 put in, the part fails in 2 of its 10 cases (spacings of 91.0 and 86.9 ns), where the flush dropped 12 vectors and only 10 had been filled before ``reg_ack``, so it acted again after the host saw it done. Both come from ``tests/run_bench.sh test=cross_reset`` beside run 136.
 

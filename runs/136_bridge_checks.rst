@@ -60,7 +60,7 @@ Bench, coverage and mutants
 ---------------------------
 
 The bench passes (16 of 16 items) with 5 cycles from strobe to edge code and 1.000 vector per cycle, the
-twelve runs take 10.2 s on the RTL, and lines and branches are covered at 99.103% and 99.115% (773 of 780
+twelve runs take 10.2 s on the RTL in the recording sign-off of run 137 (7.6 s in run 138), and lines and branches are covered at 99.103% and 99.115% (773 of 780
 and 448 of 452). The lines left are the bridge's ``PORT_DROP`` exit and the defaults of two state machines, as
 before, and the bridge check covers the first. The sign-off's draw catches 27 of 30 and 19 of 20, with the
 survivors 1, 2, 12 and 105 (verification notes, section Surviving mutants). Survivor 12,

@@ -43,3 +43,8 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 133,83caffe,grown testbench of release 1.4.1 on the RTL of release 1.4: bench and coverage pass and seven mutant draws (seeds 3 and 4 at 25 of 30),-,-,-,-,-,-,133_testbench_draws.rst
 134,83caffe,mutant proofs of the survivors of seven draws (63 of 63 jobs as expected; bus rule undecided) and the one-access check of the bridge (fails),-,-,-,-,-,-,134_mutant_proofs.rst
 135,83caffe,whole sign-off from a clean checkout of release 1.4.1 with the grown testbench (SIGNOFF PASS; DEF equal to run 129),0.247,0.000,0.044,-,0,1395606,135_release_signoff.rst
+136,35fff52,checks of the bridge change: review (four findings); bridge check passes in 1981448 cases and fails on release 1.4; bench part; bridge mutant jobs (bus rule proved by ratio); sign-off draw 27 of 30,-,-,-,-,-,-,136_bridge_checks.rst
+137,35fff52,metal-only bridge change on the routed block of release 1.4 in three layouts and a recording sign-off (SIGNOFF PASS),0.247,0.000,0.044,-,0,1395606,137_bridge_eco_layouts.rst
+138,35fff52,whole sign-off from a clean checkout of release 1.5 (SIGNOFF PASS),0.247,0.000,0.044,-,0,1395606,138_release_signoff.rst
+139,35fff52,hand-off views of release 1.5 and their read-back (pass),0.247,0.000,0.044,-,-,-,139_release_handoff.rst
+140,35fff52,kit's extra DRC rules on the layout of release 1.5 (pass),-,-,-,-,0,-,140_extra_drc.rst

@@ -10,7 +10,7 @@ a 117.6 MHz vector clock and a 40 MHz register clock, built for the long-life gr
 
 ## Release 1.5
 
-Release 1.5 is commit `RELEASE_COMMIT` (tag `v1.5`). It makes the register bridge serve each register access
+Release 1.5 is commit `2aba6eb` (tag `v1.5`). It makes the register bridge serve each register access
 once when resets meet it: a request that the host holds across any number of `vec_rst_n` and `reg_rst_n`
 pulses, at any spacing, gets `reg_ack` once both resets are released, with a write in effect once and never
 strobed after `reg_ack`. Release 1.4.1 strobed such a write a second time after `reg_ack` when two
@@ -19,7 +19,8 @@ it short of sign-off on that item. The fix is a second metal-only change, on the
 through 30 of the spare cells: no cell is added, removed, moved or resized, and only Metal1 to Metal5 and
 their vias change. `make signoff` builds release 1.3's block from its commit, makes the FAIL_MASK change on it,
 checks the result against release 1.4's DEF checksum, and makes the bridge change on that. The
-[release note](doc/release_1.5.rst) gives what changed and what is signed off.
+[release note](doc/release_1.5.rst) gives what changed and what is signed off. Releases 1.4 and 1.4.1
+stay buildable from their tags.
 
 ## Release 1.4.1
 
@@ -44,9 +45,9 @@ and 1.0 (commit `21379d7`, tag `v1.0`, [release note](doc/release_1.0.rst)) stay
 
 ## Targets and results
 
-The figures come from run 138: `make signoff` on a clean checkout of `SIGNOFF_COMMIT`, with an empty home
+The figures come from run 138: `make signoff` on a clean checkout of `2aba6eb`, with an empty home
 folder, which gave SIGNOFF PASS and passed every own check, `make bridge-double-reset` among them. Later commits
-change only documents, run records and the mutant jobs of `make mutant-proofs`, which the sign-off does not run.
+change only documents and run records.
 The RTL was last changed at `35fff52`. The run column names another run where a figure comes from there, and the
 last column gives release 1.4.1 (run 135) where the figure changed in release 1.5. Run records are in
 [runs/](runs/).
@@ -77,11 +78,11 @@ last column gives release 1.4.1 (run 135) where the figure changed in release 1.
 | instances | about 30,000; <= 27,500 placed besides the spares | 17,884 after synthesis, 27,088 placed besides the spares and their 318 tie cells | 138 | 17,810, 27,088 |
 | power on the sustained workload, typical | <= 43.0 mW | 41.1 mW (41.09), 10.5 mW of it in the clock | 138 | 41.0 mW (41.01) |
 | DRC (kit's main rules), LVS and antenna | clean | 0 markers, LVS clean, 0 antenna violations | 138 | |
-| DRC, kit's extra rules | clean | DRC_EXTRA_RESULT | 140 | run 131 on release 1.4 |
+| DRC, kit's extra rules | clean | 0 markers (`make drc-extra`, on the same DEF) | 140 | run 131 on release 1.4 |
 | line and branch coverage | >= 90% | 99.1% and 99.1% (99.103% and 99.115%) | 138 | 99.086% and 99.095% |
 | mutants caught in the sign-off's draw, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20; survivor 12 lies in the changed logic and moves only the time of `reg_ack` after a reset (run 136) | 138 | 27 of 30 / 19 of 20 |
 | mutants caught in six further draws (seeds 1 to 6), all / control logic | each 26 of 30 / 14 of 20, or every survivor answered | not drawn again on the RTL of release 1.5; run 133 gave 25 to 29 of 30 / 14 to 19 of 20 on release 1.4.1's RTL | 133 | |
-| testbench runs together on the RTL | < 40 s | 10.2 s (the sign-off's figure) | 138 | 9.3 s |
+| testbench runs together on the RTL | < 40 s | 7.6 s (the sign-off's figure; 10.2 s in run 137, beside other runs) | 138 | 9.3 s |
 | register bridge serves each request once across resets | once, never after `reg_ack` | 0 faults in 1,981,448 cases of eleven sweeps (`make bridge-double-reset`); `reg_ack` at most 14.0 `reg_clk` cycles after the later release (limit 24) | 138, 136 | strobed again after `reg_ack` in 20,375 of 614,400 cases (run 134) |
 | hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow, typical and fast | 139 | |
 | timing models against flat timing | within 10 ps, or listed | within 4.9 ps optimistic, nothing listed | 139 | |
@@ -197,9 +198,11 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, then synthesis and the
-all-layer flow through detailed placement and the spare cells with equivalence, the floorplan and scan target
-check (and its two seen-to-fail cases) and the early sign-off of the constraints. It took 3.8 minutes on 15 cores (`.ci/run` on a clean clone of `774f0b6`, with an empty environment, run 135).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks and the bridge check
+`make bridge-double-reset`, then synthesis and the all-layer flow through detailed placement and the spare
+cells with equivalence, the floorplan and scan target check (and its two seen-to-fail cases) and the early
+sign-off of the constraints. It took 4.2 minutes on 15 cores (`.ci/run` on a clean clone of `2aba6eb`, with an
+empty environment, beside run 138).
 
 Other targets:
 
