@@ -8,7 +8,7 @@ GDS differs from that build's only in the time stamps of the merge. The target r
 (``signoff/decks_extra.toml``, ``extra_rules = true``), from committed files only. It took 64 minutes,
 of which the kit's extra rule deck ran 60 minutes on one core::
 
-   signoff 1.6d: batiste_fmt (block, ihp-sg13g2); logs in /var/cache/batiste-fmt/build/drc_extra
+   signoff 1.6d: batiste_fmt (block, ihp-sg13g2); logs in build/drc_extra
    PASS  drc          3 of 3 items passed, 3827 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked

@@ -97,7 +97,7 @@ items among them. `gatesim` ran the testbench on the synthesized and the final n
 passed: the scan shift simulation, the four-state reset simulation, insertion delay and skew, the clock routing
 rule, utilization, the spare report, the coupling check, the current density report, the change report and the
 bridge check `make bridge-double-reset` (run 138). The hand-off views of the final layout read back with the
-sign-off's slacks (run 139), and the kit's extra DRC rules ran on the same layout (run 140). CI holds the
+sign-off's slacks (run 139), and the kit's extra DRC rules found no marker on the same layout (run 140). CI holds the
 all-layer path of the RTL to the floorplan and scan targets through placement. The pending list is empty.
 
 Release 1.4.1 passed the sign-off command while one of the project's own checks, `make bridge-double-reset`,
@@ -126,8 +126,8 @@ Release 1.4.1 adds, with the RTL and the layout unchanged:
   Checks from the mutant draws and Mutant draws).
 - Jobs of `make mutant-proofs` for the survivors that the ports cannot show, and every survivor of the seven
   draws with its check, proof or reason (run 134; verification notes, section Surviving mutants).
-- `make layout-sum`, which holds the final DEF to release 1.4's checksum, and `make bridge-double-reset`
-  (below).
+- `make layout-sum`, which holds the rebuilt block to release 1.4's checksum, and `make bridge-double-reset`,
+  which failed on release 1.4.1's bridge (run 134) and passes on release 1.5's.
 
 Release 1.4 adds, at the same outline, pins, ports and cells:
 
