@@ -28,6 +28,10 @@ bridge check::
 
    PASS bridge-double-reset: 1981448 cases
 
+On the same build ``make check-faults`` saw every own check fail on its broken input, the bridge check on the
+bridge of release 1.4 and the checksum of release 1.4 on a moved coordinate among them (96 s), and
+``make frozen-fault`` saw the ``frozen`` item fail on two swapped scan links and on a moved filler.
+
 The DEF of the change is byte for byte that of the working build of run 137 (SHA-256 ``9471edc7...``), on whose
 GDS the kit's extra rules ran (run 140). The ``frozen`` item compares the final layout with the rebuilt block of
 release 1.4::
