@@ -180,7 +180,8 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of ``2aba6eb``, started with an empty environment apart from ``PATH``,
-``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, passed in 250 s (4.2 minutes), beside this run.
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, passed in 250 s (4.2 minutes), beside this run, and on a fresh clone
+of ``4a7ef69``, after the last run records, in 289 s.
 
 Not run
 -------
