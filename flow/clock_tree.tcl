@@ -31,19 +31,22 @@ proc move_sink {iterm net} {
 }
 
 # Loads are split by halving their spread until each group has at most 8, the Liberty fanout limit, which
-# holds on clock nets too.
+# holds on clock nets too, and spans at most 300 um across. Without the span bound, three registers of one gate
+# in the 30 um strip between the timing-set SRAMs, 940 um apart, shared a copy whose buffer the legalizer put
+# on the far side of an SRAM (the all-layer path of release 2.0).
 proc pin_location {pin} {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
     return [list $x $y]
 }
 
 proc load_groups {pins} {
-    if {[llength $pins] <= 8} {
-        return [list $pins]
-    }
     set points [lmap pin $pins {list $pin {*}[pin_location $pin]}]
     set xs [lsort -integer [lmap point $points {lindex $point 1}]]
     set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $pins] <= 1 || ([llength $pins] <= 8 && $span <= [dbu 300])} {
+        return [list $pins]
+    }
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
     set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
     set half [expr {[llength $sorted] / 2}]

@@ -16,8 +16,10 @@ set trees {
     vec_reset  u_vec_reset_sync.u_bypass/X                    7 1040
     reg_reset  u_reg_bridge.u_reg_side_reset_sync.u_bypass/X  4 {}
     scan_en    scan_en                                        7 1220
-    scan_mode  scan_mode                                      4 {}
+    scan_mode  scan_mode                                      5 {}
 }
+# The scan mode tree took a fourth pin with release 2.0, the FAIL_MASK write strobe gate in the register block, at
+# about 2,300 um of walk from the port on the east edge, which its 600 um repeaters reach in 5 levels.
 
 set fanout_limit 8
 
@@ -37,7 +39,7 @@ set slew_target 0.5
 # average signal wire that the placement estimate takes.
 set repeat_length [dbu 1200]
 
-# The scan mode tree runs across the die to three pins within 4 levels, so its repeaters stand closer.
+# The scan mode tree runs across the die to its pins within few levels, so its repeaters stand closer.
 set repeat_lengths [dict create scan_mode [dbu 600]]
 
 set sram_boxes {}
