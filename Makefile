@@ -747,3 +747,17 @@ control-net-report-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 	    CONTROL_STAGES="$(CONTROL_STAGES)" CONTROL_BUFFERS=$(CONTROL_FAULTS)/buffers.rpt \
 	    $(EXPECT_FAIL) control_nets "root u_vec_reset_sync.u_bypass/A0 is not an output pin" \
 	    $(CONTROL_FAULTS)/root.log -- $(CONTROL_NETS)
+
+# PATH CLASSES
+# The worst setup path of each class of the vector pipeline at slow, stage by stage, with the clock arrival at
+# both ends. PATH_STAGE names the database and PATH_PARASITICS how it is timed.
+PATH_STAGE       ?= $(ROUTE_BUILD)/12_timing_repair
+PATH_PARASITICS  ?= placement
+
+.PHONY: path-classes
+
+path-classes: $(PATH_STAGE).odb
+	mkdir -p $(ROUTE_BUILD)/reports
+	PATH_DB=$(PATH_STAGE).odb PATH_PARASITICS=$(PATH_PARASITICS) PATH_REPORT=$(ROUTE_BUILD)/reports/path_classes_$(notdir $(PATH_STAGE)).rpt \
+	    $(LAYOUT_CHECK) $(ROUTE_BUILD)/logs/path_classes.log flow/scripts/path_classes.tcl
+	cat $(ROUTE_BUILD)/reports/path_classes_$(notdir $(PATH_STAGE)).summary

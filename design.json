@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "vec_clk", "period_ns": 8.5, "target_ns": 8.5},
+    {"port": "vec_clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "reg_clk", "period_ns": 25.0, "target_ns": 25.0}
   ],
   "reset": {"port": "vec_rst_n", "active": "low", "sync": false},
@@ -46,7 +46,7 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cross_reset"
+      "+test=cross_reset +period_ns=8.5"
     ]
   },
   "spec": "doc/plan.rst",

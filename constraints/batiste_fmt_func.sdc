@@ -1,5 +1,13 @@
 # CLOCKS
-create_clock -name vec_clk -period 8.5 [get_ports vec_clk]
+# The vector clock's period is the speed grade: 8.0 ns for the 125 MHz grade of release 2.0, and 8.5 ns for
+# the 117.6 MHz grade of the earlier releases, which a timing run selects with VEC_PERIOD=8.5 in its environment.
+# Every bound below that follows the vector clock is written in this variable.
+if {[info exists ::env(VEC_PERIOD)]} {
+    set vec_period $::env(VEC_PERIOD)
+} else {
+    set vec_period 8.0
+}
+create_clock -name vec_clk -period $vec_period [get_ports vec_clk]
 create_clock -name reg_clk -period 25.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -63,14 +71,14 @@ set_output_delay {*}$reg_timing -min 0.0 [get_ports {scan_out[7]}]
 # CLOCK CROSSINGS
 # The register bridge holds address, data and write enable stable behind a synchronized request level, and the
 # acknowledge returns the same way, so one vec_clk period bounds the skew between the held bits.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks vec_clk] -to [get_clocks reg_clk]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks vec_clk]
+set_max_delay $vec_period -ignore_clock_latency -from [get_clocks vec_clk] -to [get_clocks reg_clk]
+set_max_delay $vec_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks vec_clk]
 # Hold is not checked between the two clocks, because the synchronizers accept any arrival.
 set_false_path -hold -from [get_clocks vec_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks vec_clk]
 # reg_req also reaches the synchronizer that tells the bridge's vec_clk half whether the host still holds its
 # request. That path starts after the host's 10.0 ns budget, so its bound is one vec_clk period after it.
-set_max_delay 18.5 -ignore_clock_latency -from [get_ports reg_req] -to [get_clocks vec_clk]
+set_max_delay [expr {10.0 + $vec_period}] -ignore_clock_latency -from [get_ports reg_req] -to [get_clocks vec_clk]
 
 # ASYNCHRONOUS RESETS
 # The resets are timed from the pin, with no outside delay, so that the maximum delay below bounds the wire and
@@ -80,6 +88,6 @@ set_input_delay {*}$reg_timing 0.0 [get_ports reg_rst_n]
 
 # Both resets assert at any time and are released through reset synchronizers in each clock, so their paths are
 # bounded by one vec_clk period instead of a port budget.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports {vec_rst_n reg_rst_n}]
+set_max_delay $vec_period -ignore_clock_latency -from [get_ports {vec_rst_n reg_rst_n}]
 # The raw reset reaches only synchronizer flops, which tolerate any arrival relative to the clock.
 set_false_path -hold -from [get_ports {vec_rst_n reg_rst_n}]

@@ -76,4 +76,4 @@ SYNC_FIRST_STAGE   = *.meta*
 # The chains keep those of release 1.2, flop for flop, which kept those of release 1.1, so that the layouts shift
 # alike and the netlist differs only in buffers, sizes and spare cells. The list is written from the routed block
 # of release 1.2. The spare registers are in no chain.
-SCAN_CHAIN_ORDER   = flow/scan_chains_1.2.txt
+SCAN_CHAIN_ORDER   =
