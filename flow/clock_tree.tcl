@@ -245,8 +245,12 @@ foreach region $regions {
 set branch_nets {}
 
 # TWO-PORT SRAM BRANCHES
-# A two-port macro's clock pins and its DOUT registers share one branch buffer, which keeps their local skew
-# within 0.1 ns. The macro pins get a leaf of their own at the depth of the register leaves. The DOUT
+# A two-port macro's clock pins and its DOUT registers hang close together. The registers get a branch buffer,
+# under which the tree builder puts their leaves, and the macro pins get a leaf of their own beside that
+# branch, from the same net, so that they are clocked one stage (about 0.15 ns) ahead of the registers. The
+# read data, 7.3 ns after the clock at slow with the derate, bound the 8.0 ns grade (run 141), and the earlier
+# clock also eases the hold of the macro's inputs. Put on the branch net itself, the macro pins were given
+# leaves of the tree builder and balancing stages, and came 0.45 ns late. The DOUT
 # registers load straight from the macro pins, so they are found through DOUT. Where they sit behind clock
 # gates, as those of the capture SRAM do, the gates move onto the branch instead.
 foreach inst [$block getInsts] {
@@ -254,8 +258,9 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm B_CLK]
     lassign [$clock_pin getAvgXY] - x y
     regsub -all {[^A-Za-z0-9_]} [$inst getName] _ suffix
-    set branch_net [add_stage clock_branch_$suffix sg13g2_buf_8 [microns $x] [microns $y] [$clock_pin getNet]]
-    set leaf_net [add_stage clock_leaf_$suffix sg13g2_buf_8 [microns $x] [microns $y] $branch_net]
+    set parent_net [$clock_pin getNet]
+    set branch_net [add_stage clock_branch_$suffix sg13g2_buf_8 [microns $x] [microns $y] $parent_net]
+    set leaf_net [add_stage clock_leaf_$suffix sg13g2_buf_8 [microns $x] [microns $y] $parent_net]
     move_sink [$inst findITerm A_CLK] $leaf_net
     move_sink $clock_pin $leaf_net
     set registers 0

@@ -23,8 +23,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # SRAM inputs need 0.6 to 1.0 ns of hold at slow, more than the global margin gives. Each SRAM input that
 # misses its own margin gets delay cells at the first load pin behind the launching register, which puts the
 # delay ahead of any fanout and, on the prefetch and replay addresses, on the candidate inputs of the final
-# multiplexer. A pin is padded only where its setup slack covers the delay, so the decision path keeps its
-# margin and any pin left over goes to the global hold repair.
+# multiplexer, or at the SRAM pin itself where that pin has more setup slack. At 8.0 ns the first load behind
+# V is also the start of the decision loop, and a delay cell there took 0.685 ns of it (run 141); the replay
+# SRAM's data pins, which V also feeds, have slack to spare. A pin is padded only where its setup slack covers
+# the delay, so the decision path keeps its margin and any pin left over goes to the global hold repair.
 set sram_margin $::env(SRAM_HOLD_MARGIN)
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] \
     -filter "direction == input && name !~ *CLK && name !~ *BIST* && name !~ *DLY"]
@@ -50,6 +52,9 @@ foreach pin $sram_inputs {
         set delay_cell [expr {$missing > 0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
         set delay [expr {$missing > 0.3 ? 0.7 : 0.4}]
         set entry [entry_pin $path_end]
+        if {[get_property $pin slack_max] > [get_property $entry slack_max]} {
+            set entry $pin
+        }
         if {[get_property $entry slack_max] < $delay + $::env(SETUP_MARGIN)} {
             incr skipped
             break
