@@ -7,8 +7,6 @@ $(ROUTE_BUILD)/15_eco.odb:           STAGE_CHECKS = clocked timed placement rout
 $(ROUTE_BUILD)/16_final.odb:         STAGE_CHECKS = clocked timed placement routed power_grid
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb:   STAGE_CHECKS = clocked timed placement routed power_grid
 $(ROUTE_BUILD)/$(HOLD_ECO).odb:      STAGE_CHECKS = clocked timed placement routed power_grid
-$(ROUTE_BUILD)/$(METAL_ECO).odb:     STAGE_CHECKS = clocked timed placement routed power_grid
-$(ROUTE_BUILD)/$(BRIDGE_ECO).odb:    STAGE_CHECKS = clocked timed placement routed power_grid
 
 ROUTE_LAYOUT = STAGE_SCRIPT=$(STAGE_SCRIPT) STAGE_CHECKS="$(STAGE_CHECKS)" \
                laypnr -threads $(THREADS) -no_splash --no-guess -exit tools/route_stage.tcl
