@@ -84,9 +84,9 @@ include tools/route.mk
 
 export FAST_LIBS TYP_LIBS ROUTE_BUILD RCX_RULES SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ADJUST_METAL2 ADJUST_METAL3 \
        ADJUST_UPPER ANTENNA_MARGIN FINISH_FROM SIGNOFF_ECO FINAL_STAGE FINAL_NETLIST HOLD_ECO HOLD_ECO_TARGET \
-       HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_PARASITICS METAL_ECO ECO_CHANGES ECO_START ECO_NETS
+       HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_PARASITICS
 
-.PHONY: clock-tree route eco finish signoff-eco hold-eco metal-eco bridge-eco gds picture
+.PHONY: clock-tree route eco finish signoff-eco hold-eco gds picture
 
 $(ROUTE_BUILD)/10_clock_tree.odb: $(FLOW_BUILD)/9_1_spare_cells.odb $(call stamp,flow/clock_tree.tcl)
 $(ROUTE_BUILD)/10_1_control_trees.odb: $(ROUTE_BUILD)/10_clock_tree.odb $(call stamp,flow/control_trees.tcl)
@@ -99,11 +99,9 @@ $(ROUTE_BUILD)/16_final.odb: $(ROUTE_BUILD)/$(FINISH_FROM).odb $(call stamp,flow
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb: $(ROUTE_BUILD)/16_final.odb $(call stamp,flow/signoff_eco.tcl flow/eco_common.tcl)
 $(ROUTE_BUILD)/$(HOLD_ECO).odb: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(HOLD_ECO_SIGNOFF)/report.json \
                                 $(call stamp,flow/hold_eco.tcl flow/eco_common.tcl)
-$(ROUTE_BUILD)/$(METAL_ECO).odb: $(START_LAYOUT) $(call stamp,flow/metal_eco.tcl flow/eco_common.tcl $(ECO_CHANGES))
-$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: $(ROUTE_BUILD)/release_1.4.checked $(call stamp,flow/metal_eco.tcl flow/eco_common.tcl $(BRIDGE_CHANGES))
 
 ROUTE_STAGES = 10_clock_tree 10_1_control_trees 11_scan_order 12_timing_repair 13_global_route 14_detail_route 15_eco 16_final $(SIGNOFF_ECO) \
-               $(HOLD_ECO) $(METAL_ECO) $(BRIDGE_ECO)
+               $(HOLD_ECO)
 
 $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): $(ROUTE_BUILD)/%.odb: $(call stamp,flow/corners.tcl flow/common.tcl flow/route.mk)
 	mkdir -p $(ROUTE_BUILD)/logs
@@ -119,13 +117,6 @@ $(ROUTE_BUILD)/15_eco.odb:           STAGE_SCRIPT = flow/eco.tcl
 $(ROUTE_BUILD)/16_final.odb:         STAGE_SCRIPT = flow/finish.tcl
 $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb:   STAGE_SCRIPT = flow/signoff_eco.tcl
 $(ROUTE_BUILD)/$(HOLD_ECO).odb:      STAGE_SCRIPT = flow/hold_eco.tcl
-$(ROUTE_BUILD)/$(METAL_ECO).odb:     STAGE_SCRIPT = flow/metal_eco.tcl
-$(ROUTE_BUILD)/$(BRIDGE_ECO).odb:    STAGE_SCRIPT = flow/metal_eco.tcl
-
-# The routed block of release 1.4 must be that release's byte for byte before the bridge change starts from it.
-$(ROUTE_BUILD)/release_1.4.checked: $(ROUTE_BUILD)/$(METAL_ECO).odb $(call stamp,$(RELEASE_SUM))
-	cd $(ROUTE_BUILD) && sha256sum --check --strict $(abspath $(RELEASE_SUM))
-	touch $@
 
 # The hold ECO reads the sign-off's parasitics of the layout that it starts from.
 $(HOLD_ECO_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
@@ -134,8 +125,8 @@ $(HOLD_ECO_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
 	    || { tail -20 $(ROUTE_BUILD)/logs/hold_eco_signoff.log; exit 1; }
 
 # The detailed router scales well, so the stages that route take twice the threads of the others.
-$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb $(ROUTE_BUILD)/$(HOLD_ECO).odb \
-$(ROUTE_BUILD)/$(METAL_ECO).odb $(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE_BUILD)/14_detail_route.odb $(ROUTE_BUILD)/15_eco.odb $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb \
+$(ROUTE_BUILD)/$(HOLD_ECO).odb: private THREADS = $(ROUTE_THREADS)
 
 clock-tree: $(ROUTE_BUILD)/12_timing_repair.odb
 route: $(ROUTE_BUILD)/14_detail_route.odb
@@ -143,8 +134,6 @@ eco: $(ROUTE_BUILD)/15_eco.odb
 finish: $(ROUTE_BUILD)/16_final.odb
 signoff-eco: $(ROUTE_BUILD)/$(SIGNOFF_ECO).odb
 hold-eco: $(ROUTE_BUILD)/$(HOLD_ECO).odb
-metal-eco: $(ROUTE_BUILD)/$(METAL_ECO).odb
-bridge-eco: $(ROUTE_BUILD)/$(BRIDGE_ECO).odb
 
 # GDS AND PICTURE
 $(ROUTE_BUILD)/$(DESIGN).gds: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/merge_gds.py)
@@ -162,8 +151,8 @@ picture: runs/$(DESIGN)_routed.png
 # CELLS BY ROLE
 .PHONY: cell-report
 
-cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(SPARE_USED)
-	CELL_DB=$< SPARE_USED=$(SPARE_USED) $(LAYOUT_CHECK) $(ROUTE_BUILD)/logs/cell_roles.log flow/scripts/cell_roles.tcl \
+cell-report: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+	CELL_DB=$< SPARE_USED= $(LAYOUT_CHECK) $(ROUTE_BUILD)/logs/cell_roles.log flow/scripts/cell_roles.tcl \
 	    > $(ROUTE_BUILD)/reports/cell_roles.rpt
 	cat $(ROUTE_BUILD)/reports/cell_roles.rpt
 
@@ -253,29 +242,28 @@ handoff-check-fault: $(HANDOFF_SIGNOFF)/report.json
 	    $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULTS)/derates --out $(HANDOFF_FAULTS)/derates_check
 
 # FROZEN START
-# The sign-off's frozen check compares the final layout with the routed block of release 1.4. A copy of the
-# final layout with the scan inputs of two neighbours in a chain swapped must fail it, on its logic item, and
-# a copy with one filler moved by one site must fail it on the base layers.
+# The sign-off's frozen check compares the final layout's outline, ports, pins and pin order with the routed block
+# of release 1.3. A copy of the final layout with one pin moved by ten tracks must fail it on its pins, and a copy
+# whose die is one row taller must fail it on the outline.
 FROZEN_FAULT  = build/frozen_fault
-FROZEN_SWAP   = 'u_prefetch.d_word\[62\]$$_DFF_PN0_' 'u_prefetch.d_word\[61\]$$_DFF_PN0_'
 
 .PHONY: frozen-fault
 
-frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(ROUTE_BUILD)/release_1.4.checked
+frozen-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(START_LAYOUT)
 	rm -rf $(FROZEN_FAULT) && mkdir -p $(FROZEN_FAULT)
-	python3 tests/cases/swap_scan_links.py $(ROUTE_BUILD)/$(FINAL_STAGE).def $(FROZEN_FAULT)/swapped.def $(FROZEN_SWAP)
-	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/swapped --only frozen -j 2 --out $(FROZEN_FAULT)/signoff \
-	    > $(FROZEN_FAULT)/signoff.log 2>&1; echo "exit $$?" >> $(FROZEN_FAULT)/signoff.log
-	cat $(FROZEN_FAULT)/signoff.log
-	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/signoff.log && grep -q "fail logic: 2 changes" $(FROZEN_FAULT)/signoff.log \
-	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/signoff.log && echo "EXPECTED FAIL frozen: logic"
-	awk '!moved && /^ *- FILLER_.* PLACED \( / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 480; break}; \
-	    moved = 1; $$0 = "    " $$0} 1' $(ROUTE_BUILD)/$(FINAL_STAGE).def > $(FROZEN_FAULT)/filler.def
-	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/filler --only frozen -j 2 --out $(FROZEN_FAULT)/filler_signoff \
-	    > $(FROZEN_FAULT)/filler.log 2>&1; echo "exit $$?" >> $(FROZEN_FAULT)/filler.log
-	cat $(FROZEN_FAULT)/filler.log
-	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/filler.log && grep -q "fail base_layers" $(FROZEN_FAULT)/filler.log \
-	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/filler.log && echo "EXPECTED FAIL frozen: base_layers"
+	awk '/^PINS / {pins = 1} pins && !moved && /\+ PLACED \( / {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 4800; break}; \
+	    moved = 1; $$0 = "    " $$0} 1' $(ROUTE_BUILD)/$(FINAL_STAGE).def > $(FROZEN_FAULT)/pin.def
+	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/pin --only frozen -j 2 --out $(FROZEN_FAULT)/pin_signoff \
+	    > $(FROZEN_FAULT)/pin.log 2>&1; echo "exit $$?" >> $(FROZEN_FAULT)/pin.log
+	cat $(FROZEN_FAULT)/pin.log
+	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/pin.log && grep -q "fail pins" $(FROZEN_FAULT)/pin.log \
+	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/pin.log && echo "EXPECTED FAIL frozen: pins"
+	awk '/^DIEAREA / {$$(NF - 2) += 3780} 1' $(ROUTE_BUILD)/$(FINAL_STAGE).def > $(FROZEN_FAULT)/die.def
+	signoff run signoff/$(DESIGN).toml -D layout=$(FROZEN_FAULT)/die --only frozen -j 2 --out $(FROZEN_FAULT)/die_signoff \
+	    > $(FROZEN_FAULT)/die.log 2>&1; echo "exit $$?" >> $(FROZEN_FAULT)/die.log
+	cat $(FROZEN_FAULT)/die.log
+	grep -q "^FAIL  frozen" $(FROZEN_FAULT)/die.log && grep -q "fail outline" $(FROZEN_FAULT)/die.log \
+	    && grep -q "^exit 1$$" $(FROZEN_FAULT)/die.log && echo "EXPECTED FAIL frozen: outline"
 
 # KIT'S EXTRA DRC RULES
 # The sign-off leaves the kit's extra rules out at this size. This target runs them alone on the block's GDS,
@@ -290,9 +278,9 @@ drc-extra: $(ROUTE_BUILD)/$(DESIGN).gds
 	    code=$$?; cat $(DRC_EXTRA).log; exit $$code
 
 # RELEASE 1.3 LAYOUT
-# Release 1.4 is a metal-only change on the routed block of release 1.3, built again from the files of its
-# release commit in a folder of its own (flow/route.mk names it). The rebuilt block must be that release's byte
-# for byte: its DEF checksum is the one of the release's sign-off run.
+# The frozen check's start is the routed block of release 1.3, built again from the files of its release commit
+# in a folder of its own (flow/route.mk names it). The rebuilt block must be that release's byte for byte: its
+# DEF checksum is the one of the release's sign-off run.
 START_SUM    = flow/eco/release_1.3.sha256
 
 .PHONY: start-layout start-layout-fault
@@ -313,36 +301,12 @@ start-layout-fault: $(START_LAYOUT)
 	! (cd $(CHECK_BUILD)/faults/start && sha256sum --check --strict $(abspath $(START_SUM)))
 	@echo "the changed start fails its checksum as expected"
 
-# RELEASE 1.4 LAYOUT
-# The bridge change starts from the routed block of release 1.4, which must be that release's byte for byte. The
-# DEF checksum is the one of release 1.4's sign-off run.
-.PHONY: layout-sum layout-sum-fault
-
-layout-sum: $(ROUTE_BUILD)/release_1.4.checked
-
-# A copy of that layout with one coordinate changed must fail the checksum.
-layout-sum-fault: $(ROUTE_BUILD)/$(METAL_ECO).odb
-	mkdir -p $(CHECK_BUILD)/faults/layout && sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' \
-	    $(ROUTE_BUILD)/$(METAL_ECO).def > $(CHECK_BUILD)/faults/layout/$(METAL_ECO).def
-	! (cd $(CHECK_BUILD)/faults/layout && sha256sum --check --strict $(abspath $(RELEASE_SUM)))
-	@echo "the changed layout fails its checksum as expected"
-
-# The chains of release 1.2, which the scan order stage of the all-layer path keeps. They are those of
-# release 1.3 too, so the list reads them from the rebuilt block.
-.PHONY: scan-chain-list
-
-scan-chain-list: $(START_LAYOUT)
-	CHAIN_DB=$(START_LAYOUT) CHAIN_LIST=flow/scan_chains_1.2.txt \
-	    $(LAYOUT_CHECK) $(START_BUILD)/scan_chain_list.log flow/scripts/scan_chain_list.tcl
-
 # SIGN-OFF
-# The routed block of release 1.3 is built again from its commit, the FAIL_MASK change is made on it and checked
-# against release 1.4's checksum, the bridge change is made on that, and the new RTL is synthesized for the
-# equivalence reference, before the sign-off run. The project checks run whatever
-# the verdict, and the target fails if either fails.
+# The routed block of release 1.3 is built again from its commit for the frozen check, beside the layout of the
+# RTL and its synthesis. The project checks run whatever the verdict, and the target fails if either fails.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) -j 2 gds synth
+	$(MAKE) -j 2 gds synth start-layout
 	signoff run signoff/$(DESIGN).toml -j 8; verdict=$$?; $(MAKE) checks && exit $$verdict
 
 # EQUIVALENCE
@@ -452,8 +416,8 @@ include tools/checks.mk
 
 CHECK_BUILD   = build/checks
 CHECK_NETLIST ?= $(FINAL_NETLIST)
-SCAN_RECORD   ?= $(START_BUILD)/source/$(ROUTE_BUILD)/reports/scan_chains.rpt
-PLACED_DB     ?= $(START_BUILD)/source/$(FLOW_BUILD)/9_1_spare_cells.odb
+SCAN_RECORD   ?= $(ROUTE_BUILD)/reports/scan_chains.rpt
+PLACED_DB     ?= $(FLOW_BUILD)/9_1_spare_cells.odb
 CLOCK_DB      ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 ROUTED_DB     ?= $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 RUN_CHECK     = scripts/run_check.sh
@@ -462,14 +426,13 @@ EXPECT_FAIL   = scripts/expect_fail.sh
 .PHONY: checks check-faults scan-shift-sim reset-sim clock-tree-report clock-route-check utilization \
         scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault clock-tree-report-fault \
         clock-route-check-fault utilization-fault clock-gate-fault spare-report spare-report-fault spare-list \
-        spare-scan-enable-fault spare-report-eco-fault
+        spare-scan-enable-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report \
-        eco-report layout-sum bridge-double-reset
+        bridge-double-reset
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
-              em-report-fault spare-scan-enable-fault spare-report-eco-fault start-layout-fault metal-eco-fault \
-              layout-sum-fault bridge-double-reset-fault
+              em-report-fault spare-scan-enable-fault start-layout-fault bridge-double-reset-fault
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
@@ -525,86 +488,24 @@ utilization-fault:
 	    $(CHECK_BUILD)/faults/unplaced.log -- $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/unplaced_layout.log scripts/utilization.tcl
 
 # SPARE CELLS
-# The spares take at most 4% of the standard-cell area, each spare left is kept, tied and open, and each spare
-# that drives a net is on the change's list of used spares. Before a change uses spares every register must lie
-# within the reach of a full group; after it the reach of the spares left is reported.
-SPARE_USED = $(ROUTE_BUILD)/reports/spares_used.rpt
-
-# The spares used by both changes, in one list under the maps' own heading.
-$(SPARE_USED): $(ROUTE_BUILD)/$(BRIDGE_ECO).odb
-	(cat $(ROUTE_BUILD)/reports/metal_eco_map.rpt; tail -n +2 $(ROUTE_BUILD)/reports/bridge_eco_map.rpt) > $@
-
-spare-report: $(SPARE_USED)
-	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(SPARE_USED) $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/check.log -- \
+# The spares take at most 4% of the standard-cell area, each spare is kept, tied and open, and every register lies
+# within the reach of a full group. No change has used a spare of this block yet.
+spare-report:
+	CHECK_DB=$(ROUTED_DB) SPARE_USED= $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/check.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/layout.log scripts/spare_report.tcl
 
 # The list of every spare cell and its place, which the integration notes point to.
-spare-list: $(SPARE_USED)
-	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(SPARE_USED) SPARE_LIST=doc/spare_cells.txt $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/list.log -- \
+spare-list:
+	CHECK_DB=$(ROUTED_DB) SPARE_USED= SPARE_LIST=doc/spare_cells.txt $(RUN_CHECK) spare_report $(CHECK_BUILD)/spare_report/list.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/spare_report/list_layout.log scripts/spare_report.tcl
 
-# The reach is held to its limit only before a change uses spares, so this fault removes a group from the
-# routed block of release 1.3, the start of the change.
-spare-report-fault: $(START_LAYOUT)
-	CHECK_DB=$(ECO_START).odb CASE_DB=$(CHECK_BUILD)/faults/no_spare_group.odb \
+# A copy of the final block without one group of spares must fail the reach.
+spare-report-fault:
+	CHECK_DB=$(ROUTED_DB) CASE_DB=$(CHECK_BUILD)/faults/no_spare_group.odb \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/remove_spare_group.log tests/cases/remove_spare_group.tcl
 	CHECK_DB=$(CHECK_BUILD)/faults/no_spare_group.odb $(EXPECT_FAIL) spare_report "farther than $(SPARE_REACH) um" \
 	    $(CHECK_BUILD)/faults/no_spare_group.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_spare_group_layout.log scripts/spare_report.tcl
-
-# The change's list of used spares without its first line must fail: that spare then counts as one left, whose
-# inputs are not tied and whose output drives a net.
-spare-report-eco-fault: $(SPARE_USED)
-	mkdir -p $(CHECK_BUILD)/faults && sed '2d' $(SPARE_USED) > $(CHECK_BUILD)/faults/spares_used_short.rpt
-	CHECK_DB=$(ROUTED_DB) SPARE_USED=$(CHECK_BUILD)/faults/spares_used_short.rpt $(EXPECT_FAIL) spare_report \
-	    "spare_[a-z0-9]*_[a-z]*_[0-9]*/[A-Z0-9]* (is not tied|drives)" $(CHECK_BUILD)/faults/spares_used_short.log -- \
-	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/spares_used_short_layout.log scripts/spare_report.tcl
-
-# METAL-ONLY CHANGE
-# The spares that the bridge change took, by kind and place with the signal that each now makes, the layers whose
-# shapes changed against release 1.4's block, which are the change's masks, the wire added and the wire between
-# the two flops of the new synchronizer; then the spare report with the spares left after both changes and each
-# unit's register farthest from a full group of them.
-ECO_FAULT = $(CHECK_BUILD)/faults/eco
-
-.PHONY: eco-report metal-eco-fault
-
-eco-report: $(ROUTE_BUILD)/$(BRIDGE_ECO).odb $(SPARE_USED)
-	$(RUN_CHECK) eco_report $(ROUTE_BUILD)/reports/eco_report.rpt -- python3 scripts/eco_report.py \
-	    --start $(ROUTE_BUILD)/$(METAL_ECO).def --final $(ROUTE_BUILD)/$(BRIDGE_ECO).def \
-	    --map $(ROUTE_BUILD)/reports/bridge_eco_map.rpt --wire eco_bridge_reg_req_meta
-	$(MAKE) --no-print-directory spare-report
-
-# The paths through the change's nets at each corner, with the parasitics of a sign-off run of the layout, one
-# corner a session.
-ECO_SIGNOFF ?= build/signoff/$(DESIGN)
-
-.PHONY: eco-paths
-
-eco-paths: $(ROUTE_BUILD)/$(BRIDGE_ECO).odb
-	for corner in slow typ fast; do \
-	    case $$corner in slow) libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C;; typ) libs="$(TYP_LIBS)"; spef=typ_1p20V_25C;; \
-	        fast) libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C;; esac; \
-	    test -s $(ECO_SIGNOFF)/parasitics/$$spef.spef || { echo "no sign-off parasitics $$spef in $(ECO_SIGNOFF)"; exit 1; }; \
-	    ECO_NETS='eco_bridge_*' CORNER=$$corner LIBRARIES="$$libs" ECO_DEF=$(ROUTE_BUILD)/$(BRIDGE_ECO).def ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef \
-	        ECO_PATHS=$(ROUTE_BUILD)/reports/eco_paths_$$corner.rpt openroad -no_splash -exit flow/scripts/eco_paths.tcl \
-	        > $(ROUTE_BUILD)/logs/eco_paths_$$corner.log 2>&1 || { tail -20 $(ROUTE_BUILD)/logs/eco_paths_$$corner.log; exit 1; }; \
-	done
-	cat $(ROUTE_BUILD)/reports/eco_paths_slow.rpt $(ROUTE_BUILD)/reports/eco_paths_typ.rpt $(ROUTE_BUILD)/reports/eco_paths_fast.rpt \
-	    > $(ROUTE_BUILD)/reports/eco_paths.rpt
-
-# A change file that asks for a ninth NOR2B, which no free spare holds, must stop the stage before it writes.
-metal-eco-fault: $(START_LAYOUT)
-	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
-	(cat $(ECO_CHANGES); echo 'cell u_compare.extra_gate norb near u_compare.result_valid$$_DFF_PN0_ Y=eco_extra_gate A=eco_compare_mask_0 B_N=_01256_') \
-	    > $(ECO_FAULT)/extra_gate.eco
-	! ROUTE_BUILD=$(ECO_FAULT) ECO_CHANGES=$(ECO_FAULT)/extra_gate.eco $(ROUTE_LAYOUT) > $(ECO_FAULT)/stage.log 2>&1
-	grep -q "no free spare of kind norb is left for u_compare.extra_gate" $(ECO_FAULT)/stage.log
-	test ! -e $(ECO_FAULT)/$(METAL_ECO).odb
-	@echo "the change file with a ninth NOR2B stops the stage as expected"
-
-metal-eco-fault: STAGE_SCRIPT = flow/metal_eco.tcl
-metal-eco-fault: STAGE_CHECKS =
 
 # CLOCK TREE
 # Insertion delay and skew hold at the slow corner with the long-life derates, against the limits of the

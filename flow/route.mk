@@ -39,34 +39,17 @@ HOLD_ECO_SETUP_MARGIN = 0.229
 HOLD_ECO_SIGNOFF      = $(ROUTE_BUILD)/hold_eco_signoff
 HOLD_ECO_PARASITICS   = $(HOLD_ECO_SIGNOFF)/parasitics
 
-# METAL-ONLY ECO
-# Release 1.4 is the routed block of release 1.3 with the change file's cells taken from the spares and their
-# nets routed again. The all-layer path up to the hold ECO stays buildable from the same RTL, with a netlist of
-# its own.
-METAL_ECO    = 19_metal_eco
-ECO_CHANGES  = flow/eco/fail_mask.eco
+# RELEASE 1.3 BLOCK
+# The sign-off's frozen check compares the outline, ports, pins and pin order with the routed block of release
+# 1.3, built again from its commit in a folder of its own. The two metal-only changes of releases 1.4 and 1.5
+# kept all four, as their own frozen checks showed.
 START_COMMIT = 4d21afe
 START_BUILD  = build/release_1.3
 START_LAYOUT = $(START_BUILD)/batiste_fmt_1.3.def
 ECO_START    = $(START_BUILD)/source/build/flow/route/18_hold_eco
-$(ROUTE_BUILD)/$(HOLD_ECO).odb: private FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_all_layers.v
-$(ROUTE_BUILD)/$(METAL_ECO).odb: private FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_1.4.v
-
-# BRIDGE ECO
-# Release 1.5 is the routed block of release 1.4, checked against that release's DEF checksum, with the second
-# change file's cells taken from the spares left. The stage is the same procedure with its own change file, and
-# its reports and paths cover the new nets alone (eco_bridge_*).
-BRIDGE_ECO     = 20_bridge_eco
-BRIDGE_CHANGES = flow/eco/bridge_once.eco
-RELEASE_SUM    = flow/eco/release_1.4.sha256
-ECO_NETS       = eco_*
-$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private METAL_ECO = $(BRIDGE_ECO)
-$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private ECO_START = $(ROUTE_BUILD)/19_metal_eco
-$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private ECO_CHANGES = $(BRIDGE_CHANGES)
-$(ROUTE_BUILD)/$(BRIDGE_ECO).odb: private ECO_NETS = eco_bridge_*
 
 # FINAL BLOCK
-FINAL_STAGE   = $(BRIDGE_ECO)
+FINAL_STAGE   = $(HOLD_ECO)
 FINAL_NETLIST = $(ROUTE_BUILD)/$(DESIGN)_final.v
 
 # GDS

@@ -1,12 +1,12 @@
 include = ["signoff/batiste_fmt.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 
-# Release 1.5 is the metal-only bridge change on the routed block of release 1.4, itself the FAIL_MASK change on
-# the routed block of release 1.3. A fault run reads a broken copy of the layout. The decks' settings come from a
-# file of their own, so that the kit's extra rules can run alone.
+# Release 2.0 is a full layout of the RTL at the 125 MHz grade. Its outline, ports, pins and pin order are those of
+# release 1.3, whose routed block is built again for the frozen check. A fault run reads a broken copy of the
+# layout. The decks' settings come from a file of their own, so that the kit's extra rules can run alone.
 [vars]
-layout = "build/flow/route/20_bridge_eco"
-before = "build/flow/route/19_metal_eco"
+layout = "build/flow/route/18_hold_eco"
+before = "build/release_1.3/batiste_fmt_1.3"
 decks = "standard"
 
 [files]
@@ -77,7 +77,7 @@ reason = "echo of the other half's clear, back through a two-stage synchronizer,
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
-to = ["spare_g81_flop_0"]
+to = ["u_reg_bridge.u_reg_req_sync.meta"]
 reason = "the host's request level, brought into vec_clk through a two-stage synchronizer so that the bridge's vector half can tell a request that the host still holds from a new one"
 
 [[crossing]]
@@ -97,54 +97,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # FROZEN
-# Release 1.5 is the bridge change on the routed block of release 1.4, which make builds again from release 1.3's
-# commit and the FAIL_MASK change. The base layers keep every cell and its place, fill included, and the supply
-# layers above Metal5 keep every shape. The logic item sees the four spare registers that the change takes and
-# the registers whose inputs it joins. Those are listed by name, and the equivalence checks judge their function
-# against the new RTL.
+# The chip's floorplan places release 2.0 where release 1.5 stood, so the outline, ports, pins and pin order stay
+# those of release 1.3, which the two metal-only changes kept. Cells and wiring are new.
 [frozen]
 start = "$before.def"
-keep = ["base_layers", "logic", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_g81_flop_0", "spare_g8_flop_0", "spare_g12_flop_0", "spare_g2_flop_0", "u_reg_bridge.ack_level",
-          "u_reg_bridge.bus_addr[0]", "u_reg_bridge.bus_addr[1]", "u_reg_bridge.bus_addr[2]",
-          "u_reg_bridge.bus_addr[3]", "u_reg_bridge.bus_addr[4]", "u_reg_bridge.bus_addr[5]",
-          "u_reg_bridge.bus_addr[6]", "u_reg_bridge.bus_addr[7]", "u_reg_bridge.bus_addr[8]",
-          "u_reg_bridge.bus_addr[9]", "u_reg_bridge.bus_addr[10]", "u_reg_bridge.bus_addr[11]",
-          "u_reg_bridge.bus_request", "u_reg_bridge.bus_state[0]", "u_reg_bridge.bus_state[1]",
-          "u_reg_bridge.bus_write", "u_reg_bridge.bus_write_data[0]", "u_reg_bridge.bus_write_data[1]",
-          "u_reg_bridge.bus_write_data[2]", "u_reg_bridge.bus_write_data[3]", "u_reg_bridge.bus_write_data[4]",
-          "u_reg_bridge.bus_write_data[5]", "u_reg_bridge.bus_write_data[6]", "u_reg_bridge.bus_write_data[7]",
-          "u_reg_bridge.bus_write_data[8]", "u_reg_bridge.bus_write_data[9]", "u_reg_bridge.bus_write_data[10]",
-          "u_reg_bridge.bus_write_data[11]", "u_reg_bridge.bus_write_data[12]", "u_reg_bridge.bus_write_data[13]",
-          "u_reg_bridge.bus_write_data[14]", "u_reg_bridge.bus_write_data[15]", "u_reg_bridge.bus_write_data[16]",
-          "u_reg_bridge.bus_write_data[17]", "u_reg_bridge.bus_write_data[18]", "u_reg_bridge.bus_write_data[19]",
-          "u_reg_bridge.bus_write_data[20]", "u_reg_bridge.bus_write_data[21]", "u_reg_bridge.bus_write_data[22]",
-          "u_reg_bridge.bus_write_data[23]", "u_reg_bridge.bus_write_data[24]", "u_reg_bridge.bus_write_data[25]",
-          "u_reg_bridge.bus_write_data[26]", "u_reg_bridge.bus_write_data[27]", "u_reg_bridge.bus_write_data[28]",
-          "u_reg_bridge.bus_write_data[29]", "u_reg_bridge.bus_write_data[30]", "u_reg_bridge.bus_write_data[31]",
-          "u_reg_bridge.port_state[0]", "u_reg_bridge.port_state[1]", "u_reg_bridge.read_held[0]",
-          "u_reg_bridge.read_held[1]", "u_reg_bridge.read_held[2]", "u_reg_bridge.read_held[3]",
-          "u_reg_bridge.read_held[4]", "u_reg_bridge.read_held[5]", "u_reg_bridge.read_held[6]",
-          "u_reg_bridge.read_held[7]", "u_reg_bridge.read_held[8]", "u_reg_bridge.read_held[9]",
-          "u_reg_bridge.read_held[10]", "u_reg_bridge.read_held[11]", "u_reg_bridge.read_held[12]",
-          "u_reg_bridge.read_held[13]", "u_reg_bridge.read_held[14]", "u_reg_bridge.read_held[15]",
-          "u_reg_bridge.read_held[16]", "u_reg_bridge.read_held[17]", "u_reg_bridge.read_held[18]",
-          "u_reg_bridge.read_held[19]", "u_reg_bridge.read_held[20]", "u_reg_bridge.read_held[21]",
-          "u_reg_bridge.read_held[22]", "u_reg_bridge.read_held[23]", "u_reg_bridge.read_held[24]",
-          "u_reg_bridge.read_held[25]", "u_reg_bridge.read_held[26]", "u_reg_bridge.read_held[27]",
-          "u_reg_bridge.read_held[28]", "u_reg_bridge.read_held[29]", "u_reg_bridge.read_held[30]",
-          "u_reg_bridge.read_held[31]", "u_reg_bridge.reg_ack", "u_reg_bridge.reg_rdata[0]",
-          "u_reg_bridge.reg_rdata[1]", "u_reg_bridge.reg_rdata[2]", "u_reg_bridge.reg_rdata[3]",
-          "u_reg_bridge.reg_rdata[4]", "u_reg_bridge.reg_rdata[5]", "u_reg_bridge.reg_rdata[6]",
-          "u_reg_bridge.reg_rdata[7]", "u_reg_bridge.reg_rdata[8]", "u_reg_bridge.reg_rdata[9]",
-          "u_reg_bridge.reg_rdata[10]", "u_reg_bridge.reg_rdata[11]", "u_reg_bridge.reg_rdata[12]",
-          "u_reg_bridge.reg_rdata[13]", "u_reg_bridge.reg_rdata[14]", "u_reg_bridge.reg_rdata[15]",
-          "u_reg_bridge.reg_rdata[16]", "u_reg_bridge.reg_rdata[17]", "u_reg_bridge.reg_rdata[18]",
-          "u_reg_bridge.reg_rdata[19]", "u_reg_bridge.reg_rdata[20]", "u_reg_bridge.reg_rdata[21]",
-          "u_reg_bridge.reg_rdata[22]", "u_reg_bridge.reg_rdata[23]", "u_reg_bridge.reg_rdata[24]",
-          "u_reg_bridge.reg_rdata[25]", "u_reg_bridge.reg_rdata[26]", "u_reg_bridge.reg_rdata[27]",
-          "u_reg_bridge.reg_rdata[28]", "u_reg_bridge.reg_rdata[29]", "u_reg_bridge.reg_rdata[30]",
-          "u_reg_bridge.reg_rdata[31]", "u_reg_bridge.request_level",
-          "u_reg_bridge.u_vec_reset_cross.source_released"]
-reason = "the bridge change takes four spare registers for the reg_req synchronizer, served_pending and strobe_skipped, and joins the new strobe, acknowledge, release and clear terms ahead of these registers: the strobe, the bus state machine and its read capture, the vector half's release flag, and the register half's state machine, held bus and read data, whose enables take its clear"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a full layout of the RTL at 125 MHz in the outline, pins and pin order that the chip's floorplan gives release 1.5"
+
+# GOALS
+# The 125 MHz grade.
+[[goal]]
+figure = "period_vec_clk_ns"
+max = 8.0
