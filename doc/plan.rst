@@ -3,7 +3,7 @@ batiste-fmt plan
 
 batiste-fmt is the match-loop vector formatter of an 8-channel tester pin-electronics ASIC. It takes a stream of 64-bit test vectors from the pattern memory controller, runs them through a sequencer with counted loops, repeats, branches and match loops, and drives a 256-bit edge-code bus to the timing verniers of eight channels. The comparator strobes that come back are checked against the expected states, failures are counted per pin, and failing vectors are logged. The block issues one vector per cycle on all eight channels, through loop-backs and match exits.
 
-We harden it as one flat block, ``batiste_fmt``, on IHP SG13G2. It holds about 30,000 standard cells and eight SRAM macros, and runs ``vec_clk`` at 117.6 MHz (8.5 ns) and the register clock ``reg_clk`` at 40 MHz (25 ns), asynchronous to each other. The margins are those of a long-life part (fifteen years, hot, around the clock). A partition would cut the one-cycle decision loop, so there is none.
+We harden it as one flat block, ``batiste_fmt``, on IHP SG13G2. It holds about 30,000 standard cells and eight SRAM macros, and runs ``vec_clk`` at 125 MHz (8.0 ns) from release 2.0, 117.6 MHz (8.5 ns) before it, and the register clock ``reg_clk`` at 40 MHz (25 ns), asynchronous to each other. The margins are those of a long-life part (fifteen years, hot, around the clock). A partition would cut the one-cycle decision loop, so there is none.
 
 What is seen at the ports and registers is specified in the interface specification, which is authoritative wherever it is more precise than this plan.
 
@@ -602,6 +602,108 @@ MEN, WEN, REN  0.27 to 0.55                      0.09 to 0.30
 The first range in each cell is read at 0.1 to 0.35 ns of clock transition and 0.1 to 0.3 ns of data transition, and the range in parentheses covers the whole table. The upper ends of the earlier figures (1.4 ns at slow, 0.64 ns at fast) are table corners at 0.6 ns of clock transition, which the clock limit excludes. A scan flop launches in 0.30 ns at slow (early), so an address or data pin fed straight from a register misses hold by about 0.45 to 0.85 ns after uncertainty and 0.1 ns of skew. One sg13g2_dlygate4sd3_1 adds 0.56 ns at slow and 0.26 ns at fast.
 
 About 785 SRAM input pins carry a hold check: 54 on each 2P macro, 75 on the replay SRAM (mask tied) and 137 on each timing-set SRAM. Padding each pin alone would take about 800 to 1,200 delay cells. Where one register drives several macro inputs (the timing-set write data) the padding goes before the fanout, and on that basis we keep the budget of 500 to 800 delay cells. Hold is repaired at both corners, and elsewhere the repair pads only the ends that miss its margin of 0.02 ns. On the prefetch and replay address pins the padding goes on the candidate inputs of the final address multiplexer, so that the decision path, which drives the select, keeps its margin.
+
+The 125 MHz grade
+-----------------
+
+Release 2.0 is a faster grade of the same block: ``vec_clk`` at 8.0 ns (125 MHz) in place of 8.5 ns, with the same outline, pins, pin order, port budgets in nanoseconds and cycle behaviour at every port, so that the chip takes it in place of release 1.5. Every other requirement stands as it is: the derates, OCV and uncertainty, insertion delay at most 2.7 ns and skew at most 0.6 ns, the transition limits, the trunk rule, IR drop, ``reg_clk`` at 25 ns and scan shift at 40 ns. The release is a full layout from the RTL, so the FAIL_MASK registers and the bridge change of releases 1.4 and 1.5 are synthesized, placed and scanned with the rest, and the spare cells are placed again. The functional SDC takes the period from one variable, ``vec_period``, and the crossing, reset and ``reg_req`` bounds follow it. With ``VEC_PERIOD=8.5`` in its environment the same file times the earlier grade.
+
+Gap
+~~~
+
+Run 141 took the RTL of release 1.5 through placement, the clock tree and the post-tree repair at 8.0 ns, on the floorplan of release 1.5, with scan, clock gates and the long-life derates in. The repair ended at -0.044 ns on the global route's estimate. The worst path of each class, at slow (ns):
+
+===============================================  ===============  ===========================================================
+class                                            slack            worst path
+===============================================  ===============  ===========================================================
+decision loop into ``V``                         -0.044           ``v_word[42]`` to ``v_word[49]``
+decision loop into the replay address            +0.008           ``v_word[42]`` to ``u_replay.next_address[6]``
+decision loop into the prefetch read pointer     +0.165           ``v_word[42]`` to ``u_prefetch.consume_pointer[9]``
+prefetch SRAM read data into its registers       +0.073           ``B_DOUT[15]`` to ``d_word[15]``
+capture SRAM read data into its registers        +0.078           ``B_DOUT[16]`` to ``u_capture.dout[16]``
+compare unit into ``V``                          +0.498           ``u_compare.head_valid`` to ``v_word[24]``
+replay read data through the multiplexers        +0.663           ``A_DOUT[58]`` to ``v_word[58]``
+clock gate enables                               +0.652           ``v_word[42]`` to a prefetch queue gate
+timing-set read data into the formatter          +0.893           ``A_DOUT[21]`` to ``g_dout[2].dout[21]``
+formatter and deskew                             +1.377
+crossing bound into ``bus_read_data``            +1.505           ``u_reg_bridge.bus_addr[1]`` to ``u_regs.bus_read_data[2]``
+strobe inputs, 4.25 ns budget                    +2.034
+fill inputs / ``fill_ready``, 3.8 ns budgets     +2.483 / +2.041
+edge codes, 3.4 ns budget from the mean arrival  +2.850
+===============================================  ===============  ===========================================================
+
+All three decision classes started with the same cell, a 0.685 ns delay cell that the SRAM hold repair had put at the first load behind ``v_word[42]`` for the hold of a replay SRAM data pin. The launching ``V`` registers sit 11 levels deep on the decision tap (1.72 ns late arrival), against 1.38 to 1.41 ns early arrival at the capturing registers.
+
+Budgets and measures
+~~~~~~~~~~~~~~~~~~~~
+
+The budgets are at slow with the derates (1.113 late on cells, 1.05 on nets, 0.95 early), 0.25 ns of setup uncertainty and the scan flops' setup of 0.32 to 0.49 ns. The last column is the post-tree repair of run 143, after the measures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - budget at 8.0 ns
+     - measure
+     - run 143 (ns)
+   * - decision loop into ``V`` and both read addresses
+     - 8.0 - 0.25 - 0.49 - 0.3 (launch late against capture early) = 6.96 ns for clock to Q and about 22 gates; run 141 spent 0.42 + 0.685 + 6.0
+     - SRAM hold padding off the loop
+     - +0.303, +0.636, +0.508
+   * - two-port SRAM read data into the registers at the pins
+     - 8.0 - 7.33 (clock to DOUT, derated) - 0.33 - 0.25 = 0.09 ns, plus whatever the macro clock leads its registers by
+     - macro clock pins one stage ahead of their registers
+     - +0.248, +0.279
+   * - replay read data through one multiplexer into ``V``
+     - 8.0 - 5.86 - 0.32 - 0.05 - 0.35 - 0.25 - 0.10 = 1.07 ns
+     - none
+     - +0.715
+   * - timing-set read data into its registers
+     - 8.0 - 5.84 - 0.35 - 0.25 - 0.10 = 1.46 ns
+     - none
+     - +0.948
+   * - edge codes out
+     - 8.0 - 3.4 - 0.25 = 4.35 ns from the output register's mean arrival
+     - none
+     - +2.988
+   * - strobes in
+     - 8.0 - 4.25 - 0.25 = 3.50 ns to the register at the pin
+     - none
+     - +1.944
+   * - fill in and out
+     - 8.0 - 3.8 - 0.25 = 3.95 ns
+     - none
+     - +2.464, +2.448
+   * - clock gate enables
+     - one cycle less the gate's setup
+     - none
+     - +0.895
+   * - SRAM inputs
+     - one cycle less the macro's setup
+     - earlier macro clock (two-port macros)
+     - +0.802
+
+The measures:
+
+- **SRAM hold padding.** SRAM inputs need 0.6 to 1.0 ns of hold at slow (section Hold at the SRAM inputs). The post-tree repair now pads each missing pin at the first load behind the launching register or at the SRAM pin itself, whichever has more setup slack, and only where that slack covers the delay. ``V`` feeds both the decision loop and the replay SRAM's data pins, whose setup slack is several nanoseconds, so their delay cells now stand at the SRAM. On the address pins the padding stays on the candidate inputs of the final multiplexer, where the select path keeps its margin. Run 142 placed 548 delay cells.
+- **Two-port SRAM clock.** Each two-port macro's clock pins used to share a branch buffer with their read registers, on a leaf of their own at the registers' depth. The macro's leaf now hangs beside the branch buffer, from the same net, so the macro is clocked one stage ahead of its registers: its clock pin leads them by up to 0.25 ns in the clock-tree report of run 143 (late arrivals at slow), where release 1.5's lead was under 0.02 ns. The earlier clock also eases the hold of the macro's inputs, and it costs their setup as much, which they have (+0.80 ns). The macros lie on no port path, so the sign-off's rule for registers on port paths is untouched. The vector clock's sinks span 1.40 to 1.87 ns after the tree in run 143, inside the 0.6 ns skew and 2.7 ns insertion bounds.
+- **Repair margin.** The sign-off ECO stage repairs setup with a margin of 0.2 ns, as before, which is where sizing closes what routing takes.
+
+No path class calls for a change of the RTL. With both measures every class has at least +0.248 ns at the post-tree repair, and release 1.5's layout lost 6 ps between that point and the sign-off. The decision loop is therefore left as release 1.5 has it, with the two spare cycles of the strobe-to-edge bound untouched. The candidates that we kept in reserve, decoding ``V``'s opcode fields one cycle ahead from the candidates and selecting late, and a copy of the loop's counters for each destination, are not built. The macros stay where release 1.5 has them, so the abstract keeps its blockages.
+
+Hold, power and size
+~~~~~~~~~~~~~~~~~~~~
+
+Hold does not depend on the period, but the setup repair and the upsizing at 8.0 ns move it. Hold is repaired at slow and fast after the tree (margin 0.02 ns), again by the sign-off ECO stage, and at all three corners by the hold ECO stage on the sign-off's parasitics with a target of 0.035 ns, as in release 1.3. The hold ECO takes no setup below its own margin, which is set from the setup slack of its start.
+
+The sustained workload drew 41.09 mW at typical in release 1.5 at 8.5 ns, 10.5 mW of it in the clock. Nearly all of it is switching, so at 8.0 ns it scales to about 43.7 mW. The tree of run 143 has 54 balancing stages against 22 in run 141 and about 80 more SRAM delay cells, which we estimate at under 0.3 mW. The estimate is 44.0 mW against the target of 46.0 mW.
+
+Synthesis gives 17,979 cells at 8.0 ns (17,884 in release 1.5). The placed block of run 143 holds about 27,400 standard cells besides the spares and their ties, and the routing ECOs added about 300 cells in release 1.3, so we expect about 27,700 against the bound of 29,000.
+
+Register bridge at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge's rules (interface specification, section Resets meeting a request) need ``reg_req`` low for at least two ``vec_clk`` cycles between two requests, and ``reg_clk`` gives it one whole ``reg_clk`` cycle, 25 ns, which is 3.1 cycles of an 8.0 ns ``vec_clk`` against 2.9 at 8.5 ns. The bound below which this breaks is a ``reg_clk`` period of about 16 ns, against 17 ns at 8.5 ns. Every bridge delay counted in ``vec_clk`` cycles gets shorter, so ``reg_ack`` still comes within 24 ``reg_clk`` cycles of the later release. The bridge check and the bus-rule proof by ratio run at both periods. The bounds between the two clocks follow ``vec_period``, so the crossing paths are held to 8.0 ns; run 141 gave them 1.4 ns of slack or more.
 
 Power grid
 ----------
