@@ -49,3 +49,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 139,35fff52,hand-off views of release 1.5 and their read-back (pass),0.247,0.000,0.044,-,-,-,139_release_handoff.rst
 140,35fff52,kit's extra DRC rules on the layout of release 1.5 (pass),-,-,-,-,0,-,140_extra_drc.rst
 141,35fff52,clock tree and post-tree repair at 8.0 ns (global-route estimate),-0.044,-,0.023,-,-,1399633,141_gap_at_8ns.rst
+143,35fff52,routed at 8.0 ns through the hold ECO (flow's extraction),0.205,0.000,0.038,1,0,1402211,143_layouts_at_8ns.rst
