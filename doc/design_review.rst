@@ -292,3 +292,48 @@ request that ``reg_ack`` has answered and that the host still holds when ``vec_r
 after the reset and strobed a second time; the register half now keeps ``PORT_DONE`` through its clear while the
 host holds the request (RTL at ``104def0``), and the check's sweep held after ``reg_ack`` covers it. Its first form
 of the pulse near ``reg_ack`` sweep failed on the window of F3 before the specification stated it.
+
+Review of the 125 MHz grade
+---------------------------
+
+Before the layout of release 2.0, a reviewer who had only the interface specification, the block's requirements
+with the vector clock at 8.0 ns, and the plan's section The 125 MHz grade worked cases through them step by step,
+with the kit's Liberty tables for every figure: the decision loop stage by stage at slow, the read data of each
+SRAM kind, the edge codes, strobes and fill ports against their budgets, the clock gate enables, hold at fast and
+at the SRAM inputs with the two-port macros clocked earlier, the macro clock lead against the skew, insertion and
+port-register bounds, power and size, and the register bridge with an 8.0 ns ``vec_clk`` against 25 ns. It saw no
+RTL or layout. It found the SRAM figures of the plan right or conservative (two-port clock to DOUT 7.33 ns derated,
+single-port 5.77 ns against the plan's 5.84 to 5.86 ns), every port budget positive, the moved SRAM hold cells
+with about 5.8 ns of setup at the replay SRAM's data pins, the read data's hold into its registers at fast about
++2.0 ns with the earlier macro clock, power at about 44.0 mW and the cell count at about 27,700. It raised four
+findings, each shown by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - high
+     - The plan scans the FAIL_MASK registers with the rest, while the interface specification said that FAIL_MASK is in no scan chain and keeps its value while ``scan_mode`` is 1. Written to 0xA5 and given one shift cycle, a scanned mask loses its value, which the specification forbade, and its production-test note assumed a register that scan cannot reach.
+     - Release 2.0 scans FAIL_MASK as the release asks, so the specification changes: from release 2.0 the mask is in the ``vec_clk`` chains, holds what they shift in during scan test, and ``vec_rst_n`` clears it before functional use; the set-up and production-test rules of releases 1.4 and 1.5 are kept for those releases (interface specification, section Registers). The write that ``scan_mode`` blocks stays as it was.
+     - the final netlist, whose eight ``u_regs.channel_mask`` flops are scan flops on the chains; ``make scan-shift-sim``, which shifts every chain of that netlist. The reviewer's simulation of a mask kept through a shift was not run, since the specification no longer asks for it.
+   * - F2
+     - medium
+     - The specification counts the strobe round trip in ``vec_clk`` edges (at most 250, full rate up to 58, a drain of 256 cycles), while the chip's loop through the pin electronics is fixed in nanoseconds. A 2,050 ns loop is 242 edges at 8.5 ns and 257 at 8.0 ns, past the bound and the drain; a 480 ns loop runs at full rate at 8.5 ns and stalls at 8.0 ns.
+     - No RTL change: the block's behaviour in cycles is the same in both grades, as the release asks. The specification now gives the limits in time for each grade (464 ns for full rate and 2,000 ns at most at 8.0 ns), and the integration notes give them to the chip, whose loop must meet them.
+     - interface specification, section In-flight queue and round trip; integration notes, section Changes in release 2.0; the bench's ``test=round_trip`` at 8.0 ns (run 142) for the bounds in cycles
+   * - F3
+     - low
+     - The specification named 8.5 ns in its opening and in section Resets meeting a request: "almost three ``vec_clk`` cycles" of ``reg_req`` low (3.1 at 8.0 ns), the lower ``reg_clk`` bound of 17 ns (16 ns at 8.0 ns), and rules that hold at ``vec_clk`` 8.5 ns.
+     - The four places now give both grades.
+     - ``make bridge-double-reset`` with ``vec_clk`` at 8.0 ns and at 8.5 ns, and the bus-rule proof by ratio at both (run 142). The reviewer's ``reg_clk`` sweep at 16.5 and 15.5 ns, which would show the new bound, was not run.
+   * - F4
+     - low
+     - The plan's decision-loop budget, 8.0 - 0.25 - 0.49 - 0.3 = 6.96 ns, did not reconcile with run 141: the clock difference was 0.31 to 0.34 ns, the setup at the real transition about 0.35 ns rather than 0.49 ns, and the sum predicted -0.145 ns where run 141 measured -0.044 ns. It also predicted a gain of about 0.54 ns for the moved delay cell where run 143 gained 0.35 ns, since the launching register then drives its whole fanout.
+     - The plan now states the budget from run 141's measured required and launch times (7.06 ns for clock to Q and the gates) and gives the smaller gain with its reason.
+     - run 141's path report (``runs/141_path_classes.txt``) and run 143

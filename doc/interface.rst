@@ -3,7 +3,7 @@ batiste-fmt interface
 
 batiste-fmt takes a stream of 64-bit test vectors, runs them through a sequencer with loops, repeats, branches and match loops, and drives eight tester channels with per-pin edge codes. It checks the comparator strobes that come back and logs failures. This note gives what is seen at the ports and through the registers, and is the reference for the testbench and the reference model.
 
-All vector-side logic runs on ``vec_clk`` (8.5 ns). The register port runs on ``reg_clk`` (25 ns), asynchronous to ``vec_clk``. Every register named below lives in ``vec_clk``.
+All vector-side logic runs on ``vec_clk``, at 8.0 ns (125 MHz) from release 2.0 and 8.5 ns (117.6 MHz) in the releases before it. The register port runs on ``reg_clk`` (25 ns), asynchronous to ``vec_clk``. Every register named below lives in ``vec_clk``. Port budgets are given in nanoseconds and are the same in both grades. Counts of ``vec_clk`` cycles are the same too, so a figure that this note gives in cycles is shorter in time at 8.0 ns.
 
 Ports
 -----
@@ -408,7 +408,7 @@ A strobe beat sampled at ``vec_clk`` edge s is judged with the value that FAIL_M
 In-flight queue and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The expected states of each issued vector wait in an in-flight queue of ``COMPARE_DEPTH`` entries until its strobe beat returns. We count the round trip R as the number of ``vec_clk`` edges from the edge that puts the vector on ``edge_code`` to the edge that samples its strobe beat. The round trip is at least 1 and at most 250. An entry is held for R + 5 cycles, and a vector is issued only while fewer than ``COMPARE_DEPTH`` entries are held before the issue edge. So the engine keeps full rate for R up to ``COMPARE_DEPTH`` - 6, which is 58 at the chosen depth of 64. At a longer round trip, up to 250, issue stalls while the queue is full. This is never an error.
+The expected states of each issued vector wait in an in-flight queue of ``COMPARE_DEPTH`` entries until its strobe beat returns. We count the round trip R as the number of ``vec_clk`` edges from the edge that puts the vector on ``edge_code`` to the edge that samples its strobe beat. The round trip is at least 1 and at most 250. An entry is held for R + 5 cycles, and a vector is issued only while fewer than ``COMPARE_DEPTH`` entries are held before the issue edge. So the engine keeps full rate for R up to ``COMPARE_DEPTH`` - 6, which is 58 at the chosen depth of 64. At a longer round trip, up to 250, issue stalls while the queue is full. This is never an error. The bounds are counted in cycles, so in time they shrink with the faster grade: full rate holds for a round trip of up to 464 ns at 8.0 ns (493 ns at 8.5 ns), and the round trip may not exceed 2,000 ns at 8.0 ns (2,125 ns at 8.5 ns).
 
 A strobe beat that arrives while the queue is empty is dropped and sets the sticky STRAY_STROBE flag. Beats sampled during the drain after a ``vec_rst_n`` release are ignored and set no flag. The drain lasts 256 cycles, longer than the longest round trip, whatever ``COMPARE_DEPTH`` is, so no beat owed for a vector sent before the reset reaches the next run.
 
@@ -489,7 +489,7 @@ Addresses are word addresses on ``reg_addr``. An address that is not listed read
 
 All registers reset to 0. Addresses 0x009 to 0x00F are not listed: they read as 0 and a write to them is ignored.
 
-While ``scan_mode`` is 1, a write of FAIL_MASK is acknowledged as usual but leaves the register unchanged. Reads of FAIL_MASK are served in either mode. FAIL_MASK is in no scan chain. In scan test it keeps its value while ``scan_mode`` is 1, except that ``vec_rst_n`` clears it. The test set-up must therefore assert ``vec_rst_n``, with ``vec_clk`` running for at least two cycles, before ``scan_mode`` rises, so that the mask is 0 and the fail path stays testable. Scan cannot test the register itself, its write strobe or its read-back, so the production test must write and read FAIL_MASK and run one vector with a masked and an unmasked failing channel.
+While ``scan_mode`` is 1, a write of FAIL_MASK is acknowledged as usual but leaves the register unchanged. Reads of FAIL_MASK are served in either mode. From release 2.0 FAIL_MASK is in the ``vec_clk`` scan chains like every other register, so in scan test it holds whatever the chains shift in, and scan covers the register, its write strobe and its read-back. After scan test, ``vec_rst_n`` clears it before functional use. In releases 1.4 and 1.5 FAIL_MASK was in no scan chain and kept its value while ``scan_mode`` was 1, except that ``vec_rst_n`` cleared it. Their test set-up therefore asserted ``vec_rst_n``, with ``vec_clk`` running for at least two cycles, before ``scan_mode`` rose, and their production test wrote and read FAIL_MASK and ran one vector with a masked and an unmasked failing channel.
 
 Control
 ~~~~~~~
@@ -572,6 +572,6 @@ The host learns the outcome from ``reg_ack``: to know whether an access that a r
 
 The bridge takes a request only while ``reg_req`` is still high at the ``reg_clk`` edge, and answers it only then. It finishes a request that the host has dropped without ``reg_ack``, so that its acknowledge never answers the host's next request, which is served on its own. The one exception is a request that the bridge answers at the very edge at which the host drops ``reg_req``: ``reg_ack`` then rises just after the drop. The host raises its next request only once ``reg_ack`` is 0, as for any request, so it lets that acknowledge fall first.
 
-The bridge tells a held request from a new one by ``reg_req`` itself, which it samples in ``vec_clk``. ``reg_req`` is low for at least one whole ``reg_clk`` cycle between two requests, since the host moves its pins only after ``reg_clk`` edges. At the specified periods that is almost three ``vec_clk`` cycles, so the low is always seen. A ``reg_clk`` period below about two ``vec_clk`` periods (17 ns) would break this.
+The bridge tells a held request from a new one by ``reg_req`` itself, which it samples in ``vec_clk``. ``reg_req`` is low for at least one whole ``reg_clk`` cycle between two requests, since the host moves its pins only after ``reg_clk`` edges. That is 3.1 ``vec_clk`` cycles at 8.0 ns (2.9 at 8.5 ns), so the low is always seen. A ``reg_clk`` period below about two ``vec_clk`` periods (16 ns at 8.0 ns, 17 ns at 8.5 ns) would break this.
 
-After the later of the two resets is released, a held request gets ``reg_ack`` within 24 ``reg_clk`` cycles. The bridge needs some of that time to make sure that both halves have cleared for the last pulse. The rules of this section hold at the specified clock periods, ``vec_clk`` 8.5 ns and ``reg_clk`` 25 ns, with ``vec_rst_n`` low for at least two ``vec_clk`` cycles, as the first row of the table asks.
+After the later of the two resets is released, a held request gets ``reg_ack`` within 24 ``reg_clk`` cycles. The bridge needs some of that time to make sure that both halves have cleared for the last pulse. The rules of this section hold at the specified clock periods, ``vec_clk`` 8.0 ns or 8.5 ns and ``reg_clk`` 25 ns, with ``vec_rst_n`` low for at least two ``vec_clk`` cycles, as the first row of the table asks.

@@ -647,7 +647,7 @@ The budgets are at slow with the derates (1.113 late on cells, 1.05 on nets, 0.9
      - measure
      - run 143 (ns)
    * - decision loop into ``V`` and both read addresses
-     - 8.0 - 0.25 - 0.49 - 0.3 (launch late against capture early) = 6.96 ns for clock to Q and about 22 gates; run 141 spent 0.42 + 0.685 + 6.0
+     - the worst path of run 141 was required at 8.779 ns and launched at 1.719 ns, which leaves 7.06 ns for clock to Q and about 22 gates after uncertainty, setup at the slow D transition and the late launch against the early capture; it spent 7.10 ns, 0.685 ns of it in the hold delay cell
      - SRAM hold padding off the loop
      - +0.303, +0.636, +0.508
    * - two-port SRAM read data into the registers at the pins
@@ -685,7 +685,7 @@ The budgets are at slow with the derates (1.113 late on cells, 1.05 on nets, 0.9
 
 The measures:
 
-- **SRAM hold padding.** SRAM inputs need 0.6 to 1.0 ns of hold at slow (section Hold at the SRAM inputs). The post-tree repair now pads each missing pin at the first load behind the launching register or at the SRAM pin itself, whichever has more setup slack, and only where that slack covers the delay. ``V`` feeds both the decision loop and the replay SRAM's data pins, whose setup slack is several nanoseconds, so their delay cells now stand at the SRAM. On the address pins the padding stays on the candidate inputs of the final multiplexer, where the select path keeps its margin. Run 142 placed 548 delay cells.
+- **SRAM hold padding.** SRAM inputs need 0.6 to 1.0 ns of hold at slow (section Hold at the SRAM inputs). The post-tree repair now pads each missing pin at the first load behind the launching register or at the SRAM pin itself, whichever has more setup slack, and only where that slack covers the delay. ``V`` feeds both the decision loop and the replay SRAM's data pins, whose setup slack is several nanoseconds, so their delay cells now stand at the SRAM. On the address pins the padding stays on the candidate inputs of the final multiplexer, where the select path keeps its margin. Run 143 placed 548 delay cells. The decision loop gained 0.35 ns by it rather than the whole 0.685 ns, because the launching register now drives its full fanout and its clock to Q rises (design review, section Review of the 125 MHz grade, F4).
 - **Two-port SRAM clock.** Each two-port macro's clock pins used to share a branch buffer with their read registers, on a leaf of their own at the registers' depth. The macro's leaf now hangs beside the branch buffer, from the same net, so the macro is clocked one stage ahead of its registers: its clock pin leads them by up to 0.25 ns in the clock-tree report of run 143 (late arrivals at slow), where release 1.5's lead was under 0.02 ns. The earlier clock also eases the hold of the macro's inputs, and it costs their setup as much, which they have (+0.80 ns). The macros lie on no port path, so the sign-off's rule for registers on port paths is untouched. The vector clock's sinks span 1.40 to 1.87 ns after the tree in run 143, inside the 0.6 ns skew and 2.7 ns insertion bounds.
 - **Repair margin.** The sign-off ECO stage repairs setup with a margin of 0.2 ns, as before, which is where sizing closes what routing takes.
 
