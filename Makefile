@@ -16,7 +16,7 @@ include tools/tools.mk
 NETLIST  ?= $(SYNTH_BUILD)/$(DESIGN).v
 
 export PDK_ROOT FLOW_HOME DESIGN FLOW_BUILD THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_FILE FUNC_SDC \
-       NETLIST SIGNAL_LAYERS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO NORTH_PIN_GAP DECISION_CHANNEL \
+       NETLIST SIGNAL_LAYERS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_HALO NORTH_PIN_GAP PIN_LIST DECISION_CHANNEL \
        MIDDLE_GAP FORMATTER_BAND TIMING_SET_GAP SIDE_CHANNEL_BLOCKAGE \
        STACKED_CHANNEL_BLOCKAGE CORE_STRAP_PITCH MACRO_STRAP_PITCH PLACE_DENSITY \
        PLACE_SEED TIE_FANOUT TIE_SPAN SPARE_LATTICE SPARE_REACH SPARE_SPREAD SPARE_SHIFT SPARE_DRIFT SCAN_CHAINS SCAN_REG_CHAIN SYNC_FIRST_STAGE SCAN_CHAIN_ORDER
@@ -39,7 +39,7 @@ constraints/longlife.sdc flow/longlife_ndr.tcl: $(call stamp,flow/scripts/make_l
 $(FLOW_BUILD)/1_setup.odb: $(call stamp,$(NETLIST) $(FUNC_SDC) constraints/longlife.sdc flow/longlife_ndr.tcl flow/setup.tcl flow/common.tcl)
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_setup.odb $(call stamp,flow/floorplan.tcl)
 $(FLOW_BUILD)/3_macros.odb: $(FLOW_BUILD)/2_floorplan.odb $(call stamp,flow/macros.tcl)
-$(FLOW_BUILD)/4_pins.odb: $(FLOW_BUILD)/3_macros.odb $(call stamp,flow/pins.tcl)
+$(FLOW_BUILD)/4_pins.odb: $(FLOW_BUILD)/3_macros.odb $(call stamp,flow/pins.tcl $(PIN_LIST))
 $(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_pins.odb $(call stamp,flow/scan_replace.tcl)
 $(FLOW_BUILD)/6_grid.odb: $(FLOW_BUILD)/5_scan.odb $(call stamp,flow/power_grid.tcl)
 $(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/6_grid.odb $(call stamp,flow/global_place.tcl)
@@ -293,6 +293,12 @@ $(START_LAYOUT):
 	$(MAKE) -C $(START_BUILD)/source hold-eco > $(START_BUILD)/build.log 2>&1 || { tail -20 $(START_BUILD)/build.log; exit 1; }
 	cd $(dir $(ECO_START)) && sha256sum --check --strict $(abspath $(START_SUM))
 	cp $(ECO_START).def $@
+
+# The list of pins that the pin stage places, written from the rebuilt block.
+.PHONY: pin-list
+
+pin-list: $(START_LAYOUT)
+	python3 flow/scripts/pin_list.py $(START_LAYOUT) $(PIN_LIST)
 
 # A copy of the start with one coordinate changed must fail the checksum.
 start-layout-fault: $(START_LAYOUT)

@@ -44,6 +44,10 @@ TIMING_SET_GAP     = 30
 SIDE_CHANNEL_BLOCKAGE    = 250
 STACKED_CHANNEL_BLOCKAGE = 150
 
+# PINS
+# Every pin stands where the routed block of release 1.3 has it, from a list written from that block.
+PIN_LIST           = flow/pins_1.3.txt
+
 # POWER GRID
 CORE_STRAP_PITCH   = 75.6
 MACRO_STRAP_PITCH  = 12
