@@ -414,29 +414,37 @@ mutant-proofs:
 # pulses, a single vec_rst_n pulse near the rise of reg_ack, either reset or vec_rst_n and then reg_rst_n
 # while the host holds reg_req after reg_ack, and a write dropped after a single vec_rst_n pulse before the
 # next request. BRIDGE_RTL names another copy of the bridge's sources to run it on. The simulator runs this
-# testbench on one thread, so its sweeps are dealt out to THREADS runs side by side.
+# testbench on one thread, so its sweeps are dealt out to THREADS runs side by side. The sweeps run once for
+# each vec_clk period of DOUBLE_RESET_PERIODS, with reg_clk at 25 ns, each period in a folder of its own, and
+# the check fails unless every period passes.
 .PHONY: bridge-double-reset bridge-double-reset-fault
 
 DOUBLE_RESET_BUILD = build/checks/bridge_double_reset
+DOUBLE_RESET_PERIODS = 8.0 8.5
 BRIDGE_RTL ?= rtl
 BRIDGE_SOURCES = fmt_sync.sv fmt_reset_sync.sv fmt_reset_cross.sv fmt_clock_gate.sv fmt_reg_bridge.sv
 DOUBLE_RESET_JOBS = $(THREADS)
 
 bridge-double-reset:
 	@mkdir -p $(DOUBLE_RESET_BUILD)
-	@rm -f $(DOUBLE_RESET_BUILD)/sim.*.log
+	@rm -rf $(DOUBLE_RESET_BUILD)/sim.*.log $(DOUBLE_RESET_BUILD)/vec_*
 	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
 	    tests/formal/bridge_double_reset_tb.sv > $(DOUBLE_RESET_BUILD)/sources.f
-	-for job in $$(seq 0 $$(($(DOUBLE_RESET_JOBS) - 1))); do \
-	    THREADS=1 $(NETLIST_SIM) bridge_double_reset_tb $(DOUBLE_RESET_BUILD)/sources.f +job=$$job \
-	        +jobs=$(DOUBLE_RESET_JOBS) > $(DOUBLE_RESET_BUILD)/sim.$$job.log 2>&1 & \
-	done; wait
-	python3 tests/formal/bridge_double_reset.py $(DOUBLE_RESET_BUILD)/sim.*.log
+	-for period in $(DOUBLE_RESET_PERIODS); do \
+	    mkdir -p $(DOUBLE_RESET_BUILD)/vec_$$period; \
+	    for job in $$(seq 0 $$(($(DOUBLE_RESET_JOBS) - 1))); do \
+	        THREADS=1 $(NETLIST_SIM) bridge_double_reset_tb $(DOUBLE_RESET_BUILD)/sources.f +job=$$job \
+	            +jobs=$(DOUBLE_RESET_JOBS) +vec_period_ns=$$period > $(DOUBLE_RESET_BUILD)/vec_$$period/sim.$$job.log 2>&1 & \
+	    done; wait; \
+	done
+	python3 tests/formal/bridge_double_reset.py $(addprefix --period ,$(DOUBLE_RESET_PERIODS)) \
+	    $(foreach period,$(DOUBLE_RESET_PERIODS),$(DOUBLE_RESET_BUILD)/vec_$(period)/sim.*.log)
 
 # The bridge of release 1.4, from its commit, serves a held write a second time after reg_ack, and serves an
-# answered request again when vec_rst_n meets it while the host still holds it.
+# answered request again when vec_rst_n meets it while the host still holds it, at every vec_clk period.
 DOUBLE_RESET_FAULT = build/checks/faults/bridge_double_reset
-DOUBLE_RESET_REASON = a strobe after reg_ack in [0-9]+ of [0-9]+ held write cases.*a strobe after reg_ack in [0-9]+ of [0-9]+ held after reg_ack cases
+DOUBLE_RESET_REASON = $(foreach period,$(DOUBLE_RESET_PERIODS),vec_clk $(period) ns: a strobe after reg_ack in [0-9]+ of [0-9]+ \
+                      held write cases.*a strobe after reg_ack in [0-9]+ of [0-9]+ held after reg_ack cases.*)
 
 bridge-double-reset-fault:
 	@mkdir -p $(DOUBLE_RESET_FAULT)/rtl

@@ -1,3 +1,4 @@
+import argparse
 import re
 import sys
 
@@ -46,6 +47,7 @@ COUNTS = re.compile(rf"^({SWEEP_NAMES}), latency (\d+), phase (\d+): (\d+) cases
                     + ", ".join(rf"{re.escape(label)} in (\d+)" for _, label, _ in KINDS)
                     + r"; later release to reg_ack at most (-?[\d.]+) ns; reached: "
                     + ", ".join(rf"{re.escape(label)} in (\d+)" for _, label in REACHED) + "$")
+CLOCKS = re.compile(r"^clocks: vec_clk (\d+\.\d+) ns, reg_clk (\d+\.\d+) ns$")
 WORST = re.compile(rf"^({SWEEP_NAMES}), latency (\d+), phase (\d+): longest from the later release to reg_ack (.*)$")
 FIRST = re.compile(rf"^({SWEEP_NAMES}): first (.*)$")
 
@@ -55,20 +57,31 @@ def fail(reason):
     sys.exit(1)
 
 
-def main():
-    logs = sys.argv[1:]
-    if not logs:
-        fail("no simulation logs given")
+def read_logs(paths):
+    runs = {}
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            fail(f"no simulation log ({error})")
+        clocks = [CLOCKS.match(line) for line in lines if CLOCKS.match(line)]
+        if len(clocks) != 1:
+            fail(f"{path} does not name its clock periods once")
+        if float(clocks[0].group(2)) != REG_PERIOD:
+            fail(f"{path} ran reg_clk at {clocks[0].group(2)} ns, not {REG_PERIOD:g} ns")
+        runs.setdefault(float(clocks[0].group(1)), []).append((path, lines))
+    return runs
+
+
+# The counts of one vec_clk period, from every run at that period. Returns the faults and the cases.
+def judge(period, runs):
+    grade = f"vec_clk {period} ns"
 
     # UNITS OF ALL RUNS
     units = {}
     worst_cases = {}
     firsts = {}
-    for path in logs:
-        try:
-            lines = open(path).read().splitlines()
-        except OSError as error:
-            fail(f"no simulation log ({error})")
+    for path, lines in runs:
         if "DONE" not in lines:
             fail(f"the sweep of {path} did not finish, no end marker in the log")
         for line in lines:
@@ -76,7 +89,7 @@ def main():
             if match:
                 key = (match.group(1), int(match.group(2)), int(match.group(3)))
                 if key in units:
-                    fail(f"{key[0]} at latency {key[1]}, phase {key[2]} is in the logs twice")
+                    fail(f"{key[0]} at latency {key[1]}, phase {key[2]} is in the logs of {grade} twice")
                 groups = match.groups()
                 faults_end = 4 + len(KINDS)
                 units[key] = dict(zip(["cases"] + [k for k, _, _ in KINDS], [int(g) for g in groups[3:faults_end]]))
@@ -98,11 +111,11 @@ def main():
     missing = [f"{sweep} at latency {latency}, phase {phase}" for sweep, latency, phase in expected
                if (sweep, latency, phase) not in units]
     if missing:
-        fail(f"no counts for {'; '.join(missing)} in the logs")
+        fail(f"no counts for {'; '.join(missing)} in the logs of {grade}")
     unmeasured = [f"{sweep} at latency {latency}, phase {phase}" for sweep, latency, phase in expected
                   if units[(sweep, latency, phase)]["worst"] < 0 or (sweep, latency, phase) not in worst_cases]
     if unmeasured:
-        fail(f"no request timed from the later release in {'; '.join(unmeasured)}")
+        fail(f"no request timed from the later release in {'; '.join(unmeasured)} at {grade}")
 
     # COUNTS PER SWEEP
     faults = []
@@ -113,7 +126,7 @@ def main():
         total = {kind: sum(units[key][kind] for key in keys)
                  for kind in ["cases"] + [k for k, _, _ in KINDS] + [k for k, _ in REACHED]}
         longest = max(units[key]["worst"] for key in keys)
-        print(f"{sweep}: {total['cases']} cases, "
+        print(f"{grade}, {sweep}: {total['cases']} cases, "
               + ", ".join(f"{label} in {total[key]}" for key, label, _ in KINDS)
               + f"; later release to reg_ack at most {longest:.2f} ns; reached: "
               + ", ".join(f"{label} in {total[key]}" for key, label in REACHED))
@@ -121,7 +134,7 @@ def main():
             if not total[key]:
                 continue
             if (sweep, key) not in firsts:
-                fail(f"{label} is counted in {sweep} but its first case is not in the logs")
+                fail(f"{label} is counted in {sweep} at {grade} but its first case is not in the logs")
             print(firsts[(sweep, key)])
             spread = ", ".join(f"{sum(units[k][key] for k in keys if k[1] == latency)} at latency {latency}"
                                for latency in LATENCIES if any(units[k][key] for k in keys if k[1] == latency))
@@ -129,15 +142,43 @@ def main():
 
     # LATER RELEASE TO REG_ACK
     worst = units[worst_key]["worst"]
-    print(f"longest from the later release to reg_ack: {worst:.2f} ns, {worst / REG_PERIOD:.2f} reg_clk cycles, "
-          f"{worst_key[0]} {worst_cases[worst_key]}")
+    print(f"{grade}, longest from the later release to reg_ack: {worst:.2f} ns, {worst / REG_PERIOD:.2f} reg_clk "
+          f"cycles, {worst_key[0]} {worst_cases[worst_key]}")
     if worst > RELEASE_BOUND:
         faults.append(f"reg_ack {worst:.2f} ns after the later release, beyond {RELEASE_BOUND:.0f} ns")
+    return faults, cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Counts of the bridge check at each vec_clk period")
+    parser.add_argument("--period", action="append", required=True, help="a vec_clk period in ns that must be run")
+    parser.add_argument("logs", nargs="*")
+    args = parser.parse_args()
+    if not args.logs:
+        fail("no simulation logs given")
+    try:
+        periods = {float(period): period for period in args.period}
+    except ValueError as error:
+        fail(f"a vec_clk period that is no number ({error})")
+    runs = read_logs(args.logs)
+    unwanted = sorted(set(runs) - set(periods))
+    if unwanted:
+        fail(f"logs at vec_clk {', '.join(f'{p:g}' for p in unwanted)} ns, which was not asked for")
+    absent = [text for period, text in periods.items() if period not in runs]
+    if absent:
+        fail(f"no logs at vec_clk {', '.join(absent)} ns")
 
     # VERDICT
+    faults = []
+    cases = []
+    for period, text in periods.items():
+        found, count = judge(text, runs[period])
+        if found:
+            faults.append(f"vec_clk {text} ns: " + "; ".join(found))
+        cases.append(f"{count} cases at vec_clk {text} ns")
     if faults:
         fail("; ".join(faults))
-    print(f"PASS {NAME}: {cases} cases")
+    print(f"PASS {NAME}: {', '.join(cases)}")
 
 
 main()

@@ -21,13 +21,19 @@ module bridge_double_reset_tb;
 
   // CLOCKS
   // A phase step stretches one low half of reg_clk, which both halves of the bridge take as a slower cycle.
+  // vec_clk runs at +vec_period_ns, 8.5 ns unless given, and the log names the period that it ran at.
   localparam realtime REG_PERIOD = 25.0;
 
+  realtime vec_period = 8.5;
   realtime reg_stretch = 3.1;
   realtime reg_shift = 0.0;                // total of the phase steps, modulo REG_PERIOD
   realtime last_reg_edge = 0.0;
 
-  always #4.25 vec_clk = ~vec_clk;
+  initial begin
+    void'($value$plusargs("vec_period_ns=%f", vec_period));
+    $display("clocks: vec_clk %0.2f ns, reg_clk %0.2f ns", vec_period, REG_PERIOD);
+    forever #(vec_period / 2.0) vec_clk = ~vec_clk;
+  end
 
   always begin
     #(reg_stretch) reg_stretch = 0.0;

@@ -156,8 +156,8 @@ What was not run, or stays short of the plan:
   the interface specification states it (design review, finding F3), and the bridge check holds it to two
   edges.
 - The bridge's rules hold at the specified clock periods. A `reg_clk` period below about 17 ns would let a
-  one-cycle low of `reg_req` pass unseen in `vec_clk` (finding F4), and the bridge check runs at 8.5 and 25 ns
-  only.
+  one-cycle low of `reg_req` pass unseen in `vec_clk` (finding F4), and the bridge check runs with `vec_clk` at
+  8.0 and 8.5 ns and `reg_clk` at 25 ns only.
 - The bridge check and the proofs run on the bridge alone, with models of the host and of the register file.
   The whole block was simulated across two close `vec_rst_n` pulses only in the ten cases of
   `test=double_reset_flush`. The register file's answer within five `vec_clk` cycles, which the models take,
@@ -224,7 +224,7 @@ Other targets:
 | `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew, clock routing rule, utilization, spare report, coupling, current density, change report, release 1.4's checksum, bridge check) |
 | `make check-faults` | each own check, and the flow's query for clock gates across SRAMs, on an input broken on purpose, expecting it to fail |
 | `make mutant-proofs` | sequential equivalence or an invariant for each surviving mutant, the reset-phase sweeps of the register bridge and the bench sweeps of two register-file mutants (about an hour of job time, outside CI) |
-| `make bridge-double-reset` | the register bridge alone across `vec_rst_n` and `reg_rst_n` pulses in eleven sweeps, against the interface specification, section Resets meeting a request (about 20 s); `make bridge-double-reset-fault` runs it on the bridge of release 1.4, expecting it to fail |
+| `make bridge-double-reset` | the register bridge alone across `vec_rst_n` and `reg_rst_n` pulses in eleven sweeps, against the interface specification, section Resets meeting a request, once with `vec_clk` at 8.0 ns and once at 8.5 ns (about a minute); `make bridge-double-reset-fault` runs it on the bridge of release 1.4, expecting it to fail at both periods |
 | `make layout-sum` | the routed block of release 1.4, built again, against the checksum of that release's sign-off run; part of `make checks` |
 | `make cell-report` | the routed block's cells by role, the spares, the spares in use and their own tie cells apart, and its hold cells by the pin that each serves |
 | `make spare-report` | the spare cells left by kind and region, their area, the spares that the change used, and each unit's register farthest from a full group of those left |
