@@ -404,10 +404,21 @@ ci-place: $(FLOW_BUILD)/reports/placed_summary.rpt
 # MUTANT PROOFS
 # Sequential equivalence of each surviving mutant against the RTL from a start of zeros, together with the
 # visible mutants that the same jobs must find. The bridge jobs take minutes, so CI leaves them out.
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs bus-rule-proofs
 
 mutant-proofs:
 	python3 tests/formal/mutant_proof.py --timeout 1800 --simulator $(NETLIST_SIM) all
+
+# The bridge's bus rule by ratio, on the RTL and on the mutant that it takes, and its job that must fail, once
+# for each vec_clk period against reg_clk at 25 ns, each period in a folder of its own.
+BUS_RULE_PERIODS = 8.0 8.5
+BUS_RULE_JOBS = bridge_bus_rule_ratio bridge_bus_rule_free_host vec_echo_meta_bus_rule bridge_bus_rule_ratio_unheld
+
+bus-rule-proofs:
+	status=0; for period in $(BUS_RULE_PERIODS); do \
+	    python3 tests/formal/mutant_proof.py --timeout 1800 --simulator $(NETLIST_SIM) --vec-period $$period \
+	        --out build/formal/vec_$$period $(BUS_RULE_JOBS) || status=1; \
+	done; exit $$status
 
 # ONE ACCESS PER REQUEST ACROSS RESETS
 # The register bridge alone, with requests held, dropped or raised across close vec_rst_n and reg_rst_n

@@ -11,6 +11,7 @@ import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 FORMAL = os.path.join(ROOT, "tests", "formal")
+OUT = "build/formal"
 SIMULATOR = None
 KIT_SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 MACROS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
@@ -1321,14 +1322,22 @@ JOBS = {
 }
 
 # CLOCKS OF THE BRIDGE
-# Time runs in steps of 0.25 ns. vec_clk toggles every 17 steps (8.5 ns) and reg_clk every 50 (25 ns),
-# from a free phase, which the first step picks. A free constant would start at 0 in the AIGER model, so
-# the phase is read from the first step's inputs instead. Each solver step moves to the next clock edge
-# or to any earlier time, where the resets and inputs may change.
-BRIDGE_ENV = """
-  localparam VEC_HALF = 17;
-  localparam REG_HALF = 50;
+# Time runs in steps of 0.25 ns. vec_clk toggles every half period (17 steps at 8.5 ns, 16 at 8.0 ns) and
+# reg_clk every 50 (25 ns), from a free phase, which the first step picks. A free constant would start at 0 in
+# the AIGER model, so the phase is read from the first step's inputs instead. Each solver step moves to the
+# next clock edge or to any earlier time, where the resets and inputs may change.
+REG_PERIOD = 25.0
+VEC_PERIOD = 8.5
 
+
+def bridge_env():
+    half = VEC_PERIOD / 2 / 0.25
+    if half != int(half):
+        sys.exit(f"vec_clk at {VEC_PERIOD:g} ns is not on the grid of 0.25 ns")
+    return f"""
+  localparam VEC_HALF = {int(half)};
+  localparam REG_HALF = 50;
+""" + """
   reg vec_clk;
   reg reg_clk;
   reg [6:0] vec_count;
@@ -1364,21 +1373,55 @@ BRIDGE_ENV = """
   wire scan_en = 1'b0;
 """
 
-# The same clocks by ratio alone. 17 reg_clk cycles take exactly 50 vec_clk cycles, so between two rising
-# reg_clk edges come three rising vec_clk edges, and two in one cycle out of every 17. The model allows
-# two at most once in 17 cycles, and only where a rising vec_clk edge is the last clock edge before the
-# cycle starts and none falls on its end, as at the real periods. Falling edges come anywhere between. Each step may move either clock,
-# both or neither. This allows every phase and more, so a proof holds for the real periods, while a
-# difference found here still has to be shown at them.
-RATIO_ENV = """
+
+# The same clocks by ratio alone. At 8.5 ns, 17 reg_clk cycles take exactly 50 vec_clk cycles, so between two
+# rising reg_clk edges come three rising vec_clk edges, and two in one cycle out of every 17. The model allows
+# two at most once in 17 cycles, and only where a rising vec_clk edge is the last clock edge before the cycle
+# starts and none falls on its end, as at the real periods. At 8.0 ns, 8 reg_clk cycles take exactly 25 vec_clk
+# cycles, so a cycle holds three rising vec_clk edges, and four once in every 8. The model allows four at most
+# once in 8 cycles, and only where the first clock edge after the cycle starts is a rising vec_clk edge alone
+# and the last edge up to its end is a rising vec_clk edge too. Falling edges come anywhere between. Each step
+# may move either clock, both or neither. This allows every phase and more, so a proof holds for the real
+# periods, while a difference found here still has to be shown at them.
+def ratio_env():
+    if VEC_PERIOD not in (8.0, 8.5):
+        sys.exit(f"the model by ratio is written for vec_clk at 8.0 and 8.5 ns, not at {VEC_PERIOD:g} ns")
+    cycles = next(n for n in range(1, 33) if (n * REG_PERIOD / VEC_PERIOD).is_integer())
+    edges = int(cycles * REG_PERIOD / VEC_PERIOD)
+    low = edges // cycles
+    common, rare = (low, low + 1) if edges - low * cycles == 1 else (low + 1, low)
+    spacing = cycles - 1
+    width = max(common, rare).bit_length()
+
+    # rising vec_clk edges at the ends of the rare cycle
+    if rare > common:
+        ends = "opened_by_vec && (last_vec_rise || vec_rise)"
+        opening = """      opening <= 1'b1;
+      opened_by_vec <= 1'b0;
+"""
+        after = """      if (opening && (vec_toggle || reg_toggle)) begin
+        opening <= 1'b0;
+        opened_by_vec <= vec_rise && !reg_toggle;
+      end
+"""
+        marks = """  reg opening;
+  reg opened_by_vec;
+"""
+    else:
+        ends = "opened_after_vec && !vec_rise"
+        opening = """      opened_after_vec <= last_vec_rise || vec_rise;
+"""
+        after = ""
+        marks = """  reg opened_after_vec;
+"""
+    return f"""
   reg vec_clk;
   reg reg_clk;
   reg reg_seen;
-  reg two_seen;
-  reg [4:0] threes;
+  reg rare_seen;
+  reg [4:0] commons;
   reg last_vec_rise;
-  reg opened_after_vec;
-  reg [1:0] vec_edges;
+{marks}  reg [{width - 1}:0] vec_edges;
   wire vec_toggle = $anyseq;
   wire reg_toggle = $anyseq;
   wire vec_rise = vec_toggle && !vec_clk;
@@ -1387,10 +1430,10 @@ RATIO_ENV = """
 
   always @* begin
     if (reg_rise && reg_seen) begin
-      assume(vec_count == 3'd3 || (vec_count == 3'd2 && (!two_seen || threes >= 5'd16)));
-      if (vec_count == 3'd2) assume(opened_after_vec && !vec_rise);
+      assume(vec_count == 3'd{common} || (vec_count == 3'd{rare} && (!rare_seen || commons >= 5'd{spacing})));
+      if (vec_count == 3'd{rare}) assume({ends});
     end
-    if (!reg_rise) assume(vec_count <= 3'd3);
+    if (!reg_rise) assume(vec_count <= 3'd{max(common, rare)});
   end
 
   always @($global_clock) begin
@@ -1398,23 +1441,23 @@ RATIO_ENV = """
     if (reg_toggle) reg_clk <= !reg_clk;
     if (vec_toggle || reg_toggle) last_vec_rise <= vec_rise && !reg_toggle;
     if (reg_rise) begin
-      opened_after_vec <= last_vec_rise || vec_rise;
-      reg_seen <= 1'b1;
-      vec_edges <= 2'd0;
-      if (reg_seen && vec_count == 3'd2) begin
-        two_seen <= 1'b1;
-        threes <= 5'd0;
-      end else if (reg_seen && threes != 5'd16) begin
-        threes <= threes + 5'd1;
+{opening}      reg_seen <= 1'b1;
+      vec_edges <= {width}'d0;
+      if (reg_seen && vec_count == 3'd{rare}) begin
+        rare_seen <= 1'b1;
+        commons <= 5'd0;
+      end else if (reg_seen && commons != 5'd{spacing}) begin
+        commons <= commons + 5'd1;
       end
     end else begin
-      vec_edges <= vec_count[1:0];
-    end
+      vec_edges <= vec_count[{width - 1}:0];
+{after}    end
   end
 
   wire scan_mode = 1'b0;
   wire scan_en = 1'b0;
 """
+
 
 RESET_RULE = """
   // A RESET pulse spans at least two rising CLOCK edges.
@@ -1436,6 +1479,7 @@ RESET_RULE = """
 SINGLE_ENV = """
   wire scan_en = 1'b0;
 """
+CLOCK_ENVS = {"bridge": bridge_env, "ratio": ratio_env, "single": lambda: SINGLE_ENV}
 
 
 def run(command, log, cwd, timeout=None):
@@ -1525,7 +1569,7 @@ def build_env(job, ports, work):
     lines = ["module env ("]
     lines.append(",\n".join(f"  input [{inputs['in_' + p] - 1}:0] {escape(p)}" for p in free))
     lines.append(");")
-    lines.append({"bridge": BRIDGE_ENV, "ratio": RATIO_ENV, "single": SINGLE_ENV}[job["clocks"]])
+    lines.append(CLOCK_ENVS[job["clocks"]]())
     clock, reset = ("clk", "rst_n") if job["clocks"] == "single" else ("vec_clk", "vec_rst_n")
     lines.append(RESET_RULE.replace("RESET", reset).replace("CLOCK", clock))
     for name in outputs:
@@ -1559,7 +1603,7 @@ def build_invariant_env(job, ports, work):
     lines = ["module env ("]
     lines.append(",\n".join(f"  input [{ports[p][1] - 1}:0] {escape(p)}" for p in inputs))
     lines.append(");")
-    lines.append({"bridge": BRIDGE_ENV, "ratio": RATIO_ENV, "single": SINGLE_ENV}[job["clocks"]])
+    lines.append(CLOCK_ENVS[job["clocks"]]())
     clock, reset = ("clk", "rst_n") if single else ("vec_clk", "vec_rst_n")
     lines.append(RESET_RULE.replace("RESET", reset).replace("CLOCK", clock))
     connections = [f"    .{escape(p)}({escape(p)})" for p in inputs + sorted(made) if p in ports]
@@ -1600,11 +1644,11 @@ def sweep(name, job, work):
             extra = []
         open(os.path.join(work, f"{side}.f"), "w").write("\n".join(sources) + "\n")
         if run([SIMULATOR, top, f"{side}.f"] + extra, os.path.join(work, f"{side}.log"), work) != 0:
-            return "ERROR", f"the sweep did not build or run, see build/formal/{name}/{side}.log"
+            return "ERROR", f"the sweep did not build or run, see {OUT}/{name}/{side}.log"
         text = open(os.path.join(work, f"{side}.log")).read()
         lines[side] = [re.sub(r"^\[[^]]*\] \w+: ", "", l) for l in text.split("\n") if marker in l]
         if done not in text or "BENCH FAIL" in text:
-            return "ERROR", f"the sweep did not finish, see build/formal/{name}/{side}.log"
+            return "ERROR", f"the sweep did not finish, see {OUT}/{name}/{side}.log"
         if "figures" in job:
             print(f"{name} {'RTL' if side == 'gold' else 'mutant'}: " + job["figures"](lines[side]), flush=True)
     if len(lines["gold"]) != len(lines["gate"]):
@@ -1619,10 +1663,12 @@ def sweep(name, job, work):
 
 def prove(name, timeout, depth):
     job = JOBS[name]
-    work = os.path.join(ROOT, "build", "formal", name)
+    work = os.path.join(ROOT, OUT, name)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     if job.get("kind") == "sweep":
+        if VEC_PERIOD != 8.5:
+            return "ERROR", f"the sweeps run their testbenches with vec_clk at 8.5 ns only, not at {VEC_PERIOD:g} ns"
         return sweep(name, job, work)
     write_boxes(os.path.join(work, "boxes.v"))
 
@@ -1701,7 +1747,7 @@ write_aiger -I -B -zinit -no-startoffset model.aig
         depth = 1
     if not depth:
         if run(["yosys", "-s", "model.ys"], os.path.join(work, "model.log"), work) != 0:
-            return "ERROR", f"the model did not build, see build/formal/{name}/model.log"
+            return "ERROR", f"the model did not build, see {OUT}/{name}/model.log"
         abc = f"read_aiger model.aig; fold; strash; print_stats; dprove -v -F 8 -T {max(60, timeout - 120)}"
         try:
             run(["yosys-abc", "-c", abc], os.path.join(work, "proof.log"), work, timeout)
@@ -1714,8 +1760,8 @@ write_aiger -I -B -zinit -no-startoffset model.aig
         if "Networks are not equivalent" in log or "Networks are NOT EQUIVALENT" in log:
             frame = re.search(r"asserted in frame (\d+)", log)
             where = f"in frame {frame[1]}" if frame else "found"
-            return "DIFFER", f"difference {where}, {seconds:.0f} s, see build/formal/{name}/proof.log"
-        return "UNDECIDED", f"no answer in {seconds:.0f} s, see build/formal/{name}/proof.log"
+            return "DIFFER", f"difference {where}, {seconds:.0f} s, see {OUT}/{name}/proof.log"
+        return "UNDECIDED", f"no answer in {seconds:.0f} s, see {OUT}/{name}/proof.log"
 
     mode = "prove" if job.get("induction") or job.get("pdr") else "bmc"
     engine = "abc pdr" if job.get("pdr") else "smtbmc yices" if job.get("induction") else "abc bmc3"
@@ -1753,24 +1799,29 @@ env.sv
         line = open(os.path.join(work, "env.sv")).read().split("\n")[int(found[1]) - 1]
         output = re.search(r"gold_(\S+?) ?==", line)
         what = f"{output[1]} differs" if output else f"'{line.strip()}' fails"
-        return "DIFFER", f"{what} at step {found[2]}, {seconds:.0f} s, trace in build/formal/{name}/job/engine_0"
-    return status, f"see build/formal/{name}/sby.log"
+        return "DIFFER", f"{what} at step {found[2]}, {seconds:.0f} s, trace in {OUT}/{name}/job/engine_0"
+    return status, f"see {OUT}/{name}/sby.log"
 
 
 def main():
+    global SIMULATOR, VEC_PERIOD, OUT
     parser = argparse.ArgumentParser(description="Sequential equivalence of mutated RTL copies against the RTL")
     parser.add_argument("jobs", nargs="+", help="job names, 'all' or 'list'")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--depth", type=int, default=0, help="bounded check to this many steps instead of a proof")
     parser.add_argument("--simulator", required=True, help="hook that runs a testbench: TOP FILE_LIST")
+    parser.add_argument("--vec-period", type=float, default=VEC_PERIOD, help="vec_clk period in ns of the bridge's clock models")
+    parser.add_argument("--out", default=OUT, help="folder of the jobs' work, under the project's root")
     args = parser.parse_args()
-    global SIMULATOR
     SIMULATOR = os.path.abspath(args.simulator)
+    VEC_PERIOD = args.vec_period
+    OUT = args.out
     if args.jobs == ["list"]:
         for name, job in JOBS.items():
             print(f"{name:22} expects {job['expect']:6} {job['mutant']}")
         return 0
     names = [name for name in JOBS if not JOBS[name].get("alone")] if args.jobs == ["all"] else args.jobs
+    print(f"clocks of the bridge jobs: vec_clk {VEC_PERIOD:g} ns, reg_clk {REG_PERIOD:g} ns", flush=True)
     failed = 0
     for name in names:
         result, detail = prove(name, args.timeout, args.depth or JOBS[name].get("depth", 0))

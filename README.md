@@ -224,6 +224,7 @@ Other targets:
 | `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew, clock routing rule, utilization, spare report, coupling, current density, change report, release 1.4's checksum, bridge check) |
 | `make check-faults` | each own check, and the flow's query for clock gates across SRAMs, on an input broken on purpose, expecting it to fail |
 | `make mutant-proofs` | sequential equivalence or an invariant for each surviving mutant, the reset-phase sweeps of the register bridge and the bench sweeps of two register-file mutants (about an hour of job time, outside CI) |
+| `make bus-rule-proofs` | the register bridge's bus rule with the clocks by ratio, on the RTL, with a free host and on the survivor that it takes, and the job that must fail on it, with `vec_clk` at 8.0 ns and at 8.5 ns (about 2 minutes, outside CI) |
 | `make bridge-double-reset` | the register bridge alone across `vec_rst_n` and `reg_rst_n` pulses in eleven sweeps, against the interface specification, section Resets meeting a request, once with `vec_clk` at 8.0 ns and once at 8.5 ns (about a minute); `make bridge-double-reset-fault` runs it on the bridge of release 1.4, expecting it to fail at both periods |
 | `make layout-sum` | the routed block of release 1.4, built again, against the checksum of that release's sign-off run; part of `make checks` |
 | `make cell-report` | the routed block's cells by role, the spares, the spares in use and their own tie cells apart, and its hold cells by the pin that each serves |
