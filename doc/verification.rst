@@ -188,7 +188,7 @@ Register bridge across resets
 
 On the bridge of release 1.4, two ``vec_rst_n`` pulses less than about 120 ns apart let the vector half leave its reset before the register half had seen the second pulse. In ``test=double_reset_read`` the read was then strobed once on each side of that reset, which passed, since a read has no side effect and ``reg_rdata`` kept the first answer. The same window could put the second strobe after ``reg_ack``, so that a held write took effect again after the host had seen it done, against section Register port handshake. For FLAGS, CTRL or FLUSH that is not harmless. The bridge of release 1.5 keeps each half in its clear until the other has cleared for the last pulse. Its vector half records a write strobed for the request that the host still holds, so that a ``reg_rst_n`` pulse does not make it strobe the write again, and its register half keeps a request that ``reg_ack`` has answered done through a ``vec_rst_n`` clear while the host holds it. The register half also takes and answers a request only while ``reg_req`` is high at the edge, and finishes one that the host has dropped without ``reg_ack`` (findings F1 and F2 of section Review of the bridge change). The interface specification, section Resets meeting a request, gives the outcomes that we check.
 
-``make bridge-double-reset`` runs the bridge alone, with the core's ``vec_clk`` reset synchronizer and a register file model that ``vec_rst_n`` clears and that answers each strobe one to five ``vec_clk`` cycles later. Every read returns a value of its own, so ``reg_rdata`` names the read it came from. The host keeps to the handshake, samples ``reg_ack`` at its own ``reg_clk`` edges and moves its pins 1 ns after an edge. Each sweep runs at all five latencies, and the units are dealt out to four simulator runs side by side. The check passes only when every count below is 0 in every sweep and every request that was held across a reset, or raised in the first ``reg_clk`` cycle after one, gets ``reg_ack`` within 24 ``reg_clk`` cycles of the later release.
+``make bridge-double-reset`` runs the bridge alone, with the core's ``vec_clk`` reset synchronizer and a register file model that ``vec_rst_n`` clears and that answers each strobe one to five ``vec_clk`` cycles later. Every read returns a value of its own, so ``reg_rdata`` names the read it came from. The host keeps to the handshake, samples ``reg_ack`` at its own ``reg_clk`` edges and moves its pins 1 ns after an edge. Each sweep runs at all five latencies, and the units are dealt out to four simulator runs side by side. The sweeps run once with ``vec_clk`` at 8.0 ns and once at 8.5 ns (section The 125 MHz grade), and the check passes only when every count below is 0 in every sweep and every request that was held across a reset, or raised in the first ``reg_clk`` cycle after one, gets ``reg_ack`` within 24 ``reg_clk`` cycles of the later release.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +436,51 @@ The figures below are those of the release sign-off of release 1.5, run 138.
 
 The lines and branches not reached are the exit of the register bridge's ``PORT_DROP`` to idle, which only a host that drops a request reaches and the bridge check covers (section Register bridge across resets), the default arm of the bridge's bus state machine and of the access state machine of the register file, which no input reaches, and one arm of the sequencer's skip split. That arm is taken when a branch inside a loop skips exactly the vectors already written to the ring, so that none is left to take from the prefetch, and no run builds that case.
 
+The 125 MHz grade
+-----------------
+
+Release 2.0 is a speed grade of 125 MHz. ``vec_clk`` runs at 8.0 ns in place of 8.5 ns, ``reg_clk`` stays at 25 ns, and the RTL is that of release 1.5. ``design.json`` gives ``vec_clk`` 8.0 ns, and the sign-off adds that period to every run after the run's own plusargs. The testbench takes the first ``+period_ns`` that it finds, so every run works at 8.0 ns except ``test=cross_reset``, which is listed with ``+period_ns=8.5``.
+
+``test=cross_reset`` stays at 8.5 ns because its part ``test=ack_fall`` waits for a rising ``reg_clk`` edge that comes a given time after a ``vec_clk`` edge (0.45 ns, 1.95 ns and so on, within 0.1 ns). At 8.0 ns, 25 ns is three periods and 1 ns, so the phase between the clocks moves in steps of 1 ns and may never come within 0.1 ns of the time wanted. Run alone at 8.0 ns, the run passes its earlier parts and then waits for a phase of 0.45 ns until its 5 ms watchdog ends it (run 142). The whole block across resets is therefore simulated at 8.5 ns only, and the bridge alone at both periods.
+
+The bridge check runs its eleven sweeps once for each period, each in a folder of its own. The testbench takes the period from ``+vec_period_ns`` and names it in its log, and the check fails when a period is missing from the logs, incomplete or failing. The bus rule jobs by ratio take the period from ``--vec-period`` of ``tests/formal/mutant_proof.py``. At 8.0 ns, 8 ``reg_clk`` cycles take exactly 25 ``vec_clk`` cycles, so a ``reg_clk`` cycle holds three rising ``vec_clk`` edges, and four at most once in 8 cycles, where the first clock edge after the cycle starts and the last one up to its end are rising ``vec_clk`` edges. The model of 8.5 ns never allows four, so a proof under it says nothing about 8.0 ns. The other bridge jobs and the reset-phase sweeps run at 8.5 ns only, and the sweeps refuse another period.
+
+The figures of run 142 on the RTL of release 1.5 are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - ``vec_clk`` 8.0 ns
+     - ``vec_clk`` 8.5 ns
+   * - bench runs (``test=cross_reset`` at 8.5 ns in both)
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - ``vectors_per_cycle`` / ``strobe_to_edge_cycles``
+     - 1.000000 (20,142 vectors) / 5
+     - 1.000000 (20,284 vectors) / 5
+   * - line and branch coverage
+     - 99.103% (773 of 780), 99.115% (448 of 452)
+     - the same in run 138
+   * - mutants, all / control
+     - 27 of 30 / 19 of 20, survivors 1, 2, 12 and 105
+     - the same in run 136
+   * - bridge check
+     - 0 faults in 1,981,448 cases, ``reg_ack`` at most 324.90 ns (13.0 ``reg_clk`` cycles) after the later release
+     - 0 faults in 1,981,448 cases, at most 349.90 ns (14.0 cycles)
+   * - bridge check on the bridge of release 1.4
+     - fails, a strobe after ``reg_ack`` in 19,205 held write cases
+     - fails, in 25,950
+   * - ``bridge_bus_rule_ratio`` / ``bridge_bus_rule_free_host`` / ``vec_echo_meta_bus_rule``
+     - equal (11 s / 14 s / 10 s)
+     - equal (14 s / 43 s / 8 s)
+   * - ``bridge_bus_rule_ratio_unheld``, which must fail
+     - differs at frame 44
+     - differs at frame 58
+
+The bench figures at 8.5 ns come from the bench that the same sign-off run built, run by hand at that period. Coverage and the mutant draw were taken at 8.0 ns only, and they equal those of release 1.5, with the same lines, branches and survivors left. The bridge check takes about a minute for both periods on four simulator runs, against 33 s for 8.5 ns alone on the same machine.
+
 Mutant draws
 ------------
 
@@ -483,7 +528,7 @@ The jobs assume the following and nothing more:
 - A ``vec_rst_n`` pulse spans at least two rising ``vec_clk`` edges (interface specification, section Resets).
 - Formatter job: the register file never raises a timing-set request in a cycle where the issue register holds a vector (interface specification, section Timing-set and capture windows), and the strobe from the register bridge is low from the second ``vec_clk`` edge of a reset on. ``vec_clk``, the bus from the bridge and all engine inputs are otherwise free.
 - Prefetch job: the sequencer pops the head only while it is valid, and raises no second skip while the first one still waits for fill. A skip outside loops comes from a BRANCH taken from the prefetch head, which stays empty until the skip ends.
-- Bridge jobs: ``vec_clk`` runs at 8.5 ns and ``reg_clk`` at 25 ns, at a free phase, on a grid of 0.25 ns. ``reg_rst_n`` and the register port are free, and so are ``bus_ack`` and ``bus_read_data`` in the miters. The held address, data and write bit toward the register file are compared only where ``bus_request`` is 1, the only time the register file reads them. The model by ratio allows two rising ``vec_clk`` edges in one ``reg_clk`` cycle at most once in 17 cycles, as at the real periods, and places the other edges more freely, so a proof there holds for the real periods, but a difference must still be shown at them. The sweep holds ``reg_req`` high across each reset and answers every strobe one ``vec_clk`` cycle later, as the register file does for a plain register.
+- Bridge jobs: ``vec_clk`` runs at 8.5 ns, or at 8.0 ns for the bus rule (section The 125 MHz grade), and ``reg_clk`` at 25 ns, at a free phase, on a grid of 0.25 ns. ``reg_rst_n`` and the register port are free, and so are ``bus_ack`` and ``bus_read_data`` in the miters. The held address, data and write bit toward the register file are compared only where ``bus_request`` is 1, the only time the register file reads them. The model by ratio allows two rising ``vec_clk`` edges in one ``reg_clk`` cycle at most once in 17 cycles at 8.5 ns, and four at most once in 8 cycles at 8.0 ns, as at the real periods, and places the other edges more freely, so a proof there holds for the real periods, but a difference must still be shown at them. The sweep holds ``reg_req`` high across each reset and answers every strobe one ``vec_clk`` cycle later, as the register file does for a plain register.
 
 .. list-table::
    :header-rows: 1
@@ -956,4 +1001,4 @@ Not tested
 - Setup and hold at the moment an asynchronous reset asserts. The reset simulation runs without delays, so it shows that a strobe moves only at a clock edge, not the margin around that edge.
 - A STOP while a skip outside loops is longer than the prefetch holds. The specification does not say whether the vectors filled afterwards still go to that skip, and the testbench flushes the prefetch after such a run.
 - The exact first vector that a DESKEW change applies to, and which side of a USER write a BRANCH issued during the access sees. The specification leaves both open.
-- The register bridge at clock periods other than 8.5 and 25 ns, a host that drops ``reg_req`` before ``reg_ack`` with no reset, which the specification does not allow, and the whole block across resets beyond the ten cases of ``test=double_reset_flush``. The bridge check and the proofs run on the bridge alone, with models of the host and of the register file.
+- The register bridge at ``vec_clk`` periods other than 8.0 and 8.5 ns or a ``reg_clk`` period other than 25 ns, the bridge's jobs other than those of the bus rule at 8.0 ns, a host that drops ``reg_req`` before ``reg_ack`` with no reset, which the specification does not allow, and the whole block across resets beyond the ten cases of ``test=double_reset_flush``. The bridge check and the proofs run on the bridge alone, with models of the host and of the register file.

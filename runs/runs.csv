@@ -49,3 +49,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 139,35fff52,hand-off views of release 1.5 and their read-back (pass),0.247,0.000,0.044,-,-,-,139_release_handoff.rst
 140,35fff52,kit's extra DRC rules on the layout of release 1.5 (pass),-,-,-,-,0,-,140_extra_drc.rst
 141,35fff52,clock tree and post-tree repair at 8.0 ns (global-route estimate),-0.044,-,0.023,-,-,1399633,141_gap_at_8ns.rst
+142,35fff52,functional sign-off items at vec_clk 8.0 ns with cross_reset at 8.5 ns (5 passed; coverage and mutant draw as release 1.5); bridge check and bus rule by ratio at 8.0 and 8.5 ns (pass),-,-,-,-,-,-,142_function_at_8ns.rst
