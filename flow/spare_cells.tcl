@@ -391,6 +391,15 @@ puts [format "spare cells: %d in %d groups, %d of them added after legalization,
     [llength $::spares] [expr {[llength $groups] + $added}] $added \
     [expr {$spare_area / double([$block getDbUnitsPerMicron]) ** 2}] $::ties]
 
+# The legalization of every later stage moved spare cells by up to 11 um and so stretched their groups, and six
+# registers of the first full layout of release 2.0 ended up to 158 um from a full group. The spares and their
+# own tie cells keep their places from here on.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [string match tie_spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 check_placement -verbose
 global_connect
 check_supply_pins
