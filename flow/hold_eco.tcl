@@ -193,7 +193,6 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
     error "$moved start cells moved or resized"
 }
-repair_trunk_pieces $reports/hold_eco_trunk_drc.rpt
 set across [clock_gates_across_srams]
 if {[llength $across] > 0} {
     error "after the hold ECO [llength $across] clock gates drive pins across an SRAM, first [lindex $across 0]"
