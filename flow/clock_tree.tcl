@@ -206,10 +206,28 @@ proc input_offset {master} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Legalization once moved the vec_clk root 5.3 um away from the line of its port, and the wire then ran along
+# the die edge at single width, so each root takes the site under its place and keeps it.
+proc hold_in_place {inst} {
+    lassign [$inst getLocation] x y
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+            set site [[$row getSite] getWidth]
+            $inst setOrient [$row getOrient]
+            $inst setLocation [expr {[$box xMin] + $site * round(double($x - [$box xMin]) / $site)}] [$box yMin]
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "no row under [$inst getName]"
+}
+
 set port_box [[lindex [[$block findBTerm vec_clk] getBPins] 0] getBBox]
 set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 lassign [input_offset sg13g2_buf_16] offset_x offset_y
 set trunk [add_stage clock_root sg13g2_buf_16 [expr {$port_x - $offset_x}] [expr {$prefetch_bottom - 10}] $port_net]
+hold_in_place [$block findInst clock_root]
 
 set reg_port_net [[$block findBTerm reg_clk] getNet]
 set reg_sinks [$reg_port_net getITerms]
@@ -217,6 +235,7 @@ set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
 set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 lassign [input_offset sg13g2_buf_8] offset_x offset_y
 set reg_net [add_stage clock_root_reg sg13g2_buf_8 $core_x [expr {$port_y - $offset_y}] $reg_port_net]
+hold_in_place [$block findInst clock_root_reg]
 foreach iterm $reg_sinks {
     move_sink $iterm $reg_net
 }

@@ -51,10 +51,12 @@ place_sram u_replay.u_sram.u_macro $prefetch_east [expr {$decision_bottom - $rep
 
 # TIMING-SET SRAMS
 # T0 and T3 sit in the south corners facing the formatter band, T1 and T2 above them face north, and the
-# middle channel between T1 and T2 carries the strobes north.
+# middle channel between T1 and T2 carries the strobes north. The register port's pins on the west edge run
+# from below T0 to above it, so the reg_clk tree and the bridge's nets pass T0's west end. T0 stands off the
+# core's west edge by a passage of rows, because in the die margin alone the router narrowed trunk wires.
 set outer_y $::env(FORMATTER_BAND)
 set inner_y [expr {$outer_y + $set_height + $::env(TIMING_SET_GAP)}]
-place_sram u_formatter.u_sram_0.u_macro 0 $outer_y R0
+place_sram u_formatter.u_sram_0.u_macro $::env(WEST_PASSAGE) $outer_y R0
 place_sram u_formatter.u_sram_3.u_macro [expr {$core_width - $set_width}] $outer_y R0
 place_sram u_formatter.u_sram_1.u_macro [expr {$middle - $::env(MIDDLE_GAP) / 2 - $set_width}] $inner_y MX
 place_sram u_formatter.u_sram_2.u_macro [expr {$middle + $::env(MIDDLE_GAP) / 2}] $inner_y MX
