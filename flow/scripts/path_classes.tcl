@@ -41,6 +41,8 @@ set classes [list \
     fill_input_ports             [list -from [get_ports {fill_valid fill_data[*]}]] \
     fill_ready_port              [list -to [get_ports fill_ready]] \
     register_read_back           [list -to [registers u_regs.bus_read_data*]] \
+    register_port_inputs         [list -from [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}] -to [get_clocks reg_clk]] \
+    register_port_outputs        [list -to [get_ports {reg_ack reg_rdata[*]}]] \
     clock_gate_enables           [list -to [pins_of $gates GATE]] \
     sram_inputs                  [list -to [concat [pins_of u_*.u_sram*.u_macro A_*] [pins_of u_*.u_sram*.u_macro B_*]]] \
     all_vec_clk                  [list -to [get_clocks vec_clk]] \
