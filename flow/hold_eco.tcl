@@ -100,6 +100,13 @@ set_dont_touch $start_cells
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
     {*}$::env(HOLD_REPAIR_OPTIONS)
+
+# A hold buffer at a driver also takes over the driver's wire, and a buf_1 on a 190 um net round two timing-set
+# SRAMs gave 1.15 ns of transition in the first full layout of release 2.0. The new cells' nets are repaired for
+# the limits with the start cells still held, and hold is repaired once more behind any cell that this sized up.
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
+    {*}$::env(HOLD_REPAIR_OPTIONS)
 unset_dont_touch $start_cells
 set_dont_touch [get_cells spare_*]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/hold_eco_limits.rpt

@@ -107,9 +107,9 @@ proc window_load {x y} {
 }
 
 # A site moves only where every register that no other site reaches stays within the placement aim.
-proc free_site {site {sites {}} {registers {}}} {
+proc free_site {site {sites {}} {registers {}} {shift_um ""}} {
     lassign $site owner x y
-    set shift [dbu $::env(SPARE_SHIFT)]
+    set shift [dbu [expr {$shift_um eq "" ? $::env(SPARE_SHIFT) : $shift_um}]]
     set own {}
     foreach register $registers {
         if {[distance $register $site] > $::aim} continue
@@ -181,6 +181,8 @@ foreach site $sites {
     lappend groups [list g$index full [lindex $site 1] [lindex $site 2]]
     incr index
 }
+# A group at an anchor holds no reach, so it looks for room three shifts around its registers. At one shift the
+# flags group of release 2.0 found only the crowded channel between T0 and T3 and spread over 101 um.
 foreach {name mix pattern} $anchors {
     set members [lmap register $registers {expr {[string match $pattern [[lindex $register 0] getName]] ? $register : [continue]}}]
     if {[llength $members] == 0} {
@@ -188,7 +190,7 @@ foreach {name mix pattern} $anchors {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    set site [free_site [nearest [list {} $x $y] $members]]
+    set site [free_site [nearest [list {} $x $y] $members] {} {} [expr {3 * $::env(SPARE_SHIFT)}]]
     lappend groups [list $name $mix [lindex $site 1] [lindex $site 2]]
 }
 
