@@ -16,7 +16,7 @@ core (um)              2,051 x 1,281       1,962.72 x 1,228.50, 24.96 um inside 
                                            west and 15.12 um north and south
 =====================  ==================  ======================================================
 
-Placed standard cells without fillers, spare cells included, and the SRAMs cover 57.9% of the core (run 129). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
+Placed standard cells without fillers, spare cells included, and the SRAMs cover 58.1% of the core (run 145). Signals are routed on Metal1 to Metal5 and the block grid uses Metal5 and TopMetal1, so the whole block area is obstructed up to TopMetal1. TopMetal2 is free over the block.
 
 Pins
 ----
@@ -50,7 +50,7 @@ Clocks and resets
 =============  =========================  ==============================================
 clock          frequency                  requirement
 =============  =========================  ==============================================
-``vec_clk``    117.6 MHz (8.5 ns)         Its jitter at the pin must fit in the 0.25 ns setup uncertainty.
+``vec_clk``    125 MHz (8.0 ns)           Its jitter at the pin must fit in the 0.25 ns setup uncertainty.
 ``reg_clk``    40 MHz (25 ns)             No phase relation to ``vec_clk`` is needed.
 both, shift    25 MHz (40 ns)             ``scan_en`` and ``scan_mode`` at 1
 =============  =========================  ==============================================
@@ -79,7 +79,7 @@ ports                                                    dir    clock        del
 ``scan_out``                                             out    shift        10 of 40    10 fF
 =======================================================  =====  ===========  ==========  =============================
 
-The register port is a four-phase handshake, so it is insensitive to the latency of the crossing. ``reg_rdata`` is valid while ``reg_ack`` is 1 after a read (interface specification, section Register port handshake). From release 1.5 ``reg_req`` also feeds a two-stage synchronizer in ``vec_clk``. The SDC views bound that path by 18.5 ns from the ``reg_clk`` edge, the host's 10 ns and one ``vec_clk`` period, and leave its hold untimed. The timing models carry setup and hold arcs of ``reg_req`` against ``vec_clk`` for it, which the chip should not time, because the two clocks are asynchronous.
+The register port is a four-phase handshake, so it is insensitive to the latency of the crossing. ``reg_rdata`` is valid while ``reg_ack`` is 1 after a read (interface specification, section Register port handshake). From release 1.5 ``reg_req`` also feeds a two-stage synchronizer in ``vec_clk``. The SDC views bound that path by 18.0 ns from the ``reg_clk`` edge, the host's 10 ns and one ``vec_clk`` period (18.5 ns in release 1.5), and leave its hold untimed. The timing models carry setup and hold arcs of ``reg_req`` against ``vec_clk`` for it, which the chip should not time, because the two clocks are asynchronous.
 
 Pin-electronics round trip
 --------------------------
@@ -93,12 +93,19 @@ The pin electronics must return exactly one strobe beat for every vector sent wi
 64 (chosen)                                 58
 ==========================================  ============================================
 
-A longer round trip makes issue stall while the in-flight queue is full. It is never an error, but the vector rate falls below one per cycle.
+A longer round trip makes issue stall while the in-flight queue is full. It is never an error, but the vector rate falls below one per cycle. The bounds are counted in edges, so in time they are shorter in the faster grade (design review, section Review of the 125 MHz grade, F2). The chip's loop from ``edge_code`` through the pin electronics back to ``strobe_data`` must meet them at the grade that it runs:
+
+===========================  ==================  ==================
+bound                        8.0 ns (2.0)        8.5 ns (to 1.5)
+===========================  ==================  ==================
+full rate, R up to 58        464 ns              493 ns
+any rate, R up to 250        2,000 ns            2,125 ns
+===========================  ==================  ==================
 
 Scan
 ----
 
-There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 879 or 880 flops and chain 7 holds 92 (run 108). Inside each chain the flops of one clock leaf follow each other, so only about one link in six joins two leaves, and every chain ends on a flop that the reset clears.
+There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 881 or 882 flops and chain 7 holds 92 (release 2.0, run 145). From release 2.0 the FAIL_MASK registers and every register of the bridge are in the chains, which are stitched afresh, so the chain order differs from release 1.5's. Inside each chain the flops of one clock leaf follow each other, so only about one link in six joins two leaves, and every chain ends on a flop that the reset clears.
 
 SRAM test pins
 --------------
@@ -108,7 +115,7 @@ The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-po
 Metal fill and density
 ----------------------
 
-The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 129), and so do its extra rules (run 131).
+The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 145), and so do its extra rules (run 147).
 
 Corners
 -------
@@ -128,12 +135,12 @@ Open items
 
 These points of the README concern the chip:
 
-- The static IR drop of 0.05% covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
+- The static IR drop of 0.04% (run 145) covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
 - No metal fill, and the density rules were not run (see Metal fill and density).
-- The timing models are up to 5 ps optimistic against flat timing in their setup requirements, earliest outputs and earliest insertion, within the 10 ps tolerance of the read-back (section Model against flat timing).
+- The timing models are up to a few ps optimistic against flat timing in their setup requirements, earliest outputs and earliest insertion, within the 10 ps tolerance of the read-back (section Model against flat timing).
 - The reset ports have no port requirement in the timing models. They are bounded inside the block by one ``vec_clk`` period from the pin to the synchronizers.
-- The FAIL_MASK registers are in no scan chain, so the test set-up must clear them by ``vec_rst_n`` and the production test must exercise them (section Changes in release 1.4).
-- The spares left after release 1.4 lie farther from the register block and the compare unit than release 1.3 placed them (section Spare cells).
+- After scan test, ``vec_rst_n`` must clear FAIL_MASK before functional use, since the mask is in the chains from release 2.0 (interface specification, section Registers).
+- The round-trip bounds in time are shorter at 8.0 ns than at 8.5 ns (section Pin-electronics round trip).
 
 Hand-off views
 --------------
@@ -154,12 +161,12 @@ SDC, func and shift         constraints of each mode, one file for each corner
 
 The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
 
-The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.5366, 4.9138 and 4.5685 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.6634, 2.2862 and 2.6315 ns (run 130). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.6715, 4.9987 and 4.6241 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.5285, 2.2013 and 2.5759 ns (run 146). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 130, the hand-off of release 1.4, compared with a sign-off slack run of the same build.
+``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 146, the hand-off of release 2.0, compared with a sign-off slack run of the same build.
 
 The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Every figure counts from the clock edge and the input delays of that SDC, ahead of the ``sg13g2_buf_4`` that it puts on every input, clock pins included. Setup and hold are what the block asks at an input, so a negative setup means that the data may arrive that long after the edge. All figures are in ns and are the worst over each bus.
 
@@ -167,16 +174,16 @@ The LEF and Liberty are read as a black box inside a wrapper with the block's ow
 inputs                  clock     setup     hold      setup     hold      setup     hold
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``strobe_data``         vec_clk   0.709     1.172     0.298     0.762     0.098     0.541
-``strobe_valid``        vec_clk   -0.712    1.155     -0.457    0.746     -0.330    0.517
-``fill_data``           vec_clk   -0.038    1.228     -0.109    0.782     -0.153    0.540
-``fill_valid``          vec_clk   -0.555    1.113     -0.376    0.713     -0.272    0.505
-``reg_addr``            reg_clk   0.209     0.496     0.071     0.322     0.011     0.228
-``reg_wdata``           reg_clk   0.142     0.480     0.037     0.314     -0.010    0.224
-``reg_req``             reg_clk   -0.171    0.471     -0.116    0.302     -0.094    0.215
-``reg_we``              reg_clk   -0.143    0.439     -0.100    0.285     -0.084    0.204
-``scan_in[6:0]``        vec_clk   -0.307    1.074     -0.287    0.716     -0.275    0.535
-``scan_in[7]``          reg_clk   0.845     -0.317    0.450     -0.131    0.242     -0.045
+``strobe_data``         vec_clk   -0.186    1.276     -0.202    0.823     -0.212    0.584
+``strobe_valid``        vec_clk   -0.605    1.137     -0.400    0.740     -0.299    0.521
+``fill_data``           vec_clk   -0.211    1.323     -0.228    0.847     -0.218    0.587
+``fill_valid``          vec_clk   -0.620    1.244     -0.436    0.814     -0.329    0.585
+``reg_addr``            reg_clk   0.309     0.433     0.134     0.284     0.047     0.203
+``reg_wdata``           reg_clk   0.145     0.463     0.040     0.297     -0.004    0.210
+``reg_req``             reg_clk   1.491     0.318     0.866     0.211     0.518     0.158
+``reg_we``              reg_clk   -0.171    0.438     -0.117    0.281     -0.093    0.200
+``scan_in[6:0]``        vec_clk   -0.510    1.199     -0.392    0.778     -0.312    0.560
+``scan_in[7]``          reg_clk   0.529     -0.139    0.354     -0.128    0.250     -0.090
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 An output's figures are its latest and earliest arrival after the clock edge.
@@ -185,13 +192,13 @@ An output's figures are its latest and earliest arrival after the clock edge.
 outputs                 clock     max       min       max       min       max       min
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``edge_code``           vec_clk   2.874     1.936     1.784     1.227     1.176     0.832
-``edge_valid``          vec_clk   2.465     2.052     1.553     1.286     1.050     0.866
-``fill_ready``          vec_clk   2.838     2.331     1.765     1.443     1.175     0.959
-``reg_ack``             reg_clk   1.729     1.435     1.073     0.890     0.712     0.587
-``reg_rdata``           reg_clk   1.816     1.321     1.115     0.819     0.725     0.538
-``scan_out[6:0]``       vec_clk   3.145     2.297     1.958     1.429     1.296     0.955
-``scan_out[7]``         reg_clk   2.976     2.389     1.811     1.443     1.160     0.937
+``edge_code``           vec_clk   3.237     2.021     2.006     1.279     1.323     0.868
+``edge_valid``          vec_clk   2.577     2.149     1.634     1.357     1.117     0.923
+``fill_ready``          vec_clk   3.164     2.586     1.983     1.608     1.321     1.070
+``reg_ack``             reg_clk   1.512     1.250     0.940     0.774     0.623     0.512
+``reg_rdata``           reg_clk   1.784     1.301     1.097     0.805     0.713     0.528
+``scan_out[6:0]``       vec_clk   3.256     2.326     2.044     1.458     1.363     0.978
+``scan_out[7]``         reg_clk   2.163     1.739     1.363     1.099     0.924     0.747
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.1 ps of the sign-off's.
@@ -199,75 +206,89 @@ The netlist is timed with the SPEF and the SDC of each mode and corner, and ever
 ======  =======  =======  ==========  ==========  =============================================
 mode    corner   check    hand-off    sign-off    end point
 ======  =======  =======  ==========  ==========  =============================================
-func    slow     setup    0.2466      0.2466      ``u_regs.bus_read_data[2]`` D
-func    slow     hold     0.1768      0.1768      ``u_fill.held_data[33]`` D
-func    typical  setup    2.5846      2.5847      ``u_compare.strobe_q[2]`` D
-func    typical  hold     0.0943      0.0942      ``u_fill.held_data[33]`` D
-func    fast     setup    3.1309      3.1309      ``u_compare.strobe_q[2]`` D
-func    fast     hold     0.0442      0.0441      ``u_reg_bridge.bus_addr[10]`` D
-shift   slow     setup    27.3013     27.3014     ``u_compare.strobe_q[2]`` D
-shift   slow     hold     0.1768      0.1768      ``u_fill.held_data[33]`` D
-shift   typical  setup    28.3346     28.3346     ``u_compare.strobe_q[2]`` D
-shift   typical  hold     0.0943      0.0942      ``u_fill.held_data[33]`` D
-shift   fast     setup    28.8809     28.8809     ``u_compare.strobe_q[2]`` D
-shift   fast     hold     0.0442      0.0441      ``u_reg_bridge.bus_addr[10]`` D
+func    slow     setup    0.2416      0.2416      ``u_prefetch.d_word[3]`` D
+func    slow     hold     0.1895      0.1895      ``u_formatter.u_sram_0.u_macro`` A_DIN[30]
+func    typical  setup    2.5000      2.5000      ``u_compare.strobe_q[15]`` D
+func    typical  hold     0.1025      0.1025      ``u_fill.held_data[34]`` D
+func    fast     setup    2.8864      2.8865      ``u_compare.strobe_q[15]`` D
+func    fast     hold     0.0454      0.0454      ``u_reg_bridge.bus_write_data[15]`` D
+shift   slow     setup    27.3865     27.3865     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
+shift   slow     hold     0.1894      0.1894      ``u_formatter.u_sram_0.u_macro`` A_DIN[30]
+shift   typical  setup    28.3335     28.3334     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
+shift   typical  hold     0.1025      0.1025      ``u_fill.held_data[34]`` D
+shift   fast     setup    28.8617     28.8616     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
+shift   fast     hold     0.0454      0.0454      ``u_reg_bridge.bus_write_data[15]`` D
 ======  =======  =======  ==========  ==========  =============================================
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 130).
+The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 146).
 
 =====================  ====================  ====================  ====================
 group                  slow                  typical               fast
 =====================  ====================  ====================  ====================
-setup                  +4.8 (+0.2 to +4.8)   +4.1 (+0.2 to +4.1)   +3.1 (+0.3 to +3.1)
-hold                   -0.9 (-5.7 to -0.9)   -0.7 (-4.8 to -0.7)   -0.5 (-4.0 to -0.5)
-output, latest         -5.0 (-18.2 to -5.0)  -4.2 (-15.8 to -4.2)  -4.0 (-14.2 to -4.0)
-output, earliest       +4.9 (+1.1 to +4.9)   +3.8 (+0.5 to +3.8)   +2.9 (+0.4 to +2.9)
-insertion, latest      -4.2 (-11.7 to -4.2)  -3.7 (-14.9 to -3.7)  -3.8 (-14.7 to -3.8)
-insertion, earliest    +4.8 (+1.2 to +4.8)   +4.0 (+0.8 to +4.0)   +3.0 (+0.7 to +3.0)
+setup                  +3.5 (+0.1 to +3.5)   +3.1 (+0.5 to +3.1)   +2.2 (+0.0 to +2.2)
+hold                   -1.3 (-4.6 to -1.3)   -0.9 (-3.7 to -0.9)   -0.7 (-3.0 to -0.7)
+output, latest         -4.4 (-16.3 to -4.4)  -3.5 (-14.5 to -3.5)  -3.2 (-13.2 to -3.2)
+output, earliest       +3.9 (+1.1 to +3.9)   +2.9 (+0.4 to +2.9)   +2.2 (+0.5 to +2.2)
+insertion, latest      -3.5 (-12.1 to -3.5)  -3.0 (-10.7 to -3.0)  -2.7 (-9.8 to -2.7)
+insertion, earliest    +3.7 (+1.1 to +3.7)   +3.0 (+0.7 to +3.0)   +2.1 (+0.6 to +2.1)
 =====================  ====================  ====================  ====================
 
 Every group lies within the tolerance of 10 ps, and nothing is listed for the chip. The models take the long-life derates of their SDC into their setup and hold values, and the chip's SDC derates their clock-to-output arcs as cell delays. Three causes remain:
 
 - The model's clock is up to 5 ps late at slow. On the layout of release 1.1, timed without derates and with an ideal clock edge at the clock pin, the clock-to-output arcs and the insertion of the slow model equal flat timing's within 1.4 ps, so the difference comes from how the model's tables follow the 85 ps edge that the ``sg13g2_buf_4`` gives. It makes setup and the earliest outputs slightly optimistic and hold and the latest outputs slightly pessimistic. The model does not change with a ``set_input_transition`` on the clock ports of the model SDC, so it cannot be moved there.
-- The latest outputs are up to 18 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
-- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 14.9 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
+- The latest outputs are up to 16 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
+- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 12.1 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
 
 During the hand-off of release 1.0 the latest output of ``edge_valid`` read 32 ps earlier in the slow model than in flat timing, which made that model optimistic. That comparison timed the flat netlist with the older cell Liberty (0.1.3) and the model with the kit's. With 0.1.4 on both sides, ``edge_valid`` reads 2.499 ns in the slow model against 2.485 ns flat in release 1.2, 14 ps pessimistic, and its earliest output is 4.6 ps optimistic.
 
-The insertion of the models and of flat timing, in ns:
+The insertion of the models at each corner, in ns, which flat timing matches within the figures of the table above (run 146):
 
-==========  ========  ==================  ==================
-clock       corner    model               flat
-==========  ========  ==================  ==================
-vec_clk     slow      1.2821 to 1.8970    1.2773 to 1.8853
-vec_clk     typical   0.8162 to 1.2271    0.8122 to 1.2122
-vec_clk     fast      0.5590 to 0.8635    0.5560 to 0.8488
-reg_clk     slow      0.7398 to 0.9287    0.7386 to 0.9245
-reg_clk     typical   0.4693 to 0.5858    0.4685 to 0.5821
-reg_clk     fast      0.3185 to 0.3986    0.3178 to 0.3948
-==========  ========  ==================  ==================
+==========  ========  ==================
+clock       corner    model
+==========  ========  ==================
+vec_clk     slow      1.294 to 2.012
+vec_clk     typical   0.847 to 1.300
+vec_clk     fast      0.595 to 0.903
+reg_clk     slow      0.672 to 0.895
+reg_clk     typical   0.423 to 0.565
+reg_clk     fast      0.287 to 0.380
+==========  ========  ==================
 
 Spare cells
 -----------
 
-From release 1.3 the block carries 1,167 spare cells in 104 groups for metal-only ECOs. The plan's section Metal-only ECOs and spare cells gives the changes that they are sized for and how a change is wired. Release 1.4 used 63 of them for FAIL_MASK (plan, section Change (a) as built), and release 1.5 30 more for the register bridge (plan, section Change (b) as built), which leaves 1,074. ``doc/spare_cells.txt`` lists every spare cell left with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block. ``make eco-report`` lists the spares used, with the signal that each now makes.
+Release 2.0 carries 1,090 spare cells in 97 groups, with 297 tie cells of their own, for metal-only ECOs, placed again for its new layout. Releases 1.4 and 1.5 used 93 of release 1.3's spares, for FAIL_MASK and the register bridge (plan, sections Change (a) as built and Change (b) as built); that logic is now synthesized with the rest, and no spare of release 2.0 is in use. ``doc/spare_cells.txt`` lists every spare cell with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block. The spares and their tie cells keep the places of their stage through the later stages.
 
 ==============================  =====  ==================================================================
-group                           count  contents and place in release 1.3
+group                           count  contents and place in release 2.0
 ==============================  =====  ==================================================================
-full, ``spare_gN_*``            100    1 register, 1 mux, 2 NAND2, 2 NOR2, 1 inverter, 1 A21OI, 1 O21AI, 1 XOR2, 1 buf_2, on a lattice over the placed registers, and where a register was left far from one
+full, ``spare_gN_*``            93     1 register, 1 mux, 2 NAND2, 2 NOR2, 1 inverter, 1 A21OI, 1 O21AI, 1 XOR2, 1 buf_2, on a lattice over the placed registers, and where a register was left far from one
 full, ``spare_sequencer_*``     1      the same, at ``u_sequencer.running``
 register, ``spare_readback_*``  1      4 registers, 4 muxes, 4 A21OI, 4 inverters, 2 NAND2, 2 NOR2, at ``u_regs.bus_read_data``
 register, ``spare_flags_*``     1      the same, at ``u_regs.flags``
 gating, ``spare_compare_*``     1      8 NOR2B, 8 inverters, at ``u_compare.result_mask``
 ==============================  =====  ==================================================================
 
-The change of release 1.4 took every mux, NAND2 and NOR2 and four of the eight registers of the two register groups, all eight NOR2B of the gating group, and cells of 14 full groups around the register block and the compare unit. The change of release 1.5 took the registers and most gates of the five full groups around the register bridge (``spare_g0``, ``g2``, ``g8``, ``g12`` and ``g81``), so 82 full groups are left. In release 1.3 every register lay within 150 um of every cell of a full group (142.5 um at worst, run 126). Of the spares left, the farthest register lies 300.6 um from a full group, in the register bridge (``u_reg_bridge.u_reg_side_reset_sync.meta``), the farthest of the register block 279.5 um, and 5,474 of the 6,249 registers lie within 150 um (run 138). A further change near the bridge, the register block or the compare unit therefore has longer wires to its spares, or needs an all-layer change.
+Every register lies within 150 um of every cell of a full group, 141.5 um at worst (``u_compare``), 139.5 um in the register bridge and 140.7 um in the register block (run 145). Release 1.5's spares left reached the bridge only within 300.6 um.
 
 A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through the groups' own tie cells, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is the 125 MHz grade of the block: ``vec_clk`` at 8.0 ns in place of 8.5 ns, as a full layout of the RTL of release 1.5, with the outline, pins, pin order and port budgets of release 1.5, which the sign-off's frozen check confirms against release 1.3's routed block, built again in the same run (release 1.5 kept those of release 1.3). The chip sees these changes between the hand-off views of run 139 and those of run 146:
+
+- Clock. ``vec_clk`` runs at 8.0 ns. The timing models' minimum ``vec_clk`` period at slow is 7.76 ns, against 8.25 ns. At slow the models give the clock tree path to the registers as 1.21 to 1.52 ns at least and 1.85 to 2.23 ns at most over the input transition, against 1.18 to 1.47 and 1.76 to 2.11 ns. The same block timed at 8.5 ns has +0.742 ns of setup at slow, so it also serves the 117.6 MHz grade.
+- Port timing, against the budgets at 8.0 ns, worst setup at slow from the sign-off's parasitics: ``strobe_data`` +1.801 ns (budget 4.25 ns), ``fill_data`` and ``fill_valid`` +2.280 ns and ``fill_ready`` +2.420 ns (3.8 ns), ``edge_code`` +2.771 ns (3.4 ns), the register port's inputs +12.374 ns and outputs +13.756 ns (10 ns of 25 ns). The worst hold of the block at fast is +0.045 ns, on ``u_reg_bridge.bus_write_data[15]``. The bound of ``reg_req`` into ``vec_clk`` is 18.0 ns, and the models' minimum ``reg_clk`` period is 3.36 ns at slow, against 3.96 ns.
+- Function. No port, register or cycle count changes. Figures that the interface specification gives in ``vec_clk`` cycles are 6% shorter in time, among them the strobe round trip (section Pin-electronics round trip). FAIL_MASK and the bridge's registers are in the scan chains, so the test set-up no longer needs ``vec_rst_n`` before ``scan_mode`` for the mask, and ``vec_rst_n`` clears the mask after scan test.
+- Netlist. It holds 27,569 cells besides the spares, against 27,088, with 1,090 spares and 297 tie cells of their own, none in use. The scan chains are stitched afresh: chains 0 to 6 hold 881 or 882 flops and chain 7 holds 92.
+- Abstract. The outline, the 443 pins, their order, layers and shapes are those of release 1.5. T0 stands 30 um off the core's west edge, inside the block. The LEF's obstructions still cover every layer from Metal1 to TopMetal1 over the whole die, and the antenna figures of 174 pins change, so the chip's antenna check must be run again with the new LEF.
+- Masks. Every layer is new.
+- Parasitics and constraints. The SPEF is extracted from the new layout, and the SDC views carry the 8.0 ns clock and port delays from the new registers' arrivals.
+- Power. The block draws 44.13 mW on the sustained workload at typical, 12.40 mW of it in the clock tree cells and gates, against 41.09 and 10.5 mW at 8.5 ns (run 145).
 
 Changes in release 1.5
 ----------------------

@@ -479,7 +479,7 @@ Every macro has its signal pins on the bottom edge of its LEF, so R0 puts them t
      - South of the compare rows, MX, over channels 2 to 5. Their DOUT is registered and formatted above their row, and the E4 to E5 stage crosses the middle channel to the pins.
    * - T0, T3
      - ``u_formatter/u_sram_0/u_macro``, ``u_formatter/u_sram_3/u_macro``
-     - Bottom row, R0, over channels 0 to 1 and 6 to 7, pins facing the formatter band.
+     - Bottom row, R0, over channels 0 to 1 and 6 to 7, pins facing the formatter band. T3 stands at the core's east edge. From release 2.0 T0 stands 30 um off the core's west edge (``WEST_PASSAGE``), so that the ``reg_clk`` tree and the bridge's nets, whose pins run from below T0 to above it, pass its west end over rows rather than in the die margin.
 
 - The decision channel lies between the prefetch pins and the replay pins, because the decision addresses both and V takes replay DOUT.
 - The strobe registers sit at the south pins, and the registered strobes run north through the middle channel to the compare head. The longest run (channels 0 and 7) is about 1.5 mm.
@@ -492,7 +492,7 @@ Clocking
 ===========  ====================================  ==========================
 clock        functional mode ``func``              scan shift mode ``shift``
 ===========  ====================================  ==========================
-``vec_clk``  8.5 ns                                40 ns
+``vec_clk``  8.0 ns (8.5 ns before release 2.0)       40 ns
 ``reg_clk``  25 ns, asynchronous to ``vec_clk``    40 ns, chains kept apart
 ===========  ====================================  ==========================
 
@@ -505,10 +505,11 @@ The tree is built by script from this plan:
 - The trunk feeds four taps: the decision channel, the compare rows and the two formatter halves.
 - Each clock gate serves at most 64 flops within about 250 um, and drives one buffer that feeds up to eight leaf buffers of at most eight sinks each. sg13g2_slgcp_1 is the only gate size and is too weak to drive its leaves over a macro edge.
 - Flops without a gate get a buffer in place of the gate, so every leaf sits at the same depth.
-- The SRAM clock pins hang on the register tree. Each 2P macro shares its leaf with its DOUT registers (local skew at most 0.1 ns), and the 2P clock pins see at most 0.2 ns of transition.
+- The SRAM clock pins hang on the register tree. Up to release 1.5 each 2P macro shared its leaf with its DOUT registers (local skew at most 0.1 ns). From release 2.0 its clock pins take a leaf beside the branch buffer of its DOUT registers, one stage ahead of them (section The 125 MHz grade). The 2P clock pins see at most 0.2 ns of transition.
 - Each gate is copied so that every copy serves at most 8 registers of one region, a band between SRAM edges cut into columns at the sides of the SRAMs that span it. No gate copy then drives a pin on the far side of an SRAM, and the clock stage and the sign-off ECO stop on any that does.
 - The trees under the taps have a buf_16 root. Every other buffer above the leaves is the smallest of buf_4, buf_8 and buf_16 whose input capacitance is at least an eighth of its load, wire included (a quarter up to release 1.1).
 - Every clock cell keeps one free site on each side, so that the trunk nets at its pins have room for the double-width rule.
+- Each root buffer stands on the site straight in front of its port and keeps it through every later legalization, so that the wire from the port leaves the die edge at once.
 
 Stage budget of the deepest path, at slow with the 1.113 derate:
 
@@ -538,7 +539,7 @@ Setup checks use a late derate of 1.05 x 1.06 = 1.113 on cell delays (OCV and ag
 Ports
 ~~~~~
 
-Port budgets count from the mean clock arrival at the registers, and minimum delays are 0.
+Port budgets count from the mean clock arrival at the registers, and minimum delays are 0. The figures are for the 125 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -548,28 +549,30 @@ Port budgets count from the mean clock arrival at the registers, and minimum del
      - left inside (ns)
    * - ``strobe_*`` in
      - 4.25
-     - 8.5 - 4.25 - 0.25 = 4.00 to the register at the pin
+     - 8.0 - 4.25 - 0.25 = 3.50 to the register at the pin (4.00 at 8.5 ns)
    * - ``fill_valid``, ``fill_data`` in
      - 3.8
-     - 8.5 - 3.8 - 0.25 = 4.45 to the register at the pin
+     - 8.0 - 3.8 - 0.25 = 3.95 to the register at the pin (4.45 at 8.5 ns)
    * - ``fill_ready`` out
      - 3.8
-     - 4.45 from its register
+     - 3.95 from its register (4.45 at 8.5 ns)
    * - ``edge_*`` out
      - 3.4
-     - 8.5 - 3.4 - 0.25 = 4.85 from the output register
+     - 8.0 - 3.4 - 0.25 = 4.35 from the output register (4.85 at 8.5 ns)
    * - ``reg_*``
      - 10 (of 25)
      - 25 - 10 - 0.25 = 14.75, registers at the pins
    * - other ports in ``func``
      - 50% of the period
-     - 4.00 on ``vec_clk``, 12.25 on ``reg_clk``
+     - 3.75 on ``vec_clk`` (4.00 at 8.5 ns), 12.25 on ``reg_clk``
    * - every port in ``shift``
      - 10 (of 40)
      - 40 - 10 - 0.25 = 29.75
 
 SRAM read paths
 ~~~~~~~~~~~~~~~
+
+The budgets below were drawn for 8.5 ns; section The 125 MHz grade gives them at 8.0 ns.
 
 Clock to DOUT at slow, read from the Liberty tables at 0.2 ns of clock transition and 5 to 20 fF of load, then derated:
 
@@ -704,6 +707,47 @@ Register bridge at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge's rules (interface specification, section Resets meeting a request) need ``reg_req`` low for at least two ``vec_clk`` cycles between two requests, and ``reg_clk`` gives it one whole ``reg_clk`` cycle, 25 ns, which is 3.1 cycles of an 8.0 ns ``vec_clk`` against 2.9 at 8.5 ns. The bound below which this breaks is a ``reg_clk`` period of about 16 ns, against 17 ns at 8.5 ns. Every bridge delay counted in ``vec_clk`` cycles gets shorter, so ``reg_ack`` still comes within 24 ``reg_clk`` cycles of the later release. The bridge check and the bus-rule proof by ratio run at both periods. The bounds between the two clocks follow ``vec_period``, so the crossing paths are held to 8.0 ns; run 141 gave them 1.4 ns of slack or more.
+
+The 125 MHz grade as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two measures took the layout of run 143 through routing and both ECO stages at +0.205 ns in the flow's own timing. The whole sign-off and the project's checks then called for six more changes to the flow, none of them to the RTL (run 144):
+
+- **Pins.** The pin placer put the north, west and east pins where the new netlist drew them, 156 of them off release 1.3's places. The pin stage now places all 441 signal pins from a list written from release 1.3's routed block (``flow/pins_1.3.txt``, ``make pin-list``).
+- **Spares.** The later legalizations moved spare cells by up to 11 um and stretched their groups, so six registers ended up to 158 um from a full group. The spares and their tie cells are FIRM from their stage on. A group at an anchor looks for room three shifts around its registers, because at one shift the flags group found only the crowded channel between T0 and T3 and spread over 101 um.
+- **West passage.** The register port's pins run from below T0 to above it, so the ``reg_clk`` tree crosses T0's west end. With T0 flush at the core's edge only the die margin was left there, and the router narrowed trunk wires in it. T0 now stands 30 um off the core's west edge.
+- **Clock roots.** Legalization had moved the ``vec_clk`` root 5.3 um off the line of its port, and the wire ran along the die edge at single width. Each root now keeps the site straight in front of its port.
+- **Hold ECO limits.** A hold buffer at a driver took over a 190 um net and broke the transition limit. The hold ECO now repairs the limits on its new nets, with the start cells held, and hold once more behind them.
+- Two tries at mending narrow trunk wires after routing, round an obstruction and by taking up the neighbouring wires, made them worse or left them as they were, and are not kept.
+
+The final block (run 145, on the build of ``7013541``) against the budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - run 145
+   * - setup at slow, worst path
+     - >= 0, aim +0.100 ns
+     - +0.242 ns, prefetch read data into ``d_word[3]``; the decision loop +0.295 ns
+   * - hold at slow / typical / fast
+     - >= +0.035 ns
+     - +0.190 / +0.103 / +0.045 ns
+   * - insertion delay / skew at slow
+     - <= 2.7 / <= 0.6 ns
+     - 1.562 to 2.055 ns / 0.494 ns
+   * - workload power at typical
+     - <= 46.0 mW (estimate 44.0 mW)
+     - 44.13 mW, 12.40 mW of it in the clock tree cells and gates
+   * - placed standard cells besides the spares and their ties
+     - <= 29,000 (estimate 27,700)
+     - 27,569, with 1,090 spares and 297 tie cells of theirs
+   * - static IR drop
+     - <= 3%
+     - 0.04% (VDD), 0.03% (VSS)
+
+The same layout timed with the vector clock at 8.5 ns (``VEC_PERIOD=8.5``) has +0.742 ns of setup at slow and the same hold, so one layout serves both grades (run 145).
 
 Power grid
 ----------

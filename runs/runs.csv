@@ -51,3 +51,6 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 141,35fff52,clock tree and post-tree repair at 8.0 ns (global-route estimate),-0.044,-,0.023,-,-,1399633,141_gap_at_8ns.rst
 142,35fff52,functional sign-off items at vec_clk 8.0 ns with cross_reset at 8.5 ns (5 passed; coverage and mutant draw as release 1.5); bridge check and bus rule by ratio at 8.0 and 8.5 ns (pass),-,-,-,-,-,-,142_function_at_8ns.rst
 143,35fff52,routed at 8.0 ns through the hold ECO (flow's extraction),0.205,0.000,0.038,1,0,1402211,143_layouts_at_8ns.rst
+144,35fff52,full layouts at 8.0 ns through the whole sign-off and own checks; six tries (the last passes),0.242,0.000,0.045,-,0,654340,144_full_layouts.rst
+145,35fff52,whole sign-off of the working build with --record (SIGNOFF PASS) and own checks; 8.5 ns slack run,0.242,0.000,0.045,-,0,654340,145_release_signoff.rst
+146,35fff52,hand-off views of release 2.0 and their read-back (pass),0.242,0.000,0.045,-,-,-,146_release_handoff.rst
