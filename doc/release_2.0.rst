@@ -3,7 +3,7 @@ batiste-fmt release 2.0
 
 batiste-fmt is the match-loop vector formatter of the 8-channel tester pin-electronics ASIC, one flat hardened block on IHP SG13G2 with eight SRAM macros. Release 2.0 runs ``vec_clk`` at 125 MHz (8.0 ns) and ``reg_clk`` at 40 MHz with long-life margins, in the die of 2012.64 x 1258.74 um of every release before it.
 
-Release 2.0 is the 125 MHz grade of the block. It keeps the outline, pins, pin order, port budgets in nanoseconds and the cycle behaviour at every port of release 1.5 (commit ``2aba6eb``), so that the chip's floorplan and its timing generators take it in place of release 1.5. It is a full layout of the RTL of release 1.5, with no RTL change, so the FAIL_MASK registers of release 1.4 and the bridge fix of release 1.5, which those releases made from spare cells, are now synthesized, placed and scanned with the rest, and the spare cells are placed again. Release 1.5 stays buildable from its commit.
+Release 2.0 is commit ``95db349``, the 125 MHz grade of the block. It keeps the outline, pins, pin order, port budgets in nanoseconds and the cycle behaviour at every port of release 1.5 (commit ``2aba6eb``), so that the chip's floorplan and its timing generators take it in place of release 1.5. It is a full layout of the RTL of release 1.5, with no RTL change, so the FAIL_MASK registers of release 1.4 and the bridge fix of release 1.5, which those releases made from spare cells, are now synthesized, placed and scanned with the rest, and the spare cells are placed again. Release 1.5 stays buildable from its commit.
 
 What changed since 1.5
 ----------------------
@@ -23,7 +23,7 @@ What changed since 1.5
 What is signed off
 ------------------
 
-``make signoff`` on a clean checkout of the release commit, with an empty home folder, gave SIGNOFF PASS in the modes ``func`` and ``shift`` at the slow, typical and fast corners, ``lock``, ``frozen``, ``goals`` and ``record`` among its checks, and every own check of the project passed (run 148). The hand-off views at three corners read back within 0.1 ps of the sign-off's slacks, and the models lie within 3.9 ps of flat timing (run 146). The same layout timed with the vector clock at 8.5 ns has +0.742 ns of setup at slow, so it also serves the 117.6 MHz grade. ``signoff/pending`` is empty.
+``make signoff`` on a clean checkout of ``95db349``, with an empty home folder, gave SIGNOFF PASS, all 31 checks, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, ``lock``, ``frozen``, ``goals`` and ``record`` among its checks, and every own check of the project passed (run 148). The hand-off views at three corners read back within 0.1 ps of the sign-off's slacks, and the models lie within 3.9 ps of flat timing (run 146). The same layout timed with the vector clock at 8.5 ns has +0.742 ns of setup at slow, so it also serves the 117.6 MHz grade. ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1

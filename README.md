@@ -10,7 +10,8 @@ a 125 MHz vector clock and a 40 MHz register clock, built for the long-life grad
 
 ## Release 2.0
 
-Release 2.0 is the 125 MHz grade of the block: the vector clock `vec_clk` runs at 8.0 ns in place of 8.5 ns,
+Release 2.0 is commit `95db349`, signed off there (run 148); later commits change only documents and run records.
+It is the 125 MHz grade of the block: the vector clock `vec_clk` runs at 8.0 ns in place of 8.5 ns,
 with the outline, pins, pin order, port budgets and cycle behaviour of release 1.5, so that the chip takes it in
 place of release 1.5. It is a full layout from the RTL of release 1.5 (last changed at `35fff52`), so the
 FAIL_MASK register of release 1.4 and the register bridge of release 1.5, which those releases made from spare
@@ -33,7 +34,7 @@ Earlier releases, each buildable from its commit:
 
 ## Targets and results
 
-The figures come from run 148: `make signoff` on a clean checkout of the release commit with an empty home
+The figures come from run 148: `make signoff` on a clean checkout of `95db349` with an empty home
 folder, which gave SIGNOFF PASS and passed every own check. Run 145 recorded the same figures from the working
 build with `--record`; runs 146 and 147 are the hand-off and the kit's extra DRC rules on the same layout. The
 last column gives release 1.5 (run 138) where the figure changed.
@@ -75,9 +76,9 @@ last column gives release 1.5 (run 138) where the figure changed.
 
 ## Status
 
-The block is signed off as release 2.0, pending the clean run recorded as run 148 (section Targets and results).
-`make signoff` on a clean checkout builds the layout from the RTL and, beside it, release 1.3's routed block from
-its commit for the frozen check, and the sign-off command passed all of its checks in both modes, `func` and
+The block is signed off as release 2.0 (run 148). `make signoff` on a clean checkout of `95db349` with an empty
+home folder built the layout from the RTL and, beside it, release 1.3's routed block from
+its commit for the frozen check, and the sign-off command passed all 31 of its checks in both modes, `func` and
 `shift`, at the slow, typical and fast corners, with the `lock`, `frozen`, `goals` and `record` items among them.
 `gatesim` ran the testbench on the synthesized and the final netlists. The project's own checks passed: the scan
 shift simulation, the four-state reset simulation, insertion delay and skew, the clock routing rule,
@@ -135,9 +136,10 @@ What was not run, or stays short of the plan:
 - The timing models are up to 3.9 ps optimistic in their setup requirements, earliest outputs and earliest
   insertion, within the read-back's tolerance, and give no port requirement for the resets
   ([the integration notes](doc/integration.rst), section Model against flat timing).
-- The project's equivalence run proves the placed netlist of the flow in CI. On the final netlist it gives no
-  answer, because the clock stage splits the clock gates into copies (see [the tools notes](tools/README.rst),
-  section Equivalence); that netlist rests on the sign-off command's equivalence checks, which pass.
+- The project's equivalence run proves the placed netlist of the flow in CI. It was not run on the final
+  netlist of release 2.0; on the final netlists of earlier layouts it gave no answer, because the clock stage
+  splits the clock gates into copies (see [the tools notes](tools/README.rst), section Equivalence). The final
+  netlist rests on the sign-off command's equivalence checks, which pass.
 - The GDS and SPEF checksums change with the dates in their headers.
 
 RTL freeze was declared at commit `6536028`. The core of 1962.72 x 1228.50 um follows from 52%
@@ -156,7 +158,8 @@ The test command, which CI runs on a clean checkout, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks and the bridge check
 `make bridge-double-reset` at both `vec_clk` periods, then synthesis and the flow through detailed placement and
 the spare cells at 8.0 ns with equivalence, the floorplan and scan target check (and its two seen-to-fail cases)
-and the early sign-off of the constraints. Run 148 gives its time on a clean clone.
+and the early sign-off of the constraints. It took 4.1 minutes on 15 cores (`.ci/run` on a clean clone of
+`95db349`, with an empty environment, run 148).
 
 Other targets:
 
