@@ -297,7 +297,7 @@ Release 1.5 makes the register bridge serve each request once when resets meet i
 
 - Function. No port is added or changed. A request that the host holds through ``vec_rst_n`` and ``reg_rst_n`` pulses, at any spacing, now gets ``reg_ack`` once both resets are released, with a write in effect once and never strobed after ``reg_ack``. A request that ``reg_ack`` has answered is not served again when a reset meets it while the host still holds ``reg_req``. A host may drop ``reg_req`` before ``reg_ack`` once a reset has met the request, and its next request is then served on its own. An acknowledge already on its way when ``vec_rst_n`` asserts still reaches the port at one of the next two ``reg_clk`` edges, for an access that the pulse has then cleared, so the chip's controller must treat an access as met by ``vec_rst_n`` when it asserts that reset while the access is open. After the later of the two resets is released, a held request gets ``reg_ack`` within 24 ``reg_clk`` cycles (at most 14 were seen), where release 1.4 needed at most 12. The rules hold at the specified clock periods.
 - Port timing. ``reg_req`` asks for up to 2.72 ns of setup to ``reg_clk`` at slow, against 0.11 ns, since it now also reaches the port state machine through gates, and 0.47 ns of hold, against 0.75 ns; both lie well inside the host's budget of 10 ns of the 25 ns period. The minimum ``reg_clk`` period of the model rises from 3.20 to 3.96 ns at slow. The new arcs of ``reg_req`` against ``vec_clk`` are the synchronizer's (section Port timing). Every other port figure moves by at most 7 ps, and the insertion delays are unchanged.
-- Masks. The change rewires Metal1 to Metal5 and Via1 to Via4 on the nets that it touches. Every other layer, the front end and TopVia1 to TopMetal2 included, is that of release 1.4, so a chip that has release 1.4's base layers takes release 1.5 as new masks of those nine layers only. ``make eco-report`` gives the nets and wire.
+- Masks. The change rewires Metal1 to Metal5 and Via1 to Via4 on the nets that it touches. Every other layer, the front end and TopVia1 to TopMetal2 included, is that of release 1.4, so a chip that has release 1.4's base layers takes release 1.5 as new masks of those nine layers only. ``make eco-report`` of release 1.5 gave the nets and wire.
 - Netlist. It holds the same 27,088 cells besides the spares. 30 more spares now make the bridge logic under their spare names, so 93 are used and 1,074 left. The ports and scan chains, flop for flop, are the same, and the four new registers of the bridge are in no chain.
 - Constraints. The functional SDC views gain the bound of ``reg_req`` into ``vec_clk``, and the port delays of every SDC view move by at most 2.2 ps, with the mean clock arrival at the registers.
 - Parasitics. The SPEF is extracted from the new layout.
@@ -311,7 +311,7 @@ Release 1.4 adds the register FAIL_MASK at 0x008 (interface specification, secti
 
 - Function. FAIL_MASK is reached through the register port, and no port is added or changed. A set bit keeps that channel's compare fails out of PIN_FAILS, FAIL_COUNT and the capture log, and match decisions still see every channel. The chip's test set-up must assert ``vec_rst_n`` before ``scan_mode`` rises, so that the unscanned mask is 0 in scan test, and the production test must write and read FAIL_MASK (interface specification, section Registers).
 - Masks. The change rewires Metal1 to Metal5 and Via1 to Via4 on 147 nets, 63 of them new, with 13.7 mm of wire added. Every other layer, the front end and TopVia1 to TopMetal2 included, is that of release 1.3, so a chip that has release 1.3's base layers takes release 1.4 as new masks of those nine layers only.
-- Netlist. It holds the same 27,088 cells besides the spares. 63 spares now make the mask logic under their spare names, ``make eco-report`` names the signal that each makes, and 1,104 spares are left. The ports and scan chains, flop for flop, are the same, and the eight mask registers are in no chain.
+- Netlist. It holds the same 27,088 cells besides the spares. 63 spares now make the mask logic under their spare names, which ``make eco-report`` of release 1.4 named, and 1,104 spares are left. The ports and scan chains, flop for flop, are the same, and the eight mask registers are in no chain.
 - Timing models. The insertion is unchanged: at slow ``vec_clk`` reaches the registers 1.282 to 1.897 ns after the edge and ``reg_clk`` 0.740 to 0.929 ns. The port figures move by at most 14 ps: ``scan_out[7]`` arrives up to 14 ps earlier and ``scan_out[6:0]`` up to 10 ps earlier at slow, and ``strobe_data`` asks 10 ps more setup at slow. The models keep their pins and arcs.
 - Constraints. Only the port delays of the SDC views change, by at most 0.6 ps, because the register nearest the mean clock arrival moved that much.
 - Parasitics. The SPEF is extracted from the new layout.

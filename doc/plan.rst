@@ -266,7 +266,7 @@ In all the change takes 63 spares: 8 registers, 13 muxes, 3 A21OI, 8 NOR2B, 6 NA
 
 On the release build (run 129) the worst path through the change is the read-back of bit 2, +0.247 ns at slow, 25 ps below release 1.3's worst path and now the block's worst. Hold through the change is at least +0.304 ns, at fast, and the slowest transition on its nets 0.846 ns. Of the spares left, 87 full groups remain, and the farthest register from one lies 279.5 um away, in the register block.
 
-The mask registers are in no chain, so scan tests neither them nor their write strobe, decode and read-back, about 30 gates and 8 registers, under 0.2% of the stuck-at faults. The specification asks the test set-up to clear the mask by ``vec_rst_n`` before ``scan_mode`` rises, which keeps the fail path testable, and the production test to write and read FAIL_MASK and run a vector with a masked and an unmasked failing channel.
+The mask registers are in no chain, so scan tests neither them nor their write strobe, decode and read-back, about 30 gates and 8 registers, under 0.2% of the stuck-at faults. The specification asks the test set-up to clear the mask by ``vec_rst_n`` before ``scan_mode`` rises, which keeps the fail path testable, and the production test to write and read FAIL_MASK and run a vector with a masked and an unmasked failing channel. Release 2.0, a full layout, puts the mask registers in the chains with the rest.
 
 The all-layer path, the flow from the RTL through placement, maps the same RTL with the eight registers as ordinary registers: they are scanned there, stitched by location into the ``vec_clk`` chains, and the read-back and gating are synthesized with the rest. A later full re-layout starts from that path, and its chains then differ from release 1.3's. Release 1.4 is the metal-only build.
 
@@ -330,11 +330,11 @@ In all the change takes 30 spares: 4 registers, 4 muxes, 9 NAND2, 7 NOR2, 4 inve
 five full groups around the bridge (``spare_g0``, ``g2``, ``g8``, ``g12`` and ``g81``). The change
 file (``flow/eco/bridge_once.eco``) names each as the FAIL_MASK change does, and the stage ``20_bridge_eco`` takes
 for each line the nearest free spare of its kind. No cell is added, removed, moved or resized, and no filler is
-touched. ``make eco-report`` gives the spares used and left and the wire between the synchronizer's flops. The
+touched. ``make eco-report`` of release 1.5 gave the spares used and left and the wire between the synchronizer's flops. The
 new registers are in no chain, so scan tests neither them nor the gates of the change, and at capture they hold
 what the shift left in them, which blocks the strobe and the acknowledge of the bridge's ``vec_clk`` half for the
 pattern generator. In functional use they reset with ``vec_rst_n``, so the four-state reset simulation sees no
-unknown from them.
+unknown from them. Release 2.0, a full layout, puts them in the chains with the rest.
 
 The all-layer path maps the same RTL, with the four registers as ordinary registers that are scanned there.
 
