@@ -23,7 +23,7 @@ What changed since 1.5
 What is signed off
 ------------------
 
-``make signoff`` on a clean checkout of ``95db349``, with an empty home folder, gave SIGNOFF PASS, all 31 checks, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, ``lock``, ``frozen``, ``goals`` and ``record`` among its checks, and every own check of the project passed (run 148). The hand-off views at three corners read back within 0.1 ps of the sign-off's slacks, and the models lie within 3.9 ps of flat timing (run 146). The same layout timed with the vector clock at 8.5 ns has +0.742 ns of setup at slow, so it also serves the 117.6 MHz grade. ``signoff/pending`` is empty.
+``make signoff`` on a clean checkout of ``95db349``, with an empty home folder, gave SIGNOFF PASS, all 31 checks, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, ``lock``, ``frozen``, ``goals`` and ``record`` among its checks, and every own check of the project passed (run 148). The hand-off views at three corners read back within 0.1 ps of the sign-off's slacks, and the models lie within 3.9 ps of flat timing (run 146). The kit's extra DRC rules found no marker on the same layout (run 147). The same layout timed with the vector clock at 8.5 ns has +0.742 ns of setup at slow, so it also serves the 117.6 MHz grade. ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,8 @@ Result
    PASS em_report
    PASS bridge-double-reset: 1981448 cases at vec_clk 8.0 ns, 1981448 cases at vec_clk 8.5 ns
 
-CI (``.ci/run`` in an empty environment) passed on a clean clone of the same commit in 243 s.
+CI (``.ci/run`` in an empty environment) passed on a clean clone of the same commit in 243 s, and on a clean
+clone of ``e4b9892``, after the documents of runs 144 to 148, in 302 s, beside the extra DRC run.
 
 Against release 1.5
 -------------------

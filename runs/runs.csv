@@ -54,4 +54,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 144,35fff52,full layouts at 8.0 ns through the whole sign-off and own checks; six tries (the last passes),0.242,0.000,0.045,-,0,654340,144_full_layouts.rst
 145,35fff52,whole sign-off of the working build with --record (SIGNOFF PASS) and own checks; 8.5 ns slack run,0.242,0.000,0.045,-,0,654340,145_release_signoff.rst
 146,35fff52,hand-off views of release 2.0 and their read-back (pass),0.242,0.000,0.045,-,-,-,146_release_handoff.rst
+147,35fff52,kit's extra DRC rules on the layout of release 2.0 (pass),-,-,-,-,0,-,147_extra_drc.rst
 148,35fff52,whole sign-off from a clean checkout of release 2.0 (SIGNOFF PASS) and CI,0.242,0.000,0.045,-,0,654340,148_release_signoff.rst

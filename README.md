@@ -65,7 +65,7 @@ last column gives release 1.5 (run 138) where the figure changed.
 | instances | about 30,000; <= 29,000 placed besides the spares | 17,971 after synthesis, 27,569 placed besides the spares and their 297 tie cells | 148 | 17,884, 27,088 |
 | power on the sustained workload at 8.0 ns, typical | <= 46.0 mW | 44.1 mW (44.13), 12.4 mW of it in the clock | 148 | 41.1 mW at 8.5 ns, 10.5 mW |
 | DRC (kit's main rules), LVS and antenna | clean | 0 markers, LVS clean, 0 antenna violations | 148 | |
-| DRC, kit's extra rules | clean | see run 147 | 147 | 0 markers (run 140) |
+| DRC, kit's extra rules | clean | 0 markers (`make drc-extra`, on the same DEF) | 147 | |
 | line and branch coverage | >= 99.0% | 99.1% and 99.1% (99.103% and 99.115%), no line newly uncovered | 148 | |
 | mutants caught in the sign-off's draw, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20, survivors 1, 2, 12 and 105 as in release 1.5 | 148 | |
 | testbench runs together on the RTL | < 40 s | 7.6 s (the sign-off's figure) | 148 | |
@@ -83,7 +83,8 @@ its commit for the frozen check, and the sign-off command passed all 31 of its c
 `gatesim` ran the testbench on the synthesized and the final netlists. The project's own checks passed: the scan
 shift simulation, the four-state reset simulation, insertion delay and skew, the clock routing rule,
 utilization, the spare report, the coupling check, the current density report and the bridge check at both
-periods. The hand-off views read back with the sign-off's slacks (run 146). The testbench is that of release 1.5,
+periods. The hand-off views read back with the sign-off's slacks (run 146), and the kit's extra DRC rules found
+no marker on the same layout (run 147). The testbench is that of release 1.5,
 byte for byte, which the sign-off's `lock` item holds to the locked copies. The pending list is empty.
 
 Release 2.0 adds, at the same outline, pins, pin order and port budgets:
