@@ -615,7 +615,7 @@ $(EM_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,signof
 $(EM_BUILD)/wires.txt: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/em_wires.tcl)
 	mkdir -p $(EM_BUILD)
 	EM_DEF=$(ROUTE_BUILD)/$(FINAL_STAGE).def EM_LIBS="$(FAST_LIBS)" EM_WIRES=$@ EM_SUPPLY=$(EM_BUILD)/supply.txt \
-	    EM_CLOCK_ROOTS="vec_clk vec_clk reg_clk reg_clk" EM_CONTROL_ROOTS="$(CONTROL_ROOTS)" \
+	    EM_SIGNALS=$(EM_BUILD)/signals.txt EM_CLOCK_ROOTS="vec_clk vec_clk reg_clk reg_clk" EM_CONTROL_ROOTS="$(CONTROL_ROOTS)" \
 	    $(EM_WIRES) > $(EM_BUILD)/wires.log 2>&1 || { tail -20 $(EM_BUILD)/wires.log; exit 1; }
 
 em-report: $(EM_SIGNOFF)/report.json $(EM_BUILD)/wires.txt

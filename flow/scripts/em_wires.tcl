@@ -123,19 +123,28 @@ proc cut_count {via} {
     return $cuts
 }
 
+# LIBERTY PIN CAPACITANCE
+set pin_caps {}
+
+proc pin_cap {master pin} {
+    set name $master/$pin
+    if {![dict exists $::pin_caps $name]} {
+        set lib_pin [get_lib_pins -quiet $name]
+        dict set ::pin_caps $name [expr {$lib_pin eq "" ? "none" : [get_property $lib_pin capacitance]}]
+    }
+    return [dict get $::pin_caps $name]
+}
+
 # PINS AND WIRES
 # Points and vias are written as the router left them. Each path takes its rule's width, or the layer's own
 # width where no rule record precedes it, which is how tapered pieces into pins are encoded.
-set tech [ord::get_db_tech]
-foreach entry $tree_nets {
-    lassign $entry kind tree net
+proc write_net {out kind tree net} {
     puts $out "NET $kind $tree [$net getName]"
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set mterm [$iterm getMTerm]
         set direction [expr {[$iterm isOutputSignal] ? "out" : "in"}]
-        set lib_pin [get_lib_pins -quiet [[$inst getMaster] getName]/[$mterm getName]]
-        set cap [expr {$lib_pin eq "" ? "none" : [get_property $lib_pin capacitance]}]
+        set cap [pin_cap [[$inst getMaster] getName] [$mterm getName]]
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
                 set layer [$box getTechLayer]
@@ -157,7 +166,7 @@ foreach entry $tree_nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         puts $out "UNROUTED"
-        continue
+        return
     }
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -197,8 +206,24 @@ foreach entry $tree_nets {
         }
     }
 }
+
+foreach entry $tree_nets {
+    write_net $out {*}$entry
+}
 close $out
 puts "EM-WIRES [llength $tree_nets] nets"
+
+# SIGNAL NETS
+# Every other net but the supplies, with a port or the SRAM outputs among its pins or not.
+set out [open $::env(EM_SIGNALS) w]
+set signal_count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $seen [$net getName]]} continue
+    write_net $out signal data $net
+    incr signal_count
+}
+close $out
+puts "EM-SIGNALS $signal_count nets"
 
 # SUPPLY SHAPES
 # Straps, rails and via arrays of both supplies, and the supply pins of the SRAMs that the grid reaches.
