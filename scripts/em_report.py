@@ -358,15 +358,16 @@ class Net:
         self.name = name
         self.pins = defaultdict(list)
         self.caps = {}
+        self.masters = {}
         self.driver = None
         self.segments = []
         self.vias = []
         self.routed = True
 
 
-def read_wires(path):
+def read_wires(path, what):
     nets = []
-    for number, line in enumerate(need(path, "tree wire list").read_text().splitlines(), 1):
+    for number, line in enumerate(need(path, what).read_text().splitlines(), 1):
         words = line.split()
         try:
             if words[0] == "NET":
@@ -376,6 +377,7 @@ def read_wires(path):
             if words[0] == "PIN":
                 pin = (plain(words[1]), words[2])
                 net.pins[pin].append((words[6], tuple(map(float, words[7:11]))))
+                net.masters[pin] = words[3]
                 if words[5] == "none":
                     raise InputError(f"{path}:{number}: no Liberty capacitance for {words[3]}/{words[2]}")
                 net.caps[pin] = float(words[5]) * 1e-12
@@ -435,9 +437,93 @@ def net_edges(net, layers):
     return edges
 
 
+def charge_pieces(net, layers, wire_cap, problems):
+    # GRAPH
+    edges = net_edges(net, layers)
+    total_length = sum(edge[3] for edge in edges)
+    adjacent = defaultdict(list)
+    for index, edge in enumerate(edges):
+        adjacent[edge[4]].append(index)
+        adjacent[edge[5]].append(index)
+    node_cap = defaultdict(float)
+    attached = {}
+    for pin_name, boxes in net.pins.items():
+        nodes = set()
+        for layer, box in boxes:
+            margin = TOLERANCE + max((edge[2] / 2 for edge in edges if edge[0] == "wire" and edge[1] == layer),
+                                     default=0.0)
+            for node in adjacent:
+                if node[0] == layer and inside(box, node[1] / 1000, node[2] / 1000, margin):
+                    nodes.add(node)
+        if not nodes:
+            problems.append(f"{pin_name[0]}/{pin_name[1]} on {net.name} touches none of its wires")
+            continue
+        attached[pin_name] = sorted(nodes)
+        node_cap[attached[pin_name][0]] += net.caps[pin_name]
+    if net.driver not in attached:
+        return None
+
+    # Every node that the driver pin touches is the source, so the cell's own metal carries no current here.
+    source = ("source", 0, 0)
+    for node in attached[net.driver]:
+        for index in adjacent[node]:
+            edge = edges[index]
+            edges[index] = edge[:4] + tuple(source if end == node else end for end in edge[4:6])
+    adjacent = defaultdict(list)
+    for index, edge in enumerate(edges):
+        if edge[4] != edge[5]:
+            adjacent[edge[4]].append(index)
+            adjacent[edge[5]].append(index)
+
+    order = [source]
+    parent_edge = {source: None}
+    for node in order:
+        for index in adjacent[node]:
+            edge = edges[index]
+            other = edge[5] if edge[4] == node else edge[4]
+            if other not in parent_edge:
+                parent_edge[other] = index
+                order.append(other)
+    unreached = [pin for pin, nodes in attached.items()
+                 if pin != net.driver and not any(node in parent_edge for node in nodes)]
+    if unreached:
+        problems.append(f"{unreached[0][0]}/{unreached[0][1]} on {net.name} is not reached from its driver")
+        return None
+    floating = sum(1 for node in adjacent if node not in parent_edge)
+
+    subtree = defaultdict(float)
+    for node in reversed(order):
+        subtree[node] += node_cap[node]
+        index = parent_edge[node]
+        if index is not None:
+            edge = edges[index]
+            subtree[node] += wire_cap * edge[3] / total_length if total_length else 0.0
+            other = edge[5] if edge[4] == node else edge[4]
+            subtree[other] += subtree[node]
+    tree_edges = {index for index in parent_edge.values() if index is not None}
+    loops = sum(1 for index, edge in enumerate(edges) if index not in tree_edges and edge[4] != edge[5])
+
+    # CAPACITANCE BEHIND EACH PIECE
+    pieces = []
+    for index, edge in enumerate(edges):
+        if edge[4] == edge[5] or (edge[4] not in parent_edge and edge[5] not in parent_edge):
+            continue
+        if index in tree_edges:
+            child = edge[4] if parent_edge.get(edge[4]) == index else edge[5]
+            farads = subtree[child]
+        else:
+            farads = max(subtree[edge[4]], subtree[edge[5]])
+        place_node = edge[4] if edge[4] != source else edge[5]
+        size = f"{edge[2]:.2f} um" if edge[0] == "wire" else f"{edge[2]} cut{'s' if edge[2] > 1 else ''}"
+        pieces.append((edge[1], edge[2], size, farads, f"({place_node[1] / 1000:.2f}, {place_node[2] / 1000:.2f})"))
+    if floating:
+        problems.append(f"{floating} wire points of {net.name} are not joined to its driver's wires")
+    return pieces, subtree[source], loops
+
+
 def tree_part(args, layers, worst, notes, problems):
     by_name = {layer.name: layer for layer in layers}
-    nets = read_wires(args.wires)
+    nets = read_wires(args.wires, "tree wire list")
     caps, unit = read_spef_caps(args.spef, {net.name for net in nets})
     rates = read_activity(Path(args.record) / "activity" / "activity.tcl")
     notes.append(f"tree wire capacitance: {args.spef} (C_UNIT {unit * 1e12:g} pF), each piece its length's share of "
@@ -474,93 +560,22 @@ def tree_part(args, layers, worst, notes, problems):
         else:
             full = charges = max(workload, args.control_rate)
 
-        # GRAPH
-        edges = net_edges(net, layers)
-        total_length = sum(edge[3] for edge in edges)
-        wire_cap = caps[net.name]
-        adjacent = defaultdict(list)
-        for index, edge in enumerate(edges):
-            adjacent[edge[4]].append(index)
-            adjacent[edge[5]].append(index)
-        node_cap = defaultdict(float)
-        attached = {}
-        for pin_name, boxes in net.pins.items():
-            nodes = set()
-            for layer, box in boxes:
-                margin = TOLERANCE + max((edge[2] / 2 for edge in edges if edge[0] == "wire" and edge[1] == layer),
-                                         default=0.0)
-                for node in adjacent:
-                    if node[0] == layer and inside(box, node[1] / 1000, node[2] / 1000, margin):
-                        nodes.add(node)
-            if not nodes:
-                problems.append(f"{pin_name[0]}/{pin_name[1]} on {net.name} touches none of its wires")
-                continue
-            attached[pin_name] = sorted(nodes)
-            node_cap[attached[pin_name][0]] += net.caps[pin_name]
-        if net.driver not in attached:
+        result = charge_pieces(net, layers, caps[net.name], problems)
+        if result is None:
             continue
-
-        # Every node that the driver pin touches is the source, so the cell's own metal carries no current here.
-        source = ("source", 0, 0)
-        for node in attached[net.driver]:
-            for index in adjacent[node]:
-                edge = edges[index]
-                edges[index] = edge[:4] + tuple(source if end == node else end for end in edge[4:6])
-        adjacent = defaultdict(list)
-        for index, edge in enumerate(edges):
-            if edge[4] != edge[5]:
-                adjacent[edge[4]].append(index)
-                adjacent[edge[5]].append(index)
-
-        order = [source]
-        parent_edge = {source: None}
-        for node in order:
-            for index in adjacent[node]:
-                edge = edges[index]
-                other = edge[5] if edge[4] == node else edge[4]
-                if other not in parent_edge:
-                    parent_edge[other] = index
-                    order.append(other)
-        unreached = [pin for pin, nodes in attached.items()
-                     if pin != net.driver and not any(node in parent_edge for node in nodes)]
-        if unreached:
-            problems.append(f"{unreached[0][0]}/{unreached[0][1]} on {net.name} is not reached from its driver")
-            continue
-        floating = sum(1 for node in adjacent if node not in parent_edge)
-
-        subtree = defaultdict(float)
-        for node in reversed(order):
-            subtree[node] += node_cap[node]
-            index = parent_edge[node]
-            if index is not None:
-                edge = edges[index]
-                subtree[node] += wire_cap * edge[3] / total_length if total_length else 0.0
-                other = edge[5] if edge[4] == node else edge[4]
-                subtree[other] += subtree[node]
-        tree_edges = {index for index in parent_edge.values() if index is not None}
-        loops += sum(1 for index, edge in enumerate(edges) if index not in tree_edges and edge[4] != edge[5])
+        pieces, total, net_loops = result
+        loops += net_loops
 
         # CURRENT PER PIECE
-        for index, edge in enumerate(edges):
-            if edge[4] == edge[5] or (edge[4] not in parent_edge and edge[5] not in parent_edge):
-                continue
-            if index in tree_edges:
-                child = edge[4] if parent_edge.get(edge[4]) == index else edge[5]
-                farads = subtree[child]
-            else:
-                farads = max(subtree[edge[4]], subtree[edge[5]])
-            place_node = edge[4] if edge[4] != source else edge[5]
-            place = f"{net.name} ({net.tree}) at ({place_node[1] / 1000:.2f}, {place_node[2] / 1000:.2f})"
+        for layer_name, size_value, size, farads, point in pieces:
+            place = f"{net.name} ({net.tree}) at {point}"
             for basis, target_worst in ((charges, worst), (full, open_all)):
                 current_ma = farads * args.volts * basis * 1e3
-                layer = by_name[edge[1]]
-                ratio = current_ma / (edge[2] * layer.limit)
-                size = f"{edge[2]:.2f} um" if edge[0] == "wire" else f"{edge[2]} cut{'s' if edge[2] > 1 else ''}"
+                layer = by_name[layer_name]
+                ratio = current_ma / (size_value * layer.limit)
                 target_worst.add(layer.name, ratio, current_ma, size, place, args.target)
         per_tree[net.tree][0] += 1
-        per_tree[net.tree][1] = max(per_tree[net.tree][1], subtree[source] * args.volts * charges * 1e3)
-        if floating:
-            problems.append(f"{floating} wire points of {net.name} are not joined to its driver's wires")
+        per_tree[net.tree][1] = max(per_tree[net.tree][1], total * args.volts * charges * 1e3)
 
     rows = ", ".join(f"{tree} {count} nets, largest {largest:.3f} mA" for tree, (count, largest) in per_tree.items())
     notes.append(f"tree nets: {rows}")
