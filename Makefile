@@ -594,16 +594,17 @@ coupling-check-fault:
 
 # CURRENT DENSITY
 # The grid's currents come from the sign-off's power and static drop checks at the fast corner, where the supply
-# and with it every switching current is highest. The tree nets take the same supply with the largest wire
-# capacitance of the three corners (slow) and the largest pin capacitance (fast). The control trees are taken
-# to switch at least as often as the 25 MHz scan shift clock.
+# and with it every switching current is highest. The tree and signal nets take the same supply with the largest
+# wire capacitance of the three corners (slow) and the largest pin capacitance (fast), and each charges at half
+# the toggle rate of its driver in the power run. The control trees are taken to switch at least as often as the
+# 25 MHz scan shift clock.
 EM_BUILD   = build/em
 EM_SIGNOFF = build/em_power
 EM_FAULTS  = $(CHECK_BUILD)/faults/em
 EM_WIRES   = openroad -threads $(THREADS) -no_splash -exit flow/scripts/em_wires.tcl
 EM_REPORT  = python3 scripts/em_report.py --record $(EM_SIGNOFF) --spef $(EM_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
              --pin-corner fast_1p32V_m40C --volts 1.32 --control-rate 25e6 --target 0.8 \
-             --supply $(EM_BUILD)/supply.txt --wires $(EM_BUILD)/wires.txt
+             --supply $(EM_BUILD)/supply.txt --wires $(EM_BUILD)/wires.txt --signals $(EM_BUILD)/signals.txt
 EM_TREES   = vec_clk|reg_clk|vec_reset|reg_reset|scan_en|scan_mode
 
 .PHONY: em-report em-report-fault
@@ -615,8 +616,8 @@ $(EM_SIGNOFF)/report.json: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,signof
 $(EM_BUILD)/wires.txt: $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(call stamp,flow/scripts/em_wires.tcl)
 	mkdir -p $(EM_BUILD)
 	EM_DEF=$(ROUTE_BUILD)/$(FINAL_STAGE).def EM_LIBS="$(FAST_LIBS)" EM_WIRES=$@ EM_SUPPLY=$(EM_BUILD)/supply.txt \
-	    EM_SIGNALS=$(EM_BUILD)/signals.txt EM_CLOCK_ROOTS="vec_clk vec_clk reg_clk reg_clk" EM_CONTROL_ROOTS="$(CONTROL_ROOTS)" \
-	    $(EM_WIRES) > $(EM_BUILD)/wires.log 2>&1 || { tail -20 $(EM_BUILD)/wires.log; exit 1; }
+	    EM_SIGNALS=$(EM_BUILD)/signals.txt EM_CLOCK_ROOTS="vec_clk vec_clk reg_clk reg_clk" \
+	    EM_CONTROL_ROOTS="$(CONTROL_ROOTS)" $(EM_WIRES) > $(EM_BUILD)/wires.log 2>&1 || { tail -20 $(EM_BUILD)/wires.log; exit 1; }
 
 em-report: $(EM_SIGNOFF)/report.json $(EM_BUILD)/wires.txt
 	$(RUN_CHECK) em_report $(EM_BUILD)/em_report.rpt -- $(EM_REPORT) --lef $(TECH_LEF)

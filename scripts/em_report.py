@@ -60,6 +60,8 @@ def read_lef(path):
                 current.limit = float(words[2].rstrip(";"))
             except ValueError:
                 raise InputError(f"{path}:{number}: the current density is not a number")
+        elif current and words[0] == "ACCURRENTDENSITY":
+            raise InputError(f"{path}:{number}: ACCURRENTDENSITY is not understood, only average limits are")
         elif current and words[0] == "END" and len(words) == 2 and words[1] == current.name:
             current = None
     return layers
@@ -525,16 +527,20 @@ def tree_part(args, layers, worst, notes, problems):
     by_name = {layer.name: layer for layer in layers}
     nets = read_wires(args.wires, "tree wire list")
     caps, unit = read_spef_caps(args.spef, {net.name for net in nets})
-    rates = read_activity(Path(args.record) / "activity" / "activity.tcl")
+    rates = read_activity(args.activity)
     notes.append(f"tree wire capacitance: {args.spef} (C_UNIT {unit * 1e12:g} pF), each piece its length's share of "
                  f"the net's total; pin capacitance: Liberty of {args.pin_corner}")
     open_all = Worst()
     per_tree = defaultdict(lambda: [0, 0.0])
     loops = 0
-    for tree in sorted({net.tree for net in nets if net.kind == "clock"}):
+    clocks = sorted({net.tree for net in nets if net.kind == "clock"})
+    for tree in clocks:
         if tree not in rates:
             raise InputError(f"no workload activity for the clock port {tree}")
         notes.append(f"{tree}: {rates[tree] / 2e6:.1f} MHz in the workload")
+    if not clocks:
+        raise InputError(f"{args.wires}: no clock tree")
+    fastest = max(clocks, key=lambda tree: rates[tree])
 
     for net in nets:
         if not net.routed:
@@ -581,7 +587,118 @@ def tree_part(args, layers, worst, notes, problems):
     notes.append(f"tree nets: {rows}")
     notes.append(f"tree nets: {loops} pieces close a loop (such a piece takes the larger downstream capacitance of its "
                  f"two ends)")
-    return open_all
+    notes.append(f"tree nets: {args.volts:g} V times the downstream capacitance times the charges per second, which are "
+                 f"half the workload's toggle rate of the net's driver, and for control trees at least "
+                 f"{args.control_rate / 1e6:g} MHz")
+    return open_all, (fastest, rates[fastest] / 2)
+
+
+# SIGNAL NETS
+LOAD = re.compile(r"^set_load -pin_load (\S+) \[get_ports \{(.+)\}\]$")
+
+
+def read_port_loads(folder):
+    script = need(folder / "power" / "power.tcl", "power script").read_text()
+    units = script.find("-capacitance pF")
+    if units < 0 or units > script.find("source ports.sdc"):
+        raise InputError(f"{folder / 'power' / 'power.tcl'}: the port loads are not read in pF")
+    loads = {}
+    path = need(folder / "power" / "ports.sdc", "port constraints of the power run")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.startswith("set_load"):
+            continue
+        match = LOAD.match(line)
+        if not match:
+            raise InputError(f"{path}:{number}: cannot read the load")
+        loads[plain(match[2])] = float(match[1]) * 1e-12
+    if not loads:
+        raise InputError(f"{path}: no port loads")
+    return loads
+
+
+def signal_class(net):
+    if any(master == "port" and inst.startswith("edge_code[") for (inst, pin), master in net.masters.items()):
+        return "edge code"
+    if net.driver and net.masters[net.driver].startswith("RM_IHPSG13_") and "DOUT" in net.driver[1]:
+        return "SRAM read data"
+    return "data"
+
+
+def signal_part(args, layers, worst, every_cycle, fastest, notes, problems):
+    by_name = {layer.name: layer for layer in layers}
+    folder = Path(args.record)
+    nets = read_wires(args.signals, "signal net list")
+    caps, unit = read_spef_caps(args.spef, {net.name for net in nets})
+    rates = read_activity(args.activity)
+    loads = read_port_loads(folder)
+    ranked = []
+    empty = idle = 0
+    for net in nets:
+        if not net.routed:
+            if len(net.pins) > 1:
+                problems.append(f"{net.name} has {len(net.pins)} pins and no routing")
+            else:
+                empty += 1
+            continue
+        if net.driver is None:
+            problems.append(f"{net.name} has no driver")
+            continue
+        if net.name not in caps:
+            problems.append(f"{net.name} is not in the parasitics")
+            continue
+
+        # An output port carries the chip's load, which the power run takes from its port constraints.
+        for (inst, pin), master in net.masters.items():
+            if master == "port" and (inst, pin) != net.driver:
+                if inst not in loads:
+                    problems.append(f"no load for the output port {inst}")
+                net.caps[inst, pin] = loads.get(inst, 0.0)
+
+        # CHARGES PER SECOND
+        inst, pin = net.driver
+        rate_key = inst if pin == "port" else f"{inst}.{pin}"
+        if rate_key not in rates:
+            problems.append(f"no workload activity for {inst}/{pin}, the driver of {net.name}")
+            continue
+        charges = rates[rate_key] / 2
+        if charges == 0:
+            idle += 1
+
+        result = charge_pieces(net, layers, caps[net.name], problems)
+        if result is None:
+            continue
+        pieces, total, net_loops = result
+
+        # CURRENT PER PIECE
+        kind = signal_class(net)
+        net_worst = (0.0, "", 0.0, "", "")
+        for layer_name, size_value, size, farads, point in pieces:
+            layer = by_name[layer_name]
+            place = f"{net.name} ({kind}) at {point}"
+            current_ma = farads * args.volts * charges * 1e3
+            ratio = current_ma / (size_value * layer.limit)
+            worst.add(layer.name, ratio, current_ma, size, place, args.target)
+            if ratio >= net_worst[0]:
+                net_worst = (ratio, layer.name, current_ma, size, point)
+            bound_ma = farads * args.volts * fastest[1] * 1e3
+            every_cycle.add(layer.name, bound_ma / (size_value * layer.limit), bound_ma, size, place, args.target)
+        driver = f"{inst}" if pin == "port" else f"{inst}/{pin} {net.masters[net.driver]}"
+        ranked.append((*net_worst, net.name, driver, kind, charges, caps[net.name], total - caps[net.name]))
+
+    ranked.sort(key=lambda row: row[0], reverse=True)
+    notes.append(f"signal nets: {len(ranked)} measured, {idle} of them held still by the workload, and {empty} without "
+                 f"wires and with at most one pin left out")
+    notes.append(f"signal nets: {args.volts:g} V times the downstream capacitance times the charges per second, which "
+                 f"are half the workload's toggle rate of the net's driver pin in the power run; wire capacitance "
+                 f"from {args.spef}, pin capacitance from the Liberty of {args.pin_corner}, output ports with the power "
+                 f"run's port loads")
+    return ranked
+
+
+def ranked_line(rank, row):
+    ratio, layer, current_ma, size, point, name, driver, kind, charges, wire, pins = row
+    return (f"{rank:>5} {100 * ratio:6.1f}% {layer:<9} {current_ma:>10.4f} {size:>8} {charges / 1e6:>7.2f} "
+            f"{wire * 1e12:>8.4f} {pins * 1e12:>8.4f}  {name} ({kind}) at {point}, from {driver}")
 
 
 # REPORT
@@ -600,19 +717,23 @@ def table(title, layers, worst, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Average current density of the supply grid and of the clock and "
-                                                 "control tree nets against the technology LEF's limits.")
+    parser = argparse.ArgumentParser(description="Average current density of the supply grid, the clock and control "
+                                                 "tree nets and the signal nets against the technology LEF's limits.")
     parser.add_argument("--lef", required=True, help="technology LEF with DCCURRENTDENSITY")
     parser.add_argument("--record", required=True, help="sign-off run folder with power/, ir/ and activity/")
     parser.add_argument("--supply", required=True, help="supply shapes written by flow/scripts/em_wires.tcl")
     parser.add_argument("--wires", required=True, help="tree nets written by flow/scripts/em_wires.tcl")
-    parser.add_argument("--spef", required=True, help="parasitics that give each tree net's wire capacitance")
+    parser.add_argument("--activity", help="toggle rates of the power run, by default activity/activity.tcl of the "
+                                           "record")
+    parser.add_argument("--signals", required=True, help="signal nets written by flow/scripts/em_wires.tcl")
+    parser.add_argument("--spef", required=True, help="parasitics that give each net's wire capacitance")
     parser.add_argument("--pin-corner", required=True, help="corner of the Liberty that gave the pin capacitances")
-    parser.add_argument("--volts", type=float, required=True, help="supply for the tree nets' charge")
+    parser.add_argument("--volts", type=float, required=True, help="supply for the nets' charge")
     parser.add_argument("--control-rate", type=float, required=True,
                         help="charges per second taken for every control tree net at the least")
     parser.add_argument("--target", type=float, default=0.8, help="largest share of the limit allowed")
     args = parser.parse_args()
+    args.activity = args.activity or Path(args.record) / "activity" / "activity.tcl"
     out = sys.stdout
     problems = []
     notes = []
@@ -625,7 +746,10 @@ def main():
         grid = Worst()
         grid_part(args, layers, grid, notes)
         trees = Worst()
-        open_all = tree_part(args, layers, trees, notes, problems)
+        open_all, fastest = tree_part(args, layers, trees, notes, problems)
+        signals = Worst()
+        every_cycle = Worst()
+        ranked = signal_part(args, layers, signals, every_cycle, fastest, notes, problems)
     except InputError as error:
         print(f"FAIL {NAME}: {error}", file=out)
         sys.exit(1)
@@ -633,11 +757,9 @@ def main():
     print(f"command: {' '.join(['scripts/em_report.py'] + sys.argv[1:])}", file=out)
     print(f"limits: DCCURRENTDENSITY AVERAGE of {args.lef}; target {100 * args.target:g}% of each; TopVia2 and "
           f"TopMetal2 belong to the chip", file=out)
+    print("limits: the technology LEF gives average limits only, so no RMS or peak current is judged", file=out)
     for note in notes:
         print(note, file=out)
-    print(f"tree nets: {args.volts:g} V times the downstream capacitance times the charges per second, which are "
-          f"half the workload's toggle rate of the net's driver, and for control trees at least "
-          f"{args.control_rate / 1e6:g} MHz", file=out)
     print(file=out)
     table("Supply grid, VDD and VSS", used, grid, out)
     table("Clock and control tree nets", used, trees, out)
@@ -646,8 +768,30 @@ def main():
         print(f"With every clock gate open the worst tree item would be {100 * ratio:.1f}% on {layer}, "
               f"{current_ma:.4f} mA through {size}, {place}.", file=out)
         print(file=out)
+    table("Signal nets", used, signals, out)
 
-    over = sorted(grid.over + trees.over, reverse=True)
+    print("Ten worst signal nets, each at its worst piece", file=out)
+    print(f"  {'rank':>5} {'worst':>7} {'layer':<9} {'current mA':>10} {'size':>8} {'MHz':>7} {'wire pF':>8} "
+          f"{'pins pF':>8}  net, place and driver", file=out)
+    for rank, row in enumerate(ranked[:10], 1):
+        print("  " + ranked_line(rank, row), file=out)
+    print(file=out)
+    for kind in ("edge code", "SRAM read data"):
+        found = [(rank, row) for rank, row in enumerate(ranked, 1) if row[7] == kind]
+        if not found:
+            problems.append(f"no {kind} net measured")
+            continue
+        print(f"Worst {kind} net of {len(found)}", file=out)
+        print("  " + ranked_line(*found[0]), file=out)
+    print(file=out)
+    if every_cycle.items:
+        layer, (ratio, current_ma, size, place) = max(every_cycle.items.items(), key=lambda item: item[1][0])
+        print(f"With every signal net charged at every {fastest[0]} cycle ({fastest[1] / 1e6:.1f} MHz) the worst "
+              f"signal item would be {100 * ratio:.1f}% on {layer}, {current_ma:.4f} mA through {size}, {place}.",
+              file=out)
+        print(file=out)
+
+    over = sorted(grid.over + trees.over + signals.over, reverse=True)
     if over:
         print(f"Over {100 * args.target:g}% of the limit: {len(over)} items, worst first", file=out)
         for ratio, layer, current_ma, size, place in over[:20]:
@@ -663,8 +807,8 @@ def main():
                         f"{layer} at {place}")
     if problems:
         failures.append(f"{len(problems)} parts not measured, first: {problems[0]}")
-    if not grid.items or not trees.items:
-        failures.append("no grid or tree items measured")
+    if not grid.items or not trees.items or not signals.items:
+        failures.append("no grid, tree or signal items measured")
     if failures:
         more = f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""
         print(f"FAIL {NAME}: {failures[0]}{more}", file=out)
