@@ -623,8 +623,9 @@ em-report: $(EM_SIGNOFF)/report.json $(EM_BUILD)/wires.txt
 	$(RUN_CHECK) em_report $(EM_BUILD)/em_report.rpt -- $(EM_REPORT) --lef $(TECH_LEF)
 
 # Each fault breaks one input: Metal1's limit divided by ten, which the grid's rails must then break, Metal3's
-# divided by a hundred, which a clock or control tree net must break first, and the supply list without the
-# via arrays of VSS, which leaves that net's currents unplaced.
+# divided by a hundred, which a clock or control tree net must break first, the supply list without the via
+# arrays of VSS, which leaves that net's currents unplaced, and the SRAM outputs toggling a thousand times as
+# often, which a read data net must break first.
 em-report-fault: $(EM_SIGNOFF)/report.json $(EM_BUILD)/wires.txt
 	mkdir -p $(EM_FAULTS)
 	awk '/^LAYER Metal1 *$$/ {layer = 1} layer && /DCCURRENTDENSITY/ {$$3 = $$3 / 10; layer = 0} 1' $(TECH_LEF) \
@@ -638,6 +639,11 @@ em-report-fault: $(EM_SIGNOFF)/report.json $(EM_BUILD)/wires.txt
 	grep -v '^SVIA VSS ' $(EM_BUILD)/supply.txt > $(EM_FAULTS)/supply_no_vss_vias.txt
 	$(EXPECT_FAIL) em_report "no VSS via between" $(EM_FAULTS)/no_vss_vias.log -- \
 	    $(EM_REPORT) --lef $(TECH_LEF) --supply $(EM_FAULTS)/supply_no_vss_vias.txt
+	awk '/\.[AB]_DOUT/ {$$3 = "{" substr($$3, 2) * 1000} 1' $(EM_SIGNOFF)/activity/activity.tcl \
+	    > $(EM_FAULTS)/sram_thousandfold.tcl
+	$(EXPECT_FAIL) em_report "worst [0-9.]+% on [A-Za-z0-9]+ at [^ ]+ \(SRAM read data\)" \
+	    $(EM_FAULTS)/sram_thousandfold.log -- \
+	    $(EM_REPORT) --lef $(TECH_LEF) --activity $(EM_FAULTS)/sram_thousandfold.tcl
 
 # CONTROL NETS
 # The reset, scan enable and scan mode trees of the final block, with the stage that created each of their
