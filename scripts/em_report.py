@@ -632,7 +632,7 @@ def signal_part(args, layers, worst, every_cycle, fastest, notes, problems):
     rates = read_activity(args.activity)
     loads = read_port_loads(folder)
     ranked = []
-    empty = idle = 0
+    empty = idle = loops = 0
     for net in nets:
         if not net.routed:
             if len(net.pins) > 1:
@@ -661,13 +661,13 @@ def signal_part(args, layers, worst, every_cycle, fastest, notes, problems):
             problems.append(f"no workload activity for {inst}/{pin}, the driver of {net.name}")
             continue
         charges = rates[rate_key] / 2
-        if charges == 0:
-            idle += 1
 
         result = charge_pieces(net, layers, caps[net.name], problems)
         if result is None:
             continue
         pieces, total, net_loops = result
+        loops += net_loops
+        idle += charges == 0
 
         # CURRENT PER PIECE
         kind = signal_class(net)
@@ -688,6 +688,7 @@ def signal_part(args, layers, worst, every_cycle, fastest, notes, problems):
     ranked.sort(key=lambda row: row[0], reverse=True)
     notes.append(f"signal nets: {len(ranked)} measured, {idle} of them held still by the workload, and {empty} without "
                  f"wires and with at most one pin left out")
+    notes.append(f"signal nets: {loops} pieces close a loop")
     notes.append(f"signal nets: {args.volts:g} V times the downstream capacitance times the charges per second, which "
                  f"are half the workload's toggle rate of the net's driver pin in the power run; wire capacitance "
                  f"from {args.spef}, pin capacitance from the Liberty of {args.pin_corner}, output ports with the power "
