@@ -454,27 +454,27 @@ EXPECT_FAIL   = scripts/expect_fail.sh
         spare-scan-enable-fault
 
 checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check spare-report coupling-check em-report \
-        bridge-double-reset layout-checksum
+        bridge-double-reset layout-sum
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
-              em-report-fault spare-scan-enable-fault start-layout-fault bridge-double-reset-fault layout-checksum-fault
+              em-report-fault spare-scan-enable-fault start-layout-fault bridge-double-reset-fault layout-sum-fault
 
 # RELEASED LAYOUT
 # Release 2.0.1 ships the routed block of release 2.0 unchanged, so the block built from this commit must be that
 # release's byte for byte. The checksum is that of its final DEF in the release's sign-off run.
-RELEASE_SUM = flow/release/release_2.0.sha256
+RELEASE_SUM = flow/eco/release_2.0.sha256
 
-.PHONY: layout-checksum layout-checksum-fault
+.PHONY: layout-sum layout-sum-fault
 
-layout-checksum: $(ROUTE_BUILD)/$(FINAL_STAGE).def
-	$(RUN_CHECK) layout_checksum $(CHECK_BUILD)/layout_checksum.log -- scripts/layout_checksum.sh $(RELEASE_SUM) $<
+layout-sum: $(ROUTE_BUILD)/$(FINAL_STAGE).def
+	$(RUN_CHECK) layout_sum $(CHECK_BUILD)/layout_checksum.log -- scripts/layout_sum.sh $(RELEASE_SUM) $<
 
 # A copy of the block with one coordinate moved by a database unit must fail.
-layout-checksum-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).def
+layout-sum-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).def
 	mkdir -p $(CHECK_BUILD)/faults/layout
 	sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' $< > $(CHECK_BUILD)/faults/layout/$(FINAL_STAGE).def
-	$(EXPECT_FAIL) layout_checksum "the built block differs from the released one" $(CHECK_BUILD)/faults/layout/check.log -- \
-	    scripts/layout_checksum.sh $(RELEASE_SUM) $(CHECK_BUILD)/faults/layout/$(FINAL_STAGE).def
+	$(EXPECT_FAIL) layout_sum "the built block differs from the released one" $(CHECK_BUILD)/faults/layout/check.log -- \
+	    scripts/layout_sum.sh $(RELEASE_SUM) $(CHECK_BUILD)/faults/layout/$(FINAL_STAGE).def
 
 # SCAN SHIFT
 SCAN_SHIFT = python3 scripts/scan_shift_sim.py --record $(SCAN_RECORD) --simulator $(NETLIST_SIM)
