@@ -467,7 +467,7 @@ RELEASE_SUM = flow/eco/release_2.0.sha256
 .PHONY: layout-sum layout-sum-fault
 
 layout-sum: $(ROUTE_BUILD)/$(FINAL_STAGE).def
-	$(RUN_CHECK) layout_sum $(CHECK_BUILD)/layout_checksum.log -- scripts/layout_sum.sh $(RELEASE_SUM) $<
+	$(RUN_CHECK) layout_sum $(CHECK_BUILD)/layout_sum.log -- scripts/layout_sum.sh $(RELEASE_SUM) $<
 
 # A copy of the block with one coordinate moved by a database unit must fail.
 layout-sum-fault: $(ROUTE_BUILD)/$(FINAL_STAGE).def
