@@ -178,14 +178,45 @@ module batiste_fmt_tb;
     forever #(vec_period / 2.0) vec_clk = !vec_clk;
   end
 
+  // reg_hold lengthens the next low half of reg_clk once, which moves its phase against vec_clk.
+  realtime reg_hold = 0;
+
   initial begin
     reg_clk = 0;
     #3.7;
-    forever #(REG_PERIOD / 2.0) reg_clk = !reg_clk;
+    forever begin
+      #(REG_PERIOD / 2.0 + reg_hold);
+      reg_hold = 0;
+      reg_clk = 1;
+      #(REG_PERIOD / 2.0);
+      reg_clk = 0;
+    end
   end
 
   always @(posedge vec_clk)
     vec_edge = vec_edge + 1;
+
+  realtime last_vec_rise = 0;
+
+  always @(posedge vec_clk)
+    last_vec_rise = $realtime;
+
+  // PLACED REG_CLK EDGE
+  // The edge that reg_phase places is timed against the last rising vec_clk edge when it comes.
+  realtime placed_rise = -1.0;
+  real placed_gap = 0.0;
+  real placed_reached;
+
+  always @(posedge reg_clk)
+    if (placed_rise >= 0.0 && $realtime > placed_rise - 0.0005) begin
+      placed_reached = $realtime - last_vec_rise;
+      note($sformatf("phase reached: a rising reg_clk edge %0.3f ns after a rising vec_clk edge, %0.3f ns wanted",
+                     placed_reached, placed_gap));
+      if ($realtime > placed_rise + 0.0005 || placed_reached < placed_gap - 0.0005 || placed_reached > placed_gap + 0.0005)
+        mismatch($sformatf("bench: the rising reg_clk edge placed at %0.3f ns came at %0.3f ns, %0.3f ns after a rising vec_clk edge, not %0.3f ns",
+                           placed_rise, $realtime, placed_reached, placed_gap));
+      placed_rise = -1.0;
+    end
 
   always @(negedge vec_rst_n) begin
     vec_reset_seen = 1;
@@ -1005,6 +1036,49 @@ module batiste_fmt_tb;
         vec_cycles(1);
     endtask
 
+    // PHASE OF THE CLOCKS
+    // A case that needs a given phase between the clocks moves reg_clk to it, as a board's clocks drift, rather than
+    // waiting for the periods to line up, which at some pairs of periods never happens. Only a low half of reg_clk
+    // is lengthened, by less than a vec_clk period, and only while the port is idle and both resets are released.
+    function automatic real vec_phase(real time_ns);
+      return time_ns - vec_period * $floor(time_ns / vec_period);
+    endfunction
+
+    // Places a rising reg_clk edge exactly gap ns after a rising vec_clk edge, that vec_clk edge at least after ns
+    // past the lengthened half, and returns the time of the placed edge, or -1 where no such edge can exist.
+    task automatic reg_phase(input real gap, input realtime after, output realtime rise);
+      realtime unmoved;
+      int cycles;
+      rise = -1.0;
+      if (gap <= 0.0 || gap >= vec_period) begin
+        mismatch($sformatf("bench: no rising reg_clk edge can come %0.3f ns after a rising vec_clk edge and before the next at vec_clk %0.2f ns",
+                           gap, vec_period));
+        return;
+      end
+      wait (reg_issued == reg_served);
+      @(posedge reg_clk);
+      if (reg_req !== 1'b0 || reg_ack !== 1'b0 || in_any_reset() || $realtime < last_release + BRIDGE_RESET_CYCLES * REG_PERIOD) begin
+        mismatch($sformatf("bench: reg_clk not moved, reg_req %b, reg_ack %b, vec_rst_n %b, reg_rst_n %b",
+                           reg_req, reg_ack, vec_rst_n, reg_rst_n));
+        return;
+      end
+      unmoved = $realtime + REG_PERIOD;
+      cycles = $rtoi($ceil((after + gap) / REG_PERIOD));
+      reg_hold = vec_phase(last_vec_rise + gap - unmoved - cycles * REG_PERIOD);
+      rise = unmoved + reg_hold + cycles * REG_PERIOD;
+      placed_rise = rise;
+      placed_gap = gap;
+      @(posedge reg_clk);
+    endtask
+
+    // Returns at the rising vec_clk edge of the given time, which a placed reg_clk edge is timed from.
+    task automatic wait_vec_rise(input realtime at);
+      while ($realtime < at - 0.0005)
+        @(posedge vec_clk);
+      if ($realtime > at + 0.0005)
+        mismatch($sformatf("bench: the rising vec_clk edge of %0.3f ns had passed at %0.3f ns", at, $realtime));
+    endtask
+
     // TIMING SETS AND DESKEW
     function automatic logic [31:0] random_word(int low, int high);
       logic [31:0] word;
@@ -1047,7 +1121,7 @@ module batiste_fmt_tb;
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", vec_period))
-      vec_period = 8.5;
+      vec_period = 8.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))

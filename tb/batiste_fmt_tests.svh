@@ -2798,6 +2798,9 @@
         write_reg(REG_USER, k % 2);
         note($sformatf("vec_rst_n %0.2f ns before a rising reg_clk edge that comes %0.2f ns after a vec_clk edge, low for %0d cycles",
                        leads[k], gaps[k], length));
+        reg_phase(gaps[k], (ACK_CYCLES + 3) * REG_PERIOD, next_reg);
+        if (next_reg < 0)
+          continue;
 
         // read of USER, held
         wait (reg_issued == reg_served);
@@ -2812,10 +2815,7 @@
           mismatch($sformatf("USER read before vec_rst_n: reg_ack %b, reg_rdata %h, %h expected", reg_ack, reg_rdata, k % 2));
 
         // vec_rst_n at the chosen phase
-        do begin
-          @(posedge vec_clk);
-          next_reg = last_reg_rise + REG_PERIOD;
-        end while (next_reg - $realtime < gaps[k] - 0.1 || next_reg - $realtime > gaps[k] + 0.1);
+        wait_vec_rise(next_reg - gaps[k]);
         #(next_reg - $realtime - leads[k]);
         asserted = $realtime;
         fork
@@ -2841,15 +2841,15 @@
     // A second vec_rst_n pulse about 45 ns after the release of a first one, with a read of STATUS raised during
     // the first and held across both. The read may be served on either side of the second pulse, and the fill
     // moves PREFETCH_COUNT in between, so reg_rdata must keep the value it had when reg_ack rose. Each case
-    // releases the first pulse 5.55 ns after a rising vec_clk edge that comes gap ns before a rising reg_clk edge.
+    // releases the first pulse 1.3 ns after the falling vec_clk edge that follows a rising one gap ns before a rising
+    // reg_clk edge.
     task automatic test_double_reset_read();
       real gaps [4] = '{2.95, 3.45, 3.95, 3.95};
       real spacings [4] = '{48.5, 45.0, 51.0, 43.0};
       int second_cycles [4] = '{3, 3, 2, 3};
       for (int k = 0; k < $size(gaps); k++) begin
         pattern after = new_pattern(1);
-        realtime edge_before;
-        realtime release_phase;
+        realtime rise;
         realtime deadline;
         logic [31:0] status;
         int count_at_ack;
@@ -2860,11 +2860,10 @@
 
         // first pulse, timed from its release
         wait (reg_issued == reg_served);
-        do begin
-          @(posedge vec_clk);
-          edge_before = $realtime + 15 * vec_period;
-          release_phase = last_reg_rise + REG_PERIOD * $ceil((edge_before - last_reg_rise) / REG_PERIOD) - edge_before;
-        end while (release_phase < gaps[k] - 0.1 || release_phase > gaps[k] + 0.1);
+        reg_phase(gaps[k], 15 * vec_period, rise);
+        if (rise < 0)
+          continue;
+        wait_vec_rise(rise - gaps[k] - 15 * vec_period);
         #0.5;
         fork
           vec_reset_pulse(16, null, 0);
@@ -2910,12 +2909,16 @@
     // A FLUSH held across two vec_rst_n pulses 20 to 100 ns apart, with the pattern controller filling from the
     // second release on. The flush must act after that release, so it drops some of the first vectors, and never
     // after reg_ack, so it keeps every vector filled at a vec_clk edge after the rise of reg_ack. Then a write of
-    // USER raised in the first reg_clk cycle after two such pulses must be served as usual. reg_req rises 0.7 ns
-    // past a whole ns, so that no lead puts the first pulse on a falling vec_clk edge, where the bench samples.
+    // USER raised in the first reg_clk cycle after two such pulses must be served as usual. reg_req rises 12.5 ns
+    // after a rising reg_clk edge that comes 0.45 or 0.95 ns past a whole ns after a rising vec_clk edge, so at 8.0
+    // and 8.5 ns no lead puts the first pulse on a falling vec_clk edge, where the bench samples.
     task automatic test_double_reset_flush();
       real leads [10] = '{3.45, 17.9, 31.1, 48.7, 62.15, 9.1, 25.6, 40.4, 55.9, 71.2};
       real spacings [10] = '{78.0, 84.5, 91.0, 97.5, 88.0, 20.0, 81.3, 86.9, 93.6, 99.1};
       int second_cycles [10] = '{2, 3, 2, 3, 3, 2, 2, 3, 2, 3};
+      real phases [10] = '{7.45, 5.95, 3.95, 0.45, 5.45, 2.45, 0.45, 2.45, 6.95, 5.45};   // of the reg_clk rise before reg_req
+      real lags [4] = '{4.8, 13.3, 13.8, 14.3};   // reg_clk rise to the falling vec_clk edge of the first pulse
+      realtime rise;
       round_trip = 12;
       fail_percent = 0;
       load_random_sets(0, 2, 16, 'h3E0);
@@ -2937,6 +2940,10 @@
         // A pulse can fall between two falling reg_clk edges, where the host process would miss it, so the
         // handshake is driven here.
         wait (reg_issued == reg_served);
+        reg_phase(phases[k], 0, rise);
+        if (rise < 0)
+          continue;
+        wait_vec_rise(rise - phases[k]);
         @(negedge reg_clk);
         reg_we = 1;
         reg_addr = REG_CTRL;
@@ -3002,6 +3009,10 @@
         note($sformatf("USER written in the first reg_clk cycle after two vec_rst_n pulses %0.2f ns apart",
                        spacings[k] + 2.1 * k));
         wait (reg_issued == reg_served);
+        reg_phase(vec_phase(vec_period / 2.0 - lags[k]), 0, rise);
+        if (rise < 0)
+          continue;
+        wait_vec_rise(rise + lags[k] - vec_period / 2.0);
         vec_reset_pulse(3, null);
         #(spacings[k] + 2.1 * k);
         vec_reset_pulse(2, null, 0);
