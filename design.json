@@ -46,7 +46,7 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cross_reset +period_ns=8.5"
+      "+test=cross_reset"
     ]
   },
   "spec": "doc/plan.rst",
