@@ -63,7 +63,7 @@ All runs are listed in ``design.json`` and start from a power-up with both reset
      - Ten random legal patterns each, with round trips of 1 to 90, random fill gaps and pauses, random deskew, and a STOP in one pattern.
      - R1, R2, R9
    * - ``test=cross_reset``
-     - ``vec_rst_n`` alone at seven points of a ``reg_clk`` cycle, with ``reg_ack`` at 1 and with an access waiting for it, for 4 and 16 cycles. Then ``reg_rst_n`` alone at six points of a ``vec_clk`` cycle, with DESKEW writes in flight to a running engine and with timing-set writes in flight while idle.
+     - ``vec_rst_n`` alone at seven points of a ``reg_clk`` cycle, with ``reg_ack`` at 1 and with an access waiting for it, for 4 and 16 cycles. Then ``reg_rst_n`` alone at six points of a ``vec_clk`` cycle, with DESKEW writes in flight to a running engine and with timing-set writes in flight while idle. The parts that need a given phase between the clocks move ``reg_clk`` to it (section The 125 MHz grade).
      -
 
 The remaining findings (R5, R7, R8 and R10) are covered by the scan shift simulation and by timing, as the design review records.
@@ -439,13 +439,15 @@ The lines and branches not reached are the exit of the register bridge's ``PORT_
 The 125 MHz grade
 -----------------
 
-Release 2.0 is a speed grade of 125 MHz. ``vec_clk`` runs at 8.0 ns in place of 8.5 ns, ``reg_clk`` stays at 25 ns, and the RTL is that of release 1.5. ``design.json`` gives ``vec_clk`` 8.0 ns, and the sign-off adds that period to every run after the run's own plusargs. The testbench takes the first ``+period_ns`` that it finds, so every run works at 8.0 ns except ``test=cross_reset``, which is listed with ``+period_ns=8.5``.
+Release 2.0 is a speed grade of 125 MHz. ``vec_clk`` runs at 8.0 ns in place of 8.5 ns, ``reg_clk`` stays at 25 ns, and the RTL is that of release 1.5. ``design.json`` gives ``vec_clk`` 8.0 ns, and the sign-off adds that period to every run after the run's own plusargs. No run has a period of its own, and a run started by hand without ``+period_ns`` also works at 8.0 ns. The same bench serves the 8.5 ns grade with ``+period_ns=8.5``.
 
-``test=cross_reset`` stays at 8.5 ns because its part ``test=ack_fall`` waits for a rising ``reg_clk`` edge that comes a given time after a ``vec_clk`` edge (0.45 ns, 1.95 ns and so on, within 0.1 ns). At 8.0 ns, 25 ns is three periods and 1 ns, so the phase between the clocks moves in steps of 1 ns and may never come within 0.1 ns of the time wanted. Run alone at 8.0 ns, the run passes its earlier parts and then waits for a phase of 0.45 ns until its 5 ms watchdog ends it (run 142). The whole block across resets is therefore simulated at 8.5 ns only, and the bridge alone at both periods.
+Three parts of ``test=cross_reset`` need a given phase between the clocks: ``test=ack_fall`` asserts ``vec_rst_n`` just before a rising ``reg_clk`` edge that comes 0.45 to 7.95 ns after a rising ``vec_clk`` edge, ``test=double_reset_read`` releases its first pulse at a phase of 2.95 to 3.95 ns, and ``test=double_reset_flush`` starts its FLUSH and its USER write at fixed phases. Release 2.0's bench waited for the free-running clocks to come within 0.1 ns of each phase, which at 8.0 ns against 25 ns never happens for some of them, so ``test=cross_reset`` ran at 8.5 ns only (run 142). The bench now moves ``reg_clk`` to each phase, as a board's clocks drift. With the port idle and both resets released, it lengthens one low half of ``reg_clk`` by less than a ``vec_clk`` period, so that a chosen rising edge comes exactly the wanted time after a rising ``vec_clk`` edge. No ``reg_clk`` cycle becomes shorter than 25 ns. The log gives the phase reached in each case. A phase that cannot exist at the period, an edge that comes elsewhere, a move with an access open or a reset in flight, and a case whose timing edge has passed each fail at once with a bench mismatch. In run 149 all 26 placed edges came at their phases at both periods, and at 8.5 ns every reset edge of ``test=cross_reset`` met both clocks at the phase of release 2.0's bench.
+
+Each of the three parts fails at both periods on the mutant or bridge that it was added for, except ``test=double_reset_read``, which catches the bridge of release 1.4 with ``read_done`` taking the acknowledge in any port state at 8.5 ns only. Its pulse spacings were chosen at 8.5 ns for that bridge's window, and at 8.0 ns none of its four cases opens it. The bridge of release 1.5 has no such window, so the part still checks the specification at both periods, but at 8.0 ns it is a weaker probe (run 149).
 
 The bridge check runs its eleven sweeps once for each period, each in a folder of its own. The testbench takes the period from ``+vec_period_ns`` and names it in its log, and the check fails when a period is missing from the logs, incomplete or failing. The bus rule jobs by ratio take the period from ``--vec-period`` of ``tests/formal/mutant_proof.py``. At 8.0 ns, 8 ``reg_clk`` cycles take exactly 25 ``vec_clk`` cycles, so a ``reg_clk`` cycle holds three rising ``vec_clk`` edges, and four at most once in 8 cycles, where the first clock edge after the cycle starts and the last one up to its end are rising ``vec_clk`` edges. The model of 8.5 ns never allows four, so a proof under it says nothing about 8.0 ns. The other bridge jobs and the reset-phase sweeps run at 8.5 ns only, and the sweeps refuse another period.
 
-The figures of run 142 on the RTL of release 1.5 are the following.
+The figures of runs 142 and 149 on the RTL of release 1.5 are the following.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +456,11 @@ The figures of run 142 on the RTL of release 1.5 are the following.
    * - check
      - ``vec_clk`` 8.0 ns
      - ``vec_clk`` 8.5 ns
-   * - bench runs (``test=cross_reset`` at 8.5 ns in both)
+   * - bench runs, run 142 (``test=cross_reset`` at 8.5 ns in both)
      - 12 of 12 pass
+     - 12 of 12 pass
+   * - bench runs, run 149 (``test=cross_reset`` at each period)
+     - 12 of 12 pass, 9.76 s of simulation (the sign-off's figure)
      - 12 of 12 pass
    * - ``vectors_per_cycle`` / ``strobe_to_edge_cycles``
      - 1.000000 (20,142 vectors) / 5
