@@ -4,8 +4,7 @@ import sys
 
 NAME = "bridge-double-reset"
 LATENCIES = (1, 2, 3, 4, 5)
-REG_PERIOD = 25.0
-RELEASE_BOUND = 24 * REG_PERIOD     # Resets meeting a request: reg_ack within 24 reg_clk cycles of the later release
+RELEASE_CYCLES = 24                 # Resets meeting a request: reg_ack within 24 reg_clk cycles of the later release
 
 # sweep and its reg_clk phases per latency, in the testbench's order
 SWEEPS = (
@@ -48,6 +47,8 @@ COUNTS = re.compile(rf"^({SWEEP_NAMES}), latency (\d+), phase (\d+): (\d+) cases
                     + r"; later release to reg_ack at most (-?[\d.]+) ns; reached: "
                     + ", ".join(rf"{re.escape(label)} in (\d+)" for _, label in REACHED) + "$")
 CLOCKS = re.compile(r"^clocks: vec_clk (\d+\.\d+) ns, reg_clk (\d+\.\d+) ns$")
+HOST = re.compile(r"^host: pins move (\d+\.\d+) ns after a reg_clk edge, waits (\d+\.\d+) times the specified cycles "
+                  r"for reg_ack$")
 WORST = re.compile(rf"^({SWEEP_NAMES}), latency (\d+), phase (\d+): longest from the later release to reg_ack (.*)$")
 FIRST = re.compile(rf"^({SWEEP_NAMES}): first (.*)$")
 
@@ -57,7 +58,8 @@ def fail(reason):
     sys.exit(1)
 
 
-def read_logs(paths):
+# The runs by their clock periods, vec_clk and reg_clk, each run with the host given.
+def read_logs(paths, host_delay, host_wait=1.0):
     runs = {}
     for path in paths:
         try:
@@ -67,15 +69,20 @@ def read_logs(paths):
         clocks = [CLOCKS.match(line) for line in lines if CLOCKS.match(line)]
         if len(clocks) != 1:
             fail(f"{path} does not name its clock periods once")
-        if float(clocks[0].group(2)) != REG_PERIOD:
-            fail(f"{path} ran reg_clk at {clocks[0].group(2)} ns, not {REG_PERIOD:g} ns")
-        runs.setdefault(float(clocks[0].group(1)), []).append((path, lines))
+        host = [HOST.match(line) for line in lines if HOST.match(line)]
+        if len(host) != 1:
+            fail(f"{path} does not name the host's delay once")
+        if float(host[0].group(1)) != host_delay:
+            fail(f"{path} ran its host at {host[0].group(1)} ns after the edge, not {host_delay:g} ns")
+        if float(host[0].group(2)) != host_wait:
+            fail(f"{path} ran its host with {host[0].group(2)} times the specified wait, not {host_wait:g}")
+        runs.setdefault((float(clocks[0].group(1)), float(clocks[0].group(2))), []).append((path, lines))
     return runs
 
 
-# The counts of one vec_clk period, from every run at that period. Returns the faults and the cases.
-def judge(period, runs):
-    grade = f"vec_clk {period} ns"
+# The counts of one pair of periods, from every run at that pair. Returns the faults and the cases, and the
+# counts by kind over all sweeps. The bound on the time to reg_ack is left out where release_cycles is None.
+def judge(grade, reg_period, runs, release_cycles=RELEASE_CYCLES):
 
     # UNITS OF ALL RUNS
     units = {}
@@ -119,6 +126,7 @@ def judge(period, runs):
 
     # COUNTS PER SWEEP
     faults = []
+    kinds = {key: 0 for key, _, _ in KINDS}
     cases = sum(units[key]["cases"] for key in expected)
     worst_key = max(expected, key=lambda key: units[key]["worst"])
     for sweep, _ in SWEEPS:
@@ -131,6 +139,7 @@ def judge(period, runs):
               + f"; later release to reg_ack at most {longest:.2f} ns; reached: "
               + ", ".join(f"{label} in {total[key]}" for key, label in REACHED))
         for key, label, _ in KINDS:
+            kinds[key] += total[key]
             if not total[key]:
                 continue
             if (sweep, key) not in firsts:
@@ -142,43 +151,50 @@ def judge(period, runs):
 
     # LATER RELEASE TO REG_ACK
     worst = units[worst_key]["worst"]
-    print(f"{grade}, longest from the later release to reg_ack: {worst:.2f} ns, {worst / REG_PERIOD:.2f} reg_clk "
+    print(f"{grade}, longest from the later release to reg_ack: {worst:.2f} ns, {worst / reg_period:.2f} reg_clk "
           f"cycles, {worst_key[0]} {worst_cases[worst_key]}")
-    if worst > RELEASE_BOUND:
-        faults.append(f"reg_ack {worst:.2f} ns after the later release, beyond {RELEASE_BOUND:.0f} ns")
-    return faults, cases
+    if release_cycles is not None and worst > release_cycles * reg_period:
+        faults.append(f"reg_ack {worst:.2f} ns after the later release, beyond {release_cycles * reg_period:g} ns")
+    return faults, cases, kinds
 
 
 def main():
     parser = argparse.ArgumentParser(description="Counts of the bridge check at each vec_clk period")
     parser.add_argument("--period", action="append", required=True, help="a vec_clk period in ns that must be run")
+    parser.add_argument("--reg-period", default="25.0", help="reg_clk period in ns of every run")
+    parser.add_argument("--host-delay", type=float, default=1.0, help="ns from a reg_clk edge to the host's pins")
     parser.add_argument("logs", nargs="*")
     args = parser.parse_args()
     if not args.logs:
         fail("no simulation logs given")
     try:
-        periods = {float(period): period for period in args.period}
+        reg_period = float(args.reg_period)
+        periods = {(float(period), reg_period): period for period in args.period}
     except ValueError as error:
-        fail(f"a vec_clk period that is no number ({error})")
-    runs = read_logs(args.logs)
+        fail(f"a period that is no number ({error})")
+    runs = read_logs(args.logs, args.host_delay)
     unwanted = sorted(set(runs) - set(periods))
     if unwanted:
-        fail(f"logs at vec_clk {', '.join(f'{p:g}' for p in unwanted)} ns, which was not asked for")
-    absent = [text for period, text in periods.items() if period not in runs]
+        fail("logs at " + ", ".join(f"vec_clk {vec:g} ns and reg_clk {reg:g} ns" for vec, reg in unwanted)
+             + ", which were not asked for")
+    absent = [text for key, text in periods.items() if key not in runs]
     if absent:
-        fail(f"no logs at vec_clk {', '.join(absent)} ns")
+        fail(f"no logs at vec_clk {', '.join(absent)} ns with reg_clk at {args.reg_period} ns")
 
     # VERDICT
+    # At reg_clk 25 ns the grade is named by vec_clk alone, as before reg_clk could be given.
     faults = []
     cases = []
-    for period, text in periods.items():
-        found, count = judge(text, runs[period])
+    for key, text in periods.items():
+        grade = f"vec_clk {text} ns" + ("" if reg_period == 25.0 else f", reg_clk {args.reg_period} ns")
+        found, count, _ = judge(grade, reg_period, runs[key])
         if found:
-            faults.append(f"vec_clk {text} ns: " + "; ".join(found))
-        cases.append(f"{count} cases at vec_clk {text} ns")
+            faults.append(f"{grade}: " + "; ".join(found))
+        cases.append(f"{count} cases at {grade}")
     if faults:
         fail("; ".join(faults))
     print(f"PASS {NAME}: {', '.join(cases)}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -21,24 +21,32 @@ module bridge_double_reset_tb;
 
   // CLOCKS
   // A phase step stretches one low half of reg_clk, which both halves of the bridge take as a slower cycle.
-  // vec_clk runs at +vec_period_ns, 8.5 ns unless given, and the log names the period that it ran at.
-  localparam realtime REG_PERIOD = 25.0;
-
+  // vec_clk runs at +vec_period_ns (8.5 ns unless given) and reg_clk at +reg_period_ns (25 ns), and the log
+  // names both. The host moves its pins +host_delay_ns after a reg_clk edge, 1 ns unless given, and +host_wait
+  // stretches its limits on reg_ack, which are those of the specification unless given.
   realtime vec_period = 8.5;
+  realtime reg_period = 25.0;
+  realtime host_delay = 1.0;
+  realtime host_wait = 1.0;               // the host's limits on reg_ack, as a multiple of the specification's
   realtime reg_stretch = 3.1;
-  realtime reg_shift = 0.0;                // total of the phase steps, modulo REG_PERIOD
+  realtime reg_shift = 0.0;                // total of the phase steps, modulo reg_period
   realtime last_reg_edge = 0.0;
 
   initial begin
     void'($value$plusargs("vec_period_ns=%f", vec_period));
-    $display("clocks: vec_clk %0.2f ns, reg_clk %0.2f ns", vec_period, REG_PERIOD);
+    void'($value$plusargs("reg_period_ns=%f", reg_period));
+    void'($value$plusargs("host_delay_ns=%f", host_delay));
+    void'($value$plusargs("host_wait=%f", host_wait));
+    $display("clocks: vec_clk %0.2f ns, reg_clk %0.2f ns", vec_period, reg_period);
+    $display("host: pins move %0.2f ns after a reg_clk edge, waits %0.2f times the specified cycles for reg_ack",
+             host_delay, host_wait);
     forever #(vec_period / 2.0) vec_clk = ~vec_clk;
   end
 
   always begin
     #(reg_stretch) reg_stretch = 0.0;
-    #12.5 reg_clk = 1'b1;
-    #12.5 reg_clk = 1'b0;
+    #(reg_period / 2.0) reg_clk = 1'b1;
+    #(reg_period / 2.0) reg_clk = 1'b0;
   end
 
   always @(posedge reg_clk) last_reg_edge = $realtime;
@@ -296,7 +304,7 @@ module bridge_double_reset_tb;
         if (request_write[i] && !request_before[i]) early_acks.push_back($realtime);
       end else begin
         if (request_write[i] && request_served[i] == 0) empty_acks.push_back($realtime);
-        if (request_rise[i] <= last_release + REG_PERIOD + 1.0 && $realtime - last_release > release_to_ack) begin
+        if (request_rise[i] <= last_release + reg_period + host_delay && $realtime - last_release > release_to_ack) begin
           release_to_ack = $realtime - last_release;
           release_ack_time = $realtime;
         end
@@ -306,17 +314,18 @@ module bridge_double_reset_tb;
 
   // HOST
   // The host samples reg_ack at its own reg_clk edges, so it sees a rise one edge late, and moves its pins
-  // 1 ns after an edge. It waits for reg_ack as long as the specification allows and no longer: 12 reg_clk
-  // cycles from reg_req, or 24 from the later reset release, which covers the bridge leaving its clear, and
-  // without limit while a reset is asserted. The fall of reg_ack has no bound there, so it gets 12 cycles.
+  // host_delay after an edge. It waits for reg_ack as long as the specification allows, times host_wait, and no
+  // longer: 12 reg_clk cycles from reg_req, or 24 from the later reset release, which covers the bridge leaving
+  // its clear, and without limit while a reset is asserted. The fall of reg_ack has no bound there, so it gets
+  // 12 cycles.
   // A host that holds reg_req after reg_ack waits for reg_ack again when a reg_rst_n pulse has come in that
   // time, since the port then takes the request as new.
   int unanswered;
 
   function automatic realtime ack_limit();
-    realtime from_rise = request_rise[held_request] + 12 * REG_PERIOD;
-    realtime from_release = last_release + 24 * REG_PERIOD;
-    return (from_rise > from_release ? from_rise : from_release) + REG_PERIOD + 0.5;
+    realtime from_rise = request_rise[held_request] + 12 * host_wait * reg_period;
+    realtime from_release = last_release + 24 * host_wait * reg_period;
+    return (from_rise > from_release ? from_rise : from_release) + reg_period + 0.5;
   endfunction
 
   function automatic bit read_after_pulse(input int i);
@@ -390,15 +399,15 @@ module bridge_double_reset_tb;
       host_wait_ack(i, seen);
       if (!seen) return;
     end
-    #1 reg_req = 1'b0;
+    #(host_delay) reg_req = 1'b0;
     held_request = -1;
-    limit = $realtime + 12 * REG_PERIOD;
+    limit = $realtime + 12 * host_wait * reg_period;
     do @(posedge reg_clk); while (reg_ack && $realtime < limit);
     if (reg_ack) begin
       unanswered++;
       return;
     end
-    #1 answered = 1;
+    #(host_delay) answered = 1;
   endtask
 
   task automatic host_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -408,11 +417,10 @@ module bridge_double_reset_tb;
   endtask
 
   // CASES
-  // Each case starts on a multiple of REG_PERIOD after the last one has settled, so that every case sees
+  // Each case starts on a multiple of reg_period after the last one has settled, so that every case sees
   // the same reg_clk phase. The host raises its first request at the start, and the two vec_rst_n pulses
   // are WIDTH long, the first starting first ns later and the second gap ns after the first release.
   localparam realtime WIDTH = 20.0;
-  localparam realtime SETTLE = 8 * REG_PERIOD;
 
   localparam int HELD_WRITE = 0;
   localparam int HELD_READ = 1;
@@ -486,8 +494,8 @@ module bridge_double_reset_tb;
   endtask
 
   task automatic end_case();
-    #(SETTLE);
-    next_start += REG_PERIOD * $ceil(($realtime - next_start) / REG_PERIOD);
+    #(8 * reg_period);
+    next_start += reg_period * $ceil(($realtime - next_start) / reg_period);
     slot++;
   endtask
 
@@ -561,10 +569,10 @@ module bridge_double_reset_tb;
         host_raise(1, 12'h100 + slot[7:0], slot);
         #(first_release - $realtime);
         repeat (drop_edge + 1) @(posedge reg_clk);
-        #1 host_drop();
+        #(host_delay) host_drop();
         repeat (raise_edges) @(posedge reg_clk);
         while (reg_ack) @(posedge reg_clk);
-        #1 host_access(1, 12'h200 + slot[7:0], ~slot, answered);
+        #(host_delay) host_access(1, 12'h200 + slot[7:0], ~slot, answered);
       end
     join
     end_case();
@@ -583,7 +591,7 @@ module bridge_double_reset_tb;
         else if (variant == 1) repeat (2) @(posedge vec_rst_n);
         else @(posedge reg_rst_n);
         @(posedge reg_clk);
-        #1 host_access(write, 12'h100 + slot[7:0], slot, answered);
+        #(host_delay) host_access(write, 12'h100 + slot[7:0], slot, answered);
         if (answered) host_access(write, 12'h200 + slot[7:0], ~slot, answered);
       end
     join
@@ -615,7 +623,7 @@ module bridge_double_reset_tb;
     begin_case();
     fork
       begin
-        realtime limit = $realtime + 20 * REG_PERIOD;
+        realtime limit = $realtime + 20 * host_wait * reg_period;
         while (reg_ack !== 1'b1 && $realtime < limit) @(reg_ack or posedge reg_clk);
         if (reg_ack === 1'b1) begin
           #(first);
@@ -637,7 +645,7 @@ module bridge_double_reset_tb;
     end_case();
   endtask
 
-  // One vec_rst_n pulse of width ns meets a write first ns after its rise. The host drops the write 1 ns
+  // One vec_rst_n pulse of width ns meets a write first ns after its rise. The host drops the write just
   // after the reg_clk edge drop_edge edges after the first edge that follows the release, keeps reg_req
   // low for low_cycles cycles and then until it sees reg_ack at 0, and raises a request to another address.
   // When reg_at is not negative, a reg_rst_n pulse falls reg_at ns after that rise.
@@ -659,12 +667,12 @@ module bridge_double_reset_tb;
         host_raise(1, 12'h100 + slot[7:0], slot);
         @(posedge vec_rst_n);
         repeat (drop_edge + 1) @(posedge reg_clk);
-        #1 host_drop();
+        #(host_delay) host_drop();
         repeat (low_cycles) @(posedge reg_clk);
-        limit = $realtime + 12 * REG_PERIOD;
+        limit = $realtime + 12 * host_wait * reg_period;
         while (reg_ack && $realtime < limit) @(posedge reg_clk);
         if (reg_ack) unanswered++;
-        #1 host_access(write, 12'h200 + slot[7:0], ~slot, answered);
+        #(host_delay) host_access(write, 12'h200 + slot[7:0], ~slot, answered);
       end
     join
     end_case();
@@ -809,8 +817,8 @@ module bridge_double_reset_tb;
 
               // only drops that come between the two pulses
               first_release = next_start + first + WIDTH;
-              edges_before = $floor((first_release - last_reg_edge) / REG_PERIOD);
-              if (last_reg_edge + REG_PERIOD * (edges_before + 1 + drop_edge) + 1.0 < first_release + gap)
+              edges_before = $floor((first_release - last_reg_edge) / reg_period);
+              if (last_reg_edge + reg_period * (edges_before + 1 + drop_edge) + host_delay < first_release + gap)
                 foreach (raise_edges[k]) begin
                   earlier = unanswered;
                   dropped_case(drop_edge, raise_edges[k]);
@@ -829,7 +837,7 @@ module bridge_double_reset_tb;
         for (int pulses = VEC_ONLY; pulses <= REG_ONLY; pulses++)
           for (int hold = 0; hold <= 24; hold++)
             for (int first_step = 0; first_step < 16 * (hold + 1); first_step++) begin
-              first = 0.35 + 1.5625 * first_step;
+              first = 0.35 + reg_period / 16.0 * first_step;
               earlier = unanswered;
               held_after_ack_case(pulses, first_step % 2 == 0, hold);
               tally(sweep, earlier);
@@ -837,7 +845,7 @@ module bridge_double_reset_tb;
         for (int first_step = 0; first_step < 16; first_step++)
           for (int gap_step = 0; gap_step < 34; gap_step++)
             for (int write = 1; write >= 0; write--) begin
-              first = 0.35 + 1.5625 * first_step;
+              first = 0.35 + reg_period / 16.0 * first_step;
               gap = 9.7 * gap_step - 15.0;
               earlier = unanswered;
               held_after_ack_case(VEC_THEN_REG, write, 24);
@@ -878,12 +886,12 @@ module bridge_double_reset_tb;
   task automatic run_unit(input int sweep, input int phase);
     realtime target = 0.0625 * (4 * (latency - 1) + phase);
     realtime step = target - reg_shift;
-    if (step < 0.0) step += REG_PERIOD;
+    if (step < 0.0) step += reg_period;
     if (step > 0.0) begin
       reg_stretch = step;
       reg_shift = target;
-      #(3 * REG_PERIOD);
-      next_start += REG_PERIOD * $ceil(($realtime - next_start) / REG_PERIOD);
+      #(3 * reg_period);
+      next_start += reg_period * $ceil(($realtime - next_start) / reg_period);
     end
     cases = 0;
     late_cases = 0;
