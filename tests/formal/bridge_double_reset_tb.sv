@@ -198,14 +198,22 @@ module bridge_double_reset_tb;
   endfunction
 
   // RESET MONITOR
+  // An early reg_ack answers the access as it stood at the assertion that opened the clear, so a second
+  // assertion inside the same clear keeps the record of what was served before the first. Only a reg_clk
+  // faster than 25 ns brings an early reg_ack after two pulses.
   realtime last_release = 0.0;
+  int      clear_edges = -1;               // edges since the assertion that opened the clear, -1 for none
+  bit      clear_entered;
+  int      fall_due[$];                    // edges left to the third edge of each recent assertion
 
   always @(negedge vec_rst_n) begin
     reset_events.push_back($sformatf("vec_rst_n falls at %0.2f", $realtime));
     for (int i = 0; i < requests; i++) begin
       if (meets(i)) begin
-        request_before[i] = request_served[i] > 0;
-        request_reads_before[i] = request_reads[i];
+        if (clear_edges < 0) begin
+          request_before[i] = request_served[i] > 0;
+          request_reads_before[i] = request_reads[i];
+        end
         request_served[i] = 0;
         request_reads[i].delete();
       end else if (i == held_request) begin
@@ -213,6 +221,9 @@ module bridge_double_reset_tb;
       end
       if (request_dropped[i]) request_wiped[i] = 1;
     end
+    if (clear_edges < 0) clear_edges = 0;
+    clear_entered = 0;
+    fall_due.push_back(3);
   end
 
   always @(posedge vec_rst_n) begin
@@ -244,20 +255,11 @@ module bridge_double_reset_tb;
   // has left its clear, which is taken from the bridge's own reg_clear, once it has been seen high after
   // the latest assertion and both resets are released. reg_ack must also be 0 after the third edge of every
   // assertion.
-  int clear_edges = -1;                    // edges since the assertion that opened the clear, -1 for none
-  bit clear_entered;
-  int fall_due[$];                         // edges left to the third edge of each recent assertion
 
   // what the case reached, counted apart from the faults
   bit reached_early;                       // a reg_ack in the first two edges of a clear
   bit reached_held_clear;                  // the host held an answered request when the clear ended
   bit reached_answer_again;                // reg_ack again for a held request after reg_rst_n
-
-  always @(negedge vec_rst_n) begin
-    if (clear_edges < 0) clear_edges = 0;
-    clear_entered = 0;
-    fall_due.push_back(3);
-  end
 
   always @(posedge reg_clk) begin
     bit fall_check;
