@@ -434,6 +434,55 @@ bridge-double-reset-fault:
 	    $(MAKE) --no-print-directory bridge-double-reset BRIDGE_RTL=$(DOUBLE_RESET_FAULT)/rtl \
 	    DOUBLE_RESET_BUILD=$(DOUBLE_RESET_FAULT)/run
 
+# LOWER BOUND OF THE REG_CLK PERIOD
+# The sweeps of bridge-double-reset with reg_clk just above and just below two vec_clk periods, the bound that
+# the interface specification gives for telling a held request from a new one, for each grade as
+# VEC:ABOVE:BELOW. The host moves its pins 0.2 ns after a reg_clk edge, near the edge, where the bound is
+# tightest, and waits for reg_ack twice the cycles that the specification gives at 25 ns. The time from the
+# later release to reg_ack is reported but not held to a bound. The target passes when every count is 0 above
+# the bound and some request is taken for another below it. It characterises the bridge outside its specified
+# periods, so the project checks leave it out.
+.PHONY: bridge-reg-bound bridge-reg-bound-fault
+
+REG_BOUND_BUILD  = build/checks/bridge_reg_bound
+REG_BOUND_GRADES = 8.0:16.5:15.5 8.5:17.5:16.5
+REG_BOUND_DELAY  = 0.2
+REG_BOUND_WAIT   = 2
+
+bridge-reg-bound:
+	@mkdir -p $(REG_BOUND_BUILD)
+	@rm -rf $(REG_BOUND_BUILD)/vec_*
+	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
+	    tests/formal/bridge_double_reset_tb.sv > $(REG_BOUND_BUILD)/sources.f
+	-for grade in $(REG_BOUND_GRADES); do \
+	    vec=$${grade%%:*}; \
+	    for reg in $$(echo $${grade#*:} | tr : ' '); do \
+	        run=$(REG_BOUND_BUILD)/vec_$${vec}_reg_$$reg; mkdir -p $$run; \
+	        for job in $$(seq 0 $$(($(DOUBLE_RESET_JOBS) - 1))); do \
+	            THREADS=1 $(NETLIST_SIM) bridge_double_reset_tb $(REG_BOUND_BUILD)/sources.f +job=$$job \
+	                +jobs=$(DOUBLE_RESET_JOBS) +vec_period_ns=$$vec +reg_period_ns=$$reg \
+	                +host_delay_ns=$(REG_BOUND_DELAY) +host_wait=$(REG_BOUND_WAIT) > $$run/sim.$$job.log 2>&1 & \
+	        done; wait; \
+	    done; \
+	done
+	python3 tests/formal/bridge_reg_bound.py $(addprefix --grade ,$(REG_BOUND_GRADES)) \
+	    --host-delay $(REG_BOUND_DELAY) --host-wait $(REG_BOUND_WAIT) --runs $(REG_BOUND_BUILD)
+
+# A copy of the bridge with one more flop ahead of the synchronizer of request_level strobes a dropped write a
+# cycle later and must fail above the bound. One with the flop ahead of the synchronizer of reg_req sees the
+# low a cycle later, which holds a dropped write's record for a new request no longer, and must pass below it.
+REG_BOUND_FAULT = build/checks/faults/bridge_reg_bound
+
+bridge-reg-bound-fault:
+	python3 tests/cases/bridge_sync_depth.py --stage request rtl $(REG_BOUND_FAULT)/request_rtl
+	$(EXPECT_FAIL) bridge-reg-bound "vec_clk 8.0 ns, reg_clk 16.5 ns, above the bound of 16 ns: .*a reg_ack with no strobe" \
+	    $(REG_BOUND_FAULT)/request.log -- $(MAKE) --no-print-directory bridge-reg-bound \
+	    BRIDGE_RTL=$(REG_BOUND_FAULT)/request_rtl REG_BOUND_BUILD=$(REG_BOUND_FAULT)/request
+	python3 tests/cases/bridge_sync_depth.py --stage reg-req rtl $(REG_BOUND_FAULT)/reg_req_rtl
+	$(EXPECT_FAIL) bridge-reg-bound "reg_clk 15.5 ns, below the bound of 16 ns, takes no request for another" \
+	    $(REG_BOUND_FAULT)/reg_req.log -- $(MAKE) --no-print-directory bridge-reg-bound \
+	    BRIDGE_RTL=$(REG_BOUND_FAULT)/reg_req_rtl REG_BOUND_BUILD=$(REG_BOUND_FAULT)/reg_req
+
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on
 # purpose and pass only when the check fails for that reason.
