@@ -15,11 +15,25 @@ module bridge_overlap_tb;
   logic [31:0] bus_write_data;
   logic        bus_ack = 1'b0;
 
-  always #4.25 vec_clk = ~vec_clk;
+  // CLOCKS
+  // vec_clk runs at +vec_period_ns, 8.5 ns unless given, and 8.0 ns is the only other period taken. reg_clk
+  // starts 3.1 ns in at 8.5 ns and 3.85 ns in at 8.0 ns, so that at either period a rising reg_clk edge
+  // follows a rising vec_clk edge by 0.35 ns somewhere.
+  realtime vec_period = 8.5;
+  realtime reg_start;
 
   initial begin
-    #3.1;
-    forever #12.5 reg_clk = ~reg_clk;
+    void'($value$plusargs("vec_period_ns=%f", vec_period));
+    if (vec_period != 8.0 && vec_period != 8.5) $fatal(1, "vec_clk at %0.2f ns, not 8.0 or 8.5 ns", vec_period);
+    reg_start = vec_period == 8.0 ? 3.85 : 3.1;
+    $display("clocks: vec_clk %0.2f ns, reg_clk 25.00 ns", vec_period);
+    fork
+      forever #(vec_period / 2.0) vec_clk = ~vec_clk;
+      begin
+        #(reg_start);
+        forever #12.5 reg_clk = ~reg_clk;
+      end
+    join
   end
 
   fmt_reg_bridge dut (

@@ -1624,7 +1624,8 @@ def build_invariant_env(job, ports, work):
 
 
 # A bridge sweep runs its own testbench. A bench sweep runs the whole block under the bench by a test name
-# that is never part of a run, and compares the figures of its notes without their time and test name.
+# that is never part of a run, and compares the figures of its notes without their time and test name. Both
+# run vec_clk at the period of the bridge jobs, and each log must name that period.
 def sweep(name, job, work):
     lines = {}
     for side in ("gold", "gate"):
@@ -1637,11 +1638,13 @@ def sweep(name, job, work):
             top, marker, done = DESIGN["bench"]["top"], job["lines"], "BENCH PASS"
             sources = ([os.path.join(FORMAL, "cells.sv")] + [os.path.join(KIT_SRAM, m + ".v") for m in MACROS + KIT_SRAM_CORES]
                        + files + [os.path.join(ROOT, f) for f in DESIGN["bench"]["files"]])
-            extra = ["-I", os.path.join(ROOT, "tb"), f"+test={job['bench_test']}", "+period_ns=8.5"]
+            extra = ["-I", os.path.join(ROOT, "tb"), f"+test={job['bench_test']}", f"+period_ns={VEC_PERIOD:g}"]
+            clocks = f"vec_clk {VEC_PERIOD:.2f} ns"
         else:
             top, marker, done = job.get("bench", "bridge_reset_tb"), ", step ", "DONE"
             sources = [os.path.join(FORMAL, "cells.sv")] + files + [os.path.join(FORMAL, top + ".sv")]
-            extra = []
+            extra = [f"+vec_period_ns={VEC_PERIOD:g}"]
+            clocks = f"clocks: vec_clk {VEC_PERIOD:.2f} ns, reg_clk {REG_PERIOD:.2f} ns"
         open(os.path.join(work, f"{side}.f"), "w").write("\n".join(sources) + "\n")
         if run([SIMULATOR, top, f"{side}.f"] + extra, os.path.join(work, f"{side}.log"), work) != 0:
             return "ERROR", f"the sweep did not build or run, see {OUT}/{name}/{side}.log"
@@ -1649,6 +1652,8 @@ def sweep(name, job, work):
         lines[side] = [re.sub(r"^\[[^]]*\] \w+: ", "", l) for l in text.split("\n") if marker in l]
         if done not in text or "BENCH FAIL" in text:
             return "ERROR", f"the sweep did not finish, see {OUT}/{name}/{side}.log"
+        if clocks not in text:
+            return "ERROR", f"the sweep did not run at {clocks}, see {OUT}/{name}/{side}.log"
         if "figures" in job:
             print(f"{name} {'RTL' if side == 'gold' else 'mutant'}: " + job["figures"](lines[side]), flush=True)
     if len(lines["gold"]) != len(lines["gate"]):
@@ -1667,8 +1672,8 @@ def prove(name, timeout, depth):
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     if job.get("kind") == "sweep":
-        if VEC_PERIOD != 8.5:
-            return "ERROR", f"the sweeps run their testbenches with vec_clk at 8.5 ns only, not at {VEC_PERIOD:g} ns"
+        if VEC_PERIOD not in (8.0, 8.5):
+            return "ERROR", f"the sweeps run their testbenches with vec_clk at 8.0 or 8.5 ns only, not at {VEC_PERIOD:g} ns"
         return sweep(name, job, work)
     write_boxes(os.path.join(work, "boxes.v"))
 
