@@ -390,6 +390,34 @@ bus-rule-proofs:
 	        --out build/formal/vec_$$period $(BUS_RULE_JOBS) || status=1; \
 	done; exit $$status
 
+# The other jobs that read the register bridge, the sweeps of reset phases among them, once for each vec_clk
+# period against reg_clk at 25 ns, each period in the folder of the bus rule jobs. The jobs run one to a process,
+# THREADS processes side by side, the long ones first, and each job's log holds its verdict. The target fails
+# unless every job at every period gives its expected outcome, and names the jobs whose outcome changes with
+# the period.
+BRIDGE_PROOF_PERIODS = $(BUS_RULE_PERIODS)
+BRIDGE_PROOF_LONG = bridge_bus_rule
+BRIDGE_PROOF_JOBS = vec_sync_meta vec_sync_held bridge_bus_rule_unheld reg_view_meta reg_cleared_free reg_cross_echo \
+                    reg_cross_echo_ratio vec_sync_held_ratio read_done_state read_done_any bus_done_state \
+                    bus_done_answered bus_done_state_free reg_source_flag_ratio reg_cleared_free_ratio \
+                    vec_cleared_free_ratio reg_view_meta_ratio vec_echo_meta_ratio \
+                    vec_sync_meta_sweep vec_sync_held_sweep reg_cross_echo_sweep reg_source_flag_sweep \
+                    reg_cleared_free_sweep vec_cleared_free_sweep reg_view_meta_sweep vec_echo_meta_sweep \
+                    reg_sync_meta_sweep reg_sync_meta_one_sweep vec_held_free_sweep \
+                    reg_cleared_free_overlap reg_view_meta_overlap vec_cleared_free_overlap vec_echo_meta_overlap \
+                    reg_source_flag_overlap busy_window_sweep capture_write_sweep
+
+.PHONY: bridge-proofs
+
+bridge-proofs:
+	for period in $(BRIDGE_PROOF_PERIODS); do mkdir -p build/formal/vec_$$period; done
+	-( for job in $(BRIDGE_PROOF_LONG); do for period in $(BRIDGE_PROOF_PERIODS); do echo $$period $$job 3000; done; done; \
+	   for job in $(BRIDGE_PROOF_JOBS); do for period in $(BRIDGE_PROOF_PERIODS); do echo $$period $$job 1800; done; done ) \
+	    | xargs -P $(THREADS) -L 1 sh -c 'python3 tests/formal/mutant_proof.py --timeout $$2 --simulator $(NETLIST_SIM) \
+	        --vec-period $$0 --out build/formal/vec_$$0 $$1 > build/formal/vec_$$0/$$1.log 2>&1'
+	python3 tests/formal/proof_periods.py $(addprefix --period ,$(BRIDGE_PROOF_PERIODS)) --out build/formal \
+	    $(BRIDGE_PROOF_LONG) $(BRIDGE_PROOF_JOBS)
+
 # ONE ACCESS PER REQUEST ACROSS RESETS
 # The register bridge alone, with requests held, dropped or raised across close vec_rst_n and reg_rst_n
 # pulses, a single vec_rst_n pulse near the rise of reg_ack, either reset or vec_rst_n and then reg_rst_n
