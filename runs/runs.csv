@@ -56,3 +56,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 146,35fff52,hand-off views of release 2.0 and their read-back (pass),0.242,0.000,0.045,-,-,-,146_release_handoff.rst
 147,35fff52,kit's extra DRC rules on the layout of release 2.0 (pass),-,-,-,-,0,-,147_extra_drc.rst
 148,35fff52,whole sign-off from a clean checkout of release 2.0 (SIGNOFF PASS) and CI,0.242,0.000,0.045,-,0,654340,148_release_signoff.rst
+150,35fff52,bridge at vec_clk 8.0 ns: reg_clk bound of finding F3 met above two vec_clk periods and broken below (exact for a host that moves at the edge); 37 bridge jobs at 8.0 and 8.5 ns (bus rule undecided at both; reg_cleared_free at both; reg_view_meta at 8.5 ns and busy_window_sweep at 8.0 ns miss),-,-,-,-,-,-,150_bridge_at_8ns.rst
