@@ -188,7 +188,7 @@ Register bridge across resets
 
 On the bridge of release 1.4, two ``vec_rst_n`` pulses less than about 120 ns apart let the vector half leave its reset before the register half had seen the second pulse. In ``test=double_reset_read`` the read was then strobed once on each side of that reset, which passed, since a read has no side effect and ``reg_rdata`` kept the first answer. The same window could put the second strobe after ``reg_ack``, so that a held write took effect again after the host had seen it done, against section Register port handshake. For FLAGS, CTRL or FLUSH that is not harmless. The bridge of release 1.5 keeps each half in its clear until the other has cleared for the last pulse. Its vector half records a write strobed for the request that the host still holds, so that a ``reg_rst_n`` pulse does not make it strobe the write again, and its register half keeps a request that ``reg_ack`` has answered done through a ``vec_rst_n`` clear while the host holds it. The register half also takes and answers a request only while ``reg_req`` is high at the edge, and finishes one that the host has dropped without ``reg_ack`` (findings F1 and F2 of section Review of the bridge change). The interface specification, section Resets meeting a request, gives the outcomes that we check.
 
-``make bridge-double-reset`` runs the bridge alone, with the core's ``vec_clk`` reset synchronizer and a register file model that ``vec_rst_n`` clears and that answers each strobe one to five ``vec_clk`` cycles later. Every read returns a value of its own, so ``reg_rdata`` names the read it came from. The host keeps to the handshake, samples ``reg_ack`` at its own ``reg_clk`` edges and moves its pins 1 ns after an edge. Each sweep runs at all five latencies, and the units are dealt out to four simulator runs side by side. The sweeps run once with ``vec_clk`` at 8.0 ns and once at 8.5 ns (section The 125 MHz grade), and the check passes only when every count below is 0 in every sweep and every request that was held across a reset, or raised in the first ``reg_clk`` cycle after one, gets ``reg_ack`` within 24 ``reg_clk`` cycles of the later release.
+``make bridge-double-reset`` runs the bridge alone, with the core's ``vec_clk`` reset synchronizer and a register file model that ``vec_rst_n`` clears and that answers each strobe one to five ``vec_clk`` cycles later. Every read returns a value of its own, so ``reg_rdata`` names the read it came from. The host keeps to the handshake, samples ``reg_ack`` at its own ``reg_clk`` edges and moves its pins 1 ns after an edge. The testbench takes the ``reg_clk`` period, the host's delay and a factor on the host's limits on ``reg_ack`` from ``+reg_period_ns``, ``+host_delay_ns`` and ``+host_wait`` (25 ns, 1 ns and 1 unless given), names them in its log, and the check holds every log to them. Each sweep runs at all five latencies, and the units are dealt out to four simulator runs side by side. The sweeps run once with ``vec_clk`` at 8.0 ns and once at 8.5 ns (section The 125 MHz grade), and the check passes only when every count below is 0 in every sweep and every request that was held across a reset, or raised in the first ``reg_clk`` cycle after one, gets ``reg_ack`` within 24 ``reg_clk`` cycles of the later release.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ On the bridge of release 1.4, two ``vec_rst_n`` pulses less than about 120 ns ap
    * - ``reg_ack`` rise in a ``vec_rst_n`` clear
      - ``reg_ack`` rises at the third ``reg_clk`` edge after a ``vec_rst_n`` assertion or later, before the bridge has left its clear. The end of the clear is read from the bridge's ``reg_clear``, at the first edge where it is 0 after it has been 1 following the latest assertion and both resets are released. A register half that never enters its clear keeps the window open.
    * - early ``reg_ack`` for an access not served before the pulse
-     - ``reg_ack`` rises at the first or second ``reg_clk`` edge after the assertion (an early ``reg_ack``) for a write that was not strobed before it, or for a read whose ``reg_rdata`` is not a value read before it.
+     - ``reg_ack`` rises at the first or second ``reg_clk`` edge after the assertion (an early ``reg_ack``) for a write that was not strobed before it, or for a read whose ``reg_rdata`` is not a value read before it. Where a second pulse asserts inside the clear of the first, the early ``reg_ack`` is judged by what was served before the first.
    * - ``reg_ack`` high after the third edge
      - ``reg_ack`` is 1 just after the third ``reg_clk`` edge of any ``vec_rst_n`` assertion.
    * - second ``reg_ack`` for a held request
@@ -290,6 +290,23 @@ Release 1.4 does not reach three of the counts, so each was seen to fail on a mu
 The pulse near ``reg_ack`` sweep was first written against an earlier wording of section Resets meeting a request, which said that ``reg_ack`` would not rise after such a pulse. It then ran alone, as a listed miss, and failed on this RTL with a ``reg_ack`` with no strobe in 500 of 6,000 cases and read data from before the pulse in 468. The bridge of release 1.4 gave 510 and 500. In each of those cases ``reg_ack`` rose at the first or second ``reg_clk`` edge after the assertion for an access that was served before it. The register half sees ``vec_rst_n`` only through its synchronizer, two ``reg_clk`` edges late, so it cannot stop an acknowledge that is already on its way. The specification was corrected to allow that rise, with ``reg_ack`` falling by the third edge, and the sweep now holds the corrected wording inside the check. Its half in which the host drops at once repeats the old drive, and run alone on the RTL it reaches the same 968 early acknowledges, none of them counted.
 
 When the host holds an answered write through a ``vec_rst_n`` pulse and then a ``reg_rst_n`` pulse, the bridge strobes the write once more and raises ``reg_ack`` again. The ``vec_rst_n`` pulse has cleared what the write changed, together with the bridge's record of the strobe, and the specification now gives this outcome, so that the write is strobed once counted from the last ``vec_rst_n`` pulse. The third form of the held-after-``reg_ack`` sweep holds it to that. Every write of the form must get ``reg_ack`` again with exactly one strobe after the ``vec_rst_n`` pulse, and the RTL passes all 5,440 cases. A copy of the bridge whose record of the strobe survives ``vec_rst_n`` answers all 2,720 writes of the form with no strobe, and fails.
+
+``make bridge-reg-bound`` runs the same sweeps with ``reg_clk`` just above and just below two ``vec_clk`` periods, the bound that the interface specification gives in section Resets meeting a request for telling a held request from a new one. Its host moves its pins 0.2 ns after an edge and waits twice the specified cycles for ``reg_ack``, since those cycles are given for 25 ns, and the time from the later release to ``reg_ack`` is reported but not judged. The target passes when every count is 0 above the bound and some request is taken for another below it. It characterises the bridge outside its specified periods, so it is not one of the project checks. In run 150 it gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``vec_clk``
+     - above the bound
+     - below the bound
+   * - 8.0 ns
+     - 16.5 ns, every count 0 in 2,016,496 cases
+     - 15.5 ns, 108 new requests answered with no access of their own in 2,020,636 cases
+   * - 8.5 ns
+     - 17.5 ns, every count 0 in 2,011,976 cases
+     - 16.5 ns, 180 in 2,016,496 cases
+
+Every failing case lies in the sweep dropped after one pulse, where the host drops a write that a reset met and keeps ``reg_req`` low for exactly one ``reg_clk`` cycle. The bridge still strobes the dropped write and records it in ``served_pending`` at the third rising ``vec_clk`` edge after the ``reg_clk`` edge that took it, and clears that record only where ``reg_req`` was low two ``vec_clk`` edges before. The low must therefore cover the second rising ``vec_clk`` edge after the taking edge, which holds at every phase only when the ``reg_clk`` period exceeds two ``vec_clk`` periods less the host's delay. Otherwise the next request is answered through ``strobe_skipped``: a write gets ``reg_ack`` and is never done, and a read returns the data of the read before. Steps of 0.25 ns put the threshold within that rule for host delays of 0.1 and 1 ns at both periods, so the specification's bound is exact for a host that moves at the edge. With the bridge check's own host of 1 ns the reviewer's points of finding F3 (15.5 ns at 8.0 ns, 16.5 ns at 8.5 ns) still pass. ``make bridge-reg-bound-fault`` runs the target on a bridge with one more flop ahead of ``u_request_sync``, which fails above the bound, and on one with the flop ahead of ``u_reg_req_sync``, which takes no request for another below it, and passes only when both fail.
 
 New checks
 ----------
@@ -443,7 +460,27 @@ Release 2.0 is a speed grade of 125 MHz. ``vec_clk`` runs at 8.0 ns in place of 
 
 ``test=cross_reset`` stays at 8.5 ns because its part ``test=ack_fall`` waits for a rising ``reg_clk`` edge that comes a given time after a ``vec_clk`` edge (0.45 ns, 1.95 ns and so on, within 0.1 ns). At 8.0 ns, 25 ns is three periods and 1 ns, so the phase between the clocks moves in steps of 1 ns and may never come within 0.1 ns of the time wanted. Run alone at 8.0 ns, the run passes its earlier parts and then waits for a phase of 0.45 ns until its 5 ms watchdog ends it (run 142). The whole block across resets is therefore simulated at 8.5 ns only, and the bridge alone at both periods.
 
-The bridge check runs its eleven sweeps once for each period, each in a folder of its own. The testbench takes the period from ``+vec_period_ns`` and names it in its log, and the check fails when a period is missing from the logs, incomplete or failing. The bus rule jobs by ratio take the period from ``--vec-period`` of ``tests/formal/mutant_proof.py``. At 8.0 ns, 8 ``reg_clk`` cycles take exactly 25 ``vec_clk`` cycles, so a ``reg_clk`` cycle holds three rising ``vec_clk`` edges, and four at most once in 8 cycles, where the first clock edge after the cycle starts and the last one up to its end are rising ``vec_clk`` edges. The model of 8.5 ns never allows four, so a proof under it says nothing about 8.0 ns. The other bridge jobs and the reset-phase sweeps run at 8.5 ns only, and the sweeps refuse another period.
+The bridge check runs its ten sweeps once for each period, each in a folder of its own. The testbench takes the period from ``+vec_period_ns`` and names it in its log, and the check fails when a period is missing from the logs, incomplete or failing. The bus rule jobs by ratio take the period from ``--vec-period`` of ``tests/formal/mutant_proof.py``. At 8.0 ns, 8 ``reg_clk`` cycles take exactly 25 ``vec_clk`` cycles, so a ``reg_clk`` cycle holds three rising ``vec_clk`` edges, and four at most once in 8 cycles, where the first clock edge after the cycle starts and the last one up to its end are rising ``vec_clk`` edges. The model of 8.5 ns never allows four, so a proof under it says nothing about 8.0 ns.
+
+Every other job of ``tests/formal/mutant_proof.py`` that reads the register bridge runs at both periods too, with ``make bridge-proofs``, which puts each period's work in the folder of the bus rule jobs (``build/formal/vec_8.0`` and ``vec_8.5``) and fails unless every job gives its expected outcome at both. The miters and bounded searches at the real periods already took the period. The two testbenches of the reset-phase sweeps take it from ``+vec_period_ns`` and accept 8.0 and 8.5 ns only, and at 8.0 ns ``reg_clk`` starts 3.85 ns in, so that a ``reg_clk`` edge still follows a ``vec_clk`` edge by 0.35 ns for the glitch case. The two sweeps on the block's bench take the period as ``+period_ns``, and a sweep counts only when each of its logs names the period. In run 150 every job gave the outcome at 8.5 ns that it gave in run 136, with the same frames, steps and counts, and at 8.0 ns every job gave its expected outcome except ``bridge_bus_rule``, which gave no answer at either period, ``reg_cleared_free``, which found no difference at either, and ``busy_window_sweep``. Two outcomes change with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - expected
+     - ``vec_clk`` 8.0 ns (run 150)
+     - ``vec_clk`` 8.5 ns (run 150)
+   * - ``reg_view_meta``
+     - differ
+     - ``bus_request`` differs at step 55, 9 s
+     - no difference in 60 steps, 168 s
+   * - ``busy_window_sweep``
+     - differ
+     - same in all 30 cases
+     - changes 30 of 30 cases
+
+The other figures at 8.0 ns are in run 150. The bounded searches reach their differences in fewer steps at 8.0 ns (``vec_sync_meta`` and ``vec_sync_held`` at step 55 in 13 s, against step 62 in 1,096 and 473 s at 8.5 ns), and the sweeps change about as many cases at both periods, except ``reg_cleared_free_overlap`` (2 of 1,600 cases at 8.0 ns, 18 at 8.5 ns) and ``reg_view_meta_overlap`` (207 and 505).
 
 The figures of run 142 on the RTL of release 1.5 are the following.
 
@@ -528,7 +565,7 @@ The jobs assume the following and nothing more:
 - A ``vec_rst_n`` pulse spans at least two rising ``vec_clk`` edges (interface specification, section Resets).
 - Formatter job: the register file never raises a timing-set request in a cycle where the issue register holds a vector (interface specification, section Timing-set and capture windows), and the strobe from the register bridge is low from the second ``vec_clk`` edge of a reset on. ``vec_clk``, the bus from the bridge and all engine inputs are otherwise free.
 - Prefetch job: the sequencer pops the head only while it is valid, and raises no second skip while the first one still waits for fill. A skip outside loops comes from a BRANCH taken from the prefetch head, which stays empty until the skip ends.
-- Bridge jobs: ``vec_clk`` runs at 8.5 ns, or at 8.0 ns for the bus rule (section The 125 MHz grade), and ``reg_clk`` at 25 ns, at a free phase, on a grid of 0.25 ns. ``reg_rst_n`` and the register port are free, and so are ``bus_ack`` and ``bus_read_data`` in the miters. The held address, data and write bit toward the register file are compared only where ``bus_request`` is 1, the only time the register file reads them. The model by ratio allows two rising ``vec_clk`` edges in one ``reg_clk`` cycle at most once in 17 cycles at 8.5 ns, and four at most once in 8 cycles at 8.0 ns, as at the real periods, and places the other edges more freely, so a proof there holds for the real periods, but a difference must still be shown at them. The sweep holds ``reg_req`` high across each reset and answers every strobe one ``vec_clk`` cycle later, as the register file does for a plain register.
+- Bridge jobs: ``vec_clk`` runs at 8.5 ns or at 8.0 ns, each job once at each period (section The 125 MHz grade), and ``reg_clk`` at 25 ns, at a free phase, on a grid of 0.25 ns. ``reg_rst_n`` and the register port are free, and so are ``bus_ack`` and ``bus_read_data`` in the miters. The held address, data and write bit toward the register file are compared only where ``bus_request`` is 1, the only time the register file reads them. The model by ratio allows two rising ``vec_clk`` edges in one ``reg_clk`` cycle at most once in 17 cycles at 8.5 ns, and four at most once in 8 cycles at 8.0 ns, as at the real periods, and places the other edges more freely, so a proof there holds for the real periods, but a difference must still be shown at them. The sweep holds ``reg_req`` high across each reset and answers every strobe one ``vec_clk`` cycle later, as the register file does for a plain register.
 
 .. list-table::
    :header-rows: 1
@@ -732,7 +769,7 @@ The new jobs add these assumptions to the list above:
 
 - Formatter and register file jobs: a vector issues only while the sequencer's issue register holds it. The kit's SRAM model writes the same word whether the read enable is high or low during a write.
 - Register file jobs with the window gate, ``request_while_open`` and ``sram_enable_all``: the register bridge sends one access at a time and holds the address, data and write bit from the edge before ``bus_request`` until the edge that samples ``bus_ack``. On the bridge of release 1.5 this bus rule is proved with the clocks modelled by ratio, and so for the real periods, with a register file that answers by the fourth ``vec_clk`` edge (``bridge_bus_rule_ratio``, 14 s in run 136). It also holds for a host that may change its pins at any time (``bridge_bus_rule_free_host``, 38 s), so it rests on no rule of the host. The register file's answer by the fourth edge is assumed, not proved. The proof at the real periods gave no answer again (``bridge_bus_rule``, 2,897 s, with no counterexample up to frame 21 of its reachability search). On the bridge of commit e74076a a bounded search of 80 steps there with the free host found no difference (1,446 s), and it was not repeated. On the bridge of release 1.4 the rule broke by ratio after two close ``vec_rst_n`` pulses, where the bridge served one request twice (run 134). At the real periods ``make bridge-double-reset`` finds a bus change while an access is open in 50 cases of its dropped-request sweep on the bridge of release 1.4, and none on the RTL of release 1.5 in 1,981,448 cases (run 136, section Register bridge across resets).
-- Bridge jobs with a host: the host follows the interface specification, section Register port handshake, and repeats an access that a reset met. It may also drop an access that a reset met, which the bridge of commit 35fff52 finishes without ``reg_ack``. It keeps its pins while ``reg_req`` stays high, through resets too, and keeps ``reg_req`` low between two requests for one rising ``reg_clk`` edge and two rising ``vec_clk`` edges at least, as a whole ``reg_clk`` cycle does at the specified periods. The bridge of release 1.5 tells a held request from a new one by that low time (section Resets meeting a request). The register file answers each strobe once, one to five ``vec_clk`` cycles later, and is cleared by ``vec_rst_n``, as ``fmt_regs`` does.
+- Bridge jobs with a host: the host follows the interface specification, section Register port handshake, and repeats an access that a reset met. It may also drop an access that a reset met, which the bridge of commit 35fff52 finishes without ``reg_ack``. It keeps its pins while ``reg_req`` stays high, through resets too, and keeps ``reg_req`` low between two requests for one rising ``reg_clk`` edge and two rising ``vec_clk`` edges at least, as a whole ``reg_clk`` cycle does at the specified periods. The bridge of release 1.5 tells a held request from a new one by that low time (section Resets meeting a request), and two rising ``vec_clk`` edges are what it needs, as the sweeps near the lower bound of ``reg_clk`` show (section Register bridge across resets). The register file answers each strobe once, one to five ``vec_clk`` cycles later, and is cleared by ``vec_rst_n``, as ``fmt_regs`` does.
 - Compare unit jobs: an issue only while fewer than 64 entries are held, and the issue side changes only at a rising ``vec_clk`` edge, since it comes from ``vec_clk`` registers.
 - Sequencer invariants are checked while ``vec_rst_n`` is released. During a reset, before the first ``vec_clk`` edge, the sequencer's pending bit, which has no reset, can still drive ``issue_valid`` in the RTL too. Every block that takes the issue outputs is held in reset then, apart from the access refusal register of the register file, which samples again at every edge and meets no access before the bridge leaves its reset.
 
@@ -740,9 +777,9 @@ Seed 2: 14, seed 4: 101 and seed 5: 14 change only when ``reg_ack`` rises after 
 
 Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_sweep``, unchanged in run 136). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
 
-Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (run 136, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that.
+Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (run 136, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that. At 8.0 ns the sweep does not reach the mutant's window: the RTL refuses the access in 2 cases of 30 (d 0 and 2), the mutant refuses the same two, and all 30 cases give the same figures, so ``busy_window_sweep`` misses its expected difference at that period (run 150). The answer above does not rest on the sweep.
 
-Seed 2: 106 and seed 6: 107 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 106 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 107 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 121. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps, about 190 ns from the power-up, which is shorter than the cases of the sweeps. The specification leaves those times open, so the three stay survivors.
+Seed 2: 106 and seed 6: 107 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 106 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 107 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 121. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps at 8.5 ns, about 190 ns from the power-up, which is shorter than the cases of the sweeps. At 8.0 ns ``reg_view_meta`` finds ``bus_request`` differing at step 55 (run 150): a ``reg_rst_n`` pulse meets a read, the host drops it, and the mutant strobes it at the ``vec_clk`` edge at which ``vec_rst_n`` asserts, where the RTL does not. The specification allows a dropped access to be served or not, and ``reg_cleared_free`` finds no difference at either period. The specification leaves those times open, so the three stay survivors.
 
 The jobs that read the register bridge, and the five that rest on its bus rule, gave the following in run 136 on the bridge of commit 35fff52. Each ran with ``--timeout 1800``, or 3,000 s for ``bridge_bus_rule``, seven at a time, and the time is the wall time of the job with its model. Every outcome is that of the first run on the bridge of commit e74076a, and the sweeps give the same cases. Only the frames at which some miters differ moved. Every job gave its expected outcome except three: the bounded searches ``reg_cleared_free`` and ``reg_view_meta`` expect a difference and found none, as before, and ``bridge_bus_rule`` gave no answer.
 
@@ -939,6 +976,8 @@ The jobs that read the register bridge, and the five that rest on its bus rule, 
      - changes 30 of 60 cases
      - 1 s
 
+Run 150 ran every job of this table that takes the bridge's clocks, and the sweeps, again at 8.5 ns and at 8.0 ns, the bus rule jobs by ratio with ``make bus-rule-proofs`` and the others with ``make bridge-proofs`` (section The 125 MHz grade). At 8.5 ns each gave the outcome above, with the same frame, step or count. At 8.0 ns ``reg_view_meta`` finds its difference and ``busy_window_sweep`` does not, and the others give the outcome they give at 8.5 ns.
+
 Seed 3: 7 changes the prefetch reach only where the count held is 0 or 256 with a HALT as the newest vector written. The sequencer reads the reach only while a MATCH_BEGIN waits with fewer than 6 of its vectors in the ring, where 256 and 257 both pass, and a reach of 1 instead of 0 would need a HALT already taken from the prefetch while an earlier MATCH_BEGIN waits. A HALT leaves the prefetch only when it issues, which ends the run, in a skip outside loops, which leaves no MATCH_BEGIN waiting, or into the ring on a first pass, where the LOOP_END filled after it is newer. That argument spans the sequencer and the prefetch, and no job holds both, so it is not proved.
 
 Seed 3: 10 inverts the clock of one in-flight entry's clock gate, so entry 8 is written at the falling edge half a cycle before the RTL writes it, with the same value, since its data and enable come from ``vec_clk`` registers. The only reader loads the head at a rising edge and does not read entry 8 in that cycle, because the write index is 8 then and the head takes the bypass. The miter ``entry8_clock`` gave no answer in 7,000 s (run 134), so this too rests on the argument.
@@ -1001,4 +1040,4 @@ Not tested
 - Setup and hold at the moment an asynchronous reset asserts. The reset simulation runs without delays, so it shows that a strobe moves only at a clock edge, not the margin around that edge.
 - A STOP while a skip outside loops is longer than the prefetch holds. The specification does not say whether the vectors filled afterwards still go to that skip, and the testbench flushes the prefetch after such a run.
 - The exact first vector that a DESKEW change applies to, and which side of a USER write a BRANCH issued during the access sees. The specification leaves both open.
-- The register bridge at ``vec_clk`` periods other than 8.0 and 8.5 ns or a ``reg_clk`` period other than 25 ns, the bridge's jobs other than those of the bus rule at 8.0 ns, a host that drops ``reg_req`` before ``reg_ack`` with no reset, which the specification does not allow, and the whole block across resets beyond the ten cases of ``test=double_reset_flush``. The bridge check and the proofs run on the bridge alone, with models of the host and of the register file.
+- The register bridge at ``vec_clk`` periods other than 8.0 and 8.5 ns, and at a ``reg_clk`` period other than 25 ns apart from the sweeps of the bridge check near the lower bound of ``reg_clk`` (section Register bridge across resets), whose bounds on the time to ``reg_ack`` are not judged there. Also a host that drops ``reg_req`` before ``reg_ack`` with no reset, which the specification does not allow, and the whole block across resets beyond the ten cases of ``test=double_reset_flush``. The bridge check and the proofs run on the bridge alone, with models of the host and of the register file.
