@@ -132,7 +132,8 @@ all the same, and it was seen to fail on two copies of the bridge (``make bridge
   reg_clk 15.5 ns, below the bound of 16 ns, takes no request for another in 2020636 cases``, and the same at
   8.5 ns.
 
-``make bridge-reg-bound`` took 2 min 53 s of wall time (11 min 9 s of processor time).
+``make bridge-reg-bound`` took 2 min 53 s of wall time (11 min 9 s of processor time). Run again on ``60ff865``,
+it gave the same figures in 2 min 39 s.
 
 Changes to the bridge check
 ---------------------------
