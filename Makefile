@@ -390,6 +390,34 @@ bus-rule-proofs:
 	        --out build/formal/vec_$$period $(BUS_RULE_JOBS) || status=1; \
 	done; exit $$status
 
+# The other jobs that read the register bridge, the sweeps of reset phases among them, once for each vec_clk
+# period against reg_clk at 25 ns, each period in the folder of the bus rule jobs. The jobs run one to a process,
+# THREADS processes side by side, the long ones first, and each job's log holds its verdict. The target fails
+# unless every job at every period gives its expected outcome, and names the jobs whose outcome changes with
+# the period.
+BRIDGE_PROOF_PERIODS = $(BUS_RULE_PERIODS)
+BRIDGE_PROOF_LONG = bridge_bus_rule
+BRIDGE_PROOF_JOBS = vec_sync_meta vec_sync_held bridge_bus_rule_unheld reg_view_meta reg_cleared_free reg_cross_echo \
+                    reg_cross_echo_ratio vec_sync_held_ratio read_done_state read_done_any bus_done_state \
+                    bus_done_answered bus_done_state_free reg_source_flag_ratio reg_cleared_free_ratio \
+                    vec_cleared_free_ratio reg_view_meta_ratio vec_echo_meta_ratio \
+                    vec_sync_meta_sweep vec_sync_held_sweep reg_cross_echo_sweep reg_source_flag_sweep \
+                    reg_cleared_free_sweep vec_cleared_free_sweep reg_view_meta_sweep vec_echo_meta_sweep \
+                    reg_sync_meta_sweep reg_sync_meta_one_sweep vec_held_free_sweep \
+                    reg_cleared_free_overlap reg_view_meta_overlap vec_cleared_free_overlap vec_echo_meta_overlap \
+                    reg_source_flag_overlap busy_window_sweep capture_write_sweep
+
+.PHONY: bridge-proofs
+
+bridge-proofs:
+	for period in $(BRIDGE_PROOF_PERIODS); do mkdir -p build/formal/vec_$$period; done
+	-( for job in $(BRIDGE_PROOF_LONG); do for period in $(BRIDGE_PROOF_PERIODS); do echo $$period $$job 3000; done; done; \
+	   for job in $(BRIDGE_PROOF_JOBS); do for period in $(BRIDGE_PROOF_PERIODS); do echo $$period $$job 1800; done; done ) \
+	    | xargs -P $(THREADS) -L 1 sh -c 'python3 tests/formal/mutant_proof.py --timeout $$2 --simulator $(NETLIST_SIM) \
+	        --vec-period $$0 --out build/formal/vec_$$0 $$1 > build/formal/vec_$$0/$$1.log 2>&1'
+	python3 tests/formal/proof_periods.py $(addprefix --period ,$(BRIDGE_PROOF_PERIODS)) --out build/formal \
+	    $(BRIDGE_PROOF_LONG) $(BRIDGE_PROOF_JOBS)
+
 # ONE ACCESS PER REQUEST ACROSS RESETS
 # The register bridge alone, with requests held, dropped or raised across close vec_rst_n and reg_rst_n
 # pulses, a single vec_rst_n pulse near the rise of reg_ack, either reset or vec_rst_n and then reg_rst_n
@@ -433,6 +461,55 @@ bridge-double-reset-fault:
 	$(EXPECT_FAIL) bridge-double-reset "$(DOUBLE_RESET_REASON)" $(DOUBLE_RESET_FAULT)/check.log -- \
 	    $(MAKE) --no-print-directory bridge-double-reset BRIDGE_RTL=$(DOUBLE_RESET_FAULT)/rtl \
 	    DOUBLE_RESET_BUILD=$(DOUBLE_RESET_FAULT)/run
+
+# LOWER BOUND OF THE REG_CLK PERIOD
+# The sweeps of bridge-double-reset with reg_clk just above and just below two vec_clk periods, the bound that
+# the interface specification gives for telling a held request from a new one, for each grade as
+# VEC:ABOVE:BELOW. The host moves its pins 0.2 ns after a reg_clk edge, near the edge, where the bound is
+# tightest, and waits for reg_ack twice the cycles that the specification gives at 25 ns. The time from the
+# later release to reg_ack is reported but not held to a bound. The target passes when every count is 0 above
+# the bound and some request is taken for another below it. It characterises the bridge outside its specified
+# periods, so the project checks leave it out.
+.PHONY: bridge-reg-bound bridge-reg-bound-fault
+
+REG_BOUND_BUILD  = build/checks/bridge_reg_bound
+REG_BOUND_GRADES = 8.0:16.5:15.5 8.5:17.5:16.5
+REG_BOUND_DELAY  = 0.2
+REG_BOUND_WAIT   = 2
+
+bridge-reg-bound:
+	@mkdir -p $(REG_BOUND_BUILD)
+	@rm -rf $(REG_BOUND_BUILD)/vec_*
+	@printf '%s\n' tests/formal/cells.sv $(addprefix $(BRIDGE_RTL)/,$(BRIDGE_SOURCES)) \
+	    tests/formal/bridge_double_reset_tb.sv > $(REG_BOUND_BUILD)/sources.f
+	-for grade in $(REG_BOUND_GRADES); do \
+	    vec=$${grade%%:*}; \
+	    for reg in $$(echo $${grade#*:} | tr : ' '); do \
+	        run=$(REG_BOUND_BUILD)/vec_$${vec}_reg_$$reg; mkdir -p $$run; \
+	        for job in $$(seq 0 $$(($(DOUBLE_RESET_JOBS) - 1))); do \
+	            THREADS=1 $(NETLIST_SIM) bridge_double_reset_tb $(REG_BOUND_BUILD)/sources.f +job=$$job \
+	                +jobs=$(DOUBLE_RESET_JOBS) +vec_period_ns=$$vec +reg_period_ns=$$reg \
+	                +host_delay_ns=$(REG_BOUND_DELAY) +host_wait=$(REG_BOUND_WAIT) > $$run/sim.$$job.log 2>&1 & \
+	        done; wait; \
+	    done; \
+	done
+	python3 tests/formal/bridge_reg_bound.py $(addprefix --grade ,$(REG_BOUND_GRADES)) \
+	    --host-delay $(REG_BOUND_DELAY) --host-wait $(REG_BOUND_WAIT) --runs $(REG_BOUND_BUILD)
+
+# A copy of the bridge with one more flop ahead of the synchronizer of request_level strobes a dropped write a
+# cycle later and must fail above the bound. One with the flop ahead of the synchronizer of reg_req sees the
+# low a cycle later, which holds a dropped write's record for a new request no longer, and must pass below it.
+REG_BOUND_FAULT = build/checks/faults/bridge_reg_bound
+
+bridge-reg-bound-fault:
+	python3 tests/cases/bridge_sync_depth.py --stage request rtl $(REG_BOUND_FAULT)/request_rtl
+	$(EXPECT_FAIL) bridge-reg-bound "vec_clk 8.0 ns, reg_clk 16.5 ns, above the bound of 16 ns: .*a reg_ack with no strobe" \
+	    $(REG_BOUND_FAULT)/request.log -- $(MAKE) --no-print-directory bridge-reg-bound \
+	    BRIDGE_RTL=$(REG_BOUND_FAULT)/request_rtl REG_BOUND_BUILD=$(REG_BOUND_FAULT)/request
+	python3 tests/cases/bridge_sync_depth.py --stage reg-req rtl $(REG_BOUND_FAULT)/reg_req_rtl
+	$(EXPECT_FAIL) bridge-reg-bound "reg_clk 15.5 ns, below the bound of 16 ns, takes no request for another" \
+	    $(REG_BOUND_FAULT)/reg_req.log -- $(MAKE) --no-print-directory bridge-reg-bound \
+	    BRIDGE_RTL=$(REG_BOUND_FAULT)/reg_req_rtl REG_BOUND_BUILD=$(REG_BOUND_FAULT)/reg_req
 
 # PROJECT CHECKS
 # Each check ends with PASS or FAIL and its own name. The fault targets run a check on an input broken on
