@@ -331,7 +331,7 @@ findings, each shown by a failing case.
      - low
      - The specification named 8.5 ns in its opening and in section Resets meeting a request: "almost three ``vec_clk`` cycles" of ``reg_req`` low (3.1 at 8.0 ns), the lower ``reg_clk`` bound of 17 ns (16 ns at 8.0 ns), and rules that hold at ``vec_clk`` 8.5 ns.
      - The four places now give both grades.
-     - ``make bridge-double-reset`` with ``vec_clk`` at 8.0 ns and at 8.5 ns, and the bus-rule proof by ratio at both (run 142). The reviewer's ``reg_clk`` sweep at 16.5 and 15.5 ns, which would show the new bound, was not run.
+     - ``make bridge-double-reset`` with ``vec_clk`` at 8.0 ns and at 8.5 ns, and the bus-rule proof by ratio at both (run 142). ``make bridge-reg-bound`` (run 150) runs the bridge check's sweeps with ``reg_clk`` on either side of the bound, with a host that moves its pins 0.2 ns after the edge: every count is 0 at 16.5 ns against 8.0 ns and at 17.5 ns against 8.5 ns, and at 15.5 and 16.5 ns the bridge answers 108 and 180 new requests after a dropped write with no access of their own, as the specification predicts. The bound is exact, not conservative: it is two ``vec_clk`` periods less the host's delay after the edge, so with a host 1 ns late the reviewer's lower points pass.
    * - F4
      - low
      - The plan's decision-loop budget, 8.0 - 0.25 - 0.49 - 0.3 = 6.96 ns, did not reconcile with run 141: the clock difference was 0.31 to 0.34 ns, the setup at the real transition about 0.35 ns rather than 0.49 ns, and the sum predicted -0.145 ns where run 141 measured -0.044 ns. It also predicted a gain of about 0.54 ns for the moved delay cell where run 143 gained 0.35 ns, since the launching register then drives its whole fanout.

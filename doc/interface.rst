@@ -572,6 +572,6 @@ The host learns the outcome from ``reg_ack``: to know whether an access that a r
 
 The bridge takes a request only while ``reg_req`` is still high at the ``reg_clk`` edge, and answers it only then. It finishes a request that the host has dropped without ``reg_ack``, so that its acknowledge never answers the host's next request, which is served on its own. The one exception is a request that the bridge answers at the very edge at which the host drops ``reg_req``: ``reg_ack`` then rises just after the drop. The host raises its next request only once ``reg_ack`` is 0, as for any request, so it lets that acknowledge fall first.
 
-The bridge tells a held request from a new one by ``reg_req`` itself, which it samples in ``vec_clk``. ``reg_req`` is low for at least one whole ``reg_clk`` cycle between two requests, since the host moves its pins only after ``reg_clk`` edges. That is 3.1 ``vec_clk`` cycles at 8.0 ns (2.9 at 8.5 ns), so the low is always seen. A ``reg_clk`` period below about two ``vec_clk`` periods (16 ns at 8.0 ns, 17 ns at 8.5 ns) would break this.
+The bridge tells a held request from a new one by ``reg_req`` itself, which it samples in ``vec_clk``. ``reg_req`` is low for at least one whole ``reg_clk`` cycle between two requests, since the host moves its pins only after ``reg_clk`` edges. That is 3.1 ``vec_clk`` cycles at 8.0 ns (2.9 at 8.5 ns), so the low is always seen. A request that the host drops just after the ``reg_clk`` edge that took it is still finished, and the vector half forgets it only when it samples ``reg_req`` low at the second rising ``vec_clk`` edge after that ``reg_clk`` edge or later. A ``reg_clk`` period below two ``vec_clk`` periods less the host's delay after the edge (about 16 ns at 8.0 ns, 17 ns at 8.5 ns) therefore lets the next request be taken for the dropped one and answered with no access of its own.
 
 After the later of the two resets is released, a held request gets ``reg_ack`` within 24 ``reg_clk`` cycles. The bridge needs some of that time to make sure that both halves have cleared for the last pulse. The rules of this section hold at the specified clock periods, ``vec_clk`` 8.0 ns or 8.5 ns and ``reg_clk`` 25 ns, with ``vec_rst_n`` low for at least two ``vec_clk`` cycles, as the first row of the table asks.
