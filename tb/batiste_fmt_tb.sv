@@ -1193,6 +1193,8 @@ module batiste_fmt_tb;
       "ack_fall": steps.test_ack_fall();
       "double_reset_read": steps.test_double_reset_read();
       "double_reset_flush": steps.test_double_reset_flush();
+      "held_start": steps.test_held_start();
+      "dropped_request": steps.test_dropped_request();
 
       // window timing sweeps of the mutant proofs, never part of a run
       "busy_window_sweep": steps.test_busy_window_sweep();
@@ -1233,6 +1235,10 @@ module batiste_fmt_tb;
         steps.test_ack_fall();
         steps.test_double_reset_read();
         steps.test_double_reset_flush();
+      end
+      "reg_reset": begin
+        steps.test_held_start();
+        steps.test_dropped_request();
       end
       default: ;
     endcase

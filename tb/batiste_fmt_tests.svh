@@ -3138,3 +3138,146 @@
         vec_cycles(k % 3);
       end
     endtask
+
+    // START HELD ACROSS REG_RST_N
+    // The host holds a START that reg_ack has answered through a reg_rst_n pulse. The bridge takes the held
+    // request again and answers it, but must not strobe it a second time, since reg_rst_n leaves the engine
+    // as it was. A second strobe would start a run on the empty prefetch after the first one has halted.
+    task automatic test_held_start();
+      real offsets [3] = '{1.3, 9.7, 17.2};
+      round_trip = 6;
+      fail_percent = 0;
+      wait_quiet();
+      flush_prefetch();
+      clear_flags();
+      load_random_sets(0, 1, 16, 'h3E0);
+      foreach (offsets[k]) begin
+        pattern source = new_pattern(1);
+        realtime released;
+        realtime limit;
+        bit first_ack;
+        bit second_ack;
+        logic [31:0] status;
+        note($sformatf("START held through reg_rst_n %0d reg_clk cycles after its reg_ack", k));
+        source.next(4);
+        source.halt(0);
+        load_fill(source);
+        wait_preloaded();
+        apply_beats(vec_edge);
+        clear_run_figures();
+        model.write(REG_CTRL, CTRL_START, 0);
+
+        // handshake driven here, so that the host holds reg_req through the pulse
+        wait (reg_issued == reg_served);
+        @(negedge reg_clk);
+        reg_we = 1;
+        reg_addr = REG_CTRL;
+        reg_wdata = CTRL_START;
+        reg_req = 1;
+        limit = $realtime + (ACK_CYCLES + 1) * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b1 && $realtime < limit);
+        first_ack = reg_ack === 1'b1;
+        repeat (k) @(negedge reg_clk);
+        #(offsets[k]);
+        reg_reset_pulse(3, offsets[k]);
+        released = last_release;
+        limit = released + 24 * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b1 && $realtime < limit);
+        second_ack = reg_ack === 1'b1;
+        repeat (2) @(negedge reg_clk);
+        reg_req = 0;
+        limit = $realtime + 20 * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b0 && $realtime < limit);
+        if (!first_ack || !second_ack)
+          mismatch($sformatf("START held through reg_rst_n: reg_ack %0d before the pulse and %0d after it", first_ack, second_ack));
+        if (reg_ack !== 1'b0)
+          mismatch("reg_ack stays high after reg_req fell");
+
+        // one run of five vectors, halted
+        vec_cycles(8);
+        read_reg(REG_STATUS, status);
+        if (status[STATUS_RUNNING] || !status[STATUS_HALTED]) begin
+          mismatch($sformatf("STATUS after a START held through reg_rst_n: %h, a second run started", status));
+          stop_run();
+        end
+        finish_run();
+        check_registers();
+        expect_reg(REG_ISSUE_COUNT, 5, '1, "ISSUE_COUNT after a START held through reg_rst_n");
+      end
+    endtask
+
+    // DROPPED REQUEST AFTER A RESET
+    // A read of DESKEW 3 that reg_rst_n meets is held past the release and dropped without reg_ack, at each
+    // falling reg_clk edge from the release on. Once reg_ack is 0 and reg_req has been low for a reg_clk cycle,
+    // the host reads USER. The bridge must finish the dropped read on its own and answer the new one with
+    // USER, within 12 reg_clk cycles of its request or 24 of the release, whichever ends later.
+    task automatic test_dropped_request();
+      real offsets [4] = '{2.3, 7.9, 13.1, 19.6};
+      int dropped = 0;
+      write_reg(REG_DESKEW + 3, 10'h2A5);
+      write_reg(REG_USER, 1);
+      for (int k = 0; k < 16; k++) begin
+        realtime released;
+        realtime raised;
+        realtime limit;
+        bit answered = 0;
+        logic [31:0] value;
+        note($sformatf("read met by reg_rst_n and dropped %0d falling reg_clk edges after the release", k));
+
+        // held read and the pulse
+        wait (reg_issued == reg_served);
+        @(negedge reg_clk);
+        reg_we = 0;
+        reg_addr = REG_DESKEW + 3;
+        reg_req = 1;
+        @(posedge reg_clk);
+        #(offsets[k % 4]);
+        reg_reset_pulse(2 + k % 2, offsets[(k + 1) % 4]);
+        released = last_release;
+        for (int edges = 0; edges < k && !answered; edges++) begin
+          @(negedge reg_clk);
+          answered = reg_ack === 1'b1;
+        end
+        if (!answered) begin
+          @(negedge reg_clk);
+          answered = reg_ack === 1'b1;
+        end
+        dropped += !answered;
+        reg_req = 0;
+        reg_addr = noise.next();
+        limit = $realtime + 20 * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b0 && $realtime < limit);
+        if (reg_ack !== 1'b0)
+          mismatch("reg_ack stays high after reg_req fell");
+
+        // the next request
+        reg_addr = REG_USER;
+        reg_req = 1;
+        raised = $realtime;
+        limit = raised + ACK_CYCLES * REG_PERIOD;
+        if (limit < released + 24 * REG_PERIOD)
+          limit = released + 24 * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b1 && $realtime < limit + REG_PERIOD);
+        value = reg_rdata;
+        if (reg_ack !== 1'b1)
+          mismatch($sformatf("no reg_ack for a USER read raised after a read dropped %0d edges after reg_rst_n", k));
+        else if (value !== model.read(REG_USER, 0))
+          mismatch($sformatf("USER read raised after a read dropped %0d edges after reg_rst_n: %h, expected %h",
+                             k, value, model.read(REG_USER, 0)));
+        @(negedge reg_clk);
+        reg_req = 0;
+        limit = $realtime + 20 * REG_PERIOD;
+        do @(negedge reg_clk);
+        while (reg_ack !== 1'b0 && $realtime < limit);
+        if (reg_ack !== 1'b0)
+          mismatch("reg_ack stays high after reg_req fell");
+      end
+      note($sformatf("%0d of 16 reads dropped before reg_ack", dropped));
+      if (dropped < 8)
+        mismatch($sformatf("bench: only %0d reads were dropped before reg_ack", dropped));
+    endtask
