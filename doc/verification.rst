@@ -132,7 +132,7 @@ The sign-off's mutant draw put one mutant into the new logic (``bus_write`` inve
 Checks from the mutant draws
 ----------------------------
 
-Release 1.4.1 grows the testbench so that it holds under other draws of the mutant check than the sign-off's own (section Mutant draws). Each new check follows the interface specification and runs as the last part of a run, after every step of release 1.4, so those steps see the same random sequences as before. Each part also runs alone by its own name. The model is unchanged, and every change to ``tb/`` since release 1.4 is an addition.
+Release 1.4.1 grows the testbench so that it holds under other draws of the mutant check than the sign-off's own (section Mutant draws). Each new check follows the interface specification and runs as the last part of a run, after every step of release 1.4, so those steps see the same random sequences as before. Each part also runs alone by its own name. The model is unchanged, and every change to ``tb/`` since release 1.4 is an addition. Release 2.0.1 adds two parts at the end of ``test=reg_reset`` for the draws on the RTL of release 2.0 (run 151).
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +178,16 @@ Release 1.4.1 grows the testbench so that it holds under other draws of the muta
      - ``test=cross_reset``
      - A FLUSH held across two ``vec_rst_n`` pulses 20 to 100 ns apart, at ten spacings, while the pattern controller fills from the second release on. The flush must act after that release, so it drops at least one vector, and it must keep every vector filled after the rise of ``reg_ack``. ``reg_ack`` must come within 24 ``reg_clk`` cycles of the release, and the vectors left are then run against the model. Last, a USER write raised in the first ``reg_clk`` cycle after two such pulses must be served as usual.
      - none, added for the double service of the register bridge (section Register bridge across resets)
+   * - ``test=held_start``
+     - ``test=reg_reset``
+     - A START that ``reg_ack`` has answered, held with ``reg_req`` high through a ``reg_rst_n`` pulse at three points after the acknowledge. ``reg_ack`` must rise again within 24 ``reg_clk`` cycles of the release and the write must not be strobed again (interface specification, section Resets meeting a request), so the run of five vectors must be halted, with ISSUE_COUNT at 5. Earlier writes held through ``reg_rst_n`` went to DESKEW, USER or a timing-set word, where a second strobe leaves the same value.
+     - seed 4: 11 (run 151)
+   * - ``test=dropped_request``
+     - ``test=reg_reset``
+     - A read of DESKEW 3 that a ``reg_rst_n`` pulse meets, held past the release and dropped without ``reg_ack`` at each of the first 16 falling ``reg_clk`` edges after it, then a read of USER raised once ``reg_ack`` is 0 and ``reg_req`` has been low for a ``reg_clk`` cycle. The new read must get ``reg_ack`` within 12 ``reg_clk`` cycles of its request or 24 of the release, whichever ends later, and must return USER. The first read is dropped before ``reg_ack`` in 9 of the 16 cases, and the part fails if fewer than 8 are. Earlier runs drop a request only at the reset itself, and the bridge's clear then ends its ``PORT_DROP`` state before the state's own exit.
+     - seed 3: 104 (run 151)
 
-Each new check was seen to fail on the mutant that it catches, in the mutated RTL of that draw, and the other runs passed there. The sign-off's own figure for the twelve runs on the RTL is 9.3 s, against 8.2 s in release 1.4 (runs 135 and 129), and the limit is 40 s. With the part of release 1.5 it is 7.6 s (run 138).
+Each new check was seen to fail on the mutant that it catches, in the mutated RTL of that draw, and the other runs passed there. The sign-off's own figure for the twelve runs on the RTL is 9.3 s, against 8.2 s in release 1.4 (runs 135 and 129), and the limit is 40 s. With the part of release 1.5 it is 7.6 s (run 138). With the two parts of release 2.0.1 it is 7.5 s at 8.0 ns, against 8.0 s for release 2.0 (runs 151 and 142). ``test=dropped_request`` reaches the exit of the bridge's ``PORT_DROP`` state, so coverage rises to 775 of 780 lines (99.359%) and 449 of 452 branches (99.336%).
 
 On the RTL the flush of ``test=double_reset_flush`` dropped 18 to 22 of 303 vectors, with 25 to 29 filled before ``reg_ack``. With the bridge of release 1.4 put in, the part fails in 2 of its 10 cases (spacings of 91.0 and 86.9 ns), where the flush dropped 12 vectors and only 10 had been filled before ``reg_ack``, so it acted again after the host saw it done. Both come from ``tests/run_bench.sh test=cross_reset`` beside run 136.
 
@@ -484,7 +492,7 @@ The bench figures at 8.5 ns come from the bench that the same sign-off run built
 Mutant draws
 ------------
 
-The sign-off draws its mutants from the text of each expression, so its own draw stays the same from run to run, while ``--seed`` gives another. A testbench that another draw finds short has gaps, whichever draw the sign-off takes, so release 1.4.1 measured six further draws (seeds 1 to 6) beside the sign-off's own, on the testbench of release 1.4 (run 132) and on the grown one (run 133). The RTL is the same in both, so every draw holds the same mutants.
+The sign-off draws its mutants from the text of each expression, so its own draw stays the same from run to run, while ``--seed`` gives another. A testbench that another draw finds short has gaps, whichever draw the sign-off takes, so we measure six further draws (seeds 1 to 6) beside the sign-off's own. Release 1.4.1 measured them on the RTL of release 1.4, with the testbench of release 1.4 (run 132) and with the grown one (run 133). Release 1.5 changed the register bridge and its reset crossing, which moves the draws, so release 2.0.1 measured them again on the RTL of release 2.0, with the testbench of release 2.0 and with that of release 2.0.1 (run 151). On one RTL every draw holds the same mutants whatever the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -492,34 +500,50 @@ The sign-off draws its mutants from the text of each expression, so its own draw
    * - draw
      - release 1.4, all / control
      - release 1.4.1, all / control
+     - release 2.0, all / control
+     - release 2.0.1, all / control
    * - sign-off
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
      - 27 of 30 / 19 of 20
      - 27 of 30 / 19 of 20
    * - seed 1
      - 27 of 30 / 17 of 20
      - 29 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
    * - seed 2
      - 27 of 30 / 13 of 20
      - 28 of 30 / 14 of 20
+     - 29 of 30 / 15 of 20
+     - 29 of 30 / 15 of 20
    * - seed 3
      - 24 of 30 / 18 of 20
+     - 25 of 30 / 19 of 20
+     - 25 of 30 / 18 of 20
      - 25 of 30 / 19 of 20
    * - seed 4
      - 24 of 30 / 18 of 20
      - 25 of 30 / 19 of 20
+     - 24 of 30 / 19 of 20
+     - 25 of 30 / 19 of 20
    * - seed 5
      - 27 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
      - 28 of 30 / 19 of 20
    * - seed 6
      - 27 of 30 / 14 of 20
      - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
 
-The bars are 26 of 30 and 14 of 20. Seeds 3 and 4 stay one below the first bar. Their survivors are seed 3: 7, 10, 18, 26 and 29 and seed 4: 2, 9, 10, 16 and 30, and each has a proof or a reason in section Surviving mutants. Seed 3: 7 and 10 rest on an argument that no job has proved.
+The release 2.0 figures of the sign-off's draw come from run 142, and those of the six further draws from the bench of release 2.0 in run 151. The bars are 26 of 30 and 14 of 20. Seeds 3 and 4 stay one below the first bar on the RTL of release 2.0. Their survivors over all modules are seed 3: 7, 10, 14, 26 and 29 and seed 4: 2, 9, 10, 16 and 30, and each has a proof or a reason in section Surviving mutants. Seed 3: 7 and 10 rest on an argument that no job has proved.
 
 Surviving mutants
 -----------------
 
-Four mutants survive the sign-off's draw in run 136, on the RTL of release 1.5, whose register bridge serves each request once across resets. Three of them survived in runs 106, 107 and 135 as well. The fourth of those runs, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0, is now caught by ``test=cross_reset``, and ``u_reg_bridge.u_vec_reset_cross.u_echo.meta`` stuck at 0, new in this draw, survives in its place. We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed. The jobs that read the register bridge, and the five that rest on its bus rule, ran in run 136 on the RTL of the release, with the bridge of commit 35fff52. That bridge keeps an answered request done through a ``vec_rst_n`` clear while the host holds it, takes a request and its acknowledge only while ``reg_req`` is high, and finishes a dropped request without ``reg_ack``. The draw itself was not repeated on it.
+Four mutants survive the sign-off's draw in run 136, on the RTL of release 1.5, whose register bridge serves each request once across resets. Three of them survived in runs 106, 107 and 135 as well. The fourth of those runs, ``u_reg_bridge.u_reg_reset_cross.target_cleared_n`` stuck at 0, is now caught by ``test=cross_reset``, and ``u_reg_bridge.u_vec_reset_cross.u_echo.meta`` stuck at 0, new in this draw, survives in its place. We measured each one with ``make mutant-proofs``, which runs ``tests/formal/mutant_proof.py`` on a copy of the RTL that carries the mutation. The RTL itself is never changed. The jobs that read the register bridge, and the five that rest on its bus rule, ran in run 136 on the RTL of the release, with the bridge of commit 35fff52. That bridge keeps an answered request done through a ``vec_rst_n`` clear while the host holds it, takes a request and its acknowledge only while ``reg_req`` is high, and finishes a dropped request without ``reg_ack``. The draw itself was not repeated on it. On the RTL of release 2.0 with the testbench of release 2.0.1 the sign-off's draw leaves the same four survivors (run 151).
 
 Most jobs are miters. The RTL and the mutated copy run side by side on shared inputs, every output is compared at every step, and every register starts at 0, as in the mutant check. The SRAM macros are cut out. Their outputs are free inputs shared by both sides, and their input pins are compared as outputs, so a mutant that only changed an SRAM access would still be found. The kit's clock gate and multiplexer are replaced by functional models. Clocks, latches and asynchronous resets are modelled on one global step, so a reset may assert or release at any point of a clock cycle. Where a miter is too deep for the solver, a job proves an invariant of the RTL alone, or a testbench sweeps the reset phases on the register bridge and compares the times of ``reg_ack``. A sweep proves nothing and is reported as a sweep.
 
@@ -580,153 +604,156 @@ Each kind of job was seen to fail on a mutant that changes the ports:
 Survivors of the further draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six further draws of section Mutant draws left 45 more survivors on the testbench of release 1.4, 44 different mutants. Each is answered below by a new check, by a job of ``make mutant-proofs`` or by a reason. The results of the jobs on the register bridge, and of the five that assume its bus rule, are those of run 136 on the RTL of the release, with the bridge of commit 35fff52, and the others those of run 134. The other jobs of ``make mutant-proofs`` ran again beside them, on the same RTL, with the outcomes of run 134. A caught mutant fails one run of the grown testbench in the mutated RTL of its draw, and no other run changes. The catches were measured on the RTL of release 1.4 (run 133) and not again. The draws' own numbering is kept (the sign-off draw's four survivors are those above).
+The six further draws of section Mutant draws leave 33 survivors on the testbench of release 2.0, all different mutants (run 151). Thirty of them survived the draws on the RTL of release 1.4 as well, some under another number, since the bridge change moved the draws. Seed 3: 14 is seed 2: 14 of those draws in another form. Since release 1.5 the hold term of the reset crossing also takes ``source_allow``, which the register half's crossing ties to 1, so ``!echo`` stuck at 1 there leaves the same logic as the hold stuck at 1. Seed 3: 104 and seed 4: 11 lie in logic that release 1.5 added to the bridge, and two new parts of ``test=reg_reset`` catch them. Each other survivor is answered below by a job of ``make mutant-proofs`` or by a reason.
+
+Every job of ``make mutant-proofs``, and the two bounded searches that run only by name, ran again in run 151 on the RTL of release 2.0, with ``vec_clk`` at 8.5 ns in the bridge's clock models. Each gave the outcome and, for a difference, the frame, step or case count of run 136 on the bridge and of run 134 elsewhere. ``make bus-rule-proofs`` proved the bus rule again at both periods. The bridge jobs other than those of the bus rule were not run at 8.0 ns (section The 125 MHz grade). A caught mutant fails ``test=reg_reset`` in the mutated RTL of its draw, and no other run changes. The draws' own numbering is kept, and the last column gives the number of the same mutant in the draw on the RTL of release 1.4 (the sign-off draw's four survivors are those above).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 11 37 38 14
 
    * - draw: number
      - mutant
      - answer
+     - release 1.4 draw
    * - seed 1: 2
-     - ``rtl/fmt_reg_bridge.sv:95``, ``port_state == PORT_WAIT`` stuck at 1 in ``read_done``
-     - proved invisible on the bridge of release 1.5, where ``read_done`` takes the acknowledge only while ``reg_req`` is high, ``read_done_state`` (caught by ``test=double_reset_read`` on that of release 1.4)
+     - ``rtl/fmt_reg_bridge.sv:114``, ``port_state == PORT_WAIT`` stuck at 1 in ``read_done``
+     - proved invisible, ``read_done_state``
+     - seed 1: 2
    * - seed 1: 3
      - ``rtl/fmt_sequencer.sv:632``, bit 15 of ``v_address`` inverted into ``m_start``
      - proved invisible, ``match_start_bit15``
-   * - seed 1: 20
-     - ``rtl/fmt_sequencer.sv:791``, bit 57 of ``g_loop_head[2].head1`` stuck at 0
-     - caught by ``test=loop_heads`` (``test=branch_replay``)
+     - seed 1: 3
    * - seed 1: 90
      - ``rtl/fmt_sequencer.sv:632``, ``match_opening`` stuck at 0 as the load condition of ``m_start``
      - proved invisible, ``seq_match_start_unread``
+     - seed 1: 90
    * - seed 1: 94
-     - ``rtl/fmt_reg_bridge.sv:195``, ``~vec_clear & (bus_state == BUS_WAIT)`` stuck at 1 in ``bus_done``
+     - ``rtl/fmt_reg_bridge.sv:227``, ``~vec_clear & (bus_state == BUS_WAIT)`` stuck at 1 in ``bus_done``
      - proved invisible, ``bus_done_state``
+     - seed 1: 94
    * - seed 1: 102
      - ``rtl/fmt_prefetch.sv:163``, the instruction SRAM read at a FLUSH
      - proved invisible, ``flush_read``
-   * - seed 2: 12, seed 3: 14
-     - ``rtl/fmt_reset_sync.sv:12``, ``u_vec_side_reset_sync.held`` never reset
-     - caught by ``test=ack_fall`` (``test=cross_reset``)
-   * - seed 2: 14
-     - ``rtl/fmt_reset_cross.sv:23``, ``u_reg_reset_cross.source_released`` stuck at 1
-     - not testable from the specification: ``reg_ack`` 25 ns early after a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (below)
+     - seed 1: 102
    * - seed 2: 24
      - ``rtl/fmt_formatter.sv:193``, ``g_dout[2].dout`` never reset
      - proved invisible, ``dout2_reset``
-   * - seed 2: 91
+     - seed 2: 24
+   * - seed 2: 92
      - ``rtl/fmt_sequencer.sv:624``, ``start`` stuck at 1 in the logic of ``m_start``
      - proved invisible, ``seq_match_start_unread``
-   * - seed 2: 95
+     - seed 2: 91
+   * - seed 2: 96
      - ``rtl/fmt_sequencer.sv:422``, the PLAN_ITER arm of ``distance_base`` stuck at 0
      - proved invisible, ``seq_match_start_unread``
-   * - seed 2: 98
+     - seed 2: 95
+   * - seed 2: 99
      - ``rtl/fmt_sram_1p64x64.sv:15``, read enable of ``u_formatter.u_sram_2`` high during its writes
      - proved invisible, ``sram2_read_through_write``
-   * - seed 2: 99
-     - ``rtl/fmt_prefetch.sv:91``, ``all_read`` stuck at 1
-     - caught by ``test=match_body_fill`` (``test=match_edges``)
-   * - seed 2: 104
+     - seed 2: 98
+   * - seed 2: 105
      - ``rtl/fmt_regs.sv:88``, ``state == STATE_IDLE`` stuck at 1 in ``request``
      - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``request_while_open``
-   * - seed 2: 106
-     - ``rtl/fmt_reset_cross.sv:41``, ``u_reg_reset_cross.target_cleared_n`` never reset
+     - seed 2: 104
+   * - seed 2: 107
+     - ``rtl/fmt_reset_cross.sv:45``, ``u_reg_reset_cross.target_cleared_n`` never reset
      - not testable from the specification: ``reg_ack`` 25 ns late after a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (below)
-   * - seed 2: 110
-     - ``rtl/fmt_sequencer.sv:481``, ``v_distance`` never reset
-     - proved invisible, ``seq_distance_unread``
+     - seed 2: 106
    * - seed 3: 7
      - ``rtl/fmt_prefetch.sv:157``, bit 8 of ``available_base`` inverted in the HALT term of ``reach_next``
      - invisible by argument, not proved (below)
+     - seed 3: 7
    * - seed 3: 10
      - ``rtl/fmt_clock_gate.sv:9``, the clock of in-flight entry 8's clock gate inverted
      - invisible by argument, not proved (below)
-   * - seed 3: 18
-     - ``rtl/fmt_sequencer.sv:452``, ``match_now`` stuck at 0 in ``ring_read_head``
-     - proved invisible, ``seq_ring_head_match``
+     - seed 3: 10
+   * - seed 3: 14
+     - ``rtl/fmt_reset_cross.sv:26``, ``!echo`` stuck at 1 in ``u_reg_reset_cross.source_released``
+     - not testable from the specification: ``reg_ack`` 25 ns early after a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (below)
+     - seed 2: 14, in another form
    * - seed 3: 26
      - ``rtl/fmt_formatter.sv:339``, ``issue_valid | valid_e2 | valid_e3`` stuck at 0 in ``formatter_busy``
      - not testable from the specification (below)
+     - seed 3: 26
    * - seed 3: 29
      - ``rtl/fmt_regs.sv:145``, ``tset_start`` stuck at 1 in the window gate's enable
-     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``window_gate_always``
-   * - seed 3: 94
-     - ``rtl/fmt_sequencer.sv:531``, bit 14 of the frontier outside jump cycles stuck at 0
-     - caught by ``test=far_addresses`` (``test=branch_replay``)
-   * - seed 3: 100
+     - proved invisible under the bus rule, ``window_gate_always``
+     - seed 3: 29
+   * - seed 3: 101
      - ``rtl/fmt_regs.sv:145``, ``capture_start`` inverted in the window gate's enable
-     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``window_gate_capture_inverted``
+     - proved invisible under the bus rule, ``window_gate_capture_inverted``
+     - seed 3: 100
+   * - seed 3: 104
+     - ``rtl/fmt_reg_bridge.sv:166``, bit 1 of the next state at the end of ``PORT_DROP`` stuck at 1, so the state goes to ``PORT_DONE`` in place of ``PORT_IDLE``
+     - caught by ``test=dropped_request`` (``test=reg_reset``)
+     - new
    * - seed 4: 2
      - ``rtl/fmt_regs.sv:145``, ``tset_start`` inverted in the window gate's enable
-     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``window_gate_tset_inverted``
+     - proved invisible under the bus rule, ``window_gate_tset_inverted``
+     - seed 4: 2
    * - seed 4: 9
      - ``rtl/fmt_sram_1p64x64.sv:15``, read enable of ``u_formatter.u_sram_0`` high during its writes
      - proved invisible, ``sram0_read_through_write``
+     - seed 4: 9
    * - seed 4: 10
      - ``rtl/fmt_capture.sv:26``, ``~ctrl_start`` stuck at 1 in ``log_write``
      - proved invisible, ``capture_start_write``
+     - seed 4: 10
+   * - seed 4: 11
+     - ``rtl/fmt_sync.sv:11``, ``u_reg_bridge.u_reg_req_sync.meta`` stuck at 0, so the bridge forgets a strobed write one cycle after its strobe
+     - caught by ``test=held_start`` (``test=reg_reset``)
+     - new
    * - seed 4: 16
      - ``rtl/fmt_sequencer.sv:608``, ``m_active`` never reset
      - proved invisible, ``seq_idle_until_start``
-   * - seed 4: 17
-     - ``rtl/fmt_sequencer.sv:481``, bit 11 of ``v_address`` stuck at 0
-     - caught by ``test=far_addresses`` (``test=branch_replay``)
+     - seed 4: 16
    * - seed 4: 30
      - ``rtl/fmt_regs.sv:105``, ``~bus_write`` stuck at 1 in ``capture_start``
      - not testable from the specification: ``reg_ack`` 25 ns late after a write to the capture window (below)
-   * - seed 4: 92
-     - ``rtl/fmt_reg_bridge.sv:95``, the whole term of ``read_done`` stuck at 1
-     - proved invisible on the bridge of release 1.5, ``read_done_any`` (caught by ``test=double_reset_read`` on that of release 1.4)
+     - seed 4: 30
    * - seed 4: 101
      - ``rtl/fmt_reset_sync.sv:12``, ``u_reg_side_reset_sync.meta`` stuck at 1
      - not testable from the specification: ``reg_ack`` 25 ns early after ``reg_rst_n`` (below)
-   * - seed 5: 14
+     - seed 4: 101
+   * - seed 5: 13
      - ``rtl/fmt_reset_sync.sv:12``, ``u_reg_side_reset_sync.meta`` never reset
      - not testable from the specification, as seed 4: 101
-   * - seed 5: 20
+     - seed 5: 14
+   * - seed 5: 21
      - ``rtl/fmt_formatter.sv:84``, every timing-set SRAM enabled on each window access
-     - proved invisible under the bus rule, which ``bridge_bus_rule_ratio`` proves, ``sram_enable_all``
-   * - seed 5: 31
-     - ``rtl/fmt_sequencer.sv:269``, bit 6 of the timeout stuck at 0 at a match opening
-     - caught by ``test=long_timeout`` (``test=match_edges``)
+     - proved invisible under the bus rule, ``sram_enable_all``
+     - seed 5: 20
    * - seed 5: 99
      - ``rtl/fmt_sequencer.sv:726``, ``loop_open`` stuck at 1 in ``head1_capture``
      - proved invisible, ``head1_capture_depth``
+     - seed 5: 99
    * - seed 6: 11
-     - ``rtl/fmt_reset_cross.sv:41``, ``u_vec_reset_cross.target_cleared_n`` never reset
+     - ``rtl/fmt_reset_cross.sv:45``, ``u_vec_reset_cross.target_cleared_n`` never reset
      - not testable from the specification: ``reg_ack`` 50 or 75 ns late after a ``vec_rst_n`` and a ``reg_rst_n`` pulse close together (below)
+     - seed 6: 11
    * - seed 6: 23
      - ``rtl/fmt_compare.sv:116``, ``g_entry[40].stored`` never reset
      - proved invisible, ``entry40_read``
-   * - seed 6: 28
-     - ``rtl/fmt_prefetch.sv:157``, bit 2 of ``available_base`` inverted in the HALT term of ``reach_next``
-     - caught by ``test=match_body_fill`` (``test=match_edges``)
-   * - seed 6: 91
-     - ``rtl/fmt_regs.sv:204``, ``engine_running`` stuck at 0 in ``tset_refused``
-     - caught by ``test=tset_window`` (``test=registers``)
-   * - seed 6: 94
-     - ``rtl/fmt_compare.sv:232``, bit 15 of pin 4's fail counter held at 0 in its limit test
-     - caught by ``test=pin_fails_limit`` (``test=deskew``)
+     - seed 6: 23
    * - seed 6: 96
      - ``rtl/fmt_sequencer.sv:632``, ``match_opening`` inverted as the load condition of ``m_start``
      - proved invisible, ``seq_match_start_unread``
-   * - seed 6: 107
+     - seed 6: 96
+   * - seed 6: 108
      - ``rtl/fmt_sync.sv:11``, ``u_reg_reset_cross.u_view.meta`` never reset
      - not testable from the specification: ``reg_ack`` 25 or 50 ns early after some resets (below)
-   * - seed 6: 108
+     - seed 6: 107
+   * - seed 6: 109
      - ``rtl/fmt_sequencer.sv:481``, ``v_match_repeat`` never reset
      - proved invisible, ``seq_idle_until_start``
-   * - seed 6: 109
-     - ``rtl/fmt_compare.sv:231``, bit 10 of pin 1's fail counter stuck at 0 outside START
-     - caught by ``test=pin_fails_limit`` (``test=deskew``)
+     - seed 6: 108
 
-Of the 44 different mutants, 10 are caught, 24 are proved invisible (5 of them under the bus rule of the register bridge, which is proved by its own job), 8 show at the ports only in a figure that the interface specification leaves open, and 2 rest on an argument. On the bridge of release 1.4 (run 134) 12 were caught, 18 proved invisible, 5 invisible under a rule that was not proved, 5 visible only in such a figure, 2 undecided and 2 left to an argument.
+Of the 33 survivors, 2 are caught, 21 are proved invisible, 8 show at the ports only in a figure that the interface specification leaves open, and 2 rest on an argument. Five of the proofs hold under the bus rule of the register bridge, which its own job proves at both periods, and two (seed 1: 2 and 94) are bridge jobs by ratio at 8.5 ns only. Of the 44 different survivors of the draws on the RTL of release 1.4, the 10 that release 1.4.1 caught are caught again. Three more are not survivors of the new draws: seed 2: 110 and seed 4: 92 are no longer drawn, and the sign-off now sets seed 3: 18 aside as a read that no output uses. Their jobs still run in ``make mutant-proofs``.
 
 The new jobs are of three more kinds. A sequencer invariant proves, on the RTL sequencer alone, that in every cycle where the mutated register or term can differ the sequencer is in a state in which every read of it is masked (the seven ``seq_`` jobs, ``head1_capture_depth``, ``flush_read``, ``capture_start_write`` and ``entry40_read`` work the same way on their units). Which reads each state masks is a reading of the RTL, given in the comment of each job, as for ``debt_bit8``. Where a mutant reads an SRAM during its own write or reads one that is not addressed, the miter keeps the RTL's pins on both sides and gives the mutated copy a free word in place of the SRAM's output from that extra read until the next read that both make, so a proof holds for any word the SRAM gives. The bridge jobs model the four-phase host and the register file.
 
-Each new kind of job was seen to fail on a case that must differ: ``seq_unloaded_seen``, ``seq_pass_copy_seen`` and ``head1_capture_level2`` assert more than the RTL holds, ``seq_match_start_seen`` and ``match_start_bit15_all`` compare the addresses that the proofs mask, ``flush_read_drop``, ``capture_newest_write`` and ``entry1_read_bypass`` drop a condition of their invariant, ``sram2_every_read_unknown`` gives every read of one timing-set SRAM the free word, ``window_gate_timing_set_off`` shuts the window gate on timing-set accesses, ``bus_done_answered`` runs the bridge's host and register file models against a bridge that never takes the read data, ``bus_done_state_free`` runs without the register file model, and ``bridge_bus_rule_unheld`` and ``bridge_bus_rule_ratio_unheld`` check the bus rule on a bridge that loads its held bus at every edge, at the real periods and by ratio. Each of them differs in run 136, and those off the bridge differed in run 134 as well.
+Each new kind of job was seen to fail on a case that must differ: ``seq_unloaded_seen``, ``seq_pass_copy_seen`` and ``head1_capture_level2`` assert more than the RTL holds, ``seq_match_start_seen`` and ``match_start_bit15_all`` compare the addresses that the proofs mask, ``flush_read_drop``, ``capture_newest_write`` and ``entry1_read_bypass`` drop a condition of their invariant, ``sram2_every_read_unknown`` gives every read of one timing-set SRAM the free word, ``window_gate_timing_set_off`` shuts the window gate on timing-set accesses, ``bus_done_answered`` runs the bridge's host and register file models against a bridge that never takes the read data, ``bus_done_state_free`` runs without the register file model, and ``bridge_bus_rule_unheld`` and ``bridge_bus_rule_ratio_unheld`` check the bus rule on a bridge that loads its held bus at every edge, at the real periods and by ratio. Each of them differs in runs 136 and 151, and those off the bridge differed in run 134 as well.
 
 The new jobs add these assumptions to the list above:
 
@@ -736,13 +763,13 @@ The new jobs add these assumptions to the list above:
 - Compare unit jobs: an issue only while fewer than 64 entries are held, and the issue side changes only at a rising ``vec_clk`` edge, since it comes from ``vec_clk`` registers.
 - Sequencer invariants are checked while ``vec_rst_n`` is released. During a reset, before the first ``vec_clk`` edge, the sequencer's pending bit, which has no reset, can still drive ``issue_valid`` in the RTL too. Every block that takes the issue outputs is held in reset then, apart from the access refusal register of the register file, which samples again at every edge and meets no access before the bridge leaves its reset.
 
-Seed 2: 14, seed 4: 101 and seed 5: 14 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse, and there it rises exactly 25 ns early. On the bridge of release 1.5 the first changes none of the 1,208 cases of the sweep of reset phases (``reg_source_flag_sweep``), but 133 of the 1,600 cases of the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (``reg_source_flag_overlap``), and its miter by ratio differs at frame 112. The other two change 1,000 of 1,208 cases, every ``reg_rst_n`` case but the 8 of 0.1 ns (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above.
+Seed 3: 14, seed 4: 101 and seed 5: 13 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse, and there it rises exactly 25 ns early. On the bridge of release 1.5 the first changes none of the 1,208 cases of the sweep of reset phases (``reg_source_flag_sweep``), but 133 of the 1,600 cases of the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (``reg_source_flag_overlap``), and its miter by ratio differs at frame 112. The other two change 1,000 of 1,208 cases, every ``reg_rst_n`` case but the 8 of 0.1 ns (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above.
 
-Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_sweep``, unchanged in run 136). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
+Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_sweep``, unchanged in runs 136 and 151). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
 
-Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (run 136, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that.
+Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (runs 136 and 151, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that.
 
-Seed 2: 106 and seed 6: 107 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 106 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 107 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 121. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps, about 190 ns from the power-up, which is shorter than the cases of the sweeps. The specification leaves those times open, so the three stay survivors.
+Seed 2: 107 and seed 6: 108 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 107 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 108 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 121. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps, about 190 ns from the power-up, which is shorter than the cases of the sweeps. The specification leaves those times open, so the three stay survivors.
 
 The jobs that read the register bridge, and the five that rest on its bus rule, gave the following in run 136 on the bridge of commit 35fff52. Each ran with ``--timeout 1800``, or 3,000 s for ``bridge_bus_rule``, seven at a time, and the time is the wall time of the job with its model. Every outcome is that of the first run on the bridge of commit e74076a, and the sweeps give the same cases. Only the frames at which some miters differ moved. Every job gave its expected outcome except three: the bounded searches ``reg_cleared_free`` and ``reg_view_meta`` expect a difference and found none, as before, and ``bridge_bus_rule`` gave no answer.
 
