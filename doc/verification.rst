@@ -763,13 +763,13 @@ The new jobs add these assumptions to the list above:
 - Compare unit jobs: an issue only while fewer than 64 entries are held, and the issue side changes only at a rising ``vec_clk`` edge, since it comes from ``vec_clk`` registers.
 - Sequencer invariants are checked while ``vec_rst_n`` is released. During a reset, before the first ``vec_clk`` edge, the sequencer's pending bit, which has no reset, can still drive ``issue_valid`` in the RTL too. Every block that takes the issue outputs is held in reset then, apart from the access refusal register of the register file, which samples again at every edge and meets no access before the bridge leaves its reset.
 
-Seed 3: 14, seed 4: 101 and seed 5: 13 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse, and there it rises exactly 25 ns early. On the bridge of release 1.5 the first changes none of the 1,208 cases of the sweep of reset phases (``reg_source_flag_sweep``), but 133 of the 1,600 cases of the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (``reg_source_flag_overlap``), and its miter by ratio differs at frame 112. The other two change 1,000 of 1,208 cases, every ``reg_rst_n`` case but the 8 of 0.1 ns (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above.
+Seed 3: 14, seed 4: 101 and seed 5: 13 change only when ``reg_ack`` rises after a ``reg_rst_n`` pulse, and there it rises exactly 25 ns early. On the bridge of release 1.5 the first changes none of the 1,208 cases of the sweep of reset phases (``reg_source_flag_sweep``), but 133 of the 1,600 cases of the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together (``reg_source_flag_overlap``), and its miter by ratio differs at frame 112. The other two change 1,000 of 1,208 cases, every ``reg_rst_n`` case but the 8 of 0.1 ns (``reg_sync_meta_sweep``, ``reg_sync_meta_one_sweep``), and no ``vec_rst_n`` case changes. The interface specification bounds that time only from above, so no test drawn from it can tell them apart, as for the two bridge mutants above. ``make bridge-double-reset`` passes on each of the three at both periods, with every count 0 (run 151).
 
 Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_sweep``, unchanged in runs 136 and 151). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
 
 Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (runs 136 and 151, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that.
 
-Seed 2: 107 and seed 6: 108 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 107 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 108 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 121. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps, about 190 ns from the power-up, which is shorter than the cases of the sweeps. The specification leaves those times open, so the three stay survivors.
+Seed 2: 107 and seed 6: 108 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 107 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 108 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 121. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps, about 190 ns from the power-up, which is shorter than the cases of the sweeps. ``make bridge-double-reset`` passes on all three at both periods (run 151), and the longest time from the later release to ``reg_ack`` is at most 328.41 ns at 8.0 ns (seed 6: 11), 13.1 of the 24 ``reg_clk`` cycles allowed. The specification leaves those times open, so the three stay survivors.
 
 The jobs that read the register bridge, and the five that rest on its bus rule, gave the following in run 136 on the bridge of commit 35fff52. Each ran with ``--timeout 1800``, or 3,000 s for ``bridge_bus_rule``, seven at a time, and the time is the wall time of the job with its model. Every outcome is that of the first run on the bridge of commit e74076a, and the sweeps give the same cases. Only the frames at which some miters differ moved. Every job gave its expected outcome except three: the bounded searches ``reg_cleared_free`` and ``reg_view_meta`` expect a difference and found none, as before, and ``bridge_bus_rule`` gave no answer.
 
@@ -968,7 +968,7 @@ The jobs that read the register bridge, and the five that rest on its bus rule, 
 
 Seed 3: 7 changes the prefetch reach only where the count held is 0 or 256 with a HALT as the newest vector written. The sequencer reads the reach only while a MATCH_BEGIN waits with fewer than 6 of its vectors in the ring, where 256 and 257 both pass, and a reach of 1 instead of 0 would need a HALT already taken from the prefetch while an earlier MATCH_BEGIN waits. A HALT leaves the prefetch only when it issues, which ends the run, in a skip outside loops, which leaves no MATCH_BEGIN waiting, or into the ring on a first pass, where the LOOP_END filled after it is newer. That argument spans the sequencer and the prefetch, and no job holds both, so it is not proved.
 
-Seed 3: 10 inverts the clock of one in-flight entry's clock gate, so entry 8 is written at the falling edge half a cycle before the RTL writes it, with the same value, since its data and enable come from ``vec_clk`` registers. The only reader loads the head at a rising edge and does not read entry 8 in that cycle, because the write index is 8 then and the head takes the bypass. The miter ``entry8_clock`` gave no answer in 7,000 s (run 134), so this too rests on the argument.
+Seed 3: 10 inverts the clock of one in-flight entry's clock gate, so entry 8 is written at the falling edge half a cycle before the RTL writes it, with the same value, since its data and enable come from ``vec_clk`` registers. The only reader loads the head at a rising edge and does not read entry 8 in that cycle, because the write index is 8 then and the head takes the bypass. The miter ``entry8_clock`` gave no answer in 7,000 s (run 134), nor in 3,600 s on the RTL of release 2.0 (run 151), so this too rests on the argument.
 
 Allowances
 ----------

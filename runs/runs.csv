@@ -56,3 +56,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 146,35fff52,hand-off views of release 2.0 and their read-back (pass),0.242,0.000,0.045,-,-,-,146_release_handoff.rst
 147,35fff52,kit's extra DRC rules on the layout of release 2.0 (pass),-,-,-,-,0,-,147_extra_drc.rst
 148,35fff52,whole sign-off from a clean checkout of release 2.0 (SIGNOFF PASS) and CI,0.242,0.000,0.045,-,0,654340,148_release_signoff.rst
+151,35fff52,six further mutant draws on the RTL of release 2.0 before and after two new parts of test=reg_reset (seeds 3 and 4 at 25 of 30) with the proofs of their survivors,-,-,-,-,-,-,151_mutant_draws.rst
