@@ -58,4 +58,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 148,35fff52,whole sign-off from a clean checkout of release 2.0 (SIGNOFF PASS) and CI,0.242,0.000,0.045,-,0,654340,148_release_signoff.rst
 149,35fff52,test=cross_reset at 8.0 ns by moving reg_clk to each phase; function checks at 8.0 ns and the bench at 8.5 ns (pass),-,-,-,-,-,-,149_cross_reset_at_8ns.rst
 150,35fff52,bridge at vec_clk 8.0 ns: reg_clk bound of finding F3 met above two vec_clk periods and broken below (exact for a host that moves at the edge); 37 bridge jobs at 8.0 and 8.5 ns (bus rule undecided at both; reg_cleared_free at both; reg_view_meta at 8.5 ns and busy_window_sweep at 8.0 ns miss),-,-,-,-,-,-,150_bridge_at_8ns.rst
+151,35fff52,six further mutant draws on the RTL of release 2.0 before and after two new parts of test=reg_reset (seeds 3 and 4 at 25 of 30) with the proofs of their survivors,-,-,-,-,-,-,151_mutant_draws.rst
 152,35fff52,current density of the signal nets at the fast corner on the layout of release 2.0 (make em-report; pass),-,-,-,-,-,-,152_signal_current_density.rst
