@@ -3125,6 +3125,72 @@
                        d, request_edge, ack_edge, last_out_edge, last_out_edge - request_edge, ack_edge - last_out_edge,
                        flags[3], word));
       end
+
+      // The cases above raise reg_req at whatever reg_clk phase the run has left, and at 8.0 ns none of them puts
+      // the strobe in the cycles just after the HALT issues. These place the falling reg_clk edge that raises reg_req
+      // within a vec_clk period after the falling vec_clk edge d cycles past the fill, at eight phases each, and d of
+      // -1 raises reg_req before the fill.
+      for (int d = -1; d < 4; d++) begin
+        for (int k = 0; k < 8; k++) begin
+          real gap;   // rising reg_clk edge after a rising vec_clk edge
+          realtime rise;
+          realtime raised;
+          realtime fill_at;
+          int request_edge;
+          int ack_edge;
+          logic [31:0] flags;
+          logic [31:0] word;
+          logic [31:0] data;
+          bit acked;
+
+          gap = k + 0.45;
+          write_reg(REG_TSET + 45, 32'h1111_1111);
+          write_reg(REG_FLAGS, 32'hFFFF);
+          fill_enable = 0;
+          tail = new_pattern(2);
+          tail.halt(0);
+          load_fill(tail);
+          start_run();
+          vec_cycles(20);
+          reg_phase(gap, 2 * REG_PERIOD, rise);
+          if (rise < 0)
+            continue;
+
+          // fill d cycles ahead of reg_req
+          raised = rise + REG_PERIOD / 2.0;
+          fill_at = rise - gap + vec_period / 2.0;
+          while (fill_at + vec_period < raised)
+            fill_at += vec_period;
+          fill_at -= d * vec_period;
+
+          fork
+            begin
+              wait_vec_rise(fill_at - vec_period / 2.0);
+              @(negedge vec_clk);
+              fill_enable = 1;
+            end
+            begin
+              #(rise - $realtime);
+              reg_access(1, REG_TSET + 45, 32'h2222_2222, data, acked);
+            end
+            begin
+              @(posedge reg_req);
+              request_edge = vec_edge;
+              if ($realtime < raised - 0.0005 || $realtime > raised + 0.0005)
+                mismatch($sformatf("bench: reg_req rose at %0.3f ns, not at the placed %0.3f ns", $realtime, raised));
+              @(posedge reg_ack);
+              ack_edge = vec_edge;
+            end
+          join
+
+          finish_run();
+          read_reg(REG_FLAGS, flags);
+          read_reg(REG_TSET + 45, word);
+          note($sformatf("sweep d %0d, reg_clk %0.2f ns after vec_clk: reg_req edge %0d, reg_ack edge %0d, HALT on edge_code at edge %0d (req+%0d, ack%0d), ACCESS_ERROR %0d, word %h",
+                         d, gap, request_edge, ack_edge, last_out_edge, last_out_edge - request_edge, ack_edge - last_out_edge,
+                         flags[3], word));
+        end
+      end
     endtask
 
     // Reads and writes of the capture window alternate, with zero to two idle cycles between them.
