@@ -472,7 +472,7 @@ Each of the three parts fails at both periods on the mutant or bridge that it wa
 
 The bridge check runs its ten sweeps once for each period, each in a folder of its own. The testbench takes the period from ``+vec_period_ns`` and names it in its log, and the check fails when a period is missing from the logs, incomplete or failing. The bus rule jobs by ratio take the period from ``--vec-period`` of ``tests/formal/mutant_proof.py``. At 8.0 ns, 8 ``reg_clk`` cycles take exactly 25 ``vec_clk`` cycles, so a ``reg_clk`` cycle holds three rising ``vec_clk`` edges, and four at most once in 8 cycles, where the first clock edge after the cycle starts and the last one up to its end are rising ``vec_clk`` edges. The model of 8.5 ns never allows four, so a proof under it says nothing about 8.0 ns.
 
-Every other job of ``tests/formal/mutant_proof.py`` that reads the register bridge runs at both periods too, with ``make bridge-proofs``, which puts each period's work in the folder of the bus rule jobs (``build/formal/vec_8.0`` and ``vec_8.5``) and fails unless every job gives its expected outcome at both. The miters and bounded searches at the real periods already took the period. The two testbenches of the reset-phase sweeps take it from ``+vec_period_ns`` and accept 8.0 and 8.5 ns only, and at 8.0 ns ``reg_clk`` starts 3.85 ns in, so that a ``reg_clk`` edge still follows a ``vec_clk`` edge by 0.35 ns for the glitch case. The two sweeps on the block's bench take the period as ``+period_ns``, and a sweep counts only when each of its logs names the period. In run 150 every job gave the outcome at 8.5 ns that it gave in run 136, with the same frames, steps and counts, and at 8.0 ns every job gave its expected outcome except ``bridge_bus_rule``, which gave no answer at either period, ``reg_cleared_free``, which found no difference at either, and ``busy_window_sweep``. Two outcomes change with the period:
+Every other job of ``tests/formal/mutant_proof.py`` that reads the register bridge runs at both periods too, with ``make bridge-proofs``, which puts each period's work in the folder of the bus rule jobs (``build/formal/vec_8.0`` and ``vec_8.5``) and fails unless every job gives its expected outcome at both. The miters and bounded searches at the real periods already took the period. The two testbenches of the reset-phase sweeps take it from ``+vec_period_ns`` and accept 8.0 and 8.5 ns only, and at 8.0 ns ``reg_clk`` starts 3.85 ns in, so that a ``reg_clk`` edge still follows a ``vec_clk`` edge by 0.35 ns for the glitch case. The two sweeps on the block's bench take the period as ``+period_ns``, and a sweep counts only when each of its logs names the period. In run 150 every job gave the outcome at 8.5 ns that it gave in run 136, with the same frames, steps and counts, and at 8.0 ns every job gave its expected outcome except ``bridge_bus_rule``, which gave no answer at either period, ``reg_cleared_free``, which found no difference at either, and ``busy_window_sweep``. Run 154 appended 40 cases to ``busy_window_sweep`` that place ``reg_clk`` at eight phases against ``vec_clk``, and with them it finds its difference at 8.0 ns as well. Two outcomes changed with the period in run 150:
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +487,8 @@ Every other job of ``tests/formal/mutant_proof.py`` that reads the register brid
      - no difference in 60 steps, 168 s
    * - ``busy_window_sweep``
      - differ
-     - same in all 30 cases
-     - changes 30 of 30 cases
+     - same in all 30 cases, and changes 34 of 70 cases in run 154
+     - changes 30 of 30 cases, and 65 of 70 cases in run 154
 
 The other figures at 8.0 ns are in run 150. The bounded searches reach their differences in fewer steps at 8.0 ns (``vec_sync_meta`` and ``vec_sync_held`` at step 55 in 13 s, against step 62 in 1,096 and 473 s at 8.5 ns), and the sweeps change about as many cases at both periods, except ``reg_cleared_free_overlap`` (2 of 1,600 cases at 8.0 ns, 18 at 8.5 ns) and ``reg_view_meta_overlap`` (207 and 505).
 
@@ -809,7 +809,7 @@ Seed 3: 14, seed 4: 101 and seed 5: 13 change only when ``reg_ack`` rises after 
 
 Seed 4: 30 acknowledges a write to the capture window through the capture read, one ``reg_clk`` cycle later: 162.5 ns after ``reg_req`` instead of 137.5 ns in 30 of 30 writes, the same as a capture read (``capture_write_sweep``, unchanged in runs 136 and 151). The write is ignored either way, and the specification gives the handshake no lower bound and reads no different from writes.
 
-Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (runs 136 and 151, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that. At 8.0 ns the sweep does not reach the mutant's window: the RTL refuses the access in 2 cases of 30 (d 0 and 2), the mutant refuses the same two, and all 30 cases give the same figures, so ``busy_window_sweep`` misses its expected difference at that period (run 150). The answer above does not rest on the sweep.
+Seed 3: 26 drops the vector at the first stages of the formatter from the busy term that refuses timing-set accesses, so a timing-set access whose edge falls in the two or three cycles after the last vector of a run is issued is served where the RTL refuses it. In a sweep of a timing-set write against a one-HALT run (``busy_window_sweep``), the RTL refuses the access in 1 case of 30 and the mutant in none. In that case ``reg_ack`` rises 8 cycles after the HALT left for the RTL and 11 for the mutant (runs 136 and 151, and 7 and 10 in run 134). From there on the two benches run a few edges apart, so the sweep reports all 30 cases as changed. The specification places the edge of an access only between the rise of ``reg_req`` and the rise of ``reg_ack``, so a test may demand a refusal only where ``reg_ack`` rises before the last vector has left, and the acknowledge always comes later than that. At 8.0 ns the first 30 cases do not reach the mutant's window. The RTL refuses the access in 2 of them (d 0 and 2), the mutant refuses the same two, and all 30 give the same figures (run 150). The 40 cases appended in run 154 place the falling ``reg_clk`` edge that raises ``reg_req`` at eight phases within a ``vec_clk`` cycle, with the fill from one cycle after it to three cycles ahead of it. At 8.0 ns 16 of them put the strobe in the window, where the RTL refuses the access and the mutant serves it, and the sweep changes 34 of 70 cases. In those 16 cases ``reg_ack`` rises 7 to 9 cycles after the HALT left for the RTL, so the answer above still holds, and it does not rest on the sweep.
 
 Seed 2: 107 and seed 6: 108 remove a reset from the register half's reset crossing, and seed 6: 11 the same reset from the vector half's. On the bridge of release 1.5 all three show at the real periods. In the sweeps they change only the time of ``reg_ack`` and of the strobes, and each serves the request as often as the RTL. In the sweep of a ``reg_rst_n`` and a ``vec_rst_n`` pulse close together, ``reg_ack`` rises 25 ns late in 18 of 1,600 cases for seed 2: 107 (``reg_cleared_free_overlap``), 25 or 50 ns early in 505 for seed 6: 108 (``reg_view_meta_overlap``), which also changes 34 of the 1,208 cases of the sweep of reset phases, and 50 or 75 ns late in 76 for seed 6: 11 (``vec_cleared_free_overlap``). The flop of seed 6: 11 now takes part in the register half's clear, so its miter by ratio, which proved it invisible in run 134, differs at frame 121. The bounded searches at the real periods (``reg_cleared_free``, ``reg_view_meta``) found no difference in 60 steps at 8.5 ns, about 190 ns from the power-up, which is shorter than the cases of the sweeps. At 8.0 ns ``reg_view_meta`` finds ``bus_request`` differing at step 55 (run 150): a ``reg_rst_n`` pulse meets a read, the host drops it, and the mutant strobes it at the ``vec_clk`` edge at which ``vec_rst_n`` asserts, where the RTL does not. The specification allows a dropped access to be served or not, and ``reg_cleared_free`` finds no difference at either period. ``make bridge-double-reset`` passes on all three at both periods (run 151), and the longest time from the later release to ``reg_ack`` is at most 328.41 ns at 8.0 ns (seed 6: 11), 13.1 of the 24 ``reg_clk`` cycles allowed. The specification leaves those times open, so the three stay survivors.
 
@@ -1008,7 +1008,7 @@ The jobs that read the register bridge, and the five that rest on its bus rule, 
      - changes 30 of 60 cases
      - 1 s
 
-Run 150 ran every job of this table that takes the bridge's clocks, and the sweeps, again at 8.5 ns and at 8.0 ns, the bus rule jobs by ratio with ``make bus-rule-proofs`` and the others with ``make bridge-proofs`` (section The 125 MHz grade). At 8.5 ns each gave the outcome above, with the same frame, step or count. At 8.0 ns ``reg_view_meta`` finds its difference and ``busy_window_sweep`` does not, and the others give the outcome they give at 8.5 ns.
+Run 150 ran every job of this table that takes the bridge's clocks, and the sweeps, again at 8.5 ns and at 8.0 ns, the bus rule jobs by ratio with ``make bus-rule-proofs`` and the others with ``make bridge-proofs`` (section The 125 MHz grade). At 8.5 ns each gave the outcome above, with the same frame, step or count. At 8.0 ns ``reg_view_meta`` finds its difference and ``busy_window_sweep`` does not, and the others give the outcome they give at 8.5 ns. ``busy_window_sweep`` finds its difference at 8.0 ns since its cases were extended in run 154.
 
 Seed 3: 7 changes the prefetch reach only where the count held is 0 or 256 with a HALT as the newest vector written. The sequencer reads the reach only while a MATCH_BEGIN waits with fewer than 6 of its vectors in the ring, where 256 and 257 both pass, and a reach of 1 instead of 0 would need a HALT already taken from the prefetch while an earlier MATCH_BEGIN waits. A HALT leaves the prefetch only when it issues, which ends the run, in a skip outside loops, which leaves no MATCH_BEGIN waiting, or into the ring on a first pass, where the LOOP_END filled after it is newer. That argument spans the sequencer and the prefetch, and no job holds both, so it is not proved.
 
