@@ -198,6 +198,11 @@ the same::
 The sign-off's draw leaves its four survivors of run 142 (1, 2, 12 and 105). Seeds 3 and 4 stay one below the bar
 of 26, each with five survivors over all modules, answered below by a proof, a reason or an argument.
 
+The same seven draws ran once more on ``c289f34``, where this testbench is joined with the one of run 149, which
+runs ``test=cross_reset`` at 8.0 ns with ``reg_clk`` moved to each phase. They ran on two cores each, all seven side
+by side in 309 to 483 s, and gave the same counts and the same survivors in every draw (``mutants.csv`` compared by
+number and verdict), so the figures and answers of this record hold for the testbench of release 2.0.1.
+
 Proofs and reasons
 ------------------
 
