@@ -276,6 +276,14 @@ Every register lies within 150 um of every cell of a full group, 141.5 um at wor
 
 A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through the groups' own tie cells, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
 
+Changes in release 2.0.1
+------------------------
+
+Release 2.0.1 ships the block of release 2.0 unchanged. Its DEF is byte for byte that of release 2.0's sign-off, so the hand-off views, their read-back and every figure of these notes stand (runs 146 and 148). It changes only tests, scripts and documents:
+
+- The current density report now judges every signal net at the fast corner by the workload's activity. The worst is 3.4% of the technology LEF's average limit, at the Via1 above the buffer of ``scan_in[7]``, which the workload toggles at random with scan off. The worst ``edge_code`` output is at 0.2% and the worst SRAM read data net at 0.3% (run 152).
+- The interface specification, section Resets meeting a request, now gives the reason for the lower bound of ``reg_clk``: a period below two ``vec_clk`` periods, less the host's delay after the ``reg_clk`` edge, lets a request be answered with no access of its own (run 150). At 25 ns the chip has more than 8 ns of room.
+
 Changes in release 2.0
 ----------------------
 

@@ -438,7 +438,7 @@ The run fails if a round trip of 58 or less loses a cycle, or if a longer one ru
 Coverage and mutants
 --------------------
 
-The figures below are those of the release sign-off of release 1.5, run 138.
+The figures below are those of the release sign-off of release 2.0.1, run 153.
 
 .. list-table::
    :header-rows: 1
@@ -447,10 +447,10 @@ The figures below are those of the release sign-off of release 1.5, run 138.
      - result
      - made by
    * - line coverage
-     - 99.1% (773 of 780)
+     - 99.4% (775 of 780)
      - ``signoff run signoff/batiste_fmt.toml --only coverage``
    * - branch coverage
-     - 99.1% (448 of 452)
+     - 99.3% (449 of 452)
      - same run
    * - mutants, all modules
      - 27 of 30 caught (1 set aside by rule)
@@ -459,7 +459,7 @@ The figures below are those of the release sign-off of release 1.5, run 138.
      - 19 of 20 caught
      - same run
 
-The lines and branches not reached are the exit of the register bridge's ``PORT_DROP`` to idle, which only a host that drops a request reaches and the bridge check covers (section Register bridge across resets), the default arm of the bridge's bus state machine and of the access state machine of the register file, which no input reaches, and one arm of the sequencer's skip split. That arm is taken when a branch inside a loop skips exactly the vectors already written to the ring, so that none is left to take from the prefetch, and no run builds that case.
+The lines and branches not reached are the default arm of the register bridge's bus state machine and of the access state machine of the register file, which no input reaches, and one arm of the sequencer's skip split. That arm is taken when a branch inside a loop skips exactly the vectors already written to the ring, so that none is left to take from the prefetch, and no run builds that case. The exit of the bridge's ``PORT_DROP`` to idle, which release 2.0 left to the bridge check, is now reached by ``test=dropped_request`` (section Checks from the mutant draws, run 151).
 
 The 125 MHz grade
 -----------------
