@@ -391,7 +391,7 @@ The whole ``test=vec_reset`` run failed earlier on the same drain, with ``the fi
 Measured figures
 ----------------
 
-The figures below come from ``signoff run signoff/batiste_fmt.toml --only lock,design,bench``. All runs together take about 8 s of simulation, and the bench check takes 28 s with the build. The twelve runs also pass on the synthesized netlist of the changed RTL in the four-state simulator, started from unknown values. The sign-off of run 106 ran them again on the synthesized and the final netlists (gatesim), and every run passed.
+The figures below come from the bench check of the sign-off. In run 153 all twelve runs at 8.0 ns took 9.6 s of simulation together, and the bench check 43 s with the build. The same sign-off ran them again on the synthesized and the final netlists (gatesim), and every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -402,14 +402,14 @@ The figures below come from ``signoff run signoff/batiste_fmt.toml --only lock,d
      - required
    * - ``vectors_per_cycle``
      - ``test=workload``
-     - 1.000000 (20,215 vectors in 20,215 cycles, 201 match exits)
+     - 1.000000 (20,142 vectors in 20,142 cycles, 201 match exits)
      - 1.0
    * - ``strobe_to_edge_cycles``
      - ``test=workload``, ``test=match_edges``
      - 5
      - at most 7
 
-Issue rate of ``test=round_trip``:
+Issue rate of ``test=round_trip`` at 8.0 ns (run 153):
 
 .. list-table::
    :header-rows: 1
@@ -424,13 +424,13 @@ Issue rate of ``test=round_trip``:
      - 1.0000
      - 0
    * - 59
-     - 0.9849
+     - 0.9850
      - 34
    * - 60
-     - 0.9698
-     - 70
+     - 0.9705
+     - 68
    * - 120
-     - 0.5134
+     - 0.5145
      - 2,108
 
 The run fails if a round trip of 58 or less loses a cycle, or if a longer one runs at full rate.

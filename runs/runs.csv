@@ -60,4 +60,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 150,35fff52,bridge at vec_clk 8.0 ns: reg_clk bound of finding F3 met above two vec_clk periods and broken below (exact for a host that moves at the edge); 37 bridge jobs at 8.0 and 8.5 ns (bus rule undecided at both; reg_cleared_free at both; reg_view_meta at 8.5 ns and busy_window_sweep at 8.0 ns miss),-,-,-,-,-,-,150_bridge_at_8ns.rst
 151,35fff52,six further mutant draws on the RTL of release 2.0 before and after two new parts of test=reg_reset (seeds 3 and 4 at 25 of 30) with the proofs of their survivors,-,-,-,-,-,-,151_mutant_draws.rst
 152,35fff52,current density of the signal nets at the fast corner on the layout of release 2.0 (make em-report; pass),-,-,-,-,-,-,152_signal_current_density.rst
+153,35fff52,whole sign-off from a clean checkout of release 2.0.1 (SIGNOFF PASS; DEF byte for byte release 2.0's) and CI,0.242,0.000,0.045,-,0,654340,153_release_signoff.rst
 154,35fff52,busy_window_sweep at 8.0 ns: 40 cases placing reg_clk at eight phases put the timing-set strobe in the window of seed 3: 26 (differs in 34 of 70 cases at 8.0 ns and 65 of 70 at 8.5 ns); the twelve bench runs pass,-,-,-,-,-,-,154_busy_window_sweep.rst

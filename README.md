@@ -8,9 +8,28 @@ a 125 MHz vector clock and a 40 MHz register clock, built for the long-life grad
 
 ![routed block](runs/batiste_fmt_routed.png)
 
+## Release 2.0.1
+
+Release 2.0.1 is commit `ec3e531`, signed off there (run 153); later commits change only documents and
+run records. It ships the block of release 2.0 unchanged: `make signoff` builds the layout from the RTL and
+checks that its DEF is release 2.0's byte for byte (`make layout-sum`), so the slacks, power, cells, spares, IR
+drop and hand-off views of release 2.0 stand. It changes tests, scripts and documents only:
+
+- Every testbench run works at 8.0 ns. `test=cross_reset`, the run that takes the whole block through resets in
+  mid-traffic, moves `reg_clk` to the phase that each of its cases needs, as a board's clocks drift, instead of
+  waiting for the two periods to line up (run 149). The bench also passes at 8.5 ns.
+- The register bridge's lower bound of `reg_clk` is shown on both sides at both grades (`make bridge-reg-bound`),
+  every other bridge job runs at 8.0 ns as well as 8.5 ns (`make bridge-proofs`, run 150), and a bench sweep
+  reaches a register-file mutant's window at 8.0 ns (run 154).
+- The six further mutant draws are drawn again on the RTL of release 2.0, and two new parts of `test=reg_reset`
+  catch two new survivors (run 151).
+- The current density report judges every signal net at the fast corner by the workload's activity (run 152).
+
+The [release note](doc/release_2.0.1.rst) gives what changed and what is signed off.
+
 ## Release 2.0
 
-Release 2.0 is commit `95db349`, signed off there (run 148); later commits change only documents and run records.
+Release 2.0 is commit `95db349`, signed off there (run 148).
 It is the 125 MHz grade of the block: the vector clock `vec_clk` runs at 8.0 ns in place of 8.5 ns,
 with the outline, pins, pin order, port budgets and cycle behaviour of release 1.5, so that the chip takes it in
 place of release 1.5. It is a full layout from the RTL of release 1.5 (last changed at `35fff52`), so the
@@ -34,10 +53,12 @@ Earlier releases, each buildable from its commit:
 
 ## Targets and results
 
-The figures come from run 148: `make signoff` on a clean checkout of `95db349` with an empty home
-folder, which gave SIGNOFF PASS and passed every own check. Run 145 recorded the same figures from the working
-build with `--record`; runs 146 and 147 are the hand-off and the kit's extra DRC rules on the same layout. The
-last column gives release 1.5 (run 138) where the figure changed.
+The figures come from run 153: `make signoff` on a clean checkout of `ec3e531` with an empty home
+folder, which built release 2.0's block byte for byte, gave SIGNOFF PASS and passed every own check. Its layout
+figures are those of release 2.0 (run 148); run 145 recorded them with `--record`, and runs 146 and 147 are the
+hand-off and the kit's extra DRC rules on the same layout. The last column gives release 1.5 (run 138) where the
+figure changed in release 2.0; the test figures that release 2.0.1 changed give release 2.0's in the measured
+column.
 
 | target | limit | measured | run | release 1.5 |
 | --- | --- | --- | --- | --- |
@@ -54,7 +75,7 @@ last column gives release 1.5 (run 138) where the figure changed.
 | transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 148 | |
 | clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 148 (own check) | |
 | static IR drop per rail | <= 3% | 0.04% (the block's grid, fed at its TopMetal1 pins) | 148 | 0.05% |
-| current density, grid / clock and control trees, fast corner | <= 80% of the technology LEF's average limits | 30.8% / 9.7% at worst | 148 (own report) | 30.9% / 10.0% |
+| current density, grid / clock and control trees / signal nets, fast corner | <= 80% of the technology LEF's average limits | 30.8% / 9.7% / 3.4% at worst (signal nets not judged in release 2.0) | 153 (own report), 152 | 30.9% / 10.0% |
 | nets ahead of reset pins that coupling could flip, router's estimate | none, or listed with a reason | 1 flagged, listed (top net of the `vec_clk` reset tree, 0.66) | 148 (own check) | 0.67 |
 | frozen against the routed block of release 1.3, built again in the run | ports, pins, pin order, outline kept | kept | 148 | against release 1.4, all layers but Metal1 to Metal5 kept |
 | spare cells | every register within 150 um of a full group | 1,090 in 97 groups with 297 tie cells, none used; 141.5 um at worst | 148 (own report) | 93 used, 1,074 left, 300.6 um |
@@ -66,26 +87,44 @@ last column gives release 1.5 (run 138) where the figure changed.
 | power on the sustained workload at 8.0 ns, typical | <= 46.0 mW | 44.1 mW (44.13), 12.4 mW of it in the clock | 148 | 41.1 mW at 8.5 ns, 10.5 mW |
 | DRC (kit's main rules), LVS and antenna | clean | 0 markers, LVS clean, 0 antenna violations | 148 | |
 | DRC, kit's extra rules | clean | 0 markers (`make drc-extra`, on the same DEF) | 147 | |
-| line and branch coverage | >= 99.0% | 99.1% and 99.1% (99.103% and 99.115%), no line newly uncovered | 148 | |
-| mutants caught in the sign-off's draw, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20, survivors 1, 2, 12 and 105 as in release 1.5 | 148 | |
-| testbench runs together on the RTL | < 40 s | 7.6 s (the sign-off's figure) | 148 | |
-| register bridge serves each request once across resets, `vec_clk` at 8.0 and 8.5 ns | once, never after `reg_ack` | 0 faults in 1,981,448 cases at each period; `reg_ack` at most 13.0 / 14.0 `reg_clk` cycles after the later release (limit 24) | 148, 142 | 8.5 ns only |
+| line and branch coverage | >= 99.0% | 99.4% and 99.3% (99.359% and 99.336%), no line newly uncovered; release 2.0: 99.103% and 99.115% | 153 | |
+| mutants caught in the sign-off's draw, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20, survivors 1, 2, 12 and 105 as in release 1.5 | 153 | |
+| the six further draws (seeds 1 to 6), all / control logic | 26 of 30 / 14 of 20 each | 28, 29, 25, 25, 28, 28 of 30 / 17, 15, 19, 19, 19, 17 of 20; seeds 3 and 4 one below, every survivor answered | 151 | drawn on release 1.4's RTL |
+| testbench runs together on the RTL, every run at 8.0 ns | < 40 s | 9.6 s (the sign-off's figure); release 2.0: 7.6 s with `test=cross_reset` at 8.5 ns | 153 | |
+| the same twelve runs at 8.5 ns | pass | 12 of 12, `test=cross_reset` with 26 of 26 clock phases placed at each period | 149 | |
+| register bridge serves each request once across resets, `vec_clk` at 8.0 and 8.5 ns | once, never after `reg_ack` | 0 faults in 1,981,448 cases at each period; `reg_ack` at most 13.0 / 14.0 `reg_clk` cycles after the later release (limit 24) | 153, 142 | 8.5 ns only |
+| the bridge's rules with `reg_clk` just above / below two `vec_clk` periods, 8.0 and 8.5 ns | met above the interface specification's bound | 0 faults at 16.5 / 17.5 ns; at 15.5 / 16.5 ns 108 / 180 requests answered with no access, as the specification predicts | 150 | |
+| other bridge jobs and the reset-phase sweeps, 37 at each period | expected outcome | 35 of 37 at 8.0 ns, 34 of 37 at 8.5 ns; the bus rule at the real periods undecided and `reg_cleared_free` no difference at both, `reg_view_meta` no difference at 8.5 ns | 150, 154 | 8.5 ns only |
 | bus rule of the bridge by ratio, `vec_clk` at 8.0 and 8.5 ns | proved | proved at both | 142 | 8.5 ns only |
 | hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow, typical and fast | 146 | |
 | timing models against flat timing | within 10 ps, or listed | within 3.9 ps optimistic, nothing listed | 146 | 4.9 ps |
 
 ## Status
 
-The block is signed off as release 2.0 (run 148). `make signoff` on a clean checkout of `95db349` with an empty
-home folder built the layout from the RTL and, beside it, release 1.3's routed block from
-its commit for the frozen check, and the sign-off command passed all 31 of its checks in both modes, `func` and
-`shift`, at the slow, typical and fast corners, with the `lock`, `frozen`, `goals` and `record` items among them.
+The block is signed off as release 2.0.1 (run 153). `make signoff` on a clean checkout of `ec3e531` with an
+empty home folder built the layout from the RTL and, beside it, release 1.3's routed block from its commit for
+the frozen check, and the sign-off command passed all 31 of its checks in both modes, `func` and `shift`, at the
+slow, typical and fast corners, with the `lock` (limits only), `frozen`, `goals` and `record` items among them.
 `gatesim` ran the testbench on the synthesized and the final netlists. The project's own checks passed: the scan
 shift simulation, the four-state reset simulation, insertion delay and skew, the clock routing rule,
-utilization, the spare report, the coupling check, the current density report and the bridge check at both
-periods. The hand-off views read back with the sign-off's slacks (run 146), and the kit's extra DRC rules found
-no marker on the same layout (run 147). The testbench is that of release 1.5,
-byte for byte, which the sign-off's `lock` item holds to the locked copies. The pending list is empty.
+utilization, the spare report, the coupling check, the current density report with the signal nets, the bridge
+check at both periods and the check that the block is release 2.0's byte for byte (DEF SHA-256
+`20c49a00...`, in `flow/eco/release_2.0.sha256`). The hand-off views of release 2.0 read back with the
+sign-off's slacks (run 146), and the kit's extra DRC rules found no marker on the same layout (run 147). The
+pending list is empty.
+
+Release 2.0.1 adds, on the same block:
+
+- `test=cross_reset` at 8.0 ns with `reg_clk` moved to each case's phase, so every run works at the design's
+  period with no period of its own, and the bench passes again at 8.5 ns (run 149). Each changed part and the
+  phase placement were seen to fail.
+- `make bridge-reg-bound` for finding F3: the bridge's rules with `reg_clk` on either side of its lower bound at
+  both grades, and `make bridge-proofs`, every other bridge job and reset-phase sweep at 8.0 and 8.5 ns (run 150).
+  The interface specification now gives the reason for the bound.
+- The six further mutant draws on the RTL of release 2.0, with `test=held_start` and `test=dropped_request` in
+  `test=reg_reset` for two new survivors and every survivor answered (verification notes, section Surviving
+  mutants, run 151), and `busy_window_sweep` reaching its mutant's window at 8.0 ns (run 154).
+- The signal nets in the current density report (run 152) and `make layout-sum`.
 
 Release 2.0 adds, at the same outline, pins, pin order and port budgets:
 
@@ -108,11 +147,13 @@ What was not run, or stays short of the plan:
 - The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells.
   `make drc-extra` runs them on the block's GDS in about an hour (run 147). The density rules were not run,
   because the block carries no metal fill.
-- `test=cross_reset` runs at 8.5 ns, because its bridge part waits for a phase between the two clocks that an
-  8.0 ns `vec_clk` against 25 ns may never give; at 8.0 ns it ends at its watchdog (run 142). The whole block
-  across resets is therefore simulated at 8.5 ns only, and the bridge alone at both periods.
-- The testbench is locked for this release, so no check could be added to it. The reviewer's simulation of a
-  `reg_clk` sweep at 16.5 and 15.5 ns, which would show the new lower bound of the bridge's rules, was not run.
+- `test=double_reset_read` catches the bridge fault it was added for (on release 1.4's bridge) at 8.5 ns only;
+  at 8.0 ns none of its four pulse spacings opens that window. The bridge of release 1.5 has no such window, and
+  `test=double_reset_flush` and the bridge check catch the double service at both periods (run 149).
+- The lower bound of `reg_clk` is exact, not conservative: it is two `vec_clk` periods less the host's delay
+  after the `reg_clk` edge, so a host that moves its pins at the edge finds it at 16 and 17 ns. Below 25 ns the
+  bridge's bound of 24 `reg_clk` cycles to `reg_ack` is not judged, and `make bridge-reg-bound` is not among the
+  project checks, since the specification promises the port's rules at 25 ns only (run 150).
 - The round-trip bounds of the pin electronics are counted in cycles, so in time they are 6% shorter at 8.0 ns
   (464 ns for full rate, 2,000 ns at most); the chip's loop must meet them (design review, finding F2).
 - Skew is 0.494 ns of the 0.6 ns allowed, against 0.371 ns in release 1.5, with the two-port SRAMs clocked
@@ -125,20 +166,28 @@ What was not run, or stays short of the plan:
 - Coupling is judged by the router's estimate, which takes a fixed share of each net's wire as coupled and
   ignores the neighbours and the spacing, on nets ahead of set and reset pins and into macros only. No
   sign-off check covers coupling, and `scan_en` is not judged.
-- The current density report leaves out data nets, the chip's feed above TopMetal1 and the inside of the
-  cells and SRAMs, and shares each tree net's extracted capacitance along it by length.
+- The current density report judges average current only, since the technology LEF gives no RMS or peak
+  limits. It leaves out the chip's feed above TopMetal1 and the inside of the cells and SRAMs, shares each
+  net's extracted capacitance along it by length, and takes the signal nets at the workload's activity without
+  glitches; with every signal net charged at every `vec_clk` cycle the worst would be 15.4% (run 152). The
+  workload toggles the eight `scan_in` ports at random with scan off, which makes their buffers the worst signal
+  nets and adds a little to the power figure.
 - Four mutants survive the sign-off's draw, as in release 1.5. Two (1 and 105) are proved invisible at the
   ports. Survivors 2 and 12 change only when `reg_ack` rises after a reset, which the interface specification
-  bounds from above only ([the verification notes](doc/verification.rst), section Surviving mutants). The six
-  further draws (seeds 1 to 6) were not drawn again since release 1.4.1's RTL (run 133).
+  bounds from above only ([the verification notes](doc/verification.rst), section Surviving mutants).
+- Seeds 3 and 4 of the six further draws stay at 25 of 30, one below the bar of 26. Of their 33 survivors, 2 are
+  caught by the new parts of `test=reg_reset`, 21 are proved invisible at the ports, 8 change only the time of
+  `reg_ack`, which the specification leaves open, and 2 (seed 3: 7 and 10) rest on an argument: the proof for
+  seed 3: 10 (`entry8_clock`) gave no answer in 3,600 s (run 151).
 - The bus rule of the register bridge, which five mutant proofs assume, is proved with the clocks modelled by
-  ratio at both periods; at the real periods the proof gave no answer (run 136). The other bridge jobs and the
-  reset-phase sweeps run at 8.5 ns only.
+  ratio at both periods; at the real periods the proof gave no answer at either period (runs 136 and 150).
+  `make bridge-proofs` therefore fails, as do `reg_cleared_free` at both periods and `reg_view_meta` at 8.5 ns,
+  whose bounded searches find no difference in 60 steps; their mutants stay survivors with a reason.
 - The timing models are up to 3.9 ps optimistic in their setup requirements, earliest outputs and earliest
   insertion, within the read-back's tolerance, and give no port requirement for the resets
   ([the integration notes](doc/integration.rst), section Model against flat timing).
 - The project's equivalence run proves the placed netlist of the flow in CI. It was not run on the final
-  netlist of release 2.0; on the final netlists of earlier layouts it gave no answer, because the clock stage
+  netlist of release 2.0 or 2.0.1; on the final netlists of earlier layouts it gave no answer, because the clock stage
   splits the clock gates into copies (see [the tools notes](tools/README.rst), section Equivalence). The final
   netlist rests on the sign-off command's equivalence checks, which pass.
 - The GDS and SPEF checksums change with the dates in their headers.
@@ -159,8 +208,8 @@ The test command, which CI runs on a clean checkout, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks and the bridge check
 `make bridge-double-reset` at both `vec_clk` periods, then synthesis and the flow through detailed placement and
 the spare cells at 8.0 ns with equivalence, the floorplan and scan target check (and its two seen-to-fail cases)
-and the early sign-off of the constraints. It took 4.1 minutes on 15 cores (`.ci/run` on a clean clone of
-`95db349`, with an empty environment, run 148).
+and the early sign-off of the constraints. It took 4.8 minutes on 15 cores (`.ci/run` on a clean clone of
+`ec3e531`, with an empty environment, run 153).
 
 Other targets:
 
@@ -175,16 +224,19 @@ Other targets:
 | `make pin-list` | writes `flow/pins_1.3.txt`, every signal pin of release 1.3's block, which the pin stage places |
 | `make frozen-fault` | the sign-off's frozen check on copies of the final layout with one pin moved and with the die a row taller, expecting it to fail on pins and on the outline |
 | `make drc-extra` | the kit's extra DRC rules on the block's GDS (about an hour, outside CI) |
-| `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew, clock routing rule, utilization, spare report, coupling, current density, bridge check) |
-| `make check-faults` | each own check, the flow's query for clock gates across SRAMs and the start's checksum, on an input broken on purpose, expecting it to fail |
+| `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew, clock routing rule, utilization, spare report, coupling, current density, bridge check, release 2.0's DEF checksum) |
+| `make check-faults` | each own check, the flow's query for clock gates across SRAMs and the start's and release's checksums, on an input broken on purpose, expecting it to fail |
+| `make layout-sum` | the final DEF against release 2.0's SHA-256, so that a release that changes only tests keeps its block byte for byte |
 | `make mutant-proofs` | sequential equivalence or an invariant for each surviving mutant, the reset-phase sweeps of the register bridge and the bench sweeps of two register-file mutants (about an hour of job time, outside CI) |
 | `make bus-rule-proofs` | the register bridge's bus rule with the clocks by ratio, on the RTL, with a free host and on the survivor that it takes, and the job that must fail on it, with `vec_clk` at 8.0 ns and at 8.5 ns (about 2 minutes, outside CI) |
-| `make bridge-double-reset` | the register bridge alone across `vec_rst_n` and `reg_rst_n` pulses in eleven sweeps, against the interface specification, section Resets meeting a request, once with `vec_clk` at 8.0 ns and once at 8.5 ns (about a minute); `make bridge-double-reset-fault` runs it on the bridge of release 1.4, expecting it to fail at both periods |
+| `make bridge-double-reset` | the register bridge alone across `vec_rst_n` and `reg_rst_n` pulses in ten sweeps, against the interface specification, section Resets meeting a request, once with `vec_clk` at 8.0 ns and once at 8.5 ns (about a minute); `make bridge-double-reset-fault` runs it on the bridge of release 1.4, expecting it to fail at both periods |
+| `make bridge-reg-bound` | the bridge check's sweeps with `reg_clk` just above and just below two `vec_clk` periods at each grade (16.5 / 15.5 ns at 8.0 ns, 17.5 / 16.5 ns at 8.5 ns), passing when the rules hold above and break below (about 3 minutes, outside CI and the checks); `make bridge-reg-bound-fault` runs it on bridges with a synchronizer one stage deeper |
+| `make bridge-proofs` | every other bridge job and reset-phase sweep of the mutant proofs at 8.0 and 8.5 ns, failing unless each gives its expected outcome at both (about 50 minutes on four threads, outside CI) |
 | `make cell-report` | the routed block's cells by role, the spares and their own tie cells apart, and its hold cells by the pin that each serves |
 | `make spare-report` | the spare cells by kind and region, their area, and each unit's register farthest from a full group |
 | `make spare-list` | writes `doc/spare_cells.txt`, every spare cell with its group, kind and place |
 | `make coupling-check` | the nets ahead of reset pins that the router's coupling estimate flags on the routed block, against `flow/coupling_listed.txt` |
-| `make em-report` | average current density of the grid at the fast corner and of the clock and control trees, against 80% of the LEF's limits (runs a sign-off power run of its own, about 4 minutes) |
+| `make em-report` | average current density of the grid at the fast corner, of the clock and control trees and of every signal net, against 80% of the LEF's limits (runs a sign-off power run of its own, about 4 minutes) |
 | `make control-net-report` | the reset, scan enable and scan mode trees of the final block: sinks, buffers, depth, the longest chain and the stage that created each buffer |
 | `make control-net-report-fault` | the same report on a cut stage DEF, a missing one and a wrong root, expecting it to fail |
 | `make signoff` | from a clean checkout, the layout from the RTL, its GDS and synthesis, release 1.3's routed block from its commit, then the whole sign-off run and the own checks |
@@ -211,6 +263,7 @@ versions and which of them runs each step are listed in [the tools notes](tools/
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each
 - [doc/verification.rst](doc/verification.rst): the testbench, coverage and mutants
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with the hand-off views
+- [doc/release_2.0.1.rst](doc/release_2.0.1.rst): the release note of release 2.0.1
 - [doc/release_2.0.rst](doc/release_2.0.rst): the release note of release 2.0
 - [doc/release_1.5.rst](doc/release_1.5.rst): the release note of release 1.5
 - [doc/release_1.4.1.rst](doc/release_1.4.1.rst): the release note of release 1.4.1
