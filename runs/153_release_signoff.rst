@@ -44,6 +44,20 @@ The signal part of the current density report (``build/em/em_report.rpt``)::
    Metal2          2 mA/um   101815     3.4%      0.0135    0.20 um  net8544 (data) at (1984.32, 1225.98)
    Metal3          2 mA/um    72633     1.8%      0.0071    0.20 um  net8543 (data) at (1981.92, 1225.56)
 
+Testbench against release 2.0
+-----------------------------
+
+``git diff --numstat 95db349 ec3e531 -- tb model design.json``::
+
+   1    1    design.json
+   82   2    tb/batiste_fmt_tb.sv
+   234  14   tb/batiste_fmt_tests.svh
+
+The model is unchanged. The 16 lines removed from ``tb/`` and the one changed in ``design.json`` are those of the
+phase placement, each named with its reason in run 149. Everything else is added: the phase placement itself,
+``test=held_start`` and ``test=dropped_request`` with their entry in ``test=reg_reset`` (run 151) and the cases
+that ``busy_window_sweep`` appends after its first 30 (run 154).
+
 Against release 2.0
 -------------------
 
