@@ -85,6 +85,15 @@ bridge's ``PORT_DROP`` (``fmt_reg_bridge.sv`` 165 and 166), and no line is newly
 
 CI (``.ci/run`` in an empty environment) passed on a clean clone of the same commit in 288 s.
 
+The twelve runs at 8.5 ns
+-------------------------
+
+The bench that the run built, started by hand with ``+period_ns=8.5`` for each run of ``design.json``
+(``build/signoff/batiste_fmt/bench/obj/bench +verilator+seed+1 ARGS +period_ns=8.5``), passed all twelve, each
+naming ``vec_clk 8.50 ns`` in its first line, in 10.4 s of simulation together. ``test=cross_reset`` placed its 26
+``reg_clk`` edges, and ``test=reg_reset`` ran its two new parts. Coverage and the mutant draw were taken at 8.0 ns
+only.
+
 Not run here
 ------------
 
