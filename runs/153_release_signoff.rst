@@ -94,6 +94,10 @@ naming ``vec_clk 8.50 ns`` in its first line, in 10.4 s of simulation together. 
 ``reg_clk`` edges, and ``test=reg_reset`` ran its two new parts. Coverage and the mutant draw were taken at 8.0 ns
 only.
 
+``make check-faults`` on the working build, whose DEF is the same, with the scripts of this commit, saw every own
+check fail on its broken input, the new fault of the current density report (SRAM outputs toggling a thousand
+times as often) and ``layout-sum-fault`` among them, in 3.3 minutes.
+
 Not run here
 ------------
 
