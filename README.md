@@ -191,6 +191,8 @@ What was not run, or stays short of the plan:
   splits the clock gates into copies (see [the tools notes](tools/README.rst), section Equivalence). The final
   netlist rests on the sign-off command's equivalence checks, which pass.
 - The GDS and SPEF checksums change with the dates in their headers.
+- The final DEF holds 1,314 nets with neither pins nor wires, left behind by the repair stages (run 152). They
+  connect nothing, and LVS is clean, but the layout is frozen in this release, so they stay.
 
 RTL freeze was declared at commit `6536028`. The core of 1962.72 x 1228.50 um follows from 52%
 utilization at 1.6:1 on the frozen netlist, the die of 2012.64 x 1258.74 um adds whole sites and rows
