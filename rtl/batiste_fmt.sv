@@ -94,6 +94,7 @@ module batiste_fmt #(
   logic [9:0]   prefetch_reach;
   logic         prefetch_pipe_full;
   logic         prefetch_all_read;
+  logic         prefetch_pair_valid;
   logic         head_pop;
   logic         head_held;
   logic         drop_request;
@@ -119,7 +120,8 @@ module batiste_fmt #(
     .head_word      (head_word),
     .reach          (prefetch_reach),
     .pipe_full      (prefetch_pipe_full),
-    .all_read       (prefetch_all_read)
+    .all_read       (prefetch_all_read),
+    .pair_valid     (prefetch_pair_valid)
   );
 
   // SEQUENCER TO REPLAY RING
@@ -168,6 +170,7 @@ module batiste_fmt #(
     .prefetch_reach      (prefetch_reach),
     .prefetch_pipe_full  (prefetch_pipe_full),
     .prefetch_all_read   (prefetch_all_read),
+    .prefetch_pair_valid (prefetch_pair_valid),
     .head_pop            (head_pop),
     .head_held           (head_held),
     .drop_request        (drop_request),

@@ -25,7 +25,8 @@ module fmt_prefetch (
   output logic [63:0] head_word,
   output logic [9:0]  reach,
   output logic        pipe_full,
-  output logic        all_read
+  output logic        all_read,
+  output logic        pair_valid
 );
 
   localparam logic [3:0] OP_HALT = 4'd7;
@@ -89,6 +90,7 @@ module fmt_prefetch (
   assign debt_active = drop_debt != 16'd0;
   assign pipe_full = in_pipe == 3'd3;
   assign all_read = unread == 10'd0;
+  assign pair_valid = q0_valid & (q1_valid | d_valid);
   assign head_valid = q0_valid;
   assign head_word = q0_word;
   assign read_pointer = consume_pointer;

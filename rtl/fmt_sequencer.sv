@@ -23,6 +23,7 @@ module fmt_sequencer (
   input  logic [9:0]   prefetch_reach,
   input  logic         prefetch_pipe_full,
   input  logic         prefetch_all_read,
+  input  logic         prefetch_pair_valid,
   output logic         head_pop,
   output logic         head_held,
   output logic         drop_request,
@@ -208,7 +209,9 @@ module fmt_sequencer (
   // that the first pass runs back to back and no strobe result returns before it ends. The
   // prefetch reach counts a newest HALT twice, so a body followed by a HALT that ends the
   // pattern also passes. That HALT is always read from the prefetch, because a HALT issued on
-  // a first pass ends the run before any replay.
+  // a first pass ends the run before any replay. One or two vectors that are still needed pass
+  // when they are already in the read queue, because a transfer that waits in the SRAM behind
+  // them clears both the full and the all-read flags for a cycle.
   logic [8:0]  presence_need;
   logic [8:0]  presence_short;
   logic        present;
@@ -216,7 +219,10 @@ module fmt_sequencer (
 
   assign presence_need = {7'd0, v_body_length} + 9'd3;
   assign presence_short = presence_need - v_distance;
-  assign present = (v_distance >= presence_need) | ((prefetch_reach >= {1'b0, presence_short}) & (prefetch_pipe_full | prefetch_all_read));
+  assign present = (v_distance >= presence_need)
+                 | ((prefetch_reach >= {1'b0, presence_short}) & (prefetch_pipe_full | prefetch_all_read))
+                 | ((presence_short == 9'd1) & head_valid)
+                 | ((presence_short == 9'd2) & prefetch_pair_valid);
   assign wait_issue = opens_match & ~present;
 
   // ISSUE
@@ -260,6 +266,7 @@ module fmt_sequencer (
   logic        pass_end;
   logic        match_now;
   logic        timeout_due;
+  logic        timeout_end;           // last issue of the last pass, no match
 
   assign match_opening = issue_now & opens_match;
   assign m_active_eff = m_active | match_opening;
@@ -272,6 +279,7 @@ module fmt_sequencer (
   assign pass_end = m_position_eff == m_length_eff;
   assign match_now = m_active & ~m_timed_out & (match_hit | m_pending);
   assign timeout_due = m_active_eff & pass_end & (m_passes_eff == 16'd0);
+  assign timeout_end = issue_now & timeout_due & ~match_now;
 
   // PLAN
   // Everything below is built twice, once without a match and once for the exit, and the
@@ -461,7 +469,7 @@ module fmt_sequencer (
   assign issue_event = issue_now;
   assign pattern_error_event = error_now;
   assign error_address = v_address;
-  assign match_timeout_event = ~match_now & load_base & timeout_due;
+  assign match_timeout_event = timeout_end;
   assign match_active = m_active;
   assign match_instance = m_instance;
   assign issue_pending = v_pending;
@@ -507,7 +515,7 @@ module fmt_sequencer (
       running <= 1'b1;
       halted <= 1'b0;
       frontier <= 24'd0;
-      to_frontier <= ~v_resume;
+      to_frontier <= ~v_resume | ctrl_flush;
       span <= 9'd0;
       v_skip <= 1'b1;
       v_skip_fresh <= 1'b0;
@@ -517,6 +525,7 @@ module fmt_sequencer (
       v_from_prefetch <= 1'b0;
       v_out_of_span <= 1'b0;
       skip_state <= SKIP_IDLE;
+      if (ctrl_flush) v_resume <= 1'b0;
     end else begin
       if (running && ending) running <= 1'b0;
       if (halt_now) halted <= 1'b1;
@@ -640,11 +649,20 @@ module fmt_sequencer (
       if (exit_load) begin
         m_active <= 1'b0;
         m_exit_valid <= 1'b0;
-        last_match_q <= match_now;
-        last_timeout_q <= ~match_now;
       end
       else begin
         m_active <= m_active_eff;
+      end
+
+      // The result is kept when the loop ends, because the exit vector can wait for room until
+      // a STOP ends the run. Beats that return after the run has ended change nothing.
+      if (match_now && running) begin
+        last_match_q <= 1'b1;
+        last_timeout_q <= 1'b0;
+      end
+      else if (timeout_end) begin
+        last_match_q <= 1'b0;
+        last_timeout_q <= 1'b1;
       end
 
       if (exit_load || !running) m_pending <= 1'b0;
