@@ -167,7 +167,7 @@ Bits 63:32 hold the instruction.
      - branch condition for BRANCH, body length minus one (bits 49:48) for MATCH_BEGIN, otherwise 0
    * - 47:32
      - ``operand``
-     - count, timeout or skip
+     - count, timeout or skip. Opcodes that take no count, timeout or skip ignore operand.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ For example, with v10 MATCH_BEGIN t = 2 and ``cond[1:0]`` = 1, v11 MATCH_END and
 
 The timeout t counts passes, not cycles. A timeout therefore ends the loop only at the end of a pass, and the vector after the body always follows a complete pass. With t = 0 the body is issued once.
 
-A match is a strobe beat that returns for a vector with ``match_flag`` set, issued by the match loop that is still running, with every enabled compare of that vector passing. At the next issue slot after the cycle in which that beat is sampled, the vector that follows the body in the stream is issued, even in the middle of a pass. If pass t + 1 completes without a match, the same vector follows it, and the sticky MATCH_TIMEOUT flag is set. A matching beat sampled at the edge that issues the last vector of pass t + 1, or earlier, still ends the loop as a match. One sampled later belongs to a loop that has ended.
+A match is a strobe beat that returns for a vector with ``match_flag`` set, issued by the match loop that is still running, with every enabled compare of that vector passing. At the next issue slot after the cycle in which that beat is sampled, the vector that follows the body in the stream is issued, even in the middle of a pass. If pass t + 1 completes without a match, the same vector follows it, and the sticky MATCH_TIMEOUT flag is set. A matching beat sampled at the edge that issues the last vector of pass t + 1, or earlier, still ends the loop as a match. One sampled later belongs to a loop that has ended. MATCH_TIMEOUT and LAST_MATCH take a loop's result when the loop ends, also while the vector after the body still waits for room in the in-flight queue. A match loop cut by STOP or by a pattern error changes neither LAST_MATCH nor MATCH_TIMEOUT.
 
 Compares of vectors issued inside a match loop never count as fails and are never logged. Strobe beats of a match loop that has ended retire their queue entries and have no other effect.
 
@@ -259,7 +259,7 @@ Inside a counted loop the skipped vectors must hold no loop or match opcode. On 
 Pattern errors
 ~~~~~~~~~~~~~~
 
-A vector that breaks one of these rules is not issued. The run stops, the sticky PATTERN_ERROR flag is set, and ERROR_ADDR holds the vector's address.
+A vector that breaks one of these rules is not issued. The run stops, the sticky PATTERN_ERROR flag is set, and ERROR_ADDR holds the vector's address. The error is raised at the issue slot that the offending vector would take.
 
 - an opcode of 8 to 15, or a BRANCH condition of 6 to 31;
 - LOOP_BEGIN with four loops open;
@@ -360,7 +360,7 @@ When ``drive_on`` is 0 no edge fires, the level bit is 0 and bit 31 is 0.
 Deskew
 ~~~~~~
 
-Each pin has a signed 10-bit deskew d (DESKEW registers). A firing edge's code becomes the timing-set code plus d, limited to 0 at the low end and 10'h3FE at the high end. A firing edge whose sum lies outside 0 to 10'h3FE sets the pin's sticky DESKEW flag. The codes that pass unchanged for deskew d therefore lie between max(0, -d) and 10'h3FE - max(0, d). Edges that do not fire are not deskewed and set no flag. A change of a DESKEW register applies to vectors formatted from a few cycles after the write, and the exact first vector is not specified.
+Each pin has a signed 10-bit deskew d (DESKEW registers). A firing edge's code becomes the timing-set code plus d, limited to 0 at the low end and 10'h3FE at the high end. A firing edge whose sum lies outside 0 to 10'h3FE sets the pin's sticky DESKEW flag. The codes that are not clamped for deskew d therefore lie between max(0, -d) and min(10'h3FF, 10'h3FE - d). Edges that do not fire are not deskewed and set no flag. A change of a DESKEW register applies to every vector that leaves on ``edge_code`` 12 or more ``vec_clk`` cycles after the rise of ``reg_ack``, and the exact first vector is not specified.
 
 Output timing
 ~~~~~~~~~~~~~
@@ -420,7 +420,7 @@ If the strobe beat sampled at edge s ends a match loop, the vector after the mat
 Capture log
 ~~~~~~~~~~~
 
-Each failing vector outside match loops writes one entry: pin mask (bit c for channel c, set for each unmasked failing channel, section Fail mask) in bits 31:24 and the vector address in bits 23:0. Entries are written in order from index 0 after each start. Once 512 entries are written, further failing vectors are counted but not logged, and the first of them sets the sticky CAPTURE_FULL flag.
+Each failing vector outside match loops writes one entry: pin mask (bit c for channel c, set for each unmasked failing channel, section Fail mask) in bits 31:24 and the vector address in bits 23:0. Entries are written in order from index 0 after each start. Once 512 entries are written, further failing vectors are counted but not logged, and each of them sets the sticky CAPTURE_FULL flag.
 
 Registers
 ---------
@@ -441,7 +441,7 @@ Addresses are word addresses on ``reg_addr``. An address that is not listed read
    * - 0x001
      - STATUS
      - R
-     - 0 RUNNING, 1 DRAINING, 2 HALTED, 3 LAST_MATCH, 4 QUEUE_EMPTY, 25:16 PREFETCH_COUNT
+     - 0 RUNNING, 1 DRAINING, 2 HALTED, 3 LAST_MATCH, 4 QUEUE_EMPTY, 25:16 PREFETCH_COUNT. PREFETCH_COUNT is exact while the engine is idle. While a run is active it may differ by up to 8 from the vectors transferred and not yet issued.
    * - 0x002
      - FLAGS
      - R, W1C
@@ -487,18 +487,19 @@ Addresses are word addresses on ``reg_addr``. An address that is not listed read
      - R
      - capture log entry i
 
-All registers reset to 0. Addresses 0x009 to 0x00F are not listed: they read as 0 and a write to them is ignored.
+All registers reset to 0. Addresses 0x009 to 0x00F are not listed: they read as 0 and a write to them is ignored. Counters, flags and STATUS show an event (an issue, a sampled strobe beat, the end of a run) within 4 ``vec_clk`` cycles of it.
 
 While ``scan_mode`` is 1, a write of FAIL_MASK is acknowledged as usual but leaves the register unchanged. Reads of FAIL_MASK are served in either mode. From release 2.0 FAIL_MASK is in the ``vec_clk`` scan chains like every other register, so in scan test it holds whatever the chains shift in, and scan covers the register, its write strobe and its read-back. After scan test, ``vec_rst_n`` clears it before functional use. In releases 1.4 and 1.5 FAIL_MASK was in no scan chain and kept its value while ``scan_mode`` was 1, except that ``vec_rst_n`` cleared it. Their test set-up therefore asserted ``vec_rst_n``, with ``vec_clk`` running for at least two cycles, before ``scan_mode`` rose, and their production test wrote and read FAIL_MASK and ran one vector with a masked and an unmasked failing channel.
 
 Control
 ~~~~~~~
 
-- START begins a run when the engine is idle and no drain is in progress. It clears ISSUE_COUNT, FAIL_COUNT, CAPTURE_COUNT, PIN_FAILS, HALTED and LAST_MATCH, empties the loop and match levels and the replay ring, and restarts the vector address at 0. A START written during a drain waits and takes effect when the drain ends. A START written while running is ignored.
-- STOP ends a run at the next issue slot. It is ignored while idle, and wins over START in the same write.
+- START begins a run when the engine is idle and no drain is in progress. It clears ISSUE_COUNT, FAIL_COUNT, CAPTURE_COUNT, PIN_FAILS, HALTED and LAST_MATCH, empties the loop and match levels and the replay ring, and restarts the vector address at 0. A START written during a drain waits and takes effect when the drain ends. A START written while running is ignored. The run issues its first waiting vector within 10 ``vec_clk`` cycles of the rise of ``reg_ack``.
+- STOP ends a run at the next issue slot. A run that waits for fill, for a MATCH_BEGIN's body or for room in the in-flight queue ends at once. A write of START and STOP together starts no run.
 - HALT ends a run after its own vector is issued and sets HALTED. A pattern error ends it without issuing the offending vector.
 - FLUSH empties the prefetch while the engine is idle, together with a fill transfer in the same cycle. It is ignored while running.
-- The prefetch accepts fill whether or not a run is active, so a pattern can be loaded before START. Vectors that a run did not issue stay in the prefetch for the next run unless FLUSH removes them. This holds however the run ended (STOP, HALT or a pattern error), and START itself never flushes. Vectors that the run took from the prefetch (issued, dropped by a taken branch, or written into the replay ring) are gone; the offending vector of a pattern error, and a MATCH_BEGIN vector that was waiting for its body, are kept as the first vector of the next run. So after pattern A stops early, a START without FLUSH issues A's remaining vectors, numbered from address 0. To run pattern B instead, the host waits for STATUS.RUNNING at 0, writes FLUSH, and only then lets the pattern controller load B.
+- Bits written together act in this order: FLUSH (while idle), then START.
+- The prefetch accepts fill whether or not a run is active, so a pattern can be loaded before START. Vectors that a run did not issue stay in the prefetch for the next run unless FLUSH removes them. This holds however the run ended (STOP, HALT or a pattern error), and START itself never flushes. Vectors that the run took from the prefetch (issued, dropped by a taken branch, or written into the replay ring) are gone; the offending vector of a pattern error, and a MATCH_BEGIN vector that was waiting for its body, are kept as the first vector of the next run. So after pattern A stops early, a START without FLUSH issues A's remaining vectors, numbered from address 0. To run pattern B instead, the host waits for STATUS.RUNNING at 0, writes FLUSH, and only then lets the pattern controller load B. An offending vector issued from the replay ring is not kept, and the next run starts at the prefetch head. After a STOP during the skip of a taken branch, which of the skipped vectors stay in the prefetch is not specified, and the host writes FLUSH before the next pattern.
 - Stopping never clears the in-flight queue. Its entries retire as their strobe beats return, with the compare results counted and logged as usual.
 
 Sticky flags are cleared only by a reset and by writing 1 to them in FLAGS. An event in the same cycle as the clearing write leaves the flag set. ISSUE_COUNT and FAIL_COUNT wrap at 2^24.
@@ -515,12 +516,12 @@ Capture entries are readable at any time. A read of an index at or above CAPTURE
 Fill
 ----
 
-A transfer happens at an edge where ``fill_valid`` and ``fill_ready`` are both 1. ``fill_ready`` is a register and leaves room for the transfers in flight, so it can drop while ``fill_valid`` is 1. The pattern controller holds ``fill_data`` until the transfer. The prefetch holds 512 vectors.
+A transfer happens at an edge where ``fill_valid`` and ``fill_ready`` are both 1. ``fill_ready`` is a register and leaves room for the transfers in flight, so it can drop while ``fill_valid`` is 1. The pattern controller holds ``fill_data`` until the transfer. The prefetch holds 512 vectors, and one more, the vector kept from the last run, until that vector issues (PREFETCH_COUNT up to 513). A vector transferred into an empty prefetch is issued within 8 cycles of its transfer when nothing else holds it.
 
 Register port handshake
 -----------------------
 
-The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` is 1 until ``reg_req`` falls. The host then drops ``reg_req``, and ``reg_ack`` falls some cycles later. The next request may rise once ``reg_ack`` is 0. The access takes effect in ``vec_clk`` once per request, between the rise of ``reg_req`` and the rise of ``reg_ack``, and ``reg_ack`` rises within 12 ``reg_clk`` cycles when both resets are released. Section Resets gives what happens when a reset meets a request, and how the host learns whether its access was served.
+The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` is 1 until ``reg_req`` falls. The host then drops ``reg_req``, and ``reg_ack`` falls within 4 ``reg_clk`` cycles. The next request may rise once ``reg_ack`` is 0. The access takes effect in ``vec_clk`` once per request, between the rise of ``reg_req`` and the rise of ``reg_ack``, and ``reg_ack`` rises within 12 ``reg_clk`` cycles when both resets are released. Section Resets gives what happens when a reset meets a request, and how the host learns whether its access was served.
 
 Resets
 ------
