@@ -78,7 +78,6 @@ SCAN_CHAINS        = 8
 SCAN_REG_CHAIN     = 7
 SYNC_FIRST_STAGE   = *.meta*
 
-# The chains keep those of release 1.2, flop for flop, which kept those of release 1.1, so that the layouts shift
-# alike and the netlist differs only in buffers, sizes and spare cells. The list is written from the routed block
-# of release 1.2. The spare registers are in no chain.
+# Left empty, so the chains are stitched afresh from the leaf groups of the clock tree. A list of chains named here
+# would keep that order flop for flop instead. The spare registers are in no chain.
 SCAN_CHAIN_ORDER   =

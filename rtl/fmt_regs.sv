@@ -262,7 +262,8 @@ module fmt_regs (
   end
 
   // FAIL MASK
-  // Writes are blocked in scan mode, because the metal-only build keeps these registers out of the chains.
+  // Writes are ignored in scan mode, which keeps the behaviour at the port that the register has had since its
+  // first release. The registers are in the scan chains like the others.
   logic mask_select;
   logic mask_write;
 
