@@ -649,11 +649,22 @@ clock-gate-fault:
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/gate_across_layout.log tests/cases/register_across_sram.tcl
 
 # CLOCK ROUTING
+PIN_REACH = 5
+
 clock-route-check:
-	CHECK_DB=$(ROUTED_DB) $(RUN_CHECK) clock_route_check $(CHECK_BUILD)/clock_route_check/check.log -- \
+	CHECK_DB=$(ROUTED_DB) PIN_REACH=$(PIN_REACH) $(RUN_CHECK) clock_route_check $(CHECK_BUILD)/clock_route_check/check.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_route_check/layout.log scripts/clock_route_check.tcl
 
-clock-route-check-fault:
+# Besides the two faults on the longest trunk segment, a straight piece joins the two pins of one trunk net that
+# lie farthest apart in a row, on Metal2 and on Metal4 at single width. Both its ends lie at pins, as the ends of
+# a way into a pin do.
+PIN_FAULT_LAYERS = Metal2 Metal4
+PIN_FAULT_REASON_Metal2 = off the trunk layers
+PIN_FAULT_REASON_Metal4 = at single width
+
+.PHONY: $(PIN_FAULT_LAYERS:%=clock-route-pin-fault-%)
+
+clock-route-check-fault: $(PIN_FAULT_LAYERS:%=clock-route-pin-fault-%)
 	python3 tests/cases/clock_trunk_off_rule.py --fault metal3 $(ROUTED_DB:.odb=.def) $(CHECK_BUILD)/faults/trunk_metal3.def
 	CHECK_DB=$(CHECK_BUILD)/faults/trunk_metal3.def $(EXPECT_FAIL) clock_route_check "off the trunk layers" \
 	    $(CHECK_BUILD)/faults/trunk_metal3.log -- \
@@ -663,6 +674,13 @@ clock-route-check-fault:
 	CHECK_DB=$(CHECK_BUILD)/faults/trunk_single.def $(EXPECT_FAIL) clock_route_check "at single width" \
 	    $(CHECK_BUILD)/faults/trunk_single.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_single_layout.log scripts/clock_route_check.tcl
+
+$(PIN_FAULT_LAYERS:%=clock-route-pin-fault-%): clock-route-pin-fault-%:
+	CHECK_DB=$(ROUTED_DB) CASE_DB=$(CHECK_BUILD)/faults/trunk_pins_$*.odb CASE_LAYER=$* PIN_REACH=$(PIN_REACH) \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_pins_$*_case.log tests/cases/clock_trunk_pin_to_pin.tcl
+	CHECK_DB=$(CHECK_BUILD)/faults/trunk_pins_$*.odb PIN_REACH=$(PIN_REACH) \
+	    $(EXPECT_FAIL) clock_route_check "$(PIN_FAULT_REASON_$*)" $(CHECK_BUILD)/faults/trunk_pins_$*.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_pins_$*_layout.log scripts/clock_route_check.tcl
 
 # COUPLING ON THE RESET TREES
 # The router's estimate of how far switching neighbours could move each net ahead of a set or reset pin, on the

@@ -54,12 +54,38 @@ while {[llength $pending] > 0} {
 }
 
 # PIN SHAPES
-proc near_pin {x y} {
+proc pins_near {x y} {
+    set near {}
+    set index 0
     foreach box $::pin_boxes {
         lassign $box x_low y_low x_high y_high
         set dx [expr {max($x_low - $x, 0, $x - $x_high)}]
         set dy [expr {max($y_low - $y, 0, $y - $y_high)}]
         if {$dx <= $::reach && $dy <= $::reach} {
+            lappend near $index
+        }
+        incr index
+    }
+    return $near
+}
+
+proc near_pin {x y} {
+    return [expr {[llength [pins_near $x $y]] > 0}]
+}
+
+# A piece is a way into a pin when both ends lie within reach of the same pin, or when it joins two pins
+# and is no longer than twice the reach. Ends near two different pins far apart are a route between them.
+proc pin_access {x_start y_start x y span} {
+    set start_pins [pins_near $x_start $y_start]
+    set end_pins [pins_near $x $y]
+    if {[llength $start_pins] == 0 || [llength $end_pins] == 0} {
+        return 0
+    }
+    if {$span <= 2 * $::reach} {
+        return 1
+    }
+    foreach pin $start_pins {
+        if {$pin in $end_pins} {
             return 1
         }
     }
@@ -132,7 +158,7 @@ foreach net $trunk_nets {
                 lassign $previous x_start y_start
                 set span [expr {abs($x - $x_start) + abs($y - $y_start)}]
                 set length($layer) [expr {[info exists length($layer)] ? $length($layer) + $span : $span}]
-                set accessing [expr {[near_pin $x $y] && [near_pin $x_start $y_start]}]
+                set accessing [pin_access $x_start $y_start $x $y $span]
                 if {[lsearch -exact $trunk_layers $layer] < 0} {
                     if {!$accessing} {
                         violation $net $layer $x_start $y_start $span \
