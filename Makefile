@@ -628,19 +628,26 @@ spare-report-fault:
 
 # CLOCK TREE
 # Insertion delay and skew hold at the slow corner with the long-life derates, against the limits of the
-# neighbors' timing generators.
-clock-tree-report:
-	CHECK_DB=$(CLOCK_DB) MAX_INSERTION=2.7 MAX_SKEW=0.6 \
-	    $(RUN_CHECK) clock_tree_report $(CHECK_BUILD)/clock_tree_report/check.log -- \
-	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_tree_report/layout.log scripts/clock_tree_report.tcl
+# neighbors' timing generators. Both clocks are held to the same limits.
+TREE_CLOCKS = vec_clk reg_clk
 
-clock-tree-report-fault:
-	CHECK_DB=$(CLOCK_DB) MAX_INSERTION=0.5 MAX_SKEW=0.05 \
-	    $(EXPECT_FAIL) clock_tree_report "insertion delay .* exceeds" $(CHECK_BUILD)/faults/tight.log -- \
-	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/tight_layout.log scripts/clock_tree_report.tcl
-	CHECK_DB=$(PLACED_DB) MAX_INSERTION=2.7 MAX_SKEW=0.6 \
-	    $(EXPECT_FAIL) clock_tree_report "no clock tree was built" $(CHECK_BUILD)/faults/no_tree.log -- \
-	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_tree_layout.log scripts/clock_tree_report.tcl
+.PHONY: $(TREE_CLOCKS:%=clock-tree-report-%) $(TREE_CLOCKS:%=clock-tree-report-fault-%)
+
+clock-tree-report: $(TREE_CLOCKS:%=clock-tree-report-%)
+clock-tree-report-fault: $(TREE_CLOCKS:%=clock-tree-report-fault-%)
+
+$(TREE_CLOCKS:%=clock-tree-report-%): clock-tree-report-%:
+	CHECK_DB=$(CLOCK_DB) CHECK_CLOCK=$* MAX_INSERTION=2.7 MAX_SKEW=0.6 \
+	    $(RUN_CHECK) clock_tree_report $(CHECK_BUILD)/clock_tree_report/$*.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_tree_report/$*_layout.log scripts/clock_tree_report.tcl
+
+$(TREE_CLOCKS:%=clock-tree-report-fault-%): clock-tree-report-fault-%:
+	CHECK_DB=$(CLOCK_DB) CHECK_CLOCK=$* MAX_INSERTION=0.5 MAX_SKEW=0.05 \
+	    $(EXPECT_FAIL) clock_tree_report "insertion delay .* exceeds" $(CHECK_BUILD)/faults/tight_$*.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/tight_$*_layout.log scripts/clock_tree_report.tcl
+	CHECK_DB=$(PLACED_DB) CHECK_CLOCK=$* MAX_INSERTION=2.7 MAX_SKEW=0.6 \
+	    $(EXPECT_FAIL) clock_tree_report "no clock tree was built" $(CHECK_BUILD)/faults/no_tree_$*.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_tree_$*_layout.log scripts/clock_tree_report.tcl
 
 # The query for clock gates that drive pins across an SRAM, which the clock tree and sign-off ECO stages
 # run, must list a gate copy whose register has been moved to the other side of the replay SRAM.
