@@ -97,9 +97,21 @@ proc coupling_flags {work} {
     return $flags
 }
 
-# The control: a net ahead of the reset pins given 2 pF of wire must be flagged.
+# The control: a net ahead of the reset pins given 2 pF of wire must be flagged. The slow edge of that wire can
+# flag the net behind it as well, so each other net named is taken out in turn until the control is named or
+# nothing is flagged.
 proc coupling_control {net work} {
     coupling_annotate $net 2 $work/control.spef
     lassign [coupling_estimate_once] count named figure
-    return [expr {$count == 1 && $named eq $net}]
+    set step 0
+    while {$count > 0 && $named ne $net} {
+        incr step
+        coupling_annotate $named 0 $work/control_quiet_$step.spef
+        set before $count
+        lassign [coupling_estimate_once] count named figure
+        if {$count != $before - 1} {
+            error "the count went from $before to $count when one net was taken out"
+        }
+    }
+    return [expr {$count > 0}]
 }
