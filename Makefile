@@ -534,7 +534,8 @@ checks: scan-shift-sim reset-sim utilization clock-tree-report clock-route-check
         bridge-double-reset layout-sum
 check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-fault utilization-fault \
               clock-tree-report-fault clock-route-check-fault clock-gate-fault spare-report-fault coupling-check-fault \
-              em-report-fault spare-scan-enable-fault start-layout-fault bridge-double-reset-fault layout-sum-fault
+              coupling-control-fault em-report-fault spare-scan-enable-fault start-layout-fault bridge-double-reset-fault \
+              layout-sum-fault
 
 # RELEASED LAYOUT
 # Release 2.0.1 ships the routed block of release 2.0 unchanged, so the block built from this commit must be that
@@ -696,7 +697,7 @@ $(PIN_FAULT_LAYERS:%=clock-route-pin-fault-%): clock-route-pin-fault-%:
 COUPLING_CHECK = COUPLING_HOOK=$(COUPLING_HOOK) COUPLING_LISTED=flow/coupling_listed.txt \
                  COUPLING_CONTROL=u_vec_reset_sync.u_bypass/X COUPLING_FREE_PORTS="scan_en scan_mode"
 
-.PHONY: coupling-check coupling-check-fault
+.PHONY: coupling-check coupling-check-fault coupling-control-fault
 
 coupling-check:
 	CHECK_DB=$(ROUTED_DB) COUPLING_WORK=$(CHECK_BUILD)/coupling_check $(COUPLING_CHECK) \
@@ -710,6 +711,13 @@ coupling-check-fault:
 	CHECK_DB=$(CHECK_BUILD)/faults/weak_reset.odb COUPLING_WORK=$(CHECK_BUILD)/faults/weak_reset $(COUPLING_CHECK) \
 	    $(EXPECT_FAIL) coupling_check "control_tree_vec_reset_.* is not listed" $(CHECK_BUILD)/faults/weak_reset.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/weak_reset_layout.log scripts/coupling_check.tcl
+
+# A control on a data net, which reaches no set or reset pin, is never flagged and must fail the check.
+coupling-control-fault:
+	CHECK_DB=$(ROUTED_DB) COUPLING_WORK=$(CHECK_BUILD)/faults/data_control $(COUPLING_CHECK) \
+	    COUPLING_CONTROL='u_fill.fill_ready$$_DFF_PN0_/Q' \
+	    $(EXPECT_FAIL) coupling_check "the estimate did not flag the control net" $(CHECK_BUILD)/faults/data_control.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/data_control_layout.log scripts/coupling_check.tcl
 
 # CURRENT DENSITY
 # The grid's currents come from the sign-off's power and static drop checks at the fast corner, where the supply
