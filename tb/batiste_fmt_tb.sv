@@ -4,7 +4,7 @@ module batiste_fmt_tb;
   import fmt_model_pkg::*;
   import fmt_bench_pkg::*;
 
-  localparam int COMPARE_DEPTH = 64;
+  parameter int COMPARE_DEPTH = 64;          // set by the run for the depth that the RTL is built with
   localparam int ISSUE_TO_EDGE = 4;           // issue edge to the edge that drives edge_code
   localparam int STROBE_TO_EDGE = 5;
   localparam int FILL_LATENCY = 8;            // a vector filled this close to its slot may still starve the engine
@@ -43,7 +43,7 @@ module batiste_fmt_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  batiste_fmt dut (
+  batiste_fmt #(.COMPARE_DEPTH(COMPARE_DEPTH)) dut (
     .vec_clk(vec_clk),
     .vec_rst_n(vec_rst_n),
     .fill_valid(fill_valid),

@@ -1,10 +1,17 @@
 #!/bin/sh
 # Usage: tests/run_bench.sh [RUN ...], with RUN named as in the summary (test=random,seed=2).
+# COMPARE_DEPTH=32 builds the RTL and the testbench at that depth, in a folder of its own.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/tb/bench
+depth=${COMPARE_DEPTH:-}
+parameters=
+if [ -n "$depth" ]; then
+  out=build/tb/bench_depth$depth
+  parameters=-GCOMPARE_DEPTH=$depth
+fi
 threads=${BENCH_THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -60,7 +67,7 @@ models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_i
 # BUILD
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique \
-  --top-module "$(cat "$out/top.txt")" -Itb -Irtl --Mdir "$out/obj" -o bench \
+  --top-module "$(cat "$out/top.txt")" -Itb -Irtl --Mdir "$out/obj" -o bench $parameters \
   $models $(cat "$out/sources.f") > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 make -s -C "$out/obj" -f "V$(cat "$out/top.txt").mk" -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 \
   >> "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
