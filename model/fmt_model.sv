@@ -196,6 +196,7 @@ package fmt_model_pkg;
     bit match_hit;
     int match_hit_edge;
     int match_final_edge;     // issue edge of the last vector of the last pass, once issued
+    bit match_settled;        // the loop has ended and its result is in LAST_MATCH and FLAGS
     int last_result;
   } sequencer_t;
 
@@ -274,6 +275,7 @@ package fmt_model_pkg;
 
     bit running;
     bit stop_requested;
+    int last_issue_edge;
     int match_count;
     sequencer_t seq;
     sequencer_t planned;
@@ -308,6 +310,7 @@ package fmt_model_pkg;
       stream.delete();
       running = 0;
       stop_requested = 0;
+      last_issue_edge = -1;
       match_count = 0;
       clear_sequencer();
       inflight.delete();
@@ -331,6 +334,7 @@ package fmt_model_pkg;
       capture_count = 0;
       foreach (pin_fails[c]) pin_fails[c] = 0;
       halted = 0;
+      last_issue_edge = -1;
       match_count = 0;
       clear_sequencer();
       stream.delete();
@@ -360,15 +364,16 @@ package fmt_model_pkg;
 
     // REGISTERS
     function void write(int addr, logic [31:0] data, bit engine_busy);
+      // FLUSH acts before START, so a START written with FLUSH runs on an empty prefetch.
       if (addr == REG_CTRL) begin
+        if (data[2])
+          flush();
         if (data[1]) begin
           if (running)
             stop_requested = 1;
         end else if (data[0]) begin
           start();
         end
-        if (data[2])
-          flush();
       end else if (addr == REG_FLAGS) begin
         flags &= ~data[15:0];
       end else if (addr == REG_USER) begin
@@ -536,7 +541,8 @@ package fmt_model_pkg;
             s.match_running = 0;
             s.last_result = RESULT_TIMEOUT;
             s.pc = s.match_start + s.match_length;
-            planned_flags[FLAG_MATCH_TIMEOUT] = 1;
+            if (!s.match_settled)
+              planned_flags[FLAG_MATCH_TIMEOUT] = 1;
             slot.exit_by_timeout = 1;
           end else begin
             s.match_position = 0;
@@ -665,6 +671,7 @@ package fmt_model_pkg;
           s.match_error_position = error_position;
           s.match_hit = 0;
           s.match_final_edge = -1;
+          s.match_settled = 0;
           s.pc = a + length;
           slot.needed_addr = last_needed;
           slot.in_match = 1;
@@ -722,6 +729,7 @@ package fmt_model_pkg;
       flags |= planned_flags;
       flags[FLAG_DESKEW +: CHANNELS] |= saturated;
       issue_count++;
+      last_issue_edge = issue_edge;
       entry.pins = pins_of(slot.vector);
       entry.match_flag = match_flag_of(slot.vector);
       entry.in_match = slot.in_match;
@@ -762,6 +770,7 @@ package fmt_model_pkg;
         running = 0;
         if (seq.depth > 0 || seq.match_running || seq.skip_pending)
           prefetch_known = 0;
+        settle_stopped_match();
         return 1;
       end
       running = 0;
@@ -770,6 +779,35 @@ package fmt_model_pkg;
       else
         $sformat(why, "the run ended before address %0d was issued", slot.addr);
       return 0;
+    endfunction
+
+    // MATCH RESULT
+    // A loop takes its result when it ends, also while the vector after the body still waits for room in the
+    // in-flight queue. A timeout is known once every beat up to the issue of the last vector of the last pass is in.
+    function void settle_timeout(int sampled_to);
+      if (!running || !seq.match_running || seq.match_settled || seq.match_hit)
+        return;
+      if (seq.match_final_edge < 0 || sampled_to < seq.match_final_edge)
+        return;
+      seq.match_settled = 1;
+      seq.last_result = RESULT_TIMEOUT;
+      flags[FLAG_MATCH_TIMEOUT] = 1;
+    endfunction
+
+    // A STOP after a loop has ended leaves the loop's result. A matching beat ends the loop only when the run issued
+    // a vector at or after the beat's edge, which shows that the run was still going. A loop cut by the STOP changes
+    // nothing.
+    function void settle_stopped_match();
+      if (!seq.match_running || seq.match_settled)
+        return;
+      if (seq.match_hit && seq.match_hit_edge <= last_issue_edge) begin
+        seq.match_settled = 1;
+        seq.last_result = RESULT_MATCH;
+      end else if (!seq.match_hit && seq.match_final_edge >= 0) begin
+        seq.match_settled = 1;
+        seq.last_result = RESULT_TIMEOUT;
+        flags[FLAG_MATCH_TIMEOUT] = 1;
+      end
     endfunction
 
     // STROBE BEATS

@@ -292,6 +292,7 @@ module batiste_fmt_tb;
         mismatch("fill_ready high during vec_rst_n");
     end else if (!in_reset) begin
       apply_beats(n - STROBE_TO_EDGE);
+      model.settle_timeout(n - STROBE_TO_EDGE);
       if (n == release_edge + 3 && fill_ready !== 1'b1)
         mismatch("fill_ready did not rise within four cycles of the vec_rst_n release");
       if (edge_valid === 1'b1) begin
