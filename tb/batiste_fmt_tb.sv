@@ -1271,6 +1271,11 @@ module batiste_fmt_tb;
       "held_start": steps.test_held_start();
       "dropped_request": steps.test_dropped_request();
 
+      // sequencer steps, each also the last part of a run above
+      "match_end_stop": steps.test_match_end_stop();
+      "match_fill_sweep": steps.test_match_fill_sweep();
+      "start_flush": steps.test_start_flush();
+
       // window timing sweeps of the mutant proofs, never part of a run
       "busy_window_sweep": steps.test_busy_window_sweep();
       "capture_write_sweep": steps.test_capture_write_sweep();
@@ -1315,6 +1320,17 @@ module batiste_fmt_tb;
         steps.test_held_start();
         steps.test_dropped_request();
       end
+      default: ;
+    endcase
+
+    // SEQUENCER PARTS OF THE RUNS
+    // They follow the draw parts, which therefore see the same random sequences as before.
+    case (test_name)
+      "match_edges": begin
+        steps.test_match_end_stop();
+        steps.test_match_fill_sweep();
+      end
+      "registers": steps.test_start_flush();
       default: ;
     endcase
 

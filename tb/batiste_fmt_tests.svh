@@ -3358,3 +3358,552 @@
       if (dropped < 8)
         mismatch($sformatf("bench: only %0d reads were dropped before reg_ack", dropped));
     endtask
+
+    // SEQUENCER STEPS
+    // The vectors are numbered through the NRZ set of the issue order checks, so that edge_code names each of them.
+    function automatic logic [31:0] expect_low_pins(int number);
+      logic [31:0] pins = numbered_pins(number);
+      for (int c = 0; c < CHANNELS; c++)
+        pins[4*c +: 2] = 2'd1;
+      return pins;
+    endfunction
+
+    function automatic int number_of(vector_t v);
+      int number = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        number |= int'(v[4*c + 2]) << c;
+      return number;
+    endfunction
+
+    // NEXT vectors numbered from first on, closed by HALT
+    function automatic pattern numbered_run(int first, int count, inout int numbers [$]);
+      pattern source = new_pattern(1);
+      numbers.delete();
+      for (int k = 0; k < count; k++) begin
+        push_vector(source, k == count - 1 ? OP_HALT : OP_NEXT, ORDER_SET, numbered_pins(first + k));
+        numbers.push_back(first + k);
+      end
+      return source;
+    endfunction
+
+    task automatic start_recording();
+      record_issues = 1;
+      recorded_ids.delete();
+      recorded_edges.delete();
+    endtask
+
+    function automatic int output_at(int port_edge);
+      foreach (recorded_edges[k])
+        if (recorded_edges[k] == port_edge)
+          return k;
+      return -1;
+    endfunction
+
+    function automatic int position_of(int number);
+      foreach (recorded_ids[k])
+        if (recorded_ids[k] == number)
+          return k;
+      return -1;
+    endfunction
+
+    // Repeated numbers are written once with their count.
+    function automatic string order_text();
+      string text = "";
+      for (int k = 0; k < recorded_ids.size(); ) begin
+        int count = 1;
+        while (k + count < recorded_ids.size() && recorded_ids[k + count] == recorded_ids[k])
+          count++;
+        text = {text, count > 1 ? $sformatf(" v%0d x%0d", recorded_ids[k], count) : $sformatf(" v%0d", recorded_ids[k])};
+        k += count;
+      end
+      return text;
+    endfunction
+
+    function automatic void check_numbers(string what, int expected [$]);
+      bit same = recorded_ids.size() == expected.size();
+      foreach (expected[k])
+        if (same && recorded_ids[k] != expected[k])
+          same = 0;
+      if (!same)
+        mismatch($sformatf("%s: issued%s, %0d vectors in all, %0d expected", what, order_text(), recorded_ids.size(), expected.size()));
+    endfunction
+
+    task automatic wait_outputs(input int count, input string what);
+      int limit = vec_edge + 4000;
+      while (run_outputs < count && vec_edge < limit)
+        vec_cycles(1);
+      if (run_outputs < count)
+        mismatch($sformatf("%s: %0d vectors left on edge_code, %0d awaited", what, run_outputs, count));
+    endtask
+
+    task automatic expect_match_result(input string what, input bit matched, input bit timed_out);
+      expect_reg(REG_STATUS, 32'(matched) << STATUS_LAST_MATCH, 1 << STATUS_LAST_MATCH, {what, ": STATUS.LAST_MATCH"});
+      expect_reg(REG_FLAGS, 32'(timed_out) << FLAG_MATCH_TIMEOUT, 1 << FLAG_MATCH_TIMEOUT, {what, ": FLAGS.MATCH_TIMEOUT"});
+    endtask
+
+    // MATCH RESULT WHILE THE EXIT WAITS
+    // At a round trip of 250 the in-flight queue is full before the first beat of a match loop returns, so the
+    // vector after the body waits for room after the loop has ended. The loop's result must show from its end.
+
+    // v0 is a one-vector match loop with every channel expecting low, v1 a BRANCH over v2 on a match.
+    function automatic pattern match_exit_pattern(int passes);
+      pattern source = new_pattern(1);
+      push_vector(source, OP_MATCH_BEGIN, ORDER_SET, expect_low_pins(0), 1, 0, passes - 1);
+      push_vector(source, OP_BRANCH, ORDER_SET, numbered_pins(1), 0, COND_MATCHED, 1);
+      push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(2));
+      push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(3));
+      push_vector(source, OP_HALT, ORDER_SET, numbered_pins(4));
+      return source;
+    endfunction
+
+    // Two match loops with a NEXT between them, numbered from 16.
+    function automatic pattern two_loop_pattern(int first_passes, int second_passes);
+      pattern source = new_pattern(1);
+      push_vector(source, OP_MATCH_BEGIN, ORDER_SET, expect_low_pins(16), 1, 0, first_passes - 1);
+      push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(17));
+      push_vector(source, OP_MATCH_BEGIN, ORDER_SET, expect_low_pins(18), 1, 0, second_passes - 1);
+      push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(19));
+      push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(20));
+      push_vector(source, OP_HALT, ORDER_SET, numbered_pins(21));
+      return source;
+    endfunction
+
+    // Reads a register and checks that no vector left between the rise of reg_req and the rise of reg_ack.
+    task automatic read_while_waiting(input int addr, input string what, output logic [31:0] data, output int request_edge);
+      bit acked;
+      int outputs_at_request;
+      int outputs_at_ack;
+      fork
+        reg_access(0, addr, '0, data, acked);
+        begin
+          @(posedge reg_req);
+          request_edge = vec_edge;
+          outputs_at_request = run_outputs;
+          @(posedge reg_ack);
+          outputs_at_ack = run_outputs;
+        end
+      join
+      if (!acked)
+        mismatch($sformatf("bench: %s: read of %h cut by a reset", what, addr));
+      if (outputs_at_ack != outputs_at_request)
+        mismatch($sformatf("bench: %s: a vector left during the read of %h", what, addr));
+    endtask
+
+    task automatic test_match_end_stop();
+      pattern source;
+      logic [31:0] data;
+      int request_edge;
+      int last_issue;
+      int expected [$];
+      fail_percent = 0;
+      wait_quiet();
+      flush_prefetch();
+      clear_flags();
+      load_order_set();
+
+      // timeout, then STOP while the vector after the body waits for room
+      note("timed-out match loop stopped while the vector after its body waits for room");
+      round_trip = MAX_ROUND_TRIP;
+      source = match_exit_pattern(COMPARE_DEPTH);
+      match_plan = '{NEVER};
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      wait_outputs(COMPARE_DEPTH, "timed-out loop");
+      vec_cycles(60);
+      if (run_outputs != COMPARE_DEPTH)
+        mismatch($sformatf("bench: %0d vectors left before the STOP, the queue did not hold v1", run_outputs));
+      stop_run();
+      finish_run();
+      if (run_outputs != COMPARE_DEPTH)
+        mismatch($sformatf("timed-out loop stopped while v1 waits: %0d vectors issued, not %0d", run_outputs, COMPARE_DEPTH));
+      expect_match_result("timed-out loop stopped while v1 waits for room", 0, 1);
+      check_registers(0);
+      clear_flags();
+      flush_prefetch();
+
+      // timeout, read back while the vector after the body waits
+      note("flags read while the vector after a timed-out body waits for room");
+      source = match_exit_pattern(COMPARE_DEPTH);
+      match_plan = '{NEVER};
+      load_fill(source);
+      wait_preloaded();
+      start_recording();
+      start_run();
+      wait_outputs(COMPARE_DEPTH, "timed-out loop");
+      last_issue = last_out_edge - ISSUE_TO_EDGE;
+      read_while_waiting(REG_FLAGS, "timed-out loop", data, request_edge);
+      if (run_outputs != COMPARE_DEPTH)
+        mismatch("bench: v1 left before the read of FLAGS");
+      else if (!data[FLAG_MATCH_TIMEOUT])
+        mismatch($sformatf("FLAGS read with reg_req raised %0d cycles after the last pass issued, while v1 waits for room: MATCH_TIMEOUT 0",
+                           request_edge - last_issue));
+      read_while_waiting(REG_STATUS, "timed-out loop", data, request_edge);
+      if (run_outputs == COMPARE_DEPTH && (data[STATUS_LAST_MATCH] || !data[STATUS_RUNNING]))
+        mismatch($sformatf("STATUS read while v1 waits for room after a timeout: %h, LAST_MATCH %0d, RUNNING %0d",
+                           data, data[STATUS_LAST_MATCH], data[STATUS_RUNNING]));
+      finish_run();
+      record_issues = 0;
+      expected.delete();
+      repeat (COMPARE_DEPTH) expected.push_back(0);
+      for (int number = 1; number <= 4; number++)
+        expected.push_back(number);
+      check_numbers("timed-out loop read while v1 waits", expected);
+      check_registers(0);
+      expect_match_result("timed-out loop, run to its HALT", 0, 1);
+      clear_flags();
+      flush_prefetch();
+
+      // match while the vector after the body waits, then STOP
+      // Pass m's beat comes one edge later than the round trip of the passes before it, so the edge before it samples
+      // no beat and the first slot after the match finds the queue full. The STOP is written lead cycles before the
+      // matching beat, and each case is sorted by what left on edge_code around the beat's edge s.
+      begin
+        int match_pass = COMPARE_DEPTH / 2;
+        int counts [4] = '{0, 0, 0, 0};
+        string kinds [4] = '{"v1 issued", "stopped with v1 waiting", "cut before the beat", "stopped at the beat"};
+        for (int lead = 3; lead <= 16; lead++) begin
+          string what = $sformatf("STOP written %0d cycles before a matching beat", lead);
+          int sample_edge;
+          int kind;
+          round_trip = MAX_ROUND_TRIP - 10;
+          source = match_exit_pattern(2 * COMPARE_DEPTH + 41);
+          match_plan = '{match_pass};
+          load_fill(source);
+          wait_preloaded();
+          start_recording();
+          apply_beats(vec_edge);
+          clear_run_figures();
+          fork
+            write_reg(REG_CTRL, CTRL_START);
+            begin
+              int limit = vec_edge + 2000;
+              while (run_outputs < match_pass - 1 && vec_edge < limit)
+                @(posedge vec_clk);
+              round_trip = MAX_ROUND_TRIP - 9;
+            end
+          join
+          wait_outputs(match_pass, what);
+          if (recorded_edges.size() < match_pass) begin
+            stop_run();
+            finish_run();
+            record_issues = 0;
+            flush_prefetch();
+            continue;
+          end
+          sample_edge = recorded_edges[match_pass - 1] + round_trip;
+          while (vec_edge < sample_edge - lead)
+            vec_cycles(1);
+          stop_run();
+          finish_run();
+          record_issues = 0;
+
+          // slot s issues at edge s and leaves on edge_code ISSUE_TO_EDGE later
+          if (position_of(1) >= 0)
+            kind = 0;
+          else if (output_at(sample_edge + ISSUE_TO_EDGE) >= 0)
+            kind = 1;
+          else if (output_at(sample_edge + ISSUE_TO_EDGE - 1) < 0)
+            kind = 2;
+          else
+            kind = 3;
+          counts[kind]++;
+          note($sformatf("%s: %s, beat sampled at edge %0d, last vector on edge_code at edge %0d", what, kinds[kind], sample_edge, last_out_edge));
+          expect_reg(REG_ISSUE_COUNT, run_outputs, '1, {what, ": ISSUE_COUNT"});
+          if (kind == 3)
+            expect_reg(REG_FLAGS, 0, 1 << FLAG_MATCH_TIMEOUT, {what, ": FLAGS.MATCH_TIMEOUT"});
+          else
+            expect_match_result({what, ", ", kinds[kind]}, kind != 2, 0);
+          clear_flags();
+          flush_prefetch();
+        end
+        note($sformatf("STOP against a matching beat: %0d %s, %0d %s, %0d %s, %0d %s", counts[0], kinds[0], counts[1], kinds[1],
+                       counts[2], kinds[2], counts[3], kinds[3]));
+        if (counts[1] == 0)
+          mismatch("bench: no STOP fell between a matching beat and the issue of v1");
+      end
+
+      // STOP cuts a match loop after one that matched, with its beats failing
+      note("STOP cuts a match loop after a loop that matched");
+      round_trip = MAX_ROUND_TRIP;
+      source = two_loop_pattern(2 * COMPARE_DEPTH + 41, 2 * COMPARE_DEPTH + 41);
+      match_plan = '{1, NEVER};
+      load_fill(source);
+      wait_preloaded();
+      start_recording();
+      start_run();
+      wait_outputs(COMPARE_DEPTH + 12, "loop after a match");
+      stop_run();
+      if (position_of(18) < 0 || vec_edge >= recorded_edges[position_of(18)] + round_trip)
+        mismatch("bench: the STOP came after the first beat of the loop that it should cut");
+      finish_run();
+      record_issues = 0;
+      expect_match_result("match loop cut by STOP after a loop that matched", 1, 0);
+      check_registers(0);
+      clear_flags();
+      flush_prefetch();
+
+      // STOP cuts a match loop after one that timed out, with its beats passing
+      note("STOP cuts a match loop after a loop that timed out");
+      source = two_loop_pattern(4, 2 * COMPARE_DEPTH + 41);
+      match_plan = '{NEVER, 1};
+      load_fill(source);
+      wait_preloaded();
+      start_recording();
+      start_run();
+      wait_outputs(COMPARE_DEPTH, "loop after a timeout");
+      expect_match_result("match loop after a loop that timed out", 0, 1);
+      clear_flags();
+      stop_run();
+      if (position_of(18) < 0 || vec_edge >= recorded_edges[position_of(18)] + round_trip)
+        mismatch("bench: the STOP came after the first beat of the loop that it should cut");
+      finish_run();
+      record_issues = 0;
+      expect_match_result("match loop with passing beats cut by STOP", 0, 0);
+      check_registers(0);
+      clear_flags();
+      flush_prefetch();
+    endtask
+
+    // MATCH_BEGIN AGAINST LATE TRANSFERS
+    // A MATCH_BEGIN whose body and the two vectors after it are in the prefetch follows the vector before it at once,
+    // whatever edge another transfer lands on. The vectors of late are held back until offset edges after the issue
+    // of position critical of the expected order, then transferred one per edge, and tail follows 20 cycles later.
+    // An idle cycle is allowed only before a vector transferred at most FILL_LATENCY cycles before its issue.
+    task automatic late_fill_case(input string what, input pattern source, input pattern late, input pattern tail,
+                                  input int expected [$], input int critical, input int offset, output int reached);
+      int arrival [int];
+      reached = 1 << 30;
+      note(what);
+      fill_enable = 1;
+      load_fill(source);
+      wait_preloaded();
+      fill_enable = 0;
+      load_fill(late);
+      start_recording();
+      apply_beats(vec_edge);
+      clear_run_figures();
+      fork
+        write_reg(REG_CTRL, CTRL_START);
+        begin
+          int limit = vec_edge + 2000;
+          int target;
+          int sent;
+          while (run_outputs == 0 && vec_edge < limit)
+            @(posedge vec_clk);
+          #1;
+
+          // position p leaves on edge_code at first_out_edge + p while the run issues back to back
+          target = first_out_edge + critical - ISSUE_TO_EDGE + offset;
+          if (vec_edge >= target - 1)
+            mismatch($sformatf("bench: %s: edge %0d for the transfer had passed", what, target));
+          while (vec_edge < target - 1) begin
+            @(posedge vec_clk);
+            #1;
+          end
+          sent = transfers;
+          fill_enable = 1;
+          foreach (late.items[k]) begin
+            wait (transfers > sent + k);
+            arrival[number_of(late.items[k])] = vec_edge;
+          end
+        end
+      join
+      if (tail != null) begin
+        int sent = transfers;
+        vec_cycles(20);
+        load_fill(tail);
+        foreach (tail.items[k]) begin
+          wait (transfers > sent + k);
+          arrival[number_of(tail.items[k])] = vec_edge;
+        end
+      end
+      finish_run();
+      record_issues = 0;
+      wait_fill_empty();
+      check_registers(0);
+
+      check_numbers(what, expected);
+      for (int k = 1; k < recorded_edges.size(); k++) begin
+        int gap = recorded_edges[k] - recorded_edges[k-1] - 1;
+        int number = recorded_ids[k];
+        if (gap > 0 && !(arrival.exists(number) && recorded_edges[k] - ISSUE_TO_EDGE - arrival[number] <= FILL_LATENCY))
+          mismatch($sformatf("%s: %0d idle cycles before v%0d at position %0d (edge %0d), with no transfer of its own just before",
+                             what, gap, number, k, recorded_edges[k]));
+      end
+      if (recorded_edges.size() > critical)
+        reached = arrival[number_of(late.items[0])] - (recorded_edges[critical] - ISSUE_TO_EDGE);
+      flush_prefetch();
+    endtask
+
+    task automatic test_match_fill_sweep();
+      pattern source;
+      pattern late;
+      pattern tail;
+      int expected [$];
+      int reached;
+      bit critical_seen;
+      fail_percent = 0;
+      wait_quiet();
+      flush_prefetch();
+      clear_flags();
+      load_order_set();
+
+      // a loop timed out after 41 passes, v1, then a one-vector MATCH_BEGIN with v3 and v4 behind it
+      round_trip = 2;
+      critical_seen = 0;
+      for (int offset = -5; offset <= 5; offset++) begin
+        source = new_pattern(1);
+        push_vector(source, OP_MATCH_BEGIN, ORDER_SET, expect_low_pins(0), 1, 0, 40);
+        push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(1));
+        push_vector(source, OP_MATCH_BEGIN, ORDER_SET, numbered_pins(2), 0, 0, 0);
+        push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(3));
+        push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(4));
+        late = new_pattern(1);
+        push_vector(late, OP_NEXT, ORDER_SET, numbered_pins(5));
+        tail = new_pattern(1);
+        push_vector(tail, OP_HALT, ORDER_SET, numbered_pins(6));
+        expected.delete();
+        repeat (41) expected.push_back(0);
+        for (int number = 1; number <= 6; number++)
+          expected.push_back(number);
+        match_plan = '{NEVER, NEVER};
+        late_fill_case($sformatf("MATCH_BEGIN v2 after a timeout, v5 transferred %0d edges after the issue of v1", offset),
+                       source, late, tail, expected, 41, offset, reached);
+        if (reached == 0)
+          critical_seen = 1;
+      end
+      if (!critical_seen)
+        mismatch("bench: no transfer landed on the edge that issues v1");
+
+      // a MATCH_BEGIN on the replayed pass of a counted loop, behind eight NEXT vectors, with the HALT and
+      // then a NEXT and the HALT transferred late
+      round_trip = 3;
+      for (int pair = 0; pair < 2; pair++) begin
+        critical_seen = 0;
+        for (int offset = -5; offset <= 5; offset++) begin
+          source = new_pattern(1);
+          for (int number = 0; number < 8; number++)
+            push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(number));
+          push_vector(source, OP_LOOP_BEGIN, ORDER_SET, numbered_pins(8), 0, 0, 1);
+          push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(9));
+          push_vector(source, OP_MATCH_BEGIN, ORDER_SET, numbered_pins(10), 0, 0, 1);
+          push_vector(source, OP_LOOP_END, ORDER_SET, numbered_pins(11));
+          push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(12));
+          late = new_pattern(1);
+          if (pair)
+            push_vector(late, OP_NEXT, ORDER_SET, numbered_pins(13));
+          push_vector(late, OP_HALT, ORDER_SET, numbered_pins(13 + pair));
+          expected.delete();
+          for (int number = 0; number < 8; number++)
+            expected.push_back(number);
+          repeat (2) begin
+            expected.push_back(8);
+            expected.push_back(9);
+            expected.push_back(10);
+            expected.push_back(10);
+            expected.push_back(11);
+          end
+          for (int number = 12; number <= 13 + pair; number++)
+            expected.push_back(number);
+          match_plan = '{NEVER, NEVER};
+          late_fill_case($sformatf("MATCH_BEGIN v10 on the second pass, %0d transfers from %0d edges after the issue of v9",
+                                   pair + 1, offset), source, late, null, expected, 14, offset, reached);
+          if (reached == 0)
+            critical_seen = 1;
+        end
+        if (!critical_seen)
+          mismatch("bench: no transfer landed on the edge that issues v9 on the second pass");
+      end
+    endtask
+
+    // START WITH FLUSH
+    // FLUSH acts first while idle, so a START written with it runs only what the fill brings after the write.
+    task automatic start_flush_run(input string what, input pattern next, input int numbers [$]);
+      apply_beats(vec_edge);
+      clear_run_figures();
+      write_reg(REG_CTRL, CTRL_START | CTRL_FLUSH);
+      vec_cycles(8);
+      expect_reg(REG_STATUS, 32'h1, 32'h03FF_0001, {what, ": STATUS.RUNNING and PREFETCH_COUNT"});
+      expect_reg(REG_FLAGS, 0, 1 << FLAG_PATTERN_ERROR, {what, ": PATTERN_ERROR"});
+      expect_reg(REG_ISSUE_COUNT, 0, '1, {what, ": ISSUE_COUNT before the fill"});
+      start_recording();
+      load_fill(next);
+      finish_run();
+      record_issues = 0;
+      wait_fill_empty();
+      check_registers();
+      check_numbers(what, numbers);
+      expect_reg(REG_ISSUE_COUNT, numbers.size(), '1, {what, ": ISSUE_COUNT"});
+    endtask
+
+    function automatic pattern error_pattern();
+      pattern source = new_pattern(1);
+      push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(0));
+      push_vector(source, 9, ORDER_SET, numbered_pins(1));
+      push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(2));
+      push_vector(source, OP_HALT, ORDER_SET, numbered_pins(3));
+      return source;
+    endfunction
+
+    task automatic test_start_flush();
+      pattern source;
+      int numbers [$];
+      round_trip = 4;
+      fail_percent = 0;
+      wait_quiet();
+      flush_prefetch();
+      clear_flags();
+      load_order_set();
+
+      // the offending vector of a pattern error is kept
+      note("START with FLUSH after a pattern error");
+      load_fill(error_pattern());
+      wait_preloaded();
+      start_run();
+      finish_run();
+      check_registers();
+      expect_reg(REG_FLAGS, 1 << FLAG_PATTERN_ERROR, 1 << FLAG_PATTERN_ERROR, "PATTERN_ERROR of opcode 9");
+      expect_reg(REG_ERROR_ADDR, 1, '1, "ERROR_ADDR of opcode 9");
+      expect_reg(REG_STATUS, 3 << 16, 32'h03FF_0000, "PREFETCH_COUNT with the offending vector kept");
+      clear_flags();
+      source = numbered_run(32, 6, numbers);
+      start_flush_run("START with FLUSH after a pattern error", source, numbers);
+      flush_prefetch();
+
+      // a MATCH_BEGIN that waited for its body is kept
+      note("START with FLUSH after a STOP while MATCH_BEGIN waits for its body");
+      source = new_pattern(1);
+      push_vector(source, OP_NEXT, ORDER_SET, numbered_pins(16));
+      push_vector(source, OP_MATCH_BEGIN, ORDER_SET, numbered_pins(17), 0, 1, 3);
+      load_fill(source);
+      wait_preloaded();
+      start_run();
+      vec_cycles(30);
+      stop_run();
+      finish_run();
+      check_registers();
+      expect_reg(REG_STATUS, 1 << 16, 32'h03FF_0001, "PREFETCH_COUNT with the waiting MATCH_BEGIN kept");
+      expect_reg(REG_ISSUE_COUNT, 1, '1, "ISSUE_COUNT before MATCH_BEGIN waited");
+      source = numbered_run(48, 6, numbers);
+      start_flush_run("START with FLUSH after MATCH_BEGIN was kept", source, numbers);
+      flush_prefetch();
+
+      // STOP in the same write cancels the START but not the FLUSH
+      note("START, STOP and FLUSH in one write after a pattern error");
+      load_fill(error_pattern());
+      wait_preloaded();
+      start_run();
+      finish_run();
+      clear_flags();
+      write_reg(REG_CTRL, CTRL_START | CTRL_STOP | CTRL_FLUSH);
+      vec_cycles(8);
+      expect_reg(REG_STATUS, 0, 32'h03FF_0001, "STATUS after START, STOP and FLUSH while idle");
+      check_registers();
+      source = numbered_run(64, 4, numbers);
+      start_recording();
+      run_pattern(source);
+      record_issues = 0;
+      check_numbers("START after START, STOP and FLUSH", numbers);
+      flush_prefetch();
+    endtask
