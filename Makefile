@@ -628,19 +628,26 @@ spare-report-fault:
 
 # CLOCK TREE
 # Insertion delay and skew hold at the slow corner with the long-life derates, against the limits of the
-# neighbors' timing generators.
-clock-tree-report:
-	CHECK_DB=$(CLOCK_DB) MAX_INSERTION=2.7 MAX_SKEW=0.6 \
-	    $(RUN_CHECK) clock_tree_report $(CHECK_BUILD)/clock_tree_report/check.log -- \
-	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_tree_report/layout.log scripts/clock_tree_report.tcl
+# neighbors' timing generators. Both clocks are held to the same limits.
+TREE_CLOCKS = vec_clk reg_clk
 
-clock-tree-report-fault:
-	CHECK_DB=$(CLOCK_DB) MAX_INSERTION=0.5 MAX_SKEW=0.05 \
-	    $(EXPECT_FAIL) clock_tree_report "insertion delay .* exceeds" $(CHECK_BUILD)/faults/tight.log -- \
-	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/tight_layout.log scripts/clock_tree_report.tcl
-	CHECK_DB=$(PLACED_DB) MAX_INSERTION=2.7 MAX_SKEW=0.6 \
-	    $(EXPECT_FAIL) clock_tree_report "no clock tree was built" $(CHECK_BUILD)/faults/no_tree.log -- \
-	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_tree_layout.log scripts/clock_tree_report.tcl
+.PHONY: $(TREE_CLOCKS:%=clock-tree-report-%) $(TREE_CLOCKS:%=clock-tree-report-fault-%)
+
+clock-tree-report: $(TREE_CLOCKS:%=clock-tree-report-%)
+clock-tree-report-fault: $(TREE_CLOCKS:%=clock-tree-report-fault-%)
+
+$(TREE_CLOCKS:%=clock-tree-report-%): clock-tree-report-%:
+	CHECK_DB=$(CLOCK_DB) CHECK_CLOCK=$* MAX_INSERTION=2.7 MAX_SKEW=0.6 \
+	    $(RUN_CHECK) clock_tree_report $(CHECK_BUILD)/clock_tree_report/$*.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_tree_report/$*_layout.log scripts/clock_tree_report.tcl
+
+$(TREE_CLOCKS:%=clock-tree-report-fault-%): clock-tree-report-fault-%:
+	CHECK_DB=$(CLOCK_DB) CHECK_CLOCK=$* MAX_INSERTION=0.5 MAX_SKEW=0.05 \
+	    $(EXPECT_FAIL) clock_tree_report "insertion delay .* exceeds" $(CHECK_BUILD)/faults/tight_$*.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/tight_$*_layout.log scripts/clock_tree_report.tcl
+	CHECK_DB=$(PLACED_DB) CHECK_CLOCK=$* MAX_INSERTION=2.7 MAX_SKEW=0.6 \
+	    $(EXPECT_FAIL) clock_tree_report "no clock tree was built" $(CHECK_BUILD)/faults/no_tree_$*.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/no_tree_$*_layout.log scripts/clock_tree_report.tcl
 
 # The query for clock gates that drive pins across an SRAM, which the clock tree and sign-off ECO stages
 # run, must list a gate copy whose register has been moved to the other side of the replay SRAM.
@@ -649,11 +656,22 @@ clock-gate-fault:
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/gate_across_layout.log tests/cases/register_across_sram.tcl
 
 # CLOCK ROUTING
+PIN_REACH = 5
+
 clock-route-check:
-	CHECK_DB=$(ROUTED_DB) $(RUN_CHECK) clock_route_check $(CHECK_BUILD)/clock_route_check/check.log -- \
+	CHECK_DB=$(ROUTED_DB) PIN_REACH=$(PIN_REACH) $(RUN_CHECK) clock_route_check $(CHECK_BUILD)/clock_route_check/check.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/clock_route_check/layout.log scripts/clock_route_check.tcl
 
-clock-route-check-fault:
+# Besides the two faults on the longest trunk segment, a straight piece joins the two pins of one trunk net that
+# lie farthest apart in a row, on Metal2 and on Metal4 at single width. Both its ends lie at pins, as the ends of
+# a way into a pin do.
+PIN_FAULT_LAYERS = Metal2 Metal4
+PIN_FAULT_REASON_Metal2 = off the trunk layers
+PIN_FAULT_REASON_Metal4 = at single width
+
+.PHONY: $(PIN_FAULT_LAYERS:%=clock-route-pin-fault-%)
+
+clock-route-check-fault: $(PIN_FAULT_LAYERS:%=clock-route-pin-fault-%)
 	python3 tests/cases/clock_trunk_off_rule.py --fault metal3 $(ROUTED_DB:.odb=.def) $(CHECK_BUILD)/faults/trunk_metal3.def
 	CHECK_DB=$(CHECK_BUILD)/faults/trunk_metal3.def $(EXPECT_FAIL) clock_route_check "off the trunk layers" \
 	    $(CHECK_BUILD)/faults/trunk_metal3.log -- \
@@ -663,6 +681,13 @@ clock-route-check-fault:
 	CHECK_DB=$(CHECK_BUILD)/faults/trunk_single.def $(EXPECT_FAIL) clock_route_check "at single width" \
 	    $(CHECK_BUILD)/faults/trunk_single.log -- \
 	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_single_layout.log scripts/clock_route_check.tcl
+
+$(PIN_FAULT_LAYERS:%=clock-route-pin-fault-%): clock-route-pin-fault-%:
+	CHECK_DB=$(ROUTED_DB) CASE_DB=$(CHECK_BUILD)/faults/trunk_pins_$*.odb CASE_LAYER=$* PIN_REACH=$(PIN_REACH) \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_pins_$*_case.log tests/cases/clock_trunk_pin_to_pin.tcl
+	CHECK_DB=$(CHECK_BUILD)/faults/trunk_pins_$*.odb PIN_REACH=$(PIN_REACH) \
+	    $(EXPECT_FAIL) clock_route_check "$(PIN_FAULT_REASON_$*)" $(CHECK_BUILD)/faults/trunk_pins_$*.log -- \
+	    $(LAYOUT_CHECK) $(CHECK_BUILD)/faults/trunk_pins_$*_layout.log scripts/clock_route_check.tcl
 
 # COUPLING ON THE RESET TREES
 # The router's estimate of how far switching neighbours could move each net ahead of a set or reset pin, on the
