@@ -3556,14 +3556,14 @@
 
       // match while the vector after the body waits, then STOP
       // Pass m's beat comes one edge later than the round trip of the passes before it, so the edge before it samples
-      // no beat and the first slot after the match finds the queue full. The STOP is written lead cycles before the
+      // no beat and the first slot after the match finds the queue full. The STOP is written ahead cycles before the
       // matching beat, and each case is sorted by what left on edge_code around the beat's edge s.
       begin
         int match_pass = COMPARE_DEPTH / 2;
         int counts [4] = '{0, 0, 0, 0};
         string kinds [4] = '{"v1 issued", "stopped with v1 waiting", "cut before the beat", "stopped at the beat"};
-        for (int lead = 3; lead <= 16; lead++) begin
-          string what = $sformatf("STOP written %0d cycles before a matching beat", lead);
+        for (int ahead = 3; ahead <= 16; ahead++) begin
+          string what = $sformatf("STOP written %0d cycles before a matching beat", ahead);
           int sample_edge;
           int kind;
           round_trip = MAX_ROUND_TRIP - 10;
@@ -3592,7 +3592,7 @@
             continue;
           end
           sample_edge = recorded_edges[match_pass - 1] + round_trip;
-          while (vec_edge < sample_edge - lead)
+          while (vec_edge < sample_edge - ahead)
             vec_cycles(1);
           stop_run();
           finish_run();
