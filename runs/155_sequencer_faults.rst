@@ -4,8 +4,9 @@ Sequencer faults in the testbench
 The RTL of release 2.0.1 (``35fff52``) has three sequencer faults that show at the ports. We added one testbench
 part for each, written from the interface specification, and ran them on that RTL and on the mended sequencer
 (``f2c5150``, followed by comment changes only in ``0287ff5``). Each part fails on ``35fff52`` and passes on
-``f2c5150``, at ``COMPARE_DEPTH`` 64 and 32. The testbench is that of ``d3be09b``. Everything ran at 8.0 ns, one
-run at a time, on a machine shared with other work, so the times below vary by about 20% from run to run.
+``f2c5150``, at ``COMPARE_DEPTH`` 64 and 32. The testbench is that of ``d3be09b``, and a later commit only renames
+one loop variable, after which ``test=match_edges`` passed again at both depths. Everything ran at 8.0 ns, one
+run at a time, on a machine that ran other work too, so the times below vary by about 20% from run to run.
 
 What was run:
 
@@ -99,8 +100,9 @@ of the sweep that stop between the matching beat and v1 leave LAST_MATCH at 0::
    BENCH FAIL match_end_stop: FLAGS read with reg_req raised 8 cycles after the last pass issued, while v1 waits for room: MATCH_TIMEOUT 0 (time 16728.7 ns, vec_clk edge 2091)
    BENCH FAIL match_end_stop: STOP written 9 cycles before a matching beat, stopped with v1 waiting: STATUS.LAST_MATCH (address 00000001): expected 00000008, read 00000000 (time 67078.7 ns, vec_clk edge 8385)
 
-The sweep sorted its cases the same way on both RTL versions and at both depths: 6 with v1 issued, 3 stopped
-with v1 waiting, 5 cut before the beat, and none stopped at the beat.
+Run alone, the sweep sorted its cases the same way on both RTL versions and at both depths: 6 with v1 issued, 3
+stopped with v1 waiting, 5 cut before the beat, and none stopped at the beat. Inside ``test=match_edges`` on the
+mended RTL the clock phases differ, and it sorted them 6, 4, 4 and 0 at depth 64 and 6, 3, 5 and 0 at depth 32.
 
 The late transfer costs an idle cycle at the issue edge of the vector before the MATCH_BEGIN, in one case of the
 first form, two of the single transfer (on the first and on the second pass) and three of the pair, one of them
