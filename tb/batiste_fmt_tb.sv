@@ -4,7 +4,7 @@ module batiste_fmt_tb;
   import fmt_model_pkg::*;
   import fmt_bench_pkg::*;
 
-  localparam int COMPARE_DEPTH = 64;
+  parameter int COMPARE_DEPTH = 64;          // set by the run for the depth that the RTL is built with
   localparam int ISSUE_TO_EDGE = 4;           // issue edge to the edge that drives edge_code
   localparam int STROBE_TO_EDGE = 5;
   localparam int FILL_LATENCY = 8;            // a vector filled this close to its slot may still starve the engine
@@ -43,7 +43,7 @@ module batiste_fmt_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  batiste_fmt dut (
+  batiste_fmt #(.COMPARE_DEPTH(COMPARE_DEPTH)) dut (
     .vec_clk(vec_clk),
     .vec_rst_n(vec_rst_n),
     .fill_valid(fill_valid),
@@ -292,6 +292,7 @@ module batiste_fmt_tb;
         mismatch("fill_ready high during vec_rst_n");
     end else if (!in_reset) begin
       apply_beats(n - STROBE_TO_EDGE);
+      model.settle_timeout(n - STROBE_TO_EDGE);
       if (n == release_edge + 3 && fill_ready !== 1'b1)
         mismatch("fill_ready did not rise within four cycles of the vec_rst_n release");
       if (edge_valid === 1'b1) begin
@@ -1270,6 +1271,11 @@ module batiste_fmt_tb;
       "held_start": steps.test_held_start();
       "dropped_request": steps.test_dropped_request();
 
+      // sequencer steps, each also the last part of a run above
+      "match_end_stop": steps.test_match_end_stop();
+      "match_fill_sweep": steps.test_match_fill_sweep();
+      "start_flush": steps.test_start_flush();
+
       // window timing sweeps of the mutant proofs, never part of a run
       "busy_window_sweep": steps.test_busy_window_sweep();
       "capture_write_sweep": steps.test_capture_write_sweep();
@@ -1314,6 +1320,17 @@ module batiste_fmt_tb;
         steps.test_held_start();
         steps.test_dropped_request();
       end
+      default: ;
+    endcase
+
+    // SEQUENCER PARTS OF THE RUNS
+    // They follow the draw parts, which therefore see the same random sequences as before.
+    case (test_name)
+      "match_edges": begin
+        steps.test_match_end_stop();
+        steps.test_match_fill_sweep();
+      end
+      "registers": steps.test_start_flush();
       default: ;
     endcase
 
