@@ -4,7 +4,11 @@ module batiste_fmt_tb;
   import fmt_model_pkg::*;
   import fmt_bench_pkg::*;
 
-  parameter int COMPARE_DEPTH = 64;          // set by the run for the depth that the RTL is built with
+`ifdef BENCH_COMPARE_DEPTH
+  localparam int COMPARE_DEPTH = `BENCH_COMPARE_DEPTH;
+`else
+  localparam int COMPARE_DEPTH = 64;
+`endif
   localparam int ISSUE_TO_EDGE = 4;           // issue edge to the edge that drives edge_code
   localparam int STROBE_TO_EDGE = 5;
   localparam int FILL_LATENCY = 8;            // a vector filled this close to its slot may still starve the engine
@@ -43,7 +47,12 @@ module batiste_fmt_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // A netlist has no parameter, so the depth is passed only to an RTL build at another depth.
+`ifdef BENCH_COMPARE_DEPTH
   batiste_fmt #(.COMPARE_DEPTH(COMPARE_DEPTH)) dut (
+`else
+  batiste_fmt dut (
+`endif
     .vec_clk(vec_clk),
     .vec_rst_n(vec_rst_n),
     .fill_valid(fill_valid),

@@ -10,7 +10,7 @@ depth=${COMPARE_DEPTH:-}
 parameters=
 if [ -n "$depth" ]; then
   out=build/tb/bench_depth$depth
-  parameters=-GCOMPARE_DEPTH=$depth
+  parameters=-DBENCH_COMPARE_DEPTH=$depth
 fi
 threads=${BENCH_THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
