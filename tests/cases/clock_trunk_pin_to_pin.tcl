@@ -10,12 +10,28 @@ proc center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $box]
 }
 
+# A clock net above the leaves loads only tree buffers, inverters and clock gates. The control trees share the
+# trunk rule but are no clock nets, and the check does not look at them.
+proc above_leaves {net} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![regexp {^sg13g2_(buf_|inv_|slgcp_|lgcp_)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # FARTHEST PINS IN ONE ROW
 set best {}
 set distance 0
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL"} continue
+    if {![above_leaves $net]} continue
     set iterms [$net getITerms]
     foreach first $iterms {
         lassign [center $first] x y
