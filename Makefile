@@ -538,11 +538,14 @@ check-faults: scan-shift-sim-fault scan-bypass-fault reset-sim-fault reset-edge-
               layout-sum-fault
 
 # RELEASED LAYOUT
-# Release 2.0.1 ships the routed block of release 2.0 unchanged, so the block built from this commit must be that
-# release's byte for byte. The checksum is that of its final DEF in the release's sign-off run.
-RELEASE_SUM = flow/eco/release_2.0.sha256
+# The block built from this commit must be the released one byte for byte. make release-sum writes the checksum
+# of the final DEF, and the file is committed from the release's layout run.
+RELEASE_SUM = flow/eco/release_2.1.sha256
 
-.PHONY: layout-sum layout-sum-fault
+.PHONY: layout-sum layout-sum-fault release-sum
+
+release-sum: $(ROUTE_BUILD)/$(FINAL_STAGE).def
+	cd $(ROUTE_BUILD) && sha256sum $(FINAL_STAGE).def > $(abspath $(RELEASE_SUM))
 
 layout-sum: $(ROUTE_BUILD)/$(FINAL_STAGE).def
 	$(RUN_CHECK) layout_sum $(CHECK_BUILD)/layout_sum.log -- scripts/layout_sum.sh $(RELEASE_SUM) $<
