@@ -367,6 +367,19 @@ VIEW_META_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
                     "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      q <= 1'b0;\n"
                     "    end else begin\n      q <= meta;\n    end\n  end\n\nendmodule\n")]
 REG_META_FREE_EDIT = META_EDIT[:5] + ("u_reg_side_reset_sync",)
+
+# REQUEST SYNCHRONIZER
+# The second stage of the reg_req synchronizer on the vec_clk side keeps no reset. It loads the first stage's 0 at
+# the first edge after the release, while vec_clear holds the vector half for at least three more edges.
+REQUEST_Q_FREE_EDIT = ("variant", "rtl/fmt_sync.sv", "fmt_sync",
+                       [("      q    <= 1'b0;\n", ""),
+                        ("      q    <= meta;\n", ""),
+                        ("  always_ff @(posedge clk or negedge rst_n) begin\n",
+                         "  always_ff @(posedge clk) q <= meta;\n\n  always_ff @(posedge clk or negedge rst_n) begin\n")],
+                       "rtl/fmt_reg_bridge.sv", "u_request_sync")
+REQUEST_Q_HIGH_EDIT = ("variant", "rtl/fmt_sync.sv", "fmt_sync",
+                       [("      q    <= meta;\n", "      q    <= 1'b1;\n")],
+                       "rtl/fmt_reg_bridge.sv", "u_request_sync")
 VEC_ECHO_LOW_EDITS = [("variant", "rtl/fmt_reset_cross.sv", "fmt_reset_cross",
                        [("  fmt_sync u_echo (", "  fmt_sync_meta_low u_echo (")], "rtl/fmt_reg_bridge.sv", "u_vec_reset_cross"),
                       ("rtl/fmt_sync.sv", "endmodule\n",
@@ -921,6 +934,26 @@ JOBS = {
         "files": BRIDGE_FILES,
         "edits": [SOURCE_FLAG_EDIT],
         "expect": "same",
+    },
+    "request_sync_free_ratio": {
+        "mutant": "rtl/fmt_sync.sv:11: u_reg_bridge.u_request_sync.q is never reset, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [REQUEST_Q_FREE_EDIT],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "equal",
+    },
+    "request_sync_high_ratio": {
+        "mutant": "seen to fail: u_reg_bridge.u_request_sync.q stuck at 1 out of reset, by ratio",
+        "top": "fmt_reg_bridge",
+        "files": BRIDGE_FILES,
+        "edits": [REQUEST_Q_HIGH_EDIT],
+        "clocks": "ratio",
+        "env": HOST_RULES,
+        "observe": BUS_OBSERVED,
+        "expect": "differ",
     },
     "reg_cleared_free_ratio": {
         "mutant": "rtl/fmt_reset_cross.sv:41: u_reg_bridge.u_reg_reset_cross.target_cleared_n is never reset, by ratio",
