@@ -405,7 +405,8 @@ BRIDGE_PROOF_JOBS = vec_sync_meta vec_sync_held bridge_bus_rule_unheld reg_view_
                     reg_cleared_free_sweep vec_cleared_free_sweep reg_view_meta_sweep vec_echo_meta_sweep \
                     reg_sync_meta_sweep reg_sync_meta_one_sweep vec_held_free_sweep \
                     reg_cleared_free_overlap reg_view_meta_overlap vec_cleared_free_overlap vec_echo_meta_overlap \
-                    reg_source_flag_overlap busy_window_sweep capture_write_sweep
+                    reg_source_flag_overlap request_sync_free_ratio request_sync_high_ratio busy_window_sweep \
+                    capture_write_sweep
 
 .PHONY: bridge-proofs
 
