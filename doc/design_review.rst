@@ -337,3 +337,38 @@ findings, each shown by a failing case.
      - The plan's decision-loop budget, 8.0 - 0.25 - 0.49 - 0.3 = 6.96 ns, did not reconcile with run 141: the clock difference was 0.31 to 0.34 ns, the setup at the real transition about 0.35 ns rather than 0.49 ns, and the sum predicted -0.145 ns where run 141 measured -0.044 ns. It also predicted a gain of about 0.54 ns for the moved delay cell where run 143 gained 0.35 ns, since the launching register then drives its whole fanout.
      - The plan now states the budget from run 141's measured required and launch times (7.06 ns for clock to Q and the gates) and gives the smaller gain with its reason.
      - run 141's path report (``runs/141_path_classes.txt``) and run 143
+
+Sequencer faults after release 2.0.1
+------------------------------------
+
+Three faults of the sequencer were found at the ports after release 2.0.1, with ``COMPARE_DEPTH`` at 64 and at 32, and one sentence of the interface specification was found wrong. Release 2.1 mends the RTL and the specification. Each fault is shown by a failing case, and each has a part of the bench that fails on the RTL of ``35fff52`` and passes on the mended RTL (run 155).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - high
+     - A MATCH_BEGIN with a one-vector body and t = 63 issues 64 times, its beats return 250 edges later, so the vector after the body waits for room in the full in-flight queue. STOP about 60 cycles after the last pass leaves FLAGS at 0 and LAST_MATCH at 0. The loop's result was taken only when the vector after the body was loaded, and the end of the run cleared the pending result. A match seen while that vector waited was lost the same way.
+     - The sequencer keeps the result when the loop ends: at the matching beat while the run is active, or at the last issue of the last pass without a match, where the timeout event also comes. Beats that return after the run has ended change nothing. The interface specification, section Match loops, says when the two take the result and that a loop cut by STOP or a pattern error changes neither.
+     - ``test=match_end_stop`` in ``test=match_edges``: the timed-out loop stopped while the exit vector waits, the flag read while it waits, a sweep of STOP times around a matching beat, and loops cut by STOP
+   * - S2
+     - medium
+     - A MATCH_BEGIN with a one-vector body whose two following vectors are already in the prefetch's read queue waits an idle cycle when one more vector is transferred at the edge that loads the vector before it, at a round trip of 2. The transfer clears both the read pipe's full flag and its all-read flag for a cycle, and the presence check took the prefetch's reach only under one of them. The same cycle was lost on a replayed pass of a counted loop, and two transfers in a row lost two.
+     - The prefetch also reports that its head and the vector behind it are queued, a function of its queue flags, and the presence check passes one vector still needed at a valid head and two at a valid pair. The check still reads flops only, so it stays off the decision path.
+     - ``test=match_fill_sweep`` in ``test=match_edges``: the transfer swept from five edges before to five after the critical one, for the timed-out loop and for the counted loop with one and two late transfers, with every idle cycle explained
+   * - S3
+     - high
+     - A pattern error keeps its offending vector for the next run. CTRL written with START and FLUSH together then flushed the rest of the prefetch but kept that vector, and the new run stopped on it at once with a new PATTERN_ERROR. A MATCH_BEGIN kept by a STOP was driven first in the next pattern, with the new pattern's vectors as its body.
+     - A START that meets a flush in the same cycle drops the kept vector and starts at the prefetch head. The interface specification, section Control, gives the order of bits written together.
+     - ``test=start_flush`` in ``test=registers``: START with FLUSH after a pattern error and after a STOP while MATCH_BEGIN waits, and START, STOP and FLUSH in one write
+   * - S4
+     - low
+     - The interface specification put the unclamped codes for deskew d between max(0, -d) and 10'h3FE - max(0, d), which leaves out code 10'h3FF for d below 0, whose sum is in range and passes unchanged.
+     - The sentence now gives min(10'h3FF, 10'h3FE - d) as the upper end. The block was right.
+     - no directed case. ``test=deskew`` and the random runs compare every edge code with the model, which applies the rule on the sum, but whether a firing code of 10'h3FF met a negative deskew in them was not counted

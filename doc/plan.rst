@@ -100,7 +100,7 @@ Sequencer, replay and match loops
 
 The 1P replay SRAM does one access per edge. On the first pass of a counted loop each issued vector is written into the ring one edge after issue. A loop-back issues the head pair from registers, so the first replay read (start + 2) falls two edges after the loop end and never meets the write of the loop end. Counted loop bodies span 2 to 256 addresses, measured from the start of the outermost open loop, because the ring holds 256 words.
 
-A match body is one to four NEXT vectors, all held in the match level's head registers. MATCH_BEGIN issues only when the body and the two vectors that follow the body are present (in the prefetch, or in the ring on a replayed pass), so the first pass runs back to back. A body followed by the HALT that ends the pattern needs only that HALT. The prefetch flags a HALT as its newest vector when it is written, and counts it twice in the presence count, which keeps the rule off the decision path. The earliest strobe result of the body's first vector is decided six edges after its issue, and the longest body (four vectors) finishes its first pass four edges after that issue, so no result can return within the first pass.
+A match body is one to four NEXT vectors, all held in the match level's head registers. MATCH_BEGIN issues only when the body and the two vectors that follow the body are present (in the prefetch, or in the ring on a replayed pass), so the first pass runs back to back. A body followed by the HALT that ends the pattern needs only that HALT. The prefetch flags a HALT as its newest vector when it is written, and counts it twice in the presence count, which keeps the rule off the decision path. The count is taken only while the prefetch's read pipe is full or has read every vector, so that the vectors counted reach the head back to back. A transfer into the SRAM clears both for a cycle, so one or two vectors still needed also pass when they are already in the read queue, which the prefetch reports from its queue flags. The earliest strobe result of the body's first vector is decided six edges after its issue, and the longest body (four vectors) finishes its first pass four edges after that issue, so no result can return within the first pass.
 
 The exit target must be ready in a register when the match is decided:
 
