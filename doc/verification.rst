@@ -23,7 +23,7 @@ The testbench (``tb/batiste_fmt_tb.sv``, with the runs in ``tb/batiste_fmt_tests
 Runs
 ----
 
-All runs are listed in ``design.json`` and start from a power-up with both resets. ``COMPARE_DEPTH`` is 64, so the longest round trip at full rate is 58, and the round trip may go up to 250. After power-up every run waits out the 256-cycle drain, and only ``test=vec_reset`` checks its length, so that the other runs do not depend on it. Sign-off allows twelve runs, so the newer checks are parts of existing runs. Each part can also be run alone by its own name (``test=long_trip_reset``, ``test=prefetch_stop``, ``test=issue_order``, ``test=short_timeout`` and ``test=match_at_end``).
+All runs are listed in ``design.json`` and start from a power-up with both resets. ``COMPARE_DEPTH`` is 64, so the longest round trip at full rate is 58, and the round trip may go up to 250. After power-up every run waits out the 256-cycle drain, and only ``test=vec_reset`` checks its length, so that the other runs do not depend on it. Sign-off allows twelve runs, so the newer checks are parts of existing runs. Each part can also be run alone by its own name (``test=long_trip_reset``, ``test=prefetch_stop``, ``test=issue_order``, ``test=short_timeout``, ``test=match_at_end``, ``test=match_end_stop``, ``test=match_fill_sweep`` and ``test=start_flush``). ``COMPARE_DEPTH=32 tests/run_bench.sh`` builds the RTL and the bench at a depth of 32 in a folder of their own.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,8 @@ All runs are listed in ``design.json`` and start from a power-up with both reset
      - Branches taken on the first pass only, ring slots shared by two loops, skips of 0 to 800 vectors with the fill paused around and inside the skipped range, a loop past address 1024, and the match and USER conditions.
      - R1
    * - ``test=match_edges``
-     - Matches on the earliest beat at round trips of 1 and 2 with bodies of 1 to 4, a match beat on the last edge of the last pass and one edge later, timeouts, match loops inside counted loops, a REPEAT inside a body, the fill starved around MATCH_BEGIN, and a STOP while MATCH_BEGIN waits for its body followed by a run that starts on it. Then the literal sequences below, timeouts of 0 with a four-vector body outside and inside a counted loop at round trips of 1 and 250, and a match loop right before the closing HALT with nothing filled after it.
-     - R2
+     - Matches on the earliest beat at round trips of 1 and 2 with bodies of 1 to 4, a match beat on the last edge of the last pass and one edge later, timeouts, match loops inside counted loops, a REPEAT inside a body, the fill starved around MATCH_BEGIN, and a STOP while MATCH_BEGIN waits for its body followed by a run that starts on it. Then the literal sequences below, timeouts of 0 with a four-vector body outside and inside a counted loop at round trips of 1 and 250, and a match loop right before the closing HALT with nothing filled after it. Then a timed-out loop whose exit vector waits for room in a full queue, read while it waits and stopped before it issues, STOP swept around a matching beat, and loops cut by STOP (``test=match_end_stop``), and a fill transfer swept around a MATCH_BEGIN whose vectors are already queued, outside and inside a counted loop (``test=match_fill_sweep``).
+     - R2, S1, S2
    * - ``test=vec_reset``
      - ``vec_rst_n`` in mid-traffic with about 40 beats owed, the first accesses after the release, START written during the drain, a DESKEW write and timing-set writes cut by the reset, a stray beat, and one stray beat on the last edge of the drain and on the edge after it. Then the reset at round trips of 100 and 250 with 56 beats owed, which keep coming back during the drain, and a START written at once after the release.
      - R3, R4
@@ -57,8 +57,8 @@ All runs are listed in ``design.json`` and start from a power-up with both reset
      - Every rule of the interface specification, section Pattern errors, including a loop of exactly 256 addresses and illegal vectors in skipped ranges, and two more STARTs on the vector that raised an error.
      -
    * - ``test=registers``
-     - Reset values and the address map, every timing-set word, the prefetch depth, PREFETCH_COUNT during a fill, FLUSH during transfers, STOP and START while idle, accesses refused while running, the capture log up to full, beats of a stopped run after the next START, the pin counter limit, USER written while running, and the sticky flags with a clearing write met by stray beats. Then the prefetch after a run that ended by STOP, by HALT and by a pattern error, and a new pattern after STOP and FLUSH.
-     -
+     - Reset values and the address map, every timing-set word, the prefetch depth, PREFETCH_COUNT during a fill, FLUSH during transfers, STOP and START while idle, accesses refused while running, the capture log up to full, beats of a stopped run after the next START, the pin counter limit, USER written while running, and the sticky flags with a clearing write met by stray beats. Then the prefetch after a run that ended by STOP, by HALT and by a pattern error, and a new pattern after STOP and FLUSH. Then START with FLUSH in one write after a pattern error and after a STOP while MATCH_BEGIN waits, and START, STOP and FLUSH in one write (``test=start_flush``).
+     - S3
    * - ``test=random,seed=1`` and ``test=random,seed=2``
      - Ten random legal patterns each, with round trips of 1 to 90, random fill gaps and pauses, random deskew, and a STOP in one pattern.
      - R1, R2, R9
@@ -388,10 +388,29 @@ The new checks were first run on the RTL of commit 6536028, before the drain, th
 
 The whole ``test=vec_reset`` run failed earlier on the same drain, with ``the first vector left at edge 4706, issued within the drain (first allowed edge 4895)``, and ``test=match_edges`` failed on the same hang as its HALT part. The third line of the round trip part shows the cause. Late beats of the old run had already freed queue entries in the design, so it issued while the bench still counted 64 entries held. In the reset simulation, 13 pin changes of two timing-set macros and all 5 ``reg_ack`` changes fell off their clock edge. Only the ``vec_rst_n`` phases failed. The ``reg_rst_n`` phases passed on the old netlist as well.
 
+The three parts of release 2.1 were first run on the RTL of ``35fff52``, before the sequencer was mended, at ``COMPARE_DEPTH`` 64 and 32, and failed there at both depths. They pass on the mended RTL (run 155).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - failing lines on ``35fff52``
+   * - ``test=match_end_stop``
+     - ``FLAGS.MATCH_TIMEOUT ... expected 00000002, read 00000000``
+
+       ``FLAGS read with reg_req raised 8 cycles after the last pass issued, while v1 waits for room: MATCH_TIMEOUT 0``
+
+       ``STOP written 9 cycles before a matching beat, stopped with v1 waiting: STATUS.LAST_MATCH ... expected 00000008, read 00000000``
+   * - ``test=match_fill_sweep``
+     - ``1 idle cycles before v2 at position 42`` with the transfer at the critical edge, and ``2 idle cycles before v10 at position 15`` with two transfers in a row in the counted loop
+   * - ``test=start_flush``
+     - ``STATUS.RUNNING and PREFETCH_COUNT ... expected 00000001, read 00010000``, a new PATTERN_ERROR, and ``issued v17, 1 vectors in all, 6 expected`` after the STOP while MATCH_BEGIN waited
+
 Measured figures
 ----------------
 
-The figures below come from the bench check of the sign-off. In run 153 all twelve runs at 8.0 ns took 9.6 s of simulation together, and the bench check 43 s with the build. The same sign-off ran them again on the synthesized and the final netlists (gatesim), and every run passed.
+The figures below come from the bench check of the sign-off. In run 160 all twelve runs at 8.0 ns took 9.1 s of simulation together, and the bench check 45 s with the build. The same sign-off ran them again on the synthesized and the final netlists (gatesim), and every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +428,7 @@ The figures below come from the bench check of the sign-off. In run 153 all twel
      - 5
      - at most 7
 
-Issue rate of ``test=round_trip`` at 8.0 ns (run 153):
+Issue rate of ``test=round_trip`` at 8.0 ns (run 160):
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +457,7 @@ The run fails if a round trip of 58 or less loses a cycle, or if a longer one ru
 Coverage and mutants
 --------------------
 
-The figures below are those of the release sign-off of release 2.0.1, run 153.
+The figures below are those of the release sign-off of release 2.1, run 160.
 
 .. list-table::
    :header-rows: 1
@@ -447,10 +466,10 @@ The figures below are those of the release sign-off of release 2.0.1, run 153.
      - result
      - made by
    * - line coverage
-     - 99.4% (775 of 780)
+     - 99.4% (780 of 785)
      - ``signoff run signoff/batiste_fmt.toml --only coverage``
    * - branch coverage
-     - 99.3% (449 of 452)
+     - 99.3% (454 of 457)
      - same run
    * - mutants, all modules
      - 27 of 30 caught (1 set aside by rule)
@@ -466,7 +485,7 @@ The 125 MHz grade
 
 Release 2.0 is a speed grade of 125 MHz. ``vec_clk`` runs at 8.0 ns in place of 8.5 ns, ``reg_clk`` stays at 25 ns, and the RTL is that of release 1.5. ``design.json`` gives ``vec_clk`` 8.0 ns, and the sign-off adds that period to every run after the run's own plusargs. No run has a period of its own, and a run started by hand without ``+period_ns`` also works at 8.0 ns. The same bench serves the 8.5 ns grade with ``+period_ns=8.5``.
 
-Three parts of ``test=cross_reset`` need a given phase between the clocks: ``test=ack_fall`` asserts ``vec_rst_n`` just before a rising ``reg_clk`` edge that comes 0.45 to 7.95 ns after a rising ``vec_clk`` edge, ``test=double_reset_read`` releases its first pulse at a phase of 2.95 to 3.95 ns, and ``test=double_reset_flush`` starts its FLUSH and its USER write at fixed phases. Release 2.0's bench waited for the free-running clocks to come within 0.1 ns of each phase, which at 8.0 ns against 25 ns never happens for some of them, so ``test=cross_reset`` ran at 8.5 ns only (run 142). The bench now moves ``reg_clk`` to each phase, as a board's clocks drift. With the port idle and both resets released, it lengthens one low half of ``reg_clk`` by less than a ``vec_clk`` period, so that a chosen rising edge comes exactly the wanted time after a rising ``vec_clk`` edge. No ``reg_clk`` cycle becomes shorter than 25 ns. The log gives the phase reached in each case. A phase that cannot exist at the period, an edge that comes elsewhere, a move with an access open or a reset in flight, and a case whose timing edge has passed each fail at once with a bench mismatch. In run 149 all 26 placed edges came at their phases at both periods, and at 8.5 ns every reset edge of ``test=cross_reset`` met both clocks at the phase of release 2.0's bench.
+Three parts of ``test=cross_reset`` need a given phase between the clocks: ``test=ack_fall`` asserts ``vec_rst_n`` just before a rising ``reg_clk`` edge that comes 0.45 to 7.95 ns after a rising ``vec_clk`` edge, ``test=double_reset_read`` releases its first pulse at a phase of 2.95 to 3.95 ns, and ``test=double_reset_flush`` starts its FLUSH and its USER write at fixed phases. Release 2.0's bench waited for the free-running clocks to come within 0.1 ns of each phase, which at 8.0 ns against 25 ns never happens for some of them, so ``test=cross_reset`` ran at 8.5 ns only (run 142). The bench now moves ``reg_clk`` to each phase, as a board's clocks drift. With the port idle and both resets released, it lengthens one low half of ``reg_clk`` by less than a ``vec_clk`` period, so that a chosen rising edge comes exactly the wanted time after a rising ``vec_clk`` edge. No ``reg_clk`` cycle becomes shorter than 25 ns. The log gives the phase reached in each case. A phase that cannot exist at the period, an edge that comes elsewhere, a move with an access open or a reset in flight, and a case whose timing edge has passed each fail at once with a bench mismatch. In run 149 all 26 placed edges came at their phases at both periods, and at 8.5 ns every reset edge of ``test=cross_reset`` met both clocks at the phase of release 2.0's bench. The twelve runs of release 2.1's bench passed at 8.5 ns too, with 26 of 26 edges at their phases (run 160).
 
 Each of the three parts fails at both periods on the mutant or bridge that it was added for, except ``test=double_reset_read``, which catches the bridge of release 1.4 with ``read_done`` taking the acknowledge in any port state at 8.5 ns only. Its pulse spacings were chosen at 8.5 ns for that bridge's window, and at 8.0 ns none of its four cases opens it. The bridge of release 1.5 has no such window, so the part still checks the specification at both periods, but at 8.0 ns it is a weaker probe (run 149).
 
@@ -534,7 +553,7 @@ The bench figures at 8.5 ns come from the bench that the same sign-off run built
 Mutant draws
 ------------
 
-The sign-off draws its mutants from the text of each expression, so its own draw stays the same from run to run, while ``--seed`` gives another. A testbench that another draw finds short has gaps, whichever draw the sign-off takes, so we measure six further draws (seeds 1 to 6) beside the sign-off's own. Release 1.4.1 measured them on the RTL of release 1.4, with the testbench of release 1.4 (run 132) and with the grown one (run 133). Release 1.5 changed the register bridge and its reset crossing, which moves the draws, so release 2.0.1 measured them again on the RTL of release 2.0, with the testbench of release 2.0 and with that of release 2.0.1 (run 151). On one RTL every draw holds the same mutants whatever the testbench.
+The sign-off draws its mutants from the text of each expression, so its own draw stays the same from run to run, while ``--seed`` gives another. A testbench that another draw finds short has gaps, whichever draw the sign-off takes, so we measure six further draws (seeds 1 to 6) beside the sign-off's own. Release 1.4.1 measured them on the RTL of release 1.4, with the testbench of release 1.4 (run 132) and with the grown one (run 133). Release 1.5 changed the register bridge and its reset crossing, which moves the draws, so release 2.0.1 measured them again on the RTL of release 2.0, with the testbench of release 2.0 and with that of release 2.0.1 (run 151). The sequencer of release 2.1 moves them once more, and release 2.1 measured them on its own RTL and testbench (run 159). On one RTL every draw holds the same mutants whatever the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +563,9 @@ The sign-off draws its mutants from the text of each expression, so its own draw
      - release 1.4.1, all / control
      - release 2.0, all / control
      - release 2.0.1, all / control
+     - release 2.1, all / control
    * - sign-off
+     - 27 of 30 / 19 of 20
      - 27 of 30 / 19 of 20
      - 27 of 30 / 19 of 20
      - 27 of 30 / 19 of 20
@@ -554,9 +575,11 @@ The sign-off draws its mutants from the text of each expression, so its own draw
      - 29 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
    * - seed 2
      - 27 of 30 / 13 of 20
      - 28 of 30 / 14 of 20
+     - 29 of 30 / 15 of 20
      - 29 of 30 / 15 of 20
      - 29 of 30 / 15 of 20
    * - seed 3
@@ -564,13 +587,16 @@ The sign-off draws its mutants from the text of each expression, so its own draw
      - 25 of 30 / 19 of 20
      - 25 of 30 / 18 of 20
      - 25 of 30 / 19 of 20
+     - 24 of 30 / 19 of 20
    * - seed 4
      - 24 of 30 / 18 of 20
      - 25 of 30 / 19 of 20
      - 24 of 30 / 19 of 20
      - 25 of 30 / 19 of 20
+     - 25 of 30 / 19 of 20
    * - seed 5
      - 27 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
      - 28 of 30 / 19 of 20
      - 28 of 30 / 19 of 20
      - 28 of 30 / 19 of 20
@@ -579,8 +605,16 @@ The sign-off draws its mutants from the text of each expression, so its own draw
      - 28 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
+     - 28 of 30 / 16 of 20
 
-The release 2.0 figures of the sign-off's draw come from run 142, and those of the six further draws from the bench of release 2.0 in run 151. The bars are 26 of 30 and 14 of 20. Seeds 3 and 4 stay one below the first bar on the RTL of release 2.0. Their survivors over all modules are seed 3: 7, 10, 14, 26 and 29 and seed 4: 2, 9, 10, 16 and 30, and each has a proof or a reason in section Surviving mutants. Seed 3: 7 and 10 rest on an argument that no job has proved.
+The release 2.0 figures of the sign-off's draw come from run 142, and those of the six further draws from the bench of release 2.0 in run 151. The release 2.1 figures come from run 160 (sign-off) and run 159. The bars are 26 of 30 and 14 of 20. Seeds 3 and 4 stay below the first bar. On the RTL of release 2.1 their survivors over all modules are seed 3: 7, 10, 14, 19, 27 and 30 and seed 4: 2, 9, 10, 16 and 30, and each has a proof or a reason in section Surviving mutants. Seed 3: 7 and 10 rest on an argument that no job has proved.
+
+Of the 33 survivors of the six draws on the RTL of release 2.1, 31 are mutants that survived in run 151, some under other numbers (seed 3: 27 and 30 were 26 and 29). Two are new to the draws, and both are proved invisible at the outputs that they reach:
+
+- Seed 3: 19, ``match_now`` stuck at 0 in the ``~match_now`` term of ``ring_read_head``, is the mutant of the job ``seq_ring_head_match``, which proves on the RTL of release 2.1 that no loop return is planned while a match loop is active (PDR, 11 s). It takes seed 3 from 25 to 24 of 30.
+- Seed 6: 99, the second stage of the ``reg_req`` synchronizer on the ``vec_clk`` side without its reset. That stage loads the first stage's 0 at the first edge after the release, while ``vec_clear`` holds the vector half for at least three more edges, and ``request_seen`` acts only without ``vec_clear``. The job ``request_sync_free_ratio`` proves the bridge's bus outputs equal with the clocks by ratio at 8.0 and 8.5 ns, and ``request_sync_high_ratio``, the stage stuck at 1, differs at both (run 159).
+
+The sequencer and prefetch jobs of the mutant proofs ran again on the RTL of release 2.1, and each gave its expected outcome (run 159). ``seq_match_start_unread`` gave no answer in 1,800 s while a layout and a sign-off shared the machine, and proved its invariant in 27 s when run again alone.
 
 Surviving mutants
 -----------------
@@ -1058,7 +1092,7 @@ The edge at which a register access acts lies somewhere between the rise of ``re
 
 - FLUSH with a transfer in the same cycle (section Control). The fill transfers on every edge of the FLUSH access. The prefetch must then hold exactly the vectors transferred after one edge inside the access, and a run on them must issue them in order. A design that kept the same-cycle transfer would look like a FLUSH one edge earlier, which the ports cannot tell apart.
 - A clearing write in the same cycle as the flag's event (section Control). A stray beat is sampled on every edge from before the rise of ``reg_req`` to the rise of ``reg_ack`` of a write of 1 to STRAY_STROBE, and the flag must read 1 afterwards. A second write with no beats must clear it. A design in which the clear wins in the same cycle cannot be told apart from one that clears an edge later.
-- PREFETCH_COUNT while the fill runs (section Registers). With the engine idle, a read must return a count between the vectors transferred before the rise of ``reg_req`` and those transferred before the rise of ``reg_ack``. While a run reads the prefetch, the specification does not say whether the vector held for issue still counts, so the count is checked only between runs, where it must be exact.
+- PREFETCH_COUNT while the fill runs (section Registers). With the engine idle, a read must return a count between the vectors transferred before the rise of ``reg_req`` and those transferred before the rise of ``reg_ack``. The count is checked only between runs, where it must be exact. The bound of 8 that the specification gives while a run is active is not checked.
 
 The drain after a ``vec_rst_n`` release is exact at the ports. The pin is released in mid-cycle, the second synchronizer stage rises at the second edge after it, and we count the 256 drain cycles from that edge. A stray beat sampled at the 257th edge after the pin rises is ignored, and one sampled at the 258th sets STRAY_STROBE. A START written during the drain issues nothing before that 258th edge.
 
@@ -1066,6 +1100,8 @@ Not tested
 ----------
 
 - ISSUE_COUNT, FAIL_COUNT and the vector address wrapping at 2^24. The longest run issues about 20,000 vectors.
+- The bounds in cycles that the interface specification gives for a transfer into an empty prefetch to its issue (8), for START to the first vector (10), for an event to show in the counters, flags and STATUS (4), for a DESKEW change to apply (12) and for ``reg_ack`` to fall (4 ``reg_clk`` cycles) have no check of their own. ``test=match_end_stop`` reads MATCH_TIMEOUT 8 cycles after the last pass issues.
+- ``COMPARE_DEPTH`` of 32. Sign-off and CI run the bench at 64 only. At 32 the three parts of release 2.1 pass (run 155), while ``test=workload`` and ``test=round_trip``, which expect full rate at a round trip of 40, fail as the specification predicts for that depth, and ``test=registers`` stops on ``too few beats owed at the START``, which was not looked into.
 - The scan ports in RTL simulation. ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_out`` is not checked. The scan shift simulation on the netlist covers the chains.
 - A ``vec_clk`` that stops or changes period, and metastability in the synchronizers, which RTL simulation resolves the same way every time.
 - A START without FLUSH after a STOP inside a counted loop or a match loop. The model does not follow which vectors such a stop leaves in the prefetch, so the testbench flushes after it. The same holds after a pattern error on a replayed pass, whose offending vector is already in the ring.
