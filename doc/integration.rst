@@ -105,7 +105,7 @@ any rate, R up to 250        2,000 ns            2,125 ns
 Scan
 ----
 
-There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 881 or 882 flops and chain 7 holds 92 (release 2.0, run 145). From release 2.0 the FAIL_MASK registers and every register of the bridge are in the chains, which are stitched afresh, so the chain order differs from release 1.5's. Inside each chain the flops of one clock leaf follow each other, so only about one link in six joins two leaves, and every chain ends on a flop that the reset clears.
+There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 run on ``vec_clk`` and chain 7 on ``reg_clk``. The two clocks are not balanced against each other, so a chip-level chain that joins chain 7 to a ``vec_clk`` chain needs a lockup latch between them. Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional use. Chains 0 to 6 hold 881 or 882 flops and chain 7 holds 92 (release 2.1, run 160). The FAIL_MASK registers and every register of the bridge are in the chains. The chains are stitched afresh for each layout, so the order of the flops differs from that of release 2.0. Inside each chain the flops of one clock leaf follow each other, so only about one link in six joins two leaves, and every chain ends on a flop that the reset clears.
 
 SRAM test pins
 --------------
@@ -115,7 +115,7 @@ The BIST inputs of all eight SRAMs (``A_BIST_*``, and ``B_BIST_*`` on the two-po
 Metal fill and density
 ----------------------
 
-The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 145), and so do its extra rules (run 147).
+The block carries no metal fill, and the kit's density rules were not run on it. The chip's fill must cover the block together with the rest of the die, on every layer from Activ to TopMetal2. Over the block the chip's fill must keep out of the routed wires and pins on Metal1 to Metal5 and the grid on Metal5 and TopMetal1, as the GDS shows them, and it may fill freely on TopMetal2. It must not be placed inside the SRAM macros, whose own layout covers their density. The kit's main DRC rules and LVS pass on the block without fill (run 160), and so do its extra rules (run 158).
 
 Corners
 -------
@@ -135,7 +135,7 @@ Open items
 
 These points of the README concern the chip:
 
-- The static IR drop of 0.04% (run 145) covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
+- The static IR drop of 0.05% (run 160) covers the block's own grid from its TopMetal1 pins. The chip's drop up to those pins adds to it and must fit in the rest of the 3% budget.
 - No metal fill, and the density rules were not run (see Metal fill and density).
 - The timing models are up to a few ps optimistic against flat timing in their setup requirements, earliest outputs and earliest insertion, within the 10 ps tolerance of the read-back (section Model against flat timing).
 - The reset ports have no port requirement in the timing models. They are bounded inside the block by one ``vec_clk`` period from the pin to the synchronizers.
@@ -161,12 +161,12 @@ SDC, func and shift         constraints of each mode, one file for each corner
 
 The SPEF is extracted in OpenROAD from the DEF with the kit's rules and the via resistance of the technology LEF, as the sign-off does. The router's own extraction read up to a fifth more capacitance on the clock nets and took 65 ps of setup at the slow corner, so it is not handed off.
 
-The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.6715, 4.9987 and 4.6241 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.5285, 2.2013 and 2.5759 ns (run 146). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
+The port budgets of the section Port timing count from the mean clock arrival at the registers, which the block's own constraints name as one register's clock pin. A black box has no such pin, so the hand-off SDC gives every port delay as a number from the clock edge at the pin. The register's late arrival is added to an input's maximum delay and taken from an output's, and its early arrival is used for the minimum. Those arrivals differ by corner, which is why each mode has one SDC for each corner. For example, the ``fill_data`` budget of 3.8 ns becomes 5.6224, 4.9636 and 4.5993 ns at slow, typical and fast, and the ``edge_code`` budget of 3.4 ns becomes 1.5776, 2.2364 and 2.6007 ns (run 158). The SDC sources no file, names no inner pin and has no ``current_design``, so it reads under any top. It names ``sg13g2_buf_4`` as the driving cell, so the kit's cell Liberty must be loaded with it.
 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 146, the hand-off of release 2.0, compared with a sign-off slack run of the same build.
+``make handoff-check`` reads the views back in OpenROAD, the timer that the sign-off runs and one that reads LEF as well as Liberty, each corner in a session of its own. The check fails when a view does not load, a report section is missing, a loaded net has no parasitics, a model is of the wrong corner, a view differs from the manifest, a slack lies more than 10 ps from the sign-off's, or a model is optimistic against flat timing by more than 10 ps where that is not listed for the chip. ``make handoff-check-fault`` shows it failing on a slow SPEF cut off at half its length, on the slow Liberty put in place of the fast one, and on a slow model written without the long-life derates. The figures below are from run 158, the hand-off of release 2.1, compared with a sign-off slack run of the same build.
 
 The LEF and Liberty are read as a black box inside a wrapper with the block's own port names, with the functional SDC of each corner and its derates. Every figure counts from the clock edge and the input delays of that SDC, ahead of the ``sg13g2_buf_4`` that it puts on every input, clock pins included. Setup and hold are what the block asks at an input, so a negative setup means that the data may arrive that long after the edge. All figures are in ns and are the worst over each bus.
 
@@ -174,16 +174,16 @@ The LEF and Liberty are read as a black box inside a wrapper with the block's ow
 inputs                  clock     setup     hold      setup     hold      setup     hold
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``strobe_data``         vec_clk   -0.186    1.276     -0.202    0.823     -0.212    0.584
-``strobe_valid``        vec_clk   -0.605    1.137     -0.400    0.740     -0.299    0.521
-``fill_data``           vec_clk   -0.211    1.323     -0.228    0.847     -0.218    0.587
-``fill_valid``          vec_clk   -0.620    1.244     -0.436    0.814     -0.329    0.585
-``reg_addr``            reg_clk   0.309     0.433     0.134     0.284     0.047     0.203
-``reg_wdata``           reg_clk   0.145     0.463     0.040     0.297     -0.004    0.210
-``reg_req``             reg_clk   1.491     0.318     0.866     0.211     0.518     0.158
-``reg_we``              reg_clk   -0.171    0.438     -0.117    0.281     -0.093    0.200
-``scan_in[6:0]``        vec_clk   -0.510    1.199     -0.392    0.778     -0.312    0.560
-``scan_in[7]``          reg_clk   0.529     -0.139    0.354     -0.128    0.250     -0.090
+``strobe_data``         vec_clk   -0.344    1.273     -0.289    0.810     -0.269    0.568
+``strobe_valid``        vec_clk   -0.702    1.192     -0.458    0.778     -0.338    0.547
+``fill_data``           vec_clk   -0.079    1.294     -0.128    0.811     -0.173    0.567
+``fill_valid``          vec_clk   -0.511    1.101     -0.369    0.729     -0.282    0.527
+``reg_addr``            reg_clk   0.016     0.434     -0.014    0.286     -0.026    0.204
+``reg_wdata``           reg_clk   0.084     0.429     0.009     0.283     -0.017    0.203
+``reg_req``             reg_clk   1.639     0.356     0.944     0.237     0.570     0.174
+``reg_we``              reg_clk   -0.113    0.400     -0.077    0.257     -0.066    0.182
+``scan_in[6:0]``        vec_clk   -0.339    1.128     -0.292    0.772     -0.272    0.567
+``scan_in[7]``          reg_clk   1.063     -0.522    0.598     -0.267    0.344     -0.144
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 An output's figures are its latest and earliest arrival after the clock edge.
@@ -192,13 +192,13 @@ An output's figures are its latest and earliest arrival after the clock edge.
 outputs                 clock     max       min       max       min       max       min
                                   slow      slow      typical   typical   fast      fast
 ======================  ========  ========  ========  ========  ========  ========  ========
-``edge_code``           vec_clk   3.237     2.021     2.006     1.279     1.323     0.868
-``edge_valid``          vec_clk   2.577     2.149     1.634     1.357     1.117     0.923
-``fill_ready``          vec_clk   3.164     2.586     1.983     1.608     1.321     1.070
-``reg_ack``             reg_clk   1.512     1.250     0.940     0.774     0.623     0.512
-``reg_rdata``           reg_clk   1.784     1.301     1.097     0.805     0.713     0.528
-``scan_out[6:0]``       vec_clk   3.256     2.326     2.044     1.458     1.363     0.978
-``scan_out[7]``         reg_clk   2.163     1.739     1.363     1.099     0.924     0.747
+``edge_code``           vec_clk   3.020     2.025     1.887     1.279     1.254     0.862
+``edge_valid``          vec_clk   2.516     2.094     1.595     1.320     1.085     0.894
+``fill_ready``          vec_clk   2.964     2.430     1.855     1.512     1.235     1.007
+``reg_ack``             reg_clk   1.507     1.257     0.938     0.783     0.626     0.519
+``reg_rdata``           reg_clk   2.072     1.314     1.256     0.811     0.800     0.531
+``scan_out[6:0]``       vec_clk   3.342     2.298     2.071     1.437     1.362     0.963
+``scan_out[7]``         reg_clk   2.146     1.731     1.358     1.097     0.919     0.744
 ======================  ========  ========  ========  ========  ========  ========  ========
 
 The netlist is timed with the SPEF and the SDC of each mode and corner, and every worst slack lies within 0.1 ps of the sign-off's.
@@ -206,75 +206,88 @@ The netlist is timed with the SPEF and the SDC of each mode and corner, and ever
 ======  =======  =======  ==========  ==========  =============================================
 mode    corner   check    hand-off    sign-off    end point
 ======  =======  =======  ==========  ==========  =============================================
-func    slow     setup    0.2416      0.2416      ``u_prefetch.d_word[3]`` D
-func    slow     hold     0.1895      0.1895      ``u_formatter.u_sram_0.u_macro`` A_DIN[30]
-func    typical  setup    2.5000      2.5000      ``u_compare.strobe_q[15]`` D
-func    typical  hold     0.1025      0.1025      ``u_fill.held_data[34]`` D
-func    fast     setup    2.8864      2.8865      ``u_compare.strobe_q[15]`` D
-func    fast     hold     0.0454      0.0454      ``u_reg_bridge.bus_write_data[15]`` D
-shift   slow     setup    27.3865     27.3865     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
-shift   slow     hold     0.1894      0.1894      ``u_formatter.u_sram_0.u_macro`` A_DIN[30]
-shift   typical  setup    28.3335     28.3334     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
-shift   typical  hold     0.1025      0.1025      ``u_fill.held_data[34]`` D
-shift   fast     setup    28.8617     28.8616     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
-shift   fast     hold     0.0454      0.0454      ``u_reg_bridge.bus_write_data[15]`` D
+func    slow     setup    0.2105      0.2105      ``u_prefetch.d_word[47]`` D
+func    slow     hold     0.1806      0.1806      ``u_fill.held_data[29]`` D
+func    typical  setup    2.6064      2.6064      ``scan_out[4]``
+func    typical  hold     0.1090      0.1090      ``u_fill.held_data[36]`` D
+func    fast     setup    2.9500      2.9500      ``scan_out[4]``
+func    fast     hold     0.0456      0.0456      ``u_compare.head[5]`` SCD
+shift   slow     setup    27.2550     27.2551     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
+shift   slow     hold     0.1806      0.1806      ``u_fill.held_data[29]`` D
+shift   typical  setup    28.2620     28.2620     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
+shift   typical  hold     0.1090      0.1090      ``u_fill.held_data[36]`` D
+shift   fast     setup    28.8145     28.8145     ``clock_gate_copy_u_reg_bridge_u_held_gate_u_cell_3`` GATE
+shift   fast     hold     0.0456      0.0456      ``u_compare.head[5]`` SCD
 ======  =======  =======  ==========  ==========  =============================================
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 146).
+The read-back times the same port figures on the netlist with the SPEF and the functional SDC of the same corner, as the chip's flat timing would see the block, and compares each model with them. A model is optimistic where it asks less setup or hold, gives an earlier latest or a later earliest output, or gives an earlier latest or a later earliest clock arrival at the registers. The table gives the worst port of each group in ps, positive where the model is optimistic, with the whole range over the ports (run 158).
 
 =====================  ====================  ====================  ====================
 group                  slow                  typical               fast
 =====================  ====================  ====================  ====================
-setup                  +3.5 (+0.1 to +3.5)   +3.1 (+0.5 to +3.1)   +2.2 (+0.0 to +2.2)
-hold                   -1.3 (-4.6 to -1.3)   -0.9 (-3.7 to -0.9)   -0.7 (-3.0 to -0.7)
-output, latest         -4.4 (-16.3 to -4.4)  -3.5 (-14.5 to -3.5)  -3.2 (-13.2 to -3.2)
-output, earliest       +3.9 (+1.1 to +3.9)   +2.9 (+0.4 to +2.9)   +2.2 (+0.5 to +2.2)
-insertion, latest      -3.5 (-12.1 to -3.5)  -3.0 (-10.7 to -3.0)  -2.7 (-9.8 to -2.7)
-insertion, earliest    +3.7 (+1.1 to +3.7)   +3.0 (+0.7 to +3.0)   +2.1 (+0.6 to +2.1)
+setup                  +3.6 (-0.8 to +3.6)   +3.2 (-0.6 to +3.2)   +2.4 (-0.1 to +2.4)
+hold                   -1.2 (-4.1 to -1.2)   -0.8 (-3.8 to -0.8)   -0.7 (-2.9 to -0.7)
+output, latest         -4.6 (-16.7 to -4.6)  -3.8 (-14.3 to -3.8)  -3.4 (-13.0 to -3.4)
+output, earliest       +4.0 (+1.0 to +4.0)   +3.0 (+0.5 to +3.0)   +2.2 (+0.6 to +2.2)
+insertion, latest      -3.3 (-11.0 to -3.3)  -3.0 (-17.9 to -3.0)  -2.7 (-15.8 to -2.7)
+insertion, earliest    +3.3 (+1.1 to +3.3)   +2.8 (+0.8 to +2.8)   +2.3 (+0.6 to +2.3)
 =====================  ====================  ====================  ====================
 
 Every group lies within the tolerance of 10 ps, and nothing is listed for the chip. The models take the long-life derates of their SDC into their setup and hold values, and the chip's SDC derates their clock-to-output arcs as cell delays. Three causes remain:
 
 - The model's clock is up to 5 ps late at slow. On the layout of release 1.1, timed without derates and with an ideal clock edge at the clock pin, the clock-to-output arcs and the insertion of the slow model equal flat timing's within 1.4 ps, so the difference comes from how the model's tables follow the 85 ps edge that the ``sg13g2_buf_4`` gives. It makes setup and the earliest outputs slightly optimistic and hold and the latest outputs slightly pessimistic. The model does not change with a ``set_input_transition`` on the clock ports of the model SDC, so it cannot be moved there.
-- The latest outputs are up to 16 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
-- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 12.1 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
+- The latest outputs are up to 17 ps pessimistic because the chip's SDC derates the whole clock-to-output arc by 1.113, while flat timing derates its wire delays by 1.05 only.
+- The model writer takes no derate into the clock tree delays, and the chip's derates do not reach them. Derates in the model SDC, whether global, on every instance or on clock paths alone, left those delays unchanged, and the insertion read up to 215 ps short of flat timing at slow. ``make handoff`` therefore scales the clock tree path tables of each model by the SDC's cell derates once it is written, 1.113 on the latest insertion and 0.95 on the earliest. The latest insertion is then up to 17.9 ps pessimistic, because flat timing derates the tree's wires by 1.05 only.
 
 During the hand-off of release 1.0 the latest output of ``edge_valid`` read 32 ps earlier in the slow model than in flat timing, which made that model optimistic. That comparison timed the flat netlist with the older cell Liberty (0.1.3) and the model with the kit's. With 0.1.4 on both sides, ``edge_valid`` reads 2.499 ns in the slow model against 2.485 ns flat in release 1.2, 14 ps pessimistic, and its earliest output is 4.6 ps optimistic.
 
-The insertion of the models at each corner, in ns, which flat timing matches within the figures of the table above (run 146):
+The insertion of the models at each corner, in ns, which flat timing matches within the figures of the table above (run 158):
 
 ==========  ========  ==================
 clock       corner    model
 ==========  ========  ==================
-vec_clk     slow      1.294 to 2.012
-vec_clk     typical   0.847 to 1.300
-vec_clk     fast      0.595 to 0.903
-reg_clk     slow      0.672 to 0.895
-reg_clk     typical   0.423 to 0.565
-reg_clk     fast      0.287 to 0.380
+vec_clk     slow      1.293 to 1.980
+vec_clk     typical   0.829 to 1.289
+vec_clk     fast      0.571 to 0.921
+reg_clk     slow      0.693 to 0.897
+reg_clk     typical   0.438 to 0.566
+reg_clk     fast      0.296 to 0.380
 ==========  ========  ==================
 
 Spare cells
 -----------
 
-Release 2.0 carries 1,090 spare cells in 97 groups, with 297 tie cells of their own, for metal-only ECOs, placed again for its new layout. Releases 1.4 and 1.5 used 93 of release 1.3's spares, for FAIL_MASK and the register bridge (plan, sections Change (a) as built and Change (b) as built); that logic is now synthesized with the rest, and no spare of release 2.0 is in use. ``doc/spare_cells.txt`` lists every spare cell with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block. The spares and their tie cells keep the places of their stage through the later stages.
+Release 2.1 carries 1,156 spare cells in 103 groups, with 315 tie cells of their own, for metal-only ECOs, placed for its layout. None is in use. ``doc/spare_cells.txt`` lists every spare cell with its group, kind, kit cell, the centre of its outline and its region, and ``make spare-list`` writes it from the routed block. The spares and their tie cells keep the places of their stage through the later stages.
 
 ==============================  =====  ==================================================================
-group                           count  contents and place in release 2.0
+group                           count  contents and place in release 2.1
 ==============================  =====  ==================================================================
-full, ``spare_gN_*``            93     1 register, 1 mux, 2 NAND2, 2 NOR2, 1 inverter, 1 A21OI, 1 O21AI, 1 XOR2, 1 buf_2, on a lattice over the placed registers, and where a register was left far from one
+full, ``spare_gN_*``            99     1 register, 1 mux, 2 NAND2, 2 NOR2, 1 inverter, 1 A21OI, 1 O21AI, 1 XOR2, 1 buf_2, on a lattice over the placed registers, and where a register was left far from one
 full, ``spare_sequencer_*``     1      the same, at ``u_sequencer.running``
 register, ``spare_readback_*``  1      4 registers, 4 muxes, 4 A21OI, 4 inverters, 2 NAND2, 2 NOR2, at ``u_regs.bus_read_data``
 register, ``spare_flags_*``     1      the same, at ``u_regs.flags``
 gating, ``spare_compare_*``     1      8 NOR2B, 8 inverters, at ``u_compare.result_mask``
 ==============================  =====  ==================================================================
 
-Every register lies within 150 um of every cell of a full group, 141.5 um at worst (``u_compare``), 139.5 um in the register bridge and 140.7 um in the register block (run 145). Release 1.5's spares left reached the bridge only within 300.6 um.
+Every register lies within 150 um of every cell of a full group, 141.4 um at worst (``u_compare``), 134.2 um in the register bridge and 141.0 um in the register block (run 160).
 
 A spare register (sg13g2_sdfrbpq_1) has its clock on an ungated ``vec_clk`` leaf and its reset on the engine reset tree, which ``vec_rst_n`` alone asserts. Its D, scan input and scan enable, and every input of the spare gates, are tied low through the groups' own tie cells, at most 8 pins each, and every spare output is open. A metal-only ECO takes an input off its tie net and onto the signal, and the tie cell keeps driving the rest. The spare registers are in no scan chain. An ECO that uses a spare must be signed off again with its own frozen start, and the spare list must be written again from its layout.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 mends three faults of the sequencer that showed at the ports and is a new layout of the mended RTL at 8.0 ns, with the outline, pins, pin order and port budgets of release 2.0, which the sign-off's frozen check confirms against release 1.3's routed block, built again in the same run. The chip sees these changes between the hand-off views of run 146 and those of run 158:
+
+- Function. MATCH_TIMEOUT and LAST_MATCH take a match loop's result when the loop ends, also while the vector after the body waits for room in the in-flight queue, so a STOP in that time no longer loses it. A MATCH_BEGIN whose remaining vectors are already in the prefetch's read queue no longer waits an idle cycle when a fill transfer lands at one particular edge. START and FLUSH in one write now empty the prefetch, the vector kept from the last run included, and the run waits for the next pattern. No port, register or other cycle count changes. The interface specification gives the new rules and the bounds in cycles that verification needs (sections Match loops, Control, Fill, Registers, Deskew and Register port handshake).
+- Port timing. Worst setup at slow in the sign-off's timing, against release 2.0's block timed the same way: ``strobe_data`` +2.018 ns (+1.812 ns), ``strobe_valid`` +2.376 ns (+2.230 ns), ``fill_data`` +2.207 ns (+2.289 ns), ``fill_valid`` +2.640 ns (+2.697 ns), ``fill_ready`` +2.820 ns (+2.671 ns), ``edge_code`` +3.166 ns (+2.996 ns). The register port keeps more than 6 ns. The worst hold of the block at fast is +0.046 ns, on the scan input of ``u_compare.head[5]``. The timing models' figures are in section Read-back, and at slow ``vec_clk`` reaches the registers 1.293 to 1.980 ns after the edge, against 1.294 to 2.012 ns.
+- Netlist. It holds 27,767 cells besides the spares, with 1,156 spares and 315 tie cells of their own, none in use. The chains are stitched afresh and keep their lengths.
+- Abstract. The outline, the 443 pins, their order, layers and shapes are those of release 2.0, and the obstructions still cover every layer from Metal1 to TopMetal1 over the whole die. The antenna figures of the pins come from the new layout, so the chip's antenna check must be run again with the new LEF.
+- Masks. Every layer is new.
+- Parasitics and constraints. The SPEF is extracted from the new layout, and the SDC views carry the port delays from the new registers' arrivals.
+- Power. The block draws 44.32 mW on the sustained workload at typical, 12.60 mW of it in the clock tree cells and gates, against 44.13 and 12.40 mW.
 
 Changes in release 2.0.1
 ------------------------
