@@ -65,5 +65,6 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 155,f2c5150,three sequencer parts of the bench (match_end_stop and match_fill_sweep in test=match_edges; start_flush in test=registers) fail on 35fff52 and pass on the mended sequencer at COMPARE_DEPTH 64 and 32; the twelve bench runs pass (15.0 s),-,-,-,-,-,-,155_sequencer_faults.rst
 156,35fff52,clock routing check mended (a piece between two pins far apart is no longer a way into a pin; 0 pieces off the rule on release 2.0.1) and clock tree report on reg_clk too (vec_clk 1.562 to 2.055 ns with 0.494 ns of skew; reg_clk 0.826 to 0.923 ns with 0.097 ns; both pass),-,-,-,-,-,-,156_clock_checks.rst
 157,0287ff5,layout of the mended sequencer at 8.0 ns: sign-off timing +0.2105 ns (decision loop +0.2871 ns; +0.7871 ns at 8.5 ns); SIGNOFF PASS on the working build; checks pass after three check and bench fixes,0.211,0.000,0.046,-,0,656107,157_sequencer_layout.rst
+158,0287ff5,hand-off views of the mended sequencer's layout read back (within 0.1 ps of the sign-off; models within 4.0 ps optimistic) and the kit's extra DRC rules (0 markers),-,-,-,-,0,-,158_handoff.rst
 159,a16c69f,six further mutant draws on the RTL of release 2.1 (28 29 24 25 28 28 of 30; 17 15 19 19 19 16 of 20); two new survivors proved invisible; sequencer and prefetch proof jobs as expected,-,-,-,-,-,-,159_mutant_draws.rst
 160,a16c69f,whole sign-off from a clean checkout of release 2.1 (SIGNOFF PASS; DEF byte for byte run 157's); own checks and check-faults pass; CI 321 s; twelve runs at 8.5 ns pass,0.211,0.000,0.046,-,0,656107,160_release_signoff.rst
