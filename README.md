@@ -8,40 +8,35 @@ a 125 MHz vector clock and a 40 MHz register clock, built for the long-life grad
 
 ![routed block](runs/batiste_fmt_routed.png)
 
-## Release 2.0.1
+## Release 2.1
 
-Release 2.0.1 is commit `ec3e531`, signed off there (run 153); later commits change only documents and
-run records. It ships the block of release 2.0 unchanged: `make signoff` builds the layout from the RTL and
-checks that its DEF is release 2.0's byte for byte (`make layout-sum`), so the slacks, power, cells, spares, IR
-drop and hand-off views of release 2.0 stand. It changes tests, scripts and documents only:
+Release 2.1 is commit `a16c69f`, signed off there (run 160); later commits change only documents and run
+records. It mends three faults of the sequencer that showed at the ports, and it is a new layout of the mended
+RTL at 8.0 ns with the flow, floorplan, outline, pins and port budgets of release 2.0:
 
-- Every testbench run works at 8.0 ns. `test=cross_reset`, the run that takes the whole block through resets in
-  mid-traffic, moves `reg_clk` to the phase that each of its cases needs, as a board's clocks drift, instead of
-  waiting for the two periods to line up (run 149). The bench also passes at 8.5 ns.
-- The register bridge's lower bound of `reg_clk` is shown on both sides at both grades (`make bridge-reg-bound`),
-  every other bridge job runs at 8.0 ns as well as 8.5 ns (`make bridge-proofs`, run 150), and a bench sweep
-  reaches a register-file mutant's window at 8.0 ns (run 154).
-- The six further mutant draws are drawn again on the RTL of release 2.0, and two new parts of `test=reg_reset`
-  catch two new survivors (run 151).
-- The current density report judges every signal net at the fast corner by the workload's activity (run 152).
+- MATCH_TIMEOUT and LAST_MATCH take a match loop's result when the loop ends. The vector after the body can wait
+  for room in the in-flight queue, and a STOP in that time lost the result.
+- A MATCH_BEGIN whose remaining vectors are already in the prefetch's read queue issues at once. A fill transfer
+  at one particular edge cost it an idle cycle.
+- START and FLUSH in one write empty the prefetch, the vector kept from the last run included. The new run
+  issued that vector first.
 
-The [release note](doc/release_2.0.1.rst) gives what changed and what is signed off.
-
-## Release 2.0
-
-Release 2.0 is commit `95db349`, signed off there (run 148).
-It is the 125 MHz grade of the block: the vector clock `vec_clk` runs at 8.0 ns in place of 8.5 ns,
-with the outline, pins, pin order, port budgets and cycle behaviour of release 1.5, so that the chip takes it in
-place of release 1.5. It is a full layout from the RTL of release 1.5 (last changed at `35fff52`), so the
-FAIL_MASK register of release 1.4 and the register bridge of release 1.5, which those releases made from spare
-cells, are synthesized, placed and scanned with the rest, and the spare cells are placed again. No path class
-called for an RTL change: the measures are in the flow (plan, section The 125 MHz grade). The functional SDC
-takes the period from one variable, and with `VEC_PERIOD=8.5` the same file and layout time the 117.6 MHz grade,
-with +0.742 ns of setup at slow. The [release note](doc/release_2.0.rst) gives what changed and what is signed
-off.
+Each fault has a part of the testbench that fails on the RTL of release 2.0.1 and passes on release 2.1's, at
+`COMPARE_DEPTH` 64 and 32 (run 155). The interface specification gains the rules that these mends restore,
+corrects its deskew range and closes eleven more open points with the figures that verification needs. Two own
+checks now cover their whole targets: the clock routing check takes a piece as a way into a pin only near one
+pin (run 156), and insertion delay and skew are checked on `reg_clk` as well as `vec_clk`. The decision loop,
+which the mends touch, keeps +0.287 ns of setup at 8.0 ns (+0.295 ns in release 2.0.1) and +0.787 ns at 8.5 ns
+(+0.795 ns), in the sign-off's timing at slow (run 157). The [release note](doc/release_2.1.rst) gives what
+changed and what is signed off.
 
 Earlier releases, each buildable from its commit:
 
+- Release 2.0.1, commit `ec3e531`: the block of release 2.0 with every bench run at 8.0 ns, the bridge's bound of
+  `reg_clk` shown on both sides, and the signal nets in the current density report
+  ([release note](doc/release_2.0.1.rst)).
+- Release 2.0, commit `95db349`: the 125 MHz grade, a full layout of the RTL of release 1.5 with the vector
+  clock at 8.0 ns and the outline, pins and port budgets of release 1.5 ([release note](doc/release_2.0.rst)).
 - Release 1.5, commit `2aba6eb`: the register bridge serves each access once when resets meet it, a second
   metal-only change through 30 spares on release 1.4's block ([release note](doc/release_1.5.rst)).
 - Release 1.4.1, commit `774f0b6`: a grown testbench and mutant proofs, with the layout of release 1.4
@@ -53,65 +48,76 @@ Earlier releases, each buildable from its commit:
 
 ## Targets and results
 
-The figures come from run 153: `make signoff` on a clean checkout of `ec3e531` with an empty home
-folder, which built release 2.0's block byte for byte, gave SIGNOFF PASS and passed every own check. Its layout
-figures are those of release 2.0 (run 148); run 145 recorded them with `--record`, and runs 146 and 147 are the
-hand-off and the kit's extra DRC rules on the same layout. The last column gives release 1.5 (run 138) where the
-figure changed in release 2.0; the test figures that release 2.0.1 changed give release 2.0's in the measured
-column.
+The figures come from run 160: `make signoff` on a clean checkout of `a16c69f` with an empty home folder, which
+built the block from the RTL, gave SIGNOFF PASS and passed every own check. Its block is byte for byte that of
+run 157 (DEF SHA-256 `30ebc512...`), where the timing at 8.5 ns, the decision loop and the path classes were
+measured; run 158 is the hand-off and the kit's extra DRC rules on the same layout, and run 159 the further
+mutant draws. The last column gives release 2.0.1 (runs 148, 153 and 156) where the figure changed.
 
-| target | limit | measured | run | release 1.5 |
+| target | limit | measured | run | release 2.0.1 |
 | --- | --- | --- | --- | --- |
-| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.0 ns, slack >= 0, aim +0.100 ns | +0.242 ns, on the prefetch SRAM's read data; the decision loop +0.295 ns | 148 | 8.5 ns, +0.247 ns |
-| the same layout with the vector clock at 8.5 ns, setup / hold | as at 8.0 ns | +0.742 / +0.045 ns | 145 | |
-| goal `period_vec_clk_ns` | <= 8.0 | 8.0 | 148 | 8.5 (no goal) |
-| hold, functional, at slow / typical / fast | >= +0.035 ns | +0.190 / +0.103 / +0.045 ns | 148 | +0.177 / +0.094 / +0.044 ns |
-| scan shift mode at 40 ns, setup / hold | >= 0 | +27.4 / +0.045 ns | 148 | +26.4 / +0.044 ns |
-| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 148 | |
-| reset recovery at slow / removal at fast | >= 0 | +4.585 / +0.272 ns | 148 | +5.040 / +0.363 ns |
-| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | 1.562 to 2.055 ns | 148 (own check) | 1.567 to 1.938 ns |
-| clock skew | <= 0.6 ns | 0.494 ns (own check) | 148 | 0.371 ns |
-| registers on port paths against the mean clock arrival | sign-off's rule | within 65 ps | 148 | |
-| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 148 | |
-| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule | 148 (own check) | |
-| static IR drop per rail | <= 3% | 0.04% (the block's grid, fed at its TopMetal1 pins) | 148 | 0.05% |
-| current density, grid / clock and control trees / signal nets, fast corner | <= 80% of the technology LEF's average limits | 30.8% / 9.7% / 3.4% at worst (signal nets not judged in release 2.0) | 153 (own report), 152 | 30.9% / 10.0% |
-| nets ahead of reset pins that coupling could flip, router's estimate | none, or listed with a reason | 1 flagged, listed (top net of the `vec_clk` reset tree, 0.66) | 148 (own check) | 0.67 |
-| frozen against the routed block of release 1.3, built again in the run | ports, pins, pin order, outline kept | kept | 148 | against release 1.4, all layers but Metal1 to Metal5 kept |
-| spare cells | every register within 150 um of a full group | 1,090 in 97 groups with 297 tie cells, none used; 141.5 um at worst | 148 (own report) | 93 used, 1,074 left, 300.6 um |
-| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 148 (bench) | |
-| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 148 (bench) | |
-| outline (die), 1.6:1 | fixed at RTL freeze, at most 2,579,040 um2 | 2012.64 x 1258.74 um (1.5989:1), 2,533,390 um2, around the frozen core of 1962.72 x 1228.50 um | 148 (goals) | |
-| utilization, placed cells but fillers, and the SRAMs, over the core | 52% at RTL freeze | 58.1% on the routed block, spares included | 148 (own check) | 57.9% |
-| instances | about 30,000; <= 29,000 placed besides the spares | 17,971 after synthesis, 27,569 placed besides the spares and their 297 tie cells | 148 | 17,884, 27,088 |
-| power on the sustained workload at 8.0 ns, typical | <= 46.0 mW | 44.1 mW (44.13), 12.4 mW of it in the clock | 148 | 41.1 mW at 8.5 ns, 10.5 mW |
-| DRC (kit's main rules), LVS and antenna | clean | 0 markers, LVS clean, 0 antenna violations | 148 | |
-| DRC, kit's extra rules | clean | 0 markers (`make drc-extra`, on the same DEF) | 147 | |
-| line and branch coverage | >= 99.0% | 99.4% and 99.3% (99.359% and 99.336%), no line newly uncovered; release 2.0: 99.103% and 99.115% | 153 | |
-| mutants caught in the sign-off's draw, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20, survivors 1, 2, 12 and 105 as in release 1.5 | 153 | |
-| the six further draws (seeds 1 to 6), all / control logic | 26 of 30 / 14 of 20 each | 28, 29, 25, 25, 28, 28 of 30 / 17, 15, 19, 19, 19, 17 of 20; seeds 3 and 4 one below, every survivor answered | 151 | drawn on release 1.4's RTL |
-| testbench runs together on the RTL, every run at 8.0 ns | < 40 s | 9.6 s (the sign-off's figure); release 2.0: 7.6 s with `test=cross_reset` at 8.5 ns | 153 | |
-| the same twelve runs at 8.5 ns | pass | 12 of 12, `test=cross_reset` with 26 of 26 clock phases placed at each period | 149 | |
-| register bridge serves each request once across resets, `vec_clk` at 8.0 and 8.5 ns | once, never after `reg_ack` | 0 faults in 1,981,448 cases at each period; `reg_ack` at most 13.0 / 14.0 `reg_clk` cycles after the later release (limit 24) | 153, 142 | 8.5 ns only |
+| vector clock at slow (1.08 V, 125 C) with OCV and aging derates, setup | 8.0 ns, slack >= 0, aim +0.100 ns | +0.211 ns, on the prefetch SRAM's read data; the decision loop +0.287 ns | 160, 157 | +0.242 ns; +0.295 ns |
+| the same layout with the vector clock at 8.5 ns, setup / hold; the decision loop | as at 8.0 ns | +0.711 / +0.046 ns; +0.787 ns | 157 | +0.742 / +0.045 ns; +0.795 ns |
+| goal `period_vec_clk_ns` | <= 8.0 | 8.0 | 160 | |
+| hold, functional, at slow / typical / fast | >= +0.035 ns | +0.181 / +0.109 / +0.046 ns | 160 | +0.190 / +0.103 / +0.045 ns |
+| scan shift mode at 40 ns, setup / hold | >= 0 | +27.3 / +0.046 ns | 160 | +27.4 / +0.045 ns |
+| register clock, asynchronous | 25 ns | met (all clocks in the slack items) | 160 | |
+| reset recovery at slow / removal at fast | >= 0 | +3.589 / +0.291 ns | 160 | +4.585 / +0.272 ns |
+| insertion delay to every flop and SRAM clock pin, slow, derated | <= 2.7 ns | `vec_clk` 1.580 to 2.029 ns, `reg_clk` 0.856 to 0.924 ns | 160 (own check) | `vec_clk` 1.562 to 2.055 ns; `reg_clk` not checked |
+| clock skew | <= 0.6 ns | `vec_clk` 0.449 ns, `reg_clk` 0.068 ns (own check) | 160 | 0.494 ns; `reg_clk` not checked |
+| registers on port paths against the mean clock arrival | sign-off's rule | within 76 ps | 160 | 65 ps |
+| transition, data / clock nets | 1.0 / 0.5 ns | no pin over (19 of 19 electrical items) | 160 | |
+| clock nets above the leaf buffers on Metal4 and Metal5 at double width and spacing | every piece, pin access aside | 0 pieces off the rule on 1,380 nets; a piece counts as pin access only near one pin | 160 (own check) | 0 pieces, by a check that let long pieces between two pins pass |
+| static IR drop per rail | <= 3% | 0.05% (the block's grid, fed at its TopMetal1 pins) | 160 | 0.04% |
+| current density, grid / clock and control trees / signal nets, fast corner | <= 80% of the technology LEF's average limits | 25.7% / 11.0% / 2.0% at worst | 160 (own report) | 30.8% / 9.7% / 3.4% |
+| nets ahead of reset pins that coupling could flip, router's estimate | none, or listed with a reason | 1 flagged, listed (top net of the `vec_clk` reset tree, 0.69) | 160 (own check) | 0.66 |
+| frozen against the routed block of release 1.3, built again in the run | ports, pins, pin order, outline kept | kept | 160 | |
+| spare cells | every register within 150 um of a full group | 1,156 in 103 groups with 315 tie cells, none used; 141.4 um at worst | 160 (own report) | 1,090 in 97 groups, 141.5 um |
+| strobe to first dependent edge code | <= 7 cycles | 5 cycles | 160 (bench) | |
+| sustained throughput through loops, repeats and match exits | 1 vector per cycle | 1.000 | 160 (bench) | |
+| outline (die), 1.6:1 | fixed at RTL freeze, at most 2,579,040 um2 | 2012.64 x 1258.74 um (1.5989:1), 2,533,390 um2, around the frozen core of 1962.72 x 1228.50 um | 160 (goals) | |
+| utilization, placed cells but fillers, and the SRAMs, over the core | 52% at RTL freeze | 58.2% on the routed block, spares included | 160 (own check) | 58.1% |
+| instances | about 30,000; <= 29,000 placed besides the spares | 18,036 after synthesis, 27,767 placed besides the spares and their 315 tie cells | 160 | 17,971, 27,569 |
+| power on the sustained workload at 8.0 ns, typical | <= 46.0 mW | 44.3 mW (44.32), 12.6 mW of it in the clock | 160 | 44.13 mW, 12.4 mW |
+| DRC (kit's main rules), LVS and antenna | clean | 0 markers, LVS clean, 0 antenna violations | 160 | |
+| DRC, kit's extra rules | clean | 0 markers (`make drc-extra`, 862 rules, on the same GDS) | 158 | |
+| line and branch coverage | >= 99.0% | 99.4% and 99.3% (99.363% and 99.344%), no line newly uncovered | 160 | 99.359% and 99.336% |
+| mutants caught in the sign-off's draw, all / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20, survivors 1, 2, 12 and 105 as in release 2.0.1 | 160 | |
+| the six further draws (seeds 1 to 6), all / control logic | 26 of 30 / 14 of 20 each | 28, 29, 24, 25, 28, 28 of 30 / 17, 15, 19, 19, 19, 16 of 20; seeds 3 and 4 below, every survivor answered | 159 | 28, 29, 25, 25, 28, 28 / 17, 15, 19, 19, 19, 17 |
+| testbench runs together on the RTL, every run at 8.0 ns | < 40 s | 9.1 s (the sign-off's figure) | 160 | 9.6 s |
+| the same twelve runs at 8.5 ns | pass | 12 of 12, `test=cross_reset` with 26 of 26 clock phases placed | 160 | |
+| the new parts of the bench at `COMPARE_DEPTH` 64 and 32 | fail on release 2.0.1's RTL, pass on release 2.1's | each part fails on `35fff52` and passes on the mended RTL at both depths | 155 | |
+| register bridge serves each request once across resets, `vec_clk` at 8.0 and 8.5 ns | once, never after `reg_ack` | 0 faults in 1,981,448 cases at each period; `reg_ack` at most 13.0 / 14.0 `reg_clk` cycles after the later release (limit 24) | 160 | |
 | the bridge's rules with `reg_clk` just above / below two `vec_clk` periods, 8.0 and 8.5 ns | met above the interface specification's bound | 0 faults at 16.5 / 17.5 ns; at 15.5 / 16.5 ns 108 / 180 requests answered with no access, as the specification predicts | 150 | |
-| other bridge jobs and the reset-phase sweeps, 37 at each period | expected outcome | 35 of 37 at 8.0 ns, 34 of 37 at 8.5 ns; the bus rule at the real periods undecided and `reg_cleared_free` no difference at both, `reg_view_meta` no difference at 8.5 ns | 150, 154 | 8.5 ns only |
-| bus rule of the bridge by ratio, `vec_clk` at 8.0 and 8.5 ns | proved | proved at both | 142 | 8.5 ns only |
-| hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow, typical and fast | 146 | |
-| timing models against flat timing | within 10 ps, or listed | within 3.9 ps optimistic, nothing listed | 146 | 4.9 ps |
+| other bridge jobs and the reset-phase sweeps, 37 at each period | expected outcome | 35 of 37 at 8.0 ns, 34 of 37 at 8.5 ns; the bus rule at the real periods undecided and `reg_cleared_free` no difference at both, `reg_view_meta` no difference at 8.5 ns; the two jobs added for the synchronizer's second stage give their outcomes at both | 150, 154, 159 | |
+| bus rule of the bridge by ratio, `vec_clk` at 8.0 and 8.5 ns | proved | proved at both | 142 | |
+| hand-off views read back, slack against sign-off | within 10 ps | within 0.1 ps in both modes at slow, typical and fast | 158 | |
+| timing models against flat timing | within 10 ps, or listed | within 4.0 ps optimistic, nothing listed | 158 | 3.9 ps |
 
 ## Status
 
-The block is signed off as release 2.0.1 (run 153). `make signoff` on a clean checkout of `ec3e531` with an
-empty home folder built the layout from the RTL and, beside it, release 1.3's routed block from its commit for
-the frozen check, and the sign-off command passed all 31 of its checks in both modes, `func` and `shift`, at the
+The block is signed off as release 2.1 (run 160). `make signoff` on a clean checkout of `a16c69f` with an empty
+home folder built the layout from the RTL and, beside it, release 1.3's routed block from its commit for the
+frozen check, and the sign-off command passed all 31 of its checks in both modes, `func` and `shift`, at the
 slow, typical and fast corners, with the `lock` (limits only), `frozen`, `goals` and `record` items among them.
-`gatesim` ran the testbench on the synthesized and the final netlists. The project's own checks passed: the scan
-shift simulation, the four-state reset simulation, insertion delay and skew, the clock routing rule,
-utilization, the spare report, the coupling check, the current density report with the signal nets, the bridge
-check at both periods and the check that the block is release 2.0's byte for byte (DEF SHA-256
-`20c49a00...`, in `flow/eco/release_2.0.sha256`). The hand-off views of release 2.0 read back with the
-sign-off's slacks (run 146), and the kit's extra DRC rules found no marker on the same layout (run 147). The
-pending list is empty.
+The `record` item compares with the figures recorded for release 2.0, within its tolerances. `gatesim` ran the
+testbench on the synthesized and the final netlists. The project's own checks passed: the scan shift
+simulation, the four-state reset simulation, insertion delay and skew of `vec_clk` and of `reg_clk`, the clock
+routing rule, utilization, the spare report, the coupling check, the current density report with the signal
+nets, the bridge check at both periods and the check that the block is release 2.1's byte for byte (DEF
+SHA-256 `30ebc512...`, in `flow/eco/release_2.1.sha256`). The hand-off views read back with the sign-off's
+slacks (run 158), and the kit's extra DRC rules found no marker on the same layout (run 158). The pending list is
+empty.
+
+Release 2.1 adds:
+
+- The three sequencer mends with a part of the bench for each (run 155), the interface specification's new and
+  corrected rules, and the layout of the mended RTL (run 157).
+- The clock routing check with pin access near one pin only, and its pin-to-pin fault cases (run 156), insertion
+  delay and skew of `reg_clk` in `make checks`, the coupling check's control made to tolerate the nets that its
+  own wire flags, and `make coupling-control-fault`.
+- The six further mutant draws on the RTL of release 2.1, with a proof for the one survivor that no earlier job
+  answered (run 159).
 
 Release 2.0.1 adds, on the same block:
 
@@ -145,7 +151,7 @@ Release 2.0 adds, at the same outline, pins, pin order and port budgets:
 What was not run, or stays short of the plan:
 
 - The kit's extra DRC rules are not part of the sign-off run, as at a release of over 10,000 cells.
-  `make drc-extra` runs them on the block's GDS in about an hour (run 147). The density rules were not run,
+  `make drc-extra` runs them on the block's GDS in about an hour (run 158). The density rules were not run,
   because the block carries no metal fill.
 - `test=double_reset_read` catches the bridge fault it was added for (on release 1.4's bridge) at 8.5 ns only;
   at 8.0 ns none of its four pulse spacings opens that window. The bridge of release 1.5 has no such window, and
@@ -156,8 +162,7 @@ What was not run, or stays short of the plan:
   project checks, since the specification promises the port's rules at 25 ns only (run 150).
 - The round-trip bounds of the pin electronics are counted in cycles, so in time they are 6% shorter at 8.0 ns
   (464 ns for full rate, 2,000 ns at most); the chip's loop must meet them (design review, finding F2).
-- Skew is 0.494 ns of the 0.6 ns allowed, against 0.371 ns in release 1.5, with the two-port SRAMs clocked
-  ahead of their registers.
+- Skew is 0.449 ns of the 0.6 ns allowed, with the two-port SRAMs clocked ahead of their registers.
 - An acknowledge already on its way when `vec_rst_n` asserts still reaches the port, up to two `reg_clk` edges
   after the assertion, for an access that the pulse then clears; the interface specification states it.
 - The bridge check and the proofs run on the bridge alone, with models of the host and of the register file.
@@ -169,37 +174,48 @@ What was not run, or stays short of the plan:
 - The current density report judges average current only, since the technology LEF gives no RMS or peak
   limits. It leaves out the chip's feed above TopMetal1 and the inside of the cells and SRAMs, shares each
   net's extracted capacitance along it by length, and takes the signal nets at the workload's activity without
-  glitches; with every signal net charged at every `vec_clk` cycle the worst would be 15.4% (run 152). The
-  workload toggles the eight `scan_in` ports at random with scan off, which makes their buffers the worst signal
-  nets and adds a little to the power figure.
-- Four mutants survive the sign-off's draw, as in release 1.5. Two (1 and 105) are proved invisible at the
+  glitches; with every signal net charged at every `vec_clk` cycle the worst would be 15.8% (run 160). The
+  workload toggles the eight `scan_in` ports at random with scan off, which adds a little to the power figure.
+- Four mutants survive the sign-off's draw, as in release 2.0.1. Two (1 and 105) are proved invisible at the
   ports. Survivors 2 and 12 change only when `reg_ack` rises after a reset, which the interface specification
   bounds from above only ([the verification notes](doc/verification.rst), section Surviving mutants).
-- Seeds 3 and 4 of the six further draws stay at 25 of 30, one below the bar of 26. Of their 33 survivors, 2 are
-  caught by the new parts of `test=reg_reset`, 21 are proved invisible at the ports, 8 change only the time of
-  `reg_ack`, which the specification leaves open, and 2 (seed 3: 7 and 10) rest on an argument: the proof for
-  seed 3: 10 (`entry8_clock`) gave no answer in 3,600 s (run 151).
+- Seeds 3 and 4 of the six further draws stay below the bar of 26, at 24 and 25 of 30. Seed 3 lost one to
+  survivor 19, which the job `seq_ring_head_match` proves invisible. Of the 33 survivors on the RTL of release
+  2.1, 31 are those of release 2.0.1 with the same answers, and the two new ones are proved invisible; 2 (seed 3:
+  7 and 10) rest on an argument: the proof for seed 3: 10 (`entry8_clock`) gave no answer in 3,600 s (runs 151
+  and 159).
+- The bench runs at `COMPARE_DEPTH` 64 in the sign-off and in CI. `COMPARE_DEPTH=32 tests/run_bench.sh` builds it
+  at 32, where the three parts of release 2.1 pass, `test=workload` and `test=round_trip` fail because they
+  expect full rate at a round trip of 40, and `test=registers` stops on `too few beats owed at the START`,
+  which was not looked into (run 155).
+- The bounds in cycles that the interface specification gives for a transfer to its issue, START to the first
+  vector, events to the registers, DESKEW changes and the fall of `reg_ack` have no check of their own.
+- The presence check of MATCH_BEGIN counts a vector whose SRAM read was issued in the cycle before, with the
+  head the only other vector in the read queue, although that vector reaches the head one cycle late. A
+  MATCH_BEGIN can then issue with its second following vector one idle cycle behind the first. That vector was
+  transferred within the last three cycles, which the bench takes as the latency of fill. This was found by
+  reading the prefetch and the sequencer; no run shows it.
 - The bus rule of the register bridge, which five mutant proofs assume, is proved with the clocks modelled by
   ratio at both periods; at the real periods the proof gave no answer at either period (runs 136 and 150).
   `make bridge-proofs` therefore fails, as do `reg_cleared_free` at both periods and `reg_view_meta` at 8.5 ns,
   whose bounded searches find no difference in 60 steps; their mutants stay survivors with a reason.
-- The timing models are up to 3.9 ps optimistic in their setup requirements, earliest outputs and earliest
+- The timing models are up to 4.0 ps optimistic in their setup requirements, earliest outputs and earliest
   insertion, within the read-back's tolerance, and give no port requirement for the resets
   ([the integration notes](doc/integration.rst), section Model against flat timing).
 - The project's equivalence run proves the placed netlist of the flow in CI. It was not run on the final
-  netlist of release 2.0 or 2.0.1; on the final netlists of earlier layouts it gave no answer, because the clock stage
+  netlist of releases 2.0 to 2.1; on the final netlists of earlier layouts it gave no answer, because the clock stage
   splits the clock gates into copies (see [the tools notes](tools/README.rst), section Equivalence). The final
   netlist rests on the sign-off command's equivalence checks, which pass.
 - The GDS and SPEF checksums change with the dates in their headers.
-- The final DEF holds 1,314 nets with neither pins nor wires, left behind by the repair stages (run 152). They
-  connect nothing, and LVS is clean, but the layout is frozen in this release, so they stay.
+- The final DEF holds 1,377 nets with neither pins nor wires, left behind by the repair stages (1,314 in release
+  2.0.1). They connect nothing, and LVS is clean. The flow does not yet remove them.
 
 RTL freeze was declared at commit `6536028`. The core of 1962.72 x 1228.50 um follows from 52%
 utilization at 1.6:1 on the frozen netlist, the die of 2012.64 x 1258.74 um adds whole sites and rows
 around it to make the outline 1.6:1, and the flow settings fix both. Since the freeze, an RTL change
 needs a reason from a report, a review or a failing test. The changes of the second review, the
-FAIL_MASK function of release 1.4 and the register bridge fix of release 1.5 are the only ones so far; release 2.0
-changes no RTL.
+FAIL_MASK function of release 1.4, the register bridge fix of release 1.5 and the sequencer mends of release 2.1
+are the only ones so far; release 2.0 changes no RTL.
 
 ## Building and testing
 
@@ -210,8 +226,8 @@ The test command, which CI runs on a clean checkout, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks and the bridge check
 `make bridge-double-reset` at both `vec_clk` periods, then synthesis and the flow through detailed placement and
 the spare cells at 8.0 ns with equivalence, the floorplan and scan target check (and its two seen-to-fail cases)
-and the early sign-off of the constraints. It took 4.8 minutes on 15 cores (`.ci/run` on a clean clone of
-`ec3e531`, with an empty environment, run 153).
+and the early sign-off of the constraints. It took 5.4 minutes on 15 cores (`.ci/run` on a clean clone of
+`a16c69f`, with an empty environment, run 160).
 
 Other targets:
 
@@ -226,9 +242,9 @@ Other targets:
 | `make pin-list` | writes `flow/pins_1.3.txt`, every signal pin of release 1.3's block, which the pin stage places |
 | `make frozen-fault` | the sign-off's frozen check on copies of the final layout with one pin moved and with the die a row taller, expecting it to fail on pins and on the outline |
 | `make drc-extra` | the kit's extra DRC rules on the block's GDS (about an hour, outside CI) |
-| `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew, clock routing rule, utilization, spare report, coupling, current density, bridge check, release 2.0's DEF checksum) |
+| `make checks` | the project's own checks on the routed block (scan shift, four-state reset, insertion delay and skew of both clocks, clock routing rule, utilization, spare report, coupling, current density, bridge check, release 2.1's DEF checksum) |
 | `make check-faults` | each own check, the flow's query for clock gates across SRAMs and the start's and release's checksums, on an input broken on purpose, expecting it to fail |
-| `make layout-sum` | the final DEF against release 2.0's SHA-256, so that a release that changes only tests keeps its block byte for byte |
+| `make layout-sum` | the final DEF against release 2.1's SHA-256, so that every build of the release commit is seen to give the released block byte for byte; `make release-sum` writes that checksum from a build |
 | `make mutant-proofs` | sequential equivalence or an invariant for each surviving mutant, the reset-phase sweeps of the register bridge and the bench sweeps of two register-file mutants (about an hour of job time, outside CI) |
 | `make bus-rule-proofs` | the register bridge's bus rule with the clocks by ratio, on the RTL, with a free host and on the survivor that it takes, and the job that must fail on it, with `vec_clk` at 8.0 ns and at 8.5 ns (about 2 minutes, outside CI) |
 | `make bridge-double-reset` | the register bridge alone across `vec_rst_n` and `reg_rst_n` pulses in ten sweeps, against the interface specification, section Resets meeting a request, once with `vec_clk` at 8.0 ns and once at 8.5 ns (about a minute); `make bridge-double-reset-fault` runs it on the bridge of release 1.4, expecting it to fail at both periods |
@@ -265,6 +281,7 @@ versions and which of them runs each step are listed in [the tools notes](tools/
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each
 - [doc/verification.rst](doc/verification.rst): the testbench, coverage and mutants
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with the hand-off views
+- [doc/release_2.1.rst](doc/release_2.1.rst): the release note of release 2.1
 - [doc/release_2.0.1.rst](doc/release_2.0.1.rst): the release note of release 2.0.1
 - [doc/release_2.0.rst](doc/release_2.0.rst): the release note of release 2.0
 - [doc/release_1.5.rst](doc/release_1.5.rst): the release note of release 1.5
